@@ -1,0 +1,747 @@
+Gorgona-HHD interface specification
+===================================
+
+The cluster takes four streams of host-key pairs, one per port slice, and
+reports the sources that contacted many distinct destinations in each
+measurement window. This document gives what you see at the ports and
+registers of the cluster (``hhd_cluster``) and of the hardened port slice
+(``hhd_slice``), fully enough to build a testbench and a reference model from
+it. The plan, with the floorplan and clocking, is in the Gorgona-HHD plan.
+
+All keys, estimates and counters are unsigned. Estimates and thresholds are
+Q12.4 numbers: 16 bits, of which the low 4 are the fraction (``0x0010`` is
+1.0). Bit 0 is the least significant bit everywhere.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - ``clk_core``
+     - PLL output, or ``clk_ref`` in bypass, or ``clk_scan`` in test mode
+     - 0.672 ns (6.4 ns in bypass)
+     - slices, ingress read side, window timer, merge, report queue, core registers
+   * - ``clk_parser``
+     - pin, sent with the descriptors
+     - 0.714 ns
+     - ingress capture and write side
+   * - ``clk_reg``
+     - pin
+     - 5 ns
+     - register port, PLL control
+   * - ``clk_ref``
+     - pin
+     - 6.4 ns (156.25 MHz)
+     - PLL reference, core clock in bypass
+   * - ``clk_scan``
+     - pin
+     - 10 ns
+     - every domain while ``test_mode`` is 1
+
+The three clocks at the pins are asynchronous to each other and to the PLL
+output. ``clk_core_out`` is the core clock as it reaches the report port
+registers, sent out at the north edge for the report receiver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset (active low)
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - the core domain, the slices and the PLL control; the core domain
+       stays in reset until the PLL is locked or bypassed
+     - 8 ``clk_reg`` cycles (40 ns)
+   * - ``rst_parser_n``
+     - the parser domain and both sides of the four ingress FIFOs
+     - 8 ``clk_parser`` cycles, and at least 4 ``clk_core`` cycles (26 ns in bypass)
+   * - ``rst_reg_n``
+     - only the ``clk_reg`` end of the register port handshake
+     - 8 ``clk_reg`` cycles (40 ns)
+
+Each reset pin is asserted asynchronously and released synchronously by a
+reset synchronizer in each domain that it clears, so a pulse of the minimum
+length is seen by every clock, pipeline and handshake that it must clear.
+While a domain is in reset its ports accept nothing: descriptors are
+dropped, ``m_axis_tvalid`` is 0, and a register access waits as the register
+port section says. What a reset of one domain alone does to the others is
+given in the section on resets below.
+
+Port slice
+----------
+
+Ports
+~~~~~
+
+Every input is registered next to its pin, and every output comes from a
+register next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - core clock (``clk_scan`` in shift)
+   * - ``rst_n``
+     - 1
+     - in
+     - synchronous reset, active low, pipelined from the spine
+   * - ``pair_valid``
+     - 1
+     - in
+     - a pair is offered this cycle; there is no back-pressure
+   * - ``pair_src``
+     - 32
+     - in
+     - source host key
+   * - ``pair_dst``
+     - 32
+     - in
+     - destination host key
+   * - ``win_tick``
+     - 1
+     - in
+     - window boundary: the pair of this cycle is the first of the new window
+   * - ``cfg_sample``
+     - 16
+     - in
+     - sampling threshold
+   * - ``cfg_capture``
+     - 16
+     - in
+     - capture threshold, Q12.4
+   * - ``cfg_report``
+     - 16
+     - in
+     - report threshold, Q12.4
+   * - ``rep_valid``, ``rep_ready``
+     - 1, 1
+     - out, in
+     - report handshake; a beat moves in a cycle where both are 1
+   * - ``rep_key``
+     - 32
+     - out
+     - reported source key (0 on the last beat)
+   * - ``rep_est``
+     - 16
+     - out
+     - estimate, Q12.4 (0 on the last beat)
+   * - ``rep_last``
+     - 1
+     - out
+     - last beat of a window's reports; carries no report
+   * - ``stat_sel``
+     - 3
+     - in
+     - statistics counter select
+   * - ``stat_value``
+     - 32
+     - out
+     - the selected counter, 2 cycles after ``stat_sel``
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable; also the test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - in
+     - holds the SRAMs' read and write enables at 0
+   * - ``scan_in``, ``scan_out``
+     - 4, 4
+     - in, out
+     - scan chains (``scan_out`` is 0 until the chains are stitched)
+
+The pins ``cfg_sample``, ``cfg_capture`` and ``cfg_report`` may change only in
+a cycle in which ``win_tick`` is 1, and must then hold for the whole window.
+Once valid, ``rep_valid`` and the beat stay unchanged until the beat moves.
+``rep_ready`` may be 0 for any number of cycles. The slice never stalls its
+pair input.
+
+Hashes
+~~~~~~
+
+A 32-bit mix is applied to the keys before any index is taken, so that keys
+that differ only in a few bits (one subnet) spread over the whole range.
+The mix is three rounds of a substitution and a bit permutation:
+
+- ``S(x)`` replaces each 4-bit nibble ``n`` of ``x`` by ``SBOX[n]``, with
+  ``SBOX = C 5 6 B 9 0 A D 3 E F 8 4 7 1 2`` (hexadecimal, for ``n`` = 0 to 15).
+- ``P(x)`` moves bit ``i`` of ``x`` to bit ``(8 * i) mod 31`` for ``i`` from 0 to
+  30, and bit 31 stays.
+- ``mix(x, k0, k1, k2) = P(S(P(S(P(S(x ^ k0)) ^ k1)) ^ k2))``.
+
+.. list-table:: Hash values of one pair (``src``, ``dst``)
+   :header-rows: 1
+
+   * - Value
+     - Definition
+     - Use
+   * - ``key_mix``
+     - ``mix(src, 0x3C6EF372, 0xA54FF53A, 0x510E527F)``
+     - bytes for the row indexes
+   * - ``map_mix``
+     - ``mix(src, 0x9B05688C, 0x1F83D9AB, 0x5BE0CD19)``
+     - bitmap select ``map = map_mix[8:0]``, bank ``map[8:7]``, word ``map[6:0]``
+   * - ``bit_mix``
+     - ``mix(dst ^ map_mix, 0x6A09E667, 0xBB67AE85, 0x243F6A88)``
+     - bit ``j = bit_mix[5:0]``
+   * - ``sample_mix``
+     - ``mix(dst ^ key_mix, 0x85A308D3, 0x13198A2E, 0x03707344)``
+     - the pair is sampled when ``sample_mix[15:0] <= cfg_sample``
+
+The bit ``j`` depends on the source as well as the destination, so two
+sources that share a bitmap do not hide each other's destinations.
+
+Row ``r`` (0 to ``ROWS`` - 1) indexes its 512 buckets by a modular hash of
+the four bytes ``B0`` to ``B3`` of ``key_mix`` (``B0 = key_mix[7:0]``):
+
+``index_r = ((A[r][0]*B0 + A[r][1]*B1 + A[r][2]*B2 + A[r][3]*B3 + C[r]) mod 2^17) >> 8``
+
+.. list-table:: Row hash constants (hexadecimal)
+   :header-rows: 1
+
+   * - Row
+     - ``A[r][0]``
+     - ``A[r][1]``
+     - ``A[r][2]``
+     - ``A[r][3]``
+     - ``C[r]``
+   * - 0
+     - 1C863
+     - 0C99B
+     - 1DD37
+     - 1FE57
+     - 1857D
+   * - 1
+     - 1FDDD
+     - 1C7EB
+     - 17F8B
+     - 12DFB
+     - 18748
+   * - 2
+     - 08479
+     - 186E1
+     - 05753
+     - 09D2B
+     - 1ECAF
+   * - 3
+     - 05693
+     - 146F1
+     - 1289F
+     - 0B2CB
+     - 168C1
+   * - 4
+     - 12BD3
+     - 0827D
+     - 141F1
+     - 1A4C5
+     - 0648D
+   * - 5
+     - 0D7BB
+     - 0E6CF
+     - 1947F
+     - 0D0E5
+     - 13772
+   * - 6
+     - 1DD0B
+     - 1AE79
+     - 07C0F
+     - 12DDD
+     - 0678B
+
+Bucket ``index_r`` is lane ``index_r[1:0]`` (bits ``16*lane+15`` to ``16*lane``)
+of word ``index_r[8:2]`` of row ``r``'s SRAM.
+
+Bitmaps and weights
+~~~~~~~~~~~~~~~~~~~
+
+A sampled pair sets bit ``j`` of bitmap ``map``. When the bit was 0 the pair
+is a flip, with ``z`` the number of zero bits of the bitmap before the set
+(1 to 64). A flip adds the weight ``w(z) = floor(1024 / z)`` (Q12.4, so 1.0
+for ``z`` = 64 and 64.0 for ``z`` = 1) to the source's bucket in every row,
+saturating at ``0xFFFF``. Every bitmap and every bucket reads as zero at the
+start of each window.
+
+A source with ``n`` sampled distinct destinations and a bitmap of its own
+reaches an estimate near ``64 * ln(64 / (64 - n))``, the linear-counting
+estimate, up to about 300 destinations, where its bitmap fills. A bucket
+shared with other sources adds their weights too, which is why the estimate
+is the minimum over the rows.
+
+Window boundary
+~~~~~~~~~~~~~~~
+
+Each window starts with the pair of the cycle in which ``win_tick`` is 1 (or
+with the first pair after it, if that cycle has none). Every pair belongs to
+exactly one window by its arrival order, so the outcome never depends on
+where the pairs of two windows are inside the pipeline. A pair of the old
+window that is still in flight completes with old-window values, and no
+value passes from a pair of one window to a pair of the next. The settings
+act by window: ``cfg_sample`` and ``cfg_capture`` apply from the first pair
+of the window in whose tick cycle they were driven, and ``cfg_report`` judges
+the candidates of that window when the window ends.
+
+Candidates
+~~~~~~~~~~
+
+The candidate table has 32 entries. Each holds a key, its bucket index in
+each row and the current value of each of those buckets. Flips reach the
+table in arrival order, one per cycle at most, each with the key, its
+indexes and its buckets' new values. For each flip, in this order:
+
+1. If the flip is the first of a window (or the window changed since the
+   previous flip), the table is first copied to the frozen copy and emptied,
+   as the section on recovery says.
+2. Every held entry whose index in row ``r`` equals the flip's index in row
+   ``r`` takes the flip's new value for that row. An entry therefore always
+   holds its buckets' current contents.
+3. The flip's minimum ``m`` is the smallest of its new bucket values. The
+   flip is a capture candidate when ``m >= cfg_capture`` and its key is not
+   held.
+4. A candidate is captured into the lowest-numbered free entry, if there is
+   one.
+5. Otherwise the table is full, and the candidate may replace the victim,
+   the held entry with the smallest minimum over its rows (the lowest index
+   on a tie). The victim search is pipelined, so the victim and its minimum
+   are those of the table as it stood 4 cycles earlier (at the end of the
+   cycle 4 cycles before the flip's cycle at the table). The candidate
+   replaces the victim when ``m`` is greater than the victim's minimum and
+   no capture, replacement or window change took place in the 3 cycles
+   before the flip's cycle. Otherwise the candidate is lost.
+
+Because buckets only grow within a window, the entry that is replaced may
+have grown since the search, by the flips of those 4 cycles. A candidate
+that is lost because the search was not yet current is counted as lost and
+is taken again at the source's next flip.
+
+Cycles are counted at the table, where flips arrive in the same cycles as
+their pairs arrived at ``pair_valid``, delayed by a fixed latency. A model
+therefore decides rule 5 from the arrival cycles of the pairs.
+
+Recovery
+~~~~~~~~
+
+When a window ends, the frozen copy holds the table as the window left it,
+with the ``cfg_report`` of that window. Recovery walks the frozen entries in
+order 0 to 31. An entry is heavy when each of its row values is at least
+``cfg_report``. For each heavy entry one beat is sent, with the key and the
+estimate, the smallest of the entry's row values. Then one beat with
+``rep_last`` = 1, key 0 and estimate 0 ends the window, also when nothing
+was heavy. With ``rep_ready`` held at 1 the last beat leaves within 64 cycles
+after the first pair of the next window arrives.
+
+A window always produces exactly one ``rep_last``. The spine must take a
+window's beats before the next window ends, which it does with windows of
+4,096 cycles and more.
+
+Statistics
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``stat_sel``
+     - Counter (32 bits, wraps)
+   * - 0
+     - pairs received
+   * - 1
+     - pairs sampled
+   * - 2
+     - flips
+   * - 3
+     - captures (into a free entry or by replacement)
+   * - 4
+     - replacements
+   * - 5
+     - lost candidates
+   * - 6
+     - reports (heavy keys) of the last window that recovery finished
+   * - 7
+     - windows ended since reset
+
+Counters 0 to 5 count the events of one window and show the figures of the
+last window that ended: each is copied and cleared when the window boundary
+passes the place where its events are decided. Counter 6 is updated when
+recovery sends ``rep_last``. Counter 7 counts window boundaries.
+
+Cluster
+-------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - ``clk_parser``
+     - 1
+     - in
+     -
+     - descriptor clock
+   * - ``rst_parser_n``
+     - 1
+     - in
+     - async
+     - parser domain reset
+   * - ``desc0_valid`` to ``desc3_valid``
+     - 1 each
+     - in
+     - ``clk_parser``
+     - descriptor offered, no back-pressure
+   * - ``desc0_data`` to ``desc3_data``
+     - 65 each
+     - in
+     - ``clk_parser``
+     - ``[63:32]`` source key, ``[31:0]`` destination key, ``[64]`` even parity
+   * - ``clk_ref``
+     - 1
+     - in
+     -
+     - PLL reference
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core and PLL control reset
+   * - ``pll_bypass``
+     - 1
+     - in
+     - static
+     - core clock from ``clk_ref``
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - every clock from ``clk_scan``, resets from their pins
+   * - ``scan_en``
+     - 1
+     - in
+     - ``clk_scan``
+     - scan shift
+   * - ``clk_scan``
+     - 1
+     - in
+     -
+     - scan clock
+   * - ``scan_in``, ``scan_out``
+     - 20, 20
+     - in, out
+     - ``clk_scan``
+     - chains: bits 4i to 4i+3 in slice i, 16 core, 17 core, 18 parser, 19 register
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - ``clk_core``
+     - report stream
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - 1 each
+     - out, in, out
+     - ``clk_core``
+     - AXI4-Stream handshake
+   * - ``clk_core_out``
+     - 1
+     - out
+     -
+     - core clock for the report receiver
+   * - ``clk_reg``
+     - 1
+     - in
+     -
+     - register clock
+   * - ``rst_reg_n``
+     - 1
+     - in
+     - async
+     - register handshake reset
+   * - ``reg_req``, ``reg_we``
+     - 1, 1
+     - in
+     - ``clk_reg``
+     - access request, write
+   * - ``reg_addr``
+     - 16
+     - in
+     - ``clk_reg``
+     - byte address
+   * - ``reg_wdata``, ``reg_rdata``
+     - 32, 32
+     - in, out
+     - ``clk_reg``
+     - write and read data
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``clk_reg``
+     - access done
+
+Supplies are ``VDD``, ``VSS`` and ``VDDA`` (0.7 V, the PLL alone).
+
+Descriptors
+~~~~~~~~~~~
+
+Stream ``i`` feeds slice ``i``. A descriptor is taken in each ``clk_parser``
+cycle in which ``desc<i>_valid`` is 1. A descriptor whose 65 bits have odd
+parity is dropped and counted in ``PARITY_ERRORS[i]``. The ingress FIFO of
+16 entries crosses to ``clk_core``, and the slice receives one pair per core
+cycle while the FIFO holds any. A descriptor that arrives while the FIFO is
+full is dropped and counted in ``OVERFLOWS[i]``; this cannot happen in
+functional mode, because the core clock is faster than the parser clock. In
+bypass the core runs at 6.4 ns, and you must keep each stream to at most one
+descriptor in 10 ``clk_parser`` cycles on average, with no more than 12 in
+any 16 consecutive ``clk_parser`` cycles. Descriptors are dropped, and not
+counted, while either the parser or the core domain is in reset.
+
+Window timer
+~~~~~~~~~~~~
+
+The timer raises the window tick every ``CFG_WINDOW`` core cycles. The tick
+reaches the four slices' ``win_tick`` in the same cycle, 2 cycles after the
+timer raises it, together with the settings for the new window. The first
+window starts when the core reset ends.
+
+Reports
+~~~~~~~
+
+When all four slices have ended a window, the merge writes one packet for
+it into the report queue. The packet holds the 32 largest reports of the
+window over all four slices, ordered by estimate from the largest, then by
+slice number, then by key, both from the smallest.
+
+.. list-table:: Packet beats on ``m_axis_tdata``
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - header
+     - ``[63:48]``
+     - window number (windows ended since the core reset, from 0, 16 bits)
+   * -
+     - ``[47:40]``
+     - report count, 0 to 32
+   * -
+     - ``[39:32]``
+     - 0
+   * -
+     - ``[31:0]``
+     - packets dropped since the core reset
+   * - report
+     - ``[63:32]``
+     - source key
+   * -
+     - ``[31:16]``
+     - estimate, Q12.4
+   * -
+     - ``[15:2]``
+     - 0
+   * -
+     - ``[1:0]``
+     - slice number
+
+``m_axis_tlast`` is 1 on the last beat of a packet (the header, when the
+count is 0). The queue holds 256 beats. A packet that does not fit in the
+free space when it is written is dropped whole and counted; the packets
+before and after it are unaffected. The stream follows AXI4-Stream: once
+``m_axis_tvalid`` is 1 the beat holds until ``m_axis_tready`` is 1.
+
+Registers
+~~~~~~~~~
+
+An access is a four-phase handshake on ``clk_reg``. You raise ``reg_req``
+with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until
+``reg_ack`` is 1; ``reg_rdata`` is valid while ``reg_ack`` is 1. You then
+lower ``reg_req``, and ``reg_ack`` falls in the next cycle. Addresses are byte
+addresses of 32-bit registers. A read of an unmapped address returns 0, a
+write to it or to a read-only register is ignored, and both are
+acknowledged.
+
+.. list-table:: ``clk_reg`` registers, answered within 3 cycles in every state of the core
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x4848_0001``
+     - identifies the cluster
+   * - ``0x0004``
+     - ``STATUS``
+     - RO
+     -
+     - ``[0]`` core_ready, ``[1]`` PLL lock, ``[2]`` lock timeout
+   * - ``0x0008``
+     - ``PLL_CONTROL``
+     - RW
+     - 1
+     - ``[0]`` PLL reset
+   * - ``0x000C``
+     - ``PLL_DIV_INT``
+     - RW
+     - 9
+     - ``[7:0]`` integer divider
+   * - ``0x0010``
+     - ``PLL_DIV_NUM``
+     - RW
+     - 327
+     - ``[15:0]`` fraction numerator
+   * - ``0x0014``
+     - ``PLL_DIV_DEN``
+     - RW
+     - 625
+     - ``[15:0]`` fraction denominator
+
+The PLL output frequency is ``f_ref * (DIV_INT + DIV_NUM / DIV_DEN)``, which
+the reset values set to 156.25 MHz times 9.5232, or 1.488 GHz. The PLL
+samples its dividers only in reset, so a divider write is ignored unless
+the PLL reset has been 1 for at least 8 ``clk_reg`` cycles. Lock timeout is
+set when lock is not seen 4,096 ``clk_reg`` cycles after the PLL reset is
+cleared, and is cleared with the PLL reset. ``rst_n`` sets ``PLL_CONTROL`` to
+1, so after a reset you clear ``PLL_CONTROL`` and wait for core_ready.
+
+.. list-table:: Core registers, reached through the handshake into ``clk_core``
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - ``0x0100``
+     - ``CFG_WINDOW``
+     - RW
+     - 4096
+     - window length in core cycles; values below 4096 are stored as 4096
+   * - ``0x0104``
+     - ``CFG_SAMPLE``
+     - RW
+     - ``0xFFFF``
+     - ``[15:0]`` sampling threshold (``0xFFFF`` samples every pair)
+   * - ``0x0108``
+     - ``CFG_CAPTURE``
+     - RW
+     - ``0x0300``
+     - ``[15:0]`` capture threshold (48.0)
+   * - ``0x010C``
+     - ``CFG_REPORT``
+     - RW
+     - ``0x0800``
+     - ``[15:0]`` report threshold (128.0)
+   * - ``0x0110``
+     - ``WINDOW_NUMBER``
+     - RO
+     - 0
+     - windows ended since the core reset
+   * - ``0x0114``
+     - ``PACKETS_DROPPED``
+     - RO
+     - 0
+     - packets dropped by the report queue
+   * - ``0x0120`` + 4i
+     - ``PARITY_ERRORS[i]``
+     - RO
+     - 0
+     - descriptors of stream i dropped for parity
+   * - ``0x0130`` + 4i
+     - ``OVERFLOWS[i]``
+     - RO
+     - 0
+     - descriptors of stream i dropped because its FIFO was full
+   * - ``0x0200`` + 32i + 4s
+     - ``SLICE_STAT[i][s]``
+     - RO
+     - 0
+     - slice i's statistics counter s (``stat_sel`` = s)
+
+A write to a ``CFG_*`` register is stored at once and read back at once, and
+takes effect at the next window boundary: the timer uses the new window
+length from the next tick on, and the slices get the new thresholds with
+that tick. Writes of several settings within one window take effect
+together. Counters are 32 bits and wrap.
+
+Register access during resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_ready`` is 1 while the core domain is out of reset and its end of the
+handshake is armed. It is kept on ``clk_reg`` and is not cleared by
+``rst_reg_n``.
+
+- A core register access is launched only while core_ready is 1. One that
+  is requested while it is 0 waits, unacknowledged, until it is 1.
+- If the core domain enters reset while an access is under way, the access
+  is kept and launched again once core_ready is 1, and only that second
+  completion is acknowledged. A write therefore lands in the registers as
+  they stand after the reset.
+- ``rst_reg_n`` alone ends the access under way at the ``clk_reg`` end
+  without an acknowledge. The core end re-arms from the synchronized
+  request toggle, so no access is repeated or invented. A request in the
+  first cycle after ``rst_reg_n`` ends is served normally.
+- ``clk_reg`` registers are answered in every state of the core.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - Effect on the other domains
+   * - ``rst_n``
+     - The PLL is put in reset and the core domain with it; the settings,
+       counters, queue and slices are cleared. Descriptors are dropped.
+       ``m_axis_tvalid`` is 0 at once (gated by the asynchronous reset).
+       ``clk_reg`` registers other than the PLL control keep answering.
+   * - ``rst_parser_n``
+     - Both sides of the ingress FIFOs are emptied; descriptors in them are
+       lost, and the overflow counts on ``clk_parser`` are cleared. The core
+       domain and its counters keep running.
+   * - ``rst_reg_n``
+     - As in the previous section. The core and parser domains keep running.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``pll_bypass``
+     - ``test_mode``
+     - Core clock
+   * - functional
+     - 0
+     - 0
+     - PLL output, 1.488 GHz
+   * - PLL bypass
+     - 1
+     - 0
+     - ``clk_ref``, 156.25 MHz
+   * - scan
+     - either
+     - 1
+     - ``clk_scan``; parser and register domains also on ``clk_scan``
+
+``pll_bypass`` and ``test_mode`` may change only while all three resets are
+asserted. To enter or leave a mode: assert ``rst_n``, ``rst_parser_n`` and
+``rst_reg_n``; wait 8 cycles of the slowest running clock; change the mode
+pins; wait 8 more cycles of the slowest clock of the new mode; release
+``rst_reg_n`` and ``rst_parser_n``, then ``rst_n``. In scan, each domain's reset
+follows its pin, not the PLL lock.
