@@ -340,9 +340,10 @@ estimate, the smallest of the entry's row values. Then one beat with
 was heavy. With ``rep_ready`` held at 1 the last beat leaves within 64 cycles
 after the first pair of the next window arrives.
 
-A window always produces exactly one ``rep_last``. The spine must take a
-window's beats before the next window ends, which it does with windows of
-4,096 cycles and more.
+A window always produces exactly one ``rep_last``. Windows at the slice must
+be at least 256 cycles long, and the spine must take a window's beats before
+the next window ends, which it does with its windows of 4,096 cycles and
+more.
 
 Statistics
 ~~~~~~~~~~
@@ -501,9 +502,8 @@ parity is dropped and counted in ``PARITY_ERRORS[i]``. The ingress FIFO of
 cycle while the FIFO holds any. A descriptor that arrives while the FIFO is
 full is dropped and counted in ``OVERFLOWS[i]``; this cannot happen in
 functional mode, because the core clock is faster than the parser clock. In
-bypass the core runs at 6.4 ns, and you must keep each stream to at most one
-descriptor in 10 ``clk_parser`` cycles on average, with no more than 12 in
-any 16 consecutive ``clk_parser`` cycles. Descriptors are dropped, and not
+bypass the core runs at 6.4 ns, and you must keep each stream to at most 12
+descriptors in any 120 consecutive ``clk_parser`` cycles. Descriptors are dropped, and not
 counted, while either the parser or the core domain is in reset.
 
 Window timer
