@@ -1,0 +1,247 @@
+Design review
+=============
+
+The plan of the cluster was reviewed against the requirements before any
+design work, by working concrete cases through it. A second round of cases
+was taken later from the plan and the requirements. Each finding below
+names the case that fails, the fix that the specification and the design
+now carry, and the test or run that covers it. Slice runs are those of the
+port-slice testbench and cluster runs those of the cluster testbench, as
+listed in the verification guide.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Virtual bits scattered over the whole array with a weight of
+       32768 / (32768 - k) let a source flip at most 64 bits of about 1.0
+       each, so a host with 300 destinations and a scanner with 10,000 both
+       read about 64.
+     - serious
+     - The source hash selects one 64-bit word as the source's virtual
+       bitmap, the bit comes from a hash of the pair, and a flip adds
+       1024 / z in Q12.4, with z the word's zero count before the set.
+     - slice run ``test=estimates`` (hosts of 10, 100 and 300 sampled
+       destinations against the model)
+   * - R2
+     - The window marker at the address stage while older pairs to the
+       same word are at read, modify or write lets their old-window data
+       re-validate the word after the clear or be forwarded into the first
+       new-window pair, so a heavy source is reported again.
+     - serious
+     - Each operation carries its window. Valid flops clear as the marker
+       leaves the address stage, an old-window write never sets a valid
+       flop, and nothing is forwarded across windows.
+     - slice run ``test=boundary`` (marker 1, 2 and 3 cycles behind
+       same-word writes in the bit array and every row); unit benches of
+       the bit array and the row
+   * - R3
+     - A full candidate table drops the largest host when it crosses the
+       capture threshold late in the window.
+     - serious
+     - A new key whose minimum exceeds the smallest held minimum replaces
+       that entry, and replacements are counted.
+     - slice run ``test=replace`` (more heavy sources than entries, the
+       largest last)
+   * - R4
+     - Byte-by-byte reverse hashing cannot single out 32-bit keys, because
+       each byte sets only a few of a row's nine index bits and a few heavy
+       buckets already cover every value.
+     - serious
+     - No fix at the required sizes. Keys come from capture, and recovery
+       intersects the heavy buckets of every row for each captured key.
+       This deviation from the requirements' wording is stated in the
+       specification and the README.
+     - slice runs ``test=replace`` and ``test=workload`` (every reported
+       key is heavy in every row)
+   * - R5
+     - The register handshake gets out of step after a reset of one side:
+       the last write is repeated, a phantom access appears, or an access
+       dropped in a core reset is replayed.
+     - serious
+     - Each end re-arms from the other's synchronized toggle. No core
+       access is acknowledged while core_ready is 0, and core_ready is not
+       cleared by ``rst_reg_n``.
+     - cluster run ``test=resets`` (each reset alone in mid-access and
+       idle, an access in the first cycle after each reset)
+   * - R6
+     - Leaving scan with only ``rst_n`` asserted leaves scan data in the
+       parser and register domains, and switching clock selects while those
+       run can pass a runt pulse.
+     - serious
+     - ``pll_bypass`` and ``test_mode`` change only while all three resets
+       are asserted, with entry and exit sequences in the specification.
+     - cluster run ``test=modes`` (bypass, scan entry and exit)
+   * - R7
+     - Settings change in one cycle while the boundary moves down the
+       pipeline, so the last flips of a window are judged with the next
+       window's capture threshold.
+     - serious
+     - The spine changes ``cfg_*`` only in the tick cycle, and each slice
+       stage loads its copy as the marker passes it.
+     - slice run ``test=settings``; cluster run ``test=settings``
+   * - R8
+     - Asynchronous resets cannot be scanned on ASAP7, since no scan flop
+       has a reset.
+     - serious
+     - Synchronous resets everywhere except the reset synchronizers, which
+       are not scanned and are listed. In test mode each domain's reset
+       follows its pin.
+     - scan shift simulation through every chain at both levels
+   * - R9
+     - With M1 to M7 blocked over the PLL halo, the PLL's signal nets
+       cannot reach its pins.
+     - serious
+     - The PLL's signal pins lie on its east edge and are reached through
+       one narrow corridor in the halo that carries only the PLL's nets.
+     - top-level routing with no open net; top floorplan check of the
+       corridor
+   * - R10
+     - The scan swap adds 0.073 um2 per flop after the floorplan, taking
+       62% to about 68%, and two columns of five SRAMs need more than 170
+       um of height.
+     - serious
+     - The outline is sized on the scan-swapped area at 62% and is at
+       least five SRAM heights plus gaps tall.
+     - slice floorplan check (utilization and macro spacing)
+   * - R11
+     - Bypass and test muxes, a 285 um trunk and RVT clock cells exceed
+       the 650 ps insertion cap.
+     - serious
+     - One clock-select level per domain, LVT or SLVT clock cells, and a
+       budget of 280 ps to the slice pins and 330 ps inside the slice.
+     - insertion and skew script on the flat layout
+   * - R12
+     - Scan chains stitched by location hop between clock domains whose
+       trees differ by up to 300 ps and fail hold in shift.
+     - serious
+     - Chains stay within one domain, the spine has a chain per domain,
+       and a lockup latch stands wherever a chain changes domain.
+     - shift-mode hold at SS and FF in sign-off
+   * - m1
+     - Parity and overflow counts had no path to a counter on the core
+       clock.
+     - minor
+     - A bad descriptor enters the FIFO flagged and is counted on
+       ``clk_core``; overflow crosses as a Gray count.
+     - cluster run ``test=parity``; ingress unit bench
+   * - m2
+     - "Hash below cfg_sample" cannot sample every pair.
+     - minor
+     - A pair is sampled when its hash is at most ``cfg_sample``.
+     - slice run ``test=workload`` (``0xFFFF`` samples every pair)
+   * - m3
+     - Throughput measured over the whole run reads below the target.
+     - minor
+     - Measured from the first to the last accepted pair; the run fails
+       when pairs processed differ from pairs offered or a FIFO overflows.
+     - slice and cluster runs ``test=workload``
+   * - m4
+     - In bypass the FIFO overflows at the parser's full rate.
+     - minor
+     - The specification limits the descriptor rate in bypass.
+     - cluster run ``test=modes``
+   * - m5
+     - An 8-entry FIFO has about one parser cycle of margin with 2-stage
+       synchronizers.
+     - minor
+     - 16 entries.
+     - ingress unit bench; cluster run ``test=workload``
+   * - m6
+     - A divider write could release the PLL reset on the same edge, and
+       a full false path is not allowed there.
+     - minor
+     - The PLL reset has its own register, divider writes count only after
+       8 cycles in reset, and the paths are bounded by set_max_delay.
+     - cluster run ``test=resets``; sign-off exceptions check
+   * - m7
+     - A core reset alone reset only the FIFO's read side.
+     - minor
+     - Either domain's reset resets both sides.
+     - cluster run ``test=resets``
+   * - m8
+     - A row's saturating add on back-to-back flips of one source is a
+       one-cycle loop of about 600 ps.
+     - minor
+     - Kept compact at the macro pins, with LVT or SLVT allowed.
+     - placed timing of the slice
+   * - m9
+     - VDDA straps were unsized, and one 2 um strap from 25 um away drops
+       6%.
+     - minor
+     - The VDDA bump stands within 15 um of the pin, with at least four
+       straps and via arrays of 20 cuts per level.
+     - IR-drop map of VDDA
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A /24 of 256 hosts with 10 destinations each shares a few buckets
+       in every row when key bytes feed the index directly, so ordinary
+       hosts read about 300 and are reported.
+     - serious
+     - The source key passes through a fixed, invertible, nonlinear mix
+       before its bytes are hashed, and the row hash is a multiply-shift
+       hash whose top bits depend on every byte. The table keeps the
+       original key.
+     - slice run ``test=subnet``
+   * - S2
+     - Two sources that share a bitmap and scan the same destinations hide
+       each other, because the bit depended on the destination alone.
+     - serious
+     - The bit comes from a hash of the destination and the source's
+       bitmap mix.
+     - slice run ``test=subnet`` (shared bitmap case)
+   * - S3
+     - The frozen copy took the next window's report threshold, so a
+       window was judged at the new value.
+     - serious
+     - The table keeps an active threshold for the current window and
+       freezes that one with the entries before loading the new value.
+     - slice run ``test=settings``
+   * - S4
+     - A pipelined victim search is stale, so two replacements in
+       consecutive cycles can evict the same entry and lose a heavy key.
+     - serious
+     - The specification fixes the search latency at 4 cycles and allows
+       a replacement only when no capture, replacement or window change
+       took place in the 3 cycles before it, so a victim is never handed
+       out twice. The model follows the same rule.
+     - slice run ``test=replace`` (candidates 1 to 4 cycles after a
+       replacement)
+   * - S5
+     - A register access pending across a core reset is lost, then
+       acknowledged falsely or never.
+     - serious
+     - Core accesses are launched only while core_ready is 1. An access
+       under way when the core enters reset is kept and launched again
+       after the core end has re-armed, and only that completion is
+       acknowledged.
+     - cluster run ``test=resets``
+   * - S6
+     - The report port was timed against the core clock only, not against
+       the forwarded clock that its receiver uses.
+     - serious
+     - The report port is also constrained against the propagated clock at
+       the ``clk_core_out`` pin, and that branch is balanced with the report
+       registers.
+     - sign-off timing of the cluster in ``func`` and ``bypass``
