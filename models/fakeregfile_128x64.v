@@ -1,0 +1,38 @@
+// Behavioural model of fakeregfile_128x64
+
+module fakeregfile_128x64 (
+  input  wire        wclk,
+  input  wire        rclk,
+  input  wire        wen_in,
+  input  wire        ren_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [6:0]  raddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:127];
+
+  // Write the masked bits
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read one cycle after the address
+  // A read of the word that is written at the same edge returns unknown data, as
+  // the macro gives no read-during-write guarantee. Both ports share one clock in
+  // this design, so the write port is sampled at the read edge.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= {64{1'bx}};
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule

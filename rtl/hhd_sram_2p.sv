@@ -1,0 +1,34 @@
+// Two-port SRAM wrapper
+
+module hhd_sram_2p (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask
+);
+
+  // Keep the macro idle in test mode, whatever the scan flops hold
+  logic read_enable;
+  logic write_enable;
+
+  assign read_enable = rd_en & ~test_mode;
+  assign write_enable = wr_en & ~test_mode;
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .waddr_in  (wr_addr),
+    .raddr_in  (rd_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  (wr_mask),
+    .rdata_out (rd_data)
+  );
+
+endmodule
