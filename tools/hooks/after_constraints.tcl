@@ -1,0 +1,3 @@
+# Router settings after the constraints
+
+set_effort $::env(LAYOUT_EFFORT)

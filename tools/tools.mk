@@ -1,0 +1,21 @@
+# Tool command lines
+
+# Synthesis
+SYNTH_CMD = gatesyn $(CURDIR)/tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SDC_READ_DIR ?= /opt/signoff
+
+# Layout
+LAYOUT_CMD = laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_LOG = -log
+LAYOUT_EFFORT ?= normal
+FLOW_HOOKS = $(CURDIR)/tools/hooks
+
+# Pictures
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+PICTURE_LOG = -log
+
+# Scripts that only read a layout
+CHECK_CMD = laypnr -threads $(THREADS) -no_splash -exit
+
+export SYNTH_EFFORT SDC_READ_DIR LAYOUT_EFFORT FLOW_HOOKS
