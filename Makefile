@@ -1,0 +1,133 @@
+# Gorgona-HHD build
+
+THREADS ?= 4
+export THREADS
+
+include tools/tools.mk
+include flow/hhd_cluster/cluster.mk
+
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice picture-slice check-floorplan-slice FORCE
+all: place-slice
+
+# ASAP7 kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS = L R SL
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_libs = $(foreach vt,LVT RVT SLVT,\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS = $(call kit_libs,SS)
+FAST_LIBS = $(call kit_libs,FF)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+
+# The kit's weak cells and the flops without a scan twin stay out
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
+
+# Content stamps: a stamp is rewritten only when the hashes of its inputs
+# or its settings change, so a stage reruns on content and not on dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Port slice
+SLICE = hhd_slice
+SLICE_DIR ?= build/$(SLICE)
+SLICE_FLOW = flow/$(SLICE)
+SLICE_RTL_LIST ?= $(firstword $(wildcard rtl/$(SLICE).f) $(SLICE_DIR)/rtl.f)
+SLICE_RTL ?= $(sort $(wildcard rtl/*.sv))
+SLICE_SDC ?= constraints/$(SLICE)_func.sdc
+LAYOUT_SCRIPTS = flow/lib.tcl $(SLICE_FLOW)/setup.tcl $(wildcard tools/hooks/*.tcl)
+
+slice_env = DESIGN=$(SLICE) FLOW_DIR=$(CURDIR)/flow BLOCK_DIR=$(CURDIR)/$(SLICE_FLOW) \
+  SCRIPTS_DIR=$(CURDIR)/scripts RESULTS_DIR=$(CURDIR)/$(SLICE_DIR) \
+  REPORTS_DIR=$(CURDIR)/$(SLICE_DIR)/reports LOGS_DIR=$(CURDIR)/$(SLICE_DIR)/logs
+
+# Write the file list when the RTL has none of its own
+$(SLICE_DIR)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(SLICE_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(SLICE_DIR)/1_synth.stamp: $(SLICE_RTL_LIST) FORCE
+	$(call stamp,$(SLICE_RTL_LIST) $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS))
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp
+	@mkdir -p $(SLICE_DIR)/reports $(SLICE_DIR)/logs
+	cp $(SLICE_SDC) $(SLICE_DIR)/1_synth.sdc
+	/usr/bin/time -f 'synthesis: %e s, %M kB' -o $(SLICE_DIR)/logs/1_synth.time \
+	  env DESIGN=$(SLICE) SYNTH_OUT=$(SLICE_DIR) RTL_LIST=$(SLICE_RTL_LIST) \
+	  SDC_FILE=$(SLICE_SDC) SYNTH_LIBS="$(SLOW_LIBS)" \
+	  $(SYNTH_CMD) > $(SLICE_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/1_synth.log; exit 1; }
+	@cat $(SLICE_DIR)/logs/1_synth.time $(SLICE_DIR)/reports/synth_summary.rpt
+
+synth-slice: $(SLICE_DIR)/1_synth.v
+
+# Floorplan, grid and scan swap
+$(SLICE_DIR)/2_floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
+	$(call stamp,$(SLICE_DIR)/1_synth.v $(SLICE_DIR)/1_synth.sdc $(LAYOUT_SCRIPTS) \
+	  $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/power.tcl scripts/scan_swap.tcl,$(LAYOUT_EFFORT))
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.stamp
+	$(call layout_stage,2_floorplan,floorplan)
+
+floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
+
+# Placement and scan stitching
+$(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(SLICE_DIR)/2_floorplan.odb $(SLICE_DIR)/2_floorplan.sdc $(LAYOUT_SCRIPTS) \
+	  $(SLICE_FLOW)/place.tcl scripts/scan_stitch.tcl,$(LAYOUT_EFFORT))
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
+	$(call layout_stage,3_place,place)
+
+place-slice: $(SLICE_DIR)/3_place.odb
+
+# Clock tree
+$(SLICE_DIR)/4_clock.stamp: $(SLICE_DIR)/3_place.odb FORCE
+	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.sdc $(LAYOUT_SCRIPTS) \
+	  $(SLICE_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
+
+$(SLICE_DIR)/4_clock.odb: $(SLICE_DIR)/4_clock.stamp
+	$(call layout_stage,4_clock,clock)
+
+clock-slice: $(SLICE_DIR)/4_clock.odb
+
+# One layout stage: script, log, time and memory
+define layout_stage
+	@mkdir -p $(SLICE_DIR)/reports $(SLICE_DIR)/logs
+	/usr/bin/time -f '$(1): %e s, %M kB' -o $(SLICE_DIR)/logs/$(1).time \
+	  env $(slice_env) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE_DIR)/logs/$(1).log \
+	  $(SLICE_FLOW)/$(2).tcl > /dev/null 2>&1 || { tail -20 $(SLICE_DIR)/logs/$(1).log; exit 1; }
+	@cat $(SLICE_DIR)/logs/$(1).time
+endef
+
+# Picture for the README
+SLICE_PICTURE ?= doc/images/$(SLICE)_place.png
+
+picture-slice: $(SLICE_DIR)/3_place.odb
+	@mkdir -p $(dir $(SLICE_PICTURE)) $(SLICE_DIR)/logs
+	env $(slice_env) PICTURE_DEF=$(CURDIR)/$(SLICE_DIR)/3_place.def \
+	  PICTURE_PNG=$(abspath $(SLICE_PICTURE)) \
+	  $(PICTURE_CMD) $(PICTURE_LOG) $(SLICE_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
+	@echo "picture: $(SLICE_PICTURE)"
+
+# Floorplan and scan targets on the placed slice
+check-floorplan-slice: $(SLICE_DIR)/3_place.odb
+	env $(slice_env) CHECK_STAGE=floorplan CHECK_DEF=$(CURDIR)/$(SLICE_DIR)/2_floorplan.def \
+	  $(CHECK_CMD) scripts/check_floorplan.tcl
+	env $(slice_env) CHECK_STAGE=place CHECK_DEF=$(CURDIR)/$(SLICE_DIR)/3_place.def \
+	  $(CHECK_CMD) scripts/check_floorplan.tcl
+
+FORCE:

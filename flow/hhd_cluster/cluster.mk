@@ -1,0 +1,1 @@
+# Cluster top build

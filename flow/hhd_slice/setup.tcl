@@ -1,0 +1,54 @@
+# Port slice settings
+
+source $::env(FLOW_DIR)/lib.tcl
+
+# Floorplan
+set core_utilization 0.62
+set core_aspect 1.6
+set core_margin 1.08
+set site asap7sc7p5t
+set scan_flop_growth 0.0729
+
+# Macros
+set sram_master fakeregfile_128x64
+set bank_pattern {*u_bitarray*}
+set sram_gap 1.152
+set sram_halo_x 1.08
+set sram_halo_y 0.54
+set sram_channel 16.2
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layer M4
+set pin_length 0.192
+set pin_width 0.024
+set pin_pitch 0.576
+set pin_group_gap 4.32
+
+# Pin groups from the south end of the east edge
+set pin_groups {
+  {clk rst_n win_tick}
+  {pair_valid pair_src pair_dst}
+  {cfg_sample cfg_capture cfg_report}
+  {stat_sel stat_value}
+  {rep_ready rep_valid rep_last rep_key rep_est}
+  {scan_en test_mode scan_in scan_out}
+}
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# Placement
+set place_density 0.70
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set hold_margin 0.0
+
+# Scan
+set scan_chains 4
+set scan_enable scan_en

@@ -1,0 +1,73 @@
+# Layout flow library
+
+proc flow_log {message} {
+  puts "[clock format [clock seconds] -format %H:%M:%S] $::env(DESIGN): $message"
+}
+
+# Run a router-specific hook if the tool layer has one
+proc flow_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+      flow_log "hook $name"
+      uplevel #0 [list source $hook]
+    }
+  }
+}
+
+# Read technology, cells and macros at the slow corner
+proc read_kit {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Set wire parasitics from the kit's layer figures
+proc set_wire_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Clock nets run on M5 and above, not on the platform's blend of layers
+  set_wire_rc -clock -layer M5
+}
+
+proc read_constraints {sdc} {
+  read_sdc $sdc
+  flow_hook after_constraints
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc read_stage {name} {
+  flow_log "reading $name"
+  read_db $::env(RESULTS_DIR)/$name.odb
+  read_constraints $::env(RESULTS_DIR)/$name.sdc
+  set_wire_parasitics
+}
+
+proc write_stage {name} {
+  flow_log "writing $name"
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+  write_sdc $::env(RESULTS_DIR)/$name.sdc
+}
+
+# Timing, design rules and area of one stage
+proc report_stage {name} {
+  set file $::env(REPORTS_DIR)/$name.rpt
+  flow_log "reports in $file"
+
+  report_worst_slack -max -digits 1 > $file
+  report_tns -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_design_area >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin} -digits 1 > $::env(REPORTS_DIR)/${name}_paths.rpt
+  report_checks -path_delay max -group_path_count 1000 -format end \
+    -slack_max 0 > $::env(REPORTS_DIR)/${name}_ends.rpt
+
+  puts "[exec cat $file]"
+}
