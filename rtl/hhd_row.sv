@@ -1,0 +1,208 @@
+// Sketch row read-modify-write
+
+module hhd_row (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        in_valid,
+  input  logic        in_marker,
+  input  logic        in_window,
+  input  logic [8:0]  in_index,
+  input  logic [15:0] modify_weight,
+  output logic [8:0]  index,
+  output logic [15:0] value
+);
+
+  localparam int WORDS = 128;
+  localparam int GROUP_WORDS = 16;
+  localparam int GROUPS = WORDS / GROUP_WORDS;
+
+  // Pipeline registers
+  logic        read_valid;
+  logic        read_window;
+  logic [8:0]  read_index;
+  logic        read_word_valid;
+  logic        modify_valid;
+  logic        modify_window;
+  logic [8:0]  modify_index;
+  logic [63:0] modify_base;
+  logic        modify_forward;
+  logic        write_valid;
+  logic        write_window;
+  logic [63:0] write_word;
+  logic        written_valid;
+  logic        written_window;
+  logic [6:0]  written_address;
+  logic [63:0] written_word;
+
+  // Word valid flops and the window they belong to
+  logic [WORDS-1:0] word_valid;
+  logic             valid_window;
+
+  // SRAM
+  logic [63:0] stored_data;
+
+  hhd_sram_2p u_sram (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rd_en     (in_valid),
+    .rd_addr   (in_index[8:2]),
+    .rd_data   (stored_data),
+    .wr_en     (write_valid),
+    .wr_addr   (index[8:2]),
+    .wr_data   (write_word),
+    .wr_mask   ({64{1'b1}})
+  );
+
+  // Address stage
+  // The operation that carries the marker ignores the valid flops, which are
+  // cleared only as it leaves this stage.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_window <= 1'b0;
+      read_index <= '0;
+      read_word_valid <= 1'b0;
+    end else begin
+      read_valid <= in_valid;
+      read_window <= in_window;
+      read_index <= in_index;
+      read_word_valid <= in_valid && !in_marker && word_valid[in_index[8:2]];
+    end
+  end
+
+  // Read stage
+  // Forward the writes that land between the read edge and the modify stage
+  logic        hit_write;
+  logic        hit_written;
+  logic        hit_modify;
+  logic [63:0] read_word;
+
+  assign hit_write = write_valid && index[8:2] == read_index[8:2] && write_window == read_window;
+  assign hit_written = written_valid && written_address == read_index[8:2] && written_window == read_window;
+  assign hit_modify = modify_valid && modify_index[8:2] == read_index[8:2] && modify_window == read_window;
+
+  always_comb begin
+    if (hit_write) begin
+      read_word = write_word;
+    end else if (hit_written) begin
+      read_word = written_word;
+    end else if (read_word_valid) begin
+      read_word = stored_data;
+    end else begin
+      read_word = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      modify_valid <= 1'b0;
+      modify_window <= 1'b0;
+      modify_index <= '0;
+      modify_base <= '0;
+      modify_forward <= 1'b0;
+    end else begin
+      modify_valid <= read_valid;
+      modify_window <= read_window;
+      modify_index <= read_index;
+      modify_base <= read_word;
+      modify_forward <= hit_modify;
+    end
+  end
+
+  // Modify stage
+  // Back-to-back flips of one source make this a one-cycle loop through the
+  // write register, so it is kept to a mux, the add and the lane insert.
+  logic [63:0] current_word;
+  logic [15:0] bucket;
+  logic [16:0] sum;
+  logic [15:0] saturated;
+  logic [63:0] updated_word;
+
+  assign current_word = modify_forward ? write_word : modify_base;
+  assign bucket = current_word[16*modify_index[1:0] +: 16];
+  assign sum = {1'b0, bucket} + {1'b0, modify_weight};
+  assign saturated = sum[16] ? 16'hFFFF : sum[15:0];
+
+  always_comb begin
+    updated_word = current_word;
+    updated_word[16*modify_index[1:0] +: 16] = saturated;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_window <= 1'b0;
+      write_word <= '0;
+      index <= '0;
+      value <= '0;
+    end else begin
+      write_valid <= modify_valid;
+      write_window <= modify_window;
+      write_word <= updated_word;
+      index <= modify_index;
+      value <= saturated;
+    end
+  end
+
+  // Keep the last write for the read stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_valid <= 1'b0;
+      written_window <= 1'b0;
+      written_address <= '0;
+      written_word <= '0;
+    end else begin
+      written_valid <= write_valid;
+      written_window <= write_window;
+      written_address <= index[8:2];
+      written_word <= write_word;
+    end
+  end
+
+  // Valid flops
+  // An old-window write still reaches the SRAM but sets no valid flop
+  logic valid_clear;
+  logic valid_set;
+
+  assign valid_clear = in_marker;
+  assign valid_set = write_valid && write_window == valid_window;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_window <= 1'b0;
+    end else begin
+      valid_window <= valid_window ^ in_marker;
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_valid
+    logic group_enable;
+    logic group_clk;
+
+    assign group_enable = !rst_n || valid_clear || (valid_set && index[8:6] == 3'(group));
+
+    hhd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    logic [GROUP_WORDS-1:0] group_valid;
+
+    always_ff @(posedge group_clk) begin
+      for (int word = 0; word < GROUP_WORDS; word++) begin
+        if (!rst_n || valid_clear) begin
+          group_valid[word] <= 1'b0;
+        end else if (valid_set && index[5:2] == 4'(word)) begin
+          group_valid[word] <= 1'b1;
+        end
+      end
+    end
+
+    assign word_valid[group*GROUP_WORDS +: GROUP_WORDS] = group_valid;
+  end
+
+endmodule
