@@ -6,7 +6,8 @@ export THREADS
 include tools/tools.mk
 include flow/hhd_cluster/cluster.mk
 
-.PHONY: all synth-slice floorplan-slice place-slice clock-slice picture-slice check-floorplan-slice FORCE
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice picture-slice check-floorplan-slice \
+  check-floorplan-case FORCE
 all: place-slice
 
 # ASAP7 kit
@@ -129,5 +130,11 @@ check-floorplan-slice: $(SLICE_DIR)/3_place.odb
 	  $(CHECK_CMD) scripts/check_floorplan.tcl
 	env $(slice_env) CHECK_STAGE=place CHECK_DEF=$(CURDIR)/$(SLICE_DIR)/3_place.def \
 	  $(CHECK_CMD) scripts/check_floorplan.tcl
+
+# The check must fail on the bad case kept for it
+check-floorplan-case:
+	env $(slice_env) CHECK_STAGE=place CHECK_DEF=$(CURDIR)/tests/cases/check_floorplan_bad/slice_bad.def \
+	  CHECK_SETTINGS=$(CURDIR)/tests/cases/check_floorplan_bad/settings.tcl \
+	  $(CHECK_CMD) scripts/check_floorplan.tcl; test $$? -eq 1 && echo "check-floorplan-case: failed as it must"
 
 FORCE:
