@@ -1,0 +1,185 @@
+// Report queue
+
+module hhd_report_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_async_n,
+  input  logic        test_mode,
+  input  logic        packet_valid,
+  input  logic        packet_header,
+  input  logic [63:0] packet_data,
+  output logic [31:0] packets_dropped,
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tlast
+);
+
+  localparam logic [8:0] CAPACITY = 9'd256;
+
+  // Pointers carry a wrap bit above the 256 entries
+  logic [8:0] write_pointer;
+  logic [8:0] write_visible;
+  logic [8:0] read_pointer;
+  logic [8:0] read_freed;
+
+  // Decide each packet at its header
+  // The free space counts reads as freed one cycle after they are issued, so a
+  // write never meets a read of the same word.
+  logic [8:0] used;
+  logic [8:0] needed;
+  logic       fits;
+  logic       accepting;
+  logic       store;
+
+  assign used = write_pointer - read_freed;
+  assign needed = {1'b0, packet_data[47:40]} + 9'd1;
+  assign fits = (CAPACITY - used) >= needed;
+  assign store = packet_valid && (packet_header ? fits : accepting);
+
+  // Register the SRAM write port
+  logic        write_enable;
+  logic [7:0]  write_address;
+  logic [63:0] write_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepting <= 1'b0;
+      packets_dropped <= '0;
+      write_pointer <= '0;
+      write_visible <= '0;
+      write_enable <= 1'b0;
+      write_address <= '0;
+      write_word <= '0;
+    end else begin
+      if (packet_valid && packet_header) begin
+        accepting <= fits;
+        if (!fits) begin
+          packets_dropped <= packets_dropped + 32'd1;
+        end
+      end
+      write_enable <= store;
+      write_address <= write_pointer[7:0];
+      write_word <= packet_header ? {packet_data[63:32], packets_dropped} : packet_data;
+      if (store) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+      if (write_enable) begin
+        write_visible <= write_visible + 9'd1;
+      end
+    end
+  end
+
+  // Issue reads while the output buffer has room
+  // Two slots cover the beat in flight, so the issue never waits on m_axis_tready.
+  logic [1:0] occupancy;
+  logic       in_flight;
+  logic       read_issue;
+  logic       read_high;
+
+  assign read_issue = (read_pointer != write_visible) && ({1'b0, occupancy} + {2'b00, in_flight} <= 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_freed <= '0;
+      in_flight <= 1'b0;
+      read_high <= 1'b0;
+    end else begin
+      if (read_issue) begin
+        read_pointer <= read_pointer + 9'd1;
+      end
+      read_freed <= read_pointer;
+      in_flight <= read_issue;
+      read_high <= read_pointer[7];
+    end
+  end
+
+  // Two SRAMs, split on the top address bit
+  logic [63:0] read_data [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    hhd_sram_2p u_sram (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .rd_en     (read_issue && read_pointer[7] == 1'(bank)),
+      .rd_addr   (read_pointer[6:0]),
+      .rd_data   (read_data[bank]),
+      .wr_en     (write_enable && write_address[7] == 1'(bank)),
+      .wr_addr   (write_address[6:0]),
+      .wr_data   (write_word),
+      .wr_mask   ({64{1'b1}})
+    );
+  end
+
+  // Mark the last beat from the header count
+  logic [63:0] returned;
+  logic        expect_header;
+  logic [7:0]  remaining;
+  logic        returned_last;
+
+  assign returned = read_data[read_high];
+  assign returned_last = expect_header ? (returned[47:40] == 8'd0) : (remaining == 8'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_header <= 1'b1;
+      remaining <= '0;
+    end else if (in_flight) begin
+      expect_header <= returned_last;
+      remaining <= expect_header ? returned[47:40] : remaining - 8'd1;
+    end
+  end
+
+  // Output buffer, slot 0 drives the port
+  logic        slot0_valid;
+  logic        slot1_valid;
+  logic [63:0] slot0_data;
+  logic [63:0] slot1_data;
+  logic        slot0_last;
+  logic        slot1_last;
+  logic        pop;
+
+  assign pop = slot0_valid && m_axis_tready;
+  assign occupancy = {1'b0, slot0_valid} + {1'b0, slot1_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot0_valid <= 1'b0;
+      slot1_valid <= 1'b0;
+      slot0_data <= '0;
+      slot1_data <= '0;
+      slot0_last <= 1'b0;
+      slot1_last <= 1'b0;
+    end else begin
+      if (!slot0_valid || pop) begin
+        if (slot1_valid) begin
+          slot0_valid <= 1'b1;
+          slot0_data <= slot1_data;
+          slot0_last <= slot1_last;
+          slot1_valid <= in_flight;
+          if (in_flight) begin
+            slot1_data <= returned;
+            slot1_last <= returned_last;
+          end
+        end else if (in_flight) begin
+          slot0_valid <= 1'b1;
+          slot0_data <= returned;
+          slot0_last <= returned_last;
+        end else begin
+          slot0_valid <= 1'b0;
+        end
+      end else if (in_flight) begin
+        slot1_valid <= 1'b1;
+        slot1_data <= returned;
+        slot1_last <= returned_last;
+      end
+    end
+  end
+
+  // Quiet the stream at once when the core enters reset, since its clock may stop
+  assign m_axis_tvalid = slot0_valid & rst_async_n;
+  assign m_axis_tdata = slot0_data;
+  assign m_axis_tlast = slot0_last;
+
+endmodule
