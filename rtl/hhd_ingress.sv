@@ -50,8 +50,22 @@ module hhd_ingress #(
     .rst_out_n (parser_view_n)
   );
 
-  assign write_rst_n = parser_rst_n & core_view_n;
-  assign read_rst_n = core_rst_n & parser_view_n;
+  // Register each side's reset next to its logic
+  always_ff @(posedge clk_parser) begin
+    if (!parser_rst_n || !core_view_n) begin
+      write_rst_n <= 1'b0;
+    end else begin
+      write_rst_n <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || !parser_view_n) begin
+      read_rst_n <= 1'b0;
+    end else begin
+      read_rst_n <= 1'b1;
+    end
+  end
 
   // Capture at the pins
   logic        in_valid;
@@ -74,12 +88,13 @@ module hhd_ingress #(
 
   // Write pointer and full flag
   logic [4:0] write_pointer;
+  logic [4:0] write_pointer_next;
   logic [4:0] write_gray;
+  logic [4:0] write_gray_sent;
   logic [4:0] read_gray;
   logic [4:0] read_gray_synced;
   logic       full;
   logic       write;
-  logic [4:0] write_pointer_next;
 
   hhd_sync #(
     .WIDTH (5)
@@ -93,33 +108,41 @@ module hhd_ingress #(
   assign write = in_valid & ~full;
   assign write_pointer_next = write_pointer + {4'd0, write};
 
+  // Register the write with its entry select
+  // The entry gates take their enables straight from these registers. The
+  // pointer sent to the core side moves in the cycle the entry is written.
+  // In reset every select is set, so the entries clear on the next edge.
+  logic [DEPTH-1:0] write_select;
+  logic [64:0]      write_word;
+
   always_ff @(posedge clk_parser) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
+      write_gray_sent <= '0;
+      write_select <= '1;
+      write_word <= '0;
     end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray_sent <= write_gray;
+      for (int index = 0; index < DEPTH; index++) begin
+        write_select[index] <= write && write_pointer[3:0] == 4'(index);
+      end
+      write_word <= {parity_bad, in_data[63:0]};
     end
   end
 
   // FIFO entries, one clock gate each
-  // The gates open for every entry in reset, so the entries clear with the rest.
-  logic [64:0] entry_word;
   logic [64:0] entry [DEPTH];
 
-  assign entry_word = write_rst_n ? {parity_bad, in_data[63:0]} : '0;
-
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic        entry_enable;
     logic        entry_clk;
     logic [64:0] word;
 
-    assign entry_enable = !write_rst_n || (write && write_pointer[3:0] == 4'(index));
-
     hhd_clock_gate u_gate (
       .clk         (clk_parser),
-      .enable      (entry_enable),
+      .enable      (write_select[index]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -128,7 +151,7 @@ module hhd_ingress #(
       if (!write_rst_n) begin
         word <= '0;
       end else begin
-        word <= entry_word;
+        word <= write_word;
       end
     end
 
@@ -162,7 +185,7 @@ module hhd_ingress #(
     .WIDTH (5)
   ) u_write_pointer_sync (
     .clk (clk_core),
-    .d   (write_gray),
+    .d   (write_gray_sent),
     .q   (write_gray_synced)
   );
 

@@ -118,22 +118,50 @@ module hhd_merge #(
 
   // Sorted array, largest first
   // An entry ranks ahead by estimate, then by the lower slice number, then by
-  // the lower key, which is the order of {estimate, ~slice, ~key}.
-  report_t             candidate;
-  report_t             array [ENTRIES];
-  logic [ENTRIES-1:0]  array_valid;
-  logic [ENTRIES-1:0]  ahead;
-  logic [ENTRIES-1:0]  ahead_next;
-  logic [5:0]          count;
-  logic [5:0]          sent;
-  logic [15:0]         window_number;
-
-  function automatic logic [49:0] rank(report_t report);
-    return {report.estimate, ~report.slice, ~report.key};
-  endfunction
+  // the lower key. The fields are compared in halves of at most 16 bits in
+  // one cycle and joined in the next, when the array moves.
+  report_t            candidate;
+  report_t            array [ENTRIES];
+  logic [ENTRIES-1:0] array_valid;
+  logic [ENTRIES-1:0] estimate_ahead;
+  logic [ENTRIES-1:0] estimate_equal;
+  logic [ENTRIES-1:0] slice_ahead;
+  logic [ENTRIES-1:0] slice_equal;
+  logic [ENTRIES-1:0] key_high_ahead;
+  logic [ENTRIES-1:0] key_high_equal;
+  logic [ENTRIES-1:0] key_low_ahead;
+  logic [ENTRIES-1:0] ahead;
+  logic [5:0]         count;
+  logic [5:0]         sent;
+  logic [15:0]        window_number;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_compare
-    assign ahead_next[index] = array_valid[index] && rank(array[index]) > rank(candidate);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        estimate_ahead[index] <= 1'b0;
+        estimate_equal[index] <= 1'b0;
+        slice_ahead[index] <= 1'b0;
+        slice_equal[index] <= 1'b0;
+        key_high_ahead[index] <= 1'b0;
+        key_high_equal[index] <= 1'b0;
+        key_low_ahead[index] <= 1'b0;
+      end else if (state == COMPARE) begin
+        estimate_ahead[index] <= array_valid[index] && array[index].estimate > candidate.estimate;
+        estimate_equal[index] <= array_valid[index] && array[index].estimate == candidate.estimate;
+        slice_ahead[index] <= array[index].slice < candidate.slice;
+        slice_equal[index] <= array[index].slice == candidate.slice;
+        key_high_ahead[index] <= array[index].key[31:16] < candidate.key[31:16];
+        key_high_equal[index] <= array[index].key[31:16] == candidate.key[31:16];
+        key_low_ahead[index] <= array[index].key[15:0] < candidate.key[15:0];
+      end
+    end
+
+    assign ahead[index] = estimate_ahead[index]
+                          || (estimate_equal[index]
+                              && (slice_ahead[index]
+                                  || (slice_equal[index]
+                                      && (key_high_ahead[index]
+                                          || (key_high_equal[index] && key_low_ahead[index])))));
   end
 
   // Open the array clock only while it changes
@@ -186,7 +214,6 @@ module hhd_merge #(
       done <= '0;
       last_grant <= 2'(SLICES - 1);
       candidate <= '0;
-      ahead <= '0;
       count <= '0;
       sent <= '0;
       window_number <= '0;
@@ -215,7 +242,6 @@ module hhd_merge #(
           end
         end
         COMPARE: begin
-          ahead <= ahead_next;
           state <= INSERT;
         end
         INSERT: begin

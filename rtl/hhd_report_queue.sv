@@ -47,7 +47,6 @@ module hhd_report_queue (
       accepting <= 1'b0;
       packets_dropped <= '0;
       write_pointer <= '0;
-      write_visible <= '0;
       write_enable <= 1'b0;
       write_address <= '0;
       write_word <= '0;
@@ -64,9 +63,6 @@ module hhd_report_queue (
       if (store) begin
         write_pointer <= write_pointer + 9'd1;
       end
-      if (write_enable) begin
-        write_visible <= write_visible + 9'd1;
-      end
     end
   end
 
@@ -74,22 +70,29 @@ module hhd_report_queue (
   // Two slots cover the beat in flight, so the issue never waits on m_axis_tready.
   logic [1:0] occupancy;
   logic       in_flight;
+  logic       readable;
   logic       read_issue;
   logic       read_high;
+  logic [8:0] read_pointer_next;
+  logic [8:0] write_visible_next;
 
-  assign read_issue = (read_pointer != write_visible) && ({1'b0, occupancy} + {2'b00, in_flight} <= 3'd1);
+  assign read_issue = readable && ({1'b0, occupancy} + {2'b00, in_flight} <= 3'd1);
+  assign read_pointer_next = read_pointer + {8'd0, read_issue};
+  assign write_visible_next = write_visible + {8'd0, write_enable};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
       read_freed <= '0;
+      write_visible <= '0;
+      readable <= 1'b0;
       in_flight <= 1'b0;
       read_high <= 1'b0;
     end else begin
-      if (read_issue) begin
-        read_pointer <= read_pointer + 9'd1;
-      end
+      read_pointer <= read_pointer_next;
       read_freed <= read_pointer;
+      write_visible <= write_visible_next;
+      readable <= read_pointer_next != write_visible_next;
       in_flight <= read_issue;
       read_high <= read_pointer[7];
     end
@@ -119,7 +122,7 @@ module hhd_report_queue (
   logic        returned_last;
 
   assign returned = read_data[read_high];
-  assign returned_last = expect_header ? (returned[47:40] == 8'd0) : (remaining == 8'd1);
+  assign returned_last = in_flight && (expect_header ? (returned[47:40] == 8'd0) : (remaining == 8'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,16 +135,33 @@ module hhd_report_queue (
   end
 
   // Output buffer, slot 0 drives the port
+  // Both outcomes of each slot are formed from registers, so m_axis_tready only
+  // picks between them at the register inputs.
   logic        slot0_valid;
   logic        slot1_valid;
   logic [63:0] slot0_data;
   logic [63:0] slot1_data;
   logic        slot0_last;
   logic        slot1_last;
-  logic        pop;
+  logic        slot0_valid_taken;
+  logic        slot0_valid_held;
+  logic [63:0] slot0_data_taken;
+  logic [63:0] slot0_data_held;
+  logic        slot0_last_taken;
+  logic        slot0_last_held;
+  logic        slot1_valid_taken;
+  logic        slot1_valid_held;
 
-  assign pop = slot0_valid && m_axis_tready;
   assign occupancy = {1'b0, slot0_valid} + {1'b0, slot1_valid};
+
+  assign slot0_valid_taken = slot1_valid || in_flight;
+  assign slot0_data_taken = slot1_valid ? slot1_data : returned;
+  assign slot0_last_taken = slot1_valid ? slot1_last : returned_last;
+  assign slot0_valid_held = slot0_valid || in_flight;
+  assign slot0_data_held = slot0_valid ? slot0_data : returned;
+  assign slot0_last_held = slot0_valid ? slot0_last : returned_last;
+  assign slot1_valid_taken = slot1_valid && in_flight;
+  assign slot1_valid_held = slot1_valid || (slot0_valid && in_flight);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,26 +171,19 @@ module hhd_report_queue (
       slot1_data <= '0;
       slot0_last <= 1'b0;
       slot1_last <= 1'b0;
+    end else if (m_axis_tready) begin
+      slot0_valid <= slot0_valid_taken;
+      slot0_data <= slot0_data_taken;
+      slot0_last <= slot0_last_taken;
+      slot1_valid <= slot1_valid_taken;
+      slot1_data <= returned;
+      slot1_last <= returned_last;
     end else begin
-      if (!slot0_valid || pop) begin
-        if (slot1_valid) begin
-          slot0_valid <= 1'b1;
-          slot0_data <= slot1_data;
-          slot0_last <= slot1_last;
-          slot1_valid <= in_flight;
-          if (in_flight) begin
-            slot1_data <= returned;
-            slot1_last <= returned_last;
-          end
-        end else if (in_flight) begin
-          slot0_valid <= 1'b1;
-          slot0_data <= returned;
-          slot0_last <= returned_last;
-        end else begin
-          slot0_valid <= 1'b0;
-        end
-      end else if (in_flight) begin
-        slot1_valid <= 1'b1;
+      slot0_valid <= slot0_valid_held;
+      slot0_data <= slot0_data_held;
+      slot0_last <= slot0_last_held;
+      slot1_valid <= slot1_valid_held;
+      if (!slot1_valid) begin
         slot1_data <= returned;
         slot1_last <= returned_last;
       end

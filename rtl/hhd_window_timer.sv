@@ -23,22 +23,24 @@ module hhd_window_timer #(
 
   // Count down to the next tick
   // The first count is short by the two branch registers, so the slices see the
-  // first tick exactly one window after they leave reset.
+  // first tick exactly one window after they leave reset. The zero is found one
+  // cycle ahead, so the compare is not behind the 32-bit decrement.
   logic [31:0] remaining;
   logic        tick;
   logic        tick_due;
 
-  assign tick_due = remaining == 32'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= WINDOW_RESET - 32'd3;
+      tick_due <= 1'b0;
       tick <= 1'b0;
     end else if (tick_due) begin
       remaining <= cfg_window - 32'd1;
+      tick_due <= 1'b0;
       tick <= 1'b1;
     end else begin
       remaining <= remaining - 32'd1;
+      tick_due <= remaining == 32'd1;
       tick <= 1'b0;
     end
   end
