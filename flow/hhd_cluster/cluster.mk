@@ -1,1 +1,99 @@
 # Cluster top build
+
+# Keep the Makefile's own default goal
+.DEFAULT_GOAL := all
+
+.PHONY: synth-cluster floorplan-cluster place-cluster check-floorplan-cluster picture-cluster
+
+CLUSTER = hhd_cluster
+CLUSTER_DIR ?= build/$(CLUSTER)
+CLUSTER_FLOW = flow/$(CLUSTER)
+CLUSTER_SDC ?= constraints/$(CLUSTER)_func.sdc
+
+# The spine's own RTL. The slices and the PLL stay black boxes, known to
+# synthesis by their Liberty views only.
+CLUSTER_RTL ?= $(addprefix rtl/,hhd_clock_gate.sv hhd_sram_2p.sv hhd_sync.sv hhd_reset_sync.sv \
+  hhd_clock_mux.sv hhd_clock_root.sv hhd_pll_ctrl.sv hhd_ingress.sv hhd_window_timer.sv \
+  hhd_merge.sv hhd_report_queue.sv hhd_regport.sv hhd_cluster.sv)
+
+# Hard blocks: the slice's abstract and slow view from the slice flow, the PLL's views
+SLICE_LEF ?= build/hhd_slice/hhd_slice.lef
+SLICE_LIB ?= build/hhd_slice/hhd_slice_ss.lib
+PLL_LEF ?= views/hhd_pll.lef
+PLL_LIB ?= views/hhd_pll_ss.lib
+CLUSTER_MACRO_LEFS = $(MACRO_LEFS) $(abspath $(SLICE_LEF) $(PLL_LEF))
+CLUSTER_MACRO_LIBS = $(MACRO_LIBS) $(abspath $(PLL_LIB) $(SLICE_LIB))
+# The reset synchronizers need the kit's only flop with an asynchronous clear
+CLUSTER_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE_CELLS))
+
+CLUSTER_SCRIPTS = flow/lib.tcl $(CLUSTER_FLOW)/setup.tcl $(wildcard tools/hooks/*.tcl)
+
+cluster_env = DESIGN=$(CLUSTER) FLOW_DIR=$(CURDIR)/flow BLOCK_DIR=$(CURDIR)/$(CLUSTER_FLOW) \
+  SCRIPTS_DIR=$(CURDIR)/scripts RESULTS_DIR=$(CURDIR)/$(CLUSTER_DIR) \
+  REPORTS_DIR=$(CURDIR)/$(CLUSTER_DIR)/reports LOGS_DIR=$(CURDIR)/$(CLUSTER_DIR)/logs \
+  MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)" \
+  DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
+
+# One layout stage of the top: script, log, time and memory
+define cluster_stage
+	@mkdir -p $(CLUSTER_DIR)/reports $(CLUSTER_DIR)/logs
+	/usr/bin/time -f '$(1): %e s, %M kB' -o $(CLUSTER_DIR)/logs/$(1).time \
+	  env $(cluster_env) $(LAYOUT_CMD) $(LAYOUT_LOG) $(CLUSTER_DIR)/logs/$(1).log \
+	  $(CLUSTER_FLOW)/$(2).tcl > /dev/null 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/$(1).log; exit 1; }
+	@cat $(CLUSTER_DIR)/logs/$(1).time
+endef
+
+$(CLUSTER_DIR)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(CLUSTER_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis of the spine
+$(CLUSTER_DIR)/1_synth.stamp: $(CLUSTER_DIR)/rtl.f FORCE
+	$(call stamp,$(CLUSTER_DIR)/rtl.f $(CLUSTER_RTL) $(CLUSTER_SDC) $(PLL_LIB) $(SLICE_LIB) tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(CLUSTER_DONT_USE) $(SLOW_LIBS))
+
+$(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/1_synth.stamp
+	@mkdir -p $(CLUSTER_DIR)/reports $(CLUSTER_DIR)/logs
+	cp $(CLUSTER_SDC) $(CLUSTER_DIR)/1_synth.sdc
+	/usr/bin/time -f 'synthesis: %e s, %M kB' -o $(CLUSTER_DIR)/logs/1_synth.time \
+	  env DESIGN=$(CLUSTER) SYNTH_OUT=$(CLUSTER_DIR) RTL_LIST=$(CLUSTER_DIR)/rtl.f \
+	  SDC_FILE=$(CLUSTER_SDC) SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \
+	  MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)" \
+	  $(SYNTH_CMD) > $(CLUSTER_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/1_synth.log; exit 1; }
+	@cat $(CLUSTER_DIR)/logs/1_synth.time $(CLUSTER_DIR)/reports/synth_summary.rpt
+
+synth-cluster: $(CLUSTER_DIR)/1_synth.v
+
+# Floorplan, power grid with VDDA, scan swap
+$(CLUSTER_DIR)/2_floorplan.stamp: $(CLUSTER_DIR)/1_synth.v FORCE
+	$(call stamp,$(CLUSTER_DIR)/1_synth.v $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SCRIPTS) $(SLICE_LEF) $(PLL_LEF) \
+	  $(CLUSTER_FLOW)/floorplan.tcl $(CLUSTER_FLOW)/power.tcl scripts/scan_swap.tcl,$(LAYOUT_EFFORT))
+
+$(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/2_floorplan.stamp
+	$(call cluster_stage,2_floorplan,floorplan)
+
+floorplan-cluster: $(CLUSTER_DIR)/2_floorplan.odb
+
+# Placement and the spine's scan chains
+$(CLUSTER_DIR)/3_place.stamp: $(CLUSTER_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/2_floorplan.sdc $(CLUSTER_SCRIPTS) \
+	  $(CLUSTER_FLOW)/place.tcl scripts/scan_stitch_top.tcl,$(LAYOUT_EFFORT))
+
+$(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/3_place.stamp
+	$(call cluster_stage,3_place,place)
+
+place-cluster: $(CLUSTER_DIR)/3_place.odb
+
+# Floorplan targets on the placed top
+check-floorplan-cluster: $(CLUSTER_DIR)/3_place.odb
+	python3 scripts/check_floorplan_top.py --def $(CLUSTER_DIR)/3_place.def \
+	  --setup $(CLUSTER_FLOW)/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS)
+
+# Picture for the README
+picture-cluster: $(CLUSTER_DIR)/3_place.odb
+	@mkdir -p doc/images $(CLUSTER_DIR)/logs
+	env $(cluster_env) PICTURE_DEF=$(CURDIR)/$(CLUSTER_DIR)/3_place.def \
+	  PICTURE_PNG=$(CURDIR)/doc/images/$(CLUSTER)_place.png \
+	  $(PICTURE_CMD) $(PICTURE_LOG) $(CLUSTER_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/logs/picture.log; exit 1; }
+	@echo "picture: doc/images/$(CLUSTER)_place.png"

@@ -1,0 +1,49 @@
+# Cluster top settings
+
+source $::env(FLOW_DIR)/lib.tcl
+
+# Floorplan
+set site asap7sc7p5t
+set core_margin 1.08
+set pll_halo 8.0
+set column_channel 2.16
+set slice_halo 2.16
+set spine_width 43.2
+set slice_places {
+  u_slice0 {west south MX}
+  u_slice2 {west north R0}
+  u_slice1 {east south R180}
+  u_slice3 {east north MY}
+}
+set sram_halo 1.08
+set corridor_margin 1.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set south_ports {clk_parser rst_parser_n desc*_valid desc*_data* rst_n pll_bypass test_mode scan_en clk_scan scan_in* scan_out*}
+set north_ports {m_axis_* clk_core_out clk_reg rst_reg_n reg_*}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# Power
+set bump_pitch 34.56
+set bump_pad 16.0
+set mesh_pitch 8.64
+set mesh_width 1.6
+set mesh_offset 1.08
+set pll_strap_width 1.16
+
+# Placement
+set place_density 0.60
+
+# Scan: the spine's chains by scan port bit and clock, synchronizer stages left out
+set scan_enable scan_en
+set scan_chains {16 clk_core 17 clk_core 18 clk_parser 19 clk_reg}
+set scan_excluded {*_sync.stage*}
+set scan_band 5.0
