@@ -69,5 +69,28 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 1000 -format end \
     -slack_max 0 > $::env(REPORTS_DIR)/${name}_ends.rpt
 
+  set vt [open $file a]
+  puts $vt [vt_share]
+  close $vt
   puts "[exec cat $file]"
+}
+
+# Share of cells by threshold voltage, from the kit's name suffixes
+proc vt_share {} {
+  array set count {L 0 R 0 SL 0}
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    set suffix [lindex [split [$master getName] _] end]
+    if {[info exists count($suffix)]} {
+      incr count($suffix)
+      incr cells
+    }
+  }
+  return [format "cells %d: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    [expr {100.0 * $count(L) / max(1, $cells)}] [expr {100.0 * $count(R) / max(1, $cells)}] \
+    [expr {100.0 * $count(SL) / max(1, $cells)}]]
 }

@@ -239,7 +239,8 @@ check scan_swap [expr {[llength $plain_flops] == 0}] \
   "[llength $plain_flops] flops are not scan flops, such as [lmap flop [lrange $plain_flops 0 0] {$flop getName}]"
 
 if {$stage eq "place"} {
-  # Follow a net through buffers to the pins and ports that it reaches
+  # Follow a net through buffers and inverters, which repairs may add, to
+  # the pins and ports that it reaches
   proc sinks {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -247,7 +248,7 @@ if {$stage eq "place"} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend found {*}[sinks [$out getNet]]

@@ -13,5 +13,5 @@ foreach layer {M1 M2 M3 M4 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
 }
 lappend options -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false}
 
-save_image -resolution 0.15 {*}$options $::env(PICTURE_PNG)
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

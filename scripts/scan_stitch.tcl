@@ -39,34 +39,44 @@ if {$count < $scan_chains} {
   error "scan stitch: $count scan flops for $scan_chains chains"
 }
 
-# Order the flops along a serpentine of horizontal bands from the north,
-# where the scan ports are
-set band [expr {round(2.16 * $units)}]
-set ordered {}
-foreach flop $flops {
-  lassign $flop inst x y
-  set row [expr {-($y / $band)}]
-  set key [expr {$row % 2 == 0 ? $x : -$x}]
-  lappend ordered [list $row $key $inst]
-}
-set ordered [lsort -integer -index 1 $ordered]
-set ordered [lsort -integer -index 0 $ordered]
-
-# Drive every scan enable from the port
-set enable_net [port_net $block $scan_enable]
-foreach flop $ordered {
-  [[lindex $flop 2] findITerm SE] connect $enable_net
-}
-
-# Cut the order into chains of equal length
-set lengths {}
-set unused {}
+# Give each chain one horizontal band of the flops, counted from the north
+set by_height [lsort -integer -decreasing -index 2 $flops]
+set strip [expr {round(2.16 * $units)}]
+set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set band [lrange $by_height $first $last]
+
+  # Walk the band in an even number of strips, west on the first and east
+  # on the next, so that both ends of the chain lie at the east side where
+  # the scan ports are
+  set top [lindex $band 0 2]
+  set bottom [lindex $band end 2]
+  set strips [expr {max(2, 2 * round(($top - $bottom) / (2.0 * $strip)))}]
+  set height [expr {max(1.0, double($top - $bottom + 1) / $strips)}]
+  set keyed {}
+  foreach flop $band {
+    lassign $flop inst x y
+    set index [expr {min($strips - 1, int(($top - $y) / $height))}]
+    lappend keyed [list $index [expr {$index % 2 == 0 ? -$x : $x}] $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  lappend chains [lmap flop [lsort -integer -index 0 $keyed] {lindex $flop 2}]
+}
+
+# Drive every scan enable from the port
+set enable_net [port_net $block $scan_enable]
+foreach flop $flops {
+  [[lindex $flop 0] findITerm SE] connect $enable_net
+}
+
+# Link each chain from its scan input
+set lengths {}
+set unused {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous [port_net $block "scan_in\[$chain\]"]
-  for {set index $first} {$index <= $last} {incr index} {
-    set inst [lindex $ordered $index 2]
+  foreach inst [lindex $chains $chain] {
     [$inst findITerm SI] connect $previous
     set previous [output_net $block $inst QN]
   }
@@ -85,7 +95,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[llength [$out_net getITerms]] == 0} {
     odb::dbNet_destroy $out_net
   }
-  lappend lengths [expr {$last - $first + 1}]
+  lappend lengths [llength [lindex $chains $chain]]
 }
 
 # Remove the constant drivers that the chains replaced

@@ -43,6 +43,7 @@ set top_routing_layer M6
 
 # Placement
 set place_density 0.70
+set setup_margin 0
 
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
