@@ -12,6 +12,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
+# Read the block constraints again, since their port delays count from the
+# mean arrival of the clock at the registers once the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+set_propagated_clock [all_clocks]
+
 flow_log "repair after the tree"
 estimate_parasitics -placement
 repair_design
