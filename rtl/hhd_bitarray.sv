@@ -52,6 +52,9 @@ module hhd_bitarray (
   logic [8:0]  read_map;
   logic [5:0]  read_bit;
   logic        read_word_valid;
+  logic        read_hit_write;
+  logic        read_hit_written;
+  logic        read_hit_modify;
   logic        modify_valid;
   logic        modify_marker;
   logic        modify_window;
@@ -64,9 +67,6 @@ module hhd_bitarray (
   logic        write_window;
   logic [8:0]  write_map;
   logic [63:0] write_word;
-  logic        written_valid;
-  logic        written_window;
-  logic [8:0]  written_map;
   logic [63:0] written_word;
 
   // Word valid flops and the window they belong to
@@ -97,8 +97,18 @@ module hhd_bitarray (
   end
 
   // Address stage
-  // The operation that carries the marker belongs to the new window, but the
-  // valid flops are cleared only as it leaves this stage, so it ignores them.
+  // The three operations ahead each move one stage on by the read stage, so
+  // the comparisons are made here against their next places. The operation
+  // that carries the marker ignores the valid flops, which are cleared only
+  // as it leaves this stage.
+  logic next_hit_write;
+  logic next_hit_written;
+  logic next_hit_modify;
+
+  assign next_hit_write = modify_valid && modify_map == in_map && modify_window == in_window;
+  assign next_hit_written = write_valid && write_map == in_map && write_window == in_window;
+  assign next_hit_modify = read_valid && read_map == in_map && read_window == in_window;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -107,6 +117,9 @@ module hhd_bitarray (
       read_map <= '0;
       read_bit <= '0;
       read_word_valid <= 1'b0;
+      read_hit_write <= 1'b0;
+      read_hit_written <= 1'b0;
+      read_hit_modify <= 1'b0;
     end else begin
       read_valid <= in_valid;
       read_marker <= in_marker;
@@ -114,6 +127,9 @@ module hhd_bitarray (
       read_map <= in_map;
       read_bit <= in_bit;
       read_word_valid <= in_valid && !in_marker && word_valid[in_map];
+      read_hit_write <= next_hit_write;
+      read_hit_written <= next_hit_written;
+      read_hit_modify <= next_hit_modify;
     end
   end
 
@@ -121,17 +137,11 @@ module hhd_bitarray (
   // The read was sampled at the edge that also took the write of the operation
   // two ahead, and before the write of the next one, so both are forwarded here.
   // The operation just ahead is forwarded in the modify stage.
-  logic        hit_write;
-  logic        hit_written;
-  logic        hit_modify;
   logic [63:0] stored_word;
   logic [63:0] read_word;
 
-  assign hit_write = write_valid && write_map == read_map && write_window == read_window;
-  assign hit_written = written_valid && written_map == read_map && written_window == read_window;
-  assign hit_modify = modify_valid && modify_map == read_map && modify_window == read_window;
   assign stored_word = read_word_valid ? bank_data[read_map[8:7]] : '0;
-  assign read_word = hit_write ? write_word : (hit_written ? written_word : stored_word);
+  assign read_word = read_hit_write ? write_word : (read_hit_written ? written_word : stored_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,18 +159,28 @@ module hhd_bitarray (
       modify_map <= read_map;
       modify_bit <= read_bit;
       modify_base <= read_word;
-      modify_forward <= hit_modify;
+      modify_forward <= read_hit_modify;
     end
   end
 
   // Modify stage
+  // A forwarded word takes its zero count from the write stage, so the 64-bit
+  // forward mux stays out of the count.
   logic [63:0] current_word;
   logic [63:0] updated_word;
+  logic        current_bit;
   logic        new_flip;
+  logic [6:0]  base_zeros;
+  logic [6:0]  forward_zeros;
+  logic [6:0]  current_zeros;
 
   assign current_word = modify_forward ? write_word : modify_base;
   assign updated_word = current_word | (64'd1 << modify_bit);
-  assign new_flip = modify_valid && !current_word[modify_bit];
+  assign current_bit = modify_forward ? write_word[modify_bit] : modify_base[modify_bit];
+  assign new_flip = modify_valid && !current_bit;
+  assign base_zeros = count_ones(~modify_base);
+  assign forward_zeros = zeros - {6'd0, write_flip};
+  assign current_zeros = modify_forward ? forward_zeros : base_zeros;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,7 +197,7 @@ module hhd_bitarray (
       write_window <= modify_window;
       write_map <= modify_map;
       write_word <= updated_word;
-      zeros <= count_ones(~current_word);
+      zeros <= current_zeros;
       marker <= modify_marker;
     end
   end
@@ -185,17 +205,11 @@ module hhd_bitarray (
   assign flip = write_flip;
   assign window = write_window;
 
-  // Keep the last write for the read stage
+  // Keep the last written word for the read stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written_valid <= 1'b0;
-      written_window <= 1'b0;
-      written_map <= '0;
       written_word <= '0;
     end else begin
-      written_valid <= write_valid;
-      written_window <= write_window;
-      written_map <= write_map;
       written_word <= write_word;
     end
   end
@@ -218,8 +232,9 @@ module hhd_bitarray (
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_valid
-    logic group_enable;
-    logic group_clk;
+    logic                   group_enable;
+    logic                   group_clk;
+    logic [GROUP_WORDS-1:0] group_valid;
 
     assign group_enable = !rst_n || valid_clear || (valid_set && write_map[8:4] == 5'(group));
 
@@ -229,8 +244,6 @@ module hhd_bitarray (
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
-
-    logic [GROUP_WORDS-1:0] group_valid;
 
     always_ff @(posedge group_clk) begin
       for (int word = 0; word < GROUP_WORDS; word++) begin

@@ -23,17 +23,18 @@ module hhd_row (
   logic        read_window;
   logic [8:0]  read_index;
   logic        read_word_valid;
+  logic        read_hit_write;
+  logic        read_hit_written;
+  logic        read_hit_modify;
   logic        modify_valid;
   logic        modify_window;
   logic [8:0]  modify_index;
   logic [63:0] modify_base;
+  logic [15:0] modify_bucket;
   logic        modify_forward;
   logic        write_valid;
   logic        write_window;
   logic [63:0] write_word;
-  logic        written_valid;
-  logic        written_window;
-  logic [6:0]  written_address;
   logic [63:0] written_word;
 
   // Word valid flops and the window they belong to
@@ -56,37 +57,51 @@ module hhd_row (
   );
 
   // Address stage
-  // The operation that carries the marker ignores the valid flops, which are
-  // cleared only as it leaves this stage.
+  // The three operations ahead each move one stage on by the read stage, so
+  // the comparisons are made here against their next places. The operation
+  // that carries the marker ignores the valid flops, which are cleared only
+  // as it leaves this stage.
+  logic next_hit_write;
+  logic next_hit_written;
+  logic next_hit_modify;
+
+  assign next_hit_write = modify_valid && modify_index[8:2] == in_index[8:2]
+                          && modify_window == in_window;
+  assign next_hit_written = write_valid && index[8:2] == in_index[8:2]
+                            && write_window == in_window;
+  assign next_hit_modify = read_valid && read_index[8:2] == in_index[8:2]
+                           && read_window == in_window;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_window <= 1'b0;
       read_index <= '0;
       read_word_valid <= 1'b0;
+      read_hit_write <= 1'b0;
+      read_hit_written <= 1'b0;
+      read_hit_modify <= 1'b0;
     end else begin
       read_valid <= in_valid;
       read_window <= in_window;
       read_index <= in_index;
       read_word_valid <= in_valid && !in_marker && word_valid[in_index[8:2]];
+      read_hit_write <= next_hit_write;
+      read_hit_written <= next_hit_written;
+      read_hit_modify <= next_hit_modify;
     end
   end
 
   // Read stage
-  // Forward the writes that land between the read edge and the modify stage
-  logic        hit_write;
-  logic        hit_written;
-  logic        hit_modify;
+  // The read was sampled at the edge that also took the write of the operation
+  // two ahead, and before the write of the next one, so both are forwarded here.
+  // The operation just ahead is forwarded in the modify stage.
   logic [63:0] read_word;
 
-  assign hit_write = write_valid && index[8:2] == read_index[8:2] && write_window == read_window;
-  assign hit_written = written_valid && written_address == read_index[8:2] && written_window == read_window;
-  assign hit_modify = modify_valid && modify_index[8:2] == read_index[8:2] && modify_window == read_window;
-
   always_comb begin
-    if (hit_write) begin
+    if (read_hit_write) begin
       read_word = write_word;
-    end else if (hit_written) begin
+    end else if (read_hit_written) begin
       read_word = written_word;
     end else if (read_word_valid) begin
       read_word = stored_data;
@@ -101,19 +116,22 @@ module hhd_row (
       modify_window <= 1'b0;
       modify_index <= '0;
       modify_base <= '0;
+      modify_bucket <= '0;
       modify_forward <= 1'b0;
     end else begin
       modify_valid <= read_valid;
       modify_window <= read_window;
       modify_index <= read_index;
       modify_base <= read_word;
-      modify_forward <= hit_modify;
+      modify_bucket <= read_word[16*read_index[1:0] +: 16];
+      modify_forward <= read_hit_modify;
     end
   end
 
   // Modify stage
   // Back-to-back flips of one source make this a one-cycle loop through the
-  // write register, so it is kept to a mux, the add and the lane insert.
+  // write register. The bucket of the read word is picked in the read stage, so
+  // the loop holds only the forward mux, the add and the lane insert.
   logic [63:0] current_word;
   logic [15:0] bucket;
   logic [16:0] sum;
@@ -121,7 +139,7 @@ module hhd_row (
   logic [63:0] updated_word;
 
   assign current_word = modify_forward ? write_word : modify_base;
-  assign bucket = current_word[16*modify_index[1:0] +: 16];
+  assign bucket = modify_forward ? write_word[16*modify_index[1:0] +: 16] : modify_bucket;
   assign sum = {1'b0, bucket} + {1'b0, modify_weight};
   assign saturated = sum[16] ? 16'hFFFF : sum[15:0];
 
@@ -146,23 +164,18 @@ module hhd_row (
     end
   end
 
-  // Keep the last write for the read stage
+  // Keep the last written word for the read stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written_valid <= 1'b0;
-      written_window <= 1'b0;
-      written_address <= '0;
       written_word <= '0;
     end else begin
-      written_valid <= write_valid;
-      written_window <= write_window;
-      written_address <= index[8:2];
       written_word <= write_word;
     end
   end
 
   // Valid flops
-  // An old-window write still reaches the SRAM but sets no valid flop
+  // An old-window write still reaches the SRAM but sets no valid flop. The
+  // flops are clocked in groups of 16 words, because each group changes rarely.
   logic valid_clear;
   logic valid_set;
 
@@ -178,8 +191,9 @@ module hhd_row (
   end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_valid
-    logic group_enable;
-    logic group_clk;
+    logic                   group_enable;
+    logic                   group_clk;
+    logic [GROUP_WORDS-1:0] group_valid;
 
     assign group_enable = !rst_n || valid_clear || (valid_set && index[8:6] == 3'(group));
 
@@ -189,8 +203,6 @@ module hhd_row (
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
-
-    logic [GROUP_WORDS-1:0] group_valid;
 
     always_ff @(posedge group_clk) begin
       for (int word = 0; word < GROUP_WORDS; word++) begin
