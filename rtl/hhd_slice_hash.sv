@@ -156,30 +156,22 @@ module hhd_slice_hash #(
     end
   end
 
-  // Split each row hash into two partial sums
+  // Mix the destination and take the byte products of each row hash
   logic [5:0]  bit_hash;
   logic [15:0] sample_hash;
-  logic [16:0] low_sum [ROWS];
-  logic [16:0] high_sum [ROWS];
+  logic [ROWS-1:0][3:0][16:0] product;
 
   assign bit_hash = 6'(mix(stage2_dst ^ stage2_map_mix, BIT_MIX_0, BIT_MIX_1, BIT_MIX_2));
   assign sample_hash = 16'(mix(stage2_dst ^ stage2_key_mix, SAMPLE_MIX_0, SAMPLE_MIX_1, SAMPLE_MIX_2));
 
-  for (genvar row = 0; row < ROWS; row++) begin : g_partial
-    logic [16:0] byte0;
-    logic [16:0] byte1;
-    logic [16:0] byte2;
-    logic [16:0] byte3;
-
-    assign byte0 = {9'd0, stage2_key_mix[7:0]};
-    assign byte1 = {9'd0, stage2_key_mix[15:8]};
-    assign byte2 = {9'd0, stage2_key_mix[23:16]};
-    assign byte3 = {9'd0, stage2_key_mix[31:24]};
-    assign low_sum[row] = ROW_FACTOR[row][0] * byte0 + ROW_FACTOR[row][1] * byte1 + ROW_OFFSET[row];
-    assign high_sum[row] = ROW_FACTOR[row][2] * byte2 + ROW_FACTOR[row][3] * byte3;
+  for (genvar row = 0; row < ROWS; row++) begin : g_product
+    for (genvar byte_number = 0; byte_number < 4; byte_number++) begin : g_byte
+      assign product[row][byte_number] = ROW_FACTOR[row][byte_number]
+                                         * {9'd0, stage2_key_mix[8*byte_number +: 8]};
+    end
   end
 
-  // Stage 3: destination mixes and partial sums
+  // Stage 3: destination mixes and byte products
   logic        stage3_valid;
   logic        stage3_tick;
   logic        stage3_window;
@@ -187,8 +179,7 @@ module hhd_slice_hash #(
   logic [8:0]  stage3_map;
   logic [5:0]  stage3_bit;
   logic [15:0] stage3_sample_hash;
-  logic [16:0] stage3_low_sum [ROWS];
-  logic [16:0] stage3_high_sum [ROWS];
+  logic [ROWS-1:0][3:0][16:0] stage3_product;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,8 +190,7 @@ module hhd_slice_hash #(
       stage3_map <= '0;
       stage3_bit <= '0;
       stage3_sample_hash <= '0;
-      stage3_low_sum <= '{default: '0};
-      stage3_high_sum <= '{default: '0};
+      stage3_product <= '0;
     end else begin
       stage3_valid <= stage2_valid;
       stage3_tick <= stage2_tick;
@@ -209,8 +199,7 @@ module hhd_slice_hash #(
       stage3_map <= stage2_map_mix[8:0];
       stage3_bit <= bit_hash;
       stage3_sample_hash <= sample_hash;
-      stage3_low_sum <= low_sum;
-      stage3_high_sum <= high_sum;
+      stage3_product <= product;
     end
   end
 
@@ -218,7 +207,9 @@ module hhd_slice_hash #(
   logic [ROWS*9-1:0] index_next;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_index
-    assign index_next[9*row +: 9] = 9'((stage3_low_sum[row] + stage3_high_sum[row]) >> 8);
+    assign index_next[9*row +: 9] = 9'((stage3_product[row][0] + stage3_product[row][1]
+                                        + stage3_product[row][2] + stage3_product[row][3]
+                                        + ROW_OFFSET[row]) >> 8);
   end
 
   always_ff @(posedge clk) begin
