@@ -9,6 +9,7 @@ CLUSTER = hhd_cluster
 CLUSTER_DIR ?= build/$(CLUSTER)
 CLUSTER_FLOW = flow/$(CLUSTER)
 CLUSTER_SDC ?= constraints/$(CLUSTER)_func.sdc
+CLUSTER_SDC_PARTS = $(wildcard constraints/$(CLUSTER)_common.sdc)
 
 # The spine's own RTL. The slices and the PLL stay black boxes, known to
 # synthesis by their Liberty views only.
@@ -50,11 +51,12 @@ $(CLUSTER_DIR)/rtl.f: FORCE
 
 # Synthesis of the spine
 $(CLUSTER_DIR)/1_synth.stamp: $(CLUSTER_DIR)/rtl.f FORCE
-	$(call stamp,$(CLUSTER_DIR)/rtl.f $(CLUSTER_RTL) $(CLUSTER_SDC) $(PLL_LIB) $(SLICE_LIB) tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(CLUSTER_DONT_USE) $(SLOW_LIBS))
+	$(call stamp,$(CLUSTER_DIR)/rtl.f $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) $(PLL_LIB) $(SLICE_LIB) tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(CLUSTER_DONT_USE) $(SLOW_LIBS))
 
 $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/1_synth.stamp
 	@mkdir -p $(CLUSTER_DIR)/reports $(CLUSTER_DIR)/logs
 	cp $(CLUSTER_SDC) $(CLUSTER_DIR)/1_synth.sdc
+	$(if $(CLUSTER_SDC_PARTS),cp $(CLUSTER_SDC_PARTS) $(CLUSTER_DIR)/)
 	/usr/bin/time -f 'synthesis: %e s, %M kB' -o $(CLUSTER_DIR)/logs/1_synth.time \
 	  env DESIGN=$(CLUSTER) SYNTH_OUT=$(CLUSTER_DIR) RTL_LIST=$(CLUSTER_DIR)/rtl.f \
 	  SDC_FILE=$(CLUSTER_SDC) SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(CLUSTER_DONT_USE)" \

@@ -5,6 +5,11 @@ source $::env(BLOCK_DIR)/setup.tcl
 read_kit
 read_verilog $::env(RESULTS_DIR)/1_synth.v
 link_design $::env(DESIGN)
+
+# Swap in the scan flops before reading the constraints, whose exceptions
+# name flops and would lose them when a flop is rebuilt
+source $::env(SCRIPTS_DIR)/scan_swap_top.tcl
+
 read_constraints $::env(RESULTS_DIR)/1_synth.sdc
 set_wire_parasitics
 
@@ -186,8 +191,6 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
 
 # Build the power grid
 source $::env(BLOCK_DIR)/power.tcl
-
-source $::env(SCRIPTS_DIR)/scan_swap_top.tcl
 
 report_stage 2_floorplan
 write_stage 2_floorplan

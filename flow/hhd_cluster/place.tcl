@@ -18,6 +18,11 @@ repair_design
 
 flow_log "detailed placement"
 detailed_placement
+
+flow_log "timing repair"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 improve_placement
 check_placement -verbose
 

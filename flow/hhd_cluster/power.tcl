@@ -107,29 +107,54 @@ for {set first 0} {$first + 3 < [llength $vdda_centres]} {incr first} {
 }
 set vdda_bump_y [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]
 
-# Lay the other bumps on a checkerboard from there
+# Lay the other bumps on a checkerboard from there, a quarter mesh pitch aside
+# so that each pad covers two straps of its net, and write as feed points the
+# M9 straps of each bump's net under its pad
+set straps {}
+foreach net_name {VDD VSS VDDA} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
 set pitch [dbu $bump_pitch]
 set pad [dbu $bump_pad]
 set die [$block getDieArea]
-set bumps [open $::env(RESULTS_DIR)/bumps.txt w]
-puts $bumps "# net x_um y_um"
+set points {}
 set column_low [expr {-(($vdda_bump_x - [$die xMin] - $pad / 2) / $pitch)}]
 set row_low [expr {-(($vdda_bump_y - [$die yMin] - $pad / 2) / $pitch)}]
 for {set column $column_low} {$vdda_bump_x + $column * $pitch + $pad / 2 <= [$die xMax]} {incr column} {
   for {set row $row_low} {$vdda_bump_y + $row * $pitch + $pad / 2 <= [$die yMax]} {incr row} {
     if {$column == 0 && $row == 0} {
-      set net VDDA
+      set net_name VDDA
     } elseif {($column + $row) % 2 == 0} {
-      set net VDD
+      set net_name VDD
     } else {
-      set net VSS
+      set net_name VSS
     }
     set x [expr {$vdda_bump_x + $column * $pitch}]
+    if {$net_name ne "VDDA"} {
+      set x [expr {$x + [dbu [expr {$mesh_pitch / 4}]]}]
+    }
     set y [expr {$vdda_bump_y + $row * $pitch}]
-    puts $bumps [format "%s %.3f %.3f" $net [microns $x] [microns $y]]
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap x0 y0 x1 y1
+      set centre [expr {($x0 + $x1) / 2}]
+      if {abs($centre - $x) <= $pad / 2 && $y0 <= $y && $y <= $y1} {
+        dict lappend points $net_name [format {["M9", %.3f, %.3f]} [microns $centre] [microns $y]]
+      }
+    }
   }
 }
-close $bumps
+set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+dict for {net_name net_points} $points {
+  puts $sources "sources.$net_name = \[[join $net_points {, }]\]"
+}
+close $sources
+flow_log "bumps at a $bump_pitch um pitch, feed points in power_sources.toml: [dict map {net_name net_points} $points {llength $net_points}]"
 
 # Make the VDDA port from the straps under its bump
 set vdda_port [odb::dbBTerm_create $vdda VDDA]

@@ -41,6 +41,7 @@ set pll_strap_width 1.16
 
 # Placement
 set place_density 0.60
+set setup_margin 0
 
 # Scan: the spine's chains by scan port bit and clock, synchronizer stages left out
 set scan_enable scan_en
