@@ -46,8 +46,11 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; echo "FAIL: $bench did not build"; exit 1; }
 
 echo "run_unit: running $bench with seed $seed"
+set +e
 "$work/obj/$bench" +verilator+rand+reset+2 +verilator+seed+"$seed" | tee "$work/run.log"
-if ! grep -q "^PASS" "$work/run.log"; then
-  echo "FAIL: $bench"
+status=${PIPESTATUS[0]}
+set -e
+if [ "$status" -ne 0 ] || ! grep -q "^PASS" "$work/run.log"; then
+  echo "FAIL: $bench (exit $status)"
   exit 1
 fi
