@@ -1,3 +1,3 @@
-# Failing paths by register
+# Near-critical paths by register
 
-report_failing_paths -format tsv -max_count 200 -file $::env(REPORTS_DIR)/3_place_failing.tsv
+report_failing_paths -format tsv -slack_max 50 -max_count 200 -file $::env(REPORTS_DIR)/3_place_failing.tsv
