@@ -30,7 +30,8 @@ module hhd_slice #(
 
   // Pin registers
   // The reset is registered like every other input. scan_en and test_mode are
-  // not: both must act on every flop and SRAM in the cycle they change.
+  // not registered, because each must act on every flop and SRAM in the cycle
+  // it changes.
   logic        reset_n;
   logic [15:0] capture_threshold;
   logic [15:0] report_threshold;
