@@ -164,7 +164,9 @@ module hhd_regport #(
   // Complete after the toggles agree and core_ready has held for the settle cycles
   // The read data is captured in the first agreeing cycle. A core reset that
   // could have disturbed it shows on the synchronized armed bit within the
-  // settle cycles, and the access is then launched again.
+  // settle cycles, and the access is then launched again. rst_n is also taken
+  // from its own clk_reg synchronizer, which asserts at once, so an access is
+  // never acknowledged after the pin has reset the core.
   logic [31:0] core_rdata;
 
   always_ff @(posedge clk_reg) begin
@@ -186,7 +188,7 @@ module hhd_regport #(
           end
         end
         WAIT: begin
-          if (!ready_raw) begin
+          if (!ready_raw || !pll_ctrl_rst_n) begin
             reg_state <= RELAUNCH;
           end else if (agree) begin
             if (settle == 2'd0) begin
@@ -317,7 +319,7 @@ module hhd_regport #(
 
   logic stat_access;
 
-  assign stat_access = access_addr[9:7] == 3'b100 && access_addr[4] == 1'b0 && access_addr[1:0] == 2'd0;
+  assign stat_access = access_addr[9:7] == 3'b100 && access_addr[1:0] == 2'd0;
 
   // The core end re-arms from the synchronized request toggle in reset, so an
   // access that the clk_reg end launched before the reset is not served twice.

@@ -53,7 +53,7 @@ echo "run_spine_unit: building $bench from $rtl"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --x-assign unique --x-initial unique \
   --top-module "$bench" -Mdir "$work/obj" -o "$bench" \
-  "$root/tests/units/$bench.sv" "${sources[@]}" "$root/models/fakeregfile_128x64.v" "$work/cells.v" \
+  "$root/tests/units/$bench.sv" "${sources[@]}" "$root/models/fakeregfile_128x64.v" "$root/models/hhd_pll.sv" "$work/cells.v" \
   > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; echo "FAIL: $bench did not build"; exit 1; }
 
 echo "run_spine_unit: running $bench with seed $seed"
