@@ -6,9 +6,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Hide the rails, lower metals and tracks to leave cells, macros, pins and straps
+# Hide the grid, metals and tracks to leave cells, macros and pins
 set options {}
-foreach layer {M1 M2 M3 M4 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false}
