@@ -5,8 +5,6 @@ source $::env(BLOCK_DIR)/setup.tcl
 read_kit
 read_verilog $::env(RESULTS_DIR)/1_synth.v
 link_design $::env(DESIGN)
-read_constraints $::env(RESULTS_DIR)/1_synth.sdc
-set_wire_parasitics
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -176,6 +174,11 @@ flow_log [format "%d pins on the east edge up to y = %.3f um" $pin_count $y]
 source $::env(BLOCK_DIR)/power.tcl
 
 source $::env(SCRIPTS_DIR)/scan_swap.tcl
+
+# Read the constraints only after the swap, which rebuilds every flop and
+# would drop the exceptions that name one
+read_constraints $::env(RESULTS_DIR)/1_synth.sdc
+set_wire_parasitics
 
 report_stage 2_floorplan
 write_stage 2_floorplan
