@@ -45,7 +45,8 @@ SLICE = hhd_slice
 SLICE_DIR ?= build/$(SLICE)
 SLICE_FLOW = flow/$(SLICE)
 SLICE_RTL_LIST ?= $(firstword $(wildcard rtl/$(SLICE).f) $(SLICE_DIR)/rtl.f)
-SLICE_RTL ?= $(sort $(wildcard rtl/*.sv))
+SLICE_RTL ?= $(addprefix rtl/,hhd_slice.sv hhd_slice_hash.sv hhd_bitarray.sv hhd_weight.sv hhd_row.sv \
+  hhd_candidates.sv hhd_recovery.sv hhd_slice_stats.sv hhd_sram_2p.sv hhd_clock_gate.sv)
 SLICE_SDC ?= constraints/$(SLICE)_func.sdc
 LAYOUT_SCRIPTS = flow/lib.tcl $(SLICE_FLOW)/setup.tcl $(wildcard tools/hooks/*.tcl)
 
