@@ -6,3 +6,8 @@ slice-p4,2026-12-25,5ab5489,hhd_slice,place,0.0209,0.0000,-0.0079,,,11856,53249,
 slice-c1,2026-12-25,5ab5489,hhd_slice,clock,-0.1212,-5.1535,0.0022,,,12193,55302,first clock tree; port delays still count from the ideal clock
 slice-c2,2026-12-25,f0f2800,hhd_slice,clock,0.0123,0.0000,0.0065,,,12089,54386,constraints read again after the tree; setup and hold at SS only
 slice-p5,2026-12-25,ec9033a,hhd_slice,place,0.0211,0.0000,-0.0066,,,11914,53613,placement of the current RTL; ideal clocks; 50497 cells and 13768 flops from synthesis
+cluster-p1,2026-12-25,e2875c8,hhd_cluster,place,-0.2847,-86.3577,0.0222,,,,,first top placement on the func constraints; slice outline from the slice placement; slices without timing arcs (spine only); FIFO and handshake exceptions lost in the scan swap
+cluster-p2,2026-12-25,e2875c8,hhd_cluster,place,-0.0111,-0.0845,0.0234,,,6131,32452,scan swap before the constraints as in 4c4d4da but without its setup repair; spine only
+cluster-p3,2026-12-25,4c4d4da,hhd_cluster,place,0.0565,0.0000,0.0233,0,,6146,32504,setup repair after detailed placement; spine only; overflow from a trial global route
+cluster-p4,2026-12-25,4c4d4da,hhd_cluster,place,0.0349,0.0000,0.0241,,,6286,33484,as cluster-p3 with a slice timing model written from the slice clock-tree database (estimate)
+cluster-g2,2026-12-25,4c4d4da,hhd_cluster,place,0.0554,0.0000,0.0211,0,,6160,32652,spine 32.4 um wide instead of 43.2; trial global route tightest at 92% against 85%; kept 43.2
