@@ -45,7 +45,9 @@ Clocks and resets
 
 The three clocks at the pins are asynchronous to each other and to the PLL
 output. ``clk_core_out`` is the core clock as it reaches the report port
-registers, sent out at the north edge for the report receiver.
+registers, sent out at the north edge for the report receiver. It is driven
+by a clock cell of its own (``u_clk_core_out``), so that layout can balance
+it with those registers.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +499,8 @@ Descriptors
 
 Stream ``i`` feeds slice ``i``. A descriptor is taken in each ``clk_parser``
 cycle in which ``desc<i>_valid`` is 1. A descriptor whose 65 bits have odd
-parity is dropped and counted in ``PARITY_ERRORS[i]``. The ingress FIFO of
+parity is dropped and counted in ``PARITY_ERRORS[i]``. It is dropped where it
+leaves the FIFO, so it takes a place there like any other. The ingress FIFO of
 16 entries crosses to ``clk_core``, and the slice receives one pair per core
 cycle while the FIFO holds any. A descriptor that arrives while the FIFO is
 full is dropped and counted in ``OVERFLOWS[i]``; this cannot happen in
@@ -512,7 +515,11 @@ Window timer
 The timer raises the window tick every ``CFG_WINDOW`` core cycles. The tick
 reaches the four slices' ``win_tick`` in the same cycle, 2 cycles after the
 timer raises it, together with the settings for the new window. The first
-window starts when the core reset ends.
+window starts when the core reset ends, and the first tick reaches the
+slices 4,096 core cycles after the first cycle in which their ``rst_n`` is 1.
+Each later tick follows by the ``CFG_WINDOW`` value stored 3 cycles before
+the previous tick reached the slices, and a setting stored within those 3
+cycles takes effect one window later.
 
 Reports
 ~~~~~~~
@@ -554,7 +561,8 @@ slice number, then by key, both from the smallest.
      - slice number
 
 ``m_axis_tlast`` is 1 on the last beat of a packet (the header, when the
-count is 0). The queue holds 256 beats. A packet that does not fit in the
+count is 0). The queue holds 256 beats, besides up to two beats already moved
+to the output registers. A packet that does not fit in the
 free space when it is written is dropped whole and counted; the packets
 before and after it are unaffected. The stream follows AXI4-Stream: once
 ``m_axis_tvalid`` is 1 the beat holds until ``m_axis_tready`` is 1.
@@ -568,7 +576,8 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until
 lower ``reg_req``, and ``reg_ack`` falls in the next cycle. Addresses are byte
 addresses of 32-bit registers. A read of an unmapped address returns 0, a
 write to it or to a read-only register is ignored, and both are
-acknowledged.
+acknowledged. Addresses ``0x0100`` to ``0x03FF`` belong to the core end,
+mapped or not, so an access to any of them waits for core_ready.
 
 .. list-table:: ``clk_reg`` registers, answered within 3 cycles in every state of the core
    :header-rows: 1
@@ -689,11 +698,18 @@ handshake is armed. It is kept on ``clk_reg`` and is not cleared by
 - If the core domain enters reset while an access is under way, the access
   is kept and launched again once core_ready is 1, and only that second
   completion is acknowledged. A write therefore lands in the registers as
-  they stand after the reset.
+  they stand after the reset. In functional mode ``rst_n`` also sets
+  ``PLL_CONTROL``, and core_ready stays 0 until you clear it, which you
+  cannot do while a core access waits. There the kept access does not
+  complete: end it with ``rst_reg_n``, clear ``PLL_CONTROL`` and request it
+  again.
 - ``rst_reg_n`` alone ends the access under way at the ``clk_reg`` end
   without an acknowledge. The core end re-arms from the synchronized
-  request toggle, so no access is repeated or invented. A request in the
-  first cycle after ``rst_reg_n`` ends is served normally.
+  request toggle, so no access is repeated or invented. An access launched
+  before the reset may still be performed once at the core end. A request
+  in the first cycle after ``rst_reg_n`` ends is served normally.
+- With ``rst_n`` and ``rst_reg_n`` asserted together, the access under way
+  ends at both ends and is not performed after the resets.
 - ``clk_reg`` registers are answered in every state of the core.
 
 Resets of one domain
@@ -744,4 +760,5 @@ asserted. To enter or leave a mode: assert ``rst_n``, ``rst_parser_n`` and
 ``rst_reg_n``; wait 8 cycles of the slowest running clock; change the mode
 pins; wait 8 more cycles of the slowest clock of the new mode; release
 ``rst_reg_n`` and ``rst_parser_n``, then ``rst_n``. In scan, each domain's reset
-follows its pin, not the PLL lock.
+follows its pin, not the PLL lock, and each side of an ingress FIFO follows
+the pin of its own domain.
