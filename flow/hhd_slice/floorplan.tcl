@@ -48,11 +48,15 @@ if {$core_aspect * $core_width < $least_height} {
   set core_width [expr {$least_height / $core_aspect}]
 }
 
-set site_master [[lindex [[ord::get_db] getLibs] 0] findSite $site]
+# Snap the core to whole sites and rows
+set site_master NULL
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_master [$lib findSite $site]
   }
+}
+if {$site_master eq "NULL"} {
+  error "no site $site in the cell libraries"
 }
 set site_width [expr {[$site_master getWidth] / double($units)}]
 set row_height [expr {[$site_master getHeight] / double($units)}]
@@ -99,7 +103,7 @@ foreach column {east west} {
 set west_x $core_margin
 set east_x [expr {$west_x + $sram_width + $sram_channel}]
 set stack_y [expr {$core_margin + ($core_height - $stack_height) / 2}]
-set stack_y [expr {floor($stack_y / 0.048) * 0.048}]
+set stack_y [expr {floor($stack_y / $m4_pitch) * $m4_pitch}]
 
 # Mirror about the vertical axis so that the pins face east
 foreach inst [concat $banks $rows] place $slots {
@@ -118,7 +122,7 @@ foreach inst [concat $banks $rows] place $slots {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
 
-# Place pins by group along the east edge
+# Place pins by group along the east edge, on M4 tracks
 set pins {}
 set gaps 0
 foreach group $pin_groups {
@@ -155,11 +159,11 @@ set pitch $pin_pitch
 set gap $pin_group_gap
 if {($pin_count - 1) * $pitch + ($gaps - 1) * $gap > $span} {
   set scale [expr {$span / (($pin_count - 1) * $pitch + ($gaps - 1) * $gap)}]
-  set pitch [expr {floor($pitch * $scale / 0.048) * 0.048}]
-  set gap [expr {floor($gap * $scale / 0.048) * 0.048}]
+  set pitch [expr {floor($pitch * $scale / $m4_pitch) * $m4_pitch}]
+  set gap [expr {floor($gap * $scale / $m4_pitch) * $m4_pitch}]
   flow_log "pin pitch reduced to $pitch um"
 }
-set y [expr {2 * $core_margin + 0.012}]
+set y [expr {2 * $core_margin + $m4_offset}]
 foreach pin [lrange $pins 0 end-1] {
   if {$pin eq ""} {
     set y [expr {$y + $gap - $pitch}]

@@ -9,6 +9,10 @@ set core_margin 1.08
 set site asap7sc7p5t
 set scan_flop_growth 0.0729
 
+# Macros and pins stand on the M4 tracks
+set m4_pitch 0.048
+set m4_offset 0.012
+
 # Macros
 set sram_master fakeregfile_128x64
 set bank_pattern {*u_bitarray*}
