@@ -95,13 +95,16 @@ def read_lefs(paths, dbu):
                 raise CheckError(f"{path}: macro {name} has no SIZE")
             block = re.search(r"CLASS\s+BLOCK", body) is not None
             pins = {}
+            directions = {}
             for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", body, re.S | re.M):
                 use = re.search(r"USE\s+(\w+)", pin.group(2))
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                directions[pin.group(1)] = direction.group(1) if direction else "INOUT"
                 rects = [tuple(round(float(v) * dbu) for v in r.groups())
                          for r in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
                 pins[pin.group(1)] = (use.group(1) if use else "SIGNAL", rects)
             masters[name] = {"width": round(float(size.group(1)) * dbu), "height": round(float(size.group(2)) * dbu),
-                             "block": block, "pins": pins}
+                             "block": block, "pins": pins, "directions": directions}
     return masters
 
 
@@ -138,8 +141,11 @@ def read_def(path):
     design["special"] = parse_nets(section(text, "SPECIALNETS"), special=True)
     design["nets"] = parse_nets(section(text, "NETS"), special=False)
     design["pins"] = {}
+    design["ports_in"] = set()
     for pin in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.S | re.M):
         design["pins"][pin.group(1)] = pin.group(2)
+        if "DIRECTION INPUT" in pin.group(3):
+            design["ports_in"].add(pin.group(1))
     return design
 
 
@@ -177,6 +183,107 @@ def parse_nets(body, special):
                 net["segments"].append((layer, box))
         nets[name] = net
     return nets
+
+
+# Follow each spine chain from its scan input to its scan output
+def check_chains(design, masters, setup, result):
+    chain_setting = re.search(r"^set scan_chains \{([^}]*)\}", setup, re.M)
+    if not chain_setting:
+        raise CheckError("the top's settings name no scan_chains")
+    chains = dict(re.findall(r"(\d+)\s+(\S+)", chain_setting.group(1)))
+    comps = design["components"]
+    pin_net = {}
+    net_pins = {}
+    for name, net in design["nets"].items():
+        net_pins[name] = net["pins"]
+        for inst, pin in net["pins"]:
+            pin_net[(inst, pin)] = name
+
+    def master_of(inst):
+        return comps[inst]["master"] if inst in comps else ""
+
+    def is_output(inst, pin):
+        if inst == "PIN":
+            return pin in design["ports_in"]
+        master = masters.get(master_of(inst))
+        return master is not None and master["directions"].get(pin) == "OUTPUT"
+
+    def repeater(inst):
+        return re.match(r"(BUF|INV|HB)", master_of(inst)) is not None
+
+    def sinks(net):
+        found = []
+        for inst, pin in net_pins.get(net, []):
+            if is_output(inst, pin):
+                continue
+            if repeater(inst):
+                output = [p for p, d in masters[master_of(inst)]["directions"].items() if d == "OUTPUT"][0]
+                found += sinks(pin_net.get((inst, output)))
+            else:
+                found.append((inst, pin))
+        return found
+
+    def root(net):
+        for _ in range(64):
+            drivers = [(inst, pin) for inst, pin in net_pins.get(net, []) if is_output(inst, pin)]
+            if len(drivers) != 1:
+                return f"{len(drivers)} drivers"
+            inst, pin = drivers[0]
+            if inst == "PIN":
+                return "port " + pin
+            name = master_of(inst)
+            if repeater(inst):
+                net = pin_net.get((inst, "A"))
+            elif name.startswith("ICG"):
+                net = pin_net.get((inst, "CLK"))
+            else:
+                return inst
+        return "a loop"
+
+    flops = {name for name, comp in comps.items() if comp["master"].startswith("SDFH")}
+    on_chain = {}
+    domains = {}
+    for bit, clock in chains.items():
+        net = pin_net.get(("PIN", f"scan_in[{bit}]"))
+        members = []
+        problem = ""
+        while net is not None:
+            ends = sinks(net)
+            if ("PIN", f"scan_out[{bit}]") in ends:
+                break
+            nexts = [(inst, pin) for inst, pin in ends if (pin == "SI" and inst in flops) or (pin == "D" and master_of(inst).startswith("DLL"))]
+            if len(nexts) != 1:
+                problem = f"{len(nexts)} chain inputs after {members[-1] if members else 'the scan input'}"
+                break
+            inst = nexts[0][0]
+            if inst in on_chain:
+                problem = f"{inst} already on chain {on_chain[inst]}"
+                break
+            on_chain[inst] = bit
+            members.append(inst)
+            net = pin_net.get((inst, "QN" if inst in flops else "Q"))
+        if net is None and not problem:
+            problem = "an open link"
+        roots = []
+        for inst in members:
+            if inst in flops:
+                clock_root = root(pin_net.get((inst, "CLK")))
+                if not roots or roots[-1] != clock_root:
+                    roots.append(clock_root)
+        latches = sum(1 for inst in members if inst not in flops)
+        domains[bit] = roots
+        result(f"scan chain {bit}", not problem and len(roots) == latches + 1,
+               f"{len(members) - latches} flops, {latches} lockup latches, clock roots {roots[:3]}{' ' + problem if problem else ''}")
+    off_chain = sorted(flops - set(on_chain))
+    result("scan flops on chains", not off_chain, f"{len(off_chain)} of {len(flops)} scan flops on no chain {off_chain[:3]}")
+    by_clock = {}
+    for bit, clock in chains.items():
+        by_clock.setdefault(clock, set()).update(domains.get(bit, []))
+    shared = [clock for clock, roots in by_clock.items() if len(roots) != 1]
+    distinct = len({frozenset(roots) for roots in by_clock.values()}) == len(by_clock)
+    result("scan domains", not shared and distinct, f"clock roots by chain clock {dict((c, sorted(r)) for c, r in by_clock.items())}")
+    enables = [inst for inst in flops if root(pin_net.get((inst, "SE"))) != "port scan_en"]
+    result("scan enables", not enables, f"{len(enables)} scan flops whose SE does not come from scan_en {enables[:3]}")
 
 
 def main():
@@ -342,6 +449,9 @@ def main():
     mesh = {layer: sum(1 for net in ("VDD", "VSS") for seg_layer, _ in special.get(net, {"segments": []})["segments"] if seg_layer == layer)
             for layer in POWER_LAYERS}
     result("power mesh", all(mesh.values()), f"VDD and VSS straps {mesh}")
+
+    # Spine scan chains
+    check_chains(design, masters, setup, result)
 
     # Utilization of the rows and of the core
     cell_area = 0

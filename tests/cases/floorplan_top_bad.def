@@ -1,5 +1,6 @@
 # Floorplan check case: u_slice3 in R0, M5 open over the PLL halo east of the PLL,
-# and the PLL VDDA pin joined to VDD. The check must fail on each of the three.
+# the PLL VDDA pin joined to VDD, and no nets, so no scan chain. The check must
+# fail on each of these.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
