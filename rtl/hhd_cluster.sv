@@ -66,7 +66,12 @@ module hhd_cluster (
   logic                   clk_core;
   logic                   clk_parser_root;
   logic                   clk_reg_root;
+  // The core reset is used both ways on purpose: the reset pipeline takes it
+  // synchronously, and the report port's synchronizer asynchronously, so that
+  // m_axis_tvalid drops while the core clock is stopped.
+  /* verilator lint_off SYNCASYNCNET */
   logic                   core_rst_async_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [CORE_RESETS-1:0] core_rst_n;
   logic                   parser_rst_n;
   logic                   reg_rst_n;

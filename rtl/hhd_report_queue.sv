@@ -136,7 +136,9 @@ module hhd_report_queue (
 
   // Output buffer, slot 0 drives the port
   // Both outcomes of each slot are formed from registers, so m_axis_tready only
-  // picks between them at the register inputs.
+  // picks between them at the register inputs. Slot 1 takes a returned beat
+  // whenever it is empty, and a full slot 1 never meets a returned beat, so its
+  // data does not depend on m_axis_tready at all.
   logic        slot0_valid;
   logic        slot1_valid;
   logic [63:0] slot0_data;
@@ -171,18 +173,18 @@ module hhd_report_queue (
       slot1_data <= '0;
       slot0_last <= 1'b0;
       slot1_last <= 1'b0;
-    end else if (m_axis_tready) begin
-      slot0_valid <= slot0_valid_taken;
-      slot0_data <= slot0_data_taken;
-      slot0_last <= slot0_last_taken;
-      slot1_valid <= slot1_valid_taken;
-      slot1_data <= returned;
-      slot1_last <= returned_last;
     end else begin
-      slot0_valid <= slot0_valid_held;
-      slot0_data <= slot0_data_held;
-      slot0_last <= slot0_last_held;
-      slot1_valid <= slot1_valid_held;
+      if (m_axis_tready) begin
+        slot0_valid <= slot0_valid_taken;
+        slot0_data <= slot0_data_taken;
+        slot0_last <= slot0_last_taken;
+        slot1_valid <= slot1_valid_taken;
+      end else begin
+        slot0_valid <= slot0_valid_held;
+        slot0_data <= slot0_data_held;
+        slot0_last <= slot0_last_held;
+        slot1_valid <= slot1_valid_held;
+      end
       if (!slot1_valid) begin
         slot1_data <= returned;
         slot1_last <= returned_last;
@@ -191,7 +193,18 @@ module hhd_report_queue (
   end
 
   // Quiet the stream at once when the core enters reset, since its clock may stop
-  assign m_axis_tvalid = slot0_valid & rst_async_n;
+  // A synchronizer of its own beside the port re-times the release, so the
+  // gate is fed from a local register and not from the clock root.
+  logic quiet_n;
+
+  hhd_reset_sync u_valid_reset_sync (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rst_in_n  (rst_async_n),
+    .rst_out_n (quiet_n)
+  );
+
+  assign m_axis_tvalid = slot0_valid & quiet_n;
   assign m_axis_tdata = slot0_data;
   assign m_axis_tlast = slot0_last;
 
