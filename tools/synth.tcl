@@ -17,8 +17,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 
 # Bar flops without a scan twin, and the scan flops, which only the swap
-# after the floorplan brings in
-set_dont_use [concat $::env(DONT_USE_CELLS) {DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*}]
+# after the floorplan brings in. The asynchronous-reset flop stays free
+# unless the block's list bars it, because reset synchronizers need it.
+set_dont_use [concat $::env(DONT_USE_CELLS) {DFFHQx4* DFFLQ* DHLx* DLLx* SDF*}]
 
 # Keep every register for the RTL comparison
 set_register_policy keep
