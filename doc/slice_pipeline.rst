@@ -147,8 +147,10 @@ candidate table, which loads its own copies. The registers of the three
 loaded in reset. The first window after reset has no marker, so it uses the
 values that the spine drives while the slice is in reset.
 
-``rst_n`` is registered at the pin like the other inputs, so the slice
-enters and leaves reset one cycle after the pin. ``scan_en`` and
+``rst_n`` is registered at the pin like the other inputs, and the slice
+enters and leaves reset one cycle after the pin. The pin registers of the
+pair take the reset straight from the pin, so a pair in the first cycle
+after reset is taken. ``scan_en`` and
 ``test_mode`` are not registered, because each must act on every flop or
 SRAM in the cycle it changes. ``test_mode`` holds the read and write enables
 of every SRAM at 0. ``scan_in`` is unread and ``scan_out`` is 0 until the

@@ -29,9 +29,10 @@ module hhd_slice #(
 );
 
   // Pin registers
-  // The reset is registered like every other input. scan_en and test_mode are
-  // not registered, because each must act on every flop and SRAM in the cycle
-  // it changes.
+  // The reset is registered like every other input and reaches the slice one
+  // cycle after the pin, except for the pair's pin registers. scan_en and
+  // test_mode are not registered, because each must act on every flop and
+  // SRAM in the cycle it changes.
   logic        reset_n;
   logic [15:0] capture_threshold;
   logic [15:0] report_threshold;
@@ -65,6 +66,7 @@ module hhd_slice #(
     .ROWS (ROWS)
   ) u_hash (
     .clk          (clk),
+    .pin_rst_n    (rst_n),
     .rst_n        (reset_n),
     .pair_valid   (pair_valid),
     .pair_src     (pair_src),

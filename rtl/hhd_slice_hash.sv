@@ -4,6 +4,7 @@ module hhd_slice_hash #(
   parameter int ROWS = 6
 ) (
   input  logic              clk,
+  input  logic              pin_rst_n,
   input  logic              rst_n,
   input  logic              pair_valid,
   input  logic [31:0]       pair_src,
@@ -88,6 +89,8 @@ module hhd_slice_hash #(
   endfunction
 
   // Stage 1: pin registers
+  // These take the reset from the pin, the rest of the slice one cycle later,
+  // so a pair in the first cycle after reset is not lost.
   logic        stage1_valid;
   logic        stage1_tick;
   logic        stage1_window;
@@ -96,7 +99,7 @@ module hhd_slice_hash #(
   logic [15:0] stage1_sample_limit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       stage1_valid <= 1'b0;
       stage1_tick <= 1'b0;
       stage1_window <= 1'b0;

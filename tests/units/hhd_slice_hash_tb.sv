@@ -9,6 +9,7 @@ module hhd_slice_hash_tb;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              unit_rst_n = 1'b0;
   logic              pair_valid = 1'b0;
   logic [31:0]       pair_src = '0;
   logic [31:0]       pair_dst = '0;
@@ -27,7 +28,8 @@ module hhd_slice_hash_tb;
     .ROWS (ROWS)
   ) dut (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .pin_rst_n    (rst_n),
+    .rst_n        (unit_rst_n),
     .pair_valid   (pair_valid),
     .pair_src     (pair_src),
     .pair_dst     (pair_dst),
@@ -44,6 +46,11 @@ module hhd_slice_hash_tb;
   );
 
   always #0.5 clk = ~clk;
+
+  // Delay the reset by one cycle, as the slice does beyond its pin registers
+  always @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   // Stop a hung run
   initial begin
@@ -140,7 +147,7 @@ module hhd_slice_hash_tb;
     #0.1;
     rst_n = 1'b1;
 
-    $display("hash: eight pairs against precomputed hashes");
+    $display("hash: eight pairs against precomputed hashes, the first in the first cycle after reset");
     foreach (VECTORS[i]) begin
       issue(1'b1, 1'b0, '0, VECTORS[i]);
     end
