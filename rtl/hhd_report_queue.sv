@@ -193,6 +193,7 @@ module hhd_report_queue (
   end
 
   // Quiet the stream at once when the core enters reset, since its clock may stop
+  // before the registers see the reset.
   // A synchronizer of its own beside the port re-times the release, so the
   // gate is fed from a local register and not from the clock root.
   logic quiet_n;
@@ -206,6 +207,6 @@ module hhd_report_queue (
 
   assign m_axis_tvalid = slot0_valid & quiet_n;
   assign m_axis_tdata = slot0_data;
-  assign m_axis_tlast = slot0_last;
+  assign m_axis_tlast = slot0_last & quiet_n;
 
 endmodule
