@@ -216,6 +216,18 @@ module hhd_regport_tb;
   int      core_resets_seen = 0;
   int      performed_total = 0;
 
+  // Count relaunches and abandoned accesses that the core end still served
+  int   relaunches = 0;
+  int   served_after_abandon = 0;
+  logic relaunch_seen = 1'b0;
+
+  always @(posedge clk_reg) begin
+    relaunch_seen <= dut.reg_state == 2'd2;
+    if (dut.reg_state == 2'd2 && !relaunch_seen) begin
+      relaunches++;
+    end
+  end
+
   // Watch the core end act and reset
   always @(posedge clk_core) begin
     if (!dut.core_rst_n) begin
@@ -271,18 +283,6 @@ module hhd_regport_tb;
 
   always @(negedge core_rst_async_n) begin
     core_resets_seen++;
-  end
-
-  // Count relaunches and abandoned accesses that the core end still served
-  int   relaunches = 0;
-  int   served_after_abandon = 0;
-  logic relaunch_seen = 1'b0;
-
-  always @(posedge clk_reg) begin
-    relaunch_seen <= dut.reg_state == 2'd2;
-    if (dut.reg_state == 2'd2 && !relaunch_seen) begin
-      relaunches++;
-    end
   end
 
   // Check the settings outputs against the model
