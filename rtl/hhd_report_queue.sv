@@ -192,10 +192,10 @@ module hhd_report_queue (
     end
   end
 
-  // Quiet the stream at once when the core enters reset, since its clock may stop
-  // before the registers see the reset.
-  // A synchronizer of its own beside the port re-times the release, so the
-  // gate is fed from a local register and not from the clock root.
+  // Quiet the stream in reset
+  // The core clock may stop before these registers see the reset, so the port
+  // is gated by a reset synchronizer of its own, which asserts at once and
+  // sits beside the port.
   logic quiet_n;
 
   hhd_reset_sync u_valid_reset_sync (
