@@ -174,13 +174,21 @@ Hashes
 
 A 32-bit mix is applied to the keys before any index is taken, so that keys
 that differ only in a few bits (one subnet) spread over the whole range.
-The mix is three rounds of a substitution and a bit permutation:
+The mix is five rounds of a substitution and a bit permutation:
 
 - ``S(x)`` replaces each 4-bit nibble ``n`` of ``x`` by ``SBOX[n]``, with
   ``SBOX = C 5 6 B 9 0 A D 3 E F 8 4 7 1 2`` (hexadecimal, for ``n`` = 0 to 15).
 - ``P(x)`` moves bit ``i`` of ``x`` to bit ``(8 * i) mod 31`` for ``i`` from 0 to
   30, and bit 31 stays.
-- ``mix(x, k0, k1, k2) = P(S(P(S(P(S(x ^ k0)) ^ k1)) ^ k2))``.
+- A round is ``R(x, k) = P(S(x ^ k))``, and
+  ``mix(x, k0, k1, k2) = R(R(R(R(R(x, k0), k1), k2), k0), k1)``.
+
+Five rounds are needed because keys that differ only in their low bits (a
+scan of consecutive destinations, or the hosts of one subnet) are spread
+no better than by chance only from the fifth round on. With three rounds,
+ten consecutive destinations of one source set about seven distinct bits
+of its bitmap instead of nine, and the 256 hosts of a /24 share 56
+bitmaps instead of about 200.
 
 .. list-table:: Hash values of one pair (``src``, ``dst``)
    :header-rows: 1

@@ -85,7 +85,7 @@ module hhd_slice_hash #(
 
   function automatic logic [31:0] mix(input logic [31:0] value, input logic [31:0] key0,
                                       input logic [31:0] key1, input logic [31:0] key2);
-    mix = mix_round(mix_round(mix_round(value, key0), key1), key2);
+    mix = mix_round(mix_round(mix_round(mix_round(mix_round(value, key0), key1), key2), key0), key1);
   endfunction
 
   // Stage 1: pin registers

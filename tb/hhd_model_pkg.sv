@@ -59,6 +59,8 @@ package hhd_model_pkg;
     y = permute(substitute(x ^ k0));
     y = permute(substitute(y ^ k1));
     y = permute(substitute(y ^ k2));
+    y = permute(substitute(y ^ k0));
+    y = permute(substitute(y ^ k1));
     return y;
   endfunction
 
