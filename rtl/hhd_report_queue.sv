@@ -21,20 +21,19 @@ module hhd_report_queue (
   logic [8:0] write_pointer;
   logic [8:0] write_visible;
   logic [8:0] read_pointer;
-  logic [8:0] read_freed;
 
   // Decide each packet at its header
-  // The free space counts reads as freed one cycle after they are issued, so a
+  // The free space counts a read as freed one cycle after it is issued, so a
   // write never meets a read of the same word.
-  logic [8:0] used;
+  logic [8:0] free_space;
   logic [8:0] needed;
   logic       fits;
   logic       accepting;
   logic       store;
+  logic       in_flight;
 
-  assign used = write_pointer - read_freed;
   assign needed = {1'b0, packet_data[47:40]} + 9'd1;
-  assign fits = (CAPACITY - used) >= needed;
+  assign fits = free_space >= needed;
   assign store = packet_valid && (packet_header ? fits : accepting);
 
   // Register the SRAM write port
@@ -45,6 +44,7 @@ module hhd_report_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepting <= 1'b0;
+      free_space <= CAPACITY;
       packets_dropped <= '0;
       write_pointer <= '0;
       write_enable <= 1'b0;
@@ -57,6 +57,7 @@ module hhd_report_queue (
           packets_dropped <= packets_dropped + 32'd1;
         end
       end
+      free_space <= free_space - {8'd0, store} + {8'd0, in_flight};
       write_enable <= store;
       write_address <= write_pointer[7:0];
       write_word <= packet_header ? {packet_data[63:32], packets_dropped} : packet_data;
@@ -69,7 +70,6 @@ module hhd_report_queue (
   // Issue reads while the output buffer has room
   // Two slots cover the beat in flight, so the issue never waits on m_axis_tready.
   logic [1:0] occupancy;
-  logic       in_flight;
   logic       readable;
   logic       read_issue;
   logic       read_high;
@@ -83,14 +83,12 @@ module hhd_report_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
-      read_freed <= '0;
       write_visible <= '0;
       readable <= 1'b0;
       in_flight <= 1'b0;
       read_high <= 1'b0;
     end else begin
       read_pointer <= read_pointer_next;
-      read_freed <= read_pointer;
       write_visible <= write_visible_next;
       readable <= read_pointer_next != write_visible_next;
       in_flight <= read_issue;
