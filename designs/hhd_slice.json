@@ -30,7 +30,7 @@
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/hhd_slice/config.mk",
+    "config": "Makefile",
     "sdc": ["constraints/hhd_slice_func.sdc"]
   },
   "goal": {"figure": "bench_pair_rate_mpps", "claimed": null},
