@@ -22,9 +22,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 20 [all_outputs]
 
+# Budget helpers
+source /opt/signoff/sdc.tcl
+
 # Descriptors
 # clk_parser travels with the descriptors, so their budget counts from its pin.
-source /opt/signoff/sdc.tcl
 set descriptors [get_ports {desc*}]
 set_input_delay -clock clk_parser -max 360 $descriptors
 set_input_delay -clock clk_parser -min 0 $descriptors
