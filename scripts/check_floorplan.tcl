@@ -29,7 +29,8 @@ if {$stage ni {floorplan place}} {
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "$::env(BLOCK_DIR)/setup.tcl"}]
 puts "check_floorplan: settings $settings"
 source $settings
-foreach name {core_utilization core_aspect core_margin signal_layers clock_layers scan_chains sram_master sram_halo_x sram_halo_y} {
+foreach name {core_utilization core_aspect core_margin signal_layers clock_layers scan_chains sram_master sram_halo_x
+    sram_halo_y sram_gap bank_pattern tap_row_least tap_cell} {
   if {![info exists $name]} {
     error "check_floorplan: the settings have no $name"
   }
@@ -128,26 +129,10 @@ set utilization [expr {100.0 * $used / $core_area}]
 puts [format "check_floorplan: utilization %.1f%% of a %.1f um2 core, %d macros, %d scan flops" \
   $utilization $core_area [llength $macros] [llength $flops]]
 
-# The outline is the larger of the target utilization and the SRAM stack
-set sram_height 0.0
-foreach inst $macros {
-  set sram_height [expr {max($sram_height, [microns [[$inst getBBox] yMax]] - [microns [[$inst getBBox] yMin]])}]
-}
-set stack_top 0.0
-set stack_bottom 1e9
-foreach inst $macros {
-  set stack_top [expr {max($stack_top, [microns [[$inst getBBox] yMax]])}]
-  set stack_bottom [expr {min($stack_bottom, [microns [[$inst getBBox] yMin]])}]
-}
-set stack_bound [expr {[microns $core_dy] - ($stack_top - $stack_bottom) - 2 * $sram_halo_y < 0.54}]
+# Utilization at the floorplan, every cell placed after placement
 if {$stage eq "floorplan"} {
-  set low [expr {$target_utilization - $utilization_tolerance}]
-  set high [expr {$target_utilization + $utilization_tolerance}]
-  check utilization [expr {$utilization <= $high && ($utilization >= $low || $stack_bound)}] \
+  check utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "%.1f%% of cells and macros after the scan swap, the target is %.0f%% +- %.0f" $utilization $target_utilization $utilization_tolerance]
-  if {$utilization < $low && $stack_bound} {
-    puts "check_floorplan: note utilization below target because the SRAM stack sets the height"
-  }
 } else {
   check placed [expr {$unplaced == 0}] "$unplaced cells are not placed"
 }
@@ -186,14 +171,16 @@ set southmost_names [lsort [lmap pin $southmost {lindex $pin 0}]]
 check pins_south [expr {$southmost_names eq [lsort $south_pins]}] \
   "the southmost pins are $southmost_names, not $south_pins"
 
-# SRAMs: two columns along the west edge, pins facing east, halos clear
+# SRAMs: the fewest columns that fit the core height, from the west edge,
+# channels wide enough for tapped rows, banks in the eastern columns, pins
+# facing east
 set columns {}
 set wrong_side {}
+set sram_height 0.0
 foreach inst $macros {
   set bbox [$inst getBBox]
-  if {[lsearch -exact $columns [$bbox xMin]] < 0} {
-    lappend columns [$bbox xMin]
-  }
+  dict lappend columns [$bbox xMin] $inst
+  set sram_height [expr {max($sram_height, [microns [$bbox dy]])}]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -206,9 +193,47 @@ foreach inst $macros {
     }
   }
 }
-check sram_count [expr {[llength $macros] >= 2}] "[llength $macros] SRAMs found"
-check sram_columns [expr {[llength $columns] == 2 && [lindex [lsort -integer $columns] 0] == $core_x}] \
-  "SRAMs stand in [llength $columns] columns, the western one must be flush with the core's west edge"
+set column_xs [lsort -integer [dict keys $columns]]
+set column_slots [expr {int(([microns $core_dy] - 2 * $sram_halo_y + $sram_gap) / ($sram_height + $sram_gap) + 1e-6)}]
+if {[llength $macros] == 0} {
+  check sram_columns 0 "no SRAMs found"
+} elseif {$column_slots < 1} {
+  check sram_columns 0 [format "the core is %.3f um tall, lower than an SRAM with its halos" [microns $core_dy]]
+} else {
+  set fewest [expr {([llength $macros] + $column_slots - 1) / $column_slots}]
+  check sram_columns [expr {[llength $column_xs] == $fewest && [lindex $column_xs 0] == $core_x}] \
+    "[llength $macros] SRAMs stand in [llength $column_xs] columns from x = [microns [lindex $column_xs 0]] um, the fewest that fit are $fewest from the core's west edge at [microns $core_x] um"
+}
+
+set narrow {}
+set least_gap [expr {$tap_row_least + 2 * $sram_halo_x}]
+foreach west [lrange $column_xs 0 end-1] east [lrange $column_xs 1 end] {
+  set west_edge 0
+  foreach inst [dict get $columns $west] {
+    set west_edge [expr {max($west_edge, [[$inst getBBox] xMax])}]
+  }
+  set gap [microns [expr {$east - $west_edge}]]
+  if {$gap < $least_gap - 0.001} {
+    lappend narrow [format "%.3f um at x = %.3f um" $gap [microns $west_edge]]
+  }
+}
+check sram_channels [expr {[llength $narrow] == 0}] \
+  [format "channels narrower than %.2f um: %s" $least_gap [join $narrow ", "]]
+
+set banks_west {}
+set rows_east 0
+foreach inst $macros {
+  if {![string match $bank_pattern [$inst getName]]} {
+    set rows_east [expr {max($rows_east, [[$inst getBBox] xMin])}]
+  }
+}
+foreach inst $macros {
+  if {[string match $bank_pattern [$inst getName]] && [[$inst getBBox] xMin] < $rows_east} {
+    lappend banks_west [$inst getName]
+  }
+}
+check sram_banks_east [expr {[llength $banks_west] == 0}] \
+  "[llength $banks_west] bit-array banks stand west of a sketch row, such as [lindex $banks_west 0]"
 check sram_pins_east [expr {[llength $wrong_side] == 0}] \
   "[llength $wrong_side] SRAMs have pins that do not face east, such as [lindex $wrong_side 0]"
 
@@ -233,6 +258,32 @@ foreach inst $macros {
 }
 check sram_halos [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells or macros lie within a macro's halo, such as [lindex $intruders 0]"
+
+# A tap in every row, the rows cut beside the macros included
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    dict lappend taps [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+  }
+}
+set untapped {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set tapped 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach x [dict get $taps [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    lappend untapped [$row getName]
+  }
+}
+check taps [expr {[llength $untapped] == 0}] \
+  "[llength $untapped] of [llength [$block getRows]] rows have no $tap_cell, such as [lindex $untapped 0]"
 
 # Every flop is a scan flop
 check scan_swap [expr {[llength $plain_flops] == 0}] \

@@ -9,6 +9,10 @@ link_design $::env(DESIGN)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+proc master_area {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / double($::units * $::units)}]
+}
+
 # Sum cell and macro area
 set cell_area 0.0
 set macro_area 0.0
@@ -16,14 +20,13 @@ set flops 0
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [master_area $master]}]
     if {[$master getName] eq $sram_master} {
       lappend srams $inst
     }
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    set cell_area [expr {$cell_area + [master_area $master]}]
     if {[string match DFFHQN* [$master getName]]} {
       incr flops
     }
@@ -33,20 +36,13 @@ set scan_area [expr {$flops * $scan_flop_growth}]
 set needed_area [expr {$cell_area + $scan_area + $macro_area}]
 flow_log [format "cells %.1f um2, scan swap %d x %.4f = %.1f um2, macros %.1f um2, total %.1f um2" \
   $cell_area $flops $scan_flop_growth $scan_area $macro_area $needed_area]
+if {[llength $srams] == 0} {
+  error "no $sram_master in the netlist"
+}
 
 # Size the core for the target utilization and aspect
 set core_area [expr {$needed_area / $core_utilization}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
-set sram_count [llength $srams]
-set column_slots [expr {($sram_count + 1) / 2}]
-set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($units)}]
-set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($units)}]
-set stack_height [expr {$column_slots * $sram_height + ($column_slots - 1) * $sram_gap}]
-set least_height [expr {$stack_height + 2 * $sram_halo_y}]
-if {$core_aspect * $core_width < $least_height} {
-  flow_log [format "core raised to the SRAM stack, %.2f um tall" $least_height]
-  set core_width [expr {$least_height / $core_aspect}]
-}
 
 # Snap the core to whole sites and rows
 set site_master NULL
@@ -61,7 +57,7 @@ if {$site_master eq "NULL"} {
 set site_width [expr {[$site_master getWidth] / double($units)}]
 set row_height [expr {[$site_master getHeight] / double($units)}]
 set core_sites [expr {round($core_width / $site_width)}]
-set core_rows [expr {max(round($core_aspect * $core_width / $row_height), int(ceil($least_height / $row_height)))}]
+set core_rows [expr {round($core_aspect * $core_width / $row_height)}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -93,29 +89,139 @@ foreach pair [lsort -dictionary -index 0 $named] {
 }
 flow_log "[llength $banks] bit-array banks, [llength $rows] sketch rows"
 
-# Fill the east column from the south with the banks first, then the west column
-set slots {}
-foreach column {east west} {
-  for {set slot 0} {$slot < $column_slots} {incr slot} {
-    lappend slots [list $column $slot]
+# Stack the SRAMs in the fewest columns that fit the core height, the
+# eastern columns taking the larger share, and fill them from the east and
+# the south with the banks first
+set sram_count [llength $srams]
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($units)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($units)}]
+set slot_pitch [expr {$sram_height + $sram_gap}]
+set column_slots [expr {int(($core_height - 2 * $sram_halo_y + $sram_gap) / $slot_pitch + 1e-6)}]
+if {$column_slots < 1} {
+  error [format "an SRAM with its halos does not fit the core height of %.3f um" $core_height]
+}
+set column_count [expr {($sram_count + $column_slots - 1) / $column_slots}]
+set order [concat $banks $rows]
+set columns {}
+set first 0
+for {set column 0} {$column < $column_count} {incr column} {
+  set size [expr {$sram_count / $column_count + ($column < $sram_count % $column_count)}]
+  lappend columns [lrange $order $first [expr {$first + $size - 1}]]
+  incr first $size
+}
+flow_log "$column_count columns of at most $column_slots slots, holding [join [lmap list $columns {llength $list}] {, }] SRAMs from the east"
+
+# Estimate the logic that sits at each SRAM's pins: the registers of its
+# unit with the logic in their fan-in and the scan swap, shared among the
+# unit's SRAMs, and hold buffers on every input that is not tied
+proc sram_unit {name} {
+  set levels [lrange [split $name .] 0 end-2]
+  while {[llength $levels] > 1 && [string match g_* [lindex $levels end]]} {
+    set levels [lrange $levels 0 end-1]
+  }
+  return [join $levels .]
+}
+
+set unit_srams {}
+foreach inst $srams {
+  dict incr unit_srams [sram_unit [$inst getName]]
+}
+set hold_area [master_area [[ord::get_db] findMaster $hold_buffer]]
+set unit_logic {}
+dict for {unit count} $unit_srams {
+  set registers 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string first "$unit." [$inst getName]] == 0 && [string match DFF* [[$inst getMaster] getName]]} {
+      incr registers
+      set area [expr {$area + [master_area [$inst getMaster]] + $scan_flop_growth}]
+    }
+  }
+  set inputs [get_pins -quiet "$unit.*/D"]
+  if {[llength $inputs] == 0} {
+    error "no registers found under $unit"
+  }
+  foreach cell [get_fanin -to $inputs -flat -only_cells] {
+    set master [[$block findInst [get_full_name $cell]] getMaster]
+    if {![$master isBlock] && ![string match DFF* [$master getName]]} {
+      set area [expr {$area + [master_area $master]}]
+    }
+  }
+  dict set unit_logic $unit [expr {$area / $count}]
+  flow_log [format "%s: %d registers, %.1f um2 of logic for each of its %d SRAMs" $unit $registers [expr {$area / $count}] $count]
+}
+
+set sram_logic {}
+foreach inst $srams {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      incr inputs
+    }
+  }
+  set area [expr {[dict get $unit_logic [sram_unit [$inst getName]]] + $inputs * $sram_hold_buffers * $hold_area}]
+  dict set sram_logic $inst $area
+}
+
+# Size each channel for the logic of the column to its west at the
+# placement density, but never below the rows that still get taps
+proc site_ceil {value} {
+  return [expr {$::site_width * ceil($value / $::site_width - 1e-6)}]
+}
+
+set channels {}
+for {set column 1} {$column < $column_count} {incr column} {
+  set area 0.0
+  foreach inst [lindex $columns $column] {
+    set area [expr {$area + [dict get $sram_logic $inst]}]
+  }
+  set size [llength [lindex $columns $column]]
+  set stack [expr {$size * $sram_height + ($size - 1) * $sram_gap}]
+  set logic_width [expr {$area / ($stack * $place_density)}]
+  set row_width [site_ceil [expr {max($logic_width, $tap_row_least)}]]
+  lappend channels $row_width
+  flow_log [format "channel east of column %d: %.1f um2 of logic over %.3f um needs %.2f um of rows, %.3f um kept" \
+    $column $area $stack $logic_width $row_width]
+}
+
+# Place the columns from the west edge, each on whole sites, so that the
+# rows of a channel keep their full width once the halos cut them
+set x $core_margin
+set column_x {}
+for {set column [expr {$column_count - 1}]} {$column >= 0} {incr column -1} {
+  set column_x [linsert $column_x 0 $x]
+  if {$column > 0} {
+    set row_start [expr {$core_margin + [site_ceil [expr {$x + $sram_width + $sram_halo_x - $core_margin}]]}]
+    set x [expr {$row_start + [lindex $channels $column-1] + $sram_halo_x}]
   }
 }
-set west_x $core_margin
-set east_x [expr {$west_x + $sram_width + $sram_channel}]
-set stack_y [expr {$core_margin + ($core_height - $stack_height) / 2}]
-set stack_y [expr {floor($stack_y / $m4_pitch) * $m4_pitch}]
 
-# Mirror about the vertical axis so that the pins face east
-foreach inst [concat $banks $rows] place $slots {
-  if {$inst eq ""} {
-    break
+# Centre each stack and mirror every SRAM about the vertical axis, so that
+# the pins face east
+for {set column 0} {$column < $column_count} {incr column} {
+  set stack [lindex $columns $column]
+  set size [llength $stack]
+  set stack_height [expr {$size * $sram_height + ($size - 1) * $sram_gap}]
+  set y0 [expr {$core_margin + ($core_height - $stack_height) / 2}]
+  set y0 [expr {floor($y0 / $m4_pitch) * $m4_pitch}]
+  set x [lindex $column_x $column]
+  for {set slot 0} {$slot < $size} {incr slot} {
+    set inst [lindex $stack $slot]
+    set y [expr {$y0 + $slot * $slot_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+    $inst setPlacementStatus FIRM
+    flow_log [format "%s in column %d slot %d at (%.3f, %.3f)" [$inst getName] $column $slot $x $y]
   }
-  lassign $place column slot
-  set x [expr {$column eq "east" ? $east_x : $west_x}]
-  set y [expr {$stack_y + $slot * ($sram_height + $sram_gap)}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
-  $inst setPlacementStatus FIRM
-  flow_log [format "%s at %s %d (%.3f, %.3f)" [$inst getName] $column $slot $x $y]
 }
 
 # Cut rows around the macros and place taps

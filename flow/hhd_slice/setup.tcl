@@ -19,9 +19,16 @@ set bank_pattern {*u_bitarray*}
 set sram_gap 1.152
 set sram_halo_x 1.08
 set sram_halo_y 0.54
-set sram_channel 16.2
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+
+# Rows under 14 um beside a macro get no taps, so no channel is narrower.
+set tap_row_least 14.0
+
+# Each SRAM input needs about 50 ps of hold at every corner, which takes
+# about five buffers, so the channels leave room for them.
+set sram_hold_buffers 5
+set hold_buffer BUFx2_ASAP7_75t_R
 
 # Pins
 set pin_layer M4

@@ -9,3 +9,7 @@ set scan_chains 4
 set sram_master fakeregfile_128x64
 set sram_halo_x 1.08
 set sram_halo_y 0.54
+set sram_gap 1.152
+set bank_pattern {*u_bitarray*}
+set tap_row_least 14.0
+set tap_cell TAPCELL_ASAP7_75t_R

@@ -164,13 +164,14 @@ TRACKS Y 225 DO 136 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 135 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 840 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 1020 STEP 36 LAYER M1 ;
-COMPONENTS 6 ;
-    - b1 BUFx2_ASAP7_75t_R + PLACED ( 20736 12420 ) N ;
-    - b2 BUFx2_ASAP7_75t_R + PLACED ( 19656 12150 ) FS ;
-    - r1 SDFHx1_ASAP7_75t_R + PLACED ( 17820 12690 ) FS ;
-    - r2 SDFHx1_ASAP7_75t_R + PLACED ( 18306 13770 ) FS ;
-    - r3 DFFHQNx1_ASAP7_75t_R + PLACED ( 17280 15120 ) N ;
-    - u_ram fakeregfile_128x64 + FIXED ( 1080 1584 ) N ;
+COMPONENTS 7 ;
+    - b1 BUFx2_ASAP7_75t_R + PLACED ( 26028 12420 ) N ;
+    - b2 BUFx2_ASAP7_75t_R + PLACED ( 26028 12150 ) FS ;
+    - r1 SDFHx1_ASAP7_75t_R + PLACED ( 24300 12690 ) FS ;
+    - r2 SDFHx1_ASAP7_75t_R + PLACED ( 24300 13770 ) FS ;
+    - r3 DFFHQNx1_ASAP7_75t_R + PLACED ( 24300 15120 ) N ;
+    - u_bitarray_bank0 fakeregfile_128x64 + FIXED ( 1080 1584 ) FN ;
+    - u_ram fakeregfile_128x64 + FIXED ( 13770 1584 ) N ;
 END COMPONENTS
 PINS 14 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
