@@ -6,8 +6,8 @@ export THREADS
 include tools/tools.mk
 include flow/hhd_cluster/cluster.mk
 
-.PHONY: all synth-slice floorplan-slice place-slice clock-slice picture-slice check-floorplan-slice \
-  check-floorplan-case FORCE
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice abstract-slice picture-slice \
+  check-floorplan-slice check-floorplan-case FORCE
 all: place-slice
 
 # ASAP7 kit
@@ -105,11 +105,26 @@ $(SLICE_DIR)/4_clock.odb: $(SLICE_DIR)/4_clock.stamp
 
 clock-slice: $(SLICE_DIR)/4_clock.odb
 
+# Abstract and timing views for the top, one session per corner
+SLICE_VIEW_STAGE ?= 4_clock
+
+$(SLICE_DIR)/5_views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb FORCE
+	$(call stamp,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/1_synth.sdc $(LAYOUT_SCRIPTS) \
+	  $(SLICE_FLOW)/views.tcl,$(SLICE_VIEW_STAGE) $(FAST_LIBS))
+
+$(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib &: $(SLICE_DIR)/5_views.stamp
+	$(call layout_stage,5_views_ss,views,VIEW_CORNER=SLOW VIEW_STAGE=$(SLICE_VIEW_STAGE))
+
+$(SLICE_DIR)/$(SLICE)_ff.lib: $(SLICE_DIR)/5_views.stamp
+	$(call layout_stage,5_views_ff,views,VIEW_CORNER=FAST VIEW_STAGE=$(SLICE_VIEW_STAGE))
+
+abstract-slice: $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_ff.lib
+
 # One layout stage: script, log, time and memory
 define layout_stage
 	@mkdir -p $(SLICE_DIR)/reports $(SLICE_DIR)/logs
 	/usr/bin/time -f '$(1): %e s, %M kB' -o $(SLICE_DIR)/logs/$(1).time \
-	  env $(slice_env) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE_DIR)/logs/$(1).log \
+	  env $(slice_env) $(3) $(LAYOUT_CMD) $(LAYOUT_LOG) $(SLICE_DIR)/logs/$(1).log \
 	  $(SLICE_FLOW)/$(2).tcl > /dev/null 2>&1 || { tail -20 $(SLICE_DIR)/logs/$(1).log; exit 1; }
 	@cat $(SLICE_DIR)/logs/$(1).time
 endef

@@ -15,13 +15,13 @@ proc flow_hook {name} {
   }
 }
 
-# Read technology, cells and macros at the slow corner
-proc read_kit {} {
+# Read technology, cells and macros, at the slow corner unless told
+proc read_kit {{corner SLOW}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
   }
 }
