@@ -19,7 +19,7 @@ module hhd_slice_tb;
   string test = "workload";
   int seed = 1;
   bit stalls = 0;
-  int watchdog_cycles = 200000;
+  int watchdog_cycles = 60000;
 
   // Design under test
   logic clk = 1'b0;
@@ -715,8 +715,8 @@ module hhd_slice_tb;
     logic [15:0] capture;
     logic [15:0] report;
     logic [15:0] samples [4] = '{16'hFFFF, 16'h7FFF, 16'h3FFF, 16'hBFFF};
-    make_hosts(12, 650);
-    valid_percent = 90;
+    make_hosts(16, 850);
+    valid_percent = 95;
     reset_slice(16, 600);
     traffic_to_end();
     for (int w = 1; w < 8; w++) begin
@@ -727,12 +727,12 @@ module hhd_slice_tb;
         default: begin
           sample = samples[below(4)] ^ 16'(below(256));
           capture = 16'(16'h0040 + below(16'h0400));
-          report = 16'(16'h0100 + below(16'h0F00));
+          report = 16'(16'h0100 + below(16'h0900));
         end
       endcase
-      start_window(800 + below(400), sample, capture, report);
+      start_window(1000 + below(600), sample, capture, report);
       if (w % 3 == 0)
-        make_hosts(12, 650);
+        make_hosts(16, 850);
       traffic_to_end();
     end
     drain();
@@ -824,7 +824,65 @@ module hhd_slice_tb;
     end
   endfunction
 
+  // Key whose bucket in one row is that of the source, on a bitmap of its own
+  function automatic logic [31:0] key_on_bucket(logic [31:0] source, int row, logic [31:0] others [$]);
+    logic [31:0] key;
+    logic [8:0] want;
+    logic [8:0] index;
+    logic [8:0] map;
+    bit found;
+    bit shared;
+    want = row_index(row, source);
+    found = 0;
+    while (!found) begin
+      key = random_word();
+      index = row_index(row, key);
+      map = bitmap_of(key);
+      shared = 0;
+      foreach (others[i])
+        shared |= map == bitmap_of(others[i]);
+      found = index == want && !shared;
+    end
+    return key;
+  endfunction
+
+  // Destinations that set every bit of a key's bitmap, one each
+  function automatic void fill_bitmap(logic [31:0] key);
+    logic [31:0] dst;
+    logic [5:0] j;
+    logic [63:0] bits;
+    bits = '0;
+    while (bits != '1) begin
+      dst = random_word();
+      j = bit_of(key, dst);
+      if (!bits[j])
+        plan.push_back(make_pair(key, dst));
+      bits[j] = 1'b1;
+    end
+  endfunction
+
+  // Fifteen full bitmaps on the source's bucket in every row saturate all six
+  task automatic saturation_window(output logic [31:0] source, output int window);
+    logic [31:0] keys [$];
+    source = random_word();
+    keys.push_back(source);
+    for (int r = 0; r < 6; r++)
+      for (int i = 0; i < 15; i++)
+        keys.push_back(key_on_bucket(source, r, keys));
+    for (int k = 1; k < keys.size(); k++)
+      fill_bitmap(keys[k]);
+    shuffle_plan();
+    for (int d = 0; d < 8; d++)
+      plan.push_front(make_pair(source, random_word()));
+    window = model.window + 1;
+    start_window(plan.size() + 100, 16'hFFFF, 16'h0010, 16'hFFFF);
+    pad_plan(plan.size() + 100);
+    drive_plan();
+  endtask
+
   task automatic run_estimates();
+    logic [31:0] saturated;
+    int saturated_window;
     int first;
     make_hosts(4, 300);
     valid_percent = 50;
@@ -834,11 +892,17 @@ module hhd_slice_tb;
     estimate_size = '{10, 100, 300, 1000};
     estimate_window(0, 16'hFFFF, 4);
     estimate_window(1, 16'h3FFF, 3);
+    saturation_window(saturated, saturated_window);
     drain();
     for (int h = 0; h < 4; h++)
       check_estimate(first, estimate_key[0][h], estimate_size[h], estimate_bits[0][h]);
     for (int h = 0; h < 3; h++)
       check_estimate(first + 1, estimate_key[1][h], estimate_size[h], estimate_bits[1][h]);
+    if (reported_estimate(saturated_window, saturated) != 16'hFFFF)
+      fail($sformatf("host %08h on 90 full bitmaps reads %0d, not saturated", saturated,
+                     reported_estimate(saturated_window, saturated)));
+    else
+      $display("host %08h on 90 full bitmaps reads ffff in every row", saturated);
   endtask
 
   // ---------------------------------------------------------------------
@@ -988,12 +1052,18 @@ module hhd_slice_tb;
     drive_plan();
     for (int h = 0; h < 8; h++)
       rising[h] = random_word();
+    // Feed the current victim too, so that some victims grow during the search
     while (window_left > 0) begin
       int draw;
+      int victim;
+      logic [15:0] victim_min;
       draw = below(100);
-      if (draw < 70)
+      model.search_victim(victim, victim_min);
+      if (draw < 65)
         drive(1'b1, rising[below(8)], random_word());
-      else if (draw < 80)
+      else if (draw < 85 && victim >= 0)
+        drive(1'b1, model.entry_key[victim], random_word());
+      else if (draw < 90)
         drive(1'b1, low[below(32)], random_word());
       else
         drive(1'b0);
