@@ -361,6 +361,9 @@ module hhd_slice_tb;
             last_tick_edge = edges;
             sweep_due = edges + STAT_DELAY;
           end
+          if ($isunknown({pair_valid, win_tick, cfg_sample, cfg_capture, cfg_report}) ||
+              (pair_valid === 1'b1 && $isunknown({pair_src, pair_dst})))
+            fail("bench drove an unknown input");
           model.step(pair_valid, pair_src, pair_dst, win_tick, cfg_sample, cfg_capture, cfg_report);
           if (pair_valid === 1'b1 && model.window < timed_windows) begin
             if (pairs_accepted == 0)
@@ -927,6 +930,8 @@ module hhd_slice_tb;
     end
     $display("key %08h shares bitmap %03h with %08h", same_map, bitmap_of(source), source);
 
+    make_hosts(8, 300);
+    valid_percent = 50;
     reset_slice(16, MIN_WINDOW + 4);
     boundaries = 0;
     for (int k = 1; k <= 3; k++) begin
