@@ -11,3 +11,9 @@ cluster-p2,2026-12-25,e2875c8,hhd_cluster,place,-0.0111,-0.0845,0.0234,,,6131,32
 cluster-p3,2026-12-25,4c4d4da,hhd_cluster,place,0.0565,0.0000,0.0233,0,,6146,32504,setup repair after detailed placement; spine only; overflow from a trial global route
 cluster-p4,2026-12-25,4c4d4da,hhd_cluster,place,0.0349,0.0000,0.0241,,,6286,33484,as cluster-p3 with a slice timing model written from the slice clock-tree database (estimate)
 cluster-g2,2026-12-25,4c4d4da,hhd_cluster,place,0.0554,0.0000,0.0211,0,,6160,32652,spine 32.4 um wide instead of 43.2; trial global route tightest at 92% against 85%; kept 43.2
+slice-s6,2026-12-25,9bee1e3,hhd_slice,synth,,,,,,10643,51556,trial synthesis with ROWS = 6; 13768 flops; 19.7% SLVT; 10 SRAMs
+slice-s7,2026-12-25,9bee1e3,hhd_slice,synth,,,,,,11986,58095,trial synthesis with ROWS = 7; 15146 flops; 22.4% SLVT; 11 SRAMs; nearest 68000 so taken
+slice-p6,2026-12-25,3faaa3b,hhd_slice,place,0.0213,0.0000,-0.0083,,,13551,61367,ROWS = 7 in the two-column floorplan; core raised to a column of six; 48.4% utilization
+slice-p7,2026-12-25,9bee1e3,hhd_slice,place,0.0168,0.0000,-0.0092,,,13575,61644,ROWS = 7 in three columns of 4 4 3 at 62.0%; channels of 14.04 um of rows
+slice-c3,2026-12-25,9bee1e3,hhd_slice,clock,0.0115,0.0000,0.0070,,,13799,62402,clock tree on slice-p7; setup and hold at SS; FF hold -0.0163 unrepaired; views written
+slice-p8,2026-12-25,9bee1e3,hhd_slice,place,0.0142,0.0000,-0.0066,,,12028,54457,ROWS = 6 in the new floorplan, two columns of five at 62.0%
