@@ -90,7 +90,9 @@ Obstructions cover M1 to M7 over the whole macro, except a strip 0.4 um
 wide along the east edge on M4 and M5 from 19.2 um to 28.824 um, so that
 the router can reach each pin on M4 or drop onto it from M5. The top's
 routing corridor through the 8 um halo must therefore be open on M4 and
-M5 over at least that band.
+M5 over at least that band. A trial route of the PLL alone, with each of
+its 44 signal pins taken to the east edge of an 80 um die, reached every pin
+with no violation from the router.
 
 ``VDDA`` and ``VSS`` are six horizontal M8 stripes each, 1.6 um wide and
 47.2 um long, alternating every 4 um (``VDDA`` centred at 2.8 um plus
