@@ -206,7 +206,7 @@ for {set column [expr {$column_count - 1}]} {$column >= 0} {incr column -1} {
   }
 }
 
-# Centre each stack and mirror every SRAM about the vertical axis, so that
+# Center each stack and mirror every SRAM about the vertical axis, so that
 # the pins face east
 for {set column 0} {$column < $column_count} {incr column} {
   set stack [lindex $columns $column]
