@@ -6,7 +6,6 @@ bench=${1:?usage: run_spine_unit.sh BENCH [SEED] [RTL_DIR]}
 seed=${2:-1}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${3:-$root/rtl}
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 work=$root/build/units/$bench
 
 # Pick the sources of the unit under test
@@ -28,26 +27,10 @@ for unit in $units; do
   sources+=("$rtl/$unit.sv")
 done
 
-# Take the clock gate and clock select models from the kit at run time
+# Take the kit cells' models at run time
 mkdir -p "$work"
-for file in "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-            "$kit/asap7sc7p5t_AO_RVT_TT_201020.v"; do
-  if [ ! -f "$file" ]; then
-    echo "FAIL: kit model $file not found"
-    exit 1
-  fi
-done
-awk '/^module ICGx1_ASAP7_75t_R/,/^endmodule/' "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-  | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' > "$work/cells.v"
-awk '/^primitive altos_latch \(/,/^endprimitive/' "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> "$work/cells.v"
-awk '/^module AO222x2_ASAP7_75t_R/,/^endmodule/' "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" \
-  | sed 's/AO222x2_ASAP7_75t_R/AO222x2_ASAP7_75t_L/' >> "$work/cells.v"
-for cell in ICGx1_ASAP7_75t_L AO222x2_ASAP7_75t_L; do
-  if ! grep -q "^module $cell" "$work/cells.v"; then
-    echo "FAIL: model of $cell not extracted"
-    exit 1
-  fi
-done
+"$root/scripts/kit_cells.sh" "$work/cells.v" ICGx1_ASAP7_75t_L AO222x2_ASAP7_75t_L \
+  INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R || { echo "FAIL: kit models"; exit 1; }
 
 echo "run_spine_unit: building $bench from $rtl"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
