@@ -154,3 +154,35 @@ check-floorplan-case:
 	  $(CHECK_CMD) scripts/check_floorplan.tcl; test $$? -eq 1 && echo "check-floorplan-case: failed as it must"
 
 FORCE:
+
+# Verification and sign-off runs, each in its own folder
+SIGNOFF_DIR = build/signoff
+.PHONY: ci signoff-lock test-units signoff-function-slice signoff-function-cluster \
+  signoff-mutants-slice signoff-mutants-cluster signoff-early-slice signoff-early-cluster
+
+ci:
+	scripts/ci.sh
+
+signoff-lock:
+	signoff lock
+
+test-units:
+	tests/units/run_all.sh
+
+signoff-function-slice:
+	signoff run -j $(THREADS) signoff/hhd_slice.toml --only lock,design,bench --out $(SIGNOFF_DIR)/hhd_slice.function
+
+signoff-function-cluster:
+	signoff run -j $(THREADS) signoff/hhd_cluster.toml --only lock,design,bench --out $(SIGNOFF_DIR)/hhd_cluster.function
+
+signoff-mutants-slice:
+	signoff run -j $(THREADS) signoff/hhd_slice.toml --only mutants --out $(SIGNOFF_DIR)/hhd_slice.mutants
+
+signoff-mutants-cluster:
+	signoff run -j $(THREADS) signoff/hhd_cluster.toml --only mutants --out $(SIGNOFF_DIR)/hhd_cluster.mutants
+
+signoff-early-slice: $(SLICE_DIR)/3_place.odb
+	signoff run -j $(THREADS) signoff/hhd_slice.toml --early $(SLICE_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_slice.early
+
+signoff-early-cluster: $(CLUSTER_DIR)/3_place.odb
+	signoff run -j $(THREADS) signoff/hhd_cluster.toml --early $(CLUSTER_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_cluster.early

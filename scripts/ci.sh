@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+log_dir=build/ci/logs
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+# Run one step, keep its log, and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name started"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Run a step only when an earlier one passed
+step_after() {
+  local before=$1
+  shift
+  case " $failures " in
+    *" $before "*)
+      failed=$((failed + 1))
+      failures="$failures $1"
+      echo "ci: $1 FAILED, not run because $before failed"
+      ;;
+    *)
+      step "$@"
+      ;;
+  esac
+}
+
+# Specification and function
+step lock make signoff-lock
+step units make test-units
+step slice-function make signoff-function-slice
+step cluster-function make signoff-function-cluster
+step_after slice-function slice-mutants make signoff-mutants-slice
+step_after cluster-function cluster-mutants make signoff-mutants-cluster
+
+# Port slice layout
+step slice-layout make place-slice
+step_after slice-layout slice-floorplan-check make check-floorplan-slice
+step_after slice-layout slice-early make signoff-early-slice
+step_after slice-layout slice-equivalence make eqcheck-slice
+
+# Cluster layout
+step cluster-layout make place-cluster
+step_after cluster-layout cluster-floorplan-check make check-floorplan-cluster
+step_after cluster-layout cluster-early make signoff-early-cluster
+step_after cluster-layout cluster-equivalence make eqcheck-cluster
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
