@@ -98,6 +98,7 @@ module hhd_candidates_tb;
   int          model_captures = 0;
   int          model_replacements = 0;
   int          model_lost = 0;
+  logic [31:0] model_evicted = '0;
 
   function automatic logic [15:0] entry_min(entry_t e);
     logic [15:0] result = 16'hFFFF;
@@ -177,6 +178,7 @@ module hhd_candidates_tb;
             end
           end
           if (quiet && history_count[old_slot] == ENTRIES && flip_min > victim_min) begin
+            model_evicted = model_entry[victim].key;
             model_entry[victim].key = key;
             model_entry[victim].index = index;
             model_entry[victim].value = value;
@@ -423,8 +425,27 @@ module hhd_candidates_tb;
       idle(40);
     end
 
+    // The evicted key comes back right after its replacement
+    $display("case 3: an evicted key flips 1 and 5 cycles after its replacement");
+    for (int k = 0; k < ENTRIES; k++) begin
+      flip(32'h2200 + k, 16'h0300 + 16'(k));
+    end
+    idle(5);
+    replaced_before = model_replacements;
+    lost_before = model_lost;
+    flip(32'h2300, 16'h1000);
+    flip(model_evicted, 16'h0800);
+    idle(4);
+    flip(model_evicted, 16'h0800);
+    idle(5);
+    check(model_replacements - replaced_before == 2 && model_lost - lost_before == 1,
+          $sformatf("evicted key: %0d replacements, %0d lost", model_replacements - replaced_before,
+                    model_lost - lost_before));
+    window_boundary(16'h0300, 16'h0800);
+    idle(40);
+
     // Back-to-back captures and flips of one key
-    $display("case 3: consecutive flips of one key and of new keys");
+    $display("case 4: consecutive flips of one key and of new keys");
     for (int k = 0; k < 20; k++) begin
       flip(32'h4000 + k, 16'h0400);
       flip(32'h4000 + k, 16'h0010);
@@ -439,7 +460,7 @@ module hhd_candidates_tb;
     idle(40);
 
     // A held entry follows the updates of a shared bucket
-    $display("case 4: held entry tracked through row updates");
+    $display("case 5: held entry tracked through row updates");
     for (int r = 0; r < ROWS; r++) begin
       shared_index[r] = 9'(100 + r);
       other_index[r] = 9'(200 + r);
@@ -460,7 +481,7 @@ module hhd_candidates_tb;
     idle(40);
 
     // Flips right at the window boundary
-    $display("case 5: window changes with flips around them");
+    $display("case 6: window changes with flips around them");
     for (int k = 0; k < 10; k++) begin
       flip(32'h6000 + k, 16'h0400);
     end
@@ -486,7 +507,7 @@ module hhd_candidates_tb;
     idle(40);
 
     // Random traffic with collisions
-    $display("case 6: random traffic");
+    $display("case 7: random traffic");
     for (int window = 0; window < 12; window++) begin
       index_range = window % 3 == 0 ? 16 : 512;
       for (int n = 0; n < 300; n++) begin
