@@ -96,6 +96,7 @@ Not checked
 -----------
 
 No shift mode, routing or parasitics were run. The SRAM timing rests on a
-typical-only model, so its figures are estimates. The views come from the
-copy of the RTL with ``ROWS`` = 7, in the run's own folder, and not yet
-from ``build/hhd_slice``.
+typical-only model, so its figures are estimates. The views in
+``build/hhd_slice``, where the top's build reads them, were written by the
+rerun from ``rtl/`` with the default of 7, which gave the same slacks.
+The top has not yet been built with them.

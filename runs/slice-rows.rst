@@ -135,7 +135,9 @@ The same script gives two columns of five at 62.0% for ``ROWS`` = 6
 Not checked
 -----------
 
-The trials used the RTL with the candidate table, recovery and statistics
-units taken from the working tree, and a copy of ``hhd_slice.sv`` with
-``ROWS`` = 7, since the default is still 6. The layout runs must be
-repeated once the default changes.
+The trials used the RTL with the recovery and statistics units taken from
+the working tree, and a copy of ``hhd_slice.sv`` with ``ROWS`` = 7 while
+the default was still 6. Once the default in ``rtl/hhd_slice.sv`` became
+7, synthesis, placement, the clock tree and the views were run again from
+``rtl/`` into ``build/hhd_slice``. They gave the same cell count and the
+same slacks as slice-s7, slice-p7 and slice-c3.
