@@ -245,3 +245,50 @@ Second round
        the ``clk_core_out`` pin, and that branch is balanced with the report
        registers.
      - sign-off timing of the cluster in ``func`` and ``bypass``
+
+Later changes
+-------------
+
+Changes to the plan made after the two rounds were reviewed the same way,
+by working concrete cases through the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - With a three-round key mix, ten consecutive destinations of one
+       source set about seven bitmap bits instead of nine, 300 set 52 of 64
+       instead of 63, and the 256 hosts of a /24 share 56 bitmaps instead
+       of about 200. Scans of consecutive addresses, the main case of a
+       superspreader, are underestimated.
+     - serious
+     - The mix has five rounds, after which such keys spread as random
+       ones do. The specification gives the reason.
+     - hash unit bench (test vectors from the specification); slice run
+       ``test=subnet``
+   * - L2
+     - Trial synthesis gives 50,497 cells per slice with six rows and about
+       57,000 with seven; the sizing rule takes the count nearest the
+       planned 68,000, so seven rows. Eleven SRAMs in two columns need six
+       slots of 33.6 um, which forces a core of about 205 x 128 um and a
+       utilization near 50%, against the 62% target.
+     - serious
+     - The SRAMs stand in three columns along the far edge, so that the
+       outline is set by utilization again. The slice has eleven SRAMs
+       and the cluster 46 with the report queue, against 42 in the first
+       plan.
+     - slice floorplan check (utilization, aspect, macro orientation)
+   * - L3
+     - With seven rows the candidate table compares 224 row indexes per
+       flip and takes each entry's minimum over seven values, one more
+       than planned, on the slice's tightest paths.
+     - minor
+     - None needed beyond the pipelined minimum that the table already
+       has; placed timing decides.
+     - placed timing of the slice

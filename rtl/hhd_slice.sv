@@ -1,7 +1,7 @@
 // Port slice
 
 module hhd_slice #(
-  parameter int ROWS = 6
+  parameter int ROWS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -9,6 +9,7 @@ module hhd_slice_tb;
   localparam logic [15:0] DEFAULT_SAMPLE = 16'hFFFF;
   localparam logic [15:0] DEFAULT_CAPTURE = 16'h0300;
   localparam logic [15:0] DEFAULT_REPORT = 16'h0800;
+  localparam int ROWS = 7;
   localparam int MIN_WINDOW = 256;
   localparam int STAT_DELAY = 128;
   localparam int RECOVERY_LIMIT = 64;
@@ -623,7 +624,7 @@ module hhd_slice_tb;
     foreach (others[i]) begin
       other_map = bitmap_of(others[i]);
       clear &= map != other_map;
-      for (int r = 0; r < 6; r++) begin
+      for (int r = 0; r < ROWS; r++) begin
         index = row_index_of_mix(r, mixed);
         other_index = row_index(r, others[i]);
         clear &= index != other_index;
@@ -869,7 +870,7 @@ module hhd_slice_tb;
     logic [31:0] keys [$];
     source = random_word();
     keys.push_back(source);
-    for (int r = 0; r < 6; r++)
+    for (int r = 0; r < ROWS; r++)
       for (int i = 0; i < 15; i++)
         keys.push_back(key_on_bucket(source, r, keys));
     for (int k = 1; k < keys.size(); k++)
@@ -1198,7 +1199,7 @@ module hhd_slice_tb;
     void'($value$plusargs("seed=%d", seed));
     stalls = $test$plusargs("stalls");
     random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
-    model = new(6);
+    model = new(ROWS);
     $display("test %s, seed %0d, period %0.3f ns, stalls %0b", test, seed, period_ns, stalls);
     case (test)
       "workload": run_workload();
