@@ -22,35 +22,21 @@ module hhd_candidates #(parameter int ROWS = 6) (
 
   localparam int ENTRIES = 32;
 
-  // Input registers
-  logic               in_valid;
-  logic               in_marker;
-  logic [31:0]        in_key;
-  logic [ROWS*9-1:0]  in_index;
-  logic [ROWS*16-1:0] in_value;
-  logic [15:0]        capture_threshold;
+  // Capture threshold of the current window. The copy loads from its port
+  // during reset, because the first window after reset starts without a
+  // marker.
+  logic [15:0] capture_threshold;
+  logic [15:0] flip_threshold;
 
-  // The threshold copies load from their ports during reset, because the
-  // first window after reset starts without a marker.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_marker <= 1'b0;
-      in_key <= '0;
-      in_index <= '0;
-      in_value <= '0;
       capture_threshold <= cfg_capture;
-    end else begin
-      in_valid <= flip_valid;
-      in_marker <= flip_marker;
-      in_key <= flip_key;
-      in_index <= flip_index;
-      in_value <= flip_value;
-      if (flip_marker) begin
-        capture_threshold <= cfg_capture;
-      end
+    end else if (flip_marker) begin
+      capture_threshold <= cfg_capture;
     end
   end
+
+  assign flip_threshold = flip_marker ? cfg_capture : capture_threshold;
 
   // Table state
   logic [ENTRIES-1:0] table_valid;
@@ -65,14 +51,14 @@ module hhd_candidates #(parameter int ROWS = 6) (
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      key_hit[i] = table_valid[i] && table_key[i] == in_key;
+      key_hit[i] = table_valid[i] && table_key[i] == flip_key;
     end
   end
 
   always_comb begin
     above_capture = 1'b1;
     for (int r = 0; r < ROWS; r++) begin
-      if (in_value[16*r +: 16] < capture_threshold) begin
+      if (flip_value[16*r +: 16] < flip_threshold) begin
         above_capture = 1'b0;
       end
     end
@@ -89,11 +75,11 @@ module hhd_candidates #(parameter int ROWS = 6) (
   logic               pre_same_key;
   logic [ROWS-1:0]    pre_same_index;
 
-  assign same_key = in_key == pre_key;
+  assign same_key = flip_key == pre_key;
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      same_index[r] = in_index[9*r +: 9] == pre_index[9*r +: 9];
+      same_index[r] = flip_index[9*r +: 9] == pre_index[9*r +: 9];
     end
   end
 
@@ -109,11 +95,11 @@ module hhd_candidates #(parameter int ROWS = 6) (
       pre_same_key <= 1'b0;
       pre_same_index <= '0;
     end else begin
-      pre_valid <= in_valid;
-      pre_marker <= in_marker;
-      pre_key <= in_key;
-      pre_index <= in_index;
-      pre_value <= in_value;
+      pre_valid <= flip_valid;
+      pre_marker <= flip_marker;
+      pre_key <= flip_key;
+      pre_index <= flip_index;
+      pre_value <= flip_value;
       pre_hit <= key_hit;
       pre_above <= above_capture;
       pre_same_key <= same_key;
@@ -243,7 +229,7 @@ module hhd_candidates #(parameter int ROWS = 6) (
         if (!rst_n) begin
           index_match <= 1'b0;
         end else begin
-          index_match <= index_q == in_index[9*r +: 9];
+          index_match <= index_q == flip_index[9*r +: 9];
         end
       end
 

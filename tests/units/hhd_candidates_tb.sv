@@ -279,8 +279,8 @@ module hhd_candidates_tb;
   endtask
 
   // Pipeline latencies at the ports, in cycles
-  localparam int STROBE_LATENCY = 3;
-  localparam int READY_LATENCY = 4;
+  localparam int STROBE_LATENCY = 2;
+  localparam int READY_LATENCY = 3;
 
   int marker_stamps [$];
 
@@ -491,7 +491,7 @@ module hhd_candidates_tb;
     flip(32'h6100, 16'h0250);
     flip(32'h6101, 16'h0400);
     marker_stamps.push_back(edge_count);
-    flip(32'h6000, 16'h0300, 1);
+    flip(32'h6000, 16'h0250, 1);
     flip(32'h6000, 16'h0300);
     flip(32'h6102, 16'h0250);
     idle(40);
