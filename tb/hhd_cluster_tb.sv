@@ -1,0 +1,1676 @@
+// Cluster testbench
+
+`timescale 1ns/1ps
+
+module hhd_cluster_tb;
+
+  import hhd_model_pkg::*;
+  import hhd_cluster_model_pkg::*;
+
+  localparam int STREAMS = 4;
+  localparam int ERROR_LIMIT = 20;
+  localparam realtime CORE_PERIOD = 1.0 / 1.488;
+
+  // Clock periods in ns, from plusargs
+  realtime parser_period = 0.714;
+  realtime ref_period = 6.4;
+  realtime reg_period = 5.0;
+  realtime scan_period = 10.0;
+  bit periods_known = 0;
+
+  // The parser clock pauses while the bench waits with every stream idle, and
+  // the scan clock runs only around scan, because every clock edge costs a
+  // full evaluation of the design
+  bit parser_clock_on = 1;
+  bit scan_clock_on = 0;
+  bit reg_clock_on = 1;
+
+  logic clk_parser = 1'b0;
+  logic clk_ref = 1'b0;
+  logic clk_reg = 1'b0;
+  logic clk_scan = 1'b0;
+
+  logic rst_n = 1'b0;
+  logic rst_parser_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic pll_bypass = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  logic desc_valid [STREAMS];
+  logic [64:0] desc_data [STREAMS];
+
+  wire [63:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  wire m_axis_tlast;
+  wire clk_core_out;
+
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire [31:0] reg_rdata;
+  wire reg_ack;
+
+  hhd_cluster dut (
+    .clk_parser(clk_parser),
+    .rst_parser_n(rst_parser_n),
+    .desc0_valid(desc_valid[0]),
+    .desc1_valid(desc_valid[1]),
+    .desc2_valid(desc_valid[2]),
+    .desc3_valid(desc_valid[3]),
+    .desc0_data(desc_data[0]),
+    .desc1_data(desc_data[1]),
+    .desc2_data(desc_data[2]),
+    .desc3_data(desc_data[3]),
+    .clk_ref(clk_ref),
+    .rst_n(rst_n),
+    .pll_bypass(pll_bypass),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .clk_scan(clk_scan),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .clk_core_out(clk_core_out),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .reg_ack(reg_ack)
+  );
+
+  // In scan every domain runs on clk_scan, and the bench follows it
+  wire parser_clock = test_mode ? clk_scan : clk_parser;
+  wire register_clock = test_mode ? clk_scan : clk_reg;
+
+  hhd_cluster_model model;
+  string test_name = "workload";
+  int errors = 0;
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+
+  function automatic void note(string text);
+    $display("%10.1f ns  %s", $realtime, text);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      note($sformatf("%s: no mismatches", test_name));
+      $display("BENCH PASS");
+    end else begin
+      note($sformatf("%s: %0d mismatches", test_name, errors));
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic mismatch(string text);
+    errors++;
+    $error("%s", text);
+    if (errors >= ERROR_LIMIT) begin
+      note("too many mismatches, stopping");
+      finish_bench();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random numbers, the same sequence in every simulator
+
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("ref_ns=%f", ref_period));
+    void'($value$plusargs("reg_ns=%f", reg_period));
+    void'($value$plusargs("scan_ns=%f", scan_period));
+    void'($value$plusargs("period_ns=%f", parser_period));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= 32'(seed) * 32'h9E37_79B9;
+    repeat (4)
+      void'(random32());
+    periods_known = 1;
+  end
+
+  initial begin
+    wait (periods_known);
+    #(parser_period * random_below(1000) / 1000.0);
+    forever begin
+      wait (parser_clock_on);
+      #(parser_period / 2) clk_parser = 1'b1;
+      #(parser_period / 2) clk_parser = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (periods_known);
+    #(ref_period * random_below(1000) / 1000.0);
+    forever #(ref_period / 2) clk_ref = ~clk_ref;
+  end
+
+  initial begin
+    wait (periods_known);
+    #(reg_period * random_below(1000) / 1000.0);
+    forever begin
+      wait (reg_clock_on);
+      #(reg_period / 2) clk_reg = 1'b1;
+      #(reg_period / 2) clk_reg = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (periods_known);
+    #(scan_period * random_below(1000) / 1000.0);
+    forever begin
+      wait (scan_clock_on);
+      #(scan_period / 2) clk_scan = 1'b1;
+      #(scan_period / 2) clk_scan = 1'b0;
+    end
+  end
+
+  // Count core cycles as the report receiver sees them
+  longint core_cycle = 0;
+  longint boundary_cycle = 0;
+  longint window_cycles [$];
+
+  always @(posedge clk_core_out)
+    core_cycle <= core_cycle + 1;
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core_out);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port
+
+  typedef enum {ACCESS_DONE, ACCESS_ENDED, ACCESS_TIMEOUT} access_result_t;
+
+  bit access_open = 0;
+  int reset_quiet_cycles = 0;
+  realtime last_ack_time = 0;
+
+  class register_request;
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+    int limit;
+    bit start_now;
+    logic [31:0] read_data;
+    access_result_t result;
+    bit done;
+  endclass
+
+  mailbox #(register_request) register_requests = new();
+
+  // Four-phase handshake on the register clock
+  initial begin
+    register_request request;
+    int latency;
+    bit reset_seen;
+    forever begin
+      register_requests.get(request);
+      if (!request.start_now)
+        @(negedge register_clock);
+      if (reg_ack === 1'b1) begin
+        repeat (4) begin
+          if (reg_ack !== 1'b1)
+            break;
+          @(negedge register_clock);
+        end
+        if (reg_ack === 1'b1)
+          mismatch($sformatf("reg_ack still high before an access to 0x%04h", request.address));
+      end
+
+      // Raise the request
+      reg_req = 1'b1;
+      reg_we = request.write;
+      reg_addr = request.address;
+      reg_wdata = request.write ? request.data : random32();
+      access_open = 1;
+      latency = 0;
+      reset_seen = !rst_reg_n;
+      request.read_data = 'x;
+      request.result = ACCESS_TIMEOUT;
+
+      // Hold it until the acknowledge, a reset or the limit
+      forever begin
+        @(negedge register_clock);
+        latency++;
+        if (!rst_reg_n) begin
+          request.result = ACCESS_ENDED;
+          break;
+        end
+        if (reg_ack === 1'b1) begin
+          request.read_data = reg_rdata;
+          last_ack_time = $realtime;
+          request.result = ACCESS_DONE;
+          break;
+        end
+        if (latency >= request.limit)
+          break;
+      end
+      reg_req = 1'b0;
+      reg_we = 1'b0;
+      if (request.result == ACCESS_TIMEOUT)
+        mismatch($sformatf("no acknowledge for the %s of 0x%04h in %0d cycles",
+                           request.write ? "write" : "read", request.address, request.limit));
+      if (request.result == ACCESS_DONE && is_reg_domain(request.address) && !test_mode &&
+          !reset_seen && latency > 3)
+        mismatch($sformatf("clk_reg register 0x%04h answered after %0d cycles", request.address,
+                           latency));
+
+      // Lower the request and see the acknowledge fall
+      if (request.result == ACCESS_DONE) begin
+        for (int wait_cycles = 0; wait_cycles < 3; wait_cycles++) begin
+          @(negedge register_clock);
+          if (reg_ack !== 1'b1)
+            break;
+        end
+        if (reg_ack === 1'b1 && rst_reg_n)
+          mismatch($sformatf("reg_ack did not fall after the access to 0x%04h", request.address));
+      end
+      access_open = 0;
+      request.done = 1;
+    end
+  end
+
+  // Watch for an acknowledge that no request asked for
+  int reset_cycles = 0;
+  always @(negedge register_clock) begin
+    if (!rst_reg_n) begin
+      reset_quiet_cycles = 0;
+      reset_cycles++;
+    end else begin
+      reset_cycles = 0;
+      if (reset_quiet_cycles < 1000)
+        reset_quiet_cycles++;
+    end
+    if (!access_open && reg_ack === 1'b1 && reset_quiet_cycles > 2 && periods_known)
+      mismatch("reg_ack raised with no access under way");
+    if (reset_cycles > 2 && reg_ack === 1'b1)
+      mismatch("reg_ack high while rst_reg_n is asserted");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor streams
+
+  typedef struct {
+    bit valid;
+    logic [64:0] data;
+    bit droppable;
+  } slot_t;
+
+  // Generated traffic
+  bit generator_on [STREAMS];
+  bit filler_on [STREAMS];
+  int send_permille = 1000;
+  int parity_permille = 0;
+  int heavy_permille = 550;
+  int heavy_slots = 12;
+  int budget_low = 60;
+  int budget_high = 300;
+  int limit_count = 1;
+  int limit_span = 1;
+
+  logic [31:0] heavy_key [STREAMS][16];
+  int heavy_left [STREAMS][16];
+  slot_t scripted [STREAMS][$];
+  int recent_sends [STREAMS][$];
+  longint parser_cycle = 0;
+
+  longint descriptors_sent = 0;
+  longint good_sent = 0;
+  realtime first_send_time = -1;
+  realtime last_send_time = 0;
+
+  function automatic logic [31:0] filler_key(int stream);
+    return 32'hF111_0000 + 32'(stream);
+  endfunction
+
+  function automatic slot_t good_slot(logic [31:0] src, logic [31:0] dst, bit droppable);
+    slot_t slot;
+    slot.valid = 1;
+    slot.data = descriptor(src, dst);
+    slot.droppable = droppable;
+    return slot;
+  endfunction
+
+  function automatic slot_t bad_slot();
+    slot_t slot;
+    slot.valid = 1;
+    slot.data = descriptor(random32(), random32());
+    slot.data[random_below(65)] ^= 1'b1;
+    slot.droppable = 0;
+    return slot;
+  endfunction
+
+  function automatic slot_t idle_slot();
+    slot_t slot;
+    slot.valid = 0;
+    slot.data = '0;
+    slot.droppable = 0;
+    return slot;
+  endfunction
+
+  // Generated sources never share a filler's bitmap, so the number of fillers
+  // that got in cannot change another source's weights
+  function automatic logic [31:0] traffic_key(int stream);
+    logic [31:0] key;
+    do
+      key = random32();
+    while (bitmap_of(key) == bitmap_of(filler_key(stream)));
+    return key;
+  endfunction
+
+  function automatic slot_t generated_slot(int stream);
+    int slot_index;
+    logic [31:0] src;
+    if (filler_on[stream])
+      return good_slot(filler_key(stream), 32'h0D0D_0000, 1);
+    if (parity_permille > 0 && random_below(1000) < parity_permille)
+      return bad_slot();
+    if (random_below(1000) < heavy_permille) begin
+      slot_index = random_below(heavy_slots);
+      if (heavy_left[stream][slot_index] <= 0) begin
+        heavy_key[stream][slot_index] = traffic_key(stream);
+        heavy_left[stream][slot_index] = random_range(budget_low, budget_high);
+      end
+      heavy_left[stream][slot_index]--;
+      src = heavy_key[stream][slot_index];
+    end else begin
+      src = traffic_key(stream);
+    end
+    return good_slot(src, random32(), 0);
+  endfunction
+
+  function automatic bit rate_allows(int stream);
+    while (recent_sends[stream].size() > 0 &&
+           recent_sends[stream][0] <= parser_cycle - limit_span)
+      void'(recent_sends[stream].pop_front());
+    return recent_sends[stream].size() < limit_count;
+  endfunction
+
+  function automatic void account(int stream, slot_t slot);
+    recent_sends[stream].push_back(int'(parser_cycle));
+    descriptors_sent++;
+    if (^slot.data) begin
+      model.parity_error(stream);
+      return;
+    end
+    model.offer(stream, slot.data[63:32], slot.data[31:0], slot.droppable);
+    good_sent++;
+    if (first_send_time < 0)
+      first_send_time = $realtime;
+    last_send_time = $realtime;
+  endfunction
+
+  initial begin
+    for (int i = 0; i < STREAMS; i++) begin
+      desc_valid[i] = 1'b0;
+      desc_data[i] = '0;
+      generator_on[i] = 0;
+      filler_on[i] = 0;
+      for (int h = 0; h < 16; h++)
+        heavy_left[i][h] = 0;
+    end
+    wait (periods_known);
+    forever begin
+      @(negedge parser_clock);
+      parser_cycle++;
+      for (int i = 0; i < STREAMS; i++) begin
+        slot_t slot;
+        slot = idle_slot();
+        if (scripted[i].size() > 0)
+          slot = scripted[i].pop_front();
+        else if (generator_on[i] && rate_allows(i) && random_below(1000) < send_permille)
+          slot = generated_slot(i);
+        desc_valid[i] = slot.valid;
+        desc_data[i] = slot.valid ? slot.data : {random32(), random32(), 1'b1};
+        if (slot.valid)
+          account(i, slot);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Report stream
+
+  int sink_mode = 0;             // 0 always ready, 1 random, 2 held low
+  int ready_permille = 500;
+  bit sink_armed = 0;
+  longint beats_taken = 0;
+  hhd_packet arriving;
+  hhd_packet received [$];
+
+  initial begin
+    bit holding;
+    bit ready;
+    logic [64:0] held_beat;
+    holding = 0;
+    arriving = null;
+    wait (periods_known);
+    forever begin
+      @(negedge clk_core_out);
+      if (!rst_n || !sink_armed) begin
+        holding = 0;
+        arriving = null;
+        m_axis_tready = sink_mode == 0;
+        continue;
+      end
+      if ($isunknown(m_axis_tvalid))
+        mismatch("m_axis_tvalid is unknown");
+
+      // A beat that was offered and not taken must hold
+      if (holding && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== held_beat))
+        mismatch($sformatf("report beat changed before it was taken: 0x%017h, then valid %b 0x%017h",
+                           held_beat, m_axis_tvalid, {m_axis_tlast, m_axis_tdata}));
+
+      // Decide tready for the next edge
+      case (sink_mode)
+        0: ready = 1;
+        1: ready = random_below(1000) < ready_permille;
+        default: ready = 0;
+      endcase
+      m_axis_tready = ready;
+      holding = m_axis_tvalid === 1'b1 && !ready;
+      held_beat = {m_axis_tlast, m_axis_tdata};
+      if (m_axis_tvalid === 1'b1 && ready) begin
+        if (arriving == null) begin
+          arriving = new();
+          arriving.window = m_axis_tdata[63:48];
+        end
+        arriving.beat.push_back(m_axis_tdata);
+        beats_taken++;
+        if (m_axis_tlast === 1'b1) begin
+          received.push_back(arriving);
+          arriving = null;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequences
+
+  class cluster_bench;
+
+    // Every access goes through one process, which keeps the simulator from
+    // copying the handshake into each caller. With start_now the request is
+    // raised at once, which lets a caller place it in the first cycle after a
+    // reset that it releases on the same edge.
+    task automatic register_access(input bit write, input logic [15:0] address,
+                                   input logic [31:0] data, output logic [31:0] read_data,
+                                   output access_result_t result, input int limit = 400,
+                                   input bit start_now = 0);
+      register_request request;
+      request = new();
+      request.write = write;
+      request.address = address;
+      request.data = data;
+      request.limit = limit;
+      request.start_now = start_now;
+      request.done = 0;
+      register_requests.put(request);
+      wait (request.done);
+      read_data = request.read_data;
+      result = request.result;
+    endtask
+
+    task automatic read_register(input logic [15:0] address, output logic [31:0] data,
+                                 input int limit = 400);
+      access_result_t result;
+      register_access(0, address, 0, data, result, limit);
+    endtask
+
+    task automatic write_register(input logic [15:0] address, input logic [31:0] data,
+                                  input int limit = 400);
+      access_result_t result;
+      logic [31:0] unused;
+      register_access(1, address, data, unused, result, limit);
+      if (result == ACCESS_DONE)
+        model.write(address, data);
+    endtask
+
+    task automatic check_register(input logic [15:0] address, input logic [31:0] expected,
+                                  input string name);
+      logic [31:0] data;
+      read_register(address, data);
+      if (data !== expected)
+        mismatch($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, address, data,
+                           expected));
+    endtask
+
+    // Stop the parser clock while nothing is to be sent, once the last
+    // descriptor has left the capture registers
+    task automatic pause_parser_clock();
+      if (!parser_clock_on)
+        return;
+      for (int i = 0; i < STREAMS; i++)
+        if (generator_on[i] || filler_on[i] || scripted[i].size() > 0)
+          return;
+      parser_cycles(8);
+      parser_clock_on = 0;
+    endtask
+
+    task automatic traffic(bit on);
+      for (int i = 0; i < STREAMS; i++)
+        generator_on[i] = on;
+    endtask
+
+    task automatic fillers(bit on);
+      for (int i = 0; i < STREAMS; i++)
+        filler_on[i] = on;
+    endtask
+
+    task automatic wait_scripts_done();
+      for (int i = 0; i < STREAMS; i++)
+        while (scripted[i].size() > 0)
+          @(negedge parser_clock);
+      @(negedge parser_clock);
+    endtask
+
+    // A pair whose bitmap no other pair of this window uses, so it flips and
+    // adds 1.0 wherever it lands
+    bit bitmap_used [STREAMS][BITMAPS];
+
+    task automatic clear_bitmap_use();
+      for (int i = 0; i < STREAMS; i++)
+        for (int m = 0; m < BITMAPS; m++)
+          bitmap_used[i][m] = 0;
+      for (int i = 0; i < STREAMS; i++)
+        bitmap_used[i][bitmap_of(filler_key(i))] = 1;
+    endtask
+
+    function automatic slot_t lone_slot(int stream, bit droppable);
+      logic [31:0] src;
+      do
+        src = random32();
+      while (bitmap_used[stream][bitmap_of(src)]);
+      bitmap_used[stream][bitmap_of(src)] = 1;
+      return good_slot(src, random32(), droppable);
+    endfunction
+
+    function automatic string beat_text(logic [63:0] beat, bit header);
+      if (header)
+        return $sformatf("window %0d count %0d dropped %0d (0x%016h)", beat[63:48], beat[47:40],
+                         beat[31:0], beat);
+      return $sformatf("key 0x%08h estimate 0x%04h slice %0d (0x%016h)", beat[63:32],
+                       beat[31:16], beat[1:0], beat);
+    endfunction
+
+    int packets_checked = 0;
+
+    task automatic compare_packets();
+      hhd_packet expected;
+      hhd_packet actual;
+      while (model.packets.size() > 0 && received.size() > 0) begin
+        expected = model.packets.pop_front();
+        actual = received.pop_front();
+        packets_checked++;
+        if (actual.beat.size() != expected.beat.size())
+          mismatch($sformatf("packet of window %0d has %0d beats, expected %0d: got %s, expected %s",
+                             expected.window, actual.beat.size(), expected.beat.size(),
+                             beat_text(actual.beat[0], 1), beat_text(expected.beat[0], 1)));
+        for (int n = 0; n < expected.beat.size() && n < actual.beat.size(); n++)
+          if (actual.beat[n] !== expected.beat[n]) begin
+            mismatch($sformatf("packet of window %0d, beat %0d: got %s, expected %s",
+                               expected.window, n, beat_text(actual.beat[n], n == 0),
+                               beat_text(expected.beat[n], n == 0)));
+            break;
+          end
+      end
+    endtask
+
+    // Wait until every expected packet has arrived
+    task automatic drain_packets(int limit_cycles = 4000);
+      int waited;
+      waited = 0;
+      while (model.packets.size() > received.size() && waited < limit_cycles) begin
+        core_cycles(10);
+        waited += 10;
+      end
+      compare_packets();
+      if (model.packets.size() > 0)
+        mismatch($sformatf("%0d expected packets never arrived, the first of window %0d",
+                           model.packets.size(), model.packets[0].window));
+      foreach (received[n])
+        if (received[n].window < model.windows_ended)
+          mismatch($sformatf("unexpected packet: %s", beat_text(received[n].beat[0], 1)));
+      while (received.size() > 0 && received[0].window < model.windows_ended)
+        void'(received.pop_front());
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets and modes
+
+    // Minimum reset lengths, in cycles of the clock that the bench counts
+    function automatic int parser_reset_cycles();
+      realtime core_part;
+      int cycles;
+      core_part = 4 * (test_mode ? scan_period : pll_bypass ? ref_period : CORE_PERIOD);
+      cycles = $ceil(core_part / (test_mode ? scan_period : parser_period));
+      return cycles > 8 ? cycles : 8;
+    endfunction
+
+    // Assert rst_n; the core, its FIFOs and its queue lose their contents
+    task automatic assert_core_reset();
+      compare_packets();
+      if (sink_mode == 0 && model.packets.size() > 0)
+        mismatch($sformatf("packet of window %0d had not arrived before the core reset",
+                           model.packets[0].window));
+      rst_n = 1'b0;
+      model.core_reset();
+      received.delete();
+      beats_taken = 0;
+      #0.05;
+      if (m_axis_tvalid !== 1'b0)
+        mismatch("m_axis_tvalid is not 0 at once in rst_n");
+    endtask
+
+    task automatic power_on();
+      note($sformatf("power on, all resets at minimum length, bypass %0b test %0b", pll_bypass,
+                     test_mode));
+      rst_n = 1'b0;
+      rst_parser_n = 1'b0;
+      rst_reg_n = 1'b0;
+      model.core_reset();
+      wait (periods_known);
+      fork
+        begin
+          repeat (parser_reset_cycles()) @(negedge parser_clock);
+          rst_parser_n = 1'b1;
+        end
+        begin
+          repeat (8) @(negedge register_clock);
+          rst_reg_n = 1'b1;
+        end
+      join
+      sink_armed = 1;
+      rst_n = 1'b1;
+    endtask
+
+    // Clear the PLL reset in the first cycle after rst_n, then wait for the core
+    task automatic start_core(bit clear_pll = 1, int limit_cycles = 8000);
+      logic [31:0] status;
+      bit early;
+      access_result_t result;
+      logic [31:0] unused;
+      if (clear_pll) begin
+        register_access(1, REG_PLL_CONTROL, 0, unused, result, 400, 1);
+        read_register(REG_PLL_CONTROL, status);
+        if (status !== 0) begin
+          mismatch($sformatf("PLL_CONTROL write in the first cycle after rst_n was acknowledged and lost, reads 0x%08h",
+                             status));
+          write_register(REG_PLL_CONTROL, 0);
+        end
+      end
+      parser_cycles(16);
+      pause_parser_clock();
+      // In functional mode the core leaves reset only once the PLL is locked
+      early = 0;
+      for (int poll = 0; poll < limit_cycles / 4; poll++) begin
+        read_register(REG_STATUS, status);
+        if (status[STATUS_CORE_READY] === 1'b1 && !pll_bypass && !test_mode &&
+            status[STATUS_LOCK] !== 1'b1 && !early) begin
+          mismatch($sformatf("core_ready set before the PLL locked, STATUS 0x%08h", status));
+          early = 1;
+        end
+        if (status[STATUS_CORE_READY] === 1'b1 &&
+            (pll_bypass || test_mode || status[STATUS_LOCK] === 1'b1))
+          break;
+      end
+      // The parser side leaves the core reset only on parser clock edges
+      parser_cycles(16);
+      if (status[STATUS_CORE_READY] !== 1'b1) begin
+        mismatch($sformatf("core_ready not seen, STATUS 0x%08h", status));
+        finish_bench();
+      end
+      if (status[STATUS_TIMEOUT] !== 1'b0)
+        mismatch($sformatf("lock timeout set, STATUS 0x%08h", status));
+      note($sformatf("core ready, STATUS 0x%08h", status));
+      boundary_cycle = core_cycle;
+    endtask
+
+    // Change pll_bypass and test_mode with all three resets asserted
+    task automatic change_mode(bit bypass, bit test);
+      realtime slowest;
+      note($sformatf("mode change to bypass %0b test %0b", bypass, test));
+      scan_clock_on = 1;
+      traffic(0);
+      fillers(0);
+      rst_reg_n = 1'b0;
+      rst_parser_n = 1'b0;
+      assert_core_reset();
+      slowest = parser_period;
+      if (ref_period > slowest)
+        slowest = ref_period;
+      if (reg_period > slowest)
+        slowest = reg_period;
+      if (scan_period > slowest)
+        slowest = scan_period;
+      #(8 * slowest);
+      pll_bypass = bypass;
+      test_mode = test;
+      #(8 * slowest);
+      @(negedge register_clock);
+      rst_reg_n = 1'b1;
+      rst_parser_n = 1'b1;
+      @(negedge register_clock);
+      rst_n = 1'b1;
+      scan_clock_on = test;
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Windows
+
+    // Poll WINDOW_NUMBER until the running window ends
+    task automatic wait_boundary();
+      logic [31:0] number;
+      realtime limit;
+      longint remaining;
+
+      // Sleep through most of the window with the idle clocks stopped; the
+      // clk_reg end of the register port has nothing to do meanwhile
+      remaining = longint'(model.window_length) - (core_cycle - boundary_cycle) - 400;
+      if (remaining > 0) begin
+        pause_parser_clock();
+        reg_clock_on = 0;
+        core_cycles(int'(remaining));
+        reg_clock_on = 1;
+        repeat (2) @(negedge clk_reg);
+      end
+
+      limit = $realtime + 3.0 * model.window_length * (test_mode ? scan_period :
+                                                       pll_bypass ? ref_period : CORE_PERIOD) + 2000;
+      pause_parser_clock();
+      forever begin
+        read_register(REG_WINDOW_NUMBER, number);
+        if (number !== model.windows_ended)
+          break;
+        if ($realtime > limit) begin
+          mismatch($sformatf("window %0d never ended", model.windows_ended));
+          finish_bench();
+        end
+      end
+      parser_clock_on = 1;
+      if (number !== model.windows_ended + 1)
+        mismatch($sformatf("WINDOW_NUMBER went from %0d to %0d", model.windows_ended, number));
+      window_cycles.push_back(core_cycle - boundary_cycle);
+      boundary_cycle = core_cycle;
+    endtask
+
+    // Read the slices' counters for the window that ended and check the model
+    task automatic close_window(bit all_counters = 1);
+      int unsigned received_pairs [SLICES];
+      logic [31:0] stat_value [SLICES][8];
+      logic [31:0] number;
+      string problem;
+      int window;
+
+      wait_boundary();
+      window = model.windows_ended;
+
+      // Give recovery and the merge time to finish
+      core_cycles(300);
+      for (int i = 0; i < SLICES; i++)
+        for (int s = 0; s < 8; s++)
+          if (all_counters || s <= STAT_FLIPS || s == STAT_WINDOWS)
+            read_register(slice_stat_address(i, s), stat_value[i][s]);
+      read_register(REG_WINDOW_NUMBER, number);
+      if (number !== window + 1)
+        mismatch($sformatf("window %0d ended before the counters of window %0d were read",
+                           number - 1, window));
+
+      for (int i = 0; i < SLICES; i++)
+        received_pairs[i] = stat_value[i][STAT_PAIRS];
+      if (!model.end_window(received_pairs, beats_taken, problem))
+        mismatch($sformatf("window %0d: %s", window, problem));
+      for (int i = 0; i < SLICES; i++) begin
+        for (int s = 1; s < 8; s++)
+          if ((all_counters || s <= STAT_FLIPS || s == STAT_WINDOWS) &&
+              stat_value[i][s] !== model.expected_stat[i][s])
+            mismatch($sformatf("window %0d: SLICE_STAT[%0d][%0d] reads %0d, expected %0d", window,
+                               i, s, stat_value[i][s], model.expected_stat[i][s]));
+      end
+      note($sformatf("window %0d closed: pairs %0d %0d %0d %0d, flips %0d %0d %0d %0d, %0d packets",
+                     window, received_pairs[0], received_pairs[1], received_pairs[2],
+                     received_pairs[3], model.expected_stat[0][STAT_FLIPS],
+                     model.expected_stat[1][STAT_FLIPS], model.expected_stat[2][STAT_FLIPS],
+                     model.expected_stat[3][STAT_FLIPS], packets_checked));
+      compare_packets();
+      clear_bitmap_use();
+    endtask
+
+    // Account for windows that ended with nothing sent, without reading counters
+    task automatic account_idle_windows();
+      logic [31:0] number;
+      int unsigned none [SLICES];
+      string problem;
+      read_register(REG_WINDOW_NUMBER, number);
+      for (int i = 0; i < SLICES; i++)
+        none[i] = 0;
+      while (model.windows_ended < number) begin
+        for (int i = 0; i < SLICES; i++)
+          if (model.offered[i].size() > 0)
+            mismatch($sformatf("window %0d had descriptors but was taken as idle",
+                               model.windows_ended));
+        if (!model.end_window(none, beats_taken, problem))
+          mismatch($sformatf("window %0d: %s", model.windows_ended - 1, problem));
+        boundary_cycle = core_cycle;
+        note($sformatf("window %0d ended idle", model.windows_ended - 1));
+      end
+      compare_packets();
+    endtask
+
+    // Stop the streams and let the running window end with nothing more sent
+    task automatic close_quiet_window(bit all_counters = 1);
+      logic [31:0] number;
+      traffic(0);
+      fillers(0);
+      wait_scripts_done();
+      read_register(REG_WINDOW_NUMBER, number);
+      if (number !== model.windows_ended)
+        mismatch($sformatf("window %0d ended while its descriptors were still being sent",
+                           model.windows_ended));
+      model.closed_by_quiet = 1;
+      close_window(all_counters);
+    endtask
+
+    // Window length as seen between boundaries, within the polling jitter
+    task automatic check_window_length();
+      longint measured;
+      longint expected;
+      measured = window_cycles[$];
+      expected = model.last_window_length;
+      if (measured < expected - 120 || measured > expected + 120)
+        mismatch($sformatf("window %0d lasted about %0d core cycles, expected %0d",
+                           model.windows_ended - 1, measured, expected));
+    endtask
+
+    task automatic check_counters_idle(string where);
+      for (int i = 0; i < STREAMS; i++) begin
+        check_register(parity_errors_address(i), model.parity_errors[i],
+                       $sformatf("PARITY_ERRORS[%0d] %s", i, where));
+        check_register(overflows_address(i), 0, $sformatf("OVERFLOWS[%0d] %s", i, where));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Tests
+
+    task automatic set_traffic(int send, int heavy, int slots, int low, int high, int parity);
+      send_permille = send;
+      heavy_permille = heavy;
+      heavy_slots = slots;
+      budget_low = low;
+      budget_high = high;
+      parity_permille = parity;
+    endtask
+
+    task automatic parser_cycles(int count);
+      parser_clock_on = 1;
+      repeat (count) @(negedge parser_clock);
+    endtask
+
+    // Let every descriptor sent so far reach the core counters
+    task automatic settle_streams();
+      wait_scripts_done();
+      parser_cycles(32);
+      core_cycles(16);
+    endtask
+
+    task automatic check_core_period(realtime expected);
+      realtime start;
+      realtime period;
+      core_cycles(20);
+      start = $realtime;
+      core_cycles(200);
+      period = ($realtime - start) / 200;
+      note($sformatf("core clock period %.4f ns", period));
+      if (period < expected * 0.99 || period > expected * 1.01)
+        mismatch($sformatf("core clock period %.4f ns, expected %.4f ns", period, expected));
+    endtask
+
+    // A few heavy sources that live in one window only, sent back to back
+    task automatic heavy_burst(int sources, int low, int high);
+      logic [31:0] key [16];
+      int left [16];
+      int total;
+      int pick;
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        total = 0;
+        for (int n = 0; n < sources; n++) begin
+          key[n] = traffic_key(i);
+          left[n] = random_range(low, high);
+          total += left[n];
+        end
+        while (total > 0) begin
+          pick = random_below(sources);
+          while (left[pick] == 0)
+            pick = (pick + 1) % sources;
+          left[pick]--;
+          total--;
+          scripted[i].push_back(good_slot(key[pick], random32(), 0));
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Sustained load
+
+    task automatic pair_rate_figure();
+      realtime span;
+      real rate;
+      span = last_send_time - first_send_time;
+      rate = span > 0 ? model.pairs_processed / (span / 1000.0) : 0;
+      note($sformatf("%0d pairs offered, %0d processed over %.1f ns", good_sent,
+                     model.pairs_processed, span));
+      $display("FIGURE pair_rate_mpps %0d", int'($floor(rate)));
+      if (model.pairs_processed != good_sent)
+        mismatch($sformatf("%0d pairs processed, %0d offered", model.pairs_processed, good_sent));
+      if (rate < 4760)
+        mismatch($sformatf("pair rate %.1f per us is below 4760", rate));
+    endtask
+
+    task automatic test_workload();
+      power_on();
+      start_core();
+      check_register(REG_ID, ID_VALUE, "ID");
+      set_traffic(1000, 550, 12, 60, 300, 0);
+      note("four streams at one descriptor per clk_parser cycle");
+      traffic(1);
+      close_window();
+      close_window();
+      close_quiet_window();
+      drain_packets();
+      check_counters_idle("after the workload");
+      pair_rate_figure();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Settings in every window, with the report queue filling
+
+    // New settings, written well inside the running window
+    task automatic change_settings();
+      logic [31:0] window_value;
+      logic [31:0] number;
+      logic [15:0] sample;
+      case (random_below(3))
+        0: window_value = 4096;
+        1: window_value = random_range(4400, 4800);
+        default: window_value = random_range(1, 4095);
+      endcase
+      case (random_below(3))
+        0: sample = 16'hFFFF;
+        1: sample = 16'hEFFF;
+        default: sample = 16'hDFFF;
+      endcase
+      write_register(REG_CFG_WINDOW, window_value);
+      write_register(REG_CFG_SAMPLE, 32'(sample));
+      write_register(REG_CFG_CAPTURE, random_range(16'h0100, 16'h0200));
+      write_register(REG_CFG_REPORT, random_range(16'h0200, 16'h0300));
+      check_register(REG_CFG_WINDOW, model.cfg_window, "CFG_WINDOW");
+      check_register(REG_CFG_SAMPLE, model.cfg_sample, "CFG_SAMPLE");
+      check_register(REG_CFG_CAPTURE, model.cfg_capture, "CFG_CAPTURE");
+      check_register(REG_CFG_REPORT, model.cfg_report, "CFG_REPORT");
+      read_register(REG_WINDOW_NUMBER, number);
+      if (number !== model.windows_ended)
+        mismatch($sformatf("settings for window %0d were written too late to be sure of them",
+                           model.windows_ended + 1));
+      note($sformatf("settings for window %0d: length %0d sample 0x%04h capture 0x%04h report 0x%04h",
+                     model.windows_ended + 1, model.cfg_window, model.cfg_sample,
+                     model.cfg_capture, model.cfg_report));
+    endtask
+
+    // Every window gets 40 reports above its threshold, so its packet has 33
+    // beats and the eighth packet finds no room with tready held low
+    task automatic test_settings();
+      power_on();
+      start_core();
+      sink_mode = 2;
+      note("m_axis_tready held low");
+      heavy_burst(8, 140, 180);
+      change_settings();
+      for (int window = 0; window < 8; window++) begin
+        close_window(0);
+        if (window > 0)
+          check_window_length();
+        heavy_burst(10, 60, 80);
+        change_settings();
+      end
+      check_register(REG_PACKETS_DROPPED, model.packets_dropped, "PACKETS_DROPPED");
+      if (model.packets_dropped == 0)
+        mismatch("the queue never filled, no packet was dropped");
+      note($sformatf("%0d packets dropped, m_axis_tready now random", model.packets_dropped));
+      sink_mode = 1;
+      ready_permille = 400;
+      drain_packets();
+      close_quiet_window(0);
+      check_window_length();
+      drain_packets();
+      check_register(REG_PACKETS_DROPPED, model.packets_dropped, "PACKETS_DROPPED");
+      check_counters_idle("after the settings run");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Parity
+
+    task automatic test_parity();
+      power_on();
+      start_core();
+      sink_mode = 1;
+      ready_permille = 300;
+      set_traffic(1000, 550, 12, 60, 300, 40);
+      note("4% of descriptors with odd parity on every stream");
+      traffic(1);
+      parser_cycles(1500);
+      traffic(0);
+
+      note("bursts of odd parity");
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        for (int n = 0; n < 6 + 3 * i; n++)
+          scripted[i].push_back(bad_slot());
+        scripted[i].push_back(good_slot(traffic_key(i), random32(), 0));
+        scripted[i].push_back(bad_slot());
+      end
+      settle_streams();
+      check_counters_idle("after the bursts");
+      close_quiet_window();
+      drain_packets();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets of one domain
+
+    // A window may end meanwhile, so values that move with windows are
+    // checked against what they read before the write
+    task automatic check_register_map();
+      logic [15:0] unmapped [10] = '{16'h0018, 16'h00FC, 16'h0118, 16'h011C, 16'h0140, 16'h01FC,
+                                      16'h0280, 16'h0400, 16'h8000, 16'hFFFC};
+      logic [31:0] data;
+      logic [31:0] earlier;
+      note("register map");
+      foreach (unmapped[n]) begin
+        check_register(unmapped[n], 0, "unmapped address");
+        write_register(unmapped[n], random32());
+        check_register(unmapped[n], 0, "unmapped address after a write");
+      end
+      write_register(REG_ID, ~ID_VALUE);
+      check_register(REG_ID, ID_VALUE, "ID after a write");
+      read_register(REG_STATUS, data);
+      write_register(REG_STATUS, ~data);
+      check_register(REG_STATUS, data, "STATUS after a write");
+      read_register(REG_WINDOW_NUMBER, earlier);
+      write_register(REG_WINDOW_NUMBER, 32'h55);
+      read_register(REG_WINDOW_NUMBER, data);
+      if (data !== earlier && data !== earlier + 1)
+        mismatch($sformatf("WINDOW_NUMBER reads %0d after a write, %0d before", data, earlier));
+      write_register(REG_PACKETS_DROPPED, 32'h77);
+      check_register(REG_PACKETS_DROPPED, 0, "PACKETS_DROPPED after a write");
+      write_register(parity_errors_address(2), 32'h99);
+      check_register(parity_errors_address(2), model.parity_errors[2],
+                     "PARITY_ERRORS[2] after a write");
+      write_register(overflows_address(1), 32'h33);
+      check_register(overflows_address(1), 0, "OVERFLOWS[1] after a write");
+      write_register(slice_stat_address(3, STAT_REPLACEMENTS), 32'h44);
+      check_register(slice_stat_address(3, STAT_REPLACEMENTS), 0,
+                     "SLICE_STAT[3][4] after a write");
+      read_register(REG_PLL_DIV_INT, earlier);
+      write_register(REG_PLL_DIV_INT, 32'd11);
+      check_register(REG_PLL_DIV_INT, earlier, "PLL_DIV_INT written with the PLL running");
+      write_register(REG_CFG_WINDOW, 32'd100);
+      check_register(REG_CFG_WINDOW, WINDOW_MINIMUM, "CFG_WINDOW written below the minimum");
+    endtask
+
+    task automatic check_reset_values(bit dividers = 1);
+      check_register(REG_ID, ID_VALUE, "ID");
+      if (dividers) begin
+        check_register(REG_PLL_DIV_INT, RESET_DIV_INT, "PLL_DIV_INT");
+        check_register(REG_PLL_DIV_NUM, RESET_DIV_NUM, "PLL_DIV_NUM");
+        check_register(REG_PLL_DIV_DEN, RESET_DIV_DEN, "PLL_DIV_DEN");
+      end
+      check_register(REG_CFG_WINDOW, RESET_WINDOW, "CFG_WINDOW");
+      check_register(REG_CFG_SAMPLE, RESET_SAMPLE, "CFG_SAMPLE");
+      check_register(REG_CFG_CAPTURE, RESET_CAPTURE, "CFG_CAPTURE");
+      check_register(REG_CFG_REPORT, RESET_REPORT, "CFG_REPORT");
+      check_register(REG_PACKETS_DROPPED, 0, "PACKETS_DROPPED");
+    endtask
+
+    // Sure traffic for a while, then the streams stay quiet until the boundary
+    task automatic sure_tail(int cycles);
+      fillers(0);
+      traffic(1);
+      parser_cycles(cycles);
+      traffic(0);
+    endtask
+
+    // The PLL samples its dividers only after 8 cycles in reset
+    task automatic check_dividers();
+      note("PLL dividers");
+      write_register(REG_PLL_CONTROL, 0);
+      write_register(REG_PLL_CONTROL, 1);
+      write_register(REG_PLL_DIV_INT, 8);
+      check_register(REG_PLL_DIV_INT, RESET_DIV_INT,
+                     "PLL_DIV_INT written less than 8 cycles into the PLL reset");
+      repeat (10) @(negedge register_clock);
+      write_register(REG_PLL_DIV_INT, 8);
+      write_register(REG_PLL_DIV_NUM, 0);
+      write_register(REG_PLL_DIV_DEN, 500);
+      check_register(REG_PLL_DIV_INT, 8, "PLL_DIV_INT");
+      check_register(REG_PLL_DIV_NUM, 0, "PLL_DIV_NUM");
+      check_register(REG_PLL_DIV_DEN, 500, "PLL_DIV_DEN");
+    endtask
+
+    // rst_reg_n alone while a core write is under way and descriptors flow
+    task automatic register_reset_mid_traffic();
+      logic [31:0] data;
+      logic [31:0] unused;
+      logic [31:0] old_value;
+      access_result_t result;
+      note("rst_reg_n alone in mid-traffic and mid-access");
+      old_value = model.cfg_report;
+      fork
+        register_access(1, REG_CFG_REPORT, 32'h0A00, unused, result);
+        begin
+          wait (reg_req);
+          @(negedge register_clock);
+          rst_reg_n = 1'b0;
+        end
+      join
+      repeat (8) @(negedge register_clock);
+      rst_reg_n = 1'b1;
+      register_access(0, REG_CFG_REPORT, 0, data, result, 400, 1);
+      if (result != ACCESS_DONE)
+        mismatch("read in the first cycle after rst_reg_n was not served");
+      else if (data !== old_value && data !== 32'h0A00)
+        mismatch($sformatf("CFG_REPORT reads 0x%08h after an ended write", data));
+      write_register(REG_CFG_REPORT, 32'h0900);
+      check_register(REG_CFG_REPORT, 32'h0900, "CFG_REPORT after rst_reg_n");
+      read_register(REG_STATUS, data);
+      if (data[STATUS_CORE_READY] !== 1'b1)
+        mismatch($sformatf("core_ready cleared by rst_reg_n, STATUS 0x%08h", data));
+    endtask
+
+    // rst_parser_n alone; fillers cover the descriptors that may be lost
+    task automatic parser_reset_mid_traffic();
+      note("rst_parser_n alone in mid-traffic");
+      fillers(1);
+      parser_cycles(40);
+      rst_parser_n = 1'b0;
+      fork
+        check_register(REG_CFG_REPORT, model.cfg_report, "CFG_REPORT read during rst_parser_n");
+        begin
+          parser_cycles(parser_reset_cycles());
+          rst_parser_n = 1'b1;
+        end
+      join
+      parser_cycles(8);
+    endtask
+
+    // rst_n alone with descriptors flowing and a clk_reg read under way, then
+    // the PLL reset cleared in the first cycle after rst_n ends
+    task automatic core_reset_mid_traffic();
+      logic [31:0] data;
+      access_result_t result;
+      note("rst_n alone in mid-traffic");
+      traffic(1);
+      parser_cycles(200);
+      fillers(1);
+      parser_cycles(40);
+      fork
+        register_access(0, REG_ID, 0, data, result);
+        begin
+          wait (reg_req);
+          @(negedge register_clock);
+          assert_core_reset();
+        end
+      join
+      if (result != ACCESS_DONE || data !== ID_VALUE)
+        mismatch($sformatf("ID read across rst_n gave 0x%08h", data));
+      repeat (4) @(negedge register_clock);
+      read_register(REG_STATUS, data);
+      if (data[STATUS_CORE_READY] !== 1'b0)
+        mismatch($sformatf("core_ready set during rst_n, STATUS 0x%08h", data));
+      @(negedge register_clock);
+      rst_n = 1'b1;
+      start_core();
+      check_core_period(CORE_PERIOD);
+      check_reset_values();
+      parser_cycles(16);
+      sure_tail(300);
+      close_quiet_window();
+    endtask
+
+    // rst_n alone while a core write waits, in functional mode: the write
+    // cannot complete until rst_reg_n ends it, and it is never performed
+    task automatic core_reset_kept_access();
+      logic [31:0] unused;
+      access_result_t result;
+      note("rst_n alone in mid-access, ended by rst_reg_n");
+      fork
+        register_access(1, REG_CFG_REPORT, 32'h0700, unused, result);
+        begin
+          wait (reg_req);
+          @(negedge register_clock);
+          assert_core_reset();
+          repeat (8) @(negedge register_clock);
+          rst_n = 1'b1;
+          repeat (40) @(negedge register_clock);
+          rst_reg_n = 1'b0;
+          repeat (8) @(negedge register_clock);
+          rst_reg_n = 1'b1;
+        end
+      join
+      if (result != ACCESS_ENDED)
+        mismatch("core write kept across rst_n completed while PLL_CONTROL was set");
+      start_core();
+      check_register(REG_CFG_REPORT, RESET_REPORT, "CFG_REPORT after the ended write");
+      write_register(REG_CFG_REPORT, 32'h0700);
+      check_register(REG_CFG_REPORT, 32'h0700, "CFG_REPORT written again");
+    endtask
+
+    task automatic test_resets();
+      power_on();
+      check_dividers();
+      start_core();
+      check_core_period(ref_period / 8);
+      check_register(REG_STATUS, 32'h3, "STATUS");
+      check_register(REG_WINDOW_NUMBER, 0, "WINDOW_NUMBER");
+      check_register(slice_stat_address(0, STAT_PAIRS), 0, "SLICE_STAT[0][0]");
+
+      // Keep the streams slower than the 1.25 GHz core
+      set_traffic(700, 550, 12, 60, 300, 10);
+      traffic(1);
+      register_reset_mid_traffic();
+      parser_reset_mid_traffic();
+      parity_permille = 0;
+      sure_tail(300);
+      settle_streams();
+      check_counters_idle("after rst_parser_n");
+      close_quiet_window();
+
+      check_register_map();
+      account_idle_windows();
+      core_reset_mid_traffic();
+      core_reset_kept_access();
+      drain_packets();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Reset sweeps over the cycles of a transfer
+
+    // rst_reg_n at a given cycle of an access, then an access in the first
+    // cycle after it ends
+    task automatic register_reset_step(int offset, int kind);
+      logic [15:0] address;
+      logic [31:0] value;
+      logic [31:0] old_value;
+      logic [31:0] data;
+      logic [31:0] next_data;
+      access_result_t result;
+      access_result_t next_result;
+      logic [15:0] next_address;
+      logic [31:0] next_expected;
+      string name;
+
+      case (kind)
+        0: begin
+          address = REG_CFG_SAMPLE;
+          name = "core write";
+        end
+        1: begin
+          address = REG_CFG_WINDOW;
+          name = "core read";
+        end
+        default: begin
+          address = REG_ID;
+          name = "clk_reg read";
+        end
+      endcase
+      note($sformatf("rst_reg_n %0d cycles into a %s", offset, name));
+      value = 32'h1000 + 32'(offset);
+      old_value = model.cfg_sample;
+      fork
+        register_access(kind == 0, address, value, data, result);
+        begin
+          wait (reg_req);
+          repeat (offset) @(negedge register_clock);
+          rst_reg_n = 1'b0;
+        end
+      join
+      repeat (8) @(negedge register_clock);
+
+      // Another register in the first cycle after the release
+      next_address = kind == 2 ? REG_PLL_DIV_NUM : REG_CFG_CAPTURE;
+      next_expected = kind == 2 ? RESET_DIV_NUM : model.cfg_capture;
+      rst_reg_n = 1'b1;
+      register_access(0, next_address, 0, next_data, next_result, 400, 1);
+      if (next_result != ACCESS_DONE || next_data !== next_expected)
+        mismatch($sformatf("read of 0x%04h in the first cycle after rst_reg_n gave 0x%08h, expected 0x%08h",
+                           next_address, next_data, next_expected));
+      if (kind == 2 && result == ACCESS_DONE && data !== ID_VALUE)
+        mismatch($sformatf("ID read before rst_reg_n gave 0x%08h", data));
+      if (kind != 0)
+        return;
+
+      // The ended write landed at most once, and never later
+      read_register(REG_CFG_SAMPLE, data);
+      if (result == ACCESS_DONE && data !== value)
+        mismatch($sformatf("acknowledged write of CFG_SAMPLE lost, reads 0x%08h", data));
+      if (data !== value && data !== old_value)
+        mismatch($sformatf("CFG_SAMPLE reads 0x%08h after an ended write of 0x%08h", data, value));
+      repeat (30) @(negedge register_clock);
+      check_register(REG_CFG_SAMPLE, data, "CFG_SAMPLE some cycles after rst_reg_n");
+      model.write(REG_CFG_SAMPLE, data);
+    endtask
+
+    // rst_parser_n at a given cycle after a burst. Probes of odd parity count
+    // on the core side, so each step sees its own losses. Pairs of good parity
+    // go to bitmaps of their own, so any subset of them gives the same counts.
+    task automatic parser_reset_step(int offset);
+      int length;
+      int release_slot;
+      logic [31:0] count;
+      int delta;
+      int lowest;
+      note($sformatf("rst_parser_n %0d cycles into a burst", offset));
+      length = parser_reset_cycles();
+      release_slot = offset + length;
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        scripted[i].push_back(bad_slot());
+        scripted[i].push_back(lone_slot(i, 1));
+        for (int n = 2; n < release_slot; n++)
+          scripted[i].push_back(idle_slot());
+        for (int n = 0; n < 4; n++)
+          scripted[i].push_back(lone_slot(i, 1));
+        for (int n = 0; n < 4; n++)
+          scripted[i].push_back(idle_slot());
+        scripted[i].push_back(bad_slot());
+        scripted[i].push_back(lone_slot(i, 0));
+      end
+      parser_cycles(offset + 1);
+      rst_parser_n = 1'b0;
+      parser_cycles(length);
+      rst_parser_n = 1'b1;
+      settle_streams();
+      lowest = offset >= 40 ? 2 : 1;
+      for (int i = 0; i < STREAMS; i++) begin
+        read_register(parity_errors_address(i), count);
+        delta = int'(count) - int'(model.parity_errors[i]) + 2;
+        if (delta < lowest || delta > 2)
+          mismatch($sformatf("rst_parser_n %0d cycles into a burst: stream %0d counted %0d of 2 bad descriptors",
+                             offset, i, delta));
+        model.parity_errors[i] = count;
+      end
+    endtask
+
+    // rst_n at a given cycle of a core write, in bypass, where the core
+    // leaves reset without the PLL
+    task automatic core_reset_register_step(int offset, bit with_register_reset);
+      logic [31:0] value;
+      logic [31:0] unused;
+      access_result_t result;
+      realtime reset_time;
+      realtime release_time;
+      realtime ack_time;
+      logic [31:0] expected;
+
+      note($sformatf("rst_n%s %0d cycles into a core write",
+                     with_register_reset ? " and rst_reg_n" : "", offset));
+      value = 32'h0400 + 32'(16 * offset);
+      reset_time = 0;
+      release_time = 0;
+      ack_time = 0;
+      fork
+        begin
+          register_access(1, REG_CFG_CAPTURE, value, unused, result, 4000);
+          ack_time = last_ack_time;
+        end
+        begin
+          wait (reg_req);
+          repeat (offset) @(negedge register_clock);
+          reset_time = $realtime;
+          if (with_register_reset)
+            rst_reg_n = 1'b0;
+          assert_core_reset();
+          repeat (8) @(negedge register_clock);
+          rst_reg_n = 1'b1;
+          rst_n = 1'b1;
+          release_time = $realtime;
+        end
+      join
+      if (with_register_reset) begin
+        expected = RESET_CAPTURE;
+      end else if (result != ACCESS_DONE) begin
+        mismatch($sformatf("write pending across rst_n (%0d cycles in) was never acknowledged",
+                           offset));
+        return;
+      end else begin
+        if (ack_time > reset_time + 2.5 * reg_period && ack_time < release_time)
+          mismatch($sformatf("write acknowledged %.1f ns into rst_n", ack_time - reset_time));
+        expected = ack_time <= reset_time + 2.5 * reg_period ? RESET_CAPTURE : value;
+      end
+      start_core(0);
+      check_register(REG_CFG_CAPTURE, expected,
+                     $sformatf("CFG_CAPTURE after rst_n %0d cycles into its write", offset));
+      model.write(REG_CFG_CAPTURE, expected);
+    endtask
+
+    // rst_n at a given cycle after a burst, in bypass. Nothing sent before the
+    // reset may be counted after it.
+    task automatic core_reset_burst_step(int offset);
+      logic [31:0] count;
+      note($sformatf("rst_n %0d cycles into a burst", offset));
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        scripted[i].push_back(bad_slot());
+        scripted[i].push_back(good_slot(random32(), random32(), 1));
+        scripted[i].push_back(bad_slot());
+      end
+      parser_cycles(offset + 1);
+      assert_core_reset();
+      repeat (8) @(negedge register_clock);
+      rst_n = 1'b1;
+      start_core(0);
+      settle_streams();
+      for (int i = 0; i < STREAMS; i++) begin
+        read_register(parity_errors_address(i), count);
+        if (count !== 0)
+          mismatch($sformatf("rst_n %0d cycles into a burst: stream %0d counts %0d bad descriptors after the reset",
+                             offset, i, count));
+        model.parity_errors[i] = 0;
+      end
+
+      // A bad descriptor after the reset is counted
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++)
+        scripted[i].push_back(bad_slot());
+      settle_streams();
+      check_counters_idle($sformatf("after rst_n %0d cycles into a burst", offset));
+    endtask
+
+    task automatic test_reset_sweep();
+      power_on();
+      start_core();
+      write_register(REG_CFG_WINDOW, 6144);
+      for (int offset = 0; offset < 8; offset++)
+        parser_reset_step(offset);
+      close_quiet_window(0);
+      for (int offset = 8; offset < 13; offset++)
+        parser_reset_step(offset);
+      parser_reset_step(40);
+      check_counters_idle("after the rst_parser_n sweep");
+      close_quiet_window(0);
+
+      change_mode(1, 0);
+      start_core(0);
+      for (int offset = 0; offset < 12; offset++)
+        register_reset_step(offset, 0);
+      for (int offset = 0; offset < 6; offset++) begin
+        register_reset_step(offset, 1);
+        register_reset_step(offset, 2);
+      end
+      for (int offset = 0; offset < 10; offset++)
+        core_reset_register_step(offset, 0);
+      core_reset_register_step(2, 1);
+      for (int offset = 0; offset < 48; offset += 8)
+        core_reset_burst_step(offset);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // PLL bypass and scan
+
+    task automatic test_modes();
+      logic [31:0] data;
+      int burst;
+
+      power_on();
+      start_core();
+
+      // Bypass: the core runs on clk_ref without the PLL
+      change_mode(1, 0);
+      start_core(0);
+      read_register(REG_STATUS, data);
+      if (data[STATUS_LOCK] !== 1'b0)
+        mismatch($sformatf("PLL lock set while the PLL is held in reset, STATUS 0x%08h", data));
+      check_core_period(ref_period);
+      limit_count = 12;
+      limit_span = 120;
+      set_traffic(1000, 550, 12, 60, 300, 0);
+      note("bypass traffic, 12 descriptors in any 120 clk_parser cycles");
+      traffic(1);
+      parser_cycles(3000);
+      traffic(0);
+      parser_cycles(240);
+
+      // Overflow the FIFOs on purpose with a burst above the bypass limit
+      burst = 40;
+      note($sformatf("burst of %0d descriptors per stream to overflow the FIFOs", burst));
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++)
+        for (int n = 0; n < burst; n++)
+          scripted[i].push_back(good_slot(filler_key(i), 32'h0D0D_0000, 1));
+      close_quiet_window();
+      for (int i = 0; i < STREAMS; i++) begin
+        check_register(overflows_address(i), burst - model.droppable_taken[i],
+                       $sformatf("OVERFLOWS[%0d] after the burst", i));
+        if (model.droppable_taken[i] >= burst)
+          mismatch($sformatf("stream %0d took the whole burst in bypass", i));
+      end
+      drain_packets();
+
+      note("rst_parser_n clears the overflow counts");
+      @(negedge parser_clock);
+      rst_parser_n = 1'b0;
+      parser_cycles(parser_reset_cycles());
+      rst_parser_n = 1'b1;
+      parser_cycles(8);
+      check_counters_idle("after rst_parser_n in bypass");
+      limit_count = 1;
+      limit_span = 1;
+
+      // Back to the PLL
+      change_mode(0, 0);
+      start_core();
+      check_core_period(CORE_PERIOD);
+
+      // Scan: every domain on clk_scan
+      change_mode(0, 1);
+      start_core(0);
+      check_core_period(scan_period);
+      check_register(REG_ID, ID_VALUE, "ID in scan");
+      write_register(REG_CFG_REPORT, 32'h0555);
+      check_register(REG_CFG_REPORT, 32'h0555, "CFG_REPORT in scan");
+      note("scan shift");
+      @(negedge clk_scan);
+      scan_en = 1'b1;
+      repeat (64) begin
+        scan_in = 20'(random32());
+        @(negedge clk_scan);
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+
+      // Leave scan; nothing of the shifted state may remain
+      change_mode(0, 0);
+      start_core();
+      check_reset_values();
+      set_traffic(1000, 550, 12, 60, 300, 0);
+      traffic(1);
+      parser_cycles(1400);
+      close_quiet_window();
+      drain_packets();
+      check_counters_idle("after scan");
+    endtask
+
+    task automatic run(string name);
+      case (name)
+        "workload": test_workload();
+        "settings": test_settings();
+        "parity": test_parity();
+        "modes": test_modes();
+        "resets": test_resets();
+        "reset_sweep": test_reset_sweep();
+        default: mismatch($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+  cluster_bench bench;
+
+  initial begin
+    model = new();
+    bench = new();
+    wait (periods_known);
+    note($sformatf("test %s, clk_parser %.3f ns, clk_ref %.3f ns, clk_reg %.3f ns, clk_scan %.3f ns",
+                   test_name, parser_period, ref_period, reg_period, scan_period));
+    bench.clear_bitmap_use();
+    bench.run(test_name);
+    finish_bench();
+  end
+
+  // Watchdog
+  initial begin
+    realtime limit;
+    limit = 400000;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    #(limit);
+    mismatch($sformatf("watchdog: %s still running after %.0f ns", test_name, limit));
+    finish_bench();
+  end
+
+endmodule
