@@ -205,7 +205,7 @@ package hhd_cluster_model_pkg;
     function int certain_count(int stream);
       int count;
       count = 0;
-      foreach (offered[stream][n])
+      for (int n = 0; n < offered[stream].size(); n++)
         if (!offered[stream][n].droppable)
           count++;
       return count;
@@ -224,7 +224,7 @@ package hhd_cluster_model_pkg;
       problem = "";
       pairs.delete();
       droppable = 0;
-      foreach (offered[stream][n])
+      for (int n = 0; n < offered[stream].size(); n++)
         if (offered[stream][n].droppable)
           droppable++;
       if (droppable == 0 && !closed_by_quiet) begin
@@ -246,7 +246,7 @@ package hhd_cluster_model_pkg;
       end
       keep = received - certain;
       droppable_taken[stream] = keep;
-      foreach (offered[stream][n]) begin
+      for (int n = 0; n < offered[stream].size(); n++) begin
         if (offered[stream][n].droppable) begin
           if (keep == 0)
             continue;

@@ -289,15 +289,12 @@ module hhd_cluster_tb;
         mismatch($sformatf("clk_reg register 0x%04h answered after %0d cycles", request.address,
                            latency));
 
-      // Lower the request and see the acknowledge fall
+      // Lower the request and see the acknowledge fall in the next cycle
       if (request.result == ACCESS_DONE) begin
-        for (int wait_cycles = 0; wait_cycles < 3; wait_cycles++) begin
-          @(negedge register_clock);
-          if (reg_ack !== 1'b1)
-            break;
-        end
+        @(negedge register_clock);
         if (reg_ack === 1'b1 && rst_reg_n)
-          mismatch($sformatf("reg_ack did not fall after the access to 0x%04h", request.address));
+          mismatch($sformatf("reg_ack still high a cycle after the request for 0x%04h fell",
+                             request.address));
       end
       access_open = 0;
       request.done = 1;
@@ -348,7 +345,6 @@ module hhd_cluster_tb;
   int recent_sends [STREAMS][$];
   longint parser_cycle = 0;
 
-  longint descriptors_sent = 0;
   longint good_sent = 0;
   realtime first_send_time = -1;
   realtime last_send_time = 0;
@@ -422,7 +418,6 @@ module hhd_cluster_tb;
 
   function automatic void account(int stream, slot_t slot);
     recent_sends[stream].push_back(int'(parser_cycle));
-    descriptors_sent++;
     if (^slot.data) begin
       model.parity_error(stream);
       return;
@@ -766,6 +761,7 @@ module hhd_cluster_tb;
       realtime slowest;
       note($sformatf("mode change to bypass %0b test %0b", bypass, test));
       scan_clock_on = 1;
+      parser_clock_on = 1;
       traffic(0);
       fillers(0);
       rst_reg_n = 1'b0;
@@ -886,7 +882,6 @@ module hhd_cluster_tb;
                                model.windows_ended));
         if (!model.end_window(none, beats_taken, problem))
           mismatch($sformatf("window %0d: %s", model.windows_ended - 1, problem));
-        boundary_cycle = core_cycle;
         note($sformatf("window %0d ended idle", model.windows_ended - 1));
       end
       compare_packets();
