@@ -3,7 +3,7 @@
 
 module hhd_candidates_tb;
 
-  parameter int ROWS = 6;
+  parameter int ROWS = 7;
   localparam int ENTRIES = 32;
   localparam int HISTORY = 8;
 
