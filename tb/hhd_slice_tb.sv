@@ -671,6 +671,40 @@ module hhd_slice_tb;
     return key;
   endfunction
 
+  // Bits that the planned pairs set in a key's bitmap
+  function automatic logic [63:0] plan_bits(logic [31:0] key);
+    logic [8:0] map;
+    logic [8:0] other;
+    logic [5:0] j;
+    logic [63:0] bits;
+    bit same;
+    map = bitmap_of(key);
+    bits = '0;
+    foreach (plan[i]) begin
+      other = bitmap_of(plan[i].src);
+      j = bit_of(plan[i].src, plan[i].dst);
+      same = plan[i].valid && other == map;
+      if (same)
+        bits[j] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  // Destination on a bit that is still clear; the bit is then taken
+  function automatic logic [31:0] fresh_destination(logic [31:0] key, inout logic [63:0] bits);
+    logic [31:0] dst;
+    logic [5:0] j;
+    bit found;
+    found = 0;
+    while (!found) begin
+      dst = random_word();
+      j = bit_of(key, dst);
+      found = !bits[j];
+    end
+    bits[j] = 1'b1;
+    return dst;
+  endfunction
+
   function automatic logic [31:0] key_on_bitmap(logic [31:0] source);
     logic [31:0] key;
     logic [8:0] want;
@@ -687,17 +721,46 @@ module hhd_slice_tb;
   // ---------------------------------------------------------------------
   // Sustained workload
 
+  // Destination that puts a pair's sampling hash on a given value
+  function automatic logic [31:0] destination_at_hash(logic [31:0] src, logic [15:0] hash);
+    logic [31:0] dst;
+    logic [15:0] value;
+    value = ~hash;
+    while (value != hash) begin
+      dst = random_word();
+      value = sample_hash(src, dst);
+    end
+    return dst;
+  endfunction
+
+  function automatic logic [31:0] destination_above(logic [31:0] src, logic [15:0] hash);
+    logic [31:0] dst;
+    logic [15:0] value;
+    value = '0;
+    while (value < hash) begin
+      dst = random_word();
+      value = sample_hash(src, dst);
+    end
+    return dst;
+  endfunction
+
   task automatic run_workload();
     longint counted;
     longint offered;
     real rate;
+    logic [31:0] top_dst;
     timed_windows = 5;
     make_hosts(8, 600);
     valid_percent = 100;
+    top_dst = destination_at_hash(heavy_key[7], 16'hFFFF);
     reset_slice(20, 2048);
     for (int w = 0; w < 5; w++) begin
       if (w > 0)
         start_window(2048, DEFAULT_SAMPLE, DEFAULT_CAPTURE, DEFAULT_REPORT);
+
+      // A pair whose hash is 0xFFFF must be sampled too
+      traffic(100 + below(1000));
+      drive(1'b1, heavy_key[7], top_dst);
       traffic_to_end();
     end
     offered = pairs_offered;
@@ -718,9 +781,10 @@ module hhd_slice_tb;
     logic [15:0] sample;
     logic [15:0] capture;
     logic [15:0] report;
-    logic [15:0] samples [4] = '{16'hFFFF, 16'h7FFF, 16'h3FFF, 16'hBFFF};
+    logic [31:0] edge_dst;
     make_hosts(16, 850);
     valid_percent = 95;
+    edge_dst = destination_above(heavy_key[1], 16'h4000);
     reset_slice(16, 600);
     traffic_to_end();
     for (int w = 1; w < 8; w++) begin
@@ -729,7 +793,7 @@ module hhd_slice_tb;
         2: begin sample = 16'h3FFF; capture = 16'h0080; report = 16'h0200; end
         3: begin sample = 16'hFFFF; capture = 16'h0200; report = 16'h0C80; end
         default: begin
-          sample = samples[below(4)] ^ 16'(below(256));
+          sample = sample_hash(heavy_key[1], edge_dst);
           capture = 16'(16'h0040 + below(16'h0400));
           report = 16'(16'h0100 + below(16'h0900));
         end
@@ -737,6 +801,13 @@ module hhd_slice_tb;
       start_window(1000 + below(600), sample, capture, report);
       if (w % 3 == 0)
         make_hosts(16, 850);
+
+      // From the fourth window the threshold is the hash of one pair, which is sent
+      if (w >= 4) begin
+        traffic(50 + below(500));
+        drive(1'b1, heavy_key[1], edge_dst);
+      end
+      edge_dst = destination_above(heavy_key[1], 16'h4000);
       traffic_to_end();
     end
     drain();
@@ -938,7 +1009,29 @@ module hhd_slice_tb;
     for (int k = 1; k <= 3; k++) begin
       for (int variant = 0; variant < 9 + (k == 1 ? 1 : 0); variant++) begin
         logic [31:0] repeat_dst;
-        repeat_dst = random_word();
+        logic [63:0] source_bits;
+        logic [63:0] lane_bits;
+        int g;
+
+        // Body of the old window
+        others.delete();
+        for (int i = 0; i < 10; i++)
+          others.push_back(random_word());
+        for (int i = 0; i < 50; i++)
+          plan.push_back(make_pair(source, random_word()));
+        for (int i = 0; i < 5; i++) begin
+          plan.push_back(make_pair(same_map, random_word()));
+          for (int l = 0; l < 3; l++)
+            plan.push_back(make_pair(other_lane[l], random_word()));
+          foreach (others[o])
+            plan.push_back(make_pair(others[o], random_word()));
+        end
+        shuffle_plan();
+        pad_plan(window_left - 3);
+
+        // Tail writes must be flips, so take destinations on bits still clear
+        source_bits = plan_bits(source);
+        repeat_dst = fresh_destination(source, source_bits);
         for (int i = 0; i < 3; i++) begin
           tail[i] = no_pair();
           head[i] = no_pair();
@@ -952,9 +1045,11 @@ module hhd_slice_tb;
           end
           // Other lane before, the source after
           1, 2, 3: begin
-            tail[3 - k] = make_pair(other_lane[variant - 1], random_word());
+            g = variant - 1;
+            lane_bits = plan_bits(other_lane[g]);
+            tail[3 - k] = make_pair(other_lane[g], fresh_destination(other_lane[g], lane_bits));
             head[0] = make_pair(source, random_word());
-            head[1] = make_pair(other_lane[variant - 1], random_word());
+            head[1] = make_pair(other_lane[g], random_word());
           end
           // The source before, other lane after
           4, 5, 6: begin
@@ -976,30 +1071,15 @@ module hhd_slice_tb;
           // Three writes in a row before and after
           default: begin
             logic [31:0] dst [3];
-            for (int i = 0; i < 3; i++)
-              dst[i] = random_word();
+            dst[0] = repeat_dst;
+            for (int i = 1; i < 3; i++)
+              dst[i] = fresh_destination(source, source_bits);
             for (int i = 0; i < 3; i++) begin
               tail[i] = make_pair(source, dst[i]);
               head[i] = make_pair(source, dst[2 - i]);
             end
           end
         endcase
-
-        // Body of the old window, then its tail
-        others.delete();
-        for (int i = 0; i < 10; i++)
-          others.push_back(random_word());
-        for (int i = 0; i < 50; i++)
-          plan.push_back(make_pair(source, random_word()));
-        for (int i = 0; i < 5; i++) begin
-          plan.push_back(make_pair(same_map, random_word()));
-          for (int g = 0; g < 3; g++)
-            plan.push_back(make_pair(other_lane[g], random_word()));
-          foreach (others[o])
-            plan.push_back(make_pair(others[o], random_word()));
-        end
-        shuffle_plan();
-        pad_plan(window_left - 3);
         for (int i = 0; i < 3; i++)
           plan.push_back(tail[i]);
         drive_plan();
