@@ -64,7 +64,7 @@ module hhd_candidates #(parameter int ROWS = 6) (
     end
   end
 
-  // Compare with the flip now at the table
+  // Match stage registers
   logic               pre_valid;
   logic               pre_marker;
   logic [31:0]        pre_key;
@@ -130,8 +130,8 @@ module hhd_candidates #(parameter int ROWS = 6) (
   logic               replace;
   logic               lost;
 
-  // Correct the early key match for the entry written last cycle: its old
-  // key is gone, and its new key is the previous flip's.
+  // The entry written last cycle has lost its old key and holds the previous
+  // flip's, so its early match gives way to the same-key compare.
   always_comb begin
     held = last_capture && pre_same_key;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -147,7 +147,8 @@ module hhd_candidates #(parameter int ROWS = 6) (
   assign live_valid = pre_marker ? '0 : table_valid;
   assign table_full = &live_valid;
 
-  // Held entries always fill from entry 0, so the first free entry follows the last valid one
+  // Entries fill from entry 0 and stay valid until the marker, so the first
+  // free entry is the one after the last valid entry.
   always_comb begin
     free_onehot[0] = !live_valid[0];
     for (int i = 1; i < ENTRIES; i++) begin
@@ -425,8 +426,8 @@ module hhd_candidates #(parameter int ROWS = 6) (
     end
   end
 
-  // Frozen copy: keys as the marker passes the table, minimums and the
-  // report threshold one cycle later from search stage 1
+  // Frozen copy, keys at the marker and minimums one cycle later from search
+  // stage 1
   logic               frozen_key_clk;
   logic               frozen_min_clk;
   logic [ENTRIES-1:0] frozen_valid_q;
