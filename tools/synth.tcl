@@ -40,7 +40,10 @@ read_rtl -top $top {*}$sources
 
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Keep every stage as hints for the equivalence check. With them a placed
+# slice was proved in 18 s, without them in 274 s.
+file delete -force $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # Write netlist and reports
 write_netlist $out_dir/1_synth.v

@@ -19,3 +19,6 @@ PICTURE_LOG = -log
 CHECK_CMD = laypnr -threads $(THREADS) -no_splash -exit
 
 export SYNTH_EFFORT SDC_READ_DIR LAYOUT_EFFORT FLOW_HOOKS
+
+# Equivalence targets
+include tools/eqcheck.mk

@@ -1,0 +1,29 @@
+# Equivalence of the last layout netlist with the RTL
+
+EQUIV_STAGES ?= 3_place 4_clock
+EQUIV_BUDGET ?= 900
+EQUIV_MEMORY ?= 8
+EQUIV_CHECK = tools/eqcheck.sh --threads $(THREADS) --budget $(EQUIV_BUDGET) --memory $(EQUIV_MEMORY) --stages "$(EQUIV_STAGES)" \
+  --constant scan_en=0 --drop scan_out
+
+equiv_slice = $(EQUIV_CHECK) --level slice --top $(SLICE) --results $(SLICE_DIR) --rtl $(SLICE_RTL_LIST) \
+  --design designs/$(SLICE).json --libs "$(SLOW_LIBS) $(MACRO_LIBS)"
+
+# The spine alone, with the slices and the PLL compared at their pins
+equiv_cluster = $(EQUIV_CHECK) --level cluster --top $(CLUSTER) --results $(CLUSTER_DIR) \
+  --rtl $(CLUSTER_DIR)/rtl.f --design design.json --libs "$(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)"
+
+.PHONY: eqcheck-slice eqcheck-cluster eqcheck-case-slice eqcheck-case-cluster
+
+eqcheck-slice: place-slice
+	$(equiv_slice)
+
+eqcheck-cluster: place-cluster
+	$(equiv_cluster)
+
+# Each check must fail on its netlist with one gate altered
+eqcheck-case-slice: place-slice
+	$(equiv_slice) --alter; test $$? -eq 1 && echo "eqcheck-case-slice: failed as it must"
+
+eqcheck-case-cluster: place-cluster
+	$(equiv_cluster) --alter; test $$? -eq 1 && echo "eqcheck-case-cluster: failed as it must"
