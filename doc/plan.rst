@@ -34,8 +34,12 @@ Levels
      -
      - 2 ``fakeregfile_128x64``, 1 ``hhd_pll``
 
-``ROWS`` is a parameter of ``hhd_slice`` (default 6, range 3 to 7) and is
-never overridden at its instances. With 6 rows the cluster holds 42 SRAMs.
+``ROWS`` is a parameter of ``hhd_slice`` (range 3 to 7) and is never
+overridden at its instances. Trial synthesis sets it: the value whose
+slice comes nearest the estimate of 68,000 cells is taken. Six rows gave
+51,556 cells and seven gave 58,095 (run records slice-rows), so the default
+is 7. A slice therefore holds eleven SRAMs and the cluster 46, against the
+42 of a six-row plan, and the cluster comes to about 260,000 cells.
 The slice is signed off alone with ``signoff/hhd_slice.toml`` and the top
 with ``signoff/hhd_cluster.toml``. Timing across both levels is also
 checked flat, with the extracted parasitics of each slice instance.
@@ -118,6 +122,77 @@ one pair per core cycle at 1.488 GHz, which gives 5.95 G pairs/s per
 cluster, 1.25 times the demand. The slice never stalls, and the parser
 sends at most one descriptor per 0.714 ns, slower than the slice takes
 them, so the ingress FIFOs do not fill in functional mode.
+
+Slice outline
+-------------
+
+The slice is sized on its synthesized area after the scan swap, which
+replaces every DFFHQNx1 by an SDFHx1 and adds 0.073 um2 a flop, at 62%
+starting utilization and an aspect of 1.6:1, taller than wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after synthesis (seven rows)
+     - 8,958.8 um2
+   * - scan swap, 15,146 flops x 0.0729 um2
+     - 1,104.1 um2
+   * - eleven SRAMs, 8.36 x 33.6 um
+     - 3,089.9 um2
+   * - core at 62% and 1.6:1
+     - 115.128 x 184.140 um
+   * - die, with 1.08 um margins
+     - 117.288 x 186.300 um
+
+Five SRAM slots of 33.6 um with their gaps fit the core's height, so the
+eleven SRAMs stand in three columns of four, four and three along the
+west edge, mirrored so that their pins face east. Two columns would need
+six slots, a core 208.44 um tall and a utilization of 48%. The bit-array
+banks take the east column, nearest the hash logic and the pins. Each
+channel between columns keeps 14.04 um of rows, because rows narrower
+than 14 um beside a macro get no taps. That is more than the 11.8 um that
+the read-modify-write logic of the column to its west needs with room for
+five hold buffers on every SRAM input. The derivation is kept with the run
+records (slice-rows).
+
+Port budgets
+------------
+
+Every slice input is registered next to its pin and every output leaves
+from a register next to its pin. Inside the slice a port path is then a
+port buffer, a few micrometres of wire and one flop: about 25 ps of buffer
+and 36 ps of setup on the way in, and 65 ps from clock to output plus
+25 ps of buffer on the way out, at SS with RVT cells. The top carries each
+signal up to about 200 um between a spine register and the slice pin,
+about 200 ps when buffered in two segments. With the spine register's
+65 ps and up to 120 ps of clock skew between the levels, the top needs
+about 385 ps. Each slice port therefore gets 0.4 ns outside the slice in
+both directions, counted from the mean clock arrival at the slice's
+registers, and the slice keeps 0.672 - 0.020 - 0.400 = 0.252 ns. Hold
+budgets are 0 ns both ways. In shift every port gets half of the 10 ns
+scan period.
+
+At the top, inputs are driven as by a BUFx4_ASAP7_75t_R and outputs drive
+20 fF. The descriptors have 0.360 ns of input delay against the
+``clk_parser`` pin, the report port 0.270 ns both ways against the core
+clock and also against the forwarded ``clk_core_out``, and the register
+port 2 ns both ways against ``clk_reg``.
+
+Cluster outline
+---------------
+
+The west column holds ``u_slice0`` (MX) below ``u_slice2`` (R0), the east
+column ``u_slice1`` (R180) below ``u_slice3`` (MY), with 2.16 um between the
+slices of a column and about 2.2 um between each slice and the spine's
+rows. The spine between the columns is 43.2 um wide: the two report-queue
+SRAMs at its north end need at least 31 um side by side with their pins
+facing each other, and at 32.4 um a trial global route filled its
+tightest tile to 92% against 85%. A south band of 64.26 um holds the PLL
+in the south-west corner with its 8 um halo, the clock root and the
+ingress FIFOs. With the seven-row slice outline of 117.3 x 186.3 um the die
+is 283.4 x 439.0 um, against a first estimate of 290 x 430 um.
 
 Ingress FIFO depth
 ------------------
