@@ -282,6 +282,12 @@ for ``z`` = 64 and 64.0 for ``z`` = 1) to the source's bucket in every row,
 saturating at ``0xFFFF``. Every bitmap and every bucket reads as zero at the
 start of each window.
 
+Pairs that meet on one bitmap word, one bucket or one SRAM word of a row,
+in any cycles, give exactly the result of taking the pairs one at a time in
+arrival order: each sees the sets and adds of every earlier pair of its
+window. Two pairs of one source in consecutive cycles therefore give two
+flips only when they set different bits.
+
 A source with ``n`` sampled distinct destinations and a bitmap of its own
 reaches an estimate near ``64 * ln(64 / (64 - n))``, the linear-counting
 estimate, up to about 300 destinations, where its bitmap fills. A bucket
