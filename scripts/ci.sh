@@ -52,12 +52,14 @@ step_after cluster-function cluster-mutants make signoff-mutants-cluster
 # Port slice layout
 step slice-layout make place-slice
 step_after slice-layout slice-floorplan-check make check-floorplan-slice
+step slice-floorplan-case make check-floorplan-case
 step_after slice-layout slice-early make signoff-early-slice
 step_after slice-layout slice-equivalence make eqcheck-slice
 
 # Cluster layout
 step cluster-layout make place-cluster
 step_after cluster-layout cluster-floorplan-check make check-floorplan-cluster
+step cluster-floorplan-case make check-floorplan-cluster-case
 step_after cluster-layout cluster-early make signoff-early-cluster
 step_after cluster-layout cluster-equivalence make eqcheck-cluster
 

@@ -3,7 +3,7 @@
 # Keep the Makefile's own default goal
 .DEFAULT_GOAL := all
 
-.PHONY: synth-cluster floorplan-cluster place-cluster check-floorplan-cluster picture-cluster
+.PHONY: synth-cluster floorplan-cluster place-cluster check-floorplan-cluster check-floorplan-cluster-case picture-cluster
 
 CLUSTER = hhd_cluster
 CLUSTER_DIR ?= build/$(CLUSTER)
@@ -90,6 +90,12 @@ place-cluster: $(CLUSTER_DIR)/3_place.odb
 check-floorplan-cluster: $(CLUSTER_DIR)/3_place.odb
 	python3 scripts/check_floorplan_top.py --def $(CLUSTER_DIR)/3_place.def \
 	  --setup $(CLUSTER_FLOW)/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS)
+
+# The check must fail on the bad case kept for it
+check-floorplan-cluster-case:
+	python3 scripts/check_floorplan_top.py --def tests/cases/floorplan_top_bad.def \
+	  --setup $(CLUSTER_FLOW)/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS); \
+	  test $$? -eq 1 && echo "check-floorplan-cluster-case: failed as it must"
 
 # Picture for the README
 picture-cluster: $(CLUSTER_DIR)/3_place.odb
