@@ -20,7 +20,8 @@ run() {
 }
 
 mkdir -p "$root/build/units"
-for bench in hhd_slice_hash_tb hhd_bitarray_tb hhd_weight_tb hhd_row_tb; do
+for bench in hhd_slice_hash_tb hhd_bitarray_tb hhd_weight_tb hhd_row_tb hhd_candidates_tb hhd_recovery_tb \
+    hhd_slice_stats_tb; do
   run run_unit.sh "$bench"
 done
 for bench in hhd_ingress_tb hhd_regport_tb hhd_merge_queue_tb; do

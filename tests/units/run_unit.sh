@@ -15,6 +15,9 @@ case $bench in
   hhd_row_tb)      units="hhd_row hhd_sram_2p hhd_clock_gate" ;;
   hhd_slice_hash_tb) units="hhd_slice_hash" ;;
   hhd_weight_tb)   units="hhd_weight" ;;
+  hhd_candidates_tb) units="hhd_candidates hhd_clock_gate" ;;
+  hhd_recovery_tb) units="hhd_recovery" ;;
+  hhd_slice_stats_tb) units="hhd_slice_stats hhd_clock_gate" ;;
   *) echo "FAIL: unknown bench $bench"; exit 1 ;;
 esac
 sources=()
