@@ -50,7 +50,7 @@ $(CLUSTER_DIR)/rtl.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis of the spine
-$(CLUSTER_DIR)/1_synth.stamp: $(CLUSTER_DIR)/rtl.f FORCE
+$(CLUSTER_DIR)/1_synth.stamp: $(CLUSTER_DIR)/rtl.f $(SLICE_LIB) FORCE
 	$(call stamp,$(CLUSTER_DIR)/rtl.f $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) $(PLL_LIB) $(SLICE_LIB) tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(CLUSTER_DONT_USE) $(SLOW_LIBS))
 
 $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/1_synth.stamp
@@ -67,7 +67,7 @@ $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/1_synth.stamp
 synth-cluster: $(CLUSTER_DIR)/1_synth.v
 
 # Floorplan, power grid with VDDA, scan swap
-$(CLUSTER_DIR)/2_floorplan.stamp: $(CLUSTER_DIR)/1_synth.v FORCE
+$(CLUSTER_DIR)/2_floorplan.stamp: $(CLUSTER_DIR)/1_synth.v $(SLICE_LEF) FORCE
 	$(call stamp,$(CLUSTER_DIR)/1_synth.v $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SCRIPTS) $(SLICE_LEF) $(PLL_LEF) \
 	  $(CLUSTER_FLOW)/floorplan.tcl $(CLUSTER_FLOW)/power.tcl scripts/scan_swap.tcl,$(LAYOUT_EFFORT))
 
