@@ -14,25 +14,57 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.672, "target_ns": 0.672}
+    {
+      "port": "clk",
+      "period_ns": 0.672,
+      "target_ns": 0.672
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [],
   "bench": {
     "top": "hhd_slice_tb",
-    "files": ["tb/hhd_model_pkg.sv", "tb/hhd_slice_tb.sv"],
+    "files": [
+      "tb/hhd_model_pkg.sv",
+      "tb/hhd_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=settings +seed=1",
+      "+test=settings +seed=2 +stalls",
+      "+test=estimates",
+      "+test=boundary",
+      "+test=replace",
+      "+test=subnet",
+      "+test=stalls +seed=3 +stalls",
+      "+test=reset +seed=4 +stalls",
+      "+test=reset +seed=5 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hhd_model_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/hhd_slice_func.sdc"]
+    "sdc": [
+      "constraints/hhd_slice_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_pair_rate_mpps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_pair_rate_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
