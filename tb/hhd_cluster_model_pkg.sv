@@ -4,7 +4,7 @@ package hhd_cluster_model_pkg;
 
   import hhd_model_pkg::*;
 
-  // Sketch rows of hhd_slice as built; the slice takes no override at its instances
+  // Sketch rows of hhd_slice as built, with no override at its instances
   localparam int ROWS = 7;
 
   localparam int SLICES = 4;
@@ -89,7 +89,7 @@ package hhd_cluster_model_pkg;
     logic [63:0] beat [$];
   endclass
 
-  // Merge order: estimate from the largest, then slice, then key
+  // Order of the merge, by estimate from the largest, then slice, then key
   function automatic bit goes_before(report_t a, report_t b);
     if (a.estimate != b.estimate)
       return a.estimate > b.estimate;
@@ -137,7 +137,7 @@ package hhd_cluster_model_pkg;
       core_reset();
     endfunction
 
-    // State after rst_n; whatever was offered before is lost with the FIFOs
+    // State after rst_n, which also loses whatever was offered before it
     function void core_reset();
       for (int i = 0; i < SLICES; i++) begin
         slice[i].reset();
@@ -162,8 +162,7 @@ package hhd_cluster_model_pkg;
       packets.delete();
     endfunction
 
-    // Descriptors in flight at rst_parser_n are lost, so the bench marks
-    // those around it droppable and nothing changes here
+    // Queue a descriptor of good parity
     function void offer(int stream, logic [31:0] src, logic [31:0] dst, bit droppable);
       offered_t item;
       item.src = src;
@@ -184,31 +183,6 @@ package hhd_cluster_model_pkg;
         REG_CFG_REPORT: cfg_report = {16'h0, data[15:0]};
         default: ;
       endcase
-    endfunction
-
-    // Expected value of a core register that reads the same at any time
-    function bit stable_value(logic [15:0] address, output logic [31:0] data);
-      data = 0;
-      case (address)
-        REG_CFG_WINDOW: data = cfg_window;
-        REG_CFG_SAMPLE: data = cfg_sample;
-        REG_CFG_CAPTURE: data = cfg_capture;
-        REG_CFG_REPORT: data = cfg_report;
-        REG_WINDOW_NUMBER: data = windows_ended;
-        REG_PACKETS_DROPPED: data = packets_dropped;
-        default: return 0;
-      endcase
-      return 1;
-    endfunction
-
-    // Count of a stream's offered descriptors that are sure to arrive
-    function int certain_count(int stream);
-      int count;
-      count = 0;
-      for (int n = 0; n < offered[stream].size(); n++)
-        if (!offered[stream][n].droppable)
-          count++;
-      return count;
     endfunction
 
     // Take a window's pairs from the offered queue. Without droppable
@@ -239,8 +213,8 @@ package hhd_cluster_model_pkg;
       end
       certain = offered[stream].size() - droppable;
       if (received < certain || received > certain + droppable) begin
-        problem = $sformatf({"slice %0d received %0d pairs of a window with %0d sure and",
-                             " %0d droppable descriptors"}, stream, received, certain, droppable);
+        problem = $sformatf("slice %0d received %0d pairs, of %0d sure and %0d droppable",
+                            stream, received, certain, droppable);
         offered[stream].delete();
         return 0;
       end
@@ -292,9 +266,8 @@ package hhd_cluster_model_pkg;
         for (int s = 0; s < 8; s++)
           expected_stat[i][s] = slice[i].stat(s);
         if (expected_stat[i][STAT_REPLACEMENTS] != 0 || expected_stat[i][STAT_LOST] != 0) begin
-          problem = $sformatf({"%sslice %0d met a full candidate table in window %0d,",
-                               " so its reports depend on cycle timing; "}, problem, i,
-                              windows_ended);
+          problem = $sformatf("%sslice %0d met a full candidate table, %s; ", problem, i,
+                              "which makes its reports depend on cycle timing");
           good = 0;
         end
 

@@ -485,9 +485,9 @@ module hhd_cluster_tb;
       if ($isunknown(m_axis_tvalid))
         mismatch("m_axis_tvalid is unknown");
 
-      // A beat that was offered and not taken must hold
+      // Check that a waiting beat holds
       if (holding && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== held_beat))
-        mismatch($sformatf("report beat changed before it was taken: 0x%017h, then valid %b 0x%017h",
+        mismatch($sformatf("report beat 0x%017h changed before it was taken, to valid %b 0x%017h",
                            held_beat, m_axis_tvalid, {m_axis_tlast, m_axis_tdata}));
 
       // Decide tready for the next edge
@@ -633,7 +633,7 @@ module hhd_cluster_tb;
         actual = received.pop_front();
         packets_checked++;
         if (actual.beat.size() != expected.beat.size())
-          mismatch($sformatf("packet of window %0d has %0d beats, expected %0d: got %s, expected %s",
+          mismatch($sformatf("packet of window %0d has %0d beats, expected %0d (%s, expected %s)",
                              expected.window, actual.beat.size(), expected.beat.size(),
                              beat_text(actual.beat[0], 1), beat_text(expected.beat[0], 1)));
         for (int n = 0; n < expected.beat.size() && n < actual.beat.size(); n++)
@@ -677,7 +677,7 @@ module hhd_cluster_tb;
       return cycles > 8 ? cycles : 8;
     endfunction
 
-    // Assert rst_n; the core, its FIFOs and its queue lose their contents
+    // Assert rst_n, which empties the core, its FIFOs and its queue
     task automatic assert_core_reset();
       compare_packets();
       if (sink_mode == 0 && model.packets.size() > 0)
@@ -724,8 +724,8 @@ module hhd_cluster_tb;
         register_access(1, REG_PLL_CONTROL, 0, unused, result, 400, 1);
         read_register(REG_PLL_CONTROL, status);
         if (status !== 0) begin
-          mismatch($sformatf("PLL_CONTROL write in the first cycle after rst_n was acknowledged and lost, reads 0x%08h",
-                             status));
+          mismatch($sformatf("%s, PLL_CONTROL reads 0x%08h",
+                             "write in the first cycle after rst_n acknowledged and lost", status));
           write_register(REG_PLL_CONTROL, 0);
         end
       end
@@ -795,8 +795,8 @@ module hhd_cluster_tb;
       realtime limit;
       longint remaining;
 
-      // Sleep through most of the window with the idle clocks stopped; the
-      // clk_reg end of the register port has nothing to do meanwhile
+      // Sleep through most of the window with the idle clocks stopped. The
+      // clk_reg end of the register port has nothing to do meanwhile.
       remaining = longint'(model.window_length) - (core_cycle - boundary_cycle) - 400;
       if (remaining > 0) begin
         pause_parser_clock();
@@ -806,8 +806,8 @@ module hhd_cluster_tb;
         repeat (2) @(negedge clk_reg);
       end
 
-      limit = $realtime + 3.0 * model.window_length * (test_mode ? scan_period :
-                                                       pll_bypass ? ref_period : CORE_PERIOD) + 2000;
+      limit = $realtime + 2000 + 3.0 * model.window_length *
+              (test_mode ? scan_period : pll_bypass ? ref_period : CORE_PERIOD);
       pause_parser_clock();
       forever begin
         read_register(REG_WINDOW_NUMBER, number);
@@ -1043,13 +1043,13 @@ module hhd_cluster_tb;
       if (number !== model.windows_ended)
         mismatch($sformatf("settings for window %0d were written too late to be sure of them",
                            model.windows_ended + 1));
-      note($sformatf("settings for window %0d: length %0d sample 0x%04h capture 0x%04h report 0x%04h",
+      note($sformatf("settings for window %0d: length %0d sample 0x%04h capture 0x%04h %s 0x%04h",
                      model.windows_ended + 1, model.cfg_window, model.cfg_sample,
-                     model.cfg_capture, model.cfg_report));
+                     model.cfg_capture, "report", model.cfg_report));
     endtask
 
     // Every window gets 40 reports above its threshold, so its packet has 33
-    // beats and the eighth packet finds no room with tready held low
+    // beats and the eighth packet finds no room while tready is held low.
     task automatic test_settings();
       power_on();
       start_core();
@@ -1218,7 +1218,7 @@ module hhd_cluster_tb;
         mismatch($sformatf("core_ready cleared by rst_reg_n, STATUS 0x%08h", data));
     endtask
 
-    // rst_parser_n alone; fillers cover the descriptors that may be lost
+    // rst_parser_n alone, with fillers where descriptors may be lost
     task automatic parser_reset_mid_traffic();
       note("rst_parser_n alone in mid-traffic");
       fillers(1);
@@ -1250,6 +1250,7 @@ module hhd_cluster_tb;
           wait (reg_req);
           @(negedge register_clock);
           assert_core_reset();
+          sink_mode = 0;
         end
       join
       if (result != ACCESS_DONE || data !== ID_VALUE)
@@ -1268,8 +1269,8 @@ module hhd_cluster_tb;
       close_quiet_window();
     endtask
 
-    // rst_n alone while a core write waits, in functional mode: the write
-    // cannot complete until rst_reg_n ends it, and it is never performed
+    // rst_n alone while a core write waits, in functional mode. The write
+    // cannot complete until rst_reg_n ends it, and it is never performed.
     task automatic core_reset_kept_access();
       logic [31:0] unused;
       access_result_t result;
@@ -1316,8 +1317,15 @@ module hhd_cluster_tb;
       check_counters_idle("after rst_parser_n");
       close_quiet_window();
 
+      // Hold the next, empty, packet at the port so rst_n meets a valid beat
+      sink_mode = 2;
       check_register_map();
+      wait_boundary();
       account_idle_windows();
+      for (int wait_cycles = 0; wait_cycles < 400 && m_axis_tvalid !== 1'b1; wait_cycles++)
+        core_cycles(1);
+      if (m_axis_tvalid !== 1'b1)
+        mismatch("no packet waits at the report port before rst_n");
       core_reset_mid_traffic();
       core_reset_kept_access();
       drain_packets();
@@ -1373,8 +1381,9 @@ module hhd_cluster_tb;
       rst_reg_n = 1'b1;
       register_access(0, next_address, 0, next_data, next_result, 400, 1);
       if (next_result != ACCESS_DONE || next_data !== next_expected)
-        mismatch($sformatf("read of 0x%04h in the first cycle after rst_reg_n gave 0x%08h, expected 0x%08h",
-                           next_address, next_data, next_expected));
+        mismatch($sformatf("%s of 0x%04h gave 0x%08h, expected 0x%08h",
+                           "read in the first cycle after rst_reg_n", next_address, next_data,
+                           next_expected));
       if (kind == 2 && result == ACCESS_DONE && data !== ID_VALUE)
         mismatch($sformatf("ID read before rst_reg_n gave 0x%08h", data));
       if (kind != 0)
@@ -1388,7 +1397,11 @@ module hhd_cluster_tb;
         mismatch($sformatf("CFG_SAMPLE reads 0x%08h after an ended write of 0x%08h", data, value));
       repeat (30) @(negedge register_clock);
       check_register(REG_CFG_SAMPLE, data, "CFG_SAMPLE some cycles after rst_reg_n");
-      model.write(REG_CFG_SAMPLE, data);
+
+      // A repeat of the ended write would now overwrite a newer value
+      write_register(REG_CFG_SAMPLE, 32'h2000 + 32'(offset));
+      repeat (30) @(negedge register_clock);
+      check_register(REG_CFG_SAMPLE, 32'h2000 + 32'(offset), "CFG_SAMPLE written after rst_reg_n");
     endtask
 
     // rst_parser_n at a given cycle after a burst. Probes of odd parity count
@@ -1426,8 +1439,8 @@ module hhd_cluster_tb;
         read_register(parity_errors_address(i), count);
         delta = int'(count) - int'(model.parity_errors[i]) + 2;
         if (delta < lowest || delta > 2)
-          mismatch($sformatf("rst_parser_n %0d cycles into a burst: stream %0d counted %0d of 2 bad descriptors",
-                             offset, i, delta));
+          mismatch($sformatf("rst_parser_n %0d cycles into a burst, stream %0d counted %0d of 2 %s",
+                             offset, i, delta, "bad descriptors"));
         model.parity_errors[i] = count;
       end
     endtask
@@ -1504,8 +1517,8 @@ module hhd_cluster_tb;
       for (int i = 0; i < STREAMS; i++) begin
         read_register(parity_errors_address(i), count);
         if (count !== 0)
-          mismatch($sformatf("rst_n %0d cycles into a burst: stream %0d counts %0d bad descriptors after the reset",
-                             offset, i, count));
+          mismatch($sformatf("rst_n %0d cycles into a burst, stream %0d counts %0d %s",
+                             offset, i, count, "bad descriptors after the reset"));
         model.parity_errors[i] = 0;
       end
 
@@ -1651,8 +1664,8 @@ module hhd_cluster_tb;
     model = new();
     bench = new();
     wait (periods_known);
-    note($sformatf("test %s, clk_parser %.3f ns, clk_ref %.3f ns, clk_reg %.3f ns, clk_scan %.3f ns",
-                   test_name, parser_period, ref_period, reg_period, scan_period));
+    note($sformatf("test %s, clk_parser %.3f ns, clk_ref %.3f ns, clk_reg %.3f ns, %s %.3f ns",
+                   test_name, parser_period, ref_period, reg_period, "clk_scan", scan_period));
     bench.clear_bitmap_use();
     bench.run(test_name);
     finish_bench();
