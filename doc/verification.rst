@@ -92,6 +92,8 @@ Runs
        of 10 cycles of a core write, ``rst_n`` with ``rst_reg_n`` during one,
        and ``rst_n`` at 6 points of a burst. Every reset has its minimum
        length.
+   * - ``+test=reset_sweep +seed=6``
+     - The same sweeps with other clock phases.
    * - ``+test=modes +seed=5``
      - Entry into PLL bypass and traffic at 12 descriptors in any 120
        ``clk_parser`` cycles, a burst of 40 that overflows each FIFO, the
@@ -177,3 +179,127 @@ The run script gives the kit's clock gate, clock select, buffer and inverter
 cells functional models of its own, written into ``build/tb_cluster/``. The
 kit's clock gate model, with a table latch and timing wires, makes every
 clock edge about three times as costly. Other cells come from the kit.
+
+Results
+~~~~~~~
+
+The last run of ``tb/run_cluster.sh`` on the current RTL took 32.4 s for the
+seven runs. The same runs in the simulator of ``tools/`` end the same way,
+from an unknown start instead of random values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+     - First mismatch
+   * - workload
+     - pass, ``pair_rate_mpps`` 5602
+     - 3.5 s
+     -
+   * - settings, seed 1
+     - pass
+     - 9.1 s
+     -
+   * - parity, seed 2
+     - fail
+     - 1.4 s
+     - core_ready is 1 before the PLL locks, from random start values
+   * - resets, seed 3
+     - fail
+     - 3.5 s
+     - ``m_axis_tvalid`` falls only at the next core clock edge after ``rst_n``
+       is asserted, and a ``PLL_CONTROL`` write in the first ``clk_reg`` cycle
+       after ``rst_n`` is acknowledged but not performed
+   * - reset_sweep, seed 4
+     - fail
+     - 5.3 s
+     - core_ready early as above, and window 0 samples 0 to 3 of about 24
+       pairs per slice, as if ``cfg_sample`` were not at its reset value
+   * - modes, seed 5
+     - fail
+     - 4.1 s
+     - core_ready early, and the lost ``PLL_CONTROL`` write after each mode
+       change
+   * - reset_sweep, seed 6
+     - pass
+     - 5.3 s
+     -
+
+With all start values 0 the parity and reset_sweep runs pass, so their
+failures come from state that the power-on resets do not clear before the
+core clock starts.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run against a deliberately broken copy of the RTL, a small
+stand-in for the register port, or a bad setting of the bench. None of them
+is kept in the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - descriptors of odd parity passed to the slice
+     - parity (the pair counts exceed the descriptors sent)
+   * - ``PARITY_ERRORS`` counting two per descriptor
+     - parity
+   * - merge ordering slices from the largest
+     - workload, settings (beat order in the packet)
+   * - report count in the header one too high
+     - workload
+   * - report queue of 224 beats
+     - settings (``PACKETS_DROPPED``)
+   * - dropped count missing from the header
+     - settings
+   * - report beat changing while ``m_axis_tready`` is 0
+     - settings
+   * - settings taken at every second boundary only
+     - settings (``SLICE_STAT`` counter 1)
+   * - ``CFG_WINDOW`` stored below 4,096
+     - settings, resets
+   * - window 300 cycles shorter than ``CFG_WINDOW``
+     - settings (window length)
+   * - ``WINDOW_NUMBER`` one too high
+     - workload
+   * - statistics select off by one
+     - workload
+   * - wrong ``ID``
+     - workload
+   * - ``clk_reg`` registers answered through the core end
+     - workload
+   * - unmapped addresses reading 1
+     - resets
+   * - divider writes taken at any time
+     - resets
+   * - lock bit stuck at 1
+     - modes
+   * - overflows not counted
+     - modes
+   * - FIFO write side not cleared by ``rst_n``
+     - reset_sweep (a descriptor sent before the reset counts after it)
+   * - FIFO read side not cleared by ``rst_parser_n``
+     - reset_sweep, resets
+   * - core access not launched again after ``rst_n``
+     - reset_sweep
+   * - answer after 5 ``clk_reg`` cycles, ``reg_ack`` falling late,
+       ``reg_ack`` with no request, ``reg_ack`` during ``rst_reg_n``
+     - workload and resets against the stand-in
+   * - ``clk_parser`` at 0.9 ns (``+period_ns=0.9``)
+     - workload (``pair_rate_mpps`` 4444)
+
+Two faults were not caught, because neither changes what the ports show.
+Settings that reach the slice pins in every cycle are ignored by the slice,
+which takes them only at the tick. A request toggle cleared by ``rst_reg_n``
+alone repeats the last access at once, with the value it already wrote.
+
+Not checked
+~~~~~~~~~~~
+
+The bench does not check the 64-cycle bound on recovery, the lock timeout,
+the contents of the scan chains, or an overflow in functional mode, which
+the traffic never causes. The check that ``m_axis_tvalid`` is never unknown
+can fail only in a four-state simulator, and has not been seen to fail.
