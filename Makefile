@@ -24,13 +24,14 @@ kit_libs = $(foreach vt,LVT RVT SLVT,\
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS = $(call kit_libs,SS)
 FAST_LIBS = $(call kit_libs,FF)
+TYPICAL_LIBS = $(call kit_libs,TT)
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LIBS = $(KIT_LIB_DIR)/fakeregfile_128x64.lib
 
 # The kit's weak cells and the flops without a scan twin stay out
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LEFS MACRO_LIBS DONT_USE_CELLS
 
 # Content stamps: a stamp is rewritten only when the hashes of its inputs
 # or its settings change, so a stage reruns on content and not on dates.
@@ -118,7 +119,11 @@ $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib &: $(SLICE_DIR)/5_views.s
 $(SLICE_DIR)/$(SLICE)_ff.lib: $(SLICE_DIR)/5_views.stamp
 	$(call layout_stage,5_views_ff,views,VIEW_CORNER=FAST VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
-abstract-slice: $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_ff.lib
+$(SLICE_DIR)/$(SLICE)_tt.lib: $(SLICE_DIR)/5_views.stamp
+	$(call layout_stage,5_views_tt,views,VIEW_CORNER=TYPICAL VIEW_STAGE=$(SLICE_VIEW_STAGE))
+
+abstract-slice: $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_ff.lib \
+  $(SLICE_DIR)/$(SLICE)_tt.lib
 
 # One layout stage: script, log, time and memory
 define layout_stage
@@ -184,5 +189,5 @@ signoff-mutants-cluster:
 signoff-early-slice: $(SLICE_DIR)/3_place.odb
 	signoff run -j $(THREADS) signoff/hhd_slice.toml --early $(SLICE_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_slice.early
 
-signoff-early-cluster: $(CLUSTER_DIR)/3_place.odb
+signoff-early-cluster: $(CLUSTER_DIR)/3_place.odb abstract-slice
 	signoff run -j $(THREADS) signoff/hhd_cluster.toml --early $(CLUSTER_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_cluster.early

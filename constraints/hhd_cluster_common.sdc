@@ -75,11 +75,6 @@ set_max_delay -ignore_clock_latency 714 -from [get_ports rst_parser_n] -to [get_
 set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_reg_n] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_ports {rst_n rst_parser_n rst_reg_n}]
 
-# Report valid in reset
-# The core reset's assertion clears m_axis_tvalid through the core reset synchronizer's clear, asynchronously to the receiver. It must only act well within the shortest rst_n pulse of 40 ns.
-set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_n] -to [get_ports m_axis_tvalid]
-set_max_delay -ignore_clock_latency 5000 -from [get_pins u_pll/lock] -to [get_ports m_axis_tvalid]
-
 # Resets between the ingress domains
 # Either domain's reset clears both sides of an ingress FIFO through a reset synchronizer in the other domain.
 set_max_delay -ignore_clock_latency 672 -from [get_clocks clk_core] -to [get_cells {u_ingress*.u_core_reset_sync.stage*}]

@@ -20,7 +20,7 @@ set_wire_parasitics
 estimate_parasitics -placement
 
 # Write the timing view of this corner
-set name [string map {SLOW ss FAST ff} $corner]
+set name [string map {SLOW ss FAST ff TYPICAL tt} $corner]
 set lib_file $::env(RESULTS_DIR)/$::env(DESIGN)_$name.lib
 flow_log "timing view $lib_file from $stage"
 report_worst_slack -max -digits 1
