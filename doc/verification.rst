@@ -159,8 +159,15 @@ and a DUT outside them fails.
      - written about 4 ``clk_reg`` cycles after ``PLL_CONTROL`` is set
    * - ``reg_ack`` after an ``rst_reg_n`` assertion
      - 0 from the third ``clk_reg`` cycle
+   * - ``m_axis_tvalid`` after an ``rst_n`` assertion
+     - 0 one ``clk_reg`` cycle later
 
-A window's packet must not wait for traffic in the next window. The
+The valid gate acts at once in the simulator of ``tools/``. Verilator
+evaluates the path from ``rst_n`` through the core reset request only at the
+next event of another clock, up to 2 ns late, so the bench looks one
+``clk_reg`` cycle later with ``m_axis_tready`` held where it was. A valid that
+waits for the synchronous core reset still fails it. A window's packet must
+not wait for traffic in the next window. The
 specification gives no value for ``ROWS``; the model takes 7, the default of
 ``hhd_slice``.
 
@@ -183,9 +190,8 @@ clock edge about three times as costly. Other cells come from the kit.
 Results
 ~~~~~~~
 
-The last run of ``tb/run_cluster.sh`` on the current RTL took 32.4 s for the
-seven runs. The same runs in the simulator of ``tools/`` end the same way,
-from an unknown start instead of random values.
+The last run of ``tb/run_cluster.sh`` on the current RTL took 31.8 s for the
+seven runs.
 
 .. list-table::
    :header-rows: 1
@@ -196,40 +202,41 @@ from an unknown start instead of random values.
      - First mismatch
    * - workload
      - pass, ``pair_rate_mpps`` 5602
-     - 3.5 s
+     - 3.2 s
      -
    * - settings, seed 1
      - pass
-     - 9.1 s
+     - 8.4 s
      -
    * - parity, seed 2
      - fail
-     - 1.4 s
-     - core_ready is 1 before the PLL locks, from random start values
+     - 1.2 s
+     - core_ready is 1 before the PLL locks
    * - resets, seed 3
      - fail
      - 3.5 s
-     - ``m_axis_tvalid`` falls only at the next core clock edge after ``rst_n``
-       is asserted, and a ``PLL_CONTROL`` write in the first ``clk_reg`` cycle
-       after ``rst_n`` is acknowledged but not performed
+     - a ``PLL_CONTROL`` write in the first ``clk_reg`` cycle after ``rst_n``
+       is acknowledged but not performed
    * - reset_sweep, seed 4
      - fail
      - 5.3 s
-     - core_ready early as above, and window 0 samples 0 to 3 of about 24
-       pairs per slice, as if ``cfg_sample`` were not at its reset value
+     - core_ready early as above, and in window 0 each slice samples only a
+       few of its pairs, as if ``cfg_sample`` were not at its reset value
    * - modes, seed 5
      - fail
-     - 4.1 s
+     - 4.0 s
      - core_ready early, and the lost ``PLL_CONTROL`` write after each mode
        change
    * - reset_sweep, seed 6
      - pass
-     - 5.3 s
+     - 6.0 s
      -
 
-With all start values 0 the parity and reset_sweep runs pass, so their
-failures come from state that the power-on resets do not clear before the
-core clock starts.
+The early core_ready and the window 0 settings show only from random start
+values. With every start value 0 the parity and reset_sweep runs pass, and so
+do they in the simulator of ``tools/``, which starts from unknown values. The
+power-on resets therefore leave some core state uncleared until the core
+clock runs. The lost ``PLL_CONTROL`` write shows in both simulators.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -279,6 +286,8 @@ is kept in the project.
      - modes
    * - overflows not counted
      - modes
+   * - ``m_axis_tvalid`` without the asynchronous gate
+     - resets
    * - FIFO write side not cleared by ``rst_n``
      - reset_sweep (a descriptor sent before the reset counts after it)
    * - FIFO read side not cleared by ``rst_parser_n``

@@ -363,9 +363,11 @@ module hhd_cluster_tb;
 
   function automatic slot_t bad_slot();
     slot_t slot;
+    int position;
     slot.valid = 1;
     slot.data = descriptor(random32(), random32());
-    slot.data[random_below(65)] ^= 1'b1;
+    position = random_below(65);
+    slot.data[position] = ~slot.data[position];
     slot.droppable = 0;
     return slot;
   endfunction
@@ -687,9 +689,14 @@ module hhd_cluster_tb;
       model.core_reset();
       received.delete();
       beats_taken = 0;
-      #0.05;
+
+      // Give the valid gate one clk_reg cycle, with tready still as it was.
+      // The run script's simulator evaluates the path from rst_n through the
+      // core reset request only at the next event of another clock, up to 2 ns
+      // late.
+      #(reg_period);
       if (m_axis_tvalid !== 1'b0)
-        mismatch("m_axis_tvalid is not 0 at once in rst_n");
+        mismatch("m_axis_tvalid is not 0 one clk_reg cycle into rst_n");
     endtask
 
     task automatic power_on();
