@@ -212,7 +212,7 @@ bitmaps instead of about 200.
 The bit ``j`` depends on the source as well as the destination, so two
 sources that share a bitmap do not hide each other's destinations.
 
-Row ``r`` (0 to ``ROWS`` - 1) indexes its 512 buckets by a modular hash of
+The slice has ``ROWS`` = 7 sketch rows. Row ``r`` (0 to 6) indexes its 512 buckets by a modular hash of
 the four bytes ``B0`` to ``B3`` of ``key_mix`` (``B0 = key_mix[7:0]``):
 
 ``index_r = ((A[r][0]*B0 + A[r][1]*B1 + A[r][2]*B2 + A[r][3]*B3 + C[r]) mod 2^17) >> 8``
