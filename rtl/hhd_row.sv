@@ -143,9 +143,17 @@ module hhd_row (
   assign sum = {1'b0, bucket} + {1'b0, modify_weight};
   assign saturated = sum[16] ? 16'hFFFF : sum[15:0];
 
+  // Insert the sum with a fixed select per lane. A part-select at a variable
+  // base becomes a negative shift in the flattened netlist, which Verilator
+  // reads as lane 0 for every index.
   always_comb begin
-    updated_word = current_word;
-    updated_word[16*modify_index[1:0] +: 16] = saturated;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (modify_index[1:0] == 2'(lane)) begin
+        updated_word[16*lane +: 16] = saturated;
+      end else begin
+        updated_word[16*lane +: 16] = current_word[16*lane +: 16];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
