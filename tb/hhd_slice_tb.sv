@@ -404,7 +404,13 @@ module hhd_slice_tb;
   // One cycle of stimulus
   task automatic drive(logic valid, logic [31:0] src = '0, logic [31:0] dst = '0);
     @(negedge clk);
+    // Every reset ends with a pair in its first cycle
     if (release_request) begin
+      if (!valid) begin
+        valid = 1'b1;
+        src = random_word();
+        dst = random_word();
+      end
       rst_n = 1'b1;
       release_request = 1'b0;
       planned_tick_edge = edges + 1 + next_length;
