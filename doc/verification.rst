@@ -1,3 +1,312 @@
+Gorgona-HHD verification guide
+==============================
+
+Port slice testbench
+--------------------
+
+The port slice testbench (``tb/hhd_slice_tb.sv``) holds one ``hhd_slice`` as
+``dut`` with its default parameters and drives it at its pins only. In every
+cycle it steps the reference model of ``tb/hhd_model_pkg.sv`` with the values
+that the pins see, compares every report beat and the eight counters with
+the model, and checks the report handshake. Both were written from the
+sections "Clocks and resets" and "Port slice" of the interface
+specification, without reference to the RTL, so the bench runs unchanged on
+netlists.
+
+Running it
+~~~~~~~~~~
+
+Run ``tb/run_slice.sh`` from anywhere in the checkout. It builds the bench
+once with Verilator in ``build/tb_slice/``, taking the clock gate cell from
+the kit at build time, and runs each of the ten entries of its run list with
+``+period_ns=0.672`` added last, as sign-off does. It prints one ``PASS`` or
+``FAIL`` line per run with the figures that the run printed, ends with
+``N passed, N failed`` and exits with a nonzero status when a run fails. The
+logs are in ``build/tb_slice/logs/``. To repeat one run, call the built bench
+from the root of the checkout, for example
+``build/tb_slice/obj/hhd_slice_tb +verilator+error+limit+1000 +test=boundary +period_ns=0.672``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - the run to make (see the table of runs)
+   * - ``+seed=N``
+     - 1
+     - seed of the bench's own random numbers
+   * - ``+stalls``
+     - off
+     - random stalls on ``rep_ready``
+   * - ``+period_ns=T``
+     - 0.672
+     - clock period
+   * - ``+watchdog=N``
+     - 60000
+     - cycles after which the run fails
+
+The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``, and each mismatch
+is also an ``$error`` that gives the cycle, the expected and the actual
+value. The script passes ``+verilator+error+limit+1000`` so that a run goes on
+after the first mismatch. Without it Verilator stops at the first
+``$error``, which still fails the run. For the simulator of ``tools/``, give
+it ``build/tb_slice/icg_cell.v``, which the script writes, with the files of
+``tb/hhd_slice_tb.f``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - A pair in every cycle for five windows of 2,048 cycles, with eight
+       heavy hosts among 2,048 light ones and one pair per window whose
+       sampling hash is ``0xFFFF`` (m2). Prints ``FIGURE pair_rate_mpps N``,
+       the pairs processed per microsecond from the first to the last pair
+       accepted, and fails when counter 0 summed over the windows differs
+       from the pairs offered (m3).
+   * - ``+test=settings +seed=1``, ``+test=settings +seed=2 +stalls``
+     - New ``cfg_sample``, ``cfg_capture`` and ``cfg_report`` in every tick
+       cycle of eight windows (R7, S3). ``cfg_report`` falls from 128.0 to
+       32.0 and then rises to 200.0, and the run fails unless some entry
+       would be judged otherwise with the next window's threshold. From the
+       fourth window ``cfg_sample`` is the hash of a pair that is sent.
+   * - ``+test=estimates``
+     - Hosts of 10, 100, 300 and 1,000 sampled destinations, each on a
+       bitmap and buckets of its own, at ``cfg_sample`` ``0xFFFF`` and
+       ``0x3FFF`` (R1). Then a host whose bucket in every row is shared by
+       fifteen full bitmaps, which must report ``0xFFFF``.
+   * - ``+test=boundary``
+     - 28 window ticks 1, 2 or 3 cycles behind a flip to the same bitmap,
+       to the same bucket in every row, or to the same word in another lane
+       of each row, with pairs to the same places in the first cycles of the
+       new window (R2). Capture and report thresholds of 1.0 show every
+       entry of every window.
+   * - ``+test=replace``
+     - 40 heavy hosts and the largest one last, which must be reported
+       (R3), then 32 low hosts against eight rising ones. The run fails
+       unless candidates come 1, 2, 3 and 4 cycles after a replacement, some
+       are lost to the search and to the victim's minimum, and some victims
+       grow during the search (S4).
+   * - ``+test=subnet``
+     - The 256 hosts of one /24 with 10 destinations each at ``cfg_report``
+       200.0, at capture thresholds of 48.0 and 8.0, none reported (S1).
+       Then two hosts on one bitmap with the same 150 destinations, both
+       reported (S2).
+   * - ``+test=stalls +seed=3 +stalls``
+     - Random traffic with up to 32 reports a window and ``rep_ready`` stalls
+       of 1 to 180 cycles.
+   * - ``+test=reset +seed=4 +stalls``
+     - Resets of 6 and 8 cycles in mid-window and while reports go out, with
+       pairs offered during the reset and in the first cycle after it.
+   * - ``+test=reset +seed=5 +verilator+rand+reset+2``
+     - The same from random register and memory contents.
+
+How the model follows the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The class ``hhd_slice_model`` keeps the bit array, the rows, the candidate
+table with its frozen copy and the counters. It decides every candidate rule
+on the arrival cycles of the pairs, as the specification allows, and keeps
+the victim search results of the last four cycles. The cluster model uses
+four of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Member
+     - Use
+   * - ``new(rows)``
+     - a model with ``rows`` sketch rows
+   * - ``reset()``
+     - call in every cycle in which ``rst_n`` is 0
+   * - ``step(...)``
+     - call in every other cycle with ``pair_valid``, ``pair_src``,
+       ``pair_dst``, ``win_tick`` and the three settings at the pins
+   * - ``expected``
+     - expected beats in order, each with its window number (0 is the first
+       window after reset)
+   * - ``history``, ``window_reports``, ``window_captures``
+     - every expected beat, and the reports and captures of each ended
+       window
+   * - ``stat(sel)``
+     - a counter once the last boundary has passed the whole slice
+   * - ``first_pair_cycle``
+     - the cycle of each window's first pair
+
+The hash functions are package functions, so a run can pick keys that share
+a bitmap, a bucket or a word before it sends them. For a host on a bitmap
+and buckets of its own the estimates run also checks the report against the
+weights alone: with ``b`` bits set it must equal the sum of
+``floor(1024 / z)`` over the flips and lie between
+``64 * ln(65 / (65 - b)) - b / 16`` and ``64 * ln(64 / (64 - b))``, and a
+full bitmap reads ``0x12DD`` (301.8125).
+
+Timing that the bench assumes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The first window after reset runs with the settings on the pins. The bench
+  drives the register reset values (``0xFFFF``, ``0x0300``, ``0x0800``)
+  during reset and until the first tick.
+- A reset lasts 6 cycles or more, the shortest core reset that the
+  specification's 40 ns gives in bypass. A beat that moves while ``rst_n``
+  is 0 must still be the next expected beat, and beats not sent by then are
+  dropped from the model.
+- Windows are 256 cycles or longer, and ``rep_ready`` is held at 1 in the
+  last 96 cycles of every window, so the reports of a window are taken
+  before the next one ends.
+- ``stat_value`` is read 2 cycles after ``stat_sel``: all eight counters are
+  read on consecutive cycles 128 cycles after reset and after each tick.
+  Counter 6 is judged once the last ``rep_last`` has moved, in the same
+  read or in a later one.
+- With ``rep_ready`` held at 1, ``rep_last`` must move at most 64 cycles
+  after the cycle in which the next window's first pair is at the pins.
+
+Results
+~~~~~~~
+
+The last run of ``tb/run_slice.sh`` on the RTL of commit 143e80a passed all
+ten runs in 3.8 s, build excluded. The simulator of ``tools/`` ran the same
+ten runs in four states, the last one without the random start, and all
+passed. Every run offers a pair in the first cycle after each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Beats checked
+     - Counter reads
+     - Wall time
+   * - workload
+     - pass, ``pair_rate_mpps`` 1488.2
+     - 23
+     - 6
+     - 0.5 s
+   * - settings, seed 1
+     - pass
+     - 16
+     - 9
+     - 0.4 s
+   * - settings, seed 2, stalls
+     - pass
+     - 16
+     - 9
+     - 0.4 s
+   * - estimates
+     - pass
+     - 12
+     - 5
+     - 1.3 s
+   * - boundary
+     - pass
+     - 466
+     - 30
+     - 0.3 s
+   * - replace
+     - pass
+     - 43
+     - 4
+     - 0.1 s
+   * - subnet
+     - pass
+     - 6
+     - 5
+     - 0.2 s
+   * - stalls, seed 3
+     - pass
+     - 68
+     - 8
+     - 0.2 s
+   * - reset, seed 4, stalls
+     - pass
+     - 10
+     - 6
+     - 0.1 s
+   * - reset, seed 5, random start
+     - pass
+     - 12
+     - 6
+     - 0.1 s
+
+``rep_last`` left 47 cycles after the next window's first pair in every run
+without stalls. An earlier RTL lost the pair offered in the first cycle after
+reset, and the runs that offered one failed on counters 0 to 2 until it was
+mended. All eight tests also passed with seeds 11 to 14 (with stalls) and 21
+to 24 (without).
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run against a broken copy of the RTL, a wrapper around the
+slice that breaks its ports, or a bad setting of the bench. None of them is
+kept in the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - S-box entry 0 changed
+     - all ten runs
+   * - pair sampled only below ``cfg_sample``
+     - workload, both settings runs (counter 1)
+   * - first pair after reset lost
+     - all ten runs (counters 0 to 2, pairs processed)
+   * - weight of the last flip 1023 instead of 1024
+     - workload, settings, estimates, subnet
+   * - row sum wrapping instead of saturating
+     - estimates
+   * - bit array forwarding across the window boundary
+     - boundary
+   * - bit array marker reading the stale word
+     - every run except estimates
+   * - row forwarding across the window boundary
+     - boundary
+   * - row marker reading the stale word
+     - every run except estimates and replace
+   * - replacement without the 3-cycle condition
+     - estimates, boundary, replace, subnet
+   * - replacement on a tie with the victim's minimum
+     - estimates, boundary, replace, subnet
+   * - frozen copy judged with the next ``cfg_report``
+     - both settings runs and six others
+   * - heavy only above ``cfg_report``
+     - estimates, boundary
+   * - beat overwritten while ``rep_ready`` is 0
+     - the three runs with stalls (beat changed, ``rep_valid`` fell)
+   * - windows counted twice
+     - all ten runs (counter 7)
+   * - statistics select off by one
+     - all ten runs
+   * - recovery held 70 cycles after each tick
+     - workload, boundary (recovery time)
+   * - extra beat offered 100 cycles after reset
+     - workload, boundary, stalls
+   * - ``stat_value`` or ``rep_valid`` unknown
+     - reset, in four states
+   * - window of 252 cycles, a window started early or run long, an unknown
+       pair driven, a largest host too small, an unknown test
+     - the bench's own checks, with a bad setting of the bench
+   * - ``+watchdog=3000``
+     - workload (watchdog)
+
+Not checked
+~~~~~~~~~~~
+
+The bench holds ``scan_en`` and ``test_mode`` at 0 and does not look at
+``scan_out``. It does not reach a counter wrap, a capture threshold of 0 or
+a run at the bypass period. The 64-cycle bound on recovery is checked only
+in runs without stalls, and counters are not judged within 128 cycles after
+a boundary or during a reset. The reports of the last window of a run, which
+no tick ends, are not checked.
+
 Cluster testbench
 -----------------
 
