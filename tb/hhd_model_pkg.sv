@@ -177,7 +177,6 @@ package hhd_model_pkg;
     int threshold_sensitive_rising;
     int capture_sensitive;
     int sample_sensitive;
-    int largest_bucket;
 
     // Flips and settings around the last boundary, for the settings goals
     logic [15:0] recent_min [16];
@@ -200,7 +199,6 @@ package hhd_model_pkg;
       threshold_sensitive_rising = 0;
       capture_sensitive = 0;
       sample_sensitive = 0;
-      largest_bucket = 0;
       reset();
     endfunction
 
@@ -406,8 +404,6 @@ package hhd_model_pkg;
         sum = {1'b0, bucket[r][index[r]]} + {1'b0, w};
         value[r] = sum[16] ? 16'hFFFF : sum[15:0];
         bucket[r][index[r]] = value[r];
-        if (int'(value[r]) > largest_bucket)
-          largest_bucket = value[r];
       end
 
       take_flip(src, index, value);
@@ -496,26 +492,6 @@ package hhd_model_pkg;
       if (sel == STAT_WINDOWS)
         return windows_ended;
       return window_reports.size() > 0 ? 32'(window_reports[$]) : 32'd0;
-    endfunction
-
-    // Count entries whose values differ from their buckets
-    function int stale_entries();
-      int count;
-      count = 0;
-      for (int e = 0; e < ENTRIES; e++)
-        if (held[e])
-          for (int r = 0; r < rows; r++)
-            if (entry_value[e][r] != bucket[r][entry_index[e][r]])
-              count++;
-      return count;
-    endfunction
-
-    // Whether the running window holds a key
-    function bit holds(logic [31:0] key);
-      for (int e = 0; e < ENTRIES; e++)
-        if (held[e] && entry_key[e] == key)
-          return 1;
-      return 0;
     endfunction
 
   endclass

@@ -724,7 +724,6 @@ module hhd_slice_tb;
     return key;
   endfunction
 
-  // ---------------------------------------------------------------------
   // Sustained workload
 
   // Destination that puts a pair's sampling hash on a given value
@@ -780,7 +779,6 @@ module hhd_slice_tb;
     goal(model.candidates > 0, "heavy hosts were captured");
   endtask
 
-  // ---------------------------------------------------------------------
   // Settings changed in every window
 
   task automatic run_settings();
@@ -823,7 +821,6 @@ module hhd_slice_tb;
     goal(model.sample_sensitive > 0, "pairs just after a tick whose sampling differs under the last cfg_sample");
   endtask
 
-  // ---------------------------------------------------------------------
   // Estimates of hosts with 10, 100, 300 and more sampled destinations
 
   // Sum of the weights of the first b flips into an empty bitmap
@@ -986,7 +983,6 @@ module hhd_slice_tb;
       $display("host %08h on 90 full bitmaps reads ffff in every row", saturated);
   endtask
 
-  // ---------------------------------------------------------------------
   // Window marker behind same-word writes
 
   task automatic run_boundary();
@@ -1102,7 +1098,6 @@ module hhd_slice_tb;
     $display("%0d boundaries with the marker 1 to 3 cycles behind same-word writes", boundaries);
   endtask
 
-  // ---------------------------------------------------------------------
   // Full table, replacements and candidates in consecutive cycles
 
   task automatic run_replace();
@@ -1183,7 +1178,6 @@ module hhd_slice_tb;
     goal(model.replaced_grown > 0, $sformatf("%0d victims grew during the search", model.replaced_grown));
   endtask
 
-  // ---------------------------------------------------------------------
   // One subnet of light hosts, and two hosts sharing a bitmap
 
   task automatic run_subnet();
@@ -1238,7 +1232,6 @@ module hhd_slice_tb;
                    reported_estimate(shared_window, first), reported_estimate(shared_window, second)));
   endtask
 
-  // ---------------------------------------------------------------------
   // Random traffic with stalls and resets
 
   task automatic run_stalls();
@@ -1277,8 +1270,6 @@ module hhd_slice_tb;
     drain();
     goal(resets == 3, $sformatf("%0d resets applied", resets));
   endtask
-
-  // ---------------------------------------------------------------------
 
   initial begin
     void'($value$plusargs("test=%s", test));
