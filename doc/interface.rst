@@ -593,7 +593,7 @@ write to it or to a read-only register is ignored, and both are
 acknowledged. Addresses ``0x0100`` to ``0x03FF`` belong to the core end,
 mapped or not, so an access to any of them waits for core_ready.
 
-.. list-table:: ``clk_reg`` registers, answered within 3 cycles in every state of the core
+.. list-table:: ``clk_reg`` registers, answered within 3 cycles
    :header-rows: 1
 
    * - Address
@@ -631,6 +631,13 @@ mapped or not, so an access to any of them waits for core_ready.
      - RW
      - 625
      - ``[15:0]`` fraction denominator
+
+``ID`` and ``STATUS`` are answered in every state of the core. The other four
+registers belong to the PLL control, which ``rst_n`` holds in reset. An
+access to them waits, unacknowledged, while ``rst_n`` is asserted and is
+performed once the PLL control has left reset, at most 4 ``clk_reg`` cycles
+after ``rst_n`` rises. A write in the first cycle after ``rst_n`` is therefore
+performed, not lost.
 
 The PLL output frequency is ``f_ref * (DIV_INT + DIV_NUM / DIV_DEN)``, which
 the reset values set to 156.25 MHz times 9.5232, or 1.488 GHz. The PLL
@@ -724,7 +731,8 @@ handshake is armed. It is kept on ``clk_reg`` and is not cleared by
   in the first cycle after ``rst_reg_n`` ends is served normally.
 - With ``rst_n`` and ``rst_reg_n`` asserted together, the access under way
   ends at both ends and is not performed after the resets.
-- ``clk_reg`` registers are answered in every state of the core.
+- ``ID`` and ``STATUS`` are answered in every state of the core, and the PLL
+  control registers once ``rst_n`` has ended, as the register section says.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -738,7 +746,8 @@ Resets of one domain
      - The PLL is put in reset and the core domain with it; the settings,
        counters, queue and slices are cleared. Descriptors are dropped.
        ``m_axis_tvalid`` is 0 at once (gated by the asynchronous reset).
-       ``clk_reg`` registers other than the PLL control keep answering.
+       ``ID`` and ``STATUS`` keep answering, and an access to the PLL control
+       waits until ``rst_n`` ends.
    * - ``rst_parser_n``
      - Both sides of the ingress FIFOs are emptied; descriptors in them are
        lost, and the overflow counts on ``clk_parser`` are cleared. The core

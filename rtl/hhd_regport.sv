@@ -97,9 +97,15 @@ module hhd_regport #(
 
   // Decode the address
   logic        core_access;
+  logic        pll_access;
+  logic        local_access;
   logic [31:0] local_value;
 
   assign core_access = reg_addr[15:10] == 6'd0 && reg_addr[9:8] != 2'd0;
+  assign pll_access = reg_addr == 16'h0008 || reg_addr == 16'h000C || reg_addr == 16'h0010 || reg_addr == 16'h0014;
+
+  // Hold a PLL control access until rst_n has left that logic
+  assign local_access = !core_access && (pll_ctrl_rst_n || !pll_access);
 
   always_comb begin
     case (reg_addr)
@@ -127,7 +133,7 @@ module hhd_regport #(
   logic       launch;
   logic       relaunch;
 
-  assign local_write = reg_state == IDLE && reg_req && reg_we && !core_access;
+  assign local_write = reg_state == IDLE && reg_req && reg_we && local_access;
   assign launch = reg_state == IDLE && reg_req && core_access && core_ready && agree && agree_held;
   assign relaunch = reg_state == RELAUNCH && core_ready && agree && agree_held;
 
@@ -178,7 +184,7 @@ module hhd_regport #(
     end else begin
       case (reg_state)
         IDLE: begin
-          if (reg_req && !core_access) begin
+          if (reg_req && local_access) begin
             reg_ack <= 1'b1;
             reg_rdata <= local_value;
             reg_state <= ACK;

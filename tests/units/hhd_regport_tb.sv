@@ -561,16 +561,39 @@ module hhd_regport_tb;
     end
     $display("regport: rst_reg_n alone done");
 
-    // rst_n alone while idle: local registers keep answering, core access waits
+    // rst_n alone while idle: ID and STATUS keep answering, PLL control and core accesses wait
     for (int round = 0; round < ROUNDS / 2; round++) begin
       step(1);
       rst_n <= 1'b0;
       step(2);
       expect_read(ID, '1, 32'h4848_0001);
-      expect_read(PLL_CONTROL, '1, 32'h1);
-      step(6);
-      rst_n <= 1'b1;
       expect_read(STATUS, 32'h1, 32'h0);
+      if (round[0]) begin
+        // Read PLL_CONTROL across the end of rst_n
+        begin_access(1'b0, PLL_CONTROL, '0);
+        step(8);
+        if (reg_ack) begin
+          $display("FAIL: PLL_CONTROL answered during rst_n");
+          errors++;
+        end
+        rst_n <= 1'b1;
+        finish("PLL_CONTROL read across the end of rst_n", rdata, 20000, cycles);
+        if (rdata != 32'h1 || cycles > 4) begin
+          $display("FAIL: PLL_CONTROL read across the end of rst_n gave %h after %0d cycles", rdata, cycles);
+          errors++;
+        end
+      end else begin
+        // Clear PLL_CONTROL in the first cycle after rst_n
+        step(8);
+        rst_n <= 1'b1;
+        begin_access(1'b1, PLL_CONTROL, '0);
+        finish("PLL_CONTROL write in the first cycle after rst_n", rdata, 20000, cycles);
+        if (cycles > 4) begin
+          $display("FAIL: PLL_CONTROL write in the first cycle after rst_n took %0d cycles", cycles);
+          errors++;
+        end
+        expect_read(PLL_CONTROL, '1, 32'h0);
+      end
       core_up();
       expect_read(CFG_SAMPLE, '1, 32'hFFFF);
       random_core_access(we, addr, wdata);
