@@ -75,6 +75,11 @@ set_max_delay -ignore_clock_latency 714 -from [get_ports rst_parser_n] -to [get_
 set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_reg_n] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_ports {rst_n rst_parser_n rst_reg_n}]
 
+# Core reset release
+# The core reset request leaves its clk_reg synchronizer and meets only the core reset synchronizer. One core period bounds it.
+set_max_delay -ignore_clock_latency 672 -from [get_clocks clk_reg] -to [get_cells {u_clock_root.u_core_reset_sync.stage*}]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells {u_clock_root.u_core_reset_sync.stage*}]
+
 # Resets between the ingress domains
 # Either domain's reset clears both sides of an ingress FIFO through a reset synchronizer in the other domain.
 set_max_delay -ignore_clock_latency 672 -from [get_clocks clk_core] -to [get_cells {u_ingress*.u_core_reset_sync.stage*}]
@@ -109,7 +114,7 @@ set_false_path -hold -from [get_cells {u_regport.launch_*}] -to [get_clocks clk_
 set_false_path -hold -from [get_cells {u_regport.core_rdata*}] -to [get_clocks clk_reg]
 
 # PLL lock
-# Lock is asynchronous to every clock. It meets the lock synchronizer on clk_reg and the core reset synchronizer, and one core period bounds both.
+# Lock is asynchronous to every clock. It meets the lock synchronizer and the core reset request synchronizer, both on clk_reg, and one core period bounds both.
 set_max_delay -ignore_clock_latency 672 -from [get_pins u_pll/lock]
 set_false_path -hold -from [get_pins u_pll/lock]
 

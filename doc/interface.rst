@@ -57,7 +57,8 @@ it with those registers.
      - Minimum length
    * - ``rst_n``
      - the core domain, the slices and the PLL control; the core domain
-       stays in reset until the PLL is locked or bypassed
+       stays in reset until the PLL is locked or bypassed, and 2
+       ``clk_reg`` cycles more
      - 8 ``clk_reg`` cycles (40 ns)
    * - ``rst_parser_n``
      - the parser domain and both sides of the four ingress FIFOs
@@ -73,6 +74,17 @@ While a domain is in reset its ports accept nothing: descriptors are
 dropped, ``m_axis_tvalid`` is 0, and a register access waits as the register
 port section says. What a reset of one domain alone does to the others is
 given in the section on resets below.
+
+The core reset is released through a synchronizer on ``clk_reg`` and then
+through one on ``clk_core``, so ``clk_reg`` must run for the core to leave
+reset. Because the core clock starts only with lock, the core registers
+cannot be cleared before it runs. The ``clk_reg`` stage keeps the reset
+asserted for at least one ``clk_reg`` cycle (7 core cycles) of running core
+clock. One core cycle would do, because it clears the core synchronizer,
+whose 2 stages and the 3 stages of the core reset pipeline then hold every
+spine and slice register in reset for at least 4 core cycles. The slices
+need 2 of them to load the thresholds that reach them in reset through 2
+registers without reset.
 
 Port slice
 ----------

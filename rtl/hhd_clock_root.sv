@@ -19,6 +19,7 @@ module hhd_clock_root #(
   output logic                   clk_reg,
   output logic                   core_rst_async_n,
   output logic [CORE_RESETS-1:0] core_rst_n,
+  output logic                   core_rst_reg_n,
   output logic                   parser_rst_n,
   output logic                   reg_rst_n,
   output logic                   pll_ctrl_rst_n
@@ -69,10 +70,26 @@ module hhd_clock_root #(
 
   assign core_request_n = rst_n & (pll_lock | pll_bypass | test_mode);
 
+  // Release the core reset on clk_reg first
+  // The core clock starts with lock, so until then the core flops hold random
+  // values, and in simulation so does the core synchronizer. Taking the release
+  // from clk_reg keeps the request asserted for at least one clk_reg period
+  // (7 core cycles) of running clock. One cycle is enough: it clears the core
+  // synchronizer, and the 5 stages behind it then hold every spine and slice
+  // register in reset for at least 4 cycles. The slices load their thresholds
+  // in reset through 2 unreset registers behind the window timer, so they
+  // need 2.
+  hhd_reset_sync u_core_request_sync (
+    .clk       (clk_reg),
+    .test_mode (test_mode),
+    .rst_in_n  (core_request_n),
+    .rst_out_n (core_rst_reg_n)
+  );
+
   hhd_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .test_mode (test_mode),
-    .rst_in_n  (core_request_n),
+    .rst_in_n  (core_rst_reg_n),
     .rst_out_n (core_rst_async_n)
   );
 

@@ -68,9 +68,11 @@ module hhd_cluster (
   logic                   clk_reg_root;
   // The core reset is used both ways on purpose: the reset pipeline takes it
   // synchronously, and the report port's synchronizer asynchronously, so that
-  // m_axis_tvalid drops while the core clock is stopped.
+  // m_axis_tvalid drops while the core clock is stopped. Its clk_reg copy
+  // clears core_ready synchronously and feeds the core reset synchronizer.
   /* verilator lint_off SYNCASYNCNET */
   logic                   core_rst_async_n;
+  logic                   core_rst_reg_n;
   /* verilator lint_on SYNCASYNCNET */
   logic [CORE_RESETS-1:0] core_rst_n;
   logic                   parser_rst_n;
@@ -96,6 +98,7 @@ module hhd_cluster (
     .clk_reg          (clk_reg_root),
     .core_rst_async_n (core_rst_async_n),
     .core_rst_n       (core_rst_n),
+    .core_rst_reg_n   (core_rst_reg_n),
     .parser_rst_n     (parser_rst_n),
     .reg_rst_n        (reg_rst_n),
     .pll_ctrl_rst_n   (pll_ctrl_rst_n)
@@ -381,6 +384,7 @@ module hhd_cluster (
     .clk_reg           (clk_reg_root),
     .reg_rst_n         (reg_rst_n),
     .pll_ctrl_rst_n    (pll_ctrl_rst_n),
+    .core_rst_reg_n    (core_rst_reg_n),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

@@ -7,6 +7,7 @@ module hhd_regport #(
   input  logic                 clk_reg,
   input  logic                 reg_rst_n,
   input  logic                 pll_ctrl_rst_n,
+  input  logic                 core_rst_reg_n,
   input  logic                 reg_req,
   input  logic                 reg_we,
   input  logic [15:0]          reg_addr,
@@ -68,11 +69,13 @@ module hhd_regport #(
   // It follows the core reset and not rst_reg_n. It rises only after the
   // synchronized armed bit has been stable for several cycles, so an
   // acknowledge toggle that resolves a cycle apart from it is never mistaken.
+  // The armed bit is random until the core clock runs, so the core reset
+  // request, synchronized to clk_reg, holds the count at 0 as well.
   logic [2:0] ready_count;
   logic       core_ready;
 
   always_ff @(posedge clk_reg) begin
-    if (!pll_ctrl_rst_n || !ready_raw) begin
+    if (!core_rst_reg_n || !ready_raw) begin
       ready_count <= '0;
     end else if (!core_ready) begin
       ready_count <= ready_count + 3'd1;
@@ -170,9 +173,10 @@ module hhd_regport #(
   // Complete after the toggles agree and core_ready has held for the settle cycles
   // The read data is captured in the first agreeing cycle. A core reset that
   // could have disturbed it shows on the synchronized armed bit within the
-  // settle cycles, and the access is then launched again. rst_n is also taken
-  // from its own clk_reg synchronizer, which asserts at once, so an access is
-  // never acknowledged after the pin has reset the core.
+  // settle cycles, and the access is then launched again. The core reset
+  // request is also taken from its clk_reg synchronizer, which asserts at once,
+  // so an access is never acknowledged after rst_n or a lost lock has reset
+  // the core.
   logic [31:0] core_rdata;
 
   always_ff @(posedge clk_reg) begin
@@ -194,7 +198,7 @@ module hhd_regport #(
           end
         end
         WAIT: begin
-          if (!ready_raw || !pll_ctrl_rst_n) begin
+          if (!ready_raw || !core_rst_reg_n) begin
             reg_state <= RELAUNCH;
           end else if (agree) begin
             if (settle == 2'd0) begin

@@ -111,3 +111,9 @@ scheme = "reset"
 modes = ["func", "bypass"]
 from = ["u_clock_root.core_stage3_n", "u_clock_root.u_core_reset_sync.stage2_n", "u_clock_root.u_parser_reset_sync.stage2_n"]
 reason = "each ingress domain's reset clears the other side of the FIFO through a reset synchronizer in that domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bypass"]
+from = ["u_clock_root.u_core_request_sync.stage2_n"]
+reason = "the core reset request is released on clk_reg first and enters the core domain only through the core reset synchronizer"

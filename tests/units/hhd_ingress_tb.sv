@@ -11,9 +11,13 @@ module hhd_ingress_tb;
   realtime core_half = 0.336;
   logic    clk_parser = 1'b0;
   logic    clk_pll = 1'b0;
+  logic    clk_reg = 1'b0;
 
   always #(parser_half) clk_parser = ~clk_parser;
   always #(core_half) clk_pll = ~clk_pll;
+
+  // Run clk_reg, which releases the core reset
+  always #2.5 clk_reg = ~clk_reg;
 
   // Reset pins
   logic rst_n = 1'b0;
@@ -28,6 +32,7 @@ module hhd_ingress_tb;
   logic        unused_clk_reg;
   logic        unused_reg_rst_n;
   logic        unused_pll_ctrl_rst_n;
+  logic        unused_core_rst_reg_n;
 
   hhd_clock_root #(
     .CORE_RESETS (12)
@@ -36,7 +41,7 @@ module hhd_ingress_tb;
     .pll_lock         (1'b1),
     .clk_ref          (1'b0),
     .clk_parser_pin   (clk_parser),
-    .clk_reg_pin      (1'b0),
+    .clk_reg_pin      (clk_reg),
     .clk_scan         (1'b0),
     .pll_bypass       (1'b0),
     .test_mode        (1'b0),
@@ -48,6 +53,7 @@ module hhd_ingress_tb;
     .clk_reg          (unused_clk_reg),
     .core_rst_async_n (core_rst_async_n),
     .core_rst_n       (core_rst_n),
+    .core_rst_reg_n   (unused_core_rst_reg_n),
     .parser_rst_n     (parser_rst_n),
     .reg_rst_n        (unused_reg_rst_n),
     .pll_ctrl_rst_n   (unused_pll_ctrl_rst_n)

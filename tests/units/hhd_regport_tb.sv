@@ -40,6 +40,7 @@ module hhd_regport_tb;
   logic [11:0] core_rst_n;
   logic        reg_rst_n;
   logic        pll_ctrl_rst_n;
+  logic        core_rst_reg_n;
   logic        unused_clk_parser;
   logic        unused_parser_rst_n;
 
@@ -72,6 +73,7 @@ module hhd_regport_tb;
     .clk_reg          (clk_reg),
     .core_rst_async_n (core_rst_async_n),
     .core_rst_n       (core_rst_n),
+    .core_rst_reg_n   (core_rst_reg_n),
     .parser_rst_n     (unused_parser_rst_n),
     .reg_rst_n        (reg_rst_n),
     .pll_ctrl_rst_n   (pll_ctrl_rst_n)
@@ -134,6 +136,7 @@ module hhd_regport_tb;
     .clk_reg           (clk_reg),
     .reg_rst_n         (reg_rst_n),
     .pll_ctrl_rst_n    (pll_ctrl_rst_n),
+    .core_rst_reg_n    (core_rst_reg_n),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
