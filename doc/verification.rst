@@ -499,53 +499,64 @@ clock edge about three times as costly. Other cells come from the kit.
 Results
 ~~~~~~~
 
-The last run of ``tb/run_cluster.sh`` on the current RTL took 31.8 s for the
-seven runs.
+Four of the seven runs failed on the RTL of ``20038b3``, for three faults of
+the spine. With the two fixes below, in ``99c0eca`` and ``ea4ac15``, every run
+passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
-     - Wall time
-     - First mismatch
+     - Before (``20038b3``)
+     - Now (``ea4ac15``)
    * - workload
-     - pass, ``pair_rate_mpps`` 5602
-     - 3.2 s
-     -
+     - pass, ``pair_rate_mpps`` 5602, 3.7 s
+     - pass, ``pair_rate_mpps`` 5602, 3.1 s
    * - settings, seed 1
-     - pass
-     - 8.4 s
-     -
+     - pass, 8.3 s
+     - pass, 8.7 s
    * - parity, seed 2
-     - fail
-     - 1.2 s
-     - core_ready is 1 before the PLL locks
+     - fail, core_ready is 1 before the PLL locks
+     - pass, 1.4 s
    * - resets, seed 3
-     - fail
-     - 3.5 s
-     - a ``PLL_CONTROL`` write in the first ``clk_reg`` cycle after ``rst_n``
-       is acknowledged but not performed
+     - fail, a ``PLL_CONTROL`` write in the first ``clk_reg`` cycle after
+       ``rst_n`` is acknowledged but not performed
+     - pass, 3.2 s
    * - reset_sweep, seed 4
-     - fail
-     - 5.3 s
-     - core_ready early as above, and in window 0 each slice samples only a
-       few of its pairs, as if ``cfg_sample`` were not at its reset value
+     - fail, core_ready early, and ``SLICE_STAT[0][1]`` of window 0 reads 2,
+       expected 19
+     - pass, 4.7 s
    * - modes, seed 5
-     - fail
-     - 4.0 s
-     - core_ready early, and the lost ``PLL_CONTROL`` write after each mode
-       change
+     - fail, core_ready early, and the lost ``PLL_CONTROL`` write after each
+       mode change
+     - pass, 3.7 s
    * - reset_sweep, seed 6
-     - pass
-     - 6.0 s
-     -
+     - pass, 5.9 s
+     - pass, 4.8 s
 
-The early core_ready and the window 0 settings show only from random start
-values. With every start value 0 the parity and reset_sweep runs pass, and so
-do they in the simulator of ``tools/``, which starts from unknown values. The
-power-on resets therefore leave some core state uncleared until the core
-clock runs. The lost ``PLL_CONTROL`` write shows in both simulators.
+The lost write came from the register port, which answered a PLL control
+access at once while ``rst_n`` still held the PLL control in its reset
+synchronizer. Such an access now waits until that logic is out of reset.
+
+The other two faults had one cause. The core clock starts only with lock,
+and until then the core reset synchronizer and the armed bit behind
+core_ready keep their start values. Verilator applies an asynchronous clear
+only on an edge, and ``rst_n`` is 0 from the start, so from random values
+the synchronizer could be released already. STATUS then showed core_ready
+at about 110 ns, and in seed 4 the core reset lasted one core cycle, too
+short for the slices to load ``cfg_sample``. The core reset request now
+passes a reset synchronizer on ``clk_reg`` first, which keeps it asserted
+while the core clock runs its first cycles, and that ``clk_reg`` copy also
+holds core_ready at 0.
+
+The parity, resets, reset_sweep (seed 4) and modes runs also passed from 12
+other random start states each (Verilator seeds 1 to 12, 48 runs). The bench
+check of sign-off passes all seven runs in 37.2 s of simulation, under its
+40 s limit. In the four-state simulator of ``tools/`` every run
+passes, and a probe bound to the bench, which is not kept, saw no unknown
+``reg_ack``, ``m_axis_tvalid`` or ``scan_out``, and no unknown ``reg_rdata``
+or report beat while it was valid, after the first release of the resets.
+The probe was seen to fail on a register port whose ``reg_ack`` had no reset.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -608,6 +619,13 @@ is kept in the project.
      - workload and resets against the stand-in
    * - ``clk_parser`` at 0.9 ns (``+period_ns=0.9``)
      - workload (``pair_rate_mpps`` 4444)
+   * - PLL control access answered while ``rst_n`` holds it in reset
+     - resets, modes (the RTL of ``20038b3``)
+   * - core reset request taken to the core synchronizer without the
+       ``clk_reg`` stage
+     - reset_sweep, seed 4 (``SLICE_STAT`` counters 1 and 2 of window 0)
+   * - core_ready not cleared by the ``clk_reg`` copy of the core reset
+     - modes, seed 5 (core_ready before lock)
 
 Two faults were not caught, because neither changes what the ports show.
 Settings that reach the slice pins in every cycle are ignored by the slice,
