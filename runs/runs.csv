@@ -17,5 +17,6 @@ slice-p6,2026-12-25,3faaa3b,hhd_slice,place,0.0213,0.0000,-0.0083,,,13551,61367,
 slice-p7,2026-12-25,9bee1e3,hhd_slice,place,0.0168,0.0000,-0.0092,,,13575,61644,ROWS = 7 in three columns of 4 4 3 at 62.0%; channels of 14.04 um of rows
 slice-c3,2026-12-25,9bee1e3,hhd_slice,clock,0.0115,0.0000,0.0070,,,13799,62402,clock tree on slice-p7; setup and hold at SS; FF hold -0.0163 unrepaired; views written
 slice-p8,2026-12-25,9bee1e3,hhd_slice,place,0.0142,0.0000,-0.0066,,,12028,54457,ROWS = 6 in the new floorplan, two columns of five at 62.0%
+slice-p9,2026-12-25,f0af75c,hhd_slice,place,0.0180,0.0000,-0.0075,,,13480,61836,current RTL (netlist unchanged since 143e80a by content stamp); ideal clocks
 slice-c4,2026-12-25,f0af75c,hhd_slice,clock,0.0187,0.0000,0.0077,,,13709,63214,current RTL (netlist unchanged since 143e80a by content stamp); 57645 cells and 14937 flops from synthesis; SS only; 25.1% SLVT
 cluster-p5,2026-12-25,f0af75c,hhd_cluster,place,0.0396,0.0000,0.0227,,,96026,33596,first top placement with the seven-row slice views from slice-c4 (SS); 46 SRAMs and the PLL placed; 30188 spine cells from synthesis
