@@ -22,3 +22,7 @@ export SYNTH_EFFORT SDC_READ_DIR LAYOUT_EFFORT FLOW_HOOKS
 
 # Equivalence targets
 include tools/eqcheck.mk
+
+# Scan shift bench on a layout netlist, four-state and without the cells' timing
+SCAN_SIM_CMD = poppy sim --threads $(THREADS) --seed 1 -nospecify --top scan_shift_tb -f
+export SCAN_SIM_CMD
