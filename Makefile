@@ -5,6 +5,7 @@ export THREADS
 
 include tools/tools.mk
 include flow/hhd_cluster/cluster.mk
+include tests/scan/scan.mk
 
 .PHONY: all synth-slice floorplan-slice place-slice clock-slice abstract-slice picture-slice \
   check-floorplan-slice check-floorplan-case FORCE
