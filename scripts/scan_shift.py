@@ -13,9 +13,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
-# Flop output delay in ns. The netlist runs without its timing, so every clock
-# edge lands at the same time behind any number of tree buffers, and a flop
-# must not change its output in that same time step.
+# Give every flop output a delay (ns). The netlist runs without its timing, so
+# a clock edge reaches every flop in the same time step whatever the depth of
+# the tree, and a flop that changed its output in that step could race the
+# edge at the next flop of its chain.
 FLOP_DELAY = 0.02
 
 
@@ -24,7 +25,9 @@ class NetlistError(Exception):
 
 
 class ChainError(Exception):
-    pass
+    def __init__(self, text, flops):
+        super().__init__(text)
+        self.flops = flops
 
 
 def say(text):
@@ -185,10 +188,10 @@ def trace(modules, module, net, blocks):
         if module.ports.get(net.split("[")[0]) == "input":
             return flops, inverters, net
         if net in seen:
-            raise ChainError(f"loop at net {net}")
+            raise ChainError(f"loop at net {net}", flops)
         seen.add(net)
         if net not in module.driver:
-            raise ChainError(f"net {net} has no driver")
+            raise ChainError(f"net {net} has no driver", flops)
         inst, pin = module.driver[net]
         cell = module.cells[inst]
         pins = module.pins[inst]
@@ -204,31 +207,31 @@ def trace(modules, module, net, blocks):
             bit = pin[len("scan_out["):-1]
             inner, inner_inverters, start = trace(modules, modules[cell], pin, {})
             if start != f"scan_in[{bit}]":
-                raise ChainError(f"{inst}.{pin} starts at {start}")
+                raise ChainError(f"{inst}.{pin} starts at {start}", flops)
             flops += [f"{inst}/{flop}" for flop in inner]
             inverters += inner_inverters
             net = pins[f"scan_in[{bit}]"]
         else:
-            raise ChainError(f"chain stops at {cell} {inst}.{pin}")
+            raise ChainError(f"chain stops at {cell} {inst}.{pin}", flops)
 
 
-def expected_lengths(args):
+def stitched_lengths(stitch_log, chain_report):
     """Chain lengths as the stitching step wrote them."""
     lengths = {}
-    if args.stitch_log:
+    if stitch_log:
         found = None
-        for line in open(args.stitch_log):
+        for line in open(stitch_log):
             match = re.match(r"scan stitch: \d+ flops in chains of ([\d, ]+),", line)
             if match:
                 found = [int(value) for value in match.group(1).split(",")]
         if not found:
-            raise NetlistError(f"no stitching line in {args.stitch_log}")
+            raise NetlistError(f"no stitching line in {stitch_log}")
         lengths.update(enumerate(found))
-    if args.chain_report:
-        for line in open(args.chain_report):
+    if chain_report:
+        for line in open(chain_report):
             match = re.match(r"scan_in\[(\d+)\] \S+ (\d+)$", line.strip())
             if not match:
-                raise NetlistError(f"unread line in {args.chain_report}: {line.strip()}")
+                raise NetlistError(f"unread line in {chain_report}: {line.strip()}")
             lengths[int(match.group(1))] = int(match.group(2))
     return lengths
 
@@ -261,23 +264,41 @@ def write_models(out, cells):
     return path
 
 
-def break_chain(netlist, out, module, chains):
-    """Copy of the netlist with the scan inputs of two flops of different chains swapped."""
-    first, second = sorted(chains)[:2]
+def verilog_name(net):
+    if net.startswith("const:"):
+        return net[len("const:"):]
+    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", net):
+        return net
+    return "\\" + net + " "
+
+
+def break_chain(netlist, out, module, chains, kind):
+    """Copy of the netlist with one chain fault."""
+    first, second, third = sorted(chains)[:3]
     flop_a = chains[first]["flops"][len(chains[first]["flops"]) // 2]
     flop_b = chains[second]["flops"][len(chains[second]["flops"]) // 3]
+    flop_c = chains[third]["flops"][len(chains[third]["flops"]) // 2]
     net_a = module.pins[flop_a]["SI"]
     net_b = module.pins[flop_b]["SI"]
+    if kind == "swap":
+        edits = [(flop_a, net_b), (flop_b, net_a)]
+        told = f"swapped the scan inputs of {flop_a} (chain {first}) and {flop_b} (chain {second})"
+    elif kind == "tie":
+        edits = [(flop_c, "const:1'b0")]
+        told = f"tied the scan input of {flop_c} (chain {third}) to 0"
+    else:
+        edits = [(flop_b, net_a)]
+        told = f"gave {flop_b} (chain {second}) the scan input of {flop_a} (chain {first})"
     text = open(netlist).read()
-    for flop, old, new in ((flop_a, net_a, net_b), (flop_b, net_b, net_a)):
-        pattern = re.compile(rf"(\\?{re.escape(flop)}\s+\([^;]*?\.SI\(){re.escape(old)}(\s*\))", re.S)
-        text, count = pattern.subn(lambda match: match.group(1) + new + match.group(2), text, count=1)
+    for flop, new in edits:
+        pattern = re.compile(rf"(?<=\s)(\\?{re.escape(flop)}\s+\([^;]*?\.SI\()[^)]*(\))", re.S)
+        text, count = pattern.subn(lambda match: match.group(1) + verilog_name(new) + match.group(2), text, count=1)
         if count != 1:
             raise NetlistError(f"cannot find the scan input of {flop}")
-    path = os.path.join(out, "broken_" + os.path.basename(netlist))
+    path = os.path.join(out, f"{kind}_" + os.path.basename(netlist))
     with open(path, "w") as handle:
         handle.write(text)
-    say(f"swapped the scan inputs of {flop_a} (chain {first}) and {flop_b} (chain {second}) in {path}")
+    say(f"{told} in {path}")
     return path
 
 
@@ -378,8 +399,9 @@ def write_bench(out, module, chains, period, clocks, held):
         "                 inverted_of[chain] ? \"inverted\" : \"not inverted\", PATTERN);",
         "      end else begin",
         "        failed++;",
-        "        $display(\"FAIL chain %0d: length %0d expected, walking one after %0d cycles (-1: not seen), %0d mismatches, %0d unknown, first at cycle %0d\",",
-        "                 bit_index, length, arrival, mismatches, unknown, first);",
+        "        $display(\"FAIL chain %0d: length %0d expected, %s, %0d mismatches, %0d unknown, first at cycle %0d\",",
+        "                 bit_index, length, arrival < 0 ? \"no walking one\" : $sformatf(\"walking one after %0d cycles\", arrival),",
+        "                 mismatches, unknown, first);",
         "      end",
         "    end",
         "",
@@ -423,7 +445,7 @@ def trace_chains(modules, top):
                 problems.append(f"scan_out[{bit}] traces back to {start_port}")
         except ChainError as error:
             problems.append(f"scan_out[{bit}]: {error}")
-            flops, inverters = [], 0
+            flops, inverters = error.flops, 0
         chains[bit] = {"flops": flops, "inverters": inverters}
     on_chains = [flop for chain in chains.values() for flop in chain["flops"]]
     own = {name for name, cell in module.cells.items() if cell.startswith("SDFH")}
@@ -450,7 +472,9 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="input held at 1")
     parser.add_argument("--period", type=float, default=10.0)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--break-chain", action="store_true", help="swap two links in a copy of the netlist")
+    parser.add_argument("--break-chain", choices=["swap", "tie", "fork"],
+                        help="simulate a copy of the netlist with two links swapped, one scan input tied to 0, "
+                             "or one flop on the scan input of another chain's flop")
     args = parser.parse_args()
     simulate = shlex.split(os.environ.get("SCAN_SIM_CMD", ""))
     if not simulate:
@@ -475,7 +499,7 @@ def main():
             chains, problems = trace_chains(modules, args.top)
             if problems:
                 fail(f"cannot break a netlist that is broken already: {problems[0]}")
-            netlist = break_chain(netlist, args.out, modules[args.top], chains)
+            netlist = break_chain(netlist, args.out, modules[args.top], chains, args.break_chain)
             modules = load(netlist, args.block, directions)
         module = modules[args.top]
         say(f"read {len(module.cells)} instances of {args.top} and {len(modules) - 1} block netlists "
@@ -486,9 +510,9 @@ def main():
 
         # Take each chain's length from the stitching step. Every scan flop
         # passes its scan input on inverted.
-        lengths = expected_lengths(args)
+        lengths = stitched_lengths(args.stitch_log, args.chain_report)
         if args.block_stitch_log:
-            block_lengths = expected_lengths(argparse.Namespace(stitch_log=args.block_stitch_log, chain_report=None))
+            block_lengths = stitched_lengths(args.block_stitch_log, None)
             for bit in chains:
                 lengths.setdefault(bit, block_lengths.get(bit % 4))
         for bit, chain in sorted(chains.items()):

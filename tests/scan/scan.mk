@@ -25,11 +25,11 @@ define scan_netlist
 endef
 
 scan_slice = $(scan_shift) --netlist $(SCAN_DIR)/$(1)/$(SLICE).v --top $(SLICE) \
-  --stitch-log $(SLICE_DIR)/logs/3_place.log --clock clk --out $(SCAN_DIR)/$(1)
+  --stitch-log $(SLICE_DIR)/logs/3_place.log --clock clk --out $(SCAN_DIR)/$(2)
 
 scan-sim-slice: place-slice
 	$(call scan_netlist,$(SLICE_DIR),$(SCAN_DIR)/slice,$@,$(SLICE))
-	$(call scan_slice,slice)
+	$(call scan_slice,slice,slice)
 
 # The top runs with the slice netlist of the stage that its views came from
 scan-sim-cluster: place-cluster abstract-slice
@@ -43,7 +43,12 @@ scan-sim-cluster: place-cluster abstract-slice
 	  --block-stitch-log $(SLICE_DIR)/logs/3_place.log --clock clk_scan --hold rst_parser_n --hold rst_reg_n \
 	  --out $(SCAN_DIR)/cluster
 
-# The check must fail on a slice netlist with two chain links swapped
+# The check must fail on slice netlists with two chain links swapped, one
+# scan input tied to 0, and one flop fed from another chain
 scan-sim-case: place-slice
-	$(call scan_netlist,$(SLICE_DIR),$(SCAN_DIR)/slice_broken,$@,$(SLICE))
-	$(call scan_slice,slice_broken) --break-chain; test $$? -eq 1 && echo "scan-sim-case: failed as it must"
+	$(call scan_netlist,$(SLICE_DIR),$(SCAN_DIR)/broken,$@,$(SLICE))
+	@for fault in swap tie fork; do \
+	  echo "$@: $$fault"; \
+	  $(call scan_slice,broken,broken/$$fault) --break-chain $$fault; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "$@: $$fault ended with $$status, not 1"; exit 1; }; \
+	done; echo "$@: failed as it must on all three netlists"
