@@ -639,3 +639,168 @@ The bench does not check the 64-cycle bound on recovery, the lock timeout,
 the contents of the scan chains, or an overflow in functional mode, which
 the traffic never causes. The check that ``m_axis_tvalid`` is never unknown
 can fail only in a four-state simulator, and has not been seen to fail.
+
+Scan shift simulation
+---------------------
+
+Every flop of both levels is swapped for a scan flop (``SDFHx*``) after the
+floorplan, and the chains are stitched by place after global placement. The
+slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has
+twenty: bits 4i to 4i+3 run through slice i, chains 16 and 17 hold the spine's
+``clk_core`` flops, chain 18 its ``clk_parser`` flops and chain 19 its
+``clk_reg`` flops. The synchronizer stages stay plain flops and lie on no
+chain. ``SDFHx*`` has only the output ``QN``, so every flop passes its scan
+input on inverted, and a chain returns its input inverted when the count of
+its flops and of the inverters that repair placed on it is odd.
+
+The scan shift bench takes the netlist of a level's last layout stage, holds
+it in shift mode and shifts a pattern through every chain at once. It checks
+that each ``scan_out`` shows its chain's pattern exactly the chain's length
+later, with the expected inversion, and that no compared bit is unknown.
+
+Running it
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - Folder
+   * - ``make scan-sim-slice``
+     - the slice's last stage
+     - ``build/scan_sim/slice/``
+   * - ``make scan-sim-cluster``
+     - the top's last stage, with the slice's netlist of the stage its views
+       came from (``SLICE_VIEW_STAGE``) in all four slice instances
+     - ``build/scan_sim/cluster/``
+   * - ``make scan-sim-case``
+     - three broken copies of the slice's last stage
+     - ``build/scan_sim/broken/``
+
+The last stage is the last of ``SCAN_STAGES`` (``3_place 4_clock 5_route``)
+whose database is at least as new as the one before it. Each target first
+brings its level's placement up to date, writes the netlist with
+``scripts/write_netlist.tcl`` and then runs ``scripts/scan_shift.py``, which
+does the rest:
+
+1. It writes the kit models of the cells in the netlists into the folder,
+   with a 20 ps delay on every flop output. The netlist runs without its
+   timing, and the delay keeps a flop from changing its output in the time
+   step of the clock edge that the next flop of its chain samples.
+2. It traces each chain from ``scan_out`` back through flops, buffers and
+   inverters to its ``scan_in``, and through the slices at the top. It checks
+   that the chains hold every scan flop of the level exactly once.
+3. It takes each chain's length from the stitching step, which prints the
+   slice's lengths into ``logs/3_place.log`` and writes the top's into
+   ``reports/scan_chains.txt``, and compares the traced lengths with them.
+4. It writes ``scan_shift_tb.sv`` and ``files.f`` into the folder and runs
+   the four-state simulator of ``tools/``, whose log is ``simulation.log``.
+
+The bench drives the pins as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Value
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``rst_n``, and at the top ``rst_parser_n`` and ``rst_reg_n``
+     - 1
+   * - ``clk`` of the slice, ``clk_scan`` of the top
+     - 10 ns period (``SCAN_PERIOD``), the shift period of the specification
+   * - ``scan_in``
+     - the pattern, changed half a period before each rising edge
+   * - all other inputs, ``clk_ref``, ``clk_parser`` and ``clk_reg`` included
+     - 0
+
+Chain k of the bench (k counts the chains from 0) receives a one at cycle
+8 + 3k among zeros, then an alternating pattern as long as the longest chain
+with a phase that depends on k, then eight zeros. The clock runs on until the
+longest chain has emptied. Because the one arrives at a different cycle on
+every chain, two chains of equal length that are swapped also fail.
+``scan_out`` is sampled just before each rising edge. A chain of length L
+passes when the one appears exactly L cycles after it entered, following
+eight known zeros, and every bit sampled from cycle L on equals the bit
+applied L cycles earlier, inverted where the chain inverts.
+
+The script prints a line per chain as it traces and as the bench judges,
+then ``every chain shifted its pattern``. It exits with 1 when a chain fails
+in the bench or the netlist disagrees with the stitching step, and with 2
+when it cannot run, for example when a netlist, a model or the stitching
+line is missing, or when the simulator ends without the bench's verdict.
+
+Results
+~~~~~~~
+
+These runs used the scripts of commit ``9ad84eb`` at 4 threads. The times
+are the simulator's share and the whole make target, netlist included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Chain lengths
+     - Cycles
+     - Simulation
+     - Target
+     - Result
+   * - slice
+     - ``4_clock`` (64,820 instances)
+     - 3,734, 3,734, 3,734, 3,735
+     - 7,507
+     - 2.5 s
+     - 7.8 s
+     - 4 chains pass
+   * - top
+     - ``3_place`` (33,603 instances) with four slices at ``4_clock``
+     - slice chains as above on bits 0 to 15, then 2,289, 2,289, 5,068
+       and 145 on bits 16 to 19
+     - 10,221
+     - 4.7 s
+     - 10.7 s
+     - 20 chains pass
+
+The slice's chains 0 to 2 do not invert and chain 3 does. At the top,
+chains 16, 17 and 19 invert and chain 18 does not. The traced chains hold
+all 14,937 scan flops of the slice, and at the top 69,539 flops, the
+spine's 9,791 among them, beside the 372 synchronizer stages that stay out.
+Buffering and hold repair put 20 to 90 inverters on each slice chain in this
+layout, always an even number, and none on the spine's chains. The top's
+target used at most 0.74 GB.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``make scan-sim-case`` breaks three copies of the slice netlist at flops in
+the middle of their chains and passes only if each run ends with 1. It took
+27 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Bench
+     - Netlist checks
+   * - scan inputs of a chain 0 flop and a chain 1 flop swapped
+     - chains 0 and 1 fail, no walking one
+     - ``scan_out[0]`` traces back to ``scan_in[1]`` and the reverse, chains
+       of 4,357 and 3,111 flops
+   * - scan input of a chain 2 flop tied to 0
+     - chain 2 fails
+     - chain 2 stops at the constant after 1,868 flops, and the chains miss
+       scan flops
+   * - a chain 1 flop fed from the scan input of a chain 0 flop
+     - chain 1 fails
+     - ``scan_out[1]`` traces back to ``scan_in[0]``, a flop lies on two
+       chains, and the chains miss scan flops
+
+Not checked
+~~~~~~~~~~~
+
+The bench checks shift alone. Capture, the clock gates' functional enables,
+the SRAMs under ``test_mode`` and the chains with the cells' timing are not
+simulated. Both levels ran before routing and the top before its clock tree,
+so the routed netlists still need a run.
