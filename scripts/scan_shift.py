@@ -563,4 +563,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        fail(f"{type(error).__name__}: {error}")
