@@ -734,7 +734,7 @@ line is missing, or when the simulator ends without the bench's verdict.
 Results
 ~~~~~~~
 
-These runs used the scripts of commit ``9ad84eb`` at 4 threads. The times
+These runs used the scripts of commit ``7090f1d`` at 4 threads. The times
 are the simulator's share and the whole make target, netlist included.
 
 .. list-table::
@@ -751,16 +751,16 @@ are the simulator's share and the whole make target, netlist included.
      - ``4_clock`` (64,820 instances)
      - 3,734, 3,734, 3,734, 3,735
      - 7,507
-     - 2.5 s
-     - 7.8 s
+     - 2.4 s
+     - 8.3 s
      - 4 chains pass
    * - top
      - ``3_place`` (33,603 instances) with four slices at ``4_clock``
      - slice chains as above on bits 0 to 15, then 2,289, 2,289, 5,068
        and 145 on bits 16 to 19
      - 10,221
-     - 4.7 s
-     - 10.7 s
+     - 5.7 s
+     - 12.7 s
      - 20 chains pass
 
 The slice's chains 0 to 2 do not invert and chain 3 does. At the top,
@@ -769,14 +769,14 @@ all 14,937 scan flops of the slice, and at the top 69,539 flops, the
 spine's 9,791 among them, beside the 372 synchronizer stages that stay out.
 Buffering and hold repair put 20 to 90 inverters on each slice chain in this
 layout, always an even number, and none on the spine's chains. The top's
-target used at most 0.74 GB.
+target used at most 0.73 GB.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 ``make scan-sim-case`` breaks three copies of the slice netlist at flops in
 the middle of their chains and passes only if each run ends with 1. It took
-27 s.
+25 s.
 
 .. list-table::
    :header-rows: 1
