@@ -3,7 +3,8 @@
 # Keep the Makefile's own default goal
 .DEFAULT_GOAL := all
 
-.PHONY: synth-cluster floorplan-cluster place-cluster check-floorplan-cluster check-floorplan-cluster-case picture-cluster
+.PHONY: synth-cluster floorplan-cluster place-cluster check-floorplan-cluster check-floorplan-cluster-case picture-cluster \
+  clock-cluster check-clock check-clock-case
 
 CLUSTER = hhd_cluster
 CLUSTER_DIR ?= build/$(CLUSTER)
@@ -22,6 +23,10 @@ SLICE_LEF ?= build/hhd_slice/hhd_slice.lef
 SLICE_LIB ?= build/hhd_slice/hhd_slice_ss.lib
 PLL_LEF ?= views/hhd_pll.lef
 PLL_LIB ?= views/hhd_pll_ss.lib
+PLL_LIB_FAST ?= views/hhd_pll_ff.lib
+SLICE_LIB_FAST ?= build/hhd_slice/hhd_slice_ff.lib
+SLICE_CLOCK_DB ?= build/hhd_slice/4_clock.odb
+SLICE_CLOCK_SDC ?= build/hhd_slice/1_synth.sdc
 CLUSTER_MACRO_LEFS = $(MACRO_LEFS) $(abspath $(SLICE_LEF) $(PLL_LEF))
 CLUSTER_MACRO_LIBS = $(MACRO_LIBS) $(abspath $(PLL_LIB) $(SLICE_LIB))
 # The reset synchronizers need the kit's only flop with an asynchronous clear
@@ -39,7 +44,7 @@ cluster_env = DESIGN=$(CLUSTER) FLOW_DIR=$(CURDIR)/flow BLOCK_DIR=$(CURDIR)/$(CL
 define cluster_stage
 	@mkdir -p $(CLUSTER_DIR)/reports $(CLUSTER_DIR)/logs
 	/usr/bin/time -f '$(1): %e s, %M kB' -o $(CLUSTER_DIR)/logs/$(1).time \
-	  env $(cluster_env) $(LAYOUT_CMD) $(LAYOUT_LOG) $(CLUSTER_DIR)/logs/$(1).log \
+	  env $(cluster_env) $(3) $(LAYOUT_CMD) $(LAYOUT_LOG) $(CLUSTER_DIR)/logs/$(1).log \
 	  $(CLUSTER_FLOW)/$(2).tcl > /dev/null 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/$(1).log; exit 1; }
 	@cat $(CLUSTER_DIR)/logs/$(1).time
 endef
@@ -85,6 +90,42 @@ $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/3_place.stamp
 	$(call cluster_stage,3_place,place)
 
 place-cluster: $(CLUSTER_DIR)/3_place.odb
+
+# Clock tree, then timing at the fast corner with the fast views
+$(CLUSTER_DIR)/4_clock.stamp: $(CLUSTER_DIR)/3_place.odb FORCE
+	$(call stamp,$(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.sdc $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SDC_PARTS) \
+	  $(CLUSTER_SCRIPTS) $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
+
+$(CLUSTER_DIR)/4_clock.odb: $(CLUSTER_DIR)/4_clock.stamp
+	$(call cluster_stage,4_clock,clock,MACRO_LIBS_FAST="$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))")
+
+$(CLUSTER_DIR)/reports/4_clock_ff.rpt: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FAST) $(CLUSTER_FLOW)/corner.tcl
+	/usr/bin/time -f '4_clock_ff: %e s, %M kB' -o $(CLUSTER_DIR)/logs/4_clock_ff.time \
+	  env $(cluster_env) MACRO_LIBS="$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))" \
+	  REPORT_CORNER=FAST REPORT_STAGE=4_clock $(LAYOUT_CMD) $(LAYOUT_LOG) $(CLUSTER_DIR)/logs/4_clock_ff.log \
+	  $(CLUSTER_FLOW)/corner.tcl > /dev/null 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/4_clock_ff.log; exit 1; }
+	@cat $(CLUSTER_DIR)/logs/4_clock_ff.time $@
+
+clock-cluster: $(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/reports/4_clock_ff.rpt
+
+# Core clock insertion and skew from the PLL output across both levels
+CLOCK_CHECK_DIR ?= build/clock_check
+clock_check = env $(cluster_env) CLOCK_CHECK_CMD="$(CHECK_CMD)" python3 scripts/clock_check.py \
+  --top-db $(CLUSTER_DIR)/4_clock.odb --top-sdc $(CLUSTER_DIR)/1_synth.sdc \
+  --top-macro-lefs "$(CLUSTER_MACRO_LEFS)" \
+  --top-macro-libs "$(MACRO_LIBS) $(abspath $(PLL_LIB) $(SLICE_LIB))" \
+  "$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))" \
+  --slice-db $(SLICE_CLOCK_DB) --slice-sdc $(SLICE_CLOCK_SDC) \
+  --slice-macro-lefs "$(MACRO_LEFS)" --slice-macro-libs "$(MACRO_LIBS)" "$(MACRO_LIBS)" \
+  --sdc-files $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) $(SLICE_SDC)
+
+check-clock: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
+	$(clock_check) --out $(CLOCK_CHECK_DIR)
+
+# The check must fail on limits below what the layout reaches
+check-clock-case: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
+	$(clock_check) --out $(CLOCK_CHECK_DIR)_case --max-insertion 300 --max-skew 20; \
+	  test $$? -eq 1 && echo "check-clock-case: failed as it must"
 
 # Floorplan targets on the placed top
 check-floorplan-cluster: $(CLUSTER_DIR)/3_place.odb

@@ -48,3 +48,17 @@ set scan_enable scan_en
 set scan_chains {16 clk_core 17 clk_core 18 clk_parser 19 clk_reg}
 set scan_excluded {*_sync.stage*}
 set scan_band 5.0
+
+# Clock tree: LVT and SLVT cells only
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_step 60.0
+set branch_buffer BUFx12f_ASAP7_75t_L
+set branch_offset 4.0
+set delay_buffer BUFx4_ASAP7_75t_L
+# A delay buffer adds about 25 ps at SS, so one goes in only where it halves the gap
+set delay_least 12.0
+set delay_limit 24
+set hold_margin 0.0
+set spine_skew 30

@@ -1,0 +1,347 @@
+# Cluster top clock tree
+
+source $::env(BLOCK_DIR)/setup.tcl
+
+# Load SS and FF, each with its own views of the slice and the PLL, so
+# that hold is repaired at both
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FAST)] {
+  read_liberty -corner fast $lib
+}
+read_stage 3_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Convert between microns and database units
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# Return the middle of a pin in microns
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Move a cell for the next legalization
+proc move_cell {name x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Average the mean of early and late rising arrival over the pins at SS
+proc mean_arrival {pins {clock clk_core}} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no $clock arrival at [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+# Read the earliest and latest insertion inside a slice at a clock slew from its timing view
+proc view_insertion {lib_file slew} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  if {![regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]+)"\)} $text -> index]} {
+    error "no clock slew index in $lib_file"
+  }
+  set index [split $index ,]
+  set clock_pin [string range $text [string first {pin("clk")} $text] end]
+  set result {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(template_2\) \{\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $clock_pin -> values]} {
+      error "no $kind at the clk pin of $lib_file"
+    }
+    set values [split $values ,]
+    set last [expr {[llength $index] - 2}]
+    for {set step 0} {$step < $last && $slew > [lindex $index $step+1]} {incr step} {}
+    set x0 [lindex $index $step]
+    set x1 [lindex $index $step+1]
+    set y0 [lindex $values $step]
+    set y1 [lindex $values $step+1]
+    lappend result [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  return $result
+}
+
+# Return the net on a pin
+proc net_of {pin} {
+  return [get_nets -of_objects [get_pins $pin]]
+}
+
+# List the nets behind the clock gates on a net
+proc gated_nets {net} {
+  set nets {}
+  foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  return $nets
+}
+
+# Move a clock pin up its tree while the sinks behind it arrive later than
+# the reference pins, and return the gap that is left
+proc raise_feed {pin sinks reference {clock clk_core}} {
+  set block [ord::get_db_block]
+  set split [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 $split-1]] findITerm [string range $pin $split+1 end]]
+  while 1 {
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $reference] - [mean_arrival $sinks $clock]}]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == output"]]
+    flow_log [format "%s on %s: %.1f ps behind its reference" $pin [[$iterm getNet] getName] [expr {-$gap}]]
+    if {$gap > -$::delay_least || ![string match clkbuf* [get_full_name $driver]]} {
+      return $gap
+    }
+    set upper [$block findNet [get_full_name [net_of [get_full_name $driver]/A]]]
+    $iterm disconnect
+    $iterm connect $upper
+  }
+}
+
+# Place the clock select beside the PLL output
+set pll [$block findInst [get_full_name [get_cells -hierarchical -filter "ref_name == hhd_pll"]]]
+set pll_out [$pll findITerm clk_out]
+lassign [pin_center $pll_out] pll_x pll_y
+set select_x [expr {[microns [[$pll getBBox] xMax]] + $pll_halo + 0.5}]
+move_cell u_clock_root.u_core_mux.u_cell $select_x $pll_y
+flow_log [format "clock select at %.1f %.1f um" $select_x $pll_y]
+
+# Find the tap between the four slice clock pins
+set slice_pins {}
+set tap_x 0.0
+set tap_y 0.0
+foreach slice [dict keys $slice_places] {
+  lassign [pin_center [[$block findInst $slice] findITerm clk]] x y
+  set tap_x [expr {$tap_x + $x / 4.0}]
+  set tap_y [expr {$tap_y + $y / 4.0}]
+  lappend slice_pins $slice/clk
+}
+flow_log [format "tap at %.1f %.1f um" $tap_x $tap_y]
+
+# Drive the trunk from a root buffer beside the select
+set core_net [get_full_name [net_of u_clock_root.u_core_mux.u_cell/Y]]
+set root [insert_buffer -buffer_cell $clock_root_buffer -net $core_net \
+  -location [list [expr {$select_x + 2.0}] $pll_y] -buffer_name clock_root -net_name clock_trunk]
+set trunk_net [get_full_name [net_of [get_full_name $root]/Y]]
+
+# Repeat the trunk east along the south band, then up the spine to the tap
+set east_length [expr {$tap_x - $select_x}]
+set trunk_length [expr {$east_length + abs($tap_y - $pll_y)}]
+set trunk_cells [list [get_full_name $root]]
+for {set distance $trunk_step} {$distance < $trunk_length - $trunk_step / 2} {set distance [expr {$distance + $trunk_step}]} {
+  if {$distance <= $east_length} {
+    set location [list [expr {$select_x + $distance}] $pll_y]
+  } else {
+    set location [list $tap_x [expr {$pll_y + $distance - $east_length}]]
+  }
+  set cell [insert_buffer -buffer_cell $trunk_buffer -net $trunk_net -location $location \
+    -buffer_name clock_trunk -net_name clock_trunk]
+  lappend trunk_cells [get_full_name $cell]
+  set trunk_net [get_full_name [net_of [get_full_name $cell]/Y]]
+}
+set tap [insert_buffer -buffer_cell $trunk_buffer -net $trunk_net -location [list $tap_x $tap_y] \
+  -buffer_name clock_tap -net_name clock_tap]
+lappend trunk_cells [get_full_name $tap]
+set tap_net [get_full_name [net_of [get_full_name $tap]/Y]]
+flow_log [format "trunk of %.0f um with %d buffers" $trunk_length [llength $trunk_cells]]
+
+# Give each slice an equal branch from the tap
+set branch_cells {}
+foreach pin $slice_pins {
+  lassign [pin_center [[ord::get_db_block] findITerm $pin]] x y
+  set side_x [expr {$x < $tap_x ? -$branch_offset : $branch_offset}]
+  set cell [insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins $pin] \
+    -location [list [expr {$tap_x + $side_x}] $y] -buffer_name clock_branch -net_name clock_branch]
+  lappend branch_cells [get_full_name $cell]
+}
+
+# Hang the spine sinks on a root of their own at the tap
+set spine_pins {}
+foreach pin [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"] {
+  if {[get_full_name [get_cells -of_objects $pin]] ni $branch_cells} {
+    lappend spine_pins $pin
+  }
+}
+set spine_root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $spine_pins \
+  -location [list $tap_x [expr {$tap_y + 2.0}]] -buffer_name clock_spine -net_name clock_spine]
+set spine_net [get_full_name [net_of [get_full_name $spine_root]/Y]]
+flow_log "spine root drives [llength $spine_pins] pins"
+
+# Bring the other selects to their clock pins
+lassign [pin_center [lindex [[$block findBTerm clk_reg] getBPins] 0]] reg_x reg_y
+move_cell u_clock_root.u_reg_mux.u_cell $reg_x [expr {$reg_y - 4.0}]
+lassign [pin_center [lindex [[$block findBTerm clk_parser] getBPins] 0]] parser_x parser_y
+move_cell u_clock_root.u_parser_mux.u_cell $parser_x [expr {$parser_y + 4.0}]
+
+# Build the spine, parser and register trees below the hand-built part
+set spine_gated_nets [gated_nets $spine_net]
+set tree_nets [list $spine_net {*}$spine_gated_nets]
+foreach pin {u_clock_root.u_parser_mux.u_cell/Y u_clock_root.u_reg_mux.u_cell/Y} {
+  set net [get_full_name [net_of $pin]]
+  lappend tree_nets $net {*}[gated_nets $net]
+}
+flow_log "clock tree on [llength $tree_nets] nets"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $tree_nets \
+  -max_skew $spine_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Raise each spine clock gate to the level of the free registers, and delay
+# the free part if the gate is still late at the root. A tree built net by
+# net leaves the gated branch about 180 ps late.
+set spine_registers {}
+foreach pin [all_registers -rise_clock clk_core -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "hhd_slice"} {
+    lappend spine_registers $pin
+  }
+}
+set gate_delays {}
+foreach gated_net $spine_gated_nets {
+  set gate [get_cells -of_objects [get_pins -of_objects [get_nets $gated_net] -filter "direction == output"]]
+  set gate_name [get_full_name $gate]
+  set gated_pins [get_fanout -from [get_pins $gate_name/GCLK] -trace_arcs all -endpoints_only]
+  set gated [lmap pin $gated_pins {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
+  set free [lmap pin $spine_registers {expr {[lsearch -exact $gated_pins $pin] < 0 ? $pin : [continue]}}]
+  set gap [raise_feed $gate_name/CLK $gated $free]
+  set free_roots [lmap pin [get_pins -of_objects [get_nets $spine_net] -filter "direction == input"] \
+    {expr {[get_full_name $pin] ne "$gate_name/CLK" ? $pin : [continue]}}]
+  while {$gap < -$delay_least && [llength $gate_delays] < $delay_limit} {
+    set cell [insert_buffer -buffer_cell $delay_buffer -load_pins $free_roots -load_pins_on_diff_nets \
+      -location [list $tap_x [expr {$tap_y + 2.0}]] -buffer_name clock_gate_delay -net_name clock_gate_delay]
+    lappend gate_delays [get_full_name $cell]
+    set free_roots [get_pins [get_full_name $cell]/A]
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $free] - [mean_arrival $gated]}]
+    flow_log [format "%s: %.1f ps behind the free registers after a delay buffer" $gate_name [expr {-$gap}]]
+  }
+}
+
+# Delay the spine root until the spine meets the slices' own registers
+set slice_lib [lsearch -inline -glob $::env(MACRO_LIBS) *hhd_slice_*.lib]
+set delay_cells {}
+while 1 {
+  set slice_arrival [mean_arrival [get_pins $slice_pins]]
+  set slew [get_property [get_pins [lindex $slice_pins 0]] slew_max_rise]
+  lassign [view_insertion $slice_lib $slew] inside_early inside_late
+  set target [expr {$slice_arrival + ($inside_early + $inside_late) / 2.0}]
+  set spine_arrival [mean_arrival $spine_registers]
+  set gap [expr {$target - $spine_arrival}]
+  flow_log [format "slice pins %.1f ps, inside %.1f to %.1f ps, spine %.1f ps, gap %.1f ps" \
+    $slice_arrival $inside_early $inside_late $spine_arrival $gap]
+  if {$gap < $delay_least || [llength $delay_cells] >= $delay_limit} {
+    break
+  }
+  set cell [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [get_full_name $spine_root]/A] \
+    -location [list $tap_x [expr {$tap_y + 2.0}]] -buffer_name clock_delay -net_name clock_delay]
+  lappend delay_cells [get_full_name $cell]
+  estimate_parasitics -placement
+}
+flow_log "[llength $delay_cells] delay buffers ahead of the spine root"
+
+# Find the leaf net of most report registers
+set core_registers {}
+foreach cell [all_registers -cells -rise_clock clk_core] {
+  dict set core_registers [get_full_name $cell] 1
+}
+set report_registers {}
+set leaf_count {}
+foreach cell [get_fanin -to [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}] -startpoints_only -only_cells] {
+  set name [get_full_name $cell]
+  if {[dict exists $core_registers $name]} {
+    lappend report_registers $name
+    dict incr leaf_count [get_full_name [net_of $name/CLK]]
+  }
+}
+set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf_net] -filter "direction == output"]]
+set leaf_input [get_pins -of_objects $leaf_driver -filter "direction == input"]
+if {[llength $leaf_input] > 1} {
+  set leaf_input [get_pins [get_full_name $leaf_driver]/CLK]
+}
+flow_log "[llength $report_registers] report registers, [dict get $leaf_count $leaf_net] on leaf [get_full_name $leaf_driver]"
+
+# Feed the forwarded clock from the leaf buffer's input, placed beside it
+set forward [$block findInst u_clk_core_out.u_cell]
+set leaf_location [[$block findInst [get_full_name $leaf_driver]] getLocation]
+move_cell u_clk_core_out.u_cell [microns [lindex $leaf_location 0]] [microns [expr {[lindex $leaf_location 1] + [dbu 1.08]}]]
+set forward_input [$forward findITerm A1]
+$forward_input disconnect
+$forward_input connect [$block findNet [get_full_name [net_of [get_full_name $leaf_input]]]]
+
+# Raise its feed while the port leaves after the registers, since the
+# cell drives the port load alone and is slower than a leaf buffer
+set register_pins [get_pins [lmap name $report_registers {string cat $name /CLK}]]
+set gap [raise_feed u_clk_core_out.u_cell/A1 [get_ports clk_core_out] $register_pins clk_core_out]
+
+# Delay the forwarded clock until it leaves with the report registers
+set forward_cells {}
+while {$gap >= $delay_least && [llength $forward_cells] < $delay_limit} {
+  set cell [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins u_clk_core_out.u_cell/A1] \
+    -location [list [microns [lindex $leaf_location 0]] [microns [lindex $leaf_location 1]]] \
+    -buffer_name clock_forward -net_name clock_forward]
+  lappend forward_cells [get_full_name $cell]
+  estimate_parasitics -placement
+  set register_arrival [mean_arrival $register_pins]
+  set port_arrival [mean_arrival [get_ports clk_core_out] clk_core_out]
+  set gap [expr {$register_arrival - $port_arrival}]
+  flow_log [format "report registers %.1f ps, port %.1f ps after a delay buffer" $register_arrival $port_arrival]
+}
+
+# Keep the hand-built cells and the nets of trunk and branches
+foreach cell [concat $trunk_cells $branch_cells $gate_delays $delay_cells $forward_cells] {
+  set_dont_touch [get_cells $cell]
+}
+foreach cell [concat $trunk_cells $branch_cells] {
+  set_dont_touch [net_of $cell/Y]
+}
+set_dont_touch [net_of [get_full_name $root]/A]
+
+# Read the constraints again, since their port delays count from the
+# mean arrival of the clock at the registers once the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+set_propagated_clock [all_clocks]
+
+flow_log "repair after the tree"
+estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 10000 -format end -slack_max 0 \
+  > $::env(REPORTS_DIR)/4_clock_hold_before.rpt
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
+report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+report_stage 4_clock
+foreach corner {slow fast} {
+  flow_log [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+write_stage 4_clock

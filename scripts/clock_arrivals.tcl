@@ -1,0 +1,68 @@
+# Core clock arrivals of one level
+
+source $::env(FLOW_DIR)/lib.tcl
+
+set corner $::env(ARRIVAL_CORNER)
+set output_file $::env(ARRIVAL_OUT)
+read_kit $corner
+read_db $::env(ARRIVAL_DB)
+
+# Time the tree as built, with the slice's clock edge from the top where given
+if {[info exists ::env(ARRIVAL_CLOCK_SLEW)]} {
+  set ::env(SDC_WITHOUT_DRIVERS) 1
+}
+set ::clock_tree_built 1
+read_sdc $::env(ARRIVAL_SDC)
+if {[info exists ::env(ARRIVAL_CLOCK_SLEW)]} {
+  set_input_transition $::env(ARRIVAL_CLOCK_SLEW) [get_ports $::env(ARRIVAL_CLOCK_PORT)]
+}
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+estimate_parasitics -placement
+
+# Report each pin's early and late rising arrival, or nothing where it has none
+proc arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+set channel [open $output_file w]
+puts $channel "corner\t$corner"
+
+# Write the register and block clock pins of the core clock
+set registers 0
+set blocks 0
+set missing 0
+foreach pin [all_registers -rise_clock clk_core -clock_pins] {
+  set times [arrival $pin clk_core]
+  if {$times eq {}} {
+    incr missing
+    puts $channel "missing\t[get_full_name $pin]"
+    continue
+  }
+  set slew [get_property $pin slew_max_rise]
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "hhd_slice"} {
+    puts $channel "block\t[get_full_name $pin]\t[join $times \t]\t$slew"
+    incr blocks
+  } else {
+    puts $channel "register\t[get_full_name $pin]\t[join $times \t]"
+    incr registers
+  }
+}
+
+# Write the slew at every pin of the clock network
+set tree_pins 0
+set source $::env(ARRIVAL_SOURCE)
+if {[catch {get_pins $source} source_pins]} {
+  set source_pins [get_ports $source]
+}
+foreach pin [get_fanout -from $source_pins -trace_arcs all] {
+  puts $channel "slew\t[get_full_name $pin]\t[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
+  incr tree_pins
+}
+puts $channel "end\t$registers\t$blocks\t$tree_pins"
+close $channel
+puts "clock arrivals ($corner): $registers registers, $blocks blocks, $tree_pins clock pins, $missing without arrival"

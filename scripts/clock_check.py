@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Core clock insertion and skew across the top and its slices"""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+SLICE_PORT = "clk"
+
+
+class CheckError(Exception):
+    pass
+
+
+def parse_arrivals(path, level):
+    """Read one session's arrivals, refusing any line it does not know."""
+    if not os.path.exists(path):
+        raise CheckError(f"{level}: no arrival file {path}")
+    registers = {}
+    blocks = {}
+    slews = {}
+    counts = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            try:
+                if kind == "corner" and len(fields) == 2:
+                    continue
+                if kind == "register" and len(fields) == 4:
+                    registers[fields[1]] = (float(fields[2]), float(fields[3]))
+                elif kind == "block" and len(fields) == 5:
+                    blocks[fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]))
+                elif kind == "slew" and len(fields) == 4:
+                    slews[fields[1]] = max(float(fields[2]), float(fields[3]))
+                elif kind == "end" and len(fields) == 4:
+                    counts = tuple(int(field) for field in fields[1:])
+                elif kind == "missing":
+                    raise CheckError(f"{level}: no core clock arrival at {fields[1]}")
+                else:
+                    raise ValueError
+            except ValueError:
+                raise CheckError(f"{level}: line {number} of {path} not understood: {line.strip()}")
+    if counts is None:
+        raise CheckError(f"{level}: {path} ends early")
+    if counts != (len(registers), len(blocks), len(slews)):
+        raise CheckError(f"{level}: {path} counts {counts} but holds "
+                         f"{len(registers)}, {len(blocks)}, {len(slews)}")
+    if not registers:
+        raise CheckError(f"{level}: no register clock pins in {path}")
+    return registers, blocks, slews
+
+
+def run_session(command, env, log_path, label):
+    """Run one timing session; a crash or a missing result fails the check."""
+    start = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT)
+    print(f"clock check: {label} took {time.time() - start:.1f} s")
+    if result.returncode != 0:
+        raise CheckError(f"{label}: session ended with {result.returncode}, see {log_path}")
+
+
+def clock_path_limit(sdc_files):
+    """Return the smallest set_max_transition -clock_path value, or None."""
+    limit = None
+    for path in sdc_files:
+        with open(path) as handle:
+            for line in handle:
+                line = line.split("#", 1)[0]
+                if "set_max_transition" in line and "-clock_path" in line:
+                    values = [word for word in line.split() if re.fullmatch(r"[0-9.]+", word)]
+                    if not values:
+                        raise CheckError(f"clock-path slew limit not understood in {path}: {line.strip()}")
+                    value = float(values[0])
+                    limit = value if limit is None else min(limit, value)
+    return limit
+
+
+def middle(times):
+    return (times[0] + times[1]) / 2
+
+
+def check_corner(args, corner, command):
+    name = corner.lower()
+    base_env = dict(os.environ)
+    top_file = os.path.join(args.out, f"top_{name}.tsv")
+    slice_file = os.path.join(args.out, f"slice_{name}.tsv")
+    for path in (top_file, slice_file):
+        if os.path.exists(path):
+            os.remove(path)
+
+    # Top session: spine registers and the slice clock pins
+    env = dict(base_env, ARRIVAL_CORNER=corner, ARRIVAL_OUT=top_file, ARRIVAL_DB=args.top_db,
+               ARRIVAL_SDC=args.top_sdc, ARRIVAL_SOURCE=args.source,
+               MACRO_LEFS=args.top_macro_lefs, MACRO_LIBS=args.top_macro_libs[corner])
+    run_session(command, env, os.path.join(args.out, f"top_{name}.log"), f"top at {corner}")
+    top_registers, slice_pins, top_slews = parse_arrivals(top_file, "top")
+    if len(slice_pins) != args.slices:
+        raise CheckError(f"top at {corner}: {len(slice_pins)} slice clock pins, expected {args.slices}")
+
+    # Slice session at the slowest edge that the top gives a slice
+    slice_slew = max(pin[2] for pin in slice_pins.values())
+    env = dict(base_env, ARRIVAL_CORNER=corner, ARRIVAL_OUT=slice_file, ARRIVAL_DB=args.slice_db,
+               ARRIVAL_SDC=args.slice_sdc, ARRIVAL_SOURCE=SLICE_PORT, ARRIVAL_CLOCK_PORT=SLICE_PORT,
+               ARRIVAL_CLOCK_SLEW=f"{slice_slew:.3f}", MACRO_LEFS=args.slice_macro_lefs,
+               MACRO_LIBS=args.slice_macro_libs[corner])
+    run_session(command, env, os.path.join(args.out, f"slice_{name}.log"), f"slice at {corner}")
+    slice_registers, _, slice_slews = parse_arrivals(slice_file, "slice")
+
+    # Add each slice's own arrivals to the top's arrival at its pin
+    inside = [middle(times) for times in slice_registers.values()]
+    inside_late = max(times[1] for times in slice_registers.values())
+    spine = [middle(times) for times in top_registers.values()]
+    rows = [("spine", len(spine), min(spine), max(spine),
+             max(times[1] for times in top_registers.values()))]
+    every = list(spine)
+    late = rows[0][4]
+    for pin, (early, late_pin, _) in sorted(slice_pins.items()):
+        arrivals = [middle((early, late_pin)) + value for value in inside]
+        every += arrivals
+        rows.append((pin.split("/")[0], len(arrivals), min(arrivals), max(arrivals), late_pin + inside_late))
+        late = max(late, late_pin + inside_late)
+    insertion = late
+    skew = max(every) - min(every)
+
+    print(f"clock check: {corner}, slice clock pins at {slice_slew:.1f} ps slew or less, "
+          f"slice tree {min(inside):.1f} to {max(inside):.1f} ps")
+    print(f"clock check: {'part':<10}{'pins':>8}{'earliest':>10}{'latest':>10}{'late':>10}")
+    for part, count, low, high, part_late in rows:
+        print(f"clock check: {part:<10}{count:>8}{low:>10.1f}{high:>10.1f}{part_late:>10.1f}")
+
+    failures = []
+    print(f"clock check: {corner} insertion {insertion:.1f} ps (limit {args.max_insertion:g}), "
+          f"skew {skew:.1f} ps (limit {args.max_skew:g})")
+    if insertion > args.max_insertion:
+        failures.append(f"{corner}: insertion {insertion:.1f} ps over {args.max_insertion:g}")
+    if skew > args.max_skew:
+        failures.append(f"{corner}: skew {skew:.1f} ps over {args.max_skew:g}")
+
+    # Clock-path slew against the constraints' own limit
+    slews = dict(top_slews)
+    slews.update({f"{args.slice_name}:{pin}": value for pin, value in slice_slews.items()})
+    worst_pin = max(slews, key=slews.get)
+    print(f"clock check: {corner} largest clock slew {slews[worst_pin]:.1f} ps at {worst_pin}, "
+          f"{len(slews)} clock pins read")
+    if args.slew_limit is not None:
+        over = [pin for pin, value in slews.items() if value > args.slew_limit]
+        for pin in over[:10]:
+            print(f"clock check: {corner} slew {slews[pin]:.1f} ps at {pin}")
+        if over:
+            failures.append(f"{corner}: {len(over)} clock pins over the {args.slew_limit:g} ps slew limit")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-db", required=True)
+    parser.add_argument("--top-sdc", required=True)
+    parser.add_argument("--top-macro-lefs", required=True)
+    parser.add_argument("--top-macro-libs", nargs=2, required=True, metavar=("SLOW", "FAST"))
+    parser.add_argument("--slice-db", required=True)
+    parser.add_argument("--slice-sdc", required=True)
+    parser.add_argument("--slice-macro-lefs", required=True)
+    parser.add_argument("--slice-macro-libs", nargs=2, required=True, metavar=("SLOW", "FAST"))
+    parser.add_argument("--slice-name", default="hhd_slice")
+    parser.add_argument("--slices", type=int, default=4)
+    parser.add_argument("--source", default="u_pll/clk_out")
+    parser.add_argument("--sdc-files", nargs="+", required=True)
+    parser.add_argument("--max-insertion", type=float, default=650.0)
+    parser.add_argument("--max-skew", type=float, default=120.0)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    args.top_macro_libs = dict(zip(("SLOW", "FAST"), args.top_macro_libs))
+    args.slice_macro_libs = dict(zip(("SLOW", "FAST"), args.slice_macro_libs))
+    os.makedirs(args.out, exist_ok=True)
+
+    try:
+        command = shlex.split(os.environ.get("CLOCK_CHECK_CMD", ""))
+        if not command:
+            raise CheckError("CLOCK_CHECK_CMD names no timing command")
+        command.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrivals.tcl"))
+        for path in (args.top_db, args.slice_db, args.top_sdc, args.slice_sdc, *args.sdc_files):
+            if not os.path.exists(path):
+                raise CheckError(f"missing input {path}")
+        args.slew_limit = clock_path_limit(args.sdc_files)
+        if args.slew_limit is None:
+            print("clock check: the constraints set no clock-path slew limit, so slews are reported only")
+        else:
+            print(f"clock check: clock-path slew limit {args.slew_limit:g} ps")
+
+        failures = []
+        for corner in ("SLOW", "FAST"):
+            failures += check_corner(args, corner, command)
+    except CheckError as error:
+        print(f"clock check: cannot run: {error}")
+        return 2
+
+    for failure in failures:
+        print(f"clock check: FAIL {failure}")
+    if failures:
+        return 1
+    print("clock check: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
