@@ -63,6 +63,11 @@ step cluster-floorplan-case make check-floorplan-cluster-case
 step_after cluster-layout cluster-early make signoff-early-cluster
 step_after cluster-layout cluster-equivalence make eqcheck-cluster
 
+# Scan shift through every chain
+step_after cluster-layout slice-scan-shift make scan-sim-slice
+step_after cluster-layout cluster-scan-shift make scan-sim-cluster
+step_after cluster-layout scan-shift-case make scan-sim-case
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
