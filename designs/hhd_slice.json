@@ -42,6 +42,7 @@
       "+test=boundary",
       "+test=replace",
       "+test=subnet",
+      "+test=rows",
       "+test=stalls +seed=3 +stalls",
       "+test=reset +seed=4 +stalls",
       "+test=reset +seed=5 +verilator+rand+reset+2"

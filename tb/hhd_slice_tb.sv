@@ -464,15 +464,17 @@ module hhd_slice_tb;
              edges, model.window + 1, length, sample, capture, report);
   endtask
 
-  // Reset with pairs still offered; the release goes with the next driven cycle
-  task automatic reset_slice(int cycles, int first_length);
+  // Reset with pairs still offered; the release goes with the next driven cycle.
+  // The thresholds driven in reset are those of the first window.
+  task automatic reset_slice(int cycles, int first_length, logic [15:0] capture = DEFAULT_CAPTURE,
+                             logic [15:0] report = DEFAULT_REPORT);
     for (int c = 0; c < cycles; c++) begin
       @(negedge clk);
       rst_n = 1'b0;
       win_tick = 1'b0;
       cfg_sample = DEFAULT_SAMPLE;
-      cfg_capture = DEFAULT_CAPTURE;
-      cfg_report = DEFAULT_REPORT;
+      cfg_capture = capture;
+      cfg_report = report;
       pair_valid = random_word() % 2;
       pair_src = random_word();
       pair_dst = random_word();
@@ -482,7 +484,8 @@ module hhd_slice_tb;
     tick_request = 1'b0;
     window_left = first_length;
     next_length = first_length;
-    $display("[%0d] reset for %0d cycles, first window %0d cycles", edges, cycles, first_length);
+    $display("[%0d] reset for %0d cycles, first window %0d cycles, cfg_capture %04h cfg_report %04h",
+             edges, cycles, first_length, capture, report);
   endtask
 
   // End the last window and wait for its reports and counters
@@ -600,6 +603,11 @@ module hhd_slice_tb;
       drive(plan[i].valid, plan[i].src, plan[i].dst);
     plan.delete();
   endtask
+
+  function automatic void idle_plan(int cycles);
+    for (int c = 0; c < cycles; c++)
+      plan.push_back(no_pair());
+  endfunction
 
   // Spread the plan over a number of cycles with idle cycles between
   function automatic void pad_plan(int cycles);
@@ -1100,6 +1108,66 @@ module hhd_slice_tb;
 
   // Full table, replacements and candidates in consecutive cycles
 
+  // Destination that a window's cfg_sample lets through
+  function automatic logic [31:0] destination_sampled(logic [31:0] src, logic [15:0] sample);
+    logic [31:0] dst;
+    logic [15:0] value;
+    value = '1;
+    while (value > sample) begin
+      dst = random_word();
+      value = sample_hash(src, dst);
+    end
+    return dst;
+  endfunction
+
+  // The flip after a marker carries the key of old entry e, for every e. In the
+  // first pass the marker's own pair is captured; in the second it is not
+  // sampled, so nothing is written in the marker cycle.
+  task automatic sweep_entries();
+    int fresh_keys;
+    int markers;
+    fresh_keys = ENTRIES + 8;
+    markers = 2 * ENTRIES;
+    for (int n = 0; n < markers; n++) begin
+      int e;
+      bit marker_captures;
+      logic [15:0] sample;
+      logic [31:0] old_key;
+      logic [31:0] tick_key;
+      logic [31:0] tick_dst;
+      logic [31:0] key;
+      logic [8:0] old_map;
+      logic [8:0] tick_map;
+      e = n % ENTRIES;
+      marker_captures = n < ENTRIES;
+      sample = marker_captures ? 16'hFFFF : 16'h7FFF;
+      if (!model.held[e])
+        fail($sformatf("test setup: entry %0d empty at the marker", e));
+      old_key = model.entry_key[e];
+      old_map = bitmap_of(old_key);
+      tick_map = old_map;
+      while (tick_map == old_map) begin
+        tick_key = random_word();
+        tick_map = bitmap_of(tick_key);
+      end
+      tick_dst = marker_captures ? random_word() : destination_above(tick_key, 16'h8000);
+
+      // Fill the new table with fresh keys of one flip each
+      for (int k = 0; k < fresh_keys; k++) begin
+        key = random_word();
+        plan.push_back(make_pair(key, destination_sampled(key, sample)));
+      end
+      start_window(MIN_WINDOW, sample, 16'h0010, 16'h0010);
+      drive(1'b1, tick_key, tick_dst);
+      drive(1'b1, old_key, destination_sampled(old_key, sample));
+      pad_plan(window_left - 4);
+      drive_plan();
+      idle(4);
+    end
+    $display("[%0d] the flip after %0d markers took the key of each old entry, in both passes",
+             edges, 2 * ENTRIES);
+  endtask
+
   task automatic run_replace();
     logic [31:0] hosts [40];
     logic [31:0] largest;
@@ -1155,6 +1223,7 @@ module hhd_slice_tb;
       else
         drive(1'b0);
     end
+    sweep_entries();
     drain();
     largest_estimate = reported_estimate(replace_window, largest);
     goal(largest_estimate > 0, $sformatf("the largest host %08h, arriving last, is reported at %04h",
@@ -1232,6 +1301,309 @@ module hhd_slice_tb;
                    reported_estimate(shared_window, first), reported_estimate(shared_window, second)));
   endtask
 
+  // Each row counted alone
+
+  // Every host of these windows owns its bucket in one row, and each of its
+  // other buckets is shared with a key of one flip, so its estimate is that
+  // row's value alone. The hosts of a window each send one pair in the window
+  // before, so their words already hold values when they are first read.
+  // Loops here run to variables, because the simulator unrolls a loop with a
+  // constant bound and inlines every call in it, which makes the build many
+  // times longer.
+  localparam int POOL_KEYS = 16384;
+  localparam int ROW_HOSTS = 4;
+  localparam int HOSTS = ROWS * ROW_HOSTS;
+  localparam int HOST_FLIPS = 4;
+  localparam int MARKER_WINDOWS = 33;
+  localparam int RESET_WINDOWS = 32;
+
+  int row_count = ROWS;
+  int host_count = HOSTS;
+
+  // Keys with their buckets and bitmaps worked out once, and sorted by bucket in
+  // each row: the keys on bucket b of row r are pool_by_bucket[r][pool_first[r][b]]
+  // up to pool_first[r][b+1].
+  logic [31:0] pool_key [POOL_KEYS];
+  logic [8:0] pool_index [POOL_KEYS][ROWS];
+  logic [8:0] pool_map [POOL_KEYS];
+  int pool_first [ROWS][BUCKETS + 1];
+  int pool_by_bucket [ROWS][POOL_KEYS];
+
+  // Buckets and bitmaps taken, one set for the window being planned and one for the next
+  bit bucket_used [2][ROWS][BUCKETS];
+  bit bucket_owned [2][ROWS][BUCKETS];
+  bit map_used [2][BITMAPS];
+
+  task automatic fill_pool();
+    logic [31:0] mixed;
+    int place [BUCKETS];
+    for (int k = 0; k < POOL_KEYS; k++) begin
+      pool_key[k] = random_word();
+      mixed = key_mix(pool_key[k]);
+      for (int r = 0; r < row_count; r++)
+        pool_index[k][r] = row_index_of_mix(r, mixed);
+      pool_map[k] = bitmap_of(pool_key[k]);
+    end
+
+    // Sort by bucket, counting first
+    for (int r = 0; r < row_count; r++) begin
+      for (int b = 0; b <= BUCKETS; b++)
+        pool_first[r][b] = 0;
+      for (int k = 0; k < POOL_KEYS; k++)
+        pool_first[r][pool_index[k][r] + 1]++;
+      for (int b = 0; b < BUCKETS; b++) begin
+        pool_first[r][b + 1] += pool_first[r][b];
+        place[b] = pool_first[r][b];
+      end
+      for (int k = 0; k < POOL_KEYS; k++) begin
+        pool_by_bucket[r][place[pool_index[k][r]]] = k;
+        place[pool_index[k][r]]++;
+      end
+    end
+  endtask
+
+  function automatic void clear_taken(int side);
+    for (int r = 0; r < row_count; r++)
+      for (int b = 0; b < BUCKETS; b++) begin
+        bucket_used[side][r][b] = 0;
+        bucket_owned[side][r][b] = 0;
+      end
+    for (int m = 0; m < BITMAPS; m++)
+      map_used[side][m] = 0;
+  endfunction
+
+  // A key fits a window when its bitmap is free there and it touches no owned bucket
+  function automatic bit fits(int k, int side);
+    bit clear;
+    clear = !map_used[side][pool_map[k]];
+    for (int r = 0; r < row_count; r++)
+      clear &= !bucket_owned[side][r][pool_index[k][r]];
+    return clear;
+  endfunction
+
+  function automatic void take(int k, int side, int own_row);
+    map_used[side][pool_map[k]] = 1;
+    for (int r = 0; r < row_count; r++)
+      bucket_used[side][r][pool_index[k][r]] = 1;
+    if (own_row >= 0)
+      bucket_owned[side][own_row][pool_index[k][own_row]] = 1;
+  endfunction
+
+  // Host that owns a bucket of the given SRAM word in its row. With early >= 0
+  // it also sends a pair in that window.
+  function automatic int pick_host(int side, int early, int row, int word);
+    int start;
+    int k;
+    bit found;
+    bit early_fits;
+    start = below(POOL_KEYS);
+    for (int n = 0; n < POOL_KEYS; n++) begin
+      k = (start + n) % POOL_KEYS;
+      found = fits(k, side);
+      found &= pool_index[k][row][8:2] == 7'(word) && !bucket_used[side][row][pool_index[k][row]];
+      early_fits = early < 0 || fits(k, early);
+      found &= early_fits;
+      if (found) begin
+        take(k, side, row);
+        if (early >= 0)
+          take(k, early, -1);
+        return k;
+      end
+    end
+    fail($sformatf("test setup: no host for word %0d of row %0d", word, row));
+    return 0;
+  endfunction
+
+  // Key of one flip that shares a host's bucket in one row
+  function automatic int pick_booster(int side, int row, logic [8:0] bucket);
+    int last;
+    int k;
+    bit found;
+    last = pool_first[row][bucket + 1];
+    for (int n = pool_first[row][bucket]; n < last; n++) begin
+      k = pool_by_bucket[row][n];
+      found = fits(k, side);
+      if (found) begin
+        take(k, side, -1);
+        return k;
+      end
+    end
+    fail($sformatf("test setup: no key to share bucket %03h of row %0d", bucket, row));
+    return 0;
+  endfunction
+
+  // Host's estimate taken from its own row, as the model holds it now
+  function automatic bit counted_alone(logic [31:0] key, int row);
+    bit alone;
+    bit same;
+    int entries;
+    alone = 0;
+    entries = ENTRIES;
+    for (int e = 0; e < entries; e++) begin
+      same = model.held[e] && model.entry_key[e] == key;
+      if (same) begin
+        alone = 1;
+        for (int q = 0; q < row_count; q++)
+          if (q != row && model.entry_value[e][q] <= model.entry_value[e][row])
+            alone = 0;
+      end
+    end
+    return alone;
+  endfunction
+
+  // Every SRAM word of every row is read this way once after a marker and once
+  // after a reset. The marker windows come first, and each starts with a
+  // host's first flip 1 to 3 cycles behind a pair of the same key in the old
+  // window. Host h owns a bucket in row h / ROW_HOSTS, on word 4 n + h %
+  // ROW_HOSTS of the window's n.
+  task automatic run_rows();
+    int host [2][HOSTS];
+    int side;
+    int next;
+    int ticks;
+    int head_host;
+    int head_distance;
+    int next_host;
+    int next_distance;
+    bit after_reset;
+    bit reset_next;
+    int alone;
+    int hosts_total;
+    int booster;
+    int windows;
+    int word_set;
+    logic [31:0] key;
+    logic [63:0] bits;
+    pair_t head;
+    pair_t tail [3];
+    pair_t flips [$];
+
+    fill_pool();
+    side = 0;
+    clear_taken(side);
+    for (int h = 0; h < host_count; h++)
+      host[side][h] = pick_host(side, -1, h / ROW_HOSTS, 4 * 31 + h % ROW_HOSTS);
+    after_reset = 1;
+    head_host = -1;
+    head_distance = 0;
+    ticks = 0;
+    alone = 0;
+    hosts_total = 0;
+
+    windows = MARKER_WINDOWS + RESET_WINDOWS;
+    for (int v = 0; v < windows; v++) begin
+      next = 1 - side;
+      reset_next = v + 1 >= MARKER_WINDOWS && v + 1 < windows;
+      word_set = v + 1 < MARKER_WINDOWS ? v : v + 1 - MARKER_WINDOWS;
+      next_host = -1;
+      next_distance = 0;
+
+      // Hosts of the next window, and which of them sends the first flip
+      if (v + 1 < windows) begin
+        clear_taken(next);
+        for (int h = 0; h < host_count; h++)
+          host[next][h] = pick_host(next, reset_next ? -1 : side, h / ROW_HOSTS,
+                                    4 * word_set + h % ROW_HOSTS);
+        if (!reset_next) begin
+          next_host = ticks % ROWS * ROW_HOSTS;
+          next_distance = ticks / ROWS % 3 + 1;
+          ticks++;
+        end
+      end
+
+      // Boosters first, with the early pairs of the next hosts
+      for (int h = 0; h < host_count; h++)
+        for (int q = 0; q < row_count; q++)
+          if (q != h / ROW_HOSTS) begin
+            booster = pick_booster(side, q, pool_index[host[side][h]][q]);
+            plan.push_back(make_pair(pool_key[booster], random_word()));
+          end
+      if (next_host >= 0)
+        for (int h = 0; h < host_count; h++)
+          if (h != next_host)
+            plan.push_back(make_pair(pool_key[host[next][h]], random_word()));
+      shuffle_plan();
+
+      // Then the hosts, each on bits of its own bitmap
+      head = no_pair();
+      for (int n = 0; n < host_count * HOST_FLIPS; n++) begin
+        pair_t flip_pair;
+        if (n % HOST_FLIPS == 0) begin
+          key = pool_key[host[side][n / HOST_FLIPS]];
+          bits = '0;
+        end
+        flip_pair = make_pair(key, fresh_destination(key, bits));
+        if (n == head_host * HOST_FLIPS)
+          head = flip_pair;
+        else
+          flips.push_back(flip_pair);
+      end
+      for (int i = flips.size() - 1; i > 0; i--) begin
+        int swap;
+        pair_t held_pair;
+        swap = below(i + 1);
+        held_pair = flips[i];
+        flips[i] = flips[swap];
+        flips[swap] = held_pair;
+      end
+      if (head.valid)
+        plan.push_front(head);
+      foreach (flips[i]) begin
+        plan.push_back(flips[i]);
+        if (below(8) == 0)
+          plan.push_back(no_pair());
+      end
+      flips.delete();
+      idle_plan(8);
+
+      // Pair of the next head host ahead of the marker
+      if (next_host >= 0) begin
+        for (int i = 0; i < 3; i++)
+          tail[i] = no_pair();
+        tail[3 - next_distance] = make_pair(pool_key[host[next][next_host]], random_word());
+        foreach (tail[i])
+          plan.push_back(tail[i]);
+      end
+
+      if (after_reset) begin
+        reset_slice(16, plan.size(), 16'h0030, 16'h0030);
+        $display("[%0d] rows window %0d: first after a reset", edges, v);
+      end else begin
+        start_window(plan.size(), 16'hFFFF, 16'h0030, 16'h0030);
+        $display("[%0d] rows window %0d: first flip on row %0d, %0d cycles after the old window's pair",
+                 edges, v, head_host / ROW_HOSTS, head_distance);
+      end
+      drive_plan();
+
+      // Check that each host was counted by its own row alone
+      for (int h = 0; h < host_count; h++) begin
+        bit by_row;
+        by_row = counted_alone(pool_key[host[side][h]], h / ROW_HOSTS);
+        alone += int'(by_row);
+        hosts_total++;
+      end
+
+      // Before a reset, a short window carries the early pairs of the next hosts
+      if (reset_next) begin
+        start_window(MIN_WINDOW, 16'hFFFF, 16'h0030, 16'h0030);
+        for (int h = 0; h < host_count; h++)
+          plan.push_back(make_pair(pool_key[host[next][h]], random_word()));
+        shuffle_plan();
+        pad_plan(100);
+        drive_plan();
+        idle(120);
+      end
+
+      head_host = next_host;
+      head_distance = next_distance;
+      after_reset = reset_next;
+      side = next;
+    end
+    drain();
+    goal(alone == hosts_total, $sformatf("%0d of %0d hosts counted by their own row alone", alone,
+                                         hosts_total));
+  endtask
+
   // Random traffic with stalls and resets
 
   task automatic run_stalls();
@@ -1265,10 +1637,16 @@ module hhd_slice_tb;
     traffic(4 + below(20));
     reset_slice(8, 600);
     traffic_to_end();
+
+    // Reset at thresholds of 0, where any flip in the first cycles would be a candidate
+    start_window(600, 16'hFFFF, 16'h0080, 16'h0100);
+    traffic(100 + below(200));
+    reset_slice(8, 600, 16'h0000, 16'h0000);
+    traffic_to_end();
     start_window(600, 16'hFFFF, 16'h0080, 16'h0100);
     traffic_to_end();
     drain();
-    goal(resets == 3, $sformatf("%0d resets applied", resets));
+    goal(resets == 4, $sformatf("%0d resets applied", resets));
   endtask
 
   initial begin
@@ -1285,6 +1663,7 @@ module hhd_slice_tb;
       "boundary": run_boundary();
       "replace": run_replace();
       "subnet": run_subnet();
+      "rows": run_rows();
       "stalls": run_stalls();
       "reset": run_reset();
       default: fail($sformatf("unknown test %s", test));

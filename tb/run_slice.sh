@@ -65,6 +65,7 @@ done <<'RUNS'
 +test=boundary
 +test=replace
 +test=subnet
++test=rows
 +test=stalls +seed=3 +stalls
 +test=reset +seed=4 +stalls
 +test=reset +seed=5 +verilator+rand+reset+2
