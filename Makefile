@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/hhd_cluster/cluster.mk
 include tests/scan/scan.mk
 
-.PHONY: all synth-slice floorplan-slice place-slice clock-slice abstract-slice picture-slice \
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice gds-slice abstract-slice picture-slice \
   check-floorplan-slice check-floorplan-case FORCE
 all: place-slice
 
@@ -100,12 +100,46 @@ place-slice: $(SLICE_DIR)/3_place.odb
 # Clock tree
 $(SLICE_DIR)/4_clock.stamp: $(SLICE_DIR)/3_place.odb FORCE
 	$(call stamp,$(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.sdc $(LAYOUT_SCRIPTS) \
-	  $(SLICE_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
+	  $(SLICE_FLOW)/clock.tcl,$(LAYOUT_EFFORT) $(FAST_LIBS))
 
 $(SLICE_DIR)/4_clock.odb: $(SLICE_DIR)/4_clock.stamp
 	$(call layout_stage,4_clock,clock)
 
 clock-slice: $(SLICE_DIR)/4_clock.odb
+
+# Routing, at more threads than the other stages
+ROUTE_THREADS ?= 8
+
+$(SLICE_DIR)/5_route.stamp: $(SLICE_DIR)/4_clock.odb FORCE
+	$(call stamp,$(SLICE_DIR)/4_clock.odb $(SLICE_DIR)/4_clock.sdc $(LAYOUT_SCRIPTS) \
+	  $(SLICE_FLOW)/route.tcl,$(LAYOUT_EFFORT) $(FAST_LIBS))
+
+$(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def &: private THREADS = $(ROUTE_THREADS)
+$(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def &: $(SLICE_DIR)/5_route.stamp
+	$(call layout_stage,5_route,route)
+
+route-slice: $(SLICE_DIR)/5_route.odb
+
+# Final database, netlist and GDS. The kit ships no layout of the SRAM,
+# so its cell stays empty in the GDS.
+GDS_ALLOW_EMPTY = ^fakeregfile_.*
+CELL_GDS = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_route.odb FORCE
+	$(call stamp,$(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.sdc $(LAYOUT_SCRIPTS) \
+	  $(SLICE_FLOW)/finish.tcl scripts/def2gds.py,$(GDS_ALLOW_EMPTY) $(CELL_GDS))
+
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/6_final.stamp
+	$(call layout_stage,6_final,finish)
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def
+	/usr/bin/time -f 'gds: %e s, %M kB' -o $(SLICE_DIR)/logs/6_gds.time \
+	  env DESIGN=$(SLICE) GDS_DEF=$(SLICE_DIR)/final.def GDS_OUT=$@ GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	  CELL_GDS="$(CELL_GDS)" python3 scripts/def2gds.py > $(SLICE_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/6_gds.log; exit 1; }
+	@cat $(SLICE_DIR)/logs/6_gds.log $(SLICE_DIR)/logs/6_gds.time
+
+gds-slice: $(SLICE_DIR)/final.gds
 
 # Abstract and timing views for the top, one session per corner
 SLICE_VIEW_STAGE ?= 4_clock

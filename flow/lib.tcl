@@ -15,14 +15,32 @@ proc flow_hook {name} {
   }
 }
 
-# Read technology, cells and macros, at the slow corner unless told
-proc read_kit {{corner SLOW}} {
+# Read the technology, cell and macro LEFs
+proc read_kit_lefs {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
+}
+
+# Read technology, cells and macros, at the slow corner unless told
+proc read_kit {{corner SLOW}} {
+  read_kit_lefs
   foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
+  }
+}
+
+# Read the slow and fast corners into one session for the repairs.
+# The SRAM has a typical view only, so both corners take it.
+proc read_kit_corners {} {
+  set ::timing_corners {slow fast}
+  define_corners {*}$::timing_corners
+  read_kit_lefs
+  foreach corner $::timing_corners {
+    foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -62,6 +80,11 @@ proc report_stage {name} {
   report_worst_slack -max -digits 1 > $file
   report_tns -digits 1 >> $file
   report_worst_slack -min -digits 1 >> $file
+  if {[info exists ::timing_corners]} {
+    set slacks [open $file a]
+    puts $slacks [corner_slacks]
+    close $slacks
+  }
   report_design_area >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
@@ -81,7 +104,7 @@ proc vt_share {} {
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
       continue
     }
     set suffix [lindex [split [$master getName] _] end]
@@ -93,4 +116,15 @@ proc vt_share {} {
   return [format "cells %d: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
     [expr {100.0 * $count(L) / max(1, $cells)}] [expr {100.0 * $count(R) / max(1, $cells)}] \
     [expr {100.0 * $count(SL) / max(1, $cells)}]]
+}
+
+# Setup and hold of each loaded corner
+proc corner_slacks {} {
+  set lines {}
+  foreach corner $::timing_corners {
+    lappend lines [format "corner %s: setup %.1f, tns %.1f, hold %.1f, hold tns %.1f" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  return [join $lines \n]
 }

@@ -2,7 +2,7 @@ include = "signoff/hhd_slice.limits.toml"
 design = "designs/hhd_slice.json"
 
 [files]
-synth = "build/hhd_slice/synth.v"
+synth = "build/hhd_slice/1_synth.v"
 def = "build/hhd_slice/final.def"
 gds = "build/hhd_slice/final.gds"
 

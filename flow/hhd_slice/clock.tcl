@@ -2,11 +2,13 @@
 
 source $::env(BLOCK_DIR)/setup.tcl
 
-read_kit
+read_kit_corners
 read_stage 3_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Build the tree of LVT and SLVT buffers, since RVT ones exceed the insertion budget
+# Build the tree of LVT and SLVT buffers, since RVT ones exceed the insertion budget.
+# The SRAM clock pins keep leaves of their own: hung on the nearest register
+# leaf, their read data came earlier and hold took 2655 buffers, not 1776.
 flow_log "clock tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable
@@ -20,6 +22,7 @@ set_propagated_clock [all_clocks]
 
 flow_log "repair after the tree"
 estimate_parasitics -placement
+flow_log "before repair\n[corner_slacks]"
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
@@ -28,5 +31,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
 report_clock_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $::env(REPORTS_DIR)/4_clock_hold_fast.rpt
 report_stage 4_clock
 write_stage 4_clock

@@ -59,7 +59,21 @@ set setup_margin 0
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
-set hold_margin 0.0
+
+# Hold is repaired to 5 ps at both corners, as a margin for flat timing
+# across the levels, which can read a block's hold a few ps worse.
+set hold_margin 5.0
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 64
+set sram_pin_keepout 0.024
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Detailed routing starts only when setup on the global routes misses by
+# less than this, since the router gains back a little but not a miss.
+set route_setup_gate 10.0
 
 # Scan
 set scan_chains 4
