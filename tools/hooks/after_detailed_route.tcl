@@ -1,0 +1,4 @@
+# Router repair on extracted wires
+
+repair_routed_timing -rounds 2 -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
