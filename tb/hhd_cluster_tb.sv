@@ -24,6 +24,7 @@ module hhd_cluster_tb;
   bit parser_clock_on = 1;
   bit scan_clock_on = 0;
   bit reg_clock_on = 1;
+  bit ref_clock_on = 1;
 
   logic clk_parser = 1'b0;
   logic clk_ref = 1'b0;
@@ -175,7 +176,10 @@ module hhd_cluster_tb;
   initial begin
     wait (periods_known);
     #(ref_period * random_below(1000) / 1000.0);
-    forever #(ref_period / 2) clk_ref = ~clk_ref;
+    forever begin
+      wait (ref_clock_on);
+      #(ref_period / 2) clk_ref = ~clk_ref;
+    end
   end
 
   initial begin
@@ -225,6 +229,7 @@ module hhd_cluster_tb;
     logic [31:0] data;
     int limit;
     bit start_now;
+    int hold;
     logic [31:0] read_data;
     access_result_t result;
     bit done;
@@ -279,6 +284,16 @@ module hhd_cluster_tb;
         if (latency >= request.limit)
           break;
       end
+
+      // Keep the request up after the acknowledge, which must hold with the read data
+      if (request.result == ACCESS_DONE)
+        repeat (request.hold) begin
+          @(negedge register_clock);
+          if (reg_ack !== 1'b1 || (!request.write && reg_rdata !== request.read_data))
+            mismatch($sformatf("%s of 0x%04h: reg_ack %b reg_rdata 0x%08h with the request held",
+                               request.write ? "write" : "read", request.address, reg_ack,
+                               reg_rdata));
+        end
       reg_req = 1'b0;
       reg_we = 1'b0;
       if (request.result == ACCESS_TIMEOUT)
@@ -528,9 +543,10 @@ module hhd_cluster_tb;
     task automatic register_access(input bit write, input logic [15:0] address,
                                    input logic [31:0] data, output logic [31:0] read_data,
                                    output access_result_t result, input int limit = 400,
-                                   input bit start_now = 0);
+                                   input bit start_now = 0, input int hold = 0);
       register_request request;
       request = new();
+      request.hold = hold;
       request.write = write;
       request.address = address;
       request.data = data;
@@ -544,9 +560,9 @@ module hhd_cluster_tb;
     endtask
 
     task automatic read_register(input logic [15:0] address, output logic [31:0] data,
-                                 input int limit = 400);
+                                 input int limit = 400, input int hold = 0);
       access_result_t result;
-      register_access(0, address, 0, data, result, limit);
+      register_access(0, address, 0, data, result, limit, 0, hold);
     endtask
 
     task automatic write_register(input logic [15:0] address, input logic [31:0] data,
@@ -559,9 +575,9 @@ module hhd_cluster_tb;
     endtask
 
     task automatic check_register(input logic [15:0] address, input logic [31:0] expected,
-                                  input string name);
+                                  input string name, input int hold = 0);
       logic [31:0] data;
-      read_register(address, data);
+      read_register(address, data, 400, hold);
       if (data !== expected)
         mismatch($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, address, data,
                            expected));
@@ -1109,6 +1125,11 @@ module hhd_cluster_tb;
       end
       settle_streams();
       check_counters_idle("after the bursts");
+
+      // A byte address inside a counter is not mapped
+      for (int i = 0; i < STREAMS; i++)
+        check_register(parity_errors_address(i) + 16'(1 + i % 3), 0,
+                       $sformatf("byte %0d of PARITY_ERRORS[%0d]", 1 + i % 3, i));
       close_quiet_window();
       drain_packets();
     endtask
@@ -1119,18 +1140,19 @@ module hhd_cluster_tb;
     // A window may end meanwhile, so values that move with windows are
     // checked against what they read before the write
     task automatic check_register_map();
-      logic [15:0] unmapped [10] = '{16'h0018, 16'h00FC, 16'h0118, 16'h011C, 16'h0140, 16'h01FC,
-                                      16'h0280, 16'h0400, 16'h8000, 16'hFFFC};
+      logic [15:0] unmapped [15] = '{16'h0018, 16'h00FC, 16'h0118, 16'h011C, 16'h0140, 16'h01FC,
+                                      16'h0280, 16'h0400, 16'h8000, 16'hFFFC, 16'h000A, 16'h0102,
+                                      16'h0121, 16'h0133, 16'h0206};
       logic [31:0] data;
       logic [31:0] earlier;
       note("register map");
       foreach (unmapped[n]) begin
-        check_register(unmapped[n], 0, "unmapped address");
+        check_register(unmapped[n], 0, "unmapped address", n % 3);
         write_register(unmapped[n], random32());
         check_register(unmapped[n], 0, "unmapped address after a write");
       end
       write_register(REG_ID, ~ID_VALUE);
-      check_register(REG_ID, ID_VALUE, "ID after a write");
+      check_register(REG_ID, ID_VALUE, "ID after a write", 3);
       read_register(REG_STATUS, data);
       write_register(REG_STATUS, ~data);
       check_register(REG_STATUS, data, "STATUS after a write");
@@ -1143,7 +1165,7 @@ module hhd_cluster_tb;
       check_register(REG_PACKETS_DROPPED, 0, "PACKETS_DROPPED after a write");
       write_register(parity_errors_address(2), 32'h99);
       check_register(parity_errors_address(2), model.parity_errors[2],
-                     "PARITY_ERRORS[2] after a write");
+                     "PARITY_ERRORS[2] after a write", 2);
       write_register(overflows_address(1), 32'h33);
       check_register(overflows_address(1), 0, "OVERFLOWS[1] after a write");
       write_register(slice_stat_address(3, STAT_REPLACEMENTS), 32'h44);
@@ -1193,6 +1215,23 @@ module hhd_cluster_tb;
       check_register(REG_PLL_DIV_INT, 8, "PLL_DIV_INT");
       check_register(REG_PLL_DIV_NUM, 0, "PLL_DIV_NUM");
       check_register(REG_PLL_DIV_DEN, 500, "PLL_DIV_DEN");
+    endtask
+
+    // Without a reference clock the PLL cannot lock. Lock timeout rises 4,096
+    // clk_reg cycles after the PLL reset is cleared, and the PLL reset clears it.
+    task automatic check_lock_timeout();
+      logic [31:0] status;
+      note("lock timeout with clk_ref stopped");
+      ref_clock_on = 0;
+      pause_parser_clock();
+      write_register(REG_PLL_CONTROL, 0);
+      repeat (4000) @(negedge register_clock);
+      check_register(REG_STATUS, 32'h0, "STATUS 4,000 cycles after the PLL reset was cleared");
+      repeat (100) @(negedge register_clock);
+      check_register(REG_STATUS, 32'h4, "STATUS 4,100 cycles after the PLL reset was cleared");
+      write_register(REG_PLL_CONTROL, 1);
+      check_register(REG_STATUS, 32'h0, "STATUS with the PLL reset set again");
+      ref_clock_on = 1;
     endtask
 
     // rst_reg_n alone while a core write is under way and descriptors flow
@@ -1307,6 +1346,7 @@ module hhd_cluster_tb;
     task automatic test_resets();
       power_on();
       check_dividers();
+      check_lock_timeout();
       start_core();
       check_core_period(ref_period / 8);
       check_register(REG_STATUS, 32'h3, "STATUS");
@@ -1604,6 +1644,8 @@ module hhd_cluster_tb;
                        $sformatf("OVERFLOWS[%0d] after the burst", i));
         if (model.droppable_taken[i] >= burst)
           mismatch($sformatf("stream %0d took the whole burst in bypass", i));
+        check_register(overflows_address(i) + 16'(1 + i % 3), 0,
+                       $sformatf("byte %0d of OVERFLOWS[%0d]", 1 + i % 3, i));
       end
       drain_packets();
 
