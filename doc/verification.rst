@@ -18,7 +18,7 @@ Running it
 
 Run ``tb/run_slice.sh`` from anywhere in the checkout. It builds the bench
 once with Verilator in ``build/tb_slice/``, taking the clock gate cell from
-the kit at build time, and runs each of the ten entries of its run list with
+the kit at build time, and runs each of the eleven entries of its run list with
 ``+period_ns=0.672`` added last, as sign-off does. It prints one ``PASS`` or
 ``FAIL`` line per run with the figures that the run printed, ends with
 ``N passed, N failed`` and exits with a nonzero status when a run fails. The
@@ -93,18 +93,31 @@ Runs
        (R3), then 32 low hosts against eight rising ones. The run fails
        unless candidates come 1, 2, 3 and 4 cycles after a replacement, some
        are lost to the search and to the victim's minimum, and some victims
-       grow during the search (S4).
+       grow during the search (S4). Then 64 windows in which the flip just
+       after the marker carries the key of old entry 0, 1 and so on to 31,
+       first behind a marker whose pair is captured and then behind one whose
+       pair is not sampled.
    * - ``+test=subnet``
      - The 256 hosts of one /24 with 10 destinations each at ``cfg_report``
        200.0, at capture thresholds of 48.0 and 8.0, none reported (S1).
        Then two hosts on one bitmap with the same 150 destinations, both
        reported (S2).
+   * - ``+test=rows``
+     - Every SRAM word of every row read first in a window while it still
+       holds the value of the window before, once after a marker and once
+       after a reset. Each of the 28 hosts of a window owns its bucket in one
+       row, and a key of one flip shares each of its other buckets, so the
+       host's estimate is the value of that row alone. Each marker window
+       starts with a host's first flip 1, 2 or 3 cycles behind a pair of the
+       same key, on each row in turn. The run fails unless every host is
+       counted by its own row alone.
    * - ``+test=stalls +seed=3 +stalls``
      - Random traffic with up to 32 reports a window and ``rep_ready`` stalls
        of 1 to 180 cycles.
    * - ``+test=reset +seed=4 +stalls``
      - Resets of 6 and 8 cycles in mid-window and while reports go out, with
-       pairs offered during the reset and in the first cycle after it.
+       pairs offered during the reset and in the first cycle after it, and a
+       reset at capture and report thresholds of 0.
    * - ``+test=reset +seed=5 +verilator+rand+reset+2``
      - The same from random register and memory contents.
 
@@ -153,7 +166,9 @@ Timing that the bench assumes
 
 - The first window after reset runs with the settings on the pins. The bench
   drives the register reset values (``0xFFFF``, ``0x0300``, ``0x0800``)
-  during reset and until the first tick.
+  during reset and until the first tick, except in the rows run, which
+  drives capture and report thresholds of ``0x0030``, and in the last reset
+  of the reset runs, which drives 0 for both.
 - A reset lasts 6 cycles or more, the shortest core reset that the
   specification's 40 ns gives in bypass. A beat that moves while ``rst_n``
   is 0 must still be the next expected beat, and beats not sent by then are
@@ -171,10 +186,11 @@ Timing that the bench assumes
 Results
 ~~~~~~~
 
-The last run of ``tb/run_slice.sh`` on the RTL of commit 143e80a passed all
-ten runs in 3.8 s, build excluded. The simulator of ``tools/`` ran the same
-ten runs in four states, the last one without the random start, and all
-passed. Every run offers a pair in the first cycle after each reset.
+The last run of ``tb/run_slice.sh`` on commit c28679e passed all eleven runs
+in 4.8 s, build excluded. The simulator of ``tools/`` ran the ten runs of
+commit 143e80a in four states, the last one without the random start, and
+all passed. It has not run the rows run or the longer replace and reset runs
+yet. Every run offers a pair in the first cycle after each reset.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +204,7 @@ passed. Every run offers a pair in the first cycle after each reset.
      - pass, ``pair_rate_mpps`` 1488.2
      - 23
      - 6
-     - 0.5 s
+     - 0.4 s
    * - settings, seed 1
      - pass
      - 16
@@ -203,7 +219,7 @@ passed. Every run offers a pair in the first cycle after each reset.
      - pass
      - 12
      - 5
-     - 1.3 s
+     - 1.0 s
    * - boundary
      - pass
      - 466
@@ -211,14 +227,19 @@ passed. Every run offers a pair in the first cycle after each reset.
      - 0.3 s
    * - replace
      - pass
-     - 43
-     - 4
-     - 0.1 s
+     - 2,155
+     - 68
+     - 0.6 s
    * - subnet
      - pass
      - 6
      - 5
      - 0.2 s
+   * - rows
+     - pass, 1,820 of 1,820 hosts counted alone
+     - 1,885
+     - 98
+     - 0.9 s
    * - stalls, seed 3
      - pass
      - 68
@@ -226,19 +247,19 @@ passed. Every run offers a pair in the first cycle after each reset.
      - 0.2 s
    * - reset, seed 4, stalls
      - pass
-     - 10
-     - 6
-     - 0.1 s
+     - 43
+     - 7
+     - 0.2 s
    * - reset, seed 5, random start
      - pass
-     - 12
-     - 6
-     - 0.1 s
+     - 43
+     - 8
+     - 0.2 s
 
 ``rep_last`` left 47 cycles after the next window's first pair in every run
 without stalls. An earlier RTL lost the pair offered in the first cycle after
 reset, and the runs that offered one failed on counters 0 to 2 until it was
-mended. All eight tests also passed with seeds 11 to 14 (with stalls) and 21
+mended. All nine tests also passed with seeds 11 to 14 (with stalls) and 21
 to 24 (without).
 
 Checks seen to fail
@@ -296,13 +317,70 @@ kept in the project.
      - the bench's own checks, with a bad setting of the bench
    * - ``+watchdog=3000``
      - workload (watchdog)
+   * - keys of one flip put on the wrong buckets, a bench fault
+     - rows (hosts counted alone)
+
+Sign-off mutants
+~~~~~~~~~~~~~~~~
+
+``make signoff-mutants-slice THREADS=6`` runs the bench on the RTL as Yosys
+reads it, flattened and written back as Verilog, with one mutant on at a
+time. Many mutants sit in one copy of a repeated structure: one row, one
+table entry or the valid flop of one word. A change in one row is hidden
+wherever another row holds the smaller value, and one in an entry or a word
+shows only when the case it breaks meets that entry or word. The rows run
+and the entry sweep of the replace run exist for this reason.
+
+Write no part-select at a variable base on the left of an assignment in the
+RTL, such as ``word[16*i +: 16] = value``. Yosys turns it into a shift by a
+negative amount, which the netlist writer emits as a part-select wider than
+its source. Verilator 5.046 reads that as lane 0 for every index (warning
+SELRANGE), so the bench then fails with no mutant on while it passes on the
+RTL. The lane insert of ``hhd_row`` is written with a fixed select per lane
+for this reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - All (at least 85%)
+     - Control (at least 70%)
+   * - 143e80a, ten runs
+     - 23 of 30 (76.7%), fail
+     - 17 of 20 (85%)
+   * - c28679e, eleven runs
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+
+No legal stimulus reaches the four survivors of c28679e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test reaches it
+   * - 6, bit 2 of row 2's index inverted in the first index stage
+     - Every later use of the index (SRAM address, forwarding compares, the
+       table's index match) sees the same inverted bit, so the row only uses
+       its buckets in another fixed order and every count stays the same.
+   * - 11, no reset of row 4's ``read_window``
+     - The flop is used only together with ``read_valid``, which still
+       resets.
+   * - 29, no reset of the bit array's ``modify_marker``
+     - It drives only ``marker``, which resets, so it shows only after a
+       slice reset of one cycle. The slice is held in reset for at least 4
+       cycles.
+   * - 96, entry 2's row 6 value not cleared in reset
+     - The entry is invalid until its first capture, which writes every row.
+       Until then the stale value meets only the minimum of an invalid entry,
+       whose other rows are 0.
 
 Not checked
 ~~~~~~~~~~~
 
 The bench holds ``scan_en`` and ``test_mode`` at 0 and does not look at
-``scan_out``. It does not reach a counter wrap, a capture threshold of 0 or
-a run at the bypass period. The 64-cycle bound on recovery is checked only
+``scan_out``. It does not reach a counter wrap or a run at the bypass
+period. The 64-cycle bound on recovery is checked only
 in runs without stalls, and counters are not judged within 128 cycles after
 a boundary or during a reset. The reports of the last window of a run, which
 no tick ends, are not checked.
