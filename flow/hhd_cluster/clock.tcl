@@ -284,31 +284,48 @@ if {[llength $leaf_input] > 1} {
 }
 flow_log "[llength $report_registers] report registers, [dict get $leaf_count $leaf_net] on leaf [get_full_name $leaf_driver]"
 
-# Feed the forwarded clock from the leaf buffer's input, placed beside it
-set forward [$block findInst u_clk_core_out.u_cell]
+# Place the forwarded clock cell beside that leaf and buffer its port
 set leaf_location [[$block findInst [get_full_name $leaf_driver]] getLocation]
-move_cell u_clk_core_out.u_cell [microns [lindex $leaf_location 0]] [microns [expr {[lindex $leaf_location 1] + [dbu 1.08]}]]
-set forward_input [$forward findITerm A1]
+set forward_x [microns [lindex $leaf_location 0]]
+set forward_y [expr {[microns [lindex $leaf_location 1]] + 1.08}]
+move_cell u_clk_core_out.u_cell $forward_x $forward_y
+lassign [pin_center [lindex [[$block findBTerm clk_core_out] getBPins] 0]] port_x port_y
+set port_buffer [insert_buffer -buffer_cell $branch_buffer -net [get_full_name [net_of u_clk_core_out.u_cell/Y]] \
+  -location [list $port_x [expr {$port_y - 2.0}]] -buffer_name clock_out -net_name clock_out]
+
+# Run a repeated spur to it from the spine root, beside the tree
+set forward_input [[$block findInst u_clk_core_out.u_cell] findITerm A1]
 $forward_input disconnect
-$forward_input connect [$block findNet [get_full_name [net_of [get_full_name $leaf_input]]]]
-
-# Raise its feed while the port leaves after the registers, since the
-# cell drives the port load alone and is slower than a leaf buffer
-set register_pins [get_pins [lmap name $report_registers {string cat $name /CLK}]]
-set gap [raise_feed u_clk_core_out.u_cell/A1 [get_ports clk_core_out] $register_pins clk_core_out]
-
-# Delay the forwarded clock until it leaves with the report registers
-set forward_cells {}
-while {$gap >= $delay_least && [llength $forward_cells] < $delay_limit} {
-  set cell [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins u_clk_core_out.u_cell/A1] \
-    -location [list [microns [lindex $leaf_location 0]] [microns [lindex $leaf_location 1]]] \
-    -buffer_name clock_forward -net_name clock_forward]
+$forward_input connect [$block findNet $spine_net]
+set spur_x [expr {$tap_x}]
+set spur_y [expr {$tap_y + 2.0}]
+set spur_length [expr {abs($forward_x - $spur_x) + abs($forward_y - $spur_y)}]
+set spur_count [expr {int(ceil($spur_length / $trunk_step))}]
+set forward_cells [list [get_full_name $port_buffer]]
+set spur_load [get_pins u_clk_core_out.u_cell/A1]
+for {set index $spur_count} {$index > 0} {incr index -1} {
+  set share [expr {double($index) / ($spur_count + 1)}]
+  set cell [insert_buffer -buffer_cell $trunk_buffer -load_pins $spur_load \
+    -location [list [expr {$spur_x + ($forward_x - $spur_x) * $share}] [expr {$spur_y + ($forward_y - $spur_y) * $share}]] \
+    -buffer_name clock_spur -net_name clock_spur]
   lappend forward_cells [get_full_name $cell]
+  set spur_load [get_pins [get_full_name $cell]/A]
+}
+estimate_parasitics -placement
+set register_pins [get_pins [lmap name $report_registers {string cat $name /CLK}]]
+set gap [expr {[mean_arrival $register_pins] - [mean_arrival [get_ports clk_core_out] clk_core_out]}]
+flow_log [format "spur of %.0f um with %d buffers, clk_core_out %.1f ps ahead of the report registers" \
+  $spur_length $spur_count $gap]
+
+# Delay the spur until the port leaves with the report registers
+while {$gap >= $delay_least && [llength $forward_cells] < $delay_limit} {
+  set cell [insert_buffer -buffer_cell $delay_buffer -load_pins $spur_load \
+    -location [list $spur_x $spur_y] -buffer_name clock_forward -net_name clock_forward]
+  lappend forward_cells [get_full_name $cell]
+  set spur_load [get_pins [get_full_name $cell]/A]
   estimate_parasitics -placement
-  set register_arrival [mean_arrival $register_pins]
-  set port_arrival [mean_arrival [get_ports clk_core_out] clk_core_out]
-  set gap [expr {$register_arrival - $port_arrival}]
-  flow_log [format "report registers %.1f ps, port %.1f ps after a delay buffer" $register_arrival $port_arrival]
+  set gap [expr {[mean_arrival $register_pins] - [mean_arrival [get_ports clk_core_out] clk_core_out]}]
+  flow_log [format "clk_core_out %.1f ps ahead of the report registers after a delay buffer" $gap]
 }
 
 # Keep the hand-built cells and the nets of trunk and branches
@@ -331,7 +348,7 @@ estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 10000 -format end -slack_max 0 \
   > $::env(REPORTS_DIR)/4_clock_hold_before.rpt
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $clock_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -91,7 +91,7 @@ $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/3_place.stamp
 
 place-cluster: $(CLUSTER_DIR)/3_place.odb
 
-# Clock tree, then timing at the fast corner with the fast views
+# Clock tree, repaired at SS and FF together
 $(CLUSTER_DIR)/4_clock.stamp: $(CLUSTER_DIR)/3_place.odb FORCE
 	$(call stamp,$(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.sdc $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SDC_PARTS) \
 	  $(CLUSTER_SCRIPTS) $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
@@ -99,14 +99,22 @@ $(CLUSTER_DIR)/4_clock.stamp: $(CLUSTER_DIR)/3_place.odb FORCE
 $(CLUSTER_DIR)/4_clock.odb: $(CLUSTER_DIR)/4_clock.stamp
 	$(call cluster_stage,4_clock,clock,MACRO_LIBS_FAST="$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))")
 
-$(CLUSTER_DIR)/reports/4_clock_ff.rpt: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FAST) $(CLUSTER_FLOW)/corner.tcl
-	/usr/bin/time -f '4_clock_ff: %e s, %M kB' -o $(CLUSTER_DIR)/logs/4_clock_ff.time \
-	  env $(cluster_env) MACRO_LIBS="$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))" \
-	  REPORT_CORNER=FAST REPORT_STAGE=4_clock $(LAYOUT_CMD) $(LAYOUT_LOG) $(CLUSTER_DIR)/logs/4_clock_ff.log \
-	  $(CLUSTER_FLOW)/corner.tcl > /dev/null 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/4_clock_ff.log; exit 1; }
-	@cat $(CLUSTER_DIR)/logs/4_clock_ff.time $@
+# One corner of the top alone, as sign-off times it
+define cluster_corner
+	/usr/bin/time -f '4_clock_$(1): %e s, %M kB' -o $(CLUSTER_DIR)/logs/4_clock_$(1).time \
+	  env $(cluster_env) MACRO_LIBS="$(MACRO_LIBS) $(abspath $(3))" \
+	  REPORT_CORNER=$(2) REPORT_STAGE=4_clock $(LAYOUT_CMD) $(LAYOUT_LOG) $(CLUSTER_DIR)/logs/4_clock_$(1).log \
+	  $(CLUSTER_FLOW)/corner.tcl > /dev/null 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/4_clock_$(1).log; exit 1; }
+	@cat $(CLUSTER_DIR)/logs/4_clock_$(1).time $@
+endef
 
-clock-cluster: $(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/reports/4_clock_ff.rpt
+$(CLUSTER_DIR)/reports/4_clock_ss.rpt: $(CLUSTER_DIR)/4_clock.odb $(CLUSTER_FLOW)/corner.tcl
+	$(call cluster_corner,ss,SLOW,$(PLL_LIB) $(SLICE_LIB))
+
+$(CLUSTER_DIR)/reports/4_clock_ff.rpt: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FAST) $(CLUSTER_FLOW)/corner.tcl
+	$(call cluster_corner,ff,FAST,$(PLL_LIB_FAST) $(SLICE_LIB_FAST))
+
+clock-cluster: $(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/reports/4_clock_ss.rpt $(CLUSTER_DIR)/reports/4_clock_ff.rpt
 
 # Core clock insertion and skew from the PLL output across both levels
 CLOCK_CHECK_DIR ?= build/clock_check
@@ -124,7 +132,8 @@ check-clock: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
 
 # The check must fail on limits below what the layout reaches
 check-clock-case: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
-	$(clock_check) --out $(CLOCK_CHECK_DIR)_case --max-insertion 300 --max-skew 20; \
+	$(clock_check) tests/cases/clock_check_bad/clock_slew.sdc --out $(CLOCK_CHECK_DIR)_case \
+	  --max-insertion 300 --max-skew 10; \
 	  test $$? -eq 1 && echo "check-clock-case: failed as it must"
 
 # Floorplan targets on the placed top

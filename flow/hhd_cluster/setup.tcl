@@ -60,5 +60,9 @@ set delay_buffer BUFx4_ASAP7_75t_L
 # A delay buffer adds about 25 ps at SS, so one goes in only where it halves the gap
 set delay_least 12.0
 set delay_limit 24
-set hold_margin 0.0
 set spine_skew 30
+set hold_margin 0.0
+
+# The two-corner repair mixes both corners into the latency of clk_core_out.
+# It read SS setup 5 ps better than SS alone, so it keeps this much.
+set clock_setup_margin 10
