@@ -71,12 +71,16 @@ package hhd_cluster_model_pkg;
 
   // One descriptor of good parity as offered to a stream. A droppable one may
   // be lost to a reset or an overflow without breaking a rule, so the model
-  // takes as many of them as the pair counter says.
+  // takes as many of them as the pair counter says. A spaced one reaches its
+  // slice 4 or more core cycles after the pair before it.
   typedef struct {
     logic [31:0] src;
     logic [31:0] dst;
     bit droppable;
+    bit spaced;
   } offered_t;
+
+  localparam int SPACED_CYCLES = 4;
 
   typedef struct {
     logic [31:0] key;
@@ -163,11 +167,13 @@ package hhd_cluster_model_pkg;
     endfunction
 
     // Queue a descriptor of good parity
-    function void offer(int stream, logic [31:0] src, logic [31:0] dst, bit droppable);
+    function void offer(int stream, logic [31:0] src, logic [31:0] dst, bit droppable,
+                        bit spaced = 0);
       offered_t item;
       item.src = src;
       item.dst = dst;
       item.droppable = droppable;
+      item.spaced = spaced;
       offered[stream].push_back(item);
     endfunction
 
@@ -233,9 +239,11 @@ package hhd_cluster_model_pkg;
     endfunction
 
     // Close window windows_ended with the pair counts read from the slices.
-    // Flips reach the candidate table at consecutive cycles here. Rule 5 is
-    // the only place where cycles matter, so a window in which any slice meets
-    // a full table is refused as timing dependent.
+    // Flips reach the candidate table at consecutive cycles here, and a spaced
+    // pair after 4 idle cycles. Rule 5 is the only place where cycles matter.
+    // Its outcome is fixed only when nothing reached the table in the 4 cycles
+    // before, so a window with a rule 5 decision on a pair that is not spaced
+    // is refused as timing dependent.
     function bit end_window(int unsigned received [SLICES], longint unsigned beats_taken,
                             output string problem);
       offered_t pairs [$];
@@ -246,6 +254,8 @@ package hhd_cluster_model_pkg;
       int position;
       longint unsigned used;
       bit good;
+      bit timed;
+      logic [31:0] decided;
       string note;
 
       problem = "";
@@ -255,9 +265,19 @@ package hhd_cluster_model_pkg;
           problem = $sformatf("%s%s; ", problem, note);
           good = 0;
         end
-        foreach (pairs[n])
+        timed = 0;
+        foreach (pairs[n]) begin
+          if (pairs[n].spaced)
+            repeat (SPACED_CYCLES)
+              slice[i].step(1'b0, 32'h0, 32'h0, 1'b0, window_sample, window_capture,
+                            window_report);
+          decided = slice[i].running[STAT_REPLACEMENTS] + slice[i].running[STAT_LOST];
           slice[i].step(1'b1, pairs[n].src, pairs[n].dst, 1'b0, window_sample, window_capture,
                         window_report);
+          if (!pairs[n].spaced &&
+              slice[i].running[STAT_REPLACEMENTS] + slice[i].running[STAT_LOST] != decided)
+            timed = 1;
+        end
         pairs_processed += received[i];
 
         // Tick with the settings of the next window
@@ -265,9 +285,9 @@ package hhd_cluster_model_pkg;
                       cfg_report[15:0]);
         for (int s = 0; s < 8; s++)
           expected_stat[i][s] = slice[i].stat(s);
-        if (expected_stat[i][STAT_REPLACEMENTS] != 0 || expected_stat[i][STAT_LOST] != 0) begin
-          problem = $sformatf("%sslice %0d met a full candidate table, %s; ", problem, i,
-                              "which makes its reports depend on cycle timing");
+        if (timed) begin
+          problem = $sformatf("%sslice %0d met a full candidate table with a pair %s; ", problem,
+                              i, "that was not spaced, which makes its reports depend on cycle timing");
           good = 0;
         end
 

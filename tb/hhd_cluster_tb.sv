@@ -340,6 +340,7 @@ module hhd_cluster_tb;
     bit valid;
     logic [64:0] data;
     bit droppable;
+    bit spaced;
   } slot_t;
 
   // Generated traffic
@@ -373,6 +374,7 @@ module hhd_cluster_tb;
     slot.valid = 1;
     slot.data = descriptor(src, dst);
     slot.droppable = droppable;
+    slot.spaced = 0;
     return slot;
   endfunction
 
@@ -384,6 +386,7 @@ module hhd_cluster_tb;
     position = random_below(65);
     slot.data[position] = ~slot.data[position];
     slot.droppable = 0;
+    slot.spaced = 0;
     return slot;
   endfunction
 
@@ -392,6 +395,7 @@ module hhd_cluster_tb;
     slot.valid = 0;
     slot.data = '0;
     slot.droppable = 0;
+    slot.spaced = 0;
     return slot;
   endfunction
 
@@ -439,7 +443,7 @@ module hhd_cluster_tb;
       model.parity_error(stream);
       return;
     end
-    model.offer(stream, slot.data[63:32], slot.data[31:0], slot.droppable);
+    model.offer(stream, slot.data[63:32], slot.data[31:0], slot.droppable, slot.spaced);
     good_sent++;
     if (first_send_time < 0)
       first_send_time = $realtime;
@@ -1606,6 +1610,111 @@ module hhd_cluster_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Full candidate table and a saturated bucket
+
+    // Key with a bitmap and a bucket in every row that no key given uses
+    function automatic logic [31:0] key_apart(int stream, logic [31:0] keys [$]);
+      logic [31:0] key;
+      bit clear;
+      clear = 0;
+      while (!clear) begin
+        key = random32();
+        clear = bitmap_of(key) != bitmap_of(filler_key(stream));
+        foreach (keys[k]) begin
+          clear &= bitmap_of(key) != bitmap_of(keys[k]);
+          for (int r = 0; r < ROWS; r++)
+            clear &= row_index(r, key) != row_index(r, keys[k]);
+        end
+      end
+      return key;
+    endfunction
+
+    // Key on the bucket of another in row 0, with a bitmap that no key given uses
+    function automatic logic [31:0] key_on_bucket(int stream, logic [31:0] source,
+                                                  logic [31:0] keys [$]);
+      logic [31:0] key;
+      bit found;
+      found = 0;
+      while (!found) begin
+        key = random32();
+        found = row_index(0, key) == row_index(0, source) &&
+                bitmap_of(key) != bitmap_of(filler_key(stream));
+        foreach (keys[k])
+          found &= bitmap_of(key) != bitmap_of(keys[k]);
+      end
+      return key;
+    endfunction
+
+    // Flips of one key on bits still clear. A spaced flip follows 7 idle
+    // clk_parser cycles, so in functional mode it reaches the slice at least
+    // 7 core cycles after the pair before it.
+    function automatic void push_flips(int stream, logic [31:0] key, int count,
+                                       inout logic [63:0] bits, input bit spaced = 0);
+      logic [31:0] dst;
+      logic [5:0] j;
+      bit found;
+      slot_t slot;
+      for (int n = 0; n < count; n++) begin
+        found = 0;
+        while (!found) begin
+          dst = random32();
+          j = bit_of(key, dst);
+          found = !bits[j];
+        end
+        bits[j] = 1'b1;
+        slot = good_slot(key, dst, 0);
+        slot.spaced = spaced;
+        if (spaced)
+          repeat (7)
+            scripted[stream].push_back(idle_slot());
+        scripted[stream].push_back(slot);
+      end
+    endfunction
+
+    // At the reset thresholds a key with its own bitmap and buckets becomes a
+    // candidate at its 35th flip (49.06). Stream 0 fills slice 0's table with
+    // 32 such keys, entries 0 to 23 growing to 37 flips so that the victims are
+    // in the last eight. Four rivals then reach 35 flips (lost, not above the
+    // victim) and 36 (replacing it), each spaced. Stream 1 puts 14 full bitmaps on one bucket of row 0 of slice 1,
+    // which saturates it (14 times 301.81).
+    logic [31:0] rival_key [4];
+
+    task automatic table_scripts();
+      logic [31:0] keys [$];
+      logic [31:0] filler [32];
+      logic [63:0] rival_bits [4];
+      logic [63:0] bits;
+      logic [31:0] source;
+      @(posedge parser_clock);
+      for (int n = 0; n < 4; n++) begin
+        rival_key[n] = key_apart(0, keys);
+        keys.push_back(rival_key[n]);
+        rival_bits[n] = '0;
+        push_flips(0, rival_key[n], 34, rival_bits[n]);
+      end
+      for (int n = 0; n < 32; n++) begin
+        filler[n] = key_apart(0, keys);
+        keys.push_back(filler[n]);
+        bits = '0;
+        push_flips(0, filler[n], n < 24 ? 37 : 35, bits);
+      end
+      for (int n = 0; n < 4; n++)
+        push_flips(0, rival_key[n], 2, rival_bits[n], 1);
+
+      keys.delete();
+      source = key_apart(1, keys);
+      keys.push_back(source);
+      for (int n = 1; n < 14; n++)
+        keys.push_back(key_on_bucket(1, source, keys));
+      foreach (keys[k]) begin
+        bits = '0;
+        push_flips(1, keys[k], 64, bits);
+      end
+      note($sformatf("slice 0 gets 32 keys and 4 rivals, slice 1 14 full bitmaps on bucket %0d of row 0",
+                     row_index(0, source)));
+    endtask
+
+    // ---------------------------------------------------------------------------
     // PLL bypass and scan
 
     task automatic test_modes();
@@ -1681,16 +1790,22 @@ module hhd_cluster_tb;
       scan_en = 1'b0;
       scan_in = '0;
 
-      // Leave scan; nothing of the shifted state may remain
+      // Leave scan; nothing of the shifted state may remain. Slices 0 and 1
+      // get the full table and the saturated bucket.
       change_mode(0, 0);
       start_core();
       check_reset_values();
       set_traffic(1000, 550, 12, 60, 300, 0);
-      traffic(1);
+      table_scripts();
+      generator_on[2] = 1;
+      generator_on[3] = 1;
       parser_cycles(1400);
       close_quiet_window();
       drain_packets();
       check_counters_idle("after scan");
+      if (model.expected_stat[0][STAT_REPLACEMENTS] != 4 || model.expected_stat[0][STAT_LOST] != 4)
+        mismatch($sformatf("test setup: slice 0 made %0d replacements and lost %0d candidates, not 4 and 4",
+                           model.expected_stat[0][STAT_REPLACEMENTS], model.expected_stat[0][STAT_LOST]));
     endtask
 
     task automatic run(string name);
