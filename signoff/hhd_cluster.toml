@@ -117,3 +117,9 @@ scheme = "reset"
 modes = ["func", "bypass"]
 from = ["u_clock_root.u_core_request_sync.stage2_n"]
 reason = "the core reset request is released on clk_reg first and enters the core domain only through the core reset synchronizer"
+
+# Coverage
+[[coverage.exclude]]
+module = "hhd_recovery"
+text = ["end else if (frozen_ready) begin"]
+reason = "a slice meets a new frozen copy during its walk only when its rep_ready is held into the next window's end; the merge takes every slice's beats within a few hundred core cycles whatever the report port does, and windows are 4,096 cycles or more"
