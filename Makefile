@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/hhd_cluster/cluster.mk
 include tests/scan/scan.mk
 
-.PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice gds-slice abstract-slice picture-slice \
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice gds-slice gds-case-slice abstract-slice picture-slice \
   check-floorplan-slice check-floorplan-case FORCE
 all: place-slice
 
@@ -140,6 +140,11 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def
 	@cat $(SLICE_DIR)/logs/6_gds.log $(SLICE_DIR)/logs/6_gds.time
 
 gds-slice: $(SLICE_DIR)/final.gds
+
+# The merge must fail when the SRAM's empty cell is not allowed
+gds-case-slice: $(SLICE_DIR)/final.def
+	env DESIGN=$(SLICE) GDS_DEF=$(SLICE_DIR)/final.def GDS_OUT=$(SLICE_DIR)/case.gds GDS_ALLOW_EMPTY='^$$' \
+	  CELL_GDS="$(CELL_GDS)" python3 scripts/def2gds.py; test $$? -eq 1 && echo "gds-case-slice: failed as it must"
 
 # Abstract and timing views for the top, one session per corner
 SLICE_VIEW_STAGE ?= 4_clock

@@ -29,7 +29,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/5_global_congestion.rpt
 estimate_parasitics -global_routing
 flow_log "on global routes\n[corner_slacks]"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > $::env(REPORTS_DIR)/5_global_paths.rpt
+  -fields {slew capacitance fanout} -digits 1 > $::env(REPORTS_DIR)/5_global_unrepaired.rpt
 
 # Repair both corners on the global routes
 flow_log "repair on global routes"
