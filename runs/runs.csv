@@ -20,3 +20,7 @@ slice-p8,2026-12-25,9bee1e3,hhd_slice,place,0.0142,0.0000,-0.0066,,,12028,54457,
 slice-p9,2026-12-25,f0af75c,hhd_slice,place,0.0180,0.0000,-0.0075,,,13480,61836,current RTL (netlist unchanged since 143e80a by content stamp); ideal clocks
 slice-c4,2026-12-25,f0af75c,hhd_slice,clock,0.0187,0.0000,0.0077,,,13709,63214,current RTL (netlist unchanged since 143e80a by content stamp); 57645 cells and 14937 flops from synthesis; SS only; 25.1% SLVT
 cluster-p5,2026-12-25,f0af75c,hhd_cluster,place,0.0396,0.0000,0.0227,,,96026,33596,first top placement with the seven-row slice views from slice-c4 (SS); 46 SRAMs and the PLL placed; 30188 spine cells from synthesis
+slice-c5,2026-12-25,4bac7d2,hhd_slice,clock,0.0091,0.0000,0.0050,,,13932,65625,variant of 4bac7d2 with the SRAM clock pins hung on the nearest register leaf; SS and FF repaired; hold SS +14.3 ps; 2655 hold buffers against 1776; dropped
+slice-c6,2026-12-25,4bac7d2,hhd_slice,clock,0.0046,0.0000,0.0050,,,13840,64809,SS and FF loaded and repaired with a 5 ps hold margin; hold SS +12.9 ps and FF +5.0 ps (FF was -17.0 ps at the SRAM write inputs); 1776 hold buffers; 25.6% SLVT
+slice-r1,2026-12-25,4bac7d2,hhd_slice,route,0.0085,0.0000,0.0068,0,1915,,,variant of 4bac7d2 without the M5 keep-out at the SRAM pins; figures on global routes after repair; violations on M4 and M5 at the bank pins; stopped at the fillers (RVT only)
+slice-r2,2026-12-25,4bac7d2,hhd_slice,route,0.0119,0.0000,0.0077,0,0,13977,66873,M5 keep-out over the SRAM pin edges; extracted; hold SS +20.1 ps and FF +7.7 ps; SRAM write hold at FF +19.4 ps; 2091 more hold buffers in routing; GDS with an empty SRAM cell
