@@ -71,6 +71,6 @@ Not checked
 
 The FF figures come from the router's own timer with the SRAM's typical
 view at both corners. The kit's fast RVT ``XOR2`` and ``XNOR2`` cells lack
-an arc group that the slow ones have, and how the fast corner times those
-arcs was not checked. The abstract and timing views were written again
+an arc group that the slow ones have. Their ``A`` to ``Y`` arc is still
+timed at FF, but which group is left out was not looked into. The abstract and timing views were written again
 from this database but the top was not rebuilt with them.
