@@ -61,7 +61,7 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set delay_least 12.0
 set delay_limit 24
 set spine_skew 30
-set hold_margin 0.0
+set hold_margin 5.0
 
 # The two-corner repair mixes both corners into the latency of clk_core_out.
 # It read SS setup 5 ps better than SS alone, so it keeps this much.
