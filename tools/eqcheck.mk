@@ -1,6 +1,6 @@
 # Equivalence of the last layout netlist with the RTL
 
-EQUIV_STAGES ?= 3_place 4_clock
+EQUIV_STAGES ?= 3_place 4_clock 5_route 6_final
 EQUIV_BUDGET ?= 900
 EQUIV_MEMORY ?= 8
 EQUIV_CHECK = tools/eqcheck.sh --threads $(THREADS) --budget $(EQUIV_BUDGET) --memory $(EQUIV_MEMORY) --stages "$(EQUIV_STAGES)" \

@@ -9,7 +9,7 @@ results=""
 rtl_list=""
 design=""
 libs=""
-stages="3_place 4_clock"
+stages="3_place 4_clock 5_route 6_final"
 constant="scan_en=0"
 drop="scan_out"
 budget=900
