@@ -231,3 +231,12 @@ signoff-early-slice: $(SLICE_DIR)/3_place.odb
 
 signoff-early-cluster: $(CLUSTER_DIR)/3_place.odb abstract-slice
 	signoff run -j $(THREADS) signoff/hhd_cluster.toml --early $(CLUSTER_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_cluster.early
+
+# Routed layout gate: negative slack or router violations fail unless listed
+.PHONY: check-routed-slice check-routed-case
+check-routed-slice: $(SLICE_DIR)/5_route.odb
+	python3 scripts/check_routed.py --level $(SLICE) --reports $(SLICE_DIR)/reports
+
+check-routed-case:
+	python3 scripts/check_routed.py --level $(SLICE) --reports tests/cases/check_routed_bad; \
+	  test $$? -eq 1 && echo "check-routed-case: failed as it must"

@@ -49,8 +49,10 @@ step cluster-function make signoff-function-cluster
 step_after slice-function slice-mutants make signoff-mutants-slice
 step_after cluster-function cluster-mutants make signoff-mutants-cluster
 
-# Port slice layout
-step slice-layout make place-slice
+# Port slice layout, through detailed routing and GDS
+step slice-layout make gds-slice
+step_after slice-layout slice-routed-check make check-routed-slice
+step routed-check-case make check-routed-case
 step_after slice-layout slice-floorplan-check make check-floorplan-slice
 step slice-floorplan-case make check-floorplan-case
 step_after slice-layout slice-early make signoff-early-slice
