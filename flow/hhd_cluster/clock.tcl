@@ -353,7 +353,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
+report_clock_skew -include_internal_latency > $::env(REPORTS_DIR)/4_clock_skew.rpt
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 report_stage 4_clock
 foreach corner {slow fast} {
