@@ -136,3 +136,102 @@ by ``set_max_delay`` of one ``clk_reg`` period with ``-ignore_clock_latency``,
 and their hold check is removed, so a divider settles at the PLL pins well
 before the next register access can release the reset. The reason is
 written above each exception in the constraints.
+
+Core clock tree
+---------------
+
+The top builds the first part of the ``clk_core`` tree by hand, so that
+the four slices see the same tree. The clock select
+(``u_clock_root.u_core_mux``) is placed just east of the PLL halo, level
+with ``u_pll/clk_out``. A root buffer beside it drives a trunk that runs
+east along the south band to the middle of the spine and then north to a
+tap between the four slice ``clk`` pins. The tap feeds four equal branch
+buffers, one for each slice pin, and the root of the spine's own tree.
+Each cell is placed in ``flow/hhd_cluster/clock.tcl`` and held with
+``set_dont_touch`` for the later repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Arrival at SS (ps)
+   * - clock select
+     - ``AO222x2_ASAP7_75t_L``
+     - 29 to 34
+   * - trunk of 292 um
+     - root, four repeaters 60 um apart and the tap, ``BUFx12f_ASAP7_75t_SL``
+     - 195 to 225 at the tap output
+   * - branches
+     - four ``BUFx12f_ASAP7_75t_L`` beside the tap, 24 um from each pin
+     - 217 to 251 at the slice pins
+   * - spine
+     - a root at the tap, the clock tree below it (``BUFx12f`` and ``BUFx8``, LVT and SLVT)
+     - 415 to 430 at the registers
+   * - ``clk_core_out``
+     - spur of four repeaters and one delay buffer, the select cell and a port buffer
+     - 389 to 446 at the port buffer
+
+The ranges are the early and late arrivals with the 5% derates. The
+slices add 185 to 206 ps inside at SS, so their registers see the core
+clock 419 to 440 ps after the PLL output.
+
+The spine is balanced to the slices in three steps, each of which
+measures arrivals at SS and adds ``BUFx4_ASAP7_75t_L`` delay buffers where
+a gap exceeds 12 ps:
+
+1. The clock tree is built net by net, which leaves the 1,632 registers
+   behind the merge array's clock gate (``u_merge.u_array_gate``) about
+   185 ps later than the free registers. The gate's clock input is moved
+   up the tree to the spine root, and the free part of the spine gets
+   delay buffers until the two halves meet.
+2. The mean register arrival of the spine is compared with the slice pin
+   arrival plus the mean of the minimum and maximum clock tree path of the
+   slice's timing view at that slew. Delay buffers go ahead of the spine
+   root until the two are within 12 ps.
+3. ``u_clk_core_out`` is placed beside the leaf buffer of most report
+   registers, fed from the spine root through a repeated spur, and drives
+   the port through its own buffer. Delay buffers go ahead of the spur
+   until ``clk_core_out`` leaves with the mean of the report registers.
+
+``clk_parser`` and ``clk_reg`` have their select placed beside their pins
+and their trees built by the router from there.
+
+Checking insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-clock`` measures the core clock across both levels at SS and
+FF. For each corner it times the top's ``4_clock`` database in one session
+and the slice's own clock tree database in another, with the slice clock
+pin driven at the largest slew that the top gives it. The arrival at a
+slice register is the top's arrival at that slice's ``clk`` pin plus the
+slice's own arrival, so the four mirrored slices share the slice figures
+and differ by their branches. Register clock pins are those of the
+flip-flops and SRAMs that the rising edge of ``clk_core`` reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Taken as
+     - Limit
+   * - insertion
+     - latest late arrival at any register clock pin, from ``u_pll/clk_out``
+     - 650 ps
+   * - skew
+     - spread of the mean of early and late arrival over every register clock pin of both levels
+     - 120 ps
+   * - clock slew
+     - largest slew at any pin of the core clock network, at both levels
+     - the constraints' ``set_max_transition -clock_path``, if any
+
+The check exits with 1 when a figure is over its limit and with 2 when it
+cannot run, such as a session that fails, a missing input, an unknown line
+in a session's output or a slice pin without an arrival. The constraints
+set no clock-path slew limit at present, so the slew is reported only.
+``make check-clock-case`` runs the check with limits that the layout does
+not meet and passes only when the check ends with 1.
+
+Parasitics come from placement estimates. Once both levels have extracted
+parasitics, the slice arrivals should come from a flat read of the slice
+netlists with one ``read_spef -path`` for each instance.
