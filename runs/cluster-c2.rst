@@ -100,11 +100,13 @@ database. The spine's cell count and area exclude the slices.
      - 14.2%
 
 At FF the setup slack is +201.4 ps and no TNS is left at either corner.
-Before the repair, 584 ends missed hold. The worst were the descriptor
-input registers (``u_ingress*.in_data``, 260 ends, down to -159.3 ps),
-whose budget counts from the ``clk_parser`` pin while the parser tree adds
-140 to 280 ps. The repair took 3,425 hold buffers and swapped cells to
-SLVT, which went from 5.1% to 14.2% of the spine. The clock stage took
+Before the repair, 584 ends missed hold and 2,016 were inside the 5 ps
+margin. The worst were the descriptor input registers
+(``u_ingress*.in_data``, 260 ends, down to -159.3 ps), whose budget counts
+from the ``clk_parser`` pin while the parser tree adds 140 to 280 ps. The
+repair took 3,425 hold buffers, all RVT. SLVT went from 5.1% to 14.2% of
+the spine, mostly in ``AO32x1`` gates (94 after placement, 941 after the
+clock stage) and in the clock buffers. The clock stage took
 37.5 s and 1.9 GB at 4 threads, each corner alone about 2 s, and the
 clock check about 10 s for its four sessions.
 
