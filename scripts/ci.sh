@@ -63,6 +63,9 @@ step cluster-layout make place-cluster
 step_after cluster-layout cluster-floorplan-check make check-floorplan-cluster
 step cluster-floorplan-case make check-floorplan-cluster-case
 step_after cluster-layout cluster-early make signoff-early-cluster
+step_after cluster-layout cluster-clock make clock-cluster
+step_after cluster-clock cluster-clock-check make check-clock
+step_after cluster-clock cluster-clock-case make check-clock-case
 step_after cluster-layout cluster-equivalence make eqcheck-cluster
 
 # Scan shift through every chain
