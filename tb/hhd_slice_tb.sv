@@ -92,6 +92,10 @@ module hhd_slice_tb;
   int beats_total = 0;
   int stall_cycles = 0;
   report_beat_t received [$];
+  int late_window = -1;
+  int late_lost = 0;
+  bit late_overrun = 1'b0;
+  bit hold_ready = 1'b0;
 
   // Statistics reader state
   int stat_pipe [3] = '{-1, -1, -1};
@@ -178,6 +182,18 @@ module hhd_slice_tb;
       return;
     end
     want = model.expected.pop_front();
+
+    // Reports of the window held past the next one's end may be missing, in
+    // walk order, but its rep_last never is
+    if (want.window == late_window) begin
+      bit skip;
+      skip = !want.last && (rep_last === 1'b1 || rep_key !== want.key || rep_est !== want.estimate);
+      while (skip) begin
+        late_lost++;
+        want = model.expected.pop_front();
+        skip = !want.last && (rep_last === 1'b1 || rep_key !== want.key || rep_est !== want.estimate);
+      end
+    end
     if (rep_key !== want.key || rep_est !== want.estimate || rep_last !== want.last)
       fail($sformatf("window %0d beat: expected %s, got %s", want.window,
                      beat_text(want.key, want.estimate, want.last),
@@ -236,6 +252,8 @@ module hhd_slice_tb;
     int window;
     window = windows_done;
     if (stalls || window >= int'(model.windows_ended) || deadline_missed == window)
+      return;
+    if (late_window >= 0 && window >= late_window && window <= late_window + 1)
       return;
     if (!model.first_pair_cycle.exists(window + 1))
       return;
@@ -356,7 +374,9 @@ module hhd_slice_tb;
 
           // Window bookkeeping
           if (win_tick === 1'b1) begin
-            if (windows_done < int'(model.windows_ended))
+            if (windows_done < int'(model.windows_ended) && windows_done == late_window)
+              late_overrun = 1'b1;
+            else if (windows_done < int'(model.windows_ended))
               fail($sformatf("reports of window %0d still pending when window %0d ended",
                              windows_done, model.windows_ended));
             last_tick_edge = edges;
@@ -382,7 +402,10 @@ module hhd_slice_tb;
   int stall_left = 0;
 
   always @(negedge clk) begin
-    if (!stalls || edges + 96 >= planned_tick_edge) begin
+    if (hold_ready) begin
+      rep_ready = 1'b0;
+      stall_left = 0;
+    end else if (!stalls || edges + 96 >= planned_tick_edge) begin
       rep_ready = 1'b1;
       stall_left = 0;
     end else if (stall_left > 0) begin
@@ -1615,7 +1638,24 @@ module hhd_slice_tb;
       start_window(500 + below(500), 16'hFFFF, 16'h0080, 16'h0100);
       traffic_to_end();
     end
+
+    // Hold rep_ready at 0 from the end of one window until 100 cycles into
+    // the window after next, against the rule that its beats go first
+    late_window = model.window + 1;
+    start_window(600, 16'hFFFF, 16'h0080, 16'h0100);
+    traffic_to_end();
+    hold_ready = 1'b1;
+    start_window(300, 16'hFFFF, 16'h0080, 16'h0100);
+    traffic_to_end();
+    start_window(600, 16'hFFFF, 16'h0080, 16'h0100);
+    traffic(100);
+    hold_ready = 1'b0;
+    traffic_to_end();
     drain();
+    $display("window %0d held past the end of the next: %0d of its %0d reports not sent", late_window,
+             late_lost, model.window_reports[late_window]);
+    goal(late_overrun, $sformatf("reports of window %0d still pending when window %0d ended",
+                                 late_window, late_window + 1));
     $display("rep_ready low in %0d cycles with a beat offered", stall_cycles);
     goal(!stalls || stall_cycles > 100, "beats held over stalls");
   endtask
