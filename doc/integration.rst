@@ -222,13 +222,17 @@ flip-flops and SRAMs that the rising edge of ``clk_core`` reaches.
      - spread of the mean of early and late arrival over every register clock pin of both levels
      - 120 ps
    * - clock slew
-     - largest slew at any pin of the core clock network, at both levels
+     - largest slew at any pin of every clock network of both levels, in each mode
      - the constraints' ``set_max_transition -clock_path``, if any
 
-The check exits with 1 when a figure is over its limit and with 2 when it
-cannot run, such as a session that fails, a missing input, an unknown line
-in a session's output or a slice pin without an arrival. The constraints
-set no clock-path slew limit at present, so the slew is reported only.
+Insertion and skew are read in the functional mode, the only one in which
+the core clock starts at the PLL. Slews are read in the functional mode
+and, when the constraints set a limit, also in the bypass and shift modes,
+with the slice in its functional and shift mode. The constraints set no
+clock-path slew limit at present, so the slew is reported only. The check
+exits with 1 when a figure is over its limit and with 2 when it cannot
+run, such as a session that fails, a missing input, an unknown line in a
+session's output or a slice pin without an arrival.
 ``make check-clock-case`` runs the check with limits that the layout does
 not meet and passes only when the check ends with 1.
 

@@ -36,33 +36,38 @@ puts $channel "corner\t$corner"
 set registers 0
 set blocks 0
 set missing 0
-foreach pin [all_registers -rise_clock clk_core -clock_pins] {
-  set times [arrival $pin clk_core]
-  if {$times eq {}} {
-    incr missing
-    puts $channel "missing\t[get_full_name $pin]"
-    continue
-  }
-  set slew [get_property $pin slew_max_rise]
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq "hhd_slice"} {
-    puts $channel "block\t[get_full_name $pin]\t[join $times \t]\t$slew"
-    incr blocks
-  } else {
-    puts $channel "register\t[get_full_name $pin]\t[join $times \t]"
-    incr registers
+if {![info exists ::env(ARRIVAL_SLEWS_ONLY)]} {
+  foreach pin [all_registers -rise_clock clk_core -clock_pins] {
+    set times [arrival $pin clk_core]
+    if {$times eq {}} {
+      incr missing
+      puts $channel "missing\t[get_full_name $pin]"
+      continue
+    }
+    set slew [get_property $pin slew_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "hhd_slice"} {
+      puts $channel "block\t[get_full_name $pin]\t[join $times \t]\t$slew"
+      incr blocks
+    } else {
+      puts $channel "register\t[get_full_name $pin]\t[join $times \t]"
+      incr registers
+    }
   }
 }
 
-# Write the slew at every pin of the clock network
-set tree_pins 0
-set source $::env(ARRIVAL_SOURCE)
-if {[catch {get_pins $source} source_pins]} {
-  set source_pins [get_ports $source]
+# Write the slew at every pin of every clock network
+set tree_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach pin [get_fanout -from $source -trace_arcs all] {
+      dict set tree_pins [get_full_name $pin] $pin
+    }
+  }
 }
-foreach pin [get_fanout -from $source_pins -trace_arcs all] {
-  puts $channel "slew\t[get_full_name $pin]\t[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
-  incr tree_pins
+dict for {name pin} $tree_pins {
+  puts $channel "slew\t$name\t[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
 }
+set tree_pins [dict size $tree_pins]
 puts $channel "end\t$registers\t$blocks\t$tree_pins"
 close $channel
-puts "clock arrivals ($corner): $registers registers, $blocks blocks, $tree_pins clock pins, $missing without arrival"
+puts "clock arrivals ($corner, [file tail $::env(ARRIVAL_SDC)]): $registers registers, $blocks blocks, $tree_pins clock pins, $missing without arrival"

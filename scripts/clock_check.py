@@ -16,7 +16,7 @@ class CheckError(Exception):
     pass
 
 
-def parse_arrivals(path, level):
+def parse_arrivals(path, level, slews_only=False):
     """Read one session's arrivals, refusing any line it does not know."""
     if not os.path.exists(path):
         raise CheckError(f"{level}: no arrival file {path}")
@@ -50,8 +50,10 @@ def parse_arrivals(path, level):
     if counts != (len(registers), len(blocks), len(slews)):
         raise CheckError(f"{level}: {path} counts {counts} but holds "
                          f"{len(registers)}, {len(blocks)}, {len(slews)}")
-    if not registers:
+    if not registers and not slews_only:
         raise CheckError(f"{level}: no register clock pins in {path}")
+    if not slews:
+        raise CheckError(f"{level}: no clock pins in {path}")
     return registers, blocks, slews
 
 
@@ -95,9 +97,9 @@ def check_corner(args, corner, command):
             os.remove(path)
 
     # Top session: spine registers and the slice clock pins
-    env = dict(base_env, ARRIVAL_CORNER=corner, ARRIVAL_OUT=top_file, ARRIVAL_DB=args.top_db,
-               ARRIVAL_SDC=args.top_sdc, ARRIVAL_SOURCE=args.source,
-               MACRO_LEFS=args.top_macro_lefs, MACRO_LIBS=args.top_macro_libs[corner])
+    top_env = dict(base_env, ARRIVAL_CORNER=corner, ARRIVAL_DB=args.top_db,
+                   MACRO_LEFS=args.top_macro_lefs, MACRO_LIBS=args.top_macro_libs[corner])
+    env = dict(top_env, ARRIVAL_OUT=top_file, ARRIVAL_SDC=args.top_sdc)
     run_session(command, env, os.path.join(args.out, f"top_{name}.log"), f"top at {corner}")
     top_registers, slice_pins, top_slews = parse_arrivals(top_file, "top")
     if len(slice_pins) != args.slices:
@@ -105,10 +107,10 @@ def check_corner(args, corner, command):
 
     # Slice session at the slowest edge that the top gives a slice
     slice_slew = max(pin[2] for pin in slice_pins.values())
-    env = dict(base_env, ARRIVAL_CORNER=corner, ARRIVAL_OUT=slice_file, ARRIVAL_DB=args.slice_db,
-               ARRIVAL_SDC=args.slice_sdc, ARRIVAL_SOURCE=SLICE_PORT, ARRIVAL_CLOCK_PORT=SLICE_PORT,
-               ARRIVAL_CLOCK_SLEW=f"{slice_slew:.3f}", MACRO_LEFS=args.slice_macro_lefs,
-               MACRO_LIBS=args.slice_macro_libs[corner])
+    slice_env = dict(base_env, ARRIVAL_CORNER=corner, ARRIVAL_DB=args.slice_db, ARRIVAL_CLOCK_PORT=SLICE_PORT,
+                     ARRIVAL_CLOCK_SLEW=f"{slice_slew:.3f}", MACRO_LEFS=args.slice_macro_lefs,
+                     MACRO_LIBS=args.slice_macro_libs[corner])
+    env = dict(slice_env, ARRIVAL_OUT=slice_file, ARRIVAL_SDC=args.slice_sdc)
     run_session(command, env, os.path.join(args.out, f"slice_{name}.log"), f"slice at {corner}")
     slice_registers, _, slice_slews = parse_arrivals(slice_file, "slice")
 
@@ -142,18 +144,31 @@ def check_corner(args, corner, command):
     if skew > args.max_skew:
         failures.append(f"{corner}: skew {skew:.1f} ps over {args.max_skew:g}")
 
-    # Clock-path slew against the constraints' own limit
-    slews = dict(top_slews)
-    slews.update({f"{args.slice_name}:{pin}": value for pin, value in slice_slews.items()})
-    worst_pin = max(slews, key=slews.get)
-    print(f"clock check: {corner} largest clock slew {slews[worst_pin]:.1f} ps at {worst_pin}, "
-          f"{len(slews)} clock pins read")
+    # Clock-path slew in every mode, against the constraints' own limit
+    modes = {"func": (top_slews, slice_slews)}
     if args.slew_limit is not None:
-        over = [pin for pin, value in slews.items() if value > args.slew_limit]
-        for pin in over[:10]:
-            print(f"clock check: {corner} slew {slews[pin]:.1f} ps at {pin}")
-        if over:
-            failures.append(f"{corner}: {len(over)} clock pins over the {args.slew_limit:g} ps slew limit")
+        for top_sdc, slice_sdc in zip(args.top_mode_sdcs, args.slice_mode_sdcs):
+            mode = os.path.splitext(os.path.basename(top_sdc))[0].split("_")[-1]
+            mode_slews = []
+            for level, level_env, sdc in (("top", top_env, top_sdc), ("slice", slice_env, slice_sdc)):
+                path = os.path.join(args.out, f"{level}_{name}_{mode}.tsv")
+                env = dict(level_env, ARRIVAL_OUT=path, ARRIVAL_SDC=sdc, ARRIVAL_SLEWS_ONLY="1")
+                run_session(command, env, path[:-4] + ".log", f"{level} slews at {corner} in {mode}")
+                mode_slews.append(parse_arrivals(path, level, slews_only=True)[2])
+            modes[mode] = tuple(mode_slews)
+    for mode, (top_mode, slice_mode) in modes.items():
+        slews = dict(top_mode)
+        slews.update({f"{args.slice_name}:{pin}": value for pin, value in slice_mode.items()})
+        worst_pin = max(slews, key=slews.get)
+        print(f"clock check: {corner} {mode} largest clock slew {slews[worst_pin]:.1f} ps at {worst_pin}, "
+              f"{len(slews)} clock pins read")
+        if args.slew_limit is not None:
+            over = sorted((pin for pin, value in slews.items() if value > args.slew_limit),
+                          key=slews.get, reverse=True)
+            for pin in over[:5]:
+                print(f"clock check: {corner} {mode} slew {slews[pin]:.1f} ps at {pin}")
+            if over:
+                failures.append(f"{corner} {mode}: {len(over)} clock pins over the {args.slew_limit:g} ps slew limit")
     return failures
 
 
@@ -169,7 +184,8 @@ def main():
     parser.add_argument("--slice-macro-libs", nargs=2, required=True, metavar=("SLOW", "FAST"))
     parser.add_argument("--slice-name", default="hhd_slice")
     parser.add_argument("--slices", type=int, default=4)
-    parser.add_argument("--source", default="u_pll/clk_out")
+    parser.add_argument("--top-mode-sdcs", nargs="*", default=[])
+    parser.add_argument("--slice-mode-sdcs", nargs="*", default=[])
     parser.add_argument("--sdc-files", nargs="+", required=True)
     parser.add_argument("--max-insertion", type=float, default=650.0)
     parser.add_argument("--max-skew", type=float, default=120.0)
@@ -185,9 +201,12 @@ def main():
         if not command:
             raise CheckError("CLOCK_CHECK_CMD names no timing command")
         command.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrivals.tcl"))
-        for path in (args.top_db, args.slice_db, args.top_sdc, args.slice_sdc, *args.sdc_files):
+        for path in (args.top_db, args.slice_db, args.top_sdc, args.slice_sdc, *args.sdc_files,
+                     *args.top_mode_sdcs, *args.slice_mode_sdcs):
             if not os.path.exists(path):
                 raise CheckError(f"missing input {path}")
+        if len(args.top_mode_sdcs) != len(args.slice_mode_sdcs):
+            raise CheckError("give one slice constraint file for each further mode of the top")
         args.slew_limit = clock_path_limit(args.sdc_files)
         if args.slew_limit is None:
             print("clock check: the constraints set no clock-path slew limit, so slews are reported only")

@@ -125,7 +125,10 @@ clock_check = env $(cluster_env) CLOCK_CHECK_CMD="$(CHECK_CMD)" python3 scripts/
   "$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))" \
   --slice-db $(SLICE_CLOCK_DB) --slice-sdc $(SLICE_CLOCK_SDC) \
   --slice-macro-lefs "$(MACRO_LEFS)" --slice-macro-libs "$(MACRO_LIBS)" "$(MACRO_LIBS)" \
-  --sdc-files $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) $(SLICE_SDC)
+  --top-mode-sdcs constraints/$(CLUSTER)_bypass.sdc constraints/$(CLUSTER)_shift.sdc \
+  --slice-mode-sdcs constraints/hhd_slice_func.sdc constraints/hhd_slice_shift.sdc \
+  --sdc-files $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) constraints/$(CLUSTER)_bypass.sdc constraints/$(CLUSTER)_shift.sdc \
+  $(SLICE_SDC) constraints/hhd_slice_shift.sdc
 
 check-clock: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
 	$(clock_check) --out $(CLOCK_CHECK_DIR)
