@@ -28,7 +28,7 @@ under "Core clock tree".
   clock check: spine         4890     414.8     430.0     460.0
   clock check: u_slice0     14948     418.8     440.0     472.6
   clock check: SLOW insertion 472.8 ps (limit 650), skew 25.3 ps (limit 120)
-  clock check: SLOW largest clock slew 66.4 ps at clkbuf_3_4__f_clock_spine4347/A, 5238 clock pins read
+  clock check: SLOW func largest clock slew 72.6 ps at clkbuf_0__10648_/A, 28576 clock pins read
   clock check: FAST insertion 329.0 ps (limit 650), skew 30.0 ps (limit 120)
   clock check: pass
 
@@ -68,7 +68,7 @@ database. The spine's cell count and area exclude the slices.
      - Hold FF (ps)
      - Insertion SS / FF (ps)
      - Skew SS / FF (ps)
-     - Largest clock slew (ps)
+     - Largest core clock slew SS (ps)
      - Cells
      - SLVT
    * - placed, ideal clocks
@@ -110,8 +110,15 @@ clock stage) and in the clock buffers. The clock stage took
 37.5 s and 1.9 GB at 4 threads, each corner alone about 2 s, and the
 clock check about 10 s for its four sessions.
 
+The core clock slews in the table were read on the core clock network
+alone. Over every clock network the largest slew at SS is 72.6 ps, at the
+root of a ``clk_parser`` gate's tree, and in shift mode 123.8 ps, on the
+``clk_scan`` wire to the select cells.
+
 ``make check-clock-case`` fails as it must, on insertion and skew at both
-corners and on 92 clock pins at SS and 8 at FF over its 40 ps slew limit.
+corners and, against its 40 ps slew limit, on 4,119 clock pins at SS and
+26 at FF in the functional mode, and on similar counts in the bypass and
+shift modes.
 ``make eqcheck-cluster`` proves the clock-tree netlist of the spine equal
 to the RTL.
 
