@@ -122,6 +122,24 @@ proc raise_feed {pin sinks reference {clock clk_core}} {
   }
 }
 
+# Repeat the way to a load pin from a point, every trunk step, with the
+# nearest buffer placed first, and return the new cells
+proc repeat_to {load_pin from_x from_y name} {
+  lassign [pin_center [[ord::get_db_block] findITerm $load_pin]] to_x to_y
+  set count [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / $::trunk_step))}]
+  set cells {}
+  set load [get_pins $load_pin]
+  for {set index $count} {$index > 0} {incr index -1} {
+    set share [expr {double($index) / ($count + 1)}]
+    set cell [insert_buffer -buffer_cell $::trunk_buffer -load_pins $load \
+      -location [list [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}]] \
+      -buffer_name $name -net_name $name]
+    lappend cells [get_full_name $cell]
+    set load [get_pins [get_full_name $cell]/A]
+  }
+  return $cells
+}
+
 # Place the clock select beside the PLL output
 set pll [$block findInst [get_full_name [get_cells -hierarchical -filter "ref_name == hhd_pll"]]]
 set pll_out [$pll findITerm clk_out]
@@ -196,6 +214,21 @@ lassign [pin_center [lindex [[$block findBTerm clk_reg] getBPins] 0]] reg_x reg_
 move_cell u_clock_root.u_reg_mux.u_cell $reg_x [expr {$reg_y - 4.0}]
 lassign [pin_center [lindex [[$block findBTerm clk_parser] getBPins] 0]] parser_x parser_y
 move_cell u_clock_root.u_parser_mux.u_cell $parser_x [expr {$parser_y + 4.0}]
+
+# Repeat clk_scan to the far selects with the tree's own cells, since the
+# repairs would otherwise buffer these long wires with RVT cells
+lassign [pin_center [lindex [[$block findBTerm clk_scan] getBPins] 0]] scan_x scan_y
+set scan_cells {}
+foreach select {u_clock_root.u_core_mux.u_cell u_clock_root.u_reg_mux.u_cell} {
+  lappend scan_cells {*}[repeat_to $select/C1 $scan_x [expr {$scan_y + 4.0}] clock_scan]
+}
+foreach pin [get_pins -of_objects [get_nets clk_scan] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] ne "AO222x2_ASAP7_75t_L"} {
+    replace_cell $cell $branch_buffer
+  }
+}
+flow_log "clk_scan repeated by [llength $scan_cells] buffers"
 
 # Build the spine, parser and register trees below the hand-built part
 set spine_gated_nets [gated_nets $spine_net]
@@ -297,25 +330,16 @@ set port_buffer [insert_buffer -buffer_cell $branch_buffer -net [get_full_name [
 set forward_input [[$block findInst u_clk_core_out.u_cell] findITerm A1]
 $forward_input disconnect
 $forward_input connect [$block findNet $spine_net]
-set spur_x [expr {$tap_x}]
+set spur_x $tap_x
 set spur_y [expr {$tap_y + 2.0}]
-set spur_length [expr {abs($forward_x - $spur_x) + abs($forward_y - $spur_y)}]
-set spur_count [expr {int(ceil($spur_length / $trunk_step))}]
-set forward_cells [list [get_full_name $port_buffer]]
-set spur_load [get_pins u_clk_core_out.u_cell/A1]
-for {set index $spur_count} {$index > 0} {incr index -1} {
-  set share [expr {double($index) / ($spur_count + 1)}]
-  set cell [insert_buffer -buffer_cell $trunk_buffer -load_pins $spur_load \
-    -location [list [expr {$spur_x + ($forward_x - $spur_x) * $share}] [expr {$spur_y + ($forward_y - $spur_y) * $share}]] \
-    -buffer_name clock_spur -net_name clock_spur]
-  lappend forward_cells [get_full_name $cell]
-  set spur_load [get_pins [get_full_name $cell]/A]
-}
+set spur_cells [repeat_to u_clk_core_out.u_cell/A1 $spur_x $spur_y clock_spur]
+set forward_cells [list [get_full_name $port_buffer] {*}$spur_cells]
+set spur_load [get_pins [lindex $spur_cells end]/A]
 estimate_parasitics -placement
 set register_pins [get_pins [lmap name $report_registers {string cat $name /CLK}]]
 set gap [expr {[mean_arrival $register_pins] - [mean_arrival [get_ports clk_core_out] clk_core_out]}]
-flow_log [format "spur of %.0f um with %d buffers, clk_core_out %.1f ps ahead of the report registers" \
-  $spur_length $spur_count $gap]
+flow_log [format "spur with %d buffers, clk_core_out %.1f ps ahead of the report registers" \
+  [llength $spur_cells] $gap]
 
 # Delay the spur until the port leaves with the report registers
 while {$gap >= $delay_least && [llength $forward_cells] < $delay_limit} {
@@ -329,10 +353,10 @@ while {$gap >= $delay_least && [llength $forward_cells] < $delay_limit} {
 }
 
 # Keep the hand-built cells and the nets of trunk and branches
-foreach cell [concat $trunk_cells $branch_cells $gate_delays $delay_cells $forward_cells] {
+foreach cell [concat $trunk_cells $branch_cells $gate_delays $delay_cells $forward_cells $scan_cells] {
   set_dont_touch [get_cells $cell]
 }
-foreach cell [concat $trunk_cells $branch_cells] {
+foreach cell [concat $trunk_cells $branch_cells $scan_cells] {
   set_dont_touch [net_of $cell/Y]
 }
 set_dont_touch [net_of [get_full_name $root]/A]
