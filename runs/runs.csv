@@ -26,3 +26,4 @@ slice-r1,2026-12-25,4bac7d2,hhd_slice,route,0.0085,0.0000,0.0068,0,1915,,,varian
 slice-r2,2026-12-25,4bac7d2,hhd_slice,route,0.0119,0.0000,0.0077,0,0,13977,66873,M5 keep-out over the SRAM pin edges; extracted; hold SS +20.1 ps and FF +7.7 ps; SRAM write hold at FF +19.4 ps; 2091 more hold buffers in routing; GDS with an empty SRAM cell
 cluster-c1,2026-12-25,a7deeea,hhd_cluster,clock,0.0092,0.0000,0.0000,,,,36698,variant with clk_core_out fed from the spine root by one unbuffered wire and a hold margin of 0; insertion 496.6/329.8 ps and skew 50.4/31.5 ps at SS/FF; 170.2 ps slew at clk_core_out; dropped
 cluster-c2,2026-12-25,c09fe44,hhd_cluster,clock,0.0353,0.0000,0.0061,,,96537,37473,hand-built trunk and branches with slice-c6 views; merge gate raised and spine delayed to the slices; clk_core_out by a repeated spur; SS and FF repaired; insertion 472.8/329.0 ps and skew 25.3/30.0 ps at SS/FF (check-clock); 3425 hold buffers; 14.2% SLVT
+cluster-c3,2026-12-25,9c92790,hhd_cluster,clock,0.0110,0.0000,0.0057,,,96555,37247,as cluster-c2 with clk_scan repeated by LVT and SLVT buffers to the far selects; insertion 472.8/329.0 ps and skew 25.3/29.9 ps at SS/FF (check-clock); largest clock slew 72.6 ps in every mode; 3206 hold buffers; 5.3% SLVT
