@@ -195,7 +195,9 @@ a gap exceeds 12 ps:
    until ``clk_core_out`` leaves with the mean of the report registers.
 
 ``clk_parser`` and ``clk_reg`` have their select placed beside their pins
-and their trees built by the router from there.
+and their trees built by the router from there. ``clk_scan`` reaches the
+core and register selects through repeaters of the trunk's cell, 60 um
+apart, so that no clock path of the top holds an RVT cell.
 
 Checking insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
