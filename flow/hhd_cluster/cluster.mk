@@ -92,7 +92,7 @@ $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/3_place.stamp
 place-cluster: $(CLUSTER_DIR)/3_place.odb
 
 # Clock tree, repaired at SS and FF together
-$(CLUSTER_DIR)/4_clock.stamp: $(CLUSTER_DIR)/3_place.odb FORCE
+$(CLUSTER_DIR)/4_clock.stamp: $(CLUSTER_DIR)/3_place.odb $(SLICE_LIB_FAST) FORCE
 	$(call stamp,$(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.sdc $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SDC_PARTS) \
 	  $(CLUSTER_SCRIPTS) $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
 
