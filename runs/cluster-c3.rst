@@ -133,7 +133,7 @@ clock check about 10 s for its four sessions.
 ``make check-clock-case`` fails as it must, on insertion and skew at both
 corners and, against its 40 ps slew limit, on 4,119 clock pins at SS and
 26 at FF in each of the functional, bypass and shift modes.
-``make eqcheck-cluster`` proves the clock-tree netlist of the spine equal
+The equivalence checker proves the clock-tree netlist of the spine equal
 to the RTL, and ``make scan-sim-cluster`` shifts every chain of it.
 
 Not checked
