@@ -113,7 +113,9 @@ Runs
        counted by its own row alone.
    * - ``+test=stalls +seed=3 +stalls``
      - Random traffic with up to 32 reports a window and ``rep_ready`` stalls
-       of 1 to 180 cycles.
+       of 1 to 180 cycles. Then ``rep_ready`` is held at 0 from the end of
+       one window until 100 cycles into the window after next, against the
+       rule that a window's beats are taken before the next window ends.
    * - ``+test=reset +seed=4 +stalls``
      - Resets of 6 and 8 cycles in mid-window and while reports go out, with
        pairs offered during the reset and in the first cycle after it, and a
@@ -175,7 +177,10 @@ Timing that the bench assumes
   dropped from the model.
 - Windows are 256 cycles or longer, and ``rep_ready`` is held at 1 in the
   last 96 cycles of every window, so the reports of a window are taken
-  before the next one ends.
+  before the next one ends. The one exception is the late window of the
+  stalls run. The specification does not say which of its reports survive,
+  so the bench accepts any of them in walk order, and requires its
+  ``rep_last`` and every beat of the next window.
 - ``stat_value`` is read 2 cycles after ``stat_sel``: all eight counters are
   read on consecutive cycles 128 cycles after reset and after each tick.
   Counter 6 is judged once the last ``rep_last`` has moved, in the same
@@ -242,9 +247,9 @@ yet. Every run offers a pair in the first cycle after each reset.
      - 0.9 s
    * - stalls, seed 3
      - pass
-     - 68
-     - 8
-     - 0.2 s
+     - 82
+     - 11
+     - 0.3 s
    * - reset, seed 4, stalls
      - pass
      - 43
@@ -260,7 +265,8 @@ yet. Every run offers a pair in the first cycle after each reset.
 without stalls. An earlier RTL lost the pair offered in the first cycle after
 reset, and the runs that offered one failed on counters 0 to 2 until it was
 mended. All nine tests also passed with seeds 11 to 14 (with stalls) and 21
-to 24 (without).
+to 24 (without). The stalls row comes from a later run on the same RTL,
+after the late window was added to that test.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -276,6 +282,9 @@ kept in the project.
      - Caught by
    * - S-box entry 0 changed
      - all ten runs
+   * - no ``rep_last`` for a window whose walk a new frozen copy ends
+     - stalls (the next window's first report came in place of the late
+       window's ``rep_last``)
    * - pair sampled only below ``cfg_sample``
      - workload, both settings runs (counter 1)
    * - first pair after reset lost
@@ -463,15 +472,21 @@ Runs
        takes beats at random.
    * - ``+test=parity +seed=2``
      - 4% of descriptors with odd parity on every stream, then bursts of 6 to
-       15 in a row, with a random ``m_axis_tready``.
+       15 in a row, with a random ``m_axis_tready``. A byte address inside
+       each ``PARITY_ERRORS`` register must read 0.
    * - ``+test=resets +seed=3``
-     - Divider writes in and out of the 8-cycle PLL reset, then each reset
-       alone: ``rst_reg_n`` during a core write with descriptors flowing,
+     - Divider writes in and out of the 8-cycle PLL reset, and the lock
+       timeout with ``clk_ref`` stopped (``STATUS`` reads 0 4,000 ``clk_reg``
+       cycles after the PLL reset is cleared, 4 after 4,100, and 0 again once
+       the PLL reset is set). Then each reset alone: ``rst_reg_n`` during a
+       core write with descriptors flowing,
        ``rst_parser_n`` during traffic, ``rst_n`` during traffic with a
        ``clk_reg`` read under way and a packet waiting at the report port,
        and ``rst_n`` during a waiting core write that ``rst_reg_n`` then ends.
        The register map, reset values and read-only and unmapped addresses
-       are checked here.
+       are checked here, some of the unmapped ones at a byte address inside
+       a register. Some reads hold ``reg_req`` for 1 to 3 cycles after
+       ``reg_ack``, which must hold with ``reg_rdata`` until the request falls.
    * - ``+test=reset_sweep +seed=4``
      - ``rst_parser_n`` asserted 0 to 12 and 40 ``clk_parser`` cycles after a
        burst. In bypass, ``rst_reg_n`` at each of 12 cycles of a core write
@@ -486,7 +501,10 @@ Runs
        ``clk_parser`` cycles, a burst of 40 that overflows each FIFO, the
        overflow counts cleared by ``rst_parser_n``, exit to the PLL, entry
        into scan with register accesses and a shift, exit, and a window of
-       traffic after it.
+       traffic after it. In that window stream 0 fills the candidate table
+       of slice 0 and four rivals each lose once and then replace a victim
+       from entries 24 to 31, and stream 1 saturates a bucket of row 0 of
+       slice 1 with 14 full bitmaps.
 
 Every run starts with all three resets at their minimum lengths, released
 together, and clears ``PLL_CONTROL`` in the first ``clk_reg`` cycle after
@@ -503,11 +521,16 @@ other counters and the packet of that window. Every pair belongs to one
 window by arrival order, so any boundary is accepted as long as the counts
 and the results agree with it.
 
-Candidate rule 5 depends on the exact cycles of the flips. The traffic of
-every run therefore keeps each slice below 32 capture candidates per window,
-so no replacement and no lost candidate can happen, and the model refuses a
-window in which a slice would meet a full table. Counters 4 and 5 are
-checked to be 0.
+Candidate rule 5 depends on the exact cycles of the flips, but only on what
+reached the table in the 4 cycles before the candidate. The model steps the
+pairs of a window in consecutive cycles. A pair that the bench marks as
+spaced follows 7 idle ``clk_parser`` cycles on its stream, so in functional
+mode it reaches the slice at least 7 core cycles after the pair before it.
+The model steps 4 idle cycles before it, and the outcome no longer depends
+on where the pair falls. The model refuses a window in which a pair that is
+not spaced meets a full table as a candidate. Random traffic keeps each
+slice below 32 capture candidates per window, and only the full table window
+of the modes run has replacements and lost candidates.
 
 Around a reset some descriptors may be lost without breaking a rule. The
 bench marks them droppable and sends only pairs whose effect does not
@@ -548,6 +571,8 @@ and a DUT outside them fails.
      - 0 from the third ``clk_reg`` cycle
    * - ``m_axis_tvalid`` after an ``rst_n`` assertion
      - 0 one ``clk_reg`` cycle later
+   * - byte address inside a register (``0x0121``)
+     - unmapped, reads 0
 
 The valid gate acts at once in the simulator of ``tools/``. Verilator
 evaluates the path from ``rst_n`` through the core reset request only at the
@@ -629,12 +654,16 @@ holds core_ready at 0.
 
 The parity, resets, reset_sweep (seed 4) and modes runs also passed from 12
 other random start states each (Verilator seeds 1 to 12, 48 runs). The bench
-check of sign-off passes all seven runs in 37.2 s of simulation, under its
-40 s limit. In the four-state simulator of ``tools/`` every run
-passes, and a probe bound to the bench, which is not kept, saw no unknown
-``reg_ack``, ``m_axis_tvalid`` or ``scan_out``, and no unknown ``reg_rdata``
-or report beat while it was valid, after the first release of the resets.
-The probe was seen to fail on a register port whose ``reg_ack`` had no reset.
+check of sign-off passed all seven runs in 37.2 s of simulation before the
+lock timeout and the full table window were added. With them, at 118f0b7, it
+took 32.8 s on a quiet machine and 38.3 to 40.2 s under load, while the runs
+of the commit before them (85245e0) took 39.8 s under the same load, so the
+time depends more on the machine than on these additions. The limit is 40 s.
+In the four-state simulator of ``tools/`` every run passes, and a probe
+bound to the bench, which is not kept, saw no unknown ``reg_ack``,
+``m_axis_tvalid`` or ``scan_out``, and no unknown ``reg_rdata`` or report
+beat while it was valid, after the first release of the resets. The probe
+was seen to fail on a register port whose ``reg_ack`` had no reset.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -704,6 +733,19 @@ is kept in the project.
      - reset_sweep, seed 4 (``SLICE_STAT`` counters 1 and 2 of window 0)
    * - core_ready not cleared by the ``clk_reg`` copy of the core reset
      - modes, seed 5 (core_ready before lock)
+   * - lock timeout set 100 ``clk_reg`` cycles late
+     - resets (``STATUS`` after 4,100 cycles)
+   * - ``reg_ack`` falling while ``reg_req`` is still held
+     - resets (reads with the request held)
+   * - a byte address inside ``PARITY_ERRORS`` or ``OVERFLOWS`` read as
+       the counter
+     - parity, modes
+   * - victim search never taking its last group of eight entries
+     - modes (``SLICE_STAT[0]`` counters 3 to 5)
+   * - row sum wrapping instead of saturating
+     - modes (estimate of a slice 1 report)
+   * - rivals sent without spacing (a bad setting of the bench)
+     - modes (window refused as timing dependent)
 
 Two faults were not caught, because neither changes what the ports show.
 Settings that reach the slice pins in every cycle are ignored by the slice,
@@ -713,10 +755,10 @@ alone repeats the last access at once, with the value it already wrote.
 Not checked
 ~~~~~~~~~~~
 
-The bench does not check the 64-cycle bound on recovery, the lock timeout,
-the contents of the scan chains, or an overflow in functional mode, which
-the traffic never causes. The check that ``m_axis_tvalid`` is never unknown
-can fail only in a four-state simulator, and has not been seen to fail.
+The bench does not check the 64-cycle bound on recovery, the contents of the
+scan chains, or an overflow in functional mode, which the traffic never
+causes. The check that ``m_axis_tvalid`` is never unknown can fail only in a
+four-state simulator, and has not been seen to fail.
 
 Scan shift simulation
 ---------------------
@@ -882,3 +924,48 @@ The bench checks shift alone. Capture, the clock gates' functional enables,
 the SRAMs under ``test_mode`` and the chains with the cells' timing are not
 simulated. Both levels ran before routing and the top before its clock tree,
 so the routed netlists still need a run.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all runs of a
+level's testbench, and counts the instances of a module as one. Each level
+must reach 90% of its lines and 90% of its branches. You run it with:
+
+.. code-block:: sh
+
+   signoff run -j 4 signoff/hhd_slice.toml --only coverage --out build/signoff/hhd_slice.coverage
+   signoff run -j 4 signoff/hhd_cluster.toml --only coverage --out build/signoff/hhd_cluster.coverage
+
+The file ``coverage/uncovered.txt`` in each output folder lists the lines
+and branches that no run reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines (118f0b7)
+     - Branches (118f0b7)
+     - Before (623d9fc)
+   * - slice
+     - 731 of 731 (100%)
+     - 259 of 259 (100%)
+     - 99.59% of lines, 99.61% of branches
+   * - cluster
+     - 1,239 of 1,239 (100%)
+     - 471 of 471 (100%)
+     - 99.11% of lines, 98.09% of branches
+
+Before these runs were added, neither level reached the recovery branch
+that ends a walk when the next frozen copy arrives (``hhd_recovery``). The
+late window of the slice's stalls run now reaches it. No input of the
+cluster can, because the merge takes every slice's beats within a few
+hundred core cycles of a boundary, whatever ``m_axis_tready`` does, and
+windows are 4,096 cycles or longer. The cluster configuration excludes it
+with that reason, which leaves out 1 of its 611 points.
+
+At the cluster, the runs also missed a replacement in the candidate table,
+a victim from the last eight entries, a saturated row bucket, the lock
+timeout, a request held after ``reg_ack`` and byte addresses inside
+registers. The full table window of the modes run reaches the first three,
+and the resets, parity and modes runs the others.
