@@ -122,4 +122,4 @@ reason = "the core reset request is released on clk_reg first and enters the cor
 [[coverage.exclude]]
 module = "hhd_recovery"
 text = ["end else if (frozen_ready) begin"]
-reason = "a slice meets a new frozen copy during its walk only when its rep_ready is held into the next window's end; the merge takes every slice's beats within a few hundred core cycles whatever the report port does, and windows are 4,096 cycles or more"
+reason = "a slice meets a new frozen copy during its walk only when its rep_ready is held past the end of the next window, and the merge takes every slice's beats within a few hundred core cycles, whatever the report port does, while windows are 4,096 cycles or more"
