@@ -1675,8 +1675,9 @@ module hhd_cluster_tb;
     // candidate at its 35th flip (49.06). Stream 0 fills slice 0's table with
     // 32 such keys, entries 0 to 23 growing to 37 flips so that the victims are
     // in the last eight. Four rivals then reach 35 flips (lost, not above the
-    // victim) and 36 (replacing it), each spaced. Stream 1 puts 14 full bitmaps on one bucket of row 0 of slice 1,
-    // which saturates it (14 times 301.81).
+    // victim) and 36 (replacing it), each spaced. Stream 1 puts 14 full
+    // bitmaps on one bucket of row 0 of slice 1, which saturates it (14 times
+    // 301.81).
     logic [31:0] rival_key [4];
 
     task automatic table_scripts();
