@@ -333,6 +333,18 @@ module hhd_cluster_tb;
       mismatch("reg_ack high while rst_reg_n is asserted");
   end
 
+  // reg_ack comes from a flop of the register domain, which runs on clk_scan
+  // in scan mode, so it may move only at a rising edge of that clock
+  realtime register_rise_time = -1;
+
+  always @(posedge register_clock)
+    register_rise_time = $realtime;
+
+  always @(reg_ack)
+    if (periods_known && rst_reg_n && $realtime != register_rise_time)
+      mismatch($sformatf("reg_ack moved to %b away from a rising edge of %s", reg_ack,
+                         test_mode ? "clk_scan" : "clk_reg"));
+
   // ---------------------------------------------------------------------------
   // Descriptor streams
 
@@ -1182,6 +1194,18 @@ module hhd_cluster_tb;
       check_register(REG_CFG_WINDOW, WINDOW_MINIMUM, "CFG_WINDOW written below the minimum");
     endtask
 
+    // Read every slice counter before the first window after a core reset ends
+    task automatic check_stats_cleared(string where);
+      note($sformatf("slice counters %s", where));
+      pause_parser_clock();
+      check_register(REG_WINDOW_NUMBER, 0, $sformatf("WINDOW_NUMBER %s", where));
+      for (int i = 0; i < SLICES; i++)
+        for (int s = 0; s < 8; s++)
+          check_register(slice_stat_address(i, s), 0,
+                         $sformatf("SLICE_STAT[%0d][%0d] %s", i, s, where));
+      check_register(REG_WINDOW_NUMBER, 0, $sformatf("WINDOW_NUMBER after the counters %s", where));
+    endtask
+
     task automatic check_reset_values(bit dividers = 1);
       check_register(REG_ID, ID_VALUE, "ID");
       if (dividers) begin
@@ -1728,6 +1752,7 @@ module hhd_cluster_tb;
       // Bypass: the core runs on clk_ref without the PLL
       change_mode(1, 0);
       start_core(0);
+      check_stats_cleared("after the reset into bypass");
       read_register(REG_STATUS, data);
       if (data[STATUS_LOCK] !== 1'b0)
         mismatch($sformatf("PLL lock set while the PLL is held in reset, STATUS 0x%08h", data));
