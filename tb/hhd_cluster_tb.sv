@@ -11,6 +11,12 @@ module hhd_cluster_tb;
   localparam int ERROR_LIMIT = 20;
   localparam realtime CORE_PERIOD = 1.0 / 1.488;
 
+  // Dividers for the resets run. The two top bits of DIV_NUM and DIV_DEN are
+  // set, and losing any of them changes the core period by about 3% or more.
+  localparam logic [31:0] TEST_DIV_INT = 32'd8;
+  localparam logic [31:0] TEST_DIV_NUM = 32'h0000_C000;
+  localparam logic [31:0] TEST_DIV_DEN = 32'h0000_FFFF;
+
   // Clock periods in ns, from plusargs
   realtime parser_period = 0.714;
   realtime ref_period = 6.4;
@@ -1233,16 +1239,16 @@ module hhd_cluster_tb;
       note("PLL dividers");
       write_register(REG_PLL_CONTROL, 0);
       write_register(REG_PLL_CONTROL, 1);
-      write_register(REG_PLL_DIV_INT, 8);
+      write_register(REG_PLL_DIV_INT, TEST_DIV_INT);
       check_register(REG_PLL_DIV_INT, RESET_DIV_INT,
                      "PLL_DIV_INT written less than 8 cycles into the PLL reset");
       repeat (10) @(negedge register_clock);
-      write_register(REG_PLL_DIV_INT, 8);
-      write_register(REG_PLL_DIV_NUM, 0);
-      write_register(REG_PLL_DIV_DEN, 500);
-      check_register(REG_PLL_DIV_INT, 8, "PLL_DIV_INT");
-      check_register(REG_PLL_DIV_NUM, 0, "PLL_DIV_NUM");
-      check_register(REG_PLL_DIV_DEN, 500, "PLL_DIV_DEN");
+      write_register(REG_PLL_DIV_INT, TEST_DIV_INT);
+      write_register(REG_PLL_DIV_NUM, TEST_DIV_NUM);
+      write_register(REG_PLL_DIV_DEN, TEST_DIV_DEN);
+      check_register(REG_PLL_DIV_INT, TEST_DIV_INT, "PLL_DIV_INT");
+      check_register(REG_PLL_DIV_NUM, TEST_DIV_NUM, "PLL_DIV_NUM");
+      check_register(REG_PLL_DIV_DEN, TEST_DIV_DEN, "PLL_DIV_DEN");
     endtask
 
     // Without a reference clock the PLL cannot lock. Lock timeout rises 4,096
@@ -1376,12 +1382,12 @@ module hhd_cluster_tb;
       check_dividers();
       check_lock_timeout();
       start_core();
-      check_core_period(ref_period / 8);
+      check_core_period(ref_period / (TEST_DIV_INT + real'(TEST_DIV_NUM) / real'(TEST_DIV_DEN)));
       check_register(REG_STATUS, 32'h3, "STATUS");
       check_register(REG_WINDOW_NUMBER, 0, "WINDOW_NUMBER");
       check_register(slice_stat_address(0, STAT_PAIRS), 0, "SLICE_STAT[0][0]");
 
-      // Keep the streams slower than the 1.25 GHz core
+      // Keep the streams slower than the 1.37 GHz core
       set_traffic(700, 550, 12, 60, 300, 10);
       traffic(1);
       register_reset_mid_traffic();
