@@ -233,9 +233,27 @@ signoff-early-cluster: $(CLUSTER_DIR)/3_place.odb abstract-slice
 	signoff run -j $(THREADS) signoff/hhd_cluster.toml --early $(CLUSTER_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_cluster.early
 
 # Routed layout gate: negative slack or router violations fail unless listed
-.PHONY: check-routed-slice check-routed-case
+.PHONY: check-routed-slice check-routed-cluster check-routed-cluster-case check-routed-case
 check-routed-slice: $(SLICE_DIR)/5_route.odb
 	python3 scripts/check_routed.py --level $(SLICE) --reports $(SLICE_DIR)/reports
+
+# The top also takes the floorplan check on its routed wires, for the PLL
+# corridor and the VDDA net
+check-routed-cluster: $(CLUSTER_DIR)/5_route.odb
+	python3 scripts/check_routed.py --level $(CLUSTER) --reports $(CLUSTER_DIR)/reports
+	python3 scripts/check_floorplan_top.py --def $(CLUSTER_DIR)/5_route.def \
+	  --setup $(CLUSTER_FLOW)/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS)
+
+# The routed check must fail when a wire of another net crosses the PLL
+# halo. The first patch of a signal wire is moved over the PLL.
+check-routed-cluster-case: $(CLUSTER_DIR)/5_route.odb
+	@mkdir -p $(CLUSTER_DIR)/case
+	awk '!moved && /\+ ROUTED M[2-7] \( [0-9]+ [0-9]+ \) RECT/ { \
+	  sub(/RECT \(.*\)/, "RECT ( " 30000 - $$5 " " 30000 - $$6 " " 30100 - $$5 " " 30100 - $$6 " )"); moved = 1 } { print }' \
+	  $(CLUSTER_DIR)/5_route.def > $(CLUSTER_DIR)/case/halo_wire.def
+	python3 scripts/check_floorplan_top.py --def $(CLUSTER_DIR)/case/halo_wire.def \
+	  --setup $(CLUSTER_FLOW)/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS); \
+	  test $$? -eq 1 && echo "check-routed-cluster-case: failed as it must"
 
 check-routed-case:
 	python3 scripts/check_routed.py --level $(SLICE) --reports tests/cases/check_routed_bad; \

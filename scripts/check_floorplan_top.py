@@ -42,6 +42,14 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def clip(rect, window):
+    return (max(rect[0], window[0]), max(rect[1], window[1]), min(rect[2], window[2]), min(rect[3], window[3]))
+
+
+def contains(outer, rect):
+    return outer[0] <= rect[0] and rect[2] <= outer[2] and outer[1] <= rect[1] and rect[3] <= outer[3]
+
+
 def subtract(rects, cut):
     left = []
     for r in rects:
@@ -94,6 +102,7 @@ def read_lefs(paths, dbu):
             if not size:
                 raise CheckError(f"{path}: macro {name} has no SIZE")
             block = re.search(r"CLASS\s+BLOCK", body) is not None
+            spacer = re.search(r"CLASS\s+CORE\s+SPACER", body) is not None
             pins = {}
             directions = {}
             for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", body, re.S | re.M):
@@ -104,7 +113,7 @@ def read_lefs(paths, dbu):
                          for r in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
                 pins[pin.group(1)] = (use.group(1) if use else "SIGNAL", rects)
             masters[name] = {"width": round(float(size.group(1)) * dbu), "height": round(float(size.group(2)) * dbu),
-                             "block": block, "pins": pins, "directions": directions}
+                             "block": block, "spacer": spacer, "pins": pins, "directions": directions}
     return masters
 
 
@@ -165,6 +174,12 @@ def parse_nets(body, special):
             points = []
             index = 1
             while index < len(tokens):
+                if tokens[index] == "RECT" and points:
+                    dx0, dy0, dx1, dy1 = (int(value) for value in tokens[index + 2:index + 6])
+                    x, y = points[-1]
+                    net["segments"].append((layer, (x + dx0, y + dy0, x + dx1, y + dy1)))
+                    index += 7
+                    continue
                 if tokens[index] == "(":
                     x, y = tokens[index + 1], tokens[index + 2]
                     last = points[-1] if points else (0, 0)
@@ -389,7 +404,7 @@ def main():
     pll_master = masters["hhd_pll"]
     px, py, porient = comps[pll]["place"]
     signal_pins = [transform(rect, porient, pll_master["width"], pll_master["height"], px, py)
-                   for use, rects in pll_master["pins"].values() if use == "SIGNAL" for rect in rects]
+                   for use, rects in pll_master["pins"].values() if use in ("SIGNAL", "CLOCK") for rect in rects]
     pins_east = all(pin[2] == pll_box[2] for pin in signal_pins)
     result("PLL pins east", pins_east and bool(signal_pins), f"{len(signal_pins)} signal pins, all on the east edge: {pins_east}")
     pin_low = min(pin[1] for pin in signal_pins)
@@ -412,7 +427,12 @@ def main():
     for name, net in list(design["nets"].items()) + list(design["special"].items()):
         for layer, box in net["segments"]:
             if layer in LOW_LAYERS and overlap(box, halo_box):
-                in_corridor = any(rect[0] <= box[0] and box[2] <= rect[2] and rect[1] <= box[1] and box[3] <= rect[3] for rect in corridors[layer])
+                # A routed wire keeps to the corridor inside the halo, and to a
+                # signal pin over the PLL itself
+                box = clip(box, halo_box)
+                on_pin = not overlap(box, pll_box) or any(contains(pin, clip(box, pll_box)) for pin in signal_pins)
+                in_corridor = on_pin and all(any(contains(rect, part) for rect in corridors[layer])
+                                             for part in subtract([box], pll_box))
                 if not (in_corridor and name in pll_nets):
                     strays.append(f"{name} on {layer}")
     result("PLL halo wires", not strays, f"{len(strays)} wires below M8 in the halo outside the corridor or not of the PLL {strays[:3]}")
@@ -462,7 +482,7 @@ def main():
             raise CheckError(f"no LEF for {comp['master']} of {name}")
         if master["block"]:
             macro_area += master["width"] * master["height"]
-        else:
+        elif not master["spacer"]:
             cell_area += master["width"] * master["height"]
     row_area = sum(area(row) for row in design["rows"])
     core = (min([r[0] for r in design["rows"]] + [box_of(n)[0] for n in slices]), min([r[1] for r in design["rows"]] + [pll_box[1] - halo]),

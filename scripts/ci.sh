@@ -58,7 +58,7 @@ step slice-floorplan-case make check-floorplan-case
 step_after slice-layout slice-early make signoff-early-slice
 step_after slice-layout slice-equivalence make eqcheck-slice
 
-# Cluster layout
+# Cluster layout, through detailed routing and GDS
 step cluster-layout make place-cluster
 step_after cluster-layout cluster-floorplan-check make check-floorplan-cluster
 step cluster-floorplan-case make check-floorplan-cluster-case
@@ -66,6 +66,9 @@ step_after cluster-layout cluster-early make signoff-early-cluster
 step_after cluster-layout cluster-clock make clock-cluster
 step_after cluster-clock cluster-clock-check make check-clock
 step_after cluster-clock cluster-clock-case make check-clock-case
+step_after cluster-layout cluster-gds make gds-cluster
+step_after cluster-gds cluster-routed-check make check-routed-cluster
+step_after cluster-gds cluster-routed-case make check-routed-cluster-case
 step_after cluster-layout cluster-equivalence make eqcheck-cluster
 
 # Scan shift through every chain

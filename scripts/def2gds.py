@@ -12,6 +12,7 @@ design = os.environ["DESIGN"]
 allow_empty = re.compile(os.environ.get("GDS_ALLOW_EMPTY", "^$"))
 lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
 cell_gds = os.environ["CELL_GDS"].split()
+block_gds = os.environ.get("BLOCK_GDS", "").split()
 
 # Take the layer map from the kit's technology, with the LEF paths made
 # absolute, since the technology names them relative to the DEF's folder
@@ -36,8 +37,44 @@ for cell in layout.each_cell():
 for path in cell_gds:
     print(f"gds: merging {path}", flush=True)
     layout.read(path)
+lef_cells = {cell.name for cell in layout.each_cell() if not cell.name.startswith("VIA")}
 
-# Keep only the cells under the slice
+# Fill each hardened block from its own GDS. Cells that the top also draws
+# from LEF are instantiated from the top's copy. The block's vias and other
+# cells of its own are copied with the block's name as a prefix, because
+# the top's DEF can use the same names for other shapes.
+for path in block_gds:
+    print(f"gds: merging block {path}", flush=True)
+    block = db.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    target = layout.cell(block_top.name)
+    if target is None:
+        sys.exit(f"gds: no cell {block_top.name} of {path} in {def_file}")
+    if abs(block.dbu - layout.dbu) > 1e-12:
+        sys.exit(f"gds: {path} has a database unit of {block.dbu} um, the top {layout.dbu} um")
+    cell_map = {}
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index():
+            continue
+        if cell.name in lef_cells:
+            cell_map[cell.cell_index()] = layout.cell(cell.name).cell_index()
+        else:
+            copy = layout.create_cell(f"{block_top.name}_{cell.name}")
+            copy.copy_tree(cell)
+            cell_map[cell.cell_index()] = copy.cell_index()
+    for index in block.layer_indexes():
+        target.shapes(layout.layer(block.get_info(index))).insert(block_top.shapes(index))
+    instances = 0
+    for inst in block_top.each_inst():
+        array = inst.cell_inst.dup()
+        array.cell_index = cell_map[inst.cell_index]
+        target.insert(array)
+        instances += 1
+    print(f"gds: {block_top.name} from {path}, {instances} instances, "
+          f"{sum(1 for name in cell_map.values() if layout.cell(name).name.startswith(block_top.name + '_'))} cells of its own")
+
+# Keep only the cells under the top
 merged = db.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(design)

@@ -2,7 +2,7 @@ include = "signoff/hhd_cluster.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/hhd_cluster/synth.v"
+synth = "build/hhd_cluster/1_synth.v"
 def = "build/hhd_cluster/final.def"
 gds = "build/hhd_cluster/final.gds"
 

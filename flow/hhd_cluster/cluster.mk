@@ -101,18 +101,18 @@ $(CLUSTER_DIR)/4_clock.odb: $(CLUSTER_DIR)/4_clock.stamp
 
 # One corner of the top alone, as sign-off times it
 define cluster_corner
-	/usr/bin/time -f '4_clock_$(1): %e s, %M kB' -o $(CLUSTER_DIR)/logs/4_clock_$(1).time \
+	/usr/bin/time -f '$(4)_$(1): %e s, %M kB' -o $(CLUSTER_DIR)/logs/$(4)_$(1).time \
 	  env $(cluster_env) MACRO_LIBS="$(MACRO_LIBS) $(abspath $(3))" \
-	  REPORT_CORNER=$(2) REPORT_STAGE=4_clock $(LAYOUT_CMD) $(LAYOUT_LOG) $(CLUSTER_DIR)/logs/4_clock_$(1).log \
-	  $(CLUSTER_FLOW)/corner.tcl > /dev/null 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/4_clock_$(1).log; exit 1; }
-	@cat $(CLUSTER_DIR)/logs/4_clock_$(1).time $@
+	  REPORT_CORNER=$(2) REPORT_STAGE=$(4) $(LAYOUT_CMD) $(LAYOUT_LOG) $(CLUSTER_DIR)/logs/$(4)_$(1).log \
+	  $(CLUSTER_FLOW)/corner.tcl > /dev/null 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/$(4)_$(1).log; exit 1; }
+	@cat $(CLUSTER_DIR)/logs/$(4)_$(1).time $@
 endef
 
 $(CLUSTER_DIR)/reports/4_clock_ss.rpt: $(CLUSTER_DIR)/4_clock.odb $(CLUSTER_FLOW)/corner.tcl
-	$(call cluster_corner,ss,SLOW,$(PLL_LIB) $(SLICE_LIB))
+	$(call cluster_corner,ss,SLOW,$(PLL_LIB) $(SLICE_LIB),4_clock)
 
 $(CLUSTER_DIR)/reports/4_clock_ff.rpt: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FAST) $(CLUSTER_FLOW)/corner.tcl
-	$(call cluster_corner,ff,FAST,$(PLL_LIB_FAST) $(SLICE_LIB_FAST))
+	$(call cluster_corner,ff,FAST,$(PLL_LIB_FAST) $(SLICE_LIB_FAST),4_clock)
 
 clock-cluster: $(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/reports/4_clock_ss.rpt $(CLUSTER_DIR)/reports/4_clock_ff.rpt
 
@@ -158,3 +158,46 @@ picture-cluster: $(CLUSTER_DIR)/3_place.odb
 	  $(PICTURE_CMD) $(PICTURE_LOG) $(CLUSTER_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(CLUSTER_DIR)/logs/picture.log; exit 1; }
 	@echo "picture: doc/images/$(CLUSTER)_place.png"
+
+# Routing, at the routing thread count, with SS and FF loaded
+.PHONY: route-cluster gds-cluster check-routed-cluster
+
+$(CLUSTER_DIR)/5_route.stamp: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FAST) FORCE
+	$(call stamp,$(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SDC_PARTS) $(CLUSTER_SCRIPTS) \
+	  $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_FLOW)/route.tcl,$(LAYOUT_EFFORT))
+
+$(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/5_route.def &: private THREADS = $(ROUTE_THREADS)
+$(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/5_route.def &: $(CLUSTER_DIR)/5_route.stamp
+	$(call cluster_stage,5_route,route,MACRO_LIBS_FAST="$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))")
+
+# Each corner alone on the extracted wires, as sign-off times it
+$(CLUSTER_DIR)/reports/5_route_ss.rpt: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_FLOW)/corner.tcl
+	$(call cluster_corner,ss,SLOW,$(PLL_LIB) $(SLICE_LIB),5_route)
+
+$(CLUSTER_DIR)/reports/5_route_ff.rpt: $(CLUSTER_DIR)/5_route.odb $(SLICE_LIB_FAST) $(CLUSTER_FLOW)/corner.tcl
+	$(call cluster_corner,ff,FAST,$(PLL_LIB_FAST) $(SLICE_LIB_FAST),5_route)
+
+route-cluster: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/reports/5_route_ss.rpt $(CLUSTER_DIR)/reports/5_route_ff.rpt
+
+# Final database, netlist and GDS with the routed slices merged in. The
+# SRAMs have no layout in the kit and the PLL none in the project, so both
+# cells stay empty.
+SLICE_GDS ?= build/hhd_slice/final.gds
+CLUSTER_GDS_ALLOW_EMPTY = ^(fakeregfile_.*|hhd_pll)$$
+
+$(CLUSTER_DIR)/6_final.stamp: $(CLUSTER_DIR)/5_route.odb FORCE
+	$(call stamp,$(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/5_route.sdc $(CLUSTER_SCRIPTS) \
+	  $(CLUSTER_FLOW)/finish.tcl scripts/def2gds.py,$(CELL_GDS))
+
+$(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v &: $(CLUSTER_DIR)/6_final.stamp
+	$(call cluster_stage,6_final,finish)
+
+$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def $(SLICE_GDS)
+	/usr/bin/time -f 'gds: %e s, %M kB' -o $(CLUSTER_DIR)/logs/6_gds.time \
+	  env DESIGN=$(CLUSTER) GDS_DEF=$(CLUSTER_DIR)/final.def GDS_OUT=$@ GDS_ALLOW_EMPTY='$(CLUSTER_GDS_ALLOW_EMPTY)' \
+	  MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" CELL_GDS="$(CELL_GDS)" BLOCK_GDS="$(SLICE_GDS)" \
+	  python3 scripts/def2gds.py > $(CLUSTER_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(CLUSTER_DIR)/logs/6_gds.log; exit 1; }
+	@cat $(CLUSTER_DIR)/logs/6_gds.log $(CLUSTER_DIR)/logs/6_gds.time
+
+gds-cluster: $(CLUSTER_DIR)/final.gds

@@ -10,7 +10,14 @@ set ::clock_tree_built 1
 read_constraints $::env(RESULTS_DIR)/1_synth.sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
-estimate_parasitics -placement
+
+# Take the extracted parasitics once the stage is routed
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write slack, design rules and the worst paths of this corner
 set name [string map {SLOW ss FAST ff TYPICAL tt} $corner]

@@ -106,6 +106,40 @@ foreach inst [$block getInsts] {
 set srams [lsort $srams]
 place_macro -macro_name [lindex $srams 0] -location [list $spine_left $sram_y] -orientation MY -exact
 place_macro -macro_name [lindex $srams 1] -location [list $sram_east_x $sram_y] -orientation R0 -exact
+# Lower each macro onto the M4 tracks. Rows are 0.27 um apart and the
+# tracks 0.048 um, so a macro placed on the rows has its M4 pins between
+# tracks, where the router finds no access point.
+set m4 [$tech findLayer M4]
+set pitch [dbu $m4_pitch]
+set offset [dbu $m4_offset]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set shift -1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach geometry [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] {
+      if {[$geometry getTechLayer] eq $m4} {
+        set box [$iterm getBBox]
+        set shift [expr {(([$box yMin] + [$box yMax]) / 2 - $offset) % $pitch}]
+        break
+      }
+    }
+    if {$shift >= 0} {
+      break
+    }
+  }
+  if {$shift < 0} {
+    error "macro [$inst getName] has no signal pin on M4"
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y - $shift}]
+  flow_log [format "%s lowered by %d nm onto the M4 tracks" [$inst getName] $shift]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

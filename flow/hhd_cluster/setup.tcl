@@ -20,6 +20,10 @@ set corridor_margin 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Macro pins stand on the M4 tracks
+set m4_pitch 0.048
+set m4_offset 0.012
+
 # Pins
 set pin_hor_layer M4
 set pin_ver_layer M5
@@ -66,3 +70,12 @@ set hold_margin 5.0
 # The two-corner repair mixes both corners into the latency of clk_core_out.
 # It read SS setup 5 ps better than SS alone, so it keeps this much.
 set clock_setup_margin 10
+
+# Routing
+set sram_master fakeregfile_128x64
+set sram_pin_keepout 0.024
+set route_adjustment 0.25
+set route_iterations 64
+set route_setup_gate 10.0
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
