@@ -1397,6 +1397,7 @@ module hhd_cluster_tb;
       settle_streams();
       check_counters_idle("after rst_parser_n");
       close_quiet_window();
+      boundary_on_row();
 
       // Hold the next, empty, packet at the port so rst_n meets a valid beat
       sink_mode = 2;
@@ -1743,6 +1744,148 @@ module hhd_cluster_tb;
       end
       note($sformatf("slice 0 gets 32 keys and 4 rivals, slice 1 14 full bitmaps on bucket %0d of row 0",
                      row_index(0, source)));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Window boundary on one row
+
+    function automatic bit bitmap_free(int stream, logic [31:0] key, logic [31:0] keys [$]);
+      if (bitmap_of(key) == bitmap_of(filler_key(stream)))
+        return 0;
+      foreach (keys[k])
+        if (bitmap_of(key) == bitmap_of(keys[k]))
+          return 0;
+      return 1;
+    endfunction
+
+    // Key on another bucket of the same SRAM word of row 3
+    function automatic logic [31:0] key_beside(int stream, logic [31:0] source,
+                                               logic [31:0] keys [$]);
+      logic [31:0] key;
+      logic [8:0] index;
+      logic [8:0] source_index;
+      bit found;
+      source_index = row_index(3, source);
+      found = 0;
+      while (!found) begin
+        key = random32();
+        index = row_index(3, key);
+        found = index != source_index && index[8:2] == source_index[8:2];
+        if (found)
+          found = bitmap_free(stream, key, keys);
+      end
+      return key;
+    endfunction
+
+    // Key on the bucket of another in one row, and off its bucket in row 3
+    function automatic logic [31:0] key_on_row(int stream, int row, logic [31:0] source,
+                                               logic [31:0] keys [$]);
+      logic [31:0] key;
+      logic [8:0] index;
+      logic [8:0] source_index;
+      bit found;
+      source_index = row_index(row, source);
+      found = 0;
+      while (!found) begin
+        key = random32();
+        index = row_index(row, key);
+        found = index == source_index && row_index(3, key) != row_index(3, source);
+        if (found)
+          found = bitmap_free(stream, key, keys);
+      end
+      return key;
+    endfunction
+
+    // Stream 3 sends flips of three keys on one SRAM word of row 3 across a
+    // boundary with no gap, so the first pair of the new window meets an old
+    // write of that word three cycles ahead, wherever the boundary falls. The
+    // core runs slower than clk_parser here, which keeps the FIFO from running
+    // dry. A fourth key on that word flips before the run and again in the new
+    // window, and keys on its buckets in the other rows make its row 3 bucket
+    // its minimum, so its estimate shows any old weight carried into the word.
+    localparam int RUN_KEYS = 3;
+    localparam int RUN_LEAD = 162;
+
+    task automatic boundary_on_row();
+      logic [31:0] keys [$];
+      logic [31:0] reporter;
+      logic [31:0] run_key [RUN_KEYS];
+      logic [63:0] run_bits [RUN_KEYS];
+      logic [63:0] bits;
+      int run_length;
+      int run_before;
+      int unsigned pairs;
+      logic [15:0] own;
+      logic [15:0] estimate;
+
+      note("boundary in a run of flips on one SRAM word of slice 3, row 3");
+      write_register(REG_CFG_CAPTURE, 32'h0040);
+      write_register(REG_CFG_REPORT, 32'h0100);
+      reporter = key_apart(3, keys);
+      keys.push_back(reporter);
+      for (int n = 0; n < RUN_KEYS; n++) begin
+        run_key[n] = key_beside(3, reporter, keys);
+        keys.push_back(run_key[n]);
+        run_bits[n] = '0;
+      end
+      @(posedge parser_clock);
+      bits = '0;
+      push_flips(3, reporter, 24, bits);
+
+      // Start the run so that the boundary falls near its middle
+      run_length = 64 * RUN_KEYS;
+      wait_scripts_done();
+      pause_parser_clock();
+      reg_clock_on = 0;
+      core_cycles(int'(longint'(model.window_length) - (core_cycle - boundary_cycle)) - RUN_LEAD);
+      reg_clock_on = 1;
+      parser_clock_on = 1;
+      @(posedge parser_clock);
+
+      // Pass each key's bits through a plain variable. Verilator was seen to
+      // write an array element given as an inout argument back to another element.
+      for (int n = 0; n < 64; n++)
+        for (int k = 0; k < RUN_KEYS; k++) begin
+          bits = run_bits[k];
+          push_flips(3, run_key[k], 1, bits);
+          run_bits[k] = bits;
+        end
+      repeat (2) @(negedge clk_reg);
+      close_window();
+      pairs = model.expected_stat[3][STAT_PAIRS];
+      run_before = int'(pairs) - 24;
+      note($sformatf("%0d of the %0d pairs of the run fell in the old window", run_before,
+                     run_length));
+      if (run_before < 8 || run_before > run_length - 8)
+        mismatch($sformatf("test setup: the boundary fell %0d pairs into a run of %0d",
+                           run_before, run_length));
+
+      // Raise the reporter's other rows above its row 3 bucket in the new window
+      wait_scripts_done();
+      for (int row = 0; row < ROWS; row++)
+        if (row != 3) begin
+          logic [31:0] helper;
+          helper = key_on_row(3, row, reporter, keys);
+          keys.push_back(helper);
+          bits = '0;
+          push_flips(3, helper, 24, bits);
+        end
+      bits = '0;
+      push_flips(3, reporter, 24, bits);
+      close_quiet_window();
+      drain_packets();
+
+      // Check that the model reported the reporter at its own weight
+      own = 0;
+      for (int zeros = 64; zeros > 40; zeros--)
+        own += weight(zeros);
+      estimate = 0;
+      foreach (model.slice[3].history[n])
+        if (!model.slice[3].history[n].last && model.slice[3].history[n].key == reporter)
+          estimate = model.slice[3].history[n].estimate;
+      if (estimate != own)
+        mismatch($sformatf("test setup: key 0x%08h reported at 0x%04h, not at its own weight 0x%04h",
+                           reporter, estimate, own));
     endtask
 
     // ---------------------------------------------------------------------------
