@@ -27,3 +27,6 @@ slice-r2,2026-12-25,4bac7d2,hhd_slice,route,0.0119,0.0000,0.0077,0,0,13977,66873
 cluster-c1,2026-12-25,a7deeea,hhd_cluster,clock,0.0092,0.0000,0.0000,,,,36698,variant with clk_core_out fed from the spine root by one unbuffered wire and a hold margin of 0; insertion 496.6/329.8 ps and skew 50.4/31.5 ps at SS/FF; 170.2 ps slew at clk_core_out; dropped
 cluster-c2,2026-12-25,c09fe44,hhd_cluster,clock,0.0353,0.0000,0.0061,,,96537,37473,hand-built trunk and branches with slice-c6 views; merge gate raised and spine delayed to the slices; clk_core_out by a repeated spur; SS and FF repaired; insertion 472.8/329.0 ps and skew 25.3/30.0 ps at SS/FF (check-clock); 3425 hold buffers; 14.2% SLVT
 cluster-c3,2026-12-25,9c92790,hhd_cluster,clock,0.0110,0.0000,0.0057,,,96555,37247,as cluster-c2 with clk_scan repeated by LVT and SLVT buffers to the far selects; insertion 472.8/329.0 ps and skew 25.3/29.9 ps at SS/FF (check-clock); largest clock slew 72.6 ps in every mode; 3206 hold buffers; 5.3% SLVT
+cluster-r1,2026-12-25,5535976,hhd_cluster,route,0.0228,0.0000,0.0077,0,,,,variant of 5535976 with the macros on the rows as in cluster-c3; figures on global routes after repair; detailed route stopped with no access point on 1268 macro pins
+cluster-c4,2026-12-25,5535976,hhd_cluster,clock,0.0343,0.0000,0.0051,,,96519,37131,as cluster-c3 with every macro lowered 12 to 36 nm onto the M4 tracks; placed WNS +35.6 ps; SS alone +34.3/+22.0 ps and FF alone +197.8/+5.1 ps; insertion 472.1/327.9 ps and skew 24.3/19.9 ps at SS/FF (check-clock); 15.1% SLVT in the spine
+cluster-r2,2026-12-25,5535976,hhd_cluster,route,0.0131,0.0000,0.0059,0,0,96874,42217,routed on M2 to M7 from cluster-c4; extracted; hold SS +16.5 ps and FF +5.9 ps; no overflow; PLL corridor and VDDA checks pass; GDS with the four slice GDS merged and empty SRAM and PLL cells; sign-off routing placement macros grid pass
