@@ -241,3 +241,29 @@ not meet and passes only when the check ends with 1.
 Parasitics come from placement estimates. Once both levels have extracted
 parasitics, the slice arrivals should come from a flat read of the slice
 netlists with one ``read_spef -path`` for each instance.
+
+Routing the top
+---------------
+
+The macros' signal pins lie on M4, and the router reaches a pin only when
+it stands on an M4 track (0.048 um pitch, 0.012 um offset). The rows are
+0.27 um apart, so the floorplan lowers each slice, SRAM and the PLL by the
+distance of its first M4 pin from the nearest track below, 12 to 36 nm.
+The slices of a column then stand 2.14 um apart instead of 2.16 um.
+
+``make route-cluster`` routes the top on M2 to M7 with SS and FF loaded,
+in the same steps as the slice, and times each corner alone on the
+extracted wires in ``reports/5_route_ss.rpt`` and ``reports/5_route_ff.rpt``.
+``make gds-cluster`` writes ``final.gds`` with each slice instance filled
+from ``build/hhd_slice/final.gds``. The SRAM and PLL cells stay empty.
+
+``make check-routed-cluster`` fails on negative slack at either corner or
+on a router violation, unless ``signoff/pending`` lists it, and then runs
+the floorplan check on the routed DEF. There it also judges the routed
+wires:
+
+- inside the PLL halo, every wire below M8 belongs to a net of a PLL pin
+  and lies in the corridor or on that pin
+- ``VDDA`` connects only the PLL pin and its port, and none of its wires
+  overlaps ``VDD`` or ``VSS``
+- no signal wire runs above M7
