@@ -264,6 +264,6 @@ wires:
 
 - inside the PLL halo, every wire below M8 belongs to a net of a PLL pin
   and lies in the corridor or on that pin
-- ``VDDA`` connects only the PLL pin and its port, and none of its wires
-  overlaps ``VDD`` or ``VSS``
+- ``VDDA`` holds the PLL pin and its port and no ``VDD`` or ``VSS`` pin,
+  and none of its wires overlaps ``VDD`` or ``VSS``
 - no signal wire runs above M7
