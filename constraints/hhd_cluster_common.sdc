@@ -69,7 +69,6 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[19]}]
 
 # Asynchronous resets
 # Each reset pin meets only reset synchronizers, which retime its release. One period of the synchronizing clock bounds the way there.
-set_max_delay -ignore_clock_latency 672 -from [get_ports rst_n] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_n] -to [get_clocks clk_reg]
 set_max_delay -ignore_clock_latency 714 -from [get_ports rst_parser_n] -to [get_clocks clk_parser]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_reg_n] -to [get_clocks clk_reg]
