@@ -30,4 +30,4 @@ cluster-c3,2026-12-25,9c92790,hhd_cluster,clock,0.0110,0.0000,0.0057,,,96555,372
 cluster-r1,2026-12-25,5535976,hhd_cluster,route,0.0228,0.0000,0.0077,0,,,,variant of 5535976 with the macros on the rows as in cluster-c3; figures on global routes after repair; detailed route stopped with no access point on 1268 macro pins
 cluster-c4,2026-12-25,5535976,hhd_cluster,clock,0.0343,0.0000,0.0051,,,96519,37131,as cluster-c3 with every macro lowered 12 to 36 nm onto the M4 tracks; placed WNS +35.6 ps; SS alone +34.3/+22.0 ps and FF alone +197.8/+5.1 ps; insertion 472.1/327.9 ps and skew 24.3/19.9 ps at SS/FF (check-clock); 15.1% SLVT in the spine
 cluster-r2,2026-12-25,5535976,hhd_cluster,route,0.0131,0.0000,0.0059,0,0,96874,42217,routed on M2 to M7 from cluster-c4; extracted; hold SS +16.5 ps and FF +5.9 ps; no overflow; PLL corridor and VDDA checks pass; GDS with the four slice GDS merged and empty SRAM and PLL cells; sign-off routing placement macros grid pass
-slice-s1,2026-12-25,7a3d383,hhd_slice,signoff,0.0151,0.0000,0.0075,0,0,10762,,first whole sign-off run of slice-r2: 26 checks pass; electrical (17 SE pins at 0.337 ns against 0.32 and 66 ports without buffers) and ir (1.28% of VDD against 1%) fail; record not yet written
+slice-s1,2026-12-25,4bac7d2,hhd_slice,signoff,0.0151,0.0000,0.0075,0,0,10762,,first whole sign-off run of slice-r2: 26 checks pass; electrical (17 SE pins at 0.337 ns against 0.32 and 66 ports without buffers) and ir (1.28% of VDD against 1%) fail; record not yet written

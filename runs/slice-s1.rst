@@ -1,8 +1,8 @@
 slice-s1: first whole sign-off run of the routed slice
 =====================================================
 
-The routed slice of run slice-r2 (commit 7a3d383 for the flow, the same
-netlist as slice-c4) went through a whole sign-off run with
+The routed slice of run slice-r2 (commit 4bac7d2, the same netlist as
+slice-c4) went through a whole sign-off run with
 ``signoff run -j 4 signoff/hhd_slice.toml``, in 25 minutes. 26 checks passed,
 among them slack in both modes at every corner (setup +15.1 ps, hold
 +7.5 ps), DRC, LVS, equivalence with the synthesized netlist and with the
