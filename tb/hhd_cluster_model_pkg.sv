@@ -72,12 +72,15 @@ package hhd_cluster_model_pkg;
   // One descriptor of good parity as offered to a stream. A droppable one may
   // be lost to a reset or an overflow without breaking a rule, so the model
   // takes as many of them as the pair counter says. A spaced one reaches its
-  // slice 4 or more core cycles after the pair before it.
+  // slice 4 or more core cycles after the pair before it. A consecutive one
+  // reaches it in the cycle after the pair before it, as do the three pairs
+  // before that.
   typedef struct {
     logic [31:0] src;
     logic [31:0] dst;
     bit droppable;
     bit spaced;
+    bit consecutive;
   } offered_t;
 
   localparam int SPACED_CYCLES = 4;
@@ -168,12 +171,13 @@ package hhd_cluster_model_pkg;
 
     // Queue a descriptor of good parity
     function void offer(int stream, logic [31:0] src, logic [31:0] dst, bit droppable,
-                        bit spaced = 0);
+                        bit spaced = 0, bit consecutive = 0);
       offered_t item;
       item.src = src;
       item.dst = dst;
       item.droppable = droppable;
       item.spaced = spaced;
+      item.consecutive = consecutive;
       offered[stream].push_back(item);
     endfunction
 
@@ -242,8 +246,9 @@ package hhd_cluster_model_pkg;
     // Flips reach the candidate table at consecutive cycles here, and a spaced
     // pair after 4 idle cycles. Rule 5 is the only place where cycles matter.
     // Its outcome is fixed only when nothing reached the table in the 4 cycles
-    // before, so a window with a rule 5 decision on a pair that is not spaced
-    // is refused as timing dependent.
+    // before, or when those cycles are known, so a window with a rule 5
+    // decision on a pair that is neither spaced nor consecutive is refused as
+    // timing dependent.
     function bit end_window(int unsigned received [SLICES], longint unsigned beats_taken,
                             output string problem);
       offered_t pairs [$];
@@ -274,7 +279,7 @@ package hhd_cluster_model_pkg;
           decided = slice[i].running[STAT_REPLACEMENTS] + slice[i].running[STAT_LOST];
           slice[i].step(1'b1, pairs[n].src, pairs[n].dst, 1'b0, window_sample, window_capture,
                         window_report);
-          if (!pairs[n].spaced &&
+          if (!pairs[n].spaced && !pairs[n].consecutive &&
               slice[i].running[STAT_REPLACEMENTS] + slice[i].running[STAT_LOST] != decided)
             timed = 1;
         end
@@ -287,7 +292,7 @@ package hhd_cluster_model_pkg;
           expected_stat[i][s] = slice[i].stat(s);
         if (timed) begin
           problem = $sformatf("%sslice %0d met a full candidate table with a pair %s; ", problem,
-                              i, "that was not spaced, which makes its reports depend on cycle timing");
+                              i, "that was not spaced or consecutive, which makes its reports depend on cycle timing");
           good = 0;
         end
 

@@ -359,6 +359,7 @@ module hhd_cluster_tb;
     logic [64:0] data;
     bit droppable;
     bit spaced;
+    bit consecutive;
   } slot_t;
 
   // Generated traffic
@@ -393,6 +394,7 @@ module hhd_cluster_tb;
     slot.data = descriptor(src, dst);
     slot.droppable = droppable;
     slot.spaced = 0;
+    slot.consecutive = 0;
     return slot;
   endfunction
 
@@ -405,6 +407,7 @@ module hhd_cluster_tb;
     slot.data[position] = ~slot.data[position];
     slot.droppable = 0;
     slot.spaced = 0;
+    slot.consecutive = 0;
     return slot;
   endfunction
 
@@ -414,6 +417,7 @@ module hhd_cluster_tb;
     slot.data = '0;
     slot.droppable = 0;
     slot.spaced = 0;
+    slot.consecutive = 0;
     return slot;
   endfunction
 
@@ -461,7 +465,8 @@ module hhd_cluster_tb;
       model.parity_error(stream);
       return;
     end
-    model.offer(stream, slot.data[63:32], slot.data[31:0], slot.droppable, slot.spaced);
+    model.offer(stream, slot.data[63:32], slot.data[31:0], slot.droppable, slot.spaced,
+                slot.consecutive);
     good_sent++;
     if (first_send_time < 0)
       first_send_time = $realtime;
@@ -1660,15 +1665,15 @@ module hhd_cluster_tb;
       return key;
     endfunction
 
-    // Key on the bucket of another in row 0, with a bitmap that no key given uses
+    // Key on the bucket of another in one row, with a bitmap that no key given uses
     function automatic logic [31:0] key_on_bucket(int stream, logic [31:0] source,
-                                                  logic [31:0] keys [$]);
+                                                  logic [31:0] keys [$], input int row = 0);
       logic [31:0] key;
       bit found;
       found = 0;
       while (!found) begin
         key = random32();
-        found = row_index(0, key) == row_index(0, source) &&
+        found = row_index(row, key) == row_index(row, source) &&
                 bitmap_of(key) != bitmap_of(filler_key(stream));
         foreach (keys[k])
           found &= bitmap_of(key) != bitmap_of(keys[k]);
@@ -1680,7 +1685,8 @@ module hhd_cluster_tb;
     // clk_parser cycles, so in functional mode it reaches the slice at least
     // 7 core cycles after the pair before it.
     function automatic void push_flips(int stream, logic [31:0] key, int count,
-                                       inout logic [63:0] bits, input bit spaced = 0);
+                                       inout logic [63:0] bits, input bit spaced = 0,
+                                       input bit consecutive = 0);
       logic [31:0] dst;
       logic [5:0] j;
       bit found;
@@ -1695,6 +1701,7 @@ module hhd_cluster_tb;
         bits[j] = 1'b1;
         slot = good_slot(key, dst, 0);
         slot.spaced = spaced;
+        slot.consecutive = consecutive;
         if (spaced)
           repeat (7)
             scripted[stream].push_back(idle_slot());
@@ -1819,7 +1826,7 @@ module hhd_cluster_tb;
       logic [15:0] estimate;
 
       note("boundary in a run of flips on one SRAM word of slice 3, row 3");
-      write_register(REG_CFG_CAPTURE, 32'h0040);
+      write_register(REG_CFG_CAPTURE, 32'h0048);
       write_register(REG_CFG_REPORT, 32'h0100);
       reporter = key_apart(3, keys);
       keys.push_back(reporter);
@@ -1862,6 +1869,7 @@ module hhd_cluster_tb;
 
       // Raise the reporter's other rows above its row 3 bucket in the new window
       wait_scripts_done();
+      victim_update_scripts();
       for (int row = 0; row < ROWS; row++)
         if (row != 3) begin
           logic [31:0] helper;
@@ -1886,6 +1894,68 @@ module hhd_cluster_tb;
       if (estimate != own)
         mismatch($sformatf("test setup: key 0x%08h reported at 0x%04h, not at its own weight 0x%04h",
                            reporter, estimate, own));
+      if (model.expected_stat[0][STAT_REPLACEMENTS] != 1 || model.expected_stat[0][STAT_LOST] != 0)
+        mismatch($sformatf("test setup: slice 0 made %0d replacements and lost %0d candidates, not 1 and 0",
+                           model.expected_stat[0][STAT_REPLACEMENTS], model.expected_stat[0][STAT_LOST]));
+    endtask
+
+    // Stream 0 fills slice 0's table at a capture threshold of 4.5 (0x48).
+    // Entry 8 holds the only key whose row 3 bucket is its minimum (5.0), and
+    // every other entry reaches 6.125. A flip of the entry 8 key raises that
+    // bucket to 6.06 exactly 3 cycles before a new key's flip with a minimum of
+    // 5.06. Rule 5 takes the victim from the table before the raise, so the new
+    // key replaces entry 8. Copies of one pair that no longer flips fill the two
+    // cycles between, and the core runs slower than clk_parser, so those four
+    // pairs reach the slice in consecutive cycles.
+    task automatic victim_update_scripts();
+      logic [31:0] keys [$];
+      logic [31:0] table_key [32];
+      logic [31:0] candidate;
+      logic [31:0] quiet;
+      logic [63:0] victim_bits;
+      logic [63:0] candidate_bits;
+      logic [63:0] bits;
+
+      for (int n = 0; n < 32; n++) begin
+        table_key[n] = key_apart(0, keys);
+        keys.push_back(table_key[n]);
+      end
+      keys.push_back(key_on_bucket(0, table_key[8], keys, 3));
+      for (int row = 0; row < ROWS; row++)
+        if (row != 3)
+          keys.push_back(key_on_row(0, row, table_key[8], keys));
+      candidate = key_apart(0, keys);
+      keys.push_back(candidate);
+      quiet = key_apart(0, keys);
+
+      // Fill the table in entry order
+      for (int n = 0; n < 8; n++) begin
+        bits = '0;
+        push_flips(0, table_key[n], 6, bits);
+      end
+      bits = '0;
+      push_flips(0, keys[32], 1, bits);
+      for (int helper = 33; helper < 32 + ROWS; helper++) begin
+        bits = '0;
+        push_flips(0, keys[helper], 3, bits);
+      end
+      victim_bits = '0;
+      push_flips(0, table_key[8], 4, victim_bits);
+      for (int n = 9; n < 32; n++) begin
+        bits = '0;
+        push_flips(0, table_key[n], 6, bits);
+      end
+      candidate_bits = '0;
+      push_flips(0, candidate, 4, candidate_bits);
+
+      // Raise entry 8's row 3 bucket three cycles before the candidate
+      repeat (8)
+        scripted[0].push_back(good_slot(quiet, 32'h0D0D_0000, 0));
+      push_flips(0, table_key[8], 1, victim_bits);
+      repeat (2)
+        scripted[0].push_back(good_slot(quiet, 32'h0D0D_0000, 0));
+      push_flips(0, candidate, 1, candidate_bits, 0, 1);
+      note($sformatf("slice 0 fills its table, key 0x%08h replaces entry 8", candidate));
     endtask
 
     // ---------------------------------------------------------------------------
