@@ -1867,9 +1867,11 @@ module hhd_cluster_tb;
         mismatch($sformatf("test setup: the boundary fell %0d pairs into a run of %0d",
                            run_before, run_length));
 
-      // Raise the reporter's other rows above its row 3 bucket in the new window
+      // Fill slice 0's table in the new window
       wait_scripts_done();
       victim_update_scripts();
+
+      // Raise the reporter's other rows above its row 3 bucket
       for (int row = 0; row < ROWS; row++)
         if (row != 3) begin
           logic [31:0] helper;
@@ -1910,6 +1912,8 @@ module hhd_cluster_tb;
     task automatic victim_update_scripts();
       logic [31:0] keys [$];
       logic [31:0] table_key [32];
+      logic [31:0] row3_helper;
+      logic [31:0] row_helper [$];
       logic [31:0] candidate;
       logic [31:0] quiet;
       logic [63:0] victim_bits;
@@ -1920,10 +1924,13 @@ module hhd_cluster_tb;
         table_key[n] = key_apart(0, keys);
         keys.push_back(table_key[n]);
       end
-      keys.push_back(key_on_bucket(0, table_key[8], keys, 3));
+      row3_helper = key_on_bucket(0, table_key[8], keys, 3);
+      keys.push_back(row3_helper);
       for (int row = 0; row < ROWS; row++)
-        if (row != 3)
-          keys.push_back(key_on_row(0, row, table_key[8], keys));
+        if (row != 3) begin
+          row_helper.push_back(key_on_row(0, row, table_key[8], keys));
+          keys.push_back(row_helper[$]);
+        end
       candidate = key_apart(0, keys);
       keys.push_back(candidate);
       quiet = key_apart(0, keys);
@@ -1934,10 +1941,10 @@ module hhd_cluster_tb;
         push_flips(0, table_key[n], 6, bits);
       end
       bits = '0;
-      push_flips(0, keys[32], 1, bits);
-      for (int helper = 33; helper < 32 + ROWS; helper++) begin
+      push_flips(0, row3_helper, 1, bits);
+      foreach (row_helper[h]) begin
         bits = '0;
-        push_flips(0, keys[helper], 3, bits);
+        push_flips(0, row_helper[h], 3, bits);
       end
       victim_bits = '0;
       push_flips(0, table_key[8], 4, victim_bits);
