@@ -475,10 +475,16 @@ Runs
        15 in a row, with a random ``m_axis_tready``. A byte address inside
        each ``PARITY_ERRORS`` register must read 0.
    * - ``+test=resets +seed=3``
-     - Divider writes in and out of the 8-cycle PLL reset, and the lock
+     - Divider writes in and out of the 8-cycle PLL reset, with
+       ``PLL_DIV_INT`` 8, ``PLL_DIV_NUM`` ``0xC000`` and ``PLL_DIV_DEN``
+       ``0xFFFF``, and the core period checked within 1% of 0.7314 ns, the
+       period that the specification's formula gives. The lock
        timeout with ``clk_ref`` stopped (``STATUS`` reads 0 4,000 ``clk_reg``
        cycles after the PLL reset is cleared, 4 after 4,100, and 0 again once
-       the PLL reset is set). Then each reset alone: ``rst_reg_n`` during a
+       the PLL reset is set). After the first window, a boundary inside a
+       run of flips on one SRAM word, then a full candidate table whose
+       victim grows three cycles before a candidate (see below). Then each
+       reset alone: ``rst_reg_n`` during a
        core write with descriptors flowing,
        ``rst_parser_n`` during traffic, ``rst_n`` during traffic with a
        ``clk_reg`` read under way and a packet waiting at the report port,
@@ -497,7 +503,8 @@ Runs
    * - ``+test=reset_sweep +seed=6``
      - The same sweeps with other clock phases.
    * - ``+test=modes +seed=5``
-     - Entry into PLL bypass and traffic at 12 descriptors in any 120
+     - Entry into PLL bypass, where ``WINDOW_NUMBER`` and all 32
+       ``SLICE_STAT`` counters must read 0, and traffic at 12 descriptors in any 120
        ``clk_parser`` cycles, a burst of 40 that overflows each FIFO, the
        overflow counts cleared by ``rst_parser_n``, exit to the PLL, entry
        into scan with register accesses and a shift, exit, and a window of
@@ -514,7 +521,7 @@ How the model follows the cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cycle at which a pair reaches its slice cannot be seen at the ports, so
-the bench never predicts where a window boundary falls. After each boundary
+the bench does not rely on where a window boundary falls. After each boundary
 it reads ``SLICE_STAT[i][0]`` of every slice and gives the model that many
 of the descriptors sent on stream ``i``, in order. The model then checks the
 other counters and the packet of that window. Every pair belongs to one
@@ -527,10 +534,41 @@ pairs of a window in consecutive cycles. A pair that the bench marks as
 spaced follows 7 idle ``clk_parser`` cycles on its stream, so in functional
 mode it reaches the slice at least 7 core cycles after the pair before it.
 The model steps 4 idle cycles before it, and the outcome no longer depends
-on where the pair falls. The model refuses a window in which a pair that is
-not spaced meets a full table as a candidate. Random traffic keeps each
-slice below 32 capture candidates per window, and only the full table window
-of the modes run has replacements and lost candidates.
+on where the pair falls. A pair marked as consecutive reaches its slice in
+the cycle after the pair before it, as do the three pairs before that, so
+the model's cycles are exact for it. The model refuses a window in which a
+pair that is neither spaced nor consecutive meets a full table as a
+candidate. Random traffic keeps each slice below 32 capture candidates per
+window, and only the full table windows of the modes and resets runs have
+replacements and lost candidates.
+
+Two tests in the resets run depend on exact cycles at the slice. There the
+core runs at 0.7314 ns, slower than ``clk_parser``, so a stream sent at one
+descriptor per cycle keeps its FIFO from running dry, and its pairs reach the
+slice in consecutive cycles.
+
+In the first, a window boundary falls inside a run of flips on one SRAM word.
+Stream 3 sends 192 flips of three keys whose row 3 buckets lie in one SRAM
+word of slice 3, and starts 162 core cycles before the boundary that the last
+poll of ``WINDOW_NUMBER`` predicts. Wherever the boundary falls in the run,
+the first pair of the new window finds an old-window write of that word three
+cycles ahead. A fourth key on the same word flips 24 times before the run and
+24 times in the new window, and six keys that share its buckets in the other
+rows raise those rows, so its estimate is its row 3 bucket alone. The pair
+count splits the run as for any boundary. The run fails as a bench fault when
+fewer than 8 of its pairs fall on either side, or when the model does not
+report the fourth key at the weight of its own 24 flips. In seed 3, 96 of the
+192 pairs fell in the old window.
+
+In the second, stream 0 fills the candidate table of slice 0 in the new
+window at a capture threshold of 4.5. Entry 8 holds the only key whose
+minimum (5.0) is its row 3 bucket, and every other entry reaches 6.125. A
+flip of that key raises its row 3 bucket to 6.06 exactly three cycles
+before a new key flips with a minimum of 5.06. Two copies of a pair that no
+longer flips fill the cycles between. Rule 5 takes the victim from the table
+as it stood before the raise, so the new key replaces entry 8. The bench
+marks that flip as consecutive. The run fails as a bench fault when the model
+does not count exactly one replacement and no lost candidate in slice 0.
 
 Around a reset some descriptors may be lost without breaking a rule. The
 bench marks them droppable and sends only pairs whose effect does not
@@ -573,6 +611,9 @@ and a DUT outside them fails.
      - 0 one ``clk_reg`` cycle later
    * - byte address inside a register (``0x0121``)
      - unmapped, reads 0
+   * - ``reg_ack`` changes while ``rst_reg_n`` is 1
+     - only in the time step of a rising edge of ``clk_reg``, or of
+       ``clk_scan`` in scan
 
 The valid gate acts at once in the simulator of ``tools/``. Verilator
 evaluates the path from ``rst_n`` through the core reset request only at the
@@ -751,6 +792,66 @@ Two faults were not caught, because neither changes what the ports show.
 Settings that reach the slice pins in every cycle are ignored by the slice,
 which takes them only at the tick. A request toggle cleared by ``rst_reg_n``
 alone repeats the last access at once, with the value it already wrote.
+
+Sign-off mutants
+~~~~~~~~~~~~~~~~
+
+``make signoff-mutants-cluster THREADS=6`` runs the seven runs on mutants of
+the whole cluster. A mutant in one slice, row or table entry shows at the
+ports only when a test meets that copy, and an estimate is the minimum over
+seven rows, so several tests aim at one copy on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - All (at least 85%)
+     - Control (at least 70%)
+   * - ``90b61d5``
+     - 24 of 30 (80%), fail
+     - 19 of 20 (95%)
+   * - ``60cb0e7``
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+   * - ``849d913``
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+
+These survivors of ``90b61d5`` are caught by the tests added since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - 3, row 3 of slice 3 forwards an old-window write to the first pair of
+       the new window
+     - resets, boundary run (the fourth key is reported at ``0x03A0``, twice
+       its own weight)
+   * - 10, bit 6 of the reset value of counter 6 in slice 0
+     - modes (``SLICE_STAT[0][6]`` reads 64 after the reset into bypass)
+   * - 12, value register of entry 8, row 3, in the table of slice 0 clocked
+       on the falling edge
+     - resets, full table (``SLICE_STAT[0][3]`` reads 32, expected 33)
+   * - 16, register domain clocked by ``clk_reg`` or ``clk_scan`` in scan
+     - modes (``reg_ack`` moves away from a rising edge of ``clk_scan``)
+   * - 20, bit 14 of ``PLL_DIV_NUM`` lost at the PLL
+     - resets (core period 0.7529 ns, expected 0.7314 ns)
+
+Mutant 14 holds pin B1 of the reset select in ``u_ingress1.u_core_reset_sync``
+at 1, and no test can reach it because it changes no output. The ingress ORs
+the input of that synchronizer with ``test_mode``. With ``test_mode`` at 1 the
+A1 and A2 term already drives the output to 1, and with ``test_mode`` at 0 pin
+B1 is 1 anyway.
+
+Survivor 94 of the control draw keeps the value of entry 10, row 3, in the
+table of slice 3 from being cleared by reset. The entry is free after the
+reset until a capture writes every row of it. The victim search acts only
+when every entry is held, and the frozen copy reports only held entries, so
+the stale value is never used.
+
+With these tests the seven runs take 31.1 s in ``tb/run_cluster.sh`` and
+35.2 s in the bench check of sign-off, under its 40 s limit.
 
 Not checked
 ~~~~~~~~~~~
