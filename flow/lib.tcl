@@ -58,6 +58,16 @@ proc read_constraints {sdc} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Repair design rules with the test ports switching. The functional
+# constraints hold them at 0, and the repair would then leave the scan
+# enable tree to the clock gates and flops as it finds it.
+proc repair_design_test_ports {args} {
+  set ports [get_ports $::test_ports]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
+}
+
 proc read_stage {name} {
   flow_log "reading $name"
   read_db $::env(RESULTS_DIR)/$name.odb

@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 flow_log "repair after the tree"
 estimate_parasitics -placement
 flow_log "before repair\n[corner_slacks]"
-repair_design
+repair_design_test_ports
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -12,9 +12,20 @@ global_placement -timing_driven -density $place_density
 flow_log "scan stitching"
 source $::env(SCRIPTS_DIR)/scan_stitch.tcl
 
+# Buffer every port once the chains have their scan outputs
+flow_log "port buffers"
+buffer_ports
+
+# Keep the test ports' own buffers from the timing repair, which removes a
+# buffer on a constant net as if it served nothing
+foreach port $test_ports {
+  insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port -net_name ${port}_port
+  set_dont_touch [get_cells ${port}_port*]
+}
+
 flow_log "design repair"
 estimate_parasitics -placement
-repair_design
+repair_design_test_ports
 
 flow_log "detailed placement"
 detailed_placement

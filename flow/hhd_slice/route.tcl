@@ -34,7 +34,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 # Repair both corners on the global routes
 flow_log "repair on global routes"
 global_route -start_incremental
-repair_design
+repair_design_test_ports
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -56,6 +56,10 @@ set top_routing_layer M6
 set place_density 0.70
 set setup_margin 0
 
+# Ports held constant by the constraints, which buffer_ports leaves out
+set test_ports {scan_en test_mode}
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
