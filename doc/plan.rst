@@ -257,10 +257,15 @@ Power
 -----
 
 The slice has M1 and M2 rails, M5 and M6 straps, an M5 grid over its
-SRAMs, and its supply pins on M6. The top has an M8 and M9 mesh fed from
-VDD and VSS bumps, with via stacks through M7 onto the slices' M6 pins.
-The static IR-drop limit of 3% on VDD is shared as 1% inside the slice and
-2% at the top, because the drops of the two levels add.
+SRAMs, and its supply pins on M6. The core M5 straps repeat every 2.16 um
+for each net, the pitch of the SRAM grid. A row that an SRAM halo cuts has
+no strap over its end, and the cells there draw their current along the
+thin rails to the next one. At 4.32 um such a row end could lie 3.7 um
+from its VDD strap, and the clock leaf buffers placed there dropped 1.28%.
+The top has an M8 and M9 mesh fed from VDD and VSS bumps, with via stacks
+through M7 onto the slices' M6 pins. The static IR-drop limit of 3% on VDD
+is shared as 1% inside the slice and 2% at the top, because the drops of
+the two levels add.
 
 VDDA feeds the PLL alone and is never joined to VDD. The PLL draws 6 mW at
 0.7 V, or 8.6 mA, so 2% (14 mV) allows 1.6 ohm from bump to pin. The VDDA
