@@ -258,3 +258,13 @@ check-routed-cluster-case: $(CLUSTER_DIR)/5_route.odb
 check-routed-case:
 	python3 scripts/check_routed.py --level $(SLICE) --reports tests/cases/check_routed_bad; \
 	  test $$? -eq 1 && echo "check-routed-case: failed as it must"
+
+# Sign-off: every level to GDS, the sign-off command at each level, and the
+# project's own checks of what the command does not measure
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-slice gds-cluster
+	signoff run -j $(THREADS) signoff/hhd_slice.toml --out $(SIGNOFF_DIR)/hhd_slice
+	signoff run -j $(THREADS) signoff/hhd_cluster.toml --out $(SIGNOFF_DIR)/hhd_cluster
+	$(MAKE) check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
+	  check-clock scan-sim-slice scan-sim-cluster eqcheck-slice eqcheck-cluster
