@@ -37,7 +37,7 @@ tree and the M5 straps at 2.16 um, every check passed:
      - 0
    * - static drop on VDD
      - 1.28%
-     - within 1%
+     - 0.61%
    * - power
      - 139.7 mW
      - 139.8 mW
