@@ -34,3 +34,4 @@ slice-s1,2026-12-25,4bac7d2,hhd_slice,signoff,0.0151,0.0000,0.0075,0,0,10762,,fi
 slice-r3,2026-12-25,97790a8,hhd_slice,route,0.0082,0.0000,0.0080,0,0,13999,66898,buffer on every port; scan enable tree repaired with scan_en and test_mode switching; core M5 straps at 2.16 um; sign-off electrical ir slack routing grid pass; VDD drop 0.61% and VSS 0.59%; top routed again clean
 cluster-r3,2026-12-25,c9e15b8,hhd_cluster,route,0.0122,0.0000,0.0063,0,0,96945,43705,routed again with the slice views of slice-r3; extracted; hold SS +19.8 ps and FF +6.3 ps; SS setup +12.2 ps and FF setup +192.5 ps; PLL corridor and VDDA checks pass; 6.6% SLVT in the spine
 slice-s2,2026-12-25,c9e15b8,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,,second whole sign-off run of slice-r3: SIGNOFF PASS, 28 checks pass; figures recorded in runs/signoff.csv
+cluster-s1,2026-12-25,c9e15b8,hhd_cluster,signoff,,,,0,,,,first whole sign-off run of cluster-r3: func and bypass slack pass at every corner; electrical (scan enable slew and port buffers), shift-mode slack, gatesim (resets and modes runs on netlists), ir (2.30% of VDD against 2%) and clocks (clk_parser port skew) fail and are listed in signoff/pending

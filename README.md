@@ -15,8 +15,11 @@ that another team designs.
 The cluster is **not signed off**. The port slice is: its whole sign-off
 run gives SIGNOFF PASS (run slice-s2, figures in `runs/signoff.csv`). Both
 levels are routed to GDS with setup and hold met at SS and FF on extracted
-wires, but the top has not been through a whole sign-off run, and flat
-timing across both levels with extracted parasitics has not been run. The
+wires. The top's first whole sign-off run (cluster-s1) passes slack in the
+functional and bypass modes at every corner, but misses in shift-mode
+timing, electrical rules, gate-level simulation, IR drop and the parser
+port skew, each listed in `signoff/pending`. Flat timing across both levels
+with extracted parasitics has not been run. The
 figures below name the run in `runs/runs.csv` that made them, and that run
 names its commit.
 
@@ -37,9 +40,10 @@ names its commit.
 | Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; PLL halo holds only the PLL's nets below M8 | cluster-r3 |
 | VDDA | its own net, never joined to VDD | not joined to VDD or VSS; 11 straps, smallest via array 98 cuts | cluster-r3 |
 | Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 472.1 ps and 24.3 ps at SS, 327.9 ps and 19.9 ps at FF | cluster-c4 (`make check-clock`) |
-| Static IR drop | 1% in the slice, 2% at the top, 2% on VDDA | slice 0.61% on VDD and 0.59% on VSS at sign-off; top and VDDA not measured | slice-s2 |
+| Static IR drop | 1% in the slice, 2% at the top, 2% on VDDA | slice 0.61% on VDD and 0.59% on VSS; top 2.30% on VDD (over its share), VDDA within 2% | slice-s2, cluster-s1 |
 | Coverage | 90% of lines and branches | 100% at both levels | doc/verification.rst, Coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 27 of 30 and 19 of 20; cluster 29 of 30 and 19 of 20 | doc/verification.rst |
+| Sign-off in every mode | functional, PLL bypass, scan shift | slice: SIGNOFF PASS in its functional and shift modes; top: functional and bypass slack pass at every corner, shift mode and five other checks miss | slice-s2, cluster-s1 |
 
 All SRAM timing, power and IR figures rest on the register file's
 typical-only view and are estimates.
@@ -84,8 +88,14 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run in every mode, with power from the
-  sustained workload and static IR drop on VDD and VDDA.
+- The top's sign-off misses of run cluster-s1, listed in `signoff/pending`:
+  scan enable slew (231 pins up to 0.364 ns against 0.32 ns) and 154 ports
+  without a buffer; shift-mode hold (down to -0.356 ns into synchronizer
+  first stages), output setup and removal; the resets and modes runs on
+  the synthesized and final netlists (a PLL control write lost in the first
+  cycle after rst_n, a stray reg_ack), which the RTL passes; static drop of
+  2.30% on VDD against 2% with ideal supplies on M9; the clk_parser port
+  registers 73 ps from their mean against 35.7 ps.
 - Flat timing across both levels with each slice's extracted parasitics.
 - RTL freeze.
 - The hand-off views from the routed databases (SPEF, the slice's Liberty
