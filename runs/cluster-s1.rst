@@ -5,8 +5,10 @@ The routed top of run cluster-r3 (commit c9e15b8, slices of slice-r3) went
 through its first whole sign-off run with
 ``signoff run -j 6 signoff/hhd_cluster.toml``. Setup and hold pass in the
 functional and bypass modes at every corner, and so do equivalence, the
-RTL comparison, crossings, structure, coverage, mutants, LVS, the grid,
-routing, macros and power. The misses stand in ``signoff/pending``:
+RTL comparison, crossings, structure, coverage, mutants, DRC, LVS, the
+grid, routing, macros, power, the goal (5,602 M pairs/s) and levels (the
+slice's pass of slice-s2 on the same GDS and RTL): 24 checks in all, in
+43 minutes. The misses stand in ``signoff/pending``:
 
 ::
 
@@ -23,6 +25,8 @@ routing, macros and power. The misses stand in ``signoff/pending``:
         fail drop/VDD: 2.2986 % (at most 2), 16.1 mV at u_slice0 (59.508, 157.128)
     FAIL  clocks       21 of 27 items passed
         fail port_skew/func/SS/clk_parser: 0.073428 ns (at most 0.0357); 264 of 265 port registers over
+    ERROR record       runs/signoff.csv has no row for hhd_cluster
+    SIGNOFF FAIL hhd_cluster (not signed off): 24 passed; failed: gatesim, ir, slack, clocks, electrical, record
 
 The electrical misses are the two that the slice had in slice-s1, and the
 slice's fixes (port buffers, scan enable repair with the test ports

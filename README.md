@@ -15,10 +15,11 @@ that another team designs.
 The cluster is **not signed off**. The port slice is: its whole sign-off
 run gives SIGNOFF PASS (run slice-s2, figures in `runs/signoff.csv`). Both
 levels are routed to GDS with setup and hold met at SS and FF on extracted
-wires. The top's first whole sign-off run (cluster-s1) passes slack in the
-functional and bypass modes at every corner, but misses in shift-mode
-timing, electrical rules, gate-level simulation, IR drop and the parser
-port skew, each listed in `signoff/pending`. Flat timing across both levels
+wires. The top's first whole sign-off run (cluster-s1) passes 24 checks, among
+them slack in the functional and bypass modes at every corner, DRC, LVS and
+the slice's level, but misses in shift-mode timing, electrical rules,
+gate-level simulation, IR drop and the parser port skew, each listed in
+`signoff/pending`. Flat timing across both levels
 with extracted parasitics has not been run. The
 figures below name the run in `runs/runs.csv` that made them, and that run
 names its commit.
