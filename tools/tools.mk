@@ -26,3 +26,7 @@ include tools/eqcheck.mk
 # Scan shift bench on a layout netlist, four-state and without the cells' timing
 SCAN_SIM_CMD = poppy sim --threads $(THREADS) --seed 1 -nospecify --top scan_shift_tb -f
 export SCAN_SIM_CMD
+
+# Four-state runs of the RTL benches from an unknown start, without the kit cells' timing
+FOUR_STATE_SIM_CMD = poppy sim --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps --top four_state_tb -f
+export FOUR_STATE_SIM_CMD
