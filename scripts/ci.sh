@@ -49,6 +49,10 @@ step cluster-function make signoff-function-cluster
 step_after slice-function slice-mutants make signoff-mutants-slice
 step_after cluster-function cluster-mutants make signoff-mutants-cluster
 
+# Four-state runs of the RTL
+step slice-four-state make four-state-slice
+step cluster-four-state make four-state-cluster
+
 # Port slice layout, through detailed routing and GDS
 step slice-layout make gds-slice
 step_after slice-layout slice-routed-check make check-routed-slice
