@@ -1026,6 +1026,88 @@ the SRAMs under ``test_mode`` and the chains with the cells' timing are not
 simulated. Both levels ran before routing and the top before its clock tree,
 so the routed netlists still need a run.
 
+Four-state runs
+---------------
+
+The four-state runs start the RTL of each level from unknown values, as the
+simulator of ``tools/`` does by default, and check that no control output is
+unknown after reset. The top runs with the PLL model and the SRAM model, and
+both levels with the kit's models of the cells in the RTL, without their
+timing. Every reset is applied at the specification's minimum length with
+all clocks running. The slice's ``rst_n`` is held for 4 cycles at power-on
+and again in the middle of a burst. At the top all three resets are asserted
+together at power-on, then ``rst_reg_n`` alone during a core register read,
+and ``rst_parser_n`` and ``rst_n`` alone in the middle of a burst. After each
+reset the bench waits 300 cycles without traffic and sends a burst with one
+heavy source per stream, and the run fails unless report beats and last
+beats move at the outputs.
+
+The checks start 2 cycles after the slice's first reset ends, and at the top
+one ``clk_reg`` cycle after ``rst_reg_n`` ends. From then on they sample every
+cycle until the end of the run, through every later reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals checked
+   * - slice
+     - ``rep_valid``, ``rep_last``, ``stat_value``, ``scan_out``, and ``rep_key``
+       and ``rep_est`` while ``rep_valid`` is 1
+   * - top
+     - ``reg_ack``, ``m_axis_tvalid``, ``m_axis_tlast``, ``clk_core_out``,
+       ``scan_out``, the ``STATUS`` bits core_ready, PLL lock and lock timeout,
+       the slices' ``rep_valid``, ``rep_ready`` and ``rep_last`` while core_ready
+       is 1, ``reg_rdata`` while ``reg_ack`` is 1 and ``m_axis_tdata`` while
+       ``m_axis_tvalid`` is 1
+
+Neither level has a ready output. ``scan_out`` is checked because the
+specification ties it to 0 until the chains are stitched.
+
+You run the slice with ``make four-state-slice`` and the top, in functional
+mode and then in PLL bypass, with ``make four-state-cluster``. Each run writes
+``build/four_state/<run>/simulation.log`` and passes when its last line is
+``FOUR-STATE PASS``. The first unknown value ends the run with ``FOUR-STATE
+FAIL`` and an error that names the signal and the time. ``make
+four-state-case`` runs the slice with a copy of ``rtl/hhd_recovery.sv`` that
+leaves ``rep_valid`` without reset, and the top with a copy of
+``rtl/hhd_regport.sv`` that leaves ``reg_ack`` without reset, and passes only
+when each run fails on that signal. Every other checked signal was forced to
+an unknown value once, in a copy of the bench that is not kept, and its check
+failed.
+
+.. list-table:: Runs on commit 4c79cd6
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cycles checked
+     - Wall time
+   * - slice
+     - pass
+     - 1,322
+     - 0.2 s
+   * - top, functional
+     - pass
+     - 1,917 of ``clk_reg``, 9,275 of the core
+     - 1.9 s
+   * - top, PLL bypass
+     - pass
+     - 11,808 of ``clk_reg``, 9,224 of the core
+     - 2.7 s
+   * - slice, ``rep_valid`` without reset
+     - fails on ``rep_valid`` at 6.7 ns
+     - the first
+     - 0.2 s
+   * - top, ``reg_ack`` without reset
+     - fails on ``reg_ack`` at 55.8 ns
+     - the first
+     - 0.2 s
+
+The CI steps ``slice-four-state`` and ``cluster-four-state`` passed alone in 1 s
+and 5 s. The runs do not take the netlists, scan mode, mode changes or a lost
+PLL lock.
+
 Coverage
 --------
 
