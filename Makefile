@@ -148,10 +148,11 @@ gds-case-slice: $(SLICE_DIR)/final.def
 	  CELL_GDS="$(CELL_GDS)" python3 scripts/def2gds.py; test $$? -eq 1 && echo "gds-case-slice: failed as it must"
 
 # Abstract and timing views for the top, one session per corner
-SLICE_VIEW_STAGE ?= 4_clock
+SLICE_VIEW_STAGE ?= 5_route
 
 $(SLICE_DIR)/5_views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb FORCE
-	$(call stamp,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_DIR)/1_synth.sdc $(LAYOUT_SCRIPTS) \
+	$(call stamp,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(wildcard $(SLICE_DIR)/$(SLICE_VIEW_STAGE).spef) \
+	  $(SLICE_DIR)/1_synth.sdc $(LAYOUT_SCRIPTS) \
 	  $(SLICE_FLOW)/views.tcl,$(SLICE_VIEW_STAGE) $(FAST_LIBS))
 
 $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib &: $(SLICE_DIR)/5_views.stamp
@@ -204,6 +205,7 @@ FORCE:
 # Verification and sign-off runs, each in its own folder
 SIGNOFF_DIR = build/signoff
 .PHONY: ci signoff-lock test-units signoff-function-slice signoff-function-cluster \
+  signoff-coverage-slice signoff-coverage-cluster \
   signoff-mutants-slice signoff-mutants-cluster signoff-early-slice signoff-early-cluster
 
 ci:
@@ -220,6 +222,12 @@ signoff-function-slice:
 
 signoff-function-cluster:
 	signoff run -j $(THREADS) signoff/hhd_cluster.toml --only lock,design,bench --out $(SIGNOFF_DIR)/hhd_cluster.function
+
+signoff-coverage-slice:
+	signoff run -j $(THREADS) signoff/hhd_slice.toml --only coverage --out $(SIGNOFF_DIR)/hhd_slice.coverage
+
+signoff-coverage-cluster:
+	signoff run -j $(THREADS) signoff/hhd_cluster.toml --only coverage --out $(SIGNOFF_DIR)/hhd_cluster.coverage
 
 signoff-mutants-slice:
 	signoff run -j $(THREADS) signoff/hhd_slice.toml --only mutants --out $(SIGNOFF_DIR)/hhd_slice.mutants

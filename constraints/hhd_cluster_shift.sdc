@@ -10,6 +10,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports pll_bypass]
 
+# Resets
+# A shift holds the three reset pins high, as the mode's protocol in the
+# specification requires, so no reset path switches in this mode.
+set_case_analysis 1 [get_ports {rst_n rst_parser_n rst_reg_n}]
+
 # Forwarded core clock
 create_generated_clock -name clk_core_out -source [get_pins u_clock_root.u_core_mux.u_cell/Y] -master_clock clk_scan -divide_by 1 [get_ports clk_core_out]
 

@@ -797,3 +797,6 @@ pins; wait 8 more cycles of the slowest clock of the new mode; release
 ``rst_reg_n`` and ``rst_parser_n``, then ``rst_n``. In scan, each domain's reset
 follows its pin, not the PLL lock, and each side of an ingress FIFO follows
 the pin of its own domain.
+
+``rst_n``, ``rst_parser_n`` and ``rst_reg_n`` must be held high while
+``scan_en`` is 1, so a shift never meets a reset edge.

@@ -31,14 +31,20 @@ proc read_kit {{corner SLOW}} {
   }
 }
 
-# Read the slow and fast corners into one session for the repairs.
-# The SRAM has a typical view only, so both corners take it.
+# Read the slow and fast corners into one session for the repairs. The
+# SRAM has a typical view only, so both corners take it. Blocks with views
+# of their own at the fast corner list them in MACRO_LIBS_FAST.
 proc read_kit_corners {} {
   set ::timing_corners {slow fast}
   define_corners {*}$::timing_corners
   read_kit_lefs
   foreach corner $::timing_corners {
-    foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+    set macro_libs $::env(MACRO_LIBS)
+    if {$corner eq "fast" && [info exists ::env(MACRO_LIBS_FAST)]} {
+      set macro_libs $::env(MACRO_LIBS_FAST)
+    }
+    set ::corner_libs($corner) [concat $::env([string toupper $corner]_LIBS) $macro_libs]
+    foreach lib $::corner_libs($corner) {
       read_liberty -corner $corner $lib
     }
   }
@@ -67,6 +73,25 @@ proc repair_design_test_ports {args} {
   repair_design {*}$args
   set_case_analysis 0 $ports
 }
+
+# Add a constraint mode with a scene at each loaded corner, so that the
+# repairs see it beside the first mode. Its SDC is read once its scenes
+# exist, since the port budgets count from the clock arrivals in them.
+proc add_mode {mode sdc} {
+  set first [sta::cmd_mode_name]
+  set_mode $mode
+  foreach corner $::timing_corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
+  }
+  set_mode $first
+  read_sdc -mode $mode $sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  set_mode $first
+}
+
+# Repair options for the routed layout, set by a block that needs more
+set routed_design_args {}
 
 proc read_stage {name} {
   flow_log "reading $name"
@@ -131,10 +156,10 @@ proc vt_share {} {
 # Setup and hold of each loaded corner
 proc corner_slacks {} {
   set lines {}
-  foreach corner $::timing_corners {
-    lappend lines [format "corner %s: setup %.1f, tns %.1f, hold %.1f, hold tns %.1f" $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    lappend lines [format "corner %s: setup %.1f, tns %.1f, hold %.1f, hold tns %.1f" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
   }
   return [join $lines \n]
 }

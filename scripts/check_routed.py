@@ -43,8 +43,8 @@ corners = re.findall(
 if not corners:
     print(f"check_routed: FAIL, no corner lines in {args.reports}/5_route.rpt")
     sys.exit(2)
-if {name for name, *_ in corners} != {"slow", "fast"}:
-    print(f"check_routed: FAIL, corners {[name for name, *_ in corners]} instead of slow and fast")
+if not {"slow", "fast"} <= {name for name, *_ in corners}:
+    print(f"check_routed: FAIL, corners {[name for name, *_ in corners]} without slow and fast")
     sys.exit(2)
 
 # Compare each figure with its limit, unless the pending list names it

@@ -46,6 +46,8 @@ step lock make signoff-lock
 step units make test-units
 step slice-function make signoff-function-slice
 step cluster-function make signoff-function-cluster
+step_after slice-function slice-coverage make signoff-coverage-slice
+step_after cluster-function cluster-coverage make signoff-coverage-cluster
 step_after slice-function slice-mutants make signoff-mutants-slice
 step_after cluster-function cluster-mutants make signoff-mutants-cluster
 

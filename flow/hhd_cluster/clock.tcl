@@ -4,17 +4,8 @@ source $::env(BLOCK_DIR)/setup.tcl
 
 # Load SS and FF, each with its own views of the slice and the PLL, so
 # that hold is repaired at both
-define_corners slow fast
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FAST)] {
-  read_liberty -corner fast $lib
-}
+read_kit_corners
+set_mode func
 read_stage 3_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -42,11 +33,11 @@ proc move_cell {name x y} {
 }
 
 # Average the mean of early and late rising arrival over the pins at SS
-proc mean_arrival {pins {clock clk_core}} {
+proc mean_arrival {pins {clock clk_core} {scene slow}} {
   set total 0.0
   set count 0
   foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
       set total [expr {$total + ($early + $late) / 2.0}]
       incr count
@@ -110,7 +101,7 @@ proc raise_feed {pin sinks reference {clock clk_core}} {
   set iterm [[$block findInst [string range $pin 0 $split-1]] findITerm [string range $pin $split+1 end]]
   while 1 {
     estimate_parasitics -placement
-    set gap [expr {[mean_arrival $reference] - [mean_arrival $sinks $clock]}]
+    set gap [expr {[mean_arrival $reference $clock] - [mean_arrival $sinks $clock]}]
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == output"]]
     flow_log [format "%s on %s: %.1f ps behind its reference" $pin [[$iterm getNet] getName] [expr {-$gap}]]
     if {$gap > -$::delay_least || ![string match clkbuf* [get_full_name $driver]]} {
@@ -233,9 +224,10 @@ flow_log "clk_scan repeated by [llength $scan_cells] buffers"
 # Build the spine, parser and register trees below the hand-built part
 set spine_gated_nets [gated_nets $spine_net]
 set tree_nets [list $spine_net {*}$spine_gated_nets]
-foreach pin {u_clock_root.u_parser_mux.u_cell/Y u_clock_root.u_reg_mux.u_cell/Y} {
-  set net [get_full_name [net_of $pin]]
-  lappend tree_nets $net {*}[gated_nets $net]
+foreach select {u_clock_root.u_parser_mux.u_cell u_clock_root.u_reg_mux.u_cell} {
+  set net [get_full_name [net_of $select/Y]]
+  set domain_gated_nets($select) [gated_nets $net]
+  lappend tree_nets $net {*}$domain_gated_nets($select)
 }
 flow_log "clock tree on [llength $tree_nets] nets"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $tree_nets \
@@ -252,25 +244,49 @@ foreach pin [all_registers -rise_clock clk_core -clock_pins] {
     lappend spine_registers $pin
   }
 }
-set gate_delays {}
-foreach gated_net $spine_gated_nets {
-  set gate [get_cells -of_objects [get_pins -of_objects [get_nets $gated_net] -filter "direction == output"]]
-  set gate_name [get_full_name $gate]
-  set gated_pins [get_fanout -from [get_pins $gate_name/GCLK] -trace_arcs all -endpoints_only]
-  set gated [lmap pin $gated_pins {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
-  set free [lmap pin $spine_registers {expr {[lsearch -exact $gated_pins $pin] < 0 ? $pin : [continue]}}]
-  set gap [raise_feed $gate_name/CLK $gated $free]
-  set free_roots [lmap pin [get_pins -of_objects [get_nets $spine_net] -filter "direction == input"] \
-    {expr {[get_full_name $pin] ne "$gate_name/CLK" ? $pin : [continue]}}]
-  while {$gap < -$delay_least && [llength $gate_delays] < $delay_limit} {
-    set cell [insert_buffer -buffer_cell $delay_buffer -load_pins $free_roots -load_pins_on_diff_nets \
-      -location [list $tap_x [expr {$tap_y + 2.0}]] -buffer_name clock_gate_delay -net_name clock_gate_delay]
-    lappend gate_delays [get_full_name $cell]
-    set free_roots [get_pins [get_full_name $cell]/A]
-    estimate_parasitics -placement
-    set gap [expr {[mean_arrival $free] - [mean_arrival $gated]}]
-    flow_log [format "%s: %.1f ps behind the free registers after a delay buffer" $gate_name [expr {-$gap}]]
+proc balance_gates {root_net gated_nets registers clock location} {
+  set delays {}
+  foreach gated_net $gated_nets {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets $gated_net] -filter "direction == output"]]
+    set gate_name [get_full_name $gate]
+    set gated_pins [get_fanout -from [get_pins $gate_name/GCLK] -trace_arcs all -endpoints_only]
+    set gated [lmap pin $gated_pins {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
+    set free [lmap pin $registers {expr {[lsearch -exact $gated_pins $pin] < 0 ? $pin : [continue]}}]
+
+    # Compare with a sample of the free registers, which keeps each step short
+    set names [lmap pin $free {get_full_name $pin}]
+    set step [expr {max(1, [llength $names] / 200)}]
+    set sample {}
+    for {set index 0} {$index < [llength $names]} {incr index $step} {
+      lappend sample [lindex $names $index]
+    }
+    set free [get_pins $sample]
+    set gap [raise_feed $gate_name/CLK $gated $free $clock]
+    set free_roots [lmap pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] \
+      {expr {[get_full_name $pin] ne "$gate_name/CLK" ? $pin : [continue]}}]
+    while {$gap < -$::delay_least && [llength $delays] < $::delay_limit} {
+      set cell [insert_buffer -buffer_cell $::delay_buffer -load_pins $free_roots -load_pins_on_diff_nets \
+        -location $location -buffer_name clock_gate_delay -net_name clock_gate_delay]
+      lappend delays [get_full_name $cell]
+      set free_roots [get_pins [get_full_name $cell]/A]
+      estimate_parasitics -placement
+      set gap [expr {[mean_arrival $free $clock] - [mean_arrival $gated $clock]}]
+      flow_log [format "%s: %.1f ps behind the free registers after a delay buffer" $gate_name [expr {-$gap}]]
+    }
   }
+  return $delays
+}
+
+set gate_delays [balance_gates $spine_net $spine_gated_nets $spine_registers clk_core [list $tap_x [expr {$tap_y + 2.0}]]]
+
+# Balance the parser and register trees the same way. Their port registers
+# sit on the free branches, and the port budgets count from the mean arrival
+# of the whole domain.
+foreach {clock select} {clk_parser u_clock_root.u_parser_mux.u_cell clk_reg u_clock_root.u_reg_mux.u_cell} {
+  set root_net [get_full_name [net_of $select/Y]]
+  set registers [all_registers -rise_clock $clock -clock_pins]
+  lassign [pin_center [[ord::get_db_block] findITerm $select/Y]] x y
+  lappend gate_delays {*}[balance_gates $root_net $domain_gated_nets($select) $registers $clock [list $x $y]]
 }
 
 # Delay the spine root until the spine meets the slices' own registers
@@ -367,11 +383,47 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 set_propagated_clock [all_clocks]
 
+# Time scan shift beside the functional mode, so that its hold is repaired
+estimate_parasitics -placement
+add_mode shift $::env(SHIFT_SDC)
+
+# Delay the scan clock into the parser and register selects until their
+# registers take it with the core's. In shift one clock times the whole top,
+# and the crossings between domains become paths of that clock.
+set scan_delays {}
+foreach {clock select} {clk_parser u_clock_root.u_parser_mux.u_cell clk_reg u_clock_root.u_reg_mux.u_cell} {
+  set registers [all_registers -rise_clock $clock -clock_pins]
+  set load [get_pins $select/C1]
+  lassign [pin_center [[ord::get_db_block] findITerm $select/C1]] x y
+  unset_dont_touch [net_of $select/C1]
+  set count 0
+  while 1 {
+    set gap [expr {[mean_arrival $spine_registers clk_scan shift_slow] - [mean_arrival $registers clk_scan shift_slow]}]
+    flow_log [format "%s takes the scan clock %.1f ps before the core" $clock $gap]
+    if {$gap < $delay_least || $count >= $scan_delay_limit} {
+      break
+    }
+    set cell [insert_buffer -buffer_cell $delay_buffer -load_pins $load -location [list $x $y] \
+      -buffer_name clock_scan_delay -net_name clock_scan_delay]
+    lappend scan_delays [get_full_name $cell]
+    set load [get_pins [get_full_name $cell]/A]
+    incr count
+    estimate_parasitics -placement
+  }
+}
+foreach cell $scan_delays {
+  set_dont_touch [get_cells $cell]
+}
+foreach cell $scan_cells {
+  set_dont_touch [net_of $cell/Y]
+}
+
 flow_log "repair after the tree"
 estimate_parasitics -placement
+flow_log "before repair\n[corner_slacks]"
 report_checks -path_delay min -group_path_count 10000 -format end -slack_max 0 \
   > $::env(REPORTS_DIR)/4_clock_hold_before.rpt
-repair_design
+repair_design_test_ports
 repair_timing -setup -hold -setup_margin $clock_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -380,9 +432,4 @@ estimate_parasitics -placement
 report_clock_skew -include_internal_latency > $::env(REPORTS_DIR)/4_clock_skew.rpt
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 report_stage 4_clock
-foreach corner {slow fast} {
-  flow_log [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
 write_stage 4_clock

@@ -11,6 +11,7 @@ CLUSTER_DIR ?= build/$(CLUSTER)
 CLUSTER_FLOW = flow/$(CLUSTER)
 CLUSTER_SDC ?= constraints/$(CLUSTER)_func.sdc
 CLUSTER_SDC_PARTS = $(wildcard constraints/$(CLUSTER)_common.sdc)
+CLUSTER_SHIFT_SDC = constraints/$(CLUSTER)_shift.sdc
 
 # The spine's own RTL. The slices and the PLL stay black boxes, known to
 # synthesis by their Liberty views only.
@@ -38,7 +39,7 @@ cluster_env = DESIGN=$(CLUSTER) FLOW_DIR=$(CURDIR)/flow BLOCK_DIR=$(CURDIR)/$(CL
   SCRIPTS_DIR=$(CURDIR)/scripts RESULTS_DIR=$(CURDIR)/$(CLUSTER_DIR) \
   REPORTS_DIR=$(CURDIR)/$(CLUSTER_DIR)/reports LOGS_DIR=$(CURDIR)/$(CLUSTER_DIR)/logs \
   MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)" \
-  DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
+  DONT_USE_CELLS="$(CLUSTER_DONT_USE)" SHIFT_SDC=$(CURDIR)/$(CLUSTER_SHIFT_SDC)
 
 # One layout stage of the top: script, log, time and memory
 define cluster_stage
@@ -94,7 +95,7 @@ place-cluster: $(CLUSTER_DIR)/3_place.odb
 # Clock tree, repaired at SS and FF together
 $(CLUSTER_DIR)/4_clock.stamp: $(CLUSTER_DIR)/3_place.odb $(SLICE_LIB_FAST) FORCE
 	$(call stamp,$(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.sdc $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SDC_PARTS) \
-	  $(CLUSTER_SCRIPTS) $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
+	  $(CLUSTER_SCRIPTS) $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_SHIFT_SDC) $(CLUSTER_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
 
 $(CLUSTER_DIR)/4_clock.odb: $(CLUSTER_DIR)/4_clock.stamp
 	$(call cluster_stage,4_clock,clock,MACRO_LIBS_FAST="$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))")
@@ -164,7 +165,7 @@ picture-cluster: $(CLUSTER_DIR)/3_place.odb
 
 $(CLUSTER_DIR)/5_route.stamp: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FAST) FORCE
 	$(call stamp,$(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SDC_PARTS) $(CLUSTER_SCRIPTS) \
-	  $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_FLOW)/route.tcl,$(LAYOUT_EFFORT))
+	  $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_SHIFT_SDC) $(CLUSTER_FLOW)/route.tcl,$(LAYOUT_EFFORT))
 
 $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/5_route.def &: private THREADS = $(ROUTE_THREADS)
 $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/5_route.def &: $(CLUSTER_DIR)/5_route.stamp
@@ -201,3 +202,43 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def $(SLICE_GDS)
 	@cat $(CLUSTER_DIR)/logs/6_gds.log $(CLUSTER_DIR)/logs/6_gds.time
 
 gds-cluster: $(CLUSTER_DIR)/final.gds
+
+# Abstract and timing views of the routed top, one session per corner
+.PHONY: views-cluster handoff
+PLL_LIB_TYPICAL ?= views/hhd_pll_tt.lib
+SLICE_LIB_TYPICAL ?= build/hhd_slice/hhd_slice_tt.lib
+
+$(CLUSTER_DIR)/$(CLUSTER).lef $(CLUSTER_DIR)/$(CLUSTER)_ss.lib &: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_FLOW)/views.tcl
+	$(call cluster_stage,7_views_ss,views,VIEW_CORNER=SLOW)
+
+$(CLUSTER_DIR)/$(CLUSTER)_ff.lib: $(CLUSTER_DIR)/5_route.odb $(SLICE_LIB_FAST) $(CLUSTER_FLOW)/views.tcl
+	$(call cluster_stage,7_views_ff,views,VIEW_CORNER=FAST MACRO_LIBS="$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))")
+
+$(CLUSTER_DIR)/$(CLUSTER)_tt.lib: $(CLUSTER_DIR)/5_route.odb $(SLICE_LIB_TYPICAL) $(CLUSTER_FLOW)/views.tcl
+	$(call cluster_stage,7_views_tt,views,VIEW_CORNER=TYPICAL MACRO_LIBS="$(MACRO_LIBS) $(abspath $(PLL_LIB_TYPICAL) $(SLICE_LIB_TYPICAL))")
+
+views-cluster: $(CLUSTER_DIR)/$(CLUSTER).lef $(CLUSTER_DIR)/$(CLUSTER)_ss.lib $(CLUSTER_DIR)/$(CLUSTER)_ff.lib \
+  $(CLUSTER_DIR)/$(CLUSTER)_tt.lib
+
+# Hand-off set for chip integration: layouts, abstracts, timing views,
+# netlists, parasitics and constraints of both levels, with their hashes
+HANDOFF_DIR ?= build/handoff
+
+handoff: gds-slice abstract-slice gds-cluster views-cluster
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(CLUSTER) $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/hhd_pll
+	cp $(CLUSTER_DIR)/final.gds $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).gds
+	cp $(CLUSTER_DIR)/final.v $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).v
+	cp $(CLUSTER_DIR)/final.def $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).def
+	cp $(CLUSTER_DIR)/5_route.spef $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).spef
+	cp $(CLUSTER_DIR)/$(CLUSTER).lef $(CLUSTER_DIR)/$(CLUSTER)_ss.lib $(CLUSTER_DIR)/$(CLUSTER)_tt.lib \
+	  $(CLUSTER_DIR)/$(CLUSTER)_ff.lib $(HANDOFF_DIR)/$(CLUSTER)/
+	cp $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) constraints/$(CLUSTER)_bypass.sdc $(CLUSTER_SHIFT_SDC) $(HANDOFF_DIR)/$(CLUSTER)/
+	cp $(SLICE_DIR)/final.gds $(HANDOFF_DIR)/$(SLICE)/$(SLICE).gds
+	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/$(SLICE)/$(SLICE).v
+	cp $(SLICE_DIR)/5_route.spef $(HANDOFF_DIR)/$(SLICE)/$(SLICE).spef
+	cp $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_tt.lib $(SLICE_DIR)/$(SLICE)_ff.lib \
+	  $(HANDOFF_DIR)/$(SLICE)/
+	cp constraints/$(SLICE)_func.sdc constraints/$(SLICE)_shift.sdc $(HANDOFF_DIR)/$(SLICE)/
+	cp $(PLL_LEF) $(PLL_LIB) $(PLL_LIB_TYPICAL) $(PLL_LIB_FAST) views/hhd_pll_stub.v $(HANDOFF_DIR)/hhd_pll/
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "handoff: $(HANDOFF_DIR), $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files"

@@ -3,24 +3,20 @@
 source $::env(BLOCK_DIR)/setup.tcl
 
 # Load SS and FF, each with its own views of the slice and the PLL
-set ::timing_corners {slow fast}
-define_corners {*}$::timing_corners
-read_kit_lefs
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FAST)] {
-  read_liberty -corner fast $lib
-}
+read_kit_corners
 
 # Read the clock-tree database with the constraints of the built tree,
-# whose port delays count from the mean clock arrival at the registers
+# whose port delays count from the mean clock arrival at the registers,
+# and scan shift beside them
 flow_log "reading 4_clock"
 read_db $::env(RESULTS_DIR)/4_clock.odb
+set_mode func
 set ::clock_tree_built 1
 read_constraints $::env(RESULTS_DIR)/1_synth.sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
+estimate_parasitics -placement
+add_mode shift $::env(SHIFT_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set block [ord::get_db_block]
@@ -50,7 +46,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 # Repair both corners on the global routes
 flow_log "repair on global routes"
 global_route -start_incremental
-repair_design
+repair_design_test_ports
 repair_timing -setup -hold -setup_margin $clock_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -86,9 +82,7 @@ flow_log "extraction"
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $::env(RESULTS_DIR)/5_route.spef
 write_spef $spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $spef
-}
+read_spef $spef
 report_stage 5_route
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
   -digits 1 > $::env(REPORTS_DIR)/5_route_hold_fast.rpt

@@ -47,6 +47,11 @@ set pll_strap_width 1.16
 set place_density 0.60
 set setup_margin 0
 
+# Ports held constant in the functional mode, which buffer_ports leaves out
+set test_ports {scan_en test_mode pll_bypass scan_in[*]}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set clock_port_buffer BUFx4_ASAP7_75t_L
+
 # Scan: the spine's chains by scan port bit and clock, synchronizer stages left out
 set scan_enable scan_en
 set scan_chains {16 clk_core 17 clk_core 18 clk_parser 19 clk_reg}
@@ -65,6 +70,7 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set delay_least 12.0
 set delay_limit 24
 set spine_skew 30
+set scan_delay_limit 20
 set hold_margin 5.0
 
 # The two-corner repair mixes both corners into the latency of clk_core_out.
@@ -77,5 +83,8 @@ set sram_pin_keepout 0.024
 set route_adjustment 0.25
 set route_iterations 64
 set route_setup_gate 10.0
+# The routed repair buffers the held test ports' nets too, for their slew in
+# the modes that switch them
+set routed_design_args {-case_ports}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

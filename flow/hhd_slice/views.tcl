@@ -17,7 +17,14 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_wire_parasitics
-estimate_parasitics -placement
+
+# Take the extracted parasitics once the stage is routed
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of this corner
 set name [string map {SLOW ss FAST ff TYPICAL tt} $corner]
