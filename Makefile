@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/hhd_cluster/cluster.mk
 include tests/scan/scan.mk
 include tests/four_state/four_state.mk
+include flow/flat_timing.mk
 
 .PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice gds-slice gds-case-slice abstract-slice picture-slice \
   check-floorplan-slice check-floorplan-case FORCE

@@ -1,0 +1,40 @@
+# Flat timing across both levels
+
+.PHONY: flat-timing flat-timing-case
+
+FLAT_TIMING_DIR ?= build/flat_timing
+FLAT_TOP_NETLIST ?= $(CLUSTER_DIR)/final.v
+FLAT_TOP_SPEF ?= $(CLUSTER_DIR)/5_route.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
+FLAT_SLICE_SPEF ?= $(SLICE_DIR)/5_route.spef
+FLAT_SDC_DIR ?= constraints
+FLAT_JOBS ?= 2
+FLAT_CASE = tests/cases/flat_timing_bad
+
+# The slices are read from their netlist, so the top needs no slice LEF or Liberty
+flat_timing = python3 scripts/flat_timing.py --command "$(CHECK_CMD)" --top $(CLUSTER) \
+  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+  --slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) --sdc-dir $(FLAT_SDC_DIR) \
+  --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLL_LEF)" \
+  --corner ss="$(SLOW_LIBS) $(MACRO_LIBS) $(PLL_LIB)" \
+  --corner ff="$(FAST_LIBS) $(MACRO_LIBS) $(PLL_LIB_FAST)" \
+  --jobs $(FLAT_JOBS)
+
+# Bring the routed netlists up to date first, since the parasitics come with them
+flat-timing:
+	$(MAKE) --no-print-directory $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST)
+	$(flat_timing) --out $(FLAT_TIMING_DIR)
+
+# The check must fail on a cut-off report, and on a core clock tightened
+# below what the layout meets with nothing pending
+flat-timing-case:
+	@mkdir -p $(FLAT_TIMING_DIR)_case
+	python3 scripts/flat_timing.py --parse-only $(FLAT_CASE)/func_ss_cut_off.rpt \
+	  > $(FLAT_TIMING_DIR)_case/cut_off.log; status=$$?; cat $(FLAT_TIMING_DIR)_case/cut_off.log; \
+	  test $$status -eq 1 && grep -q '^FAIL flat_timing_run_func_ss: .* ends early' $(FLAT_TIMING_DIR)_case/cut_off.log \
+	  && echo "flat-timing-case: cut-off report failed as it must"
+	$(flat_timing) --out $(FLAT_TIMING_DIR)_case --modes func --corners ss \
+	  --sdc func=$(FLAT_CASE)/hhd_cluster_func.sdc --pending $(FLAT_CASE)/pending \
+	  > $(FLAT_TIMING_DIR)_case/check.log; status=$$?; cat $(FLAT_TIMING_DIR)_case/check.log; \
+	  test $$status -eq 1 && grep -q '^FAIL flat_timing_setup_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
+	  && echo "flat-timing-case: tightened core clock failed as it must"

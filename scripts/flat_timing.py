@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+"""Flat timing of the top with each slice's netlist and parasitics"""
+
+import argparse
+import concurrent.futures
+import fnmatch
+import os
+import shlex
+import subprocess
+import sys
+import time
+
+FIGURES = {
+    "instances": int,
+    "unannotated_drivers": int,
+    "dangling_drivers": int,
+    "setup_wns_ps": float,
+    "setup_tns_ps": float,
+    "setup_failing_endpoints": int,
+    "hold_wns_ps": float,
+    "hold_tns_ps": float,
+    "hold_failing_endpoints": int,
+    "unconstrained_endpoints": int,
+    "unclocked_registers": int,
+    "max_slew_violations": int,
+    "max_capacitance_violations": int,
+}
+INPUTS = ("top_netlist", "top_spef", "slice_netlist", "slice_spef", "slice_instances", "sdc")
+LISTS = {"unannotated": "unannotated_drivers", "unconstrained": "unconstrained_endpoints",
+         "unclocked": "unclocked_registers"}
+LISTED_NAMES = 20
+
+
+class ReportError(Exception):
+    pass
+
+
+def pending_keys(path):
+    keys = []
+    try:
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    keys.append(line.split()[0])
+    except FileNotFoundError:
+        print(f"flat timing: no pending list at {path}, so every miss fails")
+    return keys
+
+
+def listed(key, keys):
+    return any(fnmatch.fnmatchcase(key, pattern) for pattern in keys)
+
+
+def parse_report(path, mode, corner):
+    """Read one session's report and refuse any line it does not know."""
+    if not os.path.exists(path):
+        raise ReportError(f"no report {path}")
+    figures = {}
+    inputs = {}
+    paths = {"max": [], "min": []}
+    names = {kind: [] for kind in LISTS}
+    levels = {}
+    ended = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines:
+        raise ReportError(f"{path} is empty")
+    header = lines[0].split()
+    if len(header) != 6 or header[0] != "flat_timing" or header[2:] != ["mode", mode, "corner", corner]:
+        raise ReportError(f"{path} starts with '{lines[0]}', not the header of {mode} {corner}")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        try:
+            if ended:
+                raise ValueError
+            if fields[0] == "end" and len(fields) == 1:
+                ended = True
+            elif fields[0] == "input" and len(fields) == 3 and fields[1] in INPUTS:
+                inputs[fields[1]] = fields[2]
+            elif fields[0] in FIGURES and len(fields) == 2 and fields[0] not in figures:
+                figures[fields[0]] = FIGURES[fields[0]](fields[1])
+            elif fields[0] == "path" and len(fields) == 7 and fields[1] in paths:
+                paths[fields[1]].append((float(fields[2]), fields[3], fields[4], fields[5], fields[6]))
+            elif fields[0] == "level" and len(fields) == 5 and fields[2] in ("setup", "hold"):
+                slack = None if fields[3] == "none" else float(fields[3])
+                levels[(fields[1], fields[2])] = (slack, fields[4])
+            elif fields[0] in LISTS and len(fields) == 2:
+                names[fields[0]].append(fields[1])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise ReportError(f"line {number} of {path} not understood: {line.strip()}")
+    if not ended:
+        raise ReportError(f"{path} ends early")
+    missing = [name for name in FIGURES if name not in figures] + [name for name in INPUTS if name not in inputs]
+    if missing:
+        raise ReportError(f"{path} lacks {', '.join(missing)}")
+    for side, found in paths.items():
+        if not found:
+            raise ReportError(f"{path} lists no {side} path")
+    for kind, figure in LISTS.items():
+        if len(names[kind]) != min(figures[figure], LISTED_NAMES):
+            raise ReportError(f"{path} names {len(names[kind])} {kind} pins for {figures[figure]}")
+    expected = {(level, side) for level in ["spine"] + inputs["slice_instances"].split(",") for side in ("setup", "hold")}
+    if set(levels) != expected:
+        raise ReportError(f"{path} gives levels {sorted(levels)}, not the spine and each slice instance")
+    return {"figures": figures, "inputs": inputs, "paths": paths, "levels": levels}
+
+
+def run_session(args, mode, corner, libraries):
+    """Time one mode at one corner in a session of its own."""
+    name = f"{mode}_{corner}"
+    report = os.path.join(args.out, f"{name}.rpt")
+    log_path = os.path.join(args.out, f"{name}.log")
+    for stale in (report, os.path.join(args.out, f"{name}_paths.rpt")):
+        if os.path.exists(stale):
+            os.remove(stale)
+    env = dict(os.environ)
+    env.update({
+        "FLAT_MODE": mode,
+        "FLAT_CORNER": corner,
+        "FLAT_REPORT": report,
+        "FLAT_TOP": args.top,
+        "FLAT_SDC": args.sdc[mode],
+        "FLAT_TOP_NETLIST": args.top_netlist,
+        "FLAT_TOP_SPEF": args.top_spef,
+        "FLAT_SLICE_NETLIST": args.slice_netlist,
+        "FLAT_SLICE_SPEF": args.slice_spef,
+        "FLAT_SLICE_INSTANCES": " ".join(args.instances),
+        "FLAT_LIBS": libraries,
+        "FLAT_LEFS": args.lefs,
+    })
+    command = shlex.split(args.command) + [args.script]
+    start = time.time()
+    print(f"flat timing: {name} started")
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = "time-out"
+    except OSError as error:
+        code = f"not started ({error})"
+    seconds = time.time() - start
+    outcome = {"mode": mode, "corner": corner, "seconds": seconds, "log": log_path}
+    try:
+        if code != 0:
+            raise ReportError(f"session ended with {code}, see {log_path}")
+        outcome.update(parse_report(report, mode, corner))
+    except ReportError as error:
+        outcome["error"] = str(error)
+        print(f"flat timing: {name} FAILED to run in {seconds:.0f} s: {error}")
+        return outcome
+    figures = outcome["figures"]
+    print(f"flat timing: {name} done in {seconds:.0f} s, setup {figures['setup_wns_ps']:.1f} ps, "
+          f"hold {figures['hold_wns_ps']:.1f} ps")
+    return outcome
+
+
+def key_value(text):
+    key, separator, value = text.partition("=")
+    if not separator or not key or not value:
+        raise argparse.ArgumentTypeError(f"'{text}' is not NAME=VALUE")
+    return key, value
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--top", default="hhd_cluster")
+parser.add_argument("--top-netlist")
+parser.add_argument("--top-spef")
+parser.add_argument("--slice-netlist")
+parser.add_argument("--slice-spef")
+parser.add_argument("--instances", nargs="+", default=[f"u_slice{index}" for index in range(4)])
+parser.add_argument("--modes", nargs="+", default=["func", "bypass", "shift"])
+parser.add_argument("--sdc-dir", default="constraints")
+parser.add_argument("--sdc", type=key_value, action="append", default=[],
+                    help="MODE=FILE; by default TOP_MODE.sdc in --sdc-dir")
+parser.add_argument("--corner", type=key_value, action="append", default=[],
+                    help="NAME=LIBERTY FILES, one session per corner")
+parser.add_argument("--corners", nargs="+", help="run only these of the corners given")
+parser.add_argument("--lefs", default="", help="technology LEF first, then cells and macros")
+parser.add_argument("--command", default="")
+parser.add_argument("--script", default="scripts/flat_timing.tcl")
+parser.add_argument("--out", default="build/flat_timing")
+parser.add_argument("--jobs", type=int, default=2)
+parser.add_argument("--timeout", type=float, default=900)
+parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--parse-only", metavar="REPORT", help="judge one written report without running a session")
+args = parser.parse_args()
+
+if args.parse_only:
+    # Judge a report as it stands, with mode and corner from its first line
+    try:
+        with open(args.parse_only) as handle:
+            header = (handle.readline().split() + [""] * 6)[:6]
+    except OSError:
+        header = [""] * 6
+    outcome = {"mode": header[3], "corner": header[5], "seconds": 0.0, "log": "-"}
+    try:
+        outcome.update(parse_report(args.parse_only, header[3], header[5]))
+    except ReportError as error:
+        outcome["error"] = str(error)
+    outcomes = [outcome]
+else:
+    # Check the settings and inputs before any session starts
+    problems = []
+    if not args.command:
+        problems.append("no timing command (--command)")
+    if not 1 <= args.jobs <= 4:
+        problems.append(f"--jobs {args.jobs} is outside 1 to 4")
+    corners = dict(args.corner)
+    if args.corners:
+        problems += [f"corner {name} has no libraries" for name in args.corners if name not in corners]
+        corners = {name: corners[name] for name in args.corners if name in corners}
+    if not corners:
+        problems.append("no corner to run")
+    for name in ("top_netlist", "top_spef", "slice_netlist", "slice_spef"):
+        if not getattr(args, name):
+            problems.append(f"no --{name.replace('_', '-')}")
+    args.sdc = {mode: os.path.join(args.sdc_dir, f"{args.top}_{mode}.sdc") for mode in args.modes} | dict(args.sdc)
+    inputs = [args.top_netlist, args.top_spef, args.slice_netlist, args.slice_spef, args.script]
+    inputs += [args.sdc[mode] for mode in args.modes]
+    inputs += [path for libraries in corners.values() for path in libraries.split()]
+    inputs += args.lefs.split()
+    problems += [f"missing input {path}" for path in inputs if path and not os.path.isfile(path)]
+    if not args.lefs.split():
+        problems.append("no --lefs")
+    if problems:
+        for problem in problems:
+            print(f"flat timing: FAIL, {problem}")
+        sys.exit(1)
+    os.makedirs(args.out, exist_ok=True)
+
+    # Run every mode at every corner, a few sessions at a time
+    print(f"flat timing: {len(args.modes) * len(corners)} sessions, {args.jobs} at a time, into {args.out}")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_session, args, mode, corner, libraries)
+                   for mode in args.modes for corner, libraries in corners.items()]
+        outcomes = [future.result() for future in futures]
+
+# Print the table
+columns = ("mode", "corner", "setup ps", "tns ps", "failing", "hold ps", "tns ps", "failing",
+           "unconstr.", "slew", "cap", "time s")
+rows = []
+for outcome in outcomes:
+    if "error" in outcome:
+        rows.append((outcome["mode"], outcome["corner"]) + ("-",) * 9 + (f"{outcome['seconds']:.0f}",))
+        continue
+    figures = outcome["figures"]
+    rows.append((outcome["mode"], outcome["corner"],
+                 f"{figures['setup_wns_ps']:.1f}", f"{figures['setup_tns_ps']:.1f}",
+                 str(figures["setup_failing_endpoints"]),
+                 f"{figures['hold_wns_ps']:.1f}", f"{figures['hold_tns_ps']:.1f}",
+                 str(figures["hold_failing_endpoints"]),
+                 str(figures["unconstrained_endpoints"]), str(figures["max_slew_violations"]),
+                 str(figures["max_capacitance_violations"]), f"{outcome['seconds']:.0f}"))
+widths = [max(len(row[index]) for row in rows + [columns]) for index in range(len(columns))]
+table = [" ".join(text.rjust(width) for text, width in zip(row, widths)) for row in [columns] + rows]
+print("\n".join(table))
+
+# Print the worst setup and hold of the spine and of each slice
+for outcome in outcomes:
+    if "levels" not in outcome:
+        continue
+    parts = {}
+    for (level, side), (slack, _) in outcome["levels"].items():
+        parts.setdefault(level, []).append(f"{side} {'none' if slack is None else f'{slack:.1f}'}")
+    line = f"{outcome['mode']} {outcome['corner']}: " + ", ".join(
+        f"{level} {' '.join(figures)}" for level, figures in parts.items())
+    table.append(line)
+    print(line)
+if not args.parse_only:
+    with open(os.path.join(args.out, "summary.txt"), "w") as handle:
+        handle.write("\n".join(table) + "\n")
+
+# Judge each run, unless the pending list names its miss
+keys = pending_keys(args.pending)
+failures = 0
+
+
+def judge(key, ok, text):
+    global failures
+    if ok:
+        print(f"PASS {key}: {text}")
+    elif listed(key, keys):
+        print(f"OPEN {key}: {text} (listed in {args.pending})")
+    else:
+        print(f"FAIL {key}: {text}")
+        failures += 1
+
+
+for outcome in outcomes:
+    mode, corner = outcome["mode"], outcome["corner"]
+    if "error" in outcome:
+        print(f"FAIL flat_timing_run_{mode}_{corner}: {outcome['error']}")
+        failures += 1
+        continue
+    figures = outcome["figures"]
+    paths = outcome["paths"]
+    worst_setup = paths["max"][0]
+    worst_hold = paths["min"][0]
+    judge(f"flat_timing_parasitics_{mode}_{corner}", figures["unannotated_drivers"] == 0,
+          f"{figures['unannotated_drivers']} loaded drivers without parasitics")
+    judge(f"flat_timing_clocks_{mode}_{corner}", figures["unclocked_registers"] == 0,
+          f"{figures['unclocked_registers']} register clock pins without a clock")
+    judge(f"flat_timing_setup_{mode}_{corner}", figures["setup_wns_ps"] >= 0,
+          f"setup {figures['setup_wns_ps']:.1f} ps, tns {figures['setup_tns_ps']:.1f} ps, "
+          f"{figures['setup_failing_endpoints']} endpoints, worst to {worst_setup[4]}")
+    judge(f"flat_timing_hold_{mode}_{corner}", figures["hold_wns_ps"] >= 0,
+          f"hold {figures['hold_wns_ps']:.1f} ps, tns {figures['hold_tns_ps']:.1f} ps, "
+          f"{figures['hold_failing_endpoints']} endpoints, worst to {worst_hold[4]}")
+
+print(f"flat timing: {'FAIL' if failures else 'PASS'}, {failures} unlisted misses or failed runs")
+sys.exit(1 if failures else 0)

@@ -1,0 +1,206 @@
+# Flat timing of the top and its slices
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_file $::env(FLAT_REPORT)
+set slices $::env(FLAT_SLICE_INSTANCES)
+set started [clock seconds]
+
+proc step {message} {
+  puts "flat timing $::mode $::corner: $message ([expr {[clock seconds] - $::started}] s)"
+}
+
+# Read the kit, the SRAM and the PLL at this corner
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# Link the top with the slice netlist, keeping the hierarchy for the slice parasitics
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier $::env(FLAT_TOP)
+step "linked [llength [get_cells -hierarchical *]] instances"
+
+# Read the parasitics of the top and of each slice instance
+proc read_parasitics {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach instance $::slices {
+    read_spef -path $instance $::env(FLAT_SLICE_SPEF)
+  }
+}
+read_parasitics
+step "parasitics read"
+
+# Read the mode's constraints behind a built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+step "constraints read"
+
+# Read the parasitics again, because the constraints set port loads after the first read
+read_parasitics
+
+# Count the drivers left without parasitics. An output that drives nothing has none to read.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set dangling 0
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads [get_pins -quiet -of_objects $net -filter {direction == input}]
+  if {$net ne "" && [llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    incr dangling
+  } else {
+    lappend unannotated $name
+  }
+}
+
+# List the endpoints that no check constrains
+proc unconstrained_endpoints {} {
+  with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+  set names {}
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      lappend names $name
+    } else {
+      set listing 0
+    }
+  }
+  return $names
+}
+
+# List the register clock pins that no clock reaches
+proc unclocked_registers {} {
+  set names {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin clocks] eq ""} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  return $names
+}
+
+# Write one path a line: slack, start, end and clocks
+proc worst_paths {side count} {
+  set lines {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack] {
+    if {[llength $lines] == $count} {
+      break
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    set launch [expr {$launch eq "" ? "-" : [get_name $launch]}]
+    set capture [expr {$capture eq "" ? "-" : [get_name $capture]}]
+    lappend lines [format "path %s %.1f %s %s %s %s" $side [get_property $path slack] $launch $capture $start $end]
+  }
+  return $lines
+}
+
+# Find the worst setup and hold endpoint of the spine and of each slice instance
+proc level_slacks {} {
+  set worst {}
+  foreach vertex [sta::endpoints] {
+    set pin [$vertex pin]
+    set name [get_full_name $pin]
+    set level spine
+    regexp {^([^/]+)/} $name -> level
+    if {$level ni $::slices} {
+      set level spine
+    }
+    foreach side {setup hold} property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        continue
+      }
+      if {![dict exists $worst $level $side] || $slack < [lindex [dict get $worst $level $side] 0]} {
+        dict set worst $level $side [list $slack $name]
+      }
+    }
+  }
+  return $worst
+}
+
+step "timing"
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing [sta::endpoint_violation_count min]
+set unconstrained [unconstrained_endpoints]
+set unclocked [unclocked_registers]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+set setup_paths [worst_paths max 5]
+set hold_paths [worst_paths min 5]
+set levels [level_slacks]
+
+# Write the report, one figure a line, and the paths in full beside it
+set channel [open $report_file.new w]
+puts $channel "flat_timing $::env(FLAT_TOP) mode $mode corner $corner"
+puts $channel "input top_netlist $::env(FLAT_TOP_NETLIST)"
+puts $channel "input top_spef $::env(FLAT_TOP_SPEF)"
+puts $channel "input slice_netlist $::env(FLAT_SLICE_NETLIST)"
+puts $channel "input slice_spef $::env(FLAT_SLICE_SPEF)"
+puts $channel "input slice_instances [join $slices ,]"
+puts $channel "input sdc $::env(FLAT_SDC)"
+puts $channel "instances [llength [get_cells -hierarchical *]]"
+puts $channel "unannotated_drivers [llength $unannotated]"
+puts $channel "dangling_drivers $dangling"
+puts $channel [format "setup_wns_ps %.1f" $setup_wns]
+puts $channel [format "setup_tns_ps %.1f" $setup_tns]
+puts $channel "setup_failing_endpoints $setup_failing"
+puts $channel [format "hold_wns_ps %.1f" $hold_wns]
+puts $channel [format "hold_tns_ps %.1f" $hold_tns]
+puts $channel "hold_failing_endpoints $hold_failing"
+puts $channel "unconstrained_endpoints [llength $unconstrained]"
+puts $channel "unclocked_registers [llength $unclocked]"
+puts $channel "max_slew_violations $slew_violations"
+puts $channel "max_capacitance_violations $capacitance_violations"
+foreach level [concat spine $slices] {
+  foreach side {setup hold} {
+    if {[dict exists $levels $level $side]} {
+      lassign [dict get $levels $level $side] slack name
+      puts $channel [format "level %s %s %.1f %s" $level $side $slack $name]
+    } else {
+      puts $channel "level $level $side none -"
+    }
+  }
+}
+puts $channel [join $setup_paths \n]
+puts $channel [join $hold_paths \n]
+foreach name [lrange $unannotated 0 19] {
+  puts $channel "unannotated $name"
+}
+foreach name [lrange $unconstrained 0 19] {
+  puts $channel "unconstrained $name"
+}
+foreach name [lrange $unclocked 0 19] {
+  puts $channel "unclocked $name"
+}
+puts $channel "end"
+close $channel
+
+set details [file rootname $report_file]_paths.rpt
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew capacitance} -digits 1 > $details
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $details
+report_check_types -max_slew -max_capacitance -violators >> $details
+file rename -force $report_file.new $report_file
+
+puts [format "flat timing %s %s: setup %.1f ps, tns %.1f ps, %d failing; hold %.1f ps, tns %.1f ps, %d failing; %d unconstrained, %d slew, %d capacitance (%d s)" \
+  $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing [llength $unconstrained] \
+  $slew_violations $capacitance_violations [expr {[clock seconds] - $started}]]
