@@ -56,8 +56,12 @@ foreach line [split $annotation \n] {
     set driver [get_ports -quiet $name]
   }
   set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    incr dangling
+    continue
+  }
   set loads [get_pins -quiet -of_objects $net -filter {direction == input}]
-  if {$net ne "" && [llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+  if {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr dangling
   } else {
     lappend unannotated $name
