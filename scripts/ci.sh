@@ -75,6 +75,8 @@ step_after cluster-clock cluster-clock-case make check-clock-case
 step_after cluster-layout cluster-gds make gds-cluster
 step_after cluster-gds cluster-routed-check make check-routed-cluster
 step_after cluster-gds cluster-routed-case make check-routed-cluster-case
+step_after cluster-gds flat-timing make flat-timing
+step_after cluster-gds flat-timing-case make flat-timing-case
 step_after cluster-layout cluster-equivalence make eqcheck-cluster
 
 # Scan shift through every chain

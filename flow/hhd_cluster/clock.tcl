@@ -289,6 +289,32 @@ foreach {clock select} {clk_parser u_clock_root.u_parser_mux.u_cell clk_reg u_cl
   lappend gate_delays {*}[balance_gates $root_net $domain_gated_nets($select) $registers $clock [list $x $y]]
 }
 
+# Remove the tree buffers that the raised gates left without loads
+set removed 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend idle $inst
+      }
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+flow_log "$removed tree buffers without loads removed"
+
 # Delay the spine root until the spine meets the slices' own registers
 set slice_lib [lsearch -inline -glob $::env(MACRO_LIBS) *hhd_slice_*.lib]
 set delay_cells {}
