@@ -241,7 +241,12 @@ module hhd_cluster_tb;
     bit done;
   endclass
 
+  // Hand requests over with named events. When the mailbox itself woke the
+  // process that drives the request pins, the simulator left a netlist's
+  // address decode stale until the next clock edge, and a write was lost.
   mailbox #(register_request) register_requests = new();
+  event request_posted;
+  event request_finished;
 
   // Four-phase handshake on the register clock
   initial begin
@@ -249,7 +254,9 @@ module hhd_cluster_tb;
     int latency;
     bit reset_seen;
     forever begin
-      register_requests.get(request);
+      while (register_requests.num() == 0)
+        @(request_posted);
+      void'(register_requests.try_get(request));
       if (!request.start_now)
         @(negedge register_clock);
       if (reg_ack === 1'b1) begin
@@ -319,8 +326,17 @@ module hhd_cluster_tb;
       end
       access_open = 0;
       request.done = 1;
+      -> request_finished;
     end
   end
+
+  // A shift moves every chained register, those behind reg_ack and the report
+  // port included, so neither port follows its protocol from the first shift
+  // until all three resets have been asserted together
+  bit shifted_state = 0;
+
+  always @(posedge scan_en)
+    shifted_state = 1;
 
   // Watch for an acknowledge that no request asked for
   int reset_cycles = 0;
@@ -333,7 +349,8 @@ module hhd_cluster_tb;
       if (reset_quiet_cycles < 1000)
         reset_quiet_cycles++;
     end
-    if (!access_open && reg_ack === 1'b1 && reset_quiet_cycles > 2 && periods_known)
+    if (!access_open && reg_ack === 1'b1 && reset_quiet_cycles > 2 && periods_known &&
+        !shifted_state)
       mismatch("reg_ack raised with no access under way");
     if (reset_cycles > 2 && reg_ack === 1'b1)
       mismatch("reg_ack high while rst_reg_n is asserted");
@@ -520,7 +537,7 @@ module hhd_cluster_tb;
     wait (periods_known);
     forever begin
       @(negedge clk_core_out);
-      if (!rst_n || !sink_armed) begin
+      if (!rst_n || !sink_armed || shifted_state) begin
         holding = 0;
         arriving = null;
         m_axis_tready = sink_mode == 0;
@@ -581,7 +598,9 @@ module hhd_cluster_tb;
       request.start_now = start_now;
       request.done = 0;
       register_requests.put(request);
-      wait (request.done);
+      -> request_posted;
+      while (!request.done)
+        @(request_finished);
       read_data = request.read_data;
       result = request.result;
     endtask
@@ -825,6 +844,7 @@ module hhd_cluster_tb;
       if (scan_period > slowest)
         slowest = scan_period;
       #(8 * slowest);
+      shifted_state = 0;
       pll_bypass = bypass;
       test_mode = test;
       #(8 * slowest);
