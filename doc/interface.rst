@@ -800,3 +800,14 @@ the pin of its own domain.
 
 ``rst_n``, ``rst_parser_n`` and ``rst_reg_n`` must be held high while
 ``scan_en`` is 1, so a shift never meets a reset edge.
+
+While ``scan_en`` is 1, every register on a scan chain shifts, including
+the registers that drive ``reg_ack``, ``reg_rdata``, ``m_axis_tvalid``,
+``m_axis_tdata`` and ``m_axis_tlast``. These outputs then carry chain data,
+which can change at every rising edge of ``clk_scan``, and they follow
+neither the register handshake nor AXI4-Stream. The state that a shift
+leaves behind is arbitrary, so the two ports keep no protocol after the
+shift either. They follow it again once ``rst_n``, ``rst_parser_n`` and
+``rst_reg_n`` have been asserted together for their minimum lengths, as
+they are to leave scan. Make no register access and take no report beat
+between the first shift and those resets.
