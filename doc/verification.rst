@@ -614,6 +614,9 @@ and a DUT outside them fails.
    * - ``reg_ack`` changes while ``rst_reg_n`` is 1
      - only in the time step of a rising edge of ``clk_reg``, or of
        ``clk_scan`` in scan
+   * - ``reg_ack`` and the report stream after a shift starts
+     - not judged until all three resets have been held together for 8
+       cycles of the slowest clock
 
 The valid gate acts at once in the simulator of ``tools/``. Verilator
 evaluates the path from ``rst_n`` through the core reset request only at the
@@ -623,6 +626,13 @@ waits for the synchronous core reset still fails it. A window's packet must
 not wait for traffic in the next window. The
 specification gives no value for ``ROWS``; the model takes 7, the default of
 ``hhd_slice``.
+
+Every register access goes through one process, which drives the request
+pins on a falling edge of the register clock. Callers hand it their request
+through a mailbox and wake it with a named event, and it wakes them with
+another when the access ends. When the mailbox itself woke the process,
+Verilator left the address decode of a netlist at the previous address until
+the next rising edge (see Gate-level runs).
 
 Simulation time
 ~~~~~~~~~~~~~~~
@@ -706,6 +716,59 @@ bound to the bench, which is not kept, saw no unknown ``reg_ack``,
 beat while it was valid, after the first release of the resets. The probe
 was seen to fail on a register port whose ``reg_ack`` had no reset.
 
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The gatesim check of sign-off runs the seven runs on the synthesized netlist
+and on the routed one, each from three random start states and from all
+ones, with functional cell models and no delays. The routed netlist has its
+scan chains stitched, and the synthesized one has none. Each log in the
+check's folder has a ``.cmd`` file beside it that repeats the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, run
+     - cluster-s1 (``c9e15b8``)
+     - Now
+   * - synthesized, resets, seed 3
+     - fail from all four starts, ``PLL_CONTROL`` write acknowledged and lost
+     - pass
+   * - routed, resets, seed 3
+     - fail from all four starts, the same
+     - pass
+   * - routed, modes, seed 5
+     - fail from all four starts, ``reg_ack`` with no access under way in the
+       third cycle of the shift
+     - pass
+   * - the other 11 runs of both netlists
+     - pass
+     - pass
+
+On commit ``3ef6a65`` the check passed all 14 entries in 303 s at 4
+threads, on the netlists that cluster-s1 read.
+
+The lost write was the ``PLL_CONTROL`` clear after the lock timeout test.
+The handshake process raised it on a falling edge of ``clk_reg`` at
+20,825.3 ns, woken by the mailbox in the time step in which the read before
+it ended. A probe on the synthesized netlist saw the address pins and the
+gates that decode them change, while the gate that joins those terms still
+held the previous address 1 ns later and at the rising edge at 20,827.8 ns.
+The register port acknowledged the write, and the PLL reset register kept 1.
+With the named events of the hand-over the same request, raised at the same
+time, reaches the PLL reset register at that edge.
+
+In the routed netlist the ``reg_ack`` register is a scan flop, so it shifts
+with its chain. In the 64 shift cycles of the modes run ``reg_ack`` was 1 in 35 and
+``m_axis_tvalid`` in 31, and ``reg_rdata`` changed in every cycle. The
+specification said nothing of the ports during a shift, and it now says that
+they keep no protocol from the first shift until the three resets. The bench
+stops judging ``reg_ack`` and the report stream from the rising edge of
+``scan_en`` until those resets have been held for 8 cycles of the slowest
+clock. It still checks that ``reg_ack`` moves only at a rising edge of
+``clk_scan``, that it is 0 from the third cycle of ``rst_reg_n`` and that
+``m_axis_tvalid`` is 0 one ``clk_reg`` cycle into ``rst_n``.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -787,6 +850,9 @@ is kept in the project.
      - modes (estimate of a slice 1 report)
    * - rivals sent without spacing (a bad setting of the bench)
      - modes (window refused as timing dependent)
+   * - ``reg_ack`` forced to 1 at a rising edge of ``clk_reg`` 20 cycles after
+       the resets that end scan
+     - modes (``reg_ack`` with no access under way)
 
 Two faults were not caught, because neither changes what the ports show.
 Settings that reach the slice pins in every cycle are ignored by the slice,
@@ -857,9 +923,10 @@ Not checked
 ~~~~~~~~~~~
 
 The bench does not check the 64-cycle bound on recovery, the contents of the
-scan chains, or an overflow in functional mode, which the traffic never
-causes. The check that ``m_axis_tvalid`` is never unknown can fail only in a
-four-state simulator, and has not been seen to fail.
+scan chains, the register port and the report stream between a shift and
+the resets that follow it, or an overflow in functional mode, which the
+traffic never causes. The check that ``m_axis_tvalid`` is never unknown can
+fail only in a four-state simulator, and has not been seen to fail.
 
 Scan shift simulation
 ---------------------
