@@ -279,15 +279,76 @@ proc balance_gates {root_net gated_nets registers clock location} {
 
 set gate_delays [balance_gates $spine_net $spine_gated_nets $spine_registers clk_core [list $tap_x [expr {$tap_y + 2.0}]]]
 
-# Balance the parser and register trees the same way. Their port registers
-# sit on the free branches, and the port budgets count from the mean arrival
-# of the whole domain.
-foreach {clock select} {clk_parser u_clock_root.u_parser_mux.u_cell clk_reg u_clock_root.u_reg_mux.u_cell} {
-  set root_net [get_full_name [net_of $select/Y]]
-  set registers [all_registers -rise_clock $clock -clock_pins]
-  lassign [pin_center [[ord::get_db_block] findITerm $select/Y]] x y
-  lappend gate_delays {*}[balance_gates $root_net $domain_gated_nets($select) $registers $clock [list $x $y]]
+# Balance the register tree the same way
+set select u_clock_root.u_reg_mux.u_cell
+lassign [pin_center [[ord::get_db_block] findITerm $select/Y]] x y
+lappend gate_delays {*}[balance_gates [get_full_name [net_of $select/Y]] $domain_gated_nets($select) \
+  [all_registers -rise_clock clk_reg -clock_pins] clk_reg [list $x $y]]
+
+# Delay the parser's free registers, leaf by leaf, to its gated ones. The
+# port registers sit on the free branches and the port budgets count from
+# the mean arrival of the whole domain, which the 4,160 gated FIFO registers
+# set. Raising 64 gates instead loads the upper nets and makes them late.
+set gated {}
+foreach gated_net $domain_gated_nets(u_clock_root.u_parser_mux.u_cell) {
+  foreach pin [get_fanout -from [get_pins -of_objects [get_nets $gated_net] -filter "direction == output"] \
+      -trace_arcs all -endpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
 }
+set leaves {}
+foreach pin [all_registers -rise_clock clk_parser -clock_pins] {
+  set name [get_full_name $pin]
+  if {![dict exists $gated $name]} {
+    dict lappend leaves [get_full_name [net_of $name]] $name
+  }
+}
+set gated_names [dict keys $gated]
+set sample {}
+for {set index 0} {$index < [llength $gated_names]} {incr index 20} {
+  lappend sample [lindex $gated_names $index]
+}
+set gated_arrival [mean_arrival [get_pins $sample] clk_parser]
+set leaf_delays {}
+set drive_delay 0.0
+set step_delay 0.0
+foreach leaf [dict keys $leaves] {
+  set loads [get_pins [dict get $leaves $leaf]]
+  set gap [expr {$gated_arrival - [mean_arrival $loads clk_parser]}]
+  if {$gap < $delay_least} {
+    continue
+  }
+
+  # Drive the registers from a strong cell, for the clock slew, and delay
+  # that cell by chained small buffers. The first leaf times both.
+  set cells [list [insert_buffer -buffer_cell $leaf_buffer -load_pins $loads \
+    -buffer_name clock_leaf_delay -net_name clock_leaf_delay]]
+  if {$step_delay == 0.0} {
+    estimate_parasitics -placement
+    set drive_delay [expr {$gap - ($gated_arrival - [mean_arrival $loads clk_parser])}]
+    lappend cells [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [get_full_name [lindex $cells end]]/A] \
+      -buffer_name clock_leaf_delay -net_name clock_leaf_delay]
+    estimate_parasitics -placement
+    set step_delay [expr {$gap - $drive_delay - ($gated_arrival - [mean_arrival $loads clk_parser])}]
+    flow_log [format "parser leaf driver %.1f ps, delay buffer %.1f ps" $drive_delay $step_delay]
+    set count [expr {int(($gap - $drive_delay) / $step_delay + 0.5) - 1}]
+  } else {
+    set count [expr {int(($gap - $drive_delay) / $step_delay + 0.5)}]
+  }
+  for {} {$count > 0} {incr count -1} {
+    lappend cells [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [get_full_name [lindex $cells end]]/A] \
+      -buffer_name clock_leaf_delay -net_name clock_leaf_delay]
+  }
+  lappend leaf_delays {*}[lmap cell $cells {get_full_name $cell}]
+}
+estimate_parasitics -placement
+set free_names [concat {*}[dict values $leaves]]
+flow_log [format "parser: %d delay buffers on %d free leaves, free registers %.1f ps, gated %.1f ps" \
+  [llength $leaf_delays] [dict size $leaves] [mean_arrival [get_pins $free_names] clk_parser] \
+  [mean_arrival [get_pins $sample] clk_parser]]
+lappend gate_delays {*}$leaf_delays
 
 # Remove the tree buffers that the raised gates left without loads
 set removed 0

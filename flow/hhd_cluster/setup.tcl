@@ -66,6 +66,7 @@ set trunk_step 60.0
 set branch_buffer BUFx12f_ASAP7_75t_L
 set branch_offset 4.0
 set delay_buffer BUFx4_ASAP7_75t_L
+set leaf_buffer BUFx12f_ASAP7_75t_L
 # A delay buffer adds about 25 ps at SS, so one goes in only where it halves the gap
 set delay_least 12.0
 set delay_limit 24
