@@ -272,9 +272,16 @@ check-routed-case:
 # Sign-off: every level to GDS, the sign-off command at each level, and the
 # project's own checks of what the command does not measure
 .PHONY: signoff
+# Every step runs, and the target fails at the end if one of them failed.
+# The sign-off runs write their figures to runs/signoff.csv.
+SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
+  check-clock scan-sim-slice scan-sim-cluster eqcheck-slice eqcheck-cluster flat-timing \
+  four-state-slice four-state-cluster
+
 signoff:
-	$(MAKE) gds-slice gds-cluster
-	signoff run -j $(THREADS) signoff/hhd_slice.toml --out $(SIGNOFF_DIR)/hhd_slice
-	signoff run -j $(THREADS) signoff/hhd_cluster.toml --out $(SIGNOFF_DIR)/hhd_cluster
-	$(MAKE) check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
-	  check-clock scan-sim-slice scan-sim-cluster eqcheck-slice eqcheck-cluster
+	$(MAKE) gds-slice gds-cluster handoff
+	status=0; \
+	signoff run -j $(THREADS) signoff/hhd_slice.toml --record --out $(SIGNOFF_DIR)/hhd_slice || status=1; \
+	signoff run -j $(THREADS) signoff/hhd_cluster.toml --record --out $(SIGNOFF_DIR)/hhd_cluster || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; done; \
+	exit $$status
