@@ -120,5 +120,7 @@ slow. The bench binaries from before and after the change then took 9.7
 and 10.4 s, and again 9.7 and 9.0 s, on the settings run when run one after
 the other, so the change costs no measurable time.
 
-The unit testbenches pass. The RTL did not change, so the equivalence check
-was not run again.
+``signoff run -j 4 signoff/hhd_cluster.toml --only mutants`` on the new
+bench caught 29 of 30 mutants of the whole cluster and 19 of 20 in control
+logic, as before, with the same survivors (14 and 94). The unit testbenches
+pass. The RTL did not change, so the equivalence check was not run again.
