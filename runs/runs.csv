@@ -35,3 +35,6 @@ slice-r3,2026-12-25,97790a8,hhd_slice,route,0.0082,0.0000,0.0080,0,0,13999,66898
 cluster-r3,2026-12-25,c9e15b8,hhd_cluster,route,0.0122,0.0000,0.0063,0,0,96945,43705,routed again with the slice views of slice-r3; extracted; hold SS +19.8 ps and FF +6.3 ps; SS setup +12.2 ps and FF setup +192.5 ps; PLL corridor and VDDA checks pass; 6.6% SLVT in the spine
 slice-s2,2026-12-25,c9e15b8,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,,second whole sign-off run of slice-r3: SIGNOFF PASS, 28 checks pass; figures recorded in runs/signoff.csv
 cluster-s1,2026-12-25,c9e15b8,hhd_cluster,signoff,,,,0,,,,first whole sign-off run of cluster-r3: func and bypass slack pass at every corner; electrical (scan enable slew and port buffers), shift-mode slack, gatesim (resets and modes runs on netlists), ir (2.30% of VDD against 2%) and clocks (clk_parser port skew) fail and are listed in signoff/pending
+cluster-r4,2026-12-25,ebdd71b,hhd_cluster,route,0.0159,0.0000,0.0074,0,0,97475,49896,shift constraints as a second mode in the clock and routing repairs; scan clock delayed into the parser and register selects; every port buffered; shift hold SS +22.2 and FF +7.4 ps; sign-off slack and electrical pass (cluster-t1); clk_parser port skew 58.1 ps
+cluster-r5,2026-12-25,6f35e07,hhd_cluster,route,0.0203,0.0000,0.0078,0,0,97147,,variant with the parser's free registers delayed leaf by leaf by small buffers; port skew 25.0 ps; clock slew 64.95 ps at TT on 197 pins against 60 (cluster-t2); dropped
+cluster-r6,2026-12-25,d0e4b8e,hhd_cluster,route,0.0159,0.0000,0.0069,0,0,97200,,strong leaf drivers ahead of the parser's delayed leaves; built with a draft power grid change in the working tree; sign-off slack electrical and clocks pass in every mode and corner (cluster-t3); insertion 473.6 ps and skew 23.2 ps at SS
