@@ -8,6 +8,7 @@ include flow/hhd_cluster/cluster.mk
 include tests/scan/scan.mk
 include tests/four_state/four_state.mk
 include flow/flat_timing.mk
+include flow/ir_maps.mk
 
 .PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice gds-slice gds-case-slice abstract-slice picture-slice \
   check-floorplan-slice check-floorplan-case FORCE

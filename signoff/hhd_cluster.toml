@@ -1,4 +1,4 @@
-include = "signoff/hhd_cluster.limits.toml"
+include = ["signoff/hhd_cluster.limits.toml", "signoff/hhd_cluster.bumps.toml"]
 design = "design.json"
 
 [files]

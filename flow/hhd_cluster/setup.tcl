@@ -39,9 +39,10 @@ set top_routing_layer M7
 set bump_pitch 34.56
 set bump_pad 16.0
 set mesh_pitch 8.64
-set mesh_width 1.6
+set mesh_width 1.16
 set mesh_offset 1.08
 set pll_strap_width 1.16
+set slice_strap_gap 0.072
 
 # Placement
 set place_density 0.60
