@@ -275,6 +275,7 @@ check-routed-case:
 .PHONY: signoff
 # Every step runs, and the target fails at the end if one of them failed.
 # The sign-off runs write their figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
   check-clock scan-sim-slice scan-sim-cluster eqcheck-slice eqcheck-cluster flat-timing \
   four-state-slice four-state-cluster
@@ -282,7 +283,7 @@ SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-sli
 signoff:
 	$(MAKE) gds-slice gds-cluster handoff
 	status=0; \
-	signoff run -j $(THREADS) signoff/hhd_slice.toml --record --out $(SIGNOFF_DIR)/hhd_slice || status=1; \
-	signoff run -j $(THREADS) signoff/hhd_cluster.toml --record --out $(SIGNOFF_DIR)/hhd_cluster || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_slice.toml --record --out $(SIGNOFF_DIR)/hhd_slice || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_cluster.toml --record --out $(SIGNOFF_DIR)/hhd_cluster || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; done; \
 	exit $$status
