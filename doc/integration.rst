@@ -267,3 +267,132 @@ wires:
 - ``VDDA`` holds the PLL pin and its port and no ``VDD`` or ``VSS`` pin,
   and none of its wires overlaps ``VDD`` or ``VSS``
 - no signal wire runs above M7
+
+Power grid and IR drop
+----------------------
+
+The top is fed from a checkerboard of VDD and VSS bumps at a 34.56 um pitch
+with 16 um pads, and the PLL from one VDDA bump. The spine has the slice's
+M1 and M2 rails and M5 and M6 straps. Above them the top has its own grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch of each net (um)
+   * - M7, spine and south band
+     - VDD and VSS in turn
+     - 0.544
+     - 8.64
+   * - M7, over each slice
+     - groups of VSS, VDD, VSS, VDD, 0.072 um apart, one group on the slice's centre line
+     - 0.544
+     - 8.64
+   * - M8, horizontal
+     - VDD and VSS in turn
+     - 1.16
+     - 4.32
+   * - M9, vertical
+     - VDD and VSS in turn
+     - 1.16
+     - 4.32
+   * - M9 over the PLL
+     - VDDA and VSS in turn
+     - 1.16
+     - 4.32
+
+M8 and M9 straps are 1.16 um wide because wide M8 and M9 wires must stand
+1 um apart. The slice's M7 straps join every M6 supply pin they cross with
+a via array of 28 cuts. The bump array is centred on the die, with its
+columns midway between a VDD and a VSS strap, so that each pad covers four
+straps of its net. The VDDA bump takes the array site nearest the PLL centre
+and stands over four VDDA straps.
+
+The sign-off ir check feeds each net at the points listed in
+``signoff/hhd_cluster.bumps.toml``, which the top's configuration includes.
+Every M9 strap of a bump's net under its pad gets a point each strap width
+over the pad's 16 um, because the pad joins the strap over that length. The
+floorplan writes these points to ``power_sources.toml`` in the build
+folder. After a change of the bump array or the mesh, run
+``make power-sources-cluster`` to copy them into the configuration, and
+``make check-power-sources-cluster`` to confirm that the two agree.
+
+The top's analysis sees each slice through its abstract and draws the
+slice's power (139.8 mW from its own sign-off run, about 200 mA) from the
+middle of each of its 43 VDD and 43 VSS pins on M6. A 0.288 um M6 pin has
+about 1.3 ohm per um, so a pin whose nearest top via is 3 um from its
+middle loses about 13 mV before the current reaches the top's grid. The
+M7 group on each slice's centre line puts a via next to each pin's middle.
+Note that sign-off takes a slice's power from a slice run on the same
+slice GDS. Without such a run the slices count no power and the top's drop
+reads far too low, so check that the power note of the run reads "each
+hhd_slice counts with the 139.8 mW of its own run".
+
+The drops of the two levels add. The specification allows 3% of VDD in
+all, shared as 1% inside the slice and 2% at the top, and 2% on VDDA. Run
+cluster-ir1 measured the top on the grid above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Level
+     - Worst drop
+     - Where
+     - Limit
+   * - VDD
+     - top
+     - 11.0 mV (1.57%)
+     - SRAM ``u_queue.g_bank[1]``
+     - 2%
+   * - VDD
+     - top, at the slice pins
+     - 8.2 mV (1.17%)
+     - ``u_slice3``
+     - 2%
+   * - VSS
+     - top
+     - 9.1 mV (1.30%)
+     - SRAM ``u_queue.g_bank[0]``
+     - 2%
+   * - VDDA
+     - top
+     - 3.2 mV (0.46%)
+     - ``u_pll``
+     - 2%
+   * - VDD
+     - slice (run slice-s2)
+     - 4.3 mV (0.61%)
+     - ``clkbuf_leaf_219_clk``
+     - 1%
+   * - VSS
+     - slice (run slice-s2)
+     - 4.1 mV (0.59%)
+     - ``clkbuf_leaf_196_clk``
+     - 1%
+
+A slice cell therefore sees at most 1.17% + 0.61% = 1.78% of VDD.
+
+``make ir-maps`` draws these maps from the sign-off runs' ir folders
+(``IR_TOP_DIR``, default ``build/signoff/hhd_cluster/ir``, and
+``IR_SLICE_DIR``, default ``build/signoff/hhd_slice/ir``) into
+``doc/images/ir_cluster_vdd.png``, ``ir_cluster_vdda.png`` and
+``ir_slice_vdd.png``. Each pixel shows the worst drop of the cell supply
+pins within 1 um, and each macro is filled with the drop that the analysis
+gives its supply pins. The scale ends at the level's share: 14 mV at the
+top and 7 mV in the slice. The maps below come from cluster-ir1 and
+slice-s2.
+
+.. figure:: images/ir_cluster_vdd.png
+
+   Static drop on VDD at the top, run cluster-ir1
+
+.. figure:: images/ir_cluster_vdda.png
+
+   Static drop on VDDA at the top, run cluster-ir1
+
+.. figure:: images/ir_slice_vdd.png
+
+   Static drop on VDD in the slice, run slice-s2
