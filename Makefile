@@ -179,11 +179,11 @@ define layout_stage
 endef
 
 # Picture for the README
-SLICE_PICTURE ?= doc/images/$(SLICE)_place.png
+SLICE_PICTURE ?= doc/images/$(SLICE).png
 
-picture-slice: $(SLICE_DIR)/3_place.odb
+picture-slice: $(SLICE_DIR)/final.def
 	@mkdir -p $(dir $(SLICE_PICTURE)) $(SLICE_DIR)/logs
-	env $(slice_env) PICTURE_DEF=$(CURDIR)/$(SLICE_DIR)/3_place.def \
+	env $(slice_env) PICTURE_DEF=$(CURDIR)/$(SLICE_DIR)/final.def PICTURE_LAYER=M6 \
 	  PICTURE_PNG=$(abspath $(SLICE_PICTURE)) \
 	  $(PICTURE_CMD) $(PICTURE_LOG) $(SLICE_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }

@@ -38,3 +38,6 @@ cluster-s1,2026-12-25,c9e15b8,hhd_cluster,signoff,,,,0,,,,first whole sign-off r
 cluster-r4,2026-12-25,ebdd71b,hhd_cluster,route,0.0159,0.0000,0.0074,0,0,97475,49896,shift constraints as a second mode in the clock and routing repairs; scan clock delayed into the parser and register selects; every port buffered; shift hold SS +22.2 and FF +7.4 ps; sign-off slack and electrical pass (cluster-t1); clk_parser port skew 58.1 ps
 cluster-r5,2026-12-25,6f35e07,hhd_cluster,route,0.0203,0.0000,0.0078,0,0,97147,,variant with the parser's free registers delayed leaf by leaf by small buffers; port skew 25.0 ps; clock slew 64.95 ps at TT on 197 pins against 60 (cluster-t2); dropped
 cluster-r6,2026-12-25,d0e4b8e,hhd_cluster,route,0.0159,0.0000,0.0069,0,0,97200,,strong leaf drivers ahead of the parser's delayed leaves; built with a draft power grid change in the working tree; sign-off slack electrical and clocks pass in every mode and corner (cluster-t3); insertion 473.6 ps and skew 23.2 ps at SS
+cluster-ir1,2026-12-25,354e404,hhd_cluster,signoff,,,,0,,,,top grid with 1.16 um M8 and M9 straps every 4.32 um and slice M7 strap groups on each centre line; bump array centred on the die; sign-off ir at the bumps: VDD 1.57% VSS 1.30% VDDA 0.46% (old grid at the bumps 5.96% VDD); drc grid macros routing pass
+slice-s3,2026-12-25,22b1631,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,whole sign-off run of make signoff from a clean checkout: SIGNOFF PASS with 28 checks; layout identical to slice-r3
+cluster-s2,2026-12-25,22b1631,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,whole sign-off run of make signoff from a clean checkout after slice-s3: SIGNOFF PASS with 29 checks in func bypass and shift at SS TT FF; IR at the bumps VDD 1.57% VDDA 0.46%; the project's own scripts pass on the same layouts

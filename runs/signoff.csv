@@ -1,4 +1,18 @@
 name,figure,value
+hhd_cluster,bench_pair_rate_mpps,5602
+hhd_cluster,cell_area_um2,7366.38
+hhd_cluster,core_area_um2,95329
+hhd_cluster,die_area_um2,124415
+hhd_cluster,excepted_endpoints,2820
+hhd_cluster,exceptions,42
+hhd_cluster,hold_slack_ns,0.00697
+hhd_cluster,max_delays_ns,6.386
+hhd_cluster,period_ns,0.714
+hhd_cluster,power_mw,601.095
+hhd_cluster,setup_slack_ns,0.016146
+hhd_cluster,synth_cells,29957
+hhd_cluster,timed_endpoints,62420
+hhd_cluster,wire_length_um,341355
 hhd_slice,bench_pair_rate_mpps,1488.2
 hhd_slice,cell_area_um2,10784.8
 hhd_slice,core_area_um2,21058.2

@@ -152,13 +152,13 @@ check-floorplan-cluster-case:
 	  test $$? -eq 1 && echo "check-floorplan-cluster-case: failed as it must"
 
 # Picture for the README
-picture-cluster: $(CLUSTER_DIR)/3_place.odb
+picture-cluster: $(CLUSTER_DIR)/final.def
 	@mkdir -p doc/images $(CLUSTER_DIR)/logs
-	env $(cluster_env) PICTURE_DEF=$(CURDIR)/$(CLUSTER_DIR)/3_place.def \
-	  PICTURE_PNG=$(CURDIR)/doc/images/$(CLUSTER)_place.png \
+	env $(cluster_env) PICTURE_DEF=$(CURDIR)/$(CLUSTER_DIR)/final.def \
+	  PICTURE_PNG=$(CURDIR)/doc/images/$(CLUSTER).png \
 	  $(PICTURE_CMD) $(PICTURE_LOG) $(CLUSTER_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(CLUSTER_DIR)/logs/picture.log; exit 1; }
-	@echo "picture: doc/images/$(CLUSTER)_place.png"
+	@echo "picture: doc/images/$(CLUSTER).png"
 
 # Routing, at the routing thread count, with SS and FF loaded
 .PHONY: route-cluster gds-cluster check-routed-cluster

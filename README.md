@@ -10,17 +10,17 @@ seven sketch rows and eleven SRAMs each), a spine with the ingress FIFOs,
 window timer, merge, report queue and register port, and a fractional-N PLL
 that another team designs.
 
-![Placed cluster](doc/images/hhd_cluster_place.png)
+![Routed cluster, M7 shown](doc/images/hhd_cluster.png)
 
-The cluster is **not signed off**. The port slice is: its whole sign-off
-run gives SIGNOFF PASS (run slice-s2, figures in `runs/signoff.csv`). Both
-levels are routed to GDS with setup and hold met at SS and FF on extracted
-wires. The top's first whole sign-off run (cluster-s1) passes 24 checks, among
-them slack in the functional and bypass modes at every corner, DRC, LVS and
-the slice's level, but misses in shift-mode timing, electrical rules,
-gate-level simulation, IR drop and the parser port skew, each listed in
-`signoff/pending`. Flat timing across both levels
-with extracted parasitics has not been run. The
+The port slice and the cluster top each give SIGNOFF PASS in a whole
+sign-off run of `make signoff` from a clean checkout of commit 22b1631
+(runs slice-s3 and cluster-s2, figures in `runs/signoff.csv`), in the
+functional, PLL bypass and scan shift modes at SS, TT and FF. The
+project's own scripts pass on the same layouts: flat timing across both
+levels with each level's extracted parasitics, clock insertion and skew
+from the PLL output, the floorplan and routed-layout checks, scan shift
+through every chain, the four-state runs and the equivalence checks.
+`signoff/pending` lists nothing. The RTL is frozen (see below). The
 figures below name the run in `runs/runs.csv` that made them, and that run
 names its commit.
 
@@ -28,26 +28,27 @@ names its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 0.672 ns | slice routed and extracted +8.2 ps, sign-off +12.9 ps; top routed and extracted +12.2 ps with the slice's timing view | slice-r3, slice-s2, cluster-r3 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | slice +19.6 ps (SS), +8.0 ps (FF); top +19.8 ps (SS), +6.3 ps (FF) | slice-r3, cluster-r3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 0.672 ns | sign-off setup slack: slice +12.9 ps, top +16.1 ps; flat across both levels +8.2 ps (inside a slice) | slice-s3, cluster-s2, flat timing in cluster-s2 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | sign-off: slice +8.0 ps, top +7.0 ps, both at FF; flat +6.9 ps | slice-s3, cluster-s2, flat timing in cluster-s2 |
+| Modes | functional, PLL bypass, scan shift at 100 MHz | slack, clocks and electrical rules pass in all three at SS, TT and FF | cluster-s2 |
 | Pairs per slice | one per cycle, 1,488 M/s | 1,488.2 M/s | slice testbench, `test=workload` |
 | Pairs per cluster | 4,760 M/s demand | 5,602 M/s with all four streams at 5,600 M/s offered | cluster testbench, `test=workload` |
-| Cells | about 300,000 | 57,645 per slice and 30,188 in the spine after synthesis, about 261,000; 66,898 per slice and 43,705 in the spine routed | synthesis, slice-r3, cluster-r3 |
+| Cells | about 300,000 | 57,645 per slice and 29,957 in the spine after synthesis, about 260,500; 66,898 per slice and 46,333 in the spine routed, about 314,000 | synthesis, slice-r3, cluster-r6 |
 | SRAMs | 42 planned | 46: eleven per slice with seven rows, two in the report queue | plan, Levels |
-| SLVT share | at most 35% | slice 24.6%, spine 6.6% | slice-r3, cluster-r3 |
+| SLVT share | at most 35% | slice 24.6%, spine 8.4% | slice-r3, cluster-r6 |
 | Slice shape and utilization | 1.6:1, 62% | 117.3 x 186.3 um (1.59:1), 62.0% after the scan swap | slice floorplan check |
 | Slice layers, pins | M1 to M6, pins on the spine-facing edge | held by the slice floorplan check; routed on M1 to M6 | slice-r3 |
 | Channels between slices | at most 12 um | 2.14 um between the slices of a column, about 2.2 um to the spine | cluster-c4 |
-| Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; PLL halo holds only the PLL's nets below M8 | cluster-r3 |
-| VDDA | its own net, never joined to VDD | not joined to VDD or VSS; 11 straps, smallest via array 98 cuts | cluster-r3 |
-| Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 472.1 ps and 24.3 ps at SS, 327.9 ps and 19.9 ps at FF | cluster-c4 (`make check-clock`) |
-| Static IR drop | 1% in the slice, 2% at the top, 2% on VDDA | slice 0.61% on VDD and 0.59% on VSS; top 2.30% on VDD (over its share), VDDA within 2% | slice-s2, cluster-s1 |
-| Coverage | 90% of lines and branches | 100% at both levels | doc/verification.rst, Coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 of 30 and 19 of 20; cluster 29 of 30 and 19 of 20 | doc/verification.rst |
-| Sign-off in every mode | functional, PLL bypass, scan shift | slice: SIGNOFF PASS in its functional and shift modes; top: functional and bypass slack pass at every corner, shift mode and five other checks miss | slice-s2, cluster-s1 |
+| Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; PLL halo holds only the PLL's nets below M8 | cluster-r6 |
+| VDDA | its own net, never joined to VDD | not joined to VDD or VSS; LVS passes with VDDA as its own net | cluster-s2 |
+| Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 473.6 ps and 23.2 ps at SS, 330.6 ps and 32.6 ps at FF | cluster-r6 (`make check-clock`) |
+| Static IR drop, fed from the bumps | 3% on VDD (1% in the slice, 2% at the top), 2% on VDDA | slice 0.61%; top 1.57% on VDD, 1.30% on VSS, 0.46% on VDDA; slice and top together 1.78% at a slice | slice-s3, cluster-ir1, cluster-s2 |
+| Coverage | 90% of lines and branches | 100% at both levels | slice-s3, cluster-s2 |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 of 30 and 19 of 20; cluster 29 of 30 and 19 of 20 | slice-s3, cluster-s2 |
 
 All SRAM timing, power and IR figures rest on the register file's
-typical-only view and are estimates.
+typical-only view and are estimates. The PLL has no layout and a view of
+the project's own, so its figures are estimates too.
 
 ## Deviation from the requirements
 
@@ -70,37 +71,33 @@ Closed:
   `doc/plan.rst`, `doc/design_review.rst`), with the slice pipeline,
   candidate table, verification guide and integration notes beside them.
 - RTL of every unit at full size, the reference model, the slice
-  testbench (eleven runs), the cluster testbench (seven runs) and unit
-  testbenches; 100% line and branch coverage and the mutant bars met at
-  both levels.
+  testbench (eleven runs), the cluster testbench (seven runs), unit
+  testbenches and four-state runs at both levels; 100% line and branch
+  coverage and the mutant bars met at both levels.
 - PLL views (LEF, Liberty at three corners, stub and behavioural model) and
   the project's own model of the register-file SRAM.
 - Constraints for every mode at both levels and sign-off configurations;
   the early constraint runs pass at both levels.
 - Synthesis, floorplan, power grid, scan swap and stitching, placement,
-  clock tree, routing and GDS at both levels, with the floorplan checks,
-  the routed-layout gate and the scan shift simulation through every
-  chain.
-- Clock insertion from the PLL and skew across both levels and all four
-  slices, measured by the project's own check.
-- The port slice's whole sign-off run: SIGNOFF PASS in both of its modes
-  (run slice-s2).
-- Equivalence of each level's last layout netlist with the RTL.
+  clock tree, routing and GDS at both levels. The top repairs the scan
+  shift mode beside the functional one and is fed from its bump array.
+- Whole sign-off runs at both levels in every mode: SIGNOFF PASS (slice-s3,
+  cluster-s2), and the project's own scripts on the same layouts, all from
+  one `make signoff` on a clean checkout of 22b1631.
+- Flat timing across both levels with extracted parasitics in the
+  functional, bypass and shift modes at SS and FF (`make flat-timing`,
+  `runs/flat-timing.rst`).
+- Hand-off set (`make handoff`): GDS, LEF, Liberty at SS, TT and FF,
+  netlists, SPEF and constraints of both levels, the PLL views and IR maps
+  of both rails (`doc/integration.rst`).
+
+RTL freeze: the RTL was last changed in commit ea4ac15 and is frozen as it
+stands there. A change to `rtl/` now needs a reason from a report, a review
+or a failing test, named in its commit.
 
 Open:
 
-- The top's sign-off misses of run cluster-s1, listed in `signoff/pending`:
-  scan enable slew (231 pins up to 0.364 ns against 0.32 ns) and 154 ports
-  without a buffer; shift-mode hold (down to -0.356 ns into synchronizer
-  first stages), output setup and removal; the resets and modes runs on
-  the synthesized and final netlists (a PLL control write lost in the first
-  cycle after rst_n, a stray reg_ack), which the RTL passes; static drop of
-  2.30% on VDD against 2% with ideal supplies on M9; the clk_parser port
-  registers 73 ps from their mean against 35.7 ps.
-- Flat timing across both levels with each slice's extracted parasitics.
-- RTL freeze.
-- The hand-off views from the routed databases (SPEF, the slice's Liberty
-  and LEF written from its routed layout).
+- The outline of both levels is not yet part of the locked limits.
 
 Known weaknesses:
 
@@ -108,11 +105,20 @@ Known weaknesses:
   top, twice the requirements' estimates of 68,000 and 28,000, so the
   sign-off size check is looser than the requirements. The locked limits
   are kept as they are.
+- Sign-off judges each level's IR drop against that level's own share and
+  does not add them. The sum at a slice (1.78%) was computed by hand from
+  the two runs.
 - The flattened netlist that sign-off draws mutants from misread a legal
   lane insert (`word[16*lane +: 16] = value`), so the rows write each lane
   with a fixed select. The verification guide says so.
 - The SRAM and the PLL have no layout, so DRC and LVS see them as
-  outlines.
+  outlines. The kit has no LVS deck, so LVS traces metal to the cells'
+  pins and extracts no device.
+- The top's DRC ran on 256 of the die's 1,276 windows, the sample that the
+  sign-off command draws; the other windows are unchecked.
+- Current density and electromigration are not judged.
+- The four-state runs cover the RTL only, and scan capture is not
+  simulated.
 
 ## Building and testing
 
@@ -123,12 +129,20 @@ versions and the steps they run. The test command is:
 
     make ci
 
-It runs the lock comparison, the unit testbenches, the sign-off function
-checks and mutants at both levels, both levels' layouts through routing
-and GDS with their floorplan checks, routed-layout gates and clock check,
-the early constraint runs, the equivalence checks and the scan shift
-simulations, and ends with a count of passed and failed steps. `.ci/run`
-installs what it needs and calls it.
+It runs the lock comparison, the unit testbenches, the sign-off function,
+coverage and mutant checks at both levels, the four-state runs, both
+levels' layouts through routing and GDS with their floorplan checks,
+routed-layout gates, bump feed point check and clock check, the early
+constraint runs, flat timing across both levels, the equivalence checks
+and the scan shift simulations, and the bad cases that each of the
+project's own checks must fail on. It ends with a count of passed and
+failed steps. `.ci/run` installs what it needs and calls it.
+
+`make signoff` builds both levels to GDS and the hand-off set, runs the
+sign-off command on the slice and then on the top with `--record`, and then
+the project's own scripts. It takes about 75 minutes on 8 cores and needs
+about 30 GB. The sign-off command is a tool of this machine, not part of
+the project.
 
 Other targets:
 
@@ -138,10 +152,16 @@ Other targets:
 | `make abstract-slice` | the slice's LEF and timing views for the top |
 | `make synth-cluster`, `floorplan-cluster`, `place-cluster`, `clock-cluster`, `route-cluster`, `gds-cluster` | top stages in `build/hhd_cluster/` |
 | `make check-floorplan-slice`, `check-floorplan-cluster` | floorplan and scan checks |
-| `make check-routed-slice`, `check-routed-cluster` | slack at SS and FF and router violations of the routed layout |
+| `make check-routed-slice`, `check-routed-cluster` | slack of every scene at SS and FF and router violations of the routed layout |
 | `make check-clock` | clock insertion and skew across both levels |
 | `make eqcheck-slice`, `eqcheck-cluster` | equivalence of the last layout netlist with the RTL |
 | `make scan-sim-slice`, `scan-sim-cluster` | shift through every scan chain of the last layout netlist |
+| `make views-cluster`, `make handoff` | the top's LEF and timing views; the hand-off set in `build/handoff/` |
+| `make flat-timing` | flat timing of both levels in every mode at SS and FF |
+| `make four-state-slice`, `four-state-cluster` | four-state runs of the RTL with every control output checked after reset |
+| `make ir-maps` | IR drop maps from the sign-off runs, in `doc/images/` |
+| `make power-sources-cluster` | the top's bump feed points copied into its sign-off configuration |
+| `make signoff` | every level to GDS, the sign-off command at each level and the project's own scripts |
 | `make picture-slice`, `picture-cluster` | layout pictures in `doc/images/` |
 | `tb/run_slice.sh`, `tb/run_cluster.sh` | testbench runs with one line each |
 
