@@ -14,8 +14,9 @@ that another team designs.
 
 The port slice and the cluster top each give SIGNOFF PASS in a whole
 sign-off run of `make signoff` from a clean checkout of commit 22b1631
-(runs slice-s3 and cluster-s2, figures in `runs/signoff.csv`), in the
-functional, PLL bypass and scan shift modes at SS, TT and FF. The
+(runs slice-s3 and cluster-s2, figures in `runs/signoff.csv`): the slice in
+its functional and scan shift modes, the top in the functional, PLL bypass
+and scan shift modes, each at SS, TT and FF. The
 project's own scripts pass on the same layouts: flat timing across both
 levels with each level's extracted parasitics, clock insertion and skew
 from the PLL output, the floorplan and routed-layout checks, scan shift
@@ -36,7 +37,7 @@ names its commit.
 | Cells | about 300,000 | 57,645 per slice and 29,957 in the spine after synthesis, about 260,500; 66,898 per slice and 46,333 in the spine routed, about 314,000 | synthesis, slice-r3, cluster-r6 |
 | SRAMs | 42 planned | 46: eleven per slice with seven rows, two in the report queue | plan, Levels |
 | SLVT share | at most 35% | slice 24.6%, spine 8.4% | slice-r3, cluster-r6 |
-| Slice shape and utilization | 1.6:1, 62% | 117.3 x 186.3 um (1.59:1), 62.0% after the scan swap | slice floorplan check |
+| Slice shape and utilization | 1.6:1, 62% | die 116.9 x 185.8 um (1.59:1), core at 62.0% after the scan swap | slice floorplan check, slice-s3 |
 | Slice layers, pins | M1 to M6, pins on the spine-facing edge | held by the slice floorplan check; routed on M1 to M6 | slice-r3 |
 | Channels between slices | at most 12 um | 2.14 um between the slices of a column, about 2.2 um to the spine | cluster-c4 |
 | Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; PLL halo holds only the PLL's nets below M8 | cluster-r6 |
