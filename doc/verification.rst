@@ -882,6 +882,9 @@ seven rows, so several tests aim at one copy on purpose.
    * - ``849d913``
      - 29 of 30 (96.7%)
      - 19 of 20 (95%)
+   * - ``5b2b7f8``
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
 
 These survivors of ``90b61d5`` are caught by the tests added since:
 
@@ -904,17 +907,35 @@ These survivors of ``90b61d5`` are caught by the tests added since:
    * - 20, bit 14 of ``PLL_DIV_NUM`` lost at the PLL
      - resets (core period 0.7529 ns, expected 0.7314 ns)
 
+Neither survivor changes an output in any cycle, so no test can catch them
+and the bench is left as it is. The sign-off run on ``5b2b7f8`` draws the same
+two, and the seven runs also pass on copies of the RTL with each of them
+applied by hand.
+
 Mutant 14 holds pin B1 of the reset select in ``u_ingress1.u_core_reset_sync``
-at 1, and no test can reach it because it changes no output. The ingress ORs
-the input of that synchronizer with ``test_mode``. With ``test_mode`` at 1 the
-A1 and A2 term already drives the output to 1, and with ``test_mode`` at 0 pin
-B1 is 1 anyway.
+at 1, so the select gives ``(test_mode & rst_in_n) | stage2_n``. The ingress
+ORs the input of that synchronizer with ``test_mode``. With ``test_mode`` at 1
+the A1 and A2 term is 1 and drives the output to 1 with or without the
+mutant, so the write side of ingress 1 still follows ``rst_parser_n`` alone in
+scan, as the specification's Modes section asks. With ``test_mode`` at 0 pin B1
+is 1 anyway. Yosys's ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` on
+the flattened ``hhd_ingress`` prove every net of the mutant but pin B1 itself
+equal to the RTL's, among them the outputs and ``core_view_n``. With pin B1
+held at 0 instead, the same proof leaves ``core_view_n`` unproven.
 
 Survivor 94 of the control draw keeps the value of entry 10, row 3, in the
-table of slice 3 from being cleared by reset. The entry is free after the
-reset until a capture writes every row of it. The victim search acts only
-when every entry is held, and the frozen copy reports only held entries, so
-the stale value is never used.
+table of slice 3 from being cleared by reset. That register feeds only the
+entry's minimum in search stage 1, and it differs from the RTL's only until
+the entry is next loaded. Every row of an entry is loaded together, by the
+capture that writes the entry or by a clock edge with ``scan_en`` at 1, and a
+row update alone needs a valid entry, which only a capture makes. Until that
+load, row 2 of the entry holds its reset value of 0. Stage 1 pairs row 3 with
+row 2 and takes row 3 only when it is smaller, so the entry's minimum is 0
+whatever row 3 holds, exactly as in the RTL. The victim search, the frozen
+copy and every output therefore see the same values. A probe in the mutated
+copy saw row 3 hold ``0xA532`` after the resets of the resets run, for 25,680
+cycles in all before the entry was next loaded, with the entry's minimum at 0
+in each of them.
 
 With these tests the seven runs take 31.1 s in ``tb/run_cluster.sh`` and
 35.2 s in the bench check of sign-off, under its 40 s limit.
