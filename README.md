@@ -109,6 +109,9 @@ Known weaknesses:
 - Sign-off judges each level's IR drop against that level's own share and
   does not add them. The sum at a slice (1.78%) was computed by hand from
   the two runs.
+- The two mutants of the top that survive (14 and 94) change no output in
+  any cycle, so no test can catch them; the verification guide gives the
+  proof and the reasoning.
 - The flattened netlist that sign-off draws mutants from misread a legal
   lane insert (`word[16*lane +: 16] = value`), so the rows write each lane
   with a fixed select. The verification guide says so.
