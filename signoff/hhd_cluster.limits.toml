@@ -63,3 +63,7 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_pair_rate_mpps"
 min = 4760
+
+[[goal]]
+figure = "die_area_um2"
+max = 124415

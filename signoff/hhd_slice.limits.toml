@@ -29,3 +29,7 @@ period_ns = 10.0
 [[goal]]
 figure = "bench_pair_rate_mpps"
 min = 1488
+
+[[goal]]
+figure = "die_area_um2"
+max = 21708
