@@ -13,17 +13,17 @@ equiv_slice = $(EQUIV_CHECK) --level slice --top $(SLICE) --results $(SLICE_DIR)
 equiv_cluster = $(EQUIV_CHECK) --level cluster --top $(CLUSTER) --results $(CLUSTER_DIR) \
   --rtl $(CLUSTER_DIR)/rtl.f --design design.json --libs "$(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)"
 
-.PHONY: eqcheck-slice eqcheck-cluster eqcheck-case-slice eqcheck-case-cluster
+.PHONY: equivalence-slice equivalence-cluster equivalence-case-slice equivalence-case-cluster
 
-eqcheck-slice: place-slice
+equivalence-slice: place-slice
 	$(equiv_slice)
 
-eqcheck-cluster: place-cluster
+equivalence-cluster: place-cluster
 	$(equiv_cluster)
 
 # Each check must fail on its netlist with one gate altered
-eqcheck-case-slice: place-slice
-	$(equiv_slice) --alter; test $$? -eq 1 && echo "eqcheck-case-slice: failed as it must"
+equivalence-case-slice: place-slice
+	$(equiv_slice) --alter; test $$? -eq 1 && echo "equivalence-case-slice: failed as it must"
 
-eqcheck-case-cluster: place-cluster
-	$(equiv_cluster) --alter; test $$? -eq 1 && echo "eqcheck-case-cluster: failed as it must"
+equivalence-case-cluster: place-cluster
+	$(equiv_cluster) --alter; test $$? -eq 1 && echo "equivalence-case-cluster: failed as it must"
