@@ -277,7 +277,7 @@ check-routed-case:
 # The sign-off runs write their figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
-  check-clock scan-sim-slice scan-sim-cluster eqcheck-slice eqcheck-cluster flat-timing \
+  check-clock scan-sim-slice scan-sim-cluster equivalence-slice equivalence-cluster flat-timing \
   four-state-slice four-state-cluster
 
 signoff:

@@ -157,7 +157,7 @@ Sign-off
   figures: die_area_um2=1.2441e+05 core_area_um2=95329 cell_area_um2=7040.5 wire_length_um=3.3842e+05
 
 The run took 347 s and 9.9 GB. The equivalence check of the routed
-netlist with the RTL (``make eqcheck-cluster``, which now takes the final
+netlist with the RTL (``make equivalence-cluster``, which now takes the final
 database) passed. So did the scan shift of every chain on the routed
 netlist of the top, and the clock check, whose insertion and skew the
 cluster-c4 row lists.

@@ -111,8 +111,8 @@ The project's own scripts
     check_routed: hhd_cluster PASS, 0 unlisted misses
     clock check: pass
     SCAN PASS (slice and cluster netlists of 5_route)
-    eqcheck-slice: pass: 6_final equals the RTL
-    eqcheck-cluster: pass: 6_final equals the RTL
+    equivalence-slice: pass: 6_final equals the RTL
+    equivalence-cluster: pass: 6_final equals the RTL
     flat timing: func_ss    setup 8.2 ps, hold 19.6 ps
     flat timing: func_ff    setup 191.1 ps, hold 6.9 ps
     flat timing: bypass_ss  setup 15.9 ps, hold 19.6 ps

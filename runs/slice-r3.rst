@@ -140,7 +140,7 @@ Other checks on this layout
      - pass, setup +8.2 ps at SS, hold +8.0 ps at FF, 0 router violations
    * - ``make check-floorplan-slice``
      - all checks pass, chains of 3734, 3734, 3734 and 3735 flops
-   * - ``make eqcheck-slice``
+   * - ``make equivalence-slice``
      - ``6_final`` equals the RTL, 15.9 s and 1.3 GB at 4 threads
    * - ``make abstract-slice``
      - views written

@@ -62,7 +62,7 @@ step routed-check-case make check-routed-case
 step_after slice-layout slice-floorplan-check make check-floorplan-slice
 step slice-floorplan-case make check-floorplan-case
 step_after slice-layout slice-early make signoff-early-slice
-step_after slice-layout slice-equivalence make eqcheck-slice
+step_after slice-layout slice-equivalence make equivalence-slice
 
 # Cluster layout, through detailed routing and GDS
 step cluster-layout make place-cluster
@@ -79,7 +79,7 @@ step_after cluster-gds cluster-routed-check make check-routed-cluster
 step_after cluster-gds cluster-routed-case make check-routed-cluster-case
 step_after cluster-gds flat-timing make flat-timing
 step_after cluster-gds flat-timing-case make flat-timing-case
-step_after cluster-layout cluster-equivalence make eqcheck-cluster
+step_after cluster-layout cluster-equivalence make equivalence-cluster
 
 # Scan shift through every chain
 step_after cluster-layout slice-scan-shift make scan-sim-slice

@@ -158,7 +158,7 @@ Other targets:
 | `make check-floorplan-slice`, `check-floorplan-cluster` | floorplan and scan checks |
 | `make check-routed-slice`, `check-routed-cluster` | slack of every scene at SS and FF and router violations of the routed layout |
 | `make check-clock` | clock insertion and skew across both levels |
-| `make eqcheck-slice`, `eqcheck-cluster` | equivalence of the last layout netlist with the RTL |
+| `make equivalence-slice`, `equivalence-cluster` | equivalence of the last layout netlist with the RTL |
 | `make scan-sim-slice`, `scan-sim-cluster` | shift through every scan chain of the last layout netlist |
 | `make views-cluster`, `make handoff` | the top's LEF and timing views; the hand-off set in `build/handoff/` |
 | `make flat-timing` | flat timing of both levels in every mode at SS and FF |
