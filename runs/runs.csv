@@ -1,43 +1,43 @@
-run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
-slice-p1,2026-12-25,40bd707,hhd_slice,place,-0.1311,-0.2897,-0.0066,,,11663,,first placement on the slice RTL and its func constraints; scan_out[3] 150 um from the last flop of its chain
-slice-p2,2026-12-25,40bd707,hhd_slice,place,-0.1137,-0.3556,-0.0064,,,11662,,chains end at the east side of their bands; the scan_out[3] wire still unbuffered
-slice-p3,2026-12-25,40bd707,hhd_slice,place,-0.2122,-1.0675,-0.0065,,,11699,,design repair with a 50 um wire limit strings small buffers on scan_out[3]; dropped
-slice-p4,2026-12-25,5ab5489,hhd_slice,place,0.0209,0.0000,-0.0079,,,11856,53249,setup repair after detailed placement
-slice-c1,2026-12-25,5ab5489,hhd_slice,clock,-0.1212,-5.1535,0.0022,,,12193,55302,first clock tree; port delays still count from the ideal clock
-slice-c2,2026-12-25,f0f2800,hhd_slice,clock,0.0123,0.0000,0.0065,,,12089,54386,constraints read again after the tree; setup and hold at SS only
-slice-p5,2026-12-25,ec9033a,hhd_slice,place,0.0211,0.0000,-0.0066,,,11914,53613,placement of the current RTL; ideal clocks; 50497 cells and 13768 flops from synthesis
-cluster-p1,2026-12-25,e2875c8,hhd_cluster,place,-0.2847,-86.3577,0.0222,,,,,first top placement on the func constraints; slice outline from the slice placement; slices without timing arcs (spine only); FIFO and handshake exceptions lost in the scan swap
-cluster-p2,2026-12-25,e2875c8,hhd_cluster,place,-0.0111,-0.0845,0.0234,,,6131,32452,scan swap before the constraints as in 4c4d4da but without its setup repair; spine only
-cluster-p3,2026-12-25,4c4d4da,hhd_cluster,place,0.0565,0.0000,0.0233,0,,6146,32504,setup repair after detailed placement; spine only; overflow from a trial global route
-cluster-p4,2026-12-25,4c4d4da,hhd_cluster,place,0.0349,0.0000,0.0241,,,6286,33484,as cluster-p3 with a slice timing model written from the slice clock-tree database (estimate)
-cluster-g2,2026-12-25,4c4d4da,hhd_cluster,place,0.0554,0.0000,0.0211,0,,6160,32652,spine 32.4 um wide instead of 43.2; trial global route tightest at 92% against 85%; kept 43.2
-slice-s6,2026-12-25,9bee1e3,hhd_slice,synth,,,,,,10643,51556,trial synthesis with ROWS = 6; 13768 flops; 19.7% SLVT; 10 SRAMs
-slice-s7,2026-12-25,9bee1e3,hhd_slice,synth,,,,,,11986,58095,trial synthesis with ROWS = 7; 15146 flops; 22.4% SLVT; 11 SRAMs; nearest 68000 so taken
-slice-p6,2026-12-25,3faaa3b,hhd_slice,place,0.0213,0.0000,-0.0083,,,13551,61367,ROWS = 7 in the two-column floorplan; core raised to a column of six; 48.4% utilization
-slice-p7,2026-12-25,9bee1e3,hhd_slice,place,0.0168,0.0000,-0.0092,,,13575,61644,ROWS = 7 in three columns of 4 4 3 at 62.0%; channels of 14.04 um of rows
-slice-c3,2026-12-25,9bee1e3,hhd_slice,clock,0.0115,0.0000,0.0070,,,13799,62402,clock tree on slice-p7; setup and hold at SS; FF hold -0.0163 unrepaired; views written
-slice-p8,2026-12-25,9bee1e3,hhd_slice,place,0.0142,0.0000,-0.0066,,,12028,54457,ROWS = 6 in the new floorplan, two columns of five at 62.0%
-slice-p9,2026-12-25,f0af75c,hhd_slice,place,0.0180,0.0000,-0.0075,,,13480,61836,current RTL (netlist unchanged since 143e80a by content stamp); ideal clocks
-slice-c4,2026-12-25,f0af75c,hhd_slice,clock,0.0187,0.0000,0.0077,,,13709,63214,current RTL (netlist unchanged since 143e80a by content stamp); 57645 cells and 14937 flops from synthesis; SS only; 25.1% SLVT
-cluster-p5,2026-12-25,f0af75c,hhd_cluster,place,0.0396,0.0000,0.0227,,,96026,33596,first top placement with the seven-row slice views from slice-c4 (SS); 46 SRAMs and the PLL placed; 30188 spine cells from synthesis
-slice-c5,2026-12-25,4bac7d2,hhd_slice,clock,0.0091,0.0000,0.0050,,,13932,65625,variant of 4bac7d2 with the SRAM clock pins hung on the nearest register leaf; SS and FF repaired; hold SS +14.3 ps; 2655 hold buffers against 1776; dropped
-slice-c6,2026-12-25,4bac7d2,hhd_slice,clock,0.0046,0.0000,0.0050,,,13840,64809,SS and FF loaded and repaired with a 5 ps hold margin; hold SS +12.9 ps and FF +5.0 ps (FF was -17.0 ps at the SRAM write inputs); 1776 hold buffers; 25.6% SLVT
-slice-r1,2026-12-25,4bac7d2,hhd_slice,route,0.0085,0.0000,0.0068,0,1915,,,variant of 4bac7d2 without the M5 keep-out at the SRAM pins; figures on global routes after repair; violations on M4 and M5 at the bank pins; stopped at the fillers (RVT only)
-slice-r2,2026-12-25,4bac7d2,hhd_slice,route,0.0119,0.0000,0.0077,0,0,13977,66873,M5 keep-out over the SRAM pin edges; extracted; hold SS +20.1 ps and FF +7.7 ps; SRAM write hold at FF +19.4 ps; 2091 more hold buffers in routing; GDS with an empty SRAM cell
-cluster-c1,2026-12-25,a7deeea,hhd_cluster,clock,0.0092,0.0000,0.0000,,,,36698,variant with clk_core_out fed from the spine root by one unbuffered wire and a hold margin of 0; insertion 496.6/329.8 ps and skew 50.4/31.5 ps at SS/FF; 170.2 ps slew at clk_core_out; dropped
-cluster-c2,2026-12-25,c09fe44,hhd_cluster,clock,0.0353,0.0000,0.0061,,,96537,37473,hand-built trunk and branches with slice-c6 views; merge gate raised and spine delayed to the slices; clk_core_out by a repeated spur; SS and FF repaired; insertion 472.8/329.0 ps and skew 25.3/30.0 ps at SS/FF (check-clock); 3425 hold buffers; 14.2% SLVT
-cluster-c3,2026-12-25,9c92790,hhd_cluster,clock,0.0110,0.0000,0.0057,,,96555,37247,as cluster-c2 with clk_scan repeated by LVT and SLVT buffers to the far selects; insertion 472.8/329.0 ps and skew 25.3/29.9 ps at SS/FF (check-clock); largest clock slew 72.6 ps in every mode; 3206 hold buffers; 5.3% SLVT
-cluster-r1,2026-12-25,5535976,hhd_cluster,route,0.0228,0.0000,0.0077,0,,,,variant of 5535976 with the macros on the rows as in cluster-c3; figures on global routes after repair; detailed route stopped with no access point on 1268 macro pins
-cluster-c4,2026-12-25,5535976,hhd_cluster,clock,0.0343,0.0000,0.0051,,,96519,37131,as cluster-c3 with every macro lowered 12 to 36 nm onto the M4 tracks; placed WNS +35.6 ps; SS alone +34.3/+22.0 ps and FF alone +197.8/+5.1 ps; insertion 472.1/327.9 ps and skew 24.3/19.9 ps at SS/FF (check-clock); 15.1% SLVT in the spine
-cluster-r2,2026-12-25,5535976,hhd_cluster,route,0.0131,0.0000,0.0059,0,0,96874,42217,routed on M2 to M7 from cluster-c4; extracted; hold SS +16.5 ps and FF +5.9 ps; no overflow; PLL corridor and VDDA checks pass; GDS with the four slice GDS merged and empty SRAM and PLL cells; sign-off routing placement macros grid pass
-slice-s1,2026-12-25,4bac7d2,hhd_slice,signoff,0.0151,0.0000,0.0075,0,0,10762,,first whole sign-off run of slice-r2: 26 checks pass; electrical (17 SE pins at 0.337 ns against 0.32 and 66 ports without buffers) and ir (1.28% of VDD against 1%) fail; record not yet written
-slice-r3,2026-12-25,97790a8,hhd_slice,route,0.0082,0.0000,0.0080,0,0,13999,66898,buffer on every port; scan enable tree repaired with scan_en and test_mode switching; core M5 straps at 2.16 um; sign-off electrical ir slack routing grid pass; VDD drop 0.61% and VSS 0.59%; top routed again clean
-cluster-r3,2026-12-25,c9e15b8,hhd_cluster,route,0.0122,0.0000,0.0063,0,0,96945,43705,routed again with the slice views of slice-r3; extracted; hold SS +19.8 ps and FF +6.3 ps; SS setup +12.2 ps and FF setup +192.5 ps; PLL corridor and VDDA checks pass; 6.6% SLVT in the spine
-slice-s2,2026-12-25,c9e15b8,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,,second whole sign-off run of slice-r3: SIGNOFF PASS, 28 checks pass; figures recorded in runs/signoff.csv
-cluster-s1,2026-12-25,c9e15b8,hhd_cluster,signoff,,,,0,,,,first whole sign-off run of cluster-r3: func and bypass slack pass at every corner; electrical (scan enable slew and port buffers), shift-mode slack, gatesim (resets and modes runs on netlists), ir (2.30% of VDD against 2%) and clocks (clk_parser port skew) fail and are listed in signoff/pending
-cluster-r4,2026-12-25,ebdd71b,hhd_cluster,route,0.0159,0.0000,0.0074,0,0,97475,49896,shift constraints as a second mode in the clock and routing repairs; scan clock delayed into the parser and register selects; every port buffered; shift hold SS +22.2 and FF +7.4 ps; sign-off slack and electrical pass (cluster-t1); clk_parser port skew 58.1 ps
-cluster-r5,2026-12-25,6f35e07,hhd_cluster,route,0.0203,0.0000,0.0078,0,0,97147,,variant with the parser's free registers delayed leaf by leaf by small buffers; port skew 25.0 ps; clock slew 64.95 ps at TT on 197 pins against 60 (cluster-t2); dropped
-cluster-r6,2026-12-25,d0e4b8e,hhd_cluster,route,0.0159,0.0000,0.0069,0,0,97200,,strong leaf drivers ahead of the parser's delayed leaves; built with a draft power grid change in the working tree; sign-off slack electrical and clocks pass in every mode and corner (cluster-t3); insertion 473.6 ps and skew 23.2 ps at SS
-cluster-ir1,2026-12-25,354e404,hhd_cluster,signoff,,,,0,,,,top grid with 1.16 um M8 and M9 straps every 4.32 um and slice M7 strap groups on each centre line; bump array centred on the die; sign-off ir at the bumps: VDD 1.57% VSS 1.30% VDDA 0.46% (old grid at the bumps 5.96% VDD); drc grid macros routing pass
-slice-s3,2026-12-25,22b1631,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,whole sign-off run of make signoff from a clean checkout: SIGNOFF PASS with 28 checks; layout identical to slice-r3
-cluster-s2,2026-12-25,22b1631,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,whole sign-off run of make signoff from a clean checkout after slice-s3: SIGNOFF PASS with 29 checks in func bypass and shift at SS TT FF; IR at the bumps VDD 1.57% VDDA 0.46%; the project's own scripts pass on the same layouts
+run,date,commit,source,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+slice-p1,2026-12-25,40bd707,working tree,hhd_slice,place,-0.1311,-0.2897,-0.0066,,,11663,,first placement on the slice RTL and its func constraints; scan_out[3] 150 um from the last flop of its chain
+slice-p2,2026-12-25,40bd707,working tree,hhd_slice,place,-0.1137,-0.3556,-0.0064,,,11662,,chains end at the east side of their bands; the scan_out[3] wire still unbuffered
+slice-p3,2026-12-25,40bd707,working tree,hhd_slice,place,-0.2122,-1.0675,-0.0065,,,11699,,design repair with a 50 um wire limit strings small buffers on scan_out[3]; dropped
+slice-p4,2026-12-25,5ab5489,working tree,hhd_slice,place,0.0209,0.0000,-0.0079,,,11856,53249,setup repair after detailed placement
+slice-c1,2026-12-25,5ab5489,working tree,hhd_slice,clock,-0.1212,-5.1535,0.0022,,,12193,55302,first clock tree; port delays still count from the ideal clock
+slice-c2,2026-12-25,f0f2800,working tree,hhd_slice,clock,0.0123,0.0000,0.0065,,,12089,54386,constraints read again after the tree; setup and hold at SS only
+slice-p5,2026-12-25,ec9033a,working tree,hhd_slice,place,0.0211,0.0000,-0.0066,,,11914,53613,placement of the current RTL; ideal clocks; 50497 cells and 13768 flops from synthesis
+cluster-p1,2026-12-25,e2875c8,working tree,hhd_cluster,place,-0.2847,-86.3577,0.0222,,,,,first top placement on the func constraints; slice outline from the slice placement; slices without timing arcs (spine only); FIFO and handshake exceptions lost in the scan swap
+cluster-p2,2026-12-25,e2875c8,working tree,hhd_cluster,place,-0.0111,-0.0845,0.0234,,,6131,32452,scan swap before the constraints as in 4c4d4da but without its setup repair; spine only
+cluster-p3,2026-12-25,4c4d4da,working tree,hhd_cluster,place,0.0565,0.0000,0.0233,0,,6146,32504,setup repair after detailed placement; spine only; overflow from a trial global route
+cluster-p4,2026-12-25,4c4d4da,working tree,hhd_cluster,place,0.0349,0.0000,0.0241,,,6286,33484,as cluster-p3 with a slice timing model written from the slice clock-tree database (estimate)
+cluster-g2,2026-12-25,4c4d4da,working tree,hhd_cluster,place,0.0554,0.0000,0.0211,0,,6160,32652,spine 32.4 um wide instead of 43.2; trial global route tightest at 92% against 85%; kept 43.2
+slice-s6,2026-12-25,9bee1e3,working tree,hhd_slice,synth,,,,,,10643,51556,trial synthesis with ROWS = 6; 13768 flops; 19.7% SLVT; 10 SRAMs
+slice-s7,2026-12-25,9bee1e3,working tree,hhd_slice,synth,,,,,,11986,58095,trial synthesis with ROWS = 7; 15146 flops; 22.4% SLVT; 11 SRAMs; nearest 68000 so taken
+slice-p6,2026-12-25,3faaa3b,working tree,hhd_slice,place,0.0213,0.0000,-0.0083,,,13551,61367,ROWS = 7 in the two-column floorplan; core raised to a column of six; 48.4% utilization
+slice-p7,2026-12-25,9bee1e3,working tree,hhd_slice,place,0.0168,0.0000,-0.0092,,,13575,61644,ROWS = 7 in three columns of 4 4 3 at 62.0%; channels of 14.04 um of rows
+slice-c3,2026-12-25,9bee1e3,working tree,hhd_slice,clock,0.0115,0.0000,0.0070,,,13799,62402,clock tree on slice-p7; setup and hold at SS; FF hold -0.0163 unrepaired; views written
+slice-p8,2026-12-25,9bee1e3,working tree,hhd_slice,place,0.0142,0.0000,-0.0066,,,12028,54457,"ROWS = 6 in the new floorplan, two columns of five at 62.0%"
+slice-p9,2026-12-25,f0af75c,checkout,hhd_slice,place,0.0180,0.0000,-0.0075,,,13480,61836,current RTL (netlist unchanged since 143e80a by content stamp); ideal clocks
+slice-c4,2026-12-25,f0af75c,checkout,hhd_slice,clock,0.0187,0.0000,0.0077,,,13709,63214,current RTL (netlist unchanged since 143e80a by content stamp); 57645 cells and 14937 flops from synthesis; SS only; 25.1% SLVT
+cluster-p5,2026-12-25,f0af75c,checkout,hhd_cluster,place,0.0396,0.0000,0.0227,,,96026,33596,first top placement with the seven-row slice views from slice-c4 (SS); 46 SRAMs and the PLL placed; 30188 spine cells from synthesis
+slice-c5,2026-12-25,4bac7d2,checkout,hhd_slice,clock,0.0091,0.0000,0.0050,,,13932,65625,variant of 4bac7d2 with the SRAM clock pins hung on the nearest register leaf; SS and FF repaired; hold SS +14.3 ps; 2655 hold buffers against 1776; dropped
+slice-c6,2026-12-25,4bac7d2,checkout,hhd_slice,clock,0.0046,0.0000,0.0050,,,13840,64809,SS and FF loaded and repaired with a 5 ps hold margin; hold SS +12.9 ps and FF +5.0 ps (FF was -17.0 ps at the SRAM write inputs); 1776 hold buffers; 25.6% SLVT
+slice-r1,2026-12-25,4bac7d2,checkout,hhd_slice,route,0.0085,0.0000,0.0068,0,1915,,,variant of 4bac7d2 without the M5 keep-out at the SRAM pins; figures on global routes after repair; violations on M4 and M5 at the bank pins; stopped at the fillers (RVT only)
+slice-r2,2026-12-25,4bac7d2,checkout,hhd_slice,route,0.0119,0.0000,0.0077,0,0,13977,66873,M5 keep-out over the SRAM pin edges; extracted; hold SS +20.1 ps and FF +7.7 ps; SRAM write hold at FF +19.4 ps; 2091 more hold buffers in routing; GDS with an empty SRAM cell
+cluster-c1,2026-12-25,a7deeea,checkout,hhd_cluster,clock,0.0092,0.0000,0.0000,,,,36698,variant with clk_core_out fed from the spine root by one unbuffered wire and a hold margin of 0; insertion 496.6/329.8 ps and skew 50.4/31.5 ps at SS/FF; 170.2 ps slew at clk_core_out; dropped
+cluster-c2,2026-12-25,c09fe44,checkout,hhd_cluster,clock,0.0353,0.0000,0.0061,,,96537,37473,hand-built trunk and branches with slice-c6 views; merge gate raised and spine delayed to the slices; clk_core_out by a repeated spur; SS and FF repaired; insertion 472.8/329.0 ps and skew 25.3/30.0 ps at SS/FF (check-clock); 3425 hold buffers; 14.2% SLVT
+cluster-c3,2026-12-25,9c92790,checkout,hhd_cluster,clock,0.0110,0.0000,0.0057,,,96555,37247,as cluster-c2 with clk_scan repeated by LVT and SLVT buffers to the far selects; insertion 472.8/329.0 ps and skew 25.3/29.9 ps at SS/FF (check-clock); largest clock slew 72.6 ps in every mode; 3206 hold buffers; 5.3% SLVT
+cluster-r1,2026-12-25,5535976,checkout,hhd_cluster,route,0.0228,0.0000,0.0077,0,,,,variant of 5535976 with the macros on the rows as in cluster-c3; figures on global routes after repair; detailed route stopped with no access point on 1268 macro pins
+cluster-c4,2026-12-25,5535976,checkout,hhd_cluster,clock,0.0343,0.0000,0.0051,,,96519,37131,as cluster-c3 with every macro lowered 12 to 36 nm onto the M4 tracks; placed WNS +35.6 ps; SS alone +34.3/+22.0 ps and FF alone +197.8/+5.1 ps; insertion 472.1/327.9 ps and skew 24.3/19.9 ps at SS/FF (check-clock); 15.1% SLVT in the spine
+cluster-r2,2026-12-25,5535976,checkout,hhd_cluster,route,0.0131,0.0000,0.0059,0,0,96874,42217,routed on M2 to M7 from cluster-c4; extracted; hold SS +16.5 ps and FF +5.9 ps; no overflow; PLL corridor and VDDA checks pass; GDS with the four slice GDS merged and empty SRAM and PLL cells; sign-off routing placement macros grid pass
+slice-s1,2026-12-25,4bac7d2,checkout,hhd_slice,signoff,0.0151,0.0000,0.0075,0,0,10762,,first whole sign-off run of slice-r2: 26 checks pass; electrical (17 SE pins at 0.337 ns against 0.32 and 66 ports without buffers) and ir (1.28% of VDD against 1%) fail; record not yet written
+slice-r3,2026-12-25,97790a8,checkout,hhd_slice,route,0.0082,0.0000,0.0080,0,0,13999,66898,buffer on every port; scan enable tree repaired with scan_en and test_mode switching; core M5 straps at 2.16 um; sign-off electrical ir slack routing grid pass; VDD drop 0.61% and VSS 0.59%; top routed again clean
+cluster-r3,2026-12-25,c9e15b8,checkout,hhd_cluster,route,0.0122,0.0000,0.0063,0,0,96945,43705,routed again with the slice views of slice-r3; extracted; hold SS +19.8 ps and FF +6.3 ps; SS setup +12.2 ps and FF setup +192.5 ps; PLL corridor and VDDA checks pass; 6.6% SLVT in the spine
+slice-s2,2026-12-25,c9e15b8,checkout,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,,"second whole sign-off run of slice-r3: SIGNOFF PASS, 28 checks pass; figures recorded in runs/signoff.csv"
+cluster-s1,2026-12-25,c9e15b8,checkout,hhd_cluster,signoff,,,,0,,,,"first whole sign-off run of cluster-r3: func and bypass slack pass at every corner; electrical (scan enable slew and port buffers), shift-mode slack, gatesim (resets and modes runs on netlists), ir (2.30% of VDD against 2%) and clocks (clk_parser port skew) fail and are listed in signoff/pending"
+cluster-r4,2026-12-25,ebdd71b,checkout,hhd_cluster,route,0.0159,0.0000,0.0074,0,0,97475,49896,shift constraints as a second mode in the clock and routing repairs; scan clock delayed into the parser and register selects; every port buffered; shift hold SS +22.2 and FF +7.4 ps; sign-off slack and electrical pass (cluster-t1); clk_parser port skew 58.1 ps
+cluster-r5,2026-12-25,6f35e07,checkout,hhd_cluster,route,0.0203,0.0000,0.0078,0,0,97147,,variant with the parser's free registers delayed leaf by leaf by small buffers; port skew 25.0 ps; clock slew 64.95 ps at TT on 197 pins against 60 (cluster-t2); dropped
+cluster-r6,2026-12-25,d0e4b8e,working tree,hhd_cluster,route,0.0159,0.0000,0.0069,0,0,97200,,strong leaf drivers ahead of the parser's delayed leaves; built with a draft power grid change in the working tree; sign-off slack electrical and clocks pass in every mode and corner (cluster-t3); insertion 473.6 ps and skew 23.2 ps at SS
+cluster-ir1,2026-12-25,354e404,checkout,hhd_cluster,signoff,,,,0,,,,top grid with 1.16 um M8 and M9 straps every 4.32 um and slice M7 strap groups on each centre line; bump array centred on the die; sign-off ir at the bumps: VDD 1.57% VSS 1.30% VDDA 0.46% (old grid at the bumps 5.96% VDD); drc grid macros routing pass
+slice-s3,2026-12-25,22b1631,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,whole sign-off run of make signoff from a clean checkout: SIGNOFF PASS with 28 checks; layout identical to slice-r3
+cluster-s2,2026-12-25,22b1631,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,whole sign-off run of make signoff from a clean checkout after slice-s3: SIGNOFF PASS with 29 checks in func bypass and shift at SS TT FF; IR at the bumps VDD 1.57% VDDA 0.46%; the project's own scripts pass on the same layouts
