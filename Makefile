@@ -278,7 +278,7 @@ check-routed-case:
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
   check-clock scan-sim-slice scan-sim-cluster equivalence-slice equivalence-cluster flat-timing \
-  four-state-slice four-state-cluster
+  four-state-slice four-state-cluster ir-sum
 
 signoff:
 	$(MAKE) gds-slice gds-cluster handoff

@@ -1,6 +1,6 @@
 # IR drop maps and bump feed points
 
-.PHONY: ir-maps power-sources-cluster check-power-sources-cluster check-power-sources-case
+.PHONY: ir-maps ir-sum ir-sum-case power-sources-cluster check-power-sources-cluster check-power-sources-case
 
 # Sign-off ir folders and the layouts that they read
 IR_TOP_DIR ?= build/signoff/hhd_cluster/ir
@@ -22,6 +22,22 @@ ir-maps:
 	$(call ir_map,$(IR_TOP_DIR),VDD,cluster,vdd,$(IR_TOP_DEF),$(IR_TOP_SCALE))
 	$(call ir_map,$(IR_TOP_DIR),VDDA,cluster,vdda,$(IR_TOP_DEF),$(IR_TOP_SCALE))
 	$(call ir_map,$(IR_SLICE_DIR),VDD,slice,vdd,$(IR_SLICE_DEF),$(IR_SLICE_SCALE))
+
+# The drops of both levels add at a slice: the top's at each slice instance
+# and the slice's own worst, against 3% of VDD, and the top's at the PLL
+# against 2% of VDDA
+IR_SUM_CASE = tests/cases/ir_sum_bad
+
+ir-sum:
+	python3 scripts/ir_sum.py --top-dir $(IR_TOP_DIR) --slice-dir $(IR_SLICE_DIR) --supply $(IR_SUPPLY)
+
+# The check must fail on the bad case kept for it, naming both misses
+ir-sum-case:
+	@mkdir -p build/ir_sum_case
+	python3 scripts/ir_sum.py --top-dir $(IR_SUM_CASE)/top/ir --slice-dir $(IR_SUM_CASE)/slice/ir \
+	  --supply $(IR_SUPPLY) > build/ir_sum_case/check.log; status=$$?; cat build/ir_sum_case/check.log; \
+	  test $$status -eq 1 && grep -q '^FAIL ir_sum_VDD_u_slice3:' build/ir_sum_case/check.log \
+	  && grep -q '^FAIL ir_sum_VDDA_u_pll:' build/ir_sum_case/check.log && echo "ir-sum-case: failed as it must"
 
 # The top's sign-off configuration includes the bump feed points that the
 # floorplan writes. Copy them after a change of the bump array or the mesh.
