@@ -292,3 +292,75 @@ by working concrete cases through the changed plan.
      - None needed beyond the pipelined minimum that the table already
        has; placed timing decides.
      - placed timing of the slice
+
+Layout review
+-------------
+
+The signed-off layouts of both levels and the repository around them were
+read against the requirements once more after RTL freeze. These findings
+changed scripts, records and pictures. None changed the RTL or the
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Y1
+     - The 3% VDD drop is a target across both levels, but the sign-off
+       command judges each level alone against its share (1% in the
+       slice, 2% at the top). The sum at a slice was added by hand, so a
+       top that used its whole share beside a slice that used its own
+       would pass both runs and miss the target.
+     - serious
+     - ``make signoff`` runs ``make ir-sum``, which reads both levels'
+       sign-off voltage files, adds the slice's worst drop to the top's
+       drop at each slice instance on VDD and VSS, and fails above 3% of
+       0.7 V. It also judges the top's drop at the PLL against 2% of VDDA.
+     - ``make ir-sum`` in the whole sign-off run; ``make ir-sum-case``
+       (in CI) fails on a sum of 3.14% and a VDDA drop of 2.14%
+   * - Y2
+     - Flat timing counted slew and capacitance violations but judged
+       only slack, and did not look at fanout. The flat run is the only
+       one that sees both sides of a slice pin at once: the top's driver
+       with the slice's load, and the slice's driver with the top's wire.
+     - serious
+     - Flat timing judges maximum slew, capacitance and fanout in every
+       mode at SS and FF against the Liberty and constraint limits, with
+       pending keys of the same form as its slack keys.
+     - ``make flat-timing`` in the whole sign-off run and in CI;
+       ``make flat-timing-case`` fails on tightened limits
+   * - Y3
+     - The equivalence targets carried the name of one tool outside the
+       tool folder (Makefile, README, CI steps), so a change of tool
+       would rename the build's interface.
+     - minor
+     - The targets are named after the step (``equivalence-slice``,
+       ``equivalence-cluster``); only the tool include holds the command.
+     - CI steps ``slice-equivalence`` and ``cluster-equivalence``
+   * - Y4
+     - Run cluster-r6 names commit d0e4b8e, but was built with a power
+       grid change that was not yet committed, so no commit rebuilds its
+       figures. Eighteen earlier runs had the same fault: they were built
+       with RTL files that their commit does not hold.
+     - minor
+     - The run table has a column ``source``: ``working tree`` for runs
+       whose commit cannot rebuild them, ``clean checkout`` for runs
+       built from a fresh clone, and ``checkout`` for the rest. The
+       README's figures name clean-checkout runs only.
+     - ``runs/runs.csv``; each commit was compared with the RTL files
+       that its level reads
+   * - Y5
+     - The README's picture showed M7 over the slices, so the macros, the
+       spine's cells, the pins and the PLL band were hidden, and the
+       slice picture showed one layer of wires that could not be read.
+     - minor
+     - The picture script draws the cluster with the slices' SRAM
+       columns, the spine's report-queue SRAMs, the PLL with its halo and
+       the port sides, and the slice's placement with its SRAM columns,
+       channels and pin edge.
+     - ``make picture-cluster`` and ``make picture-slice``
