@@ -109,6 +109,16 @@ module hhd_slice_tb;
   logic [31:0] stat_seen [8];
   longint pairs_counted = 0;
 
+  // Counter watch over a boundary: one counter held on stat_sel from the tick
+  localparam int WATCH_IDLE = -1;
+  int watch_sel = WATCH_IDLE;
+  int watch_next = 0;
+  longint watch_tick_edge = 0;
+  longint watch_last_edge = NEVER;
+  logic [31:0] watch_old = '0;
+  logic [31:0] watch_new = '0;
+  int watches_done = 0;
+
   // Stimulus state
   longint last_tick_edge = 0;
   longint planned_tick_edge = NEVER;
@@ -213,6 +223,8 @@ module hhd_slice_tb;
         worst_recovery = latency;
       windows_done++;
       last_done_cycle = model.cycle;
+      if (watch_sel == STAT_REPORTS)
+        watch_last_edge = edges;
       $display("[%0d] window %0d: %0d reports, rep_last %0d cycles after the next window's first pair",
                edges, want.window, model.window_reports[want.window], latency);
     end
@@ -331,6 +343,63 @@ module hhd_slice_tb;
       stat_sel <= 3'(code % 8);
   endfunction
 
+  // Cycles from the tick cycle to the first cycle in which stat_value shows a
+  // counter's new figure, with stat_sel held; counter 6 counts from the cycle
+  // in which rep_last moves instead
+  function automatic int watch_latency(int sel);
+    case (sel)
+      STAT_PAIRS, STAT_SAMPLED, STAT_WINDOWS: return 6;
+      STAT_FLIPS: return 9;
+      STAT_REPORTS: return 3;
+      default: return 14;
+    endcase
+  endfunction
+
+  // Hold one counter on stat_sel across the boundary, a new one at each tick.
+  // Counter 6 is left out where a stall or a late window moves rep_last.
+  function automatic void start_watch();
+    int sel;
+    sel = watch_next;
+    watch_next = (watch_next + 1) % 8;
+    if (sel == STAT_REPORTS && (stalls || late_window >= 0))
+      return;
+    watch_sel = sel;
+    watch_tick_edge = edges;
+    watch_last_edge = NEVER;
+    if (sel == STAT_REPORTS) begin
+      watch_old = stat_expected(sel);
+      watch_new = 32'(model.window_reports[$]);
+    end else begin
+      watch_new = model.stat(sel);
+    end
+    stat_sel <= 3'(sel);
+  endfunction
+
+  // Check stat_value in each cycle of the watch, from the first that shows the held select
+  function automatic void check_watch();
+    longint since;
+    longint change;
+    logic [31:0] want;
+    since = edges - watch_tick_edge;
+    if (since < 3)
+      return;
+    if (watch_sel == STAT_REPORTS)
+      change = watch_last_edge == NEVER ? NEVER : watch_last_edge + 3;
+    else
+      change = watch_tick_edge + watch_latency(watch_sel);
+    want = edges < change ? watch_old : watch_new;
+    if (stat_value !== want)
+      fail($sformatf("stat_sel %0d held over the boundary, %0d cycles after the tick: expected %0d, got %0d",
+                     watch_sel, since, want, stat_value));
+    if (edges >= change + 2) begin
+      watch_sel = WATCH_IDLE;
+      watches_done++;
+    end else if (since > 200) begin
+      fail($sformatf("stat_sel %0d held over the boundary: no change seen in 200 cycles", watch_sel));
+      watch_sel = WATCH_IDLE;
+    end
+  endfunction
+
   // Print the counters of a finished sweep
   function automatic void print_counters();
     $display("[%0d] counters after window %0d: pairs %0d sampled %0d flips %0d captures %0d replacements %0d lost %0d reports %0d windows %0d",
@@ -349,6 +418,7 @@ module hhd_slice_tb;
         end
         stat_pipe = '{-1, -1, -1};
         sweep_step = -1;
+        watch_sel = WATCH_IDLE;
         if (judging)
           check_port(1'b1);
       end else begin
@@ -385,7 +455,13 @@ module hhd_slice_tb;
           if ($isunknown({pair_valid, win_tick, cfg_sample, cfg_capture, cfg_report}) ||
               (pair_valid === 1'b1 && $isunknown({pair_src, pair_dst})))
             fail("bench drove an unknown input");
+          if (watch_sel != WATCH_IDLE)
+            check_watch();
+          if (win_tick === 1'b1 && watch_sel == WATCH_IDLE)
+            watch_old = stat_expected(watch_next);
           model.step(pair_valid, pair_src, pair_dst, win_tick, cfg_sample, cfg_capture, cfg_report);
+          if (win_tick === 1'b1 && watch_sel == WATCH_IDLE)
+            start_watch();
           if (pair_valid === 1'b1 && model.window < timed_windows) begin
             if (pairs_accepted == 0)
               first_pair_time = $realtime;
@@ -1721,8 +1797,8 @@ module hhd_slice_tb;
   end
 
   task automatic finish_run();
-    $display("%0d report beats checked, %0d counter sweeps, worst recovery %0d cycles",
-             beats_total, sweeps_done, worst_recovery);
+    $display("%0d report beats checked, %0d counter sweeps, %0d counters held over a boundary, worst recovery %0d cycles",
+             beats_total, sweeps_done, watches_done, worst_recovery);
     if (errors == 0)
       $display("BENCH PASS");
     else
