@@ -896,15 +896,25 @@ module hhd_cluster_tb;
     endtask
 
     // Read the slices' counters for the window that ended and check the model
-    task automatic close_window(bit all_counters = 1);
+    task automatic close_window(bit all_counters = 1, bit late_write = 0);
       int unsigned received_pairs [SLICES];
       logic [31:0] stat_value [SLICES][8];
       logic [31:0] number;
+      logic [31:0] late_sample;
+      logic [31:0] unused;
+      access_result_t result;
       string problem;
       int window;
 
       wait_boundary();
       window = model.windows_ended;
+
+      // Write CFG_SAMPLE in the first access after WINDOW_NUMBER counted the
+      // boundary. The settings of the window just started were taken before,
+      // so the model takes the write only once that window is closed.
+      late_sample = model.cfg_sample == 32'h0000_7FFF ? 32'h0000_FFFF : 32'h0000_7FFF;
+      if (late_write)
+        register_access(1, REG_CFG_SAMPLE, late_sample, unused, result);
 
       // Give recovery and the merge time to finish
       core_cycles(300);
@@ -921,6 +931,8 @@ module hhd_cluster_tb;
         received_pairs[i] = stat_value[i][STAT_PAIRS];
       if (!model.end_window(received_pairs, beats_taken, problem))
         mismatch($sformatf("window %0d: %s", window, problem));
+      if (late_write && result == ACCESS_DONE)
+        model.write(REG_CFG_SAMPLE, late_sample);
       for (int i = 0; i < SLICES; i++) begin
         for (int s = 1; s < 8; s++)
           if ((all_counters || s <= STAT_FLIPS || s == STAT_WINDOWS) &&
@@ -1128,7 +1140,7 @@ module hhd_cluster_tb;
       heavy_burst(8, 140, 180);
       change_settings();
       for (int window = 0; window < 8; window++) begin
-        close_window(0);
+        close_window(0, 1);
         if (window > 0)
           check_window_length();
         heavy_burst(10, 60, 80);
@@ -1325,6 +1337,8 @@ module hhd_cluster_tb;
 
     // rst_parser_n alone, with fillers where descriptors may be lost
     task automatic parser_reset_mid_traffic();
+      logic [31:0] data;
+      access_result_t result;
       note("rst_parser_n alone in mid-traffic");
       fillers(1);
       parser_cycles(40);
@@ -1336,6 +1350,18 @@ module hhd_cluster_tb;
           rst_parser_n = 1'b1;
         end
       join
+      parser_cycles(8);
+
+      // Read a core register in the first clk_reg cycle after a second pulse ends
+      @(negedge parser_clock);
+      rst_parser_n = 1'b0;
+      parser_cycles(parser_reset_cycles());
+      @(negedge register_clock);
+      rst_parser_n = 1'b1;
+      register_access(0, REG_CFG_REPORT, 0, data, result, 400, 1);
+      if (result != ACCESS_DONE || data !== model.cfg_report)
+        mismatch($sformatf("CFG_REPORT read in the first cycle after rst_parser_n gave 0x%08h, expected 0x%08h",
+                           data, model.cfg_report));
       parser_cycles(8);
     endtask
 
@@ -1637,6 +1663,47 @@ module hhd_cluster_tb;
       check_counters_idle($sformatf("after rst_n %0d cycles into a burst", offset));
     endtask
 
+    // A core read requested while rst_n holds core_ready at 0 waits for the
+    // reset to end, and so does one raised in the first clk_reg cycle after it
+    task automatic core_access_not_ready();
+      logic [31:0] data;
+      logic [31:0] unused;
+      access_result_t result;
+      realtime release_time;
+      realtime ack_time;
+      note("core reads requested during rst_n and in the first cycle after it");
+      write_register(REG_CFG_WINDOW, 8192);
+      assert_core_reset();
+      repeat (4) @(negedge register_clock);
+      release_time = 0;
+      ack_time = 0;
+      fork
+        begin
+          register_access(0, REG_CFG_WINDOW, 0, data, result, 4000);
+          ack_time = last_ack_time;
+        end
+        begin
+          repeat (12) @(negedge register_clock);
+          if (access_open && reg_ack === 1'b1)
+            mismatch("core read acknowledged while rst_n was asserted");
+          rst_n = 1'b1;
+          release_time = $realtime;
+        end
+      join
+      if (result != ACCESS_DONE || data !== RESET_WINDOW || ack_time < release_time)
+        mismatch($sformatf("core read during rst_n gave 0x%08h at %.1f ns, rst_n ended at %.1f ns",
+                           data, ack_time, release_time));
+      write_register(REG_CFG_WINDOW, 8192);
+      assert_core_reset();
+      repeat (8) @(negedge register_clock);
+      rst_n = 1'b1;
+      register_access(0, REG_CFG_WINDOW, 0, data, result, 4000, 1);
+      if (result != ACCESS_DONE || data !== RESET_WINDOW)
+        mismatch($sformatf("core read in the first cycle after rst_n gave 0x%08h, expected 0x%08h",
+                           data, RESET_WINDOW));
+      start_core(0);
+    endtask
+
     task automatic test_reset_sweep();
       power_on();
       start_core();
@@ -1661,6 +1728,7 @@ module hhd_cluster_tb;
       for (int offset = 0; offset < 10; offset++)
         core_reset_register_step(offset, 0);
       core_reset_register_step(2, 1);
+      core_access_not_ready();
       for (int offset = 0; offset < 48; offset += 8)
         core_reset_burst_step(offset);
     endtask
@@ -2037,6 +2105,35 @@ module hhd_cluster_tb;
       rst_parser_n = 1'b1;
       parser_cycles(8);
       check_counters_idle("after rst_parser_n in bypass");
+
+      // Stop clk_ref, and with it the core, so that each FIFO takes 16 fillers
+      // and finds itself full for the rest. The two descriptors of odd parity
+      // at the end count as overflows and never as parity errors.
+      note($sformatf("burst of %0d descriptors per stream with the core clock stopped", burst / 2 + 2));
+      ref_clock_on = 0;
+      parser_cycles(16);
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        for (int n = 0; n < burst / 2; n++)
+          scripted[i].push_back(good_slot(filler_key(i), 32'h0D0D_0000, 1));
+        repeat (2)
+          scripted[i].push_back(bad_slot());
+      end
+      wait_scripts_done();
+      parser_cycles(8);
+      ref_clock_on = 1;
+      close_quiet_window();
+      for (int i = 0; i < STREAMS; i++) begin
+        model.parity_errors[i] -= 2;
+        if (model.droppable_taken[i] != 16)
+          mismatch($sformatf("stream %0d passed %0d of its fillers with the core clock stopped, not 16",
+                             i, model.droppable_taken[i]));
+        check_register(overflows_address(i), burst / 2 + 2 - 16,
+                       $sformatf("OVERFLOWS[%0d] after the burst into a full FIFO", i));
+        check_register(parity_errors_address(i), model.parity_errors[i],
+                       $sformatf("PARITY_ERRORS[%0d] after the burst into a full FIFO", i));
+      end
+      drain_packets();
       limit_count = 1;
       limit_span = 1;
 
