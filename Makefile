@@ -281,7 +281,7 @@ SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-sli
   four-state-slice four-state-cluster ir-sum
 
 signoff:
-	$(MAKE) gds-slice gds-cluster handoff
+	$(MAKE) gds-slice gds-cluster abstract-slice views-cluster
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_slice.toml --record --out $(SIGNOFF_DIR)/hhd_slice || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_cluster.toml --record --out $(SIGNOFF_DIR)/hhd_cluster || status=1; \

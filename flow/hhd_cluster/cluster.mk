@@ -220,25 +220,107 @@ $(CLUSTER_DIR)/$(CLUSTER)_tt.lib: $(CLUSTER_DIR)/5_route.odb $(SLICE_LIB_TYPICAL
 views-cluster: $(CLUSTER_DIR)/$(CLUSTER).lef $(CLUSTER_DIR)/$(CLUSTER)_ss.lib $(CLUSTER_DIR)/$(CLUSTER)_ff.lib \
   $(CLUSTER_DIR)/$(CLUSTER)_tt.lib
 
-# Hand-off set for chip integration: layouts, abstracts, timing views,
-# netlists, parasitics and constraints of both levels, with their hashes
+# Hand-off set for chip integration, from the outputs of make signoff. It is
+# written beside its folder and moved into place only when every step has
+# passed, so a failed run leaves no set behind.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_PARTIAL = $(HANDOFF_DIR).partial
+HANDOFF_LOG_DIR ?= $(HANDOFF_DIR).log
+HANDOFF_PORT_BUDGETS ?= $(FLAT_TIMING_DIR)/port_budgets.csv
+HANDOFF_JOBS ?= 4
 
-handoff: gds-slice abstract-slice gds-cluster views-cluster
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(CLUSTER) $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/hhd_pll
-	cp $(CLUSTER_DIR)/final.gds $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).gds
-	cp $(CLUSTER_DIR)/final.v $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).v
-	cp $(CLUSTER_DIR)/final.def $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).def
-	cp $(CLUSTER_DIR)/5_route.spef $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).spef
+HANDOFF_INPUTS = $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/final.v $(SLICE_DIR)/final.def $(SLICE_DIR)/5_route.spef \
+  $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
+  $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.gds \
+  $(CLUSTER_DIR)/5_route.spef $(CLUSTER_DIR)/$(CLUSTER).lef $(CLUSTER_DIR)/$(CLUSTER)_ss.lib \
+  $(CLUSTER_DIR)/$(CLUSTER)_tt.lib $(CLUSTER_DIR)/$(CLUSTER)_ff.lib \
+  $(PLL_LEF) $(PLL_LIB) $(PLL_LIB_TYPICAL) $(PLL_LIB_FAST) views/hhd_pll_stub.v \
+  $(SIGNOFF_DIR)/$(SLICE)/report.json $(SIGNOFF_DIR)/$(SLICE)/ir/VDD.voltage.csv \
+  $(SIGNOFF_DIR)/$(CLUSTER)/report.json $(SIGNOFF_DIR)/$(CLUSTER)/ir/VDD.voltage.csv \
+  $(SIGNOFF_DIR)/$(CLUSTER)/ir/VDDA.voltage.csv $(FLAT_TIMING_DIR)/summary.txt $(HANDOFF_PORT_BUDGETS)
+
+# Constraints of every mode and corner, with the port budgets as numbers
+handoff_sdc = python3 scripts/handoff_sdc.py --command "$(CHECK_CMD)" --jobs $(HANDOFF_JOBS)
+
+handoff_sdc_slice = $(handoff_sdc) --level $(SLICE) --title "Port slice" \
+  --db $(SLICE_DIR)/6_final.odb --spef $(SLICE_DIR)/5_route.spef --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+  --corner ss="$(SLOW_LIBS) $(MACRO_LIBS)" --corner tt="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
+  --corner ff="$(FAST_LIBS) $(MACRO_LIBS)" \
+  --mode func=constraints/$(SLICE)_func.sdc --mode shift=constraints/$(SLICE)_shift.sdc
+
+handoff_sdc_cluster = $(handoff_sdc) --level $(CLUSTER) --title "Cluster top" \
+  --db $(CLUSTER_DIR)/6_final.odb --spef $(CLUSTER_DIR)/5_route.spef \
+  --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF) $(PLL_LEF)" \
+  --corner ss="$(SLOW_LIBS) $(MACRO_LIBS) $(PLL_LIB) $(SLICE_LIB)" \
+  --corner tt="$(TYPICAL_LIBS) $(MACRO_LIBS) $(PLL_LIB_TYPICAL) $(SLICE_LIB_TYPICAL)" \
+  --corner ff="$(FAST_LIBS) $(MACRO_LIBS) $(PLL_LIB_FAST) $(SLICE_LIB_FAST)" \
+  --mode func=$(CLUSTER_SDC) --mode bypass=constraints/$(CLUSTER)_bypass.sdc --mode shift=$(CLUSTER_SHIFT_SDC)
+
+# Drop map of one supply net at one level
+handoff_ir_map = python3 scripts/ir_map.py $(SIGNOFF_DIR)/$(1)/ir/$(2).voltage.csv $(HANDOFF_PARTIAL)/$(1)/$(1)_ir_$(3).png \
+  --def $(4) --lef $(IR_LEFS) --supply $(IR_SUPPLY) --net $(2) --full-scale $(5)
+
+# Each session takes one thread, so the parallel sessions keep to the job count
+handoff: private THREADS = 1
+handoff:
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_PARTIAL) $(HANDOFF_LOG_DIR)
+
+# Check the built layouts, the sign-off runs and the flat timing
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: FAIL, $$file is missing"; missing=1; }; done; \
+	  test $$missing -eq 0 || { echo "handoff: run make signoff, make flat-timing and make port-budgets first; no set written"; exit 1; }
+	@for level in $(SLICE) $(CLUSTER); do \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_DIR)/$$level/report.json) \
+	  || { echo "handoff: FAIL, $(SIGNOFF_DIR)/$$level/report.json is unread"; exit 1; }; \
+	  test "$$verdict" = PASS || { echo "handoff: FAIL, sign-off of $$level reads $$verdict, not PASS"; exit 1; }; \
+	  echo "handoff: sign-off of $$level reads $$verdict"; done
+	mkdir -p $(HANDOFF_PARTIAL)/$(SLICE)/sdc $(HANDOFF_PARTIAL)/$(CLUSTER)/sdc $(HANDOFF_PARTIAL)/hhd_pll $(HANDOFF_LOG_DIR)
+
+# Copy the top's layout, netlist, parasitics and views
+	cp $(CLUSTER_DIR)/final.gds $(HANDOFF_PARTIAL)/$(CLUSTER)/$(CLUSTER).gds
+	cp $(CLUSTER_DIR)/final.v $(HANDOFF_PARTIAL)/$(CLUSTER)/$(CLUSTER).v
+	cp $(CLUSTER_DIR)/5_route.spef $(HANDOFF_PARTIAL)/$(CLUSTER)/$(CLUSTER).spef
 	cp $(CLUSTER_DIR)/$(CLUSTER).lef $(CLUSTER_DIR)/$(CLUSTER)_ss.lib $(CLUSTER_DIR)/$(CLUSTER)_tt.lib \
-	  $(CLUSTER_DIR)/$(CLUSTER)_ff.lib $(HANDOFF_DIR)/$(CLUSTER)/
-	cp $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) constraints/$(CLUSTER)_bypass.sdc $(CLUSTER_SHIFT_SDC) $(HANDOFF_DIR)/$(CLUSTER)/
-	cp $(SLICE_DIR)/final.gds $(HANDOFF_DIR)/$(SLICE)/$(SLICE).gds
-	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/$(SLICE)/$(SLICE).v
-	cp $(SLICE_DIR)/5_route.spef $(HANDOFF_DIR)/$(SLICE)/$(SLICE).spef
-	cp $(SLICE_DIR)/$(SLICE).lef $(SLICE_DIR)/$(SLICE)_ss.lib $(SLICE_DIR)/$(SLICE)_tt.lib $(SLICE_DIR)/$(SLICE)_ff.lib \
-	  $(HANDOFF_DIR)/$(SLICE)/
-	cp constraints/$(SLICE)_func.sdc constraints/$(SLICE)_shift.sdc $(HANDOFF_DIR)/$(SLICE)/
-	cp $(PLL_LEF) $(PLL_LIB) $(PLL_LIB_TYPICAL) $(PLL_LIB_FAST) views/hhd_pll_stub.v $(HANDOFF_DIR)/hhd_pll/
-	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
-	@echo "handoff: $(HANDOFF_DIR), $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files"
+	  $(CLUSTER_DIR)/$(CLUSTER)_ff.lib $(HANDOFF_PARTIAL)/$(CLUSTER)/
+	cp $(HANDOFF_PORT_BUDGETS) $(HANDOFF_PARTIAL)/$(CLUSTER)/port_budgets.csv
+
+# Copy the slice's netlist, parasitics and views
+	cp $(SLICE_DIR)/final.v $(HANDOFF_PARTIAL)/$(SLICE)/$(SLICE).v
+	cp $(SLICE_DIR)/5_route.spef $(HANDOFF_PARTIAL)/$(SLICE)/$(SLICE).spef
+	cp $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) $(HANDOFF_PARTIAL)/$(SLICE)/
+
+# Copy the PLL's views
+	cp $(PLL_LEF) $(PLL_LIB) $(PLL_LIB_TYPICAL) $(PLL_LIB_FAST) views/hhd_pll_stub.v $(HANDOFF_PARTIAL)/hhd_pll/
+
+# Draw the drop maps from the sign-off voltage files
+	$(call handoff_ir_map,$(CLUSTER),VDD,vdd,$(CLUSTER_DIR)/final.def,$(IR_TOP_SCALE))
+	$(call handoff_ir_map,$(CLUSTER),VDDA,vdda,$(CLUSTER_DIR)/final.def,$(IR_TOP_SCALE))
+	$(call handoff_ir_map,$(SLICE),VDD,vdd,$(SLICE_DIR)/final.def,$(IR_SLICE_SCALE))
+
+# Write and read back the constraints of both levels
+	$(handoff_sdc_slice) --out $(HANDOFF_PARTIAL)/$(SLICE)/sdc --work $(HANDOFF_LOG_DIR)
+	$(handoff_sdc_cluster) --out $(HANDOFF_PARTIAL)/$(CLUSTER)/sdc --work $(HANDOFF_LOG_DIR)
+
+# Hash every file and move the set into place
+	cd $(HANDOFF_PARTIAL) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	mv $(HANDOFF_PARTIAL) $(HANDOFF_DIR)
+	@echo "handoff: $(HANDOFF_DIR), $$(wc -l < $(HANDOFF_DIR)/MANIFEST) files and MANIFEST"
+
+# The constraint check must fail on a moved port delay and on a helper call
+.PHONY: handoff-sdc-case
+HANDOFF_CASE = tests/cases/handoff_sdc_bad
+HANDOFF_CASE_DIR = $(HANDOFF_LOG_DIR)_case
+
+handoff-sdc-case: private THREADS = 1
+handoff-sdc-case:
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	$(handoff_sdc_slice) --modes func --corners ss --out $(HANDOFF_CASE_DIR) --work $(HANDOFF_CASE_DIR) \
+	  --append $(HANDOFF_CASE)/moved_delay.sdc > $(HANDOFF_CASE_DIR)/moved_delay.log; status=$$?; \
+	  cat $(HANDOFF_CASE_DIR)/moved_delay.log; \
+	  test $$status -eq 1 && grep -q 'cfg_capture\[0\] input clk_core ^ rise max' $(HANDOFF_CASE_DIR)/moved_delay.log \
+	  && echo "handoff-sdc-case: moved port delay failed as it must"
+	$(handoff_sdc_slice) --modes func --corners ss --out $(HANDOFF_CASE_DIR) --work $(HANDOFF_CASE_DIR) \
+	  --append $(HANDOFF_CASE)/helper_call.sdc > $(HANDOFF_CASE_DIR)/helper_call.log; status=$$?; \
+	  cat $(HANDOFF_CASE_DIR)/helper_call.log; \
+	  test $$status -eq 1 && grep -q 'still needs the helper' $(HANDOFF_CASE_DIR)/helper_call.log \
+	  && echo "handoff-sdc-case: helper call failed as it must"

@@ -142,11 +142,12 @@ and the scan shift simulations, and the bad cases that each of the
 project's own checks must fail on. It ends with a count of passed and
 failed steps. `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds both levels to GDS and the hand-off set, runs the
+`make signoff` builds both levels to GDS with their views, runs the
 sign-off command on the slice and then on the top with `--record`, and then
 the project's own scripts. It takes about 75 minutes on 8 cores and needs
 about 30 GB. The sign-off command is a tool of this machine, not part of
-the project.
+the project. `make handoff` then writes the hand-off set from the outputs
+of `make signoff`, `make flat-timing` and `make port-budgets`.
 
 Other targets:
 
@@ -160,7 +161,7 @@ Other targets:
 | `make check-clock` | clock insertion and skew across both levels |
 | `make equivalence-slice`, `equivalence-cluster` | equivalence of the last layout netlist with the RTL |
 | `make scan-sim-slice`, `scan-sim-cluster` | shift through every scan chain of the last layout netlist |
-| `make views-cluster`, `make handoff` | the top's LEF and timing views; the hand-off set in `build/handoff/` |
+| `make views-cluster`, `make handoff` | the top's LEF and timing views; the hand-off set in `build/handoff/`, after `make signoff` |
 | `make flat-timing` | flat timing of both levels in every mode at SS and FF |
 | `make four-state-slice`, `four-state-cluster` | four-state runs of the RTL with every control output checked after reset |
 | `make ir-maps` | IR drop maps from the sign-off runs, in `doc/images/` |
