@@ -373,6 +373,14 @@ be at least 256 cycles long, and the spine must take a window's beats before
 the next window ends, which it does with its windows of 4,096 cycles and
 more.
 
+The frozen copy keeps the ``cfg_report`` of its own window, so the value
+driven at the next tick does not change a walk under way. If the next window
+ends before the walk has finished, the walk stops there and the new frozen
+copy takes the place of the old one. The reports of the old window that have
+not reached the port by then are lost, so the reports it does send are the
+first ones of its walk. Its ``rep_last`` is still sent, ahead of every beat of
+the next window.
+
 Statistics
 ~~~~~~~~~~
 
@@ -402,6 +410,26 @@ Counters 0 to 5 count the events of one window and show the figures of the
 last window that ended: each is copied and cleared when the window boundary
 passes the place where its events are decided. Counter 6 is updated when
 recovery sends ``rep_last``. Counter 7 counts window boundaries.
+
+``stat_value`` shows in each cycle the counter that ``stat_sel`` selected 2
+cycles before, as it stood in the cycle between. Each counter takes its new
+figure in a single cycle, so a read near a boundary returns either the old
+figure or the new one, never a mix of the two. With ``stat_sel`` held,
+``stat_value`` changes in these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``stat_sel``
+     - First cycle with the new figure
+   * - 0, 1, 7
+     - 6 cycles after the tick cycle
+   * - 2
+     - 9 cycles after the tick cycle
+   * - 3, 4, 5
+     - 14 cycles after the tick cycle
+   * - 6
+     - 3 cycles after the cycle in which ``rep_last`` moves
 
 Cluster
 -------
@@ -529,7 +557,10 @@ parity is dropped and counted in ``PARITY_ERRORS[i]``. It is dropped where it
 leaves the FIFO, so it takes a place there like any other. The ingress FIFO of
 16 entries crosses to ``clk_core``, and the slice receives one pair per core
 cycle while the FIFO holds any. A descriptor that arrives while the FIFO is
-full is dropped and counted in ``OVERFLOWS[i]``; this cannot happen in
+full is dropped and counted in ``OVERFLOWS[i]``, whatever its parity, and
+never in ``PARITY_ERRORS[i]``. The write side sees an entry as free up to 3
+``clk_parser`` cycles after the core side has read it, so a descriptor may
+find the FIFO full in that time. Overflows cannot happen in
 functional mode, because the core clock is faster than the parser clock. In
 bypass the core runs at 6.4 ns, and you must keep each stream to at most 12
 descriptors in any 120 consecutive ``clk_parser`` cycles. Descriptors are dropped, and not
@@ -553,7 +584,14 @@ Reports
 When all four slices have ended a window, the merge writes one packet for
 it into the report queue. The packet holds the 32 largest reports of the
 window over all four slices, ordered by estimate from the largest, then by
-slice number, then by key, both from the smallest.
+slice number, then by key, both from the smallest. The same order decides
+which reports are left out when more than 32 tie at the 32nd place.
+
+The merge takes the slices' report beats one at a time, round-robin, and
+holds back a slice that has sent its ``rep_last`` until the packet is
+written. The packet therefore does not depend on the cycles in which the
+slices' reports arrive, on which slice ends first, or on reports that
+arrive in the same cycle.
 
 .. list-table:: Packet beats on ``m_axis_tdata``
    :header-rows: 1
@@ -589,8 +627,16 @@ slice number, then by key, both from the smallest.
 ``m_axis_tlast`` is 1 on the last beat of a packet (the header, when the
 count is 0). The queue holds 256 beats, besides up to two beats already moved
 to the output registers. A packet that does not fit in the
-free space when it is written is dropped whole and counted; the packets
-before and after it are unaffected. The stream follows AXI4-Stream: once
+free space when its header is written is dropped whole and counted in
+``PACKETS_DROPPED``. The packets before and after it are unaffected, and the
+header of each packet counts the packets dropped before it. A beat counts as
+free space 2 core cycles after it moves at the port. The merge writes the
+header at a cycle that the ports do not show, after all four slices have
+ended the window, so when ``m_axis_tready`` takes beats while a packet is
+written, the packet may find or miss the places that those beats free. It is
+then kept or dropped whole, never split. With ``m_axis_tready`` held at 0
+from before the window ends until the packet has been written, the outcome
+follows from the beats held alone. The stream follows AXI4-Stream: once
 ``m_axis_tvalid`` is 1 the beat holds until ``m_axis_tready`` is 1.
 
 Registers
@@ -716,8 +762,41 @@ cleared, and is cleared with the PLL reset. ``rst_n`` sets ``PLL_CONTROL`` to
 A write to a ``CFG_*`` register is stored at once and read back at once, and
 takes effect at the next window boundary: the timer uses the new window
 length from the next tick on, and the slices get the new thresholds with
-that tick. Writes of several settings within one window take effect
-together. Counters are 32 bits and wrap.
+that tick. The settings of the next window are taken in one core cycle, 2
+core cycles before ``WINDOW_NUMBER`` shows the boundary, and a write is
+stored in one core cycle between the rise of ``reg_req`` and that of
+``reg_ack``. The boundary at which a write takes effect is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Takes effect at
+   * - acknowledged, and followed by a read of ``WINDOW_NUMBER`` that still
+       returns the running window's number
+     - the next boundary
+   * - requested after a read of ``WINDOW_NUMBER`` has returned the new number
+     - the boundary after the one counted
+   * - under way while ``WINDOW_NUMBER`` counts
+     - either of the two
+
+Writes of several settings take effect together when such a read of
+``WINDOW_NUMBER`` follows the last of them. The reports of a window
+are judged with the ``CFG_REPORT`` value taken at the boundary where the
+window began, so a write while its reports are sent counts for a later
+window.
+
+Counters are 32 bits and wrap. A read of a core register returns its value
+in one core cycle between the request and the acknowledge, so a read of a
+counter that is counting returns the value before or after an event, never a
+mix of the two. ``OVERFLOWS`` is read a few core cycles behind the
+``clk_parser`` count. ``SLICE_STAT[i][s]`` is read through the slice's
+``stat_sel`` and ``stat_value`` as the statistics section says, and shows the
+figures of the window that ``WINDOW_NUMBER`` last counted, for ``s`` from 0
+to 5 and 7, when it is requested 20 or more core cycles after a read of
+``WINDOW_NUMBER`` returned the new number. Counter 6 follows once the
+slice's reports of that window have been taken by the merge, which takes one
+report every 3 core cycles from the four slices together.
 
 Register access during resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,6 +824,8 @@ handshake is armed. It is kept on ``clk_reg`` and is not cleared by
   ends at both ends and is not performed after the resets.
 - ``ID`` and ``STATUS`` are answered in every state of the core, and the PLL
   control registers once ``rst_n`` has ended, as the register section says.
+- ``rst_parser_n`` does not reach the register port. An access during it or
+  in the first ``clk_reg`` cycle after it ends is served as usual.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
