@@ -123,6 +123,12 @@ Runs
    * - ``+test=reset +seed=5 +verilator+rand+reset+2``
      - The same from random register and memory contents.
 
+At each tick of every run the bench holds one counter on ``stat_sel``, the
+next of the eight at each tick, and checks ``stat_value`` in every cycle
+against the old figure and then the new one, at the cycles that the
+statistics section of the interface specification gives. Counter 6 is left
+out of the runs with stalls.
+
 How the model follows the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -328,6 +334,10 @@ kept in the project.
      - workload (watchdog)
    * - keys of one flip put on the wrong buckets, a bench fault
      - rows (hosts counted alone)
+   * - counter 2 expected to change 8 cycles after the tick, a wrong
+       expectation in a copy of the bench
+     - workload (``stat_sel`` 2 held over the boundary, 8 cycles after the
+       tick: expected 1176, got 1161)
 
 Sign-off mutants
 ~~~~~~~~~~~~~~~~
@@ -469,7 +479,9 @@ Runs
        in every window, some ``CFG_WINDOW`` values below 4,096, window lengths
        measured at the port. ``m_axis_tready`` is held at 0 for eight windows
        of 33-beat packets, so the eighth packet is dropped, then the sink
-       takes beats at random.
+       takes beats at random. In each of the eight windows ``CFG_SAMPLE`` is
+       also written in the first access after ``WINDOW_NUMBER`` has counted
+       the boundary, and the model takes that write only for the window after.
    * - ``+test=parity +seed=2``
      - 4% of descriptors with odd parity on every stream, then bursts of 6 to
        15 in a row, with a random ``m_axis_tready``. A byte address inside
@@ -486,7 +498,8 @@ Runs
        victim grows three cycles before a candidate (see below). Then each
        reset alone: ``rst_reg_n`` during a
        core write with descriptors flowing,
-       ``rst_parser_n`` during traffic, ``rst_n`` during traffic with a
+       ``rst_parser_n`` during traffic, with a core read in the first
+       ``clk_reg`` cycle after it, ``rst_n`` during traffic with a
        ``clk_reg`` read under way and a packet waiting at the report port,
        and ``rst_n`` during a waiting core write that ``rst_reg_n`` then ends.
        The register map, reset values and read-only and unmapped addresses
@@ -498,6 +511,8 @@ Runs
        burst. In bypass, ``rst_reg_n`` at each of 12 cycles of a core write
        and 6 cycles of a core read and of a ``clk_reg`` read, ``rst_n`` at each
        of 10 cycles of a core write, ``rst_n`` with ``rst_reg_n`` during one,
+       a core read requested during ``rst_n`` and one in the first
+       ``clk_reg`` cycle after it, both of which must return the reset value,
        and ``rst_n`` at 6 points of a burst. Every reset has its minimum
        length.
    * - ``+test=reset_sweep +seed=6``
@@ -506,7 +521,9 @@ Runs
      - Entry into PLL bypass, where ``WINDOW_NUMBER`` and all 32
        ``SLICE_STAT`` counters must read 0, and traffic at 12 descriptors in any 120
        ``clk_parser`` cycles, a burst of 40 that overflows each FIFO, the
-       overflow counts cleared by ``rst_parser_n``, exit to the PLL, entry
+       overflow counts cleared by ``rst_parser_n``, a burst of 20 fillers
+       and 2 descriptors of odd parity with ``clk_ref`` stopped, where each
+       FIFO must take 16 fillers and count the 2 as overflows only, exit to the PLL, entry
        into scan with register accesses and a shift, exit, and a window of
        traffic after it. In that window stream 0 fills the candidate table
        of slice 0 and four rivals each lose once and then replace a victim
@@ -853,6 +870,14 @@ is kept in the project.
    * - ``reg_ack`` forced to 1 at a rising edge of ``clk_reg`` 20 cycles after
        the resets that end scan
      - modes (``reg_ack`` with no access under way)
+   * - in a copy of the bench, four wrong expectations: the ``CFG_SAMPLE``
+       write after the boundary taken for the window just started, the
+       inverse of ``CFG_REPORT`` after ``rst_parser_n``, the value written
+       before ``rst_n`` from a read during it, and the odd-parity
+       descriptors at a full FIFO counted as parity errors
+     - settings (``SLICE_STAT[0][1]`` of window 1 reads 648, expected 327),
+       resets, reset_sweep (the read returned ``0x1000`` after ``rst_n``
+       ended) and modes (``OVERFLOWS[0]`` reads 6, expected 4)
 
 Two faults were not caught, because neither changes what the ports show.
 Settings that reach the slice pins in every cycle are ignored by the slice,
@@ -948,6 +973,89 @@ scan chains, the register port and the report stream between a shift and
 the resets that follow it, or an overflow in functional mode, which the
 traffic never causes. The check that ``m_axis_tvalid`` is never unknown can
 fail only in a four-state simulator, and has not been seen to fail.
+
+Where requests meet
+-------------------
+
+The interface specification states the outcome wherever two requests can
+meet on one address or resource, or that their order is free. This table
+names the section that states each outcome and the runs whose checks fail
+when the outcome differs. Slice runs are those of ``tb/run_slice.sh``,
+cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
+``tests/units``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome (interface specification)
+     - Bench run
+   * - settings at the slice pins in the tick cycle
+     - Port slice, Window boundary
+     - slice settings, seeds 1 and 2 (verdicts that differ under the last
+       or the next threshold)
+   * - ``CFG_*`` write at the boundary where settings are taken
+     - Cluster, Registers (table of writes), and Window timer
+     - cluster settings (writes followed by a read of ``WINDOW_NUMBER``,
+       and a write just after the boundary, which waits a window). The core
+       cycle itself is not seen at the ports, and no run places a write in it
+   * - ``cfg_report`` while the frozen copy is walked, and the next window
+       ending during the walk
+     - Port slice, Recovery
+     - slice settings, seeds 1 and 2, and six other slice runs (a frozen
+       copy judged with the next ``cfg_report`` fails them), slice stalls,
+       seed 3 (late window: its ``rep_last`` and every beat of the
+       next window; the bench accepts any of its reports in walk order,
+       not only the first ones)
+   * - packet at a full queue
+     - Cluster, Reports
+     - cluster settings (``PACKETS_DROPPED``, header counts, the packets
+       after the drop), unit bench ``hhd_merge_queue_tb``
+   * - packet written while the port takes beats (order free)
+     - Cluster, Reports
+     - unit bench ``hhd_merge_queue_tb`` (receiver at 50% after the full
+       queue: packets whole, dropped ones counted in the next header)
+   * - slices' reports reaching the merge in one cycle, ties
+     - Cluster, Reports
+     - unit bench ``hhd_merge_queue_tb`` (random arrival, estimates and
+       keys from small sets), cluster workload and settings
+   * - ``stat_value`` while a counter changes
+     - Port slice, Statistics
+     - every slice run (one counter held over each tick)
+   * - register read of a counter that is counting
+     - Cluster, Registers
+     - cluster workload and settings read ``SLICE_STAT`` 300 core cycles
+       after ``WINDOW_NUMBER`` changes, not 20. No run reads a counter in
+       the cycle in which it counts
+   * - access in the first cycle after ``rst_n``
+     - Cluster, Registers and Register access during resets
+     - every cluster run (``PLL_CONTROL`` cleared then and read back as 0),
+       cluster reset_sweep (core read), unit bench ``hhd_regport_tb``
+   * - access in the first cycle after ``rst_reg_n``
+     - Cluster, Register access during resets
+     - cluster reset_sweep (24 steps), unit bench ``hhd_regport_tb``
+   * - access during and just after ``rst_parser_n``
+     - Cluster, Register access during resets
+     - cluster resets
+   * - core access while core_ready is 0, and ``rst_n`` during an access
+     - Cluster, Register access during resets
+     - cluster reset_sweep, cluster resets (the kept write ended by
+       ``rst_reg_n``)
+   * - divider write less than 8 cycles into the PLL reset
+     - Cluster, Registers
+     - cluster resets, unit bench ``hhd_regport_tb``
+   * - descriptor at a full FIFO, and of odd parity there
+     - Cluster, Descriptors
+     - cluster modes, unit bench ``hhd_ingress_tb``
+   * - pairs on one bitmap word, bucket or SRAM word in flight
+     - Port slice, Bitmaps and weights
+     - slice boundary, rows and subnet
+   * - window boundary behind writes of the same word
+     - Port slice, Window boundary
+     - slice boundary and rows, cluster resets (boundary in a run of flips)
+   * - candidate during the victim search
+     - Port slice, Candidates
+     - slice replace, cluster resets and modes (full tables)
 
 Scan shift simulation
 ---------------------
