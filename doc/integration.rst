@@ -1,16 +1,352 @@
 Gorgona-HHD integration notes
 =============================
 
-PLL views
----------
+The Gorgona-HHD cluster ``hhd_cluster`` is a hard macro in the ASAP7 kit.
+It holds four port slices (``hhd_slice``, hardened once and placed four
+times), the spine logic with two report-queue SRAMs, and the PLL
+``hhd_pll``. This guide gives what you need to place, feed, clock, reset and
+time the cluster in a chip. The ports and registers are defined in the
+Gorgona-HHD interface specification, and the floorplan and clocking are
+derived in the Gorgona-HHD plan.
+
+Figures name the run that made them, as listed in ``runs/runs.csv``. The
+layout figures come from the sign-off runs slice-s3 and cluster-s2, which
+read the same layouts as the hand-off set.
+
+Outline and pins
+----------------
+
+The cluster is 283.392 x 439.02 um (124,415 um2). The slices stand in two
+columns with the spine between them, and the PLL stands in the south-west
+corner with an 8 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Size (um)
+     - Origin (um)
+     - Orientation
+   * - ``u_slice0`` (``hhd_slice``)
+     - 116.856 x 185.76
+     - 1.08, 64.248
+     - FS
+   * - ``u_slice1``
+     - 116.856 x 185.76
+     - 165.456, 64.248
+     - S
+   * - ``u_slice2``
+     - 116.856 x 185.76
+     - 1.08, 252.144
+     - N
+   * - ``u_slice3``
+     - 116.856 x 185.76
+     - 165.456, 252.144
+     - FN
+   * - ``u_pll`` (``hhd_pll``)
+     - 48 x 48
+     - 8.046, 8.064
+     - N
+
+Every signal pin is on M5, 0.024 um wide and 0.084 um long, on a pitch of
+0.096 um or a multiple of it. The pins lie on the north and south edges
+only. The east and west edges have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span of x (um)
+     - Ports, west to east
+   * - north
+     - 153
+     - 122.124 to 144.684
+     - ``rst_reg_n``, ``clk_reg``, ``clk_core_out``, ``reg_wdata[31:0]``,
+       ``reg_rdata[31:0]``, ``reg_addr[15:0]``, ``reg_we``, ``reg_req``,
+       ``reg_ack``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``,
+       ``m_axis_tdata[63:0]``
+   * - south
+     - 312
+     - 65.052 to 163.212
+     - ``clk_ref`` alone at 65.052, then from 120.108 ``desc0`` and
+       ``desc2``, the pins ``clk_scan``, ``pll_bypass``, ``clk_parser``,
+       ``rst_n``, ``test_mode``, ``rst_parser_n`` and ``scan_en`` (134.316
+       to 140.460), and ``desc3`` and ``desc1``, with the bits of
+       ``scan_in[19:0]`` and ``scan_out[19:0]`` among them from 126.444
+
+The exact place of every pin is in ``hhd_cluster.lef`` of the hand-off set.
+The cluster routes its signals on M2 to M7 and its power grid on M7 to M9,
+so no chip wire may cross it below the bumps.
+
+Power
+-----
+
+The cluster is fed from bumps over its own area. VDD and VSS bumps form a
+checkerboard at a 34.56 um pitch with 16 um pads, centred on the die, and one
+VDDA bump stands over the PLL. VDD and VDDA are 0.7 V. VDDA feeds the PLL
+alone and is never joined to VDD. VSS is shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Feed points
+     - Centre of the south-west pad (um)
+   * - ``VDD``
+     - 46
+     - 2,576
+     - 19.44, 98.55
+   * - ``VSS``
+     - 48
+     - 2,632
+     - 21.60, 59.99
+   * - ``VDDA``
+     - 1
+     - 56
+     - 19.44, 29.43, over the PLL
+
+Each pad joins the four M9 straps of its net that it covers, and the
+sign-off IR analysis feeds every such strap at one point per strap width
+along the pad. The points are in ``signoff/hhd_cluster.bumps.toml``, as the
+section on bump feed points below describes. If your package places the bumps differently, the drop below
+no longer holds.
+
+The top has M7 straps of 0.544 um every 8.64 um for each net, and M8 and M9
+straps of 1.16 um every 4.32 um for each net, VDD and VSS in turn. Over the
+PLL the M9 straps carry VDDA and VSS, and the top's M8 straps stop at the
+PLL's edge because the PLL has its own M8 supply stripes. Each slice takes
+its supply on M6 pins, and the top joins every pin through an M7 strap
+group on the slice's centre line.
+
+The static drops of the two levels add. The specification allows 3% of VDD
+in all, shared as 2% at the top and 1% inside the slice, and 2% of VDDA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Level
+     - Worst drop
+     - Where
+     - Limit
+     - Run
+   * - VDD
+     - top
+     - 11.0 mV (1.57%)
+     - SRAM ``u_queue.g_bank[1]``
+     - 2%
+     - cluster-s2
+   * - VDD
+     - top, at the slice pins
+     - 8.2 mV (1.17%)
+     - ``u_slice3``
+     - 2%
+     - cluster-ir1
+   * - VSS
+     - top
+     - 9.1 mV (1.30%)
+     - SRAM ``u_queue.g_bank[0]``
+     - 2%
+     - cluster-ir1
+   * - VDDA
+     - top
+     - 3.2 mV (0.46%)
+     - ``u_pll``
+     - 2%
+     - cluster-s2
+   * - VDD
+     - slice
+     - 4.3 mV (0.61%)
+     - ``clkbuf_leaf_219_clk``
+     - 1%
+     - slice-s3
+   * - VSS
+     - slice
+     - 4.1 mV (0.59%)
+     - ``clkbuf_leaf_196_clk``
+     - 1%
+     - slice-s2
+
+A slice cell therefore sees at most 1.17% + 0.61% = 1.78% of VDD. The
+analysis draws the slice's power (139.8 mW from its own sign-off run) from
+the slice pins, and the PLL's 6 mW on VDDA from its pin. The figures are
+static drops with ideal supplies at the bumps, so your package and its
+dynamic drop come on top.
+
+The hand-off set holds the drop maps, drawn by ``make handoff`` from the
+voltage files of the sign-off runs. Each pixel shows the worst drop of the
+cell supply pins within 1 um, and each macro is filled with the drop at its
+supply pins. The scale ends at the level's share, 14 mV at the top and 7 mV
+in the slice. The maps below are the same drawings, made by ``make
+ir-maps`` from cluster-ir1 and slice-s2.
+
+.. figure:: images/ir_cluster_vdd.png
+
+   Static drop on VDD at the top, run cluster-ir1
+
+.. figure:: images/ir_cluster_vdda.png
+
+   Static drop on VDDA at the top, run cluster-ir1
+
+.. figure:: images/ir_slice_vdd.png
+
+   Static drop on VDD in the slice, run slice-s2
+
+Clocks
+------
+
+``clk_ref`` (156.25 MHz) enters at the south edge, 1 um east of the PLL
+halo, and feeds the PLL reference and the core clock select
+``u_clock_root.u_core_mux``. The select passes the PLL output in
+functional mode, ``clk_ref`` in PLL bypass and ``clk_scan`` in test mode.
+Behind it a root buffer drives a trunk east along the south band and north
+up the spine to a tap between the four slice ``clk`` pins. The tap feeds
+four equal branches, one to each slice, and the spine's own tree, which is
+balanced to the slices' internal insertion delay. ``clk_parser`` and
+``clk_reg`` have their own selects beside their pins.
+
+Drive ``clk_ref``, ``clk_parser``, ``clk_reg`` and ``clk_scan`` as
+asynchronous to each other. The cluster times them with their period and
+no relation between them. Each crossing between them is bounded in the
+constraints and goes through a synchronizer.
+
+The core clock leaves the cluster as ``clk_core_out`` at the north edge,
+beside the report port, for the report receiver. Its own clock cell
+(``u_clk_core_out``) hangs on a spur from the spine root, and its delay is
+set so that it leaves with the report registers. ``m_axis_*`` are timed
+against ``clk_core_out`` as it leaves the pin, and also against the mean
+core clock arrival at the spine's registers.
+
+.. list-table:: Core clock arrivals at SS in functional mode, from ``u_pll/clk_out`` (run cluster-s2)
+   :header-rows: 1
+
+   * - Point
+     - Early (ps)
+     - Late (ps)
+   * - clock select output
+     - 28
+     - 33
+   * - trunk tap output
+     - 153
+     - 177
+   * - spine root
+     - 197
+     - 228
+   * - report register clock pins (``u_queue``, one leaf)
+     -
+     - 403
+   * - ``clk_core_out`` at the pin
+     - 394
+     - 451
+
+.. list-table:: Report port budget and its worst slack in functional mode (run cluster-s2)
+   :header-rows: 1
+
+   * - Port
+     - Budget outside, each way
+     - Worst setup at SS
+     - Worst hold at FF
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` (out)
+     - 270 ps for setup, 0 ps for hold, after ``clk_core_out``
+     - +103.1 ps against ``clk_core_out`` (``m_axis_tlast``)
+     - +53.9 ps against ``clk_core_out`` (``m_axis_tdata[38]``)
+   * - ``m_axis_tready`` (in)
+     - valid 270 ps after ``clk_core_out`` at the latest, held 0 ps
+     - +26.9 ps
+     - at least +7.0 ps, the cluster's worst hold
+
+Your receiver must therefore capture ``m_axis_*`` with ``clk_core_out``
+within 270 ps of setup and wire, need no hold beyond the clock edge, and
+drive ``m_axis_tready`` within 270 ps of the edge that it receives. The
+same budgets hold in PLL bypass, where the core clock is ``clk_ref``.
+
+Resets
+------
+
+The three resets are active low, asserted asynchronously and released
+through a synchronizer in each domain that they clear. Their effects and
+the order between them are given in the interface specification, sections
+"Clocks and resets" and "Resets of one domain".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - the core domain, the slices and the PLL control
+     - 8 ``clk_reg`` cycles (40 ns)
+   * - ``rst_parser_n``
+     - the parser domain and both sides of the ingress FIFOs
+     - 8 ``clk_parser`` cycles, and at least 4 ``clk_core`` cycles (26 ns
+       in bypass)
+   * - ``rst_reg_n``
+     - the ``clk_reg`` end of the register handshake
+     - 8 ``clk_reg`` cycles (40 ns)
+
+At power-up, assert all three resets together with the clocks running, and
+release ``rst_reg_n`` and ``rst_parser_n`` before ``rst_n``. ``clk_reg``
+must run for the core to leave reset, because the core reset is released
+on ``clk_reg`` first. The core domain stays in reset until the PLL is
+locked or bypassed, and 2 ``clk_reg`` cycles more.
+
+PLL
+---
+
+Start-up
+~~~~~~~~
+
+``rst_n`` sets ``PLL_CONTROL`` to 1, which holds the PLL in reset. The
+dividers reset to 1.488 GHz from the 156.25 MHz reference. To start the
+core clock:
+
+1. Release ``rst_n``. A register access to the PLL control waits until it
+   has left reset, at most 4 ``clk_reg`` cycles later.
+2. To change the frequency, write ``PLL_DIV_INT``, ``PLL_DIV_NUM`` and
+   ``PLL_DIV_DEN`` now. A divider write counts only once the PLL reset has
+   been 1 for at least 8 ``clk_reg`` cycles.
+3. Write 0 to ``PLL_CONTROL``. The PLL locks within 2,000 reference cycles
+   (12.8 us).
+4. Wait until ``STATUS[0]`` (core_ready) is 1. ``STATUS[1]`` shows the
+   lock. If no lock is seen 4,096 ``clk_reg`` cycles (20.5 us) after the
+   PLL reset is cleared, ``STATUS[2]`` (lock timeout) is set, and it is
+   cleared with the PLL reset.
+
+The registers are listed in the interface specification, section
+"Registers".
+
+Static dividers
+~~~~~~~~~~~~~~~
+
+The PLL samples ``div_int``, ``div_num`` and ``div_den`` only while
+``pll_reset`` is asserted, so the dividers never change under a running
+loop. The PLL control block ignores a divider write unless its PLL reset
+register has been 1 for at least 8 ``clk_reg`` cycles, and the reset and
+the dividers are written by separate accesses. A divider therefore
+changes only while the PLL is in reset, at least one complete register
+access before ``pll_reset`` can fall.
+
+These paths are static, but they are not declared false. They are bounded
+by ``set_max_delay`` of one ``clk_reg`` period with ``-ignore_clock_latency``,
+and their hold check is removed, so a divider settles at the PLL pins well
+before the next register access can release the reset. The reason is
+written above each exception in the constraints.
+
+Views
+~~~~~
 
 The PLL ``hhd_pll`` (instance ``u_pll``) is a fractional-N macro of
 48 x 48 um that is designed by its own team. The cluster is built and timed
-with the views kept here: the abstract ``views/hhd_pll.lef``, Liberty at the
-kit's three corners (``views/hhd_pll_ss.lib``, ``views/hhd_pll_tt.lib`` and
-``views/hhd_pll_ff.lib``), the port stub ``views/hhd_pll_stub.v`` and the
-behavioural model ``models/hhd_pll.sv``. The PLL has no GDS in this
-project and is signed off as a black box.
+with the views kept in ``views/``: the abstract ``hhd_pll.lef``, Liberty at
+the kit's three corners (``hhd_pll_ss.lib``, ``hhd_pll_tt.lib`` and
+``hhd_pll_ff.lib``) and the port stub ``hhd_pll_stub.v``, with the
+behavioural model ``models/hhd_pll.sv``. The PLL has no GDS in this project
+and is signed off as a black box. These views are written by hand, and no
+make target rebuilds them, so the sign-off configuration lists no
+``[[rebuilt]]`` view.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +412,6 @@ project and is signed off as a black box.
      -
      - ground, shared with the core
 
-Abstract
-~~~~~~~~
-
 Every signal pin is on the east edge, on M4, 0.24 um long and one track
 wide. The pins stand on every fourth M4 track (0.192 um apart) between
 19.5 um and 28.5 um above the PLL's origin, with ``ref_clk`` at the south
@@ -89,92 +422,171 @@ with its origin on a multiple of 0.048 um.
 Obstructions cover M1 to M7 over the whole macro, except a strip 0.4 um
 wide along the east edge on M4 and M5 from 19.2 um to 28.824 um, so that
 the router can reach each pin on M4 or drop onto it from M5. The top's
-routing corridor through the 8 um halo must therefore be open on M4 and
-M5 over at least that band. A trial route of the PLL alone, with each of
-its 44 signal pins taken to the east edge of an 80 um die, reached every pin
-with no violation from the router.
+routing corridor through the 8 um halo is open on M4 and M5 over that
+band, and inside the halo only the nets of PLL pins are routed.
 
 ``VDDA`` and ``VSS`` are six horizontal M8 stripes each, 1.6 um wide and
 47.2 um long, alternating every 4 um (``VDDA`` centred at 2.8 um plus
 multiples of 8 um, ``VSS`` at 6.8 um plus multiples of 8 um). The top's
-M9 straps cross them and connect with via arrays. M9 is free over the
-PLL, but the top's own M8 straps must stop at the PLL's edge, because
-they would short to the stripes.
-
-Liberty
-~~~~~~~
+M9 straps cross them and connect with via arrays.
 
 The Liberty views use the units of the kit's cell libraries (ps, fF, pW,
 mA) and its corners: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at
-0.77 V and 0 C. ``VDDA`` and ``VSS`` are the cell's power and ground pins.
-The cell has no timing arcs. The PLL output has no fixed phase to its
-reference, so ``clk_core`` is created on ``u_pll/clk_out`` in the
-constraints and starts there. ``lock``, ``pll_reset`` and the dividers
-have no relation to any clock at the PLL, and are bounded in the
-constraints as crossings. ``ref_clk`` carries only a minimum pulse width
-of 1 ns high and low.
+0.77 V and 0 C. The cell has no timing arcs. The PLL output has no fixed
+phase to its reference, so ``clk_core`` is created on ``u_pll/clk_out`` in
+the constraints and starts there. ``ref_clk`` carries only a minimum pulse
+width of 1 ns high and low. The leakage is that of the PLL held in reset:
+15 uW at TT, 300 uW at SS and 6 uW at FF. The running power of 6 mW on
+``VDDA`` (8.6 mA) is the specification's figure, which the sign-off
+configuration adds to the PLL instance.
 
-The Liberty leakage is that of the PLL held in reset: 15 uW at TT,
-300 uW at SS and 6 uW at FF. The running power of 6 mW on ``VDDA``
-(8.6 mA) is the specification's figure, and the sign-off configuration
-adds it to the PLL instance, so the power at the typical corner comes to
-6.0 mW.
+Modes
+-----
 
-Static dividers
-~~~~~~~~~~~~~~~
-
-The PLL samples ``div_int``, ``div_num`` and ``div_den`` only while
-``pll_reset`` is asserted, so the dividers never change under a running
-loop. The PLL control block ignores a divider write unless its PLL reset
-register has been 1 for at least 8 ``clk_reg`` cycles, and the reset and
-the dividers are written by separate accesses. A divider therefore
-changes only while the PLL is in reset, at least one complete register
-access before ``pll_reset`` can fall.
-
-These paths are static, but they are not declared false. They are bounded
-by ``set_max_delay`` of one ``clk_reg`` period with ``-ignore_clock_latency``,
-and their hold check is removed, so a divider settles at the PLL pins well
-before the next register access can release the reset. The reason is
-written above each exception in the constraints.
-
-Core clock tree
----------------
-
-The top builds the first part of the ``clk_core`` tree by hand, so that
-the four slices see the same tree. The clock select
-(``u_clock_root.u_core_mux``) is placed just east of the PLL halo, level
-with ``u_pll/clk_out``. A root buffer beside it drives a trunk that runs
-east along the south band to the middle of the spine and then north to a
-tap between the four slice ``clk`` pins. The tap feeds four equal branch
-buffers, one for each slice pin, and the root of the spine's own tree.
-Each cell is placed in ``flow/hhd_cluster/clock.tcl`` and held with
-``set_dont_touch`` for the later repairs.
+Three pins select the mode. ``pll_bypass`` and ``test_mode`` are static,
+and ``scan_en`` selects shift within test mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Cells
-     - Arrival at SS (ps)
-   * - clock select
-     - ``AO222x2_ASAP7_75t_L``
-     - 29 to 34
-   * - trunk of 292 um
-     - root, four repeaters 60 um apart and the tap, ``BUFx12f_ASAP7_75t_SL``
-     - 195 to 225 at the tap output
-   * - branches
-     - four ``BUFx12f_ASAP7_75t_L`` beside the tap, 24 um from each pin
-     - 217 to 251 at the slice pins
-   * - spine
-     - a root at the tap, the clock tree below it (``BUFx12f`` and ``BUFx8``, LVT and SLVT)
-     - 415 to 430 at the registers
-   * - ``clk_core_out``
-     - spur of four repeaters and one delay buffer, the select cell and a port buffer
-     - 389 to 446 at the port buffer
+   * - Mode
+     - ``pll_bypass``
+     - ``test_mode``
+     - ``scan_en``
+     - Core clock
+     - Constraints
+   * - functional
+     - 0
+     - 0
+     - 0
+     - PLL output, 1.488 GHz
+     - ``func``
+   * - PLL bypass
+     - 1
+     - 0
+     - 0
+     - ``clk_ref``, 156.25 MHz
+     - ``bypass``
+   * - scan shift
+     - 0
+     - 1
+     - 1
+     - ``clk_scan``, 100 MHz, for every domain
+     - ``shift``
 
-The ranges are the early and late arrivals with the 5% derates. The
-slices add 185 to 206 ps inside at SS, so their registers see the core
-clock 419 to 440 ps after the PLL output.
+``pll_bypass`` and ``test_mode`` may change only while all three resets are
+asserted. To enter or leave a mode:
+
+1. Assert ``rst_n``, ``rst_parser_n`` and ``rst_reg_n``.
+2. Wait 8 cycles of the slowest running clock.
+3. Change the mode pins.
+4. Wait 8 cycles of the slowest clock of the new mode.
+5. Release ``rst_reg_n`` and ``rst_parser_n``, then ``rst_n``.
+
+Hold the three resets high while ``scan_en`` is 1, so that a shift never
+meets a reset edge. While ``scan_en`` is 1, the report and register ports
+carry chain data and keep no protocol. They follow it again once the three
+resets have been asserted together for their minimum lengths. The full
+rules are in the interface specification, section "Modes".
+
+Hand-off set
+------------
+
+``make handoff`` writes the hand-off set into ``build/handoff/`` from the
+outputs of ``make signoff`` (the built layouts, both sign-off runs with
+their IR voltage files, and the flat timing folder) and the port budget
+file. It checks every input first and stops with the name of each missing
+file. It also stops when a sign-off run does not read PASS. The set is
+written beside its folder and moved into place only when every step has
+passed, so a failed run leaves no set. ``MANIFEST`` lists the SHA-256 of
+every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``hhd_cluster/hhd_cluster.gds``
+     - layout of the cluster with the four slices merged. The SRAM and PLL
+       cells are empty.
+   * - ``hhd_cluster/hhd_cluster.lef``
+     - abstract of the cluster
+   * - ``hhd_cluster/hhd_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views of the cluster at SS, TT and FF, written in the
+       functional mode
+   * - ``hhd_cluster/hhd_cluster.v``
+     - final netlist of the top, with the slices and the PLL as instances
+   * - ``hhd_cluster/hhd_cluster.spef``
+     - parasitics of the top's routed wires
+   * - ``hhd_cluster/sdc/hhd_cluster_MODE_CORNER.sdc``
+     - constraints of each mode (``func``, ``bypass``, ``shift``) at each
+       corner (``ss``, ``tt``, ``ff``)
+   * - ``hhd_cluster/port_budgets.csv``
+     - port budgets of the cluster, from the flat timing
+   * - ``hhd_cluster/hhd_cluster_ir_vdd.png``, ``_ir_vdda.png``
+     - static drop maps of VDD and VDDA at the top
+   * - ``hhd_slice/hhd_slice.lef``, ``hhd_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - abstract and timing views of the slice
+   * - ``hhd_slice/hhd_slice.v``, ``hhd_slice.spef``
+     - final netlist and parasitics of the slice
+   * - ``hhd_slice/sdc/hhd_slice_MODE_CORNER.sdc``
+     - constraints of each slice mode (``func``, ``shift``) at each corner
+   * - ``hhd_slice/hhd_slice_ir_vdd.png``
+     - static drop map of VDD in the slice
+   * - ``hhd_pll/``
+     - the PLL's LEF, Liberty at SS, TT and FF, and port stub
+   * - ``MANIFEST``
+     - SHA-256 of every file
+
+The kit's extraction rules have one RC corner, so each level has one SPEF,
+and it serves SS, TT and FF alike. To time the cluster flat, read the slice
+SPEF once for each slice instance (``read_spef -path u_slice0`` and so on).
+
+The project's constraints count the port budgets from the mean clock
+arrival at the registers, through a helper of the sign-off command that an
+integrator does not have. The hand-off constraints need no helper. For each
+level, mode and corner, ``make handoff`` loads the routed layout with its
+parasitics, reads the project's constraints, writes the applied
+constraints, and replaces each budget's reference register by its clock
+arrival past the clock source at that corner. An input delay takes the
+arrival of its own side, and an output delay takes the early arrival for
+setup and the late one for hold, as the timer does. A fresh session then
+reads the written file alone and compares the arrival at every input and
+the required time at every output with the first session, and ``make
+handoff`` stops on a difference of more than 0.002 ps. In the trial run of
+the current layouts all 15 files read back alike, with differences of at
+most 0.001 ps. ``make handoff-sdc-case`` shows the comparison fail on a
+moved port delay and the text check fail on a call of the helper.
+
+Note that an output delay with a reference register receives common clock
+path credit between the launching register and the reference register, and
+a plain clock cannot carry it. The comparison is therefore made without
+that credit, and the hand-off constraints are up to that credit more
+pessimistic at the outputs (9.3 ps at ``rep_valid`` of the slice in
+functional mode at SS). Times in the files are in ps and loads in fF, the
+units of the kit's Liberty.
+
+Known limits
+------------
+
+- The SRAM ``fakeregfile_128x64`` has a typical view only. Every corner
+  uses it with a derate of 10% each way.
+- The SRAM and the PLL have no layout. Their cells are empty in the GDS,
+  and they are checked only at their abstracts.
+- The kit has no LVS deck. The sign-off LVS traces the GDS's metal and vias
+  to the cells' pins and extracts no device.
+- The sign-off DRC runs on a sample of windows, 256 of the top's 1,276 in
+  run cluster-s2. The other windows are not checked.
+- Current density and electromigration are not checked.
+- Scan capture is not timed. The shift mode is.
+
+Building the top
+----------------
+
+The flow builds the top's clock tree, routing and supply feed as follows.
+
+Clock tree
+~~~~~~~~~~
 
 The spine is balanced to the slices in three steps, each of which
 measures arrivals at SS and adds ``BUFx4_ASAP7_75t_L`` delay buffers where
@@ -242,8 +654,8 @@ Parasitics come from placement estimates. Once both levels have extracted
 parasitics, the slice arrivals should come from a flat read of the slice
 netlists with one ``read_spef -path`` for each instance.
 
-Routing the top
----------------
+Routing
+~~~~~~~
 
 The macros' signal pins lie on M4, and the router reaches a pin only when
 it stands on an M4 track (0.048 um pitch, 0.012 um offset). The rows are
@@ -268,47 +680,8 @@ wires:
   and none of its wires overlaps ``VDD`` or ``VSS``
 - no signal wire runs above M7
 
-Power grid and IR drop
-----------------------
-
-The top is fed from a checkerboard of VDD and VSS bumps at a 34.56 um pitch
-with 16 um pads, and the PLL from one VDDA bump. The spine has the slice's
-M1 and M2 rails and M5 and M6 straps. Above them the top has its own grid:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Straps
-     - Width (um)
-     - Pitch of each net (um)
-   * - M7, spine and south band
-     - VDD and VSS in turn
-     - 0.544
-     - 8.64
-   * - M7, over each slice
-     - groups of VSS, VDD, VSS, VDD, 0.072 um apart, one group on the slice's centre line
-     - 0.544
-     - 8.64
-   * - M8, horizontal
-     - VDD and VSS in turn
-     - 1.16
-     - 4.32
-   * - M9, vertical
-     - VDD and VSS in turn
-     - 1.16
-     - 4.32
-   * - M9 over the PLL
-     - VDDA and VSS in turn
-     - 1.16
-     - 4.32
-
-M8 and M9 straps are 1.16 um wide because wide M8 and M9 wires must stand
-1 um apart. The slice's M7 straps join every M6 supply pin they cross with
-a via array of 28 cuts. The bump array is centred on the die, with its
-columns midway between a VDD and a VSS strap, so that each pad covers four
-straps of its net. The VDDA bump takes the array site nearest the PLL centre
-and stands over four VDDA straps.
+Bump feed points
+~~~~~~~~~~~~~~~~
 
 The sign-off ir check feeds each net at the points listed in
 ``signoff/hhd_cluster.bumps.toml``, which the top's configuration includes.
@@ -329,70 +702,3 @@ Note that sign-off takes a slice's power from a slice run on the same
 slice GDS. Without such a run the slices count no power and the top's drop
 reads far too low, so check that the power note of the run reads "each
 hhd_slice counts with the 139.8 mW of its own run".
-
-The drops of the two levels add. The specification allows 3% of VDD in
-all, shared as 1% inside the slice and 2% at the top, and 2% on VDDA. Run
-cluster-ir1 measured the top on the grid above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Level
-     - Worst drop
-     - Where
-     - Limit
-   * - VDD
-     - top
-     - 11.0 mV (1.57%)
-     - SRAM ``u_queue.g_bank[1]``
-     - 2%
-   * - VDD
-     - top, at the slice pins
-     - 8.2 mV (1.17%)
-     - ``u_slice3``
-     - 2%
-   * - VSS
-     - top
-     - 9.1 mV (1.30%)
-     - SRAM ``u_queue.g_bank[0]``
-     - 2%
-   * - VDDA
-     - top
-     - 3.2 mV (0.46%)
-     - ``u_pll``
-     - 2%
-   * - VDD
-     - slice (run slice-s2)
-     - 4.3 mV (0.61%)
-     - ``clkbuf_leaf_219_clk``
-     - 1%
-   * - VSS
-     - slice (run slice-s2)
-     - 4.1 mV (0.59%)
-     - ``clkbuf_leaf_196_clk``
-     - 1%
-
-A slice cell therefore sees at most 1.17% + 0.61% = 1.78% of VDD.
-
-``make ir-maps`` draws these maps from the sign-off runs' ir folders
-(``IR_TOP_DIR``, default ``build/signoff/hhd_cluster/ir``, and
-``IR_SLICE_DIR``, default ``build/signoff/hhd_slice/ir``) into
-``doc/images/ir_cluster_vdd.png``, ``ir_cluster_vdda.png`` and
-``ir_slice_vdd.png``. Each pixel shows the worst drop of the cell supply
-pins within 1 um, and each macro is filled with the drop that the analysis
-gives its supply pins. The scale ends at the level's share: 14 mV at the
-top and 7 mV in the slice. The maps below come from cluster-ir1 and
-slice-s2.
-
-.. figure:: images/ir_cluster_vdd.png
-
-   Static drop on VDD at the top, run cluster-ir1
-
-.. figure:: images/ir_cluster_vdda.png
-
-   Static drop on VDDA at the top, run cluster-ir1
-
-.. figure:: images/ir_slice_vdd.png
-
-   Static drop on VDD in the slice, run slice-s2
