@@ -63,6 +63,7 @@ step_after slice-layout slice-floorplan-check make check-floorplan-slice
 step slice-floorplan-case make check-floorplan-case
 step_after slice-layout slice-early make signoff-early-slice
 step_after slice-layout slice-equivalence make equivalence-slice
+step_after slice-layout handoff-sdc-case make handoff-sdc-case
 
 # Cluster layout, through detailed routing and GDS
 step cluster-layout make place-cluster
