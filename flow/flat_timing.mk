@@ -25,8 +25,8 @@ flat-timing:
 	$(MAKE) --no-print-directory $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST)
 	$(flat_timing) --out $(FLAT_TIMING_DIR)
 
-# The check must fail on a cut-off report, and on a core clock tightened
-# below what the layout meets with nothing pending
+# The check must fail on a cut-off report, and on a core clock and
+# electrical limits tightened below what the layout meets with nothing pending
 flat-timing-case:
 	@mkdir -p $(FLAT_TIMING_DIR)_case
 	python3 scripts/flat_timing.py --parse-only $(FLAT_CASE)/func_ss_cut_off.rpt \
@@ -37,4 +37,7 @@ flat-timing-case:
 	  --sdc func=$(FLAT_CASE)/hhd_cluster_func.sdc --pending $(FLAT_CASE)/pending \
 	  > $(FLAT_TIMING_DIR)_case/check.log; status=$$?; cat $(FLAT_TIMING_DIR)_case/check.log; \
 	  test $$status -eq 1 && grep -q '^FAIL flat_timing_setup_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
-	  && echo "flat-timing-case: tightened core clock failed as it must"
+	  && grep -q '^FAIL flat_timing_slew_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
+	  && grep -q '^FAIL flat_timing_capacitance_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
+	  && grep -q '^FAIL flat_timing_fanout_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
+	  && echo "flat-timing-case: tightened core clock, slew, capacitance and fanout failed as they must"

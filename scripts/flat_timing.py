@@ -22,13 +22,13 @@ FIGURES = {
     "hold_failing_endpoints": int,
     "unconstrained_endpoints": int,
     "unclocked_registers": int,
-    "max_slew_violations": int,
-    "max_capacitance_violations": int,
+    "pins": int,
 }
 INPUTS = ("top_netlist", "top_spef", "slice_netlist", "slice_spef", "slice_instances", "sdc")
 LISTS = {"unannotated": "unannotated_drivers", "unconstrained": "unconstrained_endpoints",
          "unclocked": "unclocked_registers"}
 LISTED_NAMES = 20
+ELECTRICAL = {"slew": "ps", "capacitance": "fF", "fanout": "loads"}
 
 
 class ReportError(Exception):
@@ -61,6 +61,8 @@ def parse_report(path, mode, corner):
     paths = {"max": [], "min": []}
     names = {kind: [] for kind in LISTS}
     levels = {}
+    electrical = {}
+    constraint_limits = {}
     ended = False
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -87,6 +89,18 @@ def parse_report(path, mode, corner):
                 levels[(fields[1], fields[2])] = (slack, fields[4])
             elif fields[0] in LISTS and len(fields) == 2:
                 names[fields[0]].append(fields[1])
+            elif fields[0] == "electrical" and len(fields) == 7 and fields[1] in ELECTRICAL \
+                    and fields[1] not in electrical:
+                checked, violations = int(fields[2]), int(fields[3])
+                if checked == 0 and fields[4:] != ["none", "none", "-"] or not 0 <= violations <= checked:
+                    raise ValueError
+                electrical[fields[1]] = {
+                    "pins": checked, "violations": violations, "pin": fields[6],
+                    "slack": None if checked == 0 else float(fields[4]),
+                    "limit": None if checked == 0 else float(fields[5])}
+            elif fields[0] == "constraint_limits" and len(fields) == 3 and fields[1] in ELECTRICAL \
+                    and fields[1] not in constraint_limits:
+                constraint_limits[fields[1]] = int(fields[2])
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -102,10 +116,18 @@ def parse_report(path, mode, corner):
     for kind, figure in LISTS.items():
         if len(names[kind]) != min(figures[figure], LISTED_NAMES):
             raise ReportError(f"{path} names {len(names[kind])} {kind} pins for {figures[figure]}")
-    expected = {(level, side) for level in ["spine"] + inputs["slice_instances"].split(",") for side in ("setup", "hold")}
+    instances = inputs["slice_instances"].split(",")
+    expected = {(level, side) for level in ["spine"] + instances for side in ("setup", "hold")}
     if set(levels) != expected:
         raise ReportError(f"{path} gives levels {sorted(levels)}, not the spine and each slice instance")
-    return {"figures": figures, "inputs": inputs, "paths": paths, "levels": levels}
+    missing = [kind for kind in ELECTRICAL if kind not in electrical or kind not in constraint_limits]
+    if missing:
+        raise ReportError(f"{path} lacks the {', '.join(missing)} limit check")
+    for kind, check in electrical.items():
+        if check["pins"] > figures["pins"]:
+            raise ReportError(f"{path} checks {check['pins']} pins for {kind}, more than its {figures['pins']} pins")
+    return {"figures": figures, "inputs": inputs, "paths": paths, "levels": levels,
+            "electrical": electrical, "constraint_limits": constraint_limits}
 
 
 def run_session(args, mode, corner, libraries):
@@ -166,151 +188,179 @@ def key_value(text):
     return key, value
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--top", default="hhd_cluster")
-parser.add_argument("--top-netlist")
-parser.add_argument("--top-spef")
-parser.add_argument("--slice-netlist")
-parser.add_argument("--slice-spef")
-parser.add_argument("--instances", nargs="+", default=[f"u_slice{index}" for index in range(4)])
-parser.add_argument("--modes", nargs="+", default=["func", "bypass", "shift"])
-parser.add_argument("--sdc-dir", default="constraints")
-parser.add_argument("--sdc", type=key_value, action="append", default=[],
-                    help="MODE=FILE; by default TOP_MODE.sdc in --sdc-dir")
-parser.add_argument("--corner", type=key_value, action="append", default=[],
-                    help="NAME=LIBERTY FILES, one session per corner")
-parser.add_argument("--corners", nargs="+", help="run only these of the corners given")
-parser.add_argument("--lefs", default="", help="technology LEF first, then cells and macros")
-parser.add_argument("--command", default="")
-parser.add_argument("--script", default="scripts/flat_timing.tcl")
-parser.add_argument("--out", default="build/flat_timing")
-parser.add_argument("--jobs", type=int, default=2)
-parser.add_argument("--timeout", type=float, default=900)
-parser.add_argument("--pending", default="signoff/pending")
-parser.add_argument("--parse-only", metavar="REPORT", help="judge one written report without running a session")
-args = parser.parse_args()
+def judge_runs(outcomes, pending):
+    """Print a verdict a line and return the number of unlisted misses and the kinds without a limit."""
+    keys = pending_keys(pending)
+    failures = 0
+    unlimited = 0
 
-if args.parse_only:
-    # Judge a report as it stands, with mode and corner from its first line
-    try:
-        with open(args.parse_only) as handle:
-            header = (handle.readline().split() + [""] * 6)[:6]
-    except OSError:
-        header = [""] * 6
-    outcome = {"mode": header[3], "corner": header[5], "seconds": 0.0, "log": "-"}
-    try:
-        outcome.update(parse_report(args.parse_only, header[3], header[5]))
-    except ReportError as error:
-        outcome["error"] = str(error)
-    outcomes = [outcome]
-else:
-    # Check the settings and inputs before any session starts
-    problems = []
-    if not args.command:
-        problems.append("no timing command (--command)")
-    if not 1 <= args.jobs <= 4:
-        problems.append(f"--jobs {args.jobs} is outside 1 to 4")
-    corners = dict(args.corner)
-    if args.corners:
-        problems += [f"corner {name} has no libraries" for name in args.corners if name not in corners]
-        corners = {name: corners[name] for name in args.corners if name in corners}
-    if not corners:
-        problems.append("no corner to run")
-    for name in ("top_netlist", "top_spef", "slice_netlist", "slice_spef"):
-        if not getattr(args, name):
-            problems.append(f"no --{name.replace('_', '-')}")
-    args.sdc = {mode: os.path.join(args.sdc_dir, f"{args.top}_{mode}.sdc") for mode in args.modes} | dict(args.sdc)
-    inputs = [args.top_netlist, args.top_spef, args.slice_netlist, args.slice_spef, args.script]
-    inputs += [args.sdc[mode] for mode in args.modes]
-    inputs += [path for libraries in corners.values() for path in libraries.split()]
-    inputs += args.lefs.split()
-    problems += [f"missing input {path}" for path in inputs if path and not os.path.isfile(path)]
-    if not args.lefs.split():
-        problems.append("no --lefs")
-    if problems:
-        for problem in problems:
-            print(f"flat timing: FAIL, {problem}")
-        sys.exit(1)
-    os.makedirs(args.out, exist_ok=True)
+    def judge(key, ok, text):
+        nonlocal failures
+        if ok:
+            print(f"PASS {key}: {text}")
+        elif listed(key, keys):
+            print(f"OPEN {key}: {text} (listed in {pending})")
+        else:
+            print(f"FAIL {key}: {text}")
+            failures += 1
 
-    # Run every mode at every corner, a few sessions at a time
-    print(f"flat timing: {len(args.modes) * len(corners)} sessions, {args.jobs} at a time, into {args.out}")
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_session, args, mode, corner, libraries)
-                   for mode in args.modes for corner, libraries in corners.items()]
-        outcomes = [future.result() for future in futures]
+    for outcome in outcomes:
+        mode, corner = outcome["mode"], outcome["corner"]
+        if "error" in outcome:
+            print(f"FAIL flat_timing_run_{mode}_{corner}: {outcome['error']}")
+            failures += 1
+            continue
+        figures = outcome["figures"]
+        paths = outcome["paths"]
+        worst_setup = paths["max"][0]
+        worst_hold = paths["min"][0]
+        judge(f"flat_timing_parasitics_{mode}_{corner}", figures["unannotated_drivers"] == 0,
+              f"{figures['unannotated_drivers']} loaded drivers without parasitics")
+        judge(f"flat_timing_clocks_{mode}_{corner}", figures["unclocked_registers"] == 0,
+              f"{figures['unclocked_registers']} register clock pins without a clock")
+        judge(f"flat_timing_setup_{mode}_{corner}", figures["setup_wns_ps"] >= 0,
+              f"setup {figures['setup_wns_ps']:.1f} ps, tns {figures['setup_tns_ps']:.1f} ps, "
+              f"{figures['setup_failing_endpoints']} endpoints, worst to {worst_setup[4]}")
+        judge(f"flat_timing_hold_{mode}_{corner}", figures["hold_wns_ps"] >= 0,
+              f"hold {figures['hold_wns_ps']:.1f} ps, tns {figures['hold_tns_ps']:.1f} ps, "
+              f"{figures['hold_failing_endpoints']} endpoints, worst to {worst_hold[4]}")
 
-# Print the table
-columns = ("mode", "corner", "setup ps", "tns ps", "failing", "hold ps", "tns ps", "failing",
-           "unconstr.", "slew", "cap", "time s")
-rows = []
-for outcome in outcomes:
-    if "error" in outcome:
-        rows.append((outcome["mode"], outcome["corner"]) + ("-",) * 9 + (f"{outcome['seconds']:.0f}",))
-        continue
-    figures = outcome["figures"]
-    rows.append((outcome["mode"], outcome["corner"],
-                 f"{figures['setup_wns_ps']:.1f}", f"{figures['setup_tns_ps']:.1f}",
-                 str(figures["setup_failing_endpoints"]),
-                 f"{figures['hold_wns_ps']:.1f}", f"{figures['hold_tns_ps']:.1f}",
-                 str(figures["hold_failing_endpoints"]),
-                 str(figures["unconstrained_endpoints"]), str(figures["max_slew_violations"]),
-                 str(figures["max_capacitance_violations"]), f"{outcome['seconds']:.0f}"))
-widths = [max(len(row[index]) for row in rows + [columns]) for index in range(len(columns))]
-table = [" ".join(text.rjust(width) for text, width in zip(row, widths)) for row in [columns] + rows]
-print("\n".join(table))
-
-# Print the worst setup and hold of the spine and of each slice
-for outcome in outcomes:
-    if "levels" not in outcome:
-        continue
-    parts = {}
-    for (level, side), (slack, _) in outcome["levels"].items():
-        parts.setdefault(level, []).append(f"{side} {'none' if slack is None else f'{slack:.1f}'}")
-    line = f"{outcome['mode']} {outcome['corner']}: " + ", ".join(
-        f"{level} {' '.join(figures)}" for level, figures in parts.items())
-    table.append(line)
-    print(line)
-if not args.parse_only:
-    with open(os.path.join(args.out, "summary.txt"), "w") as handle:
-        handle.write("\n".join(table) + "\n")
-
-# Judge each run, unless the pending list names its miss
-keys = pending_keys(args.pending)
-failures = 0
+        # Judge each electrical limit, and say so when no pin has one
+        for kind, unit in ELECTRICAL.items():
+            check = outcome["electrical"][kind]
+            set_by = outcome["constraint_limits"][kind]
+            source = f"the constraints set {set_by or 'no'} {kind} limit{'s' if set_by > 1 else ''}"
+            key = f"flat_timing_{kind}_{mode}_{corner}"
+            if check["pins"] == 0:
+                print(f"NONE {key}: no pin has a max {kind} limit in the Liberty or the constraints, "
+                      f"so 0 pins are checked and nothing is judged")
+                unlimited += 1
+                continue
+            digits = 0 if kind == "fanout" else 1
+            judge(key, check["violations"] == 0,
+                  f"{check['violations']} of {check['pins']} pins over their max {kind}, worst slack "
+                  f"{check['slack']:.{digits}f} {unit} at {check['pin']} "
+                  f"(limit {check['limit']:.{digits}f} {unit}), {source}")
+    return failures, unlimited
 
 
-def judge(key, ok, text):
-    global failures
-    if ok:
-        print(f"PASS {key}: {text}")
-    elif listed(key, keys):
-        print(f"OPEN {key}: {text} (listed in {args.pending})")
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="hhd_cluster")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--slice-netlist")
+    parser.add_argument("--slice-spef")
+    parser.add_argument("--instances", nargs="+", default=[f"u_slice{index}" for index in range(4)])
+    parser.add_argument("--modes", nargs="+", default=["func", "bypass", "shift"])
+    parser.add_argument("--sdc-dir", default="constraints")
+    parser.add_argument("--sdc", type=key_value, action="append", default=[],
+                        help="MODE=FILE; by default TOP_MODE.sdc in --sdc-dir")
+    parser.add_argument("--corner", type=key_value, action="append", default=[],
+                        help="NAME=LIBERTY FILES, one session per corner")
+    parser.add_argument("--corners", nargs="+", help="run only these of the corners given")
+    parser.add_argument("--lefs", default="", help="technology LEF first, then cells and macros")
+    parser.add_argument("--command", default="")
+    parser.add_argument("--script", default="scripts/flat_timing.tcl")
+    parser.add_argument("--out", default="build/flat_timing")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=float, default=900)
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--parse-only", metavar="REPORT", help="judge one written report without running a session")
+    args = parser.parse_args()
+
+    if args.parse_only:
+        # Judge a report as it stands, with mode and corner from its first line
+        try:
+            with open(args.parse_only) as handle:
+                header = (handle.readline().split() + [""] * 6)[:6]
+        except OSError:
+            header = [""] * 6
+        outcome = {"mode": header[3], "corner": header[5], "seconds": 0.0, "log": "-"}
+        try:
+            outcome.update(parse_report(args.parse_only, header[3], header[5]))
+        except ReportError as error:
+            outcome["error"] = str(error)
+        outcomes = [outcome]
     else:
-        print(f"FAIL {key}: {text}")
-        failures += 1
+        # Check the settings and inputs before any session starts
+        problems = []
+        if not args.command:
+            problems.append("no timing command (--command)")
+        if not 1 <= args.jobs <= 4:
+            problems.append(f"--jobs {args.jobs} is outside 1 to 4")
+        corners = dict(args.corner)
+        if args.corners:
+            problems += [f"corner {name} has no libraries" for name in args.corners if name not in corners]
+            corners = {name: corners[name] for name in args.corners if name in corners}
+        if not corners:
+            problems.append("no corner to run")
+        for name in ("top_netlist", "top_spef", "slice_netlist", "slice_spef"):
+            if not getattr(args, name):
+                problems.append(f"no --{name.replace('_', '-')}")
+        args.sdc = {mode: os.path.join(args.sdc_dir, f"{args.top}_{mode}.sdc") for mode in args.modes} | dict(args.sdc)
+        inputs = [args.top_netlist, args.top_spef, args.slice_netlist, args.slice_spef, args.script]
+        inputs += [args.sdc[mode] for mode in args.modes]
+        inputs += [path for libraries in corners.values() for path in libraries.split()]
+        inputs += args.lefs.split()
+        problems += [f"missing input {path}" for path in inputs if path and not os.path.isfile(path)]
+        if not args.lefs.split():
+            problems.append("no --lefs")
+        if problems:
+            for problem in problems:
+                print(f"flat timing: FAIL, {problem}")
+            sys.exit(1)
+        os.makedirs(args.out, exist_ok=True)
+
+        # Run every mode at every corner, a few sessions at a time
+        print(f"flat timing: {len(args.modes) * len(corners)} sessions, {args.jobs} at a time, into {args.out}")
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = [pool.submit(run_session, args, mode, corner, libraries)
+                       for mode in args.modes for corner, libraries in corners.items()]
+            outcomes = [future.result() for future in futures]
+
+    # Print the table
+    columns = ("mode", "corner", "setup ps", "tns ps", "failing", "hold ps", "tns ps", "failing",
+               "unconstr.", "slew", "cap", "fanout", "time s")
+    rows = []
+    for outcome in outcomes:
+        if "error" in outcome:
+            rows.append((outcome["mode"], outcome["corner"]) + ("-",) * 10 + (f"{outcome['seconds']:.0f}",))
+            continue
+        figures = outcome["figures"]
+        over = [str(check["violations"]) if check["pins"] else "no limit"
+                for check in (outcome["electrical"][kind] for kind in ELECTRICAL)]
+        rows.append((outcome["mode"], outcome["corner"],
+                     f"{figures['setup_wns_ps']:.1f}", f"{figures['setup_tns_ps']:.1f}",
+                     str(figures["setup_failing_endpoints"]),
+                     f"{figures['hold_wns_ps']:.1f}", f"{figures['hold_tns_ps']:.1f}",
+                     str(figures["hold_failing_endpoints"]),
+                     str(figures["unconstrained_endpoints"]), *over, f"{outcome['seconds']:.0f}"))
+    widths = [max(len(row[index]) for row in rows + [columns]) for index in range(len(columns))]
+    table = [" ".join(text.rjust(width) for text, width in zip(row, widths)) for row in [columns] + rows]
+    print("\n".join(table))
+
+    # Print the worst setup and hold of the spine and of each slice
+    for outcome in outcomes:
+        if "levels" not in outcome:
+            continue
+        parts = {}
+        for (level, side), (slack, _) in outcome["levels"].items():
+            parts.setdefault(level, []).append(f"{side} {'none' if slack is None else f'{slack:.1f}'}")
+        line = f"{outcome['mode']} {outcome['corner']}: " + ", ".join(
+            f"{level} {' '.join(figures)}" for level, figures in parts.items())
+        table.append(line)
+        print(line)
+    if not args.parse_only:
+        with open(os.path.join(args.out, "summary.txt"), "w") as handle:
+            handle.write("\n".join(table) + "\n")
+
+    # Judge each run, unless the pending list names its miss
+    failures, unlimited = judge_runs(outcomes, args.pending)
+    print(f"flat timing: {'FAIL' if failures else 'PASS'}, {failures} unlisted misses or failed runs; "
+          f"in {unlimited} of {len(outcomes) * len(ELECTRICAL)} limit checks no pin had a limit")
+    sys.exit(1 if failures else 0)
 
 
-for outcome in outcomes:
-    mode, corner = outcome["mode"], outcome["corner"]
-    if "error" in outcome:
-        print(f"FAIL flat_timing_run_{mode}_{corner}: {outcome['error']}")
-        failures += 1
-        continue
-    figures = outcome["figures"]
-    paths = outcome["paths"]
-    worst_setup = paths["max"][0]
-    worst_hold = paths["min"][0]
-    judge(f"flat_timing_parasitics_{mode}_{corner}", figures["unannotated_drivers"] == 0,
-          f"{figures['unannotated_drivers']} loaded drivers without parasitics")
-    judge(f"flat_timing_clocks_{mode}_{corner}", figures["unclocked_registers"] == 0,
-          f"{figures['unclocked_registers']} register clock pins without a clock")
-    judge(f"flat_timing_setup_{mode}_{corner}", figures["setup_wns_ps"] >= 0,
-          f"setup {figures['setup_wns_ps']:.1f} ps, tns {figures['setup_tns_ps']:.1f} ps, "
-          f"{figures['setup_failing_endpoints']} endpoints, worst to {worst_setup[4]}")
-    judge(f"flat_timing_hold_{mode}_{corner}", figures["hold_wns_ps"] >= 0,
-          f"hold {figures['hold_wns_ps']:.1f} ps, tns {figures['hold_tns_ps']:.1f} ps, "
-          f"{figures['hold_failing_endpoints']} endpoints, worst to {worst_hold[4]}")
-
-print(f"flat timing: {'FAIL' if failures else 'PASS'}, {failures} unlisted misses or failed runs")
-sys.exit(1 if failures else 0)
+if __name__ == "__main__":
+    main()

@@ -34,6 +34,15 @@ proc read_parasitics {} {
 read_parasitics
 step "parasitics read"
 
+# Count the electrical limits that the constraints set
+set constraint_limits {slew 0 capacitance 0 fanout 0}
+proc count_limit {kind command operation} {
+  dict incr ::constraint_limits $kind
+}
+trace add execution set_max_transition enter {count_limit slew}
+trace add execution set_max_capacitance enter {count_limit capacitance}
+trace add execution set_max_fanout enter {count_limit fanout}
+
 # Read the mode's constraints behind a built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -138,6 +147,35 @@ proc level_slacks {} {
   return $worst
 }
 
+# List every pin that carries a limit of this kind, worst first.
+# The timer gives no count of the pins it checks, so the rows of the whole list are counted.
+proc electrical {kind pins} {
+  with_output_to_variable text {
+    report_check_types -max_$kind -max_count [expr {$pins + 1}] -no_line_splits -digits 1
+  }
+  set checked [regexp -all -line {\((MET|VIOLATED)\)$} $text]
+  set violations [regexp -all -line {\(VIOLATED\)$} $text]
+  if {$violations != [sta::max_${kind}_violation_count]} {
+    error "max $kind: $violations rows over the limit, but the timer counts [sta::max_${kind}_violation_count]"
+  }
+  if {$checked == 0} {
+    return [list 0 0 none none -]
+  }
+  regexp -line {^(\S+)\s+(\S+)\s+\S+\s+(\S+)\s+\((?:MET|VIOLATED)\)$} $text -> pin limit slack
+  return [list $checked $violations $slack $limit $pin]
+}
+
+# Count the leaf pins and ports, the most that any limit can cover
+proc pin_count {} {
+  set count [llength [get_ports *]]
+  foreach instance [get_cells -hierarchical *] {
+    if {![get_property $instance is_hierarchical]} {
+      incr count [llength [get_pins -of_objects $instance]]
+    }
+  }
+  return $count
+}
+
 step "timing"
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
@@ -147,11 +185,14 @@ set setup_failing [sta::endpoint_violation_count max]
 set hold_failing [sta::endpoint_violation_count min]
 set unconstrained [unconstrained_endpoints]
 set unclocked [unclocked_registers]
-set slew_violations [sta::max_slew_violation_count]
-set capacitance_violations [sta::max_capacitance_violation_count]
 set setup_paths [worst_paths max 5]
 set hold_paths [worst_paths min 5]
 set levels [level_slacks]
+step "electrical limits"
+set pins [pin_count]
+foreach kind {slew capacitance fanout} {
+  dict set limits $kind [electrical $kind $pins]
+}
 
 # Write the report, one figure a line, and the paths in full beside it
 set channel [open $report_file.new w]
@@ -173,8 +214,7 @@ puts $channel [format "hold_tns_ps %.1f" $hold_tns]
 puts $channel "hold_failing_endpoints $hold_failing"
 puts $channel "unconstrained_endpoints [llength $unconstrained]"
 puts $channel "unclocked_registers [llength $unclocked]"
-puts $channel "max_slew_violations $slew_violations"
-puts $channel "max_capacitance_violations $capacitance_violations"
+puts $channel "pins $pins"
 foreach level [concat spine $slices] {
   foreach side {setup hold} {
     if {[dict exists $levels $level $side]} {
@@ -184,6 +224,10 @@ foreach level [concat spine $slices] {
       puts $channel "level $level $side none -"
     }
   }
+}
+foreach kind {slew capacitance fanout} {
+  puts $channel "electrical $kind [dict get $limits $kind]"
+  puts $channel "constraint_limits $kind [dict get $constraint_limits $kind]"
 }
 puts $channel [join $setup_paths \n]
 puts $channel [join $hold_paths \n]
@@ -202,9 +246,10 @@ close $channel
 set details [file rootname $report_file]_paths.rpt
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew capacitance} -digits 1 > $details
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $details
-report_check_types -max_slew -max_capacitance -violators >> $details
+report_check_types -max_slew -max_capacitance -max_fanout -max_count 20 -no_line_splits -digits 1 >> $details
 file rename -force $report_file.new $report_file
 
-puts [format "flat timing %s %s: setup %.1f ps, tns %.1f ps, %d failing; hold %.1f ps, tns %.1f ps, %d failing; %d unconstrained, %d slew, %d capacitance (%d s)" \
+puts [format "flat timing %s %s: setup %.1f ps, tns %.1f ps, %d failing; hold %.1f ps, tns %.1f ps, %d failing; %d unconstrained; over their limit %d slew, %d capacitance, %d fanout (%d s)" \
   $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing [llength $unconstrained] \
-  $slew_violations $capacitance_violations [expr {[clock seconds] - $started}]]
+  [lindex [dict get $limits slew] 1] [lindex [dict get $limits capacitance] 1] [lindex [dict get $limits fanout] 1] \
+  [expr {[clock seconds] - $started}]]

@@ -14,3 +14,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] ../../../constraints/hhd_cluster_common.sdc]
+
+# Electrical limits
+# Every limit is far below what the routed layout drives, so each kind has violations.
+set_max_transition 20 [current_design]
+set_max_capacitance 2 [current_design]
+set_max_fanout 4 [current_design]
