@@ -178,16 +178,13 @@ define layout_stage
 	@cat $(SLICE_DIR)/logs/$(1).time
 endef
 
-# Picture for the README
+# Placement picture, drawn with KLayout from the final DEF
 SLICE_PICTURE ?= doc/images/$(SLICE).png
 
 picture-slice: $(SLICE_DIR)/final.def
-	@mkdir -p $(dir $(SLICE_PICTURE)) $(SLICE_DIR)/logs
-	env $(slice_env) PICTURE_DEF=$(CURDIR)/$(SLICE_DIR)/final.def PICTURE_LAYER=M6 \
-	  PICTURE_PNG=$(abspath $(SLICE_PICTURE)) \
-	  $(PICTURE_CMD) $(PICTURE_LOG) $(SLICE_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
-	@echo "picture: $(SLICE_PICTURE)"
+	@mkdir -p $(dir $(SLICE_PICTURE))
+	python3 scripts/picture.py --def $(SLICE_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --title "$(SLICE) placement, R0" --width 800 --height 1000 --out $(SLICE_PICTURE)
 
 # Floorplan and scan targets on the placed slice
 check-floorplan-slice: $(SLICE_DIR)/3_place.odb

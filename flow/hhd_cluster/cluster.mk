@@ -151,14 +151,15 @@ check-floorplan-cluster-case:
 	  --setup $(CLUSTER_FLOW)/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS); \
 	  test $$? -eq 1 && echo "check-floorplan-cluster-case: failed as it must"
 
-# Picture for the README
-picture-cluster: $(CLUSTER_DIR)/final.def
-	@mkdir -p doc/images $(CLUSTER_DIR)/logs
-	env $(cluster_env) PICTURE_DEF=$(CURDIR)/$(CLUSTER_DIR)/final.def \
-	  PICTURE_PNG=$(CURDIR)/doc/images/$(CLUSTER).png \
-	  $(PICTURE_CMD) $(PICTURE_LOG) $(CLUSTER_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(CLUSTER_DIR)/logs/picture.log; exit 1; }
-	@echo "picture: doc/images/$(CLUSTER).png"
+# Floorplan picture for the README, with each slice drawn from its own DEF
+CLUSTER_PICTURE ?= doc/images/$(CLUSTER).png
+SLICE_FINAL_DEF ?= build/hhd_slice/final.def
+
+picture-cluster: $(CLUSTER_DIR)/final.def $(SLICE_FINAL_DEF)
+	@mkdir -p $(dir $(CLUSTER_PICTURE))
+	python3 scripts/picture.py --def $(CLUSTER_DIR)/final.def --lef $(CELL_LEFS) $(CLUSTER_MACRO_LEFS) \
+	  --block hhd_slice=$(SLICE_FINAL_DEF) --title "$(CLUSTER) floorplan" --width 900 --height 1100 \
+	  --out $(CLUSTER_PICTURE)
 
 # Routing, at the routing thread count, with SS and FF loaded
 .PHONY: route-cluster gds-cluster check-routed-cluster
