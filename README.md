@@ -10,7 +10,11 @@ seven sketch rows and eleven SRAMs each), a spine with the ingress FIFOs,
 window timer, merge, report queue and register port, and a fractional-N PLL
 that another team designs.
 
-![Routed cluster, M7 shown](doc/images/hhd_cluster.png)
+![Cluster floorplan with four mirrored slices and their SRAM columns, the spine with the report-queue SRAMs at its north end, the PLL with its halo in the south-west corner, and the ports on the south and north edges](doc/images/hhd_cluster.png)
+
+*Floorplan of run cluster-s2 with the slices of run slice-s3, drawn from
+their final DEFs by `make picture-cluster`. `make picture-slice` draws the
+slice's placement in `doc/images/hhd_slice.png`.*
 
 The port slice and the cluster top each give SIGNOFF PASS in a whole
 sign-off run of `make signoff` from a clean checkout of commit 22b1631
