@@ -11,10 +11,6 @@ LAYOUT_LOG = -log
 LAYOUT_EFFORT ?= normal
 FLOW_HOOKS = $(CURDIR)/tools/hooks
 
-# Pictures
-PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
-PICTURE_LOG = -log
-
 # Scripts that only read a layout
 CHECK_CMD = laypnr -threads $(THREADS) -no_splash -exit
 
