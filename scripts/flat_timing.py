@@ -30,6 +30,21 @@ LISTS = {"unannotated": "unannotated_drivers", "unconstrained": "unconstrained_e
 LISTED_NAMES = 20
 ELECTRICAL = {"slew": "ps", "capacitance": "fF", "fanout": "loads"}
 
+# Slice port groups, as name, direction and ports
+PORT_GROUPS = (
+    ("pairs", "in", ("pair_valid", "pair_src", "pair_dst")),
+    ("window_tick", "in", ("win_tick",)),
+    ("settings", "in", ("cfg_sample", "cfg_capture", "cfg_report")),
+    ("report", "in", ("rep_ready",)),
+    ("report", "out", ("rep_valid", "rep_key", "rep_est", "rep_last")),
+    ("statistics", "in", ("stat_sel",)),
+    ("statistics", "out", ("stat_value",)),
+    ("scan", "in", ("scan_en", "scan_in")),
+    ("scan", "out", ("scan_out",)),
+    ("reset", "in", ("rst_n",)),
+    ("test_mode", "in", ("test_mode",)),
+)
+
 
 class ReportError(Exception):
     pass
@@ -63,6 +78,7 @@ def parse_report(path, mode, corner):
     levels = {}
     electrical = {}
     constraint_limits = {}
+    ports = {}
     ended = False
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -101,6 +117,10 @@ def parse_report(path, mode, corner):
             elif fields[0] == "constraint_limits" and len(fields) == 3 and fields[1] in ELECTRICAL \
                     and fields[1] not in constraint_limits:
                 constraint_limits[fields[1]] = int(fields[2])
+            elif fields[0] == "port" and len(fields) == 8 and fields[4] in ("setup", "hold") \
+                    and tuple(fields[1:5]) not in ports:
+                slack = None if fields[5:] == ["untimed", "-", "-"] else float(fields[5])
+                ports[tuple(fields[1:5])] = (slack, fields[6], fields[7])
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -126,8 +146,17 @@ def parse_report(path, mode, corner):
     for kind, check in electrical.items():
         if check["pins"] > figures["pins"]:
             raise ReportError(f"{path} checks {check['pins']} pins for {kind}, more than its {figures['pins']} pins")
+    for instance in instances:
+        for name, direction, _ in PORT_GROUPS:
+            for side in ("setup", "hold"):
+                if (instance, name, direction, side) not in ports:
+                    raise ReportError(f"{path} lacks port group {name} {direction} {side} of {instance}")
+    known = {(instance, name, direction) for instance in instances for name, direction, _ in PORT_GROUPS}
+    stray = sorted({key[:3] for key in ports} - known)
+    if stray:
+        raise ReportError(f"{path} gives unknown port groups {stray}")
     return {"figures": figures, "inputs": inputs, "paths": paths, "levels": levels,
-            "electrical": electrical, "constraint_limits": constraint_limits}
+            "electrical": electrical, "constraint_limits": constraint_limits, "ports": ports}
 
 
 def run_session(args, mode, corner, libraries):
@@ -152,6 +181,8 @@ def run_session(args, mode, corner, libraries):
         "FLAT_SLICE_INSTANCES": " ".join(args.instances),
         "FLAT_LIBS": libraries,
         "FLAT_LEFS": args.lefs,
+        "FLAT_PORT_GROUPS": ";".join(f"{name} {direction} {','.join(ports)}"
+                                     for name, direction, ports in PORT_GROUPS),
     })
     command = shlex.split(args.command) + [args.script]
     start = time.time()
@@ -242,6 +273,19 @@ def judge_runs(outcomes, pending):
                   f"{check['slack']:.{digits}f} {unit} at {check['pin']} "
                   f"(limit {check['limit']:.{digits}f} {unit}), {source}")
     return failures, unlimited
+
+
+def port_summary(outcome):
+    """Give the worst setup and hold slack across every slice port group."""
+    parts = []
+    for side in ("setup", "hold"):
+        timed = [(slack, key) for key, (slack, _, _) in outcome["ports"].items() if key[3] == side and slack is not None]
+        untimed = sum(1 for key, (slack, _, _) in outcome["ports"].items() if key[3] == side and slack is None)
+        if timed:
+            slack, key = min(timed)
+            parts.append(f"{side} {slack:.1f} ps at {key[0]} {key[1]} {key[2]}")
+        parts.append(f"{untimed} untimed")
+    return ", ".join(parts)
 
 
 def main():
@@ -340,7 +384,7 @@ def main():
     table = [" ".join(text.rjust(width) for text, width in zip(row, widths)) for row in [columns] + rows]
     print("\n".join(table))
 
-    # Print the worst setup and hold of the spine and of each slice
+    # Print the worst setup and hold of the spine, of each slice and across the slice ports
     for outcome in outcomes:
         if "levels" not in outcome:
             continue
@@ -349,6 +393,9 @@ def main():
             parts.setdefault(level, []).append(f"{side} {'none' if slack is None else f'{slack:.1f}'}")
         line = f"{outcome['mode']} {outcome['corner']}: " + ", ".join(
             f"{level} {' '.join(figures)}" for level, figures in parts.items())
+        table.append(line)
+        print(line)
+        line = f"{outcome['mode']} {outcome['corner']} slice ports: {port_summary(outcome)}"
         table.append(line)
         print(line)
     if not args.parse_only:

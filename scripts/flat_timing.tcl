@@ -176,6 +176,36 @@ proc pin_count {} {
   return $count
 }
 
+# Find the worst setup and hold path through each port group of each slice instance
+proc port_slacks {} {
+  set lines {}
+  foreach group [split $::env(FLAT_PORT_GROUPS) ";"] {
+    lassign $group name direction ports
+    foreach instance $::slices {
+      set pins {}
+      foreach port [split $ports ,] {
+        set found [get_pins -quiet [list $instance/$port "$instance/$port\[*\]"]]
+        if {$found eq ""} {
+          error "$instance has no pin $port"
+        }
+        lappend pins {*}$found
+      }
+      foreach side {max min} label {setup hold} {
+        set path [lindex [find_timing_paths -through $pins -path_delay $side -sort_by_slack] 0]
+        if {$path eq ""} {
+          lappend lines "port $instance $name $direction $label untimed - -"
+          continue
+        }
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        lappend lines [format "port %s %s %s %s %.1f %s %s" $instance $name $direction $label \
+          [get_property $path slack] $start $end]
+      }
+    }
+  }
+  return $lines
+}
+
 step "timing"
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
@@ -193,6 +223,8 @@ set pins [pin_count]
 foreach kind {slew capacitance fanout} {
   dict set limits $kind [electrical $kind $pins]
 }
+step "slice ports"
+set ports [port_slacks]
 
 # Write the report, one figure a line, and the paths in full beside it
 set channel [open $report_file.new w]
@@ -229,6 +261,7 @@ foreach kind {slew capacitance fanout} {
   puts $channel "electrical $kind [dict get $limits $kind]"
   puts $channel "constraint_limits $kind [dict get $constraint_limits $kind]"
 }
+puts $channel [join $ports \n]
 puts $channel [join $setup_paths \n]
 puts $channel [join $hold_paths \n]
 foreach name [lrange $unannotated 0 19] {
