@@ -1,6 +1,6 @@
 # Flat timing across both levels
 
-.PHONY: flat-timing flat-timing-case
+.PHONY: flat-timing flat-timing-case port-budgets port-budgets-case
 
 FLAT_TIMING_DIR ?= build/flat_timing
 FLAT_TOP_NETLIST ?= $(CLUSTER_DIR)/final.v
@@ -10,6 +10,9 @@ FLAT_SLICE_SPEF ?= $(SLICE_DIR)/5_route.spef
 FLAT_SDC_DIR ?= constraints
 FLAT_JOBS ?= 2
 FLAT_CASE = tests/cases/flat_timing_bad
+FLAT_TIMING_RUN ?=
+PORT_BUDGETS_DOC ?= doc/integration.rst
+PORT_BUDGETS_CASE = tests/cases/port_budgets_bad
 
 # The slices are read from their netlist, so the top needs no slice LEF or Liberty
 flat_timing = python3 scripts/flat_timing.py --command "$(CHECK_CMD)" --top $(CLUSTER) \
@@ -41,3 +44,21 @@ flat-timing-case:
 	  && grep -q '^FAIL flat_timing_capacitance_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
 	  && grep -q '^FAIL flat_timing_fanout_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
 	  && echo "flat-timing-case: tightened core clock, slew, capacitance and fanout failed as they must"
+
+# Name the run that wrote the reports, since the table in the integration notes cites it.
+# An empty PORT_BUDGETS_DOC writes the budget file alone.
+port-budgets:
+	python3 scripts/port_budgets.py $(FLAT_TIMING_DIR) --run "$(FLAT_TIMING_RUN)" \
+	  $(if $(PORT_BUDGETS_DOC),--doc $(PORT_BUDGETS_DOC)) --csv $(FLAT_TIMING_DIR)/port_budgets.csv
+
+# The table must not be written from a report that lacks a port group
+port-budgets-case:
+	@mkdir -p $(FLAT_TIMING_DIR)_budgets_case
+	@rm -f $(FLAT_TIMING_DIR)_budgets_case/port_budgets.csv
+	python3 scripts/port_budgets.py $(PORT_BUDGETS_CASE) --run port-budgets-case \
+	  --csv $(FLAT_TIMING_DIR)_budgets_case/port_budgets.csv > $(FLAT_TIMING_DIR)_budgets_case/check.log; \
+	  status=$$?; cat $(FLAT_TIMING_DIR)_budgets_case/check.log; \
+	  test $$status -eq 1 && grep -q '^FAIL port budgets: .*func_ss.rpt lacks port group report out' \
+	    $(FLAT_TIMING_DIR)_budgets_case/check.log \
+	  && test ! -e $(FLAT_TIMING_DIR)_budgets_case/port_budgets.csv \
+	  && echo "port-budgets-case: report without the report outputs failed as it must"

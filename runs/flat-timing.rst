@@ -19,27 +19,130 @@ You run it with:
 
 It writes ``build/flat_timing/<mode>_<corner>.rpt`` (figures, the worst
 five paths each way, the worst endpoint of the spine and of each slice,
-unconstrained endpoints, unclocked registers, slew and capacitance
-violations) and ``<mode>_<corner>_paths.rpt`` with the worst path of each
-group in full. The check fails on negative setup or hold slack, on a loaded
-driver without parasitics, on a register clock pin without a clock, and on
-a session that crashes, times out or leaves a report that does not parse,
-unless ``signoff/pending`` lists the key. Keys have no colon, so that the
-sign-off command leaves them to the project:
+the slew, capacitance and fanout limit checks, the worst path through each
+slice port group of each instance, unconstrained endpoints and unclocked
+registers) and ``<mode>_<corner>_paths.rpt`` with the worst path of each
+group in full and the 20 pins nearest each limit. The check fails on
+negative setup or hold slack, on a pin over its maximum slew, capacitance
+or fanout, on a loaded driver without parasitics, on a register clock pin
+without a clock, and on a session that crashes, times out or leaves a
+report that does not parse or lacks a line, unless ``signoff/pending``
+lists the key. Keys have no colon, so that the sign-off command leaves them
+to the project:
 
 ::
 
     flat_timing_<check>_<mode>_<corner>
 
-with ``<check>`` one of ``run``, ``parasitics``, ``clocks``, ``setup`` and
-``hold``, and ``*`` allowed (``flat_timing_hold_shift_*``). Slew and
-capacitance violations are reported and not judged. ``make
-flat-timing-case`` must fail on a report cut off before its paths and on a
-core clock tightened to 640 ps with an empty pending list, as
+with ``<check>`` one of ``run``, ``parasitics``, ``clocks``, ``setup``,
+``hold``, ``slew``, ``capacitance`` and ``fanout``, and ``*`` allowed
+(``flat_timing_hold_shift_*``). The limits are those that the loaded
+Liberty and the constraints give. The timer has no count of the pins that
+it checks against a limit, so the session lists every such pin, worst
+first, and counts the list. When no pin has a limit of a kind, the verdict
+line reads ``NONE`` instead of ``PASS`` and the closing line counts it.
+``make flat-timing-case`` must fail on a report cut off before its paths,
+and on a core clock tightened to 640 ps together with design-wide limits of
+20 ps, 2 fF and a fanout of 4, with an empty pending list, as
 ``tests/cases/flat_timing_bad/README.rst`` describes.
 
-A session takes 10 to 23 s and about 1.9 GB at 4 threads, and the six
+A session takes 12 to 18 s and about 1.9 GB at 4 threads, and the six
 sessions end in under a minute two at a time (``FLAT_JOBS``, at most 4).
+The limit checks and the port groups add 2 to 3 s each to a session.
+
+Limits and slice ports on the signed-off layouts
+------------------------------------------------
+
+Run flat-t1 timed the routed databases in ``build/`` with the scripts of
+commit ``6ff1c82``:
+
+::
+
+    make flat-timing FLAT_TIMING_DIR=build/h_flat/run THREADS=4 MAKE=true
+
+``MAKE=true`` skips bringing the netlists up to date, because ``build/``
+is shared and was being read by other runs. Its netlists, SPEF and DEF
+files of both levels have the same SHA-256 as those of the sign-off build
+of commit ``22b1631``, whose layouts slice-s3 and cluster-s2 signed off,
+and the setup and hold slack of all six sessions equal the flat timing
+figures that cluster-s2 records. The constraints are unchanged since
+``22b1631``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Flat timing of cluster-s2
+     - flat-t1
+   * - items judged
+     - 24
+     - 36, and 6 with no pin to check
+   * - slew
+     - 0 violations, not judged
+     - 0 of 1,239,945 pins over, worst slack 54.5 ps at SS and 66.0 ps at FF
+   * - capacitance
+     - 0 violations, not judged
+     - 0 of 312,088 pins over (312,094 in shift), worst slack 8.7 fF at SS
+       and 8.5 fF at FF
+   * - fanout
+     - not read
+     - no pin has a limit
+   * - slice port groups
+     - not read
+     - 11 groups on 4 instances, setup and hold, in every session
+   * - session time
+     - 9 to 17 s
+     - 12 to 18 s
+
+Every session passes. The functional mode at SS reads:
+
+::
+
+    electrical slew 1239945 0 54.5 80.0 u_pll/ref_clk
+    constraint_limits slew 0
+    electrical capacitance 312088 0 8.7 12.0 u_pll/lock
+    constraint_limits capacitance 0
+    electrical fanout 0 0 none none -
+    constraint_limits fanout 0
+
+    PASS flat_timing_slew_func_ss: 0 of 1239945 pins over their max slew, worst slack 54.5 ps at u_pll/ref_clk (limit 80.0 ps), the constraints set no slew limit
+    NONE flat_timing_fanout_func_ss: no pin has a max fanout limit in the Liberty or the constraints, so 0 pins are checked and nothing is judged
+
+None of the mode constraints sets a slew, capacitance or fanout limit, and
+the kit's Liberty has no fanout limit, so fanout is not checked in any
+mode. The closest slew is on the PLL's reference clock pin, which its view
+limits to 80 ps, and the closest cell pin is ``remap9851/Y`` in each slice
+with 191.8 ps against the kit's 320 ps. The closest capacitance is the
+PLL's ``lock`` output with 3.3 fF against 12 fF, and the closest cell
+output drives 6.3 fF against 23 fF. Of the 1,246,781 leaf pins and ports,
+6,836 carry no slew limit: the 6,716 inputs of the 46 SRAMs, whose view
+gives only a library default that the timer applies to outputs, and the
+120 output ports.
+
+Across the slice ports, the worst setup slack at SS in the functional mode
+is 60.8 ps, from ``rep_valid`` of ``u_slice2`` into
+``u_merge.g_buffer[2].slot1[0]``, and the worst hold slack at FF is 46.5 ps
+on the report outputs of ``u_slice3``. In shift and bypass every group
+keeps more than 4.1 ns of setup slack, and hold at FF is 46.5 ps or more.
+``test_mode`` is untimed in every mode, and ``scan_en`` and ``scan_in``
+in the functional and bypass modes, where the constraints hold them
+constant. The integration notes, section "Port budgets", hold the table
+of every group and instance, which ``make port-budgets`` writes from these
+reports together with ``port_budgets.csv``.
+
+The bad cases, on the same inputs:
+
+::
+
+    FAIL flat_timing_slew_func_ss: 971427 of 1246781 pins over their max slew, worst slack -430.2 ps at u_slice0/_059680_/Y (limit 20.0 ps), the constraints set 1 slew limit
+    FAIL flat_timing_capacitance_func_ss: 102531 of 312088 pins over their max capacitance, worst slack -60.8 fF at u_slice0/rebuffer898/Y (limit 2.0 fF), the constraints set 1 capacitance limit
+    FAIL flat_timing_fanout_func_ss: 35389 of 312088 pins over their max fanout, worst slack -60 loads at u_slice0/_059265_/Y (limit 4 loads), the constraints set 1 fanout limit
+    flat-timing-case: tightened core clock, slew, capacitance and fanout failed as they must
+    FAIL port budgets: tests/cases/port_budgets_bad/func_ss.rpt lacks port group report out setup of u_slice0
+    port-budgets-case: report without the report outputs failed as it must
+
+With the design-wide limit every one of the 1,246,781 pins carries a slew
+limit, where the Liberty alone gives 1,239,945.
 
 Runs
 ----
@@ -415,7 +518,10 @@ Not run or not checked
 - The kit's sequential Liberty is read as shipped. Sign-off reads a copy
   with the clock gates' ``when`` conditions removed. No register lost its
   clock in any run here.
-- Slew and capacitance limits are reported only. The runs found none over.
+- Fanout. Neither the kit's Liberty nor the constraints give a fanout
+  limit, so no pin is checked.
+- Slew at the SRAM inputs and the output ports, which have no limit.
 - The top-alone sessions behind the comparison are no target of the
   project.
-- The check is not in ``make ci``.
+- ``make port-budgets`` and ``make port-budgets-case`` are not in ``make
+  ci`` or ``make signoff``.
