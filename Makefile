@@ -271,8 +271,12 @@ check-routed-case:
 # project's own checks of what the command does not measure
 .PHONY: signoff
 # Every step runs, and the target fails at the end if one of them failed.
-# The sign-off runs write their figures to runs/signoff.csv.
+# The sign-off runs write their figures to runs/signoff.csv. The hand-off
+# set comes last, since it takes the drop maps and the port budgets from
+# the runs before it.
 SIGNOFF_JOBS ?= $(THREADS)
+# Run name written into the budget file
+SIGNOFF_RUN ?= signoff
 SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
   check-clock scan-sim-slice scan-sim-cluster equivalence-slice equivalence-cluster flat-timing \
   four-state-slice four-state-cluster ir-sum
@@ -283,4 +287,6 @@ signoff:
 	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_slice.toml --record --out $(SIGNOFF_DIR)/hhd_slice || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_cluster.toml --record --out $(SIGNOFF_DIR)/hhd_cluster || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; done; \
+	$(MAKE) port-budgets FLAT_TIMING_RUN=$(SIGNOFF_RUN) PORT_BUDGETS_DOC= || { echo "signoff: port-budgets failed"; status=1; }; \
+	$(MAKE) handoff || { echo "signoff: handoff failed"; status=1; }; \
 	exit $$status

@@ -41,3 +41,4 @@ cluster-r6,2026-12-25,d0e4b8e,working tree,hhd_cluster,route,0.0159,0.0000,0.006
 cluster-ir1,2026-12-25,354e404,checkout,hhd_cluster,signoff,,,,0,,,,top grid with 1.16 um M8 and M9 straps every 4.32 um and slice M7 strap groups on each centre line; bump array centred on the die; sign-off ir at the bumps: VDD 1.57% VSS 1.30% VDDA 0.46% (old grid at the bumps 5.96% VDD); drc grid macros routing pass
 slice-s3,2026-12-25,22b1631,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,whole sign-off run of make signoff from a clean checkout: SIGNOFF PASS with 28 checks; layout identical to slice-r3
 cluster-s2,2026-12-25,22b1631,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,whole sign-off run of make signoff from a clean checkout after slice-s3: SIGNOFF PASS with 29 checks in func bypass and shift at SS TT FF; IR at the bumps VDD 1.57% VDDA 0.46%; the project's own scripts pass on the same layouts
+flat-t1,2026-12-25,6ff1c82,working tree,hhd_cluster,flat,0.0082,0.0000,0.0069,,,,,flat timing of both levels on the layouts of slice-s3 and cluster-s2 in func bypass shift at SS and FF; slew and capacitance judged with none over; no fanout limit in the Liberty or the constraints; worst slice port slack setup 60.8 ps and hold 46.5 ps

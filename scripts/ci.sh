@@ -81,6 +81,8 @@ step_after cluster-gds cluster-routed-check make check-routed-cluster
 step_after cluster-gds cluster-routed-case make check-routed-cluster-case
 step_after cluster-gds flat-timing make flat-timing
 step_after cluster-gds flat-timing-case make flat-timing-case
+step_after flat-timing port-budgets make port-budgets FLAT_TIMING_RUN=ci PORT_BUDGETS_DOC=
+step_after cluster-gds port-budgets-case make port-budgets-case
 step_after cluster-layout cluster-equivalence make equivalence-cluster
 
 # Scan shift through every chain
