@@ -522,7 +522,8 @@ every file.
      - constraints of each mode (``func``, ``bypass``, ``shift``) at each
        corner (``ss``, ``tt``, ``ff``)
    * - ``hhd_cluster/port_budgets.csv``
-     - port budgets of the cluster, from the flat timing
+     - budgets of every slice port group with the slack that flat timing
+       measures on each slice instance (see Port budgets)
    * - ``hhd_cluster/hhd_cluster_ir_vdd.png``, ``_ir_vdda.png``
      - static drop maps of VDD and VDDA at the top
    * - ``hhd_slice/hhd_slice.lef``, ``hhd_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
