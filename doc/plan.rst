@@ -10,9 +10,8 @@ threshold are held in a candidate table. At the end of each window the
 slice checks its candidates against the rows and reports the heavy ones to
 the spine, which keeps the 32 largest and streams them out.
 
-What you see at the ports and registers is in the interface specification.
-This plan gives the levels, the sizes and margins and how they were
-derived, the floorplan and the clocking.
+The ports and registers are defined in the Gorgona-HHD interface
+specification.
 
 Levels
 ------
@@ -35,7 +34,7 @@ Levels
      - 2 ``fakeregfile_128x64``, 1 ``hhd_pll``
 
 ``ROWS`` is a parameter of ``hhd_slice`` (range 3 to 7) and is never
-overridden at its instances. Trial synthesis sets it: the value whose
+overridden at its instances. Trial synthesis sets it, and the value whose
 slice comes nearest the estimate of 68,000 cells is taken. Six rows gave
 51,556 cells and seven gave 58,095 (run records slice-rows), so the default
 is 7. A slice therefore holds eleven SRAMs and the cluster 46, against the
@@ -96,8 +95,8 @@ Units
      - ``hhd_clock_root``
      - PLL, clock selects, reset synchronizers
 
-SRAMs, clock gates, clock selects and synchronizers stand behind the
-wrappers ``hhd_sram_2p``, ``hhd_clock_gate``, ``hhd_clock_mux``, ``hhd_sync`` and
+SRAMs, clock gates, clock selects and synchronizers are instantiated through
+the wrappers ``hhd_sram_2p``, ``hhd_clock_gate``, ``hhd_clock_mux``, ``hhd_sync`` and
 ``hhd_reset_sync``. The behavioural model of ``fakeregfile_128x64`` in
 ``models/`` gives the read data one cycle after the read address, and
 unknown data when the same word is written in that cycle.
@@ -110,7 +109,7 @@ row's heavy buckets. That reverse hashing cannot single out 32-bit keys at
 these sizes, because each key byte sets only a few of a row's nine index
 bits, and a few heavy buckets per row already cover every byte value. The
 keys therefore come from the candidate table, and recovery intersects the
-heavy buckets of every row for each captured key: a key is reported when
+heavy buckets of every row for each captured key. A key is reported when
 its bucket in every row reaches the report threshold.
 
 Throughput
@@ -186,7 +185,7 @@ Cluster outline
 The west column holds ``u_slice0`` (MX) below ``u_slice2`` (R0), the east
 column ``u_slice1`` (R180) below ``u_slice3`` (MY), with 2.16 um between the
 slices of a column and about 2.2 um between each slice and the spine's
-rows. The spine between the columns is 43.2 um wide: the two report-queue
+rows. The spine between the columns is 43.2 um wide. The two report-queue
 SRAMs at its north end need at least 31 um side by side with their pins
 facing each other, and at 32.4 um a trial global route filled its
 tightest tile to 92% against 85%. A south band of 64.26 um holds the PLL
@@ -271,4 +270,4 @@ VDDA feeds the PLL alone and is never joined to VDD. The PLL draws 6 mW at
 0.7 V, or 8.6 mA, so 2% (14 mV) allows 1.6 ohm from bump to pin. The VDDA
 bump therefore stands within about 15 um of the PLL's VDDA pin, with at
 least four parallel straps and via arrays of at least 20 cuts at each
-level. Each SRAM counts 1.5 mW.
+level. Each SRAM is counted at 1.5 mW.
