@@ -9,7 +9,7 @@ registers of the cluster (``hhd_cluster``) and of the hardened port slice
 it. The plan, with the floorplan and clocking, is in the Gorgona-HHD plan.
 
 All keys, estimates and counters are unsigned. Estimates and thresholds are
-Q12.4 numbers: 16 bits, of which the low 4 are the fraction (``0x0010`` is
+16-bit Q12.4 numbers, whose low 4 bits are the fraction (``0x0010`` is
 1.0). Bit 0 is the least significant bit everywhere.
 
 Clocks and resets
@@ -56,7 +56,7 @@ it with those registers.
      - Clears
      - Minimum length
    * - ``rst_n``
-     - the core domain, the slices and the PLL control; the core domain
+     - the core domain, the slices and the PLL control. The core domain
        stays in reset until the PLL is locked or bypassed, and 2
        ``clk_reg`` cycles more
      - 8 ``clk_reg`` cycles (40 ns)
@@ -71,9 +71,9 @@ Each reset pin is asserted asynchronously and released synchronously by a
 reset synchronizer in each domain that it clears, so a pulse of the minimum
 length is seen by every clock, pipeline and handshake that it must clear.
 While a domain is in reset its ports accept nothing: descriptors are
-dropped, ``m_axis_tvalid`` is 0, and a register access waits as the register
-port section says. What a reset of one domain alone does to the others is
-given in the section on resets below.
+dropped, ``m_axis_tvalid`` is 0, and a register access waits as the section
+"Register access during resets" says. What a reset of one domain alone does
+to the others is given in the section "Resets of one domain".
 
 The core reset is released through a synchronizer on ``clk_reg`` and then
 through one on ``clk_core``, so ``clk_reg`` must run for the core to leave
@@ -113,7 +113,7 @@ register next to its pin.
    * - ``pair_valid``
      - 1
      - in
-     - a pair is offered this cycle; there is no back-pressure
+     - a pair is offered this cycle, with no back-pressure
    * - ``pair_src``
      - 32
      - in
@@ -125,7 +125,7 @@ register next to its pin.
    * - ``win_tick``
      - 1
      - in
-     - window boundary: the pair of this cycle is the first of the new window
+     - the pair of this cycle is the first of a new window
    * - ``cfg_sample``
      - 16
      - in
@@ -141,7 +141,7 @@ register next to its pin.
    * - ``rep_valid``, ``rep_ready``
      - 1, 1
      - out, in
-     - report handshake; a beat moves in a cycle where both are 1
+     - report handshake, and a beat moves in a cycle where both are 1
    * - ``rep_key``
      - 32
      - out
@@ -224,8 +224,9 @@ bitmaps instead of about 200.
 The bit ``j`` depends on the source as well as the destination, so two
 sources that share a bitmap do not hide each other's destinations.
 
-The slice has ``ROWS`` = 7 sketch rows. Row ``r`` (0 to 6) indexes its 512 buckets by a modular hash of
-the four bytes ``B0`` to ``B3`` of ``key_mix`` (``B0 = key_mix[7:0]``):
+The slice has ``ROWS`` = 7 sketch rows. Row ``r`` (0 to 6) indexes its 512
+buckets by a modular hash of the four bytes ``B0`` to ``B3`` of ``key_mix``
+(``B0 = key_mix[7:0]``):
 
 ``index_r = ((A[r][0]*B0 + A[r][1]*B1 + A[r][2]*B2 + A[r][3]*B3 + C[r]) mod 2^17) >> 8``
 
@@ -296,7 +297,7 @@ start of each window.
 
 Pairs that meet on one bitmap word, one bucket or one SRAM word of a row,
 in any cycles, give exactly the result of taking the pairs one at a time in
-arrival order: each sees the sets and adds of every earlier pair of its
+arrival order. Each pair sees the sets and adds of every earlier pair of its
 window. Two pairs of one source in consecutive cycles therefore give two
 flips only when they set different bits.
 
@@ -407,7 +408,7 @@ Statistics
      - windows ended since reset
 
 Counters 0 to 5 count the events of one window and show the figures of the
-last window that ended: each is copied and cleared when the window boundary
+last window that ended. Each is copied and cleared when the window boundary
 passes the place where its events are decided. Counter 6 is updated when
 recovery sends ``rep_last``. Counter 7 counts window boundaries.
 
@@ -563,8 +564,9 @@ never in ``PARITY_ERRORS[i]``. The write side sees an entry as free up to 3
 find the FIFO full in that time. Overflows cannot happen in
 functional mode, because the core clock is faster than the parser clock. In
 bypass the core runs at 6.4 ns, and you must keep each stream to at most 12
-descriptors in any 120 consecutive ``clk_parser`` cycles. Descriptors are dropped, and not
-counted, while either the parser or the core domain is in reset.
+descriptors in any 120 consecutive ``clk_parser`` cycles. Descriptors are
+dropped, and not counted, while either the parser or the core domain is in
+reset.
 
 Window timer
 ~~~~~~~~~~~~
@@ -644,7 +646,7 @@ Registers
 
 An access is a four-phase handshake on ``clk_reg``. You raise ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until
-``reg_ack`` is 1; ``reg_rdata`` is valid while ``reg_ack`` is 1. You then
+``reg_ack`` is 1, and ``reg_rdata`` is valid while ``reg_ack`` is 1. You then
 lower ``reg_req``, and ``reg_ack`` falls in the next cycle. Addresses are byte
 addresses of 32-bit registers. A read of an unmapped address returns 0, a
 write to it or to a read-only register is ignored, and both are
@@ -717,7 +719,7 @@ cleared, and is cleared with the PLL reset. ``rst_n`` sets ``PLL_CONTROL`` to
      - ``CFG_WINDOW``
      - RW
      - 4096
-     - window length in core cycles; values below 4096 are stored as 4096
+     - window length in core cycles, with values below 4096 stored as 4096
    * - ``0x0104``
      - ``CFG_SAMPLE``
      - RW
@@ -760,7 +762,7 @@ cleared, and is cleared with the PLL reset. ``rst_n`` sets ``PLL_CONTROL`` to
      - slice i's statistics counter s (``stat_sel`` = s)
 
 A write to a ``CFG_*`` register is stored at once and read back at once, and
-takes effect at the next window boundary: the timer uses the new window
+takes effect at the next window boundary. The timer uses the new window
 length from the next tick on, and the slices get the new thresholds with
 that tick. The settings of the next window are taken in one core cycle, 2
 core cycles before ``WINDOW_NUMBER`` shows the boundary, and a write is
@@ -813,7 +815,7 @@ handshake is armed. It is kept on ``clk_reg`` and is not cleared by
   they stand after the reset. In functional mode ``rst_n`` also sets
   ``PLL_CONTROL``, and core_ready stays 0 until you clear it, which you
   cannot do while a core access waits. There the kept access does not
-  complete: end it with ``rst_reg_n``, clear ``PLL_CONTROL`` and request it
+  complete. End it with ``rst_reg_n``, clear ``PLL_CONTROL`` and request it
   again.
 - ``rst_reg_n`` alone ends the access under way at the ``clk_reg`` end
   without an acknowledge. The core end re-arms from the synchronized
@@ -836,13 +838,13 @@ Resets of one domain
    * - Reset asserted alone
      - Effect on the other domains
    * - ``rst_n``
-     - The PLL is put in reset and the core domain with it; the settings,
+     - The PLL is put in reset and the core domain with it, and the settings,
        counters, queue and slices are cleared. Descriptors are dropped.
        ``m_axis_tvalid`` is 0 at once (gated by the asynchronous reset).
        ``ID`` and ``STATUS`` keep answering, and an access to the PLL control
        waits until ``rst_n`` ends.
    * - ``rst_parser_n``
-     - Both sides of the ingress FIFOs are emptied; descriptors in them are
+     - Both sides of the ingress FIFOs are emptied. Descriptors in them are
        lost, and the overflow counts on ``clk_parser`` are cleared. The core
        domain and its counters keep running.
    * - ``rst_reg_n``
@@ -869,15 +871,19 @@ Modes
    * - scan
      - either
      - 1
-     - ``clk_scan``; parser and register domains also on ``clk_scan``
+     - ``clk_scan``, which also clocks the parser and register domains
 
 ``pll_bypass`` and ``test_mode`` may change only while all three resets are
-asserted. To enter or leave a mode: assert ``rst_n``, ``rst_parser_n`` and
-``rst_reg_n``; wait 8 cycles of the slowest running clock; change the mode
-pins; wait 8 more cycles of the slowest clock of the new mode; release
-``rst_reg_n`` and ``rst_parser_n``, then ``rst_n``. In scan, each domain's reset
-follows its pin, not the PLL lock, and each side of an ingress FIFO follows
-the pin of its own domain.
+asserted. To enter or leave a mode:
+
+1. Assert ``rst_n``, ``rst_parser_n`` and ``rst_reg_n``.
+2. Wait 8 cycles of the slowest running clock.
+3. Change the mode pins.
+4. Wait 8 more cycles of the slowest clock of the new mode.
+5. Release ``rst_reg_n`` and ``rst_parser_n``, then ``rst_n``.
+
+In scan, each domain's reset follows its pin, not the PLL lock, and each
+side of an ingress FIFO follows the pin of its own domain.
 
 ``rst_n``, ``rst_parser_n`` and ``rst_reg_n`` must be held high while
 ``scan_en`` is 1, so a shift never meets a reset edge.
