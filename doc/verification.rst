@@ -164,7 +164,7 @@ four of these.
 The hash functions are package functions, so a run can pick keys that share
 a bitmap, a bucket or a word before it sends them. For a host on a bitmap
 and buckets of its own the estimates run also checks the report against the
-weights alone: with ``b`` bits set it must equal the sum of
+weights alone. With ``b`` bits set, the report must equal the sum of
 ``floor(1024 / z)`` over the flips and lie between
 ``64 * ln(65 / (65 - b)) - b / 16`` and ``64 * ln(64 / (64 - b))``, and a
 full bitmap reads ``0x12DD`` (301.8125).
@@ -187,8 +187,8 @@ Timing that the bench assumes
   stalls run. The specification does not say which of its reports survive,
   so the bench accepts any of them in walk order, and requires its
   ``rep_last`` and every beat of the next window.
-- ``stat_value`` is read 2 cycles after ``stat_sel``: all eight counters are
-  read on consecutive cycles 128 cycles after reset and after each tick.
+- ``stat_value`` is read 2 cycles after ``stat_sel``, and all eight counters
+  are read on consecutive cycles 128 cycles after reset and after each tick.
   Counter 6 is judged once the last ``rep_last`` has moved, in the same
   read or in a later one.
 - With ``rep_ready`` held at 1, ``rep_last`` must move at most 64 cycles
@@ -270,7 +270,7 @@ yet. Every run offers a pair in the first cycle after each reset.
 ``rep_last`` left 47 cycles after the next window's first pair in every run
 without stalls. An earlier RTL lost the pair offered in the first cycle after
 reset, and the runs that offered one failed on counters 0 to 2 until it was
-mended. All nine tests also passed with seeds 11 to 14 (with stalls) and 21
+fixed. All nine tests also passed with seeds 11 to 14 (with stalls) and 21
 to 24 (without). The stalls row comes from a later run on the same RTL,
 after the late window was added to that test.
 
@@ -444,7 +444,7 @@ The bench takes these plusargs:
      - seed of the bench's own random numbers
    * - ``+period_ns=T``
      - 0.714
-     - ``clk_parser`` period; sign-off adds it last
+     - ``clk_parser`` period, added last by sign-off
    * - ``+ref_ns=T``, ``+reg_ns=T``, ``+scan_ns=T``
      - 6.4, 5, 10
      - periods of ``clk_ref``, ``clk_reg`` and ``clk_scan``
@@ -496,9 +496,8 @@ Runs
        the PLL reset is set). After the first window, a boundary inside a
        run of flips on one SRAM word, then a full candidate table whose
        victim grows three cycles before a candidate (see below). Then each
-       reset alone: ``rst_reg_n`` during a
-       core write with descriptors flowing,
-       ``rst_parser_n`` during traffic, with a core read in the first
+       reset alone: ``rst_reg_n`` during a core write with descriptors
+       flowing, ``rst_parser_n`` during traffic, with a core read in the first
        ``clk_reg`` cycle after it, ``rst_n`` during traffic with a
        ``clk_reg`` read under way and a packet waiting at the report port,
        and ``rst_n`` during a waiting core write that ``rst_reg_n`` then ends.
@@ -519,13 +518,13 @@ Runs
      - The same sweeps with other clock phases.
    * - ``+test=modes +seed=5``
      - Entry into PLL bypass, where ``WINDOW_NUMBER`` and all 32
-       ``SLICE_STAT`` counters must read 0, and traffic at 12 descriptors in any 120
-       ``clk_parser`` cycles, a burst of 40 that overflows each FIFO, the
-       overflow counts cleared by ``rst_parser_n``, a burst of 20 fillers
+       ``SLICE_STAT`` counters must read 0, and traffic at 12 descriptors in
+       any 120 ``clk_parser`` cycles, a burst of 40 that overflows each FIFO,
+       the overflow counts cleared by ``rst_parser_n``, a burst of 20 fillers
        and 2 descriptors of odd parity with ``clk_ref`` stopped, where each
-       FIFO must take 16 fillers and count the 2 as overflows only, exit to the PLL, entry
-       into scan with register accesses and a shift, exit, and a window of
-       traffic after it. In that window stream 0 fills the candidate table
+       FIFO must take 16 fillers and count the 2 as overflows only, exit to
+       the PLL, entry into scan with register accesses and a shift, exit,
+       and a window of traffic after it. In that window stream 0 fills the candidate table
        of slice 0 and four rivals each lose once and then replace a victim
        from entries 24 to 31, and stream 1 saturates a bucket of row 0 of
        slice 1 with 14 full bitmaps.
@@ -640,9 +639,8 @@ evaluates the path from ``rst_n`` through the core reset request only at the
 next event of another clock, up to 2 ns late, so the bench looks one
 ``clk_reg`` cycle later with ``m_axis_tready`` held where it was. A valid that
 waits for the synchronous core reset still fails it. A window's packet must
-not wait for traffic in the next window. The
-specification gives no value for ``ROWS``; the model takes 7, the default of
-``hhd_slice``.
+not wait for traffic in the next window. The specification gives no value
+for ``ROWS``, and the model takes 7, the default of ``hhd_slice``.
 
 Every register access goes through one process, which drives the request
 pins on a falling edge of the register clock. Callers hand it their request
@@ -776,8 +774,8 @@ With the named events of the hand-over the same request, raised at the same
 time, reaches the PLL reset register at that edge.
 
 In the routed netlist the ``reg_ack`` register is a scan flop, so it shifts
-with its chain. In the 64 shift cycles of the modes run ``reg_ack`` was 1 in 35 and
-``m_axis_tvalid`` in 31, and ``reg_rdata`` changed in every cycle. The
+with its chain. In the 64 shift cycles of the modes run ``reg_ack`` was 1
+in 35 and ``m_axis_tvalid`` in 31, and ``reg_rdata`` changed in every cycle. The
 specification said nothing of the ports during a shift, and it now says that
 they keep no protocol from the first shift until the three resets. The bench
 stops judging ``reg_ack`` and the report stream from the rising edge of
@@ -987,7 +985,7 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
 .. list-table::
    :header-rows: 1
 
-   * - Meeting
+   * - Requests that meet
      - Outcome (interface specification)
      - Bench run
    * - settings at the slice pins in the tick cycle
@@ -1004,9 +1002,9 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - Port slice, Recovery
      - slice settings, seeds 1 and 2, and six other slice runs (a frozen
        copy judged with the next ``cfg_report`` fails them), slice stalls,
-       seed 3 (late window: its ``rep_last`` and every beat of the
-       next window; the bench accepts any of its reports in walk order,
-       not only the first ones)
+       seed 3 (the late window's ``rep_last`` and every beat of the next
+       window, with any of the late window's reports accepted in walk
+       order, not only the first ones)
    * - packet at a full queue
      - Cluster, Reports
      - cluster settings (``PACKETS_DROPPED``, header counts, the packets
@@ -1061,11 +1059,11 @@ Scan shift simulation
 ---------------------
 
 Every flop of both levels is swapped for a scan flop (``SDFHx*``) after the
-floorplan, and the chains are stitched by place after global placement. The
-slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has
-twenty: bits 4i to 4i+3 run through slice i, chains 16 and 17 hold the spine's
-``clk_core`` flops, chain 18 its ``clk_parser`` flops and chain 19 its
-``clk_reg`` flops. The synchronizer stages stay plain flops and lie on no
+floorplan, and the chains are stitched in the placement step, after global
+placement. The slice has four chains on ``scan_in[3:0]`` and
+``scan_out[3:0]``. The top has twenty. Bits 4i to 4i+3 run through slice
+i, chains 16 and 17 hold the spine's ``clk_core`` flops, chain 18 its
+``clk_parser`` flops and chain 19 its ``clk_reg`` flops. The synchronizer stages stay plain flops and lie on no
 chain. ``SDFHx*`` has only the output ``QN``, so every flop passes its scan
 input on inverted, and a chain returns its input inverted when the count of
 its flops and of the inverters that repair placed on it is odd.
