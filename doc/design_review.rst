@@ -42,8 +42,8 @@ First round
        leaves the address stage, an old-window write never sets a valid
        flop, and nothing is forwarded across windows.
      - slice run ``test=boundary`` (marker 1, 2 and 3 cycles behind
-       same-word writes in the bit array and every row); unit benches of
-       the bit array and the row
+       same-word writes in the bit array and every row), and unit benches
+       of the bit array and the row
    * - R3
      - A full candidate table drops the largest host when it crosses the
        capture threshold late in the window.
@@ -88,7 +88,7 @@ First round
      - serious
      - The spine changes ``cfg_*`` only in the tick cycle, and each slice
        stage loads its copy as the marker passes it.
-     - slice run ``test=settings``; cluster run ``test=settings``
+     - slice and cluster runs ``test=settings``
    * - R8
      - Asynchronous resets cannot be scanned on ASAP7, since no scan flop
        has a reset.
@@ -132,8 +132,8 @@ First round
        clock.
      - minor
      - A bad descriptor enters the FIFO flagged and is counted on
-       ``clk_core``; overflow crosses as a Gray count.
-     - cluster run ``test=parity``; ingress unit bench
+       ``clk_core``. Overflow crosses as a Gray count.
+     - cluster run ``test=parity`` and the ingress unit bench
    * - m2
      - "Hash below cfg_sample" cannot sample every pair.
      - minor
@@ -142,8 +142,9 @@ First round
    * - m3
      - Throughput measured over the whole run reads below the target.
      - minor
-     - Measured from the first to the last accepted pair; the run fails
-       when pairs processed differ from pairs offered or a FIFO overflows.
+     - Throughput is measured from the first to the last accepted pair, and
+       the run fails when pairs processed differ from pairs offered or a
+       FIFO overflows.
      - slice and cluster runs ``test=workload``
    * - m4
      - In bypass the FIFO overflows at the parser's full rate.
@@ -155,14 +156,14 @@ First round
        synchronizers.
      - minor
      - 16 entries.
-     - ingress unit bench; cluster run ``test=workload``
+     - ingress unit bench and cluster run ``test=workload``
    * - m6
      - A divider write could release the PLL reset on the same edge, and
        a full false path is not allowed there.
      - minor
      - The PLL reset has its own register, divider writes count only after
        8 cycles in reset, and the paths are bounded by set_max_delay.
-     - cluster run ``test=resets``; sign-off exceptions check
+     - cluster run ``test=resets`` and the sign-off exceptions check
    * - m7
      - A core reset alone reset only the FIFO's read side.
      - minor
@@ -270,11 +271,11 @@ by working concrete cases through the changed plan.
      - serious
      - The mix has five rounds, after which such keys spread as random
        ones do. The specification gives the reason.
-     - hash unit bench (test vectors from the specification); slice run
+     - hash unit bench (test vectors from the specification) and slice run
        ``test=subnet``
    * - L2
      - Trial synthesis gives 50,497 cells per slice with six rows and about
-       57,000 with seven; the sizing rule takes the count nearest the
+       57,000 with seven. The sizing rule takes the count nearest the
        planned 68,000, so seven rows. Eleven SRAMs in two columns need six
        slots of 33.6 um, which forces a core of about 205 x 128 um and a
        utilization near 50%, against the 62% target.
@@ -290,7 +291,7 @@ by working concrete cases through the changed plan.
        than planned, on the slice's tightest paths.
      - minor
      - None needed beyond the pipelined minimum that the table already
-       has; placed timing decides.
+       has. Placed timing decides.
      - placed timing of the slice
 
 Layout review
@@ -321,8 +322,8 @@ layouts.
        sign-off voltage files, adds the slice's worst drop to the top's
        drop at each slice instance on VDD and VSS, and fails above 3% of
        0.7 V. It also judges the top's drop at the PLL against 2% of VDDA.
-     - ``make ir-sum`` in the whole sign-off run; ``make ir-sum-case``
-       (in CI) fails on a sum of 3.14% and a VDDA drop of 2.14%
+     - ``make ir-sum`` in the whole sign-off run, and ``make ir-sum-case``
+       (in CI), which fails on a sum of 3.14% and a VDDA drop of 2.14%
    * - Y2
      - Flat timing counted slew and capacitance violations but judged
        only slack, and did not look at fanout. The flat run is the only
@@ -332,28 +333,28 @@ layouts.
      - Flat timing judges maximum slew, capacitance and fanout in every
        mode at SS and FF against the Liberty and constraint limits, with
        pending keys of the same form as its slack keys.
-     - ``make flat-timing`` in the whole sign-off run and in CI;
-       ``make flat-timing-case`` fails on tightened limits
+     - ``make flat-timing`` in the whole sign-off run and in CI, and
+       ``make flat-timing-case``, which fails on tightened limits
    * - Y3
      - The equivalence targets carried the name of one tool outside the
        tool folder (Makefile, README, CI steps), so a change of tool
        would rename the build's interface.
      - minor
      - The targets are named after the step (``equivalence-slice``,
-       ``equivalence-cluster``); only the tool include holds the command.
+       ``equivalence-cluster``), and only the tool include holds the command.
      - CI steps ``slice-equivalence`` and ``cluster-equivalence``
    * - Y4
      - Run cluster-r6 names commit d0e4b8e, but was built with a power
        grid change that was not yet committed, so no commit rebuilds its
-       figures. Eighteen earlier runs had the same fault: they were built
-       with RTL files that their commit does not hold.
+       figures. Eighteen earlier runs had the same fault, because they were
+       built with RTL files that their commit does not hold.
      - minor
      - The run table has a column ``source``: ``working tree`` for runs
        whose commit cannot rebuild them, ``clean checkout`` for runs
        built from a fresh clone, and ``checkout`` for the rest. The
        README's figures name clean-checkout runs only.
-     - ``runs/runs.csv``; each commit was compared with the RTL files
-       that its level reads
+     - ``runs/runs.csv``, whose commits were each compared with the RTL
+       files that their level reads
    * - Y5
      - The README's picture showed M7 over the slices, so the macros, the
        spine's cells, the pins and the PLL band were hidden, and the
