@@ -7,8 +7,7 @@ boundary it hands a frozen copy to recovery (``hhd_recovery``), which sends
 the heavy keys on the report port while the table fills again. The
 statistics unit (``hhd_slice_stats``) counts the events of both. The rules
 for captures, replacements and reports are in the sections Candidates,
-Recovery and Statistics of the Gorgona-HHD interface specification. This
-document gives the pipeline and timing behind them.
+Recovery and Statistics of the Gorgona-HHD interface specification.
 
 Cycles below are numbered as in the slice pipeline, where a flip is at the
 table's input in cycle 10 after its pair was at the pins.
@@ -66,12 +65,12 @@ end of cycle ``t - 4``.
      - Work
    * - ``t - 3``
      - search 1
-     - minimum of each entry: rows in pairs, then the pair minimums all
-       against all
+     - minimum of each entry, with the rows compared in pairs and then the
+       pair minimums all against all
    * - ``t - 2``
      - search 2
-     - smallest of each group of 8 entries: entries in pairs, then the four
-       pair winners all against all
+     - smallest of each group of 8 entries, with the entries compared in
+       pairs and then the four pair winners all against all
    * - ``t - 1``
      - search 3
      - smallest of the four groups, decoded to one entry

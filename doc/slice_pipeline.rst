@@ -53,8 +53,8 @@ listed stage. The logic of that cycle feeds the registers of cycle ``n + 1``.
      - ``hhd_row`` write
      - row SRAM write and valid set, flip at the candidate table
 
-Each read-modify-write takes 4 cycles from address to write: cycles 4 to 7
-in the bit array and 7 to 10 in the rows. All rows write the same flip in
+Each read-modify-write takes 4 cycles from address to write (cycles 4 to 7
+in the bit array and 7 to 10 in the rows). All rows write the same flip in
 cycle 10. The flip bus into ``hhd_candidates`` carries ``flip_valid`` and
 ``flip_marker`` in cycle 10 together with the key, the indexes and the new
 bucket values of that flip, so a model can place every flip at the table
@@ -150,10 +150,9 @@ values that the spine drives while the slice is in reset.
 ``rst_n`` is registered at the pin like the other inputs, and the slice
 enters and leaves reset one cycle after the pin. The pin registers of the
 pair take the reset straight from the pin, so a pair in the first cycle
-after reset is taken. ``scan_en`` and
-``test_mode`` are not registered, because each must act on every flop or
-SRAM in the cycle it changes. ``test_mode`` holds the read and write enables
-of every SRAM at 0. ``scan_in`` is unread and ``scan_out`` is 0 until the
+after reset is taken. ``scan_en`` and ``test_mode`` are not registered,
+because each must act on every flop or SRAM in the cycle it changes.
+``test_mode`` holds the read and write enables of every SRAM at 0. ``scan_in`` is unread and ``scan_out`` is 0 until the
 chains are stitched in layout.
 
 Unit testbenches
