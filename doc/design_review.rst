@@ -103,7 +103,7 @@ First round
      - serious
      - The PLL's signal pins lie on its east edge and are reached through
        one narrow corridor in the halo that carries only the PLL's nets.
-     - top-level routing with no open net; top floorplan check of the
+     - top-level routing with no open net, and the top floorplan check of the
        corridor
    * - R10
      - The scan swap adds 0.073 um2 per flop after the floorplan, taking

@@ -153,7 +153,7 @@ register next to its pin.
    * - ``rep_last``
      - 1
      - out
-     - last beat of a window's reports; carries no report
+     - last beat of a window's reports, which carries no report
    * - ``stat_sel``
      - 3
      - in
@@ -165,7 +165,7 @@ register next to its pin.
    * - ``scan_en``
      - 1
      - in
-     - scan shift enable; also the test enable of every clock gate
+     - scan shift enable, also the test enable of every clock gate
    * - ``test_mode``
      - 1
      - in
@@ -638,8 +638,8 @@ ended the window, so when ``m_axis_tready`` takes beats while a packet is
 written, the packet may find or miss the places that those beats free. It is
 then kept or dropped whole, never split. With ``m_axis_tready`` held at 0
 from before the window ends until the packet has been written, the outcome
-follows from the beats held alone. The stream follows AXI4-Stream: once
-``m_axis_tvalid`` is 1 the beat holds until ``m_axis_tready`` is 1.
+follows from the beats held alone. The stream follows AXI4-Stream. Once
+``m_axis_tvalid`` is 1, the beat holds until ``m_axis_tready`` is 1.
 
 Registers
 ~~~~~~~~~

@@ -161,9 +161,9 @@ Port budgets
 
 Every slice input is registered next to its pin and every output leaves
 from a register next to its pin. Inside the slice a port path is then a
-port buffer, a few micrometres of wire and one flop: about 25 ps of buffer
-and 36 ps of setup on the way in, and 65 ps from clock to output plus
-25 ps of buffer on the way out, at SS with RVT cells. The top carries each
+port buffer, a few micrometres of wire and one flop. At SS with RVT cells
+this takes about 25 ps of buffer and 36 ps of setup on the way in, and
+65 ps from clock to output plus 25 ps of buffer on the way out. The top carries each
 signal up to about 200 um between a spine register and the slice pin,
 about 200 ps when buffered in two segments. With the spine register's
 65 ps and up to 120 ps of clock skew between the levels, the top needs

@@ -1012,7 +1012,8 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
    * - packet written while the port takes beats (order free)
      - Cluster, Reports
      - unit bench ``hhd_merge_queue_tb`` (receiver at 50% after the full
-       queue: packets whole, dropped ones counted in the next header)
+       queue, with packets kept whole and dropped ones counted in the next
+       header)
    * - slices' reports reaching the merge in one cycle, ties
      - Cluster, Reports
      - unit bench ``hhd_merge_queue_tb`` (random arrival, estimates and
