@@ -274,11 +274,11 @@ by working concrete cases through the changed plan.
      - hash unit bench (test vectors from the specification) and slice run
        ``test=subnet``
    * - L2
-     - Trial synthesis gives 50,497 cells per slice with six rows and about
-       57,000 with seven. The sizing rule takes the count nearest the
-       planned 68,000, so seven rows. Eleven SRAMs in two columns need six
-       slots of 33.6 um, which forces a core of about 205 x 128 um and a
-       utilization near 50%, against the 62% target.
+     - Trial synthesis gives 51,556 cells per slice with six rows and
+       58,095 with seven (runs slice-s6 and slice-s7). The sizing rule
+       takes the count nearest the planned 68,000, so seven rows. Eleven
+       SRAMs in two columns need six slots of 33.6 um, which forces a core
+       208.44 um tall and a utilization of 48%, against the 62% target.
      - serious
      - The SRAMs stand in three columns along the far edge, so that the
        outline is set by utilization again. The slice has eleven SRAMs

@@ -467,7 +467,7 @@ and ``scan_en`` selects shift within test mode.
      - ``clk_ref``, 156.25 MHz
      - ``bypass``
    * - scan shift
-     - 0
+     - 0 or 1 (timed at 0)
      - 1
      - 1
      - ``clk_scan``, 100 MHz, for every domain

@@ -127,7 +127,9 @@ Slice outline
 
 The slice is sized on its synthesized area after the scan swap, which
 replaces every DFFHQNx1 by an SDFHx1 and adds 0.073 um2 a flop, at 62%
-starting utilization and an aspect of 1.6:1, taller than wide.
+starting utilization and an aspect of 1.6:1, taller than wide. The table
+gives the figures of the frozen RTL, as the floorplan stage of run
+slice-s3 computed them.
 
 .. list-table::
    :header-rows: 1
@@ -135,15 +137,15 @@ starting utilization and an aspect of 1.6:1, taller than wide.
    * - Item
      - Value
    * - standard cells after synthesis (seven rows)
-     - 8,958.8 um2
-   * - scan swap, 15,146 flops x 0.0729 um2
-     - 1,104.1 um2
+     - 8,865.6 um2
+   * - scan swap, 14,937 flops x 0.0729 um2
+     - 1,088.9 um2
    * - eleven SRAMs, 8.36 x 33.6 um
      - 3,089.9 um2
-   * - core at 62% and 1.6:1
-     - 115.128 x 184.140 um
+   * - core at 62% and 1.6:1, on the row and track grid
+     - 114.696 x 183.600 um (61.9%)
    * - die, with 1.08 um margins
-     - 117.288 x 186.300 um
+     - 116.856 x 185.760 um
 
 Five SRAM slots of 33.6 um with their gaps fit the core's height, so the
 eleven SRAMs stand in three columns of four, four and three along the
@@ -183,15 +185,15 @@ Cluster outline
 ---------------
 
 The west column holds ``u_slice0`` (MX) below ``u_slice2`` (R0), the east
-column ``u_slice1`` (R180) below ``u_slice3`` (MY), with 2.16 um between the
+column ``u_slice1`` (R180) below ``u_slice3`` (MY), with 2.136 um between the
 slices of a column and about 2.2 um between each slice and the spine's
 rows. The spine between the columns is 43.2 um wide. The two report-queue
 SRAMs at its north end need at least 31 um side by side with their pins
-facing each other, and at 32.4 um a trial global route filled its
-tightest tile to 92% against 85%. A south band of 64.26 um holds the PLL
-in the south-west corner with its 8 um halo, the clock root and the
-ingress FIFOs. With the seven-row slice outline of 117.3 x 186.3 um the die
-is 283.4 x 439.0 um, against a first estimate of 290 x 430 um.
+facing each other, and at 32.4 um a trial global route (run cluster-g2)
+filled its tightest tile to 92% against 85%. A south band of 64.248 um
+holds the PLL in the south-west corner with its 8 um halo, the clock root
+and the ingress FIFOs. With the slice outline of 116.856 x 185.76 um the
+die is 283.392 x 439.02 um, against a first estimate of 290 x 430 um.
 
 Ingress FIFO depth
 ------------------
@@ -260,7 +262,8 @@ SRAMs, and its supply pins on M6. The core M5 straps repeat every 2.16 um
 for each net, the pitch of the SRAM grid. A row that an SRAM halo cuts has
 no strap over its end, and the cells there draw their current along the
 thin rails to the next one. At 4.32 um such a row end could lie 3.7 um
-from its VDD strap, and the clock leaf buffers placed there dropped 1.28%.
+from its VDD strap, and the clock leaf buffers placed there dropped 1.28%
+(run slice-s2).
 The top has an M8 and M9 mesh fed from VDD and VSS bumps, with via stacks
 through M7 onto the slices' M6 pins. The static IR-drop limit of 3% on VDD
 is shared as 1% inside the slice and 2% at the top, because the drops of

@@ -287,14 +287,14 @@ kept in the project.
    * - Fault
      - Caught by
    * - S-box entry 0 changed
-     - all ten runs
+     - every run
    * - no ``rep_last`` for a window whose walk a new frozen copy ends
      - stalls (the next window's first report came in place of the late
        window's ``rep_last``)
    * - pair sampled only below ``cfg_sample``
      - workload, both settings runs (counter 1)
    * - first pair after reset lost
-     - all ten runs (counters 0 to 2, pairs processed)
+     - every run (counters 0 to 2, pairs processed)
    * - weight of the last flip 1023 instead of 1024
      - workload, settings, estimates, subnet
    * - row sum wrapping instead of saturating
@@ -318,9 +318,9 @@ kept in the project.
    * - beat overwritten while ``rep_ready`` is 0
      - the three runs with stalls (beat changed, ``rep_valid`` fell)
    * - windows counted twice
-     - all ten runs (counter 7)
+     - every run (counter 7)
    * - statistics select off by one
-     - all ten runs
+     - every run
    * - recovery held 70 cycles after each tick
      - workload, boundary (recovery time)
    * - extra beat offered 100 cycles after reset
@@ -639,8 +639,8 @@ evaluates the path from ``rst_n`` through the core reset request only at the
 next event of another clock, up to 2 ns late, so the bench looks one
 ``clk_reg`` cycle later with ``m_axis_tready`` held where it was. A valid that
 waits for the synchronous core reset still fails it. A window's packet must
-not wait for traffic in the next window. The specification gives no value
-for ``ROWS``, and the model takes 7, the default of ``hhd_slice``.
+not wait for traffic in the next window. The model takes ``ROWS`` = 7, the
+value that the specification gives and the default of ``hhd_slice``.
 
 Every register access goes through one process, which drives the request
 pins on a falling edge of the register clock. Callers hand it their request
