@@ -8,7 +8,7 @@ hhd_cluster,exceptions,42
 hhd_cluster,hold_slack_ns,0.00697
 hhd_cluster,max_delays_ns,6.386
 hhd_cluster,period_ns,0.714
-hhd_cluster,power_mw,601.095
+hhd_cluster,power_mw,601.094
 hhd_cluster,setup_slack_ns,0.016146
 hhd_cluster,synth_cells,29957
 hhd_cluster,timed_endpoints,62420
