@@ -1056,6 +1056,16 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - Port slice, Candidates
      - slice replace, cluster resets and modes (full tables)
 
+Some of these outcomes carry a cycle count that no run checks. No bench
+places a settings write in the exact core cycle of the settings cut, which
+cannot be seen at the ports, so the settings run checks only which window
+a write reaches. The bench reads slice statistics 300 cycles after a
+boundary, not at the 20-cycle bound. The 2-cycle return of queue space,
+the 3-cycle lag of a freed FIFO entry and the 3-cycle merge rate are not
+checked, and no cluster run reads a counter in the cycle that it counts.
+The slice's stalls run accepts any of a shortened window's reports in walk
+order, not only the first ones, and skips the counter 6 check.
+
 Scan shift simulation
 ---------------------
 

@@ -3,7 +3,7 @@ cluster-s3 and slice-s4: make signoff at the locked outline
 
 ``make signoff SIGNOFF_JOBS=8 SIGNOFF_RUN=cluster-s3`` ran on a clean clone
 of commit 64a7424, with an empty ``build/`` folder, in 53.3 minutes of wall
-time and 14.1 GB of peak memory. The limits now end with the locked outline
+time. Its largest process took 14.1 GB. The limits now end with the locked outline
 goals (die area at most 21,708 um2 for the slice and 124,415 um2 for the
 top). The run built both levels from the RTL to GDS, ran the sign-off
 command on the slice and then on the top with ``--record``, ran the
