@@ -44,3 +44,5 @@ cluster-s2,2026-12-25,22b1631,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0
 flat-t1,2026-12-25,6ff1c82,working tree,hhd_cluster,flat,0.0082,0.0000,0.0069,,,,,flat timing of both levels on the layouts of slice-s3 and cluster-s2 in func bypass shift at SS and FF; slew and capacitance judged with none over; no fanout limit in the Liberty or the constraints; worst slice port slack setup 60.8 ps and hold 46.5 ps
 slice-s4,2026-12-25,64a7424,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,whole sign-off run of make signoff from a clean checkout with the locked outline goal: SIGNOFF PASS with 28 checks; die 21707 um2 against at most 21708; layout identical to slice-s3
 cluster-s3,2026-12-25,64a7424,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,whole sign-off run of make signoff from a clean checkout after slice-s4 with the locked outline goal: SIGNOFF PASS with 29 checks; die 124415 um2 against at most 124415; summed drop at a slice 1.79% VDD 1.80% VSS; flat slew and capacitance judged with none over; every project script and the hand-off set pass
+slice-v1,2026-12-25,64a7424,clean checkout,hhd_slice,release,0.0129,0.0000,0.0080,0,0,10785,66898,signoff run --release on the layouts of slice-s4 with runs/signoff.csv as slice-s4 recorded it and nothing pending: SIGNOFF PASS with 29 checks including record
+cluster-v1,2026-12-25,64a7424,clean checkout,hhd_cluster,release,0.0161,0.0000,0.0070,0,0,7366,46333,signoff run --release on the layouts of cluster-s3 with runs/signoff.csv as cluster-s3 recorded it and nothing pending: SIGNOFF PASS with 30 checks including record; release 1.0
