@@ -528,6 +528,13 @@ Runs
        of slice 0 and four rivals each lose once and then replace a victim
        from entries 24 to 31, and stream 1 saturates a bucket of row 0 of
        slice 1 with 14 full bitmaps.
+   * - ``+test=lock_lost +seed=7``
+     - Release 1.1 bench only (see "Lock lost run"). Losses of PLL lock made
+       by stopping ``clk_ref``: in functional mode in mid-traffic, after a
+       lock timeout, against writes of 1 to ``PLL_CONTROL[0]`` in edges -1
+       to 3 of the fall, and in bypass, then ``rst_reg_n`` and ``rst_n``
+       with the lock lost bit set, and the timeout alone, which never sets
+       it.
 
 Every run starts with all three resets at their minimum lengths, released
 together, and clears ``PLL_CONTROL`` in the first ``clk_reg`` cycle after
@@ -972,6 +979,247 @@ the resets that follow it, or an overflow in functional mode, which the
 traffic never causes. The check that ``m_axis_tvalid`` is never unknown can
 fail only in a four-state simulator, and has not been seen to fail.
 
+Lock lost run (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``+test=lock_lost +seed=7`` checks the lock lost bit, ``STATUS[3]``,
+that release 1.1 adds (interface specification, Registers, "Lock loss"). It
+belongs to the release 1.1 bench, which is not in ``tb/`` and ``models/``
+but in ``eco/lock_lost/bench.patch``. ``make eco-src`` copies ``rtl/``,
+``tb/`` and ``models/`` into ``build/eco/lock_lost/src/`` and applies that
+patch and the ECO's RTL patch there. The patch adds the run, the
+``STATUS_LOST`` bit to the model package, the run to the list of
+``tb/run_cluster.sh``, and the loss of lock to the PLL model. Run it with
+``build/eco/lock_lost/src/tb/run_cluster.sh lock_lost`` after
+``make eco-src``, which builds the patched bench in
+``build/eco/lock_lost/src/build/tb_cluster/``, or with the other seven runs
+on the patched RTL by ``signoff run -j 4 signoff/hhd_cluster_lock_lost.toml
+--only lock,design,bench --out build/signoff/NAME``.
+
+How lock is dropped
+^^^^^^^^^^^^^^^^^^^
+
+The bench reaches the design at its ports only, and stopping the reference
+is the one way to lose lock from there. A write of 1 to ``PLL_CONTROL[0]``
+also drops lock, but that is the drop which must never set the bit, and the
+dividers change only in reset. So the patch makes the PLL model
+(``models/hhd_pll.sv``) lose lock as a real PLL does when its reference
+stops. With no rising edge of ``clk_ref`` for 2 reference periods, as the
+model measured the period between its last two edges, ``lock`` falls while
+the output keeps running at its last frequency. Once the edges resume, lock
+returns ``LOCK_CYCLES`` (256) reference cycles later, at the 257th edge, as
+after the PLL reset. A PLL reset still stops the output and drops lock at
+once. The model changes only while it is locked and the reference stops,
+which none of the seven runs of release 1.0 does. On the RTL of release 1.0
+they pass with either model, and a print in a scratch copy saw the new
+model drop lock in none of them. Five print the same logs with either
+model. The two reset_sweep runs reach their bypass steps 5 to 45 ns
+earlier, and they do the same with the new process kept from ever
+dropping lock, so Verilator's random start state, not the model's
+behaviour, moved them.
+
+The bench stops ``clk_ref`` with ``ref_clock_on`` at a falling edge that it
+chooses at a rising edge, so it knows the last rising edge and the time at
+which the model drops lock. Edge 0 of a loss is the first rising edge of
+``clk_reg`` after that time. Every STATUS read is kept with the edge in
+which it was acknowledged. From the specification, the synchronizer takes
+its first sample of the fall in edge 0, and ``STATUS[1]`` falls two stages
+on, in edge 1. A read acknowledged in edge 2 is the first to show lock at
+0, and the bit is set in that edge, so that read shows bit 3 at 0 and every
+read from edge 3 on shows 1. The RTL acknowledges a ``clk_reg`` register in
+the first edge that sees the request, so back-to-back reads are 3 edges
+apart. A loss whose lock fall meets a ``clk_reg`` edge in the same time step
+would be left out of the edge count, with a note. None did in seeds 1 to
+16, which all pass.
+
+What the run does
+^^^^^^^^^^^^^^^^^
+
+1. Power on, lock in functional mode, ``STATUS`` 0x3.
+2. Loss in mid-traffic. ``CFG_WINDOW`` and ``CFG_REPORT`` are written, all
+   four streams send at one descriptor per cycle with 2% of odd parity,
+   and 300 ``clk_parser`` cycles later ``clk_ref`` stops while ``STATUS`` is
+   read back to back from edge -6 to edge 24. As for a core reset in
+   mid-traffic, the streams then send fillers and the model takes the core
+   reset. ``STATUS`` must read 0x8, and once ``clk_ref`` runs again every
+   poll until lock returns must show the bit at 1 and none core_ready
+   without lock. Then ``STATUS`` reads 0xB, the ``CFG_*`` registers their
+   reset values and ``PARITY_ERRORS`` and ``OVERFLOWS`` 0, and 300 cycles of
+   sure traffic fill a window that is closed and checked against the model
+   as every window is. The bit is still 1 after that window and after a
+   write of 0 to ``PLL_CONTROL`` and of all ones to ``STATUS``. A write of 1
+   to ``PLL_CONTROL[0]`` clears it for the next read, and after a write of
+   0 the PLL locks again with ``STATUS`` at 0x3.
+3. A write of 1 to ``PLL_CONTROL[0]`` with lock: ten reads show the bit at
+   0, then ``STATUS`` 0x0. The lock timeout with ``clk_ref`` stopped:
+   ``STATUS`` 0x0 4,000 ``clk_reg`` cycles after ``PLL_CONTROL`` is cleared
+   and 0x4 after 4,100. ``clk_ref`` then runs and lock comes after the
+   timeout, with the bit at 0 in every poll and ``STATUS`` 0x7. The loss
+   that follows, with reads from edge -5, gives 0xC, and a write of 1
+   clears both bits.
+4. Five losses with a write of 1 to ``PLL_CONTROL[0]`` requested before
+   edges -1 to 3. Each write is acknowledged in the edge before which it was
+   requested, so it is performed there: before lock fell, in edge 1 where
+   ``STATUS[1]`` falls, in edge 2 where the fall would set the bit, and in
+   edge 3 after it was set. After each, the next read shows the bit at 0,
+   ``STATUS`` is 0x0 20 cycles later, and the bit stays 0 while the PLL
+   locks again. The run fails as a bench fault when the requests do not
+   cover edges 1 and 2 for the latency seen, and edge 3.
+5. PLL bypass, entered with the three resets, with ``PLL_CONTROL`` cleared
+   so that the PLL locks. ``CFG_REPORT`` is written and each stream sends 1
+   to 4 descriptors of odd parity, then a loss with reads from edge -4,
+   each with core_ready at 1. ``STATUS`` reads 0x9 with ``clk_ref`` stopped.
+   Once it runs, ``CFG_REPORT`` holds its value, and ``PARITY_ERRORS``
+   counts the descriptors sent before the loss and one more on each stream
+   sent after it.
+6. ``rst_reg_n`` leaves the bit at 1. A read during ``rst_n`` shows it at
+   0, and after ``rst_n`` ``PLL_CONTROL`` reads 1 and ``STATUS`` shows lock
+   and the bit at 0.
+7. Every read kept over the losses (26 reads of 3 losses in seed 7) must
+   show lock at 1 before edge 2 and at 0 from it, and the bit at 0 up to
+   edge 2 and at 1 from edge 3, and the reads must include edges 1, 2 and
+   3. The reads of the three losses start from edges -6, -5 and -4 for that.
+   Should they miss an edge, losses with reads from later first edges
+   follow until none is missing. Within each loss, a read after one that
+   showed lock at 0 or the bit at 1 must show the bit at 1, the bit is
+   never 1 with lock, and ``STATUS[2]`` does not change.
+
+.. list-table:: Where the run meets the requests of the specification's table
+   :header-rows: 1
+
+   * - What meets
+     - Step and check
+   * - a ``STATUS`` read acknowledged in the edge that sets the bit
+     - 7: the read in edge 2 shows 0 in bits 1 and 3, the read in edge 3 the
+       bit at 1, and the order holds in each loss
+   * - a write of 1 to ``PLL_CONTROL[0]`` in the cycle that the
+       synchronized lock falls
+     - 4: writes in edges 1 and 2, the bit 0 after each and while the PLL
+       locks again
+   * - lock falls while ``PLL_CONTROL[0]`` is 1
+     - 3, and the writes of step 4 in edges -1 and 0, before the fall
+   * - lock falls in PLL bypass mode
+     - 5: the bit set, core_ready, settings and counters kept
+   * - lock arrives after a lock timeout and then falls
+     - 3: ``STATUS`` 0xC
+   * - ``rst_n`` while the bit is 1
+     - 6
+
+The bench takes these bounds, which the specification leaves open:
+core_ready is 0 by about edge 33 of a loss in functional mode (``STATUS``
+0x8 is read 8 cycles after the read in edge 24), the core domain is in reset
+once the fillers start, after the read in edge 24, and ``STATUS`` reads 0x9
+8 cycles after the read in edge 14 of the loss in bypass.
+
+The run takes 3.3 to 4.5 s with other jobs on the machine. In the bench
+check of sign-off on the patched RTL the eight runs took 38.7 s in all at a
+load of 2.6, lock_lost 3.9 s of it.
+Three things keep it short: the loss in mid-traffic falls in the first
+window, every other loss is cleared with a PLL reset, which stops the
+output, and the PLL locks again with only ``clk_reg`` and ``clk_ref``
+running.
+
+Checks of the lock lost run seen to fail
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench's author did not read the ECO's RTL, so the faults were put in a
+stand-in: a copy of the release 1.0 RTL with the bit added from the
+specification (one register in ``hhd_pll_ctrl``, set when ``lock_seen``
+is 1, the synchronized lock 0 and the PLL reset 0, cleared by ``rst_n`` and
+by a write of 1 to ``PLL_CONTROL[0]``, which wins, the bit in ``STATUS`` in
+``hhd_regport`` and the wiring in ``hhd_cluster``). The run passes on the
+stand-in too. Each fault
+below was selected by a plusarg in a scratch copy of the stand-in, of the
+bench or of the PLL model, and every new check failed on at least one of
+them. None of them is kept in the project. The run also fails on the RTL of
+release 1.0, where the bit reads 0 (a read after one with lock at 0 shows
+the bit at 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by (first message)
+   * - bit set by a lock timeout
+     - step 3, ``STATUS`` reads 0xC 4,100 cycles after the PLL reset was
+       cleared, expected 0x4
+   * - bit not cleared by a write of 1 to ``PLL_CONTROL[0]``
+     - step 2, ``STATUS`` reads 0x8 after the PLL reset was written
+   * - bit not sticky, cleared when lock returns
+     - step 2, ``STATUS`` reads 0x3 while the PLL locks and after it
+   * - bit cleared by any write to ``PLL_CONTROL``
+     - step 2, ``STATUS`` 0x3 after the write of 0
+   * - bit not cleared by ``rst_n``
+     - steps 1 and 6, the bit at 1 from the start and during ``rst_n``
+   * - bit cleared by ``rst_reg_n``
+     - step 6
+   * - setting wins over the write of 1
+     - step 3, the bit at 1 after the PLL reset was written
+   * - setting on the fall only, winning over a write in that edge
+     - step 4, the bit reads 1 after the write in edge 2
+   * - a fall seen one edge before a write of 1 in edge 1 still sets the
+       bit (no PLL reset term)
+     - step 4, the bit reads 1 after the write in edge 1
+   * - lock counted as seen since the last write of 0, PLL reset or not
+     - step 3, lock lost set by the PLL reset, and steps 2 and 4
+   * - lock counted as seen through ``rst_n`` only
+     - step 2, the bit at 1 while the PLL locks after the clearing write
+   * - bit set one edge late
+     - step 3, the bit at 1 after the PLL reset was written (set again in
+       the edge after the clear), and steps 4 and 7 (reads in edge 3 show 0)
+   * - bit set from the unsynchronized lock, one edge early
+     - step 7, the read in edge 2 shows the bit at 1
+   * - bit not set in bypass
+     - step 5, ``STATUS`` 0x1 with ``clk_ref`` stopped
+   * - bit not set when lock came after a timeout
+     - step 3, no read shows the bit, ``STATUS`` 0x4, expected 0xC
+   * - ``STATUS[1]`` and the bit behind a third synchronizer stage
+     - step 7, the first read with lock at 0 in edge 3, expected 2
+   * - bits 2 and 3 of ``STATUS`` swapped
+     - step 2, lock timeout changes during the reads
+   * - bit a one-cycle pulse
+     - step 2, a read after one with lock at 0 shows the bit at 0
+   * - ``PLL_CONTROL`` not set by ``rst_n``
+     - step 6, and the window of step 2
+   * - lock timeout 200 cycles early
+     - step 3, ``STATUS`` 0x4 after 4,000 cycles
+   * - core not reset by a loss once locked (clock root)
+     - step 2, core_ready before lock, settings kept, the window's counts
+   * - bypass core reset by a loss (clock root)
+     - step 5, core_ready falls during the reads, ``CFG_REPORT`` and
+       ``PARITY_ERRORS`` cleared
+   * - PLL model that never loses lock
+     - step 2, no read shows the bit, and the window holds the pairs sent
+       before the stop
+   * - PLL model that drops lock after 1.5 periods, not 2
+     - step 7, the first read with lock at 0 in edge 1
+   * - PLL model that never locks again after a loss
+     - step 2, lock not seen
+   * - in the bench: the model not reset at the loss
+     - step 2, the window's counters (``SLICE_STAT[0][2]`` reads 283,
+       expected 716, and the like)
+   * - in the bench: the bit expected 0 once lock returns, the bit expected
+       from edge 4, ``clk_ref`` stopped one edge late, reads from edge -14,
+       all three losses read from edge -6 with no further losses, writes
+       only before edges -1 to 1, a packet expected before the loss
+     - step 2 (the bit at 1 while the PLL locks), step 7 (first read with
+       lock at 0 in edge 2, expected 3), the last rising edge of ``clk_ref``
+       one period late, edge -14 passed already, no read in edges 1 and 2,
+       no write requested before edges 2 and 3, the packet of window 0 had
+       not arrived before lock fell
+
+Not checked in the lock lost run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model cannot drop lock for less than its relock time, so no drop
+shorter than 2 ``clk_reg`` cycles is made, and the specification lets one
+shorter than a cycle be missed anyway. The loss in mid-traffic falls in the
+first window, so ``WINDOW_NUMBER`` starting again from 0 is not seen apart
+from 0; a window before it would cost about 0.9 s. No loss is made in scan,
+where the resets follow their pins. The report port during a loss is held
+to the sink's usual checks only, with no packet waiting. The run was not
+made in the four-state simulator.
+
 Where requests meet
 -------------------
 
@@ -1055,6 +1303,9 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
    * - candidate during the victim search
      - Port slice, Candidates
      - slice replace, cluster resets and modes (full tables)
+   * - requests at the lock lost bit (release 1.1)
+     - Cluster, Registers, Lock loss (its table)
+     - cluster lock_lost, release 1.1 bench (see "Lock lost run")
 
 Some of these outcomes carry a cycle count that no run checks. No bench
 places a settings write in the exact core cycle of the settings cut, which
