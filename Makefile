@@ -5,6 +5,7 @@ export THREADS
 
 include tools/tools.mk
 include flow/hhd_cluster/cluster.mk
+include flow/eco.mk
 include tests/scan/scan.mk
 include tests/four_state/four_state.mk
 include flow/flat_timing.mk
@@ -205,7 +206,8 @@ FORCE:
 SIGNOFF_DIR = build/signoff
 .PHONY: ci signoff-lock test-units signoff-function-slice signoff-function-cluster \
   signoff-coverage-slice signoff-coverage-cluster \
-  signoff-mutants-slice signoff-mutants-cluster signoff-early-slice signoff-early-cluster
+  signoff-mutants-slice signoff-mutants-cluster signoff-early-slice signoff-early-cluster \
+  signoff-function-eco signoff-coverage-eco signoff-mutants-eco signoff-frozen-eco
 
 ci:
 	scripts/ci.sh
@@ -233,6 +235,20 @@ signoff-mutants-slice:
 
 signoff-mutants-cluster:
 	signoff run -j $(THREADS) signoff/hhd_cluster.toml --only mutants --out $(SIGNOFF_DIR)/hhd_cluster.mutants
+
+# The patched design of the ECO, on its own configuration
+signoff-function-eco: eco-src
+	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only lock,design,bench --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).function
+
+signoff-coverage-eco: eco-src
+	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only coverage --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).coverage
+
+signoff-mutants-eco: eco-src
+	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only mutants --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).mutants
+
+# The ECO'd top against its start: cells moved, removed and added, nets rerouted
+signoff-frozen-eco: gds-eco
+	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only frozen,goals --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).frozen
 
 signoff-early-slice: $(SLICE_DIR)/3_place.odb
 	signoff run -j $(THREADS) signoff/hhd_slice.toml --early $(SLICE_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_slice.early
@@ -267,9 +283,10 @@ check-routed-case:
 	python3 scripts/check_routed.py --level $(SLICE) --reports tests/cases/check_routed_bad; \
 	  test $$? -eq 1 && echo "check-routed-case: failed as it must"
 
-# Sign-off: every level to GDS, the sign-off command at each level, and the
-# project's own checks of what the command does not measure
-.PHONY: signoff
+# Sign-off: every level to GDS, the ECO of the current release on the
+# released top, the sign-off command at the slice and on the ECO'd top, and
+# the project's own checks of what the command does not measure
+.PHONY: signoff signoff-release-1.0
 # Every step runs, and the target fails at the end if one of them failed.
 # The sign-off runs write their figures to runs/signoff.csv. The hand-off
 # set comes last, since it takes the drop maps and the port budgets from
@@ -277,16 +294,23 @@ check-routed-case:
 SIGNOFF_JOBS ?= $(THREADS)
 # Run name written into the budget file
 SIGNOFF_RUN ?= signoff
-SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
-  check-clock scan-sim-slice scan-sim-cluster equivalence-slice equivalence-cluster flat-timing \
-  four-state-slice four-state-cluster ir-sum
+SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-eco \
+  check-clock-eco scan-sim-slice scan-sim-eco equivalence-slice equivalence-eco flat-timing-eco \
+  four-state-slice four-state-eco ir-sum-eco
 
 signoff:
-	$(MAKE) gds-slice gds-cluster abstract-slice views-cluster
+	$(MAKE) gds-slice gds-cluster abstract-slice views-cluster eco-slice gds-eco views-eco
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_slice.toml --record --out $(SIGNOFF_DIR)/hhd_slice || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_cluster.toml --record --out $(SIGNOFF_DIR)/hhd_cluster || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(ECO_SIGNOFF_NAME).toml --record --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME) \
+	  || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; done; \
-	$(MAKE) port-budgets FLAT_TIMING_RUN=$(SIGNOFF_RUN) PORT_BUDGETS_DOC= || { echo "signoff: port-budgets failed"; status=1; }; \
-	$(MAKE) handoff || { echo "signoff: handoff failed"; status=1; }; \
+	$(MAKE) port-budgets-eco FLAT_TIMING_RUN=$(SIGNOFF_RUN) PORT_BUDGETS_DOC= || { echo "signoff: port-budgets failed"; status=1; }; \
+	$(MAKE) handoff-eco || { echo "signoff: handoff failed"; status=1; }; \
 	exit $$status
+
+# Release 1.0's top, rebuilt from the same scripts, against its own
+# configuration. It needs the slice's sign-off run of make signoff.
+signoff-release-1.0:
+	$(MAKE) gds-slice gds-cluster abstract-slice views-cluster
+	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_cluster.toml --out $(SIGNOFF_DIR)/hhd_cluster
