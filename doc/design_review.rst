@@ -369,3 +369,59 @@ layouts.
      - ``make picture-cluster`` and ``make picture-slice`` on the layouts
        of runs cluster-s3 and slice-s4 (README and
        ``doc/images/hhd_slice.png``)
+
+Release 1.1
+-----------
+
+The lock lost change was reviewed as an ECO on the released top, against
+the interface specification and the plan's section on changes after
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - ``STATUS[1]`` shows lock as it is at the read, so a loss of lock that
+       recovers between two reads is never seen, and the windows counted
+       across it are taken as sound.
+     - serious
+     - ``STATUS[3]`` (lock lost) is set when the synchronized lock falls
+       after it was seen since the PLL reset was cleared, stays set, and is
+       cleared only by the PLL reset and ``rst_n``, in the ``clk_reg``
+       domain behind the existing synchronizer.
+     - cluster run ``test=lock_lost`` of the release 1.1 bench, the
+       ECO's sign-off run and run eco-l1
+   * - E2
+     - A write of 1 to ``PLL_CONTROL[0]`` performed one edge after the
+       synchronized lock fell would see the bit set in the same edge and
+       cleared in the next, so one read could return it as 1 after the
+       reset that is meant to clear it.
+     - minor
+     - The write clears the bit in the edge that performs it, ahead of the
+       set.
+     - cluster run ``test=lock_lost``, step 4 (writes in edges -1 to 3 of a
+       loss)
+   * - E3
+     - A loss of lock shorter than one ``clk_reg`` cycle can fall between
+       two samples of the synchronizer and leave no trace.
+     - minor
+     - None in the logic. The interface specification states that a drop
+       of 2 ``clk_reg`` cycles or more is always seen and one under a
+       cycle can be missed.
+     - interface specification, section Lock loss
+   * - E4
+     - Rerouting the changed nets of the ECO moves the wires of routed
+       neighbours to make way, so more nets are rerouted than the change
+       needs.
+     - minor
+     - The ECO stage lists the nets that the router moved, and the
+       target on rerouted nets counts them. Holding them as obstructions
+       made the router move more nets in each further round (6, 27, 137
+       and 591), so that attempt was dropped.
+     - run eco-l1, ``[frozen]`` targets of the ECO's sign-off configuration

@@ -505,7 +505,12 @@ Hand-off set
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
 outputs of ``make signoff`` (the built layouts, both sign-off runs with
 their IR voltage files, and the flat timing folder) and the port budget
-file. It checks every input first and stops with the name of each missing
+file. From release 1.1 on, ``make signoff`` ends with ``make handoff-eco``,
+which writes the same set from the ECO'd top (``build/eco/lock_lost/``), its
+sign-off run, its flat timing and its port budgets, with the released slice.
+The top's files of the set are then those of release 1.1, and ``STATUS[3]``
+reads the lock lost bit. The ports, pins, outline and placement of the top
+are those of release 1.0. It checks every input first and stops with the name of each missing
 file. It also stops when a sign-off run does not read PASS. The set is
 written beside its folder and moved into place only when every step has
 passed, so a failed run leaves no set. ``MANIFEST`` lists the SHA-256 of

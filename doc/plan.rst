@@ -274,3 +274,58 @@ VDDA feeds the PLL alone and is never joined to VDD. The PLL draws 6 mW at
 bump therefore stands within about 15 um of the PLL's VDDA pin, with at
 least four parallel straps and via arrays of at least 20 cuts at each
 level. Each SRAM is counted at 1.5 mW.
+
+Changes after release
+---------------------
+
+A change to the released design is made as an ECO on the released routed
+database, so that the design of release 1.0 still builds byte for byte from
+``rtl/``, the constraints and the flow scripts, which stay as they were. An
+ECO named NAME keeps its files in ``eco/NAME/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``*.patch``
+     - changes to the RTL, the benches and the models, which
+       ``make eco-src`` applies to a copy in ``build/eco/NAME/src/``
+   * - ``eco.tcl``
+     - the edits of the top's database, sourced by the top's ECO stage
+   * - ``slice.tcl``
+     - the edits of the slice's database, where the ECO changes the slice
+
+Each level has an ECO stage of the same form, ``flow/hhd_cluster/eco.tcl``
+and ``flow/hhd_slice/eco.tcl``. It reads the level's released routed
+database, takes the fillers out, sources the ECO's edits, legalizes the new
+cells with every cell of the start locked, buffers new wires that break a
+slew or load limit with new cells alone, takes the wires off the nets whose
+pins changed, routes them, and fills the rows again. No tool computes a
+functional patch. The edits synthesize the patched RTL as the top's own
+synthesis does, copy the fan-in cones of the changed registers from that
+netlist into the database (registers, macros, ports and the cells that the
+RTL names keep their names, so the cones stop there), and remove what the
+old cones leave dead. A cone cell whose kind and input nets match a cell of
+the database is taken over instead of copied.
+
+Release 1.1 holds one ECO, ``lock_lost``, which adds ``STATUS[3]`` (see the
+interface specification, section Lock loss). It changes the top alone, so
+no slice ECO exists in release 1.1 and ``make eco-slice`` says so. The new
+register ``u_pll_ctrl.lock_lost`` lives in the ``clk_reg`` domain behind the
+existing lock synchronizer, so the ECO needs no new crossing, port or
+constraint. Its cone and the new cone of ``u_regport.reg_rdata[3]`` start
+beside the PLL control and are spread towards the pins that they connect
+to before legalization. The new register is a scan flop stitched into the
+``clk_reg`` chain (``scan_in[19]``) right after ``u_pll_ctrl.lock_seen``,
+whose clock leaf and scan enable it shares, so that chain grows from 145 to
+146 flops.
+
+The ECO has its own sign-off configuration,
+``signoff/hhd_cluster_lock_lost.toml`` (``hhd_cluster-lock_lost``), with the
+same locked limits and bumps as the top, the patched RTL and bench, and a
+``[frozen]`` table that starts from the released routed top. Its targets are
+the figures that the change needs, derived in the run record of the ECO.
+``make signoff`` builds release 1.0, applies the ECO and signs off the slice
+and the ECO'd top, and ``make signoff-release-1.0`` signs off the rebuilt
+release 1.0 top against its own configuration.
