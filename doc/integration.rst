@@ -324,6 +324,12 @@ core clock:
    lock. If no lock is seen 4,096 ``clk_reg`` cycles (20.5 us) after the
    PLL reset is cleared, ``STATUS[2]`` (lock timeout) is set, and it is
    cleared with the PLL reset.
+5. From release 1.1 on, read ``STATUS[3]`` (lock lost) with the results of
+   each window. It is set once lock falls after it was seen and stays set,
+   so a 1 tells you that lock was lost at least once since the PLL reset
+   was last cleared, and in functional mode that the core domain was reset
+   by it. Write 1 and then 0 to ``PLL_CONTROL`` to
+   clear it and let the PLL lock again.
 
 The registers are listed in the interface specification, section
 "Registers".

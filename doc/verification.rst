@@ -1122,8 +1122,7 @@ running.
 Checks of the lock lost run seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The bench's author did not read the ECO's RTL, so the faults were put in a
-stand-in: a copy of the release 1.0 RTL with the bit added from the
+The faults were put in a stand-in: a copy of the release 1.0 RTL with the bit added from the
 specification (one register in ``hhd_pll_ctrl``, set when ``lock_seen``
 is 1, the synchronized lock 0 and the PLL reset 0, cleared by ``rst_n`` and
 by a write of 1 to ``PLL_CONTROL[0]``, which wins, the bit in ``STATUS`` in

@@ -46,3 +46,6 @@ slice-s4,2026-12-25,64a7424,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.008
 cluster-s3,2026-12-25,64a7424,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,whole sign-off run of make signoff from a clean checkout after slice-s4 with the locked outline goal: SIGNOFF PASS with 29 checks; die 124415 um2 against at most 124415; summed drop at a slice 1.79% VDD 1.80% VSS; flat slew and capacitance judged with none over; every project script and the hand-off set pass
 slice-v1,2026-12-25,64a7424,clean checkout,hhd_slice,release,0.0129,0.0000,0.0080,0,0,10785,66898,signoff run --release on the layouts of slice-s4 with runs/signoff.csv as slice-s4 recorded it and nothing pending: SIGNOFF PASS with 29 checks including record
 cluster-v1,2026-12-25,64a7424,clean checkout,hhd_cluster,release,0.0161,0.0000,0.0070,0,0,7366,46333,signoff run --release on the layouts of cluster-s3 with runs/signoff.csv as cluster-s3 recorded it and nothing pending: SIGNOFF PASS with 30 checks including record; release 1.0
+eco-l1,2026-12-26,4a53eca,clean checkout,hhd_cluster,eco,0.0159,0.0000,0.0069,0,0,7371,46390,ECO stage of release 1.1 (lock_lost) on the released routed top of cluster-s3: 57 cone cells and 6 buffers added with the new register; 6 cells of the old reg_rdata[3] cone removed; 0 moved; 122 nets rerouted of which 7 moved by the router; router 0 violations; flow report at SS and FF
+slice-s5,2026-12-26,4a53eca,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,whole sign-off run of make signoff from a clean checkout for release 1.1: SIGNOFF PASS with 27 checks and lock N/A (no locked limits beside the clone); layout identical to slice-s4
+eco-s1,2026-12-26,4a53eca,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7371,46390,whole sign-off run of hhd_cluster-lock_lost in make signoff from a clean checkout after slice-s5: SIGNOFF PASS with 29 checks and lock N/A; frozen targets met (63 added 6 removed 0 moved 122 rerouted); every project script on the ECO'd top and the hand-off set pass
