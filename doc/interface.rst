@@ -708,61 +708,6 @@ set when lock is not seen 4,096 ``clk_reg`` cycles after the PLL reset is
 cleared, and is cleared with the PLL reset. ``rst_n`` sets ``PLL_CONTROL`` to
 1, so after a reset you clear ``PLL_CONTROL`` and wait for core_ready.
 
-Lock loss
-~~~~~~~~~
-
-Release 1.1 adds ``STATUS[3]``, lock lost, a sticky record of a loss of PLL
-lock. In release 1.0 the bit reads 0, and ``STATUS[1]`` shows only the lock
-at the moment of the read, so a loss that recovers between two reads is
-not seen there.
-
-Lock lost is set when the synchronized lock (``STATUS[1]``) falls after lock
-has been seen since ``PLL_CONTROL[0]`` was last written to 0. It stays set
-when lock returns. Only a write of 1 to ``PLL_CONTROL[0]`` and ``rst_n``
-clear it, and it is 0 after ``rst_n``. A lock timeout alone never sets it,
-because lock was never seen. ``rst_reg_n`` does not reach it.
-
-The lock synchronizer samples the PLL's lock output once every ``clk_reg``
-cycle and has two stages. Count as edge 0 the first ``clk_reg`` edge that
-samples lock at 0. The second stage, which ``STATUS[1]`` reads, falls in
-edge 1, so a read acknowledged in edge 2 is the first to show lock at 0.
-Lock lost is set in that same edge 2, so that read still shows bit 3 as 0,
-and every read acknowledged from edge 3 on shows it as 1. A drop of lock
-that lasts 2 ``clk_reg`` cycles (10 ns) or more is always seen. A drop
-shorter than one cycle (5 ns) can fall between two samples and be missed.
-
-In functional mode a loss of lock also puts the core domain in reset, as
-the section "Clocks and resets" says, and the core leaves reset once lock
-returns. The bit records the loss, so you know that the windows counted
-across it were cut short and that ``WINDOW_NUMBER`` started again from 0.
-
-.. list-table:: Where requests meet at the lock lost bit (release 1.1)
-   :header-rows: 1
-
-   * - What meets
-     - Outcome
-   * - A ``STATUS`` read acknowledged in the edge that sets the bit (edge 2)
-     - The read returns bit 3 as 0 and bit 1 as 0. Every read acknowledged
-       after that edge returns bit 3 as 1. So a read that shows bit 1 as 0
-       after lock was seen is followed by reads with bit 3 as 1.
-   * - A write of 1 to ``PLL_CONTROL[0]`` in the cycle that the synchronized
-       lock falls
-     - The write wins. The bit is cleared in the edge that performs the
-       write, also when the fall was seen one edge before, and it stays 0.
-   * - Lock falls while ``PLL_CONTROL[0]`` is 1
-     - The bit stays 0, because lock is not counted as seen while the PLL is
-       in reset. The PLL drops lock when its reset rises, and that drop never
-       sets the bit.
-   * - Lock falls in PLL bypass mode
-     - The bit is set as in functional mode, since it records the PLL and
-       not the core clock. The core domain runs on ``clk_ref`` and is not
-       reset by the loss.
-   * - Lock arrives after a lock timeout and then falls
-     - Both ``STATUS[2]`` and ``STATUS[3]`` read 1.
-   * - ``rst_n`` while the bit is 1
-     - The bit is 0 from the first ``clk_reg`` edge of the reset on, and
-       ``PLL_CONTROL`` reads 1 once the reset ends.
-
 .. list-table:: Core registers, reached through the handshake into ``clk_core``
    :header-rows: 1
 
@@ -855,6 +800,61 @@ to 5 and 7, when it is requested 20 or more core cycles after a read of
 ``WINDOW_NUMBER`` returned the new number. Counter 6 follows once the
 slice's reports of that window have been taken by the merge, which takes one
 report every 3 core cycles from the four slices together.
+
+Lock loss
+~~~~~~~~~
+
+Release 1.1 adds ``STATUS[3]``, lock lost, a sticky record of a loss of PLL
+lock. In release 1.0 the bit reads 0, and ``STATUS[1]`` shows only the lock
+at the moment of the read, so a loss that recovers between two reads is
+not seen there.
+
+Lock lost is set when the synchronized lock (``STATUS[1]``) falls after lock
+has been seen since ``PLL_CONTROL[0]`` was last written to 0. It stays set
+when lock returns. Only a write of 1 to ``PLL_CONTROL[0]`` and ``rst_n``
+clear it, and it is 0 after ``rst_n``. A lock timeout alone never sets it,
+because lock was never seen. ``rst_reg_n`` does not reach it.
+
+The lock synchronizer samples the PLL's lock output once every ``clk_reg``
+cycle and has two stages. Count as edge 0 the first ``clk_reg`` edge that
+samples lock at 0. The second stage, which ``STATUS[1]`` reads, falls in
+edge 1, so a read acknowledged in edge 2 is the first to show lock at 0.
+Lock lost is set in that same edge 2, so that read still shows bit 3 as 0,
+and every read acknowledged from edge 3 on shows it as 1. A drop of lock
+that lasts 2 ``clk_reg`` cycles (10 ns) or more is always seen. A drop
+shorter than one cycle (5 ns) can fall between two samples and be missed.
+
+In functional mode a loss of lock also puts the core domain in reset, as
+the section "Clocks and resets" says, and the core leaves reset once lock
+returns. The bit records the loss, so you know that the windows counted
+across it were cut short and that ``WINDOW_NUMBER`` started again from 0.
+
+.. list-table:: Where requests meet at the lock lost bit (release 1.1)
+   :header-rows: 1
+
+   * - What meets
+     - Outcome
+   * - A ``STATUS`` read acknowledged in the edge that sets the bit (edge 2)
+     - The read returns bit 3 as 0 and bit 1 as 0. Every read acknowledged
+       after that edge returns bit 3 as 1. So a read that shows bit 1 as 0
+       after lock was seen is followed by reads with bit 3 as 1.
+   * - A write of 1 to ``PLL_CONTROL[0]`` in the cycle that the synchronized
+       lock falls
+     - The write wins. The bit is cleared in the edge that performs the
+       write, also when the fall was seen one edge before, and it stays 0.
+   * - Lock falls while ``PLL_CONTROL[0]`` is 1
+     - The bit stays 0, because lock is not counted as seen while the PLL is
+       in reset. The PLL drops lock when its reset rises, and that drop never
+       sets the bit.
+   * - Lock falls in PLL bypass mode
+     - The bit is set as in functional mode, since it records the PLL and
+       not the core clock. The core domain runs on ``clk_ref`` and is not
+       reset by the loss.
+   * - Lock arrives after a lock timeout and then falls
+     - Both ``STATUS[2]`` and ``STATUS[3]`` read 1.
+   * - ``rst_n`` while the bit is 1
+     - The bit is 0 from the first ``clk_reg`` edge of the reset on, and
+       ``PLL_CONTROL`` reads 1 once the reset ends.
 
 Register access during resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
