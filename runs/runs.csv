@@ -49,3 +49,5 @@ cluster-v1,2026-12-25,64a7424,clean checkout,hhd_cluster,release,0.0161,0.0000,0
 eco-l1,2026-12-26,4a53eca,clean checkout,hhd_cluster,eco,0.0159,0.0000,0.0069,0,0,7371,46390,ECO stage of release 1.1 (lock_lost) on the released routed top of cluster-s3: 57 cone cells and 6 buffers added with the new register; 6 cells of the old reg_rdata[3] cone removed; 0 moved; 122 nets rerouted of which 7 moved by the router; router 0 violations; flow report at SS and FF
 slice-s5,2026-12-26,4a53eca,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,whole sign-off run of make signoff from a clean checkout for release 1.1: SIGNOFF PASS with 27 checks and lock N/A (no locked limits beside the clone); layout identical to slice-s4
 eco-s1,2026-12-26,4a53eca,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7371,46390,whole sign-off run of hhd_cluster-lock_lost in make signoff from a clean checkout after slice-s5: SIGNOFF PASS with 29 checks and lock N/A; frozen targets met (63 added 6 removed 0 moved 122 rerouted); every project script on the ECO'd top and the hand-off set pass
+eco-v1,2026-12-26,4a53eca,clean checkout,hhd_cluster,release,0.0161,0.0000,0.0070,0,0,7371,46390,signoff run --release of hhd_cluster-lock_lost on the layouts of eco-s1 with runs/signoff.csv as eco-s1 recorded it and nothing pending: SIGNOFF PASS with 31 checks including lock and record; release 1.1
+cluster-s4,2026-12-26,4a53eca,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,make signoff-release-1.0: release 1.0's own configuration on the release 1.0 top rebuilt by the make signoff of eco-s1 (DEF identical to cluster-s3): SIGNOFF PASS with 30 checks including lock and record

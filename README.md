@@ -13,8 +13,49 @@ that another team designs.
 ![Cluster floorplan with four mirrored slices and their SRAM columns, the spine with the report-queue SRAMs at its north end, the PLL with its halo in the south-west corner, and the ports on the south and north edges](doc/images/hhd_cluster.png)
 
 *Floorplan of run cluster-s3 with the slices of run slice-s4, drawn from
-their final DEFs by `make picture-cluster`. `make picture-slice` draws the
+their final DEFs by `make picture-cluster`. The ECO of release 1.1 keeps
+this floorplan and every cell of it in place. `make picture-slice` draws the
 slice's placement in `doc/images/hhd_slice.png`.*
+
+## Release 1.1
+
+Release 1.1 adds `STATUS[3]`, lock lost, a sticky record of a loss of PLL
+lock that only the PLL reset and `rst_n` clear (interface specification,
+section Lock loss). It is made as an ECO on the signed-off top of release
+1.0, which still builds unchanged from `rtl/`, the constraints and the flow
+scripts. The RTL and bench changes are patches in `eco/lock_lost/`, which
+make applies to a copy, and the database edits are `eco/lock_lost/eco.tcl`,
+run by the top's ECO stage `flow/hhd_cluster/eco.tcl`. No slice ECO exists
+in release 1.1. The plan's section on changes after release gives the
+method.
+
+Release 1.1 is signed off. Its figures come from commit 4a53eca. One
+`make signoff` on a clean checkout of that commit, with an empty `build/`,
+rebuilt release 1.0 byte for byte, applied the ECO and gave SIGNOFF PASS at
+the port slice (run slice-s5) and on the ECO'd top against its own
+configuration `hhd_cluster-lock_lost` (run eco-s1, 29 checks), with the
+frozen targets met. Every project script passed on the ECO'd top (flat
+timing, summed drop, clock check, scan shift through the changed chain,
+four-state runs of the patched RTL, equivalence with the patched RTL and
+port budgets), and the hand-off set in `build/handoff/` was written from
+the ECO'd top with the released slice. `signoff run --release` passed on
+the ECO's configuration (run eco-v1), and release 1.0's top configuration
+passed on the rebuilt release 1.0 database through `make
+signoff-release-1.0` (run cluster-s4). `signoff/pending` lists nothing. The
+commits after 4a53eca change only documents and run records.
+
+| ECO figure | Target | eco-s1 |
+|---|---|---|
+| cells moved | 0 | 0 |
+| cells removed | at most 6, each named | 6, the old cone of `reg_rdata[3]` |
+| cells added | at most 63 | 63: 1 register, 56 cone cells, 6 buffers |
+| nets rerouted | at most 122 | 122, of which 7 are neighbours that the router moved |
+| setup slack, functional, SS | 0 or more | +16.1 ps, as in release 1.0 |
+| hold slack, FF | 0 or more | +7.0 ps, as in release 1.0 |
+| ports, pins, pin order, outline, placement, clock tree | as released | as released, with the new register as one new clk_reg sink |
+
+The run record `runs/eco-l1.rst` derives the targets and gives the slack
+of every mode before and after.
 
 ## Release 1.0
 
@@ -76,6 +117,11 @@ six-row plan.
 
 ## What is closed
 
+- Release 1.1: the lock lost bit as an ECO (specification, RTL and bench
+  patches, ECO stages of both levels, the top's ECO with its own sign-off
+  configuration and frozen targets, review items E1 to E4), signed off as
+  the section above says, with the hand-off set written from the ECO'd top.
+
 - The specification, the plan and the review table (`doc/interface.rst`,
   `doc/plan.rst`, `doc/design_review.rst`), with the slice pipeline,
   candidate table, verification guide and integration notes beside them.
@@ -107,6 +153,24 @@ six-row plan.
   and the IR maps of VDD and VDDA. `doc/integration.rst` describes it.
 
 ## Known weaknesses
+
+- The ECO reroutes 7 nets more than its changed pins need, because the
+  router moved a via or a jog of 7 neighbouring nets to make way. Holding
+  them as obstructions made the router move more nets in every round, so
+  the target on rerouted nets counts them (`runs/eco-l1.rst`).
+- The ECO stage's own list of nets that the router moved compares length,
+  piece count and box, and missed one of the 7 (`net13137`). The sign-off
+  count is exact.
+- The mutant draw of the patched design put no mutant in the new logic.
+  The faults that the verification guide lists for the lock lost run were
+  made by hand and each failed the run.
+- In run eco-s1 the check `lock` read N/A, because the clean clone had no
+  copy of the locked limits beside it. It passed in eco-v1 and cluster-s4.
+- The cluster bench's eight runs of release 1.1 take about 39 s together,
+  close to the 40 s that the sign-off command asks for.
+- The copied decode of `reg_addr` makes the shift-mode path from
+  `reg_addr[13]` to `reg_rdata[3]` 171 ps longer at SS than in release
+  1.0, with 3.6 ns of slack left.
 
 - The locked planned size is 136,000 cells for the slice and 56,000 for the
   top, twice the requirements' estimates of 68,000 and 28,000, so the
@@ -162,16 +226,26 @@ levels' layouts through routing and GDS with their floorplan checks,
 routed-layout gates, bump feed point check and clock check, the early
 constraint runs, flat timing across both levels and the port budgets, the
 equivalence checks and the scan shift simulations, and the bad cases that
-each of the project's own checks must fail on. It ends with a count of
-passed and failed steps. `.ci/run` installs what it needs and calls it.
+each of the project's own checks must fail on. For release 1.1 it also
+runs the patched design's bench, coverage, mutants and four-state runs, and
+the ECO stage on the released top with its frozen targets, equivalence and
+scan shift. The ECO stage runs in CI because it adds about two minutes to
+a top that CI routes anyway, while the ECO's mutants add about nine. It
+ends with a count of passed and failed steps. `.ci/run` installs what it
+needs and calls it.
 
 To rebuild the release, run `make signoff` on a clean checkout. It builds
-both levels to GDS with their views, runs the sign-off command on the slice
-and then on the top with `--record`, runs the project's own scripts, and
-writes the port budget file and the hand-off set in `build/handoff/`. With
-`SIGNOFF_JOBS=8` it took 53 minutes in run cluster-s3, and its largest
-process took 14 GB. `make handoff` writes the hand-off set again from the
-outputs of `make signoff`. The sign-off command is a tool of this machine,
+both levels of release 1.0 to GDS with their views, applies the ECO of
+release 1.1 to the top, runs the sign-off command on the slice and then on
+the ECO'd top with `--record`, runs the project's own scripts on the ECO'd
+top, and writes the port budget file and the hand-off set in
+`build/handoff/` from it. `make signoff-release-1.0` then signs off the
+rebuilt release 1.0 top against its own configuration. With
+`SIGNOFF_JOBS=8` it took 60 minutes in run eco-s1, and its largest
+process took 15 GB. `make handoff-eco` writes the hand-off set again from
+the outputs of `make signoff`, and `make handoff` writes release 1.0's once
+`make signoff-release-1.0`, `make flat-timing` and `make port-budgets` have
+run. The sign-off command is a tool of this machine,
 not part of the project.
 
 Other targets:
@@ -191,7 +265,12 @@ Other targets:
 | `make four-state-slice`, `four-state-cluster` | four-state runs of the RTL with every control output checked after reset |
 | `make ir-sum`, `make ir-maps` | the drop of both levels added at each slice; IR drop maps in `doc/images/` |
 | `make power-sources-cluster` | the top's bump feed points copied into its sign-off configuration |
-| `make signoff`, `make handoff` | the whole sign-off; the hand-off set in `build/handoff/` |
+| `make signoff`, `make handoff-eco`, `make handoff` | the whole sign-off; the hand-off set of release 1.1 or 1.0 in `build/handoff/` |
+| `make eco-src`, `eco-synth`, `gds-eco`, `views-eco` | the patched copy, its synthesis, the ECO'd top to GDS, its views, in `build/eco/lock_lost/` |
+| `make eco-slice` | the slice's ECO stage, which has nothing to do in release 1.1 |
+| `make check-routed-eco`, `check-clock-eco`, `scan-sim-eco`, `equivalence-eco`, `flat-timing-eco`, `four-state-eco`, `ir-sum-eco`, `port-budgets-eco`, `handoff-eco` | the project's checks and the hand-off set on the ECO'd top |
+| `make signoff-function-eco`, `signoff-coverage-eco`, `signoff-mutants-eco`, `signoff-frozen-eco` | bench, coverage, mutants and frozen targets of the ECO's configuration |
+| `make signoff-release-1.0` | sign-off of the rebuilt release 1.0 top against its configuration |
 | `make picture-slice`, `picture-cluster` | layout pictures in `doc/images/` |
 | `tb/run_slice.sh`, `tb/run_cluster.sh` | testbench runs with one line each |
 
