@@ -1050,18 +1050,18 @@ What the run does
    write of 0 to ``PLL_CONTROL`` and of all ones to ``STATUS``. A write of 1
    to ``PLL_CONTROL[0]`` clears it for the next read, and after a write of
    0 the PLL locks again with ``STATUS`` at 0x3.
-3. A write of 1 to ``PLL_CONTROL[0]`` with lock: ten reads show the bit at
-   0, then ``STATUS`` 0x0. The lock timeout with ``clk_ref`` stopped:
-   ``STATUS`` 0x0 4,000 ``clk_reg`` cycles after ``PLL_CONTROL`` is cleared
-   and 0x4 after 4,100. ``clk_ref`` then runs and lock comes after the
+3. After a write of 1 to ``PLL_CONTROL[0]`` with lock, ten reads show the
+   bit at 0, then ``STATUS`` reads 0x0. The lock timeout is made with
+   ``clk_ref`` stopped, and ``STATUS`` reads 0x0 4,000 ``clk_reg`` cycles
+   after ``PLL_CONTROL`` is cleared and 0x4 after 4,100. ``clk_ref`` then runs and lock comes after the
    timeout, with the bit at 0 in every poll and ``STATUS`` 0x7. The loss
    that follows, with reads from edge -5, gives 0xC, and a write of 1
    clears both bits.
 4. Five losses with a write of 1 to ``PLL_CONTROL[0]`` requested before
    edges -1 to 3. Each write is acknowledged in the edge before which it was
-   requested, so it is performed there: before lock fell, in edge 1 where
-   ``STATUS[1]`` falls, in edge 2 where the fall would set the bit, and in
-   edge 3 after it was set. After each, the next read shows the bit at 0,
+   requested, so it is performed there. That is before lock fell, in edge 1
+   where ``STATUS[1]`` falls, in edge 2 where the fall would set the bit,
+   and in edge 3 after it was set. After each, the next read shows the bit at 0,
    ``STATUS`` is 0x0 20 cycles later, and the bit stays 0 while the PLL
    locks again. The run fails as a bench fault when the requests do not
    cover edges 1 and 2 for the latency seen, and edge 3.
@@ -1105,7 +1105,7 @@ What the run does
    * - ``rst_n`` while the bit is 1
      - 6
 
-The bench takes these bounds, which the specification leaves open:
+The bench takes these bounds, which the specification leaves open.
 core_ready is 0 by about edge 33 of a loss in functional mode (``STATUS``
 0x8 is read 8 cycles after the read in edge 24), the core domain is in reset
 once the fillers start, after the read in edge 24, and ``STATUS`` reads 0x9
@@ -1114,16 +1114,15 @@ once the fillers start, after the read in edge 24, and ``STATUS`` reads 0x9
 The run takes 3.3 to 4.5 s with other jobs on the machine. In the bench
 check of sign-off on the patched RTL the eight runs took 38.7 s in all at a
 load of 2.6, lock_lost 3.9 s of it.
-Three things keep it short: the loss in mid-traffic falls in the first
-window, every other loss is cleared with a PLL reset, which stops the
+The loss in mid-traffic falls in the first window, every other loss is cleared with a PLL reset, which stops the
 output, and the PLL locks again with only ``clk_reg`` and ``clk_ref``
-running.
+running, which keeps the run short.
 
 Checks of the lock lost run seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The faults were put in a stand-in: a copy of the release 1.0 RTL with the bit added from the
-specification (one register in ``hhd_pll_ctrl``, set when ``lock_seen``
+The faults were put in a stand-in, a copy of the release 1.0 RTL with the
+bit added from the specification (one register in ``hhd_pll_ctrl``, set when ``lock_seen``
 is 1, the synchronized lock 0 and the PLL reset 0, cleared by ``rst_n`` and
 by a write of 1 to ``PLL_CONTROL[0]``, which wins, the bit in ``STATUS`` in
 ``hhd_regport`` and the wiring in ``hhd_cluster``). The run passes on the
@@ -1214,7 +1213,7 @@ The model cannot drop lock for less than its relock time, so no drop
 shorter than 2 ``clk_reg`` cycles is made, and the specification lets one
 shorter than a cycle be missed anyway. The loss in mid-traffic falls in the
 first window, so ``WINDOW_NUMBER`` starting again from 0 is not seen apart
-from 0; a window before it would cost about 0.9 s. No loss is made in scan,
+from 0. A window before it would cost about 0.9 s. No loss is made in scan,
 where the resets follow their pins. The report port during a loss is held
 to the sink's usual checks only, with no packet waiting. The run was not
 made in the four-state simulator.
