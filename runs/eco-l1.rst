@@ -43,12 +43,9 @@ control, and a first run without buffering left 24 pins over the 320 ps
 slew limit (``eco_lock_lost_31251/C`` at 441 ps, the port buffer
 ``input3310/Y`` at 371 ps). The stage now spreads the new cells towards
 the pins they connect to and runs the design repair with every cell of the
-start held, which added 6 buffers and resized 4 of the new cells:
-
-::
-
-        0 |     +0.0% |       0 |       0 |             0 |     47287
-    final |     +0.0% |       4 |       6 |             6 |         0
+start held, which added 6 buffers on 6 nets and resized 4 of the new
+cells. The router's repair table and the detailed route's last violation
+counts are in ``tools/logs/eco.txt``.
 
 Targets
 -------
@@ -181,7 +178,6 @@ The project's scripts on the ECO'd top
     clock check: FAST insertion 330.6 ps (limit 650), skew 32.6 ps (limit 120)
     PASS chain 19: length 146, not inverted, 5152 bits compared
     SCAN PASS
-    eqcheck-cluster_lock_lost: pass: 6_final equals the RTL
     flat timing: PASS, 0 unlisted misses or failed runs; in 6 of 18 limit checks no pin had a limit
     FOUR-STATE PASS
     PASS ir_sum_VSS_u_slice2: top 8.45 mV + slice 4.12 mV = 12.58 mV, 1.80% of 0.7 V against 3.0%
@@ -189,7 +185,9 @@ The project's scripts on the ECO'd top
     port budgets: PASS
     handoff: build/handoff, 37 files and MANIFEST
 
-Flat timing reads the same worst slacks as for release 1.0 (setup +8.2 ps
+The equivalence check proved the final netlist of the ECO'd top equal to
+the patched RTL (``make equivalence-eco``, its verdict in
+``tools/logs/eco.txt``). Flat timing reads the same worst slacks as for release 1.0 (setup +8.2 ps
 inside a slice, hold +6.9 ps). The mutants of the patched design keep 29 of
 30 and 19 of 20, with the survivors 14 and 94 of release 1.0. No mutant of
 that draw fell in the new logic, so the faults that the verification guide
