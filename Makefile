@@ -246,9 +246,12 @@ signoff-coverage-eco: eco-src
 signoff-mutants-eco: eco-src
 	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only mutants --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).mutants
 
-# The ECO'd top against its start: cells moved, removed and added, nets rerouted
+# The ECO'd top against its start: cells moved, removed and added, nets
+# rerouted. The locked goals read figures of the bench and the placement,
+# so those run beside.
 signoff-frozen-eco: gds-eco
-	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only frozen,goals --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).frozen
+	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only frozen,goals,placement,bench \
+	  --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).frozen
 
 signoff-early-slice: $(SLICE_DIR)/3_place.odb
 	signoff run -j $(THREADS) signoff/hhd_slice.toml --early $(SLICE_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_slice.early

@@ -25,6 +25,40 @@ step() {
   fi
 }
 
+# Run a step in the background beside the next ones, and count it once
+# collect has waited for it
+background=""
+step_background() {
+  local name=$1
+  shift
+  echo "ci: $name started in the background"
+  (
+    start=$SECONDS
+    "$@" > "$log_dir/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$log_dir/$name.status"
+  ) &
+  background="$background $name"
+}
+
+collect() {
+  local name status seconds
+  wait
+  for name in $background; do
+    status=1
+    seconds=0
+    [ -f "$log_dir/$name.status" ] && read -r status seconds < "$log_dir/$name.status"
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "ci: $name passed in $seconds s, in the background"
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+      echo "ci: $name FAILED in $seconds s, in the background, last lines of $log_dir/$name.log:"
+      tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+  done
+}
+
 # Run a step only when an earlier one passed
 step_after() {
   local before=$1
@@ -49,12 +83,22 @@ step cluster-function make signoff-function-cluster
 step_after slice-function slice-coverage make signoff-coverage-slice
 step_after cluster-function cluster-coverage make signoff-coverage-cluster
 step_after slice-function slice-mutants make signoff-mutants-slice
-step_after cluster-function cluster-mutants make signoff-mutants-cluster
 
-# Release 1.1: the patched design, its bench, coverage and mutants
+# Release 1.1: the patched design, its bench, coverage and mutants. The
+# mutants of the top run on the patched design alone, since it holds the
+# released RTL of every other file, and beside the layout steps.
 step eco-function make signoff-function-eco
 step_after eco-function eco-coverage make signoff-coverage-eco
-step_after eco-function eco-mutants make signoff-mutants-eco
+case " $failures " in
+  *" eco-function "*)
+    failed=$((failed + 1))
+    failures="$failures eco-mutants"
+    echo "ci: eco-mutants FAILED, not run because eco-function failed"
+    ;;
+  *)
+    step_background eco-mutants make signoff-mutants-eco
+    ;;
+esac
 
 # Four-state runs of the RTL, released and patched
 step slice-four-state make four-state-slice
@@ -104,6 +148,7 @@ step_after cluster-layout slice-scan-shift make scan-sim-slice
 step_after cluster-layout cluster-scan-shift make scan-sim-cluster
 step_after cluster-layout scan-shift-case make scan-sim-case
 
+collect
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
