@@ -164,6 +164,12 @@ six-row plan.
 - The mutant draw of the patched design put no mutant in the new logic.
   The faults that the verification guide lists for the lock lost run were
   made by hand and each failed the run.
+- Two more mutant draws of the patched top, with seeds 2 and 3, caught 22
+  and 20 of 30 over all modules and 18 and 13 of 20 in control logic,
+  below the bars of 26 and 14 that the sign-off draw meets with 29 and 19.
+  Every survivor lies in release 1.0 logic, most in the slices' candidate
+  tables, and better tests for them are not written yet
+  (`runs/eco-mutants.rst`).
 - In run eco-s1 the check `lock` read N/A, because the clean clone had no
   copy of the locked limits beside it. It passed in eco-v1 and cluster-s4.
 - The cluster bench's eight runs of release 1.1 take about 39 s together,
