@@ -42,7 +42,9 @@ the ECO'd top with the released slice. `signoff run --release` passed on
 the ECO's configuration (run eco-v1), and release 1.0's top configuration
 passed on the rebuilt release 1.0 database through `make
 signoff-release-1.0` (run cluster-s4). `signoff/pending` lists nothing. The
-commits after 4a53eca change only documents and run records.
+commits after 4a53eca change documents, run records and tool log excerpts,
+and the CI steps (`scripts/ci.sh` and the target of the ECO's frozen check
+in CI), none of which `make signoff` runs.
 
 | ECO figure | Target | eco-s1 |
 |---|---|---|
