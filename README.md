@@ -238,7 +238,10 @@ each of the project's own checks must fail on. For release 1.1 it also
 runs the patched design's bench, coverage, mutants and four-state runs, and
 the ECO stage on the released top with its frozen targets, equivalence and
 scan shift. The ECO stage runs in CI because it adds about two minutes to
-a top that CI routes anyway, while the ECO's mutants add about nine. It
+a top that CI routes anyway. The top's mutants run on the patched design
+alone, which holds the released RTL of every other file, in the background
+beside the layout steps. So CI stays near 30 minutes: 24.6 minutes and 47
+steps passed on a clean clone of commit 2da2839 with an empty HOME. It
 ends with a count of passed and failed steps. `.ci/run` installs what it
 needs and calls it.
 
