@@ -81,8 +81,8 @@ does not hold (`working tree`), in which case no commit rebuilds it.
 The measured figures are those of release 1.0. Release 1.1 reads the same
 in every row (runs slice-s5 and eco-s1 on the ECO'd top, with the project's
 scripts in the same `make signoff`), except that the spine holds 29,932
-cells after synthesis of the patched RTL and 46,390 routed, its SLVT share
-is 8.4%, the skew across both levels at SS is 23.3 ps, and the shift-mode
+cells after synthesis of the patched RTL and 46,390 routed, with the SLVT
+share still 8.4%, the skew across both levels at SS is 23.3 ps, and the shift-mode
 setup slack at SS is 3.63 ns instead of 3.80 ns. Coverage stays at 100% and
 the sign-off mutants at 29 of 30 and 19 of 20.
 
