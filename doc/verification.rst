@@ -1414,6 +1414,14 @@ are the simulator's share and the whole make target, netlist included.
      - 12.7 s
      - 20 chains pass
 
+``make signoff`` runs the same bench on the routed netlists (``5_route``) of
+the slice and of the ECO'd top of release 1.1, with the routed slice in all
+four slice instances, and CI runs it on the routed slice, the routed top of
+release 1.0 and the ECO'd top. In run eco-s1 (commit ``4a53eca``) every
+chain passed at both levels. The lengths and inversions are those above,
+except that chain 19 of the ECO'd top holds 146 flops and no longer
+inverts, because the ECO stitched the new ``clk_reg`` flop into it.
+
 The slice's chains 0 to 2 do not invert and chain 3 does. At the top,
 chains 16, 17 and 19 invert and chain 18 does not. The traced chains hold
 all 14,937 scan flops of the slice, and at the top 69,539 flops, the
@@ -1453,8 +1461,7 @@ Not checked
 
 The bench checks shift alone. Capture, the clock gates' functional enables,
 the SRAMs under ``test_mode`` and the chains with the cells' timing are not
-simulated. Both levels ran before routing and the top before its clock tree,
-so the routed netlists still need a run.
+simulated.
 
 Four-state runs
 ---------------
