@@ -1217,8 +1217,9 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
    * - ``CFG_*`` write at the boundary where settings are taken
      - Cluster, Registers (table of writes), and Window timer
      - cluster settings (writes followed by a read of ``WINDOW_NUMBER``,
-       and a write just after the boundary, which waits a window). The core
-       cycle itself is not seen at the ports, and no run places a write in it
+       and a write just after the boundary, which waits a window), unit
+       bench ``hhd_window_timer_tb`` (a store in each core cycle from 6
+       before to 2 after the tick at the slices)
    * - ``cfg_report`` while the frozen copy is walked, and the next window
        ending during the walk
      - Port slice, Recovery
@@ -1235,19 +1236,24 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - Cluster, Reports
      - unit bench ``hhd_merge_queue_tb`` (receiver at 50% after the full
        queue, with packets kept whole and dropped ones counted in the next
-       header)
+       header, and a header written 1 and 2 cycles after the beats that it
+       needs have moved)
    * - slices' reports reaching the merge in one cycle, ties
      - Cluster, Reports
      - unit bench ``hhd_merge_queue_tb`` (random arrival, estimates and
        keys from small sets), cluster workload and settings
+   * - every slice offering a report in every cycle
+     - Cluster, Registers (counter 6) and Reports
+     - unit bench ``hhd_merge_queue_tb`` (the cycle of every handshake)
    * - ``stat_value`` while a counter changes
      - Port slice, Statistics
      - every slice run (one counter held over each tick)
    * - register read of a counter that is counting
      - Cluster, Registers
-     - cluster workload and settings read ``SLICE_STAT`` 300 core cycles
-       after ``WINDOW_NUMBER`` changes, not 20. No run reads a counter in
-       the cycle in which it counts
+     - unit bench ``hhd_regport_tb`` (counters stepping at the edge that
+       samples the read and one edge before it), cluster workload and
+       settings (``SLICE_STAT`` read 300 core cycles after
+       ``WINDOW_NUMBER`` changes, not 20)
    * - access in the first cycle after ``rst_n``
      - Cluster, Registers and Register access during resets
      - every cluster run (``PLL_CONTROL`` cleared then and read back as 0),
@@ -1267,7 +1273,9 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - cluster resets, unit bench ``hhd_regport_tb``
    * - descriptor at a full FIFO, and of odd parity there
      - Cluster, Descriptors
-     - cluster modes, unit bench ``hhd_ingress_tb``
+     - cluster modes, unit bench ``hhd_ingress_tb`` (random traffic against
+       a slow core, and the acceptance of each descriptor in the freed entry
+       run)
    * - pairs on one bitmap word, bucket or SRAM word in flight
      - Port slice, Bitmaps and weights
      - slice boundary, rows and subnet
@@ -1281,15 +1289,142 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - Cluster, Registers, Lock loss (its table)
      - cluster lock_lost, release 1.1 bench (see "Lock lost run")
 
-Some of these outcomes carry a cycle count that no run checks. No bench
-places a settings write in the exact core cycle of the settings cut, which
-cannot be seen at the ports, so the settings run checks only which window
-a write reaches. The bench reads slice statistics 300 cycles after a
-boundary, not at the 20-cycle bound. The 2-cycle return of queue space,
-the 3-cycle lag of a freed FIFO entry and the 3-cycle merge rate are not
-checked, and no cluster run reads a counter in the cycle that it counts.
-The slice's stalls run accepts any of a shortened window's reports in walk
-order, not only the first ones, and skips the counter 6 check.
+The unit benches check the cycle counts of these outcomes at the ports of
+the unit that sets each one, as described below, except the 20-cycle bound
+on slice statistics, which the cluster bench reads 300 cycles after a
+boundary. The cluster runs check only which window a settings write
+reaches, because the core cycle of the settings cut is not seen at the
+cluster's ports, and a counter read in the cycle that it counts is checked
+at the register port alone. The slice's stalls run accepts any of a
+shortened window's reports in walk order, not only the first ones, and
+skips the counter 6 check.
+
+Cycle counts in the unit benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four benches in ``tests/units`` check five cycle counts of the interface
+specification exactly, each at the ports of the unit that sets it. ``make
+test-units`` runs them with seed 1, and each run takes less than a second
+after its build. Seeds 2 and 3 pass as well. Where a count is measured from
+a point that the unit's ports do not show, the bench takes that point from a
+port or a state that stands in for it, as the last column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count (interface specification)
+     - Bench and check
+     - What stands in
+   * - settings stored 3 cycles before the tick reaches the slices take
+       effect with it, later ones a window later (Cluster, Window timer)
+     - ``hhd_window_timer_tb``. New values of all four settings are stored
+       in one core cycle, in turn in each cycle from 6 before to 2 after the
+       tick at ``win_tick``. A store 3 or more cycles before the tick must
+       reach that tick, and a later one the next tick, both with the
+       thresholds at the slice pins and with the length of the window that
+       starts there. A model of the specification checks ``win_tick``, the
+       slice settings and ``WINDOW_NUMBER`` in every cycle, including the
+       first tick 4,096 cycles after reset.
+     - A setting is stored in the first cycle in which the register port's
+       ``cfg_*`` outputs hold it. These drive the timer's inputs directly,
+       so the bench changes the inputs just after a core edge. The timer's
+       own tick, 2 cycles before ``win_tick``, is not a port.
+   * - a beat counts as free space 2 core cycles after it moves
+       (Cluster, Reports)
+     - ``hhd_merge_queue_tb``, on a second report queue written from the
+       bench. With 258 beats held, so that no space is free, 1 or 2 beats
+       move at consecutive edges. A packet that needs exactly those beats
+       must be kept when its header is written 2 cycles after the last
+       move and dropped when it is written 1 cycle after it.
+       ``PACKETS_DROPPED`` and every beat that leaves are checked.
+     - The merge writes the header at a cycle that the cluster's ports do
+       not show. At the queue's ports it is the cycle in which the header
+       is on the packet input, as the merge's output registers place it.
+   * - the merge takes one report every 3 core cycles from the four slices
+       together (Cluster, Registers and Reports)
+     - ``hhd_merge_queue_tb``. All four slices offer 32 reports in every
+       cycle. Each slice's first 2 beats move in the first 2 cycles, and
+       from then on exactly one beat moves every 3 cycles, in round-robin
+       order, with the 4 ``rep_last`` beats at the end.
+     - The takes are not at the ports. After a slice's first 2 beats,
+       which the merge's input buffer holds, each handshake follows the
+       take of that slice's oldest held beat by one cycle.
+   * - the write side sees an entry as free up to 3 ``clk_parser`` cycles
+       after the core side has read it (Cluster, Descriptors)
+     - ``hhd_ingress_tb``, freed entry run. The core runs at 6.4 ns and a
+       numbered descriptor is offered in each of 800 ``clk_parser`` cycles.
+       A descriptor taken at a ``clk_parser`` edge must be accepted when
+       fewer than 16 entries are held as the write side sees them, where a
+       read counts from the second ``clk_parser`` edge after it. The descriptors delivered and the rise of
+       ``OVERFLOWS`` must match this exactly. Each read falls 26 ps earlier
+       in the ``clk_parser`` period than the one before, so the reads cover
+       the whole period.
+     - The read is not a port. It is the core edge 3 edges before the one
+       that first samples its pair at ``pair_valid``, behind the head
+       register and the two pair stages.
+   * - a read of a counter that is counting returns the value before or
+       after an event, never a mix (Cluster, Registers)
+     - ``hhd_regport_tb``. ``WINDOW_NUMBER``, ``PACKETS_DROPPED``,
+       ``PARITY_ERRORS[1]`` and ``OVERFLOWS[3]`` step from ``0x0000FFFF``,
+       ``0x7FFFFFFF`` and ``0xFFFFFFFF`` at a core edge from 2 before to 1
+       after the edge that samples the read. The read must return the new
+       value when the step comes before that edge and the old value
+       otherwise. Every pair of counter and start value is stepped both at
+       the sampling edge and one edge before it.
+     - The sampling edge is not a port. The bench places the step by
+       counting core edges from the launch at the ``clk_reg`` edge after
+       ``reg_req`` (the edge that samples is the fourth), and takes the
+       edge that it judges by from the core end's access state.
+
+With seed 1 the freed entry run saw 86 entries freed at a full FIFO. Each
+was taken by the descriptor offered at the second ``clk_parser`` edge after
+its read and written again 2.015 to 2.999 cycles after the read. The bound
+of 3 cycles is reached when the read falls just after a ``clk_parser`` edge.
+
+Each check was run once against a fault, with seed 1. The faults were made
+in a scratch copy of the bench, selected by a define, or in a scratch copy
+of one unit given to the run script as its RTL folder. None of them is kept
+in the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - settings reach the timer through one more register (bench copy)
+     - ``FAIL: settings stored in cycle -3 from tick 7 reached tick 8,
+       expected tick 7`` and ``FAIL: window from tick 7 is 4207 cycles,
+       expected the CFG_WINDOW 4244 stored in cycle -3 from tick 7``
+   * - settings expected to be taken 2 cycles before the tick (bench copy)
+     - ``FAIL: settings stored in cycle -2 from tick 9 reached tick 10,
+       expected tick 9``, and 17,922 cycles differ from the model
+   * - header reaches the second queue one cycle after the bench writes it
+       (bench copy)
+     - ``FAIL: queue space: packet 9 of 1 beats kept, expected dropped`` and
+       the same for the packet of 2 beats
+   * - queue space returned when the read is issued, one cycle early (unit
+       copy)
+     - the same two failures, and no other check of the bench failed
+   * - merge takes expected every 2 cycles (bench copy)
+     - ``FAIL: merge rate: handshake 9 (slice 3) in cycle 5, expected 4``
+   * - merge rests one cycle after each report, a take every 4 cycles (unit
+       copy)
+     - ``FAIL: merge rate: handshake 9 (slice 1) in cycle 6, expected 5``,
+       and no other check of the bench failed
+   * - descriptors reach the ingress one ``clk_parser`` cycle after the bench
+       offers them (bench copy)
+     - ``FAIL: freed entry: 103 descriptors delivered, 102 expected, 86
+       differ`` and ``FAIL: freed entry: OVERFLOWS rose by 697, expected
+       698``
+   * - a read expected to count from the third ``clk_parser`` edge (bench
+       copy)
+     - ``FAIL: freed entry: 102 descriptors delivered, 102 expected, 86
+       differ``
+   * - upper half of ``WINDOW_NUMBER`` reaches the register port one core
+       cycle late (bench copy)
+     - ``FAIL: counter 0110 stepping from 0000ffff to 00010000 -1 core edges
+       from the sample read as 00000000, a mix``, and the same for the other
+       two start values
 
 Scan shift simulation
 ---------------------

@@ -5,6 +5,9 @@
 module hhd_ingress_tb;
 
   localparam int ROUNDS = 24;
+  localparam int DEPTH = 16;
+  localparam int READ_TO_PAIR = 3;
+  localparam int SEEN_EDGE = 2;
 
   // Clocks
   realtime parser_half = 0.357;
@@ -111,30 +114,74 @@ module hhd_ingress_tb;
   logic        loss_window = 1'b0;
   logic        drop_window = 1'b0;
   logic        checking = 1'b0;
+  logic        exact = 1'b0;
 
   // Drive descriptors on the parser clock
   always @(posedge clk_parser) begin
     sent_t entry;
     logic  bad;
 
-    if ($urandom_range(99) < valid_percent) begin
-      bad = $urandom_range(9) == 0;
-      entry.data = {sequence_number, $urandom()};
-      entry.bad = bad;
-      entry.may_lose = loss_window;
-      entry.must_drop = drop_window;
-      sequence_number <= sequence_number + 1;
-      desc_valid <= 1'b1;
-      desc_data <= {(^entry.data) ^ bad, entry.data};
-      sent.push_back(entry);
-      if (bad) begin
-        sent_bad++;
+    if (!exact) begin
+      if ($urandom_range(99) < valid_percent) begin
+        bad = $urandom_range(9) == 0;
+        entry.data = {sequence_number, $urandom()};
+        entry.bad = bad;
+        entry.may_lose = loss_window;
+        entry.must_drop = drop_window;
+        sequence_number <= sequence_number + 1;
+        desc_valid <= 1'b1;
+        desc_data <= {(^entry.data) ^ bad, entry.data};
+        sent.push_back(entry);
+        if (bad) begin
+          sent_bad++;
+        end else begin
+          sent_good++;
+        end
       end else begin
-        sent_good++;
+        desc_valid <= 1'b0;
+        desc_data <= {$urandom(), $urandom(), 1'b0};
       end
-    end else begin
-      desc_valid <= 1'b0;
-      desc_data <= {$urandom(), $urandom(), 1'b0};
+    end
+  end
+
+  // Edges, offers and reads of the freed-entry run
+  // The read is not at the ports. The pair of each read shows at pair_valid after
+  // the head register and the two pair stages, so the read is the core edge
+  // 3 edges before the one that first samples the pair.
+  realtime     parser_edges [$];
+  realtime     core_edges [$];
+  int          offer_edges [$];
+  int          read_edges [$];
+  logic [31:0] read_sequence [$];
+  logic        offering = 1'b0;
+
+  always @(posedge clk_parser_root) begin
+    if (exact) begin
+      parser_edges.push_back($realtime);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (exact) begin
+      core_edges.push_back($realtime);
+      if (pair_valid) begin
+        read_edges.push_back(core_edges.size() - 1 - READ_TO_PAIR);
+        read_sequence.push_back(pair_src);
+      end
+    end
+  end
+
+  // Offer a numbered descriptor in every cycle, away from the capture edge
+  always @(negedge clk_parser_root) begin
+    if (exact) begin
+      logic [63:0] data;
+
+      data = {32'(offer_edges.size()), $urandom()};
+      desc_valid = offering;
+      desc_data = {^data, data};
+      if (offering) begin
+        offer_edges.push_back(parser_edges.size());
+      end
     end
   end
 
@@ -328,6 +375,119 @@ module hhd_ingress_tb;
         errors++;
       end
       $display("ingress: bypass rate done");
+    end
+
+    // Freed entry seen by the write side, a slow core against a full FIFO
+    // The core period is 6.4 ns, so each read falls 26 ps earlier in the
+    // clk_parser period than the read before and the phases cover the period.
+    begin
+      int      seen_at [$];
+      int      written;
+      int      seen;
+      int      contested;
+      int      overflow_start;
+      int      differ;
+      int      accepted [$];
+      logic    dropped_last;
+      realtime nearest;
+      realtime latest;
+      realtime earliest;
+      realtime period;
+
+      valid_percent = 0;
+      checking = 1'b0;
+      core_half = 3.2;
+      repeat (200) @(posedge clk_parser);
+      overflow_start = int'(overflows);
+      @(posedge clk_parser_root);
+      exact = 1'b1;
+      offering = 1'b1;
+      repeat (800) @(posedge clk_parser_root);
+      offering = 1'b0;
+      repeat (400) @(posedge clk_parser_root);
+      exact = 1'b0;
+      desc_valid = 1'b0;
+      period = 2 * parser_half;
+
+      // The write side sees each read from the second clk_parser edge after it
+      nearest = period;
+      foreach (read_edges[read]) begin
+        realtime read_time;
+        int      edge_index;
+
+        read_time = core_edges[read_edges[read]];
+        edge_index = 0;
+        while (parser_edges[edge_index] <= read_time) begin
+          edge_index++;
+        end
+        if (parser_edges[edge_index] - read_time < nearest) begin
+          nearest = parser_edges[edge_index] - read_time;
+        end
+        if (edge_index > 0 && read_time - parser_edges[edge_index - 1] < nearest) begin
+          nearest = read_time - parser_edges[edge_index - 1];
+        end
+        seen_at.push_back(edge_index + SEEN_EDGE - 1);
+      end
+      if (nearest <= 0) begin
+        $display("FAIL: freed entry: a read falls on a clk_parser edge, so its order is not defined");
+        errors++;
+      end
+
+      // Accept a descriptor only while the write side sees a free entry
+      written = 0;
+      seen = 0;
+      contested = 0;
+      dropped_last = 1'b0;
+      latest = 0;
+      earliest = 3 * period;
+      foreach (offer_edges[offer]) begin
+        while (seen < seen_at.size() && seen_at[seen] <= offer_edges[offer]) begin
+          seen++;
+        end
+        if (written - seen < DEPTH) begin
+          // Time the write of an entry freed at a full FIFO
+          if (dropped_last && seen_at[seen - 1] == offer_edges[offer]) begin
+            realtime lag;
+
+            lag = parser_edges[offer_edges[offer] + 1] - core_edges[read_edges[seen - 1]];
+            contested++;
+            latest = (lag > latest) ? lag : latest;
+            earliest = (lag < earliest) ? lag : earliest;
+          end
+          accepted.push_back(offer);
+          written++;
+          dropped_last = 1'b0;
+        end else begin
+          dropped_last = 1'b1;
+        end
+      end
+
+      differ = 0;
+      foreach (accepted[index]) begin
+        if (index >= read_sequence.size() || read_sequence[index] != 32'(accepted[index])) begin
+          differ++;
+        end
+      end
+      if (differ != 0 || read_sequence.size() != accepted.size()) begin
+        $display("FAIL: freed entry: %0d descriptors delivered, %0d expected, %0d differ", read_sequence.size(),
+                 accepted.size(), differ);
+        errors++;
+      end
+      if (int'(overflows) - overflow_start != offer_edges.size() - accepted.size()) begin
+        $display("FAIL: freed entry: OVERFLOWS rose by %0d, expected %0d", int'(overflows) - overflow_start,
+                 offer_edges.size() - accepted.size());
+        errors++;
+      end
+      if (contested < 20 || latest < 2.9 * period) begin
+        $display("FAIL: freed entry: only %0d entries taken at a full FIFO, latest written %.3f cycles after its read",
+                 contested, latest / period);
+        errors++;
+      end
+      $display("ingress: freed entry done, %0d offered, %0d accepted, %0d entries freed at a full FIFO",
+               offer_edges.size(), accepted.size(), contested);
+      $display("ingress: entries freed at a full FIFO written again %.3f to %.3f clk_parser cycles after the read",
+               earliest / period, latest / period);
+      checking = 1'b1;
     end
 
     $display("ingress: %0d good and %0d bad descriptors sent, %0d delivered", sent_good, sent_bad, delivered);

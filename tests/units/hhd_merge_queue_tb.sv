@@ -6,6 +6,8 @@ module hhd_merge_queue_tb;
 
   localparam int SLICES = 4;
   localparam int ENTRIES = 32;
+  localparam int TAKE_CYCLES = 3;
+  localparam int SPACE_RETURN = 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -57,6 +59,31 @@ module hhd_merge_queue_tb;
     .m_axis_tlast    (m_axis_tlast)
   );
 
+  // Second queue, written from the bench, for the return of space
+  logic        space_valid = 1'b0;
+  logic        space_header = 1'b0;
+  logic [63:0] space_data = '0;
+  logic [31:0] space_dropped;
+  logic [63:0] space_tdata;
+  logic        space_tvalid;
+  logic        space_tready = 1'b0;
+  logic        space_tlast;
+
+  hhd_report_queue u_space_queue (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rst_async_n     (rst_async_n),
+    .test_mode       (1'b0),
+    .packet_valid    (space_valid),
+    .packet_header   (space_header),
+    .packet_data     (space_data),
+    .packets_dropped (space_dropped),
+    .m_axis_tdata    (space_tdata),
+    .m_axis_tvalid   (space_tvalid),
+    .m_axis_tready   (space_tready),
+    .m_axis_tlast    (space_tlast)
+  );
+
   // Stop a hung run
   initial begin
     #2ms;
@@ -89,7 +116,7 @@ module hhd_merge_queue_tb;
   endfunction
 
   // Make one window, with estimates and keys drawn from small sets when ties are wanted
-  task automatic make_window(input int most, input bit ties);
+  task automatic make_window(input int most, input bit ties, input int fewest = 0);
     report_t     all [$];
     report_t     sorted [$];
     logic [63:0] packet [$];
@@ -100,7 +127,7 @@ module hhd_merge_queue_tb;
       int          reports;
       logic [31:0] keys [$];
 
-      reports = $urandom_range(most);
+      reports = $urandom_range(most, fewest);
       for (int index = 0; index < reports; index++) begin
         report_t report;
         logic    fresh;
@@ -144,7 +171,8 @@ module hhd_merge_queue_tb;
   // Slice report ports
   // A beat moves in a cycle where valid and ready are both 1, judged at the
   // falling edge, and the next beat is put up after the rising edge.
-  int windows_sent [SLICES];
+  int   windows_sent [SLICES];
+  logic eager = 1'b0;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     initial begin
@@ -175,7 +203,7 @@ module hhd_merge_queue_tb;
             end
             rep_valid[slice] = 1'b0;
           end
-          if ((!rep_valid[slice]) && window < windows_made && $urandom_range(3) != 0) begin
+          if ((!rep_valid[slice]) && window < windows_made && (eager || $urandom_range(3) != 0)) begin
             rep_valid[slice] = 1'b1;
             if (index < window_reports[window][slice].size()) begin
               rep_key[slice*32 +: 32] = window_reports[window][slice][index].key;
@@ -188,6 +216,29 @@ module hhd_merge_queue_tb;
             end
           end
         end
+      end
+    end
+  end
+
+  // Report handshakes at the slice ports, by core cycle
+  typedef struct {
+    int   cycle;
+    int   slice;
+    logic last;
+  } take_t;
+
+  int    cycle = 0;
+  logic  timing = 1'b0;
+  take_t takes [$];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (timing && rep_valid[slice] && rep_ready[slice]) begin
+        takes.push_back('{cycle: cycle, slice: slice, last: rep_last[slice]});
       end
     end
   end
@@ -287,6 +338,77 @@ module hhd_merge_queue_tb;
     end
   endtask
 
+  // Beats of the second queue, expected and received, with tlast above the data
+  logic [64:0] space_expected [$];
+  logic [64:0] space_received [$];
+  int          space_packets = 0;
+
+  always @(negedge clk) begin
+    if (space_tvalid && space_tready) begin
+      space_received.push_back({space_tlast, space_tdata});
+    end
+  end
+
+  // Write a packet of count reports, its header in the current cycle
+  task automatic write_packet(input int count, input bit kept, output bit was_kept);
+    logic [31:0] dropped_before;
+
+    dropped_before = space_dropped;
+    space_valid = 1'b1;
+    space_header = 1'b1;
+    space_data = {16'(space_packets), 8'(count), 40'd0};
+    if (kept) begin
+      space_expected.push_back({count == 0, space_data[63:32], dropped_before});
+    end
+    for (int beat = 1; beat <= count; beat++) begin
+      step(1);
+      space_header = 1'b0;
+      space_data = {16'(space_packets), 16'(beat), 32'h5A5A_0000 + 32'(beat)};
+      if (kept) begin
+        space_expected.push_back({beat == count, space_data});
+      end
+    end
+    step(1);
+    space_valid = 1'b0;
+    space_packets++;
+    step(3);
+    was_kept = space_dropped == dropped_before;
+    if (was_kept != kept) begin
+      $display("FAIL: queue space: packet %0d of %0d beats %s", space_packets - 1, count + 1,
+               kept ? "dropped, expected kept" : "kept, expected dropped");
+      errors++;
+    end
+  endtask
+
+  // Move beats at consecutive edges from a full queue, then write a packet that
+  // needs them all, its header the given number of edges after the last move
+  task automatic space_case(input int beats, input int lag);
+    bit kept;
+    bit was_kept;
+
+    kept = lag >= SPACE_RETURN;
+    space_tready = 1'b1;
+    repeat (beats) begin
+      @(negedge clk);
+      if (!space_tvalid) begin
+        $display("FAIL: queue space: no beat to move");
+        errors++;
+      end
+      step(1);
+    end
+    space_tready = 1'b0;
+    step(lag);
+    write_packet(beats - 1, kept, was_kept);
+    $display("merge_queue: header %0d cycles after the last of %0d moves, packet %0s", lag, beats,
+             was_kept ? "kept" : "dropped");
+
+    // Fill the space again with a packet that fits exactly
+    if (!was_kept) begin
+      step(4);
+      write_packet(beats - 1, 1'b1, was_kept);
+    end
+  endtask
+
   initial begin
     // Reset
     step(10);
@@ -320,6 +442,86 @@ module hhd_merge_queue_tb;
     make_window(0, 1'b0);
     wait_windows(windows_made);
     $display("merge_queue: ties, empty and full windows done, %0d packets", packet_count);
+
+    // Merge rate with every slice offering 32 reports in every cycle
+    // The takes are not at the ports. Each handshake after the first two of a
+    // slice follows the take of that slice's oldest held beat by one cycle.
+    begin
+      int first;
+      int errors_before;
+
+      errors_before = errors;
+      eager = 1'b1;
+      ready_percent = 100;
+      takes = {};
+      timing = 1'b1;
+      @(negedge clk);
+      make_window(32, 1'b0, 32);
+      wait_windows(windows_made);
+      timing = 1'b0;
+      eager = 1'b0;
+      first = takes[0].cycle;
+      if (takes.size() != SLICES * (ENTRIES + 1)) begin
+        $display("FAIL: merge rate: %0d handshakes, expected %0d", takes.size(), SLICES * (ENTRIES + 1));
+        errors++;
+      end
+      foreach (takes[index]) begin
+        int expected;
+
+        expected = (index < 2 * SLICES) ? first + index / SLICES : first + 2 + TAKE_CYCLES * (index - 2 * SLICES);
+        if (takes[index].cycle != expected) begin
+          if (errors - errors_before < 5) begin
+            $display("FAIL: merge rate: handshake %0d (slice %0d) in cycle %0d, expected %0d", index,
+                     takes[index].slice, takes[index].cycle - first, expected - first);
+          end
+          errors++;
+        end
+        if (takes[index].last != (index >= SLICES * ENTRIES)) begin
+          $display("FAIL: merge rate: handshake %0d has rep_last %b", index, takes[index].last);
+          errors++;
+        end
+        if (index > 2 * SLICES && takes[index].slice != (takes[index - 1].slice + 1) % SLICES) begin
+          $display("FAIL: merge rate: slice %0d taken after slice %0d", takes[index].slice, takes[index - 1].slice);
+          errors++;
+        end
+      end
+      $display("merge_queue: merge rate done, %0d handshakes in %0d cycles", takes.size(),
+               takes[takes.size() - 1].cycle - first + 1);
+    end
+
+    // Return of queue space, in the second queue
+    begin
+      bit was_kept;
+
+      for (int packet = 0; packet < 7; packet++) begin
+        write_packet(ENTRIES, 1'b1, was_kept);
+      end
+      write_packet(26, 1'b1, was_kept);
+      step(10);
+      write_packet(0, 1'b0, was_kept);
+    end
+    space_case(1, SPACE_RETURN - 1);
+    space_case(1, SPACE_RETURN);
+    space_case(2, SPACE_RETURN - 1);
+    space_case(2, SPACE_RETURN);
+    space_tready = 1'b1;
+    step(400);
+    begin
+      int differ;
+
+      differ = 0;
+      foreach (space_expected[index]) begin
+        if (index >= space_received.size() || space_received[index] != space_expected[index]) begin
+          differ++;
+        end
+      end
+      if (differ != 0 || space_received.size() != space_expected.size()) begin
+        $display("FAIL: queue space: %0d beats received, %0d expected, %0d differ", space_received.size(),
+                 space_expected.size(), differ);
+        errors++;
+      end
+    end
+    $display("merge_queue: return of queue space done, %0d packets, %0d dropped", space_packets, space_dropped);
 
     // Stall the receiver until packets no longer fit
     begin

@@ -5,6 +5,10 @@
 module hhd_regport_tb;
 
   localparam int ROUNDS = 12;
+
+  // Launch to sample: two synchronizer stages, the take and the access cycle
+  localparam int SAMPLE_EDGE = 4;
+
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] PLL_CONTROL = 16'h0008;
@@ -120,6 +124,12 @@ module hhd_regport_tb;
     assign stat_value[slice*32 +: 32] = value;
   end
 
+  // Counters at the core end, stepped on clk_core
+  logic [31:0]  window_number = 32'h1111_0001;
+  logic [31:0]  packets_dropped = 32'h2222_0002;
+  logic [127:0] parity_errors = {32'h3333_0003, 32'h3333_0002, 32'h3333_0001, 32'h3333_0000};
+  logic [127:0] overflows = {32'h4444_0003, 32'h4444_0002, 32'h4444_0001, 32'h4444_0000};
+
   // Unit under test
   logic        reg_req = 1'b0;
   logic        reg_we = 1'b0;
@@ -161,10 +171,10 @@ module hhd_regport_tb;
     .cfg_sample        (cfg_sample),
     .cfg_capture       (cfg_capture),
     .cfg_report        (cfg_report),
-    .window_number     (32'h1111_0001),
-    .packets_dropped   (32'h2222_0002),
-    .parity_errors     ({32'h3333_0003, 32'h3333_0002, 32'h3333_0001, 32'h3333_0000}),
-    .overflows         ({32'h4444_0003, 32'h4444_0002, 32'h4444_0001, 32'h4444_0000}),
+    .window_number     (window_number),
+    .packets_dropped   (packets_dropped),
+    .parity_errors     (parity_errors),
+    .overflows         (overflows),
     .stat_sel          (stat_sel),
     .stat_value        (stat_value)
   );
@@ -190,10 +200,10 @@ module hhd_regport_tb;
       16'h0104: return {16'd0, model_sample};
       16'h0108: return {16'd0, model_capture};
       16'h010C: return {16'd0, model_report};
-      16'h0110: return 32'h1111_0001;
-      16'h0114: return 32'h2222_0002;
-      16'h0120, 16'h0124, 16'h0128, 16'h012C: return 32'h3333_0000 + 32'(addr[3:2]);
-      16'h0130, 16'h0134, 16'h0138, 16'h013C: return 32'h4444_0000 + 32'(addr[3:2]);
+      16'h0110: return window_number;
+      16'h0114: return packets_dropped;
+      16'h0120, 16'h0124, 16'h0128, 16'h012C: return parity_errors[addr[3:2]*32 +: 32];
+      16'h0130, 16'h0134, 16'h0138, 16'h013C: return overflows[addr[3:2]*32 +: 32];
       default: begin
         if (addr[15:7] == 9'b0000_0010_0 && addr[1:0] == 2'd0) begin
           return {8'h5A, 6'd0, addr[6:5], 13'd0, addr[4:2]};
@@ -298,6 +308,25 @@ module hhd_regport_tb;
     end
   end
 
+  // Core edges by number, and the edge at which the core end samples a read
+  // The sample is not at the ports. It is the edge that ends the cycle in
+  // which the core end holds the access.
+  int          core_edge = 0;
+  int          sample_edge = -1;
+  int          step_edge = -1;
+  logic [15:0] step_addr;
+  logic [31:0] step_value;
+
+  always @(posedge clk_core) begin
+    core_edge <= core_edge + 1;
+    if (dut.core_state == 2'd1 && !dut.access_we) begin
+      sample_edge = core_edge;
+    end
+    if (core_edge == step_edge) begin
+      set_counter(step_addr, step_value);
+    end
+  end
+
   // Step the register clock and move away from its edge
   // The clock root's selects delay the internal clocks by a delta cycle, so
   // inputs change well after the edge.
@@ -387,6 +416,48 @@ module hhd_regport_tb;
     logic [31:0] rdata;
 
     access(1'b1, addr, wdata, rdata);
+  endtask
+
+  // Set one counter at the core end
+  task automatic set_counter(input logic [15:0] addr, input logic [31:0] value);
+    case (addr)
+      16'h0110: window_number <= value;
+      16'h0114: packets_dropped <= value;
+      16'h0120, 16'h0124, 16'h0128, 16'h012C: parity_errors[addr[3:2]*32 +: 32] <= value;
+      default:  overflows[addr[3:2]*32 +: 32] <= value;
+    endcase
+  endtask
+
+  // Read a counter that steps at the given core edge after the launch, counting
+  // the launch at the clk_reg edge after the request
+  task automatic counter_read(input logic [15:0] addr, input logic [31:0] old_value, input int step_at,
+                              output int offset);
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    int          cycles;
+
+    new_value = old_value + 32'd1;
+    step(1);
+    set_counter(addr, old_value);
+    sample_edge = -1;
+    begin_access(1'b0, addr, '0);
+    step_addr = addr;
+    step_value = new_value;
+    @(posedge clk_reg);
+    step_edge = core_edge + step_at - 1;
+    finish($sformatf("counter read %h", addr), rdata, 2000, cycles);
+    offset = step_edge - sample_edge;
+    expected = (offset < 0) ? new_value : old_value;
+    if (rdata != old_value && rdata != new_value) begin
+      $display("FAIL: counter %h stepping from %h to %h %0d core edges from the sample read as %h, a mix", addr,
+               old_value, new_value, offset, rdata);
+      errors++;
+    end else if (rdata != expected) begin
+      $display("FAIL: counter %h stepping from %h to %h %0d core edges from the sample read as %h, expected %h",
+               addr, old_value, new_value, offset, rdata, expected);
+      errors++;
+    end
   endtask
 
   // Bring the core up: clear the PLL reset unless bypassed, wait for core_ready
@@ -501,7 +572,7 @@ module hhd_regport_tb;
     write(CFG_WINDOW, 32'd70000);
     expect_read(CFG_WINDOW, '1, 32'd70000);
     write(16'h0110, 32'd5);
-    expect_read(16'h0110, '1, 32'h1111_0001);
+    expect_read(16'h0110, '1, window_number);
     for (int slice = 0; slice < 4; slice++) begin
       for (int counter = 0; counter < 8; counter++) begin
         expect_read(16'h0200 + 16'(32 * slice + 4 * counter), '1, {8'h5A, 8'(slice), 13'd0, 3'(counter)});
@@ -512,6 +583,35 @@ module hhd_regport_tb;
       access(we, addr, wdata, rdata);
     end
     $display("regport: core registers and statistics done");
+
+    // Counters stepping around the core edge that samples the read
+    begin
+      logic [15:0] counters [4];
+      logic [31:0] carries [3];
+      int          offset;
+      int          at_sample;
+      int          before_sample;
+
+      counters = '{16'h0110, 16'h0114, 16'h0124, 16'h013C};
+      carries = '{32'h0000_FFFF, 32'hFFFF_FFFF, 32'h7FFF_FFFF};
+      foreach (counters[counter]) begin
+        foreach (carries[carry]) begin
+          at_sample = 0;
+          before_sample = 0;
+          for (int step_at = SAMPLE_EDGE - 2; step_at <= SAMPLE_EDGE + 1; step_at++) begin
+            counter_read(counters[counter], carries[carry], step_at, offset);
+            at_sample += int'(offset == 0);
+            before_sample += int'(offset == -1);
+          end
+          if (at_sample == 0 || before_sample == 0) begin
+            $display("FAIL: counter %h from %h never stepped at the sample edge or one edge before it",
+                     counters[counter], carries[carry]);
+            errors++;
+          end
+        end
+      end
+      $display("regport: counter reads done, 4 counters stepped at the sample edge and one edge before, from 3 values");
+    end
 
     // Divider writes count only after 8 cycles of PLL reset
     write(PLL_CONTROL, 32'd1);

@@ -24,7 +24,7 @@ for bench in hhd_slice_hash_tb hhd_bitarray_tb hhd_weight_tb hhd_row_tb hhd_cand
     hhd_slice_stats_tb; do
   run run_unit.sh "$bench"
 done
-for bench in hhd_ingress_tb hhd_regport_tb hhd_merge_queue_tb; do
+for bench in hhd_ingress_tb hhd_regport_tb hhd_merge_queue_tb hhd_window_timer_tb; do
   run run_spine_unit.sh "$bench"
 done
 

@@ -16,6 +16,8 @@ case $bench in
     units="hhd_regport hhd_pll_ctrl hhd_clock_root hhd_clock_mux hhd_reset_sync hhd_sync" ;;
   hhd_merge_queue_tb)
     units="hhd_merge hhd_report_queue hhd_sram_2p hhd_clock_gate hhd_reset_sync" ;;
+  hhd_window_timer_tb)
+    units="hhd_window_timer" ;;
   *) echo "FAIL: unknown bench $bench"; exit 1 ;;
 esac
 sources=()
