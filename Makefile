@@ -286,6 +286,56 @@ check-routed-case:
 	python3 scripts/check_routed.py --level $(SLICE) --reports tests/cases/check_routed_bad; \
 	  test $$? -eq 1 && echo "check-routed-case: failed as it must"
 
+# Power by unit and leakage by corner, read from the sign-off power checks
+# of the slice and of the ECO'd top
+.PHONY: power-units-slice power-units-eco leakage-slice leakage-eco check-power-units-case
+POWER_SLICE_DIR ?= $(SIGNOFF_DIR)/$(SLICE)
+POWER_TOP_DIR ?= $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME)
+LEAKAGE_DIR ?= build/leakage
+LEAKAGE_CORNERS = SS TT FF
+leakage_libs_SS = $(SLOW_LIBS)
+leakage_libs_TT = $(TYPICAL_LIBS)
+leakage_libs_FF = $(FAST_LIBS)
+top_libs_SS = $(PLL_LIB) $(SLICE_LIB)
+top_libs_TT = views/hhd_pll_tt.lib $(SLICE_DIR)/$(SLICE)_tt.lib
+top_libs_FF = $(PLL_LIB_FAST) $(SLICE_LIB_FAST)
+top_lefs = $(PLL_LEF) $(SLICE_LEF)
+
+power-units-slice:
+	python3 scripts/power_units.py $(POWER_SLICE_DIR) --config signoff/$(SLICE).toml \
+	  $(foreach corner,SS FF,--leakage $(corner)=$(LEAKAGE_DIR)/$(SLICE)/$(corner).tsv)
+
+power-units-eco:
+	python3 scripts/power_units.py $(POWER_TOP_DIR) --config signoff/$(ECO_SIGNOFF_NAME).toml \
+	  --block $(SLICE)=$(POWER_SLICE_DIR) \
+	  $(foreach corner,SS FF,--leakage $(corner)=$(LEAKAGE_DIR)/$(CLUSTER)/$(corner).tsv)
+
+# The SRAM has a typical view only, so every corner reads it
+define leakage_corner
+	@mkdir -p $(LEAKAGE_DIR)/$(1)
+	env LEAKAGE_CORNER=$(2) LEAKAGE_CHECK_DIR=$(abspath $(3)) LEAKAGE_OUT=$(abspath $(LEAKAGE_DIR)/$(1)/$(2).tsv) \
+	  LEAKAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(5))" \
+	  LEAKAGE_LIBS="$(leakage_libs_$(2)) $(MACRO_LIBS) $(abspath $(4))" \
+	  $(CHECK_CMD) scripts/leakage_corners.tcl > $(LEAKAGE_DIR)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(LEAKAGE_DIR)/$(1)/$(2).log; exit 1; }
+	@grep '^leakage corner .*mW' $(LEAKAGE_DIR)/$(1)/$(2).log
+
+endef
+
+leakage-slice:
+	$(foreach corner,$(LEAKAGE_CORNERS),$(call leakage_corner,$(SLICE),$(corner),$(POWER_SLICE_DIR),,))
+
+leakage-eco:
+	$(foreach corner,$(LEAKAGE_CORNERS),$(call leakage_corner,$(CLUSTER),$(corner),$(POWER_TOP_DIR),$(top_libs_$(corner)),$(top_lefs)))
+
+# The summing script must fail on a table with an instance of no unit
+check-power-units-case:
+	@mkdir -p build/power_units_case
+	python3 scripts/power_units.py tests/cases/power_units_bad --config signoff/$(SLICE).toml \
+	  > build/power_units_case/check.log; status=$$?; cat build/power_units_case/check.log; \
+	  test $$status -eq 1 && grep -q '^power_units: no unit for spare_nand_7 ' build/power_units_case/check.log \
+	  && echo "check-power-units-case: failed as it must"
+
 # Sign-off: every level to GDS, the ECO of the current release on the
 # released top, the sign-off command at the slice and on the ECO'd top, and
 # the project's own checks of what the command does not measure

@@ -81,6 +81,377 @@ so no chip wire may cross it below the bumps.
 Power
 -----
 
+Consumption
+~~~~~~~~~~~
+
+The cluster draws 601.1 mW in its workload, of which 559.2 mW are the four
+slices at 139.8 mW each. The figures below come from the sign-off power
+check, run again on the layouts of release 1.1 as runs power-p1 (slice)
+and power-p2 (ECO'd top). The check simulates the routed netlist in the
+bench's ``test=workload`` run without cell delays, so glitches are not
+counted, and computes power at TT (0.7 V, 25 C) in the functional mode
+with the extracted parasitics and the constraints' port loads.
+
+The check takes each SRAM and the PLL at what their Liberty views state and
+adds the specification's count to each instance: 1.5 mW for every SRAM and
+6 mW for the PLL. The kit's SRAM view is typical-only and states 1.345 pJ
+for every edge on each of its two clock pins, which is about 8.0 mW for
+each SRAM at 1.488 GHz, and 0.129 mW of leakage. Each slice SRAM therefore
+counts 9.65 mW, and the eleven make 106.2 mW of the slice's 139.8 mW. The
+PLL's views state only its leakage in reset (15 uW at TT), so it counts
+6.0 mW. Every figure that includes an SRAM or the PLL is an estimate. With
+the SRAMs at the specification's 1.5 mW alone, the slice would draw
+50.1 mW.
+
+.. list-table:: Power of each level at TT in the functional mode (runs power-p1 and power-p2)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top with four slices
+   * - total
+     - 139.8 mW
+     - 601.1 mW
+   * - internal, from Liberty
+     - 109.3 mW
+     - 27.2 mW
+   * - switching, from Liberty
+     - 12.4 mW
+     - 5.3 mW
+   * - leakage, from Liberty
+     - 1.67 mW
+     - 0.38 mW
+   * - counts added to macros
+     - 16.5 mW (eleven SRAMs)
+     - 568.2 mW (four slices, two SRAMs, the PLL)
+   * - clock tree cells
+     - 7.1 mW
+     - 4.7 mW
+   * - registers
+     - 14.7 mW
+     - 9.1 mW
+   * - other standard cells
+     - 11.8 mW
+     - 5.0 mW
+   * - macros, with their counts
+     - 106.2 mW
+     - 582.3 mW
+   * - workload
+     - 6,988.8 ns, 10,400 core cycles
+     - 12,224.7 ns, 15,667 core cycles
+   * - offered load
+     - one pair each cycle through five windows of 2,048 cycles, 10,240
+       pairs in all (98.5% of the cycles)
+     - four streams at one descriptor per ``clk_parser`` cycle (0.714 ns),
+       5,602 M pairs/s, 40,972 pairs in all
+
+The top's workload starts with the PLL start-up, and the core clock stands
+still until lock (1.7 us of the 12.2 us). The spine's figures are therefore
+averages over a workload in which the core clock runs 86% of the time. Each
+slice counts with the 139.8 mW of the slice's own run, which runs the core
+clock all the time.
+
+The slice's power by unit is summed from the check's table of instances by
+hierarchy. Synthesis flattens most gates into cells without a hierarchical
+name, and ``scripts/power_units.py`` joins each of them to the unit of the
+nearest named register or macro that it feeds, or else that feeds it. The
+clock tree buffers form a unit of their own, and each clock gate stays in
+its unit.
+
+.. list-table:: Slice power by unit (run power-p1)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - SRAMs, estimated (mW)
+     - Logic (mW)
+     - Total (mW)
+     - Share
+   * - hash (``u_hash``)
+     - 7,025
+     -
+     - 7.10
+     - 7.10
+     - 5.1%
+   * - bit array (``u_bitarray``)
+     - 3,771
+     - 38.64
+     - 2.08
+     - 40.72
+     - 29.1%
+   * - sketch row 0 (``g_row[0].u_row``)
+     - 1,802
+     - 9.66
+     - 0.94
+     - 10.60
+     - 7.6%
+   * - sketch row 1
+     - 1,790
+     - 9.65
+     - 0.95
+     - 10.60
+     - 7.6%
+   * - sketch row 2
+     - 1,818
+     - 9.66
+     - 0.91
+     - 10.56
+     - 7.6%
+   * - sketch row 3
+     - 1,859
+     - 9.66
+     - 0.92
+     - 10.58
+     - 7.6%
+   * - sketch row 4
+     - 1,870
+     - 9.65
+     - 0.92
+     - 10.57
+     - 7.6%
+   * - sketch row 5
+     - 1,841
+     - 9.65
+     - 0.89
+     - 10.55
+     - 7.5%
+   * - sketch row 6
+     - 1,813
+     - 9.65
+     - 0.93
+     - 10.58
+     - 7.6%
+   * - candidate table (``u_candidates``)
+     - 38,983
+     -
+     - 9.00
+     - 9.00
+     - 6.4%
+   * - recovery (``u_recovery``)
+     - 551
+     -
+     - 0.24
+     - 0.24
+     - 0.2%
+   * - statistics (``u_stats``)
+     - 2,033
+     -
+     - 0.52
+     - 0.52
+     - 0.4%
+   * - weight (``u_weight``)
+     - 100
+     -
+     - 0.07
+     - 0.07
+     - 0.05%
+   * - pipeline and settings registers of ``hhd_slice`` itself
+     - 1,087
+     -
+     - 1.43
+     - 1.43
+     - 1.0%
+   * - clock tree buffers
+     - 566
+     -
+     - 6.70
+     - 6.70
+     - 4.8%
+   * - total
+     - 66,909, with 226,081 fill and tap cells
+     - 106.22
+     - 33.59
+     - 139.81
+     - 100%
+
+The ten instances of the slice with the most power are ten of its eleven
+SRAMs, at 9.65 to 9.68 mW each (``u_bitarray.g_bank[0]`` highest). The
+eleventh, ``u_bitarray.g_bank[1]``, draws 9.64 mW.
+
+.. list-table:: Top power by unit (run power-p2)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Macros, estimated (mW)
+     - Logic (mW)
+     - Total (mW)
+     - Share
+   * - four slices (``u_slice0`` to ``u_slice3``)
+     - 4
+     - 559.23
+     -
+     - 559.23
+     - 93.0%
+   * - ingress (``u_ingress0`` to ``u_ingress3``)
+     - 5,778, 5,671, 5,717, 5,639
+     -
+     - 2.80, 2.75, 2.80, 2.75
+     - 11.10
+     - 1.8%
+   * - merge (``u_merge``)
+     - 15,548
+     -
+     - 1.30
+     - 1.30
+     - 0.2%
+   * - report queue (``u_queue``)
+     - 2,077
+     - 17.05
+     - 0.44
+     - 17.49
+     - 2.9%
+   * - register port (``u_regport``)
+     - 2,707
+     -
+     - 0.73
+     - 0.73
+     - 0.1%
+   * - window timer (``u_timer``)
+     - 1,459
+     -
+     - 0.50
+     - 0.50
+     - 0.1%
+   * - PLL control (``u_pll_ctrl``)
+     - 606
+     -
+     - 0.013
+     - 0.013
+     - 0.002%
+   * - clock root and ``clk_core_out`` select
+     - 176
+     -
+     - 0.044
+     - 0.044
+     - 0.007%
+   * - clock tree buffers
+     - 811
+     -
+     - 4.67
+     - 4.67
+     - 0.8%
+   * - PLL (``u_pll``)
+     - 1
+     - 6.02
+     -
+     - 6.02
+     - 1.0%
+   * - buffers between the slices, the PLL and the ports only
+     - 203
+     -
+     - 0.002
+     - 0.002
+     -
+   * - total
+     - 46,397, with 739,204 fill and tap cells
+     - 582.29
+     - 18.80
+     - 601.10
+     - 100%
+
+The ten instances of the top with the most power are the four slices
+(139.81 mW each), the two report-queue SRAMs (8.52 mW each), the PLL
+(6.02 mW) and three leaf buffers of the spine's core clock
+(``clkbuf_3_3__f_clock_spine4918``, ``clkbuf_3_4__f_clock_spine4918`` and
+``clkbuf_3_7__f_clock_spine4918``, 0.039 to 0.042 mW).
+
+The check's clock power is that of the tree's own cells. The registers'
+clock pins count as register power and the SRAMs' as macro power, so the
+table below gives them beside it. The register clock pins are estimated
+from the registers whose data stood still in the workload, whose power is
+then that of the clock pin alone. Their energy per clock edge varies by
+less than 5% within a cell type, and each register takes its type's mean
+at its own clock rate. A register counts as gated when a clock gate lies
+between it and the clock root, and a gate's enable is the ratio of its
+output edges to those of the root.
+
+.. list-table:: Clock power and clock gating (runs power-p1 and power-p2)
+   :header-rows: 1
+
+   * - Part
+     - Slice
+     - Top without the slices
+   * - buffers and inverters of the tree
+     - 6.70 mW (566 cells)
+     - 4.67 mW (785 cells)
+   * - clock gates
+     - 0.41 mW (350 gates)
+     - 0.05 mW (65 gates)
+   * - clock selects
+     -
+     - 0.013 mW (4 cells)
+   * - tree cells, the check's clock power
+     - 7.12 mW
+     - 4.73 mW
+   * - register clock pins, estimated
+     - 9.69 mW of the 14.65 mW of the registers
+     - 6.81 mW of the 9.10 mW of the registers
+   * - SRAM clock pins, from the SRAM view
+     - 88.22 mW
+     - 13.79 mW
+   * - registers behind a clock gate
+     - 9,888 of 14,937 (66.2%)
+     - 5,792 of 10,164 (57.0%)
+   * - mean enable of the gates
+     - 1.7%, or 1.1% weighted by the registers behind each gate
+     - 5.6%, or 4.4% weighted by the registers behind each gate
+
+The switching power of the tree cells includes the charge of the wires and
+the register clock pins that they drive, 4.17 mW of the slice's 6.70 mW.
+
+Leakage depends on the corner. ``make leakage-slice`` and ``make
+leakage-eco`` compute it with the flow's timer from the netlist and the
+parasitics of the power check, with the kit's Liberty of each corner and
+the workload's duty on every pin. Their TT figures equal the check's. The
+SRAM has a typical view only, so its 0.129 mW each is the same at every
+corner and is an estimate. The PLL counts the leakage that its view of each
+corner states, given in the section Views below. The slice's timing view
+states no leakage, so the cluster's figure adds four times the slice's own.
+
+.. list-table:: Leakage by corner and threshold (runs power-p1 and power-p2)
+   :header-rows: 1
+
+   * - Corner
+     - Slice: all, SRAMs, cells
+     - Slice cells: SLVT, LVT, RVT
+     - Top without the slices: all, macros, cells
+     - Top cells: SLVT, LVT, RVT
+     - Cluster
+   * - TT, 0.7 V, 25 C
+     - 1.67, 1.42, 0.25 mW
+     - 89.8%, 7.8%, 2.4%
+     - 0.38, 0.27, 0.10 mW
+     - 89.5%, 4.8%, 5.8%
+     - 7.04 mW
+   * - SS, 0.63 V, 100 C
+     - 3.03, 1.42, 1.62 mW
+     - 83.7%, 11.4%, 4.9%
+     - 1.28, 0.56, 0.72 mW
+     - 82.2%, 6.6%, 11.1%
+     - 13.42 mW
+   * - FF, 0.77 V, 0 C
+     - 1.58, 1.42, 0.16 mW
+     - 90.6%, 6.7%, 2.7%
+     - 0.33, 0.26, 0.06 mW
+     - 89.6%, 4.2%, 6.3%
+     - 6.63 mW
+
+SLVT cells are 24.6% of the slice's cells (run slice-s5) and 8.4% of the
+spine's (run eco-s1), but they give most of the cell leakage at every
+corner.
+
+To repeat the split on a new sign-off run, run ``make power-units-slice``
+and ``make power-units-eco`` after the two leakage targets.
+``POWER_SLICE_DIR`` and ``POWER_TOP_DIR`` name the check's output folders,
+by default those of ``make signoff``. The script stops with exit code 1 on
+a missing file, a line that it cannot read, an instance that matches no
+unit or a sum that differs from the check's own figures, and ``make
+check-power-units-case`` shows it refuse a table with an unknown instance.
+
+Supply
+~~~~~~
+
 The cluster is fed from bumps over its own area. VDD and VSS bumps form a
 checkerboard at a 34.56 um pitch with 16 um pads, centred on the die, and one
 VDDA bump stands over the PLL. VDD and VDDA are 0.7 V. VDDA feeds the PLL
@@ -894,6 +1265,9 @@ Known limits
   uses it with a derate of 10% each way.
 - The SRAM and the PLL have no layout. Their cells are empty in the GDS,
   and they are checked only at their abstracts.
+- The power of the SRAM and the PLL is what their views state plus the
+  specification's count, so every power figure that includes them is an
+  estimate. Glitch power is not counted.
 - The kit has no LVS deck. The sign-off LVS traces the GDS's metal and vias
   to the cells' pins and extracts no device.
 - The sign-off DRC runs on a sample of windows, 256 of the top's 1,276 in

@@ -51,3 +51,5 @@ slice-s5,2026-12-26,4a53eca,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.008
 eco-s1,2026-12-26,4a53eca,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7371,46390,whole sign-off run of hhd_cluster-lock_lost in make signoff from a clean checkout after slice-s5: SIGNOFF PASS with 29 checks and lock N/A; frozen targets met (63 added 6 removed 0 moved 122 rerouted); every project script on the ECO'd top and the hand-off set pass
 eco-v1,2026-12-26,4a53eca,clean checkout,hhd_cluster,release,0.0161,0.0000,0.0070,0,0,7371,46390,signoff run --release of hhd_cluster-lock_lost on the layouts of eco-s1 with runs/signoff.csv as eco-s1 recorded it and nothing pending: SIGNOFF PASS with 31 checks including lock and record; release 1.1
 cluster-s4,2026-12-26,4a53eca,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,make signoff-release-1.0: release 1.0's own configuration on the release 1.0 top rebuilt by the make signoff of eco-s1 (DEF identical to cluster-s3): SIGNOFF PASS with 30 checks including lock and record
+power-p1,2026-12-26,4a53eca,clean checkout,hhd_slice,power,,,,,,,,sign-off power check alone (--only power) on the layout of slice-s5: 139.8 mW at TT in func on test=workload (10400 core cycles); internal 109.3 switching 12.4 leakage 1.67 and 16.5 counted for the SRAMs; clock 7.1 registers 14.7 other cells 11.8 macros 106.2; leakage at SS 3.03 and FF 1.58 mW; 66.2% of registers gated at 1.7% mean enable
+power-p2,2026-12-26,4a53eca,clean checkout,hhd_cluster,power,,,,,,,,sign-off power check alone (--only power) of hhd_cluster-lock_lost on the ECO'd top of eco-s1: 601.1 mW at TT in func on test=workload (15667 core cycles) with the slices at 139.8 mW each; spine logic 18.8 mW; report-queue SRAMs 17.0 and PLL 6.0 mW; leakage of the top alone at SS 1.28 and FF 0.33 mW; 57.0% of registers gated at 5.6% mean enable

@@ -121,6 +121,7 @@ step_after cluster-layout cluster-floorplan-check make check-floorplan-cluster
 step_after cluster-layout cluster-power-sources make check-power-sources-cluster
 step power-sources-case make check-power-sources-case
 step ir-sum-case make ir-sum-case
+step power-units-case make check-power-units-case
 step cluster-floorplan-case make check-floorplan-cluster-case
 step_after cluster-layout cluster-early make signoff-early-cluster
 step_after cluster-layout cluster-clock make clock-cluster

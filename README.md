@@ -97,6 +97,7 @@ the sign-off mutants at 29 of 30 and 19 of 20.
 | Cells | about 300,000 | 57,645 per slice and 29,957 in the spine after synthesis, about 260,500; 66,898 per slice and 46,333 in the spine routed, about 314,000 | slice-s4, cluster-s3 |
 | SRAMs | 42 planned | 46: eleven per slice with seven rows, two in the report queue | plan, Levels |
 | SLVT share | at most 35% | slice 24.6%, spine 8.4% | slice-s4, cluster-s3 |
+| Power at TT, functional mode, bench workload | no target | slice 139.8 mW, top 601.1 mW with the four slices, estimates that rest on the SRAM's typical-only view; split by kind, unit, clock and corner in the integration notes, section Power | power-p1, power-p2 |
 | Outline | locked goal: slice at most 21,708 um2, top at most 124,415 um2 | slice 116.856 x 185.76 um (21,707 um2), top 283.392 x 439.02 um (124,415 um2) | slice-s4, cluster-s3 |
 | Slice shape and utilization | 1.6:1, 62% | 1.59:1, core at 61.9% after the scan swap | slice-s4 |
 | Slice layers, pins | M1 to M6, pins on the spine-facing edge | routed on M2 to M6, every pin on the spine-facing edge | slice-s4 |
@@ -290,6 +291,9 @@ Other targets:
 | `make check-routed-eco`, `check-clock-eco`, `scan-sim-eco`, `equivalence-eco`, `flat-timing-eco`, `four-state-eco`, `ir-sum-eco`, `port-budgets-eco`, `handoff-eco` | the project's checks and the hand-off set on the ECO'd top |
 | `make signoff-function-eco`, `signoff-coverage-eco`, `signoff-mutants-eco`, `signoff-frozen-eco` | bench, coverage, mutants and frozen targets of the ECO's configuration |
 | `make signoff-release-1.0` | sign-off of the rebuilt release 1.0 top against its configuration |
+| `make leakage-slice`, `leakage-eco` | leakage of the slice and of the ECO'd top at SS, TT and FF from their sign-off power checks, in `build/leakage/` |
+| `make power-units-slice`, `power-units-eco` | power by kind, unit, clock part and threshold from the sign-off power checks, after the leakage targets |
+| `make check-power-units-case` | the summing script's refusal of a table with an instance of no unit |
 | `make picture-slice`, `picture-cluster` | layout pictures in `doc/images/` |
 | `tb/run_slice.sh`, `tb/run_cluster.sh` | testbench runs with one line each |
 
