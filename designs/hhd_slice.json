@@ -43,6 +43,7 @@
       "+test=replace",
       "+test=subnet",
       "+test=rows",
+      "+test=entries",
       "+test=stalls +seed=3 +stalls",
       "+test=reset +seed=4 +stalls",
       "+test=reset +seed=5 +verilator+rand+reset+2"

@@ -92,9 +92,9 @@ module hhd_slice_tb;
   int beats_total = 0;
   int stall_cycles = 0;
   report_beat_t received [$];
-  int late_window = -1;
-  int late_lost = 0;
-  bit late_overrun = 1'b0;
+  bit late_window [int];
+  int late_sent [int];
+  int late_overruns = 0;
   bit hold_ready = 1'b0;
 
   // Statistics reader state
@@ -108,6 +108,24 @@ module hhd_slice_tb;
   int reports_reads_missed = 0;
   logic [31:0] stat_seen [8];
   longint pairs_counted = 0;
+
+  // Counter figures that stat_value shows in every cycle: the old figure
+  // before the change edge, the new one from it
+  logic [31:0] figure_old [8];
+  logic [31:0] figure_new [8];
+  longint figure_change [8];
+
+  // Counter 6 can change in consecutive cycles, when rep_last beats follow
+  // each other, so its figures queue with the edge from which each shows
+  logic [31:0] report_figure [$];
+  longint report_figure_from [$];
+
+  // Read of stat_value in every cycle
+  int select_seen [2] = '{-1, -1};
+  longint stat_judged_from = NEVER;
+  int reports_moved = 0;
+  longint stat_cycles_checked = 0;
+  longint unsigned select_state = 64'h2545_F491_4F6C_DD1D;
 
   // Counter watch over a boundary: one counter held on stat_sel from the tick
   localparam int WATCH_IDLE = -1;
@@ -181,6 +199,16 @@ module hhd_slice_tb;
     swept_windows = -1;
     reports_read_pending = 1'b0;
     last_tick_edge = edges;
+    for (int sel = 0; sel < 8; sel++) begin
+      figure_old[sel] = '0;
+      figure_new[sel] = '0;
+      figure_change[sel] = 0;
+    end
+    report_figure = '{32'd0};
+    report_figure_from = '{0};
+    select_seen = '{-1, -1};
+    stat_judged_from = edges + 2;
+    reports_moved = 0;
   endfunction
 
   // Beat on the report port
@@ -193,16 +221,11 @@ module hhd_slice_tb;
     end
     want = model.expected.pop_front();
 
-    // Reports of the window held past the next one's end may be missing, in
-    // walk order, but its rep_last never is
-    if (want.window == late_window) begin
-      bit skip;
-      skip = !want.last && (rep_last === 1'b1 || rep_key !== want.key || rep_est !== want.estimate);
-      while (skip) begin
-        late_lost++;
+    // A window whose walk was cut short sends the first reports of its walk
+    // and then its rep_last, so its other reports are dropped at the rep_last
+    if (late_window.exists(want.window) && !want.last && rep_last === 1'b1) begin
+      while (!want.last)
         want = model.expected.pop_front();
-        skip = !want.last && (rep_last === 1'b1 || rep_key !== want.key || rep_est !== want.estimate);
-      end
     end
     if (rep_key !== want.key || rep_est !== want.estimate || rep_last !== want.last)
       fail($sformatf("window %0d beat: expected %s, got %s", want.window,
@@ -214,8 +237,14 @@ module hhd_slice_tb;
     got.last = rep_last;
     received.push_back(got);
     beats_total++;
+    if (!want.last)
+      reports_moved++;
     if (want.last) begin
       int latency;
+      if (late_window.exists(want.window))
+        late_sent[want.window] = reports_moved;
+      report_figure.push_back(32'(reports_moved));
+      report_figure_from.push_back(edges + 3);
       latency = -1;
       if (model.first_pair_cycle.exists(want.window + 1))
         latency = int'(model.cycle - model.first_pair_cycle[want.window + 1]);
@@ -226,7 +255,8 @@ module hhd_slice_tb;
       if (watch_sel == STAT_REPORTS)
         watch_last_edge = edges;
       $display("[%0d] window %0d: %0d reports, rep_last %0d cycles after the next window's first pair",
-               edges, want.window, model.window_reports[want.window], latency);
+               edges, want.window, reports_moved, latency);
+      reports_moved = 0;
     end
   endfunction
 
@@ -265,7 +295,7 @@ module hhd_slice_tb;
     window = windows_done;
     if (stalls || window >= int'(model.windows_ended) || deadline_missed == window)
       return;
-    if (late_window >= 0 && window >= late_window && window <= late_window + 1)
+    if (late_window.exists(window) || late_window.exists(window - 1))
       return;
     if (!model.first_pair_cycle.exists(window + 1))
       return;
@@ -279,7 +309,7 @@ module hhd_slice_tb;
   // Expected counter value
   function automatic logic [31:0] stat_expected(int sel);
     if (sel == STAT_REPORTS)
-      return windows_done > 0 ? 32'(model.window_reports[windows_done - 1]) : 32'd0;
+      return report_figure[$];
     return model.stat(sel);
   endfunction
 
@@ -309,6 +339,48 @@ module hhd_slice_tb;
                      int'(model.windows_ended) - 1, want, stat_value));
     if (sel == STAT_REPORTS)
       reports_reads++;
+  endfunction
+
+  // Check stat_value against the counter selected 2 cycles before
+  function automatic void check_every_stat();
+    int sel;
+    logic [31:0] want;
+    sel = select_seen[1];
+    if (sel >= 0 && edges >= stat_judged_from) begin
+      while (report_figure_from.size() > 1 && report_figure_from[1] <= edges) begin
+        void'(report_figure.pop_front());
+        void'(report_figure_from.pop_front());
+      end
+      if (sel == STAT_REPORTS)
+        want = report_figure[0];
+      else
+        want = edges >= figure_change[sel] ? figure_new[sel] : figure_old[sel];
+      if (stat_value !== want)
+        fail($sformatf("stat_value for stat_sel %0d: expected %0d, got %0d", sel, want, stat_value));
+      stat_cycles_checked++;
+    end
+    select_seen[1] = select_seen[0];
+    select_seen[0] = $isunknown(stat_sel) ? -1 : int'(stat_sel);
+  endfunction
+
+  // Take the new figures of the counters that a tick copies
+  function automatic void note_tick_figures();
+    for (int sel = 0; sel < 8; sel++) begin
+      if (sel != STAT_REPORTS) begin
+        figure_old[sel] = figure_new[sel];
+        figure_new[sel] = model.stat(sel);
+        figure_change[sel] = edges + watch_latency(sel);
+      end
+    end
+  endfunction
+
+  // Select of a free cycle, from a generator of its own so that the stimulus
+  // stays as it was
+  function automatic logic [2:0] free_select();
+    select_state ^= select_state << 13;
+    select_state ^= select_state >> 7;
+    select_state ^= select_state << 17;
+    return select_state[42:40];
   endfunction
 
   // Drive the statistics select for the next cycle
@@ -341,6 +413,8 @@ module hhd_slice_tb;
     stat_pipe[0] = code;
     if (code >= 0)
       stat_sel <= 3'(code % 8);
+    else if (watch_sel == WATCH_IDLE)
+      stat_sel <= free_select();
   endfunction
 
   // Cycles from the tick cycle to the first cycle in which stat_value shows a
@@ -361,7 +435,7 @@ module hhd_slice_tb;
     int sel;
     sel = watch_next;
     watch_next = (watch_next + 1) % 8;
-    if (sel == STAT_REPORTS && (stalls || late_window >= 0))
+    if (sel == STAT_REPORTS && (stalls || late_window.size() > 0))
       return;
     watch_sel = sel;
     watch_tick_edge = edges;
@@ -419,6 +493,7 @@ module hhd_slice_tb;
         stat_pipe = '{-1, -1, -1};
         sweep_step = -1;
         watch_sel = WATCH_IDLE;
+        select_seen = '{-1, -1};
         if (judging)
           check_port(1'b1);
       end else begin
@@ -429,6 +504,7 @@ module hhd_slice_tb;
         if (judging) begin
           check_port(1'b0);
           check_recovery_time();
+          check_every_stat();
 
           // Counter read-back
           if (stat_pipe[2] >= 0) begin
@@ -444,8 +520,8 @@ module hhd_slice_tb;
 
           // Window bookkeeping
           if (win_tick === 1'b1) begin
-            if (windows_done < int'(model.windows_ended) && windows_done == late_window)
-              late_overrun = 1'b1;
+            if (windows_done < int'(model.windows_ended) && late_window.exists(windows_done))
+              late_overruns++;
             else if (windows_done < int'(model.windows_ended))
               fail($sformatf("reports of window %0d still pending when window %0d ended",
                              windows_done, model.windows_ended));
@@ -460,6 +536,8 @@ module hhd_slice_tb;
           if (win_tick === 1'b1 && watch_sel == WATCH_IDLE)
             watch_old = stat_expected(watch_next);
           model.step(pair_valid, pair_src, pair_dst, win_tick, cfg_sample, cfg_capture, cfg_report);
+          if (win_tick === 1'b1)
+            note_tick_figures();
           if (win_tick === 1'b1 && watch_sel == WATCH_IDLE)
             start_watch();
           if (pair_valid === 1'b1 && model.window < timed_windows) begin
@@ -1418,6 +1496,7 @@ module hhd_slice_tb;
 
   int row_count = ROWS;
   int host_count = HOSTS;
+  int entry_count = ENTRIES;
 
   // Keys with their buckets and bitmaps worked out once, and sorted by bucket in
   // each row: the keys on bucket b of row r are pool_by_bucket[r][pool_first[r][b]]
@@ -1703,9 +1782,112 @@ module hhd_slice_tb;
                                          hosts_total));
   endtask
 
+  // Every entry counted by each row alone
+
+  // Host whose bucket in one row no other key of the window touches
+  function automatic int pick_owner(int side, int row);
+    int start;
+    int k;
+    bit found;
+    start = below(POOL_KEYS);
+    for (int n = 0; n < POOL_KEYS; n++) begin
+      k = (start + n) % POOL_KEYS;
+      found = fits(k, side);
+      found &= !bucket_used[side][row][pool_index[k][row]];
+      if (found) begin
+        take(k, side, row);
+        return k;
+      end
+    end
+    fail($sformatf("test setup: no host for a bucket of row %0d", row));
+    return 0;
+  endfunction
+
+  // In window w host e owns its bucket in row (e + w) % ROWS, and a key of one
+  // flip raises each of its other buckets, so its estimate is that row's value
+  // alone. The hosts are captured in entry order by their second last flip,
+  // and the last flip follows in the next cycle, while the entry still counts
+  // as written in the cycle before. The first seven windows give each host 3
+  // flips (estimate 3.0), the next seven 6 flips (6.125).
+  task automatic run_entries();
+    int host [ENTRIES];
+    int own_row [ENTRIES];
+    logic [63:0] host_bits [ENTRIES];
+    logic [31:0] key;
+    int booster;
+    int flips;
+    int alone;
+    int in_order;
+    int hosts_total;
+    int windows;
+    bit by_row;
+    bit at_entry;
+    fill_pool();
+    make_hosts(4, 300);
+    valid_percent = 50;
+    reset_slice(16, 300);
+    traffic_to_end();
+    alone = 0;
+    in_order = 0;
+    hosts_total = 0;
+    windows = 2 * ROWS;
+    for (int w = 0; w < windows; w++) begin
+      flips = w < ROWS ? 3 : 6;
+      clear_taken(0);
+      for (int e = 0; e < entry_count; e++) begin
+        own_row[e] = (e + w) % ROWS;
+        host[e] = pick_owner(0, own_row[e]);
+        host_bits[e] = '0;
+      end
+
+      // Boosters and the hosts' early flips, in random order
+      for (int e = 0; e < entry_count; e++)
+        for (int q = 0; q < row_count; q++)
+          if (q != own_row[e]) begin
+            booster = pick_booster(0, q, pool_index[host[e]][q]);
+            plan.push_back(make_pair(pool_key[booster], random_word()));
+          end
+      for (int e = 0; e < entry_count; e++) begin
+        key = pool_key[host[e]];
+        for (int f = 0; f < flips - 2; f++)
+          plan.push_back(make_pair(key, fresh_destination(key, host_bits[e])));
+      end
+      shuffle_plan();
+
+      // Capture and last flip in consecutive cycles, host by host
+      for (int e = 0; e < entry_count; e++) begin
+        key = pool_key[host[e]];
+        plan.push_back(make_pair(key, fresh_destination(key, host_bits[e])));
+        plan.push_back(make_pair(key, fresh_destination(key, host_bits[e])));
+        if (below(2) == 0)
+          plan.push_back(no_pair());
+      end
+      idle_plan(16);
+      start_window(plan.size(), 16'hFFFF, 16'(weight_sum(flips - 1)), 16'h0010);
+      drive_plan();
+
+      // Check that host e sits in entry e and is counted by its own row alone
+      for (int e = 0; e < entry_count; e++) begin
+        by_row = counted_alone(pool_key[host[e]], own_row[e]);
+        at_entry = model.held[e] && model.entry_key[e] == pool_key[host[e]];
+        alone += int'(by_row);
+        in_order += int'(at_entry);
+        hosts_total++;
+      end
+    end
+    drain();
+    goal(alone == hosts_total, $sformatf("%0d of %0d hosts counted by their own row alone", alone,
+                                         hosts_total));
+    goal(in_order == hosts_total, $sformatf("%0d of %0d hosts captured into the entry of their number",
+                                            in_order, hosts_total));
+  endtask
+
   // Random traffic with stalls and resets
 
   task automatic run_stalls();
+    int late;
+    int partly_sent;
+    int cut_walks;
     make_hosts(16, 700);
     valid_percent = 85;
     reset_slice(16, 500);
@@ -1717,7 +1899,8 @@ module hhd_slice_tb;
 
     // Hold rep_ready at 0 from the end of one window until 100 cycles into
     // the window after next, against the rule that its beats go first
-    late_window = model.window + 1;
+    late = model.window + 1;
+    late_window[late] = 1'b1;
     start_window(600, 16'hFFFF, 16'h0080, 16'h0100);
     traffic_to_end();
     hold_ready = 1'b1;
@@ -1727,11 +1910,58 @@ module hhd_slice_tb;
     traffic(100);
     hold_ready = 1'b0;
     traffic_to_end();
+
+    // Hold it over two window ends, so that the walk of the next window is
+    // cut short too. Its reports never reach the port, which holds a beat of
+    // the first window throughout.
+    late = model.window + 1;
+    late_window[late] = 1'b1;
+    late_window[late + 1] = 1'b1;
+    start_window(300, 16'hFFFF, 16'h0010, 16'h0010);
+    traffic_to_end();
+    hold_ready = 1'b1;
+    start_window(300, 16'hFFFF, 16'h0010, 16'h0010);
+    traffic_to_end();
+    start_window(300, 16'hFFFF, 16'h0080, 16'h0100);
+    traffic_to_end();
+    start_window(600, 16'hFFFF, 16'h0080, 16'h0100);
+    traffic(100);
+    hold_ready = 1'b0;
+    traffic_to_end();
+
+    // Release rep_ready 0 to 15 cycles before the next window ends, so that
+    // the end cuts a walk that is sending. Full tables at thresholds of 1.0
+    // make every entry heavy.
+    cut_walks = 6;
+    for (int early = 0; early < 3 * cut_walks; early += 3) begin
+      late_window[model.window + 1] = 1'b1;
+      start_window(300, 16'hFFFF, 16'h0010, 16'h0010);
+      traffic_to_end();
+      hold_ready = 1'b1;
+      start_window(300, 16'hFFFF, 16'h0010, 16'h0010);
+      traffic(window_left - early);
+      hold_ready = 1'b0;
+      traffic_to_end();
+    end
+    start_window(600, 16'hFFFF, 16'h0080, 16'h0100);
+    traffic_to_end();
     drain();
-    $display("window %0d held past the end of the next: %0d of its %0d reports not sent", late_window,
-             late_lost, model.window_reports[late_window]);
-    goal(late_overrun, $sformatf("reports of window %0d still pending when window %0d ended",
-                                 late_window, late_window + 1));
+
+    // Reports sent by each window cut short
+    partly_sent = 0;
+    foreach (late_window[w]) begin
+      $display("window %0d cut short: %0d of its %0d reports sent", w, late_sent[w],
+               model.window_reports[w]);
+      if (late_sent[w] > 0 && late_sent[w] < model.window_reports[w])
+        partly_sent++;
+    end
+    if (late_sent.exists(late + 1) && late_sent[late + 1] != 0)
+      fail($sformatf("window %0d sent %0d reports, none of which could reach the port before its walk was cut",
+                     late + 1, late_sent[late + 1]));
+    goal(late_overruns == late_window.size(), $sformatf("%0d of %0d windows still sending when the next one ended",
+                                                        late_overruns, late_window.size()));
+    goal(partly_sent >= cut_walks, $sformatf("%0d windows cut short after some but not all of their reports",
+                                     partly_sent));
     $display("rep_ready low in %0d cycles with a beat offered", stall_cycles);
     goal(!stalls || stall_cycles > 100, "beats held over stalls");
   endtask
@@ -1780,6 +2010,7 @@ module hhd_slice_tb;
       "replace": run_replace();
       "subnet": run_subnet();
       "rows": run_rows();
+      "entries": run_entries();
       "stalls": run_stalls();
       "reset": run_reset();
       default: fail($sformatf("unknown test %s", test));
@@ -1799,6 +2030,7 @@ module hhd_slice_tb;
   task automatic finish_run();
     $display("%0d report beats checked, %0d counter sweeps, %0d counters held over a boundary, worst recovery %0d cycles",
              beats_total, sweeps_done, watches_done, worst_recovery);
+    $display("stat_value checked in %0d cycles", stat_cycles_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else

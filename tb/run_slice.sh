@@ -66,6 +66,7 @@ done <<'RUNS'
 +test=replace
 +test=subnet
 +test=rows
++test=entries
 +test=stalls +seed=3 +stalls
 +test=reset +seed=4 +stalls
 +test=reset +seed=5 +verilator+rand+reset+2
