@@ -80,7 +80,7 @@
       "+test=resets +seed=3",
       "+test=reset_sweep +seed=4",
       "+test=modes +seed=5",
-      "+test=reset_sweep +seed=6",
+      "+test=tables +seed=6",
       "+test=lock_lost +seed=7"
     ]
   },

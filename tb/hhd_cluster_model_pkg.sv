@@ -62,6 +62,44 @@ package hhd_cluster_model_pkg;
     return address < 16'h0100 || address > 16'h03FF;
   endfunction
 
+  // Inverse of the key mixes, to build a key from a mixed value with chosen
+  // row indexes or a chosen bitmap
+  function automatic logic [31:0] unsubstitute(logic [31:0] y);
+    logic [31:0] x;
+    for (int n = 0; n < 8; n++)
+      for (int m = 0; m < 16; m++)
+        if (SBOX[m] == y[4*n +: 4])
+          x[4*n +: 4] = 4'(m);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] unpermute(logic [31:0] y);
+    logic [31:0] x;
+    for (int i = 0; i < 31; i++)
+      x[i] = y[(8 * i) % 31];
+    x[31] = y[31];
+    return x;
+  endfunction
+
+  function automatic logic [31:0] unmix(logic [31:0] y, logic [31:0] k0, logic [31:0] k1,
+                                        logic [31:0] k2);
+    logic [31:0] x;
+    x = unsubstitute(unpermute(y)) ^ k1;
+    x = unsubstitute(unpermute(x)) ^ k0;
+    x = unsubstitute(unpermute(x)) ^ k2;
+    x = unsubstitute(unpermute(x)) ^ k1;
+    x = unsubstitute(unpermute(x)) ^ k0;
+    return x;
+  endfunction
+
+  function automatic logic [31:0] key_of_key_mix(logic [31:0] mixed);
+    return unmix(mixed, 32'h3C6EF372, 32'hA54FF53A, 32'h510E527F);
+  endfunction
+
+  function automatic logic [31:0] key_of_map_mix(logic [31:0] mixed);
+    return unmix(mixed, 32'h9B05688C, 32'h1F83D9AB, 32'h5BE0CD19);
+  endfunction
+
   // Descriptor as the pins carry it, with even parity over all 65 bits
   function automatic logic [64:0] descriptor(logic [31:0] src, logic [31:0] dst);
     logic [63:0] body;

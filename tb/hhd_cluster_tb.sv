@@ -9,6 +9,12 @@ module hhd_cluster_tb;
 
   localparam int STREAMS = 4;
   localparam int ERROR_LIMIT = 20;
+  localparam int STAT_BOUND = 20;
+
+  // The PLL model places its edges at exact times, so 200 cycles measure the
+  // period to about 10 ppm. A tolerance of 50 ppm shows a change of the lowest
+  // bit of PLL_DIV_NUM at its reset value (170 ppm) or of PLL_DIV_DEN (90 ppm).
+  localparam real PERIOD_TOLERANCE = 50.0e-6;
   localparam realtime CORE_PERIOD = 1.0 / 1.488;
 
   // Dividers for the resets run. The two top bits of DIV_NUM and DIV_DEN are
@@ -219,6 +225,15 @@ module hhd_cluster_tb;
   task automatic core_cycles(int count);
     repeat (count) @(posedge clk_core_out);
   endtask
+
+  // Core cycle of the last rise of reg_ack
+  longint ack_rise_cycle = 0;
+
+  always @(posedge reg_ack)
+    ack_rise_cycle = core_cycle;
+
+  // Boundary seen by a poll of WINDOW_NUMBER
+  event boundary_seen;
 
   // ---------------------------------------------------------------------------
   // Register port
@@ -747,6 +762,14 @@ module hhd_cluster_tb;
       if (sink_mode == 0 && model.packets.size() > 0)
         mismatch($sformatf("packet of window %0d had not arrived before the core reset",
                            model.packets[0].window));
+
+      // A beat left waiting at the port must be the next one of the stream
+      if (m_axis_tvalid === 1'b1 && arriving == null && model.packets.size() > 0 &&
+          {m_axis_tlast, m_axis_tdata} !== {model.packets[0].beat.size() == 1,
+                                            model.packets[0].beat[0]})
+        mismatch($sformatf("beat waiting at the port before the core reset: last %b %s, expected last %b %s",
+                           m_axis_tlast, beat_text(m_axis_tdata, 1),
+                           model.packets[0].beat.size() == 1, beat_text(model.packets[0].beat[0], 1)));
       rst_n = 1'b0;
       model.core_reset();
       received.delete();
@@ -893,6 +916,7 @@ module hhd_cluster_tb;
         mismatch($sformatf("WINDOW_NUMBER went from %0d to %0d", model.windows_ended, number));
       window_cycles.push_back(core_cycle - boundary_cycle);
       boundary_cycle = core_cycle;
+      -> boundary_seen;
     endtask
 
     // Read the slices' counters for the window that ended and check the model
@@ -905,6 +929,8 @@ module hhd_cluster_tb;
       access_result_t result;
       string problem;
       int window;
+      bit first;
+      string timing;
 
       wait_boundary();
       window = model.windows_ended;
@@ -916,12 +942,25 @@ module hhd_cluster_tb;
       if (late_write)
         register_access(1, REG_CFG_SAMPLE, late_sample, unused, result);
 
-      // Give recovery and the merge time to finish
-      core_cycles(300);
+      // Raise the request for the first counter as soon as 20 core cycles have
+      // passed since the acknowledge of the read that returned the new window
+      // number, between two edges of clk_reg. Counter 6 waits for the merge, so
+      // it is read last.
+      first = !late_write;
+      if (first)
+        while (core_cycle < ack_rise_cycle + STAT_BOUND)
+          @(posedge clk_core_out);
+      timing = first ? $sformatf("counters requested %0d core cycles after the boundary read",
+                                 core_cycle - ack_rise_cycle) : "counters read after the write";
       for (int i = 0; i < SLICES; i++)
         for (int s = 0; s < 8; s++)
-          if (all_counters || s <= STAT_FLIPS || s == STAT_WINDOWS)
-            read_register(slice_stat_address(i, s), stat_value[i][s]);
+          if (s != STAT_REPORTS && (all_counters || s <= STAT_FLIPS || s == STAT_WINDOWS)) begin
+            register_access(0, slice_stat_address(i, s), 0, stat_value[i][s], result, 400, first);
+            first = 0;
+          end
+      if (all_counters)
+        for (int i = 0; i < SLICES; i++)
+          read_register(slice_stat_address(i, STAT_REPORTS), stat_value[i][STAT_REPORTS]);
       read_register(REG_WINDOW_NUMBER, number);
       if (number !== window + 1)
         mismatch($sformatf("window %0d ended before the counters of window %0d were read",
@@ -940,11 +979,11 @@ module hhd_cluster_tb;
             mismatch($sformatf("window %0d: SLICE_STAT[%0d][%0d] reads %0d, expected %0d", window,
                                i, s, stat_value[i][s], model.expected_stat[i][s]));
       end
-      note($sformatf("window %0d closed: pairs %0d %0d %0d %0d, flips %0d %0d %0d %0d, %0d packets",
+      note($sformatf("window %0d closed: pairs %0d %0d %0d %0d, flips %0d %0d %0d %0d, %0d packets, %s",
                      window, received_pairs[0], received_pairs[1], received_pairs[2],
                      received_pairs[3], model.expected_stat[0][STAT_FLIPS],
                      model.expected_stat[1][STAT_FLIPS], model.expected_stat[2][STAT_FLIPS],
-                     model.expected_stat[3][STAT_FLIPS], packets_checked));
+                     model.expected_stat[3][STAT_FLIPS], packets_checked, timing));
       compare_packets();
       clear_bitmap_use();
     endtask
@@ -1034,7 +1073,7 @@ module hhd_cluster_tb;
       core_cycles(200);
       period = ($realtime - start) / 200;
       note($sformatf("core clock period %.4f ns", period));
-      if (period < expected * 0.99 || period > expected * 1.01)
+      if (period < expected * (1.0 - PERIOD_TOLERANCE) || period > expected * (1.0 + PERIOD_TOLERANCE))
         mismatch($sformatf("core clock period %.4f ns, expected %.4f ns", period, expected));
     endtask
 
@@ -1496,6 +1535,7 @@ module hhd_cluster_tb;
         end
       endcase
       note($sformatf("rst_reg_n %0d cycles into a %s", offset, name));
+      pause_parser_clock();
       value = 32'h1000 + 32'(offset);
       old_value = model.cfg_sample;
       fork
@@ -1591,6 +1631,7 @@ module hhd_cluster_tb;
 
       note($sformatf("rst_n%s %0d cycles into a core write",
                      with_register_reset ? " and rst_reg_n" : "", offset));
+      pause_parser_clock();
       value = 32'h0400 + 32'(16 * offset);
       reset_time = 0;
       release_time = 0;
@@ -1853,27 +1894,8 @@ module hhd_cluster_tb;
       return 1;
     endfunction
 
-    // Key on another bucket of the same SRAM word of row 3
-    function automatic logic [31:0] key_beside(int stream, logic [31:0] source,
-                                               logic [31:0] keys [$]);
-      logic [31:0] key;
-      logic [8:0] index;
-      logic [8:0] source_index;
-      bit found;
-      source_index = row_index(3, source);
-      found = 0;
-      while (!found) begin
-        key = random32();
-        index = row_index(3, key);
-        found = index != source_index && index[8:2] == source_index[8:2];
-        if (found)
-          found = bitmap_free(stream, key, keys);
-      end
-      return key;
-    endfunction
-
-    // Key on the bucket of another in one row, and off its bucket in row 3
-    function automatic logic [31:0] key_on_row(int stream, int row, logic [31:0] source,
+    // Key on another bucket of the same SRAM word of one row
+    function automatic logic [31:0] key_beside(int stream, int row, logic [31:0] source,
                                                logic [31:0] keys [$]);
       logic [31:0] key;
       logic [8:0] index;
@@ -1884,50 +1906,76 @@ module hhd_cluster_tb;
       while (!found) begin
         key = random32();
         index = row_index(row, key);
-        found = index == source_index && row_index(3, key) != row_index(3, source);
+        found = index != source_index && index[8:2] == source_index[8:2];
         if (found)
           found = bitmap_free(stream, key, keys);
       end
       return key;
     endfunction
 
-    // Stream 3 sends flips of three keys on one SRAM word of row 3 across a
-    // boundary with no gap, so the first pair of the new window meets an old
-    // write of that word three cycles ahead, wherever the boundary falls. The
-    // core runs slower than clk_parser here, which keeps the FIFO from running
-    // dry. A fourth key on that word flips before the run and again in the new
-    // window, and keys on its buckets in the other rows make its row 3 bucket
-    // its minimum, so its estimate shows any old weight carried into the word.
+    // Key on the bucket of another in one row, and off its bucket in the run row
+    function automatic logic [31:0] key_on_row(int stream, int row, logic [31:0] source,
+                                               logic [31:0] keys [$], input int run_row = 3);
+      logic [31:0] key;
+      logic [8:0] index;
+      logic [8:0] source_index;
+      bit found;
+      source_index = row_index(row, source);
+      found = 0;
+      while (!found) begin
+        key = random32();
+        index = row_index(row, key);
+        found = index == source_index && row_index(run_row, key) != row_index(run_row, source);
+        if (found)
+          found = bitmap_free(stream, key, keys);
+      end
+      return key;
+    endfunction
+
+    // Streams 1 to 3 each send flips of three keys on one SRAM word of a row
+    // across a boundary with no gap, so the first pair of the new window meets
+    // an old write of that word one to three cycles ahead, wherever the boundary
+    // falls. The core runs slower than clk_parser here, which keeps the FIFOs
+    // from running dry. A fourth key on that word flips before the run and again
+    // in the new window, and keys on its buckets in the other rows make its
+    // bucket in the run row its minimum, so its estimate shows any old weight
+    // carried into the word. Each slice takes another row.
     localparam int RUN_KEYS = 3;
     localparam int RUN_LEAD = 162;
+    localparam int RUN_ROW [STREAMS] = '{0, 1, 5, 3};
 
     task automatic boundary_on_row();
-      logic [31:0] keys [$];
-      logic [31:0] reporter;
-      logic [31:0] run_key [RUN_KEYS];
-      logic [63:0] run_bits [RUN_KEYS];
+      logic [31:0] keys [STREAMS][$];
+      logic [31:0] reporter [STREAMS];
+      logic [31:0] run_key [STREAMS][RUN_KEYS];
+      logic [63:0] run_bits [STREAMS][RUN_KEYS];
       logic [63:0] bits;
+      logic [31:0] found_keys [$];
       int run_length;
       int run_before;
       int unsigned pairs;
       logic [15:0] own;
       logic [15:0] estimate;
 
-      note("boundary in a run of flips on one SRAM word of slice 3, row 3");
+      note("boundary in a run of flips on one SRAM word of slices 1 to 3, rows 1, 5 and 3");
       write_register(REG_CFG_CAPTURE, 32'h0048);
       write_register(REG_CFG_REPORT, 32'h0100);
-      reporter = key_apart(3, keys);
-      keys.push_back(reporter);
-      for (int n = 0; n < RUN_KEYS; n++) begin
-        run_key[n] = key_beside(3, reporter, keys);
-        keys.push_back(run_key[n]);
-        run_bits[n] = '0;
-      end
       @(posedge parser_clock);
-      bits = '0;
-      push_flips(3, reporter, 24, bits);
+      for (int i = 1; i < STREAMS; i++) begin
+        found_keys.delete();
+        reporter[i] = key_apart(i, found_keys);
+        found_keys.push_back(reporter[i]);
+        for (int n = 0; n < RUN_KEYS; n++) begin
+          run_key[i][n] = key_beside(i, RUN_ROW[i], reporter[i], found_keys);
+          found_keys.push_back(run_key[i][n]);
+          run_bits[i][n] = '0;
+        end
+        keys[i] = found_keys;
+        bits = '0;
+        push_flips(i, reporter[i], 24, bits);
+      end
 
-      // Start the run so that the boundary falls near its middle
+      // Start the runs so that the boundary falls near their middle
       run_length = 64 * RUN_KEYS;
       wait_scripts_done();
       pause_parser_clock();
@@ -1940,50 +1988,58 @@ module hhd_cluster_tb;
       // Pass each key's bits through a plain variable. Verilator was seen to
       // write an array element given as an inout argument back to another element.
       for (int n = 0; n < 64; n++)
-        for (int k = 0; k < RUN_KEYS; k++) begin
-          bits = run_bits[k];
-          push_flips(3, run_key[k], 1, bits);
-          run_bits[k] = bits;
-        end
+        for (int k = 0; k < RUN_KEYS; k++)
+          for (int i = 1; i < STREAMS; i++) begin
+            bits = run_bits[i][k];
+            push_flips(i, run_key[i][k], 1, bits);
+            run_bits[i][k] = bits;
+          end
       repeat (2) @(negedge clk_reg);
       close_window();
-      pairs = model.expected_stat[3][STAT_PAIRS];
-      run_before = int'(pairs) - 24;
-      note($sformatf("%0d of the %0d pairs of the run fell in the old window", run_before,
-                     run_length));
-      if (run_before < 8 || run_before > run_length - 8)
-        mismatch($sformatf("test setup: the boundary fell %0d pairs into a run of %0d",
-                           run_before, run_length));
+      for (int i = 1; i < STREAMS; i++) begin
+        pairs = model.expected_stat[i][STAT_PAIRS];
+        run_before = int'(pairs) - 24;
+        note($sformatf("slice %0d: %0d of the %0d pairs of the run fell in the old window", i,
+                       run_before, run_length));
+        if (run_before < 8 || run_before > run_length - 8)
+          mismatch($sformatf("test setup: the boundary fell %0d pairs into a run of %0d in slice %0d",
+                             run_before, run_length, i));
+      end
 
       // Fill slice 0's table in the new window
       wait_scripts_done();
       victim_update_scripts();
 
-      // Raise the reporter's other rows above its row 3 bucket
-      for (int row = 0; row < ROWS; row++)
-        if (row != 3) begin
-          logic [31:0] helper;
-          helper = key_on_row(3, row, reporter, keys);
-          keys.push_back(helper);
-          bits = '0;
-          push_flips(3, helper, 24, bits);
-        end
-      bits = '0;
-      push_flips(3, reporter, 24, bits);
+      // Raise each reporter's other rows above its bucket in the run row
+      for (int i = 1; i < STREAMS; i++) begin
+        for (int row = 0; row < ROWS; row++)
+          if (row != RUN_ROW[i]) begin
+            logic [31:0] helper;
+            found_keys = keys[i];
+            helper = key_on_row(i, row, reporter[i], found_keys, RUN_ROW[i]);
+            keys[i].push_back(helper);
+            bits = '0;
+            push_flips(i, helper, 24, bits);
+          end
+        bits = '0;
+        push_flips(i, reporter[i], 24, bits);
+      end
       close_quiet_window();
       drain_packets();
 
-      // Check that the model reported the reporter at its own weight
+      // Check that the model reported each reporter at its own weight
       own = 0;
       for (int zeros = 64; zeros > 40; zeros--)
         own += weight(zeros);
-      estimate = 0;
-      foreach (model.slice[3].history[n])
-        if (!model.slice[3].history[n].last && model.slice[3].history[n].key == reporter)
-          estimate = model.slice[3].history[n].estimate;
-      if (estimate != own)
-        mismatch($sformatf("test setup: key 0x%08h reported at 0x%04h, not at its own weight 0x%04h",
-                           reporter, estimate, own));
+      for (int i = 1; i < STREAMS; i++) begin
+        estimate = 0;
+        foreach (model.slice[i].history[n])
+          if (!model.slice[i].history[n].last && model.slice[i].history[n].key == reporter[i])
+            estimate = model.slice[i].history[n].estimate;
+        if (estimate != own)
+          mismatch($sformatf("test setup: key 0x%08h of slice %0d reported at 0x%04h, not at its own weight 0x%04h",
+                             reporter[i], i, estimate, own));
+      end
       if (model.expected_stat[0][STAT_REPLACEMENTS] != 1 || model.expected_stat[0][STAT_LOST] != 0)
         mismatch($sformatf("test setup: slice 0 made %0d replacements and lost %0d candidates, not 1 and 0",
                            model.expected_stat[0][STAT_REPLACEMENTS], model.expected_stat[0][STAT_LOST]));
@@ -2177,6 +2233,347 @@ module hhd_cluster_tb;
                            model.expected_stat[0][STAT_REPLACEMENTS], model.expected_stat[0][STAT_LOST]));
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Probe keys and the table sweep
+
+    // Bitmaps and buckets that the keys of one window of the tables run take
+    bit bitmap_taken [STREAMS][BITMAPS];
+    bit bucket_taken [STREAMS][ROWS][BUCKETS];
+
+    function automatic void clear_taken();
+      for (int i = 0; i < STREAMS; i++) begin
+        for (int m = 0; m < BITMAPS; m++)
+          bitmap_taken[i][m] = 0;
+        for (int r = 0; r < ROWS; r++)
+          for (int b = 0; b < BUCKETS; b++)
+            bucket_taken[i][r][b] = 0;
+        bitmap_taken[i][bitmap_of(filler_key(i))] = 1;
+      end
+    endfunction
+
+    // A key is clear when its bitmap and its buckets are free, except the one
+    // bitmap or row that it shares on purpose
+    function automatic bit key_clear(int stream, logic [31:0] key, int shared_row = -1,
+                                     bit shared_bitmap = 0);
+      logic [31:0] mixed;
+      if (!shared_bitmap && bitmap_taken[stream][bitmap_of(key)])
+        return 0;
+      mixed = key_mix(key);
+      for (int r = 0; r < ROWS; r++)
+        if (r != shared_row && bucket_taken[stream][r][row_index_of_mix(r, mixed)])
+          return 0;
+      return 1;
+    endfunction
+
+    function automatic void take_key(int stream, logic [31:0] key);
+      logic [31:0] mixed;
+      bitmap_taken[stream][bitmap_of(key)] = 1;
+      mixed = key_mix(key);
+      for (int r = 0; r < ROWS; r++)
+        bucket_taken[stream][r][row_index_of_mix(r, mixed)] = 1;
+    endfunction
+
+    // Clear key with the given high half
+    function automatic logic [31:0] fresh_key(int stream, logic [15:0] high);
+      logic [31:0] key;
+      do
+        key = {high, 16'(random32())};
+      while (!key_clear(stream, key));
+      take_key(stream, key);
+      return key;
+    endfunction
+
+    // Key on the bucket of another in one row, clear elsewhere. The key is
+    // built from a mixed value whose bytes give that bucket. Partners take
+    // no bucket, so every key that they must miss is chosen before them.
+    function automatic logic [31:0] row_partner(int stream, int row, logic [31:0] source);
+      logic [31:0] mixed;
+      logic [31:0] key;
+      logic [8:0] index;
+      bit found;
+      index = row_index(row, source);
+      found = 0;
+      while (!found) begin
+        mixed = random32();
+        for (int top = 0; top < 256 && !found; top++) begin
+          mixed[31:24] = 8'(top);
+          if (row_index_of_mix(row, mixed) == index) begin
+            key = key_of_key_mix(mixed);
+            found = key_clear(stream, key, row);
+          end
+        end
+      end
+      bitmap_taken[stream][bitmap_of(key)] = 1;
+      return key;
+    endfunction
+
+    // Key on the bitmap of another, with buckets of its own
+    function automatic logic [31:0] bitmap_partner(int stream, logic [31:0] source);
+      logic [31:0] mixed;
+      logic [31:0] key;
+      do begin
+        mixed = random32();
+        mixed[8:0] = bitmap_of(source);
+        key = key_of_map_mix(mixed);
+      end while (!key_clear(stream, key, -1, 1));
+      return key;
+    endfunction
+
+    function automatic bit word_free(int stream, int row, logic [31:0] key);
+      logic [8:0] index;
+      index = row_index(row, key);
+      for (int lane = 0; lane < 4; lane++)
+        if (bucket_taken[stream][row][{index[8:2], 2'(lane)}])
+          return 0;
+      return 1;
+    endfunction
+
+    // Row of the only minimum of the key in entry e of slice i
+    function automatic int probe_row(int entry, int stream);
+      return (entry + 2 * stream) % ROWS;
+    endfunction
+
+    // Partners raise every row of a key but one by 1.0
+    function automatic void push_partners(int stream, logic [31:0] key, int row);
+      logic [31:0] partner;
+      logic [63:0] bits;
+      for (int other = 0; other < ROWS; other++)
+        if (other != row) begin
+          partner = row_partner(stream, other, key);
+          bits = '0;
+          push_flips(stream, partner, 1, bits);
+        end
+    endfunction
+
+    // Probe on a word of its own in one group of a row, after a setter
+    function automatic logic [31:0] probe_key(int stream, int row, int group,
+                                              output logic [31:0] setter);
+      logic [31:0] key;
+      logic [8:0] index;
+      logic [8:0] setter_index;
+      do
+        key = random32();
+      while (row_index(row, key) >> 6 != group || !word_free(stream, row, key) ||
+             !key_clear(stream, key));
+      take_key(stream, key);
+      index = row_index(row, key);
+      for (int lane = 0; lane < 4; lane++)
+        bucket_taken[stream][row][{index[8:2], 2'(lane)}] = 1;
+      do begin
+        setter = random32();
+        setter_index = row_index(row, setter);
+      end while (setter_index[5:2] != index[5:2] || setter_index[8:6] == index[8:6] ||
+                 !key_clear(stream, setter));
+      take_key(stream, setter);
+      return key;
+    endfunction
+
+    // In the first window after power on, each slice takes seven probe keys
+    // into entries 0 to 6, each with a single minimum row. A probe's minimum
+    // bucket lies in group 6i + 3 (mod 8) of the row's valid flops in slice i,
+    // in a word that no other key writes, and a setter key first writes the
+    // word at the same place of another group, so the probe's word holds only
+    // what the SRAM held at power on. The probes flip in turn, 7 cycles apart,
+    // so that each reads its word from the SRAM and not from the forwarding.
+    localparam int PROBE_FLIPS = 60;
+
+    task automatic probe_scripts();
+      logic [31:0] probe [7];
+      logic [63:0] probe_bits [7];
+      logic [63:0] bits;
+      logic [31:0] setter;
+      clear_taken();
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        for (int e = 0; e < 7; e++) begin
+          probe[e] = probe_key(i, probe_row(e, i), (6 * i + 3) % 8, setter);
+          bits = '0;
+          push_flips(i, setter, 1, bits);
+          probe_bits[e] = '0;
+        end
+        for (int e = 0; e < 7; e++)
+          push_partners(i, probe[e], probe_row(e, i));
+        for (int n = 0; n < PROBE_FLIPS; n++)
+          for (int e = 0; e < 7; e++) begin
+            bits = probe_bits[e];
+            push_flips(i, probe[e], 1, bits);
+            probe_bits[e] = bits;
+          end
+      end
+      note($sformatf("each slice gets 7 probe keys of %0d flips with one minimum row each", PROBE_FLIPS));
+    endtask
+
+    // A sweep fills each table with 32 keys at the capture threshold and then
+    // sends 31 pairs of candidates: one at exactly the victim's minimum, which
+    // is lost, and one just above it, which replaces the victim. The victims
+    // are entries 0 to 30 in turn. A candidate just above is a key whose bitmap
+    // already holds the bit of a partner key, so its flips weigh more. Right
+    // after each replacement the victim's old key flips again, and is lost
+    // because the table has just changed. Each other candidate flip is spaced.
+    //
+    // In the first sweep the table keys are probes with one minimum row each,
+    // in group e mod 8 of that row's valid flops, after a setter as in the
+    // probe window. Each is captured at its fourth flip and flips for the last
+    // time in the next cycle, so an update missed then stays in the table, and
+    // 5 flips give 0x51 against 0x52. In the second, each table key flips once
+    // more after the fill, and 11 flips give 0xBB against 0xBD. At the report
+    // threshold, one above the table keys, entries 0 to 30 are reported and
+    // entry 31 is not.
+    //
+    // The replacing keys of slice i share a high half, which the second sweep
+    // inverts, and their low halves count up from 0 (1 in the second sweep) in
+    // entry order. The merge thus meets each of them with every earlier one,
+    // one below it, at every place of its array.
+    localparam int SWEEP_ENTRIES = 31;
+
+    logic [15:0] sweep_high [STREAMS];
+
+    // High half whose replacing keys, and those of its inverse, have bitmaps
+    // of their own
+    function automatic logic [15:0] find_sweep_high(int stream);
+      logic [15:0] high;
+      logic [BITMAPS-1:0] seen;
+      logic [8:0] map;
+      bit good;
+      do begin
+        high = 16'(random32());
+        good = 1;
+        for (int second = 0; second < 2; second++) begin
+          seen = '0;
+          seen[bitmap_of(filler_key(stream))] = 1'b1;
+          for (int e = 0; e < SWEEP_ENTRIES; e++) begin
+            map = bitmap_of({second ? ~high : high, 16'(e + second)});
+            good &= !seen[map];
+            seen[map] = 1'b1;
+          end
+        end
+      end while (!good);
+      return high;
+    endfunction
+
+    task automatic sweep_scripts(bit second, int fill_flips, int plain_flips, int spaced_flips);
+      logic [31:0] table_key [32];
+      logic [31:0] setter [32];
+      logic [31:0] lost_key [SWEEP_ENTRIES];
+      logic [31:0] replacing_key [SWEEP_ENTRIES];
+      logic [63:0] table_bits [32];
+      logic [31:0] partner;
+      logic [15:0] high;
+      logic [63:0] bits;
+      int size;
+      clear_taken();
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        high = second ? ~sweep_high[i] : sweep_high[i];
+        for (int e = 0; e < SWEEP_ENTRIES; e++) begin
+          replacing_key[e] = {high, 16'(e + second)};
+          take_key(i, replacing_key[e]);
+        end
+        for (int e = 0; e < 32; e++)
+          if (second)
+            table_key[e] = fresh_key(i, high);
+          else
+            table_key[e] = probe_key(i, probe_row(e, i), e % 8, setter[e]);
+        for (int e = 0; e < SWEEP_ENTRIES; e++)
+          lost_key[e] = fresh_key(i, high);
+
+        // Fill entries 0 to 31. The keys flip in turn, by threes in entries 0
+        // to 17 and by twos after them, so that each meets its own writes two
+        // or three cycles ahead. In the first sweep each key's last two flips,
+        // the capture and one more, come back to back.
+        for (int start = 0; start < 32; start += size) begin
+          size = start < 18 ? 3 : 2;
+          for (int e = start; e < start + size; e++) begin
+            table_bits[e] = '0;
+            if (!second) begin
+              bits = '0;
+              push_flips(i, setter[e], 1, bits);
+              push_partners(i, table_key[e], probe_row(e, i));
+            end
+          end
+          for (int n = 0; n < fill_flips - (second ? 0 : 2); n++)
+            for (int e = start; e < start + size; e++) begin
+              bits = table_bits[e];
+              push_flips(i, table_key[e], 1, bits);
+              table_bits[e] = bits;
+            end
+          if (!second)
+            for (int e = start; e < start + size; e++) begin
+              bits = table_bits[e];
+              push_flips(i, table_key[e], 2, bits);
+              table_bits[e] = bits;
+            end
+        end
+        if (second)
+          for (int e = 0; e < 32; e++) begin
+            bits = table_bits[e];
+            push_flips(i, table_key[e], 1, bits);
+            table_bits[e] = bits;
+          end
+
+        // Lost at the victim's minimum, then replacing just above it
+        for (int e = 0; e < SWEEP_ENTRIES; e++) begin
+          bits = '0;
+          push_flips(i, lost_key[e], plain_flips, bits);
+          push_flips(i, lost_key[e], spaced_flips, bits, 1);
+          partner = bitmap_partner(i, replacing_key[e]);
+          bits = '0;
+          push_flips(i, partner, 1, bits);
+          push_flips(i, replacing_key[e], plain_flips, bits);
+          push_flips(i, replacing_key[e], spaced_flips, bits, 1);
+          bits = table_bits[e];
+          push_flips(i, table_key[e], 1, bits, 0, 1);
+        end
+      end
+      note($sformatf("each slice fills its table with keys of %0d flips and replaces entries 0 to 30",
+                     fill_flips + second));
+    endtask
+
+    // The flip of the old key after a replacement is marked consecutive. It
+    // reaches the table one or two cycles after the replacement, and is lost
+    // in either case.
+    task automatic test_tables();
+      power_on();
+      start_core();
+      write_register(REG_CFG_CAPTURE, 32'h0040);
+      write_register(REG_CFG_REPORT, 32'h0052);
+      for (int i = 0; i < STREAMS; i++)
+        sweep_high[i] = find_sweep_high(i);
+      probe_scripts();
+
+      // Start each sweep as soon as its window has started
+      fork
+        close_window();
+        begin
+          @(boundary_seen);
+          sweep_scripts(0, 5, 3, 2);
+        end
+      join
+      write_register(REG_CFG_CAPTURE, 32'h0096);
+      write_register(REG_CFG_REPORT, 32'h00BC);
+      fork
+        close_window();
+        begin
+          @(boundary_seen);
+          sweep_scripts(1, 10, 8, 3);
+        end
+      join
+      check_sweep(4 * SWEEP_ENTRIES);
+      close_quiet_window();
+      drain_packets();
+      check_sweep(6 * SWEEP_ENTRIES);
+    endtask
+
+    task automatic check_sweep(int lost);
+      for (int i = 0; i < SLICES; i++)
+        if (model.expected_stat[i][STAT_REPLACEMENTS] != SWEEP_ENTRIES ||
+            model.expected_stat[i][STAT_LOST] != lost ||
+            model.expected_stat[i][STAT_REPORTS] != SWEEP_ENTRIES)
+          mismatch($sformatf("test setup: slice %0d made %0d replacements, lost %0d and reported %0d",
+                             i, model.expected_stat[i][STAT_REPLACEMENTS],
+                             model.expected_stat[i][STAT_LOST], model.expected_stat[i][STAT_REPORTS]));
+    endtask
+
     task automatic run(string name);
       case (name)
         "workload": test_workload();
@@ -2185,6 +2582,7 @@ module hhd_cluster_tb;
         "modes": test_modes();
         "resets": test_resets();
         "reset_sweep": test_reset_sweep();
+        "tables": test_tables();
         default: mismatch($sformatf("unknown test %s", name));
       endcase
     endtask

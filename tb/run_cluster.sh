@@ -100,7 +100,7 @@ done <<'RUNS'
 +test=resets +seed=3
 +test=reset_sweep +seed=4
 +test=modes +seed=5
-+test=reset_sweep +seed=6
++test=tables +seed=6
 RUNS
 
 total=$(echo "$(date +%s.%N) - $total_start" | bc)

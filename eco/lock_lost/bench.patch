@@ -56,9 +56,9 @@ diff -ru a/tb/hhd_cluster_model_pkg.sv b/tb/hhd_cluster_model_pkg.sv
 diff -ru a/tb/hhd_cluster_tb.sv b/tb/hhd_cluster_tb.sv
 --- a/tb/hhd_cluster_tb.sv
 +++ b/tb/hhd_cluster_tb.sv
-@@ -220,6 +220,17 @@
-     repeat (count) @(posedge clk_core_out);
-   endtask
+@@ -235,6 +235,17 @@
+   // Boundary seen by a poll of WINDOW_NUMBER
+   event boundary_seen;
  
 +  // Rising edges of clk_ref as the PLL model measures them. Once clk_ref
 +  // stops, the model drops lock 2 reference periods after the last one.
@@ -74,8 +74,8 @@ diff -ru a/tb/hhd_cluster_tb.sv b/tb/hhd_cluster_tb.sv
    // ---------------------------------------------------------------------------
    // Register port
  
-@@ -2177,6 +2188,466 @@
-                            model.expected_stat[0][STAT_REPLACEMENTS], model.expected_stat[0][STAT_LOST]));
+@@ -2574,6 +2585,466 @@
+                              model.expected_stat[i][STAT_LOST], model.expected_stat[i][STAT_REPORTS]));
      endtask
  
 +    // ---------------------------------------------------------------------------
@@ -541,10 +541,10 @@ diff -ru a/tb/hhd_cluster_tb.sv b/tb/hhd_cluster_tb.sv
      task automatic run(string name);
        case (name)
          "workload": test_workload();
-@@ -2185,6 +2656,7 @@
-         "modes": test_modes();
+@@ -2583,6 +3054,7 @@
          "resets": test_resets();
          "reset_sweep": test_reset_sweep();
+         "tables": test_tables();
 +        "lock_lost": test_lock_lost();
          default: mismatch($sformatf("unknown test %s", name));
        endcase
@@ -555,7 +555,7 @@ diff -ru a/tb/run_cluster.sh b/tb/run_cluster.sh
 @@ -101,6 +101,7 @@
  +test=reset_sweep +seed=4
  +test=modes +seed=5
- +test=reset_sweep +seed=6
+ +test=tables +seed=6
 ++test=lock_lost +seed=7
  RUNS
  
