@@ -7,18 +7,18 @@ Port slice testbench
 The port slice testbench (``tb/hhd_slice_tb.sv``) holds one ``hhd_slice`` as
 ``dut`` with its default parameters and drives it at its pins only. In every
 cycle it steps the reference model of ``tb/hhd_model_pkg.sv`` with the values
-that the pins see, compares every report beat and the eight counters with
-the model, and checks the report handshake. Both were written from the
-sections "Clocks and resets" and "Port slice" of the interface
-specification, without reference to the RTL, so the bench runs unchanged on
-netlists.
+that the pins see, compares every report beat with the model and
+``stat_value`` with the model's counters in every cycle, and checks the
+report handshake. Both were written from the sections "Clocks and resets"
+and "Port slice" of the interface specification, without reference to the
+RTL, so the bench runs unchanged on netlists.
 
 Running it
 ~~~~~~~~~~
 
 Run ``tb/run_slice.sh`` from anywhere in the checkout. It builds the bench
 once with Verilator in ``build/tb_slice/``, taking the clock gate cell from
-the kit at build time, and runs each of the eleven entries of its run list with
+the kit at build time, and runs each of the twelve entries of its run list with
 ``+period_ns=0.672`` added last, as sign-off does. It prints one ``PASS`` or
 ``FAIL`` line per run with the figures that the run printed, ends with
 ``N passed, N failed`` and exits with a nonzero status when a run fails. The
@@ -111,11 +111,25 @@ Runs
        starts with a host's first flip 1, 2 or 3 cycles behind a pair of the
        same key, on each row in turn. The run fails unless every host is
        counted by its own row alone.
+   * - ``+test=entries``
+     - Fourteen windows of 32 hosts. In window ``w`` host ``e`` owns its
+       bucket in row ``(e + w) % 7`` and a key of one flip raises each of its
+       other buckets, so every entry reports a value of each row alone, at
+       3.0 and at 6.125. Host ``e`` is captured into entry ``e`` by its
+       second last flip, and its last flip follows in the next cycle. The run
+       fails unless all 448 hosts are captured in entry order and counted by
+       their own row alone.
    * - ``+test=stalls +seed=3 +stalls``
      - Random traffic with up to 32 reports a window and ``rep_ready`` stalls
-       of 1 to 180 cycles. Then ``rep_ready`` is held at 0 from the end of
-       one window until 100 cycles into the window after next, against the
-       rule that a window's beats are taken before the next window ends.
+       of 1 to 180 cycles. Then nine walks are cut short, against the rule
+       that a window's beats are taken before the next window ends.
+       ``rep_ready`` is held at 0 from the end of one window until 100 cycles
+       into the window after next, then over two window ends, and then six
+       times until 0 to 15 cycles before the next window ends, so that the
+       end cuts a walk that is sending. The run fails unless all nine walks
+       are still under way when the next window ends and six are cut after
+       some but not all of their reports, and when the second window of the
+       double hold sends a report.
    * - ``+test=reset +seed=4 +stalls``
      - Resets of 6 and 8 cycles in mid-window and while reports go out, with
        pairs offered during the reset and in the first cycle after it, and a
@@ -123,11 +137,15 @@ Runs
    * - ``+test=reset +seed=5 +verilator+rand+reset+2``
      - The same from random register and memory contents.
 
-At each tick of every run the bench holds one counter on ``stat_sel``, the
-next of the eight at each tick, and checks ``stat_value`` in every cycle
-against the old figure and then the new one, at the cycles that the
-statistics section of the interface specification gives. Counter 6 is left
-out of the runs with stalls.
+The bench checks ``stat_value`` in every cycle of every run, from the third
+cycle after each reset. It expects the counter that ``stat_sel``
+selected 2 cycles before, with its old figure up to the cycle that the
+statistics section of the interface specification gives and its new figure
+from then on. Counter 6 takes the number of reports that moved since the
+previous ``rep_last``. ``stat_sel`` changes at random in every cycle,
+except that at each tick one counter is held across the boundary, the next
+of the eight at each tick, and that 128 cycles after each tick all eight are
+read in order for the log.
 
 How the model follows the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,25 +201,35 @@ Timing that the bench assumes
   dropped from the model.
 - Windows are 256 cycles or longer, and ``rep_ready`` is held at 1 in the
   last 96 cycles of every window, so the reports of a window are taken
-  before the next one ends. The one exception is the late window of the
-  stalls run. The specification does not say which of its reports survive,
-  so the bench accepts any of them in walk order, and requires its
-  ``rep_last`` and every beat of the next window.
-- ``stat_value`` is read 2 cycles after ``stat_sel``, and all eight counters
-  are read on consecutive cycles 128 cycles after reset and after each tick.
-  Counter 6 is judged once the last ``rep_last`` has moved, in the same
-  read or in a later one.
+  before the next one ends. The exceptions are the nine walks that the
+  stalls run cuts short.
+- A walk cut short sends the first reports of its walk and then its
+  ``rep_last``, ahead of every beat of the next window. How many reports
+  that is depends on where the walk stood when the next window ended, which
+  the pins do not show, and on how many beats the slice holds behind its
+  port, which the specification does not give. With ``rep_ready`` held at 0
+  the slice sends two, the beat at the port and one more. The bench
+  therefore accepts any number of reports, requires that they are the first
+  ones of the walk in order, and expects that number in counter 6. A walk
+  that starts while the port holds a beat of an earlier walk cut short, and
+  is itself cut short before that beat moves, sends no report.
+- Every counter reads 0 from a reset until the first tick.
 - With ``rep_ready`` held at 1, ``rep_last`` must move at most 64 cycles
   after the cycle in which the next window's first pair is at the pins.
 
 Results
 ~~~~~~~
 
-The last run of ``tb/run_slice.sh`` on commit c28679e passed all eleven runs
-in 4.8 s, build excluded. The simulator of ``tools/`` ran the ten runs of
-commit 143e80a in four states, the last one without the random start, and
-all passed. It has not run the rows run or the longer replace and reset runs
-yet. Every run offers a pair in the first cycle after each reset.
+The bench check of the sign-off command passed all twelve runs on the
+working tree that follows commit 7394b01, with 7.1 s of simulation for the
+twelve runs together, build excluded. The eleven runs of 7394b01 took 6.4 s
+in the same check, run just before it on the same machine under the same
+load (a load average of about 5 on 15 cores), so the 40 s limit of sign-off
+leaves a wide margin. The wall times below come from those two checks. The
+simulator of ``tools/`` ran the ten runs of commit 143e80a in four states,
+the last one without the random start, and all passed. It has not run the
+rows, entries and stalls runs of this bench or the longer replace and reset
+runs yet. Every run offers a pair in the first cycle after each reset.
 
 .. list-table::
    :header-rows: 1
@@ -209,70 +237,98 @@ yet. Every run offers a pair in the first cycle after each reset.
    * - Run
      - Result
      - Beats checked
-     - Counter reads
+     - Cycles of ``stat_value`` checked
+     - Wall time, 7394b01
      - Wall time
    * - workload
      - pass, ``pair_rate_mpps`` 1488.2
      - 23
-     - 6
-     - 0.4 s
+     - 10,377
+     - 0.38 s
+     - 0.27 s
    * - settings, seed 1
      - pass
      - 16
-     - 9
-     - 0.4 s
+     - 9,516
+     - 0.19 s
+     - 0.25 s
    * - settings, seed 2, stalls
      - pass
      - 16
-     - 9
-     - 0.4 s
+     - 9,252
+     - 0.19 s
+     - 0.23 s
    * - estimates
      - pass
      - 12
-     - 5
-     - 1.0 s
+     - 10,745
+     - 3.71 s
+     - 3.90 s
    * - boundary
      - pass
      - 466
-     - 30
-     - 0.3 s
+     - 7,677
+     - 0.28 s
+     - 0.36 s
    * - replace
      - pass
      - 2,155
-     - 68
-     - 0.6 s
+     - 20,605
+     - 0.43 s
+     - 0.55 s
    * - subnet
      - pass
      - 6
-     - 5
-     - 0.2 s
+     - 6,577
+     - 0.19 s
+     - 0.21 s
    * - rows
      - pass, 1,820 of 1,820 hosts counted alone
      - 1,885
-     - 98
-     - 0.9 s
+     - 27,718
+     - 0.70 s
+     - 0.73 s
+   * - entries
+     - pass, 448 of 448 hosts counted alone in their entries
+     - 463
+     - 5,578
+     - (new)
+     - 0.21 s
    * - stalls, seed 3
-     - pass
-     - 82
-     - 11
-     - 0.3 s
+     - pass, 8 of 9 walks cut after some of their reports
+     - 428
+     - 12,681
+     - 0.23 s
+     - 0.27 s
    * - reset, seed 4, stalls
      - pass
      - 43
-     - 7
-     - 0.2 s
+     - 3,522
+     - 0.07 s
+     - 0.11 s
    * - reset, seed 5, random start
      - pass
      - 43
-     - 8
-     - 0.2 s
+     - 3,633
+     - 0.07 s
+     - 0.08 s
+   * - all runs
+     - pass
+     - 5,556
+     - 127,881
+     - 6.4 s
+     - 7.1 s
 
 ``rep_last`` left 47 cycles after the next window's first pair in every run
 without stalls. An earlier RTL lost the pair offered in the first cycle after
 reset, and the runs that offered one failed on counters 0 to 2 until it was
-fixed. All nine tests also passed with seeds 11 to 14 (with stalls) and 21
-to 24 (without). The stalls row comes from a later run on the same RTL,
-after the late window was added to that test.
+fixed. On commit c28679e all nine tests of that bench also passed with seeds
+11 to 14 (with stalls) and 21 to 24 (without). The present bench passed the
+stalls run with seeds 11 to 14 and 22 (with stalls) and 21 (without), the
+entries run with seeds 11 and 12, and every other test with one more seed.
+A stalls run with seed 12 first showed that counter 6 can take two figures
+within 3 cycles, when the ``rep_last`` beats of two walks cut short follow
+each other, and the bench now queues its figures.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -338,6 +394,39 @@ kept in the project.
        expectation in a copy of the bench
      - workload (``stat_sel`` 2 held over the boundary, 8 cycles after the
        tick: expected 1176, got 1161)
+   * - counter 6 shown one cycle late, in a copy of the RTL
+     - stalls (``stat_value`` for ``stat_sel`` 6: expected 10, got 0, in a
+       run where no counter 6 is held over a boundary)
+   * - counter 3 read as 0 from 200 cycles after the boundary, in a copy of
+       the RTL
+     - workload (``stat_value`` for ``stat_sel`` 3: expected 8, got 0, 227
+       cycles after the tick, after the read of all eight)
+   * - a walk cut while it sends judges the readout of the cycle in which
+       the new frozen copy arrives (mutant 16 of the seed 2 draw)
+     - stalls (a key of the next window among the first reports of window
+       14, expected ``215be2a0``, got ``c2851738``)
+   * - owed ``rep_last`` beats counted up to 1 instead of 3 (mutant 6 of the
+       seed 3 draw)
+     - stalls (window 11 of the double hold lost its ``rep_last``, and a
+       report of window 12 came in its place)
+   * - a flip in the cycle after entry 13 was written updates its row 0
+       only when the old index matches (mutant 99 of the seed 3 draw)
+     - entries (window 2, estimate ``0x0020`` instead of ``0x0030``)
+   * - bit 5 cleared in one entry's minimum when it comes from an odd row
+       (mutant 27 of the seed 4 draw)
+     - entries (window 6, estimate ``0x0010`` instead of ``0x0030``)
+   * - ``rep_ready`` released 100 cycles into window 12 instead of window 13
+       in the double hold, a bad setting in a copy of the bench
+     - stalls (window 11 sent 32 reports, none of which could reach the
+       port before its walk was cut)
+   * - ``rep_ready`` released 60 to 75 cycles before the end in the six
+       walks cut while sending, a bad setting in a copy of the bench
+     - stalls (goals: 3 of 9 windows still sending at the next end, 2 cut
+       short after some of their reports)
+   * - capture flips sent in reverse host order, or keys of one flip that
+       share no bucket with the hosts, in a copy of the bench
+     - entries (goals: 0 of 448 hosts captured into the entry of their
+       number, hosts counted by their own row alone)
 
 Sign-off mutants
 ~~~~~~~~~~~~~~~~
@@ -347,8 +436,12 @@ reads it, flattened and written back as Verilog, with one mutant on at a
 time. Many mutants sit in one copy of a repeated structure: one row, one
 table entry or the valid flop of one word. A change in one row is hidden
 wherever another row holds the smaller value, and one in an entry or a word
-shows only when the case it breaks meets that entry or word. The rows run
-and the entry sweep of the replace run exist for this reason.
+shows only when the case it breaks meets that entry or word. The rows run,
+the entries run and the entry sweep of the replace run exist for this
+reason. The draw depends on the seed, and the bars must hold for every
+draw. For a draw other than the default one, give the sign-off command a
+seed, for example ``signoff run -j 4 signoff/hhd_slice.toml --only mutants
+--seed 2 --out build/signoff/slice.mut_s2``.
 
 Write no part-select at a variable base on the left of an assignment in the
 RTL, such as ``word[16*i +: 16] = value``. Yosys turns it into a shift by a
@@ -361,48 +454,131 @@ for this reason.
 .. list-table::
    :header-rows: 1
 
-   * - Commit
+   * - Bench
+     - Draw
      - All (at least 85%)
      - Control (at least 70%)
    * - 143e80a, ten runs
+     - default
      - 23 of 30 (76.7%), fail
      - 17 of 20 (85%)
    * - c28679e, eleven runs
+     - default
      - 27 of 30 (90%)
      - 19 of 20 (95%)
+   * - 7394b01, eleven runs
+     - seed 2
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+   * - 7394b01, eleven runs
+     - seed 3
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+   * - 7394b01, eleven runs
+     - seed 4
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+   * - twelve runs, after 7394b01
+     - default
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+   * - twelve runs, after 7394b01
+     - seed 2
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+   * - twelve runs, after 7394b01
+     - seed 3
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+   * - twelve runs, after 7394b01
+     - seed 4
+     - 30 of 30 (100%)
+     - 18 of 20 (90%)
 
-No legal stimulus reaches the four survivors of c28679e:
+Four survivors of the draws with seeds 2 to 4 on the bench of 7394b01 were
+reachable, and the bench now catches them, as the section "Checks seen to
+fail" lists. Two end a walk in ways that no run made, and two sit in one
+table entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench missed it
+     - What catches it now
+   * - seed 2, 16: ``!frozen_ready`` stuck at 1 in the recovery's
+       ``result_valid``, so the readout in the cycle of a new frozen copy,
+       which mixes two copies, is judged
+     - The only walk cut short was held at ``rep_ready`` 0, so its output
+       stage was full in that cycle and nothing was sent. The stalls run
+       also accepted any of its reports in walk order.
+     - the six walks of the stalls run that are cut while they send, and the
+       check that a cut walk sends the first reports of its walk only
+   * - seed 3, 6: the count of owed ``rep_last`` beats saturates at 1
+       instead of 3
+     - No run held ``rep_ready`` at 0 over two window ends, so no second
+       walk was cut while a ``rep_last`` was still owed.
+     - the double hold of the stalls run (the second walk loses its
+       ``rep_last``)
+   * - seed 3, 99: ``last_written[13]`` stuck at 0 in ``row_hit`` of entry
+       13, row 0
+     - A flip in the cycle after entry 13 was written must be the host's
+       last flip on that row's bucket and the row must hold its minimum.
+       Random traffic and the rows run do not line that up.
+     - the entries run (each host's last flip follows its capture in the
+       next cycle, and each entry takes its minimum from each row)
+   * - seed 4, 27: bit 5 stuck at 0 in one entry's minimum where an odd
+       row is the smaller of its pair
+     - The rows run's hosts read 4.0, with bit 5 clear, and use only 28
+       entries. Elsewhere an entry's minimum rarely comes from one odd row.
+     - the entries run (estimates of 3.0 and 6.125 from each row of each
+       entry)
+
+No short run reaches the other survivors:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no test reaches it
-   * - 6, bit 2 of row 2's index inverted in the first index stage
+   * - default, 6: bit 2 of row 2's index inverted in the first index stage
      - Every later use of the index (SRAM address, forwarding compares, the
        table's index match) sees the same inverted bit, so the row only uses
        its buckets in another fixed order and every count stays the same.
-   * - 11, no reset of row 4's ``read_window``
+   * - default, 11: no reset of row 4's ``read_window``
      - The flop is used only together with ``read_valid``, which still
        resets.
-   * - 29, no reset of the bit array's ``modify_marker``
+   * - default, 29: no reset of the bit array's ``modify_marker``
      - It drives only ``marker``, which resets, so it shows only after a
        slice reset of one cycle. The slice is held in reset for at least 4
        cycles.
-   * - 96, entry 2's row 6 value not cleared in reset
+   * - default, 96: entry 2's row 6 value not cleared in reset, and seed 4,
+       100: the same for entry 22, row 4
      - The entry is invalid until its first capture, which writes every row.
        Until then the stale value meets only the minimum of an invalid entry,
-       whose other rows are 0.
+       which neither the victim search of a full table nor a report uses.
+   * - seed 2, 4: bit 15 of counter 7 stuck at 0
+     - A long counter. It needs 32,768 windows of at least 256 cycles.
+   * - seed 2, 7: row 1's SRAM read enable not held at 0 by ``test_mode``,
+       and seed 3, 98: row 0's SRAM write enable likewise
+     - They act only while ``test_mode`` is 1, which the bench holds at 0
+       because the interface specification gives no outputs for test mode.
+       After a reset the valid flops hide whatever the SRAMs hold.
+   * - seed 4, 107: ``flight_index`` cleared when a new frozen copy ends a
+       walk that is under way
+     - No output in any cycle. The flight is dropped in that cycle, and the
+       next cycle loads index 0 into ``flight_index`` anyway.
 
 Not checked
 ~~~~~~~~~~~
 
-The bench holds ``scan_en`` and ``test_mode`` at 0 and does not look at
-``scan_out``. It does not reach a counter wrap or a run at the bypass
-period. The 64-cycle bound on recovery is checked only
-in runs without stalls, and counters are not judged within 128 cycles after
-a boundary or during a reset. The reports of the last window of a run, which
-no tick ends, are not checked.
+The bench holds ``scan_en`` and ``test_mode`` at 0, because the interface
+specification gives no outputs for test mode, and does not look at
+``scan_out``, which the netlist after layout drives from its chains. It does
+not reach a counter wrap or a run at the bypass period. The 64-cycle bound
+on recovery is checked only in runs without stalls, and ``stat_value`` is
+not judged during a reset or in the first two cycles after it. The reports
+of the last window of a run, which no tick ends, are not checked.
 
 Cluster testbench
 -----------------
@@ -489,18 +665,20 @@ Runs
    * - ``+test=resets +seed=3``
      - Divider writes in and out of the 8-cycle PLL reset, with
        ``PLL_DIV_INT`` 8, ``PLL_DIV_NUM`` ``0xC000`` and ``PLL_DIV_DEN``
-       ``0xFFFF``, and the core period checked within 1% of 0.7314 ns, the
-       period that the specification's formula gives. The lock
+       ``0xFFFF``, and the core period checked within 50 ppm of 0.7314 ns,
+       the period that the specification's formula gives. The lock
        timeout with ``clk_ref`` stopped (``STATUS`` reads 0 4,000 ``clk_reg``
        cycles after the PLL reset is cleared, 4 after 4,100, and 0 again once
-       the PLL reset is set). After the first window, a boundary inside a
-       run of flips on one SRAM word, then a full candidate table whose
-       victim grows three cycles before a candidate (see below). Then each
-       reset alone: ``rst_reg_n`` during a core write with descriptors
-       flowing, ``rst_parser_n`` during traffic, with a core read in the first
-       ``clk_reg`` cycle after it, ``rst_n`` during traffic with a
-       ``clk_reg`` read under way and a packet waiting at the report port,
+       the PLL reset is set). After the first window, a boundary inside runs
+       of flips on one SRAM word in slices 1 to 3, then a full candidate
+       table whose victim grows three cycles before a candidate (see below).
+       Then each reset alone: ``rst_reg_n`` during a core write with
+       descriptors flowing, ``rst_parser_n`` during traffic, with a core read
+       in the first ``clk_reg`` cycle after it, ``rst_n`` during traffic with
+       a ``clk_reg`` read under way and a packet waiting at the report port,
        and ``rst_n`` during a waiting core write that ``rst_reg_n`` then ends.
+       The header that waits at the port when ``rst_n`` comes is compared
+       with the model, its last flag included.
        The register map, reset values and read-only and unmapped addresses
        are checked here, some of the unmapped ones at a byte address inside
        a register. Some reads hold ``reg_req`` for 1 to 3 cycles after
@@ -514,8 +692,6 @@ Runs
        ``clk_reg`` cycle after it, both of which must return the reset value,
        and ``rst_n`` at 6 points of a burst. Every reset has its minimum
        length.
-   * - ``+test=reset_sweep +seed=6``
-     - The same sweeps with other clock phases.
    * - ``+test=modes +seed=5``
      - Entry into PLL bypass, where ``WINDOW_NUMBER`` and all 32
        ``SLICE_STAT`` counters must read 0, and traffic at 12 descriptors in
@@ -528,6 +704,13 @@ Runs
        of slice 0 and four rivals each lose once and then replace a victim
        from entries 24 to 31, and stream 1 saturates a bucket of row 0 of
        slice 1 with 14 full bitmaps.
+   * - ``+test=tables +seed=6``
+     - Three windows in all four slices at once (see "Probes and sweeps").
+       In the first, after power on, seven probe keys per slice, each with a
+       single minimum row. In the next two, every candidate table is filled
+       and entries 0 to 30 are replaced in turn, each after a candidate at
+       exactly the victim's minimum, with the report threshold one above
+       the table keys. All counters and packets are compared.
    * - ``+test=lock_lost +seed=7``
      - Release 1.1 bench only (see "Lock lost run"). Losses of PLL lock made
        by stopping ``clk_ref``: in functional mode in mid-traffic, after a
@@ -571,17 +754,18 @@ descriptor per cycle keeps its FIFO from running dry, and its pairs reach the
 slice in consecutive cycles.
 
 In the first, a window boundary falls inside a run of flips on one SRAM word.
-Stream 3 sends 192 flips of three keys whose row 3 buckets lie in one SRAM
-word of slice 3, and starts 162 core cycles before the boundary that the last
-poll of ``WINDOW_NUMBER`` predicts. Wherever the boundary falls in the run,
-the first pair of the new window finds an old-window write of that word three
-cycles ahead. A fourth key on the same word flips 24 times before the run and
-24 times in the new window, and six keys that share its buckets in the other
-rows raise those rows, so its estimate is its row 3 bucket alone. The pair
-count splits the run as for any boundary. The run fails as a bench fault when
-fewer than 8 of its pairs fall on either side, or when the model does not
-report the fourth key at the weight of its own 24 flips. In seed 3, 96 of the
-192 pairs fell in the old window.
+Streams 1, 2 and 3 each send 192 flips of three keys whose buckets lie in one
+SRAM word of row 1, 5 and 3 of their slice, and start 162 core cycles before
+the boundary that the last poll of ``WINDOW_NUMBER`` predicts. Wherever the
+boundary falls in a run, the first pair of the new window finds old-window
+writes of that word one to three cycles ahead. A fourth key on the same word
+flips 24 times before the run and 24 times in the new window, and six keys
+that share its buckets in the other rows raise those rows, so its estimate is
+its bucket in the run's row alone. The pair count splits each run as for any
+boundary. The run fails as a bench fault when fewer than 8 pairs of a run fall
+on either side, or when the model does not report a fourth key at the weight
+of its own 24 flips. In seed 3, 96 of the 192 pairs of each run fell in the
+old window.
 
 In the second, stream 0 fills the candidate table of slice 0 in the new
 window at a capture threshold of 4.5. Entry 8 holds the only key whose
@@ -606,6 +790,79 @@ Packets are compared beat by beat in order. The queue model counts the
 beats written and taken, and leaves two beats in the output registers out of
 the 256, as the specification allows.
 
+Probes and sweeps
+~~~~~~~~~~~~~~~~~
+
+Much of a slice is built of copies: seven rows with eight groups of valid
+flops each, 32 table entries of seven values, and a victim search over pairs
+and groups of entries. A fault in one copy shows at the ports only when a
+key meets that copy in a way that changes an estimate, and an estimate is the
+minimum over the rows, so a row that reads too high is hidden behind the
+others. The tables run aims at these copies in all four slices at once. Its
+keys are chosen so that each has a bitmap and buckets of its own, except
+where it shares one on purpose. Partner keys with one flip each share one
+bucket of a key and raise it by 1.0 (``0x0010``), and a key whose only
+minimum is row r has a partner in each other row. The bench builds a key
+with a given bucket or bitmap by inverting the key mixes of the interface
+specification.
+
+The first window follows the power-on reset and keeps the reset thresholds.
+Slice i takes seven probes into entries 0 to 6, where the probe of entry e has
+its only minimum in row (e + 2i) mod 7. Each probe's minimum bucket lies in
+group (6i + 3) mod 8 of that row's valid flops, in a word that no other key
+of the window writes, and a setter key first writes the word at the same
+place of another group. The word therefore holds what the SRAM held at power
+on, which the slice must read as zero. The probes flip in turn, 60 flips each,
+so that each reads its word from the SRAM and not through the forwarding,
+and all 28 are reported at ``0x0A98``.
+
+The second and third windows are sweeps. Each table is filled with 32 keys,
+which flip in turn, by threes in entries 0 to 17 and by twos in entries 18 to
+31. They meet their own writes two or three cycles ahead in every row, and in
+the second window each key's last flip follows its capture flip in the next
+cycle, so a fault in the forwarding of a row or in the update of an entry
+just written changes an estimate. Then 31 pairs of candidates follow: one at
+exactly the victim's minimum, which is lost, and one just above it, which
+replaces the victim, so that the victims are entries 0 to 30 in turn. A
+candidate just above is a key whose bitmap already holds the bit of a partner
+key, so its flips weigh more. Right after each replacement the victim's old
+key flips again and is lost, because the table has just changed. That flip is
+marked consecutive, and reaches the table one or two cycles after the
+replacement with the same outcome. Every other candidate flip is spaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Capture, report
+     - Table keys
+     - Victim minimum, lost and replacing candidates
+   * - second
+     - ``0x0040``, ``0x0052``
+     - probes with one minimum row each, in row (e + 2i) mod 7 and group e mod
+       8, each after a setter as in the first window, captured at their
+       fourth flip
+     - ``0x0051``, ``0x0051`` and ``0x0052``
+   * - third
+     - ``0x0096``, ``0x00BC``
+     - keys of their own, captured at their ninth flip and flipped once
+       more after the fill
+     - ``0x00BB``, ``0x00BB`` and ``0x00BD``
+
+At the report threshold, one above the table keys, entries 0 to 30 are
+reported and entry 31 is not. In the second window a report threshold changed
+in any bit therefore changes the reports of that slice. The victim minimums
+and the candidates one and two above them show a bit of the victim search's
+values stuck at 0 for bits 0, 1 and 3 to 7, and stuck at 1 for bits 1 to 3
+and 5 to 15, in every group and pair, since the victims pass through every
+entry. The replacing keys of slice i share one high half, which the third
+window inverts, and their low halves count up from 0 (from 1 in the third
+window) in entry order. In the merge each report of a slice thus meets the
+slice's earlier reports, which have the same estimate and smaller keys, at
+every place of the array. The run fails as a bench fault when a slice does
+not make 31 replacements, lose 124 and 186 candidates, and report 31 keys in
+the two sweeps.
+
 Timing that the bench assumes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -622,8 +879,8 @@ and a DUT outside them fails.
    * - descriptor sent after a reset and counted
      - sent 8 or more ``clk_parser`` cycles after ``rst_parser_n`` rises, or 16
        after core_ready is read as 1
-   * - counters of a window readable
-     - 300 core cycles after ``WINDOW_NUMBER`` changes
+   * - counter 6 of a window readable
+     - once the 28 other counters of the window have been read
    * - window length at the port
      - within 120 core cycles of ``CFG_WINDOW``, through polling
    * - divider write refused
@@ -640,6 +897,21 @@ and a DUT outside them fails.
    * - ``reg_ack`` and the report stream after a shift starts
      - not judged until all three resets have been held together for 8
        cycles of the slowest clock
+
+The counters 0 to 5 and 7 need no bound of the bench's own. The first of
+them is requested as soon as 20 core cycles have passed since ``reg_ack``
+rose for the read of ``WINDOW_NUMBER`` that returned the new number, the
+bound that the specification gives. The request is raised between two edges
+of ``clk_reg``, and the register port takes it at the next rising edge, 20 to
+28 core cycles after that acknowledge, which is as close as the register
+clock allows. In the windows of the settings run the ``CFG_SAMPLE`` write
+comes first, and the counters follow it.
+
+The core clock period is measured over 200 cycles and must lie within 50 ppm
+of the specification's formula. The PLL model places its edges at exact
+times, so the measurement is good to about 10 ppm, while the lowest bit of
+``PLL_DIV_NUM`` or ``PLL_DIV_DEN`` at its reset value moves the period by
+170 or 90 ppm.
 
 The valid gate acts at once in the simulator of ``tools/``. Verilator
 evaluates the path from ``rst_n`` through the core reset request only at the
@@ -672,6 +944,61 @@ cells functional models of its own, written into ``build/tb_cluster/``. The
 kit's clock gate model, with a table latch and timing wires, makes every
 clock edge about three times as costly. Other cells come from the kit.
 
+The bench check of sign-off allows 40 s for all runs together, and the
+eight runs of release 1.1 had come to 39.1 s. To make room for the tables
+run, the reset_sweep run with seed 6 was dropped, since it made the same
+sweeps and checks as seed 4 at other clock phases, and the tables run took
+its seed. The counters of each window are now read 20 core cycles after the
+boundary instead of 300, and the reset sweeps stop ``clk_parser`` during
+their register steps, which send no descriptors. The table gives the bench
+check of sign-off on the patched RTL (``signoff run ... --only bench -j 4``)
+for the bench of 7394b01 and the present one, run one after the other at a
+load of 2.5 to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 7394b01
+     - Present bench
+   * - workload
+     - 3.1 s
+     - 3.3 s
+   * - settings, seed 1
+     - 8.3 s
+     - 8.4 s
+   * - parity, seed 2
+     - 1.3 s
+     - 1.3 s
+   * - resets, seed 3
+     - 5.1 s
+     - 5.9 s
+   * - reset_sweep, seed 4
+     - 4.0 s
+     - 4.1 s
+   * - modes, seed 5
+     - 5.6 s
+     - 5.3 s
+   * - reset_sweep, seed 6
+     - 4.2 s
+     -
+   * - tables, seed 6
+     -
+     - 3.0 s
+   * - lock_lost, seed 7
+     - 3.9 s
+     - 4.1 s
+   * - all eight
+     - 35.4 s
+     - 35.3 s
+
+The tables run and the two added boundary runs of the resets run take the
+time that the dropped run freed, and the earlier counter reads and the
+paused parser clock gain nothing that this measurement can show. A pair of
+runs at a load of 12 to 13, with an earlier state of the tables run, gave
+42.4 s and 33.6 s, so the load alone moves these sums by more than the
+change does. The present runs stay under the limit of 40 s with less than
+5 s to spare.
 Results
 ~~~~~~~
 
@@ -769,6 +1096,10 @@ check's folder has a ``.cmd`` file beside it that repeats the run.
 
 On commit ``3ef6a65`` the check passed all 14 entries in 303 s at 4
 threads, on the netlists that cluster-s1 read.
+
+The tables run, the boundary runs of slices 1 and 2, the counter reads at
+the 20-cycle bound and the 50 ppm period check have not run on the netlists
+yet.
 
 The lost write was the ``PLL_CONTROL`` clear after the lock timeout test.
 The handshake process raised it on a falling edge of ``clk_reg`` at
@@ -883,6 +1214,20 @@ is kept in the project.
      - settings (``SLICE_STAT[0][1]`` of window 1 reads 648, expected 327),
        resets, reset_sweep (the read returned ``0x1000`` after ``rst_n``
        ended) and modes (``OVERFLOWS[0]`` reads 6, expected 4)
+   * - counters that show their new figures only 100 core cycles after the
+       window's marker (``+late_stats`` in a scratch copy of
+       ``hhd_slice_stats``)
+     - workload (``SLICE_STAT[0][1]`` of window 1 reads 3855, expected 3743).
+       The bench of 7394b01, which read the counters 300 cycles after the
+       boundary, passed its workload and settings runs on this copy
+   * - the replacing candidates of the tables run sent without their
+       partner's flip (``+no_partner`` in a scratch copy of the bench)
+     - tables (test setup: slice 0 made 0 replacements, lost 124)
+   * - the probes and sweeps of the tables run, the boundary run of slice 2,
+       the beat waiting at the port before ``rst_n``, and the core period to
+       50 ppm
+     - the mutants that they answer (see "Draws with other seeds"). The
+       boundary run of slice 1 has not been seen to fail on its own
 
 Two faults were not caught, because neither changes what the ports show.
 Settings that reach the slice pins in every cycle are ignored by the slice,
@@ -970,6 +1315,241 @@ in each of them.
 With these tests the seven runs take 31.1 s in ``tb/run_cluster.sh`` and
 35.2 s in the bench check of sign-off, under its 40 s limit.
 
+Draws with other seeds
+^^^^^^^^^^^^^^^^^^^^^^
+
+The bars must hold for any draw. The draws of the release 1.1 top with seeds
+2, 3 and 4 (``signoff run signoff/hhd_cluster_lock_lost.toml --only mutants
+--seed N``, on commit 4a53eca for seeds 2 and 3 and on 7394b01 for seed 4)
+missed them with the runs of that time. Each survivor was then run alone on
+all eight runs of the present bench, compiled with the flattened design of
+its draw and started as sign-off starts it (``+verilator+rand+reset+1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All modules, draw
+     - All modules, present bench
+     - Control logic, draw
+     - Control logic, present bench
+   * - 2
+     - 22 of 30
+     - 27 of 30
+     - 18 of 20
+     - 19 of 20
+   * - 3
+     - 20 of 30
+     - 28 of 30
+     - 13 of 20
+     - 16 of 20
+   * - 4
+     - 24 of 30
+     - 29 of 30
+     - 12 of 20
+     - 17 of 20
+
+The counts for the present bench come from these reruns: every survivor of
+a draw on all eight runs, and every mutant that the draw caught on the run
+that caught it, and on all eight runs where that run now passes. The default
+draw of the top, rerun the same way, still catches 29 of 30 and 19 of 20.
+The mutant check of sign-off itself has not been repeated with the present
+bench.
+
+Some mutants in one word or one entry are caught only by the random traffic
+of a run, and a change that moves that run's random numbers can lose them.
+Mutant 24 of seed 3, which keeps one word of group 7 of row 5 in slice 2
+from ever being valid, was caught by the settings run alone, and escaped
+every run when the settings run drew other window lengths. Those lengths
+were therefore kept. Mutant 24 of seed 2, no forwarding from three ahead in
+row 0 of slice 3, was also caught by the settings run alone. The settings run
+misses it now, because its reads of ``WINDOW_NUMBER``, which take random
+numbers, fall at other times, and the tables run catches it (second window,
+``SLICE_STAT[3][3]`` 64, expected 63). In the same way the settings run lost
+mutant 100 of seed 4, which gives a beat that enters the empty output
+register while ``m_axis_tready`` is 0 the last flag of the register's old
+beat. The resets run now compares the beat that waits at the port when
+``rst_n`` comes, an empty packet's header, with the model, and fails on it
+(``m_axis_tlast`` 0, expected 1).
+
+The mutants that the draws proved equivalent or set aside are not listed.
+Rows with a run name were caught by that run, with its first message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, mutant
+     - Place and change
+     - Caught by, or why no run reaches it
+   * - 2, 1
+     - slice 2, entry 13, row 6: the early index match stuck at 0
+     - tables, third window, ``SLICE_STAT[2][3]`` 65, expected 63
+   * - 2, 12
+     - window timer: bit 1 of slice 0's report threshold inverted
+     - tables, second window, ``SLICE_STAT[0][6]`` 32, expected 31
+   * - 2, 13
+     - slice 1: bit 2 of the reset value of the zero count for the weight
+     - no run: the register is loaded in every cycle after reset, before
+       any pair reaches the weight
+   * - 2, 15
+     - slice 1: bit 4 of the shown replacement count stuck at 0
+     - tables, second window, ``SLICE_STAT[1][4]`` 15, expected 31
+   * - 2, 21
+     - slice 1, entry 20, row 1: bit 6 of the value's reset value
+     - no run: search stage 1 pairs row 1 with row 0, whose reset value of
+       0 is the entry's minimum until a capture loads all rows together
+   * - 2, 23
+     - slice 3, search stage 2: bit 1 of a group minimum stuck at 1
+     - tables, second window, ``SLICE_STAT[3][5]`` 122, expected 124
+   * - 2, 26
+     - slice 1: an entry's key match counted as held also when the entry
+       was written in the cycle before
+     - tables, third window, ``SLICE_STAT[1][3]`` 64, expected 63
+   * - 2, 28
+     - slice 0, row 6: the valid flop of word 54 not cleared by reset
+     - not answered: only a key whose only minimum lies in word 54 of row 6
+       of slice 0, in the first window after a reset, can show it. The
+       probes take one word of each row and slice
+   * - 2, 90
+     - register port: a relaunch that does not wait for the toggles to agree
+       in the present cycle
+     - no run: in the relaunch state the request toggle does not move and
+       the core end moves its acknowledge only toward it, so the toggles
+       never part after agreeing for a cycle
+   * - 2, 106
+     - slice 1, row 5: the clock of the valid flops of group 1 always enabled
+     - tables, first window (the probe of row 5 in slice 1 reads its word
+       from the SRAM)
+   * - 3, 1
+     - slice 2, entry 21, row 2: the value's clock enabled without the reset
+       term
+     - no run: as for 2, 21, with row 2 paired with row 3
+   * - 3, 3
+     - merge: bit 24 of the key at place 27 of the array inverted in the
+       high half compare
+     - tables, second window, packet beat 28
+   * - 3, 8
+     - slice 3, entry 23, row 6: the value's clock enable inverted
+     - tables, second window, ``SLICE_STAT[3][3]`` 95, expected 63
+   * - 3, 14
+     - slice 0, row 4: the SRAM read enable stuck at 0
+     - tables, first window, packet beat 1 (the probe of row 4)
+   * - 3, 16
+     - reset synchronizer of the register domain: the mode select's test
+       mode input stuck at 0
+     - no run: in scan the select then gives ``rst_in_n | stage2_n``, and the
+       second stage is cleared asynchronously whenever ``rst_in_n`` is 0
+   * - 3, 23
+     - slice 1: one entry always seen as free once the entry before it is
+       valid
+     - tables, third window, ``SLICE_STAT[1][3]`` 64, expected 63
+   * - 3, 25
+     - slice 3, entry 27: bit 15 of row 5 inverted in search stage 1
+     - tables, second window, ``SLICE_STAT[3][5]`` 123, expected 124
+   * - 3, 26
+     - slice 3, search stage 2: bit 5 of a pair minimum stuck at 0
+     - tables, third window, ``SLICE_STAT[3][3]`` 67, expected 63
+   * - 3, 29
+     - slice 1, row 0: the group compare of the valid clock enable of
+       group 1 stuck at 1
+     - tables, first window, packet beat 1
+   * - 3, 31
+     - slice 3: the written-last term of entry 30 inverted in the held
+       match
+     - tables, second window, ``SLICE_STAT[3][5]`` 123, expected 124
+   * - 3, 91
+     - slice 2, row 5: forwarding from the operation just ahead across
+       windows
+     - resets, packet of window 2 (the boundary run in slice 2)
+   * - 3, 93
+     - merge: the high half equal compare cleared
+     - tables, second window, packet beat 6
+   * - 3, 99
+     - register port: the statistics slice register loaded outside the
+       access state
+     - no run: it is then loaded with the same address in the first cycle
+       of the statistics wait, several cycles before it is used
+   * - 3, 100
+     - slice 2, entry 30, row 6: the value's clock enabled without the reset
+       term
+     - no run: as for 3, 1, with row 6 compared against the minimum of rows
+       0 and 1
+   * - 3, 102
+     - merge: bit 8 of the window number stuck at 0
+     - no short run: it needs 256 windows after a reset, about 0.7 ms
+   * - 3, 105
+     - slice 2, entry 22, row 6: the value's clock never enabled by a write
+       or a row hit
+     - tables, second window, ``SLICE_STAT[2][3]`` 95, expected 63
+   * - 3, 108
+     - slice 0, bit array: bank 1 read for the pairs of every bank
+     - no run: each pair of bank 1 reads its word again, so the extra reads'
+       data reaches no output
+   * - 4, 1
+     - slice 2, row 2: one word's compare in the valid flops of group 1
+       stuck at 1
+     - not answered: a write anywhere in group 1 then sets the valid flop
+       of that one word, which shows only for a key whose only minimum lies
+       in that word
+   * - 4, 2
+     - slice 1: the written-last term of entry 14 stuck at 0 in the held
+       match
+     - tables, second window, ``SLICE_STAT[1][5]`` 123, expected 124 (the
+       old key's flip after its replacement)
+   * - 4, 19
+     - PLL control: bit 4 of ``PLL_DIV_DEN`` inverted at the PLL
+     - modes, core clock period 0.6711 ns, expected 0.6720 ns
+   * - 4, 21
+     - slice 1, entry 30: bit 12 of the key stuck at 1 where the entry
+       loads it
+     - tables, third window, ``SLICE_STAT[1][3]`` 64, expected 63
+   * - 4, 22
+     - merge: bit 9 of the key at one place of the array inverted in the
+       low half compare
+     - tables, second window, packet beat 13
+   * - 4, 23
+     - slice 1: bit 10 of one frozen minimum stuck at 1
+     - tables, second window, packet beat 1 (estimate ``0x0452``)
+   * - 4, 90
+     - slice 1, entry 27, row 3: the early index match stuck at 1
+     - tables, second window, ``SLICE_STAT[1][3]`` 95, expected 63
+   * - 4, 95
+     - register port: the core end starts its last access again in every
+       idle cycle
+     - no check: a repeated write stores the same value, and a repeated read
+       still returns a value taken between the request and the acknowledge,
+       as the specification allows
+   * - 4, 96
+     - register port: the core_ready count not cleared by the ``clk_reg``
+       copy of the core reset
+     - no run: the asynchronous clear of the armed bit clears the count
+       with every core reset, so the two differ only in the first cycles
+       after power on, while ``rst_reg_n`` holds the port
+   * - 4, 97
+     - slice 1, row 0: the clock of the valid flops of group 5 always enabled
+     - tables, second window, ``SLICE_STAT[1][5]`` 123, expected 124
+   * - 4, 98
+     - slice 2, entry 8, row 5: the same-index term stuck at 0 for the entry
+       written in the cycle before
+     - tables, second window, ``SLICE_STAT[2][3]`` 64, expected 63
+   * - 4, 99
+     - report queue: bank 1 read in every cycle
+     - no run: the output takes a bank's data only in the cycle after its
+       own read, so the extra reads reach no output
+   * - 4, 105
+     - slice 1, entry 29, row 4: the value's clock never enabled by a write
+       or a row hit
+     - tables, second window, ``SLICE_STAT[1][3]`` 95, expected 63
+   * - 4, 109
+     - slice 2: the candidate table's capture threshold not reloaded at
+       the marker
+     - resets, window 2, ``SLICE_STAT[2][3]`` 0, expected 10
+
+Two survivors can be reached and are not answered, 2, 28 and 4, 1. Each sits
+in the valid flop of one word of one group, and shows only for a key whose
+only minimum lies in that word, so a bench that catches every such mutant
+needs a probe in each of 128 words of 7 rows in 4 slices.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -978,6 +1558,13 @@ scan chains, the register port and the report stream between a shift and
 the resets that follow it, or an overflow in functional mode, which the
 traffic never causes. The check that ``m_axis_tvalid`` is never unknown can
 fail only in a four-state simulator, and has not been seen to fail.
+
+The tables run reaches one word of each row and slice in the first window
+after a reset, one group of each row's valid flops per slice in the first
+window and one per table entry in the second. A bit of the victim search's
+values stuck at 0 in bit 2 or in bits 8 to 15, or stuck at 1 in bit 0 or 4,
+is not shown. The capture thresholds are met exactly from above, not one
+below.
 
 Lock lost run (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1005,10 +1592,12 @@ edges, and keeps its output at the last frequency. Lock returns at the 257th
 edge after the edges resume (``LOCK_CYCLES`` is 256), as after a PLL reset.
 A PLL reset still stops the output and drops lock at once.
 
-The seven release 1.0 runs never stop the reference while locked, and on
-the release 1.0 RTL they pass with either model. Only the two reset_sweep runs log differently. They
-reach their bypass steps 5 to 45 ns earlier because of Verilator's random
-start state, also with the new drop disabled.
+The seven release 1.0 runs never stop the reference while locked, so the
+new drop never acts in them. When the model was patched, the runs of that
+time passed on the release 1.0 RTL with either model, and only the two
+reset_sweep runs then in the list logged differently. They reached their
+bypass steps 5 to 45 ns earlier because of Verilator's random start state,
+also with the new drop disabled.
 
 The bench stops ``clk_ref`` with ``ref_clock_on`` at a falling edge, so it
 knows when lock falls. Edge 0 of a loss is the next rising edge of
@@ -1090,8 +1679,8 @@ the fillers start. In bypass ``STATUS`` reads 0x9 8 cycles after the read in
 edge 14.
 
 The run takes 3.3 to 4.5 s on a loaded machine. In the bench check of
-sign-off on the patched RTL it took 3.9 s of the 38.7 s of all eight runs,
-at a load of 2.6. Every loss after the first is cleared with a PLL reset,
+sign-off on the patched RTL it took 4.1 s of the 35.3 s of all eight runs
+of the present bench, at a load of 2.5 to 4 (see Simulation time). Every loss after the first is cleared with a PLL reset,
 which stops the output, and the PLL relocks with only ``clk_reg`` and
 ``clk_ref`` running. This keeps the run short.
 
