@@ -1814,9 +1814,11 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - Port slice, Recovery
      - slice settings, seeds 1 and 2, and six other slice runs (a frozen
        copy judged with the next ``cfg_report`` fails them), slice stalls,
-       seed 3 (the late window's ``rep_last`` and every beat of the next
-       window, with any of the late window's reports accepted in walk
-       order, not only the first ones)
+       seed 3 (a cut walk must send the first reports of its walk in
+       order, then its ``rep_last``, ahead of every beat of the next window,
+       and counter 6 must count the reports that it sent; a hold over two
+       window ends, and walks whose ``rep_ready`` returns 0 to 15 cycles
+       before the cut)
    * - packet at a full queue
      - Cluster, Reports
      - cluster settings (``PACKETS_DROPPED``, header counts, the packets
@@ -1836,13 +1838,16 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - unit bench ``hhd_merge_queue_tb`` (the cycle of every handshake)
    * - ``stat_value`` while a counter changes
      - Port slice, Statistics
-     - every slice run (one counter held over each tick)
+     - every slice run (``stat_value`` compared with the model in every
+       cycle from the third after each reset, with ``stat_sel`` random in
+       free cycles)
    * - register read of a counter that is counting
      - Cluster, Registers
      - unit bench ``hhd_regport_tb`` (counters stepping at the edge that
        samples the read and one edge before it), cluster workload and
-       settings (``SLICE_STAT`` read 300 core cycles after
-       ``WINDOW_NUMBER`` changes, not 20)
+       settings (``SLICE_STAT`` requested 20 core cycles after the read of
+       ``WINDOW_NUMBER`` that returned the new number, taken 20 to 28 core
+       cycles after it, and counter 6 after the other counters)
    * - access in the first cycle after ``rst_n``
      - Cluster, Registers and Register access during resets
      - every cluster run (``PLL_CONTROL`` cleared then and read back as 0),
@@ -1873,20 +1878,27 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - slice boundary and rows, cluster resets (boundary in a run of flips)
    * - candidate during the victim search
      - Port slice, Candidates
-     - slice replace, cluster resets and modes (full tables)
+     - slice replace and entries, cluster resets, modes and tables (full
+       tables, candidates at and just above the victim's value)
    * - requests at the lock lost bit (release 1.1)
      - Cluster, Registers, Lock loss (its table)
      - cluster lock_lost, release 1.1 bench (see "Lock lost run")
 
 The unit benches check the cycle counts of these outcomes at the ports of
-the unit that sets each one, as described below, except the 20-cycle bound
-on slice statistics, which the cluster bench reads 300 cycles after a
-boundary. The cluster runs check only which window a settings write
-reaches, because the core cycle of the settings cut is not seen at the
-cluster's ports, and a counter read in the cycle that it counts is checked
-at the register port alone. The slice's stalls run accepts any of a
-shortened window's reports in walk order, not only the first ones, and
-skips the counter 6 check.
+the unit that sets each one, as described below. The cluster bench reads
+slice statistics at the 20-cycle bound, as closely as the ``clk_reg``
+handshake allows. The cluster runs check only which window a settings
+write reaches, because the core cycle of the settings cut is not seen at
+the cluster's ports, and a counter read in the cycle that it counts is
+checked at the register port alone.
+
+The slice's stalls run checks that a cut walk sends only the first reports
+of its walk, in order, and that counter 6 counts them. It does not check
+how many reports a cut walk sends. With ``rep_ready`` at 0 the slice sends
+two, one at its pins and one held behind them, and the interface
+specification does not state how many beats the slice holds behind its
+port. Counter 6 of a cut window is taken as the reports actually sent,
+which the specification does not state either.
 
 Cycle counts in the unit benches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
