@@ -494,6 +494,14 @@ for this reason.
      - seed 4
      - 30 of 30 (100%)
      - 18 of 20 (90%)
+   * - twelve runs, 5d8c069
+     - seed 5
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+   * - twelve runs, 5d8c069
+     - seed 6
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
 
 Four survivors of the draws with seeds 2 to 4 on the bench of 7394b01 were
 reachable, and the bench now catches them, as the section "Checks seen to
@@ -1549,6 +1557,16 @@ Two survivors can be reached and are not answered, 2, 28 and 4, 1. Each sits
 in the valid flop of one word of one group, and shows only for a key whose
 only minimum lies in that word, so a bench that catches every such mutant
 needs a probe in each of 128 words of 7 rows in 4 slices.
+
+The mutant check of sign-off then drew seeds 2 to 6 on the bench of
+5d8c069 (run mut-a1). Seeds 2, 3 and 4 gave exactly the counts above. Seeds
+5 and 6, which no test was written against, caught 25 and 22 of 30 over all
+modules, below the bar, and 17 and 20 of 20 in control logic. Most of their
+survivors can be reached by a short run aimed at one copy of a repeated
+structure (valid flops of one group that a core reset must clear, one
+table entry, one place of the merge) or by a register read back
+(``PLL_DIV_INT`` bit 4), and are not answered yet. The run record of
+mut-a1 lists them.
 
 Not checked
 ~~~~~~~~~~~

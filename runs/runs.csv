@@ -53,3 +53,5 @@ eco-v1,2026-12-26,4a53eca,clean checkout,hhd_cluster,release,0.0161,0.0000,0.007
 cluster-s4,2026-12-26,4a53eca,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,make signoff-release-1.0: release 1.0's own configuration on the release 1.0 top rebuilt by the make signoff of eco-s1 (DEF identical to cluster-s3): SIGNOFF PASS with 30 checks including lock and record
 power-p1,2026-12-26,4a53eca,clean checkout,hhd_slice,power,,,,,,,,sign-off power check alone (--only power) on the layout of slice-s5: 139.8 mW at TT in func on test=workload (10400 core cycles); internal 109.3 switching 12.4 leakage 1.67 and 16.5 counted for the SRAMs; clock 7.1 registers 14.7 other cells 11.8 macros 106.2; leakage at SS 3.03 and FF 1.58 mW; 66.2% of registers gated at 1.7% mean enable
 power-p2,2026-12-26,4a53eca,clean checkout,hhd_cluster,power,,,,,,,,sign-off power check alone (--only power) of hhd_cluster-lock_lost on the ECO'd top of eco-s1: 601.1 mW at TT in func on test=workload (15667 core cycles) with the slices at 139.8 mW each; spine logic 18.8 mW; report-queue SRAMs 17.0 and PLL 6.0 mW; leakage of the top alone at SS 1.28 and FF 0.33 mW; 57.0% of registers gated at 5.6% mean enable
+mut-b1,2026-12-26,7394b01,checkout,both levels,mutants,,,,,,,,sign-off mutant draws with seeds 2 3 4 before the bench changes (top seeds 2 and 3 on 4a53eca with the same bench files): slice 27/20 29/18 29/18 of 30/20; top 22/18 20/13 24/12 (all three below the bar over all modules)
+mut-a1,2026-12-26,5d8c069,checkout,both levels,mutants,,,,,,,,sign-off mutant draws with seeds 2 to 6 on the new benches: slice 28/20 30/19 30/18 29/20 27/20; top 27/19 28/16 29/17 25/17 22/20 (seeds 5 and 6 were not used for writing tests and miss the bar of 26 over all modules at the top); default draws in slice-s6 and eco-s2
