@@ -22,7 +22,7 @@ hhd_cluster-lock_lost,exceptions,42
 hhd_cluster-lock_lost,hold_slack_ns,0.006967
 hhd_cluster-lock_lost,max_delays_ns,6.386
 hhd_cluster-lock_lost,period_ns,0.714
-hhd_cluster-lock_lost,power_mw,601.096
+hhd_cluster-lock_lost,power_mw,601.064
 hhd_cluster-lock_lost,setup_slack_ns,0.016146
 hhd_cluster-lock_lost,synth_cells,29932
 hhd_cluster-lock_lost,timed_endpoints,62426
@@ -35,7 +35,7 @@ hhd_slice,excepted_endpoints,0
 hhd_slice,exceptions,4
 hhd_slice,hold_slack_ns,0.00804
 hhd_slice,period_ns,0.672
-hhd_slice,power_mw,139.807
+hhd_slice,power_mw,139.866
 hhd_slice,setup_slack_ns,0.012925
 hhd_slice,synth_cells,57645
 hhd_slice,timed_endpoints,62348
