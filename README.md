@@ -59,6 +59,33 @@ in CI), none of which `make signoff` runs.
 The run record `runs/eco-l1.rst` derives the targets and gives the slack
 of every mode before and after.
 
+### Benches after release 1.1
+
+The slice and cluster benches were strengthened after release 1.1, with no
+change to the RTL, constraints, flow scripts or layouts. Their figures come
+from commit 5d8c069 (`runs/mutant-draws.rst`). One `make signoff` on a
+clean checkout of it gave SIGNOFF PASS again at the slice (run slice-s6,
+28 checks) and on the ECO'd top (run eco-s2, 30 checks, the lock check
+included), with the new benches on the RTL and on both netlists and every
+project script passing. `signoff run --release` passed on both
+configurations on those layouts (runs slice-v2 and eco-v2), and `make
+signoff-release-1.0` passed (run cluster-s5). The layouts were built from
+an empty `build/` at commit 51c3ab7, whose layout inputs equal those of
+5d8c069, and make found every stage up to date at 5d8c069. The commits
+after 5d8c069 change documents and run records only.
+
+The slice bench now checks `stat_value` in every cycle, holds the walks
+that a new window cuts short to their first reports in walk order with
+counter 6, and gives every candidate entry its minimum from each row alone
+in a new run. The cluster bench has a tables run that fills and replaces
+every candidate table, reads slice statistics at the 20-cycle bound and
+checks the core period to 50 ppm. Five cycle counts that the cluster's
+ports do not show are checked in unit benches. With these benches the
+draws of mutants with seeds 2 to 4 meet the bars at both levels, and so do
+seeds 5 and 6 at the slice. At the top, seeds 5 and 6, which no test was
+written against, catch 25 and 22 of 30 over all modules, below the bar of
+26, so the bars do not yet hold on every draw there.
+
 ## Release 1.0
 
 Release 1.0 is signed off. Its figures come from commit 64a7424. One
@@ -107,7 +134,7 @@ the sign-off mutants at 29 of 30 and 19 of 20.
 | Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 473.6 ps and 23.2 ps at SS, 330.6 ps and 32.6 ps at FF | cluster-s3 |
 | Static IR drop, fed from the bumps | 3% on VDD across both levels, 2% on VDDA | both levels added at each slice: 1.79% on VDD, 1.80% on VSS; 0.46% on VDDA; slice alone 0.61%, top alone 1.57% | slice-s4, cluster-s3 |
 | Coverage | 90% of lines and branches | 100% at both levels | slice-s4, cluster-s3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 of 30 and 19 of 20; cluster 29 of 30 and 19 of 20 | slice-s4, cluster-s3 |
+| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20; seeds 2 to 6: slice at least 27 and 18 in each, top 27, 28 and 29 of 30 with seeds 2 to 4 but 25 and 22 of 30 with seeds 5 and 6, below the bar (`runs/mutant-draws.rst`) | slice-s6, eco-s2, mut-a1 |
 
 All SRAM timing, power and IR figures rest on the register file's
 typical-only view and are estimates. The PLL has no layout and a view of
@@ -132,6 +159,14 @@ six-row plan.
   patches, ECO stages of both levels, the top's ECO with its own sign-off
   configuration and frozen targets, review items E1 to E4), signed off as
   the section above says, with the hand-off set written from the ECO'd top.
+- Draws of mutants with seeds 2 to 6 at both levels, the better tests
+  that answer the reachable survivors of seeds 2 to 4, and checks of the
+  meeting outcomes' cycle counts (`runs/mutant-draws.rst`, verification
+  guide). Seeds 5 and 6 of the top stay open, as the weaknesses say.
+- Power of each level by kind, clock part, unit, threshold and corner, in
+  the integration notes (section Power, runs power-p1 and power-p2, made
+  on the layouts and benches of 4a53eca; the new workload of eco-s2 gives
+  139.9 and 601.1 mW).
 
 - The specification, the plan and the review table (`doc/interface.rst`,
   `doc/plan.rst`, `doc/design_review.rst`), with the slice pipeline,
@@ -142,8 +177,8 @@ six-row plan.
 - RTL of every unit at full size, frozen since commit ea4ac15. A change to
   `rtl/` needs a reason from a report, a review or a failing test, named in
   its commit.
-- The reference model, the slice testbench (eleven runs), the cluster
-  testbench (seven runs), unit testbenches and four-state runs at both
+- The reference model, the slice testbench (twelve runs), the cluster
+  testbench (seven runs, eight in release 1.1), unit testbenches and four-state runs at both
   levels, with 100% line and branch coverage and the mutant bars met.
 - PLL views (LEF, Liberty at three corners, stub and behavioural model) and
   the project's own model of the register-file SRAM.
@@ -175,16 +210,19 @@ six-row plan.
 - The mutant draw of the patched design put no mutant in the new logic.
   The faults that the verification guide lists for the lock lost run were
   made by hand and each failed the run.
-- Two more mutant draws of the patched top, with seeds 2 and 3, caught 22
-  and 20 of 30 over all modules and 18 and 13 of 20 in control logic,
-  below the bars of 26 and 14 that the sign-off draw meets with 29 and 19.
-  Every survivor lies in release 1.0 logic, most in the slices' candidate
-  tables, and better tests for them are not written yet
-  (`runs/eco-mutants.rst`).
-- In run eco-s1 the check `lock` read N/A, because the clean clone had no
-  copy of the locked limits beside it. It passed in eco-v1 and cluster-s4.
-- The cluster bench's eight runs of release 1.1 take about 39 s together,
-  close to the 40 s that the sign-off command asks for.
+- The top's draws of mutants with seeds 5 and 6, which no test was
+  written against, catch 25 and 22 of 30 over all modules, below the bar
+  of 26, and 17 and 20 of 20 in control logic (run mut-a1). Most of their
+  survivors can be reached by a short run aimed at one copy of a repeated
+  structure (valid flops of one group that a core reset must clear, one
+  candidate entry, one place of the merge) or by reading back every bit of
+  `PLL_DIV_INT`, and better tests for them are not written yet. Two
+  survivors of seeds 2 and 4, each the valid flop of one SRAM word, are
+  not answered either. `runs/mutant-draws.rst` lists every survivor with
+  its reason.
+- The cluster bench's eight runs of release 1.1 take 35.6 s together in
+  run eco-s2 (42.5 s in eco-s1 under more load), close to the 40 s that the
+  sign-off command asks for.
 - The copied decode of `reg_addr` makes the shift-mode path from
   `reg_addr[13]` to `reg_rdata[3]` 171 ps longer at SS than in release
   1.0, with 3.6 ns of slack left.
@@ -220,13 +258,20 @@ six-row plan.
 - The kit's extraction has one RC corner, so each level has one SPEF for
   SS, TT and FF.
 - Flat timing runs at SS and FF only. Each level is signed off at TT too.
-- Some outcomes where requests meet are specified but not checked by a
-  bench run: the exact core cycle in which a settings write meets the
-  settings cut, the 20-cycle bound on slice statistics after a boundary,
-  the 2-cycle return of queue space, the 3-cycle FIFO pointer lag and the
-  3-cycle merge rate. The stalls run accepts any of a shortened window's
-  reports in walk order, and no cluster run reads a counter in the cycle it
-  counts. The verification guide lists them.
+- The interface specification does not state how many reports a walk
+  that a new window cuts short still sends, nor whether counter 6 then
+  counts the reports sent. The slice bench checks that such a walk sends
+  only the first reports of its walk, in order, and that counter 6 counts
+  what was sent.
+- The settings cut, the return of queue space, the merge rate, the lag of
+  a freed FIFO entry and a counter read in the cycle that it counts are
+  checked cycle for cycle in unit benches, because the cluster's ports do
+  not show the cycles that they count from.
+- The power check counts each SRAM at what its typical-only Liberty view
+  states (about 8 mW at 1.488 GHz) and adds the specification's 1.5 mW to
+  it, so each SRAM counts 9.65 mW, and the power and drop figures are
+  higher than with the specification's count alone (integration notes,
+  section Power).
 
 ## Building and testing
 
