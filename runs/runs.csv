@@ -57,3 +57,5 @@ mut-b1,2026-12-26,7394b01,checkout,both levels,mutants,,,,,,,,sign-off mutant dr
 mut-a1,2026-12-26,5d8c069,checkout,both levels,mutants,,,,,,,,sign-off mutant draws with seeds 2 to 6 on the new benches: slice 28/20 30/19 30/18 29/20 27/20; top 27/19 28/16 29/17 25/17 22/20 (seeds 5 and 6 were not used for writing tests and miss the bar of 26 over all modules at the top); default draws in slice-s6 and eco-s2
 slice-s6,2026-12-26,5d8c069,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,make signoff from a clean checkout with the strengthened benches (layouts built from an empty build/ at 51c3ab7 and found unchanged by content at 5d8c069): SIGNOFF PASS with 28 checks including lock; default mutant draw 27/30 and 19/20; twelve bench runs in 6.8 s; gatesim of all twelve runs on both netlists passes
 eco-s2,2026-12-26,5d8c069,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7371,46390,whole sign-off of hhd_cluster-lock_lost in the same make signoff after slice-s6: SIGNOFF PASS with 30 checks including lock; frozen targets met (63 added 6 removed 0 moved); default mutant draw 29/30 and 19/20; eight bench runs in 35.6 s; every project script and the hand-off set pass
+slice-v2,2026-12-26,74e994d,clean checkout,hhd_slice,release,0.0129,0.0000,0.0080,0,0,10785,66898,signoff run --release of hhd_slice on the layout of slice-s6 with runs/signoff.csv as slice-s6 recorded it: SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20
+cluster-s5,2026-12-26,74e994d,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,make signoff-release-1.0 with the strengthened cluster bench on the release 1.0 top of the same clone (DEF identical to cluster-s3): SIGNOFF PASS with 30 checks including lock and record; default mutant draw 29/30 and 19/20; seven bench runs in 30.2 s

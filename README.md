@@ -42,9 +42,10 @@ the ECO'd top with the released slice. `signoff run --release` passed on
 the ECO's configuration (run eco-v1), and release 1.0's top configuration
 passed on the rebuilt release 1.0 database through `make
 signoff-release-1.0` (run cluster-s4). `signoff/pending` lists nothing. The
-commits after 4a53eca change documents, run records and tool log excerpts,
-and the CI steps (`scripts/ci.sh` and the target of the ECO's frozen check
-in CI), none of which `make signoff` runs.
+commits after 4a53eca change documents, run records, tool log excerpts, the
+CI steps, the power scripts and the benches, and no RTL, constraint, flow
+script or layout. The next section gives the sign-off with the new
+benches.
 
 | ECO figure | Target | eco-s1 |
 |---|---|---|
@@ -71,7 +72,8 @@ project script passing. `signoff run --release` passed on both
 configurations on those layouts (runs slice-v2 and eco-v2), and `make
 signoff-release-1.0` passed (run cluster-s5). The layouts were built from
 an empty `build/` at commit 51c3ab7, whose layout inputs equal those of
-5d8c069, and make found every stage up to date at 5d8c069. The commits
+5d8c069. At 5d8c069 make copied and patched the sources again, because
+the bench had changed, and found every layout stage up to date. The commits
 after 5d8c069 change documents and run records only.
 
 The slice bench now checks `stat_value` in every cycle, holds the walks
@@ -294,8 +296,8 @@ the ECO stage on the released top with its frozen targets, equivalence and
 scan shift. The ECO stage runs in CI because it adds about two minutes to
 a top that CI routes anyway. The top's mutants run on the patched design
 alone, which holds the released RTL of every other file, in the background
-beside the layout steps. So CI stays near 30 minutes: 24.6 minutes and 47
-steps passed on a clean clone of commit 2da2839 with an empty HOME. It
+beside the layout steps. So CI stays near 30 minutes: 28.6 minutes and 48
+steps passed on a clean clone of commit e3ef3fd with an empty HOME. It
 ends with a count of passed and failed steps. `.ci/run` installs what it
 needs and calls it.
 
