@@ -65,9 +65,9 @@ the clone moved to that commit for the release runs.
      - 30.2 s, seven runs
    * - eco-v2
      - ``signoff run signoff/hhd_cluster_lock_lost.toml --release``
-     - see below
-     -
-     -
+     - PASS, 31 checks, record and frozen included (33 minutes, alone)
+     - 29 of 30, 19 of 20
+     - 33.9 s, eight runs
 
 The survivors of the default draws are those of release 1.0 (slice 6, 11,
 29 and 96; top 14 and 94), whose reasons the verification guide gives.
@@ -81,4 +81,8 @@ machine ran out of memory (a process of 11 GB)::
     Out of memory: Killed process 8234 (python3) total-vm:15417776kB, anon-rss:11212444kB
 
 It left no verdict and counts as failed. It was run again alone with
-``-j 8``.
+``-j 8`` and passed::
+
+    PASS  mutants      2 of 2 items passed, 1646 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS hhd_cluster-lock_lost: 31 passed; not applicable: antenna, rebuilt, faults

@@ -59,3 +59,4 @@ slice-s6,2026-12-26,5d8c069,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.008
 eco-s2,2026-12-26,5d8c069,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7371,46390,whole sign-off of hhd_cluster-lock_lost in the same make signoff after slice-s6: SIGNOFF PASS with 30 checks including lock; frozen targets met (63 added 6 removed 0 moved); default mutant draw 29/30 and 19/20; eight bench runs in 35.6 s; every project script and the hand-off set pass
 slice-v2,2026-12-26,74e994d,clean checkout,hhd_slice,release,0.0129,0.0000,0.0080,0,0,10785,66898,signoff run --release of hhd_slice on the layout of slice-s6 with runs/signoff.csv as slice-s6 recorded it: SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20
 cluster-s5,2026-12-26,74e994d,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,make signoff-release-1.0 with the strengthened cluster bench on the release 1.0 top of the same clone (DEF identical to cluster-s3): SIGNOFF PASS with 30 checks including lock and record; default mutant draw 29/30 and 19/20; seven bench runs in 30.2 s
+eco-v2,2026-12-26,74e994d,clean checkout,hhd_cluster,release,0.0161,0.0000,0.0070,0,0,7371,46390,signoff run --release of hhd_cluster-lock_lost on the layouts of eco-s2 with runs/signoff.csv as eco-s2 recorded it: SIGNOFF PASS with 31 checks including lock frozen and record; default mutant draw 29/30 and 19/20; eight bench runs in 33.9 s; a first attempt beside other runs was killed by the kernel for want of memory
