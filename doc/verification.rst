@@ -653,11 +653,12 @@ Runs
      - Covers
    * - ``+test=workload``
      - All four streams at one descriptor per ``clk_parser`` cycle (5,600 M/s
-       offered) over three windows with ``m_axis_tready`` at 1. Prints
-       ``FIGURE pair_rate_mpps N``, the pairs processed per microsecond from
-       the first to the last pair sent, and fails below 4,760, when the pairs
-       counted by ``SLICE_STAT[i][0]`` over the windows differ from the pairs
-       sent, or when an ``OVERFLOWS`` counter is not 0.
+       offered) through the first window and into the second, until the
+       counters of the first have been read, with ``m_axis_tready`` at 1.
+       Prints ``FIGURE pair_rate_mpps N``, the pairs processed per
+       microsecond from the first to the last pair sent, and fails below
+       4,760, when the pairs counted by ``SLICE_STAT[i][0]`` over the windows
+       differ from the pairs sent, or when an ``OVERFLOWS`` counter is not 0.
    * - ``+test=settings +seed=1``
      - New ``CFG_WINDOW``, ``CFG_SAMPLE``, ``CFG_CAPTURE`` and ``CFG_REPORT``
        in every window, some ``CFG_WINDOW`` values below 4,096, window lengths
@@ -686,7 +687,13 @@ Runs
        a ``clk_reg`` read under way and a packet waiting at the report port,
        and ``rst_n`` during a waiting core write that ``rst_reg_n`` then ends.
        The header that waits at the port when ``rst_n`` comes is compared
-       with the model, its last flag included.
+       with the model, its last flag included. Every bitmap word of every
+       slice is set before the ``rst_n`` during traffic and again after it
+       (see "Probes and sweeps"), each slice reports a key in the window
+       after that reset, and all 32 ``SLICE_STAT`` counters must read 0 after
+       the next ``rst_n``. At the end every bit of ``PLL_DIV_INT``,
+       ``PLL_DIV_NUM`` and ``PLL_DIV_DEN`` is written as 0 and as 1 in the PLL
+       reset and read back.
        The register map, reset values and read-only and unmapped addresses
        are checked here, some of the unmapped ones at a byte address inside
        a register. Some reads hold ``reg_req`` for 1 to 3 cycles after
@@ -701,8 +708,7 @@ Runs
        and ``rst_n`` at 6 points of a burst. Every reset has its minimum
        length.
    * - ``+test=modes +seed=5``
-     - Entry into PLL bypass, where ``WINDOW_NUMBER`` and all 32
-       ``SLICE_STAT`` counters must read 0, and traffic at 12 descriptors in
+     - Entry into PLL bypass and traffic at 12 descriptors in
        any 120 ``clk_parser`` cycles, a burst of 40 that overflows each FIFO,
        the overflow counts cleared by ``rst_parser_n``, a burst of 20 fillers
        and 2 descriptors of odd parity with ``clk_ref`` stopped, where each
@@ -711,7 +717,10 @@ Runs
        and a window of traffic after it. In that window stream 0 fills the candidate table
        of slice 0 and four rivals each lose once and then replace a victim
        from entries 24 to 31, and stream 1 saturates a bucket of row 0 of
-       slice 1 with 14 full bitmaps.
+       slice 1 with 14 full bitmaps. Last, a second entry into scan, without
+       a shift, where stream i sends i + 1 descriptors of odd parity on
+       ``clk_scan`` with ``clk_parser`` stopped, and each ``PARITY_ERRORS``
+       counter must count them.
    * - ``+test=tables +seed=6``
      - Three windows in all four slices at once (see "Probes and sweeps").
        In the first, after power on, seven probe keys per slice, each with a
@@ -836,7 +845,14 @@ candidate just above is a key whose bitmap already holds the bit of a partner
 key, so its flips weigh more. Right after each replacement the victim's old
 key flips again and is lost, because the table has just changed. That flip is
 marked consecutive, and reaches the table one or two cycles after the
-replacement with the same outcome. Every other candidate flip is spaced.
+replacement with the same outcome. Every other candidate flip is spaced. In
+the third window the first flip of a key clear of the table's keys, whose
+buckets stand at 1.0, comes between each replacement and the old key's flip.
+It mostly reaches the table in the cycle after the replacement, where the
+entry just written must not take its values, since its buckets differ, and
+the replacing key never flips again to mend a wrong value. The old key's
+flip then reaches the table 2 or 3 cycles after the replacement and is still
+lost. These keys take no random numbers.
 
 .. list-table::
    :header-rows: 1
@@ -864,12 +880,35 @@ and the candidates one and two above them show a bit of the victim search's
 values stuck at 0 for bits 0, 1 and 3 to 7, and stuck at 1 for bits 1 to 3
 and 5 to 15, in every group and pair, since the victims pass through every
 entry. The replacing keys of slice i share one high half, which the third
-window inverts, and their low halves count up from 0 (from 1 in the third
-window) in entry order. In the merge each report of a slice thus meets the
-slice's earlier reports, which have the same estimate and smaller keys, at
-every place of the array. The run fails as a bench fault when a slice does
-not make 31 replacements, lose 124 and 186 candidates, and report 31 keys in
-the two sweeps.
+window inverts. Their low halves count up from 0 in entry order in the second
+window and down from 31 to 1 in the third. In the merge each report of a
+slice thus meets the slice's earlier reports, which have the same estimate,
+at every place of the array, with smaller keys in the second window and
+larger ones in the third. A key compare stuck at either value therefore
+changes the packet. The run fails as a bench fault when a slice does not
+make 31 replacements, lose 124 and 186 candidates, and report 31 keys in the
+two sweeps.
+
+The valid flops of the bit array are checked around a core reset in the
+resets run. Just before the ``rst_n`` during traffic, each stream sends one
+pair on every one of the 512 bitmaps of its slice, so every word is valid
+when the reset comes. In the first window after the reset the same pairs
+come again and must all flip, because every word must read as zero until it
+is written. Then one new flip in each group of 16 words clocks that group's
+valid flops, and each pair of the pass is repeated and must not flip. A valid
+flop that keeps its value through the reset, or that loses it when another
+word of its group is written, changes the slice's flip count. The sweep keys
+are built from the map mix and take no random numbers, and with one or two
+flips of weight 1.0 none of them becomes a candidate. The same window gives
+each slice a key of its own with 60 flips, so that counter 6 of every slice,
+like counters 0 to 3 and 7, is above 0 when the next ``rst_n`` comes, and all
+32 ``SLICE_STAT`` counters are read after it.
+
+Neither check can be made at power on. In sign-off's all-ones start the
+slice's marker register starts at 1, and its first clock edge clears every
+valid flop before the reset has acted, while the report counter's load
+enable starts at 1 and loads its reset value. A missing reset therefore
+shows only after a reset in mid-operation.
 
 Timing that the bench assumes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -958,55 +997,94 @@ run, the reset_sweep run with seed 6 was dropped, since it made the same
 sweeps and checks as seed 4 at other clock phases, and the tables run took
 its seed. The counters of each window are now read 20 core cycles after the
 boundary instead of 300, and the reset sweeps stop ``clk_parser`` during
-their register steps, which send no descriptors. The table gives the bench
-check of sign-off on the patched RTL (``signoff run ... --only bench -j 4``)
-for the bench of 7394b01 and the present one, run one after the other at a
-load of 2.5 to 4.
+their register steps, which send no descriptors. With these changes the
+eight runs took 35.3 s at 9f70200, at a load of 2.5 to 4.
+
+The checks for the draws with seeds 5 and 6 add about 2 us of simulated
+time to the resets run: the bitmap sweep before and after its ``rst_n``
+during traffic, the reports of the window after it, the 32 counters read
+after the next ``rst_n`` and the divider read-back. The second scan entry of
+the modes run runs on the 10 ns scan clock, and the tables run adds 31 pairs
+per slice to its third window. Four steps whose checks another run or
+window makes give way to them:
+
+- the 32 counters read after the reset into bypass in the modes run, since
+  the resets run reads them after an ``rst_n`` that follows a window in
+  which they were above 0,
+- the check of the core period after the ``rst_n`` during traffic in the
+  resets run, since the modes run checks the same period after its return
+  from bypass, which also follows an ``rst_n``,
+- the 200 ``clk_parser`` cycles of random traffic before that ``rst_n``,
+  since the bitmap sweep now flows until the fillers that meet the reset,
+- the second of the workload run's three windows, a full window of the same
+  random traffic as the first, whose counters and packet are checked in
+  the same way. The run now closes its first window with traffic and the
+  next one quiet, which saves one window of full-rate traffic.
+
+The table gives the bench check of sign-off on the patched RTL (``signoff
+run ... --only bench -j 4``) for 9f70200 and the present bench, run one after
+the other in both orders, at a load of 9.5 to 17.7.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - 7394b01
-     - Present bench
+     - 9f70200, first pair
+     - Present bench, first pair
+     - Present bench, second pair
+     - 9f70200, second pair
    * - workload
-     - 3.1 s
+     - 4.2 s
+     - 2.4 s
+     - 2.8 s
      - 3.3 s
    * - settings, seed 1
-     - 8.3 s
+     - 9.5 s
+     - 8.2 s
      - 8.4 s
+     - 7.9 s
    * - parity, seed 2
-     - 1.3 s
+     - 1.5 s
+     - 1.4 s
+     - 1.7 s
      - 1.3 s
    * - resets, seed 3
+     - 5.4 s
+     - 6.1 s
+     - 6.0 s
      - 5.1 s
-     - 5.9 s
    * - reset_sweep, seed 4
-     - 4.0 s
-     - 4.1 s
-   * - modes, seed 5
-     - 5.6 s
-     - 5.3 s
-   * - reset_sweep, seed 6
      - 4.2 s
-     -
-   * - tables, seed 6
-     -
-     - 3.0 s
-   * - lock_lost, seed 7
      - 3.9 s
-     - 4.1 s
+     - 4.0 s
+     - 3.7 s
+   * - modes, seed 5
+     - 5.1 s
+     - 5.4 s
+     - 5.0 s
+     - 4.7 s
+   * - tables, seed 6
+     - 3.3 s
+     - 3.0 s
+     - 3.1 s
+     - 2.8 s
+   * - lock_lost, seed 7
+     - 3.6 s
+     - 3.7 s
+     - 3.6 s
+     - 3.4 s
    * - all eight
-     - 35.4 s
-     - 35.3 s
+     - 36.8 s
+     - 34.1 s
+     - 34.6 s
+     - 32.2 s
 
-The tables run and the two added boundary runs of the resets run take the
-time that the dropped run freed, and the earlier counter reads and the
-paused parser clock gain nothing that this measurement can show. A pair of
-runs at a load of 12 to 13, with an earlier state of the tables run, gave
-42.4 s and 33.6 s, so the load alone moves these sums by more than the
-change does. The present runs stay under the limit of 40 s with less than
-5 s to spare.
+In both pairs the resets run takes 0.7 to 0.9 s more and the modes run about
+0.3 s more, while the workload run takes 0.5 s or more less. The runs that
+did not change move by up to 1.5 s between the pairs, so the sums, 34.4 s
+for the present bench and 34.5 s for 9f70200 on average, show no difference
+that this measurement can resolve. All eight stay under the limit of 40 s.
+
 Results
 ~~~~~~~
 
@@ -1106,8 +1184,8 @@ On commit ``3ef6a65`` the check passed all 14 entries in 303 s at 4
 threads, on the netlists that cluster-s1 read.
 
 The tables run, the boundary runs of slices 1 and 2, the counter reads at
-the 20-cycle bound and the 50 ppm period check have not run on the netlists
-yet.
+the 20-cycle bound, the 50 ppm period check and the checks added for the
+draws with seeds 5 and 6 have not run on the netlists yet.
 
 The lost write was the ``PLL_CONTROL`` clear after the lock timeout test.
 The handshake process raised it on a falling edge of ``clk_reg`` at
@@ -1236,6 +1314,12 @@ is kept in the project.
        50 ppm
      - the mutants that they answer (see "Draws with other seeds"). The
        boundary run of slice 1 has not been seen to fail on its own
+   * - the bitmap sweep around ``rst_n``, the counters read after ``rst_n``,
+       the divider read-back, the descriptors in scan, and the falling low
+       halves and the flips at 1.0 after each replacement in the third
+       tables window
+     - the mutants of seeds 5 and 6 that they answer (see "Draws with other
+       seeds")
 
 Two faults were not caught, because neither changes what the ports show.
 Settings that reach the slice pins in every cycle are ignored by the slice,
@@ -1281,7 +1365,9 @@ These survivors of ``90b61d5`` are caught by the tests added since:
      - resets, boundary run (the fourth key is reported at ``0x03A0``, twice
        its own weight)
    * - 10, bit 6 of the reset value of counter 6 in slice 0
-     - modes (``SLICE_STAT[0][6]`` reads 64 after the reset into bypass)
+     - resets (``SLICE_STAT[0][6]`` reads 64 after ``rst_n``). The modes run
+       caught it after the reset into bypass until that read gave way to
+       the one of the resets run
    * - 12, value register of entry 8, row 3, in the table of slice 0 clocked
        on the falling edge
      - resets, full table (``SLICE_STAT[0][3]`` reads 32, expected 33)
@@ -1329,9 +1415,10 @@ Draws with other seeds
 The bars must hold for any draw. The draws of the release 1.1 top with seeds
 2, 3 and 4 (``signoff run signoff/hhd_cluster_lock_lost.toml --only mutants
 --seed N``, on commit 4a53eca for seeds 2 and 3 and on 7394b01 for seed 4)
-missed them with the runs of that time. Each survivor was then run alone on
-all eight runs of the present bench, compiled with the flattened design of
-its draw and started as sign-off starts it (``+verilator+rand+reset+1``).
+missed them with the runs of that time, and so did the draws with seeds 5
+and 6 on 9f70200. Each survivor was then run alone on all eight runs of the
+present bench, compiled with the flattened design of its draw and started as
+sign-off starts it (``+verilator+rand+reset+1``).
 
 .. list-table::
    :header-rows: 1
@@ -1356,13 +1443,28 @@ its draw and started as sign-off starts it (``+verilator+rand+reset+1``).
      - 29 of 30
      - 12 of 20
      - 17 of 20
+   * - 5
+     - 25 of 30
+     - 29 of 30
+     - 17 of 20
+     - 18 of 20
+   * - 6
+     - 22 of 30
+     - 26 of 30
+     - 20 of 20
+     - 20 of 20
 
 The counts for the present bench come from these reruns: every survivor of
-a draw on all eight runs, and every mutant that the draw caught on the run
-that caught it, and on all eight runs where that run now passes. The default
-draw of the top, rerun the same way, still catches 29 of 30 and 19 of 20.
-The mutant check of sign-off itself has not been repeated with the present
-bench.
+the draws with seeds 5 and 6 on all eight runs, and every mutant that a draw
+caught on the run that caught it, or on the other runs where that run now
+passes. The survivors of seeds 2 to 4 were rerun on the bench of 9f70200,
+before the checks for seeds 5 and 6 were added. The default draw of the top,
+rerun the same way, still catches all 48 mutants that it caught. Seven
+mutants moved to another run. With the shorter workload run, mutants 3, 23
+and 26 of seed 5 and 106 of seed 2 are caught by the tables run, and 9 and
+11 of seed 6 by the resets and settings runs. Mutant 10 of the default draw
+is caught by the resets run, as the table above says. The mutant check of
+sign-off itself has not been repeated with the present bench.
 
 Some mutants in one word or one entry are caught only by the random traffic
 of a run, and a change that moves that run's random numbers can lose them.
@@ -1552,11 +1654,102 @@ Rows with a run name were caught by that run, with its first message.
      - slice 2: the candidate table's capture threshold not reloaded at
        the marker
      - resets, window 2, ``SLICE_STAT[2][3]`` 0, expected 10
+   * - 5, 5
+     - slice 2, row 0: the clock of the valid flops of group 1 enabled in
+       reset only by the marker
+     - not answered: the flops keep their values through a reset, which
+       shows only for a key whose only minimum lies in a word of that group
+       written before the reset. At power on the marker's start value clears
+       them
+   * - 5, 13
+     - slice 2: the clock of the shown report count enabled without the
+       reset term
+     - resets, ``SLICE_STAT[2][6] after rst_n`` reads 1, expected 0
+   * - 5, 14
+     - clock root: the first stage of the parser reset synchronizer never
+       reset
+     - no check: the parser domain then leaves reset one ``clk_parser`` edge
+       earlier, and the specification does not fix the first cycle after
+       ``rst_parser_n`` in which a descriptor is taken
+   * - 5, 15
+     - clock root: the scan select of the parser clock stuck at 0
+     - modes, second scan entry, ``PARITY_ERRORS[0] in scan`` reads 0,
+       expected 1
+   * - 5, 24
+     - slice 3, entry 31, row 5: bit 7 of the held index stuck at 1 in the
+       index match
+     - tables, third window, ``SLICE_STAT[3][3]`` 64, expected 63. The table
+       keys of slice 3 in that window changed with the order of the
+       replacing keys, and the catch rests on bit 7 of entry 31's row 5
+       index being 0
+   * - 5, 90
+     - slice 1, recovery: bit 0 of the owed last beats' increment stuck at 1
+     - no run: the count goes wrong only when a walk closes while a last
+       beat is still owed, which needs the merge to hold the slice's
+       ``rep_ready`` at 0 for a whole window. The merge takes a window's
+       reports within a few hundred cycles
+   * - 5, 92
+     - slice 3, entry 26, row 2: the same-index term stuck at 1 for the
+       entry written in the cycle before
+     - tables, third window, ``SLICE_STAT[3][3]`` 67, expected 63 (the flip
+       of a key at 1.0 right after the replacement of entry 26)
+   * - 5, 93
+     - register port: a launch that does not wait for the toggles to agree
+       in the present cycle
+     - no run: as for 2, 90. In the idle state with core_ready at 1 the
+       request toggle does not move, and core_ready falls before a reset
+       core end moves its acknowledge toggle
+   * - 6, 5
+     - slice 1, bit array: the valid flop of bitmap 234 not cleared by reset
+     - resets, first window after ``rst_n``, ``SLICE_STAT[1][2]`` 751,
+       expected 752
+   * - 6, 6
+     - slice 3, row 5: bit 9 of the first partial sum of the index inverted
+     - not answered: every key's row 5 index moves by 2, up or down. Keys
+       on one bucket mostly move together, so a change shows only where a
+       shared bucket parts or two buckets 4 apart meet, in a key's only
+       minimum row
+   * - 6, 7
+     - merge: the low half key compare of place 1 stuck at 1
+     - tables, third window, packet beat 2 (key ``0xF34E001F``, expected
+       ``0xF34E0002``)
+   * - 6, 12
+     - ingress 0: the function mode input of the core side's parser reset
+       select stuck at 1
+     - no run: with ``test_mode`` at 1 the input of that synchronizer is
+       held at 1 and both selects give 1, and with ``test_mode`` at 0 the
+       pin is 1 anyway, as for survivor 14 in "Sign-off mutants"
+   * - 6, 13
+     - PLL control: bit 4 of ``PLL_DIV_INT`` lost where the register is
+       written
+     - resets, read-back, ``PLL_DIV_INT`` reads ``0x45``, expected ``0x55``
+   * - 6, 14
+     - slice 0, entry 6, row 2: the value register clocked on the falling
+       edge
+     - not answered: the victim search then sees a new value one cycle
+       early, which shows only when the entry's only minimum row is raised
+       exactly 3 cycles before a candidate. The resets run makes that test
+       in exact cycles for entry 8, row 3 of slice 0 alone
+   * - 6, 24
+     - slice 1, row 3: the valid flop of word 2 of group 7 not cleared by
+       reset
+     - not answered: as for 5, 5, for one word
+   * - 6, 28
+     - slice 1, bit array: the valid flop of bitmap 271 lost when another
+       word of its group is written
+     - resets, first window after ``rst_n``, ``SLICE_STAT[1][2]`` 753,
+       expected 752
 
-Two survivors can be reached and are not answered, 2, 28 and 4, 1. Each sits
-in the valid flop of one word of one group, and shows only for a key whose
-only minimum lies in that word, so a bench that catches every such mutant
-needs a probe in each of 128 words of 7 rows in 4 slices.
+Six survivors can be reached and are not answered. Four sit in the valid
+flops of a sketch row (2, 28, 4, 1, 5, 5 and 6, 24) and show only for a key
+whose only minimum lies in the one word or group, after a reset for the
+three that lose their reset. A bench that catches every such mutant needs a
+probe in each of 128 words of 7 rows in 4 slices, and each probe needs about
+60 flips to be reported at the reset thresholds of the first window. 6, 14
+needs a raise in one table entry and row at an exact cycle, and 6, 6 a
+bucket that the changed index parts or joins. The bit array has no such
+limit, because its flip count shows every word at once, and the resets run
+checks all 512 words of each slice around a reset.
 
 The mutant check of sign-off then drew seeds 2 to 6 on the bench of
 5d8c069 (run mut-a1). Seeds 2, 3 and 4 gave exactly the counts above. Seeds
@@ -1582,7 +1775,13 @@ after a reset, one group of each row's valid flops per slice in the first
 window and one per table entry in the second. A bit of the victim search's
 values stuck at 0 in bit 2 or in bits 8 to 15, or stuck at 1 in bit 0 or 4,
 is not shown. The capture thresholds are met exactly from above, not one
-below.
+below. The probes show a valid flop of a row that is set wrongly, but not one
+that misses its reset, since the marker clears them all at power on and no
+run probes a row's words after a reset in mid-operation.
+
+The specification does not fix the first ``clk_parser`` cycle after
+``rst_parser_n`` in which a descriptor is taken, so the bench sends 8 cycles
+later and does not check how many stages the parser reset passes.
 
 Lock lost run (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

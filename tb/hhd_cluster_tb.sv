@@ -443,6 +443,14 @@ module hhd_cluster_tb;
     return slot;
   endfunction
 
+  // Descriptor of odd parity that takes no random numbers
+  function automatic slot_t odd_slot(int stream, int count);
+    slot_t slot;
+    slot = good_slot(32'hBAD0_0000 + 32'(stream), 32'h0DD0_0000 + 32'(count), 0);
+    slot.data[64] = ~slot.data[64];
+    return slot;
+  endfunction
+
   function automatic slot_t idle_slot();
     slot_t slot;
     slot.valid = 0;
@@ -1127,7 +1135,6 @@ module hhd_cluster_tb;
       note("four streams at one descriptor per clk_parser cycle");
       traffic(1);
       close_window();
-      close_window();
       close_quiet_window();
       drain_packets();
       check_counters_idle("after the workload");
@@ -1327,6 +1334,24 @@ module hhd_cluster_tb;
       check_register(REG_PLL_DIV_DEN, TEST_DIV_DEN, "PLL_DIV_DEN");
     endtask
 
+    // Every divider bit is written as 0 and as 1 and read back, with the PLL
+    // held in reset long enough for the writes to be taken
+    task automatic check_divider_bits();
+      logic [31:0] pattern;
+      note("PLL divider bits read back");
+      write_register(REG_PLL_CONTROL, 1);
+      repeat (10) @(negedge register_clock);
+      for (int n = 0; n < 2; n++) begin
+        pattern = n == 0 ? 32'h0000_5555 : 32'h0000_AAAA;
+        write_register(REG_PLL_DIV_INT, pattern & 32'hFF);
+        write_register(REG_PLL_DIV_NUM, pattern);
+        write_register(REG_PLL_DIV_DEN, pattern);
+        check_register(REG_PLL_DIV_INT, pattern & 32'hFF, "PLL_DIV_INT read back");
+        check_register(REG_PLL_DIV_NUM, pattern, "PLL_DIV_NUM read back");
+        check_register(REG_PLL_DIV_DEN, pattern, "PLL_DIV_DEN read back");
+      end
+    endtask
+
     // Without a reference clock the PLL cannot lock. Lock timeout rises 4,096
     // clk_reg cycles after the PLL reset is cleared, and the PLL reset clears it.
     task automatic check_lock_timeout();
@@ -1404,14 +1429,60 @@ module hhd_cluster_tb;
       parser_cycles(8);
     endtask
 
+    // Every bitmap word of each slice is set before rst_n and again in the
+    // first window after it, where each word must read as zero until it is
+    // written. The second pass then repeats each of its pairs, which must not
+    // flip. One new flip in each group of 16 words comes first, so that every
+    // group's valid flops have been clocked by a write since each word was set.
+    // The keys come from the map mix and take no random numbers. An idle cycle
+    // after every 16 pairs keeps the FIFOs from filling while the core runs at
+    // 0.7314 ns.
+    function automatic logic [31:0] sweep_key(int stream, int map);
+      return key_of_map_mix({23'h2D_4A61 ^ 23'(stream), 9'(map)});
+    endfunction
+
+    function automatic logic [31:0] sweep_dst(int stream, int map);
+      return {16'hB17A, 7'(stream), 9'(map)};
+    endfunction
+
+    task automatic bitmap_sweep_scripts(bit repeats);
+      logic [31:0] key;
+      logic [31:0] dst;
+      logic [31:0] other;
+      note(repeats ? "every bitmap word set, then read again" : "every bitmap word set");
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        for (int map = 0; map < BITMAPS; map++) begin
+          scripted[i].push_back(good_slot(sweep_key(i, map), sweep_dst(i, map), 0));
+          if (map % 16 == 15)
+            scripted[i].push_back(idle_slot());
+        end
+        if (repeats) begin
+          for (int group = 0; group < BITMAPS / 16; group++) begin
+            key = sweep_key(i, 16 * group);
+            dst = sweep_dst(i, 16 * group);
+            other = dst;
+            do
+              other = other + 32'h0001_0000;
+            while (bit_of(key, other) == bit_of(key, dst));
+            scripted[i].push_back(good_slot(key, other, 0));
+          end
+          for (int map = 0; map < BITMAPS; map++)
+            scripted[i].push_back(good_slot(sweep_key(i, map), sweep_dst(i, map), 0));
+        end
+      end
+      wait_scripts_done();
+    endtask
+
     // rst_n alone with descriptors flowing and a clk_reg read under way, then
     // the PLL reset cleared in the first cycle after rst_n ends
     task automatic core_reset_mid_traffic();
+      logic [63:0] bits;
       logic [31:0] data;
       access_result_t result;
       note("rst_n alone in mid-traffic");
+      bitmap_sweep_scripts(0);
       traffic(1);
-      parser_cycles(200);
       fillers(1);
       parser_cycles(40);
       fork
@@ -1432,9 +1503,16 @@ module hhd_cluster_tb;
       @(negedge register_clock);
       rst_n = 1'b1;
       start_core();
-      check_core_period(CORE_PERIOD);
       check_reset_values();
       parser_cycles(16);
+      bitmap_sweep_scripts(1);
+
+      // Give each slice a report, so that counter 6 is not 0 at the next rst_n
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        bits = '0;
+        push_flips(i, traffic_key(i), 60, bits);
+      end
       sure_tail(300);
       close_quiet_window();
     endtask
@@ -1462,6 +1540,7 @@ module hhd_cluster_tb;
       if (result != ACCESS_ENDED)
         mismatch("core write kept across rst_n completed while PLL_CONTROL was set");
       start_core();
+      check_stats_cleared("after rst_n");
       check_register(REG_CFG_REPORT, RESET_REPORT, "CFG_REPORT after the ended write");
       write_register(REG_CFG_REPORT, 32'h0700);
       check_register(REG_CFG_REPORT, 32'h0700, "CFG_REPORT written again");
@@ -1501,6 +1580,7 @@ module hhd_cluster_tb;
       core_reset_mid_traffic();
       core_reset_kept_access();
       drain_packets();
+      check_divider_bits();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2122,7 +2202,6 @@ module hhd_cluster_tb;
       // Bypass: the core runs on clk_ref without the PLL
       change_mode(1, 0);
       start_core(0);
-      check_stats_cleared("after the reset into bypass");
       read_register(REG_STATUS, data);
       if (data[STATUS_LOCK] !== 1'b0)
         mismatch($sformatf("PLL lock set while the PLL is held in reset, STATUS 0x%08h", data));
@@ -2231,6 +2310,22 @@ module hhd_cluster_tb;
       if (model.expected_stat[0][STAT_REPLACEMENTS] != 4 || model.expected_stat[0][STAT_LOST] != 4)
         mismatch($sformatf("test setup: slice 0 made %0d replacements and lost %0d candidates, not 4 and 4",
                            model.expected_stat[0][STAT_REPLACEMENTS], model.expected_stat[0][STAT_LOST]));
+
+      // Scan again, without a shift. The parser domain runs on clk_scan, so
+      // descriptors still reach the FIFOs while clk_parser is stopped.
+      change_mode(0, 1);
+      start_core(0);
+      parser_clock_on = 0;
+      note("descriptors of odd parity in scan");
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++)
+        for (int n = 0; n <= i; n++)
+          scripted[i].push_back(odd_slot(i, n));
+      wait_scripts_done();
+      repeat (32) @(negedge parser_clock);
+      for (int i = 0; i < STREAMS; i++)
+        check_register(parity_errors_address(i), model.parity_errors[i],
+                       $sformatf("PARITY_ERRORS[%0d] in scan", i));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2421,12 +2516,37 @@ module hhd_cluster_tb;
     // entry 31 is not.
     //
     // The replacing keys of slice i share a high half, which the second sweep
-    // inverts, and their low halves count up from 0 (1 in the second sweep) in
-    // entry order. The merge thus meets each of them with every earlier one,
-    // one below it, at every place of its array.
+    // inverts. Their low halves count up from 0 in entry order in the first
+    // sweep and down from 31 to 1 in the second. The merge thus meets each of
+    // them with every earlier one, below it in the first sweep and above it in
+    // the second, at every place of its array.
     localparam int SWEEP_ENTRIES = 31;
 
+    function automatic logic [15:0] sweep_low(int entry, bit second);
+      return second ? 16'(SWEEP_ENTRIES - entry) : 16'(entry);
+    endfunction
+
     logic [15:0] sweep_high [STREAMS];
+
+    // In the second sweep each replacement is followed by the first flip of
+    // a key clear of the table's keys, whose buckets stand at 1.0, ahead of
+    // the old key's flip. It reaches the table in the cycle after the
+    // replacement in most cases, where the entry just written must not take
+    // the values of a flip on other buckets, and the replacing key never
+    // flips again to mend them. The old key's flip then comes 2 or 3 cycles
+    // after the replacement and is still lost. These keys take neither random
+    // numbers nor buckets, so the keys drawn after them stay as they were.
+
+    function automatic logic [31:0] low_key(int stream, int entry);
+      logic [31:0] key;
+      int count;
+      count = 32 * entry;
+      do begin
+        key = {16'hC0DE ^ 16'(stream), 16'(count)};
+        count++;
+      end while (!key_clear(stream, key));
+      return key;
+    endfunction
 
     // High half whose replacing keys, and those of its inverse, have bitmaps
     // of their own
@@ -2442,7 +2562,7 @@ module hhd_cluster_tb;
           seen = '0;
           seen[bitmap_of(filler_key(stream))] = 1'b1;
           for (int e = 0; e < SWEEP_ENTRIES; e++) begin
-            map = bitmap_of({second ? ~high : high, 16'(e + second)});
+            map = bitmap_of({second ? ~high : high, sweep_low(e, second)});
             good &= !seen[map];
             seen[map] = 1'b1;
           end
@@ -2466,7 +2586,7 @@ module hhd_cluster_tb;
       for (int i = 0; i < STREAMS; i++) begin
         high = second ? ~sweep_high[i] : sweep_high[i];
         for (int e = 0; e < SWEEP_ENTRIES; e++) begin
-          replacing_key[e] = {high, 16'(e + second)};
+          replacing_key[e] = {high, sweep_low(e, second)};
           take_key(i, replacing_key[e]);
         end
         for (int e = 0; e < 32; e++)
@@ -2521,6 +2641,8 @@ module hhd_cluster_tb;
           push_flips(i, partner, 1, bits);
           push_flips(i, replacing_key[e], plain_flips, bits);
           push_flips(i, replacing_key[e], spaced_flips, bits, 1);
+          if (second)
+            scripted[i].push_back(good_slot(low_key(i, e), 32'h0F0F_0000, 0));
           bits = table_bits[e];
           push_flips(i, table_key[e], 1, bits, 0, 1);
         end
