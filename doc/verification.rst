@@ -667,6 +667,12 @@ Runs
        takes beats at random. In each of the eight windows ``CFG_SAMPLE`` is
        also written in the first access after ``WINDOW_NUMBER`` has counted
        the boundary, and the model takes that write only for the window after.
+       The ``CFG_SAMPLE`` of change n has bits n, n + 5 and n + 10 (mod 14)
+       at 0 and the rest at 1, so that bits 0 to 13 are each 0 in some window
+       and 1 in others. At the start of each window every stream sends a pair
+       whose sample hash equals the threshold in force, which must be
+       sampled, and one whose hash is one above it, which must not (see
+       "Probes and sweeps").
    * - ``+test=parity +seed=2``
      - 4% of descriptors with odd parity on every stream, then bursts of 6 to
        15 in a row, with a random ``m_axis_tready``. A byte address inside
@@ -691,7 +697,10 @@ Runs
        slice is set before the ``rst_n`` during traffic and again after it
        (see "Probes and sweeps"), each slice reports a key in the window
        after that reset, and all 32 ``SLICE_STAT`` counters must read 0 after
-       the next ``rst_n``. At the end every bit of ``PLL_DIV_INT``,
+       the next ``rst_n``. ``CFG_SAMPLE`` is ``0xFFFE`` when that ``rst_n``
+       comes, and in the first window after it every stream sends a pair of
+       sample hash ``0xFFFF``, which the reset threshold must take. At the end
+       every bit of ``PLL_DIV_INT``,
        ``PLL_DIV_NUM`` and ``PLL_DIV_DEN`` is written as 0 and as 1 in the PLL
        reset and read back.
        The register map, reset values and read-only and unmapped addresses
@@ -909,6 +918,18 @@ slice's marker register starts at 1, and its first clock edge clears every
 valid flop before the reset has acted, while the report counter's load
 enable starts at 1 and loads its reset value. A missing reset therefore
 shows only after a reset in mid-operation.
+
+The sampling threshold is checked at its edges. A pair whose sample hash
+equals the threshold must be sampled and one whose hash is one above it must
+not, so a threshold bit stuck at 1 where the value has a 0 takes the second
+pair, and one stuck at 0 where the value has a 1 drops the first, and the
+slice's count of sampled pairs changes. The bench builds such a pair by
+inverting the sample mix of the interface specification, and these pairs take
+no random numbers. The settings run's values leave bits 14 and 15 at 1, since
+a lower threshold thins the traffic that fills the report queue, so a stuck
+1 in those two bits is not shown. A slice that does not load the reset
+threshold during ``rst_n`` keeps ``0xFFFE`` through the first window after
+the reset in the resets run, and drops that window's pair at ``0xFFFF``.
 
 Timing that the bench assumes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1320,6 +1341,13 @@ is kept in the project.
        tables window
      - the mutants of seeds 5 and 6 that they answer (see "Draws with other
        seeds")
+   * - the pairs at the edges of the sampling threshold in the settings run
+       and after ``rst_n`` in the resets run
+     - mutants 13 (bit 8 of slice 0's threshold at the slice pins stuck at
+       1, ``window 4: SLICE_STAT[0][1] reads 568, expected 563``) and 104
+       (slice 0's threshold not loaded during ``rst_n``, ``window 0:
+       SLICE_STAT[0][1] reads 1618, expected 1619``) of the draw with seed 8,
+       rerun on the settings and resets runs
 
 Two faults were not caught, because neither changes what the ports show.
 Settings that reach the slice pins in every cycle are ignored by the slice,

@@ -100,6 +100,12 @@ package hhd_cluster_model_pkg;
     return unmix(mixed, 32'h9B05688C, 32'h1F83D9AB, 32'h5BE0CD19);
   endfunction
 
+  // A value whose sample mix has the given low half, the sample hash. A pair
+  // whose destination is this value XOR its source's key mix gets that hash.
+  function automatic logic [31:0] mixed_of_sample_hash(logic [15:0] hash);
+    return unmix({16'h5E1E, hash}, 32'h85A308D3, 32'h13198A2E, 32'h03707344);
+  endfunction
+
   // Descriptor as the pins carry it, with even parity over all 65 bits
   function automatic logic [64:0] descriptor(logic [31:0] src, logic [31:0] dst);
     logic [63:0] body;

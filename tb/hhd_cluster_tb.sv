@@ -451,6 +451,10 @@ module hhd_cluster_tb;
     return slot;
   endfunction
 
+  function automatic slot_t edge_slot(logic [31:0] src, logic [31:0] mixed);
+    return good_slot(src, mixed ^ key_mix(src), 0);
+  endfunction
+
   function automatic slot_t idle_slot();
     slot_t slot;
     slot.valid = 0;
@@ -1144,6 +1148,41 @@ module hhd_cluster_tb;
     // ---------------------------------------------------------------------------
     // Settings in every window, with the report queue filling
 
+    // Sampling thresholds of the settings run. Change n clears bits n, n + 5
+    // and n + 10 (mod 14), so that bits 0 to 13 are each 0 in some window and
+    // 1 in others, and about 87% of the pairs are sampled.
+    int settings_changes = 0;
+    logic [15:0] settings_sample = 16'hFFFF;
+
+    function automatic logic [15:0] settings_sample_of(int n);
+      logic [15:0] sample;
+      sample = 16'hFFFF;
+      for (int k = 0; k < 3; k++)
+        sample[(n + 5 * k) % 14] = 1'b0;
+      return sample;
+    endfunction
+
+    // Two pairs on each stream at the edge of the sampling threshold in force:
+    // one whose sample hash equals it and is taken, and one whose hash is one
+    // above it and is not. A threshold bit stuck at 1 where it should be 0
+    // takes the second, and one stuck at 0 where it should be 1 drops the
+    // first, which changes the slice's count of sampled pairs.
+    task automatic push_sample_edges(logic [15:0] threshold, int window);
+      logic [31:0] taken;
+      logic [31:0] dropped;
+      taken = mixed_of_sample_hash(threshold);
+      dropped = mixed_of_sample_hash(threshold + 16'd1);
+      if (sample_hash(32'h0, taken ^ key_mix(32'h0)) != threshold ||
+          sample_hash(32'h0, dropped ^ key_mix(32'h0)) != threshold + 16'd1)
+        mismatch("test setup: a pair at the sampling threshold has another sample hash");
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        scripted[i].push_back(edge_slot(32'h5E1E_0000 + 32'(256 * window + i), taken));
+        if (threshold != 16'hFFFF)
+          scripted[i].push_back(edge_slot(32'h5E1F_0000 + 32'(256 * window + i), dropped));
+      end
+    endtask
+
     // New settings, written well inside the running window
     task automatic change_settings();
       logic [31:0] window_value;
@@ -1154,11 +1193,11 @@ module hhd_cluster_tb;
         1: window_value = random_range(4400, 4800);
         default: window_value = random_range(1, 4095);
       endcase
-      case (random_below(3))
-        0: sample = 16'hFFFF;
-        1: sample = 16'hEFFF;
-        default: sample = 16'hDFFF;
-      endcase
+      // The draw is kept so that the random numbers after it stay as they were
+      void'(random_below(3));
+      sample = settings_sample_of(settings_changes);
+      settings_changes++;
+      settings_sample = sample;
       write_register(REG_CFG_WINDOW, window_value);
       write_register(REG_CFG_SAMPLE, 32'(sample));
       write_register(REG_CFG_CAPTURE, random_range(16'h0100, 16'h0200));
@@ -1189,6 +1228,7 @@ module hhd_cluster_tb;
         close_window(0, 1);
         if (window > 0)
           check_window_length();
+        push_sample_edges(settings_sample, window);
         heavy_burst(10, 60, 80);
         change_settings();
       end
@@ -1474,6 +1514,17 @@ module hhd_cluster_tb;
       wait_scripts_done();
     endtask
 
+    // CFG_SAMPLE one below its reset value, written early in the window after
+    // the boundary run, so that it is in force from the next window on. Only
+    // pairs whose sample hash is 0xFFFF are dropped by it.
+    task automatic sample_before_reset();
+      logic [31:0] number;
+      write_register(REG_CFG_SAMPLE, 32'h0000_FFFE);
+      read_register(REG_WINDOW_NUMBER, number);
+      if (number !== model.windows_ended)
+        mismatch("test setup: CFG_SAMPLE was written too late to be sure of its window");
+    endtask
+
     // rst_n alone with descriptors flowing and a clk_reg read under way, then
     // the PLL reset cleared in the first cycle after rst_n ends
     task automatic core_reset_mid_traffic();
@@ -1505,6 +1556,7 @@ module hhd_cluster_tb;
       start_core();
       check_reset_values();
       parser_cycles(16);
+      push_sample_edges(16'hFFFF, 100);
       bitmap_sweep_scripts(1);
 
       // Give each slice a report, so that counter 6 is not 0 at the next rst_n
@@ -1567,6 +1619,10 @@ module hhd_cluster_tb;
       check_counters_idle("after rst_parser_n");
       close_quiet_window();
       boundary_on_row();
+
+      // A sampling threshold other than the reset value, in force when rst_n
+      // comes. The slices must load the reset value during rst_n.
+      sample_before_reset();
 
       // Hold the next, empty, packet at the port so rst_n meets a valid beat
       sink_mode = 2;
