@@ -676,7 +676,10 @@ Runs
    * - ``+test=parity +seed=2``
      - 4% of descriptors with odd parity on every stream, then bursts of 6 to
        15 in a row, with a random ``m_axis_tready``. A byte address inside
-       each ``PARITY_ERRORS`` register must read 0.
+       each ``PARITY_ERRORS`` register must read 0. Last, with
+       ``m_axis_tready`` at 1, an empty window and one more at a
+       ``CFG_WINDOW`` of 5,329: the core cycles between the two windows'
+       packet headers must equal 5,329 exactly.
    * - ``+test=resets +seed=3``
      - Divider writes in and out of the 8-cycle PLL reset, with
        ``PLL_DIV_INT`` 8, ``PLL_DIV_NUM`` ``0xC000`` and ``PLL_DIV_DEN``
@@ -950,7 +953,11 @@ and a DUT outside them fails.
    * - counter 6 of a window readable
      - once the 28 other counters of the window have been read
    * - window length at the port
-     - within 120 core cycles of ``CFG_WINDOW``, through polling
+     - within 120 core cycles of ``CFG_WINDOW``, through polling, in the
+       settings run. The parity run checks one length exactly, from the
+       headers of two empty windows' packets, and takes a fixed delay from
+       a window's end to its packet header when the window is empty and
+       ``m_axis_tready`` is 1
    * - divider write refused
      - written about 4 ``clk_reg`` cycles after ``PLL_CONTROL`` is set
    * - ``reg_ack`` after an ``rst_reg_n`` assertion
@@ -1261,6 +1268,8 @@ is kept in the project.
      - settings, resets
    * - window 300 cycles shorter than ``CFG_WINDOW``
      - settings (window length)
+   * - window one cycle longer than ``CFG_WINDOW``
+     - parity (exact length between packet headers)
    * - ``WINDOW_NUMBER`` one too high
      - workload
    * - statistics select off by one
@@ -1341,6 +1350,12 @@ is kept in the project.
        tables window
      - the mutants of seeds 5 and 6 that they answer (see "Draws with other
        seeds")
+   * - the exact window length between the headers of two empty windows
+       in the parity run
+     - mutant 16 of the draw with seed 9 (the window timer reloads
+       ``CFG_WINDOW`` instead of ``CFG_WINDOW`` - 1), ``window 2 lasted 5330
+       core cycles from header to header, expected 5329``, rerun on the
+       parity run
    * - the pairs at the edges of the sampling threshold in the settings run
        and after ``rst_n`` in the resets run
      - mutants 13 (bit 8 of slice 0's threshold at the slice pins stuck at

@@ -552,6 +552,7 @@ module hhd_cluster_tb;
   int ready_permille = 500;
   bit sink_armed = 0;
   longint beats_taken = 0;
+  longint header_cycle [int];     // core cycle of each packet's header, by window
   hhd_packet arriving;
   hhd_packet received [$];
 
@@ -591,6 +592,7 @@ module hhd_cluster_tb;
         if (arriving == null) begin
           arriving = new();
           arriving.window = m_axis_tdata[63:48];
+          header_cycle[int'(m_axis_tdata[63:48])] = core_cycle;
         end
         arriving.beat.push_back(m_axis_tdata);
         beats_taken++;
@@ -1277,6 +1279,36 @@ module hhd_cluster_tb;
                        $sformatf("byte %0d of PARITY_ERRORS[%0d]", 1 + i % 3, i));
       close_quiet_window();
       drain_packets();
+      check_exact_window_lengths();
+    endtask
+
+    // Exact window lengths. With tready at 1 the header of an empty window's
+    // packet leaves the port a fixed number of core cycles after the window
+    // ends, so the cycles between the headers of two empty windows in a row
+    // are the second window's length. The window running now is empty, and
+    // the one after it runs with a CFG_WINDOW other than the reset value.
+    localparam logic [31:0] EXACT_WINDOW = 32'd5329;
+
+    task automatic check_exact_window_lengths();
+      logic [31:0] number;
+      int first;
+      note("exact window lengths between the headers of empty windows");
+      sink_mode = 0;
+      write_register(REG_CFG_WINDOW, EXACT_WINDOW);
+      read_register(REG_WINDOW_NUMBER, number);
+      if (number !== model.windows_ended)
+        mismatch("test setup: CFG_WINDOW was written too late to be sure of its window");
+      first = model.windows_ended;
+      repeat (2) begin
+        wait_boundary();
+        account_idle_windows();
+      end
+      drain_packets();
+      if (!header_cycle.exists(first) || !header_cycle.exists(first + 1))
+        mismatch($sformatf("no packet header of window %0d or %0d was seen", first, first + 1));
+      else if (header_cycle[first + 1] - header_cycle[first] != longint'(EXACT_WINDOW))
+        mismatch($sformatf("window %0d lasted %0d core cycles from header to header, expected %0d",
+                           first + 1, header_cycle[first + 1] - header_cycle[first], EXACT_WINDOW));
     endtask
 
     // ---------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 diff -ru a/models/hhd_pll.sv b/models/hhd_pll.sv
---- a/models/hhd_pll.sv	2026-12-26 10:26:44.576299611 +0000
-+++ b/models/hhd_pll.sv	2026-12-26 10:26:44.578602058 +0000
+--- a/models/hhd_pll.sv	2026-12-26 10:58:47.926550086 +0000
++++ b/models/hhd_pll.sv	2026-12-26 10:58:47.928232841 +0000
 @@ -23,6 +23,7 @@
    realtime start;
    realtime half_period;
@@ -43,8 +43,8 @@ diff -ru a/models/hhd_pll.sv b/models/hhd_pll.sv
    end
  
 diff -ru a/tb/hhd_cluster_model_pkg.sv b/tb/hhd_cluster_model_pkg.sv
---- a/tb/hhd_cluster_model_pkg.sv	2026-12-26 10:26:44.581916944 +0000
-+++ b/tb/hhd_cluster_model_pkg.sv	2026-12-26 10:26:44.585525721 +0000
+--- a/tb/hhd_cluster_model_pkg.sv	2026-12-26 10:58:47.929910577 +0000
++++ b/tb/hhd_cluster_model_pkg.sv	2026-12-26 10:58:47.931517019 +0000
 @@ -44,6 +44,7 @@
    localparam int STATUS_CORE_READY = 0;
    localparam int STATUS_LOCK = 1;
@@ -54,8 +54,8 @@ diff -ru a/tb/hhd_cluster_model_pkg.sv b/tb/hhd_cluster_model_pkg.sv
    function automatic logic [15:0] parity_errors_address(int stream);
      return REG_PARITY_ERRORS + 16'(4 * stream);
 diff -ru a/tb/hhd_cluster_tb.sv b/tb/hhd_cluster_tb.sv
---- a/tb/hhd_cluster_tb.sv	2026-12-26 10:26:44.589063415 +0000
-+++ b/tb/hhd_cluster_tb.sv	2026-12-26 10:26:44.592206539 +0000
+--- a/tb/hhd_cluster_tb.sv	2026-12-26 10:58:47.933139752 +0000
++++ b/tb/hhd_cluster_tb.sv	2026-12-26 10:58:47.934854157 +0000
 @@ -235,6 +235,17 @@
    // Boundary seen by a poll of WINDOW_NUMBER
    event boundary_seen;
@@ -74,7 +74,7 @@ diff -ru a/tb/hhd_cluster_tb.sv b/tb/hhd_cluster_tb.sv
    // ---------------------------------------------------------------------------
    // Register port
  
-@@ -2752,6 +2763,466 @@
+@@ -2784,6 +2795,466 @@
                               model.expected_stat[i][STAT_LOST], model.expected_stat[i][STAT_REPORTS]));
      endtask
  
@@ -541,7 +541,7 @@ diff -ru a/tb/hhd_cluster_tb.sv b/tb/hhd_cluster_tb.sv
      task automatic run(string name);
        case (name)
          "workload": test_workload();
-@@ -2761,6 +3232,7 @@
+@@ -2793,6 +3264,7 @@
          "resets": test_resets();
          "reset_sweep": test_reset_sweep();
          "tables": test_tables();
@@ -550,8 +550,8 @@ diff -ru a/tb/hhd_cluster_tb.sv b/tb/hhd_cluster_tb.sv
        endcase
      endtask
 diff -ru a/tb/run_cluster.sh b/tb/run_cluster.sh
---- a/tb/run_cluster.sh	2026-12-26 10:26:44.596064593 +0000
-+++ b/tb/run_cluster.sh	2026-12-26 10:26:44.600019960 +0000
+--- a/tb/run_cluster.sh	2026-12-26 10:58:47.936453626 +0000
++++ b/tb/run_cluster.sh	2026-12-26 10:58:47.938046623 +0000
 @@ -101,6 +101,7 @@
  +test=reset_sweep +seed=4
  +test=modes +seed=5
