@@ -13,7 +13,7 @@ hhd_cluster,setup_slack_ns,0.016146
 hhd_cluster,synth_cells,29957
 hhd_cluster,timed_endpoints,62420
 hhd_cluster,wire_length_um,341355
-hhd_cluster-lock_lost,bench_pair_rate_mpps,5602
+hhd_cluster-lock_lost,bench_pair_rate_mpps,5603
 hhd_cluster-lock_lost,cell_area_um2,7370.96
 hhd_cluster-lock_lost,core_area_um2,95329
 hhd_cluster-lock_lost,die_area_um2,124415
@@ -22,7 +22,7 @@ hhd_cluster-lock_lost,exceptions,42
 hhd_cluster-lock_lost,hold_slack_ns,0.006967
 hhd_cluster-lock_lost,max_delays_ns,6.386
 hhd_cluster-lock_lost,period_ns,0.714
-hhd_cluster-lock_lost,power_mw,601.064
+hhd_cluster-lock_lost,power_mw,598.808
 hhd_cluster-lock_lost,setup_slack_ns,0.016146
 hhd_cluster-lock_lost,synth_cells,29932
 hhd_cluster-lock_lost,timed_endpoints,62426
