@@ -87,7 +87,10 @@ Consumption
 The cluster draws 601.1 mW in its workload, of which 559.2 mW are the four
 slices at 139.8 mW each. The figures below come from the sign-off power
 check, run again on the layouts of release 1.1 as runs power-p1 (slice)
-and power-p2 (ECO'd top). The check simulates the routed netlist in the
+and power-p2 (ECO'd top). The bench of commit 7ae1f3b closes its workload
+run one window of full traffic sooner, and on it the same check gives
+598.8 mW for the cluster (run eco-s3) and 139.9 mW for the slice (run
+slice-s7); the tables keep the runs that they name. The check simulates the routed netlist in the
 bench's ``test=workload`` run without cell delays, so glitches are not
 counted, and computes power at TT (0.7 V, 25 C) in the functional mode
 with the extracted parasitics and the constraints' port loads.

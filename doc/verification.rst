@@ -1050,16 +1050,17 @@ window makes give way to them:
   next one quiet, which saves one window of full-rate traffic.
 
 The table gives the bench check of sign-off on the patched RTL (``signoff
-run ... --only bench -j 4``) for 9f70200 and the present bench, run one after
-the other in both orders, at a load of 9.5 to 17.7.
+run ... --only bench -j 4``) for 9f70200 and the bench of 195d34a, which
+holds these checks, run one after the other in both orders, at a load of
+9.5 to 17.7.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - 9f70200, first pair
-     - Present bench, first pair
-     - Present bench, second pair
+     - 195d34a, first pair
+     - 195d34a, second pair
      - 9f70200, second pair
    * - workload
      - 4.2 s
@@ -1110,8 +1111,17 @@ the other in both orders, at a load of 9.5 to 17.7.
 In both pairs the resets run takes 0.7 to 0.9 s more and the modes run about
 0.3 s more, while the workload run takes 0.5 s or more less. The runs that
 did not change move by up to 1.5 s between the pairs, so the sums, 34.4 s
-for the present bench and 34.5 s for 9f70200 on average, show no difference
-that this measurement can resolve. All eight stay under the limit of 40 s.
+for the bench of 195d34a and 34.5 s for 9f70200 on average, show no
+difference that this measurement can resolve.
+
+The pairs at the sampling threshold's edges (922f091) are built by inverting
+the sample mix and take no measurable time. The exact window length
+(7ae1f3b) lets the parity run sleep through an empty window and one of
+5,329 core cycles, about 5 us of simulated time, and its run took 2.3 s
+instead of 1.4 s when measured beside other work. In ``make signoff`` on
+7ae1f3b (run eco-s3) the eight runs took 35.2 s, and the seven runs of release
+1.0 took 34.8 s in cluster-s6, beside two other sign-off runs. All stay
+under the limit of 40 s, with less than 5 s to spare.
 
 Results
 ~~~~~~~
@@ -1211,9 +1221,12 @@ check's folder has a ``.cmd`` file beside it that repeats the run.
 On commit ``3ef6a65`` the check passed all 14 entries in 303 s at 4
 threads, on the netlists that cluster-s1 read.
 
-The tables run, the boundary runs of slices 1 and 2, the counter reads at
-the 20-cycle bound, the 50 ppm period check and the checks added for the
-draws with seeds 5 and 6 have not run on the netlists yet.
+With the bench of 7ae1f3b, which holds the tables run, the boundary runs of
+slices 1 and 2, the counter reads at the 20-cycle bound, the 50 ppm period
+check and the checks added for the draws with seeds 5, 6, 8 and 9, the
+gate-level check passed all 16 entries (eight runs on both netlists of the
+ECO'd top) in run eco-s3, and all 14 entries of release 1.0's seven runs in
+run cluster-s6.
 
 The lost write was the ``PLL_CONTROL`` clear after the lock timeout test.
 The handshake process raised it on a falling edge of ``clk_reg`` at
@@ -1395,6 +1408,10 @@ seven rows, so several tests aim at one copy on purpose.
    * - ``5b2b7f8``
      - 29 of 30 (96.7%)
      - 19 of 20 (95%)
+   * - ``7ae1f3b``, release 1.0's seven runs (cluster-s6) and release
+       1.1's eight (eco-s3)
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
 
 These survivors of ``90b61d5`` are caught by the tests added since:
 
@@ -1460,17 +1477,17 @@ The bars must hold for any draw. The draws of the release 1.1 top with seeds
 --seed N``, on commit 4a53eca for seeds 2 and 3 and on 7394b01 for seed 4)
 missed them with the runs of that time, and so did the draws with seeds 5
 and 6 on 9f70200. Each survivor was then run alone on all eight runs of the
-present bench, compiled with the flattened design of its draw and started as
-sign-off starts it (``+verilator+rand+reset+1``).
+bench of 195d34a, compiled with the flattened design of its draw and started
+as sign-off starts it (``+verilator+rand+reset+1``).
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
      - All modules, draw
-     - All modules, present bench
+     - All modules, reruns on 195d34a
      - Control logic, draw
-     - Control logic, present bench
+     - Control logic, reruns on 195d34a
    * - 2
      - 22 of 30
      - 27 of 30
@@ -1497,7 +1514,7 @@ sign-off starts it (``+verilator+rand+reset+1``).
      - 20 of 20
      - 20 of 20
 
-The counts for the present bench come from these reruns: every survivor of
+The rerun counts come from these reruns: every survivor of
 the draws with seeds 5 and 6 on all eight runs, and every mutant that a draw
 caught on the run that caught it, or on the other runs where that run now
 passes. The survivors of seeds 2 to 4 were rerun on the bench of 9f70200,
@@ -1506,8 +1523,9 @@ rerun the same way, still catches all 48 mutants that it caught. Seven
 mutants moved to another run. With the shorter workload run, mutants 3, 23
 and 26 of seed 5 and 106 of seed 2 are caught by the tables run, and 9 and
 11 of seed 6 by the resets and settings runs. Mutant 10 of the default draw
-is caught by the resets run, as the table above says. The mutant check of
-sign-off itself has not been repeated with the present bench.
+is caught by the resets run, as the table above says. These reruns were
+made on the bench of 195d34a; the mutant check of sign-off then drew the
+same seeds on later benches, as the end of this section gives.
 
 Some mutants in one word or one entry are caught only by the random traffic
 of a run, and a change that moves that run's random numbers can lose them.
@@ -1801,8 +1819,65 @@ modules, below the bar, and 17 and 20 of 20 in control logic. Most of their
 survivors can be reached by a short run aimed at one copy of a repeated
 structure (valid flops of one group that a core reset must clear, one
 table entry, one place of the merge) or by a register read back
-(``PLL_DIV_INT`` bit 4), and are not answered yet. The run record of
-mut-a1 lists them.
+(``PLL_DIV_INT`` bit 4). The run record of mut-a1 lists them.
+
+The checks for them came in 195d34a, and seeds 7 and 8, which no test had
+been written against, were drawn on that bench (run mut-a2): 28 and 24 of
+30, 18 and 15 of 20. Two survivors of seed 8 were reachable by short runs
+and are now caught by the pairs at the edges of the sampling threshold
+(922f091), where seed 9, drawn then (run mut-a3), caught 22 of 30. One
+survivor of seed 9 is caught by the exact window length (7ae1f3b). On that
+bench the mutant check of sign-off drew seeds 2 to 10 (run mut-a4), and
+seed 10, which no test had been written against, caught 26 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All modules, mut-a4
+     - Control logic, mut-a4
+   * - 2
+     - 27 of 30
+     - 19 of 20
+   * - 3
+     - 27 of 30
+     - 16 of 20
+   * - 4
+     - 29 of 30
+     - 17 of 20
+   * - 5
+     - 27 of 30
+     - 18 of 20
+   * - 6
+     - 26 of 30
+     - 20 of 20
+   * - 7
+     - 28 of 30
+     - 18 of 20
+   * - 8
+     - 25 of 30, below the bar
+     - 16 of 20
+   * - 9
+     - 23 of 30, below the bar
+     - 19 of 20
+   * - 10
+     - 26 of 30
+     - 19 of 20
+
+Seeds 8 and 9 stay below the bar over all modules. Seed 8's survivors are
+a long counter and four single copies of repeated structures: the valid
+flops of one word of a sketch row (two), one candidate table value, and a
+value bit that needs an estimate of 1,024.0. Seed 9's are a long counter,
+a row index bit whose inversion moves all keys alike, a parser reset stage
+that the specification does not time, a full-table term that the fill
+order never exercises, one row's valid flops not cleared by ``rst_n``, one
+compare of one entry's minimum, and bit 12 of one row in the capture
+compare, which needs a row value above 256.0. The run record of mut-a4
+lists every survivor of seeds 2 to 10 with its reason. The sketch rows
+hold 3,584 words and the candidate tables 896 values, and an estimate is
+the minimum over seven rows, so a probe aimed at one copy needs partner
+keys in the six other rows; the bench's 40 s reach one word group per row
+and slice and one row per entry, and any draw may hit another copy.
 
 Not checked
 ~~~~~~~~~~~
@@ -1940,7 +2015,7 @@ edge 14.
 
 The run takes 3.3 to 4.5 s on a loaded machine. In the bench check of
 sign-off on the patched RTL it took 4.1 s of the 35.3 s of all eight runs
-of the present bench, at a load of 2.5 to 4 (see Simulation time). Every loss after the first is cleared with a PLL reset,
+of the bench of 9f70200, at a load of 2.5 to 4 (see Simulation time). Every loss after the first is cleared with a PLL reset,
 which stops the output, and the PLL relocks with only ``clk_reg`` and
 ``clk_ref`` running. This keeps the run short.
 

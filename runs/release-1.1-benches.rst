@@ -86,3 +86,79 @@ It left no verdict and counts as failed. It was run again alone with
     PASS  mutants      2 of 2 items passed, 1646 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS hhd_cluster-lock_lost: 31 passed; not applicable: antenna, rebuilt, faults
+
+slice-s7, eco-s3, slice-v3, eco-v3 and cluster-s6: the final benches
+--------------------------------------------------------------------
+
+The cluster bench changed again after these runs (commits 195d34a, 922f091
+and 7ae1f3b, run record ``runs/mutant-draws.rst``), and the slice bench,
+the RTL and the layouts did not. The same clone was moved to 7ae1f3b and ran
+``make signoff SIGNOFF_JOBS=6``. Make copied and patched the sources of the
+ECO again and found every layout stage up to date, as above. The slice's
+sign-off run passed::
+
+    SIGNOFF PASS hhd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's sign-off run was killed by the kernel for want of memory, while
+``make signoff-release-1.0`` and three mutant draws shared the machine::
+
+    Out of memory: Killed process 29659 (python3) total-vm:16914860kB, anon-rss:12729528kB
+
+It left no verdict, so ``ir-sum-eco`` and ``handoff-eco``, which read its
+report, failed and the make ended with an error. The top's part of the
+``signoff`` recipe was then run again with its own commands (the sign-off
+run with ``--record`` at ``-j 4``, every project script, the port budgets
+and the hand-off set), beside ``make signoff-release-1.0`` and
+``slice-v3``, and ended with status 0::
+
+    SIGNOFF PASS hhd_cluster-lock_lost: 30 passed; not applicable: antenna, rebuilt, faults, record
+    handoff: build/handoff, 37 files and MANIFEST
+    eco part status=0
+
+``runs/signoff.csv`` as eco-s3 recorded it differs from before in two
+figures of the top: ``bench_pair_rate_mpps`` 5602 to 5603 and ``power_mw``
+601.064 to 598.808, because the workload run now closes one window of full
+traffic sooner, and it was committed as 98a852a. The release run eco-v3
+started before eco-s3 ended, and its record check read the copy that
+eco-s3 had written (``5603, recorded as 5603``); the old copy lies within
+the 2% that the check allows as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Mutants, default draw
+     - Bench simulation
+   * - slice-s7
+     - ``make signoff``, slice
+     - PASS, 28 checks
+     - 27 of 30, 19 of 20
+     - 6.0 s, twelve runs
+   * - eco-s3
+     - the top's part of ``make signoff``, run again
+     - PASS, 30 checks, lock and frozen included
+     - 29 of 30, 19 of 20
+     - 35.2 s, eight runs
+   * - slice-v3
+     - ``signoff run -j 3 --release signoff/hhd_slice.toml``
+     - PASS, 29 checks, record included (35 minutes)
+     - 27 of 30, 19 of 20
+     - 8.3 s, beside two other sign-off runs
+   * - cluster-s6
+     - ``make signoff-release-1.0 SIGNOFF_JOBS=4``
+     - PASS, 30 checks, record included (71 minutes)
+     - 29 of 30, 19 of 20
+     - 34.8 s, seven runs, beside two other sign-off runs
+   * - eco-v3
+     - ``signoff run -j 4 --release signoff/hhd_cluster_lock_lost.toml``
+     - PASS, 31 checks, record, lock and frozen included (64 minutes)
+     - 29 of 30, 19 of 20
+     - 36.3 s, eight runs, beside other runs
+
+The gate-level check ran the present benches on both netlists of each level
+and passed: 24 entries at the slice, 16 on the ECO'd top and 14 on release
+1.0's top. The survivors of the default draws are those of release 1.0
+(slice 6, 11, 29 and 96; top 14 and 94). Slack, area and every other
+figure equal those of slice-s6 and eco-s2, apart from the top's power.

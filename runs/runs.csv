@@ -60,3 +60,11 @@ eco-s2,2026-12-26,5d8c069,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.007
 slice-v2,2026-12-26,74e994d,clean checkout,hhd_slice,release,0.0129,0.0000,0.0080,0,0,10785,66898,signoff run --release of hhd_slice on the layout of slice-s6 with runs/signoff.csv as slice-s6 recorded it: SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20
 cluster-s5,2026-12-26,74e994d,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,make signoff-release-1.0 with the strengthened cluster bench on the release 1.0 top of the same clone (DEF identical to cluster-s3): SIGNOFF PASS with 30 checks including lock and record; default mutant draw 29/30 and 19/20; seven bench runs in 30.2 s
 eco-v2,2026-12-26,74e994d,clean checkout,hhd_cluster,release,0.0161,0.0000,0.0070,0,0,7371,46390,signoff run --release of hhd_cluster-lock_lost on the layouts of eco-s2 with runs/signoff.csv as eco-s2 recorded it: SIGNOFF PASS with 31 checks including lock frozen and record; default mutant draw 29/30 and 19/20; eight bench runs in 33.9 s; a first attempt beside other runs was killed by the kernel for want of memory
+mut-a2,2026-12-26,195d34a,checkout,hhd_cluster,mutants,,,,,,,,sign-off mutant draws of hhd_cluster-lock_lost with seeds 7 and 8 on the cluster bench with the checks for the survivors of seeds 5 and 6; both drawn before any test was written against them: 28/30 18/20 and 24/30 15/20 (seed 8 below the bar over all modules)
+mut-a3,2026-12-26,922f091,checkout,hhd_cluster,mutants,,,,,,,,sign-off mutant draws of hhd_cluster-lock_lost with seeds 5 6 and 9 on the cluster bench with the sampling threshold checked at its edges: 27/18 26/20 and 22/19 (seed 9 drawn before any test was written against it and below the bar over all modules)
+mut-a4,2026-12-26,7ae1f3b,checkout,hhd_cluster,mutants,,,,,,,,sign-off mutant draws of hhd_cluster-lock_lost with seeds 2 to 10 on the final cluster bench (exact window length added): 27/19 27/16 29/17 27/18 26/20 28/18 25/16 23/19 26/19; seed 10 drawn before any test was written against it; seeds 8 and 9 below the bar over all modules
+slice-s7,2026-12-26,7ae1f3b,clean checkout,hhd_slice,signoff,0.0129,0.0000,0.0080,0,0,10785,66898,make signoff from a clean checkout with the final benches (layouts built from an empty build/ at 51c3ab7 and found unchanged by content): SIGNOFF PASS with 28 checks including lock; default mutant draw 27/30 and 19/20; twelve bench runs in 6.0 s
+eco-s3,2026-12-26,7ae1f3b,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7371,46390,whole sign-off of hhd_cluster-lock_lost in make signoff after slice-s7; the first attempt was killed by the kernel for want of memory and the top's part of the signoff recipe was run again with the same commands at -j 4: SIGNOFF PASS with 30 checks including lock and frozen; default mutant draw 29/30 and 19/20; eight bench runs in 35.2 s; gatesim 16 of 16; power 598.8 mW on the shorter workload run; every project script and the hand-off set pass
+slice-v3,2026-12-26,7ae1f3b,clean checkout,hhd_slice,release,0.0129,0.0000,0.0080,0,0,10785,66898,signoff run --release of hhd_slice on the layout of slice-s7: SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20; twelve bench runs in 8.3 s beside two other sign-off runs
+cluster-s6,2026-12-26,7ae1f3b,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,make signoff-release-1.0 with the final cluster bench on the release 1.0 top of the same clone: SIGNOFF PASS with 30 checks including lock and record; default mutant draw 29/30 and 19/20; seven bench runs in 34.8 s beside two other sign-off runs; gatesim 14 of 14
+eco-v3,2026-12-26,98a852a,clean checkout,hhd_cluster,release,0.0161,0.0000,0.0070,0,0,7371,46390,signoff run --release of hhd_cluster-lock_lost on the layouts of eco-s3 in the clone of 7ae1f3b with runs/signoff.csv as eco-s3 recorded it (the content of 98a852a): SIGNOFF PASS with 31 checks including lock frozen and record; default mutant draw 29/30 and 19/20; eight bench runs in 36.3 s beside other runs; gatesim 16 of 16

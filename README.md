@@ -64,29 +64,38 @@ of every mode before and after.
 
 The slice and cluster benches were strengthened after release 1.1, with no
 change to the RTL, constraints, flow scripts or layouts. Their figures come
-from commit 5d8c069 (`runs/mutant-draws.rst`). One `make signoff` on a
-clean checkout of it gave SIGNOFF PASS again at the slice (run slice-s6,
-28 checks) and on the ECO'd top (run eco-s2, 30 checks, the lock check
-included), with the new benches on the RTL and on both netlists and every
-project script passing. `signoff run --release` passed on both
-configurations on those layouts (runs slice-v2 and eco-v2), and `make
-signoff-release-1.0` passed (run cluster-s5). The layouts were built from
-an empty `build/` at commit 51c3ab7, whose layout inputs equal those of
-5d8c069. At 5d8c069 make copied and patched the sources again, because
-the bench had changed, and found every layout stage up to date. The commits
-after 5d8c069 change documents and run records only.
+from commit 7ae1f3b (`runs/mutant-draws.rst`, `runs/release-1.1-benches.rst`).
+On a clean checkout of it, `make signoff` gave SIGNOFF PASS again at the
+slice (run slice-s7, 28 checks) and on the ECO'd top (run eco-s3), with the
+new benches on the RTL and on both netlists. The kernel killed the top's
+first sign-off run for want of memory while other runs shared the machine,
+and the top's part of `make signoff` was run again with the same commands
+(`runs/release-1.1-benches.rst`). `signoff run --release` passed on both configurations on
+those layouts (runs slice-v3 and eco-v3), and `make signoff-release-1.0`
+passed (run cluster-s6). The layouts were built from an empty `build/` at
+commit 51c3ab7, whose layout inputs equal those of 7ae1f3b, and make found
+every layout stage up to date. The commits after 7ae1f3b change documents
+and run records only.
 
-The slice bench now checks `stat_value` in every cycle, holds the walks
-that a new window cuts short to their first reports in walk order with
-counter 6, and gives every candidate entry its minimum from each row alone
-in a new run. The cluster bench has a tables run that fills and replaces
-every candidate table, reads slice statistics at the 20-cycle bound and
-checks the core period to 50 ppm. Five cycle counts that the cluster's
-ports do not show are checked in unit benches. With these benches the
-draws of mutants with seeds 2 to 4 meet the bars at both levels, and so do
-seeds 5 and 6 at the slice. At the top, seeds 5 and 6, which no test was
-written against, catch 25 and 22 of 30 over all modules, below the bar of
-26, so the bars do not yet hold on every draw there.
+The slice bench checks `stat_value` in every cycle, holds the walks that a
+new window cuts short to their first reports in walk order with counter 6,
+and gives every candidate entry its minimum from each row alone in a run
+of its own. The cluster bench fills and replaces every candidate table,
+reads slice statistics at the 20-cycle bound, checks the core period to
+50 ppm, sweeps every bitmap word around a core reset, reads all slice
+counters after one, reads back every divider bit, checks the sampling
+threshold at its edges and one window length exactly. Five cycle counts
+that the cluster's ports do not show are checked in unit benches.
+
+With these benches the draws of mutants with seeds 2 to 6 and the default
+draw meet both bars at both levels. At the top, four more seeds were drawn
+as each bench change came, each before any test was written against it:
+seeds 7 and 10 meet both bars, and seeds 8 and 9 catch 25 and 23 of 30
+over all modules on the final bench, below the bar of 26. Their survivors
+sit in long counters, in logic that reaches no output, and in single
+copies of the sketch rows' valid flops and the candidate tables, which an
+estimate's minimum over seven rows hides unless a probe aims at that copy.
+The weaknesses below give the details.
 
 ## Release 1.0
 
@@ -136,7 +145,7 @@ the sign-off mutants at 29 of 30 and 19 of 20.
 | Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 473.6 ps and 23.2 ps at SS, 330.6 ps and 32.6 ps at FF | cluster-s3 |
 | Static IR drop, fed from the bumps | 3% on VDD across both levels, 2% on VDDA | both levels added at each slice: 1.79% on VDD, 1.80% on VSS; 0.46% on VDDA; slice alone 0.61%, top alone 1.57% | slice-s4, cluster-s3 |
 | Coverage | 90% of lines and branches | 100% at both levels | slice-s4, cluster-s3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20; seeds 2 to 6: slice at least 27 and 18 in each, top 27, 28 and 29 of 30 with seeds 2 to 4 but 25 and 22 of 30 with seeds 5 and 6, below the bar (`runs/mutant-draws.rst`) | slice-s6, eco-s2, mut-a1 |
+| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20; seeds 2 to 6: slice at least 27 and 18 in each, top at least 26 and 16 in each; seeds 7 to 10 at the top: 28, 25, 23 and 26 of 30, seeds 8 and 9 below the bar (`runs/mutant-draws.rst`) | slice-s7, eco-s3, mut-a1, mut-a4 |
 
 All SRAM timing, power and IR figures rest on the register file's
 typical-only view and are estimates. The PLL has no layout and a view of
@@ -161,14 +170,16 @@ six-row plan.
   patches, ECO stages of both levels, the top's ECO with its own sign-off
   configuration and frozen targets, review items E1 to E4), signed off as
   the section above says, with the hand-off set written from the ECO'd top.
-- Draws of mutants with seeds 2 to 6 at both levels, the better tests
-  that answer the reachable survivors of seeds 2 to 4, and checks of the
-  meeting outcomes' cycle counts (`runs/mutant-draws.rst`, verification
-  guide). Seeds 5 and 6 of the top stay open, as the weaknesses say.
+- Draws of mutants with seeds 2 to 6 at both levels, each meeting both
+  bars on the final benches, better tests for the survivors of seeds 2 to
+  6, 8 and 9 that a check of a whole structure or a register reaches, and
+  checks of the meeting outcomes' cycle counts (`runs/mutant-draws.rst`,
+  verification guide). Seeds 8 and 9 of the top stay below the bar, as the
+  weaknesses say.
 - Power of each level by kind, clock part, unit, threshold and corner, in
   the integration notes (section Power, runs power-p1 and power-p2, made
-  on the layouts and benches of 4a53eca; the new workload of eco-s2 gives
-  139.9 and 601.1 mW).
+  on the layouts and benches of 4a53eca; the shorter workload run of
+  7ae1f3b gives 139.9 and 598.8 mW in slice-s7 and eco-s3).
 
 - The specification, the plan and the review table (`doc/interface.rst`,
   `doc/plan.rst`, `doc/design_review.rst`), with the slice pipeline,
@@ -212,19 +223,26 @@ six-row plan.
 - The mutant draw of the patched design put no mutant in the new logic.
   The faults that the verification guide lists for the lock lost run were
   made by hand and each failed the run.
-- The top's draws of mutants with seeds 5 and 6, which no test was
-  written against, catch 25 and 22 of 30 over all modules, below the bar
-  of 26, and 17 and 20 of 20 in control logic (run mut-a1). Most of their
-  survivors can be reached by a short run aimed at one copy of a repeated
-  structure (valid flops of one group that a core reset must clear, one
-  candidate entry, one place of the merge) or by reading back every bit of
-  `PLL_DIV_INT`, and better tests for them are not written yet. Two
-  survivors of seeds 2 and 4, each the valid flop of one SRAM word, are
-  not answered either. `runs/mutant-draws.rst` lists every survivor with
-  its reason.
-- The cluster bench's eight runs of release 1.1 take 35.6 s together in
-  run eco-s2 (42.5 s in eco-s1 under more load), close to the 40 s that the
-  sign-off command asks for.
+- The top's draws of mutants with seeds 8 and 9, each drawn before any
+  test was written against it, caught 24 and 22 of 30 over all modules,
+  and after better tests 25 and 23 of 30 on the final bench (run mut-a4),
+  below the bar of 26; in control logic they catch 16 and 19 of 20. Their
+  survivors are long counters (one in each), logic that changes no output
+  by a reading of the RTL that was not proved, or only a cycle that the
+  specification does not fix (three in seed 9), and
+  single copies of repeated structures: valid flops of one word of a
+  sketch row, one candidate table value or minimum compare, and bit 12 of
+  one row in the capture compare. An estimate is the minimum over seven
+  rows, so such a copy shows only to a probe that makes its row the only
+  minimum, and the bench's 40 s do not hold a probe for each of the 3,584
+  row words and 896 table values. Each draw may hit other copies, so the
+  bars do not hold for every draw. `runs/mutant-draws.rst` lists every
+  survivor of seeds 2 to 10 with its reason.
+- Two mutants that the draws of seeds 3 and 5 caught before the sampling
+  thresholds of the settings run changed now survive; each sits in one
+  word of a sketch row and was caught only by that run's random traffic.
+- The cluster bench's eight runs of release 1.1 take 35.2 s together in
+  run eco-s3, close to the 40 s that the sign-off command asks for.
 - The copied decode of `reg_addr` makes the shift-mode path from
   `reg_addr[13]` to `reg_rdata[3]` 171 ps longer at SS than in release
   1.0, with 3.6 ns of slack left.
@@ -296,8 +314,8 @@ the ECO stage on the released top with its frozen targets, equivalence and
 scan shift. The ECO stage runs in CI because it adds about two minutes to
 a top that CI routes anyway. The top's mutants run on the patched design
 alone, which holds the released RTL of every other file, in the background
-beside the layout steps. So CI stays near 30 minutes: 28.6 minutes and 48
-steps passed on a clean clone of commit e3ef3fd with an empty HOME. It
+beside the layout steps. So CI stays near 30 minutes: 26.6 minutes and 48
+steps passed on a clean clone of commit 98a852a with an empty HOME. It
 ends with a count of passed and failed steps. `.ci/run` installs what it
 needs and calls it.
 
@@ -309,7 +327,8 @@ top, and writes the port budget file and the hand-off set in
 `build/handoff/` from it. `make signoff-release-1.0` then signs off the
 rebuilt release 1.0 top against its own configuration. With
 `SIGNOFF_JOBS=8` it took 60 minutes in run eco-s1, and its largest
-process took 15 GB. `make handoff-eco` writes the hand-off set again from
+process took 15 GB, and two sign-off runs of the top side by side with
+other work can exhaust the machine's 47 GB. `make handoff-eco` writes the hand-off set again from
 the outputs of `make signoff`, and `make handoff` writes release 1.0's once
 `make signoff-release-1.0`, `make flat-timing` and `make port-budgets` have
 run. The sign-off command is a tool of this machine,
