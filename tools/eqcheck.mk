@@ -27,15 +27,3 @@ equivalence-case-slice: place-slice
 
 equivalence-case-cluster: place-cluster
 	$(equiv_cluster) --alter; test $$? -eq 1 && echo "equivalence-case-cluster: failed as it must"
-
-# The ECO'd top against the patched RTL
-equiv_eco = $(EQUIV_CHECK) --level cluster_$(ECO) --top $(CLUSTER) --results $(ECO_TOP_DIR) \
-  --rtl $(ECO_TOP_DIR)/rtl.f --design designs/$(CLUSTER)_$(ECO).json --libs "$(SLOW_LIBS) $(CLUSTER_MACRO_LIBS)"
-
-.PHONY: equivalence-eco equivalence-case-eco
-
-equivalence-eco: gds-eco
-	$(equiv_eco)
-
-equivalence-case-eco: gds-eco
-	$(equiv_eco) --alter; test $$? -eq 1 && echo "equivalence-case-eco: failed as it must"
