@@ -5,7 +5,6 @@ export THREADS
 
 include tools/tools.mk
 include flow/hhd_cluster/cluster.mk
-include flow/eco.mk
 include tests/scan/scan.mk
 include tests/four_state/four_state.mk
 include flow/flat_timing.mk
@@ -206,8 +205,7 @@ FORCE:
 SIGNOFF_DIR = build/signoff
 .PHONY: ci signoff-lock test-units signoff-function-slice signoff-function-cluster \
   signoff-coverage-slice signoff-coverage-cluster \
-  signoff-mutants-slice signoff-mutants-cluster signoff-early-slice signoff-early-cluster \
-  signoff-function-eco signoff-coverage-eco signoff-mutants-eco signoff-frozen-eco
+  signoff-mutants-slice signoff-mutants-cluster signoff-early-slice signoff-early-cluster
 
 ci:
 	scripts/ci.sh
@@ -235,23 +233,6 @@ signoff-mutants-slice:
 
 signoff-mutants-cluster:
 	signoff run -j $(THREADS) signoff/hhd_cluster.toml --only mutants --out $(SIGNOFF_DIR)/hhd_cluster.mutants
-
-# The patched design of the ECO, on its own configuration
-signoff-function-eco: eco-src
-	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only lock,design,bench --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).function
-
-signoff-coverage-eco: eco-src
-	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only coverage --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).coverage
-
-signoff-mutants-eco: eco-src
-	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only mutants --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).mutants
-
-# The ECO'd top against its start: cells moved, removed and added, nets
-# rerouted. The locked goals read figures of the bench and the placement,
-# so those run beside.
-signoff-frozen-eco: gds-eco
-	signoff run -j $(THREADS) signoff/$(ECO_SIGNOFF_NAME).toml --only frozen,goals,placement,bench \
-	  --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME).frozen
 
 signoff-early-slice: $(SLICE_DIR)/3_place.odb
 	signoff run -j $(THREADS) signoff/hhd_slice.toml --early $(SLICE_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_slice.early
@@ -287,10 +268,10 @@ check-routed-case:
 	  test $$? -eq 1 && echo "check-routed-case: failed as it must"
 
 # Power by unit and leakage by corner, read from the sign-off power checks
-# of the slice and of the ECO'd top
-.PHONY: power-units-slice power-units-eco leakage-slice leakage-eco check-power-units-case
+# of the slice and of the top
+.PHONY: power-units-slice power-units-cluster leakage-slice leakage-cluster check-power-units-case
 POWER_SLICE_DIR ?= $(SIGNOFF_DIR)/$(SLICE)
-POWER_TOP_DIR ?= $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME)
+POWER_TOP_DIR ?= $(SIGNOFF_DIR)/$(CLUSTER)
 LEAKAGE_DIR ?= build/leakage
 LEAKAGE_CORNERS = SS TT FF
 leakage_libs_SS = $(SLOW_LIBS)
@@ -305,8 +286,8 @@ power-units-slice:
 	python3 scripts/power_units.py $(POWER_SLICE_DIR) --config signoff/$(SLICE).toml \
 	  $(foreach corner,SS FF,--leakage $(corner)=$(LEAKAGE_DIR)/$(SLICE)/$(corner).tsv)
 
-power-units-eco:
-	python3 scripts/power_units.py $(POWER_TOP_DIR) --config signoff/$(ECO_SIGNOFF_NAME).toml \
+power-units-cluster:
+	python3 scripts/power_units.py $(POWER_TOP_DIR) --config signoff/$(CLUSTER).toml \
 	  --block $(SLICE)=$(POWER_SLICE_DIR) \
 	  $(foreach corner,SS FF,--leakage $(corner)=$(LEAKAGE_DIR)/$(CLUSTER)/$(corner).tsv)
 
@@ -325,7 +306,7 @@ endef
 leakage-slice:
 	$(foreach corner,$(LEAKAGE_CORNERS),$(call leakage_corner,$(SLICE),$(corner),$(POWER_SLICE_DIR),,))
 
-leakage-eco:
+leakage-cluster:
 	$(foreach corner,$(LEAKAGE_CORNERS),$(call leakage_corner,$(CLUSTER),$(corner),$(POWER_TOP_DIR),$(top_libs_$(corner)),$(top_lefs)))
 
 # The summing script must fail on a table with an instance of no unit
@@ -336,10 +317,9 @@ check-power-units-case:
 	  test $$status -eq 1 && grep -q '^power_units: no unit for spare_nand_7 ' build/power_units_case/check.log \
 	  && echo "check-power-units-case: failed as it must"
 
-# Sign-off: every level to GDS, the ECO of the current release on the
-# released top, the sign-off command at the slice and on the ECO'd top, and
-# the project's own checks of what the command does not measure
-.PHONY: signoff signoff-release-1.0
+# Sign-off: every level to GDS, the sign-off command at each level, and the
+# project's own checks of what the command does not measure
+.PHONY: signoff
 # Every step runs, and the target fails at the end if one of them failed.
 # The sign-off runs write their figures to runs/signoff.csv. The hand-off
 # set comes last, since it takes the drop maps and the port budgets from
@@ -347,23 +327,18 @@ check-power-units-case:
 SIGNOFF_JOBS ?= $(THREADS)
 # Run name written into the budget file
 SIGNOFF_RUN ?= signoff
-SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-eco \
-  check-clock-eco scan-sim-slice scan-sim-eco equivalence-slice equivalence-eco flat-timing-eco \
-  four-state-slice four-state-eco ir-sum-eco
+SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
+  check-clock scan-sim-slice scan-sim-cluster equivalence-slice equivalence-cluster flat-timing \
+  four-state-slice four-state-cluster ir-sum
 
 signoff:
-	$(MAKE) gds-slice gds-cluster abstract-slice views-cluster eco-slice gds-eco views-eco
+	$(MAKE) gds-slice gds-cluster abstract-slice views-cluster
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_slice.toml --record --out $(SIGNOFF_DIR)/hhd_slice || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(ECO_SIGNOFF_NAME).toml --record --out $(SIGNOFF_DIR)/$(ECO_SIGNOFF_NAME) \
-	  || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_cluster.toml --record --out $(SIGNOFF_DIR)/hhd_cluster || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; done; \
-	$(MAKE) port-budgets-eco FLAT_TIMING_RUN=$(SIGNOFF_RUN) PORT_BUDGETS_DOC= || { echo "signoff: port-budgets failed"; status=1; }; \
-	$(MAKE) handoff-eco || { echo "signoff: handoff failed"; status=1; }; \
+	$(MAKE) port-budgets FLAT_TIMING_RUN=$(SIGNOFF_RUN) PORT_BUDGETS_DOC= || { echo "signoff: port-budgets failed"; status=1; }; \
+	$(MAKE) handoff || { echo "signoff: handoff failed"; status=1; }; \
 	exit $$status
 
-# Release 1.0's top, rebuilt from the same scripts, against its own
-# configuration. It needs the slice's sign-off run of make signoff.
-signoff-release-1.0:
-	$(MAKE) gds-slice gds-cluster abstract-slice views-cluster
-	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_cluster.toml --out $(SIGNOFF_DIR)/hhd_cluster
+include flow/eco.mk

@@ -23,6 +23,7 @@ module hhd_pll #(
   realtime start;
   realtime half_period;
   int      edges;
+  realtime watched_edge;
 
   initial lock = 1'b0;
 
@@ -44,7 +45,8 @@ module hhd_pll #(
     end
   end
 
-  // Sample the dividers in reset, then count reference cycles to lock
+  // Sample the dividers in reset, then count reference cycles to lock, and to
+  // lock again once the reference has come back after a stop
   always @(posedge ref_clk) begin
     if (pll_reset !== 1'b0) begin
       ref_count = 0;
@@ -58,6 +60,22 @@ module hhd_pll #(
     end else if (!running && ratio > 0.0 && ref_period > 0.0) begin
       running = 1'b1;
       lock = 1'b1;
+    end else if (running && !lock) begin
+      lock = 1'b1;
+    end
+  end
+
+  // Lose lock when the reference stops, as a real PLL does. With no reference
+  // edge for 2 reference periods lock falls, while the output keeps running at
+  // its last frequency. Lock returns LOCK_CYCLES reference cycles after the
+  // edges resume, counted as after the reset.
+  always begin
+    wait (lock === 1'b1);
+    watched_edge = last_ref_edge;
+    #(watched_edge + 2.0 * ref_period - $realtime);
+    if (lock === 1'b1 && last_ref_edge == watched_edge) begin
+      lock = 1'b0;
+      ref_count = 0;
     end
   end
 

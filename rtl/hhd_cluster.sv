@@ -123,6 +123,7 @@ module hhd_cluster (
   logic        pll_write_div_den;
   logic        pll_lock_synced;
   logic        pll_lock_timeout;
+  logic        pll_lock_lost;
 
   hhd_pll_ctrl u_pll_ctrl (
     .clk           (clk_reg_root),
@@ -138,7 +139,8 @@ module hhd_cluster (
     .div_num       (pll_div_num),
     .div_den       (pll_div_den),
     .lock          (pll_lock_synced),
-    .lock_timeout  (pll_lock_timeout)
+    .lock_timeout  (pll_lock_timeout),
+    .lock_lost     (pll_lock_lost)
   );
 
   // Ingress, one per stream
@@ -402,6 +404,7 @@ module hhd_cluster (
     .pll_div_den       (pll_div_den),
     .pll_lock          (pll_lock_synced),
     .pll_lock_timeout  (pll_lock_timeout),
+    .pll_lock_lost     (pll_lock_lost),
     .clk_core          (clk_core),
     .core_rst_n        (core_rst_n[REGPORT_RESET]),
     .core_rst_async_n  (core_rst_async_n),

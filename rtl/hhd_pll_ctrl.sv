@@ -14,7 +14,8 @@ module hhd_pll_ctrl (
   output logic [15:0] div_num,
   output logic [15:0] div_den,
   output logic        lock,
-  output logic        lock_timeout
+  output logic        lock_timeout,
+  output logic        lock_lost
 );
 
   localparam int RESET_AGE = 8;
@@ -91,6 +92,18 @@ module hhd_pll_ctrl (
       if (!lock_seen && !lock && wait_count == 13'(TIMEOUT_CYCLES - 1)) begin
         lock_timeout <= 1'b1;
       end
+    end
+  end
+
+  // Record a loss of lock
+  // Lock can only fall after it has been seen, so the bit needs no copy of the
+  // previous lock. A write that asserts the PLL reset clears it in the same
+  // edge, so a fall that meets that write is never reported.
+  always_ff @(posedge clk) begin
+    if (!rst_n || pll_reset || (write_control && write_data[0])) begin
+      lock_lost <= 1'b0;
+    end else if (lock_seen && !lock) begin
+      lock_lost <= 1'b1;
     end
   end
 

@@ -25,6 +25,7 @@ module hhd_regport #(
   input  logic [15:0]          pll_div_den,
   input  logic                 pll_lock,
   input  logic                 pll_lock_timeout,
+  input  logic                 pll_lock_lost,
   input  logic                 clk_core,
   input  logic                 core_rst_n,
   input  logic                 core_rst_async_n,
@@ -113,7 +114,7 @@ module hhd_regport #(
   always_comb begin
     case (reg_addr)
       16'h0000: local_value = ID_VALUE;
-      16'h0004: local_value = {29'd0, pll_lock_timeout, pll_lock, core_ready};
+      16'h0004: local_value = {28'd0, pll_lock_lost, pll_lock_timeout, pll_lock, core_ready};
       16'h0008: local_value = {31'd0, pll_reset};
       16'h000C: local_value = {24'd0, pll_div_int};
       16'h0010: local_value = {16'd0, pll_div_num};

@@ -31,7 +31,7 @@ def pending_keys(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
 parser.add_argument("--reports", required=True)
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 args = parser.parse_args()
 
 # Read the stage report and the router's violations

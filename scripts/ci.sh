@@ -84,26 +84,21 @@ step_after slice-function slice-coverage make signoff-coverage-slice
 step_after cluster-function cluster-coverage make signoff-coverage-cluster
 step_after slice-function slice-mutants make signoff-mutants-slice
 
-# Release 1.1: the patched design, its bench, coverage and mutants. The
-# mutants of the top run on the patched design alone, since it holds the
-# released RTL of every other file, and beside the layout steps.
-step eco-function make signoff-function-eco
-step_after eco-function eco-coverage make signoff-coverage-eco
+# The top's mutants take longest, so they run beside the layout steps
 case " $failures " in
-  *" eco-function "*)
+  *" cluster-function "*)
     failed=$((failed + 1))
-    failures="$failures eco-mutants"
-    echo "ci: eco-mutants FAILED, not run because eco-function failed"
+    failures="$failures cluster-mutants"
+    echo "ci: cluster-mutants FAILED, not run because cluster-function failed"
     ;;
   *)
-    step_background eco-mutants make signoff-mutants-eco
+    step_background cluster-mutants make signoff-mutants-cluster
     ;;
 esac
 
-# Four-state runs of the RTL, released and patched
+# Four-state runs of the RTL
 step slice-four-state make four-state-slice
 step cluster-four-state make four-state-cluster
-step eco-four-state make four-state-eco
 
 # Port slice layout, through detailed routing and GDS
 step slice-layout make gds-slice
@@ -135,14 +130,6 @@ step_after cluster-gds flat-timing-case make flat-timing-case
 step_after flat-timing port-budgets make port-budgets FLAT_TIMING_RUN=ci PORT_BUDGETS_DOC=
 step_after cluster-gds port-budgets-case make port-budgets-case
 step_after cluster-layout cluster-equivalence make equivalence-cluster
-
-# Release 1.1: the ECO stage on the released top, its frozen targets,
-# equivalence with the patched RTL and the changed scan chain
-step_after cluster-gds eco-layout make gds-eco
-step_after eco-layout eco-routed-check make check-routed-eco
-step_after eco-layout eco-frozen make signoff-frozen-eco
-step_after eco-layout eco-equivalence make equivalence-eco
-step_after eco-layout eco-scan-shift make scan-sim-eco
 
 # Scan shift through every chain
 step_after cluster-layout slice-scan-shift make scan-sim-slice

@@ -309,7 +309,7 @@ def main():
     parser.add_argument("--out", default="build/flat_timing")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=900)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--parse-only", metavar="REPORT", help="judge one written report without running a session")
     args = parser.parse_args()
 

@@ -44,6 +44,7 @@ package hhd_cluster_model_pkg;
   localparam int STATUS_CORE_READY = 0;
   localparam int STATUS_LOCK = 1;
   localparam int STATUS_TIMEOUT = 2;
+  localparam int STATUS_LOST = 3;
 
   function automatic logic [15:0] parity_errors_address(int stream);
     return REG_PARITY_ERRORS + 16'(4 * stream);

@@ -101,6 +101,7 @@ done <<'RUNS'
 +test=reset_sweep +seed=4
 +test=modes +seed=5
 +test=tables +seed=6
++test=lock_lost +seed=7
 RUNS
 
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
