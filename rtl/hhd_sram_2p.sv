@@ -19,9 +19,28 @@ module hhd_sram_2p (
   assign read_enable = rd_en & ~test_mode;
   assign write_enable = wr_en & ~test_mode;
 
+  // Clock each port only in the cycles that use it. The macro takes no part
+  // in scan, so the test enables stay low.
+  logic read_clk;
+  logic write_clk;
+
+  hhd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  hhd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .waddr_in  (wr_addr),
