@@ -6,7 +6,7 @@ bench=${1:?usage: run_spine_unit.sh BENCH [SEED] [RTL_DIR]}
 seed=${2:-1}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${3:-$root/rtl}
-work=$root/build/units/$bench
+work=${UNIT_BUILD:-$root/build/units}/$bench
 
 # Pick the sources of the unit under test
 case $bench in
@@ -18,6 +18,8 @@ case $bench in
     units="hhd_merge hhd_report_queue hhd_sram_2p hhd_clock_gate hhd_reset_sync" ;;
   hhd_window_timer_tb)
     units="hhd_window_timer" ;;
+  hhd_sram_clocks_tb)
+    units="hhd_bitarray hhd_row hhd_report_queue hhd_sram_2p hhd_clock_gate hhd_reset_sync" ;;
   *) echo "FAIL: unknown bench $bench"; exit 1 ;;
 esac
 sources=()

@@ -7,7 +7,7 @@ seed=${2:-1}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${3:-$root/rtl}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-work=$root/build/units/$bench
+work=${UNIT_BUILD:-$root/build/units}/$bench
 
 # Pick the sources of the unit under test
 case $bench in
