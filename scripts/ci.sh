@@ -99,6 +99,7 @@ esac
 # Four-state runs of the RTL
 step slice-four-state make four-state-slice
 step cluster-four-state make four-state-cluster
+step four-state-case make four-state-case
 
 # Port slice layout, through detailed routing and GDS
 step slice-layout make gds-slice

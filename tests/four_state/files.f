@@ -21,6 +21,7 @@ rtl/hhd_merge.sv
 rtl/hhd_report_queue.sv
 rtl/hhd_regport.sv
 rtl/hhd_cluster.sv
+tests/four_state/four_state_srams.sv
 tests/four_state/four_state_slice.sv
 tests/four_state/four_state_cluster.sv
 tests/four_state/four_state_tb.sv

@@ -180,6 +180,78 @@ module four_state_cluster (
     end
   end
 
+  // SRAM clock pins and enables, the report queue's two first, then those
+  // of each slice from the tap in the slice
+  localparam int QUEUE_SRAMS = 2;
+  localparam int SLICES = 4;
+  localparam int SLICE_SRAMS = 11;
+  localparam int SRAMS = QUEUE_SRAMS + SLICES * SLICE_SRAMS;
+
+  wire              clk_core = dut.clk_core;
+  logic [SRAMS-1:0] sram_ren;
+  logic [SRAMS-1:0] sram_wen;
+  logic [SRAMS-1:0] sram_rclk;
+  logic [SRAMS-1:0] sram_wclk;
+
+  for (genvar bank = 0; bank < QUEUE_SRAMS; bank++) begin : g_queue_sram
+    assign sram_ren[bank] = dut.u_queue.g_bank[bank].u_sram.u_macro.ren_in;
+    assign sram_wen[bank] = dut.u_queue.g_bank[bank].u_sram.u_macro.wen_in;
+    assign sram_rclk[bank] = dut.u_queue.g_bank[bank].u_sram.u_macro.rclk;
+    assign sram_wclk[bank] = dut.u_queue.g_bank[bank].u_sram.u_macro.wclk;
+  end
+
+  assign sram_ren[SRAMS-1:QUEUE_SRAMS] = {dut.u_slice3.u_srams.ren, dut.u_slice2.u_srams.ren,
+                                          dut.u_slice1.u_srams.ren, dut.u_slice0.u_srams.ren};
+  assign sram_wen[SRAMS-1:QUEUE_SRAMS] = {dut.u_slice3.u_srams.wen, dut.u_slice2.u_srams.wen,
+                                          dut.u_slice1.u_srams.wen, dut.u_slice0.u_srams.wen};
+  assign sram_rclk[SRAMS-1:QUEUE_SRAMS] = {dut.u_slice3.u_srams.rclk, dut.u_slice2.u_srams.rclk,
+                                           dut.u_slice1.u_srams.rclk, dut.u_slice0.u_srams.rclk};
+  assign sram_wclk[SRAMS-1:QUEUE_SRAMS] = {dut.u_slice3.u_srams.wclk, dut.u_slice2.u_srams.wclk,
+                                           dut.u_slice1.u_srams.wclk, dut.u_slice0.u_srams.wclk};
+
+  // Path of one macro for a failure
+  function automatic string sram_name(int sram);
+    int slice;
+    if (sram < QUEUE_SRAMS)
+      return $sformatf("dut.u_queue.g_bank[%0d].u_sram.u_macro", sram);
+    slice = (sram - QUEUE_SRAMS) / SLICE_SRAMS;
+    return $sformatf("dut.u_slice%0d.%s", slice,
+                     dut.u_slice0.u_srams.name[sram - QUEUE_SRAMS - slice * SLICE_SRAMS]);
+  endfunction
+
+  // Unknown check of one pin of every SRAM
+  longint sram_samples = 0;
+
+  function automatic void check_srams(string pin, logic [SRAMS-1:0] values);
+    if ($isunknown(values)) begin
+      for (int sram = 0; sram < SRAMS; sram++)
+        check({sram_name(sram), ".", pin}, values[sram]);
+    end
+    sram_samples += SRAMS;
+  endfunction
+
+  // Sample the enables at each core edge and the clock pins a quarter period
+  // later. The watch starts at the first edge with the core reset released,
+  // because the core flops hold random values until the PLL clock has run that
+  // reset through, and it stays on through every later reset.
+  bit sram_checking = 0;
+
+  always @(clk_core) begin
+    if (checking && !sram_checking && dut.core_rst_n === '1) begin
+      sram_checking = 1;
+      note($sformatf("core reset released, %0d SRAM pins watched from here", 4 * SRAMS));
+    end
+    if (sram_checking) begin
+      check_srams("ren_in", sram_ren);
+      check_srams("wen_in", sram_wen);
+    end
+    #((pll_bypass ? REF_PERIOD : CORE_PERIOD) / 4);
+    if (sram_checking) begin
+      check_srams("rclk", sram_rclk);
+      check_srams("wclk", sram_wclk);
+    end
+  end
+
   // Count the beats that move
   longint core_cycle = 0;
   int beats = 0;
@@ -411,6 +483,9 @@ module four_state_cluster (
       fail($sformatf("+mode=functional or +mode=bypass is needed, not '%s'", mode));
     if (mode == "bypass")
       send_spacing = 10;
+    if ($bits(dut.u_slice0.u_srams.ren) != SLICE_SRAMS)
+      fail($sformatf("a slice has %0d SRAMs, the bench watches %0d", $bits(dut.u_slice0.u_srams.ren),
+                     SLICE_SRAMS));
 
     power_on();
     start_core();
@@ -454,6 +529,9 @@ module four_state_cluster (
 
     note($sformatf("%0d clk_reg and %0d core cycles checked, %0d accesses, %0d beats in %0d packets",
                    reg_cycles_checked, core_cycles_checked, accesses, beats, packets));
+    if (sram_samples == 0)
+      fail("no SRAM pin was sampled");
+    note($sformatf("%0d SRAM pins watched, %0d samples checked", 4 * SRAMS, sram_samples));
     $display("FOUR-STATE PASS");
     $finish;
   end

@@ -114,6 +114,38 @@ module four_state_slice (
     end
   end
 
+  // SRAM clock pins and enables, from the tap in the slice
+  localparam int SRAMS = 11;
+
+  wire [SRAMS-1:0] sram_ren = dut.u_srams.ren;
+  wire [SRAMS-1:0] sram_wen = dut.u_srams.wen;
+  wire [SRAMS-1:0] sram_rclk = dut.u_srams.rclk;
+  wire [SRAMS-1:0] sram_wclk = dut.u_srams.wclk;
+  longint          sram_samples = 0;
+
+  // Unknown check of one pin of every SRAM
+  function automatic void check_srams(string pin, logic [SRAMS-1:0] values);
+    if ($isunknown(values)) begin
+      for (int sram = 0; sram < SRAMS; sram++)
+        check({"dut.", dut.u_srams.name[sram], ".", pin}, values[sram]);
+    end
+    sram_samples += SRAMS;
+  endfunction
+
+  // Sample the enables at each edge of clk and the clock pins a quarter period
+  // later, so that each gated clock is judged in both of its phases.
+  always @(clk) begin
+    if (checking) begin
+      check_srams("ren_in", sram_ren);
+      check_srams("wen_in", sram_wen);
+    end
+    #(PERIOD / 4);
+    if (checking) begin
+      check_srams("rclk", sram_rclk);
+      check_srams("wclk", sram_wclk);
+    end
+  end
+
   // Count moved beats
   int beats = 0;
   int lasts = 0;
@@ -214,6 +246,8 @@ module four_state_slice (
   // Sequence
   initial begin
     wait (enable);
+    if ($bits(dut.u_srams.ren) != SRAMS)
+      fail($sformatf("the slice has %0d SRAMs, the bench watches %0d", $bits(dut.u_srams.ren), SRAMS));
     note("inputs unknown for 4 cycles");
     repeat (4) @(negedge clk);
     scan_en = 1'b0;
@@ -239,6 +273,9 @@ module four_state_slice (
 
     note($sformatf("%0d cycles checked, %0d report beats and %0d last beats moved", cycles_checked,
                    beats, lasts));
+    if (sram_samples == 0)
+      fail("no SRAM pin was sampled");
+    note($sformatf("%0d SRAM pins watched, %0d samples checked", 4 * SRAMS, sram_samples));
     $display("FOUR-STATE PASS");
     $finish;
   end

@@ -82,7 +82,7 @@ if [ -z "$expect" ]; then
 fi
 
 # A bad input must end in a failure that names the signal
-if [ "$status" -ne 0 ] && grep -qx "FOUR-STATE FAIL" "$log" && grep -q "$expect is unknown" "$log"; then
+if [ "$status" -ne 0 ] && grep -qx "FOUR-STATE FAIL" "$log" && grep -qF "$expect is unknown" "$log"; then
   echo "$name: failed as it must, on $expect, in $seconds s"
   exit 0
 fi
