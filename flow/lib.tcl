@@ -163,3 +163,92 @@ proc corner_slacks {} {
   }
   return [join $lines \n]
 }
+
+# Mean of the early and late rising arrival at SS over the clock pins, or
+# nothing where none has one
+proc clock_pin_arrival {pins {clock clk_core} {scene slow}} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# Each SRAM clock pin against its gate and the flops at the macro's pins
+proc report_sram_clocks {file} {
+  set channel [open $file w]
+  puts $channel [format "%-44s %-5s %-22s %7s %7s %7s %7s %7s" sram pin gate distance gate_in pin_at slew flops]
+  foreach cell [get_cells -hierarchical -filter "ref_name == $::sram_master"] {
+    set macro [get_full_name $cell]
+    set flops {}
+    foreach register [get_fanin -to [get_pins $macro/*_in*] -startpoints_only -only_cells] {
+      lappend flops {*}[get_pins -quiet [get_full_name $register]/CLK]
+    }
+    foreach register [get_fanout -from [get_pins $macro/rdata_out*] -endpoints_only -only_cells] {
+      lappend flops {*}[get_pins -quiet [get_full_name $register]/CLK]
+    }
+    set flop_arrival [clock_pin_arrival $flops]
+    foreach name {rclk wclk} {
+      set pin [get_pins $macro/$name]
+      set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set gate_inst [[ord::get_db_block] findInst [get_full_name $gate]]
+      set pin_box [[[[ord::get_db_block] findInst $macro] findITerm $name] getBBox]
+      set gate_box [$gate_inst getBBox]
+      set distance [ord::dbu_to_microns [expr {abs([$pin_box xMin] - ([$gate_box xMin] + [$gate_box xMax]) / 2) \
+        + abs([$pin_box yMin] - ([$gate_box yMin] + [$gate_box yMax]) / 2)}]]
+      set figures [list $distance [clock_pin_arrival [get_pins [get_full_name $gate]/CLK]] \
+        [clock_pin_arrival $pin] [get_property $pin slew_max_rise] $flop_arrival]
+      puts $channel [format "%-44s %-5s %-22s %s" $macro $name [get_property $gate ref_name] \
+        [join [lmap figure $figures {expr {$figure eq "" ? "      -" : [format %7.1f $figure]}}]]]
+    }
+  }
+  close $channel
+  flow_log "SRAM clock pins in $file"
+}
+
+# Put each SRAM port's clock gate beside the clock pin that it drives, so
+# the gated net stays a few microns long, and give it the strength for the
+# pin. An ICGx1 gives the SRAM's 25 fF a slew beyond its view's range.
+proc place_sram_gates {pattern cell offset} {
+  set block [ord::get_db_block]
+  set offset [ord::microns_to_dbu $offset]
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set sink {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sink $iterm
+      }
+    }
+    if {$sink eq {}} {
+      error "[$inst getName] drives no SRAM clock pin"
+    }
+
+    # Stand on the macro's pin side, clear of its halo
+    set macro [[$sink getInst] getBBox]
+    set pin [$sink getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    replace_cell [get_cells [$inst getName]] $cell
+    if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+      set x [expr {[$macro xMin] - $offset - [[$inst getMaster] getWidth]}]
+    } else {
+      set x [expr {[$macro xMax] + $offset}]
+    }
+    $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr gates
+  }
+  if {$gates == 0} {
+    error "no SRAM clock gate matches $pattern"
+  }
+  flow_log "$gates SRAM clock gates of $cell placed at their clock pins"
+}

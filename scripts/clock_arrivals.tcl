@@ -32,12 +32,35 @@ proc arrival {pin clock} {
 set channel [open $output_file w]
 puts $channel "corner\t$corner"
 
-# Write the register and block clock pins of the core clock
+# Write the register, SRAM and block clock pins of the core clock. The
+# SRAMs' write clocks have timing checks but no clock-to-output arc, so
+# the timer counts no register behind them and they are found by cell.
 set registers 0
+set srams 0
 set blocks 0
 set missing 0
+set sram_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name == $::env(ARRIVAL_SRAM)"] {
+  foreach name {rclk wclk} {
+    dict set sram_pins [get_full_name $cell]/$name 1
+  }
+}
 if {![info exists ::env(ARRIVAL_SLEWS_ONLY)]} {
+  dict for {name unused} $sram_pins {
+    set pin [get_pins $name]
+    set times [arrival $pin clk_core]
+    if {$times eq {}} {
+      incr missing
+      puts $channel "missing\t$name"
+      continue
+    }
+    puts $channel "sram\t$name\t[join $times \t]\t[get_property $pin slew_max_rise]"
+    incr srams
+  }
   foreach pin [all_registers -rise_clock clk_core -clock_pins] {
+    if {[dict exists $sram_pins [get_full_name $pin]]} {
+      continue
+    }
     set times [arrival $pin clk_core]
     if {$times eq {}} {
       incr missing
@@ -68,6 +91,6 @@ dict for {name pin} $tree_pins {
   puts $channel "slew\t$name\t[get_property $pin slew_max_rise]\t[get_property $pin slew_max_fall]"
 }
 set tree_pins [dict size $tree_pins]
-puts $channel "end\t$registers\t$blocks\t$tree_pins"
+puts $channel "end\t$registers\t$srams\t$blocks\t$tree_pins"
 close $channel
-puts "clock arrivals ($corner, [file tail $::env(ARRIVAL_SDC)]): $registers registers, $blocks blocks, $tree_pins clock pins, $missing without arrival"
+puts "clock arrivals ($corner, [file tail $::env(ARRIVAL_SDC)]): $registers registers, $srams SRAM clock pins, $blocks blocks, $tree_pins clock pins, $missing without arrival"

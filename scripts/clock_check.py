@@ -21,6 +21,7 @@ def parse_arrivals(path, level, slews_only=False):
     if not os.path.exists(path):
         raise CheckError(f"{level}: no arrival file {path}")
     registers = {}
+    srams = {}
     blocks = {}
     slews = {}
     counts = None
@@ -33,11 +34,13 @@ def parse_arrivals(path, level, slews_only=False):
                     continue
                 if kind == "register" and len(fields) == 4:
                     registers[fields[1]] = (float(fields[2]), float(fields[3]))
+                elif kind == "sram" and len(fields) == 5:
+                    srams[fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]))
                 elif kind == "block" and len(fields) == 5:
                     blocks[fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]))
                 elif kind == "slew" and len(fields) == 4:
                     slews[fields[1]] = max(float(fields[2]), float(fields[3]))
-                elif kind == "end" and len(fields) == 4:
+                elif kind == "end" and len(fields) == 5:
                     counts = tuple(int(field) for field in fields[1:])
                 elif kind == "missing":
                     raise CheckError(f"{level}: no core clock arrival at {fields[1]}")
@@ -47,14 +50,14 @@ def parse_arrivals(path, level, slews_only=False):
                 raise CheckError(f"{level}: line {number} of {path} not understood: {line.strip()}")
     if counts is None:
         raise CheckError(f"{level}: {path} ends early")
-    if counts != (len(registers), len(blocks), len(slews)):
+    if counts != (len(registers), len(srams), len(blocks), len(slews)):
         raise CheckError(f"{level}: {path} counts {counts} but holds "
-                         f"{len(registers)}, {len(blocks)}, {len(slews)}")
+                         f"{len(registers)}, {len(srams)}, {len(blocks)}, {len(slews)}")
     if not registers and not slews_only:
         raise CheckError(f"{level}: no register clock pins in {path}")
     if not slews:
         raise CheckError(f"{level}: no clock pins in {path}")
-    return registers, blocks, slews
+    return registers, srams, blocks, slews
 
 
 def run_session(command, env, log_path, label):
@@ -101,7 +104,7 @@ def check_corner(args, corner, command):
                    MACRO_LEFS=args.top_macro_lefs, MACRO_LIBS=args.top_macro_libs[corner])
     env = dict(top_env, ARRIVAL_OUT=top_file, ARRIVAL_SDC=args.top_sdc)
     run_session(command, env, os.path.join(args.out, f"top_{name}.log"), f"top at {corner}")
-    top_registers, slice_pins, top_slews = parse_arrivals(top_file, "top")
+    top_registers, top_srams, slice_pins, top_slews = parse_arrivals(top_file, "top")
     if len(slice_pins) != args.slices:
         raise CheckError(f"top at {corner}: {len(slice_pins)} slice clock pins, expected {args.slices}")
 
@@ -112,14 +115,20 @@ def check_corner(args, corner, command):
                      MACRO_LIBS=args.slice_macro_libs[corner])
     env = dict(slice_env, ARRIVAL_OUT=slice_file, ARRIVAL_SDC=args.slice_sdc)
     run_session(command, env, os.path.join(args.out, f"slice_{name}.log"), f"slice at {corner}")
-    slice_registers, _, slice_slews = parse_arrivals(slice_file, "slice")
+    slice_registers, slice_srams, _, slice_slews = parse_arrivals(slice_file, "slice")
+    for level, srams, expected in (("top", top_srams, args.top_srams), ("slice", slice_srams, args.slice_srams)):
+        if len(srams) != expected:
+            raise CheckError(f"{level} at {corner}: {len(srams)} SRAM clock pins, expected {expected}")
 
-    # Add each slice's own arrivals to the top's arrival at its pin
-    inside = [middle(times) for times in slice_registers.values()]
-    inside_late = max(times[1] for times in slice_registers.values())
-    spine = [middle(times) for times in top_registers.values()]
+    # Add each slice's own arrivals, SRAM clock pins among them, to the
+    # top's arrival at its pin
+    inside_pins = list(slice_registers.values()) + [times[:2] for times in slice_srams.values()]
+    inside = [middle(times) for times in inside_pins]
+    inside_late = max(times[1] for times in inside_pins)
+    spine_pins = list(top_registers.values()) + [times[:2] for times in top_srams.values()]
+    spine = [middle(times) for times in spine_pins]
     rows = [("spine", len(spine), min(spine), max(spine),
-             max(times[1] for times in top_registers.values()))]
+             max(times[1] for times in spine_pins))]
     every = list(spine)
     late = rows[0][4]
     for pin, (early, late_pin, _) in sorted(slice_pins.items()):
@@ -132,11 +141,23 @@ def check_corner(args, corner, command):
 
     print(f"clock check: {corner}, slice clock pins at {slice_slew:.1f} ps slew or less, "
           f"slice tree {min(inside):.1f} to {max(inside):.1f} ps")
+
+    # SRAM clock pins against the registers of their own level
+    failures = []
+    for level, srams, registers in (("spine", top_srams, top_registers), ("slice", slice_srams, slice_registers)):
+        arrivals = [middle(times) for times in srams.values()]
+        mean_registers = sum(middle(times) for times in registers.values()) / len(registers)
+        worst = max(srams, key=lambda pin: srams[pin][2])
+        print(f"clock check: {corner} {level} SRAM clock pins {len(srams)}, {min(arrivals):.1f} to "
+              f"{max(arrivals):.1f} ps against a register mean of {mean_registers:.1f} ps, "
+              f"largest slew {srams[worst][2]:.1f} ps at {worst}")
+        if srams[worst][2] > args.sram_slew_limit:
+            failures.append(f"{corner}: SRAM clock slew {srams[worst][2]:.1f} ps at {level} {worst} "
+                            f"over {args.sram_slew_limit:g}")
     print(f"clock check: {'part':<10}{'pins':>8}{'earliest':>10}{'latest':>10}{'late':>10}")
     for part, count, low, high, part_late in rows:
         print(f"clock check: {part:<10}{count:>8}{low:>10.1f}{high:>10.1f}{part_late:>10.1f}")
 
-    failures = []
     print(f"clock check: {corner} insertion {insertion:.1f} ps (limit {args.max_insertion:g}), "
           f"skew {skew:.1f} ps (limit {args.max_skew:g})")
     if insertion > args.max_insertion:
@@ -154,7 +175,7 @@ def check_corner(args, corner, command):
                 path = os.path.join(args.out, f"{level}_{name}_{mode}.tsv")
                 env = dict(level_env, ARRIVAL_OUT=path, ARRIVAL_SDC=sdc, ARRIVAL_SLEWS_ONLY="1")
                 run_session(command, env, path[:-4] + ".log", f"{level} slews at {corner} in {mode}")
-                mode_slews.append(parse_arrivals(path, level, slews_only=True)[2])
+                mode_slews.append(parse_arrivals(path, level, slews_only=True)[3])
             modes[mode] = tuple(mode_slews)
     for mode, (top_mode, slice_mode) in modes.items():
         slews = dict(top_mode)
@@ -189,6 +210,11 @@ def main():
     parser.add_argument("--sdc-files", nargs="+", required=True)
     parser.add_argument("--max-insertion", type=float, default=650.0)
     parser.add_argument("--max-skew", type=float, default=120.0)
+    parser.add_argument("--sram", default="fakeregfile_128x64")
+    parser.add_argument("--top-srams", type=int, default=4, help="SRAM clock pins in the spine")
+    parser.add_argument("--slice-srams", type=int, default=22, help="SRAM clock pins in a slice")
+    # The register file's view is characterized up to this clock slew
+    parser.add_argument("--sram-slew-limit", type=float, default=227.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -197,6 +223,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     try:
+        os.environ["ARRIVAL_SRAM"] = args.sram
         command = shlex.split(os.environ.get("CLOCK_CHECK_CMD", ""))
         if not command:
             raise CheckError("CLOCK_CHECK_CMD names no timing command")

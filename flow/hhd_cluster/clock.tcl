@@ -221,9 +221,17 @@ foreach pin [get_pins -of_objects [get_nets clk_scan] -filter "direction == inpu
 }
 flow_log "clk_scan repeated by [llength $scan_cells] buffers"
 
-# Build the spine, parser and register trees below the hand-built part
+# Build the spine, parser and register trees below the hand-built part.
+# An SRAM port gate drives one clock pin a few microns away and needs no
+# tree of its own, so its net is left out.
 set spine_gated_nets [gated_nets $spine_net]
-set tree_nets [list $spine_net {*}$spine_gated_nets]
+set tree_nets [list $spine_net]
+foreach net $spine_gated_nets {
+  set gate [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+  if {![string match $sram_gate_pattern [get_full_name $gate]]} {
+    lappend tree_nets $net
+  }
+}
 foreach select {u_clock_root.u_parser_mux.u_cell u_clock_root.u_reg_mux.u_cell} {
   set net [get_full_name [net_of $select/Y]]
   set domain_gated_nets($select) [gated_nets $net]
@@ -250,7 +258,10 @@ proc balance_gates {root_net gated_nets registers clock location} {
     set gate [get_cells -of_objects [get_pins -of_objects [get_nets $gated_net] -filter "direction == output"]]
     set gate_name [get_full_name $gate]
     set gated_pins [get_fanout -from [get_pins $gate_name/GCLK] -trace_arcs all -endpoints_only]
-    set gated [lmap pin $gated_pins {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
+
+    # Take every clock check pin, since an SRAM write clock has checks
+    # but no clock-to-output arc and is no register clock to the timer
+    set gated [lmap pin $gated_pins {expr {[get_property $pin is_clock] ? $pin : [continue]}}]
     set free [lmap pin $registers {expr {[lsearch -exact $gated_pins $pin] < 0 ? $pin : [continue]}}]
 
     # Compare with a sample of the free registers, which keeps each step short
@@ -518,5 +529,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -include_internal_latency > $::env(REPORTS_DIR)/4_clock_skew.rpt
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+report_sram_clocks $::env(REPORTS_DIR)/4_clock_sram.rpt
 report_stage 4_clock
 write_stage 4_clock

@@ -134,11 +134,14 @@ clock_check = env $(cluster_env) CLOCK_CHECK_CMD="$(CHECK_CMD)" python3 scripts/
 check-clock: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
 	$(clock_check) --out $(CLOCK_CHECK_DIR)
 
-# The check must fail on limits below what the layout reaches
+# The check must fail on limits below what the layout reaches, the SRAM
+# clock slew among them
 check-clock-case: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
 	$(clock_check) tests/cases/clock_check_bad/clock_slew.sdc --out $(CLOCK_CHECK_DIR)_case \
-	  --max-insertion 300 --max-skew 10; \
-	  test $$? -eq 1 && echo "check-clock-case: failed as it must"
+	  --max-insertion 300 --max-skew 10 --sram-slew-limit 20 > $(CLOCK_CHECK_DIR)_case.log; status=$$?; \
+	  cat $(CLOCK_CHECK_DIR)_case.log; \
+	  test $$status -eq 1 && grep -q 'FAIL SLOW: SRAM clock slew' $(CLOCK_CHECK_DIR)_case.log \
+	  && echo "check-clock-case: failed as it must"
 
 # Floorplan targets on the placed top
 check-floorplan-cluster: $(CLUSTER_DIR)/3_place.odb

@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 flow_log "global placement"
 global_placement -timing_driven -density $place_density
 
+flow_log "SRAM clock gates"
+place_sram_gates $sram_gate_pattern $sram_gate_cell [expr {$sram_halo + $sram_gate_clearance}]
+
 flow_log "scan stitching"
 source $::env(SCRIPTS_DIR)/scan_stitch_top.tcl
 

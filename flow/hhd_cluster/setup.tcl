@@ -82,6 +82,11 @@ set clock_setup_margin 10
 # Routing
 set sram_master fakeregfile_128x64
 set sram_pin_keepout 0.024
+
+# SRAM port clock gates, ICGx4 or stronger, between the halo and the logic
+set sram_gate_pattern {*u_sram.u_*_gate.u_icg}
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set sram_gate_clearance 0.5
 set route_adjustment 0.25
 set route_iterations 64
 set route_setup_gate 10.0

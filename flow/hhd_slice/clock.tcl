@@ -30,6 +30,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
+report_sram_clocks $::env(REPORTS_DIR)/4_clock_sram.rpt
 report_clock_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
   -digits 1 > $::env(REPORTS_DIR)/4_clock_hold_fast.rpt

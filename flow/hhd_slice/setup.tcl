@@ -30,6 +30,11 @@ set tap_row_least 14.0
 set sram_hold_buffers 5
 set hold_buffer BUFx2_ASAP7_75t_R
 
+# SRAM port clock gates, ICGx4 or stronger, between the halo and the logic
+set sram_gate_pattern {*u_sram.u_*_gate.u_icg}
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set sram_gate_clearance 0.5
+
 # Pins
 set pin_layer M4
 set pin_length 0.192
