@@ -123,3 +123,9 @@ reason = "the core reset request is released on clk_reg first and enters the cor
 module = "hhd_recovery"
 text = ["end else if (frozen_ready) begin"]
 reason = "a slice meets a new frozen copy during its walk only when its rep_ready is held past the end of the next window, and the merge takes every slice's beats within a few hundred core cycles, whatever the report port does, while windows are 4,096 cycles or more"
+
+# Release 2.0 power target, at TT in the functional mode on the bench's
+# workload run, with the four slices, derived in the plan
+[[goal]]
+figure = "power_mw"
+max = 410

@@ -45,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Release 2.0 power target, at TT in the functional mode on the bench's
+# workload run, derived in the plan
+[[goal]]
+figure = "power_mw"
+max = 95
