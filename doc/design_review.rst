@@ -425,3 +425,60 @@ release.
        made the router move more nets in each further round (6, 27, 137
        and 591), so that attempt was dropped.
      - run eco-l1, ``[frozen]`` targets of the ECO's sign-off configuration
+
+Release 2.0
+-----------
+
+The gating of the SRAM port clocks was reviewed by working concrete cases
+through the plan's section on release 2.0, against the power figures of
+release 1.1 in the integration notes, section Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R2-1
+     - An ICGx1 cannot drive an SRAM clock pin. With its wire the pin is
+       about 26 fF, which the ICGx1 drives in 149 ps with a 302 ps slew at
+       SS, beyond the 227 ps of the SRAM view, against about 50 ps for the
+       BUFx8 leaf of release 1.1. Either the SRAM clock pins arrive 100 to
+       150 ps late, which takes the skew across both levels over 120 ps and
+       fails hold on the SRAM inputs at FF as in run slice-c6, or the tree
+       delays the other 15,000 sinks to match and insertion rises to about
+       575 ps.
+     - serious
+     - The flow sizes the SRAM port gates to ICGx4 or stronger (about 60 ps
+       with an 81 ps slew at SS), and their delay counts in the 330 ps of
+       the clock budget inside the slice. The RTL wrapper keeps the ICGx1.
+     - clock check of ``make signoff`` on the flat layout with the SRAM
+       clock pins counted, slew of every SRAM clock pin at SS, and hold at
+       FF on the SRAM inputs, in runs slice-s8 and cluster-s7
+   * - R2-2
+     - The clock stage of the top finds no sinks behind a write-port gate.
+       It balances a gate against the sinks whose pin is a register clock.
+       In the SRAM view that holds for ``rclk``, which has a clock-to-output
+       arc, and not for ``wclk``, which has timing checks only, and the
+       mean arrival of an empty list stops the stage.
+     - serious
+     - The stage takes the sinks of a gate from every clock check pin.
+     - clock stage and routing of the top in CI on the gated design, and
+       run cluster-k1
+   * - R2-3
+     - The RTL change redraws the mutants while the bench is locked. The
+       draw depends on the RTL, so the default draws of both levels are
+       new, and fresh draws of the top on the final bench of release 1.1
+       met the bar over all modules in two seeds of four. No test can be
+       added to a locked bench.
+     - serious
+     - None in this release. The bench stays locked so that the power is
+       measured on the workload of release 1.1. Every survivor of the new
+       draws is listed with its reason, and better tests follow after the
+       release.
+     - default draw at both levels in the sign-off runs slice-s8 and
+       cluster-s7, with every survivor and its reason in the run record
+       release-2.0

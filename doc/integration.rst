@@ -9,8 +9,10 @@ interface specification, and the floorplan and clocking are derived in the
 Gorgona-HHD plan.
 
 Figures name the run that made them, as listed in ``runs/runs.csv``. The
-layout figures come from the sign-off runs slice-s4 and cluster-s3, which
-read the same layouts as the hand-off set.
+layout figures come from the sign-off runs slice-s4 and cluster-s3 of
+release 1.0. The hand-off set comes from the release 2.0 layouts, which keep
+the outline and pins of release 1.0, and their sign-off runs slice-s8 and
+cluster-s7 will give the figures of release 2.0.
 
 Outline and pins
 ----------------
@@ -87,8 +89,8 @@ Consumption
 The cluster draws 601.1 mW in its workload, of which 559.2 mW are the four
 slices at 139.8 mW each. The figures below come from the sign-off power
 check, run again on the layouts of release 1.1 as runs power-p1 (slice)
-and power-p2 (ECO'd top). The bench of commit 7ae1f3b closes its workload
-run one window of full traffic sooner, and on it the same check gives
+and power-p2 (the release 1.1 top). The bench of commit 7ae1f3b closes its
+workload run one window of full traffic sooner, and on it the same check gives
 598.8 mW for the cluster (run eco-s3) and 139.9 mW for the slice (run
 slice-s7); the tables keep the runs that they name. The check simulates the routed netlist in the
 bench's ``test=workload`` run without cell delays, so glitches are not
@@ -404,7 +406,7 @@ The switching power of the tree cells includes the charge of the wires and
 the register clock pins that they drive, 4.17 mW of the slice's 6.70 mW.
 
 Leakage depends on the corner. ``make leakage-slice`` and ``make
-leakage-eco`` compute it with the flow's timer from the netlist and the
+leakage-cluster`` compute it with the flow's timer from the netlist and the
 parasitics of the power check, with the kit's Liberty of each corner and
 the workload's duty on every pin. Their TT figures equal the check's. The
 SRAM has a typical view only, so its 0.129 mW each is the same at every
@@ -445,7 +447,7 @@ spine's (run eco-s1), but they give most of the cell leakage at every
 corner.
 
 To repeat the split on a new sign-off run, run ``make power-units-slice``
-and ``make power-units-eco`` after the two leakage targets.
+and ``make power-units-cluster`` after the two leakage targets.
 ``POWER_SLICE_DIR`` and ``POWER_TOP_DIR`` name the check's output folders,
 by default those of ``make signoff``. The script stops with exit code 1 on
 a missing file, a line that it cannot read, an instance that matches no
@@ -590,6 +592,14 @@ up the spine to a tap between the four slice ``clk`` pins. The tap feeds
 four equal branches, one to each slice, and the spine's own tree, which is
 balanced to the slices' internal insertion delay. ``clk_parser`` and
 ``clk_reg`` have their own selects beside their pins.
+
+From release 2.0 every SRAM port is clocked only in the cycles that use it.
+Each ``rclk`` and ``wclk`` pin of an SRAM is driven by its own clock gate,
+placed at the macro, 22 in each slice and 4 in the report queue. None of
+these gates sits at a port of the cluster, so the ports and your
+constraints do not change. The SRAM clock pins count in the insertion and
+skew that the project checks across both levels (see Checking insertion and
+skew).
 
 Drive ``clk_ref``, ``clk_parser``, ``clk_reg`` and ``clk_scan`` as
 asynchronous to each other. The cluster times them with their period and
@@ -885,16 +895,17 @@ Hand-off set
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
 outputs of ``make signoff`` (the built layouts, both sign-off runs with
 their IR voltage files, and the flat timing folder) and the port budget
-file. From release 1.1 on, ``make signoff`` ends with ``make handoff-eco``,
-which writes the same set from the ECO'd top (``build/eco/lock_lost/``), its
-sign-off run, its flat timing and its port budgets, with the released slice.
-The top's files of the set are then those of release 1.1, and ``STATUS[3]``
-reads the lock lost bit. The ports, pins, outline and placement of the top
-are those of release 1.0. It checks every input first and stops with the name of each missing
-file. It also stops when a sign-off run does not read PASS. The set is
-written beside its folder and moved into place only when every step has
-passed, so a failed run leaves no set. ``MANIFEST`` lists the SHA-256 of
-every file.
+file. ``make signoff`` ends with it, so the set holds the slice and the top
+of release 2.0, both built from RTL, in which ``STATUS[3]`` reads the lock
+lost bit of release 1.1 and every SRAM port clock is gated. The ports and
+pins of the top are those of release 1.0. ``make handoff`` checks every
+input first and stops with the name of each missing file. It also stops
+when a sign-off run does not read PASS. The set is written beside its folder
+and moved into place only when every step has passed, so a failed run
+leaves no set. ``MANIFEST`` lists the SHA-256 of every file.
+
+To rebuild the set of an earlier release, run ``make signoff`` in a clean
+checkout of commit 64a7424 for release 1.0 or 7ae1f3b for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1366,7 +1377,7 @@ extracted wires in ``reports/5_route_ss.rpt`` and ``reports/5_route_ff.rpt``.
 from ``build/hhd_slice/final.gds``. The SRAM and PLL cells stay empty.
 
 ``make check-routed-cluster`` fails on negative slack at either corner or
-on a router violation, unless ``signoff/pending`` lists it, and then runs
+on a router violation, unless ``tb/pending`` lists it, and then runs
 the floorplan check on the routed DEF. There it also judges the routed
 wires:
 

@@ -278,54 +278,171 @@ level. Each SRAM is counted at 1.5 mW.
 Changes after release
 ---------------------
 
-A change to the released design is made as an ECO on the released routed
-database, so that the design of release 1.0 still builds byte for byte from
-``rtl/``, the constraints and the flow scripts, which stay as they were. An
-ECO named NAME keeps its files in ``eco/NAME/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Content
-   * - ``*.patch``
-     - changes to the RTL, the benches and the models, which
-       ``make eco-src`` applies to a copy in ``build/eco/NAME/src/``
-   * - ``eco.tcl``
-     - the edits of the top's database, sourced by the top's ECO stage
-   * - ``slice.tcl``
-     - the edits of the slice's database, where the ECO changes the slice
-
-Each level has an ECO stage of the same form, ``flow/hhd_cluster/eco.tcl``
-and ``flow/hhd_slice/eco.tcl``. It reads the level's released routed
-database, takes the fillers out, sources the ECO's edits, legalizes the new
-cells with every cell of the start locked, buffers new wires that break a
-slew or load limit with new cells alone, takes the wires off the nets whose
-pins changed, routes them, and fills the rows again. No tool computes a
-functional patch. The edits synthesize the patched RTL as the top's own
+A change after release goes into the sources as a new release, or, when it
+alters a few cells of one level, can be made as an ECO on that level's
+routed database. Each level has an ECO stage of the same form,
+``flow/hhd_cluster/eco.tcl`` and ``flow/hhd_slice/eco.tcl``, which ``make
+route-eco-cluster`` and ``make route-eco-slice`` run with the edits that
+``ECO_SCRIPT`` names. It reads the level's routed database, takes the
+fillers out, sources the edits, legalizes the new cells with every cell of
+the start locked, buffers new wires that break a slew or load limit with
+new cells alone, takes the wires off the nets whose pins changed, routes
+them, and fills the rows again. The result is written beside the level's
+build, and the routed database stays as it was. No tool computes a
+functional patch. The edits synthesize the patched RTL as the level's own
 synthesis does, copy the fan-in cones of the changed registers from that
 netlist into the database (registers, macros, ports and the cells that the
 RTL names keep their names, so the cones stop there), and remove what the
 old cones leave dead. A cone cell whose kind and input nets match a cell of
 the database is taken over instead of copied.
 
-Release 1.1 holds one ECO, ``lock_lost``, which adds ``STATUS[3]`` (see the
-interface specification, section Lock loss). It changes the top alone, so
-no slice ECO exists in release 1.1 and ``make eco-slice`` says so. The new
-register ``u_pll_ctrl.lock_lost`` lives in the ``clk_reg`` domain behind the
-existing lock synchronizer, so the ECO needs no new crossing, port or
-constraint. Its cone and the new cone of ``u_regport.reg_rdata[3]`` start
-beside the PLL control and are spread towards the pins that they connect
-to before legalization. The new register is a scan flop stitched into the
-``clk_reg`` chain (``scan_in[19]``) right after ``u_pll_ctrl.lock_seen``,
-whose clock leaf and scan enable it shares, so that chain grows from 145 to
-146 flops.
+Release 1.1
+~~~~~~~~~~~
 
-The ECO has its own sign-off configuration,
-``signoff/hhd_cluster_lock_lost.toml`` (``hhd_cluster-lock_lost``), with the
-same locked limits and bumps as the top, the patched RTL and bench, and a
-``[frozen]`` table that starts from the released routed top. Its targets are
-the figures that the change needs, derived in the run record of the ECO.
-``make signoff`` builds release 1.0, applies the ECO and signs off the slice
-and the ECO'd top, and ``make signoff-release-1.0`` signs off the rebuilt
-release 1.0 top against its own configuration.
+Release 1.1 was one ECO on the released top, ``lock_lost``, which added
+``STATUS[3]`` (see the interface specification, section Lock loss). It
+changed the top alone. The new register ``u_pll_ctrl.lock_lost`` lives in
+the ``clk_reg`` domain behind the existing lock synchronizer, so the ECO
+needed no new crossing, port or constraint. Its cone and the new cone of
+``u_regport.reg_rdata[3]`` started beside the PLL control and were spread
+towards the pins that they connect to before legalization. The new register
+was a scan flop stitched into the ``clk_reg`` chain (``scan_in[19]``) right
+after ``u_pll_ctrl.lock_seen``, whose clock leaf and scan enable it shared,
+and that chain grew from 145 to 146 flops.
+
+The ECO kept its patches of the RTL, the benches and the models and its
+edits of the top's database in ``eco/lock_lost/``. It had its own sign-off
+configuration (``hhd_cluster-lock_lost``) with the same locked limits and
+bumps as the top, the patched RTL and bench, and a ``[frozen]`` table that
+started from the released routed top. Its targets were the figures that
+the change needs, derived in the run record of the ECO. At commit 7ae1f3b,
+``make signoff`` builds release 1.0, applies the ECO, and signs off the
+slice and the ECO'd top, from which the hand-off set of release 1.1 comes.
+
+Release 2.0, SRAM port clocks gated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the SRAM clock pins take most of the power. The sign-off
+power check of that release (runs power-p1 and power-p2, see the
+integration notes, section Power) puts 88.2 mW of the 139.8 mW of a slice
+on them. The kit's view of ``fakeregfile_128x64`` charges 1.345 pJ on every
+edge of ``rclk`` and of ``wclk`` whether the port is enabled or not, which
+at two edges a cycle and 1.488 GHz is 4.0 mW per clock pin. The wrapper
+``hhd_sram_2p`` fed both pins from the free-running ``clk``, although the
+ports are idle in most cycles.
+
+Release 2.0 gives each SRAM port its own clock gate inside ``hhd_sram_2p``.
+``rclk`` comes from an ``hhd_clock_gate`` enabled by the read enable and
+``wclk`` from one enabled by the write enable. Both enables are already
+held low in test mode. The test enable of these gates is tied low, because
+the SRAMs take no part in scan and stay idle in test mode as before. A
+slice has 22 such gates for its eleven SRAMs (four banks and seven rows),
+and the report queue has 4. The macro sees the edges of exactly the cycles
+in which it was enabled before, so its behaviour at the ports is unchanged,
+including the read-during-write rule of its model.
+
+Each gate is placed at the clock pins of its macro, so the gated net is a
+few micrometres long. An SRAM clock pin with that wire is about 26 fF. The
+ICGx1 cell of ``hhd_clock_gate`` would drive it in about 149 ps with a
+302 ps slew at SS, beyond the 227 ps to which the SRAM view is
+characterized, against about 50 ps for the BUFx8 leaf that drove the pin
+in release 1.1. The flow therefore sizes the SRAM port gates to ICGx4 or
+stronger (about 60 ps with an 81 ps slew at SS), while the RTL wrapper
+keeps the ICGx1. The delay of these gates is part of the 330 ps that the
+clock budget gives the inside of a slice (see Clocking).
+
+The clock tree treats each gate as a node whose subtree is one pin. The
+SRAM paths are the tightest of the slice, with 218 ps from clock to
+output, so the slice tree balances the SRAM clock pins with the flops at
+the macro pins. Useful skew on these paths is allowed only when it is set
+on purpose and recorded with its amount in the run record. The clock
+stage of the top balances each gate against the pins that it clocks. A
+write port has clock pins with timing checks and no clock-to-output arc,
+so the stage takes the sinks of a gate from every clock check pin, not
+from register clock pins alone. The insertion and skew limits across both
+levels (see Clocking) count the SRAM clock pins.
+
+The enable of each gate is checked against the clock at the gate (clock
+gating setup and hold) at SS and FF in every mode. That clock arrives
+earlier than the clock of the flops by the delay of the gate, so an enable
+has less time than a flop-to-flop path. An enable that fails is
+retimed in the RTL with the reason in a comment, and is never given a
+timing exception.
+
+The power targets come from the port activity of the ``test=workload``
+run of the slice bench, 10,400 core cycles. Each pair reads one of the four
+bit-array banks, so their read ports are enabled in 10,242 cycles together
+and their write ports in 5,901. Each sketch row is read in 5,901 cycles and
+written in 5,901, one read and one write per flip. A clock pin enabled in
+every cycle costs 1.345 pJ x 2 x 1.488 GHz = 4.0 mW, and a gated pin costs
+that times the share of cycles in which its port is enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Enabled cycles of 10,400
+     - Power at TT, estimated
+   * - bank reads, four ports together
+     - 10,242
+     - 4.0 x 0.985 = 3.9 mW
+   * - bank writes, four ports together
+     - 5,901
+     - 4.0 x 0.567 = 2.3 mW
+   * - row reads and writes, 14 ports
+     - 5,901 each
+     - 14 x 4.0 x 0.567 = 31.8 mW
+   * - SRAM clock pins of a slice
+     -
+     - 38.0 mW, against 88.2 mW in release 1.1
+
+The slice then draws about 139.8 - 88.2 + 38.0 = 89.6 mW. The power of the
+gates themselves is small and is left to the margin. The top is four slices
+(358.4 mW), the logic of the spine (18.8 mW in run power-p2), the two
+report-queue SRAMs at their 1.5 mW count and 0.13 mW of leakage each
+(3.3 mW, with under 0.1 mW on their clock pins, since the queue moves at
+most about a hundred beats in the workload), and the PLL at 6.0 mW, about
+387 mW in all. Every figure here rests on the SRAM view, which is
+typical-only, and is an estimate.
+
+.. list-table:: Release 2.0 power targets
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Target
+     - Margin
+   * - slice
+     - 89.6 mW
+     - at most 95 mW
+     - 5.4 mW (5.7%)
+   * - top with four slices
+     - 387 mW
+     - at most 410 mW
+     - 23 mW (5.6%)
+
+These are the specification's targets for release 2.0. They apply to the
+figure ``power_mw`` of the sign-off power check at TT in the functional
+mode on the bench's ``test=workload`` run, with the 1.5 mW count of every
+SRAM and the PLL's 6 mW kept. Four slices at their limit still fit the
+top's target (4 x 95 + 18.8 + 3.3 + 6.0 = 408.1 mW). Every other target of
+release 1.1 holds unchanged: the periods, modes, outline, floorplan, pins,
+port budgets, SLVT cap, IR-drop shares, scan, insertion of at most 650 ps
+and skew of at most 120 ps across both levels, coverage and throughput.
+
+The testbench is locked for release 2.0 and is that of release 1.1, so that
+the power is measured on the same workload. The mutant draw depends on the
+RTL, so the change draws new mutants at both levels, and no test can be
+added against them while the bench is locked. Every survivor of the new
+default draws is listed with its reason in the run record of the release,
+and better tests follow once the release is made.
+
+Release 2.0 also folds release 1.1 into the sources. ``rtl/`` holds the
+lock lost RTL, ``tb/`` and the PLL model hold the release 1.1 bench, and
+the top is built from RTL again and signed off with
+``signoff/hhd_cluster.toml``. The hand-off set comes from that top. The
+ECO step of ``make signoff`` and the sign-off configuration of the ECO are
+retired, while each level keeps its ECO stage for later changes. To
+rebuild release 1.0, run ``make signoff`` in a clean checkout of commit
+64a7424. To rebuild release 1.1 with its benches, do the same at commit
+7ae1f3b.

@@ -502,6 +502,16 @@ for this reason.
      - seed 6
      - 27 of 30 (90%)
      - 20 of 20 (100%)
+   * - twelve runs, release 2.0
+     - default
+     - in run slice-s8
+     - in run slice-s8
+
+The SRAM port clock gates of release 2.0 change the RTL of both levels, and
+the mutants are drawn from the RTL, so the default draws of release 2.0 are
+new at both levels. The benches are locked for release 2.0 and are those of
+release 1.1, and no check was added against the new draws. The run record of
+slice-s8 and cluster-s7 lists every survivor with its reason.
 
 Four survivors of the draws with seeds 2 to 4 on the bench of 7394b01 were
 reachable, and the bench now catches them, as the section "Checks seen to
@@ -741,12 +751,12 @@ Runs
        exactly the victim's minimum, with the report threshold one above
        the table keys. All counters and packets are compared.
    * - ``+test=lock_lost +seed=7``
-     - Release 1.1 bench only (see "Lock lost run"). Losses of PLL lock made
-       by stopping ``clk_ref``: in functional mode in mid-traffic, after a
-       lock timeout, against writes of 1 to ``PLL_CONTROL[0]`` in edges -1
-       to 3 of the fall, and in bypass, then ``rst_reg_n`` and ``rst_n``
-       with the lock lost bit set, and the timeout alone, which never sets
-       it.
+     - The lock lost bit of release 1.1 (see "Lock lost run"). Losses of PLL
+       lock made by stopping ``clk_ref``: in functional mode in mid-traffic,
+       after a lock timeout, against writes of 1 to ``PLL_CONTROL[0]`` in
+       edges -1 to 3 of the fall, and in bypass, then ``rst_reg_n`` and
+       ``rst_n`` with the lock lost bit set, and the timeout alone, which
+       never sets it.
 
 Every run starts with all three resets at their minimum lengths, released
 together, and clears ``PLL_CONTROL`` in the first ``clk_reg`` cycle after
@@ -1049,10 +1059,10 @@ window makes give way to them:
   the same way. The run now closes its first window with traffic and the
   next one quiet, which saves one window of full-rate traffic.
 
-The table gives the bench check of sign-off on the patched RTL (``signoff
-run ... --only bench -j 4``) for 9f70200 and the bench of 195d34a, which
-holds these checks, run one after the other in both orders, at a load of
-9.5 to 17.7.
+The table gives the bench check of sign-off on the release 1.1 RTL
+(``signoff run ... --only bench -j 4``) for 9f70200 and the bench of
+195d34a, which holds these checks, run one after the other in both orders,
+at a load of 9.5 to 17.7.
 
 .. list-table::
    :header-rows: 1
@@ -1119,9 +1129,11 @@ the sample mix and take no measurable time. The exact window length
 (7ae1f3b) lets the parity run sleep through an empty window and one of
 5,329 core cycles, about 5 us of simulated time, and its run took 2.3 s
 instead of 1.4 s when measured beside other work. In ``make signoff`` on
-7ae1f3b (run eco-s3) the eight runs took 35.2 s, and the seven runs of release
-1.0 took 34.8 s in cluster-s6, beside two other sign-off runs. All stay
-under the limit of 40 s, with less than 5 s to spare.
+7ae1f3b the eight runs of the release 1.1 top took 35.2 s (run eco-s3), and
+the seven runs of release 1.0 took 34.8 s in cluster-s6, beside two other
+sign-off runs. All stay under the limit of 40 s, with less than 5 s to
+spare. The bench is unchanged in release 2.0, and run cluster-s7 will give
+the time of its eight runs on the release 2.0 RTL.
 
 Results
 ~~~~~~~
@@ -1192,11 +1204,12 @@ was seen to fail on a register port whose ``reg_ack`` had no reset.
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
-The gatesim check of sign-off runs the seven runs on the synthesized netlist
-and on the routed one, each from three random start states and from all
-ones, with functional cell models and no delays. The routed netlist has its
-scan chains stitched, and the synthesized one has none. Each log in the
-check's folder has a ``.cmd`` file beside it that repeats the run.
+The gatesim check of sign-off runs every run of the bench on the
+synthesized netlist and on the routed one, each from three random start
+states and from all ones, with functional cell models and no delays. The
+routed netlist has its scan chains stitched, and the synthesized one has
+none. Each log in the check's folder has a ``.cmd`` file beside it that
+repeats the run.
 
 .. list-table::
    :header-rows: 1
@@ -1225,8 +1238,9 @@ With the bench of 7ae1f3b, which holds the tables run, the boundary runs of
 slices 1 and 2, the counter reads at the 20-cycle bound, the 50 ppm period
 check and the checks added for the draws with seeds 5, 6, 8 and 9, the
 gate-level check passed all 16 entries (eight runs on both netlists of the
-ECO'd top) in run eco-s3, and all 14 entries of release 1.0's seven runs in
-run cluster-s6.
+release 1.1 top) in run eco-s3, and all 14 entries of release 1.0's seven
+runs in run cluster-s6. Run cluster-s7 will give the check on the
+netlists of the release 2.0 top.
 
 The lost write was the ``PLL_CONTROL`` clear after the lock timeout test.
 The handshake process raised it on a falling edge of ``clk_reg`` at
@@ -1385,7 +1399,7 @@ alone repeats the last access at once, with the value it already wrote.
 Sign-off mutants
 ~~~~~~~~~~~~~~~~
 
-``make signoff-mutants-cluster THREADS=6`` runs the seven runs on mutants of
+``make signoff-mutants-cluster THREADS=6`` runs the eight runs on mutants of
 the whole cluster. A mutant in one slice, row or table entry shows at the
 ports only when a test meets that copy, and an estimate is the minimum over
 seven rows, so several tests aim at one copy on purpose.
@@ -1412,6 +1426,12 @@ seven rows, so several tests aim at one copy on purpose.
        1.1's eight (eco-s3)
      - 29 of 30 (96.7%)
      - 19 of 20 (95%)
+   * - release 2.0, the same eight runs
+     - in run cluster-s7
+     - in run cluster-s7
+
+As at the slice, the default draw of release 2.0 is new. The draws that the
+rest of this section gives were made before release 2.0.
 
 These survivors of ``90b61d5`` are caught by the tests added since:
 
@@ -1472,10 +1492,11 @@ With these tests the seven runs take 31.1 s in ``tb/run_cluster.sh`` and
 Draws with other seeds
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The bars must hold for any draw. The draws of the release 1.1 top with seeds
-2, 3 and 4 (``signoff run signoff/hhd_cluster_lock_lost.toml --only mutants
---seed N``, on commit 4a53eca for seeds 2 and 3 and on 7394b01 for seed 4)
-missed them with the runs of that time, and so did the draws with seeds 5
+The bars must hold for any draw. You draw another seed with ``signoff run
+-j 4 signoff/hhd_cluster.toml --only mutants --seed N --out
+build/signoff/NAME``. The draws of the release 1.1 top with seeds 2, 3 and
+4 (on commit 4a53eca for seeds 2 and 3 and on 7394b01 for seed 4) missed
+them with the runs of that time, and so did the draws with seeds 5
 and 6 on 9f70200. Each survivor was then run alone on all eight runs of the
 bench of 195d34a, compiled with the flattened design of its draw and started
 as sign-off starts it (``+verilator+rand+reset+1``).
@@ -1901,36 +1922,34 @@ The specification does not fix the first ``clk_parser`` cycle after
 ``rst_parser_n`` in which a descriptor is taken, so the bench sends 8 cycles
 later and does not check how many stages the parser reset passes.
 
-Lock lost run (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lock lost run
+~~~~~~~~~~~~~
 
 The run ``+test=lock_lost +seed=7`` checks the lock lost bit (``STATUS[3]``)
 of release 1.1 against the section "Lock loss" of the interface
-specification. It is kept in ``eco/lock_lost/bench.patch``, which also adds
-it to ``tb/run_cluster.sh``, the ``STATUS_LOST`` bit to the model package
-and loss of lock to the PLL model. ``make eco-src`` applies this patch and
-the ECO's RTL patch to copies of ``rtl/``, ``tb/`` and ``models/`` in
-``build/eco/lock_lost/src/``. You can then run it alone with
-``build/eco/lock_lost/src/tb/run_cluster.sh lock_lost`` (built in
-``build/eco/lock_lost/src/build/tb_cluster/``), or with the other
-seven runs with ``signoff run -j 4 signoff/hhd_cluster_lock_lost.toml
---only lock,design,bench --out build/signoff/NAME``.
+specification. It is the last entry of the run lists of
+``tb/run_cluster.sh`` and ``design.json``, from which sign-off takes its
+runs, and the PLL model and the cluster model hold the loss of lock and the
+``STATUS_LOST`` bit. You run it alone
+with ``tb/run_cluster.sh lock_lost``, or with the other seven runs with
+``make signoff-function-cluster``.
 
 How lock is dropped
 ^^^^^^^^^^^^^^^^^^^
 
 At the ports, lock can be lost only by stopping the reference. The dividers
 change only in reset, and the drop caused by a write of 1 to
-``PLL_CONTROL[0]`` must never set the bit. The patched PLL model (``models/hhd_pll.sv``) drops lock when ``clk_ref``
-has no rising edge for 2 reference periods, measured between its last two
-edges, and keeps its output at the last frequency. Lock returns at the 257th
-edge after the edges resume (``LOCK_CYCLES`` is 256), as after a PLL reset.
-A PLL reset still stops the output and drops lock at once.
+``PLL_CONTROL[0]`` must never set the bit. The PLL model
+(``models/hhd_pll.sv``) drops lock when ``clk_ref`` has no rising edge for
+2 reference periods, measured between its last two edges, and keeps its
+output at the last frequency. Lock returns at the 257th edge after the
+edges resume (``LOCK_CYCLES`` is 256), as after a PLL reset. A PLL reset
+still stops the output and drops lock at once.
 
 The seven release 1.0 runs never stop the reference while locked, so the
-new drop never acts in them. When the model was patched, the runs of that
-time passed on the release 1.0 RTL with either model, and only the two
-reset_sweep runs then in the list logged differently. They reached their
+new drop never acts in them. When the drop was added to the model, the runs
+of that time passed on the release 1.0 RTL with either model, and only the
+two reset_sweep runs then in the list logged differently. They reached their
 bypass steps 5 to 45 ns earlier because of Verilator's random start state,
 also with the new drop disabled.
 
@@ -2014,10 +2033,11 @@ the fillers start. In bypass ``STATUS`` reads 0x9 8 cycles after the read in
 edge 14.
 
 The run takes 3.3 to 4.5 s on a loaded machine. In the bench check of
-sign-off on the patched RTL it took 4.1 s of the 35.3 s of all eight runs
-of the bench of 9f70200, at a load of 2.5 to 4 (see Simulation time). Every loss after the first is cleared with a PLL reset,
-which stops the output, and the PLL relocks with only ``clk_reg`` and
-``clk_ref`` running. This keeps the run short.
+sign-off on the release 1.1 RTL it took 4.1 s of the 35.3 s of all eight
+runs of the bench of 9f70200, at a load of 2.5 to 4 (see Simulation time).
+Every loss after the first is cleared with a PLL reset, which stops the
+output, and the PLL relocks with only ``clk_reg`` and ``clk_ref`` running.
+This keeps the run short.
 
 Checks of the lock lost run seen to fail
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2215,9 +2235,9 @@ cluster runs those of ``tb/run_cluster.sh``, and unit benches those of
      - Port slice, Candidates
      - slice replace and entries, cluster resets, modes and tables (full
        tables, candidates at and just above the victim's value)
-   * - requests at the lock lost bit (release 1.1)
+   * - requests at the lock lost bit
      - Cluster, Registers, Lock loss (its table)
-     - cluster lock_lost, release 1.1 bench (see "Lock lost run")
+     - cluster lock_lost (see "Lock lost run")
 
 The unit benches check the cycle counts of these outcomes at the ports of
 the unit that sets each one, as described below. The cluster bench reads
@@ -2362,6 +2382,97 @@ in the project.
        from the sample read as 00000000, a mix``, and the same for the other
        two start values
 
+SRAM port clocks
+----------------
+
+From release 2.0 each SRAM port is clocked only in the cycles that use it.
+In ``hhd_sram_2p`` the macro's read clock ``rclk`` and write clock ``wclk``
+each come from an ``hhd_clock_gate`` enabled by that port's enable, which
+test mode holds at 0, with the gate's test enable tied low. A slice holds 22
+of these gates and the report queue 4.
+
+The unit bench ``hhd_sram_clocks_tb`` checks them at the macro pins. It
+holds a bit array (4 SRAMs), a sketch row (1) and a report queue (2), and
+drives them with 60,000 cycles of random traffic, broken by stretches of 16
+to 48 cycles in test mode in which every unit is kept busy, so that every
+port is requested while test mode holds it idle. A core cycle runs from one
+falling core edge to the next, and the bench counts the rising edges at each
+of the 14 clock pins in it. It compares the count with the port's enable
+(``ren_in`` or ``wen_in``) sampled at the rising core edge, from the second
+cycle of reset until the traffic has drained, and fails with the messages
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Fault
+   * - ``enabled cycle without a clock edge``
+     - the enable was 1 and the clock pin did not rise
+   * - ``clock edge in a disabled cycle``
+     - the enable was 0 and the clock pin rose
+   * - ``N clock edges in one cycle``
+     - the clock pin rose more than once
+   * - ``clock edge in test mode``
+     - the clock pin rose in a cycle in test mode
+   * - ``missed a kind of cycle``
+     - the port never saw an enabled cycle, a disabled cycle, or a cycle in
+       test mode in which its unit requested it
+
+Each failure is printed as ``FAIL: <SRAM> <read or write> port in cycle N:
+<message>``, the first five of each SRAM in full and the rest as a count.
+The bench prints its progress every 20,000 cycles, the count of each kind
+of cycle for every port, and ends with ``PASS: hhd_sram_clocks_tb`` or a
+``FAIL`` line.
+
+Running it
+~~~~~~~~~~
+
+``make test-units``, which CI runs, runs the bench with seed 1 beside the
+other unit benches. It then runs the bench twice more on copies of the RTL
+in which both gates of ``hhd_sram_2p`` have their enable tied to a constant.
+Each of these runs counts as passed only when the bench fails with the
+message of its fault and prints no ``PASS``, and as failed when the copy
+does not hold the two gates.
+
+.. list-table:: Runs on commit f41e3c0, seed 1
+   :header-rows: 1
+
+   * - Run
+     - Gate enables
+     - Must fail with
+     - Result
+   * - ``hhd_sram_clocks_tb``
+     - the port enables
+     -
+     - pass, 14 ports over 60,016 cycles with 185 test mode stretches
+   * - tied open
+     - 1
+     - ``clock edge in a disabled cycle``
+     - fails from cycle 2 at every port (queue bank 0 read port first)
+   * - tied shut
+     - 0
+     - ``enabled cycle without a clock edge``
+     - fails from cycle 7 (bits bank 2 read port first)
+
+In the passing run each port saw 11,461 to 38,136 enabled cycles, 21,877 to
+48,552 disabled cycles and 1,359 to 5,678 cycles in test mode with a
+request. The simulation took 0.2 s, and ``make test-units`` took 2 minutes
+with the builds of all its benches, at a load average of about 9 on 15
+cores.
+
+Not checked
+~~~~~~~~~~~
+
+The bench compares the edges with ``ren_in`` and ``wen_in``, which are the
+nets that enable the gates. A wrong enable term that the gate follows
+therefore passes, except in test mode, where the bench takes test mode and
+the port request from the inputs of ``hhd_sram_2p``. The bench is two-state
+and runs the RTL without delays, so the setup of an enable to its gate and
+glitches on a gated clock are left to static timing, and the gates' drive
+and placement at the macro pins to the clock check (``make check-clock``).
+It covers one sketch row of the seven, and the netlists are not simulated.
+
 Scan shift simulation
 ---------------------
 
@@ -2486,12 +2597,13 @@ are the simulator's share and the whole make target, netlist included.
      - 20 chains pass
 
 ``make signoff`` runs the same bench on the routed netlists (``5_route``) of
-the slice and of the ECO'd top of release 1.1, with the routed slice in all
-four slice instances, and CI runs it on the routed slice, the routed top of
-release 1.0 and the ECO'd top. In run eco-s1 (commit ``4a53eca``) every
-chain passed at both levels. The lengths and inversions are those above,
-except that chain 19 of the ECO'd top holds 146 flops and no longer
-inverts, because the ECO stitched the new ``clk_reg`` flop into it.
+the slice and of the top, with the routed slice in all four slice
+instances, and CI runs it after its layout steps. In run eco-s1 (commit
+``4a53eca``) every chain of the slice and of the release 1.1 top passed.
+The lengths and inversions were those above, except that chain 19 of that
+top held 146 flops and no longer inverted, because the new ``clk_reg`` flop
+of release 1.1 was stitched into it. Runs slice-s8 and cluster-s7 will give
+the chains of release 2.0, whose top is built from RTL again.
 
 The slice's chains 0 to 2 do not invert and chain 3 does. At the top,
 chains 16, 17 and 19 invert and chain 18 does not. The traced chains hold
@@ -2572,17 +2684,66 @@ cycle until the end of the run, through every later reset.
 Neither level has a ready output. ``scan_out`` is checked because the
 specification ties it to 0 until the chains are stitched.
 
+Both levels also check four pins of every SRAM macro. ``ren_in`` and
+``wen_in`` are sampled at each edge of the core clock, rising and falling,
+and ``rclk`` and ``wclk`` a quarter period after each edge, so that every
+gated clock is judged in both of its phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SRAMs
+     - Pins
+     - Watched from
+   * - slice
+     - the 4 banks of the bit array and the 7 rows
+     - 44
+     - the start of the other checks
+   * - top
+     - the 2 report-queue banks and the 11 SRAMs of each slice
+     - 184
+     - the first core clock edge after the core reset is released
+
+The top's watch starts later because the core registers keep their unknown
+start values until the core clock has carried the reset through them. Like
+the other checks, it then stays on through every later reset.
+
 You run the slice with ``make four-state-slice`` and the top, in functional
 mode and then in PLL bypass, with ``make four-state-cluster``. Each run writes
 ``build/four_state/<run>/simulation.log`` and passes when its last line is
 ``FOUR-STATE PASS``. The first unknown value ends the run with ``FOUR-STATE
-FAIL`` and an error that names the signal and the time. ``make
-four-state-case`` runs the slice with a copy of ``rtl/hhd_recovery.sv`` that
-leaves ``rep_valid`` without reset, and the top with a copy of
-``rtl/hhd_regport.sv`` that leaves ``reg_ack`` without reset, and passes only
-when each run fails on that signal. Every other checked signal was forced to
-an unknown value once, in a copy of the bench that is not kept, and its check
-failed.
+FAIL`` and an error that names the signal, or the macro and its pin, and the
+time.
+
+``make four-state-case`` runs four copies of the RTL, each with the reset of
+one register removed, and passes only when each run fails on its signal. CI
+runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Register left without reset
+     - Must fail on
+   * - ``slice_case``
+     - ``rep_valid`` in ``hhd_recovery.sv``
+     - ``rep_valid``
+   * - ``cluster_case``
+     - ``reg_ack`` in ``hhd_regport.sv``
+     - ``reg_ack``
+   * - ``slice_sram_case``
+     - ``write_flip`` in ``hhd_bitarray.sv``
+     - ``dut.g_row[0].u_row.u_sram.u_macro.wen_in``
+   * - ``cluster_sram_case``
+     - ``readable`` in ``hhd_report_queue.sv``
+     - ``dut.u_queue.g_bank[0].u_sram.u_macro.ren_in``
+
+``write_flip`` is loaded again before the slice's checks start, so the bit
+array's own enables are known by then. Its unknown value is caught further
+on, where it reaches the write enable of row 0. Every other signal of the
+first table was forced to an unknown value once, in a copy of the bench that
+is not kept, and its check failed. The SRAM pins were not forced one by one.
 
 .. list-table:: Runs on commit 4c79cd6
    :header-rows: 1
@@ -2612,9 +2773,48 @@ failed.
      - the first
      - 0.2 s
 
+On commit f41e3c0, with the SRAM checks, the runs checked the same cycles
+as on 4c79cd6 and gave these results at a load average of about 9 on
+15 cores.
+
+.. list-table:: Runs on commit f41e3c0
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - SRAM pin samples checked
+     - Wall time
+   * - slice
+     - pass
+     - 116,336
+     - 0.4 s
+   * - top, functional
+     - pass, SRAMs watched from 1,721.7 ns
+     - 3,408,508
+     - 2.7 s
+   * - top, PLL bypass
+     - pass, SRAMs watched from 96.3 ns
+     - 3,392,316
+     - 3.4 s
+   * - ``slice_case``, ``cluster_case``
+     - fail on ``rep_valid`` at 6.7 ns and ``reg_ack`` at 55.8 ns
+     -
+     - 0.2 s each
+   * - ``slice_sram_case``
+     - fails on ``wen_in`` of row 0 at 8.1 ns, cycle 3 of the checks
+     -
+     - 0.2 s
+   * - ``cluster_sram_case``
+     - fails on ``ren_in`` of queue bank 0 at 1,721.7 ns, the first core edge
+       watched
+     -
+     - 0.2 s
+
 The CI steps ``slice-four-state`` and ``cluster-four-state`` passed alone in 1 s
-and 5 s. The runs do not take the netlists, scan mode, mode changes or a lost
-PLL lock.
+and 5 s. The runs do not take the netlists, scan mode, mode changes or a
+lost PLL lock. The SRAM checks look for unknown values only.
+Whether each clock edge belongs to an enabled cycle is checked by the SRAM
+port clock bench (see "SRAM port clocks").
 
 Coverage
 --------
@@ -2660,3 +2860,6 @@ a victim from the last eight entries, a saturated row bucket, the lock
 timeout, a request held after ``reg_ack`` and byte addresses inside
 registers. The full table window of the modes run reaches the first three,
 and the resets, parity and modes runs the others.
+
+Runs slice-s8 and cluster-s7 will give the coverage of release 2.0, whose
+RTL also holds the lock lost bit and the SRAM port clock gates.
