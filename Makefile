@@ -267,6 +267,28 @@ check-routed-case:
 	python3 scripts/check_routed.py --level $(SLICE) --reports tests/cases/check_routed_bad; \
 	  test $$? -eq 1 && echo "check-routed-case: failed as it must"
 
+# Enable slack of every SRAM port gate against the clock at the gate, in
+# each mode at SS and FF, on the routed layouts with their extracted wires
+.PHONY: sram-gate-slack
+SRAM_GATE_DIR ?= build/sram_gates
+gate_libs_SLOW = $(MACRO_LIBS) $(abspath $(PLL_LIB) $(SLICE_LIB))
+gate_libs_FAST = $(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))
+
+define sram_gate_run
+	env $(if $(filter $(CLUSTER),$(1)),$(cluster_env) MACRO_LIBS="$(gate_libs_$(3))",$(slice_env)) \
+	  GATE_CORNER=$(3) GATE_MODE=$(2) GATE_SDC=constraints/$(1)_$(2).sdc \
+	  GATE_DB=build/$(1)/6_final.odb GATE_SPEF=build/$(1)/5_route.spef \
+	  GATE_OUT=$(SRAM_GATE_DIR)/$(1)_$(2)_$(3).rpt $(CHECK_CMD) scripts/sram_gate_slack.tcl \
+	  > $(SRAM_GATE_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(SRAM_GATE_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+	@grep '^SRAM gate slack' $(SRAM_GATE_DIR)/$(1)_$(2)_$(3).log
+
+endef
+
+sram-gate-slack: $(SLICE_DIR)/final.def $(CLUSTER_DIR)/final.def
+	@mkdir -p $(SRAM_GATE_DIR)
+	$(foreach mode,func shift,$(foreach corner,SLOW FAST,$(call sram_gate_run,$(SLICE),$(mode),$(corner))))
+	$(foreach mode,func bypass shift,$(foreach corner,SLOW FAST,$(call sram_gate_run,$(CLUSTER),$(mode),$(corner))))
+
 # Power by unit and leakage by corner, read from the sign-off power checks
 # of the slice and of the top
 .PHONY: power-units-slice power-units-cluster leakage-slice leakage-cluster check-power-units-case

@@ -68,3 +68,8 @@ eco-s3,2026-12-26,7ae1f3b,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.007
 slice-v3,2026-12-26,7ae1f3b,clean checkout,hhd_slice,release,0.0129,0.0000,0.0080,0,0,10785,66898,signoff run --release of hhd_slice on the layout of slice-s7: SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20; twelve bench runs in 8.3 s beside two other sign-off runs
 cluster-s6,2026-12-26,7ae1f3b,clean checkout,hhd_cluster,signoff,0.0161,0.0000,0.0070,0,0,7366,46333,make signoff-release-1.0 with the final cluster bench on the release 1.0 top of the same clone: SIGNOFF PASS with 30 checks including lock and record; default mutant draw 29/30 and 19/20; seven bench runs in 34.8 s beside two other sign-off runs; gatesim 14 of 14
 eco-v3,2026-12-26,98a852a,clean checkout,hhd_cluster,release,0.0161,0.0000,0.0070,0,0,7371,46390,signoff run --release of hhd_cluster-lock_lost on the layouts of eco-s3 in the clone of 7ae1f3b with runs/signoff.csv as eco-s3 recorded it (the content of 98a852a): SIGNOFF PASS with 31 checks including lock frozen and record; default mutant draw 29/30 and 19/20; eight bench runs in 36.3 s beside other runs; gatesim 16 of 16
+slice-k1,2026-12-26,2823523,working tree,hhd_slice,route,0.0134,0.0000,0.0064,0,0,,,first slice with the SRAM port clock gates on the release 1.1 flow scripts; the placer put each gate within 3 um of its pin and the repairs sized every gate to ICGx8DC (SLVT); SRAM clock pins 204 to 216 ps at SS against a flop mean of 209.5 ps; sign-off power check alone on it (power-p3) 90.125 mW
+cluster-k1,2026-12-26,2823523,working tree,hhd_cluster,route,0.0292,0.0000,0.0084,0,0,,46731,first top with the gates and the clock stage taking a gate's sinks from every clock check pin (the write ports have no register clock); the tree builder put a BUFx12f below each queue SRAM gate and the queue SRAM pins arrived 15 to 49 ps before the flops at their pins
+slice-k2,2026-12-26,b49245e,working tree,hhd_slice,route,0.0107,0.0000,0.0052,0,0,14029,66227,gates placed at their pins and set to ICGx4 by the flow (the repairs took them to ICGx8DC); SRAM clock pins 200.0 to 209.3 ps at SS against 202.4 to 205.3 ps for the flops at each macro's pins; scripts as committed in b49245e
+cluster-k2,2026-12-26,b49245e,working tree,hhd_cluster,route,0.0241,0.0000,0.0088,0,0,97248,46654,"no tree below an SRAM gate; queue SRAM pins 414.6 to 416.1 ps at SS against 409.8 ps for the flops at their pins; clock check insertion 472.2 ps and skew 33.1 ps at SS with the 22 and 4 SRAM clock pins counted, largest SRAM clock slew 31.9 ps"
+mut-r1,2026-12-26,8d0b98a,checkout,both,mutants,,,,,,,,"default draws of the gated RTL against the locked bench (signoff run --only mutants at both levels): slice 27 of 30 and 19 of 20 (survivors 6 11 29 96 as in release 1.1); top 29 of 30 and 19 of 20 (survivors 14 and 94 as in release 1.1); at the top mutant 28 of the all-modules draw and mutant 93 of the control draw were set aside by the rule for a RAM's idle pins, unused reads, order of words or scan mode, and redrawn"
