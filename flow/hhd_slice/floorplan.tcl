@@ -58,6 +58,13 @@ set site_width [expr {[$site_master getWidth] / double($units)}]
 set row_height [expr {[$site_master getHeight] / double($units)}]
 set core_sites [expr {round($core_width / $site_width)}]
 set core_rows [expr {round($core_aspect * $core_width / $row_height)}]
+
+# Keep the released outline, which the top's floorplan and the locked
+# outline goal were built on, once the design has one
+if {[info exists released_core]} {
+  flow_log "core for the target utilization: $core_sites sites by $core_rows rows, released: [join $released_core { by }]"
+  lassign $released_core core_sites core_rows
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

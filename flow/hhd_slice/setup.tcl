@@ -9,6 +9,10 @@ set core_margin 1.08
 set site asap7sc7p5t
 set scan_flop_growth 0.0729
 
+# Released core in sites and rows (116.856 x 185.76 um die). The gates of
+# release 2.0 would add one site column at 62%.
+set released_core {2124 680}
+
 # Macros and pins stand on the M4 tracks
 set m4_pitch 0.048
 set m4_offset 0.012
