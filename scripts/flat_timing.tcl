@@ -94,14 +94,23 @@ proc unconstrained_endpoints {} {
   return $names
 }
 
-# List the register clock pins that no clock reaches
+# List the register clock pins that no clock reaches. A pin that case
+# analysis holds at a constant is left out and counted apart, since its
+# clock is shut on purpose (the SRAM port gates in test mode).
 proc unclocked_registers {} {
   set names {}
+  set held 0
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin clocks] eq ""} {
-      lappend names [get_full_name $pin]
+    if {[get_property $pin clocks] ne ""} {
+      continue
     }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
+      continue
+    }
+    lappend names [get_full_name $pin]
   }
+  puts "flat timing $::mode $::corner: $held register clock pins held constant by case analysis"
   return $names
 }
 
