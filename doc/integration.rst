@@ -577,55 +577,44 @@ in all, shared as 2% at the top and 1% inside the slice, and 2% of VDDA.
      - Run
    * - VDD
      - top
-     - 11.0 mV (1.57%)
-     - SRAM ``u_queue.g_bank[1]``
-     - 2%
-     - cluster-s3
-   * - VDD
-     - top, at the slice pins
-     - 8.2 mV (1.18%)
+     - 5.35 mV (0.76%)
      - ``u_slice3``
      - 2%
-     - cluster-s3
+     - cluster-s8
    * - VSS
      - top
-     - 9.1 mV (1.30%)
-     - SRAM ``u_queue.g_bank[0]``
-     - 2%
-     - cluster-s3
-   * - VSS
-     - top, at the slice pins
-     - 8.5 mV (1.21%)
+     - 5.49 mV (0.78%)
      - ``u_slice2``
      - 2%
-     - cluster-s3
+     - cluster-s8
    * - VDDA
      - top
      - 3.2 mV (0.46%)
      - ``u_pll``
      - 2%
-     - cluster-s3
+     - cluster-s8
    * - VDD
      - slice
-     - 4.3 mV (0.61%)
-     - ``clkbuf_leaf_219_clk``
+     - 3.36 mV (0.48%)
+     - ``clkbuf_3_2__f_clk``
      - 1%
-     - slice-s4
+     - slice-s9
    * - VSS
      - slice
-     - 4.1 mV (0.59%)
-     - ``clkbuf_leaf_197_clk``
+     - 1.77 mV (0.25%)
+     - SRAM ``g_row[2].u_row.u_sram``
      - 1%
-     - slice-s4
+     - slice-s9
 
 The drops of the two levels add at a slice. ``make ir-sum``, which ``make
 signoff`` runs, adds the slice's worst drop to the top's drop at each slice
-instance and fails above 3% of VDD. In run cluster-s3 the largest sums are
-12.55 mV (1.79%) on VDD at ``u_slice3`` and 12.58 mV (1.80%) on VSS at
+instance and fails above 3% of VDD. In run cluster-s8 the largest sums are
+8.71 mV (1.24%) on VDD at ``u_slice3`` and 7.25 mV (1.04%) on VSS at
 ``u_slice2``. The PLL has no grid of its own, so the drop on VDDA at its
-pin, 0.46%, is the whole of it. The
-analysis draws the slice's power (139.8 mW from its own sign-off run) from
-the slice pins, and the PLL's 6 mW on VDDA from its pin. The figures are
+pin, 0.46%, is the whole of it. The analysis draws the slice's power
+(90.8 mW from its own sign-off run) from the slice pins, and the PLL's 6 mW
+on VDDA from its pin. With the SRAM port clocks gated, the drops are about
+half those of release 1.0 (1.79% and 1.80% in cluster-s3). The figures are
 static drops with ideal supplies at the bumps, so your package and its
 dynamic drop come on top.
 
@@ -634,19 +623,19 @@ voltage files of the sign-off runs. Each pixel shows the worst drop of the
 cell supply pins within 1 um, and each macro is filled with the drop at its
 supply pins. The scale ends at the level's share, 14 mV at the top and 7 mV
 in the slice. The maps below are the same drawings, made by ``make
-ir-maps`` from cluster-s3 and slice-s4.
+ir-maps`` from cluster-s8 and slice-s9.
 
 .. figure:: images/ir_cluster_vdd.png
 
-   Static drop on VDD at the top, run cluster-s3
+   Static drop on VDD at the top, run cluster-s8
 
 .. figure:: images/ir_cluster_vdda.png
 
-   Static drop on VDDA at the top, run cluster-s3
+   Static drop on VDDA at the top, run cluster-s8
 
 .. figure:: images/ir_slice_vdd.png
 
-   Static drop on VDD in the slice, run slice-s4
+   Static drop on VDD in the slice, run slice-s9
 
 Clocks
 ------

@@ -429,6 +429,10 @@ top's target (4 x 95 + 18.8 + 3.3 + 6.0 = 408.1 mW). Every other target of
 release 1.1 holds unchanged: the periods, modes, outline, floorplan, pins,
 port budgets, SLVT cap, IR-drop shares, scan, insertion of at most 650 ps
 and skew of at most 120 ps across both levels, coverage and throughput.
+At 62% utilization the gated slice asks for a core one site column wider,
+so the slice's floorplan keeps the released core of 2,124 sites
+by 680 rows (116.856 x 185.76 um) at 62.0%, and the top keeps its
+floorplan and pins.
 
 The testbench is locked for release 2.0 and is that of release 1.1, so that
 the power is measured on the same workload. The mutant draw depends on the

@@ -73,3 +73,10 @@ cluster-k1,2026-12-26,2823523,working tree,hhd_cluster,route,0.0292,0.0000,0.008
 slice-k2,2026-12-26,b49245e,working tree,hhd_slice,route,0.0107,0.0000,0.0052,0,0,14029,66227,gates placed at their pins and set to ICGx4 by the flow (the repairs took them to ICGx8DC); SRAM clock pins 200.0 to 209.3 ps at SS against 202.4 to 205.3 ps for the flops at each macro's pins; scripts as committed in b49245e
 cluster-k2,2026-12-26,b49245e,working tree,hhd_cluster,route,0.0241,0.0000,0.0088,0,0,97248,46654,"no tree below an SRAM gate; queue SRAM pins 414.6 to 416.1 ps at SS against 409.8 ps for the flops at their pins; clock check insertion 472.2 ps and skew 33.1 ps at SS with the 22 and 4 SRAM clock pins counted, largest SRAM clock slew 31.9 ps"
 mut-r1,2026-12-26,8d0b98a,checkout,both,mutants,,,,,,,,"default draws of the gated RTL against the locked bench (signoff run --only mutants at both levels): slice 27 of 30 and 19 of 20 (survivors 6 11 29 96 as in release 1.1); top 29 of 30 and 19 of 20 (survivors 14 and 94 as in release 1.1); at the top mutant 28 of the all-modules draw and mutant 93 of the control draw were set aside by the rule for a RAM's idle pins, unused reads, order of words or scan mode, and redrawn"
+power-p3,2026-12-26,2823523,working tree,hhd_slice,power,,,,,,,,signoff run --only power on the layout of slice-k1: power_mw 90.125 against 139.8 in power-p1; the first figure of the gated slice
+slice-s8,2026-12-26,3e33c62,clean checkout,hhd_slice,signoff,0.0139,0.0000,0.0045,0,0,10814,66865,"make signoff from a clean checkout with an empty build/ (SIGNOFF_JOBS 4): SIGNOFF PASS with 28 checks including lock; power 90.781 mW against the goal of 95; die 21707 um2; default mutant draw 27/30 and 19/20; twelve bench runs in 6.8 s; gatesim 24 of 24; the run was stopped in flat timing after both sign-off runs and the floorplan routed clock scan and equivalence scripts had passed, since the CI rehearsal showed flat timing failing on the SRAM read clocks held constant in shift mode"
+cluster-s7,2026-12-26,3e33c62,clean checkout,hhd_cluster,signoff,0.0136,0.0000,0.0080,0,0,7420,47722,whole sign-off of hhd_cluster in the make signoff of slice-s8: SIGNOFF PASS with 29 checks including lock and levels; power 389.575 mW against the goal of 410 with each slice at 90.781 mW; pair rate 5603; default mutant draw 29/30 and 19/20; gatesim 16 of 16; clock check insertion 481.6 ps and skew 18.4 ps at SS with the SRAM clock pins
+slice-v4,2026-12-26,f8a2403,clean checkout,hhd_slice,release,0.0139,0.0000,0.0045,0,0,10814,66865,signoff run --release of hhd_slice on the layout of slice-s8 with runs/signoff.csv as slice-s8 and cluster-s7 recorded it: SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20
+slice-s9,2026-12-26,f8a2403,clean checkout,hhd_slice,signoff,0.0139,0.0000,0.0045,0,0,10814,66865,make signoff (SIGNOFF_JOBS 4) in the clone of slice-s8 brought to f8a2403; its layout inputs equal those of 3e33c62 and make found every layout stage up to date: SIGNOFF PASS with 28 checks including lock; figures equal to slice-s8; every project script passed and the hand-off set was written (37 files and MANIFEST); 86.8 minutes beside other runs with the largest process at 14.2 GB
+cluster-s8,2026-12-26,f8a2403,clean checkout,hhd_cluster,signoff,0.0136,0.0000,0.0080,0,0,7420,47722,whole sign-off of hhd_cluster in the make signoff of slice-s9: SIGNOFF PASS with 29 checks including lock and levels; figures equal to cluster-s7; flat timing +5.6 ps setup at SS and +5.8 ps hold at FF (inside the slices) with the 46 SRAM read clocks held constant in shift mode left out; drop of both levels 1.24% on VDD and 1.04% on VSS; clock check insertion 481.6 ps and skew 18.4 ps at SS
+cluster-v4,2026-12-26,f8a2403,clean checkout,hhd_cluster,release,0.0136,0.0000,0.0080,0,0,7420,47722,signoff run --release of hhd_cluster on the layouts of slice-s8 and cluster-s7 in a copy of their clone at f8a2403 with the slice run of slice-s8: SIGNOFF PASS with 30 checks including lock levels and record; default mutant draw 29/30 and 19/20; the first attempt was killed by the kernel for want of memory while two runs of make signoff shared the machine

@@ -12,140 +12,113 @@ that another team designs.
 
 ![Cluster floorplan with four mirrored slices and their SRAM columns, the spine with the report-queue SRAMs at its north end, the PLL with its halo in the south-west corner, and the ports on the south and north edges](doc/images/hhd_cluster.png)
 
-*Floorplan of run cluster-s3 with the slices of run slice-s4, drawn from
-their final DEFs by `make picture-cluster`. The ECO of release 1.1 keeps
-this floorplan and every cell of it in place. `make picture-slice` draws the
-slice's placement in `doc/images/hhd_slice.png`.*
+*Floorplan of run cluster-s8 with the slices of run slice-s9, drawn from
+their final DEFs by `make picture-cluster`. It is the floorplan of release
+1.0. `make picture-slice` draws the slice's placement in
+`doc/images/hhd_slice.png`.*
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 adds `STATUS[3]`, lock lost, a sticky record of a loss of PLL
-lock that only the PLL reset and `rst_n` clear (interface specification,
-section Lock loss). It is made as an ECO on the signed-off top of release
-1.0, which still builds unchanged from `rtl/`, the constraints and the flow
-scripts. The RTL and bench changes are patches in `eco/lock_lost/`, which
-make applies to a copy, and the database edits are `eco/lock_lost/eco.tcl`,
-run by the top's ECO stage `flow/hhd_cluster/eco.tcl`. No slice ECO exists
-in release 1.1. The plan's section on changes after release gives the
-method.
+Release 2.0 clocks each SRAM port only in the cycles that use it. In
+`hhd_sram_2p` the macro's `rclk` and `wclk` each come from a clock gate
+behind `hhd_clock_gate`, enabled by that port's enable, which test mode
+already holds low. That is 22 gates in a slice and 4 in the report queue.
+The flow sizes them to ICGx4 or stronger and places each at its macro's
+clock pins, and the clock trees balance the SRAM clock pins with the flops
+at the macro's pins. Release 1.1 (`STATUS[3]`, lock lost) is folded into
+the sources, so the top is built from RTL again. The plan's section on
+release 2.0 gives the change, its clocking and the derivation of the
+power targets.
 
-Release 1.1 is signed off. Its figures come from commit 4a53eca. One
-`make signoff` on a clean checkout of that commit, with an empty `build/`,
-rebuilt release 1.0 byte for byte, applied the ECO and gave SIGNOFF PASS at
-the port slice (run slice-s5) and on the ECO'd top against its own
-configuration `hhd_cluster-lock_lost` (run eco-s1, 29 checks), with the
-frozen targets met. Every project script passed on the ECO'd top (flat
-timing, summed drop, clock check, scan shift through the changed chain,
-four-state runs of the patched RTL, equivalence with the patched RTL and
-port budgets), and the hand-off set in `build/handoff/` was written from
-the ECO'd top with the released slice. `signoff run --release` passed on
-the ECO's configuration (run eco-v1), and release 1.0's top configuration
-passed on the rebuilt release 1.0 database through `make
-signoff-release-1.0` (run cluster-s4). `signoff/pending` lists nothing. The
-commits after 4a53eca change documents, run records, tool log excerpts, the
-CI steps, the power scripts and the benches, and no RTL, constraint, flow
-script or layout. The next section gives the sign-off with the new
-benches.
+Release 2.0 is signed off. Its figures come from commit f8a2403. One
+`make signoff` on a clean checkout of commit 3e33c62, with an empty
+`build/`, gave SIGNOFF PASS at the port slice (run slice-s8, 28 checks)
+and at the cluster top (run cluster-s7, 29 checks), with the power goals
+met, and was stopped in flat timing, which failed on the SRAM read clocks
+that test mode holds at 0 in shift mode. After the fix of the flat timing
+script (5143750), `make signoff` ran again in the same clone at f8a2403,
+where make found every layout stage up to date: SIGNOFF PASS at both
+levels (runs slice-s9 and cluster-s8, figures equal to the first run's),
+every project script passed (floorplan, routed-layout, clock, scan shift,
+equivalence, flat timing, four-state, summed drop and port budgets), and
+the hand-off set in `build/handoff/` was written from the release 2.0 top.
+`signoff run --release` passed on both levels (runs slice-v4 and
+cluster-v4). `tb/pending` lists nothing. The commits after f8a2403 change
+documents, run records, pictures and tool notes only. `runs/release-2.0.rst`
+gives the runs, what failed on the way and the figures before and after.
 
-| ECO figure | Target | eco-s1 |
-|---|---|---|
-| cells moved | 0 | 0 |
-| cells removed | at most 6, each named | 6, the old cone of `reg_rdata[3]` |
-| cells added | at most 63 | 63: 1 register, 56 cone cells, 6 buffers |
-| nets rerouted | at most 122 | 122, of which 7 are neighbours that the router moved |
-| setup slack, functional, SS | 0 or more | +16.1 ps, as in release 1.0 |
-| hold slack, FF | 0 or more | +7.0 ps, as in release 1.0 |
-| ports, pins, pin order, outline, placement, clock tree | as released | as released, with the new register as one new clk_reg sink |
+| Power at TT, functional mode, workload run | Target | Release 1.1 | Release 2.0 |
+|---|---|---|---|
+| Slice | at most 95 mW | 139.8 mW (power-p1) | 90.8 mW (slice-s8) |
+| Top with four slices | at most 410 mW | 601.1 mW (power-p2) | 389.6 mW (cluster-s7) |
+| SRAM clock pins of a slice | | 88.2 mW | 38.2 mW |
 
-The run record `runs/eco-l1.rst` derives the targets and gives the slack
-of every mode before and after.
+Every power figure rests on the SRAM's typical-only view and is an
+estimate. The integration notes, section Power, split it by kind, unit,
+clock part and corner, and `runs/release-2.0.rst` gives the change of each
+figure, the gates' placement and their enables' slack.
 
-### Benches after release 1.1
+The testbench is locked for this release, unchanged from release 1.1, so
+that the power is measured on the same workload. The gates change the RTL,
+so both levels draw new mutants. The default draws catch 27 of 30 and 19 of
+20 at the slice and 29 of 30 and 19 of 20 at the top, with the survivors of
+release 1.1, so both levels meet the bars and no open item is listed. The
+checks
+that the locked bench cannot make stand beside it: a unit testbench counts
+the clock edges at every SRAM port of a bit array, a sketch row and the
+report queue against the port's enable, and fails on copies of the RTL with
+the gates tied open and tied shut, and the four-state runs check that no
+SRAM clock or enable is unknown after reset.
 
-The slice and cluster benches were strengthened after release 1.1, with no
-change to the RTL, constraints, flow scripts or layouts. Their figures come
-from commit 7ae1f3b (`runs/mutant-draws.rst`, `runs/release-1.1-benches.rst`).
-On a clean checkout of it, `make signoff` gave SIGNOFF PASS again at the
-slice (run slice-s7, 28 checks) and on the ECO'd top (run eco-s3), with the
-new benches on the RTL and on both netlists. The kernel killed the top's
-first sign-off run for want of memory while other runs shared the machine,
-and the top's part of `make signoff` was run again with the same commands
-(`runs/release-1.1-benches.rst`). `signoff run --release` passed on both configurations on
-those layouts (runs slice-v3 and eco-v3), and `make signoff-release-1.0`
-passed (run cluster-s6). The layouts were built from an empty `build/` at
-commit 51c3ab7, whose layout inputs equal those of 7ae1f3b, and make found
-every layout stage up to date. The commits after 7ae1f3b change documents
-and run records only.
+## Earlier releases
 
-The slice bench checks `stat_value` in every cycle, holds the walks that a
-new window cuts short to their first reports in walk order with counter 6,
-and gives every candidate entry its minimum from each row alone in a run
-of its own. The cluster bench fills and replaces every candidate table,
-reads slice statistics at the 20-cycle bound, checks the core period to
-50 ppm, sweeps every bitmap word around a core reset, reads all slice
-counters after one, reads back every divider bit, checks the sampling
-threshold at its edges and one window length exactly. Five cycle counts
-that the cluster's ports do not show are checked in unit benches.
+Each earlier release is rebuilt from its own commit, with `make signoff`
+on a clean checkout and an empty `build/`:
 
-With these benches the draws of mutants with seeds 2 to 6 and the default
-draw meet both bars at both levels. At the top, four more seeds were drawn
-as each bench change came, each before any test was written against it:
-seeds 7 and 10 meet both bars, and seeds 8 and 9 catch 25 and 23 of 30
-over all modules on the final bench, below the bar of 26. Their survivors
-sit in long counters, in logic that reaches no output, and in single
-copies of the sketch rows' valid flops and the candidate tables, which an
-estimate's minimum over seven rows hides unless a probe aims at that copy.
-The weaknesses below give the details.
+| Release | Commit | What `make signoff` does there | Sign-off runs |
+|---|---|---|---|
+| 1.0 | 64a7424 | builds both levels to GDS and signs off the slice and the top | slice-s4, cluster-s3, release runs slice-v1 and cluster-v1 |
+| 1.1 with its final benches | 7ae1f3b | builds release 1.0, applies the lock lost ECO to the top and signs off the slice and the ECO'd top (`make signoff-release-1.0` then signs off release 1.0's top) | slice-s7, eco-s3, release runs slice-v3 and eco-v3, cluster-s6 |
 
-## Release 1.0
-
-Release 1.0 is signed off. Its figures come from commit 64a7424. One
-`make signoff` on a clean checkout of that commit gave SIGNOFF PASS at the
-port slice (run slice-s4, functional and scan shift modes) and at the
-cluster top (run cluster-s3, functional, PLL bypass and scan shift modes),
-each at SS, TT and FF, with the locked outline goals met. The project's own
-scripts passed on the same layouts, and the release runs of the sign-off
-command on those layouts passed at both levels with nothing pending (runs
-slice-v1 and cluster-v1). `signoff/pending` lists nothing. The commits
-after 64a7424 change only documents, pictures and run records.
-
-Every figure below names the run in `runs/runs.csv` that made it, and that
-run names its commit. The table's `source` column tells whether a run was
-built from a clean checkout, from a checkout, or with files that its commit
-does not hold (`working tree`), in which case no commit rebuilds it.
+Release 1.1 was an ECO on the routed top of release 1.0, with its RTL and
+bench changes as patches in `eco/lock_lost/` and its own sign-off
+configuration with frozen targets (`runs/eco-l1.rst`). Its benches were
+strengthened after the release (`runs/mutant-draws.rst`,
+`runs/release-1.1-benches.rst`).
 
 ## Targets
 
-The measured figures are those of release 1.0. Release 1.1 reads the same
-in every row (runs slice-s5 and eco-s1 on the ECO'd top, with the project's
-scripts in the same `make signoff`), except that the spine holds 29,932
-cells after synthesis of the patched RTL and 46,390 routed, with the SLVT
-share still 8.4%, the skew across both levels at SS is 23.3 ps, and the shift-mode
-setup slack at SS is 3.63 ns instead of 3.80 ns. Coverage stays at 100% and
-the sign-off mutants at 29 of 30 and 19 of 20.
+Every figure below names the run in `runs/runs.csv` that made it, and that
+run names its commit. The power tables of the integration notes and the
+figures of `make power-units-*` come from slice-s8 and cluster-s7, whose
+figures equal those of slice-s9 and cluster-s8. The table's `source`
+column tells whether a run was built from a clean checkout, from a
+checkout, or with files that its commit does not hold (`working tree`), in
+which case no commit rebuilds it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 0.672 ns | sign-off setup slack: slice +12.9 ps, top +16.1 ps; flat across both levels +8.2 ps (inside a slice) | slice-s4, cluster-s3 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | sign-off: slice +8.0 ps, top +7.0 ps, both at FF; flat +6.9 ps | slice-s4, cluster-s3 |
-| Modes | functional, PLL bypass, scan shift at 100 MHz | slack, clocks and electrical rules pass in all three at SS, TT and FF | cluster-s3 |
-| Slew, capacitance and fanout across the slice boundary | Liberty and constraint limits | flat timing in every mode at SS and FF: no pin over its slew or capacitance limit; no fanout limit is set | cluster-s3 |
-| Pairs per slice | one per cycle, 1,488 M/s | 1,488.2 M/s | slice-s4 bench |
-| Pairs per cluster | 4,760 M/s demand | 5,602 M/s with all four streams at 5,600 M/s offered | cluster-s3 bench |
-| Cells | about 300,000 | 57,645 per slice and 29,957 in the spine after synthesis, about 260,500; 66,898 per slice and 46,333 in the spine routed, about 314,000 | slice-s4, cluster-s3 |
-| SRAMs | 42 planned | 46: eleven per slice with seven rows, two in the report queue | plan, Levels |
-| SLVT share | at most 35% | slice 24.6%, spine 8.4% | slice-s4, cluster-s3 |
-| Power at TT, functional mode, bench workload | no target | slice 139.8 mW, top 601.1 mW with the four slices, estimates that rest on the SRAM's typical-only view; split by kind, unit, clock and corner in the integration notes, section Power | power-p1, power-p2 |
-| Outline | locked goal: slice at most 21,708 um2, top at most 124,415 um2 | slice 116.856 x 185.76 um (21,707 um2), top 283.392 x 439.02 um (124,415 um2) | slice-s4, cluster-s3 |
-| Slice shape and utilization | 1.6:1, 62% | 1.59:1, core at 61.9% after the scan swap | slice-s4 |
-| Slice layers, pins | M1 to M6, pins on the spine-facing edge | routed on M2 to M6, every pin on the spine-facing edge | slice-s4 |
-| Channels between slices | at most 12 um | 2.14 um between the slices of a column, 2.16 um from each slice to the spine's rows | cluster-s3 |
-| Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; the PLL halo holds only the PLL's nets below M8 | cluster-s3 |
-| VDDA | its own net, never joined to VDD | not joined to VDD or VSS; LVS passes with VDDA as its own net | cluster-s3 |
-| Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 473.6 ps and 23.2 ps at SS, 330.6 ps and 32.6 ps at FF | cluster-s3 |
-| Static IR drop, fed from the bumps | 3% on VDD across both levels, 2% on VDDA | both levels added at each slice: 1.79% on VDD, 1.80% on VSS; 0.46% on VDDA; slice alone 0.61%, top alone 1.57% | slice-s4, cluster-s3 |
-| Coverage | 90% of lines and branches | 100% at both levels | slice-s4, cluster-s3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20; seeds 2 to 6: slice at least 27 and 18 in each, top at least 26 and 16 in each; seeds 7 to 10 at the top: 28, 25, 23 and 26 of 30, seeds 8 and 9 below the bar (`runs/mutant-draws.rst`) | slice-s7, eco-s3, mut-a1, mut-a4 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 0.672 ns | sign-off setup slack: slice +13.9 ps, top +13.6 ps; flat across both levels +5.6 ps (inside a slice) | slice-s9, cluster-s8 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | sign-off: slice +4.5 ps, top +8.0 ps, both at FF; flat +5.8 ps at FF | slice-s9, cluster-s8 |
+| Modes | functional, PLL bypass, scan shift at 100 MHz | slack, clocks and electrical rules pass in all three at SS, TT and FF | cluster-s8 |
+| Clock gating checks of the SRAM port gates | timed in every mode, never excepted | worst enable slack +111.1 ps setup at SS and +86.8 ps hold at FF; scan shift holds every enable low | `make sram-gate-slack` on the layouts of slice-s9 and cluster-s8 |
+| Slew, capacitance and fanout across the slice boundary | Liberty and constraint limits | flat timing in every mode at SS and FF: no pin over its slew or capacitance limit; no fanout limit is set | cluster-s8 |
+| Pairs per slice | one per cycle, 1,488 M/s | 1,488.2 M/s | slice-s9 bench |
+| Pairs per cluster | 4,760 M/s demand | 5,603 M/s with all four streams at 5,600 M/s offered | cluster-s8 bench |
+| Power at TT, functional mode, workload run | release 2.0: slice at most 95 mW, top at most 410 mW | slice 90.8 mW, top 389.6 mW with the four slices, estimates that rest on the SRAM's typical-only view | slice-s9, cluster-s8 |
+| Cells | about 300,000 | 57,837 per slice and 29,975 in the spine after synthesis, about 261,300; 66,865 per slice and 47,722 in the spine routed, about 315,200 | slice-s9, cluster-s8 |
+| SRAMs | 42 planned | 46: eleven per slice with seven rows, two in the report queue, each port with its own clock gate | plan, Levels |
+| SLVT share | at most 35% | slice 23.6%, spine 8.1% | slice-s9, cluster-s8 |
+| Outline | locked goal: slice at most 21,708 um2, top at most 124,415 um2 | slice 116.856 x 185.76 um (21,707 um2), top 283.392 x 439.02 um (124,415 um2), as released | slice-s9, cluster-s8 |
+| Slice shape and utilization | 1.6:1, 62% | 1.59:1, core at 62.0% after the scan swap | slice-s9 |
+| Slice layers, pins | M1 to M6, pins on the spine-facing edge | routed on M2 to M6, every pin on the spine-facing edge | slice-s9 |
+| Channels between slices | at most 12 um | 2.14 um between the slices of a column, 2.16 um from each slice to the spine's rows | cluster-s8 |
+| Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; the PLL halo holds only the PLL's nets below M8 | cluster-s8 |
+| VDDA | its own net, never joined to VDD | not joined to VDD or VSS; LVS passes with VDDA as its own net | cluster-s8 |
+| Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 481.6 ps and 18.4 ps at SS, 334.5 ps and 23.4 ps at FF, with the 22 SRAM clock pins of each slice and the 4 of the spine counted; SRAM clock slew at most 31.9 ps at SS | cluster-s8 |
+| Static IR drop, fed from the bumps | 3% on VDD across both levels, 2% on VDDA | both levels added at each slice: 1.24% on VDD, 1.04% on VSS; 0.46% on VDDA; slice alone 0.48%, top alone 0.78% | slice-s9, cluster-s8 |
+| Coverage | 90% of lines and branches | 100% at both levels | slice-s9, cluster-s8 |
+| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | slice-s9, cluster-s8 |
 
 All SRAM timing, power and IR figures rest on the register file's
 typical-only view and are estimates. The PLL has no layout and a view of
@@ -166,41 +139,35 @@ six-row plan.
 
 ## What is closed
 
-- Release 1.1: the lock lost bit as an ECO (specification, RTL and bench
-  patches, ECO stages of both levels, the top's ECO with its own sign-off
-  configuration and frozen targets, review items E1 to E4), signed off as
-  the section above says, with the hand-off set written from the ECO'd top.
-- Draws of mutants with seeds 2 to 6 at both levels, each meeting both
-  bars on the final benches, better tests for the survivors of seeds 2 to
-  6, 8 and 9 that a check of a whole structure or a register reaches, and
-  checks of the meeting outcomes' cycle counts (`runs/mutant-draws.rst`,
-  verification guide). Seeds 8 and 9 of the top stay below the bar, as the
-  weaknesses say.
-- Power of each level by kind, clock part, unit, threshold and corner, in
-  the integration notes (section Power, runs power-p1 and power-p2, made
-  on the layouts and benches of 4a53eca; the shorter workload run of
-  7ae1f3b gives 139.9 and 598.8 mW in slice-s7 and eco-s3).
-
+- Release 2.0: the SRAM port clock gates in the RTL, their sizing and
+  placement at both levels, the top's clock stage for write-port gates,
+  the clock check with the SRAM clock pins counted, the power goals of
+  both configurations, the SRAM clock unit testbench and the four-state
+  checks of every SRAM clock and enable with their fault cases, the default
+  mutant draws of both levels, the plan's section on release 2.0 with the
+  target derivation, review items R2-1 to R2-3, the power in the
+  integration notes and the run record `runs/release-2.0.rst`.
+- Release 1.1 (`STATUS[3]`, lock lost) folded into the sources, with its
+  bench as the locked testbench, and its ECO retired. Each level keeps its
+  ECO stage for the next change (`make route-eco-slice`,
+  `make route-eco-cluster`).
 - The specification, the plan and the review table (`doc/interface.rst`,
   `doc/plan.rst`, `doc/design_review.rst`), with the slice pipeline,
   candidate table, verification guide and integration notes beside them.
   The interface specification gives the outcome wherever requests meet on
   one address or resource, and the verification guide names the bench run
   that shows each one.
-- RTL of every unit at full size, frozen since commit ea4ac15. A change to
-  `rtl/` needs a reason from a report, a review or a failing test, named in
-  its commit.
+- RTL of every unit at full size. A change to `rtl/` needs a reason from a
+  report, a review or a failing test, named in its commit.
 - The reference model, the slice testbench (twelve runs), the cluster
-  testbench (seven runs, eight in release 1.1), unit testbenches and four-state runs at both
+  testbench (eight runs), unit testbenches and four-state runs at both
   levels, with 100% line and branch coverage and the mutant bars met.
 - PLL views (LEF, Liberty at three corners, stub and behavioural model) and
   the project's own model of the register-file SRAM.
 - Constraints for every mode at both levels and the sign-off
-  configurations, with the locked limits and outline goals.
+  configurations, with the locked limits, outline goals and power goals.
 - Synthesis, floorplan, power grid, scan swap and stitching, placement,
   clock tree, routing and GDS at both levels.
-- Whole sign-off at both levels in every mode (slice-s4, cluster-s3) and the
-  release runs (slice-v1, cluster-v1).
 - Flat timing across both levels with extracted parasitics, with slack and
   the slew, capacitance and fanout limits judged in every mode at SS and FF
   (`runs/flat-timing.rst`), and the drop of both levels added at each slice
@@ -213,18 +180,23 @@ six-row plan.
 
 ## Known weaknesses
 
-- The ECO reroutes 7 nets more than its changed pins need, because the
-  router moved a via or a jog of 7 neighbouring nets to make way. Holding
-  them as obstructions made the router move more nets in every round, so
-  the target on rerouted nets counts them (`runs/eco-l1.rst`).
-- The ECO stage's own list of nets that the router moved compares length,
-  piece count and box, and missed one of the 7 (`net13137`). The sign-off
-  count is exact.
-- The mutant draw of the patched design put no mutant in the new logic.
-  The faults that the verification guide lists for the lock lost run were
-  made by hand and each failed the run.
-- The top's draws of mutants with seeds 8 and 9, each drawn before any
-  test was written against it, caught 24 and 22 of 30 over all modules,
+- The testbench is locked for release 2.0, so no test could be added to
+  it. The SRAM clock unit testbench compares each port's clock edges with
+  the macro's enable pins, which come from the same nets as the gates'
+  enables, so a wrong enable outside test mode is left to the functional
+  benches. It runs in two states without delays, so enable setup and
+  glitches are left to static timing. It covers one sketch row, not all
+  seven, and no netlist.
+- The slice's sign-off hold slack is +4.5 ps at FF, against +8.0 ps in
+  release 1.1, and its setup slack in flat timing is +5.6 ps, against +8.2 ps in release 1.0.
+  Both are met, with less margin than before.
+- The flow sets the SRAM port gates to ICGx4, and the repairs after the
+  clock tree take every one to ICGx8DC in SLVT. No limit asks for less,
+  and the SLVT share stays at 23.6%.
+- Power at the top counts each slice with its own workload run (90.8 mW),
+  not with the activity that the top's workload gives it.
+- On the RTL of release 1.1, the top's draws of mutants with seeds 8 and
+  9, each drawn before any test was written against it, caught 24 and 22 of 30 over all modules,
   and after better tests 25 and 23 of 30 on the final bench (run mut-a4),
   below the bar of 26; in control logic they catch 16 and 19 of 20. Their
   survivors are long counters (one in each), logic that changes no output
@@ -241,12 +213,6 @@ six-row plan.
 - Two mutants that the draws of seeds 3 and 5 caught before the sampling
   thresholds of the settings run changed now survive; each sits in one
   word of a sketch row and was caught only by that run's random traffic.
-- The cluster bench's eight runs of release 1.1 take 35.2 s together in
-  run eco-s3, close to the 40 s that the sign-off command asks for.
-- The copied decode of `reg_addr` makes the shift-mode path from
-  `reg_addr[13]` to `reg_rdata[3]` 171 ps longer at SS than in release
-  1.0, with 3.6 ns of slack left.
-
 - The locked planned size is 136,000 cells for the slice and 56,000 for the
   top, twice the requirements' estimates of 68,000 and 28,000, so the
   sign-off size check is looser than the requirements. The locked limits
@@ -288,51 +254,39 @@ six-row plan.
   checked cycle for cycle in unit benches, because the cluster's ports do
   not show the cycles that they count from.
 - The power check counts each SRAM at what its typical-only Liberty view
-  states (about 8 mW at 1.488 GHz) and adds the specification's 1.5 mW to
-  it, so each SRAM counts 9.65 mW, and the power and drop figures are
-  higher than with the specification's count alone (integration notes,
-  section Power).
+  states (1.345 pJ for each edge at a clock pin, which the gates now pass
+  only in enabled cycles) and adds the specification's 1.5 mW to it, so a
+  row SRAM counts 6.19 mW and a bank 2.3 to 4.1 mW, and the power and drop
+  figures are higher than with the specification's count alone
+  (integration notes, section Power).
 
 ## Building and testing
 
 You need the ASAP7 kit of OpenROAD-flow-scripts under `$FLOW_HOME`, the
 `signoff` command, OpenROAD, Verilator, KLayout's Python module, GNU make,
 Python 3 and the four tools that `tools/README.rst` lists with their
-versions and the steps they run. The test command is:
+versions and the steps they run. The sign-off command is a tool of this
+machine, not part of the project. The test command is:
 
     make ci
 
-It runs the lock comparison, the unit testbenches, the sign-off function,
-coverage and mutant checks at both levels, the four-state runs, both
-levels' layouts through routing and GDS with their floorplan checks,
-routed-layout gates, bump feed point check and clock check, the early
-constraint runs, flat timing across both levels and the port budgets, the
-equivalence checks and the scan shift simulations, and the bad cases that
-each of the project's own checks must fail on. For release 1.1 it also
-runs the patched design's bench, coverage, mutants and four-state runs, and
-the ECO stage on the released top with its frozen targets, equivalence and
-scan shift. The ECO stage runs in CI because it adds about two minutes to
-a top that CI routes anyway. The top's mutants run on the patched design
-alone, which holds the released RTL of every other file, in the background
-beside the layout steps. So CI stays near 30 minutes: 26.6 minutes and 48
-steps passed on a clean clone of commit 98a852a with an empty HOME. It
-ends with a count of passed and failed steps. `.ci/run` installs what it
-needs and calls it.
+It runs the lock comparison, the unit testbenches with the SRAM clock
+bench and its fault runs, the sign-off function, coverage and mutant
+checks at both levels (the top's mutants in the background beside the
+layout steps), the four-state runs and their fault cases, both levels'
+layouts through routing and GDS with their floorplan checks, routed-layout
+gates, bump feed point check and clock check, the early constraint runs,
+flat timing across both levels and the port budgets, the equivalence
+checks and the scan shift simulations, and the bad cases that each of the
+project's own checks must fail on. It ends with a count of passed and
+failed steps. A rehearsal (`bash .ci/run` with CI=true and an empty HOME, the locked files beside the clone) passed 41 of 41 steps in 21.6 minutes on a clean clone of fc8672a, while two sign-off runs of the top shared the machine. `.ci/run` installs what it needs and calls it.
 
 To rebuild the release, run `make signoff` on a clean checkout. It builds
-both levels of release 1.0 to GDS with their views, applies the ECO of
-release 1.1 to the top, runs the sign-off command on the slice and then on
-the ECO'd top with `--record`, runs the project's own scripts on the ECO'd
-top, and writes the port budget file and the hand-off set in
-`build/handoff/` from it. `make signoff-release-1.0` then signs off the
-rebuilt release 1.0 top against its own configuration. With
-`SIGNOFF_JOBS=8` it took 60 minutes in run eco-s1, and its largest
-process took 15 GB, and two sign-off runs of the top side by side with
-other work can exhaust the machine's 47 GB. `make handoff-eco` writes the hand-off set again from
-the outputs of `make signoff`, and `make handoff` writes release 1.0's once
-`make signoff-release-1.0`, `make flat-timing` and `make port-budgets` have
-run. The sign-off command is a tool of this machine,
-not part of the project.
+both levels to GDS with their views, runs the sign-off command on the slice
+and then on the top with `--record`, runs the project's own scripts, and
+writes the port budget file and the hand-off set in `build/handoff/`.
+In run slice-s9 and cluster-s8 it took 87 minutes beside other runs, with its largest process at 14.2 GB. Two sign-off runs of the top side by side with other work can exhaust the machine's 47 GB. `make handoff` writes the hand-off set again from the
+outputs of `make signoff`.
 
 Other targets:
 
@@ -341,24 +295,22 @@ Other targets:
 | `make synth-slice`, `floorplan-slice`, `place-slice`, `clock-slice`, `route-slice`, `gds-slice` | slice stages in `build/hhd_slice/` |
 | `make abstract-slice` | the slice's LEF and timing views for the top |
 | `make synth-cluster`, `floorplan-cluster`, `place-cluster`, `clock-cluster`, `route-cluster`, `gds-cluster` | top stages in `build/hhd_cluster/` |
+| `make route-eco-slice`, `route-eco-cluster` | the ECO stage of a level on its routed database, with the edits in `ECO_SCRIPT` |
 | `make check-floorplan-slice`, `check-floorplan-cluster` | floorplan and scan checks |
 | `make check-routed-slice`, `check-routed-cluster` | slack of every scene at SS and FF and router violations of the routed layout |
-| `make check-clock` | clock insertion and skew across both levels |
+| `make check-clock` | clock insertion and skew across both levels, with the SRAM clock pins |
+| `make sram-gate-slack` | enable slack of every SRAM port gate in each mode at SS and FF, in `build/sram_gates/` |
 | `make equivalence-slice`, `equivalence-cluster` | equivalence of the last layout netlist with the RTL |
 | `make scan-sim-slice`, `scan-sim-cluster` | shift through every scan chain of the last layout netlist |
 | `make views-cluster` | the top's LEF and timing views |
 | `make flat-timing`, `make port-budgets` | flat timing of both levels in every mode at SS and FF; the slice port budget table and file |
-| `make four-state-slice`, `four-state-cluster` | four-state runs of the RTL with every control output checked after reset |
+| `make four-state-slice`, `four-state-cluster`, `four-state-case` | four-state runs of the RTL with every control output, SRAM clock and SRAM enable checked after reset; their fault cases |
+| `make test-units` | the unit testbenches |
 | `make ir-sum`, `make ir-maps` | the drop of both levels added at each slice; IR drop maps in `doc/images/` |
 | `make power-sources-cluster` | the top's bump feed points copied into its sign-off configuration |
-| `make signoff`, `make handoff-eco`, `make handoff` | the whole sign-off; the hand-off set of release 1.1 or 1.0 in `build/handoff/` |
-| `make eco-src`, `eco-synth`, `gds-eco`, `views-eco` | the patched copy, its synthesis, the ECO'd top to GDS, its views, in `build/eco/lock_lost/` |
-| `make eco-slice` | the slice's ECO stage, which has nothing to do in release 1.1 |
-| `make check-routed-eco`, `check-clock-eco`, `scan-sim-eco`, `equivalence-eco`, `flat-timing-eco`, `four-state-eco`, `ir-sum-eco`, `port-budgets-eco`, `handoff-eco` | the project's checks and the hand-off set on the ECO'd top |
-| `make signoff-function-eco`, `signoff-coverage-eco`, `signoff-mutants-eco`, `signoff-frozen-eco` | bench, coverage, mutants and frozen targets of the ECO's configuration |
-| `make signoff-release-1.0` | sign-off of the rebuilt release 1.0 top against its configuration |
-| `make leakage-slice`, `leakage-eco` | leakage of the slice and of the ECO'd top at SS, TT and FF from their sign-off power checks, in `build/leakage/` |
-| `make power-units-slice`, `power-units-eco` | power by kind, unit, clock part and threshold from the sign-off power checks, after the leakage targets |
+| `make signoff`, `make handoff` | the whole sign-off; the hand-off set in `build/handoff/` |
+| `make leakage-slice`, `leakage-cluster` | leakage at SS, TT and FF from the sign-off power checks, in `build/leakage/` |
+| `make power-units-slice`, `power-units-cluster` | power by kind, unit, clock part and threshold from the sign-off power checks, after the leakage targets |
 | `make check-power-units-case` | the summing script's refusal of a table with an instance of no unit |
 | `make picture-slice`, `picture-cluster` | layout pictures in `doc/images/` |
 | `tb/run_slice.sh`, `tb/run_cluster.sh` | testbench runs with one line each |
