@@ -63,12 +63,11 @@ that the power is measured on the same workload. The gates change the RTL,
 so both levels draw new mutants. The default draws catch 27 of 30 and 19 of
 20 at the slice and 29 of 30 and 19 of 20 at the top, with the survivors of
 release 1.1, so both levels meet the bars and no open item is listed. The
-checks
-that the locked bench cannot make stand beside it: a unit testbench counts
-the clock edges at every SRAM port of a bit array, a sketch row and the
-report queue against the port's enable, and fails on copies of the RTL with
-the gates tied open and tied shut, and the four-state runs check that no
-SRAM clock or enable is unknown after reset.
+checks that the locked bench cannot make stand beside it: a unit testbench
+counts the clock edges at every SRAM port of a bit array, a sketch row and
+the report queue against the port's enable, and fails on copies of the RTL
+with the gates tied open and tied shut, and the four-state runs check that
+no SRAM clock or enable is unknown after reset.
 
 ## Earlier releases
 
