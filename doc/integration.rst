@@ -9,10 +9,13 @@ interface specification, and the floorplan and clocking are derived in the
 Gorgona-HHD plan.
 
 Figures name the run that made them, as listed in ``runs/runs.csv``. The
-layout figures come from the sign-off runs slice-s4 and cluster-s3 of
-release 1.0. The hand-off set comes from the release 2.0 layouts, which keep
-the outline and pins of release 1.0, and their sign-off runs slice-s8 and
-cluster-s7 will give the figures of release 2.0.
+hand-off set comes from the release 2.0 layouts, which keep the outline and
+pins of release 1.0. The power and drop figures below come from their
+sign-off runs (slice-s8, cluster-s7, slice-s9 and cluster-s8). The other
+layout figures, among them the clock arrivals, port budgets and flat timing
+tables, come from the sign-off runs slice-s4 and cluster-s3 of release 1.0
+and were not redone for release 2.0. The README's table of targets gives
+the release 2.0 figures of each.
 
 Outline and pins
 ----------------
