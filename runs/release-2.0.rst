@@ -227,6 +227,30 @@ tables give:
      - 4.7 mW
      - 4.6 mW
 
+By kind and by unit of the slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (power-p1, power-p2)
+     - Release 2.0 (slice-s8, cluster-s7)
+   * - slice: internal, switching, leakage, counts added
+     - 109.3, 12.4, 1.67, 16.5 mW
+     - 60.1, 12.5, 1.67, 16.5 mW
+   * - top: internal, switching, leakage, counts added
+     - 27.2, 5.3, 0.38, 568.2 mW
+     - 12.4, 4.7, 0.37, 372.1 mW
+   * - bit array
+     - 40.7 mW
+     - 15.0 mW
+   * - each sketch row
+     - 10.6 mW
+     - 7.1 to 7.2 mW
+   * - candidate table, hash
+     - 9.0 mW, 7.1 mW
+     - 8.9 mW, 7.1 mW
+
 The SRAM clock pins come to 38.2 mW against the plan's estimate of 38.0 mW.
 Each row SRAM counts 6.19 mW and each bank 3.0 to 4.1 mW, with the 1.5 mW
 count. The slice's clock tree grew by 0.9 mW, its buffers by 0.65 mW and its
