@@ -42,6 +42,11 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 
+[[timing.clock]]
+name = "clk_scan"
+modes = ["capture"]
+period_ns = 10.0
+
 [[timing.port]]
 name = "desc*"
 modes = ["func", "bypass"]

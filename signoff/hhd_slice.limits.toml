@@ -26,6 +26,11 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 
+[[timing.clock]]
+name = "clk_scan"
+modes = ["capture"]
+period_ns = 10.0
+
 [[goal]]
 figure = "bench_pair_rate_mpps"
 min = 1488
