@@ -16,6 +16,16 @@ class CheckError(Exception):
     pass
 
 
+SUMMARY = []
+
+
+def say(text):
+    """Print a line of the check and keep it for the summary file."""
+    line = f"clock check: {text}"
+    print(line, flush=True)
+    SUMMARY.append(line)
+
+
 def parse_arrivals(path, level, slews_only=False):
     """Read one session's arrivals, refusing any line it does not know."""
     if not os.path.exists(path):
@@ -65,7 +75,7 @@ def run_session(command, env, log_path, label):
     start = time.time()
     with open(log_path, "w") as log:
         result = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT)
-    print(f"clock check: {label} took {time.time() - start:.1f} s")
+    say(f"{label} took {time.time() - start:.1f} s")
     if result.returncode != 0:
         raise CheckError(f"{label}: session ended with {result.returncode}, see {log_path}")
 
@@ -139,7 +149,7 @@ def check_corner(args, corner, command):
     insertion = late
     skew = max(every) - min(every)
 
-    print(f"clock check: {corner}, slice clock pins at {slice_slew:.1f} ps slew or less, "
+    say(f"{corner}, slice clock pins at {slice_slew:.1f} ps slew or less, "
           f"slice tree {min(inside):.1f} to {max(inside):.1f} ps")
 
     # SRAM clock pins against the registers of their own level
@@ -148,17 +158,17 @@ def check_corner(args, corner, command):
         arrivals = [middle(times) for times in srams.values()]
         mean_registers = sum(middle(times) for times in registers.values()) / len(registers)
         worst = max(srams, key=lambda pin: srams[pin][2])
-        print(f"clock check: {corner} {level} SRAM clock pins {len(srams)}, {min(arrivals):.1f} to "
+        say(f"{corner} {level} SRAM clock pins {len(srams)}, {min(arrivals):.1f} to "
               f"{max(arrivals):.1f} ps against a register mean of {mean_registers:.1f} ps, "
               f"largest slew {srams[worst][2]:.1f} ps at {worst}")
         if srams[worst][2] > args.sram_slew_limit:
             failures.append(f"{corner}: SRAM clock slew {srams[worst][2]:.1f} ps at {level} {worst} "
                             f"over {args.sram_slew_limit:g}")
-    print(f"clock check: {'part':<10}{'pins':>8}{'earliest':>10}{'latest':>10}{'late':>10}")
+    say(f"{'part':<10}{'pins':>8}{'earliest':>10}{'latest':>10}{'late':>10}")
     for part, count, low, high, part_late in rows:
-        print(f"clock check: {part:<10}{count:>8}{low:>10.1f}{high:>10.1f}{part_late:>10.1f}")
+        say(f"{part:<10}{count:>8}{low:>10.1f}{high:>10.1f}{part_late:>10.1f}")
 
-    print(f"clock check: {corner} insertion {insertion:.1f} ps (limit {args.max_insertion:g}), "
+    say(f"{corner} insertion {insertion:.1f} ps (limit {args.max_insertion:g}), "
           f"skew {skew:.1f} ps (limit {args.max_skew:g})")
     if insertion > args.max_insertion:
         failures.append(f"{corner}: insertion {insertion:.1f} ps over {args.max_insertion:g}")
@@ -181,16 +191,22 @@ def check_corner(args, corner, command):
         slews = dict(top_mode)
         slews.update({f"{args.slice_name}:{pin}": value for pin, value in slice_mode.items()})
         worst_pin = max(slews, key=slews.get)
-        print(f"clock check: {corner} {mode} largest clock slew {slews[worst_pin]:.1f} ps at {worst_pin}, "
+        say(f"{corner} {mode} largest clock slew {slews[worst_pin]:.1f} ps at {worst_pin}, "
               f"{len(slews)} clock pins read")
         if args.slew_limit is not None:
             over = sorted((pin for pin, value in slews.items() if value > args.slew_limit),
                           key=slews.get, reverse=True)
             for pin in over[:5]:
-                print(f"clock check: {corner} {mode} slew {slews[pin]:.1f} ps at {pin}")
+                say(f"{corner} {mode} slew {slews[pin]:.1f} ps at {pin}")
             if over:
                 failures.append(f"{corner} {mode}: {len(over)} clock pins over the {args.slew_limit:g} ps slew limit")
     return failures
+
+
+def write_summary(out, status):
+    """Keep the printed lines beside the session files, ending with the exit code."""
+    with open(os.path.join(out, "summary.txt"), "w") as handle:
+        handle.write("\n".join(SUMMARY + [f"clock check: exit {status}"]) + "\n")
 
 
 def main():
@@ -221,7 +237,12 @@ def main():
     args.top_macro_libs = dict(zip(("SLOW", "FAST"), args.top_macro_libs))
     args.slice_macro_libs = dict(zip(("SLOW", "FAST"), args.slice_macro_libs))
     os.makedirs(args.out, exist_ok=True)
+    status = run(args)
+    write_summary(args.out, status)
+    return status
 
+
+def run(args):
     try:
         os.environ["ARRIVAL_SRAM"] = args.sram
         command = shlex.split(os.environ.get("CLOCK_CHECK_CMD", ""))
@@ -236,22 +257,22 @@ def main():
             raise CheckError("give one slice constraint file for each further mode of the top")
         args.slew_limit = clock_path_limit(args.sdc_files)
         if args.slew_limit is None:
-            print("clock check: the constraints set no clock-path slew limit, so slews are reported only")
+            say("the constraints set no clock-path slew limit, so slews are reported only")
         else:
-            print(f"clock check: clock-path slew limit {args.slew_limit:g} ps")
+            say(f"clock-path slew limit {args.slew_limit:g} ps")
 
         failures = []
         for corner in ("SLOW", "FAST"):
             failures += check_corner(args, corner, command)
     except CheckError as error:
-        print(f"clock check: cannot run: {error}")
+        say(f"cannot run: {error}")
         return 2
 
     for failure in failures:
-        print(f"clock check: FAIL {failure}")
+        say(f"FAIL {failure}")
     if failures:
         return 1
-    print("clock check: pass")
+    say("pass")
     return 0
 
 
