@@ -360,7 +360,32 @@ signoff:
 	signoff run -j $(SIGNOFF_JOBS) signoff/hhd_cluster.toml --record --out $(SIGNOFF_DIR)/hhd_cluster || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; done; \
 	$(MAKE) port-budgets FLAT_TIMING_RUN=$(SIGNOFF_RUN) PORT_BUDGETS_DOC= || { echo "signoff: port-budgets failed"; status=1; }; \
+	$(MAKE) integration-tables || { echo "signoff: integration-tables failed"; status=1; }; \
 	$(MAKE) handoff || { echo "signoff: handoff failed"; status=1; }; \
 	exit $$status
+
+# Layout tables of the integration notes, from the clock check, flat timing
+# and the port budget file of the layouts in build/
+.PHONY: integration-tables integration-tables-case
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_RUN ?= $(SIGNOFF_RUN)
+INTEGRATION_COMMIT ?= $(shell git rev-parse --short HEAD)
+INTEGRATION_MODES ?= func bypass shift
+integration_tables = python3 scripts/integration_tables.py --modes $(INTEGRATION_MODES)
+
+integration-tables:
+	$(integration_tables) --clock-check $(CLOCK_CHECK_DIR) --flat-timing $(FLAT_TIMING_DIR) \
+	  --run "$(INTEGRATION_RUN)" --commit "$(INTEGRATION_COMMIT)" --out $(INTEGRATION_TABLES)
+
+# The tables must not be written from a clock check summary that was cut off
+integration-tables-case:
+	@mkdir -p build/integration_tables_case
+	@rm -f build/integration_tables_case/tables.rst
+	$(integration_tables) --clock-check tests/cases/integration_tables_bad --flat-timing $(FLAT_TIMING_DIR) \
+	  --run case --commit case --out build/integration_tables_case/tables.rst > build/integration_tables_case/check.log; \
+	  status=$$?; cat build/integration_tables_case/check.log; \
+	  test $$status -eq 1 && grep -q 'FAIL .*summary.txt ends early' build/integration_tables_case/check.log \
+	  && test ! -e build/integration_tables_case/tables.rst \
+	  && echo "integration-tables-case: cut-off clock check summary failed as it must"
 
 include flow/eco.mk
