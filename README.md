@@ -194,10 +194,6 @@ six-row plan.
   and the SLVT share stays at 23.6%.
 - Power at the top counts each slice with its own workload run (90.8 mW),
   not with the activity that the top's workload gives it.
-- The integration notes' tables of clock arrivals, port budgets and flat
-  timing detail are still those of release 1.0 (slice-s4, cluster-s3).
-  The hand-off set holds release 2.0's port budgets and flat timing, and
-  the targets above give release 2.0's figures.
 - On the RTL of release 1.1, the top's draws of mutants with seeds 8 and
   9, each drawn before any test was written against it, caught 24 and 22 of 30 over all modules,
   and after better tests 25 and 23 of 30 on the final bench (run mut-a4),
