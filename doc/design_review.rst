@@ -322,9 +322,10 @@ layouts.
        sign-off voltage files, adds the slice's worst drop to the top's
        drop at each slice instance on VDD and VSS, and fails above 3% of
        0.7 V. It also judges the top's drop at the PLL against 2% of VDDA.
-     - ``make ir-sum`` in run cluster-s3 (largest sums 1.79% on VDD and
-       1.80% on VSS, 0.46% on VDDA), and ``make ir-sum-case`` in CI, which
-       fails on a sum of 3.14% and a VDDA drop of 2.14%
+     - ``make ir-sum`` in runs cluster-s3 of release 1.0 (largest sums
+       1.79% on VDD and 1.80% on VSS) and cluster-s8 of release 2.0 (1.24%
+       and 1.04%), with 0.46% on VDDA in both, and ``make ir-sum-case`` in
+       CI, which fails on a sum of 3.14% and a VDDA drop of 2.14%
    * - Y2
      - Flat timing counted slew and capacitance violations but judged
        only slack, and did not look at fanout. The flat run is the only
@@ -334,8 +335,9 @@ layouts.
      - Flat timing judges maximum slew, capacitance and fanout in every
        mode at SS and FF against the Liberty and constraint limits, with
        pending keys of the same form as its slack keys.
-     - ``make flat-timing`` in run cluster-s3 (no pin over its slew or
-       capacitance limit in any mode, no fanout limit set) and in CI, and
+     - ``make flat-timing`` in runs cluster-s3 and cluster-s8 (no pin over
+       its slew or capacitance limit in any mode, no fanout limit set) and
+       in CI, and
        ``make flat-timing-case``, which fails on tightened limits
    * - Y3
      - The equivalence targets carried the name of one tool outside the
@@ -367,7 +369,8 @@ layouts.
        the port sides, and the slice's placement with its SRAM columns,
        channels and pin edge.
      - ``make picture-cluster`` and ``make picture-slice`` on the layouts
-       of runs cluster-s3 and slice-s4 (README and
+       of runs cluster-s3 and slice-s4, and again on those of cluster-s8
+       and slice-s9 for release 2.0 (README and
        ``doc/images/hhd_slice.png``)
 
 Release 1.1

@@ -9,8 +9,8 @@ interface specification, and the floorplan and clocking are derived in the
 Gorgona-HHD plan.
 
 Figures name the run that made them, as listed in ``runs/runs.csv``. The
-hand-off set comes from the release 2.0 layouts, which keep the outline and
-pins of release 1.0. The power and drop figures below come from their
+hand-off set comes from the release 2.0 layouts, which keep the outline,
+the ports and the edge and layer of every pin of release 1.0. The power and drop figures below come from their
 sign-off runs (slice-s8, cluster-s7, slice-s9 and cluster-s8). The tables of
 clock arrivals, report port slack, flat timing and port budgets are written
 by ``make integration-tables`` from the clock check, the flat timing
@@ -57,7 +57,7 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um long, on a pitch of
 0.096 um or a multiple of it. The pins lie on the north and south edges
 only.
 
-.. list-table::
+.. list-table:: Signal pins by edge (run cluster-s8)
    :header-rows: 1
 
    * - Edge
@@ -66,21 +66,25 @@ only.
      - Ports, west to east
    * - north
      - 153
-     - 122.124 to 144.684
-     - ``rst_reg_n``, ``clk_reg``, ``clk_core_out``, ``reg_wdata[31:0]``,
-       ``reg_rdata[31:0]``, ``reg_addr[15:0]``, ``reg_we``, ``reg_req``,
-       ``reg_ack``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``,
-       ``m_axis_tdata[63:0]``
+     - 126.828 to 145.356
+     - ``rst_reg_n``, ``clk_reg``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``,
+       ``reg_addr[15:0]``, ``reg_we``, ``reg_req``, ``reg_ack``,
+       ``clk_core_out``, ``m_axis_tlast``, ``m_axis_tready``,
+       ``m_axis_tvalid``, ``m_axis_tdata[63:0]``
    * - south
      - 312
      - 65.052 to 163.212
      - ``clk_ref`` alone at 65.052, then from 120.108 ``desc0`` and
-       ``desc2``, the pins ``clk_scan``, ``pll_bypass``, ``clk_parser``,
-       ``rst_n``, ``test_mode``, ``rst_parser_n`` and ``scan_en`` (134.316
-       to 140.460), and ``desc3`` and ``desc1``, with the bits of
-       ``scan_in[19:0]`` and ``scan_out[19:0]`` among them from 126.444
+       ``desc2``, the pins ``pll_bypass``, ``rst_n``, ``clk_scan``,
+       ``clk_parser``, ``test_mode``, ``rst_parser_n`` and ``scan_en``
+       (134.316 to 139.020), and ``desc3`` and ``desc1``, with the bits of
+       ``scan_in[19:0]`` and ``scan_out[19:0]`` among them from 132.780
 
 The exact place of every pin is in ``hhd_cluster.lef`` of the hand-off set.
+The floorplan places the pins again in every build of the top, so the
+places differ from those of release 1.0 (north pins from 122.124 to
+144.684 um there). Take them from the abstract of the release that you
+integrate.
 The cluster routes its signals on M2 to M7 and its power grid on M7 to M9,
 so no chip wire may cross it below the bumps.
 
@@ -928,9 +932,10 @@ outputs of ``make signoff`` (the built layouts, both sign-off runs with
 their IR voltage files, and the flat timing folder) and the port budget
 file. ``make signoff`` ends with it, so the set holds the slice and the top
 of release 2.0, both built from RTL, in which ``STATUS[3]`` reads the lock
-lost bit of release 1.1 and every SRAM port clock is gated. The ports and
-pins of the top are those of release 1.0. ``make handoff`` checks every
-input first and stops with the name of each missing file. It also stops
+lost bit of release 1.1 and every SRAM port clock is gated. The ports of
+the top and the edge and layer of each pin are those of release 1.0, and
+the places of the pins are given in Outline and pins. ``make handoff``
+checks every input first and stops with the name of each missing file. It also stops
 when a sign-off run does not read PASS. The set is written beside its folder
 and moved into place only when every step has passed, so a failed run
 leaves no set. ``MANIFEST`` lists the SHA-256 of every file.
@@ -992,7 +997,7 @@ arrival of its own side, and an output delay takes the early arrival for
 setup and the late one for hold, as the timer does. A fresh session then
 reads the written file alone and compares the arrival at every input and
 the required time at every output with the first session, and ``make
-handoff`` stops on a difference of more than 0.002 ps. In run cluster-s3
+handoff`` stops on a difference of more than 0.002 ps. In run cluster-s8
 all 15 files read back alike, with differences of at most 0.001 ps. ``make handoff-sdc-case`` shows the comparison fail on a
 moved port delay and the text check fail on a call of that procedure.
 
@@ -1001,7 +1006,9 @@ path credit between the launching register and the reference register, and
 a plain clock cannot carry it. The comparison is therefore made without
 that credit, and the hand-off constraints are up to that credit more
 pessimistic at the outputs (9.3 ps at ``rep_valid`` of the slice in
-functional mode at SS). Times in the files are in ps and loads in fF, the
+functional mode at SS, measured on the layout of release 1.0). The credit
+was not measured again on the layouts of release 2.0, because the
+comparison leaves it out. Times in the files are in ps and loads in fF, the
 units of the kit's Liberty.
 
 Port budgets
@@ -1074,7 +1081,7 @@ Known limits
 - The kit has no LVS deck. The sign-off LVS traces the GDS's metal and vias
   to the cells' pins and extracts no device.
 - The sign-off DRC runs on a sample of windows, 256 of the top's 1,276 in
-  run cluster-s3. The other windows are not checked.
+  run cluster-s8. The other windows are not checked.
 - Current density and electromigration are not checked.
 - Scan capture is not timed. The shift mode is.
 
@@ -1090,9 +1097,11 @@ a gap exceeds 12 ps:
 
 1. The clock tree is built net by net, which leaves the 1,632 registers
    behind the merge array's clock gate (``u_merge.u_array_gate``) about
-   185 ps later than the free registers. The gate's clock input is moved
-   up the tree to the spine root, and the free part of the spine gets
-   delay buffers until the two halves meet.
+   185 ps later than the free registers. The 185 ps come from the first
+   tree of run cluster-c3, the run that added this step, and were not
+   measured again. The gate's clock input is moved up the tree to the
+   spine root, and the free part of the spine gets delay buffers until the
+   two halves meet.
 2. The mean register arrival of the spine is compared with the slice pin
    arrival plus the mean of the minimum and maximum clock tree path of the
    slice's timing view at that slew. Delay buffers go ahead of the spine
@@ -1198,12 +1207,14 @@ folder. After a change of the bump array or the mesh, run
 ``make check-power-sources-cluster`` to confirm that the two agree.
 
 The top's analysis sees each slice through its abstract and draws the
-slice's power (139.8 mW from its own sign-off run, about 200 mA) from the
-middle of each of its 43 VDD and 43 VSS pins on M6. A 0.288 um M6 pin has
-about 1.3 ohm per um, so a pin whose nearest top via is 3 um from its
-middle loses about 13 mV before the current reaches the top's grid. The
-M7 group on each slice's centre line puts a via next to each pin's middle.
+slice's power (90.8 mW from its own sign-off run, slice-s9) from the
+middle of each of its 42 VDD and 43 VSS pins on M6. A 0.288 um M6 pin has
+about 1.3 ohm per um. At the 139.8 mW of release 1.0 (about 200 mA), a pin
+whose nearest top via was 3 um from its middle lost about 13 mV before the
+current reached the top's grid. The M7 group on each slice's centre line
+therefore puts a via next to each pin's middle. The estimate was not
+redone for release 2.0.
 Note that sign-off takes a slice's power from a slice run on the same
 slice GDS. Without such a run the slices count no power and the top's drop
 reads far too low, so check that the power note of the run reads "each
-hhd_slice counts with the 139.8 mW of its own run".
+hhd_slice counts with the 90.78 mW of its own run", as in run cluster-s8.

@@ -127,9 +127,12 @@ Slice outline
 
 The slice is sized on its synthesized area after the scan swap, which
 replaces every DFFHQNx1 by an SDFHx1 and adds 0.073 um2 a flop, at 62%
-starting utilization and an aspect of 1.6:1, taller than wide. The table
-gives the figures of the frozen RTL, as the floorplan stage of run
-slice-s3 computed them.
+starting utilization and an aspect of 1.6:1, taller than wide. The outline
+was set from the figures in the table, those of the RTL of release 1.0 as
+the floorplan stage of run slice-s3 computed them. Release 2.0 keeps that
+outline. Its floorplan stage (run slice-s8) computes 8,882.8 um2 of
+standard cells after synthesis and takes the released core at 62.0% (see
+Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +266,8 @@ for each net, the pitch of the SRAM grid. A row that an SRAM halo cuts has
 no strap over its end, and the cells there draw their current along the
 thin rails to the next one. At 4.32 um such a row end could lie 3.7 um
 from its VDD strap, and the clock leaf buffers placed there dropped 1.28%
-(run slice-s2).
+(run slice-s1). With straps every 2.16 um the slice's worst drop is 0.48%
+(run slice-s9).
 The top has an M8 and M9 mesh fed from VDD and VSS bumps, with via stacks
 through M7 onto the slices' M6 pins. The static IR-drop limit of 3% on VDD
 is shared as 1% inside the slice and 2% at the top, because the drops of
@@ -432,7 +436,7 @@ and skew of at most 120 ps across both levels, coverage and throughput.
 At 62% utilization the gated slice asks for a core one site column wider,
 so the slice's floorplan keeps the released core of 2,124 sites
 by 680 rows (116.856 x 185.76 um) at 62.0%, and the top keeps its
-floorplan and pins.
+floorplan and the edge and layer of every pin.
 
 The testbench is locked for release 2.0 and is that of release 1.1, so that
 the power is measured on the same workload. The mutant draw depends on the

@@ -2607,13 +2607,14 @@ of release 1.1 was stitched into it. In runs slice-s9 and cluster-s8 of
 release 2.0, whose top is built from RTL again, every chain passed with
 the same lengths and inversions as that top, chain 19 with 146 flops.
 
-The slice's chains 0 to 2 do not invert and chain 3 does. At the top,
-chains 16, 17 and 19 invert and chain 18 does not. The traced chains hold
-all 14,937 scan flops of the slice, and at the top 69,539 flops, the
-spine's 9,791 among them, beside the 372 synchronizer stages that stay out.
-Buffering and hold repair put 20 to 90 inverters on each slice chain in this
-layout, always an even number, and none on the spine's chains. The top's
-target used at most 0.73 GB.
+In runs slice-s9 and cluster-s8 the slice's chains 0 to 2 do not invert
+and chain 3 does. At the top, chains 16 and 17 invert and chains 18 and 19
+do not. The traced chains hold all 14,937 scan flops of the slice, and at
+the top 69,540 flops, the spine's 9,792 among them, beside the 372
+synchronizer stages that stay out. Buffering and hold repair put 14 to 40
+inverters on each slice chain, always an even number, and none on the
+spine's chains. In the runs of 7090f1d the top's target used at most
+0.73 GB, which was not measured again.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -2855,7 +2856,8 @@ late window of the slice's stalls run now reaches it. No input of the
 cluster can, because the merge takes every slice's beats within a few
 hundred core cycles of a boundary, whatever ``m_axis_tready`` does, and
 windows are 4,096 cycles or longer. The cluster configuration excludes it
-with that reason, which leaves out 1 of its 611 points.
+with that reason, which leaves out 1 of its 611 points at 118f0b7 and 1 of
+615 in run cluster-s8.
 
 At the cluster, the runs also missed a replacement in the candidate table,
 a victim from the last eight entries, a saturated row bucket, the lock
@@ -2865,4 +2867,6 @@ and the resets, parity and modes runs the others.
 
 In runs slice-s8 and cluster-s7 the coverage of release 2.0, whose RTL
 also holds the lock lost bit and the SRAM port clock gates, is 100% of
-lines and branches at both levels.
+lines and branches at both levels. Runs slice-s9 and cluster-s8 count
+731 lines and 259 branches in the slice, as in the table, and 1,244 lines
+and 474 branches at the top.
