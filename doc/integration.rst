@@ -518,8 +518,9 @@ adds four times the slice's own.
      - 6.63 mW
 
 SLVT cells give most of the cell leakage at every corner, although they are
-a minority of the cells (24.6% of the slice's in run slice-s5 and 8.4% of
-the spine's in run eco-s1, both of release 1.1).
+a minority of the cells (23.6% of the slice's and 8.1% of the spine's in
+the routed layouts of slice-s8 and cluster-s7, which slice-s9 and
+cluster-s8 rebuilt alike).
 
 To repeat the split on a new sign-off run, run ``make leakage-slice`` and
 ``make leakage-cluster`` and then ``make power-units-slice`` and ``make
