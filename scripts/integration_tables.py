@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from flat_timing import ReportError, parse_report  # noqa: E402
 
 CORNERS = {"SLOW": "SS", "FAST": "FF"}
-NUMBER = r"(-?[0-9]+(?:\.[0-9]+)?)"
+NUMBER = r"([-+]?[0-9]+(?:\.[0-9]+)?)"
 
 
 class TableError(Exception):
@@ -35,7 +35,15 @@ def clock_summary(path):
     patterns = [
         ("limit", rf"the constraints set no clock-path slew limit, so slews are reported only"),
         ("limit", rf"clock-path slew limit {NUMBER} ps"),
-        ("time", rf"(top|slice)(?: slews)? at (SLOW|FAST)(?: in \w+)? took {NUMBER} s"),
+        ("time", rf"(top|slice)(?: slews)? at (SLOW|FAST)(?: in [\w ]+)? took {NUMBER} s"),
+        ("test", rf"(SLOW|FAST) test mode, clk_scan from its pin, slice clock pins at {NUMBER} ps slew or less, "
+                 rf"slice tree {NUMBER} to {NUMBER} ps"),
+        ("test_sram", rf"(SLOW|FAST) test SRAM clock pins timed (\d+) at the top and (\d+) in a slice, "
+                      rf"held idle (\d+) at the top and (\d+) in a slice"),
+        ("domain_header", r"domain\s+pins\s+mean\s+earliest\s+latest"),
+        ("domain", rf"(core|parser|register)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}"),
+        ("gap", rf"(SLOW|FAST) test gap to the core mean parser {NUMBER} ps, register {NUMBER} ps "
+                rf"\(limit {NUMBER}\)"),
         ("slice", rf"(SLOW|FAST), slice clock pins at {NUMBER} ps slew or less, slice tree {NUMBER} to {NUMBER} ps"),
         ("sram", rf"(SLOW|FAST) (spine|slice) SRAM clock pins (\d+), {NUMBER} to {NUMBER} ps against a register "
                  rf"mean of {NUMBER} ps, largest slew {NUMBER} ps at (\S+)"),
@@ -49,6 +57,7 @@ def clock_summary(path):
     ]
     summary = {"corners": {}, "exit": None}
     corner = None
+    test_corner = None
     for number, line in enumerate(read_lines(path), 1):
         if not line.startswith("clock check: "):
             raise TableError(f"line {number} of {path} not understood: {line}")
@@ -80,6 +89,21 @@ def clock_summary(path):
                                skew=float(fields[3]), skew_limit=float(fields[4]))
             else:
                 figures["slews"][fields[1]] = (float(fields[2]), fields[3], int(fields[4]))
+        elif kind in ("test", "test_sram", "domain", "gap"):
+            if kind == "test":
+                test_corner = fields[0]
+                summary.setdefault("test", {})[test_corner] = {"domains": [], "idle": None, "gap": None}
+            elif kind == "domain":
+                if test_corner is None:
+                    raise TableError(f"line {number} of {path} comes before its corner's first line: {line}")
+                summary["test"][test_corner]["domains"].append(
+                    (fields[0], int(fields[1]), float(fields[2]), float(fields[3]), float(fields[4])))
+            elif test_corner is None or fields[0] != test_corner:
+                raise TableError(f"line {number} of {path} comes before its corner's first line: {line}")
+            elif kind == "test_sram":
+                summary["test"][test_corner]["idle"] = (int(fields[3]), int(fields[4]))
+            else:
+                summary["test"][test_corner]["gap"] = (float(fields[1]), float(fields[2]), float(fields[3]))
         elif kind == "exit":
             summary["exit"] = int(fields[0])
     if summary["exit"] is None:
@@ -95,6 +119,11 @@ def clock_summary(path):
                 raise TableError(f"{path} gives no {key} at {name}")
         if set(figures["srams"]) != {"spine", "slice"} or "func" not in figures["slews"] or not figures["parts"]:
             raise TableError(f"{path} lacks SRAM, slew or part lines at {name}")
+    for name, figures in summary.get("test", {}).items():
+        if [row[0] for row in figures["domains"]] != ["core", "parser", "register"] or figures["gap"] is None:
+            raise TableError(f"{path} lacks test-mode domain or gap lines at {name}")
+    if "test" in summary and set(summary["test"]) != set(CORNERS):
+        raise TableError(f"{path} gives the test-mode part at {', '.join(summary['test'])} only")
     return summary
 
 
@@ -220,6 +249,18 @@ def clock_tables(summary, pins, run, commit):
                          ps(sram["mean"]), ps(sram["slew"])])
     lines += list_table(f"SRAM clock pins against the registers of their level (run {run}, commit {commit})",
                         ["Corner", "Level", "Pins", "Arrival (ps)", "Register mean (ps)", "Largest slew (ps)"], rows)
+    if "test" in summary:
+        rows = []
+        for name, figures in summary["test"].items():
+            gaps = {"core": "", "parser": f"{figures['gap'][0]:+.1f}", "register": f"{figures['gap'][1]:+.1f}"}
+            for domain, count, mean, low, high in figures["domains"]:
+                gap = gaps[domain]
+                rows.append([CORNERS[name], domain, f"{count:,}", ps(mean), ps(low), ps(high), gap])
+        limit = next(iter(summary["test"].values()))["gap"][2]
+        lines += list_table(f"Scan clock arrival from the ``clk_scan`` pin by domain in test mode, mean of early and "
+                            f"late arrival, gap limit {limit:g} ps (run {run}, commit {commit})",
+                            ["Corner", "Domain", "Clock pins", "Mean (ps)", "Earliest (ps)", "Latest (ps)",
+                             "Gap to the core (ps)"], rows)
     return lines
 
 
