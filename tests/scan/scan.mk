@@ -1,6 +1,6 @@
-# Scan shift simulation
+# Scan shift and capture simulations
 
-.PHONY: scan-sim-slice scan-sim-cluster scan-sim-case
+.PHONY: scan-sim-slice scan-sim-cluster scan-sim-case scan-capture-slice scan-capture-cluster scan-capture-case
 
 SCAN_DIR = build/scan_sim
 SCAN_STAGES ?= 3_place 4_clock 5_route
@@ -52,3 +52,49 @@ scan-sim-case: place-slice
 	  $(call scan_slice,broken,broken/$$fault) --break-chain $$fault; status=$$?; \
 	  [ $$status -eq 1 ] || { echo "$@: $$fault ended with $$status, not 1"; exit 1; }; \
 	done; echo "$@: failed as it must on all three netlists"
+
+# Scan capture simulation
+
+SCAN_SEED ?= 1
+SCAN_PATTERNS ?= 4
+SCAN_LOCK_MODEL = tests/cases/scan_capture/hhd_pll_lock_unknown.sv
+
+scan_capture = python3 scripts/scan_capture.py --period $(SCAN_PERIOD) --seed $(SCAN_SEED) --patterns $(SCAN_PATTERNS) \
+  --model models/fakeregfile_128x64.v --hold test_mode --reset rst_n
+
+scan_capture_cluster = $(scan_capture) --netlist $(1)/$(CLUSTER).v --top $(CLUSTER) --block $(1)/$(SLICE).v \
+  --clock clk_scan --reset rst_parser_n --reset rst_reg_n
+
+# Netlists of the top and of the slice stage that its views came from
+define scan_cluster_netlists
+	$(call scan_netlist,$(CLUSTER_DIR),$(1),$(2),$(CLUSTER))
+	@echo "$(2): slice netlist of $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb"
+	env NETLIST_DB=$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb NETLIST_OUT=$(1)/$(SLICE).v \
+	  $(CHECK_CMD) scripts/write_netlist.tcl > $(1)/$(SLICE).log 2>&1 || { tail -5 $(1)/$(SLICE).log; exit 2; }
+endef
+
+scan-capture-slice: place-slice
+	$(call scan_netlist,$(SLICE_DIR),$(SCAN_DIR)/capture/slice,$@,$(SLICE))
+	$(scan_capture) --netlist $(SCAN_DIR)/capture/slice/$(SLICE).v --top $(SLICE) --clock clk \
+	  --out $(SCAN_DIR)/capture/slice
+
+scan-capture-cluster: place-cluster abstract-slice
+	$(call scan_cluster_netlists,$(SCAN_DIR)/capture/cluster,$@)
+	$(call scan_capture_cluster,$(SCAN_DIR)/capture/cluster) --model models/hhd_pll.sv --out $(SCAN_DIR)/capture/cluster
+
+# The check must fail, each time for its own reason, on the top with the SRAM
+# read data unmasked, with the PLL lock unmasked behind a PLL model that
+# leaves it unknown, and with scan_en held at 1 through the capture pulse
+scan-capture-case: place-cluster abstract-slice
+	$(call scan_cluster_netlists,$(SCAN_DIR)/capture/case,$@)
+	@for fault in sram-unmasked lock-unmasked scan-en-held; do \
+	  pll=models/hhd_pll.sv; [ $$fault = lock-unmasked ] && pll=$(SCAN_LOCK_MODEL); \
+	  echo "$@: $$fault"; \
+	  { $(call scan_capture_cluster,$(SCAN_DIR)/capture/case) --model $$pll --fault $$fault \
+	      --out $(SCAN_DIR)/capture/case/$$fault; echo $$? > $(SCAN_DIR)/capture/case/$$fault.status; } \
+	    | tee $(SCAN_DIR)/capture/case/$$fault.log; \
+	  status=$$(cat $(SCAN_DIR)/capture/case/$$fault.status); \
+	  [ $$status -eq 1 ] || { echo "$@: $$fault ended with $$status, not 1"; exit 1; }; \
+	  grep -q "fault $$fault seen" $(SCAN_DIR)/capture/case/$$fault.log \
+	    || { echo "$@: $$fault failed, but not for its own reason"; exit 1; }; \
+	done; echo "$@: failed as it must in all three cases"
