@@ -9,6 +9,7 @@ FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
 FLAT_SLICE_SPEF ?= $(SLICE_DIR)/5_route.spef
 FLAT_SDC_DIR ?= constraints
 FLAT_JOBS ?= 2
+FLAT_MODES ?= func bypass shift capture
 FLAT_CASE = tests/cases/flat_timing_bad
 FLAT_TIMING_RUN ?=
 PORT_BUDGETS_DOC ?= doc/integration.rst
@@ -26,7 +27,7 @@ flat_timing = python3 scripts/flat_timing.py --command "$(CHECK_CMD)" --top $(CL
 # Bring the routed netlists up to date first, since the parasitics come with them
 flat-timing:
 	$(MAKE) --no-print-directory $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST)
-	$(flat_timing) --out $(FLAT_TIMING_DIR)
+	$(flat_timing) --out $(FLAT_TIMING_DIR) --modes $(FLAT_MODES)
 
 # The check must fail on a cut-off report, and on a core clock and
 # electrical limits tightened below what the layout meets with nothing pending

@@ -296,7 +296,7 @@ def main():
     parser.add_argument("--slice-netlist")
     parser.add_argument("--slice-spef")
     parser.add_argument("--instances", nargs="+", default=[f"u_slice{index}" for index in range(4)])
-    parser.add_argument("--modes", nargs="+", default=["func", "bypass", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "bypass", "shift", "capture"])
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--sdc", type=key_value, action="append", default=[],
                         help="MODE=FILE; by default TOP_MODE.sdc in --sdc-dir")

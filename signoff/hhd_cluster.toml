@@ -19,6 +19,10 @@ sdc = ["constraints/hhd_cluster_bypass.sdc"]
 name = "shift"
 sdc = ["constraints/hhd_cluster_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/hhd_cluster_capture.sdc"]
+
 # Macros
 [[macro]]
 name = "hhd_slice"
@@ -38,7 +42,7 @@ lef = "views/hhd_pll.lef"
 lib = { slow = "views/hhd_pll_ss.lib", typical = "views/hhd_pll_tt.lib", fast = "views/hhd_pll_ff.lib" }
 model = ["models/hhd_pll.sv"]
 
-# Port budgets of the scan ports and of every port in shift, drivers and loads
+# Port budgets of the scan ports and of every port in test mode, drivers and loads
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func", "bypass"]
@@ -47,6 +51,12 @@ output_ns = [0.0, 0.067]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 

@@ -15,6 +15,10 @@ sdc = ["constraints/hhd_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/hhd_slice_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/hhd_slice_capture.sdc"]
+
 # Macros
 [[macro]]
 name = "fakeregfile_128x64"
@@ -34,6 +38,14 @@ load_ff = 20.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20.0
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"

@@ -250,7 +250,8 @@ handoff_sdc_slice = $(handoff_sdc) --level $(SLICE) --title "Port slice" \
   --db $(SLICE_DIR)/6_final.odb --spef $(SLICE_DIR)/5_route.spef --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
   --corner ss="$(SLOW_LIBS) $(MACRO_LIBS)" --corner tt="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
   --corner ff="$(FAST_LIBS) $(MACRO_LIBS)" \
-  --mode func=constraints/$(SLICE)_func.sdc --mode shift=constraints/$(SLICE)_shift.sdc
+  --mode func=constraints/$(SLICE)_func.sdc --mode shift=constraints/$(SLICE)_shift.sdc \
+  --mode capture=constraints/$(SLICE)_capture.sdc
 
 handoff_sdc_cluster = $(handoff_sdc) --level $(CLUSTER) --title "Cluster top" \
   --db $(CLUSTER_DIR)/6_final.odb --spef $(CLUSTER_DIR)/5_route.spef \
@@ -258,7 +259,8 @@ handoff_sdc_cluster = $(handoff_sdc) --level $(CLUSTER) --title "Cluster top" \
   --corner ss="$(SLOW_LIBS) $(MACRO_LIBS) $(PLL_LIB) $(SLICE_LIB)" \
   --corner tt="$(TYPICAL_LIBS) $(MACRO_LIBS) $(PLL_LIB_TYPICAL) $(SLICE_LIB_TYPICAL)" \
   --corner ff="$(FAST_LIBS) $(MACRO_LIBS) $(PLL_LIB_FAST) $(SLICE_LIB_FAST)" \
-  --mode func=$(CLUSTER_SDC) --mode bypass=constraints/$(CLUSTER)_bypass.sdc --mode shift=$(CLUSTER_SHIFT_SDC)
+  --mode func=$(CLUSTER_SDC) --mode bypass=constraints/$(CLUSTER)_bypass.sdc --mode shift=$(CLUSTER_SHIFT_SDC) \
+  --mode capture=constraints/$(CLUSTER)_capture.sdc
 
 # Drop map of one supply net at one level
 handoff_ir_map = python3 scripts/ir_map.py $(SIGNOFF_DIR)/$(1)/ir/$(2).voltage.csv $(HANDOFF_PARTIAL)/$(1)/$(1)_ir_$(3).png \
