@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Core clock insertion and skew across the top and its slices"""
+"""Clock insertion, skew and test-mode balance across the top and its slices"""
 
 import argparse
 import os
@@ -10,6 +10,10 @@ import sys
 import time
 
 SLICE_PORT = "clk"
+TEST_CLOCK = "clk_scan"
+TEST_DOMAINS = (("core", "u_clock_root.u_core_mux.u_cell/Y"),
+                ("parser", "u_clock_root.u_parser_mux.u_cell/Y"),
+                ("register", "u_clock_root.u_reg_mux.u_cell/Y"))
 
 
 class CheckError(Exception):
@@ -26,14 +30,22 @@ def say(text):
     SUMMARY.append(line)
 
 
-def parse_arrivals(path, level, slews_only=False):
-    """Read one session's arrivals, refusing any line it does not know."""
+class Pins:
+    def __init__(self):
+        self.registers = {}
+        self.srams = {}
+        self.blocks = {}
+        self.idle = []
+
+
+def read_arrivals(path, level, clock="core clock"):
+    """Read one session's arrivals by domain, refusing any line it does not know."""
     if not os.path.exists(path):
         raise CheckError(f"{level}: no arrival file {path}")
-    registers = {}
-    srams = {}
-    blocks = {}
+    domains = {None: Pins()}
+    pins = domains[None]
     slews = {}
+    outside = []
     counts = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -43,31 +55,47 @@ def parse_arrivals(path, level, slews_only=False):
                 if kind == "corner" and len(fields) == 2:
                     continue
                 if kind == "register" and len(fields) == 4:
-                    registers[fields[1]] = (float(fields[2]), float(fields[3]))
+                    pins.registers[fields[1]] = (float(fields[2]), float(fields[3]))
                 elif kind == "sram" and len(fields) == 5:
-                    srams[fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]))
+                    pins.srams[fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]))
                 elif kind == "block" and len(fields) == 5:
-                    blocks[fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]))
+                    pins.blocks[fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]))
+                elif kind == "idle" and len(fields) == 2:
+                    pins.idle.append(fields[1])
+                elif kind == "domain" and len(fields) == 3 and fields[1] not in domains:
+                    pins = domains[fields[1]] = Pins()
+                elif kind == "outside" and len(fields) == 2:
+                    outside.append(fields[1])
                 elif kind == "slew" and len(fields) == 4:
                     slews[fields[1]] = max(float(fields[2]), float(fields[3]))
                 elif kind == "end" and len(fields) == 5:
                     counts = tuple(int(field) for field in fields[1:])
                 elif kind == "missing":
-                    raise CheckError(f"{level}: no core clock arrival at {fields[1]}")
+                    raise CheckError(f"{level}: no {clock} arrival at {fields[1]}")
                 else:
                     raise ValueError
             except ValueError:
                 raise CheckError(f"{level}: line {number} of {path} not understood: {line.strip()}")
     if counts is None:
         raise CheckError(f"{level}: {path} ends early")
-    if counts != (len(registers), len(srams), len(blocks), len(slews)):
-        raise CheckError(f"{level}: {path} counts {counts} but holds "
-                         f"{len(registers)}, {len(srams)}, {len(blocks)}, {len(slews)}")
-    if not registers and not slews_only:
+    held = tuple(sum(len(getattr(part, kind)) for part in domains.values())
+                 for kind in ("registers", "srams", "blocks")) + (len(slews),)
+    if counts != held:
+        raise CheckError(f"{level}: {path} counts {counts} but holds {', '.join(str(count) for count in held)}")
+    return domains, slews, outside
+
+
+def parse_arrivals(path, level, slews_only=False):
+    """Read one session's core clock arrivals."""
+    domains, slews, outside = read_arrivals(path, level)
+    if len(domains) > 1 or outside:
+        raise CheckError(f"{level}: {path} holds test-mode domains")
+    pins = domains[None]
+    if not pins.registers and not slews_only:
         raise CheckError(f"{level}: no register clock pins in {path}")
     if not slews:
         raise CheckError(f"{level}: no clock pins in {path}")
-    return registers, srams, blocks, slews
+    return pins.registers, pins.srams, pins.blocks, slews
 
 
 def run_session(command, env, log_path, label):
@@ -203,6 +231,89 @@ def check_corner(args, corner, command):
     return failures
 
 
+def check_test_corner(args, corner, command):
+    name = corner.lower()
+    top_file = os.path.join(args.out, f"top_{name}_test.tsv")
+    slice_file = os.path.join(args.out, f"slice_{name}_test.tsv")
+    for path in (top_file, slice_file):
+        if os.path.exists(path):
+            os.remove(path)
+
+    # Top session: every register clock pin sorted by its domain's select
+    domain_list = " ".join(f"{domain} {select}" for domain, select in TEST_DOMAINS)
+    env = dict(os.environ, ARRIVAL_CORNER=corner, ARRIVAL_DB=args.top_db, ARRIVAL_OUT=top_file,
+               ARRIVAL_SDC=args.top_test_sdc, ARRIVAL_CLOCK=TEST_CLOCK, ARRIVAL_DOMAINS=domain_list,
+               MACRO_LEFS=args.top_macro_lefs, MACRO_LIBS=args.top_macro_libs[corner])
+    run_session(command, env, top_file[:-4] + ".log", f"top at {corner} in test mode")
+    domains, _, outside = read_arrivals(top_file, "top in test mode", TEST_CLOCK)
+    if domains[None].registers or domains[None].srams or domains[None].blocks:
+        raise CheckError(f"top at {corner} in test mode: clock pins ahead of the first domain in {top_file}")
+    if outside:
+        raise CheckError(f"top at {corner} in test mode: {len(outside)} {TEST_CLOCK} register clock pins "
+                         f"behind no domain select, {outside[0]} among them")
+    for domain, select in TEST_DOMAINS:
+        if domain not in domains:
+            raise CheckError(f"top at {corner} in test mode: no {domain} domain in {top_file}")
+        if not domains[domain].registers:
+            raise CheckError(f"top at {corner} in test mode: no register clock pin behind {select}")
+        expected = args.slices if domain == "core" else 0
+        if len(domains[domain].blocks) != expected:
+            raise CheckError(f"top at {corner} in test mode: {len(domains[domain].blocks)} slice clock pins "
+                             f"in the {domain} domain, expected {expected}")
+
+    # Slice session in its own test-mode constraints
+    slice_pins = domains["core"].blocks
+    slice_slew = max(pin[2] for pin in slice_pins.values())
+    env = dict(os.environ, ARRIVAL_CORNER=corner, ARRIVAL_DB=args.slice_db, ARRIVAL_OUT=slice_file,
+               ARRIVAL_SDC=args.slice_test_sdc, ARRIVAL_CLOCK=TEST_CLOCK, ARRIVAL_CLOCK_PORT=SLICE_PORT,
+               ARRIVAL_CLOCK_SLEW=f"{slice_slew:.3f}", MACRO_LEFS=args.slice_macro_lefs,
+               MACRO_LIBS=args.slice_macro_libs[corner])
+    run_session(command, env, slice_file[:-4] + ".log", f"slice at {corner} in test mode")
+    slice_domains, _, _ = read_arrivals(slice_file, "slice in test mode", TEST_CLOCK)
+    inside_part = slice_domains[None]
+    if len(slice_domains) > 1 or inside_part.blocks:
+        raise CheckError(f"slice at {corner} in test mode: {slice_file} holds domains or blocks")
+    if not inside_part.registers:
+        raise CheckError(f"slice at {corner} in test mode: no register clock pins in {slice_file}")
+
+    # Add each slice's own arrivals to the top's arrival at its pin
+    inside = [middle(times) for times in inside_part.registers.values()]
+    inside += [middle(times[:2]) for times in inside_part.srams.values()]
+    means = {}
+    rows = []
+    for domain, _ in TEST_DOMAINS:
+        part = domains[domain]
+        arrivals = [middle(times) for times in part.registers.values()]
+        arrivals += [middle(times[:2]) for times in part.srams.values()]
+        for times in part.blocks.values():
+            arrivals += [middle(times[:2]) + value for value in inside]
+        means[domain] = sum(arrivals) / len(arrivals)
+        rows.append((domain, len(arrivals), means[domain], min(arrivals), max(arrivals)))
+
+    say(f"{corner} test mode, {TEST_CLOCK} from its pin, slice clock pins at {slice_slew:.1f} ps slew "
+        f"or less, slice tree {min(inside):.1f} to {max(inside):.1f} ps")
+    idle = sum(len(domains[domain].idle) for domain, _ in TEST_DOMAINS)
+    srams = sum(len(domains[domain].srams) for domain, _ in TEST_DOMAINS)
+    say(f"{corner} test SRAM clock pins timed {srams} at the top and {len(inside_part.srams)} in a slice, "
+        f"held idle {idle} at the top and {len(inside_part.idle)} in a slice")
+    say(f"{'domain':<10}{'pins':>8}{'mean':>10}{'earliest':>10}{'latest':>10}")
+    for domain, count, mean, low, high in rows:
+        say(f"{domain:<10}{count:>8}{mean:>10.1f}{low:>10.1f}{high:>10.1f}")
+
+    # Each domain's mean against the core's
+    failures = []
+    gaps = []
+    for domain, _ in TEST_DOMAINS[1:]:
+        gap = means[domain] - means["core"]
+        gaps.append(f"{domain} {gap:+.1f} ps")
+        if abs(gap) > args.max_test_gap:
+            side = "behind" if gap > 0 else "ahead of"
+            failures.append(f"{corner} test: {domain} mean {means[domain]:.1f} ps is {abs(gap):.1f} ps {side} "
+                            f"the core mean {means['core']:.1f} ps, over {args.max_test_gap:g}")
+    say(f"{corner} test gap to the core mean {', '.join(gaps)} (limit {args.max_test_gap:g})")
+    return failures
+
+
 def write_summary(out, status):
     """Keep the printed lines beside the session files, ending with the exit code."""
     with open(os.path.join(out, "summary.txt"), "w") as handle:
@@ -223,9 +334,13 @@ def main():
     parser.add_argument("--slices", type=int, default=4)
     parser.add_argument("--top-mode-sdcs", nargs="*", default=[])
     parser.add_argument("--slice-mode-sdcs", nargs="*", default=[])
+    parser.add_argument("--top-test-sdc", required=True, help="top constraints with test_mode 1")
+    parser.add_argument("--slice-test-sdc", required=True, help="slice constraints with test_mode 1")
     parser.add_argument("--sdc-files", nargs="+", required=True)
     parser.add_argument("--max-insertion", type=float, default=650.0)
     parser.add_argument("--max-skew", type=float, default=120.0)
+    parser.add_argument("--max-test-gap", type=float, default=100.0,
+                        help="largest gap in ps between a domain's mean clk_scan arrival and the core's")
     parser.add_argument("--sram", default="fakeregfile_128x64")
     parser.add_argument("--top-srams", type=int, default=4, help="SRAM clock pins in the spine")
     parser.add_argument("--slice-srams", type=int, default=22, help="SRAM clock pins in a slice")
@@ -249,7 +364,8 @@ def run(args):
         if not command:
             raise CheckError("CLOCK_CHECK_CMD names no timing command")
         command.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrivals.tcl"))
-        for path in (args.top_db, args.slice_db, args.top_sdc, args.slice_sdc, *args.sdc_files,
+        for path in (args.top_db, args.slice_db, args.top_sdc, args.slice_sdc, args.top_test_sdc,
+                     args.slice_test_sdc, *args.sdc_files,
                      *args.top_mode_sdcs, *args.slice_mode_sdcs):
             if not os.path.exists(path):
                 raise CheckError(f"missing input {path}")
@@ -264,6 +380,8 @@ def run(args):
         failures = []
         for corner in ("SLOW", "FAST"):
             failures += check_corner(args, corner, command)
+        for corner in ("SLOW", "FAST"):
+            failures += check_test_corner(args, corner, command)
     except CheckError as error:
         say(f"cannot run: {error}")
         return 2

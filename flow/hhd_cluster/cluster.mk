@@ -117,10 +117,14 @@ $(CLUSTER_DIR)/reports/4_clock_ff.rpt: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FA
 
 clock-cluster: $(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/reports/4_clock_ss.rpt $(CLUSTER_DIR)/reports/4_clock_ff.rpt
 
-# Core clock insertion and skew from the PLL output across both levels
+# Core clock insertion and skew from the PLL output across both levels, and
+# each domain's scan clock against the core's in capture
 CLOCK_CHECK_DIR ?= build/clock_check
+CLOCK_TEST_SDC ?= constraints/$(CLUSTER)_capture.sdc
+CLOCK_SLICE_TEST_SDC ?= constraints/hhd_slice_capture.sdc
 clock_check = env $(cluster_env) CLOCK_CHECK_CMD="$(CHECK_CMD)" python3 scripts/clock_check.py \
   --top-db $(CLUSTER_DIR)/4_clock.odb --top-sdc $(CLUSTER_DIR)/1_synth.sdc \
+  --top-test-sdc $(CLOCK_TEST_SDC) --slice-test-sdc $(CLOCK_SLICE_TEST_SDC) \
   --top-macro-lefs "$(CLUSTER_MACRO_LEFS)" \
   --top-macro-libs "$(MACRO_LIBS) $(abspath $(PLL_LIB) $(SLICE_LIB))" \
   "$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))" \
@@ -135,12 +139,13 @@ check-clock: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
 	$(clock_check) --out $(CLOCK_CHECK_DIR)
 
 # The check must fail on limits below what the layout reaches, the SRAM
-# clock slew among them
+# clock slew and the test-mode gap among them
 check-clock-case: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
 	$(clock_check) tests/cases/clock_check_bad/clock_slew.sdc --out $(CLOCK_CHECK_DIR)_case \
-	  --max-insertion 300 --max-skew 10 --sram-slew-limit 20 > $(CLOCK_CHECK_DIR)_case.log; status=$$?; \
+	  --max-insertion 300 --max-skew 10 --sram-slew-limit 20 --max-test-gap 1 > $(CLOCK_CHECK_DIR)_case.log; status=$$?; \
 	  cat $(CLOCK_CHECK_DIR)_case.log; \
 	  test $$status -eq 1 && grep -q 'FAIL SLOW: SRAM clock slew' $(CLOCK_CHECK_DIR)_case.log \
+	  && grep -Eq 'FAIL (SLOW|FAST) test: (parser|register) mean' $(CLOCK_CHECK_DIR)_case.log \
 	  && echo "check-clock-case: failed as it must"
 
 # Floorplan targets on the placed top
