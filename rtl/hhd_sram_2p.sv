@@ -38,6 +38,8 @@ module hhd_sram_2p (
     .gated_clk   (write_clk)
   );
 
+  logic [63:0] macro_data;
+
   fakeregfile_128x64 u_macro (
     .wclk      (write_clk),
     .rclk      (read_clk),
@@ -47,7 +49,12 @@ module hhd_sram_2p (
     .raddr_in  (rd_addr),
     .wdata_in  (wr_data),
     .wmask_in  (wr_mask),
-    .rdata_out (rd_data)
+    .rdata_out (macro_data)
   );
+
+  // Force the read data to 0 in test mode
+  // The idle macro holds its last read, unknown after power-up, and scan
+  // capture would take it into the flops behind the port.
+  assign rd_data = macro_data & {64{~test_mode}};
 
 endmodule
