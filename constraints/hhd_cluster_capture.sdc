@@ -49,11 +49,3 @@ set_input_delay {*}$outside -min 0 $inputs
 set outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast reg_ack reg_rdata[*] scan_out[*]}]
 set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
-
-# PLL lock
-# Lock is asynchronous to the scan clock and meets only the lock
-# synchronizer, so half the scan period bounds it. This holds for the
-# release 2.0 layouts only, because release 2.1 forces lock to 0 ahead of
-# that synchronizer in test mode and these two lines then go.
-set_max_delay -ignore_clock_latency 5000 -from [get_pins u_pll/lock]
-set_false_path -hold -from [get_pins u_pll/lock]

@@ -128,6 +128,7 @@ module hhd_cluster (
   hhd_pll_ctrl u_pll_ctrl (
     .clk           (clk_reg_root),
     .rst_n         (pll_ctrl_rst_n),
+    .test_mode     (test_mode),
     .write_data    (pll_write_data),
     .write_control (pll_write_control),
     .write_div_int (pll_write_div_int),

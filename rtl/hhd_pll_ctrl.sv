@@ -3,6 +3,7 @@
 module hhd_pll_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [15:0] write_data,
   input  logic        write_control,
   input  logic        write_div_int,
@@ -22,20 +23,27 @@ module hhd_pll_ctrl (
   localparam int TIMEOUT_CYCLES = 4096;
 
   // PLL reset register
+  logic reset_register;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pll_reset <= 1'b1;
+      reset_register <= 1'b1;
     end else if (write_control) begin
-      pll_reset <= write_data[0];
+      reset_register <= write_data[0];
     end
   end
+
+  // Hold the PLL in reset in test mode
+  // The register is scanned, so a scan load would toggle the PLL reset and
+  // let the dividers change outside it.
+  assign pll_reset = reset_register | test_mode;
 
   // Count the cycles spent in PLL reset
   logic [3:0] reset_age;
   logic       dividers_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !pll_reset) begin
+    if (!rst_n || !reset_register) begin
       reset_age <= '0;
     end else if (!dividers_open) begin
       reset_age <= reset_age + 4'd1;
@@ -66,10 +74,16 @@ module hhd_pll_ctrl (
     end
   end
 
-  // Synchronize lock
+  // Synchronize lock, forced to 0 in test mode
+  // Lock depends on the PLL's analog state and on the tester's reference, so
+  // scan capture must not see it.
+  logic lock_masked;
+
+  assign lock_masked = pll_lock & ~test_mode;
+
   hhd_sync u_lock_sync (
     .clk (clk),
-    .d   (pll_lock),
+    .d   (lock_masked),
     .q   (lock)
   );
 
@@ -78,7 +92,7 @@ module hhd_pll_ctrl (
   logic        lock_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || pll_reset) begin
+    if (!rst_n || reset_register) begin
       wait_count <= '0;
       lock_seen <= 1'b0;
       lock_timeout <= 1'b0;
@@ -100,7 +114,7 @@ module hhd_pll_ctrl (
   // previous lock. A write that asserts the PLL reset clears it in the same
   // edge, so a fall that meets that write is never reported.
   always_ff @(posedge clk) begin
-    if (!rst_n || pll_reset || (write_control && write_data[0])) begin
+    if (!rst_n || reset_register || (write_control && write_data[0])) begin
       lock_lost <= 1'b0;
     end else if (lock_seen && !lock) begin
       lock_lost <= 1'b1;

@@ -94,6 +94,7 @@ module hhd_regport_tb;
   hhd_pll_ctrl u_pll_ctrl (
     .clk           (clk_reg),
     .rst_n         (pll_ctrl_rst_n),
+    .test_mode     (1'b0),
     .write_data    (pll_write_data),
     .write_control (pll_write_control),
     .write_div_int (pll_write_div_int),
