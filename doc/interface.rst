@@ -954,3 +954,44 @@ shift either. They follow it again once ``rst_n``, ``rst_parser_n`` and
 ``rst_reg_n`` have been asserted together for their minimum lengths, as
 they are to leave scan. Make no register access and take no report beat
 between the first shift and those resets.
+
+Test mode
+~~~~~~~~~
+
+A stuck-at test loads every chain with ``scan_en`` at 1, gives one pulse
+of ``clk_scan`` with ``scan_en`` at 0 (the capture), and unloads the chains
+with ``scan_en`` at 1 again. In the capture pulse every register on a chain
+takes its functional input, and every register behind a clock gate whose
+loaded enable is 0 keeps its loaded value. From release 2.1 the cluster
+behaves as follows while ``test_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Behaviour in test mode
+   * - ``clk_scan``
+     - clocks the core, parser and register domains through their clock
+       selects, so a crossing between domains is a path of one clock in
+       the capture pulse
+   * - ``rst_n``, ``rst_parser_n``, ``rst_reg_n``
+     - must be held high through shift and capture. Each reset follows its
+       pin straight to its registers in test mode, and a reset edge in the
+       capture pulse is not timed.
+   * - SRAM read data
+     - reads 0. The SRAMs take no read or write in test mode, so their
+       contents are kept.
+   * - PLL
+     - held in reset (``pll_reset`` 1) whatever ``PLL_CONTROL[0]`` holds,
+       so a scan load never starts it or changes its dividers under a
+       running loop
+   * - PLL lock
+     - forced to 0 ahead of its synchronizer, so the synchronized lock,
+       ``STATUS[1]``, reads 0 and the lock timeout and lock lost registers
+       take values that depend only on the loaded pattern
+
+On leaving test mode by the sequence above, ``rst_n`` sets
+``PLL_CONTROL`` to 1, so the PLL stays in reset. Write 0 to
+``PLL_CONTROL`` to start it. It then locks as after power-up, and the core
+domain stays in reset until lock, as it does then. In PLL bypass the core
+leaves reset without waiting for lock.
