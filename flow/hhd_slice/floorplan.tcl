@@ -148,8 +148,14 @@ dict for {unit count} $unit_srams {
   if {[llength $inputs] == 0} {
     error "no registers found under $unit"
   }
+  # Skip the slice itself, which the fanin returns where it reaches a port
+  # such as test_mode
   foreach cell [get_fanin -to $inputs -flat -only_cells] {
-    set master [[$block findInst [get_full_name $cell]] getMaster]
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
     if {![$master isBlock] && ![string match DFF* [$master getName]]} {
       set area [expr {$area + [master_area $master]}]
     }
