@@ -11,11 +11,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Reset
-# The test program holds the reset pins high through shift and capture. In
-# test mode each reset of the top follows its pin straight to the flops, and
-# the asynchronous core reset gates m_axis_tvalid, so the way from rst_n to
-# that output could not meet half the scan period on each side.
-set_case_analysis 1 [get_ports rst_n]
+# The slice's rst_n comes from the top's core reset pipeline, whose registers
+# are scanned and take their functional input in capture, so unlike the reset
+# pins of the top it stays a timed input here.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
