@@ -481,9 +481,10 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 set_propagated_clock [all_clocks]
 
-# Time scan shift beside the functional mode, so that its hold is repaired
+# Time scan shift and capture beside the functional mode, so that their hold is repaired
 estimate_parasitics -placement
 add_mode shift $::env(SHIFT_SDC)
+add_mode capture $::env(CAPTURE_SDC)
 
 # Delay the scan clock into the parser and register selects until their
 # registers take it with the core's. In shift one clock times the whole top,

@@ -12,6 +12,7 @@ CLUSTER_FLOW = flow/$(CLUSTER)
 CLUSTER_SDC ?= constraints/$(CLUSTER)_func.sdc
 CLUSTER_SDC_PARTS = $(wildcard constraints/$(CLUSTER)_common.sdc)
 CLUSTER_SHIFT_SDC = constraints/$(CLUSTER)_shift.sdc
+CLUSTER_CAPTURE_SDC = constraints/$(CLUSTER)_capture.sdc
 
 # The spine's own RTL. The slices and the PLL stay black boxes, known to
 # synthesis by their Liberty views only.
@@ -39,7 +40,8 @@ cluster_env = DESIGN=$(CLUSTER) FLOW_DIR=$(CURDIR)/flow BLOCK_DIR=$(CURDIR)/$(CL
   SCRIPTS_DIR=$(CURDIR)/scripts RESULTS_DIR=$(CURDIR)/$(CLUSTER_DIR) \
   REPORTS_DIR=$(CURDIR)/$(CLUSTER_DIR)/reports LOGS_DIR=$(CURDIR)/$(CLUSTER_DIR)/logs \
   MACRO_LEFS="$(CLUSTER_MACRO_LEFS)" MACRO_LIBS="$(CLUSTER_MACRO_LIBS)" \
-  DONT_USE_CELLS="$(CLUSTER_DONT_USE)" SHIFT_SDC=$(CURDIR)/$(CLUSTER_SHIFT_SDC)
+  DONT_USE_CELLS="$(CLUSTER_DONT_USE)" SHIFT_SDC=$(CURDIR)/$(CLUSTER_SHIFT_SDC) \
+  CAPTURE_SDC=$(CURDIR)/$(CLUSTER_CAPTURE_SDC)
 
 # One layout stage of the top: script, log, time and memory
 define cluster_stage
@@ -95,7 +97,7 @@ place-cluster: $(CLUSTER_DIR)/3_place.odb
 # Clock tree, repaired at SS and FF together
 $(CLUSTER_DIR)/4_clock.stamp: $(CLUSTER_DIR)/3_place.odb $(SLICE_LIB_FAST) FORCE
 	$(call stamp,$(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.sdc $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SDC_PARTS) \
-	  $(CLUSTER_SCRIPTS) $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_SHIFT_SDC) $(CLUSTER_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
+	  $(CLUSTER_SCRIPTS) $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_SHIFT_SDC) $(CLUSTER_CAPTURE_SDC) $(CLUSTER_FLOW)/clock.tcl,$(LAYOUT_EFFORT))
 
 $(CLUSTER_DIR)/4_clock.odb: $(CLUSTER_DIR)/4_clock.stamp
 	$(call cluster_stage,4_clock,clock,MACRO_LIBS_FAST="$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))")
@@ -174,7 +176,7 @@ picture-cluster: $(CLUSTER_DIR)/final.def $(SLICE_FINAL_DEF)
 
 $(CLUSTER_DIR)/5_route.stamp: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FAST) FORCE
 	$(call stamp,$(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/1_synth.sdc $(CLUSTER_SDC_PARTS) $(CLUSTER_SCRIPTS) \
-	  $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_SHIFT_SDC) $(CLUSTER_FLOW)/route.tcl,$(LAYOUT_EFFORT))
+	  $(SLICE_LIB) $(SLICE_LIB_FAST) $(PLL_LIB_FAST) $(CLUSTER_SHIFT_SDC) $(CLUSTER_CAPTURE_SDC) $(CLUSTER_FLOW)/route.tcl,$(LAYOUT_EFFORT))
 
 $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/5_route.def &: private THREADS = $(ROUTE_THREADS)
 $(CLUSTER_DIR)/5_route.odb $(CLUSTER_DIR)/5_route.def &: $(CLUSTER_DIR)/5_route.stamp

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/eco_lib.tcl
 read_kit_corners
 
 # Read the routed database with the constraints of the built tree, and scan
-# shift beside them
+# shift and capture beside them
 flow_log "reading $::env(ECO_FROM)"
 read_db $::env(ECO_FROM)
 set_mode func
@@ -16,6 +16,7 @@ read_constraints $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 add_mode shift $::env(SHIFT_SDC)
+add_mode capture $::env(CAPTURE_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 

@@ -7,7 +7,7 @@ read_kit_corners
 
 # Read the clock-tree database with the constraints of the built tree,
 # whose port delays count from the mean clock arrival at the registers,
-# and scan shift beside them
+# and scan shift and capture beside them
 flow_log "reading 4_clock"
 read_db $::env(RESULTS_DIR)/4_clock.odb
 set_mode func
@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 estimate_parasitics -placement
 add_mode shift $::env(SHIFT_SDC)
+add_mode capture $::env(CAPTURE_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set block [ord::get_db_block]
