@@ -80,3 +80,4 @@ slice-v4,2026-12-26,f8a2403,clean checkout,hhd_slice,release,0.0139,0.0000,0.004
 slice-s9,2026-12-26,f8a2403,clean checkout,hhd_slice,signoff,0.0139,0.0000,0.0045,0,0,10814,66865,make signoff (SIGNOFF_JOBS 4) in the clone of slice-s8 brought to f8a2403; its layout inputs equal those of 3e33c62 and make found every layout stage up to date: SIGNOFF PASS with 28 checks including lock; figures equal to slice-s8; every project script passed and the hand-off set was written (37 files and MANIFEST); 86.8 minutes beside other runs with the largest process at 14.2 GB
 cluster-s8,2026-12-26,f8a2403,clean checkout,hhd_cluster,signoff,0.0136,0.0000,0.0080,0,0,7420,47722,whole sign-off of hhd_cluster in the make signoff of slice-s9: SIGNOFF PASS with 29 checks including lock and levels; figures equal to cluster-s7; flat timing +5.6 ps setup at SS and +5.8 ps hold at FF (inside the slices) with the 46 SRAM read clocks held constant in shift mode left out; drop of both levels 1.24% on VDD and 1.04% on VSS; clock check insertion 481.6 ps and skew 18.4 ps at SS
 cluster-v4,2026-12-26,f8a2403,clean checkout,hhd_cluster,release,0.0136,0.0000,0.0080,0,0,7420,47722,signoff run --release of hhd_cluster on the layouts of slice-s8 and cluster-s7 in a copy of their clone at f8a2403 with the slice run of slice-s8: SIGNOFF PASS with 30 checks including lock levels and record; default mutant draw 29/30 and 19/20; the first attempt was killed by the kernel for want of memory while two runs of make signoff shared the machine
+capture-t1,2026-12-26,9f654b8,working tree,both,timing,3.7352,0.0000,0.0058,,,,,"capture mode of the release 2.0 layouts of slice-s9 and cluster-s8 (f8a2403) at SS and FF: flat setup +3735.2 ps and hold +5.8 ps with no violation, equal to shift; signoff run --only slack,sdc,constrained,exceptions PASS at both levels (capture hold at FF +4.5 ps at the slice and +8.0 ps at the top); no path from port to port; closest crossing hold +26.9 ps at FF (register access data into the core)"
