@@ -286,8 +286,8 @@ endef
 
 sram-gate-slack: $(SLICE_DIR)/final.def $(CLUSTER_DIR)/final.def
 	@mkdir -p $(SRAM_GATE_DIR)
-	$(foreach mode,func shift,$(foreach corner,SLOW FAST,$(call sram_gate_run,$(SLICE),$(mode),$(corner))))
-	$(foreach mode,func bypass shift,$(foreach corner,SLOW FAST,$(call sram_gate_run,$(CLUSTER),$(mode),$(corner))))
+	$(foreach mode,func shift capture,$(foreach corner,SLOW FAST,$(call sram_gate_run,$(SLICE),$(mode),$(corner))))
+	$(foreach mode,func bypass shift capture,$(foreach corner,SLOW FAST,$(call sram_gate_run,$(CLUSTER),$(mode),$(corner))))
 
 # Power by unit and leakage by corner, read from the sign-off power checks
 # of the slice and of the top
@@ -350,7 +350,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 # Run name written into the budget file
 SIGNOFF_RUN ?= signoff
 SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
-  check-clock scan-sim-slice scan-sim-cluster equivalence-slice equivalence-cluster flat-timing \
+  check-clock scan-sim-slice scan-sim-cluster scan-capture-slice scan-capture-cluster \
+  equivalence-slice equivalence-cluster flat-timing \
   four-state-slice four-state-cluster ir-sum
 
 signoff:
@@ -370,7 +371,7 @@ signoff:
 INTEGRATION_TABLES ?= doc/integration_tables.rst
 INTEGRATION_RUN ?= $(SIGNOFF_RUN)
 INTEGRATION_COMMIT ?= $(shell git rev-parse --short HEAD)
-INTEGRATION_MODES ?= func bypass shift
+INTEGRATION_MODES ?= $(FLAT_MODES)
 integration_tables = python3 scripts/integration_tables.py --modes $(INTEGRATION_MODES)
 
 integration-tables:

@@ -129,6 +129,8 @@ step_after cluster-gds cluster-routed-case make check-routed-cluster-case
 step_after cluster-gds flat-timing make flat-timing
 step_after cluster-gds flat-timing-case make flat-timing-case
 step_after flat-timing port-budgets make port-budgets FLAT_TIMING_RUN=ci PORT_BUDGETS_DOC=
+step_after port-budgets integration-tables make integration-tables INTEGRATION_TABLES=build/ci/integration_tables.rst INTEGRATION_RUN=ci
+step integration-tables-case make integration-tables-case
 step_after cluster-gds port-budgets-case make port-budgets-case
 step_after cluster-layout cluster-equivalence make equivalence-cluster
 
@@ -136,6 +138,11 @@ step_after cluster-layout cluster-equivalence make equivalence-cluster
 step_after cluster-layout slice-scan-shift make scan-sim-slice
 step_after cluster-layout cluster-scan-shift make scan-sim-cluster
 step_after cluster-layout scan-shift-case make scan-sim-case
+
+# One capture pulse between a load and an unload of every chain
+step_after cluster-layout slice-scan-capture make scan-capture-slice
+step_after cluster-layout cluster-scan-capture make scan-capture-cluster
+step_after cluster-layout scan-capture-case make scan-capture-case
 
 collect
 echo "ci: failed steps:${failures:- none}"
