@@ -485,3 +485,70 @@ release 1.1 in the integration notes, section Power.
      - default draw at both levels in the sign-off runs slice-s8 and
        cluster-s7, with every survivor and its reason in the run record
        release-2.0
+
+Release 2.1
+-----------
+
+The capture mode, the masks and the test-mode clocking were reviewed by
+working concrete cases through the plan's section on release 2.1, the
+earlier review and the locked limits with their capture entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Every register of the PLL control is scanned, so a scan load
+       toggles the PLL reset at up to 50 MHz and changes the dividers
+       outside reset, and the capture edge copies the synchronized
+       ``lock`` into the status, timeout and lock lost registers. Their
+       unloaded bits depend on the PLL's analog state and the tester's
+       ``clk_ref``, not on the pattern, and a PLL model that drives 0
+       hides it.
+     - serious
+     - In test mode ``hhd_pll_ctrl`` holds ``pll_reset`` at 1 and forces
+       ``lock`` to 0 ahead of its synchronizer.
+     - capture simulation of the routed top in ``make signoff`` (run
+       cluster-s9), and ``make scan-capture-case``, which fails with the
+       lock unmasked behind a PLL model that leaves it unknown
+   * - R4-2
+     - With ``scan_en`` at 0 a functional clock gate passes the capture
+       pulse only when its loaded enable is 1, so about half of the gated
+       groups keep their loaded bits, which differ from D about half the
+       time. A check that expects D everywhere fails correct netlists.
+     - serious
+     - The capture simulation expects D, sampled at the capture edge of
+       the ``clk_scan`` pin, where the flop's clock pin pulsed, and the
+       loaded bit elsewhere, and prints how many flops a gate held.
+     - capture simulations of both routed netlists in ``make signoff``
+       (runs slice-s10 and cluster-s9)
+   * - R4-3
+     - In test mode the core reset follows its pin and gates
+       ``m_axis_tvalid``, a path of about 430 um from the south to the
+       north edge, which gets 10.0 - 5.0 - 5.0 - 0.020 ns before its own
+       delay.
+     - serious
+     - The test program holds the three reset pins high through shift and
+       capture, and the capture constraints of the top set them by case
+       analysis with that reason. The capture run reports every path from
+       port to port.
+     - sign-off timing in ``capture`` at SS and FF at the top (run
+       cluster-s9), and the port-to-port paths in the run record
+       release-2.1
+   * - R4-4
+     - Every point of the core trunk is earlier than the slice pins
+       (280 ps at SS against about 610 ps at the core's registers), so a
+       parser or register tree tapped from it would still arrive more than
+       100 ps early, and the tap would load the functional trunk.
+     - serious
+     - Delay cells fed from the ``clk_scan`` pin stand ahead of the
+       parser and register selects, and the clock check holds each
+       domain's mean test-mode arrival within 100 ps of the core's at SS
+       and FF.
+     - test-mode part of ``make check-clock`` on the top's clock stage
+       (run cluster-s9) and ``make check-clock-case``

@@ -454,3 +454,60 @@ retired, while each level keeps its ECO stage for later changes. To
 rebuild release 1.0, run ``make signoff`` in a clean checkout of commit
 64a7424. To rebuild release 1.1 with its benches, do the same at commit
 7ae1f3b.
+
+Release 2.1, scan capture
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stuck-at test loads the chains, gives one pulse of ``clk_scan`` with
+``scan_en`` at 0 and unloads. Release 2.0 times the shift only. In the
+capture pulse the functional paths are live, the crossings between the
+core, parser and register domains among them, and every domain is clocked
+by the same edge of ``clk_scan``. A crossing that is bounded by
+``set_max_delay`` in function is then an ordinary path with a hold check,
+and no exception may cover it. Release 2.1 adds a ``capture`` mode to the
+constraints of both levels (``test_mode`` 1, ``scan_en`` 0, ``clk_scan`` at
+10 ns on every domain, every port at half the period outside) and times it
+in sign-off, flat timing, the clock stage and routing of the top, and the
+routed check.
+
+In test mode each reset follows its pin straight to its registers, and the
+asynchronous core reset gates ``m_axis_tvalid``. The path from ``rst_n`` at
+the south edge to ``m_axis_tvalid`` at the north edge gets
+10.0 - 5.0 - 5.0 - 0.020 ns before its own delay, so it cannot be met. The
+test program holds the three reset pins high through shift and capture, as
+it already must in shift, and the capture constraints of the top set them
+by case analysis with that reason. The slice's ``rst_n`` is driven by the
+core reset pipeline, whose registers are scanned, so it stays a timed input
+of the slice in capture.
+
+Two sources would reach the scan flops with values that no pattern
+controls. The SRAMs are idle in test mode and their read data hold the last
+read, unknown after power-up. ``hhd_sram_2p`` therefore forces its read
+data to 0 in test mode with one AND per bit. Before the change the worst
+read path at SS in the functional mode had +110.2 ps in the slice and
++82.8 ps in the report queue (layouts of slice-s9 and cluster-s8), enough
+to pay for the gate, so it sits in the wrapper and no multiplexer behind it
+needs to mask. With the gate the worst read paths have +164.8 ps and
++76.5 ps (runs slice-k3 and cluster-k3, whose placement differs). The PLL's ``lock`` depends on its
+analog state and on whether the tester runs ``clk_ref``, and every register
+of the PLL control is scanned, so a scan load would toggle the PLL reset.
+In test mode ``hhd_pll_ctrl`` holds ``pll_reset`` at 1 and forces ``lock``
+to 0 ahead of its synchronizer. On leaving test mode the PLL starts and
+locks as after power-up (interface specification, section Test mode).
+
+The clock stage of the top already delays ``clk_scan`` ahead of the parser
+and register selects, so that their registers take the scan clock with the
+spine's core registers in shift. Every point of the core trunk is earlier
+than the slice pins, so a tap on it could not serve. The delay cells are
+sized at SS against the spine's core registers, and the clock check now
+measures each domain's mean arrival from the ``clk_scan`` pin against the
+core's at SS and FF and holds the gap to 100 ps. Hold repair of the top
+takes the capture mode among its scenes for what remains.
+
+A capture simulation on each level's routed netlist loads a random pattern
+through every chain, gives one capture pulse and unloads. It expects the
+value at each flop's D pin at the capture edge where the flop's clock pin
+pulsed, and the loaded value where a clock gate held the clock, and it
+fails on any unknown bit. No fault simulation or pattern generation runs,
+so fault coverage is not computed, and at-speed test is not supported,
+because test mode replaces the core clock by ``clk_scan``.
