@@ -41,7 +41,7 @@
     "files": ["tb/hhd_model_pkg.sv", "tb/hhd_cluster_model_pkg.sv", "tb/hhd_cluster_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=settings +seed=1", "+test=parity +seed=2", "+test=resets +seed=3", "+test=reset_sweep +seed=4", "+test=modes +seed=5", "+test=tables +seed=6", "+test=lock_lost +seed=7"]
+    "plusargs": ["+test=workload", "+test=settings +seed=1", "+test=parity +seed=2", "+test=resets +seed=3", "+test=reset_sweep +seed=4", "+test=modes +seed=5", "+test=tables +seed=6", "+test=lock_lost +seed=7", "+test=scan_traffic +seed=8"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hhd_model_pkg.sv",

@@ -48,6 +48,7 @@ module hhd_cluster_tb;
   logic rst_reg_n = 1'b0;
   logic pll_bypass = 1'b0;
   logic test_mode = 1'b0;
+  logic test_mode_request = 1'b0;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = '0;
   wire [19:0] scan_out;
@@ -101,6 +102,12 @@ module hhd_cluster_tb;
     .reg_rdata(reg_rdata),
     .reg_ack(reg_ack)
   );
+
+  // Drive test_mode from a process of the module. Written straight from a
+  // class method, it left the SRAM read data mask stale in Verilator, which
+  // evaluated the mask only at the macro's read clock.
+  always @(test_mode_request)
+    test_mode <= test_mode_request;
 
   // In scan every domain runs on clk_scan, and the bench follows it
   wire parser_clock = test_mode ? clk_scan : clk_parser;
@@ -894,7 +901,7 @@ module hhd_cluster_tb;
       #(8 * slowest);
       shifted_state = 0;
       pll_bypass = bypass;
-      test_mode = test;
+      test_mode_request = test;
       #(8 * slowest);
       @(negedge register_clock);
       rst_reg_n = 1'b1;
@@ -3255,6 +3262,254 @@ module hhd_cluster_tb;
       check_lock_fall();
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Functional traffic in scan mode (release 2.1)
+
+    // In scan mode every SRAM reads 0 and takes no write, so a spaced flip
+    // adds exactly 1.0 to each of its buckets. Before the mode changes, four
+    // keys per slice set 12 bits each in a bitmap of their own, one key in
+    // each bank, and flip once more spaced, so that the read port of every
+    // macro is left holding one of their words. Probe r of a slice sits on
+    // the row r bucket of the last of them. In scan mode each probe flips
+    // twice back to back, which captures it at 2.0, and once more spaced on
+    // a bit that its bank still holds, which takes its entry back to 1.0.
+    // Two partner keys back to back on each of its other buckets then raise
+    // those rows of the entry to 2.0, so row r is its only minimum. A macro
+    // whose old read data leaks through shows as a lost flip or a reported
+    // probe, since no entry may reach the report threshold of 1.0625.
+    localparam int PRELUDE_FLIPS = 12;
+    localparam int SCAN_GAP = 16;
+    localparam logic [31:0] SCAN_CAPTURE = 32'h0020;
+    localparam logic [31:0] SCAN_REPORT = 32'h0011;
+
+    logic [31:0] prelude_key [STREAMS][4];
+    logic [63:0] prelude_bits [STREAMS][4];
+    int scan_pairs [STREAMS];
+
+    // Key on the bucket of another in one row, clear elsewhere, with its
+    // bitmap in one bank of the bit array
+    function automatic logic [31:0] bank_partner(int stream, int row, logic [31:0] source,
+                                                 int bank);
+      logic [31:0] mixed;
+      logic [31:0] key;
+      logic [8:0] index;
+      logic [8:0] map;
+      bit found;
+      index = row_index(row, source);
+      found = 0;
+      while (!found) begin
+        mixed = random32();
+        for (int top = 0; top < 256 && !found; top++) begin
+          mixed[31:24] = 8'(top);
+          if (row_index_of_mix(row, mixed) == index) begin
+            key = key_of_key_mix(mixed);
+            map = bitmap_of(key);
+            found = map[8:7] == 2'(bank) && key_clear(stream, key, row);
+          end
+        end
+      end
+      take_key(stream, key);
+      return key;
+    endfunction
+
+    task automatic scan_gap(int stream);
+      repeat (SCAN_GAP)
+        scripted[stream].push_back(idle_slot());
+    endtask
+
+    // Leave each macro's read port holding a word of a prelude key
+    task automatic scan_prelude();
+      logic [31:0] key;
+      logic [63:0] bits;
+      logic [8:0] map;
+      clear_taken();
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          do begin
+            key = random32();
+            map = bitmap_of(key);
+          end while (map[8:7] != 2'(bank) || !key_clear(i, key));
+          take_key(i, key);
+          prelude_key[i][bank] = key;
+          bits = '0;
+          push_flips(i, key, PRELUDE_FLIPS, bits);
+          prelude_bits[i][bank] = bits;
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+          bits = prelude_bits[i][bank];
+          push_flips(i, prelude_key[i][bank], 1, bits, 1);
+        end
+      end
+      note($sformatf("each slice gets 4 keys of %0d flips, one in each bank, before scan",
+                     PRELUDE_FLIPS + 1));
+    endtask
+
+    task automatic scan_probe_scripts();
+      logic [31:0] probe [ROWS];
+      logic [63:0] probe_bits [ROWS];
+      logic [63:0] held;
+      logic [63:0] bits;
+      logic [31:0] partner;
+      logic [31:0] dst;
+      logic [8:0] map;
+      logic [5:0] j;
+      @(posedge parser_clock);
+      for (int i = 0; i < STREAMS; i++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          probe[r] = bank_partner(i, r, prelude_key[i][3], r % 4);
+          probe_bits[r] = '0;
+        end
+
+        // Capture each probe
+        for (int r = 0; r < ROWS; r++) begin
+          bits = probe_bits[r];
+          push_flips(i, probe[r], 2, bits);
+          probe_bits[r] = bits;
+          scan_gap(i);
+        end
+
+        // Flip each again on a bit that its bank's read port holds
+        for (int r = 0; r < ROWS; r++) begin
+          map = bitmap_of(probe[r]);
+          held = prelude_bits[i][map[8:7]] & ~probe_bits[r];
+          do begin
+            dst = random32();
+            j = bit_of(probe[r], dst);
+          end while (!held[j]);
+          probe_bits[r][j] = 1'b1;
+          scripted[i].push_back(good_slot(probe[r], dst, 0));
+          scan_gap(i);
+        end
+
+        // Raise every row of each probe but its own
+        for (int r = 0; r < ROWS; r++)
+          for (int row = 0; row < ROWS; row++)
+            if (row != r) begin
+              repeat (2) begin
+                partner = row_partner(i, row, probe[r]);
+                take_key(i, partner);
+                bits = '0;
+                push_flips(i, partner, 1, bits);
+              end
+              scan_gap(i);
+            end
+        scan_pairs[i] = 3 * ROWS + 2 * ROWS * (ROWS - 1);
+      end
+      note($sformatf("each slice gets %0d probes and %0d partners in scan", ROWS,
+                     2 * ROWS * (ROWS - 1)));
+    endtask
+
+    // Sleep through most of a window, then poll WINDOW_NUMBER
+    task automatic wait_window_number(logic [31:0] target);
+      logic [31:0] number;
+      longint remaining;
+      realtime limit;
+      remaining = longint'(WINDOW_MINIMUM) - (core_cycle - boundary_cycle) - 200;
+      if (remaining > 0)
+        core_cycles(int'(remaining));
+      limit = $realtime + 2000 + 3.0 * WINDOW_MINIMUM * scan_period;
+      forever begin
+        read_register(REG_WINDOW_NUMBER, number);
+        if (number === target)
+          break;
+        if ($realtime > limit) begin
+          mismatch($sformatf("WINDOW_NUMBER reads %0d in scan, never %0d", number, target));
+          finish_bench();
+        end
+      end
+      boundary_cycle = core_cycle;
+    endtask
+
+    task automatic check_scan_counters();
+      logic [31:0] value;
+      logic [31:0] expected [8];
+      core_cycles(STAT_BOUND);
+      for (int i = 0; i < SLICES; i++) begin
+        expected[STAT_PAIRS] = scan_pairs[i];
+        expected[STAT_SAMPLED] = scan_pairs[i];
+        expected[STAT_FLIPS] = scan_pairs[i];
+        expected[STAT_REPLACEMENTS] = 0;
+        expected[STAT_LOST] = 0;
+        expected[STAT_WINDOWS] = 2;
+        for (int s = 0; s < 8; s++)
+          if (s != STAT_CAPTURES && s != STAT_REPORTS)
+            check_register(slice_stat_address(i, s), expected[s],
+                           $sformatf("SLICE_STAT[%0d][%0d] in scan", i, s));
+        read_register(slice_stat_address(i, STAT_CAPTURES), value);
+        if (value !== ROWS)
+          mismatch($sformatf("test setup: slice %0d captured %0d probes in scan, not %0d", i,
+                             value, ROWS));
+      end
+
+      // Counter 6 follows the merge, so it is read last
+      for (int i = 0; i < SLICES; i++) begin
+        read_register(slice_stat_address(i, STAT_REPORTS), value);
+        if (value !== 0)
+          mismatch($sformatf("slice %0d reported %0d probes in scan, none reach the threshold", i,
+                             value));
+      end
+      note($sformatf("scan window closed: %0d pairs and flips per slice, no report", scan_pairs[0]));
+    endtask
+
+    // Every beat of the queue comes from its SRAMs, so in scan mode each beat
+    // reads 0, a header with no reports
+    task automatic check_scan_packets(int windows);
+      if (received.size() != windows)
+        mismatch($sformatf("%0d packets in scan, expected %0d empty headers", received.size(),
+                           windows));
+      foreach (received[n])
+        if (received[n].beat.size() != 1 || received[n].beat[0] !== '0)
+          mismatch($sformatf("scan packet %0d has %0d beats, the first 0x%016h, not one beat of 0",
+                             n, received[n].beat.size(), received[n].beat[0]));
+      note($sformatf("%0d packets taken in scan", received.size()));
+    endtask
+
+    task automatic test_scan_traffic();
+      logic [31:0] status;
+
+      power_on();
+      start_core();
+      scan_prelude();
+      settle_streams();
+
+      // Scan mode, with the PLL reset cleared in the register
+      change_mode(0, 1);
+      start_core(0);
+      write_register(REG_PLL_CONTROL, 0);
+      write_register(REG_CFG_CAPTURE, SCAN_CAPTURE);
+      write_register(REG_CFG_REPORT, SCAN_REPORT);
+
+      // 300 clk_scan cycles give the PLL over 400 reference cycles
+      core_cycles(300);
+      read_register(REG_STATUS, status);
+      if (status[STATUS_CORE_READY] !== 1'b1 || status[STATUS_LOCK] !== 1'b0)
+        mismatch($sformatf("STATUS reads 0x%08h in scan with PLL_CONTROL at 0", status));
+
+      // clk_scan clocks every domain, so the other clocks stop
+      ref_clock_on = 0;
+      reg_clock_on = 0;
+      parser_clock_on = 0;
+      wait_window_number(1);
+      scan_probe_scripts();
+      wait_scripts_done();
+      wait_window_number(2);
+      check_scan_counters();
+      check_scan_packets(2);
+
+      // Back to functional mode, where rst_n has set the PLL reset again
+      ref_clock_on = 1;
+      reg_clock_on = 1;
+      change_mode(0, 0);
+      check_register(REG_PLL_CONTROL, 1, "PLL_CONTROL after scan");
+      read_register(REG_STATUS, status);
+      if (status[STATUS_CORE_READY] !== 1'b0 || status[STATUS_LOCK] !== 1'b0)
+        mismatch($sformatf("STATUS reads 0x%08h after scan, before PLL_CONTROL is cleared", status));
+      start_core();
+      check_core_period(CORE_PERIOD);
+      check_reset_values();
+    endtask
+
     task automatic run(string name);
       case (name)
         "workload": test_workload();
@@ -3265,6 +3520,7 @@ module hhd_cluster_tb;
         "reset_sweep": test_reset_sweep();
         "tables": test_tables();
         "lock_lost": test_lock_lost();
+        "scan_traffic": test_scan_traffic();
         default: mismatch($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -102,6 +102,7 @@ done <<'RUNS'
 +test=modes +seed=5
 +test=tables +seed=6
 +test=lock_lost +seed=7
++test=scan_traffic +seed=8
 RUNS
 
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
