@@ -909,6 +909,12 @@ and ``scan_en`` selects shift within test mode.
      - 1
      - ``clk_scan``, 100 MHz, for every domain
      - ``shift``
+   * - scan capture (from release 2.1)
+     - 0 or 1 (timed at 0)
+     - 1
+     - 0
+     - ``clk_scan``, one pulse, for every domain
+     - ``capture``
 
 ``pll_bypass`` and ``test_mode`` may change only while all three resets are
 asserted. To enter or leave a mode:
@@ -924,6 +930,77 @@ meets a reset edge. While ``scan_en`` is 1, the report and register ports
 carry chain data and keep no protocol. They follow it again once the three
 resets have been asserted together for their minimum lengths. The full
 rules are in the interface specification, section "Modes".
+
+Scan test
+---------
+
+The cluster is full scan for stuck-at test. A pattern loads every chain
+with ``scan_en`` at 1, gives one pulse of ``clk_scan`` with ``scan_en`` at 0,
+and unloads the chains with ``scan_en`` at 1, while the next pattern loads.
+``test_mode`` stays 1 throughout, and ``clk_scan`` runs at up to 100 MHz in
+shift and capture alike. Hold ``rst_n``, ``rst_parser_n`` and ``rst_reg_n``
+high from the first shift to the last unload. In test mode each reset
+follows its pin straight to its registers, and the capture constraints set
+the three pins to 1, so a reset edge during the test is not timed. Enter
+and leave test mode by the sequence in Modes.
+
+.. list-table:: Scan chains of the top
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in`` and ``scan_out`` bits
+     - Flops in each
+     - Domain
+   * - four in each slice
+     - 4i to 4i+3 in slice i
+     - 3,734 or 3,735 (14,937 per slice)
+     - core
+   * - two in the spine
+     - 16 and 17
+     - 2,289
+     - core
+   * - one in the spine
+     - 18
+     - 5,068
+     - parser
+   * - one in the spine
+     - 19
+     - 146
+     - register
+
+Each chain holds the flops of one domain, so no chain crosses between
+domains and none needs a lockup latch. The scan flops have only an inverted
+output, so a chain returns its input inverted when its count of flops and
+of the inverters that repair placed on it is odd. The verification guide,
+section Scan shift simulation, gives the inversion of each chain of the
+released layouts. The 372 synchronizer stages of the crossings are plain
+flops on no chain. They take known values during a load, because their
+inputs come from scan flops.
+
+In test mode the clock selects of the three domains pass ``clk_scan``. The
+top delays ``clk_scan`` ahead of the parser and register selects with
+buffers placed by its clock stage, so that each domain's mean arrival lies
+within 100 ps of the core's at SS and FF. The arrivals measured by the
+clock check are in the table of Checking insertion and skew. The capture
+constraints time every crossing between the domains as a path of
+``clk_scan``, with no exception.
+
+From release 2.1, test mode forces the read data of every SRAM to 0, so
+the SRAMs add no unknown value to a capture, and the logic behind their
+read ports is tested with zeros. The SRAMs themselves are not tested by
+scan. Test mode also holds the PLL in reset and forces its lock to 0
+ahead of the lock synchronizer, so the PLL control registers capture
+values that depend only on the pattern, whatever the PLL and ``clk_ref``
+do. After test mode the PLL starts as after power-up.
+
+``make scan-capture-slice`` and ``make scan-capture-cluster`` simulate one
+random load, capture and unload of every chain on each level's routed
+netlist, four times over, and check every unloaded bit against the value
+at the flop's D pin at the capture edge, or against the loaded bit where a
+clock gate held the flop's clock. No fault simulation or pattern
+generation runs in this project, so fault coverage is not computed, and
+at-speed (transition) test is not supported, because test mode replaces
+the core clock by ``clk_scan``.
 
 Hand-off set
 ------------
@@ -962,8 +1039,8 @@ checkout of commit 64a7424 for release 1.0 or 7ae1f3b for release 1.1.
    * - ``hhd_cluster/hhd_cluster.spef``
      - parasitics of the top's routed wires
    * - ``hhd_cluster/sdc/hhd_cluster_MODE_CORNER.sdc``
-     - constraints of each mode (``func``, ``bypass``, ``shift``) at each
-       corner (``ss``, ``tt``, ``ff``)
+     - constraints of each mode (``func``, ``bypass``, ``shift``,
+       ``capture``) at each corner (``ss``, ``tt``, ``ff``)
    * - ``hhd_cluster/port_budgets.csv``
      - budgets of every slice port group with the slack that flat timing
        measures on each slice instance (see Port budgets)
@@ -974,7 +1051,8 @@ checkout of commit 64a7424 for release 1.0 or 7ae1f3b for release 1.1.
    * - ``hhd_slice/hhd_slice.v``, ``hhd_slice.spef``
      - final netlist and parasitics of the slice
    * - ``hhd_slice/sdc/hhd_slice_MODE_CORNER.sdc``
-     - constraints of each slice mode (``func``, ``shift``) at each corner
+     - constraints of each slice mode (``func``, ``shift``, ``capture``) at
+       each corner
    * - ``hhd_slice/hhd_slice_ir_vdd.png``
      - static drop map of VDD in the slice
    * - ``hhd_pll/``
@@ -1020,8 +1098,8 @@ and the top is built against the slice's timing views. The slice
 constraints give every port 400 ps outside the slice in the functional
 mode, counted from the mean clock arrival at the slice's registers, which
 leaves 672 - 20 - 400 = 252 ps inside after the setup uncertainty. In
-shift every port gets half of the 10 ns scan period outside, and 4,980 ps
-are left inside. Hold budgets are 0 ps on both sides. If you change the top
+shift and capture every port gets half of the 10 ns scan period outside,
+and 4,980 ps are left inside. Hold budgets are 0 ps on both sides. If you change the top
 around a slice, keep each path into or out of a slice within these budgets,
 or time the cluster flat.
 
@@ -1031,7 +1109,8 @@ timed from register to register with the real wires and clock arrivals in
 place of the two budgets. Its slack is that of the whole path across the
 boundary. The table gives the worst of these slacks for each port group and
 instance beside the group's budgets. The top's functional mode times the
-slice's functional mode, and the top's shift mode the slice's shift. In PLL
+slice's functional mode, the top's shift mode the slice's shift, and the
+top's capture mode the slice's capture. In PLL
 bypass the core clock is ``clk_ref`` at 6.4 ns, for which the slice has no
 budget of its own, so those slacks are in the flat timing reports only. A
 group reads "untimed" when the constraints hold all its pins constant, as
@@ -1084,7 +1163,6 @@ Known limits
 - The sign-off DRC runs on a sample of windows, 256 of the top's 1,276 in
   run cluster-s8. The other windows are not checked.
 - Current density and electromigration are not checked.
-- Scan capture is not timed. The shift mode is.
 
 Building the top
 ----------------
@@ -1164,6 +1242,36 @@ the 227 ps slew up to which the register file's view is characterized.
 .. include:: integration_tables.rst
    :start-after: .. begin clock tables
    :end-before: .. end clock tables
+
+In test mode ``clk_scan`` reaches each domain through the domain's clock
+select (``u_clock_root.u_core_mux``, ``u_parser_mux`` and ``u_reg_mux``),
+and one edge launches and captures the paths between the domains. The
+clock stage of the top places delay cells (``clock_scan_delay*``) ahead of
+the ``clk_scan`` inputs of the parser and register selects, sized at SS in
+shift against the spine's core registers. After the functional figures, ``make
+check-clock`` times the top and the slice again in their capture
+constraints and sorts every register clock pin of the top by the select
+that feeds it. A domain's mean is the mean of early and late rising arrival
+from the ``clk_scan`` pin, averaged over the domain's register clock pins.
+The core domain includes every register of the four slices, taken as the
+top's arrival at the slice's ``clk`` pin plus the slice's own arrival, as
+in the functional part. SRAM clock pins count in their domain when they
+have an arrival, but test mode holds every SRAM port gate off, so the check
+lists the 4 SRAM clock pins of the spine and the 22 of each slice as idle
+and leaves them out of the means.
+
+The parser mean and the register mean must each lie within 100 ps of the
+core mean at SS and at FF (``--max-test-gap``). The check exits with 1
+when a gap is over the limit and with 2 when it cannot measure one, such as
+a session that fails, a missing constraint file, a domain without a
+register clock pin, a register clock pin behind a select without a
+``clk_scan`` arrival, a ``clk_scan`` register behind no select, or an
+unknown line in a session's output. Each session's arrivals are kept beside
+the functional ones (``top_slow_test.tsv``, ``slice_slow_test.tsv`` and the
+same for FF). ``make check-clock-case`` lowers the limit to 1 ps and passes
+only when the test-mode part also reports a gap over it.
+
+The last clock table gives these arrivals.
 
 Parasitics come from placement estimates. Once both levels have extracted
 parasitics, the slice arrivals should come from a flat read of the slice

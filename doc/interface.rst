@@ -984,7 +984,8 @@ behaves as follows while ``test_mode`` is 1.
    * - PLL
      - held in reset (``pll_reset`` 1) whatever ``PLL_CONTROL[0]`` holds,
        so a scan load never starts it or changes its dividers under a
-       running loop
+       running loop. A read of ``PLL_CONTROL`` returns the level at the
+       PLL's reset pin, so ``PLL_CONTROL[0]`` reads 1 in test mode.
    * - PLL lock
      - forced to 0 ahead of its synchronizer, so the synchronized lock,
        ``STATUS[1]``, reads 0 and the lock timeout and lock lost registers

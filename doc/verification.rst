@@ -506,6 +506,35 @@ for this reason.
      - default
      - in run slice-s8
      - in run slice-s8
+   * - twelve runs, release 2.1
+     - default
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+
+Release 2.1 forces the SRAM read data to 0 in test mode, which changes the
+RTL, so its default draw is new. The slice bench is unchanged for it,
+because none of the four survivors changes a port in any cycle of a run
+that keeps to the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test can catch it
+   * - 7: bit 20 of the first index stage inverted at its output (bit 2 of
+       row 2's index)
+     - Every later use of that index (SRAM address, forwarding compares,
+       valid flops, the table's index match) sees the same inverted bit, so
+       row 2 only uses its words in another fixed order.
+   * - 11: no reset of row 4's ``read_window``
+     - The flop is used only together with ``read_valid``, which resets, and
+       it is loaded in every cycle out of reset.
+   * - 29: no reset of the bit array's ``modify_marker``
+     - It loads ``read_marker``, which resets, so a reset of 2 cycles or more
+       clears it. A slice reset lasts at least 4 cycles.
+   * - 96: entry 2's row 6 value not cleared in reset
+     - Rows 0 to 5 of the entry reset to 0, so its minimum is 0 whatever row
+       6 holds, and the entry is invalid until a capture writes every row.
 
 The SRAM port clock gates of release 2.0 change the RTL of both levels, and
 the mutants are drawn from the RTL, so the default draws of release 2.0 are
@@ -757,6 +786,12 @@ Runs
        edges -1 to 3 of the fall, and in bypass, then ``rst_reg_n`` and
        ``rst_n`` with the lock lost bit set, and the timeout alone, which
        never sets it.
+   * - ``+test=scan_traffic +seed=8``
+     - Functional traffic in scan mode on ``clk_scan`` with ``scan_en`` at 0
+       (see "Scan traffic run"). Every SRAM must read 0, so each slice
+       must count every pair as a flip and report none of its probes, and
+       every report beat must read 0. ``STATUS`` must show no lock with
+       ``PLL_CONTROL`` at 0, and after scan the PLL must start again.
 
 Every run starts with all three resets at their minimum lengths, released
 together, and clears ``PLL_CONTROL`` in the first ``clk_reg`` cycle after
@@ -1133,7 +1168,9 @@ instead of 1.4 s when measured beside other work. In ``make signoff`` on
 the seven runs of release 1.0 took 34.8 s in cluster-s6, beside two other
 sign-off runs. All stay under the limit of 40 s, with less than 5 s to
 spare. The bench is unchanged in release 2.0, and its eight runs took
-34.2 s on the release 2.0 RTL in run cluster-s8.
+34.2 s on the release 2.0 RTL in run cluster-s8. With the scan traffic run
+of release 2.1 the nine runs took 36.4 s in the bench check of sign-off on
+the release 2.1 RTL, at a load average of about 5.
 
 Results
 ~~~~~~~
@@ -1400,10 +1437,10 @@ alone repeats the last access at once, with the value it already wrote.
 Sign-off mutants
 ~~~~~~~~~~~~~~~~
 
-``make signoff-mutants-cluster THREADS=6`` runs the eight runs on mutants of
-the whole cluster. A mutant in one slice, row or table entry shows at the
-ports only when a test meets that copy, and an estimate is the minimum over
-seven rows, so several tests aim at one copy on purpose.
+``make signoff-mutants-cluster THREADS=6`` runs every run of the bench on
+mutants of the whole cluster. A mutant in one slice, row or table entry shows
+at the ports only when a test meets that copy, and an estimate is the minimum
+over seven rows, so several tests aim at one copy on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -1430,6 +1467,16 @@ seven rows, so several tests aim at one copy on purpose.
    * - release 2.0, the same eight runs
      - in run cluster-s7
      - in run cluster-s7
+   * - release 2.1, nine runs with ``scan_traffic``
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+
+On the release 2.1 RTL the eight runs missed mutant 8 of the default draw,
+the read data of row 5's SRAM in slice 1 not forced to 0 in test mode,
+which no run reached because none sent pairs in scan mode. The scan traffic
+run catches it (slice 1 reports a probe). Survivors 14 and 94 are those of
+release 2.0, and the reasons below still hold, because the reset
+synchronizer, the ingress and the candidate table did not change.
 
 As at the slice, the default draw of release 2.0 is new. The draws that the
 rest of this section gives were made before release 2.0.
@@ -2139,6 +2186,72 @@ it would cost about 0.9 s. No loss is made in scan. During a loss the report
 port gets only the sink's usual checks, with no packet waiting. The run was
 not made in the four-state simulator.
 
+Scan traffic run
+~~~~~~~~~~~~~~~~
+
+The run ``+test=scan_traffic +seed=8`` checks what the ports show of the
+test mode of release 2.1 (interface specification, section "Test mode").
+It enters scan mode by the sequence of the section "Modes", runs two
+windows of 4,096 ``clk_scan`` cycles with ``clk_parser``, ``clk_reg`` and
+``clk_ref`` stopped, and leaves scan by the same sequence. You run it alone
+with ``tb/run_cluster.sh scan_traffic``. It takes about 1.7 s.
+
+In scan mode every SRAM reads 0 and takes no write, so a pair that meets no
+earlier pair of its bitmap or buckets in the cycles just before it sees all
+of them at 0. It flips, and each of its buckets takes exactly 1.0. Pairs
+back to back still see each other through the pipeline. The run builds on
+both:
+
+1. Before scan, four keys per slice flip 12 times back to back and then
+   once more spaced, each with its bitmap in another bank of the bit
+   array. An idle macro holds its last read, so the read port of every
+   SRAM of the slice then holds a word of one of these keys.
+2. In the first scan window, ``PLL_CONTROL`` is written 0, ``CFG_CAPTURE``
+   2.0 and ``CFG_REPORT`` 1.0625. After 470 ``clk_ref`` cycles ``STATUS``
+   must read core_ready 1 and lock 0.
+3. In the second window each slice takes seven probe keys. Probe r shares
+   the row r bucket of the last key of step 1. A probe flips twice back to
+   back, which captures it at 2.0, and once more spaced, on a bit that the
+   key of its bank holds, which takes its entry back to 1.0. Two partner
+   keys back to back on each of its other six buckets raise those rows of
+   the entry to 2.0, so row r is its only minimum and no entry is heavy.
+4. After the window every slice must read 105 pairs, sampled pairs and
+   flips, no replacement, lost candidate or report, and 2 windows. Seven
+   captures are a condition of the test. The report stream must carry two
+   beats, each 0 with ``m_axis_tlast`` at 1, because the queue reads every
+   beat from its SRAMs.
+5. After scan, ``PLL_CONTROL`` must read 1 and ``STATUS`` core_ready 0. Once
+   ``PLL_CONTROL`` is cleared the PLL must lock and the core must run at
+   0.672 ns.
+
+A bit array SRAM whose read data leaks in scan returns the word of step 1,
+so the spaced probe flip finds its bit set and is lost (counter 2). A row
+SRAM returns a bucket of about 13.0 to its probe, which then reads 2.0 and
+is reported (counter 6 and an extra beat). A report queue SRAM returns its
+last beat, which shows when that beat is not 0.
+
+The bench drives ``test_mode`` from a process of the module, and the class
+that changes modes only requests the change. Written from the class, the
+pin left the read data masks stale in Verilator, which evaluated them only
+at each macro's read clock, and the release 2.1 RTL failed steps 3 and 4.
+The flattened netlist of the mutant check did not show this. The pin still
+changes in the same time step, and the logs of the eight other runs are
+the same as before.
+
+Not checked in the scan traffic run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- ``pll_reset`` is not a port, and in scan the core runs on ``clk_scan``
+  and lock is forced to 0, so a PLL left running in scan is not seen.
+- ``PLL_CONTROL`` reads 1 in scan after a write of 0. The specification
+  does not say whether a read returns the stored bit or the PLL reset, so
+  the read-back is not judged.
+- No report queue SRAM is read before scan, so a leak of its read data
+  shows only where the macro starts with a word that is not 0, as from the
+  random and all-ones starts, and not from all zeros.
+- The lock timeout and lock lost bits in scan, a load and capture through
+  the chains, and the run on the netlists.
+
 Where requests meet
 -------------------
 
@@ -2648,6 +2761,266 @@ Not checked
 The bench checks shift alone. Capture, the clock gates' functional enables,
 the SRAMs under ``test_mode`` and the chains with the cells' timing are not
 simulated.
+
+Scan capture simulation
+-----------------------
+
+In test mode every domain runs on ``clk_scan``. With ``scan_en`` at 0 a
+rising edge of ``clk_scan`` makes every scan flop take its functional input
+``D``, except where a functional clock gate holds the edge because its
+enable, computed from the loaded flops, is 0. The scan capture bench checks
+this on the netlist of each level's last layout stage. It loads every chain
+with a random pattern, gives one capture pulse, unloads every chain and
+compares each unloaded bit with the value that its flop must hold.
+
+Running it
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - Folder
+   * - ``make scan-capture-slice``
+     - the slice's last stage
+     - ``build/scan_sim/capture/slice/``
+   * - ``make scan-capture-cluster``
+     - the top's last stage, with the slice's netlist of ``SLICE_VIEW_STAGE``
+       in all four slice instances
+     - ``build/scan_sim/capture/cluster/``
+   * - ``make scan-capture-case``
+     - the top as for ``scan-capture-cluster``, with three faults
+     - ``build/scan_sim/capture/case/``
+
+The targets write the netlists as the scan shift targets do and then run
+``scripts/scan_capture.py``, which reads the netlists and writes the kit
+models with the code of ``scripts/scan_shift.py``. The script traces every
+chain from ``scan_out`` to ``scan_in`` and notes the inverters between each
+flop and ``scan_out``. It also finds the clock gates (``ICG*``) between each
+flop's clock pin and the clock tree. Then it writes ``scan_capture_tb.sv``,
+``load.mem`` and ``files.f`` into the folder, runs the four-state simulator
+of ``tools/`` and judges what the bench writes into ``capture.txt``.
+
+A run applies ``SCAN_PATTERNS`` patterns (4), drawn from the seed
+``SCAN_SEED`` (1), which the script prints first. Each pattern gets exactly
+one capture pulse, and the unload of one pattern is the load of the next.
+One pattern is not enough, because the reset registers lie on the chains. In
+the first pattern of seed 1 the slice's ``reset_n`` register was loaded
+with 0, so every flop of the slice captured its reset value and no SRAM data
+reached a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Value
+   * - ``test_mode``
+     - 1
+   * - ``rst_n``, and at the top ``rst_parser_n`` and ``rst_reg_n``
+     - 0 for the first 8 cycles, then 1 through every load, capture and
+       unload
+   * - ``scan_en``
+     - 0 in reset, 1 in load and unload, 0 in the capture cycle
+   * - ``clk`` of the slice, ``clk_scan`` of the top
+     - 10 ns period (``SCAN_PERIOD``) in every cycle
+   * - ``scan_in``
+     - the pattern, one bit per chain and cycle
+   * - all other inputs, ``pll_bypass``, ``clk_ref``, ``clk_parser`` and
+       ``clk_reg`` included
+     - 0
+
+``scan_en`` falls at the start of the capture cycle, half a period before
+the capture edge. At the time of that edge, before ``clk_scan`` rises, the
+bench samples ``D``, ``SI``, ``CLK`` and ``QN`` of every scan flop and
+``CLK`` and ``GCLK`` of every clock gate. It samples the clock pins again
+10 ps after the edge. The flop outputs carry the 20 ps delay of the scan
+shift bench, so ``D`` at the edge is the value that the flop takes. Note
+that ``D`` must not be sampled later in the cycle, because by then the
+captured values have changed it.
+
+The expected value of each flop depends on its clock pin at the capture
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Flop
+     - Expected value
+   * - rose
+     - captured
+     - ``D`` at the edge
+   * - stayed at 0, and a gate in front of it saw the edge at ``CLK`` and
+       kept ``GCLK`` at 0
+     - held by a gate
+     - the loaded bit
+   * - stayed at 0 with no gate holding it, or unknown
+     - fails
+     -
+
+A bit fails when it is unknown (x or z) or differs from its expected value.
+The script also compares ``QN`` before the capture with the loaded pattern.
+It prints one line per pattern, the number of flops checked, captured and
+held by a gate, and the failing bits by cause with the registers that hold
+most of them. ``failures.txt`` lists every failing bit with its pattern,
+flop, chain, position, expected and unloaded value and cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Meaning
+   * - ``D unknown at capture, behind SRAM read data`` (or ``PLL lock``,
+       or ``no macro``)
+     - ``D`` was unknown at the edge. The script walks the cone of ``D``
+       back through logic and the synchronizer stages to the scan flops and
+       the ports, and names the macro outputs that it meets.
+   * - ``captured the scan input instead of D``
+     - the unloaded bit equals ``SI`` at the edge and not ``D``
+   * - ``held flop lost its loaded bit``
+     - a flop held by a gate unloaded another bit
+   * - ``loaded bit wrong before the capture``
+     - ``QN`` disagrees with the pattern, so the load failed
+   * - ``no capture pulse and no gate held its clock``, ``capture clock
+       unknown``
+     - the clock pin did not rise, with no gate to explain it, or was unknown
+
+The script exits with 1 when a bit fails and with 2 when it cannot run, for
+example when a netlist is missing or unreadable, a chain does not trace to
+its own ``scan_in``, the chains do not hold every scan flop exactly once, no
+scan flop is found, or the simulator ends without the bench's results.
+
+Faults
+~~~~~~
+
+``--fault`` undoes one test-mode safeguard in the bench, and the script then
+prints ``fault NAME seen`` when the failures include the fault's own sign.
+``make scan-capture-case`` runs the three on the top and passes only when
+each run ends with 1 and that line is printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What the bench changes
+     - Sign
+   * - ``sram-unmasked``
+     - forces the output of the first cell behind each ``rdata_out`` bit of
+       a macro to that bit, where the cell has ``test_mode`` on another
+       input
+     - an unknown bit behind SRAM read data
+   * - ``lock-unmasked``
+     - forces the output of such a cell behind ``u_pll/lock`` that feeds the
+       ``D`` of a flop, and runs with
+       ``tests/cases/scan_capture/hhd_pll_lock_unknown.sv``, a PLL model
+       that drives ``lock`` to x
+     - an unknown bit behind the PLL lock
+   * - ``scan-en-held``
+     - keeps ``scan_en`` at 1 through the capture pulse
+     - a bit that captured the scan input
+
+The first cell is found past buffers and inverters, and a cell counts as a
+mask when another of its inputs comes from ``test_mode`` through buffers and
+inverters alone. The lock mask must feed a flop, because the clock root also
+reads the lock beside ``test_mode``. A netlist without such masks gets no
+force, and the script says so. The read data and the lock then reach the
+flops unmasked already.
+
+Results
+~~~~~~~
+
+These runs were made on the routed netlists of release 2.0 (runs slice-s9
+and cluster-s8) at 4 threads, with the scripts before their first commit on
+top of commit ``9f654b8``. The times are the simulator's share and the
+whole target, netlist included. The memory is the simulator's peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Flops
+     - Bits checked
+     - Captured
+     - Held by a gate
+     - Unknown
+     - Mismatches
+     - Simulation
+     - Target
+     - Memory
+   * - slice
+     - ``5_route``, 66,876 instances
+     - 14,937
+     - 59,748
+     - 35,444
+     - 24,304
+     - 480
+     - 0
+     - 3.9 s
+     - 8.8 s
+     - 0.84 GB
+   * - top
+     - ``5_route``, 315,233 instances with four slices
+     - 69,540
+     - 278,160
+     - 186,464
+     - 91,696
+     - 624
+     - 0
+     - 12.0 s
+     - 20.3 s
+     - 2.61 GB
+
+Both levels fail, as they must. Release 2.0 does not mask the SRAM read
+data in test mode. The read clocks are gated off in test mode, so
+``rdata_out`` of the SRAM model stays unknown from power-up, and every flop
+that takes it when captured unloads x. All unknown bits are behind SRAM read
+data: ``modify_base`` and ``modify_bucket`` of the sketch rows, in 320 flops
+of the slice and 560 of the top, and ``u_queue.slot1_data`` (64 flops) at
+the top. With the PLL model no flop failed behind the lock, because the
+model drives ``lock`` to 0 from the start and ``clk_ref`` stays at 0.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``make scan-capture-case`` took 63 s on the release 2.0 top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Forces
+     - Failures
+   * - ``sram-unmasked``
+     - none, the netlist has no mask
+     - 624 unknown bits behind SRAM read data, as without the fault
+   * - ``lock-unmasked``
+     - none, ``u_pll/lock`` reaches the synchronizer directly
+     - 10 unknown bits behind the PLL lock in ``u_pll_ctrl`` (``wait_count``,
+       ``lock_seen``, ``lock_lost``) in three patterns of four, beside the
+       624 of the SRAMs
+   * - ``scan-en-held``
+     - none
+     - 139,607 bits that captured the scan input, no flop held
+
+On a copy of the release 2.0 netlists with an AND gate and the inverse of
+``test_mode`` behind every ``rdata_out`` bit and behind ``u_pll/lock``,
+the bench passed without a fault. With each fault it forced 2,944 and 1
+gates open and failed again with 624 and 10 unknown bits.
+
+Not checked
+~~~~~~~~~~~
+
+One capture pulse per pattern checks single-cycle paths alone. The cells'
+timing is not simulated. The patterns are random. The bit arrays' SRAM
+read data reached no flop in the four patterns of seed 1, nor in 16 patterns
+of a trial run, because ``modify_base`` takes it only when the word's valid
+bit is set and no write is forwarded. The synchronizer stages are not unloaded, and the outputs are not
+compared. ``lock-unmasked`` is seen only in patterns that load the PLL reset
+register with 0, so a mask that also holds that register at 1 in test mode
+would hide it.
+
 
 Four-state runs
 ---------------
