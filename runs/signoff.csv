@@ -14,15 +14,15 @@ hhd_cluster,synth_cells,29975
 hhd_cluster,timed_endpoints,62278
 hhd_cluster,wire_length_um,339027
 hhd_slice,bench_pair_rate_mpps,1488.2
-hhd_slice,cell_area_um2,10813.6
+hhd_slice,cell_area_um2,10747.1
 hhd_slice,core_area_um2,21058.2
 hhd_slice,die_area_um2,21707.2
 hhd_slice,excepted_endpoints,0
-hhd_slice,exceptions,4
-hhd_slice,hold_slack_ns,0.004471
+hhd_slice,exceptions,6
+hhd_slice,hold_slack_ns,0.005827
 hhd_slice,period_ns,0.672
-hhd_slice,power_mw,90.7812
-hhd_slice,setup_slack_ns,0.01389
-hhd_slice,synth_cells,57837
-hhd_slice,timed_endpoints,61512
-hhd_slice,wire_length_um,376425
+hhd_slice,power_mw,90.0243
+hhd_slice,setup_slack_ns,0.009356
+hhd_slice,synth_cells,57970
+hhd_slice,timed_endpoints,91817
+hhd_slice,wire_length_um,364999
