@@ -1,18 +1,18 @@
 name,figure,value
 hhd_cluster,bench_pair_rate_mpps,5603
-hhd_cluster,cell_area_um2,7420.07
+hhd_cluster,cell_area_um2,7375.58
 hhd_cluster,core_area_um2,95329
 hhd_cluster,die_area_um2,124415
 hhd_cluster,excepted_endpoints,2820
-hhd_cluster,exceptions,42
-hhd_cluster,hold_slack_ns,0.00803
+hhd_cluster,exceptions,46
+hhd_cluster,hold_slack_ns,0.006862
 hhd_cluster,max_delays_ns,6.386
 hhd_cluster,period_ns,0.714
-hhd_cluster,power_mw,389.575
-hhd_cluster,setup_slack_ns,0.013615
-hhd_cluster,synth_cells,29975
-hhd_cluster,timed_endpoints,62278
-hhd_cluster,wire_length_um,339027
+hhd_cluster,power_mw,386.825
+hhd_cluster,setup_slack_ns,0.015979
+hhd_cluster,synth_cells,30198
+hhd_cluster,timed_endpoints,82890
+hhd_cluster,wire_length_um,348492
 hhd_slice,bench_pair_rate_mpps,1488.2
 hhd_slice,cell_area_um2,10747.1
 hhd_slice,core_area_um2,21058.2
