@@ -360,3 +360,159 @@ Not checked
   rows when it is written again.
 - The classes, domain pairs and arrivals come from scratch scripts kept in
   the run folder, not from a project script.
+
+Release 2.1 changes
+-------------------
+
+Every change below was built in a development clone (runs slice-k3 and
+cluster-k3) and then in one ``make signoff`` on a clean checkout of
+474796b with an empty ``build/`` (runs slice-s10 and cluster-s9). The
+final DEFs of both levels are the same in the two builds.
+
+SRAM read data
+~~~~~~~~~~~~~~
+
+The capture simulation of the release 2.0 netlists failed on the SRAM
+read data alone. The read clocks are off in test mode, so the model's
+``rdata_out`` stays unknown from power-up, and the flops behind it
+unloaded x:
+
+::
+
+    scan_capture: 624 unknown bits: D unknown at capture, behind SRAM read data; 15 registers, most in
+      u_queue.slot1_data (64), u_slice0/g_row[6].u_row.modify_base (64), u_slice0/g_row[4].u_row.modify_base (64), ...
+
+``hhd_sram_2p`` now ANDs each read data bit with the inverse of
+``test_mode`` (commit a4f1621). The read paths could pay for the gate, so
+it sits in the wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - worst SRAM read path at SS in ``func``, slice
+     - +110.2 ps (slice-s9)
+     - +164.8 ps (slice-k3)
+   * - worst SRAM read path at SS in ``func``, report queue
+     - +82.8 ps (cluster-s8)
+     - +76.5 ps (cluster-k3)
+   * - capture simulation, slice, unknown bits
+     - 480 of 59,748
+     - 0 of 59,748 (slice-s10)
+   * - capture simulation, top, unknown bits
+     - 624 of 278,160
+     - 0 of 278,160 (cluster-s9)
+
+The read paths were read with the timing command on the routed databases
+and their parasitics (``report_checks`` through each macro's
+``rdata_out``). The slice's placement differs between the two builds, so
+its read paths moved by more than the gate's delay.
+
+PLL reset and lock
+~~~~~~~~~~~~~~~~~~
+
+With the model of ``models/hhd_pll.sv`` no flop of release 2.0 failed
+behind the lock, because the model holds ``lock`` at 0 and ``clk_ref``
+stays at 0 in the bench. With a model that leaves ``lock`` unknown, 10
+bits of ``u_pll_ctrl`` (``wait_count``, ``lock_seen``, ``lock_lost``)
+unloaded x in three patterns of four. ``hhd_pll_ctrl`` now holds
+``pll_reset`` at 1 and forces ``lock`` to 0 ahead of its synchronizer in
+test mode (commit 5ef0ad2), and the capture constraints of the top lost
+their bound on ``u_pll/lock``, which reaches no register in that mode.
+``make scan-capture-case`` forces the mask open in the bench and fails
+again with the unknown model, as it must.
+
+Test-mode clocking
+~~~~~~~~~~~~~~~~~~
+
+The top's clock stage already delayed ``clk_scan`` ahead of the parser
+and register selects. The clock check's new test-mode part measured both
+builds. The figures are gaps of the domain's mean arrival from the
+``clk_scan`` pin to the core's, on placement estimates of the clock stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Parser, release 2.0
+     - Register, release 2.0
+     - Parser, release 2.1
+     - Register, release 2.1
+   * - SS
+     - -5.4 ps
+     - +1.5 ps
+     - +8.7 ps
+     - +42.5 ps
+   * - FF
+     - -49.6 ps
+     - +2.7 ps
+     - -29.4 ps
+     - +21.2 ps
+
+Capture is repaired among the scenes of the top's clock, routing and ECO
+stages from commit db3c08b. Shift already times the same paths, so the
+scene is not expected to add repairs. No build without it was made to
+compare.
+
+Capture timing after the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing in capture
+     - Setup at SS, 2.0
+     - Hold at FF, 2.0
+     - Setup at SS, 2.1
+     - Hold at FF, 2.1
+   * - slice, sign-off
+     - +4,768.2 ps
+     - +4.5 ps
+     - +4,737.4 ps (slice-s10)
+     - +5.8 ps
+   * - top, sign-off
+     - +3,724.9 ps
+     - +8.0 ps
+     - +3,761.9 ps (cluster-s9)
+     - +6.9 ps
+   * - flat
+     - +3,735.2 ps
+     - +5.8 ps
+     - +3,769.2 ps (cluster-s9)
+     - +6.0 ps
+   * - paths from port to port
+     - none
+     - none
+     - none (capture-t2)
+     - none
+
+No setup or hold violation appeared in capture at either level or flat,
+before or after the changes, so no crossing needed a repair or an
+exception. Every hold figure is above the aim of +5 ps. The functional
+figures of release 2.1 are in the README's table of targets.
+
+Mutants
+~~~~~~~
+
+The masks change the RTL, so both levels draw new mutants. The default
+draws on the bench of release 2.0 caught 27 of 30 and 19 of 20 at the
+slice and 28 of 30 and 19 of 20 at the top (runs slice-s10 and
+cluster-s9). Mutant 8 of the top holds the read data mask's
+``test_mode`` at 0. The cluster testbench gained the scan traffic run
+(commit e298c94), which runs functional traffic on ``clk_scan`` in test
+mode and needs every SRAM to read 0, and it catches mutant 8: 29 of 30
+(run mut-r2, then cluster-v5). The other survivors change no port in any
+cycle of a run that keeps to the specification, by a reading of the RTL
+that was not proved. The verification guide gives each reason.
+
+Not checked in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The port-to-port search (capture-t2) ran from a script that is not
+  committed. Sign-off's ``constrained`` check passed in capture at both
+  levels.
+- The slice's routed check judges its functional scenes only.
+- The capture simulation uses four random patterns, with no fault
+  simulation, so fault coverage is not computed.

@@ -81,3 +81,10 @@ slice-s9,2026-12-26,f8a2403,clean checkout,hhd_slice,signoff,0.0139,0.0000,0.004
 cluster-s8,2026-12-26,f8a2403,clean checkout,hhd_cluster,signoff,0.0136,0.0000,0.0080,0,0,7420,47722,whole sign-off of hhd_cluster in the make signoff of slice-s9: SIGNOFF PASS with 29 checks including lock and levels; figures equal to cluster-s7; flat timing +5.6 ps setup at SS and +5.8 ps hold at FF (inside the slices) with the 46 SRAM read clocks held constant in shift mode left out; drop of both levels 1.24% on VDD and 1.04% on VSS; clock check insertion 481.6 ps and skew 18.4 ps at SS
 cluster-v4,2026-12-26,f8a2403,clean checkout,hhd_cluster,release,0.0136,0.0000,0.0080,0,0,7420,47722,signoff run --release of hhd_cluster on the layouts of slice-s8 and cluster-s7 in a copy of their clone at f8a2403 with the slice run of slice-s8: SIGNOFF PASS with 30 checks including lock levels and record; default mutant draw 29/30 and 19/20; the first attempt was killed by the kernel for want of memory while two runs of make signoff shared the machine
 capture-t1,2026-12-26,9f654b8,working tree,both,timing,3.7352,0.0000,0.0058,,,,,"capture mode of the release 2.0 layouts of slice-s9 and cluster-s8 (f8a2403) at SS and FF: flat setup +3735.2 ps and hold +5.8 ps with no violation, equal to shift; signoff run --only slack,sdc,constrained,exceptions PASS at both levels (capture hold at FF +4.5 ps at the slice and +8.0 ps at the top); no path from port to port; closest crossing hold +26.9 ps at FF (register access data into the core)"
+slice-k3,2026-12-26,83992e3,working tree,hhd_slice,route,0.0103,0.0000,0.0060,0,0,10747,65848,"the slice of release 2.1 (SRAM read data masked in test mode, floorplan fanin fix) built in a development clone from the release 2.0 build; its final DEF equals that of slice-s10; worst read path at SS +164.8 ps (bit array bank 2 and row 2 lowest), against +110.2 ps in slice-s9"
+cluster-k3,2026-12-26,83992e3,working tree,hhd_cluster,route,0.0142,0.0000,0.0068,0,0,7376,45870,"the top of release 2.1 (PLL held in reset and lock masked in test mode, capture among the scenes of the clock, routing and ECO stages) on slice-k3; its final DEF equals that of cluster-s9; routed capture +3762.5 ps setup at SS and +6.8 ps hold at FF; queue read path +76.5 ps at SS against +82.8 ps in cluster-s8; capture simulations of both levels 0 unknown or wrong bits"
+slice-s10,2026-12-26,474796b,clean checkout,hhd_slice,signoff,0.0094,0.0000,0.0058,0,0,10747,65848,"make signoff (SIGNOFF_JOBS 4) on a clean checkout with an empty build: SIGNOFF PASS with 28 checks in the func, shift and capture modes; power 90.0 mW; every project script passed (capture simulations, test-mode clock check, flat timing in four modes, drop sums 1.22% VDD and 1.24% VSS); hand-off set of 43 files with 21 constraint files read back within 0.001 ps; 97 minutes beside other runs with the largest process at 13.1 GB"
+cluster-s9,2026-12-26,474796b,clean checkout,hhd_cluster,signoff,0.0160,0.0000,0.0069,0,0,7376,45870,"whole sign-off of hhd_cluster in the make signoff of slice-s10: SIGNOFF PASS with 29 checks including lock and levels in the func, bypass, shift and capture modes; power 386.8 mW; capture +3761.9 ps setup at SS and +6.9 ps hold at FF; flat capture +3769.2 ps and +6.0 ps; clock check insertion 477.9 ps and skew 22.0 ps at SS, scan clock gaps +8.7/+42.5 ps at SS and -29.4/+21.2 ps at FF; default mutant draw 28/30 and 19/20 on the bench of 474796b"
+slice-v5,2026-12-26,18ee3b4,clean checkout,hhd_slice,release,0.0094,0.0000,0.0058,0,0,10747,65848,"signoff run --release of hhd_slice on the layout of slice-s10 in a clone at 18ee3b4 (scan traffic run added to the cluster bench, slice figures recorded): SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20"
+capture-t2,2026-12-26,474796b,working tree,both,timing,3.7468,0.0000,0.0060,,,,,"search for paths from any input to any output in capture at SS and FF at each level on the release 2.1 layouts (those of slice-s10 and cluster-s9, rebuilt alike in the development clone), with a script that is not committed: 0 paths at the slice and at the top"
+mut-r2,2026-12-26,83992e3,working tree,hhd_cluster,mutants,,,,,,,,"signoff run --only mutants on the release 2.1 RTL with the scan traffic run added to the cluster bench (the bench of e298c94): 29/30 and 19/20, mutant 8 (read data mask) caught by test=scan_traffic; 655 s"
