@@ -9,14 +9,15 @@ interface specification, and the floorplan and clocking are derived in the
 Gorgona-HHD plan.
 
 Figures name the run that made them, as listed in ``runs/runs.csv``. The
-hand-off set comes from the release 2.0 layouts, which keep the outline,
-the ports and the edge and layer of every pin of release 1.0. The power and drop figures below come from their
-sign-off runs (slice-s8, cluster-s7, slice-s9 and cluster-s8). The tables of
-clock arrivals, report port slack, flat timing and port budgets are written
-by ``make integration-tables`` from the clock check, the flat timing
-reports and the port budget file of the layouts of slice-s9 and cluster-s8
-(commit f8a2403), the same layouts and files as the hand-off set. The
-README's table of targets gives the release 2.0 figures of each.
+hand-off set comes from the release 2.1 layouts of runs slice-s10 and
+cluster-s9 (commit 474796b), which keep the outline, the ports and the
+edge and layer of every pin of release 1.0. The drop figures and maps come
+from those runs. The tables of clock arrivals, report port slack, flat
+timing and port budgets are written by ``make integration-tables`` from
+the clock check, the flat timing reports and the port budget file of the
+same layouts, the files that the hand-off set holds. The power tables
+come from the release 2.0 runs slice-s8 and cluster-s7. The README's table
+of targets gives the release 2.1 figure of each.
 
 Outline and pins
 ----------------
@@ -57,7 +58,7 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um long, on a pitch of
 0.096 um or a multiple of it. The pins lie on the north and south edges
 only.
 
-.. list-table:: Signal pins by edge (run cluster-s8)
+.. list-table:: Signal pins by edge (runs cluster-s8 and cluster-s9, which place them alike)
    :header-rows: 1
 
    * - Edge
@@ -104,7 +105,9 @@ cell delays, so glitches are not counted, and computes power at TT (0.7 V,
 25 C) in the functional mode with the extracted parasitics and the
 constraints' port loads. Both levels meet the targets of release 2.0, at
 most 95 mW for the slice and at most 410 mW for the top, with 4.2 mW and
-20.4 mW to spare.
+20.4 mW to spare. In release 2.1 the same check gives 90.0 mW and
+386.8 mW (runs slice-s10 and cluster-s9). The tables below were not
+written again for release 2.1.
 
 The check takes each SRAM and the PLL at what their Liberty views state and
 adds the specification's count to each instance: 1.5 mW for every SRAM and
@@ -586,42 +589,42 @@ in all, shared as 2% at the top and 1% inside the slice, and 2% of VDDA.
      - Run
    * - VDD
      - top
-     - 5.35 mV (0.76%)
+     - 5.31 mV (0.76%)
      - ``u_slice3``
      - 2%
-     - cluster-s8
+     - cluster-s9
    * - VSS
      - top
-     - 5.49 mV (0.78%)
+     - 5.44 mV (0.78%)
      - ``u_slice2``
      - 2%
-     - cluster-s8
+     - cluster-s9
    * - VDDA
      - top
      - 3.2 mV (0.46%)
      - ``u_pll``
      - 2%
-     - cluster-s8
+     - cluster-s9
    * - VDD
      - slice
-     - 3.36 mV (0.48%)
-     - ``clkbuf_3_2__f_clk``
+     - 3.24 mV (0.46%)
+     - ``clkbuf_leaf_7_clk``
      - 1%
-     - slice-s9
+     - slice-s10
    * - VSS
      - slice
-     - 1.77 mV (0.25%)
-     - SRAM ``g_row[2].u_row.u_sram``
+     - 3.24 mV (0.46%)
+     - ``clkbuf_3_1__f_clk``
      - 1%
-     - slice-s9
+     - slice-s10
 
 The drops of the two levels add at a slice. ``make ir-sum``, which ``make
 signoff`` runs, adds the slice's worst drop to the top's drop at each slice
-instance and fails above 3% of VDD. In run cluster-s8 the largest sums are
-8.71 mV (1.24%) on VDD at ``u_slice3`` and 7.25 mV (1.04%) on VSS at
+instance and fails above 3% of VDD. In run cluster-s9 the largest sums are
+8.55 mV (1.22%) on VDD at ``u_slice3`` and 8.68 mV (1.24%) on VSS at
 ``u_slice2``. The PLL has no grid of its own, so the drop on VDDA at its
 pin, 0.46%, is the whole of it. The analysis draws the slice's power
-(90.8 mW from its own sign-off run) from the slice pins, and the PLL's 6 mW
+(90.0 mW from its own sign-off run) from the slice pins, and the PLL's 6 mW
 on VDDA from its pin. With the SRAM port clocks gated, the drops are about
 half those of release 1.0 (1.79% and 1.80% in cluster-s3). The figures are
 static drops with ideal supplies at the bumps, so your package and its
@@ -632,19 +635,19 @@ voltage files of the sign-off runs. Each pixel shows the worst drop of the
 cell supply pins within 1 um, and each macro is filled with the drop at its
 supply pins. The scale ends at the level's share, 14 mV at the top and 7 mV
 in the slice. The maps below are the same drawings, made by ``make
-ir-maps`` from cluster-s8 and slice-s9.
+ir-maps`` from cluster-s9 and slice-s10.
 
 .. figure:: images/ir_cluster_vdd.png
 
-   Static drop on VDD at the top, run cluster-s8
+   Static drop on VDD at the top, run cluster-s9
 
 .. figure:: images/ir_cluster_vdda.png
 
-   Static drop on VDDA at the top, run cluster-s8
+   Static drop on VDDA at the top, run cluster-s9
 
 .. figure:: images/ir_slice_vdd.png
 
-   Static drop on VDD in the slice, run slice-s9
+   Static drop on VDD in the slice, run slice-s10
 
 Clocks
 ------
@@ -1009,8 +1012,9 @@ Hand-off set
 outputs of ``make signoff`` (the built layouts, both sign-off runs with
 their IR voltage files, and the flat timing folder) and the port budget
 file. ``make signoff`` ends with it, so the set holds the slice and the top
-of release 2.0, both built from RTL, in which ``STATUS[3]`` reads the lock
-lost bit of release 1.1 and every SRAM port clock is gated. The ports of
+of release 2.1, both built from RTL, in which ``STATUS[3]`` reads the lock
+lost bit of release 1.1, every SRAM port clock is gated, and test mode
+masks the SRAM read data and the PLL lock. The ports of
 the top and the edge and layer of each pin are those of release 1.0, and
 the places of the pins are given in Outline and pins. ``make handoff``
 checks every input first and stops with the name of each missing file. It also stops
@@ -1019,7 +1023,8 @@ and moved into place only when every step has passed, so a failed run
 leaves no set. ``MANIFEST`` lists the SHA-256 of every file.
 
 To rebuild the set of an earlier release, run ``make signoff`` in a clean
-checkout of commit 64a7424 for release 1.0 or 7ae1f3b for release 1.1.
+checkout of commit 64a7424 for release 1.0, 7ae1f3b for release 1.1 or
+f8a2403 for release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1076,8 +1081,9 @@ arrival of its own side, and an output delay takes the early arrival for
 setup and the late one for hold, as the timer does. A fresh session then
 reads the written file alone and compares the arrival at every input and
 the required time at every output with the first session, and ``make
-handoff`` stops on a difference of more than 0.002 ps. In run cluster-s8
-all 15 files read back alike, with differences of at most 0.001 ps. ``make handoff-sdc-case`` shows the comparison fail on a
+handoff`` stops on a difference of more than 0.002 ps. In run cluster-s9
+all 21 files, the capture mode's among them, read back alike, with
+differences of at most 0.001 ps. ``make handoff-sdc-case`` shows the comparison fail on a
 moved port delay and the text check fail on a call of that procedure.
 
 Note that an output delay with a reference register receives common clock
@@ -1086,7 +1092,7 @@ a plain clock cannot carry it. The comparison is therefore made without
 that credit, and the hand-off constraints are up to that credit more
 pessimistic at the outputs (9.3 ps at ``rep_valid`` of the slice in
 functional mode at SS, measured on the layout of release 1.0). The credit
-was not measured again on the layouts of release 2.0, because the
+was not measured again on the layouts of releases 2.0 and 2.1, because the
 comparison leaves it out. Times in the files are in ps and loads in fF, the
 units of the kit's Liberty.
 
@@ -1161,7 +1167,7 @@ Known limits
 - The kit has no LVS deck. The sign-off LVS traces the GDS's metal and vias
   to the cells' pins and extracts no device.
 - The sign-off DRC runs on a sample of windows, 256 of the top's 1,276 in
-  run cluster-s8. The other windows are not checked.
+  run cluster-s9. The other windows are not checked.
 - Current density and electromigration are not checked.
 
 Building the top
@@ -1316,14 +1322,14 @@ folder. After a change of the bump array or the mesh, run
 ``make check-power-sources-cluster`` to confirm that the two agree.
 
 The top's analysis sees each slice through its abstract and draws the
-slice's power (90.8 mW from its own sign-off run, slice-s9) from the
+slice's power (90.0 mW from its own sign-off run, slice-s10) from the
 middle of each of its 42 VDD and 43 VSS pins on M6. A 0.288 um M6 pin has
 about 1.3 ohm per um. At the 139.8 mW of release 1.0 (about 200 mA), a pin
 whose nearest top via was 3 um from its middle lost about 13 mV before the
 current reached the top's grid. The M7 group on each slice's centre line
 therefore puts a via next to each pin's middle. The estimate was not
-redone for release 2.0.
+redone for releases 2.0 and 2.1.
 Note that sign-off takes a slice's power from a slice run on the same
 slice GDS. Without such a run the slices count no power and the top's drop
 reads far too low, so check that the power note of the run reads "each
-hhd_slice counts with the 90.78 mW of its own run", as in run cluster-s8.
+hhd_slice counts with the 90.02 mW of its own run", as in run cluster-s9.

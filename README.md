@@ -12,62 +12,49 @@ that another team designs.
 
 ![Cluster floorplan with four mirrored slices and their SRAM columns, the spine with the report-queue SRAMs at its north end, the PLL with its halo in the south-west corner, and the ports on the south and north edges](doc/images/hhd_cluster.png)
 
-*Floorplan of run cluster-s8 with the slices of run slice-s9, drawn from
-their final DEFs by `make picture-cluster`. It is the floorplan of release
-1.0. `make picture-slice` draws the slice's placement in
+*Floorplan of run cluster-s9 with the slices of run slice-s10, drawn from
+their final DEFs by `make picture-cluster`. It keeps the outline and macro
+columns of release 1.0. `make picture-slice` draws the slice's placement in
 `doc/images/hhd_slice.png`.*
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 clocks each SRAM port only in the cycles that use it. In
-`hhd_sram_2p` the macro's `rclk` and `wclk` each come from a clock gate
-behind `hhd_clock_gate`, enabled by that port's enable, which test mode
-already holds low. That is 22 gates in a slice and 4 in the report queue.
-The flow sizes them to ICGx4 or stronger and places each at its macro's
-clock pins, and the clock trees balance the SRAM clock pins with the flops
-at the macro's pins. Release 1.1 (`STATUS[3]`, lock lost) is folded into
-the sources, so the top is built from RTL again. The plan's section on
-release 2.0 gives the change, its clocking and the derivation of the
-power targets.
+Release 2.1 times and simulates scan capture, the single `clk_scan` pulse
+with `scan_en` at 0 between the load and the unload of a stuck-at test.
+Both levels get a `capture` mode (`test_mode` 1, `scan_en` 0, `clk_scan`
+at 10 ns on every domain, every port at half the period outside, and at
+the top the three reset pins held high by case analysis, as the test
+program holds them). Sign-off, flat timing, the clock check, the top's
+clock and routing stages and the routed check of the top time it, and no
+crossing between the domains is excepted in it. In test mode
+`hhd_sram_2p` forces its read data to 0, and `hhd_pll_ctrl` holds the PLL
+in reset and forces `lock` to 0 ahead of its synchronizer, so no unknown
+or uncontrolled value reaches a scan flop. The clock check gains a
+test-mode part that holds each domain's mean `clk_scan` arrival within
+100 ps of the core's at SS and FF, and a capture simulation on each
+level's routed netlist loads every chain, pulses once and checks every
+unloaded bit. The plan's section on release 2.1 gives the design, and
+`runs/release-2.1.rst` the runs with the figures before and after each
+change.
 
-Release 2.0 is signed off. Its figures come from commit f8a2403. One
-`make signoff` on a clean checkout of commit 3e33c62, with an empty
-`build/`, gave SIGNOFF PASS at the port slice (run slice-s8, 28 checks)
-and at the cluster top (run cluster-s7, 29 checks), with the power goals
-met, and was stopped in flat timing, which failed on the SRAM read clocks
-that test mode holds at 0 in shift mode. After the fix of the flat timing
-script (5143750), `make signoff` ran again in the same clone at f8a2403,
-where make found every layout stage up to date: SIGNOFF PASS at both
-levels (runs slice-s9 and cluster-s8, figures equal to the first run's),
-every project script passed (floorplan, routed-layout, clock, scan shift,
-equivalence, flat timing, four-state, summed drop and port budgets), and
-the hand-off set in `build/handoff/` was written from the release 2.0 top.
-`signoff run --release` passed on both levels (runs slice-v4 and
-cluster-v4). `tb/pending` lists nothing. The commits after f8a2403 change
-documents, run records, pictures and tool notes only. `runs/release-2.0.rst`
-gives the runs, what failed on the way and the figures before and after.
+Release 2.1 is signed off. Its layout figures come from one `make
+signoff` on a clean checkout of commit 474796b with an empty `build/`:
+SIGNOFF PASS at the port slice (run slice-s10, 28 checks) and at the
+cluster top (run cluster-s9, 29 checks) in every mode, `capture`
+included, and every project script passed, the capture simulations and
+the clock check's test-mode part among them. The cluster testbench then
+gained a scan traffic run (e298c94), which changes no RTL and no
+layout, and `signoff run --release` passed on both levels with it (runs slice-v5 at 18ee3b4 and cluster-v5 at
+61b42be, commits that add only the recorded figures of slice-s10 and
+cluster-s9). `tb/pending` lists nothing.
 
-| Power at TT, functional mode, workload run | Target | Release 1.1 | Release 2.0 |
+| Capture, at SS and FF | Limit | Release 2.0 (capture-t1) | Release 2.1 |
 |---|---|---|---|
-| Slice | at most 95 mW | 139.8 mW (power-p1) | 90.8 mW (slice-s8) |
-| Top with four slices | at most 410 mW | 601.1 mW (power-p2) | 389.6 mW (cluster-s7) |
-| SRAM clock pins of a slice | | 88.2 mW | 38.2 mW |
-
-Every power figure rests on the SRAM's typical-only view and is an
-estimate. The integration notes, section Power, split it by kind, unit,
-clock part and corner, and `runs/release-2.0.rst` gives the change of each
-figure, the gates' placement and their enables' slack.
-
-The testbench is locked for this release, unchanged from release 1.1, so
-that the power is measured on the same workload. The gates change the RTL,
-so both levels draw new mutants. The default draws catch 27 of 30 and 19 of
-20 at the slice and 29 of 30 and 19 of 20 at the top, with the survivors of
-release 1.1, so both levels meet the bars and no open item is listed. The
-checks that the locked bench cannot make stand beside it: a unit testbench
-counts the clock edges at every SRAM port of a bit array, a sketch row and
-the report queue against the port's enable, and fails on copies of the RTL
-with the gates tied open and tied shut, and the four-state runs check that
-no SRAM clock or enable is unknown after reset.
+| Setup, worst of both levels and flat | no violation | +3,724.9 ps | +3,761.9 ps (top) |
+| Hold at FF, slice / top / flat | no violation, aim +5 ps | +4.5 / +8.0 / +5.8 ps | +5.8 / +6.9 / +6.0 ps |
+| Paths from port to port | none fails | none | none |
+| Scan clock gap to the core, parser / register, SS and FF | at most 100 ps | -5.4 / +1.5 ps, -49.6 / +2.7 ps | +8.7 / +42.5 ps, -29.4 / +21.2 ps |
+| Capture simulation, unknown or wrong unloaded bits | none | slice 480, top 624 (SRAM read data) | none in 59,748 and 278,160 bits |
 
 ## Earlier releases
 
@@ -78,6 +65,14 @@ on a clean checkout and an empty `build/`:
 |---|---|---|---|
 | 1.0 | 64a7424 | builds both levels to GDS and signs off the slice and the top | slice-s4, cluster-s3, release runs slice-v1 and cluster-v1 |
 | 1.1 with its final benches | 7ae1f3b | builds release 1.0, applies the lock lost ECO to the top and signs off the slice and the ECO'd top (`make signoff-release-1.0` then signs off release 1.0's top) | slice-s7, eco-s3, release runs slice-v3 and eco-v3, cluster-s6 |
+| 2.0 | f8a2403 | builds both levels with every SRAM port clock gated and signs off the slice and the top | slice-s9, cluster-s8, release runs slice-v4 and cluster-v4 |
+
+Release 2.0 clocks each SRAM port only in the cycles that use it, with a
+clock gate for each `rclk` and `wclk` in `hhd_sram_2p`, placed at its
+macro by the flow. It took the slice from 139.8 to 90.8 mW and the top
+from 601.1 to 389.6 mW at TT on the workload run, against its power goals
+of 95 and 410 mW (`runs/release-2.0.rst`). Its testbench was locked to
+that of release 1.1, so that the power was measured on the same workload.
 
 Release 1.1 was an ECO on the routed top of release 1.0, with its RTL and
 bench changes as patches in `eco/lock_lost/` and its own sign-off
@@ -89,35 +84,38 @@ strengthened after the release (`runs/mutant-draws.rst`,
 
 Every figure below names the run in `runs/runs.csv` that made it, and that
 run names its commit. The power tables of the integration notes and the
-figures of `make power-units-*` come from slice-s8 and cluster-s7, whose
-figures equal those of slice-s9 and cluster-s8. The table's `source`
+figures of `make power-units-*` come from slice-s8 and cluster-s7 of
+release 2.0. The table's `source`
 column tells whether a run was built from a clean checkout, from a
 checkout, or with files that its commit does not hold (`working tree`), in
 which case no commit rebuilds it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 0.672 ns | sign-off setup slack: slice +13.9 ps, top +13.6 ps; flat across both levels +5.6 ps (inside a slice) | slice-s9, cluster-s8 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | sign-off: slice +4.5 ps, top +8.0 ps, both at FF; flat +5.8 ps at FF | slice-s9, cluster-s8 |
-| Modes | functional, PLL bypass, scan shift at 100 MHz | slack, clocks and electrical rules pass in all three at SS, TT and FF | cluster-s8 |
-| Clock gating checks of the SRAM port gates | timed in every mode, never excepted | worst enable slack +111.1 ps setup at SS and +86.8 ps hold at FF; scan shift holds every enable low | `make sram-gate-slack` on the layouts of slice-s9 and cluster-s8 |
-| Slew, capacitance and fanout across the slice boundary | Liberty and constraint limits | flat timing in every mode at SS and FF: no pin over its slew or capacitance limit; no fanout limit is set | cluster-s8 |
-| Pairs per slice | one per cycle, 1,488 M/s | 1,488.2 M/s | slice-s9 bench |
-| Pairs per cluster | 4,760 M/s demand | 5,603 M/s with all four streams at 5,600 M/s offered | cluster-s8 bench |
-| Power at TT, functional mode, workload run | release 2.0: slice at most 95 mW, top at most 410 mW | slice 90.8 mW, top 389.6 mW with the four slices, estimates that rest on the SRAM's typical-only view | slice-s9, cluster-s8 |
-| Cells | about 300,000 | 57,837 per slice and 29,975 in the spine after synthesis, about 261,300; 66,865 per slice and 47,722 in the spine routed, about 315,200 | slice-s9, cluster-s8 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 0.672 ns | sign-off setup slack: slice +9.4 ps, top +16.0 ps; flat across both levels +10.3 ps (inside a slice) | slice-s10, cluster-s9 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | sign-off: slice +5.8 ps, top +6.9 ps, both at FF; flat +6.0 ps at FF | slice-s10, cluster-s9 |
+| Modes | functional, PLL bypass, scan shift at 100 MHz, and the locked limits' capture | slack, clocks and electrical rules pass in all four at SS, TT and FF | slice-s10, cluster-s9 |
+| Scan capture timing, at SS and FF | no violation, no exception on a crossing, aim +5 ps hold | setup: slice +4,737.4 ps, top +3,761.9 ps, flat +3,769.2 ps; hold at FF: slice +5.8 ps, top +6.9 ps, flat +6.0 ps; no path from port to port | slice-s10, cluster-s9, capture-t2 |
+| Scan clock in test mode, each domain's mean against the core's | within 100 ps at SS and FF | parser +8.7 ps and register +42.5 ps at SS, -29.4 ps and +21.2 ps at FF | cluster-s9 |
+| Scan capture simulation on the routed netlists | no unknown or wrong unloaded bit | 59,748 bits at the slice (8,944 held by a gate) and 278,160 at the top (66,079 held), four patterns each, none wrong | slice-s10, cluster-s9 |
+| Clock gating checks of the SRAM port gates | timed in every mode, never excepted | worst enable slack +83.5 ps setup at SS (slice) and +91.3 ps hold at FF (top); shift and capture hold every enable low, so no gating check exists there | `make sram-gate-slack` on the layouts of slice-s10 and cluster-s9 |
+| Slew, capacitance and fanout across the slice boundary | Liberty and constraint limits | flat timing in every mode at SS and FF: no pin over its slew or capacitance limit; no fanout limit is set | cluster-s9 |
+| Pairs per slice | one per cycle, 1,488 M/s | 1,488.2 M/s | slice-s10 bench |
+| Pairs per cluster | 4,760 M/s demand | 5,603 M/s with all four streams at 5,600 M/s offered | cluster-s9 bench |
+| Power at TT, functional mode, workload run | release 2.0 goals: slice at most 95 mW, top at most 410 mW | slice 90.0 mW, top 386.8 mW with the four slices, estimates that rest on the SRAM's typical-only view | slice-s10, cluster-s9 |
+| Cells | about 300,000 | 57,970 per slice and 30,198 in the spine after synthesis, about 262,100; 65,848 per slice and 45,870 in the spine routed, about 309,300 | slice-s10, cluster-s9 |
 | SRAMs | 42 planned | 46: eleven per slice with seven rows, two in the report queue, each port with its own clock gate | plan, Levels |
-| SLVT share | at most 35% | slice 23.6%, spine 8.1% | slice-s9, cluster-s8 |
-| Outline | locked goal: slice at most 21,708 um2, top at most 124,415 um2 | slice 116.856 x 185.76 um (21,707 um2), top 283.392 x 439.02 um (124,415 um2), as released | slice-s9, cluster-s8 |
-| Slice shape and utilization | 1.6:1, 62% | 1.59:1, core at 62.0% after the scan swap | slice-s9 |
-| Slice layers, pins | M1 to M6, pins on the spine-facing edge | routed on M2 to M6, every pin on the spine-facing edge | slice-s9 |
-| Channels between slices | at most 12 um | 2.14 um between the slices of a column, 2.16 um from each slice to the spine's rows | cluster-s8 |
-| Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; the PLL halo holds only the PLL's nets below M8 | cluster-s8 |
-| VDDA | its own net, never joined to VDD | not joined to VDD or VSS; LVS passes with VDDA as its own net | cluster-s8 |
-| Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 481.6 ps and 18.4 ps at SS, 334.5 ps and 23.4 ps at FF, with the 22 SRAM clock pins of each slice and the 4 of the spine counted; SRAM clock slew at most 31.9 ps at SS | cluster-s8 |
-| Static IR drop, fed from the bumps | 3% on VDD across both levels, 2% on VDDA | both levels added at each slice: 1.24% on VDD, 1.04% on VSS; 0.46% on VDDA; slice alone 0.48%, top alone 0.78% | slice-s9, cluster-s8 |
-| Coverage | 90% of lines and branches | 100% at both levels | slice-s9, cluster-s8 |
-| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | slice-s9, cluster-s8 |
+| SLVT share | at most 35% | slice 25.5%, spine 11.5% | slice-s10, cluster-s9 |
+| Outline | locked goal: slice at most 21,708 um2, top at most 124,415 um2 | slice 116.856 x 185.76 um (21,707 um2), top 283.392 x 439.02 um (124,415 um2), as released | slice-s10, cluster-s9 |
+| Slice shape and utilization | 1.6:1, 62% | 1.59:1, core at 62.0% after the scan swap | slice-s10 |
+| Slice layers, pins | M1 to M6, pins on the spine-facing edge | routed on M2 to M6, every pin on the spine-facing edge | slice-s10 |
+| Channels between slices | at most 12 um | 2.14 um between the slices of a column, 2.16 um from each slice to the spine's rows | cluster-s9 |
+| Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; the PLL halo holds only the PLL's nets below M8 | cluster-s9 |
+| VDDA | its own net, never joined to VDD | not joined to VDD or VSS; LVS passes with VDDA as its own net | cluster-s9 |
+| Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 477.9 ps and 22.0 ps at SS, 332.8 ps and 34.4 ps at FF, with the 22 SRAM clock pins of each slice and the 4 of the spine counted; SRAM clock slew at most 32.1 ps at SS | cluster-s9 |
+| Static IR drop, fed from the bumps | 3% on VDD across both levels, 2% on VDDA | both levels added at each slice: 1.22% on VDD, 1.24% on VSS; 0.46% on VDDA; slice alone 0.46%, top alone 0.78% | slice-s10, cluster-s9 |
+| Coverage | 90% of lines and branches | 100% at both levels | slice-s10, cluster-s9 |
+| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20 with the scan traffic run (28 of 30 without it) | slice-v5, cluster-v5, cluster-s9 |
 
 All SRAM timing, power and IR figures rest on the register file's
 typical-only view and are estimates. The PLL has no layout and a view of
@@ -138,6 +136,18 @@ six-row plan.
 
 ## What is closed
 
+- Release 2.1: the capture mode at both levels in the constraints, sign-off,
+  flat timing, the top's clock, routing and ECO stages, the routed check of
+  the top and the hand-off constraints; the SRAM read data and the PLL
+  lock masked and the PLL held in reset in test mode; the test-mode part
+  of the clock check; the capture simulation of both routed netlists with
+  its three fault cases; the scan traffic run of the cluster testbench;
+  review items R4-1 to R4-4; the interface specification's test-mode
+  section, the plan's section on release 2.1, the scan test section of the
+  integration notes and the run record `runs/release-2.1.rst`.
+- The integration notes' clock, report port, flat timing and port budget
+  tables, written by `make integration-tables` from the reports of the
+  layouts that the hand-off set holds, in `make signoff`.
 - Release 2.0: the SRAM port clock gates in the RTL, their sizing and
   placement at both levels, the top's clock stage for write-port gates,
   the clock check with the SRAM clock pins counted, the power goals of
@@ -147,7 +157,7 @@ six-row plan.
   target derivation, review items R2-1 to R2-3, the power in the
   integration notes and the run record `runs/release-2.0.rst`.
 - Release 1.1 (`STATUS[3]`, lock lost) folded into the sources, with its
-  bench as the locked testbench, and its ECO retired. Each level keeps its
+  bench, and its ECO retired. Each level keeps its
   ECO stage for the next change (`make route-eco-slice`,
   `make route-eco-cluster`).
 - The specification, the plan and the review table (`doc/interface.rst`,
@@ -159,7 +169,7 @@ six-row plan.
 - RTL of every unit at full size. A change to `rtl/` needs a reason from a
   report, a review or a failing test, named in its commit.
 - The reference model, the slice testbench (twelve runs), the cluster
-  testbench (eight runs), unit testbenches and four-state runs at both
+  testbench (nine runs), unit testbenches and four-state runs at both
   levels, with 100% line and branch coverage and the mutant bars met.
 - PLL views (LEF, Liberty at three corners, stub and behavioural model) and
   the project's own model of the register-file SRAM.
@@ -179,20 +189,39 @@ six-row plan.
 
 ## Known weaknesses
 
-- The testbench is locked for release 2.0, so no test could be added to
-  it. The SRAM clock unit testbench compares each port's clock edges with
+- The SRAM clock unit testbench compares each port's clock edges with
   the macro's enable pins, which come from the same nets as the gates'
   enables, so a wrong enable outside test mode is left to the functional
   benches. It runs in two states without delays, so enable setup and
   glitches are left to static timing. It covers one sketch row, not all
   seven, and no netlist.
-- The slice's sign-off hold slack is +4.5 ps at FF, against +8.0 ps in
-  release 1.1, and its setup slack in flat timing is +5.6 ps, against +8.2 ps in release 1.0.
-  Both are met, with less margin than before.
+- The slice's sign-off setup slack is +9.4 ps at SS and its hold slack
+  +5.8 ps at FF, against +13.9 ps and +4.5 ps in release 2.0. Both are
+  met with little margin.
+- The capture simulation applies four random patterns of one capture
+  pulse each. The bit arrays' SRAM read data reached no flop in them, the
+  cells' timing is not simulated, the synchronizer stages and the outputs
+  are not compared, and `lock-unmasked` shows only in patterns that load
+  the PLL reset register with 0. No fault simulation or pattern generation
+  runs, so fault coverage is not computed, and at-speed test is not
+  supported.
+- The delay cells ahead of the parser and register selects are sized at SS
+  in shift only. The parser domain then takes `clk_scan` 29.4 ps before
+  the core at FF and the register domain 42.5 ps after it at SS, within
+  the 100 ps limit. The clock check reads these arrivals on placement
+  estimates.
+- The slice's routed check judges the functional scenes only. The slice
+  is timed in capture by its sign-off run and flat timing, which pass.
+- Capture times the same paths as shift, because the scan flops' checks
+  on D hold in shift too, so the capture figures equal the shift figures.
+  The port-to-port search of the release 2.1 layouts (run capture-t2) ran
+  from a script that is not committed.
+- A read of `PLL_CONTROL` in test mode returns 1, the level at the PLL's
+  reset pin. The scan traffic run does not judge it.
 - The flow sets the SRAM port gates to ICGx4, and the repairs after the
   clock tree take every one to ICGx8DC in SLVT. No limit asks for less,
   and the SLVT share stays at 23.6%.
-- Power at the top counts each slice with its own workload run (90.8 mW),
+- Power at the top counts each slice with its own workload run (90.0 mW),
   not with the activity that the top's workload gives it.
 - On the RTL of release 1.1, the top's draws of mutants with seeds 8 and
   9, each drawn before any test was written against it, caught 24 and 22 of 30 over all modules,
@@ -228,11 +257,11 @@ six-row plan.
   technology LEF gives no current limits.
 - Neither the kit's Liberty nor the constraints set a fanout limit, so
   fanout is reported and not judged.
-- Scan capture is neither simulated nor timed. Scan shift is both. The
-  four-state runs cover the RTL only.
-- The two mutants of the top that survive (14 and 94) change no output in
-  any cycle, so no test can catch them. The verification guide gives the
-  proof and the reasoning.
+- The four-state runs cover the RTL only.
+- The mutants that survive the default draws of release 2.1, 7, 11, 29
+  and 96 at the slice and 14 and 94 at the top, change no port in any
+  cycle of a run that keeps to the specification, by a reading of the RTL
+  that was not proved. The verification guide gives the reason for each.
 - The flattened netlist that sign-off draws mutants from misread a legal
   lane insert (`word[16*lane +: 16] = value`), so the rows write each lane
   with a fixed select. The verification guide says so.
@@ -275,16 +304,18 @@ checks at both levels (the top's mutants in the background beside the
 layout steps), the four-state runs and their fault cases, both levels'
 layouts through routing and GDS with their floorplan checks, routed-layout
 gates, bump feed point check and clock check, the early constraint runs,
-flat timing across both levels and the port budgets, the equivalence
-checks and the scan shift simulations, and the bad cases that each of the
-project's own checks must fail on. It ends with a count of passed and
+flat timing across both levels and the port budgets, the integration
+tables, the equivalence checks, the scan shift and capture simulations,
+and the bad cases that each of the project's own checks must fail on. It ends with a count of passed and
 failed steps. A rehearsal (`bash .ci/run` with CI=true and an empty HOME, the locked files beside the clone) passed 41 of 41 steps in 21.6 minutes on a clean clone of fc8672a, while two sign-off runs of the top shared the machine. `.ci/run` installs what it needs and calls it.
 
 To rebuild the release, run `make signoff` on a clean checkout. It builds
 both levels to GDS with their views, runs the sign-off command on the slice
 and then on the top with `--record`, runs the project's own scripts, and
-writes the port budget file and the hand-off set in `build/handoff/`.
-In run slice-s9 and cluster-s8 it took 87 minutes beside other runs, with its largest process at 14.2 GB. Two sign-off runs of the top side by side with other work can exhaust the machine's 47 GB. `make handoff` writes the hand-off set again from the
+writes the port budget file, the integration tables
+(`doc/integration_tables.rst`) and the hand-off set in `build/handoff/`.
+In runs slice-s10 and cluster-s9 it took 97 minutes beside other runs, with
+its largest process at 13.1 GB. Two sign-off runs of the top side by side with other work can exhaust the machine's 47 GB. `make handoff` writes the hand-off set again from the
 outputs of `make signoff`.
 
 Other targets:
@@ -297,10 +328,12 @@ Other targets:
 | `make route-eco-slice`, `route-eco-cluster` | the ECO stage of a level on its routed database, with the edits in `ECO_SCRIPT` |
 | `make check-floorplan-slice`, `check-floorplan-cluster` | floorplan and scan checks |
 | `make check-routed-slice`, `check-routed-cluster` | slack of every scene at SS and FF and router violations of the routed layout |
-| `make check-clock` | clock insertion and skew across both levels, with the SRAM clock pins |
+| `make check-clock` | clock insertion and skew across both levels, with the SRAM clock pins, and each domain's scan clock arrival in test mode |
 | `make sram-gate-slack` | enable slack of every SRAM port gate in each mode at SS and FF, in `build/sram_gates/` |
 | `make equivalence-slice`, `equivalence-cluster` | equivalence of the last layout netlist with the RTL |
 | `make scan-sim-slice`, `scan-sim-cluster` | shift through every scan chain of the last layout netlist |
+| `make scan-capture-slice`, `scan-capture-cluster`, `scan-capture-case` | load, one capture pulse and unload of every chain of the last layout netlist; its fault cases |
+| `make integration-tables` | the layout tables of the integration notes, from the clock check, flat timing and the port budget file |
 | `make views-cluster` | the top's LEF and timing views |
 | `make flat-timing`, `make port-budgets` | flat timing of both levels in every mode at SS and FF; the slice port budget table and file |
 | `make four-state-slice`, `four-state-cluster`, `four-state-case` | four-state runs of the RTL with every control output, SRAM clock and SRAM enable checked after reset; their fault cases |
