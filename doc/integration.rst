@@ -58,7 +58,7 @@ Every signal pin is on M5, 0.024 um wide and 0.084 um long, on a pitch of
 0.096 um or a multiple of it. The pins lie on the north and south edges
 only.
 
-.. list-table:: Signal pins by edge (runs cluster-s8 and cluster-s9, which place them alike)
+.. list-table:: Signal pins by edge (run cluster-s9)
    :header-rows: 1
 
    * - Edge
@@ -67,7 +67,7 @@ only.
      - Ports, west to east
    * - north
      - 153
-     - 126.828 to 145.356
+     - 124.620 to 143.916
      - ``rst_reg_n``, ``clk_reg``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``,
        ``reg_addr[15:0]``, ``reg_we``, ``reg_req``, ``reg_ack``,
        ``clk_core_out``, ``m_axis_tlast``, ``m_axis_tready``,
@@ -78,13 +78,13 @@ only.
      - ``clk_ref`` alone at 65.052, then from 120.108 ``desc0`` and
        ``desc2``, the pins ``pll_bypass``, ``rst_n``, ``clk_scan``,
        ``clk_parser``, ``test_mode``, ``rst_parser_n`` and ``scan_en``
-       (134.316 to 139.020), and ``desc3`` and ``desc1``, with the bits of
-       ``scan_in[19:0]`` and ``scan_out[19:0]`` among them from 132.780
+       (134.316 to 139.500), and ``desc3`` and ``desc1``, with the bits of
+       ``scan_in[19:0]`` and ``scan_out[19:0]`` among them from 126.444
 
 The exact place of every pin is in ``hhd_cluster.lef`` of the hand-off set.
 The floorplan places the pins again in every build of the top, so the
-places differ from those of release 1.0 (north pins from 122.124 to
-144.684 um there). Take them from the abstract of the release that you
+places differ from release to release (north pins from 122.124 to
+144.684 um in release 1.0 and from 126.828 to 145.356 um in release 2.0). Take them from the abstract of the release that you
 integrate.
 The cluster routes its signals on M2 to M7 and its power grid on M7 to M9,
 so no chip wire may cross it below the bumps.
