@@ -937,7 +937,9 @@ rules are in the interface specification, section "Modes".
 Scan test
 ---------
 
-The cluster is full scan for stuck-at test. A pattern loads every chain
+The cluster is full scan for stuck-at test. Its test pins are
+``test_mode``, ``scan_en``, ``clk_scan``, ``scan_in[19:0]`` and
+``scan_out[19:0]``, all on the south edge. A pattern loads every chain
 with ``scan_en`` at 1, gives one pulse of ``clk_scan`` with ``scan_en`` at 0,
 and unloads the chains with ``scan_en`` at 1, while the next pattern loads.
 ``test_mode`` stays 1 throughout, and ``clk_scan`` runs at up to 100 MHz in
