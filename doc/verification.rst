@@ -2981,6 +2981,29 @@ of the slice and 560 of the top, and ``u_queue.slot1_data`` (64 flops) at
 the top. With the PLL model no flop failed behind the lock, because the
 model drives ``lock`` to 0 from the start and ``clk_ref`` stays at 0.
 
+On the release 2.1 netlists, which mask the SRAM read data and the PLL
+lock in test mode, both levels pass in ``make signoff`` (runs slice-s10 and
+cluster-s9, seed 1, four patterns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bits checked
+     - Captured
+     - Held by a gate
+     - Unknown or wrong
+   * - slice
+     - 59,748
+     - 50,804
+     - 8,944
+     - 0
+   * - top
+     - 278,160
+     - 212,081
+     - 66,079
+     - 0
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
