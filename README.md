@@ -216,6 +216,10 @@ six-row plan.
   on D hold in shift too, so the capture figures equal the shift figures.
   The port-to-port search of the release 2.1 layouts (run capture-t2) ran
   from a script that is not committed.
+- The power tables of the integration notes (by kind, unit, clock part
+  and corner) are those of release 2.0 (slice-s8, cluster-s7) and were not
+  written again for release 2.1, whose totals are 0.8% and 0.7% lower
+  (90.0 and 386.8 mW).
 - A read of `PLL_CONTROL` in test mode returns 1, the level at the PLL's
   reset pin. The scan traffic run does not judge it.
 - The flow sets the SRAM port gates to ICGx4, and the repairs after the
