@@ -311,7 +311,10 @@ gates, bump feed point check and clock check, the early constraint runs,
 flat timing across both levels and the port budgets, the integration
 tables, the equivalence checks, the scan shift and capture simulations,
 and the bad cases that each of the project's own checks must fail on. It ends with a count of passed and
-failed steps. A rehearsal (`bash .ci/run` with CI=true and an empty HOME, the locked files beside the clone) passed 41 of 41 steps in 21.6 minutes on a clean clone of fc8672a, while two sign-off runs of the top shared the machine. `.ci/run` installs what it needs and calls it.
+failed steps. A rehearsal (`bash .ci/run` with CI=true and an empty HOME, the locked
+files beside the clone) passed 46 of 46 steps in 25.0 minutes on a clean
+clone of 8cd166f, while a release run of the top shared the machine. The
+commits after it change documents, run records and the tool notes only. `.ci/run` installs what it needs and calls it.
 
 To rebuild the release, run `make signoff` on a clean checkout. It builds
 both levels to GDS with their views, runs the sign-off command on the slice
