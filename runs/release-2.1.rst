@@ -516,3 +516,13 @@ Not checked in release 2.1
 - The slice's routed check judges its functional scenes only.
 - The capture simulation uses four random patterns, with no fault
   simulation, so fault coverage is not computed.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` passed on both levels with the scan traffic run
+in the bench: slice-v5 at 18ee3b4 with 29 checks (27 of 30 and 19 of 20
+mutants) and cluster-v5 at 61b42be with 30 checks (29 of 30 and 19 of 20),
+both on the layouts of slice-s10 and cluster-s9. The top's nine bench runs
+took 47 s beside the other runs of the machine, which the check notes as
+slow.

@@ -88,3 +88,4 @@ cluster-s9,2026-12-26,474796b,clean checkout,hhd_cluster,signoff,0.0160,0.0000,0
 slice-v5,2026-12-26,18ee3b4,clean checkout,hhd_slice,release,0.0094,0.0000,0.0058,0,0,10747,65848,"signoff run --release of hhd_slice on the layout of slice-s10 in a clone at 18ee3b4 (scan traffic run added to the cluster bench, slice figures recorded): SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20"
 capture-t2,2026-12-26,474796b,working tree,both,timing,3.7468,0.0000,0.0060,,,,,"search for paths from any input to any output in capture at SS and FF at each level on the release 2.1 layouts (those of slice-s10 and cluster-s9, rebuilt alike in the development clone), with a script that is not committed: 0 paths at the slice and at the top"
 mut-r2,2026-12-26,83992e3,working tree,hhd_cluster,mutants,,,,,,,,"signoff run --only mutants on the release 2.1 RTL with the scan traffic run added to the cluster bench (the bench of e298c94): 29/30 and 19/20, mutant 8 (read data mask) caught by test=scan_traffic; 655 s"
+cluster-v5,2026-12-26,61b42be,clean checkout,hhd_cluster,release,0.0160,0.0000,0.0069,0,0,7376,45870,"signoff run --release of hhd_cluster on the layouts of slice-s10 and cluster-s9 in a clone at 61b42be with the slice run of slice-s10: SIGNOFF PASS with 30 checks including lock levels and record in the func, bypass, shift and capture modes; default mutant draw 29/30 and 19/20 with the scan traffic run; the bench's nine runs took 47 s beside other runs, which the check notes as slow"
