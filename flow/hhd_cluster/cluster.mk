@@ -27,8 +27,6 @@ PLL_LEF ?= views/hhd_pll.lef
 PLL_LIB ?= views/hhd_pll_ss.lib
 PLL_LIB_FAST ?= views/hhd_pll_ff.lib
 SLICE_LIB_FAST ?= build/hhd_slice/hhd_slice_ff.lib
-SLICE_CLOCK_DB ?= build/hhd_slice/4_clock.odb
-SLICE_CLOCK_SDC ?= build/hhd_slice/1_synth.sdc
 CLUSTER_MACRO_LEFS = $(MACRO_LEFS) $(abspath $(SLICE_LEF) $(PLL_LEF))
 CLUSTER_MACRO_LIBS = $(MACRO_LIBS) $(abspath $(PLL_LIB) $(SLICE_LIB))
 # The reset synchronizers need the kit's only flop with an asynchronous clear
@@ -119,34 +117,35 @@ $(CLUSTER_DIR)/reports/4_clock_ff.rpt: $(CLUSTER_DIR)/4_clock.odb $(SLICE_LIB_FA
 
 clock-cluster: $(CLUSTER_DIR)/4_clock.odb $(CLUSTER_DIR)/reports/4_clock_ss.rpt $(CLUSTER_DIR)/reports/4_clock_ff.rpt
 
-# Core clock insertion and skew from the PLL output across both levels, and
-# each domain's scan clock against the core's in capture
+# Core clock insertion, skew and slew from the PLL output across both
+# levels, and each domain's scan clock against the core's in capture, on
+# the routed netlists with their extracted parasitics as flat timing reads them
 CLOCK_CHECK_DIR ?= build/clock_check
-CLOCK_TEST_SDC ?= constraints/$(CLUSTER)_capture.sdc
-CLOCK_SLICE_TEST_SDC ?= constraints/hhd_slice_capture.sdc
-clock_check = env $(cluster_env) CLOCK_CHECK_CMD="$(CHECK_CMD)" python3 scripts/clock_check.py \
-  --top-db $(CLUSTER_DIR)/4_clock.odb --top-sdc $(CLUSTER_DIR)/1_synth.sdc \
-  --top-test-sdc $(CLOCK_TEST_SDC) --slice-test-sdc $(CLOCK_SLICE_TEST_SDC) \
-  --top-macro-lefs "$(CLUSTER_MACRO_LEFS)" \
-  --top-macro-libs "$(MACRO_LIBS) $(abspath $(PLL_LIB) $(SLICE_LIB))" \
-  "$(MACRO_LIBS) $(abspath $(PLL_LIB_FAST) $(SLICE_LIB_FAST))" \
-  --slice-db $(SLICE_CLOCK_DB) --slice-sdc $(SLICE_CLOCK_SDC) \
-  --slice-macro-lefs "$(MACRO_LEFS)" --slice-macro-libs "$(MACRO_LIBS)" "$(MACRO_LIBS)" \
-  --top-mode-sdcs constraints/$(CLUSTER)_bypass.sdc constraints/$(CLUSTER)_shift.sdc \
-  --slice-mode-sdcs constraints/hhd_slice_func.sdc constraints/hhd_slice_shift.sdc \
-  --sdc-files $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) constraints/$(CLUSTER)_bypass.sdc constraints/$(CLUSTER)_shift.sdc \
-  $(SLICE_SDC) constraints/hhd_slice_shift.sdc
+CLOCK_CHECK_JOBS ?= 2
+clock_check = env CLOCK_CHECK_CMD="$(CHECK_CMD)" python3 scripts/clock_check.py --top $(CLUSTER) \
+  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+  --slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) --sdc-dir $(FLAT_SDC_DIR) \
+  --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PLL_LEF)" \
+  --libs "$(SLOW_LIBS) $(MACRO_LIBS) $(PLL_LIB)" "$(FAST_LIBS) $(MACRO_LIBS) $(PLL_LIB_FAST)" \
+  --jobs $(CLOCK_CHECK_JOBS) \
+  --sdc-files $(CLUSTER_SDC) $(CLUSTER_SDC_PARTS) $(foreach mode,bypass shift capture,constraints/$(CLUSTER)_$(mode).sdc) \
+  $(foreach mode,func shift capture,constraints/hhd_slice_$(mode).sdc)
 
-check-clock: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
+# Bring the routed netlists up to date first, since the parasitics come with them.
+# The case adds a constraint file with a clock-path slew limit to the list.
+check-clock:
+	$(MAKE) --no-print-directory $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST)
 	$(clock_check) --out $(CLOCK_CHECK_DIR)
 
 # The check must fail on limits below what the layout reaches, the SRAM
 # clock slew and the test-mode gap among them
-check-clock-case: $(CLUSTER_DIR)/4_clock.odb $(SLICE_CLOCK_DB) $(SLICE_LIB_FAST)
+check-clock-case:
+	$(MAKE) --no-print-directory $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST)
 	$(clock_check) tests/cases/clock_check_bad/clock_slew.sdc --out $(CLOCK_CHECK_DIR)_case \
 	  --max-insertion 300 --max-skew 10 --sram-slew-limit 20 --max-test-gap 1 > $(CLOCK_CHECK_DIR)_case.log; status=$$?; \
 	  cat $(CLOCK_CHECK_DIR)_case.log; \
 	  test $$status -eq 1 && grep -q 'FAIL SLOW: SRAM clock slew' $(CLOCK_CHECK_DIR)_case.log \
+	  && grep -q 'FAIL SLOW func: [0-9]* clock pins over the 40 ps slew limit' $(CLOCK_CHECK_DIR)_case.log \
 	  && grep -Eq 'FAIL (SLOW|FAST) test: (parser|register) mean' $(CLOCK_CHECK_DIR)_case.log \
 	  && echo "check-clock-case: failed as it must"
 
