@@ -1,6 +1,6 @@
 # Flat timing across both levels
 
-.PHONY: flat-timing flat-timing-case port-budgets port-budgets-case
+.PHONY: flat-timing flat-timing-case flat-timing-ports-case port-budgets port-budgets-case
 
 FLAT_TIMING_DIR ?= build/flat_timing
 FLAT_TOP_NETLIST ?= $(CLUSTER_DIR)/final.v
@@ -45,6 +45,23 @@ flat-timing-case:
 	  && grep -q '^FAIL flat_timing_capacitance_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
 	  && grep -q '^FAIL flat_timing_fanout_func_ss:' $(FLAT_TIMING_DIR)_case/check.log \
 	  && echo "flat-timing-case: tightened core clock, slew, capacitance and fanout failed as they must"
+
+# The check must fail on the capture mode without its reset case analysis, since
+# the asynchronous core reset then joins rst_n to m_axis_tvalid. The constraints
+# are cut from the committed file, so the case follows it.
+FLAT_RESET_CASE = set_case_analysis 1 [get_ports {rst_n rst_parser_n rst_reg_n}]
+flat-timing-ports-case:
+	@mkdir -p $(FLAT_TIMING_DIR)_ports_case
+	awk -v line='$(FLAT_RESET_CASE)' '$$0 == line { found++; next } { print } END { exit found != 1 }' \
+	  $(FLAT_SDC_DIR)/$(CLUSTER)_capture.sdc > $(FLAT_TIMING_DIR)_ports_case/$(CLUSTER)_capture.sdc \
+	  || { echo "flat-timing-ports-case: no single reset case analysis line in $(FLAT_SDC_DIR)/$(CLUSTER)_capture.sdc"; exit 1; }
+	$(flat_timing) --out $(FLAT_TIMING_DIR)_ports_case --modes capture --corners ss ff \
+	  --sdc capture=$(FLAT_TIMING_DIR)_ports_case/$(CLUSTER)_capture.sdc --pending /dev/null \
+	  > $(FLAT_TIMING_DIR)_ports_case/check.log; status=$$?; cat $(FLAT_TIMING_DIR)_ports_case/check.log; \
+	  test $$status -eq 1 \
+	  && grep -q '^FAIL flat_timing_port_paths_capture_ss: .*rst_n -> m_axis_tvalid' $(FLAT_TIMING_DIR)_ports_case/check.log \
+	  && grep -q '^FAIL flat_timing_port_paths_capture_ff: .*rst_n -> m_axis_tvalid' $(FLAT_TIMING_DIR)_ports_case/check.log \
+	  && echo "flat-timing-ports-case: capture without the reset case analysis, rst_n to m_axis_tvalid, failed as it must"
 
 # Name the run that wrote the reports, since the table in the integration notes cites it.
 # An empty PORT_BUDGETS_DOC writes the budget file alone.

@@ -30,6 +30,28 @@ LISTS = {"unannotated": "unannotated_drivers", "unconstrained": "unconstrained_e
 LISTED_NAMES = 20
 ELECTRICAL = {"slew": "ps", "capacitance": "fF", "fanout": "loads"}
 
+# Figures of the port-to-port paths and clock domains, checked after the slice ports
+CROSSING_FIGURES = {
+    "unmapped_registers": int,
+    "port_paths": int,
+    "port_paths_unconstrained": int,
+    "port_clock_paths": int,
+}
+CROSSING_LISTS = {"unmapped": "unmapped_registers", "port_clock": "port_clock_paths"}
+
+# Clock domains, each named by the select whose output reaches its registers
+DOMAINS = (
+    ("core", "u_clock_root.u_core_mux.u_cell/Y"),
+    ("parser", "u_clock_root.u_parser_mux.u_cell/Y"),
+    ("register", "u_clock_root.u_reg_mux.u_cell/Y"),
+)
+DOMAIN_NAMES = tuple(name for name, _ in DOMAINS)
+
+# Modes whose port-to-port paths pass when their constraints bound them. In
+# every other mode any such path fails, because the test program holds no
+# combinational path from a pin to a pin.
+BOUNDED_PORT_MODES = ("func", "bypass")
+
 # Slice port groups, as name, direction and ports
 PORT_GROUPS = (
     ("pairs", "in", ("pair_valid", "pair_src", "pair_dst")),
@@ -79,6 +101,10 @@ def parse_report(path, mode, corner):
     electrical = {}
     constraint_limits = {}
     ports = {}
+    domains = {}
+    pairs = {}
+    port_paths = []
+    crossing_names = {kind: [] for kind in CROSSING_LISTS}
     ended = False
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -98,6 +124,29 @@ def parse_report(path, mode, corner):
                 inputs[fields[1]] = fields[2]
             elif fields[0] in FIGURES and len(fields) == 2 and fields[0] not in figures:
                 figures[fields[0]] = FIGURES[fields[0]](fields[1])
+            elif fields[0] in CROSSING_FIGURES and len(fields) == 2 and fields[0] not in figures:
+                figures[fields[0]] = CROSSING_FIGURES[fields[0]](fields[1])
+            elif fields[0] == "domain" and len(fields) == 8 and fields[1] in DOMAIN_NAMES \
+                    and fields[2::2] == ["registers", "ports", "other"] and fields[1] not in domains:
+                domains[fields[1]] = {"registers": int(fields[3]), "ports": int(fields[5]), "other": int(fields[7])}
+            elif fields[0] == "pair" and len(fields) == 7 and fields[1] in DOMAIN_NAMES \
+                    and fields[2] in DOMAIN_NAMES and fields[3] in ("setup", "hold") \
+                    and tuple(fields[1:4]) not in pairs:
+                slack = None if fields[4:] == ["none", "-", "-"] else float(fields[4])
+                pairs[tuple(fields[1:4])] = (slack, fields[5], fields[6])
+            elif fields[0] == "port_path" and len(fields) == 5:
+                if fields[1] == "-" and fields[4] == "untimed" or \
+                        fields[1] in ("setup", "hold") and fields[4] == "unconstrained":
+                    figure = fields[4]
+                elif fields[1] in ("setup", "hold"):
+                    figure = float(fields[4])
+                else:
+                    raise ValueError
+                port_paths.append((fields[1], fields[2], fields[3], figure))
+            elif fields[0] == "unmapped" and len(fields) == 2:
+                crossing_names["unmapped"].append(fields[1])
+            elif fields[0] == "port_clock" and len(fields) == 3:
+                crossing_names["port_clock"].append((fields[1], fields[2]))
             elif fields[0] == "path" and len(fields) == 7 and fields[1] in paths:
                 paths[fields[1]].append((float(fields[2]), fields[3], fields[4], fields[5], fields[6]))
             elif fields[0] == "level" and len(fields) == 5 and fields[2] in ("setup", "hold"):
@@ -155,8 +204,33 @@ def parse_report(path, mode, corner):
     stray = sorted({key[:3] for key in ports} - known)
     if stray:
         raise ReportError(f"{path} gives unknown port groups {stray}")
+
+    # Check the port-to-port paths and the clock domains
+    missing = [name for name in CROSSING_FIGURES if name not in figures]
+    if missing:
+        raise ReportError(f"{path} lacks {', '.join(missing)}")
+    missing = [name for name in DOMAIN_NAMES if name not in domains]
+    if missing:
+        raise ReportError(f"{path} lacks the register count of the {', '.join(missing)} domain")
+    for source in DOMAIN_NAMES:
+        for target in DOMAIN_NAMES:
+            for side in ("setup", "hold"):
+                if (source, target, side) not in pairs:
+                    raise ReportError(f"{path} lacks the {side} line of the domain pair {source} to {target}")
+    for kind, figure in CROSSING_LISTS.items():
+        if len(crossing_names[kind]) != min(figures[figure], LISTED_NAMES):
+            raise ReportError(f"{path} names {len(crossing_names[kind])} {kind} entries for {figures[figure]}")
+    if len(port_paths) != min(figures["port_paths"], LISTED_NAMES):
+        raise ReportError(f"{path} lists {len(port_paths)} port paths for {figures['port_paths']}")
+    unbounded = sum(1 for entry in port_paths if isinstance(entry[3], str))
+    if not 0 <= figures["port_paths_unconstrained"] <= figures["port_paths"] or \
+            figures["port_paths"] <= LISTED_NAMES and unbounded != figures["port_paths_unconstrained"]:
+        raise ReportError(f"{path} counts {figures['port_paths_unconstrained']} unconstrained port paths "
+                          f"of {figures['port_paths']}, but lists {unbounded}")
     return {"figures": figures, "inputs": inputs, "paths": paths, "levels": levels,
-            "electrical": electrical, "constraint_limits": constraint_limits, "ports": ports}
+            "electrical": electrical, "constraint_limits": constraint_limits, "ports": ports,
+            "domains": domains, "pairs": pairs, "port_paths": port_paths,
+            "port_clocks": crossing_names["port_clock"], "unmapped": crossing_names["unmapped"]}
 
 
 def run_session(args, mode, corner, libraries):
@@ -183,6 +257,7 @@ def run_session(args, mode, corner, libraries):
         "FLAT_LEFS": args.lefs,
         "FLAT_PORT_GROUPS": ";".join(f"{name} {direction} {','.join(ports)}"
                                      for name, direction, ports in PORT_GROUPS),
+        "FLAT_DOMAINS": ";".join(f"{name} {select}" for name, select in DOMAINS),
     })
     command = shlex.split(args.command) + [args.script]
     start = time.time()
@@ -256,6 +331,19 @@ def judge_runs(outcomes, pending):
               f"hold {figures['hold_wns_ps']:.1f} ps, tns {figures['hold_tns_ps']:.1f} ps, "
               f"{figures['hold_failing_endpoints']} endpoints, worst to {worst_hold[4]}")
 
+        # Judge the paths from an input port to an output port
+        count, unbounded = figures["port_paths"], figures["port_paths_unconstrained"]
+        bounded_mode = mode in BOUNDED_PORT_MODES
+        listing = "".join(f", {start} -> {end} {side} "
+                          f"{figure if isinstance(figure, str) else f'{figure:.1f} ps'}"
+                          for side, start, end, figure in outcome["port_paths"]
+                          if not bounded_mode or isinstance(figure, str))
+        clocks = "".join(f", clock network {start} -> {end} not judged" for start, end in outcome["port_clocks"])
+        rule = "only bounded ones may pass in this mode" if bounded_mode else "none may pass in this mode"
+        judge(f"flat_timing_port_paths_{mode}_{corner}", (unbounded if bounded_mode else count) == 0,
+              f"{count} paths from an input port to an output port, {unbounded} of them unconstrained "
+              f"or untimed ({rule}){listing}{clocks}")
+
         # Judge each electrical limit, and say so when no pin has one
         for kind, unit in ELECTRICAL.items():
             check = outcome["electrical"][kind]
@@ -286,6 +374,33 @@ def port_summary(outcome):
             parts.append(f"{side} {slack:.1f} ps at {key[0]} {key[1]} {key[2]}")
         parts.append(f"{untimed} untimed")
     return ", ".join(parts)
+
+
+def crossing_tables(outcomes):
+    """Give the port-to-port path counts and the domain pair slacks as two tables."""
+    def aligned(rows):
+        widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
+        return [" ".join(text.rjust(width) for text, width in zip(row, widths)) for row in rows]
+
+    ports = [("mode", "corner", "paths", "unconstrained", "clock")]
+    pair_names = [(source, target) for source in DOMAIN_NAMES for target in DOMAIN_NAMES]
+    pairs = [("mode", "corner") + tuple(f"{source}>{target}" for source, target in pair_names) + ("unmapped",)]
+    for outcome in outcomes:
+        names = (outcome["mode"], outcome["corner"])
+        if "error" in outcome:
+            ports.append(names + ("-",) * 3)
+            pairs.append(names + ("-",) * (len(pair_names) + 1))
+            continue
+        figures = outcome["figures"]
+        ports.append(names + (str(figures["port_paths"]), str(figures["port_paths_unconstrained"]),
+                              str(figures["port_clock_paths"])))
+        cells = []
+        for source, target in pair_names:
+            slacks = [outcome["pairs"][source, target, side][0] for side in ("setup", "hold")]
+            cells.append("/".join("none" if slack is None else f"{slack:.1f}" for slack in slacks))
+        pairs.append(names + tuple(cells) + (str(figures["unmapped_registers"]),))
+    return (["port to port paths"] + aligned(ports)
+            + ["clock domain pairs, worst setup/hold slack in ps"] + aligned(pairs))
 
 
 def main():
@@ -398,6 +513,11 @@ def main():
         line = f"{outcome['mode']} {outcome['corner']} slice ports: {port_summary(outcome)}"
         table.append(line)
         print(line)
+
+    # Print the port-to-port paths and the worst slack between clock domains
+    crossing = crossing_tables(outcomes)
+    print("\n".join(crossing))
+    table += crossing
     if not args.parse_only:
         with open(os.path.join(args.out, "summary.txt"), "w") as handle:
             handle.write("\n".join(table) + "\n")

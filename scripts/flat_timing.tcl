@@ -215,6 +215,139 @@ proc port_slacks {} {
   return $lines
 }
 
+# Find every path from an input port to an output port, with the unconstrained ones.
+# A pair that the fanout reaches but no timed path covers, such as one under a
+# false path, is kept as untimed. The reference or scan clock reaches
+# clk_core_out through the core select, which is the forwarded clock and no
+# data path, so a pair between clock sources is counted apart.
+proc port_paths {} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set outputs [all_outputs]
+  set timed {}
+  set reached {}
+  foreach port [all_inputs] {
+    set start [get_full_name $port]
+    set ends {}
+    foreach pin [get_fanout -from $port -trace_arcs all -endpoints_only -flat] {
+      if {[get_property $pin is_port]} {
+        lappend ends $pin
+      }
+    }
+    if {$ends eq ""} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -trace_arcs timing -endpoints_only -flat] {
+      if {[get_property $pin is_port]} {
+        dict set reached [list $start [get_full_name $pin]] 1
+      }
+    }
+    foreach side {max min} label {setup hold} {
+      set paths [find_timing_paths -from $port -to $ends -path_delay $side -unconstrained \
+        -group_path_count [llength $outputs] -endpoint_path_count 1]
+      foreach path $paths {
+        set key [list $label $start [get_full_name [get_property $path endpoint]]]
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+          dict set timed $key unconstrained
+        } elseif {![dict exists $timed $key]} {
+          dict set timed $key $slack
+        } elseif {[dict get $timed $key] ne "unconstrained" && $slack < [dict get $timed $key]} {
+          dict set timed $key $slack
+        }
+      }
+    }
+  }
+
+  # Sort the pairs: untimed and unconstrained first, then by slack
+  set rows {}
+  set clock_pairs {}
+  dict for {pair _} $reached {
+    lassign $pair start end
+    if {[dict exists $timed [list setup $start $end]] || [dict exists $timed [list hold $start $end]]} {
+      continue
+    }
+    if {$start in $sources && $end in $sources} {
+      lappend clock_pairs "$start $end"
+    } else {
+      lappend rows [list 0 0 "- $start $end untimed"]
+    }
+  }
+  dict for {key figure} $timed {
+    lassign $key label start end
+    if {$figure eq "unconstrained"} {
+      lappend rows [list 1 0 "$label $start $end unconstrained"]
+    } else {
+      lappend rows [list 2 $figure [format "%s %s %s %.1f" $label $start $end $figure]]
+    }
+  }
+  set rows [lsort -integer -index 0 [lsort -real -index 1 $rows]]
+  set unbounded [llength [lsearch -all -exact -integer -index 0 -not $rows 2]]
+  return [list [lmap row $rows {lindex $row 2}] $unbounded $clock_pairs]
+}
+
+# Sort the registers and SRAM ports by the clock select whose output reaches their clock pin
+proc clock_domains {} {
+  set domains {}
+  set mapped {}
+  foreach entry [split $::env(FLAT_DOMAINS) ";"] {
+    lassign $entry domain select
+    set cells {}
+    set ports 0
+    set other 0
+    foreach pin [get_fanout -from [get_pins $select] -trace_arcs all -endpoints_only -flat] {
+      if {[get_property $pin is_port]} {
+        incr ports
+        continue
+      }
+      set library_port [get_property $pin liberty_port]
+      if {$library_port eq "" || ![get_property $library_port is_clock]} {
+        incr other
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      lappend cells $cell
+      dict set mapped [get_full_name $cell] 1
+    }
+    set cells [lsort -unique $cells]
+    dict set domains $domain [list $cells $ports $other]
+  }
+  set unmapped {}
+  foreach cell [all_registers -cells] {
+    if {![dict exists $mapped [get_full_name $cell]]} {
+      lappend unmapped [get_full_name $cell]
+    }
+  }
+  return [list $domains [lsort $unmapped]]
+}
+
+# Find the worst setup and hold path of each ordered pair of clock domains
+proc domain_pairs {domains} {
+  set lines {}
+  dict for {from launch} $domains {
+    dict for {to capture} $domains {
+      foreach side {max min} label {setup hold} {
+        set path ""
+        if {[lindex $launch 0] ne "" && [lindex $capture 0] ne ""} {
+          set path [lindex [find_timing_paths -from [lindex $launch 0] -to [lindex $capture 0] \
+            -path_delay $side -sort_by_slack] 0]
+        }
+        if {$path eq ""} {
+          lappend lines "pair $from $to $label none - -"
+          continue
+        }
+        lappend lines [format "pair %s %s %s %.1f %s %s" $from $to $label [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  return $lines
+}
+
 step "timing"
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
@@ -234,6 +367,11 @@ foreach kind {slew capacitance fanout} {
 }
 step "slice ports"
 set ports [port_slacks]
+step "port to port paths"
+lassign [port_paths] port_rows unbounded clock_pairs
+step "clock domains"
+lassign [clock_domains] domains unmapped
+set pairs [domain_pairs $domains]
 
 # Write the report, one figure a line, and the paths in full beside it
 set channel [open $report_file.new w]
@@ -271,6 +409,21 @@ foreach kind {slew capacitance fanout} {
   puts $channel "constraint_limits $kind [dict get $constraint_limits $kind]"
 }
 puts $channel [join $ports \n]
+dict for {domain entry} $domains {
+  lassign $entry cells port_count other
+  puts $channel "domain $domain registers [llength $cells] ports $port_count other $other"
+}
+puts $channel "unmapped_registers [llength $unmapped]"
+puts $channel [join $pairs \n]
+puts $channel "port_paths [llength $port_rows]"
+puts $channel "port_paths_unconstrained $unbounded"
+puts $channel "port_clock_paths [llength $clock_pairs]"
+foreach row [lrange $port_rows 0 19] {
+  puts $channel "port_path $row"
+}
+foreach pair [lrange $clock_pairs 0 19] {
+  puts $channel "port_clock $pair"
+}
 puts $channel [join $setup_paths \n]
 puts $channel [join $hold_paths \n]
 foreach name [lrange $unannotated 0 19] {
@@ -281,6 +434,9 @@ foreach name [lrange $unconstrained 0 19] {
 }
 foreach name [lrange $unclocked 0 19] {
   puts $channel "unclocked $name"
+}
+foreach name [lrange $unmapped 0 19] {
+  puts $channel "unmapped $name"
 }
 puts $channel "end"
 close $channel
