@@ -33,13 +33,14 @@ def read_lines(path):
 def clock_summary(path):
     """Read every line of the clock check's summary, refusing any it does not know."""
     patterns = [
+        ("source", rf"routed netlists with extracted parasitics, (\S+) at the top and (\S+) on ([\w, ]+)"),
         ("limit", rf"the constraints set no clock-path slew limit, so slews are reported only"),
         ("limit", rf"clock-path slew limit {NUMBER} ps"),
-        ("time", rf"(top|slice)(?: slews)? at (SLOW|FAST)(?: in [\w ]+)? took {NUMBER} s"),
+        ("time", rf"(func|bypass|shift|capture) at (SLOW|FAST) took {NUMBER} s"),
         ("test", rf"(SLOW|FAST) test mode, clk_scan from its pin, slice clock pins at {NUMBER} ps slew or less, "
                  rf"slice tree {NUMBER} to {NUMBER} ps"),
-        ("test_sram", rf"(SLOW|FAST) test SRAM clock pins timed (\d+) at the top and (\d+) in a slice, "
-                      rf"held idle (\d+) at the top and (\d+) in a slice"),
+        ("test_sram", rf"(SLOW|FAST) test SRAM clock pins timed (\d+) at the top and (\d+) in the slices, "
+                      rf"held idle (\d+) at the top and (\d+) in the slices"),
         ("domain_header", r"domain\s+pins\s+mean\s+earliest\s+latest"),
         ("domain", rf"(core|parser|register)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}"),
         ("gap", rf"(SLOW|FAST) test gap to the core mean parser {NUMBER} ps, register {NUMBER} ps "
@@ -52,6 +53,8 @@ def clock_summary(path):
         ("insertion", rf"(SLOW|FAST) insertion {NUMBER} ps \(limit {NUMBER}\), skew {NUMBER} ps \(limit {NUMBER}\)"),
         ("slew", rf"(SLOW|FAST) (\w+) largest clock slew {NUMBER} ps at (\S+), (\d+) clock pins read"),
         ("slew_pin", rf"(SLOW|FAST) (\w+) slew {NUMBER} ps at (\S+)"),
+        ("sram_slew", rf"(SLOW|FAST) (\w+) SRAM clock pins read (\d+), largest slew {NUMBER} ps at (\S+) "
+                      rf"\(limit {NUMBER}\)"),
         ("pass", r"pass"),
         ("exit", r"exit (\d+)"),
     ]
@@ -72,8 +75,10 @@ def clock_summary(path):
         if kind == "slice":
             corner = fields[0]
             summary["corners"][corner] = {"slice_slew": float(fields[1]), "tree": (float(fields[2]), float(fields[3])),
-                                          "srams": {}, "parts": [], "slews": {}}
-        elif kind in ("sram", "part", "insertion", "slew"):
+                                          "srams": {}, "parts": [], "slews": {}, "sram_slews": {}}
+        elif kind == "source":
+            summary["source"] = fields
+        elif kind in ("sram", "part", "insertion", "slew", "sram_slew"):
             if corner is None or (kind != "part" and fields[0] != corner):
                 raise TableError(f"line {number} of {path} comes before its corner's first line: {line}")
             figures = summary["corners"][corner]
@@ -87,8 +92,10 @@ def clock_summary(path):
             elif kind == "insertion":
                 figures.update(insertion=float(fields[1]), insertion_limit=float(fields[2]),
                                skew=float(fields[3]), skew_limit=float(fields[4]))
-            else:
+            elif kind == "slew":
                 figures["slews"][fields[1]] = (float(fields[2]), fields[3], int(fields[4]))
+            else:
+                figures["sram_slews"][fields[1]] = (int(fields[2]), float(fields[3]), fields[4], float(fields[5]))
         elif kind in ("test", "test_sram", "domain", "gap"):
             if kind == "test":
                 test_corner = fields[0]
@@ -106,6 +113,8 @@ def clock_summary(path):
                 summary["test"][test_corner]["gap"] = (float(fields[1]), float(fields[2]), float(fields[3]))
         elif kind == "exit":
             summary["exit"] = int(fields[0])
+    if "source" not in summary:
+        raise TableError(f"{path} does not say that it measured the routed layouts")
     if summary["exit"] is None:
         raise TableError(f"{path} ends early, with no exit line")
     if summary["exit"] != 0:
@@ -117,7 +126,8 @@ def clock_summary(path):
         for key in ("insertion", "skew"):
             if key not in figures:
                 raise TableError(f"{path} gives no {key} at {name}")
-        if set(figures["srams"]) != {"spine", "slice"} or "func" not in figures["slews"] or not figures["parts"]:
+        if set(figures["srams"]) != {"spine", "slice"} or "func" not in figures["slews"] or not figures["parts"] \
+                or set(figures["sram_slews"]) != set(figures["slews"]):
             raise TableError(f"{path} lacks SRAM, slew or part lines at {name}")
     for name, figures in summary.get("test", {}).items():
         if [row[0] for row in figures["domains"]] != ["core", "parser", "register"] or figures["gap"] is None:
@@ -128,7 +138,7 @@ def clock_summary(path):
 
 
 def slice_pins(path):
-    """Read the arrivals at the slice clock pins from a top session of the clock check."""
+    """Read the arrivals at the slice clock pins from the functional session of the clock check."""
     pins = {}
     for number, line in enumerate(read_lines(path), 1):
         fields = line.split("\t")
@@ -221,7 +231,8 @@ def clock_tables(summary, pins, run, commit):
     rows = [[CORNERS[name], ps(figures["insertion"]), ps(figures["skew"]), ps(figures["slice_slew"]),
              f"{figures['tree'][0]:.1f} to {figures['tree'][1]:.1f}"]
             for name, figures in summary["corners"].items()]
-    lines += list_table(f"Core clock insertion and skew from ``u_pll/clk_out`` (run {run}, commit {commit})",
+    lines += list_table(f"Core clock insertion and skew from ``u_pll/clk_out`` on the routed layouts with extracted "
+                        f"parasitics (run {run}, commit {commit})",
                         ["Corner", "Insertion (ps)", "Skew (ps)", "Slew at the slice pins (ps)",
                          "Slice tree (ps)"], rows)
     rows = []
@@ -249,6 +260,14 @@ def clock_tables(summary, pins, run, commit):
                          ps(sram["mean"]), ps(sram["slew"])])
     lines += list_table(f"SRAM clock pins against the registers of their level (run {run}, commit {commit})",
                         ["Corner", "Level", "Pins", "Arrival (ps)", "Register mean (ps)", "Largest slew (ps)"], rows)
+    rows = []
+    for name, figures in summary["corners"].items():
+        for mode, (slew, pin, count) in figures["slews"].items():
+            srams, sram_slew, sram_pin, limit = figures["sram_slews"][mode]
+            rows.append([CORNERS[name], mode, f"{count:,}", ps(slew), f"``{pin}``", ps(sram_slew)])
+    lines += list_table(f"Clock slew at every clock network pin by mode, SRAM clock pins held to {limit:g} ps "
+                        f"(run {run}, commit {commit})",
+                        ["Corner", "Mode", "Pins", "Largest slew (ps)", "At", "Largest SRAM clock slew (ps)"], rows)
     if "test" in summary:
         rows = []
         for name, figures in summary["test"].items():
@@ -288,6 +307,36 @@ def flat_tables(reports, run, commit):
     return list_table(f"Flat timing of both levels by mode and corner (run {run}, commit {commit})",
                       ["Mode", "Corner", "Setup WNS (ps)", "Setup TNS (ps)", "Failing", "Hold WNS (ps)",
                        "Hold TNS (ps)", "Failing", "Unconstrained endpoints", "Unclocked registers"], rows)
+
+
+def crossing_tables(reports, run, commit):
+    """Port-to-port paths and the worst slack between clock domains, from the flat timing reports."""
+    rows = []
+    for (mode, corner), report in reports.items():
+        figures = report["figures"]
+        clocks = ", ".join(f"``{start}`` to ``{end}``" for start, end in report["port_clocks"])
+        rows.append([mode, corner.upper(), str(figures["port_paths"]), str(figures["port_paths_unconstrained"]),
+                     clocks or "none"])
+    lines = list_table(f"Paths from an input port to an output port (run {run}, commit {commit})",
+                       ["Mode", "Corner", "Data paths", "Unconstrained or untimed", "Clock network, not judged"],
+                       rows)
+    rows = []
+    modes = list(dict.fromkeys(mode for mode, _ in reports))
+    domains = list(dict.fromkeys(source for report in reports.values() for source, _, _ in report["pairs"]))
+    for mode in modes:
+        for source in domains:
+            for target in domains:
+                cells = []
+                for corner in ("ss", "ff"):
+                    for side in ("setup", "hold"):
+                        slack = reports[mode, corner]["pairs"][source, target, side][0]
+                        cells.append("none" if slack is None else ps(slack))
+                rows.append([mode, f"{source} to {target}"] + cells)
+    lines += list_table(f"Worst slack between clock domains, a register's domain taken from the clock select "
+                        f"that reaches it (run {run}, commit {commit})",
+                        ["Mode", "Launch to capture", "SS setup (ps)", "SS hold (ps)", "FF setup (ps)",
+                         "FF hold (ps)"], rows)
+    return lines
 
 
 def budget_rows(path, instances):
@@ -366,10 +415,11 @@ def main():
         # Clock check
         say(f"reading {args.clock_check}")
         summary = clock_summary(os.path.join(args.clock_check, "summary.txt"))
-        pins = {name: slice_pins(os.path.join(args.clock_check, f"top_{name.lower()}.tsv")) for name in CORNERS}
+        pins = {name: slice_pins(os.path.join(args.clock_check, f"func_{name.lower()}.tsv")) for name in CORNERS}
         for name in CORNERS:
             if sorted(pins[name]) != [f"{instance}/clk" for instance in args.instances]:
-                raise TableError(f"the top session at {name} gives the slice pins {', '.join(sorted(pins[name]))}")
+                raise TableError(f"the functional session at {name} gives the slice pins "
+                                 f"{', '.join(sorted(pins[name]))}")
 
         # Flat timing
         say(f"reading {args.flat_timing}")
@@ -398,6 +448,7 @@ def main():
     lines += section("clock tables", clock_tables(summary, pins, args.run, args.commit))
     lines += section("report port tables", report_port_tables(points, late, hold, args.run, args.commit))
     lines += section("flat timing table", flat_tables(reports, args.run, args.commit) + paths)
+    lines += section("crossing tables", crossing_tables(reports, args.run, args.commit))
     lines += section("port budget table", budget)
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:
