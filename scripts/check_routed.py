@@ -32,6 +32,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
 parser.add_argument("--reports", required=True)
 parser.add_argument("--pending", default="tb/pending")
+parser.add_argument("--scenes", nargs="+", default=["slow", "fast"], help="scenes that the report must give")
 args = parser.parse_args()
 
 # Read the stage report and the router's violations
@@ -43,8 +44,9 @@ corners = re.findall(
 if not corners:
     print(f"check_routed: FAIL, no corner lines in {args.reports}/5_route.rpt")
     sys.exit(2)
-if not {"slow", "fast"} <= {name for name, *_ in corners}:
-    print(f"check_routed: FAIL, corners {[name for name, *_ in corners]} without slow and fast")
+missing = [scene for scene in args.scenes if scene not in {name for name, *_ in corners}]
+if missing:
+    print(f"check_routed: FAIL, corners {[name for name, *_ in corners]} without {', '.join(missing)}")
     sys.exit(2)
 
 # Compare each figure with its limit, unless the pending list names it

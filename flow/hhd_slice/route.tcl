@@ -3,6 +3,7 @@
 source $::env(BLOCK_DIR)/setup.tcl
 
 read_kit_corners
+set_mode func
 read_stage 4_clock
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -73,6 +74,14 @@ write_spef $spef
 foreach corner $timing_corners {
   read_spef -corner $corner $spef
 }
-report_stage 5_route
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
   -digits 1 > $::env(REPORTS_DIR)/5_route_hold_fast.rpt
+
+# Time scan shift and capture on the same wires. They are judged here
+# and not repaired, since the repairs above ran in the functional mode.
+# Their port delays count from the clock arrivals of the built tree.
+set ::clock_tree_built 1
+add_mode shift $::env(SHIFT_SDC)
+add_mode capture $::env(CAPTURE_SDC)
+read_spef $spef
+report_stage 5_route
