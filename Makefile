@@ -53,11 +53,14 @@ SLICE_RTL_LIST ?= $(firstword $(wildcard rtl/$(SLICE).f) $(SLICE_DIR)/rtl.f)
 SLICE_RTL ?= $(addprefix rtl/,hhd_slice.sv hhd_slice_hash.sv hhd_bitarray.sv hhd_weight.sv hhd_row.sv \
   hhd_candidates.sv hhd_recovery.sv hhd_slice_stats.sv hhd_sram_2p.sv hhd_clock_gate.sv)
 SLICE_SDC ?= constraints/$(SLICE)_func.sdc
+SLICE_SHIFT_SDC = constraints/$(SLICE)_shift.sdc
+SLICE_CAPTURE_SDC = constraints/$(SLICE)_capture.sdc
 LAYOUT_SCRIPTS = flow/lib.tcl $(SLICE_FLOW)/setup.tcl $(wildcard tools/hooks/*.tcl)
 
 slice_env = DESIGN=$(SLICE) FLOW_DIR=$(CURDIR)/flow BLOCK_DIR=$(CURDIR)/$(SLICE_FLOW) \
   SCRIPTS_DIR=$(CURDIR)/scripts RESULTS_DIR=$(CURDIR)/$(SLICE_DIR) \
-  REPORTS_DIR=$(CURDIR)/$(SLICE_DIR)/reports LOGS_DIR=$(CURDIR)/$(SLICE_DIR)/logs
+  REPORTS_DIR=$(CURDIR)/$(SLICE_DIR)/reports LOGS_DIR=$(CURDIR)/$(SLICE_DIR)/logs \
+  SHIFT_SDC=$(CURDIR)/$(SLICE_SHIFT_SDC) CAPTURE_SDC=$(CURDIR)/$(SLICE_CAPTURE_SDC)
 
 # Write the file list when the RTL has none of its own
 $(SLICE_DIR)/rtl.f: FORCE
@@ -115,7 +118,7 @@ ROUTE_THREADS ?= 8
 
 $(SLICE_DIR)/5_route.stamp: $(SLICE_DIR)/4_clock.odb FORCE
 	$(call stamp,$(SLICE_DIR)/4_clock.odb $(SLICE_DIR)/4_clock.sdc $(LAYOUT_SCRIPTS) \
-	  $(SLICE_FLOW)/route.tcl,$(LAYOUT_EFFORT) $(FAST_LIBS))
+	  $(SLICE_SHIFT_SDC) $(SLICE_CAPTURE_SDC) $(SLICE_FLOW)/route.tcl,$(LAYOUT_EFFORT) $(FAST_LIBS))
 
 $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def &: private THREADS = $(ROUTE_THREADS)
 $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def &: $(SLICE_DIR)/5_route.stamp
@@ -240,15 +243,17 @@ signoff-early-slice: $(SLICE_DIR)/3_place.odb
 signoff-early-cluster: $(CLUSTER_DIR)/3_place.odb abstract-slice
 	signoff run -j $(THREADS) signoff/hhd_cluster.toml --early $(CLUSTER_DIR)/3_place.def --out $(SIGNOFF_DIR)/hhd_cluster.early
 
-# Routed layout gate: negative slack or router violations fail unless listed
+# Routed layout gate: negative slack or router violations fail unless listed.
+# Both levels time every mode of their own on the extracted wires.
+ROUTED_SCENES = slow fast shift_slow shift_fast capture_slow capture_fast
 .PHONY: check-routed-slice check-routed-cluster check-routed-cluster-case check-routed-case
 check-routed-slice: $(SLICE_DIR)/5_route.odb
-	python3 scripts/check_routed.py --level $(SLICE) --reports $(SLICE_DIR)/reports
+	python3 scripts/check_routed.py --level $(SLICE) --reports $(SLICE_DIR)/reports --scenes $(ROUTED_SCENES)
 
 # The top also takes the floorplan check on its routed wires, for the PLL
 # corridor and the VDDA net
 check-routed-cluster: $(CLUSTER_DIR)/5_route.odb
-	python3 scripts/check_routed.py --level $(CLUSTER) --reports $(CLUSTER_DIR)/reports
+	python3 scripts/check_routed.py --level $(CLUSTER) --reports $(CLUSTER_DIR)/reports --scenes $(ROUTED_SCENES)
 	python3 scripts/check_floorplan_top.py --def $(CLUSTER_DIR)/5_route.def \
 	  --setup $(CLUSTER_FLOW)/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_MACRO_LEFS)
 
@@ -264,8 +269,11 @@ check-routed-cluster-case: $(CLUSTER_DIR)/5_route.odb
 	  test $$? -eq 1 && echo "check-routed-cluster-case: failed as it must"
 
 check-routed-case:
-	python3 scripts/check_routed.py --level $(SLICE) --reports tests/cases/check_routed_bad; \
-	  test $$? -eq 1 && echo "check-routed-case: failed as it must"
+	@mkdir -p build/check_routed_case
+	python3 scripts/check_routed.py --level $(SLICE) --reports tests/cases/check_routed_bad --scenes $(ROUTED_SCENES) \
+	  > build/check_routed_case/check.log; status=$$?; cat build/check_routed_case/check.log; \
+	  test $$status -eq 1 && grep -q '^FAIL routed_hold_$(SLICE)_capture_fast:' build/check_routed_case/check.log \
+	  && echo "check-routed-case: failed as it must"
 
 # Enable slack of every SRAM port gate against the clock at the gate, in
 # each mode at SS and FF, on the routed layouts with their extracted wires
@@ -339,6 +347,36 @@ check-power-units-case:
 	  test $$status -eq 1 && grep -q '^power_units: no unit for spare_nand_7 ' build/power_units_case/check.log \
 	  && echo "check-power-units-case: failed as it must"
 
+# Power tables of the integration notes, from the sign-off power checks of
+# both levels and their leakage at each corner
+.PHONY: power-tables power-tables-case
+POWER_TABLES ?= doc/power_tables.rst
+POWER_SLICE_RUN ?= $(SIGNOFF_RUN)
+POWER_TOP_RUN ?= $(SIGNOFF_RUN)
+POWER_COMMIT ?= $(shell git rev-parse --short HEAD)
+power_tables = python3 scripts/power_tables.py --slice-config signoff/$(SLICE).toml --top-config signoff/$(CLUSTER).toml \
+  $(foreach corner,$(LEAKAGE_CORNERS),--slice-leakage $(corner)=$(LEAKAGE_DIR)/$(SLICE)/$(corner).tsv \
+  --top-leakage $(corner)=$(LEAKAGE_DIR)/$(CLUSTER)/$(corner).tsv)
+
+power-tables: leakage-slice leakage-cluster
+	$(power_tables) --slice $(POWER_SLICE_DIR) --top $(POWER_TOP_DIR) \
+	  --slice-run "$(POWER_SLICE_RUN)" --top-run "$(POWER_TOP_RUN)" --commit "$(POWER_COMMIT)" --out $(POWER_TABLES)
+
+# The tables must not be written from a workload log that was cut off. The
+# case copies the slice's check with its log cut before the bench's figures.
+POWER_CASE_DIR = build/power_tables_case
+power-tables-case:
+	@rm -rf $(POWER_CASE_DIR) && mkdir -p $(POWER_CASE_DIR)/slice/activity
+	for part in power layout report.json; do ln -s $(abspath $(POWER_SLICE_DIR))/$$part $(POWER_CASE_DIR)/slice/$$part; done
+	ln -s $(abspath $(POWER_SLICE_DIR))/activity/activity.tcl $(POWER_CASE_DIR)/slice/activity/activity.tcl
+	sed '/^pairs offered/,$$d' $(POWER_SLICE_DIR)/activity/run.log > $(POWER_CASE_DIR)/slice/activity/run.log
+	$(power_tables) --slice $(POWER_CASE_DIR)/slice --top $(POWER_TOP_DIR) --slice-run case --top-run case \
+	  --commit case --out $(POWER_CASE_DIR)/tables.rst > $(POWER_CASE_DIR)/check.log; \
+	  status=$$?; cat $(POWER_CASE_DIR)/check.log; \
+	  test $$status -eq 1 && grep -q 'FAIL .*run.log has no offered line' $(POWER_CASE_DIR)/check.log \
+	  && test ! -e $(POWER_CASE_DIR)/tables.rst \
+	  && echo "power-tables-case: cut-off workload log failed as it must"
+
 # Sign-off: every level to GDS, the sign-off command at each level, and the
 # project's own checks of what the command does not measure
 .PHONY: signoff
@@ -351,7 +389,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RUN ?= signoff
 SIGNOFF_SCRIPTS = check-floorplan-slice check-floorplan-cluster check-routed-slice check-routed-cluster \
   check-clock scan-sim-slice scan-sim-cluster scan-capture-slice scan-capture-cluster \
-  equivalence-slice equivalence-cluster flat-timing \
+  equivalence-slice equivalence-cluster flat-timing flat-timing-ports-case \
   four-state-slice four-state-cluster ir-sum
 
 signoff:
@@ -362,6 +400,8 @@ signoff:
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || { echo "signoff: $$script failed"; status=1; }; done; \
 	$(MAKE) port-budgets FLAT_TIMING_RUN=$(SIGNOFF_RUN) PORT_BUDGETS_DOC= || { echo "signoff: port-budgets failed"; status=1; }; \
 	$(MAKE) integration-tables || { echo "signoff: integration-tables failed"; status=1; }; \
+	$(MAKE) power-tables || { echo "signoff: power-tables failed"; status=1; }; \
+	$(MAKE) power-tables-case || { echo "signoff: power-tables-case failed"; status=1; }; \
 	$(MAKE) handoff || { echo "signoff: handoff failed"; status=1; }; \
 	exit $$status
 

@@ -95,19 +95,16 @@ Power
 Consumption
 ~~~~~~~~~~~
 
-The cluster draws 389.6 mW in its workload, of which 363.1 mW are the four
-slices at 90.8 mW each. These are the figures of release 2.0, in which the
-clock of every SRAM port comes from its own clock gate. They come from the
-sign-off power check of the runs slice-s8 (slice) and cluster-s7 (top), both
-made by ``make signoff`` on a clean checkout of commit 3e33c62. The check
-simulates the routed netlist in the bench's ``test=workload`` run without
-cell delays, so glitches are not counted, and computes power at TT (0.7 V,
+The cluster's power comes from the sign-off power check of each level, the
+slice's and the top's, both made by ``make signoff``. The check simulates
+the routed netlist in the bench's ``test=workload`` run without cell
+delays, so glitches are not counted, and computes power at TT (0.7 V,
 25 C) in the functional mode with the extracted parasitics and the
-constraints' port loads. Both levels meet the targets of release 2.0, at
-most 95 mW for the slice and at most 410 mW for the top, with 4.2 mW and
-20.4 mW to spare. In release 2.1 the same check gives 90.0 mW and
-386.8 mW (runs slice-s10 and cluster-s9). The tables below were not
-written again for release 2.1.
+constraints' port loads. ``make power-tables`` writes the tables of this
+section from the two checks, and each table names the runs and the commit
+that it comes from. The targets of release 2.0, at most 95 mW for the slice
+and at most 410 mW for the top, are the power goals of the sign-off
+configurations and still hold.
 
 The check takes each SRAM and the PLL at what their Liberty views state and
 adds the specification's count to each instance: 1.5 mW for every SRAM and
@@ -115,76 +112,36 @@ adds the specification's count to each instance: 1.5 mW for every SRAM and
 leakage and 1.345 pJ for every edge on each of its two clock pins, so a pin
 that toggles in every cycle at 1.488 GHz costs 4.0 mW. In release 1.1
 both pins of every SRAM toggled in every cycle, and each slice SRAM counted
-9.65 mW. Now a pin toggles only in the cycles in which its port is enabled.
-Each sketch-row SRAM counts 6.19 mW, of which 4.56 mW are on its clock pins,
-and the four bit-array banks count 2.33 to 4.15 mW. The eleven SRAMs make
-56.2 mW of the slice's 90.8 mW, and 38.2 mW of that is on their clock pins.
-The PLL's views state only its leakage in reset (15 uW at TT), so it counts
-6.0 mW. Every figure that includes an SRAM or the PLL is therefore an
-estimate, and the tables mark it so. With the SRAMs at the specification's
-1.5 mW alone, the slice would draw 51.1 mW.
+9.65 mW. Since release 2.0 a pin toggles only in the cycles in which its
+port is enabled, so a sketch-row SRAM, whose ports are enabled most often,
+counts more than a bit-array bank (see the slice power by unit). The PLL's
+views state only its leakage in reset (15 uW at TT), so it counts little
+more than its 6 mW. Every figure that includes an SRAM or the PLL is
+therefore an estimate, and the tables mark it so. With the SRAMs at the
+specification's 1.5 mW alone, the slice would draw its logic power plus
+16.5 mW for its eleven SRAMs.
 
-.. list-table:: Power of each level at TT in the functional mode (runs slice-s8 and cluster-s7)
-   :header-rows: 1
-
-   * - Figure
-     - Slice
-     - Top with four slices
-   * - total, estimated
-     - 90.8 mW
-     - 389.6 mW
-   * - internal, from Liberty, estimated
-     - 60.1 mW
-     - 12.4 mW
-   * - switching, from Liberty, estimated
-     - 12.5 mW
-     - 4.7 mW
-   * - leakage, from Liberty, estimated
-     - 1.67 mW
-     - 0.37 mW
-   * - counts added to macros, estimated
-     - 16.5 mW (eleven SRAMs)
-     - 372.1 mW (four slices, two SRAMs, the PLL)
-   * - clock tree cells
-     - 8.0 mW
-     - 4.6 mW
-   * - registers
-     - 14.7 mW
-     - 8.3 mW
-   * - other standard cells
-     - 11.9 mW
-     - 4.3 mW
-   * - macros, with their counts, estimated
-     - 56.2 mW
-     - 372.4 mW
-   * - target of release 2.0
-     - at most 95 mW
-     - at most 410 mW
-   * - workload
-     - 6,988.8 ns, 10,400 core cycles
-     - 9,260.6 ns
-   * - offered load
-     - one pair each cycle through five windows of 2,048 cycles, 10,240
-       pairs in all (98.5% of the cycles)
-     - four streams at one descriptor per ``clk_parser`` cycle (0.714 ns),
-       5,603 M pairs/s measured by the bench
+.. include:: power_tables.rst
+   :start-after: .. begin power by kind
+   :end-before: .. end power by kind
 
 The top's workload starts with the PLL start-up, and the core clock stands
-still until lock, about 1.7 us of the 9.26 us. The spine's figures are
-therefore averages over a workload in which the core clock runs about 82%
-of the time. Each slice counts with the 90.781 mW of the slice's own run
-(slice-s8), which runs the core clock all the time.
+still until lock. The workload row gives the time from which it runs. The
+spine's figures are therefore averages over a workload in which the core
+clock runs only part of the time. Each slice counts with the power of the
+slice's own run, which runs the core clock all the time.
 
-In release 1.1 the SRAM clock pins took 88.2 mW of a slice's 139.8 mW. The
-gates leave 38.2 mW of it, close to the 38.0 mW that the plan derives from
-the enabled cycles of the ports in its section on release 2.0. The slice's
-logic grows by about 1.0 mW, most of it in the clock tree cells (7.12 mW to
-8.02 mW), which now include the 22 gates. At the top, the four slices save 196.1 mW and the report-queue SRAMs
-13.8 mW. Release 1.1's figures come from an earlier bench whose top
-workload run is 12,224.7 ns. On the bench of release 2.0, which is that of
-commit 7ae1f3b, release 1.1 drew 598.8 mW at the top (run eco-s3) and
-139.9 mW in the slice (run slice-s7), so the change of bench accounts for
-little of the saving.
+The SRAM port gates came with release 2.0. In release 1.1 the SRAM clock
+pins took 88.2 mW of a slice's 139.8 mW, and in release 2.0 (run slice-s8)
+the gates left 38.2 mW of it, close to the 38.0 mW that the plan derives
+from the enabled cycles of the ports in its section on release 2.0. The
+slice's logic grew by about 1.0 mW, most of it in the clock tree cells
+(7.12 mW to 8.02 mW), which then included the 22 gates. At the top, the
+four slices saved 196.1 mW and the report-queue SRAMs 13.8 mW. Release
+1.1's figures come from an earlier bench whose top workload run is
+12,224.7 ns. On the bench of release 2.0, which is that of commit 7ae1f3b,
+release 1.1 drew 598.8 mW at the top (run eco-s3) and 139.9 mW in the slice
+(run slice-s7), so the change of bench accounts for little of the saving.
 
 .. list-table:: Power before and after the SRAM port gates, all estimated (release 1.1 in runs power-p1 and power-p2, release 2.0 in runs slice-s8 and cluster-s7)
    :header-rows: 1
@@ -220,319 +177,91 @@ name, and ``scripts/power_units.py`` joins each of them to the unit of the
 nearest named register or macro that it feeds, or else that feeds it. The
 clock tree buffers form a unit of their own, and each clock gate stays in
 its unit, so the SRAM port gates count with the bank or row of their SRAM.
+The instances column counts the unit's cells and macros, without the fill
+and tap cells.
 
-.. list-table:: Slice power by unit (run slice-s8); totals with an SRAM are estimates
-   :header-rows: 1
+.. include:: power_tables.rst
+   :start-after: .. begin slice power by unit
+   :end-before: .. end slice power by unit
 
-   * - Unit
-     - Instances
-     - SRAMs, estimated (mW)
-     - Logic (mW)
-     - Total (mW)
-     - Share
-   * - hash (``u_hash``)
-     - 6,961
-     -
-     - 7.11
-     - 7.11
-     - 7.8%
-   * - bit array (``u_bitarray``)
-     - 3,789
-     - 12.83
-     - 2.17
-     - 15.00
-     - 16.5%
-   * - sketch row 0 (``g_row[0].u_row``)
-     - 1,829
-     - 6.19
-     - 0.96
-     - 7.15
-     - 7.9%
-   * - sketch row 1
-     - 1,766
-     - 6.19
-     - 1.01
-     - 7.20
-     - 7.9%
-   * - sketch row 2
-     - 1,879
-     - 6.19
-     - 0.97
-     - 7.16
-     - 7.9%
-   * - sketch row 3
-     - 1,816
-     - 6.19
-     - 0.96
-     - 7.15
-     - 7.9%
-   * - sketch row 4
-     - 1,902
-     - 6.19
-     - 0.94
-     - 7.13
-     - 7.9%
-   * - sketch row 5
-     - 1,870
-     - 6.19
-     - 0.95
-     - 7.14
-     - 7.9%
-   * - sketch row 6
-     - 1,888
-     - 6.19
-     - 0.96
-     - 7.15
-     - 7.9%
-   * - candidate table (``u_candidates``)
-     - 38,694
-     -
-     - 8.94
-     - 8.94
-     - 9.8%
-   * - recovery (``u_recovery``)
-     - 550
-     -
-     - 0.22
-     - 0.22
-     - 0.2%
-   * - statistics (``u_stats``)
-     - 2,140
-     -
-     - 0.58
-     - 0.58
-     - 0.6%
-   * - weight (``u_weight``)
-     - 100
-     -
-     - 0.07
-     - 0.07
-     - 0.08%
-   * - pipeline and settings registers of ``hhd_slice`` itself
-     - 1,059
-     -
-     - 1.43
-     - 1.43
-     - 1.6%
-   * - clock tree buffers
-     - 633
-     -
-     - 7.35
-     - 7.35
-     - 8.1%
-   * - total
-     - 66,876, with 225,165 fill and tap cells
-     - 56.16
-     - 34.62
-     - 90.78
-     - 100%
+The instances of the slice with the most power are its SRAMs, the
+sketch-row SRAMs first and then the bit-array banks, whose ports are
+enabled less often. ``make power-units-slice`` lists the ten largest with
+their parts.
 
-The ten instances of the slice with the most power are ten of its eleven
-SRAMs. The seven sketch-row SRAMs draw 6.19 mW each (``g_row[3]`` highest),
-and the bit-array banks 0, 2 and 3 draw 4.15, 3.39 and 2.97 mW. The
-eleventh, ``u_bitarray.g_bank[1]``, draws 2.33 mW.
+.. include:: power_tables.rst
+   :start-after: .. begin top power by unit
+   :end-before: .. end top power by unit
 
-.. list-table:: Top power by unit (run cluster-s7); totals with a slice, an SRAM or the PLL are estimates
-   :header-rows: 1
-
-   * - Unit
-     - Instances
-     - Macros, estimated (mW)
-     - Logic (mW)
-     - Total (mW)
-     - Share
-   * - four slices (``u_slice0`` to ``u_slice3``)
-     - 4
-     - 363.12
-     -
-     - 363.12
-     - 93.2%
-   * - ingress (``u_ingress0`` to ``u_ingress3``)
-     - 6,136, 5,988, 5,864, 6,049
-     -
-     - 2.41, 2.44, 2.49, 2.43
-     - 9.76
-     - 2.5%
-   * - merge (``u_merge``)
-     - 15,664
-     -
-     - 1.21
-     - 1.21
-     - 0.3%
-   * - report queue (``u_queue``)
-     - 2,025
-     - 3.28
-     - 0.43
-     - 3.71
-     - 1.0%
-   * - register port (``u_regport``)
-     - 2,754
-     -
-     - 0.69
-     - 0.69
-     - 0.2%
-   * - window timer (``u_timer``)
-     - 1,469
-     -
-     - 0.48
-     - 0.48
-     - 0.1%
-   * - PLL control (``u_pll_ctrl``)
-     - 557
-     -
-     - 0.013
-     - 0.013
-     - 0.003%
-   * - clock root and ``clk_core_out`` select
-     - 175
-     -
-     - 0.040
-     - 0.040
-     - 0.01%
-   * - clock tree buffers
-     - 881
-     -
-     - 4.54
-     - 4.54
-     - 1.2%
-   * - PLL (``u_pll``)
-     - 1
-     - 6.02
-     -
-     - 6.02
-     - 1.5%
-   * - buffers between the slices, the PLL and the ports only
-     - 162
-     -
-     - 0.001
-     - 0.001
-     -
-   * - total
-     - 47,729, with 737,733 fill and tap cells
-     - 372.42
-     - 17.16
-     - 389.57
-     - 100%
-
-The ten instances of the top with the most power are the four slices
-(90.78 mW each), the PLL (6.02 mW), the two report-queue SRAMs (1.65 and
-1.63 mW, nearly all of it their count and leakage) and three leaf buffers of
-the spine's clock tree (``clkbuf_leaf_81_clock_spine4650``,
-``clkbuf_leaf_95_clock_spine4650`` and ``clkbuf_leaf_53_clock_spine4650``,
-0.028 to 0.031 mW).
+The instances of the top with the most power are the four slices, the PLL
+and the two report-queue SRAMs, whose power is nearly all their count and
+leakage, and then buffers of the spine's clock tree. ``make
+power-units-cluster`` lists the ten largest.
 
 The check's clock power is that of the tree's own cells, the SRAM port
 gates included. The registers' clock pins count as register power and the
 SRAMs' as macro power, so the table below gives them beside it. The
 register clock pins are estimated from the registers whose data stood still
-in the workload (2,938 in the slice and 1,264 at the top), whose power is
-then that of the clock pin alone. Their energy per clock edge varies by up
-to 5.7% within a cell type in the slice and 3.9% at the top, and each
-register takes its type's mean at its own clock rate. The 7 registers of
-the slice and 50 of the top whose type has no such register take a
-borrowed energy. A register counts as gated when a clock gate lies between
-it and the clock root, and a gate's enable is the ratio of its output edges
-to those of the root.
+in the workload, whose power is then that of the clock pin alone. Each
+register takes the mean energy per clock edge of its cell type at its own
+clock rate, and the table gives how many registers were measured and how
+far the energy spreads within a type. A register whose type has no such
+register takes the energy of the same type at another threshold, or else
+the lowest ratio of its own type, which is an upper bound. A register
+counts as gated when a clock gate lies between it and the clock root, and
+a gate's enable is the ratio of its output edges to those of the root.
 
-.. list-table:: Clock power and clock gating (runs slice-s8 and cluster-s7)
-   :header-rows: 1
-
-   * - Part
-     - Slice
-     - Top without the slices
-   * - buffers and inverters of the tree
-     - 7.35 mW (633 cells)
-     - 4.54 mW (859 cells)
-   * - clock gates
-     - 0.66 mW (372 gates, 22 of them at SRAM ports)
-     - 0.05 mW (69 gates, 4 of them at SRAM ports)
-   * - clock selects
-     -
-     - 0.011 mW (4 cells)
-   * - tree cells, the check's clock power
-     - 8.02 mW (1,005 cells)
-     - 4.60 mW (932 cells)
-   * - register clock pins, estimated
-     - 9.69 mW of the 14.67 mW of the registers
-     - 6.32 mW of the 8.28 mW of the registers
-   * - SRAM clock pins, from the SRAM view, estimated
-     - 38.17 mW (eleven SRAMs)
-     - 0.021 mW (two SRAMs)
-   * - registers behind a clock gate
-     - 9,888 of 14,937 (66.2%)
-     - 5,792 of 10,164 (57.0%)
-   * - gates with registers behind them
-     - 350
-     - 65
-   * - mean enable of the gates
-     - 4.1%, or 1.1% weighted by the registers behind each gate
-     - 5.3%, or 4.3% weighted by the registers behind each gate
-   * - gates never enabled
-     - 0
-     - 2
+.. include:: power_tables.rst
+   :start-after: .. begin clock power
+   :end-before: .. end clock power
 
 The SRAM port gates have no register behind them, and they are enabled far
-more often than the others (a sketch-row port in 5,901 of the 10,400
-cycles). The slice's mean enable of the gates is therefore 4.1%, against
-1.7% in release 1.1, while the mean weighted by registers stays at 1.1%.
-The report queue moves few beats in the workload, so its 4 gates are rarely
-enabled and its SRAMs' clock pins draw 0.021 mW. The switching power of the
+more often than the others, so the slice's mean enable of the gates is
+well above the mean weighted by registers (1.7% and 1.1% in release 1.1).
+The report queue moves few beats in the workload, so its gates are rarely
+enabled and its SRAMs' clock pins draw little. The switching power of the
 tree cells includes the charge of the wires and the clock pins that they
-drive, 4.05 mW of the slice's 7.35 mW of buffers and inverters. The slice's
-clock gates switch 0.22 mW, against 0.05 mW in release 1.1, because 22 of
-them now drive an SRAM clock pin each.
+drive. In the slice a clock buffer stands between each SRAM port gate and
+its SRAM (``clkbuf_0__015904_`` before ``wclk`` of ``g_row[0]`` in run
+slice-s10), so the charge of the SRAM clock pins is in the switching of the
+buffers, not of the gates. At the top the gates drive the two SRAMs
+directly.
 
 Leakage depends on the corner. ``make leakage-slice`` and ``make
 leakage-cluster`` compute it with the flow's timer from the netlist and the
 parasitics of the power check, with the kit's Liberty of each corner and
-the workload's duty on every pin. Their TT figures equal the check's
-(1.6665 mW and 0.3692 mW). The SRAM has a typical view only, so its
-0.129 mW each is the same at every corner and is an estimate. The PLL counts
-the leakage that its view of each corner states, given in the section Views
-below. The slice's timing view states no leakage, so the cluster's figure
-adds four times the slice's own.
+the workload's duty on every pin. ``make power-tables`` runs both and stops
+if their TT figure of either level differs from the check's leakage by more
+than 0.1%. The SRAM has a typical view only, so its 0.129 mW each is the
+same at every corner and is an estimate. The PLL counts the leakage that
+its view of each corner states, given in the section Views below. The
+slice's timing view states no leakage, so the cluster's figure adds four
+times the slice's own.
 
-.. list-table:: Leakage by corner and threshold (runs slice-s8 and cluster-s7); SRAM and PLL figures and the sums with them are estimates
-   :header-rows: 1
-
-   * - Corner
-     - Slice: all, SRAMs, cells
-     - Slice cells: SLVT, LVT, RVT
-     - Top without the slices: all, macros, cells
-     - Top cells: SLVT, LVT, RVT
-     - Cluster
-   * - TT, 0.7 V, 25 C
-     - 1.67, 1.42, 0.25 mW
-     - 89.8%, 7.8%, 2.4%
-     - 0.37, 0.27, 0.10 mW
-     - 88.4%, 5.3%, 6.3%
-     - 7.04 mW
-   * - SS, 0.63 V, 100 C
-     - 3.04, 1.42, 1.62 mW
-     - 83.7%, 11.4%, 4.9%
-     - 1.24, 0.56, 0.68 mW
-     - 80.6%, 7.5%, 11.9%
-     - 13.39 mW
-   * - FF, 0.77 V, 0 C
-     - 1.58, 1.42, 0.16 mW
-     - 90.5%, 6.8%, 2.7%
-     - 0.32, 0.26, 0.06 mW
-     - 88.6%, 4.5%, 6.9%
-     - 6.63 mW
+.. include:: power_tables.rst
+   :start-after: .. begin leakage
+   :end-before: .. end leakage
 
 SLVT cells give most of the cell leakage at every corner, although they are
-a minority of the cells (23.6% of the slice's and 8.1% of the spine's in
-the routed layouts of slice-s8 and cluster-s7, which slice-s9 and
-cluster-s8 rebuilt alike).
+a minority of the cells (last row of the table, fill and tap cells left
+out).
 
-To repeat the split on a new sign-off run, run ``make leakage-slice`` and
-``make leakage-cluster`` and then ``make power-units-slice`` and ``make
-power-units-cluster``. ``POWER_SLICE_DIR`` and ``POWER_TOP_DIR`` name the
-check's output folders, by default those of ``make signoff``. The script
-stops with exit code 1 on a missing file, a line that it cannot read, an
-instance that matches no unit or a sum that differs from the check's own
-figures, and ``make check-power-units-case`` shows it refuse a table with
-an unknown instance.
+To write the tables for a new sign-off run, run ``make power-tables``. It
+runs the leakage targets and then ``scripts/power_tables.py``, which sums
+both levels with ``scripts/power_units.py`` and writes
+``doc/power_tables.rst``. ``make signoff`` runs it after the sign-off
+runs. ``POWER_SLICE_DIR`` and ``POWER_TOP_DIR`` name the check's output
+folders, by default those of ``make signoff``, ``POWER_SLICE_RUN``,
+``POWER_TOP_RUN`` and ``POWER_COMMIT`` give the run names and the commit
+for the titles, and ``LEAKAGE_DIR`` the folder of the leakage tables. The
+two leakage targets take about 50 s, and the sums about 40 s. ``make
+power-units-slice`` and ``make power-units-cluster`` print the same sums
+with the largest instances. The scripts stop with exit code 1, and write no
+tables, on a missing file, a line that they cannot read, an instance that
+matches no unit, a sum that differs from the check's own figures or a
+workload log without the bench's figures. ``make check-power-units-case``
+shows the summing script refuse a table with an unknown instance, and
+``make power-tables-case`` shows the writer refuse a cut-off workload log.
 
 Supply
 ~~~~~~

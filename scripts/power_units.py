@@ -212,15 +212,32 @@ def mw(value):
     return f"{value:.3f}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Power by unit of a signed-off level")
-    parser.add_argument("check_dir")
-    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
-    parser.add_argument("--block", action="append", default=[], help="CELL=CHECK_DIR of a hardened block")
-    parser.add_argument("--leakage", action="append", default=[], help="CORNER=TSV from leakage_corners.tcl")
-    parser.add_argument("--top", type=int, default=10)
-    args = parser.parse_args()
-    check_dir = Path(args.check_dir)
+def read_groups(path):
+    """Read the check's clock and sequential groups and its clock roots."""
+    path = need(path)
+    clock_cells, sequential_cells, roots = set(), set(), {}
+    finished = False
+    for line in open(path):
+        fields = line.split()
+        if line.startswith("GROUP clock"):
+            clock_cells.add(fields[2])
+        elif line.startswith("GROUP sequential"):
+            sequential_cells.add(fields[2])
+        elif line.startswith("CLOCK"):
+            roots[fields[1].replace("/", ".")] = float(fields[2])
+        elif line.startswith("SCRIPT FINISHED"):
+            finished = True
+    if not clock_cells or not sequential_cells:
+        fail(f"{path}: no GROUP lines")
+    if not finished:
+        fail(f"{path} ends early, with no SCRIPT FINISHED line")
+    return clock_cells, sequential_cells, roots
+
+
+def summarize(check_dir, config, blocks=(), leakage=(), top_count=10):
+    """Sum a level's power check by kind, group, unit, clock part and threshold."""
+    check_dir = Path(check_dir)
+    result = {}
 
     # Read the check's table first, so that a bad table fails before anything else
     table = read_table(check_dir / "power" / "instances.tsv")
@@ -231,6 +248,7 @@ def main():
     if rules is None:
         fail(f"no units for the top {top}")
     progress(f"top {top}, power {figures['power_mw']:.3f} mW")
+    result.update(top=top, figures=figures, table=table)
 
     # Match every instance to a unit
     units, unmatched = {}, []
@@ -245,8 +263,8 @@ def main():
         fail(f"{len(unmatched)} instances match no unit")
 
     # Add the power that the check counts beside the table
-    macro_mw = read_config(args.config).get("power", {}).get("macro_mw", {})
-    for entry in args.block:
+    macro_mw = read_config(config).get("power", {}).get("macro_mw", {})
+    for entry in blocks:
         cell, _, folder = entry.partition("=")
         block_report = json.loads(need(Path(folder) / "report.json").read_text())
         macro_mw[cell] = block_report["checks"]["power"]["figures"]["power_mw"]["value"]
@@ -255,20 +273,10 @@ def main():
     for cell in {row[0] for row in table.values() if vt_of(row[0]) == "macro"} - set(macro_mw):
         if not any(row[4] for row in table.values() if row[0] == cell):
             fail(f"{cell} counts no power, give --block {cell}=CHECK_DIR of its own run")
+    result.update(added=added, macro_mw=macro_mw)
 
     # Group as the check does: macro, then clock, then sequential
-    groups_log = need(check_dir / "power" / "clocks.log")
-    clock_cells, sequential_cells, roots = set(), set(), {}
-    for line in open(groups_log):
-        fields = line.split()
-        if line.startswith("GROUP clock"):
-            clock_cells.add(fields[2])
-        elif line.startswith("GROUP sequential"):
-            sequential_cells.add(fields[2])
-        elif line.startswith("CLOCK"):
-            roots[fields[1].replace("/", ".")] = float(fields[2])
-    if not clock_cells or not sequential_cells:
-        fail(f"{groups_log}: no GROUP lines")
+    clock_cells, sequential_cells, roots = read_groups(check_dir / "power" / "clocks.log")
 
     def group_of(name, cell):
         if vt_of(cell) == "macro":
@@ -279,10 +287,10 @@ def main():
 
     kinds = collections.Counter()
     groups = collections.Counter()
-    for name, (cell, internal, switching, leakage, total) in table.items():
+    for name, (cell, internal, switching, leakage_power, total) in table.items():
         kinds["internal"] += internal
         kinds["switching"] += switching
-        kinds["leakage"] += leakage
+        kinds["leakage"] += leakage_power
         groups[group_of(name, cell)] += total + added[name]
     total = sum(groups.values())
     for key, value in [("power_mw", total), ("clock_power_mw", groups["clock"]),
@@ -291,19 +299,7 @@ def main():
         if abs(value - figures[key]) > 1e-4 * max(1.0, figures[key]):
             fail(f"{key} sums to {value:.4f} mW, the check reports {figures[key]:.4f} mW")
     progress("sums agree with the check's figures")
-
-    print_table(f"Power of {top} by kind and group (mW)", ["part", "power"], [
-        ["total", mw(total)],
-        ["internal", mw(kinds["internal"])],
-        ["switching", mw(kinds["switching"])],
-        ["leakage", mw(kinds["leakage"])],
-        ["counted beside Liberty", mw(sum(added.values()))],
-        ["clock", mw(groups["clock"])],
-        ["sequential", mw(groups["sequential"])],
-        ["combinational", mw(groups["combinational"])],
-        ["macro", mw(groups["macro"])],
-        ["workload (ns)", f"{figures['workload_ns']:.1f}"],
-    ])
+    result.update(kinds=kinds, groups=groups, total=total)
 
     # Give the cells without hierarchy the unit of the logic that they feed
     cells, pins, drivers, readers = read_netlist(check_dir / "layout" / "final.v")
@@ -323,40 +319,26 @@ def main():
 
     # Sum by unit, with macros apart from the logic
     sums = collections.defaultdict(lambda: collections.Counter())
-    for name, (cell, internal, switching, leakage, power) in table.items():
+    for name, (cell, internal, switching, leakage_power, power) in table.items():
         unit = units[name] or labels.get(name) or "between blocks and ports"
         part = "macros" if vt_of(cell) == "macro" else "named" if units[name] else "joined"
         sums[unit][part] += power + added[name]
         sums[unit][part + " cells"] += 1
-    rows = []
-    for unit in sorted(sums, key=lambda unit: -sum(sums[unit][part] for part in ("macros", "named", "joined"))):
-        entry = sums[unit]
-        unit_total = entry["macros"] + entry["named"] + entry["joined"]
-        rows.append([unit, entry["named cells"], entry["joined cells"], mw(entry["macros"]), mw(entry["named"]),
-                     mw(entry["joined"]), mw(unit_total), f"{100 * unit_total / total:.1f}"])
-    columns = zip(*[row[1:7] for row in rows])
-    rows.append(["total"] + [sum(column) if index < 2 else mw(sum(map(float, column)))
-                             for index, column in enumerate(columns)] + ["100.0"])
-    print_table(f"Power of {top} by unit (mW); cells without hierarchy are joined to the unit that they feed",
-                ["unit", "named cells", "joined cells", "macros", "named logic", "joined logic", "total", "%"], rows)
+    result["units"] = sums
 
     # Name the largest instances
-    largest = sorted(table, key=lambda name: -(table[name][4] + added[name]))[:args.top]
-    print_table(f"The {args.top} instances of {top} with the most power (mW)",
-                ["instance", "cell", "internal", "switching", "leakage", "counted beside", "total"],
-                [[name, table[name][0], mw(table[name][1]), mw(table[name][2]), mw(table[name][3]),
-                  mw(added[name]), mw(table[name][4] + added[name])] for name in largest])
+    result["largest"] = sorted(table, key=lambda name: -(table[name][4] + added[name]))[:top_count]
 
     # Split the clock power between the tree's cells and the registers' clock pins
     activity = read_activity(check_dir / "activity" / "activity.tcl")
     tree = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for name in clock_cells:
-        cell, internal, switching, leakage, power = table[name]
+        cell, internal, switching, leakage_power, power = table[name]
         if vt_of(cell) == "macro":
             continue
         kind = ("clock gates" if cell.startswith("ICG") else "buffers and inverters" if re.match(r"(BUF|INV|CKINV)", cell)
                 else "selects")
-        for index, value in enumerate([1, internal, switching, leakage]):
+        for index, value in enumerate([1, internal, switching, leakage_power]):
             tree[kind][index] += value
     flops = sorted(name for name in sequential_cells if vt_of(table[name][0]) != "macro")
     energy = collections.defaultdict(list)
@@ -386,19 +368,11 @@ def main():
         if cell in borrowed:
             borrowed[cell] += 1
         clock_pins += activity[f"{name}.CLK"] * per_toggle[cell]
-    macro_clock_pins = sum(table[name][1] for name in table if table[name][0].startswith("fakeregfile"))
-    spread = max((max(values) / min(values) - 1) * 100 for values in energy.values())
-    rows = [[kind, entry[0], mw(entry[1]), mw(entry[2]), mw(entry[3]), mw(sum(entry[1:]))]
-            for kind, entry in sorted(tree.items())]
-    rows.append(["tree total", sum(entry[0] for entry in tree.values()), "", "", "", mw(groups["clock"])])
-    rows.append(["register clock pins", len(flops), mw(clock_pins), "", "", mw(clock_pins)])
-    rows.append(["SRAM clock pins", sum(1 for row in table.values() if row[0].startswith("fakeregfile")),
-                 mw(macro_clock_pins), "", "", mw(macro_clock_pins)])
-    print_table(f"Clock power of {top} (mW); register clock pins estimated from {sum(map(len, energy.values()))} "
-                f"registers whose data stood still, spread {spread:.1f}% within a cell",
-                ["part", "cells", "internal", "switching", "leakage", "total"], rows)
-    for cell, count in borrowed.items():
-        progress(f"{count} registers of {cell} have no quiet register of their cell and take a borrowed clock pin energy")
+    srams = [name for name in table if table[name][0].startswith("fakeregfile")]
+    result.update(tree=tree, flops=flops, clock_pins=clock_pins, borrowed=borrowed,
+                  quiet=sum(map(len, energy.values())),
+                  spread=max((max(values) / min(values) - 1) * 100 for values in energy.values()),
+                  srams=srams, sram_clock_pins=sum(table[name][1] for name in srams))
 
     # Count the registers behind a clock gate and the gates' mean enable
     gates = collections.defaultdict(list)
@@ -418,6 +392,85 @@ def main():
         if not root_density or gated_density is None:
             fail(f"no activity at the root {root_key} or the output of {gate}")
         enables[gate] = gated_density / root_density
+
+    # Find the gates that clock an SRAM port
+    sram_gates = set()
+    for name in srams:
+        for pin_name, nets in pins[name].items():
+            if pin_name.endswith("clk"):
+                gate, _ = trace_clock(nets[0], cells, pins, drivers)
+                if gate is None:
+                    fail(f"no clock gate drives {name}.{pin_name}")
+                sram_gates.add(gate)
+    result.update(gates=gates, enables=enables, sram_gates=sram_gates)
+
+    # Leakage by threshold at each corner
+    corners = [("TT, check", table)]
+    for entry in leakage:
+        corner, _, path = entry.partition("=")
+        corner_table = read_table(path)
+        if set(corner_table) != set(table):
+            fail(f"{path} holds other instances than the check's table")
+        corners.append((corner, corner_table))
+    shares_by_corner = {}
+    for corner, corner_table in corners:
+        shares = collections.Counter()
+        for name, row in corner_table.items():
+            shares[vt_of(row[0])] += row[3]
+        shares_by_corner[corner] = shares
+    counts = collections.Counter(vt_of(row[0]) for name, row in table.items() if not re.fullmatch(PHYSICAL, name))
+    result.update(leakage=shares_by_corner, threshold_counts=counts)
+    return result
+
+
+def print_summary(result, top_count):
+    top, table, added, total = result["top"], result["table"], result["added"], result["total"]
+    kinds, groups, figures = result["kinds"], result["groups"], result["figures"]
+    print_table(f"Power of {top} by kind and group (mW)", ["part", "power"], [
+        ["total", mw(total)],
+        ["internal", mw(kinds["internal"])],
+        ["switching", mw(kinds["switching"])],
+        ["leakage", mw(kinds["leakage"])],
+        ["counted beside Liberty", mw(sum(added.values()))],
+        ["clock", mw(groups["clock"])],
+        ["sequential", mw(groups["sequential"])],
+        ["combinational", mw(groups["combinational"])],
+        ["macro", mw(groups["macro"])],
+        ["workload (ns)", f"{figures['workload_ns']:.1f}"],
+    ])
+
+    sums = result["units"]
+    rows = []
+    for unit in sorted(sums, key=lambda unit: -sum(sums[unit][part] for part in ("macros", "named", "joined"))):
+        entry = sums[unit]
+        unit_total = entry["macros"] + entry["named"] + entry["joined"]
+        rows.append([unit, entry["named cells"], entry["joined cells"], mw(entry["macros"]), mw(entry["named"]),
+                     mw(entry["joined"]), mw(unit_total), f"{100 * unit_total / total:.1f}"])
+    columns = zip(*[row[1:7] for row in rows])
+    rows.append(["total"] + [sum(column) if index < 2 else mw(sum(map(float, column)))
+                             for index, column in enumerate(columns)] + ["100.0"])
+    print_table(f"Power of {top} by unit (mW); cells without hierarchy are joined to the unit that they feed",
+                ["unit", "named cells", "joined cells", "macros", "named logic", "joined logic", "total", "%"], rows)
+
+    print_table(f"The {top_count} instances of {top} with the most power (mW)",
+                ["instance", "cell", "internal", "switching", "leakage", "counted beside", "total"],
+                [[name, table[name][0], mw(table[name][1]), mw(table[name][2]), mw(table[name][3]),
+                  mw(added[name]), mw(table[name][4] + added[name])] for name in result["largest"]])
+
+    tree, flops = result["tree"], result["flops"]
+    rows = [[kind, entry[0], mw(entry[1]), mw(entry[2]), mw(entry[3]), mw(sum(entry[1:]))]
+            for kind, entry in sorted(tree.items())]
+    rows.append(["tree total", sum(entry[0] for entry in tree.values()), "", "", "", mw(groups["clock"])])
+    rows.append(["register clock pins", len(flops), mw(result["clock_pins"]), "", "", mw(result["clock_pins"])])
+    rows.append(["SRAM clock pins", len(result["srams"]), mw(result["sram_clock_pins"]), "", "",
+                 mw(result["sram_clock_pins"])])
+    print_table(f"Clock power of {top} (mW); register clock pins estimated from {result['quiet']} "
+                f"registers whose data stood still, spread {result['spread']:.1f}% within a cell",
+                ["part", "cells", "internal", "switching", "leakage", "total"], rows)
+    for cell, count in result["borrowed"].items():
+        progress(f"{count} registers of {cell} have no quiet register of their cell and take a borrowed clock pin energy")
+
+    gates, enables = result["gates"], result["enables"]
     gated = sum(len(names) for names in gates.values())
     weighted = sum(enables[gate] * len(names) for gate, names in gates.items()) / max(gated, 1)
     print_table(f"Clock gating of {top}", ["figure", "value"], [
@@ -425,30 +478,32 @@ def main():
         ["behind a clock gate", f"{gated} ({100 * gated / len(flops):.1f}%)"],
         ["clock gates", len(enables)],
         ["gates with registers behind them", len(gates)],
+        ["gates at SRAM clock pins", len(result["sram_gates"])],
         ["mean enable of the gates", f"{100 * sum(enables.values()) / max(len(enables), 1):.1f}%"],
         ["mean enable per gated register", f"{100 * weighted:.1f}%"],
         ["gates never enabled", sum(1 for value in enables.values() if value == 0)],
         ["gates always enabled", sum(1 for value in enables.values() if value > 0.999)],
     ])
 
-    # Leakage by threshold at each corner
-    corners = [("TT, check", table)]
-    for entry in args.leakage:
-        corner, _, path = entry.partition("=")
-        corner_table = read_table(path)
-        if set(corner_table) != set(table):
-            fail(f"{path} holds other instances than the check's table")
-        corners.append((corner, corner_table))
     rows = []
-    for corner, corner_table in corners:
-        shares = collections.Counter()
-        for name, row in corner_table.items():
-            shares[vt_of(row[0])] += row[3]
+    for corner, shares in result["leakage"].items():
         cells_leakage = shares["SLVT"] + shares["LVT"] + shares["RVT"]
         rows.append([corner, mw(sum(shares.values())), mw(shares["macro"]), mw(cells_leakage)] +
                     [f"{mw(shares[vt])} ({100 * shares[vt] / cells_leakage:.1f}%)" for vt in ("SLVT", "LVT", "RVT")])
     print_table(f"Leakage of {top} by threshold (mW); the SRAM uses its typical view at every corner",
                 ["corner", "total", "macros", "cells", "SLVT", "LVT", "RVT"], rows)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power by unit of a signed-off level")
+    parser.add_argument("check_dir")
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration")
+    parser.add_argument("--block", action="append", default=[], help="CELL=CHECK_DIR of a hardened block")
+    parser.add_argument("--leakage", action="append", default=[], help="CORNER=TSV from leakage_corners.tcl")
+    parser.add_argument("--top", type=int, default=10)
+    args = parser.parse_args()
+    result = summarize(args.check_dir, args.config, args.block, args.leakage, args.top)
+    print_summary(result, args.top)
     progress("done")
 
 
