@@ -121,13 +121,14 @@ step power-units-case make check-power-units-case
 step cluster-floorplan-case make check-floorplan-cluster-case
 step_after cluster-layout cluster-early make signoff-early-cluster
 step_after cluster-layout cluster-clock make clock-cluster
-step_after cluster-clock cluster-clock-check make check-clock
-step_after cluster-clock cluster-clock-case make check-clock-case
 step_after cluster-layout cluster-gds make gds-cluster
 step_after cluster-gds cluster-routed-check make check-routed-cluster
 step_after cluster-gds cluster-routed-case make check-routed-cluster-case
+step_after cluster-gds cluster-clock-check make check-clock
+step_after cluster-gds cluster-clock-case make check-clock-case
 step_after cluster-gds flat-timing make flat-timing
 step_after cluster-gds flat-timing-case make flat-timing-case
+step_after cluster-gds flat-timing-ports-case make flat-timing-ports-case
 step_after flat-timing port-budgets make port-budgets FLAT_TIMING_RUN=ci PORT_BUDGETS_DOC=
 step_after port-budgets integration-tables make integration-tables INTEGRATION_TABLES=build/ci/integration_tables.rst INTEGRATION_RUN=ci
 step integration-tables-case make integration-tables-case
