@@ -790,8 +790,9 @@ Runs
      - Functional traffic in scan mode on ``clk_scan`` with ``scan_en`` at 0
        (see "Scan traffic run"). Every SRAM must read 0, so each slice
        must count every pair as a flip and report none of its probes, and
-       every report beat must read 0. ``STATUS`` must show no lock with
-       ``PLL_CONTROL`` at 0, and after scan the PLL must start again.
+       every report beat must read 0. ``STATUS`` must show no lock and
+       ``PLL_CONTROL`` must read 1 after a write of 0, and after scan the
+       PLL must start again.
 
 Every run starts with all three resets at their minimum lengths, released
 together, and clears ``PLL_CONTROL`` in the first ``clk_reg`` cycle after
@@ -2208,7 +2209,11 @@ both:
    SRAM of the slice then holds a word of one of these keys.
 2. In the first scan window, ``PLL_CONTROL`` is written 0, ``CFG_CAPTURE``
    2.0 and ``CFG_REPORT`` 1.0625. After 470 ``clk_ref`` cycles ``STATUS``
-   must read core_ready 1 and lock 0.
+   must read core_ready 1 and lock 0, and ``PLL_CONTROL`` must read 1,
+   the level of the PLL reset that test mode holds (interface
+   specification, section "Test mode"). The other 31 bits must read 0,
+   which the register table gives, since ``PLL_CONTROL`` has no other
+   field.
 3. In the second window each slice takes seven probe keys. Probe r shares
    the row r bucket of the last key of step 1. A probe flips twice back to
    back, which captures it at 2.0, and once more spaced, on a bit that the
@@ -2243,9 +2248,6 @@ Not checked in the scan traffic run
 
 - ``pll_reset`` is not a port, and in scan the core runs on ``clk_scan``
   and lock is forced to 0, so a PLL left running in scan is not seen.
-- ``PLL_CONTROL`` reads 1 in scan after a write of 0. The specification
-  does not say whether a read returns the stored bit or the PLL reset, so
-  the read-back is not judged.
 - No report queue SRAM is read before scan, so a leak of its read data
   shows only where the macro starts with a word that is not 0, as from the
   random and all-ones starts, and not from all zeros.

@@ -3486,6 +3486,9 @@ module hhd_cluster_tb;
       if (status[STATUS_CORE_READY] !== 1'b1 || status[STATUS_LOCK] !== 1'b0)
         mismatch($sformatf("STATUS reads 0x%08h in scan with PLL_CONTROL at 0", status));
 
+      // Read back the PLL reset that test mode holds
+      check_register(REG_PLL_CONTROL, 1, "PLL_CONTROL in scan after a write of 0");
+
       // clk_scan clocks every domain, so the other clocks stop
       ref_clock_on = 0;
       reg_clock_on = 0;
