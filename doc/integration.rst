@@ -935,14 +935,14 @@ apart, so that no clock path of the top holds an RVT cell.
 Checking insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-clock`` measures the core clock across both levels at SS and
-FF. For each corner it times the top's ``4_clock`` database in one session
-and the slice's own clock tree database in another, with the slice clock
-pin driven at the largest slew that the top gives it. The arrival at a
-slice register is the top's arrival at that slice's ``clk`` pin plus the
-slice's own arrival, so the four mirrored slices share the slice figures
-and differ by their branches. Register clock pins are those of the
-flip-flops and SRAMs that the rising edge of ``clk_core`` reaches.
+``make check-clock`` measures the clocks on the routed layouts at SS and
+FF. Each session links the top's routed netlist with the slice netlist,
+reads the top's extracted parasitics and each slice instance's own with
+``read_spef -path``, as flat timing does, and times one mode at one
+corner. Every register and SRAM clock pin of the spine and of the four
+slice instances counts with its own arrival, so the mirrored slices differ
+by their branches and their pins alone. Register clock pins are those of
+the flip-flops and SRAMs that the rising edge of ``clk_core`` reaches.
 
 .. list-table::
    :header-rows: 1
@@ -959,22 +959,27 @@ flip-flops and SRAMs that the rising edge of ``clk_core`` reaches.
    * - clock slew
      - largest slew at any pin of every clock network of both levels, in each mode
      - the constraints' ``set_max_transition -clock_path``, if any
+   * - SRAM clock slew
+     - largest slew at any of the 92 SRAM clock pins, in each mode
+     - 227 ps, up to which the register file's view is characterized
 
 Insertion and skew are read in the functional mode, the only one in which
-the core clock starts at the PLL. Slews are read in the functional mode
-and, when the constraints set a limit, also in the bypass and shift modes,
-with the slice in its functional and shift mode. The constraints set no
-clock-path slew limit at present, so the slew is reported only. The check
+the core clock starts at the PLL. Slews are read in the functional, bypass,
+shift and capture modes at every leaf pin that a clock reaches from its
+source, through the slice boundary. The constraints set no clock-path slew
+limit at present, so that slew is reported only. The SRAM clock pins are
+read in every mode, although test mode holds their gates off. The check
 exits with 1 when a figure is over its limit and with 2 when it cannot
-run, such as a session that fails, a missing input, an unknown line in a
-session's output or a slice pin without an arrival.
+run, such as a session that fails or times out, a missing input, an
+unknown line in a session's output, a register clock pin without an
+arrival, or an SRAM clock pin that no clock network reaches.
 ``make check-clock-case`` runs the check with limits that the layout does
 not meet and passes only when the check ends with 1.
 
 The check keeps its printed lines in ``summary.txt`` beside its session
-files, and the tables below are written from that file and from the top
-sessions' arrivals at the slice clock pins. The SRAM clock pins are held to
-the 227 ps slew up to which the register file's view is characterized.
+files (``func_slow.tsv`` and so on, one for each mode and corner), and the
+tables below are written from that file and from the functional sessions'
+arrivals at the slice clock pins.
 
 .. include:: integration_tables.rst
    :start-after: .. begin clock tables
@@ -985,34 +990,33 @@ select (``u_clock_root.u_core_mux``, ``u_parser_mux`` and ``u_reg_mux``),
 and one edge launches and captures the paths between the domains. The
 clock stage of the top places delay cells (``clock_scan_delay*``) ahead of
 the ``clk_scan`` inputs of the parser and register selects, sized at SS in
-shift against the spine's core registers. After the functional figures, ``make
-check-clock`` times the top and the slice again in their capture
-constraints and sorts every register clock pin of the top by the select
-that feeds it. A domain's mean is the mean of early and late rising arrival
-from the ``clk_scan`` pin, averaged over the domain's register clock pins.
-The core domain includes every register of the four slices, taken as the
-top's arrival at the slice's ``clk`` pin plus the slice's own arrival, as
-in the functional part. SRAM clock pins count in their domain when they
-have an arrival, but test mode holds every SRAM port gate off, so the check
-lists the 4 SRAM clock pins of the spine and the 22 of each slice as idle
-and leaves them out of the means.
+shift against the spine's core registers. In the capture sessions ``make
+check-clock`` sorts every register clock pin by the select whose output
+reaches it. The core domain holds every register of the four slices. A
+domain's mean is the mean of early and late rising arrival from the
+``clk_scan`` pin, averaged over the domain's register clock pins. Test mode
+holds every SRAM port gate off, so the check lists the 4 SRAM clock pins of
+the spine and the 88 of the slices as idle and leaves them out of the
+means.
 
 The parser mean and the register mean must each lie within 100 ps of the
 core mean at SS and at FF (``--max-test-gap``). The check exits with 1
 when a gap is over the limit and with 2 when it cannot measure one, such as
-a session that fails, a missing constraint file, a domain without a
-register clock pin, a register clock pin behind a select without a
-``clk_scan`` arrival, a ``clk_scan`` register behind no select, or an
-unknown line in a session's output. Each session's arrivals are kept beside
-the functional ones (``top_slow_test.tsv``, ``slice_slow_test.tsv`` and the
-same for FF). ``make check-clock-case`` lowers the limit to 1 ps and passes
-only when the test-mode part also reports a gap over it.
+a domain without a register clock pin, a register clock pin behind a
+select without a ``clk_scan`` arrival, or a ``clk_scan`` register behind no
+select. ``make check-clock-case`` lowers the limit to 1 ps and passes only
+when the test-mode part also reports a gap over it. The last clock table
+gives these arrivals.
 
-The last clock table gives these arrivals.
-
-Parasitics come from placement estimates. Once both levels have extracted
-parasitics, the slice arrivals should come from a flat read of the slice
-netlists with one ``read_spef -path`` for each instance.
+The clock stage's own reports (``reports/4_clock_latency.rpt``,
+``4_clock_skew.rpt`` and the stage summary) time the clock-stage database
+with wire parasitics estimated from placement, every clock net at the
+resistance and capacitance of M5. They guide the clock stage and are
+estimates. No table here takes them. Most of the trunk is routed on M7,
+whose resistance is about two thirds of M5's, so the estimate puts the core
+clock about 60 ps later at SS than the routed layout does, while the
+parser's test-mode path, mostly delay cells, moves by less than 10 ps. The
+run record of the hand-off figures of release 2.1 compares the two.
 
 Routing
 ~~~~~~~

@@ -82,19 +82,21 @@ step slice-function make signoff-function-slice
 step cluster-function make signoff-function-cluster
 step_after slice-function slice-coverage make signoff-coverage-slice
 step_after cluster-function cluster-coverage make signoff-coverage-cluster
-step_after slice-function slice-mutants make signoff-mutants-slice
 
-# The top's mutants take longest, so they run beside the layout steps
-case " $failures " in
-  *" cluster-function "*)
-    failed=$((failed + 1))
-    failures="$failures cluster-mutants"
-    echo "ci: cluster-mutants FAILED, not run because cluster-function failed"
-    ;;
-  *)
-    step_background cluster-mutants make signoff-mutants-cluster
-    ;;
-esac
+# The mutant runs take longest, so they run beside the layout steps at 4
+# threads each. They build nothing that the layout steps use.
+for level in slice cluster; do
+  case " $failures " in
+    *" $level-function "*)
+      failed=$((failed + 1))
+      failures="$failures $level-mutants"
+      echo "ci: $level-mutants FAILED, not run because $level-function failed"
+      ;;
+    *)
+      step_background $level-mutants make signoff-mutants-$level THREADS=4
+      ;;
+  esac
+done
 
 # Four-state runs of the RTL
 step slice-four-state make four-state-slice
