@@ -538,8 +538,9 @@ earlier review and the locked limits with their capture entries.
        analysis with that reason. The capture run reports every path from
        port to port.
      - sign-off timing in ``capture`` at SS and FF at the top (run
-       cluster-s9), and the port-to-port paths in the run record
-       release-2.1
+       cluster-s10), the port-to-port paths of flat timing in every mode
+       (run cluster-s10), and ``make flat-timing-ports-case``, which fails
+       on the capture constraints without the reset case analysis
    * - R4-4
      - Every point of the core trunk is earlier than the slice pins
        (280 ps at SS against about 610 ps at the core's registers), so a
@@ -550,5 +551,6 @@ earlier review and the locked limits with their capture entries.
        parser and register selects, and the clock check holds each
        domain's mean test-mode arrival within 100 ps of the core's at SS
        and FF.
-     - test-mode part of ``make check-clock`` on the top's clock stage
-       (run cluster-s9) and ``make check-clock-case``
+     - test-mode part of ``make check-clock`` on the routed layouts with
+       their extracted parasitics (run cluster-s10) and ``make
+       check-clock-case``

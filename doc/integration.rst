@@ -9,15 +9,18 @@ interface specification, and the floorplan and clocking are derived in the
 Gorgona-HHD plan.
 
 Figures name the run that made them, as listed in ``runs/runs.csv``. The
-hand-off set comes from the release 2.1 layouts of runs slice-s10 and
-cluster-s9 (commit 474796b), which keep the outline, the ports and the
-edge and layer of every pin of release 1.0. The drop figures and maps come
-from those runs. The tables of clock arrivals, report port slack, flat
-timing and port budgets are written by ``make integration-tables`` from
-the clock check, the flat timing reports and the port budget file of the
-same layouts, the files that the hand-off set holds. The power tables
-come from the release 2.0 runs slice-s8 and cluster-s7. The README's table
-of targets gives the release 2.1 figure of each.
+hand-off set comes from the release 2.1 layouts of runs slice-s11 and
+cluster-s10 (commit 701615a), which keep the outline, the ports and the
+edge and layer of every pin of release 1.0. These layouts are the same
+files as those of runs slice-s10 and cluster-s9 (commit 474796b), and the
+pin, drop and map figures that name those runs are the same in both. The
+tables of clock arrivals and slews, report port
+slack, flat timing, paths between ports and domains, and port budgets are
+written by ``make integration-tables`` from the clock check, the flat
+timing reports and the port budget file of the same layouts, the files
+that the hand-off set holds, and the power tables by ``make power-tables``
+from the sign-off power checks of the same runs. The README's table of
+targets gives the release 2.1 figure of each.
 
 Outline and pins
 ----------------

@@ -89,3 +89,8 @@ slice-v5,2026-12-26,18ee3b4,clean checkout,hhd_slice,release,0.0094,0.0000,0.005
 capture-t2,2026-12-26,474796b,working tree,both,timing,3.7468,0.0000,0.0060,,,,,"search for paths from any input to any output in capture at SS and FF at each level on the release 2.1 layouts (those of slice-s10 and cluster-s9, rebuilt alike in the development clone), with a script that is not committed: 0 paths at the slice and at the top"
 mut-r2,2026-12-26,83992e3,working tree,hhd_cluster,mutants,,,,,,,,"signoff run --only mutants on the release 2.1 RTL with the scan traffic run added to the cluster bench (the bench of e298c94): 29/30 and 19/20, mutant 8 (read data mask) caught by test=scan_traffic; 655 s"
 cluster-v5,2026-12-26,61b42be,clean checkout,hhd_cluster,release,0.0160,0.0000,0.0069,0,0,7376,45870,"signoff run --release of hhd_cluster on the layouts of slice-s10 and cluster-s9 in a clone at 61b42be with the slice run of slice-s10: SIGNOFF PASS with 30 checks including lock levels and record in the func, bypass, shift and capture modes; default mutant draw 29/30 and 19/20 with the scan traffic run; the bench's nine runs took 47 s beside other runs, which the check notes as slow"
+slice-s11,2026-12-27,701615a,clean checkout,hhd_slice,signoff,0.0094,0.0000,0.0058,0,0,10747,65848,"make signoff (SIGNOFF_JOBS 4) on a clean checkout with an empty build: SIGNOFF PASS with 28 checks in the func, shift and capture modes; power 90.0 mW; final DEF, netlist and SPEF the same files as those of slice-s10; routed check with shift and capture scenes (hold +6.0 ps at FF in each); every project script passed; 121 minutes beside two CI rehearsals with the largest process at 14.1 GB"
+cluster-s10,2026-12-27,701615a,clean checkout,hhd_cluster,signoff,0.0160,0.0000,0.0069,0,0,7376,45870,"whole sign-off of hhd_cluster in the make signoff of slice-s11: SIGNOFF PASS with 29 checks in the func, bypass, shift and capture modes; power 386.8 mW; layouts the same files as those of cluster-s9; clock check on the routed netlists with extracted parasitics: insertion 418.7 ps and skew 24.0 ps at SS, 282.4 and 30.5 ps at FF, SRAM clock slew at most 30.2 ps in every mode, scan clock gaps +80.1/+29.8 ps at SS and +27.0/+15.6 ps at FF; flat timing: no port-to-port path in any mode, worst crossing hold +32.1 ps at FF in capture; flat-timing-ports-case failed as it must; power tables written; default mutant draw 29/30 and 19/20; bench runs 51 s beside CI"
+clock-e1,2026-12-27,57cecd7,working tree,both,timing,,,,,,,,"arrivals at the buffers of the core clock path from the PLL to u_slice2/clk and at the clock selects in test mode, at SS, on the clock-stage database with placement estimates and on the flat routed design, with a scratch script, on a copy of the layouts of slice-s10 and cluster-s9: the trunk takes 188.9 ps estimated and 140.6 ps routed (its nets on M7, estimated at M5 RC); clk_scan reaches the register select 95.8 ps earlier routed and the parser select 2.4 ps earlier"
+slice-v6,2026-12-27,f780eff,clean checkout,hhd_slice,release,0.0094,0.0000,0.0058,0,0,10747,65848,"signoff run --release of hhd_slice on the layout of slice-s11 in a clone at f780eff (tables of slice-s11 and cluster-s10 added): SIGNOFF PASS with 29 checks including lock and record; default mutant draw 27/30 and 19/20"
+cluster-v6,2026-12-27,f780eff,clean checkout,hhd_cluster,release,0.0160,0.0000,0.0069,0,0,7376,45870,"signoff run --release of hhd_cluster on the layouts of slice-s11 and cluster-s10 in a clone at f780eff: SIGNOFF PASS with 30 checks including lock levels and record in the func, bypass, shift and capture modes; default mutant draw 29/30 and 19/20; the bench nine runs took 44 s beside the slice release run, which the check notes as slow"

@@ -13,8 +13,9 @@ that another team designs.
 ![Cluster floorplan with four mirrored slices and their SRAM columns, the spine with the report-queue SRAMs at its north end, the PLL with its halo in the south-west corner, and the ports on the south and north edges](doc/images/hhd_cluster.png)
 
 *Floorplan of run cluster-s9 with the slices of run slice-s10, drawn from
-their final DEFs by `make picture-cluster`. It keeps the outline and macro
-columns of release 1.0. `make picture-slice` draws the slice's placement in
+their final DEFs by `make picture-cluster`. Runs cluster-s10 and slice-s11
+built the same DEFs. It keeps the outline and macro columns of release
+1.0. `make picture-slice` draws the slice's placement in
 `doc/images/hhd_slice.png`.*
 
 ## Release 2.1
@@ -37,23 +38,29 @@ unloaded bit. The plan's section on release 2.1 gives the design, and
 `runs/release-2.1.rst` the runs with the figures before and after each
 change.
 
-Release 2.1 is signed off. Its layout figures come from one `make
-signoff` on a clean checkout of commit 474796b with an empty `build/`:
-SIGNOFF PASS at the port slice (run slice-s10, 28 checks) and at the
-cluster top (run cluster-s9, 29 checks) in every mode, `capture`
-included, and every project script passed, the capture simulations and
-the clock check's test-mode part among them. The cluster testbench then
-gained a scan traffic run (e298c94), which changes no RTL and no
-layout, and `signoff run --release` passed on both levels with it (runs slice-v5 at 18ee3b4 and cluster-v5 at
-61b42be, commits that add only the recorded figures of slice-s10 and
-cluster-s9). `tb/pending` lists nothing.
+Release 2.1 is signed off. Its figures come from one `make signoff` on a
+clean checkout of commit 701615a with an empty `build/`: SIGNOFF PASS at
+the port slice (run slice-s11, 28 checks) and at the cluster top (run
+cluster-s10, 29 checks) in every mode, `capture` included, and every
+project script passed. `signoff run --release` passed on both levels
+(runs slice-v6 and cluster-v6 at f780eff, which adds the tables that this
+run wrote). The layouts are the same files as those of the first sign-off
+of release 2.1 (runs slice-s10 and cluster-s9 at 474796b). Since then the
+clock check measures insertion, skew, clock slew and the test-mode gaps
+on the routed layouts with extracted parasitics instead of placement
+estimates, flat timing reports every path from port to port and the worst
+slack between the clock domains, `make signoff` writes the power tables of
+the integration notes, the slice's routed check judges shift and capture,
+and the scan traffic run judges `PLL_CONTROL` in test mode
+(`runs/handoff-2.1.rst`). `tb/pending` lists nothing.
 
-| Capture, at SS and FF | Limit | Release 2.0 (capture-t1) | Release 2.1 |
+| Capture, at SS and FF | Limit | Release 2.0 (capture-t1) | Release 2.1 (slice-s11, cluster-s10) |
 |---|---|---|---|
 | Setup, worst of both levels and flat | no violation | +3,724.9 ps | +3,761.9 ps (top) |
 | Hold at FF, slice / top / flat | no violation, aim +5 ps | +4.5 / +8.0 / +5.8 ps | +5.8 / +6.9 / +6.0 ps |
-| Paths from port to port | none fails | none | none |
-| Scan clock gap to the core, parser / register, SS and FF | at most 100 ps | -5.4 / +1.5 ps, -49.6 / +2.7 ps | +8.7 / +42.5 ps, -29.4 / +21.2 ps |
+| Paths from port to port | none fails | none | none in any mode (flat timing) |
+| Worst hold of a crossing between two domains, flat, at FF | no violation, no exception | +26.9 ps (register to core) | +32.1 ps (register to core) |
+| Scan clock gap to the core, parser / register, SS and FF, on the routed layouts | at most 100 ps | +60.0 / +1.7 ps, +8.5 / -0.3 ps | +80.1 / +29.8 ps, +27.0 / +15.6 ps |
 | Capture simulation, unknown or wrong unloaded bits | none | slice 480, top 624 (SRAM read data) | none in 59,748 and 278,160 bits |
 
 ## Earlier releases
@@ -83,39 +90,40 @@ strengthened after the release (`runs/mutant-draws.rst`,
 ## Targets
 
 Every figure below names the run in `runs/runs.csv` that made it, and that
-run names its commit. The power tables of the integration notes and the
-figures of `make power-units-*` come from slice-s8 and cluster-s7 of
-release 2.0. The table's `source`
+run names its commit. Runs slice-s11 and cluster-s10 are one `make
+signoff` on a clean checkout of 701615a, and the power tables of the
+integration notes come from it too. The table's `source`
 column tells whether a run was built from a clean checkout, from a
 checkout, or with files that its commit does not hold (`working tree`), in
 which case no commit rebuilds it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 0.672 ns | sign-off setup slack: slice +9.4 ps, top +16.0 ps; flat across both levels +10.3 ps (inside a slice) | slice-s10, cluster-s9 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | sign-off: slice +5.8 ps, top +6.9 ps, both at FF; flat +6.0 ps at FF | slice-s10, cluster-s9 |
-| Modes | functional, PLL bypass, scan shift at 100 MHz, and the locked limits' capture | slack, clocks and electrical rules pass in all four at SS, TT and FF | slice-s10, cluster-s9 |
-| Scan capture timing, at SS and FF | no violation, no exception on a crossing, aim +5 ps hold | setup: slice +4,737.4 ps, top +3,761.9 ps, flat +3,769.2 ps; hold at FF: slice +5.8 ps, top +6.9 ps, flat +6.0 ps; no path from port to port | slice-s10, cluster-s9, capture-t2 |
-| Scan clock in test mode, each domain's mean against the core's | within 100 ps at SS and FF | parser +8.7 ps and register +42.5 ps at SS, -29.4 ps and +21.2 ps at FF | cluster-s9 |
-| Scan capture simulation on the routed netlists | no unknown or wrong unloaded bit | 59,748 bits at the slice (8,944 held by a gate) and 278,160 at the top (66,079 held), four patterns each, none wrong | slice-s10, cluster-s9 |
-| Clock gating checks of the SRAM port gates | timed in every mode, never excepted | worst enable slack +83.5 ps setup at SS (slice) and +91.3 ps hold at FF (top); shift and capture hold every enable low, so no gating check exists there | `make sram-gate-slack` on the layouts of slice-s10 and cluster-s9 |
-| Slew, capacitance and fanout across the slice boundary | Liberty and constraint limits | flat timing in every mode at SS and FF: no pin over its slew or capacitance limit; no fanout limit is set | cluster-s9 |
-| Pairs per slice | one per cycle, 1,488 M/s | 1,488.2 M/s | slice-s10 bench |
-| Pairs per cluster | 4,760 M/s demand | 5,603 M/s with all four streams at 5,600 M/s offered | cluster-s9 bench |
-| Power at TT, functional mode, workload run | release 2.0 goals: slice at most 95 mW, top at most 410 mW | slice 90.0 mW, top 386.8 mW with the four slices, estimates that rest on the SRAM's typical-only view | slice-s10, cluster-s9 |
-| Cells | about 300,000 | 57,970 per slice and 30,198 in the spine after synthesis, about 262,100; 65,848 per slice and 45,870 in the spine routed, about 309,300 | slice-s10, cluster-s9 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 0.672 ns | sign-off setup slack: slice +9.4 ps, top +16.0 ps; flat across both levels +10.3 ps (inside a slice) | slice-s11, cluster-s10 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | sign-off: slice +5.8 ps, top +6.9 ps, both at FF; flat +6.0 ps at FF | slice-s11, cluster-s10 |
+| Modes | functional, PLL bypass, scan shift at 100 MHz, and the locked limits' capture | slack, clocks and electrical rules pass in all four at SS, TT and FF | slice-s11, cluster-s10 |
+| Scan capture timing, at SS and FF | no violation, no exception on a crossing, aim +5 ps hold | setup: slice +4,737.4 ps, top +3,761.9 ps, flat +3,769.2 ps; hold at FF: slice +5.8 ps, top +6.9 ps, flat +6.0 ps; worst crossing between two domains +32.1 ps hold at FF; no path from port to port in any mode | slice-s11, cluster-s10 |
+| Scan clock in test mode, each domain's mean against the core's | within 100 ps at SS and FF | on the routed layouts: parser +80.1 ps and register +29.8 ps at SS, +27.0 ps and +15.6 ps at FF | cluster-s10 |
+| Scan capture simulation on the routed netlists | no unknown or wrong unloaded bit | 59,748 bits at the slice (8,944 held by a gate) and 278,160 at the top (66,079 held), four patterns each, none wrong | slice-s11, cluster-s10 |
+| Clock gating checks of the SRAM port gates | timed in every mode, never excepted | worst enable slack +83.5 ps setup at SS (slice) and +91.3 ps hold at FF (top); shift and capture hold every enable low, so no gating check exists there | `make sram-gate-slack` on the layouts of slice-s11 and cluster-s10 |
+| Slew, capacitance and fanout across the slice boundary | Liberty and constraint limits | flat timing in every mode at SS and FF: no pin over its slew or capacitance limit; no fanout limit is set | cluster-s10 |
+| Pairs per slice | one per cycle, 1,488 M/s | 1,488.2 M/s | slice-s11 bench |
+| Pairs per cluster | 4,760 M/s demand | 5,603 M/s with all four streams at 5,600 M/s offered | cluster-s10 bench |
+| Power at TT, functional mode, workload run | release 2.0 goals: slice at most 95 mW, top at most 410 mW | slice 90.0 mW, top 386.8 mW with the four slices, estimates that rest on the SRAM's typical-only view | slice-s11, cluster-s10 |
+| Cells | about 300,000 | 57,970 per slice and 30,198 in the spine after synthesis, about 262,100; 65,848 per slice and 45,870 in the spine routed, about 309,300 | slice-s11, cluster-s10 |
 | SRAMs | 42 planned | 46: eleven per slice with seven rows, two in the report queue, each port with its own clock gate | plan, Levels |
-| SLVT share | at most 35% | slice 25.5%, spine 11.5% | slice-s10, cluster-s9 |
-| Outline | locked goal: slice at most 21,708 um2, top at most 124,415 um2 | slice 116.856 x 185.76 um (21,707 um2), top 283.392 x 439.02 um (124,415 um2), as released | slice-s10, cluster-s9 |
-| Slice shape and utilization | 1.6:1, 62% | 1.59:1, core at 62.0% after the scan swap | slice-s10 |
-| Slice layers, pins | M1 to M6, pins on the spine-facing edge | routed on M2 to M6, every pin on the spine-facing edge | slice-s10 |
-| Channels between slices | at most 12 um | 2.14 um between the slices of a column, 2.16 um from each slice to the spine's rows | cluster-s9 |
-| Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; the PLL halo holds only the PLL's nets below M8 | cluster-s9 |
-| VDDA | its own net, never joined to VDD | not joined to VDD or VSS; LVS passes with VDDA as its own net | cluster-s9 |
-| Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | 477.9 ps and 22.0 ps at SS, 332.8 ps and 34.4 ps at FF, with the 22 SRAM clock pins of each slice and the 4 of the spine counted; SRAM clock slew at most 32.1 ps at SS | cluster-s9 |
-| Static IR drop, fed from the bumps | 3% on VDD across both levels, 2% on VDDA | both levels added at each slice: 1.22% on VDD, 1.24% on VSS; 0.46% on VDDA; slice alone 0.46%, top alone 0.78% | slice-s10, cluster-s9 |
-| Coverage | 90% of lines and branches | 100% at both levels | slice-s10, cluster-s9 |
-| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20 with the scan traffic run (28 of 30 without it) | slice-v5, cluster-v5, cluster-s9 |
+| SLVT share | at most 35% | slice 25.5%, spine 11.5% | slice-s11, cluster-s10 |
+| Outline | locked goal: slice at most 21,708 um2, top at most 124,415 um2 | slice 116.856 x 185.76 um (21,707 um2), top 283.392 x 439.02 um (124,415 um2), as released | slice-s11, cluster-s10 |
+| Slice shape and utilization | 1.6:1, 62% | 1.59:1, core at 62.0% after the scan swap | slice-s11 |
+| Slice layers, pins | M1 to M6, pins on the spine-facing edge | routed on M2 to M6, every pin on the spine-facing edge | slice-s11 |
+| Channels between slices | at most 12 um | 2.14 um between the slices of a column, 2.16 um from each slice to the spine's rows | cluster-s10 |
+| Top layers | signals M1 to M7, power M8 and M9 | no signal wire above M7; the PLL halo holds only the PLL's nets below M8 | cluster-s10 |
+| VDDA | its own net, never joined to VDD | not joined to VDD or VSS; LVS passes with VDDA as its own net | cluster-s10 |
+| Clock insertion from the PLL, skew across both levels | at most 650 ps, 120 ps | on the routed layouts with extracted parasitics: 418.7 ps and 24.0 ps at SS, 282.4 ps and 30.5 ps at FF, over every register and SRAM clock pin of the spine and the four slice instances | cluster-s10 |
+| Clock slew | SRAM clock pins at most 227 ps (the SRAM view); no clock-path limit set | in every mode at SS and FF: SRAM clock pins at most 30.2 ps, every clock network pin at most 85.7 ps (`clk_core_out`, SS) | cluster-s10 |
+| Static IR drop, fed from the bumps | 3% on VDD across both levels, 2% on VDDA | both levels added at each slice: 1.22% on VDD, 1.24% on VSS; 0.46% on VDDA; slice alone 0.46%, top alone 0.78% | slice-s11, cluster-s10 |
+| Coverage | 90% of lines and branches | 100% at both levels | slice-s11, cluster-s10 |
+| Mutants | 85% of 30, 70% of 20 in control logic | default draw: slice 27 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | slice-s11, cluster-s10, slice-v6, cluster-v6 |
 
 All SRAM timing, power and IR figures rest on the register file's
 typical-only view and are estimates. The PLL has no layout and a view of
@@ -145,9 +153,19 @@ six-row plan.
   review items R4-1 to R4-4; the interface specification's test-mode
   section, the plan's section on release 2.1, the scan test section of the
   integration notes and the run record `runs/release-2.1.rst`.
-- The integration notes' clock, report port, flat timing and port budget
-  tables, written by `make integration-tables` from the reports of the
-  layouts that the hand-off set holds, in `make signoff`.
+- The hand-off figures of release 2.1 on the routed layouts: the clock
+  check reads the routed netlists of both levels with their extracted
+  parasitics (insertion, skew, clock slew in every mode with every SRAM
+  clock pin held to 227 ps, and the test-mode gaps), flat timing reports
+  every path from port to port and the worst slack of each pair of clock
+  domains and fails its case without the capture reset case analysis, the
+  slice's routed check judges shift and capture, and the scan traffic run
+  judges `PLL_CONTROL` in test mode (`runs/handoff-2.1.rst`, with the
+  estimate against the routed figure of every clock figure).
+- The integration notes' clock, report port, flat timing, crossing and port
+  budget tables, written by `make integration-tables`, and their power
+  tables, written by `make power-tables`, from the reports of the layouts
+  that the hand-off set holds, in `make signoff`.
 - Release 2.0: the SRAM port clock gates in the RTL, their sizing and
   placement at both levels, the top's clock stage for write-port gates,
   the clock check with the SRAM clock pins counted, the power goals of
@@ -205,26 +223,33 @@ six-row plan.
   the PLL reset register with 0. No fault simulation or pattern generation
   runs, so fault coverage is not computed, and at-speed test is not
   supported.
-- The delay cells ahead of the parser and register selects are sized at SS
-  in shift only. The parser domain then takes `clk_scan` 29.4 ps before
-  the core at FF and the register domain 42.5 ps after it at SS, within
-  the 100 ps limit. The clock check reads these arrivals on placement
-  estimates.
-- The slice's routed check judges the functional scenes only. The slice
-  is timed in capture by its sign-off run and flat timing, which pass.
+- The delay cells ahead of the parser and register selects are sized by
+  the top's clock stage at SS in shift, on wires estimated from placement.
+  On the routed layouts the parser domain takes `clk_scan` 80.1 ps after
+  the core at SS, within the 100 ps limit by 19.9 ps, where the estimate
+  gave 8.7 ps. The estimate gives every clock net the resistance of M5,
+  while the core trunk runs on M7, so the core's arrival falls by about
+  80 ps routed and the parser's, mostly cell delay, by about 9 ps.
 - Capture times the same paths as shift, because the scan flops' checks
   on D hold in shift too, so the capture figures equal the shift figures.
-  The port-to-port search of the release 2.1 layouts (run capture-t2) ran
-  from a script that is not committed.
-- The power tables of the integration notes (by kind, unit, clock part
-  and corner) are those of release 2.0 (slice-s8, cluster-s7) and were not
-  written again for release 2.1, whose totals are 0.8% and 0.7% lower
-  (90.0 and 386.8 mW).
-- A read of `PLL_CONTROL` in test mode returns 1, the level at the PLL's
-  reset pin. The scan traffic run does not judge it.
+- The slice's routing stage times shift and capture on its extracted wires
+  and does not repair them. They pass with the functional mode's hold
+  slack (+6.0 ps at FF).
+- The port-to-port check finds a path by the timer's search from each
+  input, and a pair that a false path hides only by the fanout search,
+  which stops at constant and disabled arcs. Clock network pairs
+  (`clk_ref` or `clk_scan` to `clk_core_out`) are counted and not judged.
+- The cluster bench's nine runs took 51 s in the sign-off run of
+  cluster-s10, beside two CI runs, and 44 s in cluster-v6, against the
+  40 s after which the sign-off command notes that gate simulation and
+  mutants slow down (it does not fail). The bench script alone took 32.7 s
+  on a quiet machine and up to 41.6 s under load.
+- The scan traffic run's read of `PLL_CONTROL` in test mode expects 0 in
+  bits 31 to 1, which the register table gives but the test-mode section
+  does not repeat.
 - The flow sets the SRAM port gates to ICGx4, and the repairs after the
   clock tree take every one to ICGx8DC in SLVT. No limit asks for less,
-  and the SLVT share stays at 23.6%.
+  and the SLVT share of the slice is 25.5%.
 - Power at the top counts each slice with its own workload run (90.0 mW),
   not with the activity that the top's workload gives it.
 - On the RTL of release 1.1, the top's draws of mutants with seeds 8 and
@@ -311,18 +336,20 @@ gates, bump feed point check and clock check, the early constraint runs,
 flat timing across both levels and the port budgets, the integration
 tables, the equivalence checks, the scan shift and capture simulations,
 and the bad cases that each of the project's own checks must fail on. It ends with a count of passed and
-failed steps. A rehearsal (`bash .ci/run` with CI=true and an empty HOME, the locked
-files beside the clone) passed 46 of 46 steps in 25.0 minutes on a clean
-clone of 8cd166f, while a release run of the top shared the machine. The
-commits after it change documents, run records and the tool notes only. `.ci/run` installs what it needs and calls it.
+failed steps. A rehearsal (`bash .ci/run` with CI=true and an empty HOME)
+passed 47 of 47 steps in 28.1 minutes on a clean clone of 57cecd7, while
+the sign-off run of cluster-s10 shared the machine. The commits after it
+change documents, run records, generated tables and the tool notes only.
+`.ci/run` installs what it needs and calls it.
 
 To rebuild the release, run `make signoff` on a clean checkout. It builds
 both levels to GDS with their views, runs the sign-off command on the slice
 and then on the top with `--record`, runs the project's own scripts, and
 writes the port budget file, the integration tables
-(`doc/integration_tables.rst`) and the hand-off set in `build/handoff/`.
-In runs slice-s10 and cluster-s9 it took 97 minutes beside other runs, with
-its largest process at 13.1 GB. Two sign-off runs of the top side by side with other work can exhaust the machine's 47 GB. `make handoff` writes the hand-off set again from the
+(`doc/integration_tables.rst`), the power tables (`doc/power_tables.rst`)
+and the hand-off set in `build/handoff/`. In runs slice-s11 and cluster-s10
+it took 121 minutes beside two CI rehearsals, with its largest process at
+14.1 GB. Two sign-off runs of the top side by side with other work can exhaust the machine's 47 GB. `make handoff` writes the hand-off set again from the
 outputs of `make signoff`.
 
 Other targets:
@@ -335,14 +362,15 @@ Other targets:
 | `make route-eco-slice`, `route-eco-cluster` | the ECO stage of a level on its routed database, with the edits in `ECO_SCRIPT` |
 | `make check-floorplan-slice`, `check-floorplan-cluster` | floorplan and scan checks |
 | `make check-routed-slice`, `check-routed-cluster` | slack of every scene at SS and FF and router violations of the routed layout |
-| `make check-clock` | clock insertion and skew across both levels, with the SRAM clock pins, and each domain's scan clock arrival in test mode |
+| `make check-clock`, `check-clock-case` | clock insertion, skew and slew across both levels on the routed netlists with their extracted parasitics, with the SRAM clock pins, and each domain's scan clock arrival in test mode; its bad case |
 | `make sram-gate-slack` | enable slack of every SRAM port gate in each mode at SS and FF, in `build/sram_gates/` |
 | `make equivalence-slice`, `equivalence-cluster` | equivalence of the last layout netlist with the RTL |
 | `make scan-sim-slice`, `scan-sim-cluster` | shift through every scan chain of the last layout netlist |
 | `make scan-capture-slice`, `scan-capture-cluster`, `scan-capture-case` | load, one capture pulse and unload of every chain of the last layout netlist; its fault cases |
 | `make integration-tables` | the layout tables of the integration notes, from the clock check, flat timing and the port budget file |
 | `make views-cluster` | the top's LEF and timing views |
-| `make flat-timing`, `make port-budgets` | flat timing of both levels in every mode at SS and FF; the slice port budget table and file |
+| `make flat-timing`, `make port-budgets` | flat timing of both levels in every mode at SS and FF, with the paths from port to port and the worst slack between clock domains; the slice port budget table and file |
+| `make flat-timing-case`, `flat-timing-ports-case` | flat timing's bad cases, the second with the capture constraints without their reset case analysis |
 | `make four-state-slice`, `four-state-cluster`, `four-state-case` | four-state runs of the RTL with every control output, SRAM clock and SRAM enable checked after reset; their fault cases |
 | `make test-units` | the unit testbenches |
 | `make ir-sum`, `make ir-maps` | the drop of both levels added at each slice; IR drop maps in `doc/images/` |
@@ -351,6 +379,7 @@ Other targets:
 | `make leakage-slice`, `leakage-cluster` | leakage at SS, TT and FF from the sign-off power checks, in `build/leakage/` |
 | `make power-units-slice`, `power-units-cluster` | power by kind, unit, clock part and threshold from the sign-off power checks, after the leakage targets |
 | `make check-power-units-case` | the summing script's refusal of a table with an instance of no unit |
+| `make power-tables`, `power-tables-case` | the power tables of the integration notes (`doc/power_tables.rst`) from the sign-off power checks and the leakage runs; the refusal of a cut-off workload log |
 | `make picture-slice`, `picture-cluster` | layout pictures in `doc/images/` |
 | `tb/run_slice.sh`, `tb/run_cluster.sh` | testbench runs with one line each |
 
