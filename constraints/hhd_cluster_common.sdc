@@ -116,7 +116,7 @@ set_false_path -hold -from [get_cells {u_regport.launch_*}] -to [get_clocks clk_
 set_false_path -hold -from [get_cells {u_regport.core_rdata*}] -to [get_clocks clk_reg]
 
 # PLL lock
-# Lock is asynchronous to every clock. It meets the lock synchronizer and the core reset request synchronizer, both on clk_reg, and one core period bounds both.
+# Lock is asynchronous to every clock and meets only the lock synchronizer on clk_reg. One core period bounds it.
 set_max_delay -ignore_clock_latency 672 -from [get_pins u_pll/lock]
 set_false_path -hold -from [get_pins u_pll/lock]
 

@@ -4,7 +4,7 @@ module hhd_clock_root #(
   parameter int CORE_RESETS = 9
 ) (
   input  logic                   clk_pll,
-  input  logic                   pll_lock,
+  input  logic                   lock_synced,
   input  logic                   clk_ref,
   input  logic                   clk_parser_pin,
   input  logic                   clk_reg_pin,
@@ -66,9 +66,12 @@ module hhd_clock_root #(
   );
 
   // Hold the core in reset until the PLL locks, unless it is bypassed or in scan
+  // The request takes lock from the PLL control's synchronizer, not from the
+  // PLL, so that every drop of lock that resets the core is one that the lock
+  // lost bit records, and a drop between two samples resets nothing.
   logic core_request_n;
 
-  assign core_request_n = rst_n & (pll_lock | pll_bypass | test_mode);
+  assign core_request_n = rst_n & (lock_synced | pll_bypass | test_mode);
 
   // Release the core reset on clk_reg first
   // The core clock starts with lock, so until then the core flops hold random

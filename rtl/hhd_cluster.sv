@@ -47,6 +47,7 @@ module hhd_cluster (
   // PLL
   logic        clk_pll;
   logic        pll_lock;
+  logic        pll_lock_synced;
   logic        pll_reset;
   logic [7:0]  pll_div_int;
   logic [15:0] pll_div_num;
@@ -83,7 +84,7 @@ module hhd_cluster (
     .CORE_RESETS (CORE_RESETS)
   ) u_clock_root (
     .clk_pll          (clk_pll),
-    .pll_lock         (pll_lock),
+    .lock_synced      (pll_lock_synced),
     .clk_ref          (clk_ref),
     .clk_parser_pin   (clk_parser),
     .clk_reg_pin      (clk_reg),
@@ -121,7 +122,6 @@ module hhd_cluster (
   logic        pll_write_div_int;
   logic        pll_write_div_num;
   logic        pll_write_div_den;
-  logic        pll_lock_synced;
   logic        pll_lock_timeout;
   logic        pll_lock_lost;
 

@@ -39,11 +39,15 @@ module hhd_pll_ctrl (
   assign pll_reset = reset_register | test_mode;
 
   // Count the cycles spent in PLL reset
+  // rst_n lasts at least 8 cycles and holds the PLL reset all through, so the
+  // count starts full when the PLL control leaves reset.
   logic [3:0] reset_age;
   logic       dividers_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !reset_register) begin
+    if (!rst_n) begin
+      reset_age <= 4'(RESET_AGE);
+    end else if (!pll_reset) begin
       reset_age <= '0;
     end else if (!dividers_open) begin
       reset_age <= reset_age + 4'd1;

@@ -113,8 +113,8 @@ reason = "the core's read data holds from before the acknowledge toggle until th
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bypass"]
-from = ["rst_n", "rst_parser_n", "rst_reg_n", "u_pll.lock"]
-reason = "each reset pin, and the PLL lock that holds the core reset, reaches only reset synchronizers"
+from = ["rst_n", "rst_parser_n", "rst_reg_n"]
+reason = "each reset pin reaches only reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
