@@ -264,9 +264,9 @@ by working concrete cases through the changed plan.
      - Covered by
    * - L1
      - With a three-round key mix, ten consecutive destinations of one
-       source set about seven bitmap bits instead of nine, 300 set 52 of 64
-       instead of 63, and the 256 hosts of a /24 share 56 bitmaps instead
-       of about 200. Scans of consecutive addresses, the main case of a
+       source set about eight bitmap bits instead of nine, 300 set about
+       54 of 64 instead of 63, and the 256 hosts of a /24 share about 108
+       bitmaps instead of about 200. Scans of consecutive addresses, the main case of a
        superspreader, are underestimated.
      - serious
      - The mix has five rounds, after which such keys spread as random

@@ -198,8 +198,8 @@ The mix is five rounds of a substitution and a bit permutation:
 Five rounds are needed because keys that differ only in their low bits (a
 scan of consecutive destinations, or the hosts of one subnet) are spread
 no better than by chance only from the fifth round on. With three rounds,
-ten consecutive destinations of one source set about seven distinct bits
-of its bitmap instead of nine, and the 256 hosts of a /24 share 56
+ten consecutive destinations of one source set about eight distinct bits
+of its bitmap instead of nine, and the 256 hosts of a /24 share about 108
 bitmaps instead of about 200.
 
 .. list-table:: Hash values of one pair (``src``, ``dst``)
@@ -302,8 +302,9 @@ window. Two pairs of one source in consecutive cycles therefore give two
 flips only when they set different bits.
 
 A source with ``n`` sampled distinct destinations and a bitmap of its own
-reaches an estimate near ``64 * ln(64 / (64 - n))``, the linear-counting
-estimate, up to about 300 destinations, where its bitmap fills. A bucket
+reaches an estimate near ``n`` (the linear-counting estimate
+``64 * ln(64 / z)``, with ``z`` the zero bits left), up to about 300
+destinations, where its bitmap fills. A bucket
 shared with other sources adds their weights too, which is why the estimate
 is the minimum over the rows.
 
@@ -379,7 +380,8 @@ driven at the next tick does not change a walk under way. If the next window
 ends before the walk has finished, the walk stops there and the new frozen
 copy takes the place of the old one. The reports of the old window that have
 not reached the port by then are lost, so the reports it does send are the
-first ones of its walk. Its ``rep_last`` is still sent, ahead of every beat of
+first ones of its walk. How many of its first reports it still sends is
+free. Its ``rep_last`` is still sent, ahead of every beat of
 the next window.
 
 Statistics
@@ -403,7 +405,7 @@ Statistics
    * - 5
      - lost candidates
    * - 6
-     - reports (heavy keys) of the last window that recovery finished
+     - report beats sent for the last window whose ``rep_last`` has moved
    * - 7
      - windows ended since reset
 
@@ -566,7 +568,9 @@ functional mode, because the core clock is faster than the parser clock. In
 bypass the core runs at 6.4 ns, and you must keep each stream to at most 12
 descriptors in any 120 consecutive ``clk_parser`` cycles. Descriptors are
 dropped, and not counted, while either the parser or the core domain is in
-reset.
+reset. Descriptors at the first 3 ``clk_parser`` edges that sample
+``rst_parser_n`` at 1 are dropped and not counted. After a core reset,
+descriptors are taken once ``STATUS[0]`` reads 1.
 
 Window timer
 ~~~~~~~~~~~~
@@ -603,7 +607,7 @@ arrive in the same cycle.
      - Field
    * - header
      - ``[63:48]``
-     - window number (windows ended since the core reset, from 0, 16 bits)
+     - number of the window, 0 for the first window after the core reset, 16 bits
    * -
      - ``[47:40]``
      - report count, 0 to 32
@@ -647,13 +651,16 @@ Registers
 An access is a four-phase handshake on ``clk_reg``. You raise ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until
 ``reg_ack`` is 1, and ``reg_rdata`` is valid while ``reg_ack`` is 1. You then
-lower ``reg_req``, and ``reg_ack`` falls in the next cycle. Addresses are byte
-addresses of 32-bit registers. A read of an unmapped address returns 0, a
-write to it or to a read-only register is ignored, and both are
-acknowledged. Addresses ``0x0100`` to ``0x03FF`` belong to the core end,
+lower ``reg_req``. The ``clk_reg`` registers raise ``reg_ack`` at one of the
+first 3 ``clk_reg`` edges that sample ``reg_req`` at 1, and ``reg_ack`` falls
+at the first edge that samples ``reg_req`` at 0. Addresses are byte
+addresses of 32-bit registers. Only the listed addresses are mapped, so an
+address that is not a multiple of 4 is unmapped. A read of an unmapped
+address returns 0, a write to it or to a read-only register is ignored,
+and both are acknowledged. Addresses ``0x0100`` to ``0x03FF`` belong to the core end,
 mapped or not, so an access to any of them waits for core_ready.
 
-.. list-table:: ``clk_reg`` registers, answered within 3 cycles
+.. list-table:: ``clk_reg`` registers
    :header-rows: 1
 
    * - Address
@@ -720,7 +727,7 @@ cleared, and is cleared with the PLL reset. ``rst_n`` sets ``PLL_CONTROL`` to
      - ``CFG_WINDOW``
      - RW
      - 4096
-     - window length in core cycles, with values below 4096 stored as 4096
+     - ``[31:0]`` window length in core cycles, with values below 4096 stored as 4096
    * - ``0x0104``
      - ``CFG_SAMPLE``
      - RW
@@ -761,6 +768,8 @@ cleared, and is cleared with the PLL reset. ``rst_n`` sets ``PLL_CONTROL`` to
      - RO
      - 0
      - slice i's statistics counter s (``stat_sel`` = s)
+
+Bits outside the listed fields read 0, and writes to them are not stored.
 
 A write to a ``CFG_*`` register is stored at once and read back at once, and
 takes effect at the next window boundary. The timer uses the new window
@@ -874,7 +883,8 @@ handshake is armed. It is kept on ``clk_reg`` and is not cleared by
   complete. End it with ``rst_reg_n``, clear ``PLL_CONTROL`` and request it
   again.
 - ``rst_reg_n`` alone ends the access under way at the ``clk_reg`` end
-  without an acknowledge. The core end re-arms from the synchronized
+  without an acknowledge. ``reg_ack`` and ``reg_rdata`` fall at the first
+  ``clk_reg`` edge of the reset. The core end re-arms from the synchronized
   request toggle, so no access is repeated or invented. An access launched
   before the reset may still be performed once at the core end. A request
   in the first cycle after ``rst_reg_n`` ends is served normally.
@@ -896,6 +906,8 @@ Resets of one domain
    * - ``rst_n``
      - The PLL is put in reset and the core domain with it, and the settings,
        counters, queue and slices are cleared. Descriptors are dropped.
+       Descriptors in the ingress FIFOs are lost, and ``OVERFLOWS`` is
+       cleared.
        ``m_axis_tvalid`` is 0 at once (gated by the asynchronous reset).
        ``ID`` and ``STATUS`` keep answering, and an access to the PLL control
        waits until ``rst_n`` ends.

@@ -448,9 +448,6 @@ Verification
   benches. It runs in two states without delays, so enable setup and
   glitches are left to static timing. It covers one sketch row, not all
   seven, and no netlist.
-- The scan traffic run's read of ``PLL_CONTROL`` in test mode expects 0 in
-  bits 31 to 1, which the register table gives but the test-mode section
-  does not repeat.
 - On the RTL of release 1.1, the top's draws of mutants with seeds 8 and
   9, each drawn before any test was written against it, caught 24 and 22
   of 30 over all modules, and after better tests 25 and 23 of 30 on the
@@ -477,11 +474,6 @@ Verification
   lane insert (``word[16*lane +: 16] = value``), so the rows write each
   lane with a fixed select. The verification guide says so.
 - The four-state runs cover the RTL only.
-- The interface specification does not state how many reports a walk
-  that a new window cuts short still sends, nor whether counter 6 then
-  counts the reports sent. The slice bench checks that such a walk sends
-  only the first reports of its walk, in order, and that counter 6 counts
-  what was sent.
 - The settings cut, the return of queue space, the merge rate, the lag of
   a freed FIFO entry and a counter read in the cycle that it counts are
   checked cycle for cycle in unit benches, because the cluster's ports do
