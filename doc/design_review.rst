@@ -162,8 +162,11 @@ First round
        a full false path is not allowed there.
      - minor
      - The PLL reset has its own register, divider writes count only after
-       8 cycles in reset, and the paths are bounded by set_max_delay.
-     - cluster run ``test=resets`` and the sign-off exceptions check
+       8 cycles in reset, counting the cycles of ``rst_n``, and the paths
+       are bounded by set_max_delay.
+     - cluster run ``test=resets`` (divider writes during and right after
+       ``rst_n``, and in and out of the 8-cycle PLL reset) and the sign-off
+       exceptions check
    * - m7
      - A core reset alone reset only the FIFO's read side.
      - minor
@@ -412,12 +415,17 @@ release.
        loss)
    * - E3
      - A loss of lock shorter than one ``clk_reg`` cycle can fall between
-       two samples of the synchronizer and leave no trace.
-     - minor
-     - None in the logic. The interface specification states that a drop
-       of 2 ``clk_reg`` cycles or more is always seen and one under a
-       cycle can be missed.
-     - interface specification, section Lock loss
+       two samples of the synchronizer. With the core reset taken from the
+       raw lock, such a drop reset the core domain and left lock lost at
+       0, so software took the reports of the restarted windows as its
+       own.
+     - serious
+     - The core reset request takes the synchronized lock, which lock
+       lost also reads, so a drop is either recorded and resets the core,
+       or is missed and resets nothing. The interface specification
+       states both outcomes.
+     - cluster run ``test=lock_lost`` (a 2 ns drop between two
+       ``clk_reg`` edges, and a 20 ns drop)
    * - E4
      - Rerouting the changed nets of the ECO moves the wires of routed
        neighbours to make way, so more nets are rerouted than the change

@@ -456,8 +456,9 @@ the order between them are given in the interface specification, sections
 At power-up, assert all three resets together with the clocks running, and
 release ``rst_reg_n`` and ``rst_parser_n`` before ``rst_n``. ``clk_reg``
 must run for the core to leave reset, because the core reset is released
-on ``clk_reg`` first. The core domain stays in reset until the PLL is
-locked or bypassed, and 2 ``clk_reg`` cycles more.
+on ``clk_reg`` first. The core domain stays in reset until the
+synchronized lock (``STATUS[1]``) is 1 or the PLL is bypassed, and 2
+``clk_reg`` cycles more.
 
 PLL
 ---
@@ -473,7 +474,8 @@ core clock:
    has left reset, at most 4 ``clk_reg`` cycles later.
 2. To change the frequency, write ``PLL_DIV_INT``, ``PLL_DIV_NUM`` and
    ``PLL_DIV_DEN`` now. A divider write counts only once the PLL reset has
-   been 1 for at least 8 ``clk_reg`` cycles.
+   been 1 for at least 8 ``clk_reg`` cycles. ``rst_n`` holds it at 1 and
+   those cycles count, so a write right after the release is performed.
 3. Write 0 to ``PLL_CONTROL``. The PLL locks within 2,000 reference cycles
    (12.8 us).
 4. Wait until ``STATUS[0]`` (core_ready) is 1. ``STATUS[1]`` shows the
@@ -481,10 +483,13 @@ core clock:
    PLL reset is cleared, ``STATUS[2]`` (lock timeout) is set, and it is
    cleared with the PLL reset.
 5. From release 1.1 on, read ``STATUS[3]`` (lock lost) with the results of
-   each window. It is set once lock falls after it was seen and stays set,
-   so a 1 tells you that lock was lost at least once since the PLL reset
-   was last cleared, and in functional mode that the core domain was reset
-   by it. Write 1 and then 0 to ``PLL_CONTROL`` to
+   each window. It is set once the synchronized lock falls after it was
+   seen and stays set, so a 1 tells you that lock was lost at least once
+   since the PLL reset was last cleared. In functional mode the core reset
+   follows the same synchronized lock, so the core domain is reset by a
+   loss exactly when the bit records it. A drop shorter than one
+   ``clk_reg`` cycle can fall between two samples, and then neither sets
+   the bit nor resets the core. Write 1 and then 0 to ``PLL_CONTROL`` to
    clear it and let the PLL lock again.
 
 The registers are listed in the interface specification, section
@@ -495,8 +500,9 @@ Static dividers
 
 The PLL samples ``div_int``, ``div_num`` and ``div_den`` only while
 ``pll_reset`` is asserted, so the dividers never change under a running
-loop. The PLL control block ignores a divider write unless its PLL reset
-register has been 1 for at least 8 ``clk_reg`` cycles, and the reset and
+loop. The PLL control block ignores a divider write unless the PLL reset
+has been 1 for at least 8 ``clk_reg`` cycles, counting the cycles of
+``rst_n``, and the reset and
 the dividers are written by separate accesses. A divider therefore
 changes only while the PLL is in reset, at least one complete register
 access before ``pll_reset`` can fall.

@@ -57,8 +57,8 @@ it with those registers.
      - Minimum length
    * - ``rst_n``
      - the core domain, the slices and the PLL control. The core domain
-       stays in reset until the PLL is locked or bypassed, and 2
-       ``clk_reg`` cycles more
+       stays in reset until the synchronized lock (``STATUS[1]``) is 1 or
+       the PLL is bypassed, and 2 ``clk_reg`` cycles more
      - 8 ``clk_reg`` cycles (40 ns)
    * - ``rst_parser_n``
      - the parser domain and both sides of the four ingress FIFOs
@@ -710,7 +710,10 @@ performed, not lost.
 The PLL output frequency is ``f_ref * (DIV_INT + DIV_NUM / DIV_DEN)``, which
 the reset values set to 156.25 MHz times 9.5232, or 1.488 GHz. The PLL
 samples its dividers only in reset, so a divider write is ignored unless
-the PLL reset has been 1 for at least 8 ``clk_reg`` cycles. Lock timeout is
+the PLL reset has been 1 for at least 8 ``clk_reg`` cycles. The cycles of
+``rst_n``, which holds the PLL reset at 1, count, so a divider write
+requested during ``rst_n`` or after it is performed as long as
+``PLL_CONTROL`` stays 1. Lock timeout is
 set when lock is not seen 4,096 ``clk_reg`` cycles after the PLL reset is
 cleared, and is cleared with the PLL reset. ``rst_n`` sets ``PLL_CONTROL`` to
 1, so after a reset you clear ``PLL_CONTROL`` and wait for core_ready.
@@ -833,10 +836,14 @@ and every read acknowledged from edge 3 on shows it as 1. A drop of lock
 that lasts 2 ``clk_reg`` cycles (10 ns) or more is always seen. A drop
 shorter than one cycle (5 ns) can fall between two samples and be missed.
 
-In functional mode a loss of lock also puts the core domain in reset, as
-the section "Clocks and resets" says, and the core leaves reset once lock
-returns. The bit records the loss, so you know that the windows counted
-across it were cut short and that ``WINDOW_NUMBER`` started again from 0.
+In functional mode the core reset follows the synchronized lock, as the
+section "Clocks and resets" says. A loss puts the core domain in reset in
+edge 1, when ``STATUS[1]`` falls, and the core leaves reset 2 ``clk_reg``
+cycles after ``STATUS[1]`` is 1 again. Every loss that resets the core
+therefore sets lock lost, so a 1 tells you that the windows counted across
+it were cut short and that ``WINDOW_NUMBER`` started again from 0. A drop
+that the synchronizer misses neither sets the bit nor resets the core, and
+the windows run on.
 
 .. list-table:: Where requests meet at the lock lost bit (release 1.1)
    :header-rows: 1

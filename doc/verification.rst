@@ -720,8 +720,14 @@ Runs
        ``CFG_WINDOW`` of 5,329: the core cycles between the two windows'
        packet headers must equal 5,329 exactly.
    * - ``+test=resets +seed=3``
-     - Divider writes in and out of the 8-cycle PLL reset, with
-       ``PLL_DIV_INT`` 8, ``PLL_DIV_NUM`` ``0xC000`` and ``PLL_DIV_DEN``
+     - First, eleven divider writes meet the end of an ``rst_n`` of 8 to 10
+       ``clk_reg`` cycles, to ``PLL_DIV_INT``, ``PLL_DIV_NUM`` and
+       ``PLL_DIV_DEN`` in turn. One is requested during the reset and must
+       wait unacknowledged until it ends, and one is requested in each of the
+       10 cycles after it. ``rst_n`` holds the PLL reset, so each write must
+       be performed and read back, and a last ``rst_n`` must restore the
+       reset values. Then divider writes in and out of the 8-cycle PLL
+       reset, with ``PLL_DIV_INT`` 8, ``PLL_DIV_NUM`` ``0xC000`` and ``PLL_DIV_DEN``
        ``0xFFFF``, and the core period checked within 50 ppm of 0.7314 ns,
        the period that the specification's formula gives. The lock
        timeout with ``clk_ref`` stopped (``STATUS`` reads 0 4,000 ``clk_reg``
@@ -780,7 +786,11 @@ Runs
        exactly the victim's minimum, with the report threshold one above
        the table keys. All counters and packets are compared.
    * - ``+test=lock_lost +seed=7``
-     - The lock lost bit of release 1.1 (see "Lock lost run"). Losses of PLL
+     - The lock lost bit of release 1.1 (see "Lock lost run"). First, drops
+       of lock of 2 ns and 20 ns with the PLL output running. The short one
+       falls between two samples of the lock synchronizer and must either
+       set the bit or leave the core domain running, and the long one must
+       reset the core and set the bit. Then losses of PLL
        lock made by stopping ``clk_ref``: in functional mode in mid-traffic,
        after a lock timeout, against writes of 1 to ``PLL_CONTROL[0]`` in
        edges -1 to 3 of the fall, and in bypass, then ``rst_reg_n`` and
@@ -1367,6 +1377,11 @@ is kept in the project.
      - workload (``pair_rate_mpps`` 4444)
    * - PLL control access answered while ``rst_n`` holds it in reset
      - resets, modes (the RTL of ``20038b3``)
+   * - divider writes ignored for 8 ``clk_reg`` cycles after ``rst_n``,
+       because the reset clears the count of cycles in PLL reset
+     - resets, all eleven writes around ``rst_n`` (the RTL of ``1a52345``,
+       ``PLL_DIV_INT written during rst_n (0x000c) reads 0x00000009,
+       expected 0x00000008``)
    * - core reset request taken to the core synchronizer without the
        ``clk_reg`` stage
      - reset_sweep, seed 4 (``SLICE_STAT`` counters 1 and 2 of window 0)
@@ -1995,6 +2010,13 @@ output at the last frequency. Lock returns at the 257th edge after the
 edges resume (``LOCK_CYCLES`` is 256), as after a PLL reset. A PLL reset
 still stops the output and drops lock at once.
 
+A drop shorter than the relock time cannot be made from the reference, so
+the model also has a task, ``drop_lock``, which holds lock at 0 for a given
+time while the output runs on. Lock rises again at the end of the drop if
+the PLL is still out of reset. The bench calls the task from a process of
+its module through the instance path ``dut.u_pll``, which the sign-off
+netlists keep. Until the task is called it changes nothing in the model.
+
 The seven release 1.0 runs never stop the reference while locked, so the
 new drop never acts in them. When the drop was added to the model, the runs
 of that time passed on the release 1.0 RTL with either model, and only the
@@ -2014,7 +2036,21 @@ all pass.
 What the run does
 ^^^^^^^^^^^^^^^^^
 
-1. Power on and lock in functional mode, with ``STATUS`` at 0x3.
+1. Power on and lock in functional mode, with ``STATUS`` at 0x3. Drops of
+   lock with the PLL output running follow. ``CFG_SAMPLE`` is written
+   0x1234 and ``CFG_WINDOW`` 0x5000, and early in window 1 lock is dropped
+   for 2 ns, from 1.5 ns after a rising edge of ``clk_reg`` at the pin, so
+   that no edge samples it at 0. The 1.5 ns to each edge leave room for the
+   routed netlist, whose clock reaches the flops a few hundred ps after the
+   pin. Ten ``STATUS`` reads follow back to back, and about 2 us later
+   ``STATUS``, ``CFG_SAMPLE``, ``CFG_WINDOW`` and ``WINDOW_NUMBER`` are
+   read. Unless lock lost reads 1, every ``STATUS`` read must show 0x3, the
+   two settings must hold, ``WINDOW_NUMBER`` must still read 1 and every
+   packet must match the model. A drop of 20 ns, which the synchronizer
+   samples, must then reset the core. ``STATUS`` must read 0xB once lock is
+   back, the ``CFG_*`` registers their reset values and ``WINDOW_NUMBER``
+   0, and a write of 1 and then 0 to ``PLL_CONTROL`` relocks the PLL with
+   ``STATUS`` at 0x3.
 2. Loss in mid-traffic. ``CFG_WINDOW`` and ``CFG_REPORT`` are written and
    all four streams send one descriptor per cycle with 2% odd parity. After
    300 ``clk_parser`` cycles ``clk_ref`` stops, with ``STATUS`` read back to
@@ -2146,6 +2182,11 @@ fails because a read after one with lock at 0 shows the bit at 0.
      - step 6, and the window of step 2
    * - lock timeout 200 cycles early
      - step 3, ``STATUS`` 0x4 after 4,000 cycles
+   * - core reset request taken from the PLL's lock ahead of the
+       synchronizer (the RTL of ``1a52345``)
+     - step 1, ``STATUS`` 0x2 in the reads after the 2 ns drop, then
+       ``CFG_SAMPLE`` 0xFFFF, ``CFG_WINDOW`` 0x1000 and ``WINDOW_NUMBER``
+       from 1 to 0 with the bit at 0
    * - core not reset by a loss once locked (clock root)
      - step 2, core_ready before lock, settings kept, the window's counts
    * - bypass core reset by a loss (clock root)
@@ -2179,13 +2220,18 @@ fails because a read after one with lock at 0 shows the bit at 0.
 Not checked in the lock lost run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The model cannot drop lock for less than its relock time, so no drop shorter
-than 2 ``clk_reg`` cycles is made. The specification lets a drop shorter
-than one cycle be missed anyway. The loss in mid-traffic falls in the first
-window, so ``WINDOW_NUMBER`` is not seen to restart from 0. A window before
-it would cost about 0.9 s. No loss is made in scan. During a loss the report
-port gets only the sink's usual checks, with no packet waiting. The run was
-not made in the four-state simulator.
+Only two drops are made with the PLL output running, one of 2 ns between
+two samples and one of 20 ns, each at one place relative to ``clk_reg``. A
+drop of 5 to 10 ns, for which the specification gives no outcome, is not
+made. The short drop falls in window 1, not after several windows, because
+each microsecond of running core clock costs about 0.27 s of the run. The
+loss in mid-traffic falls in the first window. ``WINDOW_NUMBER`` is seen to
+restart from 0 only after the 20 ns drop, which comes in window 1 when the
+short drop has left the core running. A window before the loss in
+mid-traffic would cost about 0.9 s. No loss is made in scan. During a loss
+the report port gets only the sink's usual checks, with no packet waiting.
+The run was not made in the four-state simulator, and the drops with the
+output running have not been run on the netlists.
 
 Scan traffic run
 ~~~~~~~~~~~~~~~~

@@ -24,6 +24,7 @@ module hhd_pll #(
   realtime half_period;
   int      edges;
   realtime watched_edge;
+  reg      held_low = 1'b0;
 
   initial lock = 1'b0;
 
@@ -60,10 +61,23 @@ module hhd_pll #(
     end else if (!running && ratio > 0.0 && ref_period > 0.0) begin
       running = 1'b1;
       lock = 1'b1;
-    end else if (running && !lock) begin
+    end else if (running && !lock && !held_low) begin
       lock = 1'b1;
     end
   end
+
+  // Drop lock for a given time with the output running
+  // A testbench calls this through the instance path. Lock returns at the end
+  // only while the PLL is still running out of reset.
+  task automatic drop_lock(input realtime length);
+    held_low = 1'b1;
+    lock = 1'b0;
+    #(length);
+    held_low = 1'b0;
+    if (running && pll_reset === 1'b0 && ref_count >= LOCK_CYCLES) begin
+      lock = 1'b1;
+    end
+  endtask
 
   // Lose lock when the reference stops, as a real PLL does. With no reference
   // edge for 2 reference periods lock falls, while the output keeps running at

@@ -63,6 +63,11 @@ package hhd_cluster_model_pkg;
     return address < 16'h0100 || address > 16'h03FF;
   endfunction
 
+  // Registers of the PLL control, which wait while rst_n holds it in reset
+  function automatic bit is_pll_control(logic [15:0] address);
+    return address inside {REG_PLL_CONTROL, REG_PLL_DIV_INT, REG_PLL_DIV_NUM, REG_PLL_DIV_DEN};
+  endfunction
+
   // Inverse of the key mixes, to build a key from a mixed value with chosen
   // row indexes or a chosen bitmap
   function automatic logic [31:0] unsubstitute(logic [31:0] y);

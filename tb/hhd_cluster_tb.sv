@@ -253,6 +253,22 @@ module hhd_cluster_tb;
     ref_rise_time = $realtime;
   end
 
+  // Drop the PLL model's lock on request, with its output running
+  realtime lock_drop_length = 0;
+  event lock_drop_request;
+
+  always @(lock_drop_request)
+    dut.u_pll.drop_lock(lock_drop_length);
+
+  // Count clk_reg edges since rst_n ended
+  int core_reset_edges = 0;
+
+  always @(posedge register_clock)
+    if (!rst_n)
+      core_reset_edges = 0;
+    else if (core_reset_edges < 1000)
+      core_reset_edges++;
+
   // ---------------------------------------------------------------------------
   // Register port
 
@@ -286,6 +302,8 @@ module hhd_cluster_tb;
     register_request request;
     int latency;
     bit reset_seen;
+    bit pll_waited;
+    int edges_after_reset;
     forever begin
       while (register_requests.num() == 0)
         @(request_posted);
@@ -310,6 +328,7 @@ module hhd_cluster_tb;
       access_open = 1;
       latency = 0;
       reset_seen = !rst_reg_n;
+      pll_waited = is_pll_control(request.address) && !rst_n;
       request.read_data = 'x;
       request.result = ACCESS_TIMEOUT;
 
@@ -324,9 +343,12 @@ module hhd_cluster_tb;
         if (reg_ack === 1'b1) begin
           request.read_data = reg_rdata;
           last_ack_time = $realtime;
+          edges_after_reset = core_reset_edges;
           request.result = ACCESS_DONE;
           break;
         end
+        if (is_pll_control(request.address) && !rst_n)
+          pll_waited = 1;
         if (latency >= request.limit)
           break;
       end
@@ -346,9 +368,16 @@ module hhd_cluster_tb;
         mismatch($sformatf("no acknowledge for the %s of 0x%04h in %0d cycles",
                            request.write ? "write" : "read", request.address, request.limit));
       if (request.result == ACCESS_DONE && is_reg_domain(request.address) && !test_mode &&
-          !reset_seen && latency > 3)
+          !reset_seen && !pll_waited && latency > 3)
         mismatch($sformatf("clk_reg register 0x%04h answered after %0d cycles", request.address,
                            latency));
+
+      // A PLL control access that met rst_n waits for it and is answered at
+      // most 4 cycles after it ends
+      if (request.result == ACCESS_DONE && pll_waited && !test_mode && !reset_seen &&
+          edges_after_reset > 4)
+        mismatch($sformatf("PLL control register 0x%04h answered %0d cycles after rst_n ended",
+                           request.address, edges_after_reset));
 
       // Lower the request and see the acknowledge fall in the next cycle
       if (request.result == ACCESS_DONE) begin
@@ -1424,6 +1453,68 @@ module hhd_cluster_tb;
       check_register(REG_PLL_DIV_DEN, TEST_DIV_DEN, "PLL_DIV_DEN");
     endtask
 
+    // A divider write during rst_n, and one in each of the 10 cycles after it.
+    // rst_n holds the PLL reset for at least 8 cycles, so every one of them is
+    // performed. Each case writes a value of its own, so that a lost write
+    // never reads back a value left by an earlier case.
+    localparam int DIVIDER_OFFSETS = 10;
+
+    task automatic divider_writes_after_reset();
+      logic [15:0] address [3] = '{REG_PLL_DIV_INT, REG_PLL_DIV_NUM, REG_PLL_DIV_DEN};
+      string name [3] = '{"PLL_DIV_INT", "PLL_DIV_NUM", "PLL_DIV_DEN"};
+      logic [31:0] base [3] = '{32'd8, 32'd100, 32'd600};
+      logic [31:0] value;
+      logic [31:0] unused;
+      access_result_t result;
+      realtime release_time;
+      int length;
+      int r;
+      string when;
+      note($sformatf("divider writes during rst_n and in the %0d cycles after it", DIVIDER_OFFSETS));
+      parser_clock_on = 1;
+      for (int offset = 0; offset <= DIVIDER_OFFSETS; offset++) begin
+        r = offset % 3;
+        value = base[r] + 32'(offset);
+        length = 8 + offset % 3;
+        when = offset == 0 ? "during rst_n" :
+               $sformatf("in cycle %0d after rst_n", offset);
+        @(negedge register_clock);
+        assert_core_reset();
+
+        // Request the write while rst_n is asserted, or release rst_n first
+        if (offset == 0) begin
+          fork
+            register_access(1, address[r], value, unused, result);
+            begin
+              repeat (length) @(negedge register_clock);
+              release_time = $realtime;
+              rst_n = 1'b1;
+            end
+          join
+          if (result == ACCESS_DONE && last_ack_time < release_time)
+            mismatch($sformatf("%s write acknowledged during rst_n", name[r]));
+        end else begin
+          repeat (length) @(negedge register_clock);
+          rst_n = 1'b1;
+          repeat (offset - 1) @(negedge register_clock);
+          register_access(1, address[r], value, unused, result, 400, 1);
+        end
+        if (result != ACCESS_DONE)
+          mismatch($sformatf("%s write %s not acknowledged", name[r], when));
+        check_register(address[r], value, $sformatf("%s written %s", name[r], when));
+      end
+
+      // Leave the reset values for the checks that follow
+      @(negedge register_clock);
+      assert_core_reset();
+      repeat (8) @(negedge register_clock);
+      rst_n = 1'b1;
+      check_register(REG_PLL_CONTROL, 1, "PLL_CONTROL after the divider writes");
+      check_register(REG_PLL_DIV_INT, RESET_DIV_INT, "PLL_DIV_INT after rst_n");
+      check_register(REG_PLL_DIV_NUM, RESET_DIV_NUM, "PLL_DIV_NUM after rst_n");
+      check_register(REG_PLL_DIV_DEN, RESET_DIV_DEN, "PLL_DIV_DEN after rst_n");
+    endtask
+
     // Every divider bit is written as 0 and as 1 and read back, with the PLL
     // held in reset long enough for the writes to be taken
     task automatic check_divider_bits();
@@ -1650,6 +1741,7 @@ module hhd_cluster_tb;
 
     task automatic test_resets();
       power_on();
+      divider_writes_after_reset();
       check_dividers();
       check_lock_timeout();
       start_core();
@@ -2993,6 +3085,104 @@ module hhd_cluster_tb;
       wait_lock(32'h3, $sformatf("STATUS once the PLL locked again (%s)", where));
     endtask
 
+    // Drop lock with the PLL output running, starting a fixed time after a
+    // rising edge of clk_reg at the pin. The delay keeps 1 ns or more to the
+    // edges on either side of a short drop in the routed netlist too, where
+    // the clock reaches the flops a few hundred ps after the pin.
+    localparam realtime DROP_DELAY = 1.5;
+    localparam realtime SHORT_DROP = 2.0;
+    localparam realtime LONG_DROP = 20.0;
+
+    task automatic drop_pll_lock(realtime length);
+      realtime edge_time;
+      @(posedge clk_reg);
+      edge_time = $realtime;
+      #(DROP_DELAY);
+      lock_drop_length = length;
+      -> lock_drop_request;
+      #(length);
+      if (DROP_DELAY + length < reg_period && register_rise_time != edge_time)
+        mismatch($sformatf("test setup: a clk_reg edge came during the %.1f ns drop of lock",
+                           length));
+    endtask
+
+    // A drop shorter than a clk_reg cycle that falls between two samples of
+    // the lock synchronizer. Either lock lost records it, or the core domain
+    // runs on with its settings, window count and packets. The drop comes
+    // early in the first window of 0x5000 cycles, because every microsecond
+    // of running core clock adds about 0.27 s to the run. A core reset still
+    // shows there, as WINDOW_NUMBER then reads 0 instead of 1.
+    task automatic short_lock_drop();
+      logic [31:0] status;
+      logic [31:0] sample;
+      logic [31:0] window;
+      logic [31:0] number;
+      logic [31:0] earlier;
+      bit was_reset;
+      write_register(REG_CFG_SAMPLE, 32'h0000_1234);
+      write_register(REG_CFG_WINDOW, 32'h0000_5000);
+      wait_boundary();
+      account_idle_windows();
+      check_register(REG_STATUS, 32'h3, "STATUS before the short drop of lock");
+      read_register(REG_WINDOW_NUMBER, earlier);
+      if (earlier !== model.windows_ended || earlier < 1)
+        mismatch($sformatf("test setup: WINDOW_NUMBER reads %0d before the short drop", earlier));
+      note($sformatf("lock dropped for 2 ns between two samples in window %0d, %s", earlier,
+                     "with the PLL output running"));
+      drop_pll_lock(SHORT_DROP);
+
+      // Read STATUS back to back through the cycles after the drop
+      for (int n = 0; n < 10; n++) begin
+        read_register(REG_STATUS, status);
+        if (status[STATUS_LOST] !== 1'b1 && status !== 32'h3)
+          mismatch($sformatf("STATUS reads 0x%08h in read %0d after a 2 ns drop of lock", status,
+                             n));
+      end
+
+      // Read the core registers about 2 us after the drop
+      repeat (400) @(negedge register_clock);
+      read_register(REG_STATUS, status);
+      read_register(REG_CFG_SAMPLE, sample);
+      read_register(REG_CFG_WINDOW, window);
+      read_register(REG_WINDOW_NUMBER, number);
+      note($sformatf("2 us after the drop: STATUS 0x%08h CFG_SAMPLE 0x%08h CFG_WINDOW 0x%08h %s %0d",
+                     status, sample, window, "WINDOW_NUMBER", number));
+      was_reset = sample !== 32'h0000_1234 || window !== 32'h0000_5000 || number < earlier;
+      if (status[STATUS_LOST] !== 1'b1) begin
+        if (status !== 32'h3)
+          mismatch($sformatf("STATUS reads 0x%08h after a 2 ns drop of lock, expected 0x3", status));
+        if (sample !== 32'h0000_1234)
+          mismatch($sformatf("CFG_SAMPLE reads 0x%08h after a 2 ns drop of lock %s", sample,
+                             "that lock lost did not record, expected 0x1234"));
+        if (window !== 32'h0000_5000)
+          mismatch($sformatf("CFG_WINDOW reads 0x%08h after a 2 ns drop of lock %s", window,
+                             "that lock lost did not record, expected 0x5000"));
+        if (number !== earlier)
+          mismatch($sformatf("WINDOW_NUMBER went from %0d to %0d across a 2 ns drop of lock %s",
+                             earlier, number, "that lock lost did not record"));
+      end
+
+      // Follow the core into reset where it was reset, and see every packet
+      if (was_reset)
+        core_reset_without_lock();
+      drain_packets();
+      if (status[STATUS_LOST] === 1'b1)
+        relock("lock lost set by a 2 ns drop");
+    endtask
+
+    // A drop of 20 ns, which the synchronizer samples, resets the core and
+    // sets lock lost. Lock returns at the end of it.
+    task automatic sampled_lock_drop();
+      note("lock dropped for 20 ns, with the PLL output running");
+      drop_pll_lock(LONG_DROP);
+      core_reset_without_lock();
+      repeat (8) @(negedge register_clock);
+      wait_lock(32'hB, "STATUS once lock has returned after a 20 ns drop");
+      check_reset_values();
+      check_register(REG_WINDOW_NUMBER, 0, "WINDOW_NUMBER after a 20 ns drop of lock");
+      relock("lock lost set by a 20 ns drop");
+    endtask
+
     // Lock lost in functional mode with descriptors flowing. The loss resets
     // the core domain, which the bench follows as a core reset in mid-traffic:
     // what was sent before the loss is lost, fillers go on until the core is
@@ -3253,6 +3443,8 @@ module hhd_cluster_tb;
       power_on();
       start_core();
       check_register(REG_STATUS, 32'h3, "STATUS after the first lock");
+      short_lock_drop();
+      sampled_lock_drop();
       lock_lost_in_traffic();
       lock_timeout_alone();
       control_write_sweep();
