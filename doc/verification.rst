@@ -2011,11 +2011,12 @@ edges resume (``LOCK_CYCLES`` is 256), as after a PLL reset. A PLL reset
 still stops the output and drops lock at once.
 
 A drop shorter than the relock time cannot be made from the reference, so
-the model also has a task, ``drop_lock``, which holds lock at 0 for a given
-time while the output runs on. Lock rises again at the end of the drop if
-the PLL is still out of reset. The bench calls the task from a process of
-its module through the instance path ``dut.u_pll``, which the sign-off
-netlists keep. Until the task is called it changes nothing in the model.
+the model also holds lock at 0 for a given time while the output runs on,
+whenever the count ``drop_requests`` in its package ``hhd_pll_model_pkg``
+changes, for the time in ``drop_length``. Lock rises again at the end of
+the drop if the PLL is still out of reset. The bench sets both from its
+own code, because a bench may not reach inside the design, and until it
+does the model behaves as before.
 
 The seven release 1.0 runs never stop the reference while locked, so the
 new drop never acts in them. When the drop was added to the model, the runs

@@ -2,6 +2,12 @@
 
 `timescale 1ns / 1ps
 
+// Lock drops asked for by a testbench, which cannot reach the instance
+package hhd_pll_model_pkg;
+  realtime drop_length = 0.0;
+  int      drop_requests = 0;
+endpackage
+
 module hhd_pll #(
   parameter int LOCK_CYCLES = 256
 ) (
@@ -67,17 +73,17 @@ module hhd_pll #(
   end
 
   // Drop lock for a given time with the output running
-  // A testbench calls this through the instance path. Lock returns at the end
-  // only while the PLL is still running out of reset.
-  task automatic drop_lock(input realtime length);
+  // A testbench asks for a drop by counting up drop_requests in the package.
+  // Lock returns at the end only while the PLL is still running out of reset.
+  always @(hhd_pll_model_pkg::drop_requests) begin
     held_low = 1'b1;
     lock = 1'b0;
-    #(length);
+    #(hhd_pll_model_pkg::drop_length);
     held_low = 1'b0;
     if (running && pll_reset === 1'b0 && ref_count >= LOCK_CYCLES) begin
       lock = 1'b1;
     end
-  endtask
+  end
 
   // Lose lock when the reference stops, as a real PLL does. With no reference
   // edge for 2 reference periods lock falls, while the output keeps running at

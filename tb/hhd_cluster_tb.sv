@@ -253,13 +253,6 @@ module hhd_cluster_tb;
     ref_rise_time = $realtime;
   end
 
-  // Drop the PLL model's lock on request, with its output running
-  realtime lock_drop_length = 0;
-  event lock_drop_request;
-
-  always @(lock_drop_request)
-    dut.u_pll.drop_lock(lock_drop_length);
-
   // Count clk_reg edges since rst_n ended
   int core_reset_edges = 0;
 
@@ -3098,8 +3091,8 @@ module hhd_cluster_tb;
       @(posedge clk_reg);
       edge_time = $realtime;
       #(DROP_DELAY);
-      lock_drop_length = length;
-      -> lock_drop_request;
+      hhd_pll_model_pkg::drop_length = length;
+      hhd_pll_model_pkg::drop_requests++;
       #(length);
       if (DROP_DELAY + length < reg_period && register_rise_time != edge_time)
         mismatch($sformatf("test setup: a clk_reg edge came during the %.1f ns drop of lock",
