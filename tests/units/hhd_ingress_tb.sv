@@ -41,7 +41,7 @@ module hhd_ingress_tb;
     .CORE_RESETS (12)
   ) u_root (
     .clk_pll          (clk_pll),
-    .pll_lock         (1'b1),
+    .lock_synced      (1'b1),
     .clk_ref          (1'b0),
     .clk_parser_pin   (clk_parser),
     .clk_reg_pin      (clk_reg),

@@ -34,6 +34,7 @@ module hhd_regport_tb;
   // PLL, clock root and PLL control
   logic        clk_pll;
   logic        pll_lock;
+  logic        lock_synced;
   logic        pll_reset;
   logic [7:0]  div_int;
   logic [15:0] div_num;
@@ -62,7 +63,7 @@ module hhd_regport_tb;
     .CORE_RESETS (12)
   ) u_root (
     .clk_pll          (clk_pll),
-    .pll_lock         (pll_lock),
+    .lock_synced      (lock_synced),
     .clk_ref          (clk_ref),
     .clk_parser_pin   (1'b0),
     .clk_reg_pin      (clk_reg_pin),
@@ -88,7 +89,6 @@ module hhd_regport_tb;
   logic        pll_write_div_int;
   logic        pll_write_div_num;
   logic        pll_write_div_den;
-  logic        lock_synced;
   logic        lock_timeout;
 
   hhd_pll_ctrl u_pll_ctrl (
