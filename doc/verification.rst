@@ -2957,7 +2957,9 @@ each run ends with 1 and that line is printed.
    * - ``sram-unmasked``
      - forces the output of the first cell behind each ``rdata_out`` bit of
        a macro to that bit, where the cell has ``test_mode`` on another
-       input
+       input. Where synthesis has merged the mask into a select term of
+       that cell, it forces instead the AND, NAND, OR or NOR gate that
+       drives the term to its value without its ``test_mode`` input
      - an unknown bit behind SRAM read data
    * - ``lock-unmasked``
      - forces the output of such a cell behind ``u_pll/lock`` that feeds the
@@ -2971,10 +2973,14 @@ each run ends with 1 and that line is printed.
 
 The first cell is found past buffers and inverters, and a cell counts as a
 mask when another of its inputs comes from ``test_mode`` through buffers and
-inverters alone. The lock mask must feed a flop, because the clock root also
-reads the lock beside ``test_mode``. A netlist without such masks gets no
-force, and the script says so. The read data and the lock then reach the
-flops unmasked already.
+inverters alone. A select term counts when the gate that drives it, past
+buffers and inverters, has exactly one input from ``test_mode`` and at least
+one other. The top's queue SRAMs had masks of their own in release 2.2,
+and the synthesis of release 2.3 merged them into select terms, as it
+does in the slice, so both forms are searched. The lock mask
+must feed a flop, so that only the synchronizer's input is opened. A
+netlist without such masks gets no force, and the script says so. The read
+data and the lock then reach the flops unmasked already.
 
 Results
 ~~~~~~~

@@ -20,6 +20,7 @@ INVERTING = re.compile(r"(INV|NAND|NOR|AOI|OAI|XNOR)")
 SCAN_FLOP = re.compile(r"SDFH")
 PLAIN_FLOP = re.compile(r"(DFF|DHL|DLL)")
 GATE = re.compile(r"ICG")
+SELECT_GATE = re.compile(r"(AND|NAND|OR|NOR)[2-5]x")
 SOURCES = {"rdata_out": "SRAM read data", "lock": "PLL lock", "clk_out": "PLL clock"}
 FAULTS = ("sram-unmasked", "lock-unmasked", "scan-en-held")
 
@@ -214,6 +215,7 @@ def plan_faults(design, fault):
     wanted = "rdata_out" if fault == "sram-unmasked" else "lock"
     forces = []
     kept = []
+    targets = set()
     pins = 0
     for context in design.contexts:
         module = design.module(context)
@@ -233,12 +235,23 @@ def plan_faults(design, fault):
                     others = [other for other in pins_of_load
                               if other != load_pin and other.split("[")[0] not in outputs]
                     masked = any(traces_to_port(design, context, pins_of_load[other], "test_mode") for other in others)
-                    if SCAN_FLOP.match(cell_of_load) or PLAIN_FLOP.match(cell_of_load) or not masked or len(outputs) != 1:
+                    if SCAN_FLOP.match(cell_of_load) or PLAIN_FLOP.match(cell_of_load) or len(outputs) != 1:
                         kept.append(told)
                         continue
 
-                    # Take only a lock mask in front of a flop, because the clock
-                    # root also reads the lock beside test_mode
+                    # Open a mask that synthesis merged into a select term of the load
+                    if not masked:
+                        opened = open_select_terms(design, context, [pins_of_load[other] for other in others])
+                        if wanted == "rdata_out" and opened:
+                            for target, value, gate in opened:
+                                if target not in targets:
+                                    targets.add(target)
+                                    forces.append((target, value, f"{gate} in front of {told}"))
+                        else:
+                            kept.append(told)
+                        continue
+
+                    # Take only a lock mask in front of a flop, the synchronizer's first stage
                     target = design.resolve(module, pins_of_load[outputs[0]])
                     if wanted == "lock" and not any(after == "D" for _, after, _ in cells_behind(design, context, target)):
                         kept.append(f"{told}, not in front of a flop")
@@ -248,6 +261,40 @@ def plan_faults(design, fault):
                     forces.append((net_ref(design, context, target), value,
                                    f"{cell_of_load} {design.name(context, load)} to {'~' if flip else ''}{source}"))
     return forces, kept, pins
+
+
+def open_select_terms(design, context, nets):
+    """Forces that drop the test_mode input of the AND and OR gates that drive these nets."""
+    module = design.module(context)
+    opened = []
+    for net in nets:
+        net = design.resolve(module, net)
+        while net in module.driver:
+            inst, _ = module.driver[net]
+            cell = module.cells[inst]
+            if not (PASSING.match(cell) or cell.startswith("INV")):
+                break
+            net = design.resolve(module, module.pins[inst]["A"])
+        if net not in module.driver:
+            continue
+        inst, output = module.driver[net]
+        cell = module.cells[inst]
+        kind = SELECT_GATE.match(cell)
+        if not kind:
+            continue
+        inputs = sorted(pin for pin in module.pins[inst] if pin not in design.outputs(cell))
+        mode_pins = [pin for pin in inputs if traces_to_port(design, context, module.pins[inst][pin], "test_mode")]
+        rest = [pin for pin in inputs if pin not in mode_pins]
+        if len(mode_pins) != 1 or not rest:
+            continue
+
+        # The gate with its test_mode input at the value that lets the others through
+        join = " & " if kind.group(1) in ("AND", "NAND") else " | "
+        value = "(" + join.join(design.ref(context, inst, pin) for pin in rest) + ")"
+        if kind.group(1) in ("NAND", "NOR"):
+            value = "~" + value
+        opened.append((net_ref(design, context, net), value, f"{cell} {design.name(context, inst)}"))
+    return opened
 
 
 def net_ref(design, context, net):
