@@ -560,3 +560,27 @@ cell while the domain is still early at both corners, or while it lowers
 the larger of the two gaps. The run record release-2.2 gives the figures
 before and after.
 
+
+Release 2.3, PLL control
+------------------------
+
+Release 2.3 mends two faults of the PLL control path, both in the top.
+
+The count of cycles in PLL reset, which lets a divider write through only
+after 8 cycles, was cleared while ``rst_n`` held the PLL control in reset,
+although ``rst_n`` also holds the PLL reset at 1. A divider write in the
+first 9 ``clk_reg`` cycles after ``rst_n``, or one that waited through it,
+was therefore acknowledged and dropped. The count now starts full in
+``rst_n`` and is cleared only while the PLL reset is 0, so every cycle with
+the PLL reset at 1 counts, and the 8 cycles after a write of 1 to
+``PLL_CONTROL`` still hold.
+
+The core reset request took the PLL's raw lock, while the lock lost bit is
+set from the lock as its synchronizer samples it. A drop between two
+samples reset the core domain and left the bit at 0. The request now takes
+the synchronizer's output, which the bit also reads, so a loss either
+resets the core and sets the bit, or is missed and resets nothing. The core
+leaves reset 2 ``clk_reg`` cycles after the synchronized lock rises, 2
+cycles later than before. PLL lock now meets only its synchronizer, and
+the path from the synchronizer to the core reset request synchronizer is
+timed on ``clk_reg``. The slice does not change.
