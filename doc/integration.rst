@@ -9,17 +9,17 @@ interface specification, and the floorplan and clocking are derived in the
 Gorgona-HHD plan.
 
 Figures name the run that made them, as listed in ``runs/runs.csv``. The
-hand-off set comes from the release 2.2 layouts of runs slice-s12 and
-cluster-s11 (commit 6f89cc1), which keep the outline, the ports and the
+hand-off set comes from the release 2.3 layouts of runs slice-s13 and
+cluster-s12 (commit 81587af), which keep the outline, the ports and the
 edge and layer of every pin of release 1.0. The pin, drop and map figures
 that name runs slice-s10 and cluster-s9 (commit 474796b) were not measured
 again on these layouts, except the summed drop below. The tables of clock
 arrivals and slews, report port slack, flat timing, paths between ports
 and domains, and port budgets are written by ``make integration-tables``
 from the clock check, the flat timing reports and the port budget file of
-the release 2.2 layouts, the files that the hand-off set holds, and the
+the release 2.3 layouts, the files that the hand-off set holds, and the
 power tables by ``make power-tables`` from the sign-off power checks of
-the same runs. The README's table of targets gives the release 2.2 figure
+the same runs. The README's table of targets gives the release 2.3 figure
 of each.
 
 Outline and pins
@@ -354,7 +354,7 @@ The drops of the two levels add at a slice. ``make ir-sum``, which ``make
 signoff`` runs, adds the slice's worst drop to the top's drop at each slice
 instance and fails above 3% of VDD. In run cluster-s9 the largest sums are
 8.55 mV (1.22%) on VDD at ``u_slice3`` and 8.68 mV (1.24%) on VSS at
-``u_slice2``, and in run cluster-s11 (release 2.2) 8.46 mV (1.21%) and
+``u_slice2``, and in run cluster-s12 (release 2.3) 8.46 mV (1.21%) and
 8.68 mV (1.24%) at the same slices. The PLL has no grid of its own, so the drop on VDDA at its
 pin, 0.46%, is the whole of it. The analysis draws the slice's power
 (90.0 mW from its own sign-off run) from the slice pins, and the PLL's 6 mW
@@ -1140,9 +1140,9 @@ its clock networks as a clock net first, so that the hand-built trunk,
 branches and ``clk_scan`` repeaters get the clock wire values. ``make
 check-clock-estimate`` runs the clock check on the clock-stage databases of
 both levels, with the estimates written as SPEF, and so gives each figure
-of the tables below as the clock stage saw it. In runs slice-s12 and
-cluster-s11 the estimate came within 3.5 ps of the routed insertion and
-within 7.8 ps of each routed test-mode mean at SS and FF. ``make
+of the tables below as the clock stage saw it. In runs slice-s13 and
+cluster-s12 the estimate came within 2.8 ps of the routed insertion and
+within 8.2 ps of each routed test-mode mean at SS and FF. ``make
 clock-layers`` lists the routed layers of each class of clock net. The run
 record release-2.2 compares the two.
 

@@ -9,6 +9,68 @@ clean checkout, from a checkout, or with files that its commit does not
 hold (``working tree``), in which case no commit rebuilds it. The figures
 of the current release against the targets are in the README.
 
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of the PLL control path in the top. A divider
+write requested during ``rst_n`` or in the first 9 ``clk_reg`` cycles after
+it was acknowledged and dropped, because the count of cycles in PLL reset
+did not count the cycles of ``rst_n``. A drop of lock between two samples
+of the lock synchronizer reset the core domain and left lock lost at 0,
+because the core reset request took the PLL's raw lock. The count now
+starts full in ``rst_n``, and the core reset request takes the
+synchronized lock, which lock lost also reads. The cluster bench gains
+divider writes around ``rst_n`` in its resets run and drops of lock of 2 ns
+and 20 ns with the PLL output running in its lock_lost run, and both fail
+on the RTL of release 2.2. The slice does not change. The Gorgona-HHD
+plan, section Release 2.3, PLL control, gives the design, and the run
+record release-2.3 gives the runs with the figures before and after.
+
+To rebuild release 2.3, run ``make signoff`` on a clean checkout of commit
+81587af. That run gave SIGNOFF PASS at the port slice (run slice-s13, 28
+checks) and at the cluster top (run cluster-s12, 29 checks) in every mode,
+and every project script passed. ``signoff run --release`` was not run on
+these layouts. The commits after 81587af rename a port connection in two
+unit benches, let the scan capture fault case open masks that synthesis
+merged into select terms, and change documents, tables and run records.
+Release 2.2 still rebuilds from 6f89cc1.
+
+.. list-table:: Figures that moved, at SS and FF
+   :header-rows: 1
+
+   * - Figure
+     - Limit or aim
+     - Release 2.2 (slice-s12, cluster-s11)
+     - Release 2.3 (slice-s13, cluster-s12)
+   * - setup at SS, slice / top / flat
+     - no violation
+     - +16.1 / +24.7 / +9.0 ps
+     - +16.1 / +20.2 / +9.0 ps
+   * - hold at FF, slice / top / flat
+     - no violation
+     - +5.6 / +7.7 / +5.5 ps
+     - +5.6 / +8.2 / +5.5 ps
+   * - worst hold of a crossing in capture, flat, FF
+     - no violation, no exception
+     - +26.1 ps
+     - +17.5 ps
+   * - insertion and skew on the routed layout
+     - 650 ps, 120 ps
+     - 418.2 / 283.6 ps, 26.1 / 33.1 ps
+     - 415.7 / 281.9 ps, 26.4 / 29.6 ps
+   * - scan clock gap to the core, parser / register, SS and FF
+     - at most 100 ps
+     - +19.0 / -2.4 ps, -15.3 / -3.8 ps
+     - +25.0 / -4.8 ps, -12.0 / -3.7 ps
+   * - hold buffers, slice / spine
+     -
+     - 2,676 / 7,101
+     - 2,676 / 6,833
+   * - power at TT, slice / top
+     - 95 / 410 mW
+     - 90.02 / 386.21 mW
+     - 90.02 / 386.82 mW
+
 Release 2.2
 -----------
 
@@ -296,6 +358,17 @@ cluster-v1.
 Closed items
 ------------
 
+- Release 2.3. Divider writes during and right after ``rst_n`` are
+  performed, and a loss of lock resets the core domain exactly when lock
+  lost records it. The interface specification's sections Registers and
+  Lock loss, the integration notes' PLL start-up, review rows m6 and E3,
+  the plan's section on release 2.3 and the run record release-2.3 say
+  so. The interface specification now also states the register
+  handshake's edges, unmapped and unused register bits, the resets'
+  effect on ``reg_ack``, the FIFOs and ``OVERFLOWS``, descriptors after
+  each reset, the header's window number, statistics counter 6 and a walk
+  cut short, and it corrects the linear-counting estimate and the
+  three-round hash figures.
 - Release 2.2. The clock stages' wire model is closed. Their estimates
   come within 3.5 ps of the routed insertion and within 7.8 ps of each
   routed test-mode mean at SS and FF, against 59.2 ps and 93.6 ps before.
@@ -426,22 +499,29 @@ Checks sampled or not run
 Thin margins
 ~~~~~~~~~~~~
 
-- The slice's sign-off hold slack is +5.6 ps at FF (run slice-s12), and
-  flat timing gives setup +9.0 ps at SS on a path inside ``u_slice0``,
-  where the slice alone has +16.1 ps (run cluster-s11). Both are met with
+- The slice's sign-off hold slack is +5.6 ps at FF (run slice-s13), and
+  flat timing gives setup +9.0 ps at SS on a path inside ``u_slice2``,
+  where the slice alone has +16.1 ps (run cluster-s12). Both are met with
   little margin.
 - The slice's routing stage times shift and capture on its extracted wires
   and does not repair them. They pass with the functional mode's hold
   slack (+5.5 ps at FF in run slice-s12).
-- The cluster bench's nine runs took 45.5 s in the sign-off run of
-  cluster-s11, beside a CI run, 44.9 s in cluster-v7, and 51 s in cluster-s10, against the 40 s
-  after which the sign-off command notes that gate simulation and mutants
-  slow down (it does not fail). The bench script alone took 32.7 s on a
-  quiet machine and up to 41.6 s under load.
+- The cluster bench's nine runs took 68.9 s in the sign-off run of
+  cluster-s12, beside two CI rehearsals, 45.5 s in cluster-s11 and 44.9 s
+  in cluster-v7, against the 40 s after which the sign-off command notes
+  that gate simulation and mutants slow down (it does not fail). With the
+  tests of release 2.3 the bench script alone took 53.6 s beside other
+  runs, and about 50 s before them.
 
 Verification
 ~~~~~~~~~~~~
 
+- The drops of lock with the PLL output running are one of 2 ns between
+  two ``clk_reg`` samples and one of 20 ns, each at one place against
+  ``clk_reg``, and the short one comes in window 1 rather than after
+  several windows, to keep the run short. Drops of 5 to 10 ns, for which
+  the specification gives no outcome, are not made, and neither new test
+  runs in the four-state simulator.
 - The SRAM clock unit testbench compares each port's clock edges with the
   macro's enable pins, which come from the same nets as the gates'
   enables, so a wrong enable outside test mode is left to the functional
@@ -500,10 +580,13 @@ Flow and hand-off
   values the slice's tree is estimated about 10 ps later at SS than it is
   routed.
 - The clock-stage estimate of the register domain's mean scan clock
-  arrival is 7.8 ps over the routed figure at SS (run cluster-s11), the
-  largest difference left, and was not traced further. Nor was run
+  arrival is 8.2 ps over the routed figure at SS (run cluster-s12, 7.8 ps
+  in cluster-s11), the largest difference left, and was not traced
+  further. Nor was run
   cluster-d5, in which a first delay cell appeared to move the parser 33
   ps earlier against the spine's registers.
-- Against release 2.1 the worst crossing hold in capture fell from +32.1
-  ps to +26.1 ps and the top's SRAM gate hold from +91.3 ps to +81.1 ps.
-  Neither path was traced.
+- The worst crossing hold in capture fell from +32.1 ps (release 2.1) to
+  +26.1 ps (release 2.2) and +17.5 ps (release 2.3, register to core at
+  FF), and the top's SRAM gate hold from +91.3 ps to +81.1 ps and +81.3
+  ps. The top's clock tree power rose from 4.36 to 4.98 mW in release 2.3.
+  None of these was traced.

@@ -2231,8 +2231,9 @@ restart from 0 only after the 20 ns drop, which comes in window 1 when the
 short drop has left the core running. A window before the loss in
 mid-traffic would cost about 0.9 s. No loss is made in scan. During a loss
 the report port gets only the sink's usual checks, with no packet waiting.
-The run was not made in the four-state simulator, and the drops with the
-output running have not been run on the netlists.
+The run was not made in the four-state simulator. The drops with the
+output running passed on the synthesized and routed netlists in the
+sign-off gate simulation of run cluster-s12.
 
 Scan traffic run
 ~~~~~~~~~~~~~~~~

@@ -109,3 +109,6 @@ cluster-s11,2026-12-27,6f89cc1,clean checkout,hhd_cluster,signoff,0.0247,0.0000,
 gates-2.2,2026-12-27,6f89cc1,clean checkout,both,timing,,,,,,,,"make sram-gate-slack on the layouts of slice-s12 and cluster-s11: worst enable setup +98.0 ps at SS (slice) and +251.3 ps (top), worst hold +103.8 ps (slice) and +81.1 ps (top) at FF; no gating check in shift and capture, where case analysis holds every enable low"
 slice-v7,2026-12-27,02c04f1,clean checkout,hhd_slice,release,0.0161,0.0000,0.0056,0,0,10765,65926,"signoff run --release of hhd_slice on the layout of slice-s12 in a clone at 02c04f1 (tables and recorded figures of slice-s12 and cluster-s11 added): SIGNOFF PASS with 29 checks including lock and record; a first try stopped when the disk filled"
 cluster-v7,2026-12-27,02c04f1,clean checkout,hhd_cluster,release,0.0247,0.0000,0.0077,0,0,7292,45792,"signoff run --release of hhd_cluster on the layouts of slice-s12 and cluster-s11 in a clone at 02c04f1: SIGNOFF PASS with 30 checks including lock, levels and record; cluster bench 44.9 s beside the slice's release run and a CI rehearsal"
+slice-s13,2026-12-27,81587af,clean checkout,hhd_slice,signoff,0.0161,0.0000,0.0056,0,0,10765,65926,"make signoff (SIGNOFF_JOBS 4) on a clean checkout with an empty build: SIGNOFF PASS with 28 checks in the func, shift and capture modes; the slice RTL did not change and every figure read equals slice-s12 (setup, hold, power 90.0 mW, 2,676 hold buffers); mutants 27/30 and 19/20 with the survivors of release 2.1"
+cluster-s12,2026-12-27,81587af,clean checkout,hhd_cluster,signoff,0.0202,0.0000,0.0082,0,0,7260,45361,"whole sign-off of hhd_cluster in the make signoff of slice-s13 on the mended PLL control: SIGNOFF PASS with 29 checks in the func, bypass, shift and capture modes; power 386.8 mW; every project script passed, flat timing +9.0/+5.5 ps, insertion 415.7 ps and skew 26.4 ps at SS, scan clock gaps +25.0/-4.8 ps at SS and -12.0/-3.7 ps at FF, worst crossing hold in capture +17.5 ps at FF (register to core); clock-stage estimate within 2.8 ps of insertion and 8.2 ps of each test-mode mean (make check-clock-estimate on the same databases); bench 68.9 s on RTL; 202 minutes beside two CI rehearsals"
+gates-2.3,2026-12-27,81587af,clean checkout,both,timing,,,,,,,,"make sram-gate-slack on the layouts of slice-s13 and cluster-s12: worst enable setup +98.0 ps at SS (slice) and +204.5 ps (top), worst hold +103.8 ps (slice) and +81.3 ps (top) at FF; no gating check in shift and capture, where case analysis holds every enable low"

@@ -1,18 +1,18 @@
 name,figure,value
 hhd_cluster,bench_pair_rate_mpps,5603
-hhd_cluster,cell_area_um2,7292.2
+hhd_cluster,cell_area_um2,7260.23
 hhd_cluster,core_area_um2,95329
 hhd_cluster,die_area_um2,124415
-hhd_cluster,excepted_endpoints,2820
+hhd_cluster,excepted_endpoints,2810
 hhd_cluster,exceptions,46
-hhd_cluster,hold_slack_ns,0.007701
+hhd_cluster,hold_slack_ns,0.008159
 hhd_cluster,max_delays_ns,6.386
 hhd_cluster,period_ns,0.714
-hhd_cluster,power_mw,386.208
-hhd_cluster,setup_slack_ns,0.024675
-hhd_cluster,synth_cells,30163
-hhd_cluster,timed_endpoints,82890
-hhd_cluster,wire_length_um,350036
+hhd_cluster,power_mw,386.817
+hhd_cluster,setup_slack_ns,0.020197
+hhd_cluster,synth_cells,30271
+hhd_cluster,timed_endpoints,82887
+hhd_cluster,wire_length_um,336749
 hhd_slice,bench_pair_rate_mpps,1488.2
 hhd_slice,cell_area_um2,10765.4
 hhd_slice,core_area_um2,21058.2
