@@ -516,6 +516,14 @@ Thin margins
 Verification
 ~~~~~~~~~~~~
 
+- The top's sign-off run notes that the hold false path from ``u_pll/lock``
+  in the shift constraints, which it reads as a path inside one clock, is
+  not proved there and needs the project's proof or assertion (run
+  cluster-s12). In test mode ``lock`` is ANDed with the inverse of
+  ``test_mode`` ahead of its synchronizer, so it cannot change a flop while
+  shifting, but no proof or bench assertion of that path is kept. The
+  capture simulation opens that mask only in its ``lock-unmasked`` fault
+  case.
 - The drops of lock with the PLL output running are one of 2 ns between
   two ``clk_reg`` samples and one of 20 ns, each at one place against
   ``clk_reg``, and the short one comes in window 1 rather than after
