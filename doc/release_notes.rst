@@ -471,6 +471,9 @@ Kit and views
 Checks sampled or not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- ``signoff run --release`` was not run on the layouts of release 2.3
+  (slice-s13, cluster-s12). Release 2.2's release runs passed on the
+  layouts of slice-s12 and cluster-s11.
 - The capture simulation applies four random patterns of one capture
   pulse each. The bit arrays' SRAM read data reached no flop in them, the
   cells' timing is not simulated, the synchronizer stages and the outputs
