@@ -123,9 +123,9 @@ and calls the test command, which is:
     make ci
 
 It ends with a count of passed and failed steps. A rehearsal (`bash
-.ci/run` with CI=true and an empty HOME) passed 49 of 49 steps in 51.4
-minutes on a clean clone of f225532, while `make signoff` shared the
-machine. The commits after it change run records, tables and documents
+.ci/run` with CI=true and an empty HOME) passed 49 of 49 steps in 45.0
+minutes on a clean clone of 18c34b0, over the 30 minutes that CI aims at
+(29.4 minutes in release 2.2). The commits after it change documents
 only.
 
 To rebuild the release, run `make signoff` on a clean checkout. In runs
