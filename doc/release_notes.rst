@@ -573,6 +573,10 @@ Verification
 Flow and hand-off
 ~~~~~~~~~~~~~~~~~
 
+- A CI rehearsal of release 2.3 took 45.0 minutes on a clean clone of
+  18c34b0, over the 30 minutes that CI aims at, against 29.4 minutes in
+  release 2.2. The cluster's mutants took 951 s in the background and the
+  unit benches 266 s. The cause of the rise was not traced.
 - The flow sets the SRAM port gates to ICGx4, and the repairs after the
   clock tree take every one to ICGx8DC in SLVT. No limit asks for less,
   and the SLVT share of the slice is 24.0% (run slice-s12).

@@ -109,7 +109,7 @@ weaknesses, under the group named here.
 - Checks sampled or not run: no `signoff run --release` on the release 2.3 layouts, four capture patterns and no fault coverage, capture on the paths of shift, the port-to-port search, slice power at the top, the loose size check, sampled DRC windows and flat timing at SS and FF only.
 - Thin margins: slice hold slack of +5.6 ps and flat setup slack of +9.0 ps, unrepaired shift and capture at the slice, the cluster bench's 68.9 s against 40 s, and the worst crossing hold in capture down to +17.5 ps.
 - Verification: the new drop-of-lock tests at one place each, the shift-mode false path from the PLL lock without a proof, the SRAM clock unit testbench, mutant draws with seeds 8 and 9 and two survivors of seeds 3 and 5, the surviving default mutants, the lane insert of the mutants' netlist, the four-state runs, and the cycle checks in unit benches.
-- Flow and hand-off: SRAM port gates upsized to SLVT, hand-off constraints up to 9.3 ps pessimistic at the outputs, placement and routing stages on the layer values, trees built on the layer values, and two clock figures not traced (the register domain's estimate, a first delay cell against the spine).
+- Flow and hand-off: CI at 45.0 minutes against its 30-minute aim, SRAM port gates upsized to SLVT, hand-off constraints up to 9.3 ps pessimistic at the outputs, placement and routing stages on the layer values, trees built on the layer values, and two clock figures not traced (the register domain's estimate, a first delay cell against the spine).
 
 ## Building and testing
 
